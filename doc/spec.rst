@@ -1,0 +1,255 @@
+Titmouse-DPD specification
+==========================
+
+Titmouse-DPD is the HDT transmit chain of the Bluetooth combo chip, with
+closed-loop digital predistortion, hardened as one flat ASAP7 block named
+``titmouse_dpd``. Symbols enter on the west edge as bytes, are mapped to
+Gray-coded QPSK or 16-QAM, shaped by a root-raised-cosine filter,
+interpolated to 1.024 GS/s, clipped, predistorted and sent to the RF-DAC on
+the east edge at one complex sample per core clock. The observation
+receiver's samples come back on the east edge, are aligned to the transmitted
+samples and captured into four SRAMs, and an update engine fits new
+predistorter coefficients from each capture. Firmware controls the block
+over AXI4-Lite.
+
+This document is the plan that the RTL, the reference model and the
+testbench are written from. The ports and registers are specified in
+:doc:`interface`, and each unit's arithmetic in the unit sections below.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 976.5625 ps (1.024 GHz, 32 times the 32 MHz reference)
+     - every unit except the register file
+   * - ``axi_clk``
+     - 1953.125 ps (512 MHz)
+     - AXI4-Lite port and register file (``u_regs``)
+
+``axi_clk`` is ``core_clk`` divided by two in the chip's clock controller,
+so the rising edges of ``axi_clk`` coincide with every second rising edge of
+``core_clk``. The two are timed together as synchronous clocks. There is no
+synchronizer between them, and every path between the domains is timed in
+one ``core_clk`` period.
+
+Each reset pin enters a two-flop synchronizer (``reset_sync``) clocked by its
+own domain. The synchronizer asserts and releases on that clock, so a domain
+is in reset exactly when its synchronized reset is high at a clock edge.
+Every register with a reset uses it synchronously. Datapath registers carry
+no reset, and a tag bit qualifies every sample.
+
+Sample streams
+--------------
+
+Units pass samples as strobed streams. A stream has three signals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``*_stb``
+     - 1
+     - a sample slot: high for one cycle per sample, at the stage's rate
+   * - ``*_data``
+     - 24
+     - {Q[11:0], I[11:0]}, 12-bit two's complement, value = code / 2048
+   * - ``*_tag``
+     - 1
+     - the sample belongs to a packet (data or tail symbols)
+
+The strobes run at every stage's rate at all times after reset, whether or
+not a packet is in flight. Idle slots carry zeros with the tag low. A stage
+at rate R has 1024/R clocks per output sample:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Output rate
+     - Clocks per output
+   * - ``u_map``
+     - 4 MS/s (symbols)
+     - 256
+   * - ``u_rrc``
+     - 16 MS/s
+     - 64
+   * - ``u_hb1``
+     - 32 MS/s
+     - 32
+   * - ``u_hb2``
+     - 64 MS/s
+     - 16
+   * - ``u_hb3``
+     - 128 MS/s
+     - 8
+   * - ``u_cfr``
+     - 128 MS/s
+     - 8
+   * - ``u_hb4``
+     - 256 MS/s
+     - 4
+   * - ``u_hb5``
+     - 512 MS/s
+     - 2
+   * - ``u_hb6``, ``u_pd``
+     - 1024 MS/s
+     - 1
+
+A filter passes the tag along at its group delay, so an output sample's tag is
+the tag of the input sample that sits at the filter's center tap. Every
+requantization rounds half up (add half an LSB, then shift right
+arithmetically) and saturates to the target width.
+
+Packets and the symbol phase
+----------------------------
+
+The mapper keeps a free-running symbol phase counter of 256 cycles, reset to
+zero. A packet starts when the first byte is accepted, and ``sym_ready`` is
+raised for a packet's first byte only in the cycle in which the phase
+counter is zero and the mapper is idle. The delay from that handshake to the
+first ``rf_tx_valid`` is therefore a fixed number of cycles,
+``TX_LATENCY``, given in the chain timing section. Within a packet a byte
+holds four QPSK or two 16-QAM symbols, first in the least significant bits,
+and the next byte is accepted while the current one is being sent. After the
+byte with ``sym_last`` the mapper sends ``TAIL_SYMBOLS`` = 4 zero symbols
+with the tag high, so that the filter tails belong to the packet, and then
+``GAP_SYMBOLS`` = 4 zero symbols with the tag low before it can accept the
+next first byte. If the next byte of a packet is not present when its first
+symbol is due, the mapper sends zero symbols with the tag high until it
+comes, and sets the sticky status bit ``UNDERRUN``.
+
+Post-reset flush
+----------------
+
+Because the filter histories carry no reset, the chain is flushed after the
+core reset ends. The mapper holds ``sym_ready`` low for ``FLUSH_SYMBOLS`` = 16
+symbol periods (4,096 cycles) and sends zero symbols with the tag low. This is
+longer than the chain's total filter span (the RRC's eight symbols plus the
+halfband, noise-filter and basis-line histories, less than 3,000 cycles), so
+every history holds zeros when the first packet arrives, and the first packet
+starts from the model's zero state.
+
+Predistorter coefficients
+-------------------------
+
+Coefficients are 14-bit two's complement with 12 fraction bits (1.0 is
+4096, the range is -2 to just under 2). A complex coefficient is packed as
+{Q[13:0], I[13:0]} in bits [29:16] and [13:0] of a 32-bit word. The
+coefficient of order k (1, 3, 5) and tap m (0 .. ``MEM_TAPS``-1) has index
+i = 3m + (k-1)/2. The staged and active banks each hold the ``3*MEM_TAPS``
+coefficients and the ``MEM_TAPS`` tap delays (4 bits each). After a core
+reset both banks hold the identity: c(1,0) = 1.0, every other coefficient 0,
+and tap delays d_m = m.
+
+The memory-tap count is the top-level parameter ``MEM_TAPS`` (1 to 3, planned
+2). It sets the taps, coefficients, products and RLS unknowns together.
+
+Unit interfaces
+---------------
+
+Every unit in the ``core_clk`` domain takes ``clk`` and ``rst`` (the
+synchronized core reset, active high). Bank and register interfaces between
+units are listed here, and the arithmetic inside each unit is specified in its
+own section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Input stream
+     - Output stream
+   * - ``u_map``
+     - ``symbol_mapper``
+     - ``sym_*`` port
+     - ``map_*`` (symbols, 256 cycles)
+   * - ``u_rrc``
+     - ``rrc_interp``
+     - ``map_*``
+     - ``rrc_*``
+   * - ``u_hb1`` .. ``u_hb4``
+     - ``halfband_serial``
+     - previous stage
+     - ``hb1_*`` .. ``hb4_*``
+   * - ``u_cfr``
+     - ``cfr``
+     - ``hb3_*``
+     - ``cfr_*``
+   * - ``u_hb5``, ``u_hb6``
+     - ``halfband_parallel``
+     - ``hb4_*``, ``hb5_*``
+     - ``hb5_*``, ``hb6_*``
+   * - ``u_pd``
+     - ``predistorter``
+     - ``hb6_*``
+     - ``rf_tx_*`` port and ``pd_*`` to capture
+   * - ``u_fb``
+     - ``fb_align``
+     - ``rf_rx_*`` port
+     - ``fb_*`` (16-bit I and Q)
+   * - ``u_cap``
+     - ``capture``
+     - ``pd_*`` and ``fb_*``
+     - four SRAM ports
+   * - ``u_upd``
+     - ``update_engine``
+     - reads through ``u_cap``
+     - staged-bank writes into ``u_pd``
+   * - ``u_csr``
+     - ``core_csr``
+     - requests from ``u_regs``
+     - core-side registers and status
+   * - ``u_regs``
+     - ``axi_regs``
+     - AXI4-Lite port
+     - configuration, requests to ``u_csr``, ``irq``
+
+Staged-bank write port of ``u_pd`` (from ``u_csr`` and ``u_upd``, which never
+write in the same cycle, see :doc:`interface`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``bank_we``
+     - 1
+     - write one staged entry
+   * - ``bank_addr``
+     - 4
+     - 0 .. 3*MEM_TAPS-1 a coefficient, 15 the tap delays
+   * - ``bank_wdata``
+     - 32
+     - coefficient {Q, I} in [29:16], [13:0]; delays d0, d1, d2 in [3:0], [11:8], [19:16]
+   * - ``commit_set``
+     - 1
+     - arm the swap
+   * - ``commit_pending``
+     - 1 (out)
+     - the swap is armed and has not happened yet
+   * - ``swap_done``
+     - 1 (out)
+     - one-cycle pulse at the swap
+   * - ``bank_raddr``, ``bank_sel``
+     - 4, 1
+     - read address, 0 staged or 1 active
+   * - ``bank_rdata``
+     - 32 (out)
+     - the addressed entry, combinational
+
+Capture read port (to ``u_upd`` and ``u_csr``): a request in cycle t with
+``rd_en``, ``rd_stream`` (0 transmit, 1 feedback) and ``rd_word[8:0]`` returns
+the 128-bit word in ``rd_data`` in cycle t + 2.
