@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and a second set of cases was worked through the
+plan later. Each row gives the failing case, its severity, the fix now in the
+specification, and the run or check that covers it. Runs are the testbench's
+plusargs entries (``test=NAME``), and checks are sign-off checks or the
+project's own scripts.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Filter histories carry no reset, so after ``core_rst_n`` ends the first
+       packet mixes with power-up values and is X in four-state simulation.
+     - high
+     - After the core reset the mapper holds ``sym_ready`` low for 16 symbol
+       periods and runs zero symbols through every history (specification,
+       Post-reset flush).
+     - ``test=resets``, ``test=workload`` from a random start (gatesim), the
+       four-state simulation
+   * - DR-2
+     - Gated units sit behind closed clock gates during reset and scan shift,
+       so their resets never take and their chains do not shift.
+     - high
+     - Gate enable is the unit's activity OR the synchronized reset, and the
+       test enable is ``scan_en``.
+     - the four-state simulation, ``test=resets``, the scan shift simulation
+   * - DR-3
+     - At three memory taps a fit needs 162 complex MACs and the update takes
+       about 60,700 cycles against 45,000.
+     - medium
+     - The lane count follows ``MEM_TAPS`` (two lanes at one or two taps, four
+       at three), and the schedule of each value is in the update engine's
+       section.
+     - ``FIGURE update_cycles`` of ``test=workload``
+   * - DR-4
+     - Equal tap delays, an all-zero capture and extreme K values drive the RLS
+       out of its formats, and the bad result still swaps in.
+     - medium
+     - K is bounded, equal delays and out-of-range K get SLVERR, any saturation
+       marks the result invalid and blocks its commit, and the delay carry
+       saturates with a status bit.
+     - ``test=update_limits``
+   * - DR-5
+     - Firmware writes the bank in six transfers and a gap swaps in a
+       half-old bank, and a firmware write can meet the engine's final write.
+     - medium
+     - A commit flag arms the swap at the next idle gap, and staged writes or
+       commits while an update runs or a commit is pending get SLVERR.
+     - ``test=bank``
+   * - DR-6
+     - An asynchronously asserted reset reaches the logic and the ready flops
+       at different times, so a transfer is acknowledged and lost.
+     - medium
+     - Two-flop synchronizers that assert and release on their own clock, ready
+       outputs ANDed with the inverted synchronized reset, and the register
+       file reads the core reset synchronously.
+     - ``test=reset_sweep``
+   * - DR-7
+     - With one feed point a bump, the predistorter and the SRAM row reach 4
+       to 5% of static drop.
+     - medium
+     - Bumps are modelled as 16 um pads, SRAM clocks are gated by access, and
+       the predistorter and SRAM row get M7 straps and a tighter M5 and M6
+       pitch.
+     - sign-off check ``ir`` with the bump sources
+   * - DR-8
+     - A 16 um SRAM channel less its halos leaves untapped 12 um rows.
+     - medium
+     - 20 um channels, giving 16 um tapped rows.
+     - sign-off check ``placement``, the CI floorplan script
+   * - DR-9
+     - After an update the capture path's gate is closed, and a firmware read
+       of the capture window returns stale data.
+     - medium
+     - Every gate's enable covers every request that reaches its registers.
+     - ``test=capture``
+   * - DR-10
+     - The customer's 52,000 counts placed cells, so sizing on synthesized
+       cells picks the wrong ``MEM_TAPS``.
+     - low
+     - Cells are counted at the first synthesis and at the first placement,
+       and ``MEM_TAPS`` is chosen on the placed count.
+     - the trial-netlist run record
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The Farrow filter delayed the feedback while the integer delay advanced
+       the window, so a borrow moved the alignment two samples the wrong way.
+     - high
+     - The Farrow filter advances the feedback by mu/64, so the alignment is
+       D + mu/64 and the carry and saturation follow it.
+     - ``test=delay_carry``
+   * - R2-2
+     - A second update could overwrite the staged bank while an earlier
+       commit was pending, so an invalid or mixed bank could swap in.
+     - high
+     - The engine holds its result until no commit is pending, and never
+       writes an invalid result.
+     - ``test=bank``
+   * - R2-3
+     - A gap in either stream during a capture paired unrelated samples or
+       never ended.
+     - medium
+     - Both windows are counted in core clocks, and an invalid sample in
+       either ends the capture with ``CAPTURE_ABORTED`` and no update.
+     - ``test=capture``
+   * - R2-4
+     - Tap delays changed at once while coefficients waited for the swap.
+     - medium
+     - The delays are part of the staged and active banks and swap with the
+       coefficients. The engine latches the active delays at its start and
+       stages them with its result.
+     - ``test=bank``
+   * - R2-5
+     - The delay from the first symbol byte to the RF output depended on the
+       free-running symbol phase.
+     - medium
+     - A packet's first byte is accepted only at symbol phase zero, so the
+       chain delay is the fixed ``TX_LATENCY``.
+     - ``test=workload`` (latency check)
+   * - R2-6
+     - Paths between ``core_clk`` and ``axi_clk`` had no allowance for skew
+       between the two clock pins.
+     - medium
+     - 20 ps of pin-to-pin skew is added to the inter-clock uncertainty, and
+       the integration notes make it a chip-level constraint.
+     - sign-off check ``slack`` in both modes

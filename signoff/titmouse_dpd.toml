@@ -1,0 +1,43 @@
+# Sign-off configuration of the flat block titmouse_dpd
+include = "signoff/titmouse_dpd.limits.toml"
+design = "design.json"
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/flow/synth/titmouse_dpd.v"
+def = "build/flow/results/6_final.def"
+gds = "build/flow/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# scan flops and chains are added in the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into the two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "resets are held inactive in shift mode and enter the same synchronizers"
+
+[power]
+workload = "test=workload"
