@@ -1,0 +1,169 @@
+// Basis of the predistorter: b1 = x, b3 = x |x|^2 and b5 = x |x|^4 of one complex sample per cycle.
+// The squared magnitude, the fourth power and the two products each take two cycles: partial products and
+// the first compressor levels, then the last levels and the adder. Each rounding constant rides in the
+// compressor tree, so every adder gives its result already rounded half up. The formats are wide enough
+// for the corner samples (-2048, -2048) and (2047, -2048), so nothing here can saturate.
+module pd_basis (
+  input  logic        clk,
+  input  logic [11:0] x_i,
+  input  logic [11:0] x_q,
+  output logic [11:0] b1_i,
+  output logic [11:0] b1_q,
+  output logic [15:0] b3_i,
+  output logic [15:0] b3_q,
+  output logic [15:0] b5_i,
+  output logic [15:0] b5_q
+);
+
+  // Squared magnitude, Q2.14 unsigned, cycles 1 and 2
+  logic [23:0] power_rows [25];
+  logic [23:0] power_correction_i;
+  logic [23:0] power_correction_q;
+  logic [23:0] power_sum;
+  logic [15:0] power;
+  logic [11:0] x_i_d [1:5];
+  logic [11:0] x_q_d [1:5];
+
+  pd_partial #(.A_WIDTH(12), .B_WIDTH(12), .A_SIGNED(1'b1), .B_SIGNED(1'b1), .WIDTH(24)) u_square_i (
+    .a         (x_i),
+    .b         (x_i),
+    .rows      (power_rows[0:11]),
+    .correction(power_correction_i)
+  );
+
+  pd_partial #(.A_WIDTH(12), .B_WIDTH(12), .A_SIGNED(1'b1), .B_SIGNED(1'b1), .WIDTH(24)) u_square_q (
+    .a         (x_q),
+    .b         (x_q),
+    .rows      (power_rows[12:23]),
+    .correction(power_correction_q)
+  );
+
+  assign power_rows[24] = power_correction_i + power_correction_q + 24'(1 << 7);
+
+  pd_sum #(.WIDTH(24), .ROWS(25), .SEGMENTS(2)) u_power (
+    .clk (clk),
+    .rows(power_rows),
+    .sum (power_sum)
+  );
+
+  always_ff @(posedge clk) begin
+    power <= power_sum[23:8];
+    x_i_d[1] <= x_i;
+    x_q_d[1] <= x_q;
+    for (int k = 2; k <= 5; k++) begin
+      x_i_d[k] <= x_i_d[k-1];
+      x_q_d[k] <= x_q_d[k-1];
+    end
+  end
+
+  // Fourth power, Q3.13 unsigned, cycles 3 and 4
+  logic [30:0] fourth_rows [17];
+  logic [30:0] fourth_correction;
+  logic [30:0] fourth_sum;
+  logic [15:0] fourth;
+
+  pd_partial #(.A_WIDTH(16), .B_WIDTH(16), .A_SIGNED(1'b0), .B_SIGNED(1'b0), .WIDTH(31)) u_fourth (
+    .a         (power),
+    .b         (power),
+    .rows      (fourth_rows[0:15]),
+    .correction(fourth_correction)
+  );
+
+  assign fourth_rows[16] = fourth_correction + 31'(1 << 14);
+
+  pd_sum #(.WIDTH(31), .ROWS(17), .SEGMENTS(2)) u_fourth_sum (
+    .clk (clk),
+    .rows(fourth_rows),
+    .sum (fourth_sum)
+  );
+
+  // Third order, Q1.14, cycles 3 and 4
+  logic [26:0] cube_rows_i [13];
+  logic [26:0] cube_rows_q [13];
+  logic [26:0] cube_correction_i;
+  logic [26:0] cube_correction_q;
+  logic [26:0] cube_sum_i;
+  logic [26:0] cube_sum_q;
+  logic [15:0] cube_i;
+  logic [15:0] cube_q;
+
+  pd_partial #(.A_WIDTH(16), .B_WIDTH(12), .A_SIGNED(1'b0), .B_SIGNED(1'b1), .WIDTH(27)) u_cube_i (
+    .a         (power),
+    .b         (x_i_d[2]),
+    .rows      (cube_rows_i[0:11]),
+    .correction(cube_correction_i)
+  );
+
+  pd_partial #(.A_WIDTH(16), .B_WIDTH(12), .A_SIGNED(1'b0), .B_SIGNED(1'b1), .WIDTH(27)) u_cube_q (
+    .a         (power),
+    .b         (x_q_d[2]),
+    .rows      (cube_rows_q[0:11]),
+    .correction(cube_correction_q)
+  );
+
+  assign cube_rows_i[12] = cube_correction_i + 27'(1 << 10);
+  assign cube_rows_q[12] = cube_correction_q + 27'(1 << 10);
+
+  pd_sum #(.WIDTH(27), .ROWS(13), .SEGMENTS(2)) u_cube_sum_i (
+    .clk (clk),
+    .rows(cube_rows_i),
+    .sum (cube_sum_i)
+  );
+
+  pd_sum #(.WIDTH(27), .ROWS(13), .SEGMENTS(2)) u_cube_sum_q (
+    .clk (clk),
+    .rows(cube_rows_q),
+    .sum (cube_sum_q)
+  );
+
+  always_ff @(posedge clk) begin
+    fourth <= fourth_sum[30:15];
+    cube_i <= cube_sum_i[26:11];
+    cube_q <= cube_sum_q[26:11];
+    b3_i <= cube_i;
+    b3_q <= cube_q;
+  end
+
+  // Fifth order, Q2.13, cycles 5 and 6
+  logic [26:0] fifth_rows_i [13];
+  logic [26:0] fifth_rows_q [13];
+  logic [26:0] fifth_correction_i;
+  logic [26:0] fifth_correction_q;
+  logic [26:0] fifth_sum_i;
+  logic [26:0] fifth_sum_q;
+
+  pd_partial #(.A_WIDTH(16), .B_WIDTH(12), .A_SIGNED(1'b0), .B_SIGNED(1'b1), .WIDTH(27)) u_fifth_i (
+    .a         (fourth),
+    .b         (x_i_d[4]),
+    .rows      (fifth_rows_i[0:11]),
+    .correction(fifth_correction_i)
+  );
+
+  pd_partial #(.A_WIDTH(16), .B_WIDTH(12), .A_SIGNED(1'b0), .B_SIGNED(1'b1), .WIDTH(27)) u_fifth_q (
+    .a         (fourth),
+    .b         (x_q_d[4]),
+    .rows      (fifth_rows_q[0:11]),
+    .correction(fifth_correction_q)
+  );
+
+  assign fifth_rows_i[12] = fifth_correction_i + 27'(1 << 10);
+  assign fifth_rows_q[12] = fifth_correction_q + 27'(1 << 10);
+
+  pd_sum #(.WIDTH(27), .ROWS(13), .SEGMENTS(2)) u_fifth_sum_i (
+    .clk (clk),
+    .rows(fifth_rows_i),
+    .sum (fifth_sum_i)
+  );
+
+  pd_sum #(.WIDTH(27), .ROWS(13), .SEGMENTS(2)) u_fifth_sum_q (
+    .clk (clk),
+    .rows(fifth_rows_q),
+    .sum (fifth_sum_q)
+  );
+
+  assign b1_i = x_i_d[5];
+  assign b1_q = x_q_d[5];
+  assign b5_i = fifth_sum_i[26:11];
+  assign b5_q = fifth_sum_q[26:11];
+
+endmodule
