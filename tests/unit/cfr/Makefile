@@ -7,7 +7,7 @@ BUILD     := obj_dir
 SOURCES   := $(ROOT)/rtl/cfr.sv $(ROOT)/rtl/cfr_mult.sv $(ROOT)/rtl/cfr_rsqrt_table.sv icg.sv tb_cfr.sv
 FLAGS     := --binary --timing -j $(JOBS) --x-initial unique --x-assign unique -Wno-fatal --top-module tb_cfr
 
-.PHONY: all build test flip clean
+.PHONY: all build test formats flip clean
 
 all: test
 
@@ -17,8 +17,12 @@ $(BUILD)/Vtb_cfr: $(SOURCES)
 	mkdir -p $(BUILD)
 	$(VERILATOR) $(FLAGS) --Mdir $(BUILD) $(SOURCES)
 
-test: build
+test: build formats
 	$(PYTHON) run.py --build $(BUILD)
+
+# Word widths and accuracy of the gain chain over every mantissa
+formats:
+	$(PYTHON) check_formats.py
 
 # Every case with one expected word changed must fail
 flip: build
