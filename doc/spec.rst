@@ -253,3 +253,129 @@ write in the same cycle, see :doc:`interface`):
 Capture read port (to ``u_upd`` and ``u_csr``): a request in cycle t with
 ``rd_en``, ``rd_stream`` (0 transmit, 1 feedback) and ``rd_word[8:0]`` returns
 the 128-bit word in ``rd_data`` in cycle t + 2.
+
+Timing budgets
+--------------
+
+Every port budget counts from the mean clock arrival at the registers, and
+the setup uncertainty is 30 ps on every clock. What is left inside the block
+for each interface is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Period
+     - Outside
+     - Inside, less uncertainty
+   * - ``rf_tx_*`` out, ``rf_rx_*`` in
+     - 976.6 ps
+     - 635 ps
+     - 311.6 ps
+   * - ``sym_*``
+     - 976.6 ps
+     - 440 ps
+     - 506.6 ps
+   * - ``s_axi_*``, ``irq``
+     - 1953.1 ps
+     - 975 ps
+     - 948.1 ps
+
+The east edge leaves about a third of a cycle, so the predistorter's output
+register and the feedback input register must sit within 20 um of their pins,
+with nothing but a port buffer between them. The rest of the chain is
+registered at every unit boundary, so every other path is register to
+register inside one unit.
+
+Paths between ``core_clk`` and ``axi_clk`` are timed in one ``core_clk``
+period. The constraints add 20 ps of pin-to-pin clock skew between the two
+clock pins to the setup and hold uncertainty of those paths, and the
+integration notes require the chip to hold that skew.
+
+Floorplan
+---------
+
+The outline is a rectangle at 46% starting utilization (standard cells, taps
+and macros over the core area, from the first synthesized netlist), with a
+width about 1.15 times its height. The flow computes it from the netlist and
+it is fixed at RTL freeze.
+
+The four SRAMs (16.72 by 84 um) stand along the north edge, flush with the
+core edge, in two pairs. The macro's pins are all on its left edge, so the
+left SRAM of each pair is mirrored (MY) and the pins of the pair face a 20 um
+channel between them. The channel, less the 2 um halos, leaves 16 um rows
+that get taps and hold the word registers, address logic and hold buffers of
+the pair. The feedback pair (``u_ram_fb0``, ``u_ram_fb1``) sits at the
+north-east corner and the transmit pair (``u_ram_tx0``, ``u_ram_tx1``) west of
+the update engine. The register file takes the north-west corner.
+
+The datapath runs west to east below the SRAMs. The symbol and AXI pins are
+on the west edge, next to the mapper and the register file. The predistorter
+is centered between the front end and the east edge, with its last adder
+stage, rounding and output registers within 20 um of the ``rf_tx_`` pins in
+the upper half of the east edge. The ``rf_rx_`` pins, the feedback input
+registers and the Farrow filter sit in the lower half of the east edge. The
+clock, reset and scan pins are near the middle of the south edge.
+
+Power grid
+----------
+
+Signals route on M1 to M7, and power on M8 and M9. The grid has the kit's M1
+and M2 rails, straps on M5 and M6, and a mesh on M8 and M9 that carries the
+block's supply pins on M9. The predistorter and the SRAM row have about twice
+the block's average power density, so they get M7 straps and a tighter M5 and
+M6 pitch. The SRAMs' M4 supply pins are joined by a macro grid on M5.
+
+The static drop must stay within 3% of the supply on each rail at the typical
+corner, with the workload's activity and 2 mW added for each SRAM. The
+analysis feeds each rail only at its bumps, on a 50 um pitch for each rail,
+each bump a 16 um pad whose footprint gives the feed points on the M9 straps
+beneath it.
+
+Clock tree
+----------
+
+The ``core_clk`` tree is rooted at its south pin and built with clock wires
+modelled on M5. The SRAM clock pins hang on the register tree, behind their
+wrappers' clock gates, rather than on a separate macro tree. The targets at
+SS are a skew of at most 40 ps and port registers within 30 ps of the mean
+arrival, and the clock-pin slew is at most 60 ps at the typical corner. The
+``axi_clk`` tree is balanced to the ``core_clk`` tree's insertion delay within
+25 ps at SS.
+
+Clock gates
+-----------
+
+Every clock gate is an ``icg`` wrapper around the kit's ICG cell. Its enable
+is the unit's activity OR the domain's synchronized reset, so every gate is
+open while its domain is in reset, and its test enable is ``scan_en``. The
+enable covers every request that reaches the gated registers, so a firmware
+read of the capture window opens the capture path and its SRAM.
+
+Scan
+----
+
+Scan replaces every flop except the reset synchronizers' with a scan flop
+after the floorplan, and stitches 16 chains by location after global
+placement. Chains 0 to 14 hold the ``core_clk`` flops, balanced within one
+flop, and chain 15 holds the ``axi_clk`` flops. No chain mixes clocks, so no
+lockup latch is needed, and no chain ends on a synchronizer stage. The flow
+leaves ``scan_en`` free so that shift paths get hold repair, and the sign-off
+modes hold it by case analysis (``func`` at 0, ``shift`` at 1). Shift mode
+runs both clock pins at 100 MHz with the resets inactive.
+
+Threshold voltages
+------------------
+
+LVT is the main flavor, for flops, clock buffers and most logic. SLVT is used
+only on critical paths, at most 32% of cells, and RVT may serve hold buffers
+and leakage recovery.
+
+Unit sections
+-------------
+
+.. toctree::
+   :maxdepth: 1
+   :glob:
+
+   units/*
