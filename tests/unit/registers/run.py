@@ -1,0 +1,49 @@
+"""Runs the register-file unit bench from a zero start and from random starts."""
+
+import argparse
+import pathlib
+import subprocess
+import sys
+
+HERE = pathlib.Path(__file__).resolve().parent
+ROOT = HERE.parents[2]
+VECTORS = ROOT / "tests" / "cases" / "registers" / "accesses.hex"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="obj_dir")
+    parser.add_argument("--flip", action="store_true", help="change one expected value; every run must fail")
+    parser.add_argument("--seeds", type=int, default=3)
+    args = parser.parse_args()
+
+    binary = HERE / args.build / "Vtb_registers"
+    starts = [["+verilator+rand+reset+0"]]
+    starts += [["+verilator+rand+reset+2", f"+verilator+seed+{seed}"] for seed in range(1, args.seeds + 1)]
+    failures = 0
+    for start in starts:
+        command = [str(binary), f"+vectors={VECTORS}"] + start
+        if args.flip:
+            command.append("+corrupt=1")
+        try:
+            result = subprocess.run(command, capture_output=True, text=True, timeout=300, cwd=ROOT)
+            lines = (result.stdout + result.stderr).strip().splitlines()
+            passed = result.returncode == 0 and bool(lines) and lines[-1].strip().endswith("BENCH PASS")
+            passed = passed or (result.returncode == 0 and "BENCH PASS" in result.stdout
+                                and "BENCH FAIL" not in result.stdout)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            passed = False
+            lines = [str(error)]
+        name = " ".join(start)
+        if passed == args.flip:
+            failures += 1
+            print(f"FAIL {name}")
+            print("\n".join(lines[-12:]))
+        else:
+            summary = [line for line in lines if "checks" in line or "BENCH" in line]
+            print(f"ok   {name}: {summary[-1] if summary else 'failed as required'}")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
