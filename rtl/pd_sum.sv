@@ -1,8 +1,8 @@
 // Pipelined carry-save sum of many rows.
 // Rows are reduced by levels of 3:2 compressors, each level taking three rows to two, until two rows remain,
-// which a carry-propagate adder joins. The levels are cut into SEGMENTS register stages: the last stage gets
-// three levels (with the adder unless FINAL_REGISTER puts a register before it) and the earlier ones share
-// the rest, the first getting any extra level. The sum is combinational and wraps modulo 2^WIDTH.
+// which a carry-propagate adder joins. The levels are cut into SEGMENTS register stages. The last stage gets
+// three levels, or two when it also holds the adder (no FINAL_REGISTER), and the earlier ones share the
+// rest, the first getting any extra level. The sum is combinational and wraps modulo 2^WIDTH.
 module pd_sum #(
   parameter int WIDTH          = 33,
   parameter int ROWS           = 16,
@@ -36,7 +36,8 @@ module pd_sum #(
   endfunction
 
   localparam int LEVELS = total_levels();
-  localparam int LAST = LEVELS < 3 ? LEVELS : 3;
+  localparam int LAST_MOST = FINAL_REGISTER ? 3 : 2;
+  localparam int LAST = LEVELS < LAST_MOST ? LEVELS : LAST_MOST;
 
   // Level after which a segment ends
   function automatic int segment_end(int segment);

@@ -19,6 +19,7 @@ def sources():
 
 def build(verilator, folder, mem_taps):
     command = [verilator, "--binary", "--timing", "-j", "2", "--build-jobs", "2",
+               "--x-initial", "unique", "--x-assign", "unique",
                f"-GMEM_TAPS={mem_taps}", "--top-module", "tb_predistorter",
                "-Mdir", str(folder)] + sources()
     done = subprocess.run(command, capture_output=True, text=True)
@@ -28,8 +29,9 @@ def build(verilator, folder, mem_taps):
     return folder / "Vtb_predistorter"
 
 
-def simulate(binary, vectors):
-    done = subprocess.run([str(binary), f"+vectors={vectors}"], capture_output=True, text=True, timeout=120)
+def simulate(binary, vectors, start=()):
+    command = [str(binary), f"+vectors={vectors}", *start]
+    done = subprocess.run(command, capture_output=True, text=True, timeout=120)
     lines = [line for line in done.stdout.splitlines() if not line.startswith("-")]
     passed = done.returncode == 0 and lines and lines[-1] == "BENCH PASS"
     return passed, lines
@@ -78,6 +80,15 @@ def main():
             failures += 1
             print(f"FAIL MEM_TAPS={mem_taps}")
             continue
+
+        # Registers without reset start from random values
+        passed, lines = simulate(binary, vectors, ["+verilator+rand+reset+2", f"+verilator+seed+{mem_taps}"])
+        if not passed:
+            failures += 1
+            print("\n".join(lines))
+            print(f"FAIL MEM_TAPS={mem_taps} from a random start")
+            continue
+        print(f"MEM_TAPS={mem_taps}: passed from a random start too")
 
         # The bench must reject a wrong expected value
         caught, lines = simulate(binary, corrupted(vectors, folder))

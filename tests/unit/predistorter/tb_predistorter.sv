@@ -7,6 +7,9 @@ module tb_predistorter #(
 
   localparam int COEFS = 3 * MEM_TAPS;
 
+  // The datapath has no reset, so output data counts only once the flush has filled the basis line
+  localparam int FLUSH_CYCLES = 40;
+
   logic                  clk = 1'b0;
   logic                  rst = 1'b1;
   logic                  in_stb = 1'b0;
@@ -130,7 +133,7 @@ module tb_predistorter #(
       if (pd_stb !== want_stb) mismatch("pd_stb", 256'(pd_stb), 256'(want_stb));
       if (pd_tag !== want_valid) mismatch("pd_tag", 256'(pd_tag), 256'(want_valid));
       if (rf_tx_valid !== want_valid) mismatch("rf_tx_valid", 256'(rf_tx_valid), 256'(want_valid));
-      if (want_stb) begin
+      if (want_stb && cycle >= FLUSH_CYCLES) begin
         compared++;
         if (rf_tx_data !== want_data) mismatch("rf_tx_data", 256'(rf_tx_data), 256'(want_data));
         if (pd_data !== want_data) mismatch("pd_data", 256'(pd_data), 256'(want_data));
