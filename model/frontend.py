@@ -266,17 +266,18 @@ def halfband_cycles(stage, in_cycles):
     return [t + HB_LATENCY[stage] + half_period * p for t in in_cycles for p in range(2)]
 
 
-def first_tag_delay(stages=(1, 2, 3, 4), cfr_latency=0):
+def first_tag_delay(stages=(1, 2, 3, 4), cfr_delay=0):
     """Cycles from a packet's first-byte handshake to the first tagged output of the last stage.
 
     The RRC's first tagged output is the one centered on the first symbol. A halfband's is the
     center sample of the first tagged input, the second output of the pair that the input K - 1
-    places later starts. CFR sits between hb3 and hb4 and adds its latency when hb4 is counted.
+    places later starts. CFR sits between hb3 and hb4, and cfr_delay is the cycles from its first
+    tagged input strobe to its first tagged output strobe (its sample delay times 8 plus its latency).
     """
     cycles = MAP_LATENCY + RRC_CENTER * RRC_IN_PERIOD + RRC_LATENCY
     for stage in stages:
         if stage == 4:
-            cycles += cfr_latency
+            cycles += cfr_delay
         period = HB_IN_PERIOD[stage]
         cycles += (len(HB_COEFS[stage]) - 1) * period + period // 2 + HB_LATENCY[stage]
     return cycles

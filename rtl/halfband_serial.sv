@@ -120,18 +120,27 @@ module halfband_serial #(
     end
   end
 
-  // Clock gate: open for the history write, the digit steps and the center load
+  // Clock gates: the history loads on every edge of its own gate, which opens only for in_stb, and the
+  // digit pipeline runs from in_stb to the interpolated result and again for the center load
+  logic hist_clk;
   logic gclk;
   logic active;
 
   generate
     if (ALWAYS_ON) begin : g_busy
       // The digit steps fill the whole period, so the gate only waits for the first input
-      assign active = live | in_stb;
+      assign active = live;
     end else begin : g_window
-      assign active = in_stb | (cnt <= CW'(ROUND_Q)) | (cnt == CW'(CENTER_CNT));
+      assign active = (cnt <= CW'(ROUND_Q)) | (cnt == CW'(CENTER_CNT));
     end
   endgenerate
+
+  icg u_icg_hist (
+    .clk    (clk),
+    .en     (rst | in_stb),
+    .test_en(scan_en),
+    .gclk   (hist_clk)
+  );
 
   icg u_icg (
     .clk    (clk),
@@ -144,14 +153,12 @@ module halfband_serial #(
   logic signed [11:0] hist_i [2*HALF];
   logic signed [11:0] hist_q [2*HALF];
 
-  always_ff @(posedge gclk) begin
-    if (in_stb) begin
-      hist_i[0] <= in_data[11:0];
-      hist_q[0] <= in_data[23:12];
-      for (int k = 1; k < 2 * HALF; k++) begin
-        hist_i[k] <= hist_i[k-1];
-        hist_q[k] <= hist_q[k-1];
-      end
+  always_ff @(posedge hist_clk) begin
+    hist_i[0] <= in_data[11:0];
+    hist_q[0] <= in_data[23:12];
+    for (int k = 1; k < 2 * HALF; k++) begin
+      hist_i[k] <= hist_i[k-1];
+      hist_q[k] <= hist_q[k-1];
     end
   end
 

@@ -35,10 +35,12 @@ module rrc_interp (
   function automatic logic signed [11:0] tap_coef(input logic [3:0] tap, input logic [1:0] phase);
     logic [5:0] index;
     index = {tap, phase};
-    if (index > 6'd32) begin
-      return 12'sd0;
+    tap_coef = '0;
+    for (int n = 0; n < 33; n++) begin
+      if (index == 6'(n)) begin
+        tap_coef = TAPS[n];
+      end
     end
-    return TAPS[index];
   endfunction
 
   function automatic logic [11:0] round_saturate(input logic signed [ACC_W-1:0] acc);
@@ -83,12 +85,21 @@ module rrc_interp (
     end
   end
 
-  // Clock gate: open for the history write and the first 28 cycles of each window
+  // Clock gates: the history loads on every edge of its own gate, which opens only for in_stb, and the
+  // multiply-accumulate pipeline runs for the first 28 cycles of each window
+  logic hist_clk;
   logic gclk;
+
+  icg u_icg_hist (
+    .clk    (clk),
+    .en     (rst | in_stb),
+    .test_en(scan_en),
+    .gclk   (hist_clk)
+  );
 
   icg u_icg (
     .clk    (clk),
-    .en     (rst | in_stb | (cnt[5:0] <= ROUND_Q)),
+    .en     (rst | (cnt[5:0] <= ROUND_Q)),
     .test_en(scan_en),
     .gclk   (gclk)
   );
@@ -97,14 +108,12 @@ module rrc_interp (
   logic signed [11:0] hist_i [SPAN];
   logic signed [11:0] hist_q [SPAN];
 
-  always_ff @(posedge gclk) begin
-    if (in_stb) begin
-      hist_i[0] <= in_data[11:0];
-      hist_q[0] <= in_data[23:12];
-      for (int k = 1; k < SPAN; k++) begin
-        hist_i[k] <= hist_i[k-1];
-        hist_q[k] <= hist_q[k-1];
-      end
+  always_ff @(posedge hist_clk) begin
+    hist_i[0] <= in_data[11:0];
+    hist_q[0] <= in_data[23:12];
+    for (int k = 1; k < SPAN; k++) begin
+      hist_i[k] <= hist_i[k-1];
+      hist_q[k] <= hist_q[k-1];
     end
   end
 

@@ -52,7 +52,7 @@ module symbol_mapper (
 
   // Byte registers
   logic [7:0] hold;
-  logic [7:0] cur;
+  logic [5:0] cur;
 
   // Next state
   mode_t       mode_n;
@@ -79,7 +79,7 @@ module symbol_mapper (
   assign handshake = sym_valid & sym_ready;
   assign slot      = (phase == 8'd1);
   assign have_cur  = (cur_left != 3'd0);
-  assign source    = have_cur ? cur : hold;
+  assign source    = have_cur ? {2'd0, cur} : hold;
   assign per_byte  = mod16 ? 3'd2 : 3'd4;
 
   // The last symbol of a packet leaves the current byte while the holding register is empty
@@ -196,7 +196,7 @@ module symbol_mapper (
       hold <= sym_data;
     end
     if (slot & emit_data) begin
-      cur <= mod16 ? {4'd0, source[7:4]} : {2'd0, source[7:2]};
+      cur <= mod16 ? {2'd0, source[7:4]} : source[7:2];
     end
     if (slot) begin
       out_data <= emit_data ? {sym_q, sym_i} : 24'd0;
