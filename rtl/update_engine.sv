@@ -1,0 +1,519 @@
+// Update engine: exponentially weighted RLS fit of a postdistorter from the captured feedback to the
+// transmitted samples, with an early-late correlator for the fractional feedback delay.
+// The state (weights, upper triangle of P, P u, gain, error, gamma) sits in registers around two or four
+// complex MAC lanes that a fixed schedule drives, so every fit takes the same number of cycles. A valid
+// result is rounded to the coefficient format, held while an earlier commit is pending, written into the
+// staged bank with the latched tap delays and committed; an invalid one is only reported.
+module update_engine #(
+  parameter int MEM_TAPS = 2
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     scan_en,
+  input  logic                     start,
+  input  logic [3:0]               cfg_k,
+  input  logic [3:0]               cfg_p0,
+  input  logic [28*3*MEM_TAPS-1:0] active_coefs,
+  input  logic [4*MEM_TAPS-1:0]    active_delays,
+  input  logic                     commit_pending,
+
+  output logic                     rd_en,
+  output logic                     rd_stream,
+  output logic [8:0]               rd_word,
+  input  logic [127:0]             rd_data,
+
+  output logic                     bank_we,
+  output logic [3:0]               bank_addr,
+  output logic [31:0]              bank_wdata,
+  output logic                     commit_set,
+
+  output logic                     updating,
+  output logic                     done,
+  output logic                     invalid,
+  output logic [15:0]              cycles,
+  output logic                     mu_step_valid,
+  output logic [1:0]               mu_step
+);
+
+  localparam int N       = 3 * MEM_TAPS;
+  localparam int ENTRIES = N * (N + 1) / 2;
+  localparam int LANES   = MEM_TAPS == 3 ? 4 : 2;
+  localparam int WIDE    = 27;
+  localparam int NARROW  = 18;
+  localparam int ACC     = 52;
+  localparam int RES     = 29;
+  localparam int TAG     = 1 + 3 + 4 + 6;
+
+  localparam logic [2:0] OP_E  = 3'd0;
+  localparam logic [2:0] OP_PI = 3'd1;
+  localparam logic [2:0] OP_G  = 3'd2;
+  localparam logic [2:0] OP_K  = 3'd3;
+  localparam logic [2:0] OP_W  = 3'd4;
+  localparam logic [2:0] OP_P  = 3'd5;
+
+  function automatic logic is_diagonal(input int entry);
+    int index;
+    index = 0;
+    for (int i = 0; i < N; i++) begin
+      for (int j = i; j < N; j++) begin
+        if (index == entry) begin
+          return i == j;
+        end
+        index++;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Clock gate
+  logic gclk;
+  logic busy;
+
+  icg u_icg (
+    .clk    (clk),
+    .en     (busy | rst | start),
+    .test_en(scan_en),
+    .gclk   (gclk)
+  );
+
+  assign updating = busy;
+
+  // Sequencer
+  logic               fetch;
+  logic [8:0]         fetch_fit;
+  logic               run;
+  logic [2:0]         op;
+  logic [LANES-1:0]   lane_valid;
+  logic [LANES-1:0]   lane_write;
+  logic               first;
+  logic [4*LANES-1:0] lane_row;
+  logic [4*LANES-1:0] lane_col;
+  logic [6*LANES-1:0] lane_entry;
+  logic [LANES-1:0]   lane_conj;
+  logic [3:0]         out_index;
+  logic               out_write;
+  logic               out_last;
+  logic               out_check;
+  logic               out_sat;
+  logic               sat_event;
+  logic               recip_sat;
+
+  upd_ctrl #(.MEM_TAPS(MEM_TAPS), .LANES(LANES)) u_ctrl (
+    .clk           (gclk),
+    .rst           (rst),
+    .start         (start),
+    .commit_pending(commit_pending),
+    .sat_event     (sat_event),
+    .recip_sat     (recip_sat),
+    .out_sat       (out_sat),
+    .out_check     (out_check),
+    .busy          (busy),
+    .fetch         (fetch),
+    .fetch_fit     (fetch_fit),
+    .run           (run),
+    .op            (op),
+    .lane_valid    (lane_valid),
+    .lane_write    (lane_write),
+    .first         (first),
+    .lane_row      (lane_row),
+    .lane_col      (lane_col),
+    .lane_entry    (lane_entry),
+    .lane_conj     (lane_conj),
+    .out_index     (out_index),
+    .out_write     (out_write),
+    .out_last      (out_last),
+    .done          (done),
+    .invalid       (invalid),
+    .cycles        (cycles)
+  );
+
+  assign mu_step_valid = done;
+
+  // Settings latched at the start
+  logic                  load;
+  logic [3:0]            k_shift;
+  logic [4*MEM_TAPS-1:0] delays;
+
+  assign load = start && !busy;
+
+  always_ff @(posedge gclk) begin
+    if (load) begin
+      k_shift <= cfg_k;
+      delays  <= active_delays;
+    end
+  end
+
+  // Samples and basis
+  logic [36*N-1:0]    u_flat;
+  logic signed [15:0] d_re;
+  logic signed [15:0] d_im;
+  logic               corr_valid;
+  logic signed [33:0] corr_value;
+  logic               energy_valid;
+  logic [31:0]        energy_value;
+  logic [1:0]         step;
+
+  upd_basis #(.MEM_TAPS(MEM_TAPS)) u_basis (
+    .clk         (gclk),
+    .rst         (rst),
+    .delays      (delays),
+    .fetch       (fetch),
+    .fetch_fit   (fetch_fit),
+    .rd_en       (rd_en),
+    .rd_stream   (rd_stream),
+    .rd_word     (rd_word),
+    .rd_data     (rd_data),
+    .run         (run),
+    .u_flat      (u_flat),
+    .d_re        (d_re),
+    .d_im        (d_im),
+    .corr_valid  (corr_valid),
+    .corr_value  (corr_value),
+    .energy_valid(energy_valid),
+    .energy_value(energy_value)
+  );
+
+  upd_correlator u_corr (
+    .clk         (gclk),
+    .clear       (load),
+    .corr_valid  (corr_valid),
+    .corr_value  (corr_value),
+    .energy_valid(energy_valid),
+    .energy_value(energy_value),
+    .step        (step)
+  );
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      mu_step <= 2'b00;
+    end else if (out_check) begin
+      mu_step <= step;
+    end
+  end
+
+  logic signed [NARROW-1:0] u_re [N];
+  logic signed [NARROW-1:0] u_im [N];
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      u_re[i] = u_flat[36*i +: 18];
+      u_im[i] = u_flat[36*i + 18 +: 18];
+    end
+  end
+
+  // Engine state
+  logic signed [WIDE-1:0]   w_re  [N];
+  logic signed [WIDE-1:0]   w_im  [N];
+  logic signed [WIDE-1:0]   pi_re [N];
+  logic signed [WIDE-1:0]   pi_im [N];
+  logic signed [NARROW-1:0] k_re  [N];
+  logic signed [NARROW-1:0] k_im  [N];
+  logic signed [WIDE-1:0]   p_re  [ENTRIES];
+  logic signed [WIDE-1:0]   p_im  [ENTRIES];
+  logic signed [WIDE-1:0]   e_re;
+  logic signed [WIDE-1:0]   e_im;
+  logic signed [RES-1:0]    gamma;
+  logic signed [NARROW-1:0] recip;
+
+  // Lanes
+  logic signed [ACC-1:0]  acc_re   [LANES];
+  logic signed [ACC-1:0]  acc_im   [LANES];
+  logic signed [RES-1:0]  res_re   [LANES];
+  logic signed [RES-1:0]  res_im   [LANES];
+  logic                   res_sat_re [LANES];
+  logic                   res_sat_im [LANES];
+  logic                   tag_write [LANES][4];
+  logic [TAG-2:0]         tag       [LANES][4];
+  logic signed [ACC-1:0]  other_re;
+  logic signed [ACC-1:0]  other_im;
+  logic signed [WIDE-1:0] lambda;
+
+  assign lambda = WIDE'(1 << 20) - (WIDE'(1 << 20) >>> k_shift);
+
+  always_comb begin
+    other_re = '0;
+    other_im = '0;
+    for (int l = 1; l < LANES; l++) begin
+      other_re = other_re + acc_re[l];
+      other_im = other_im + acc_im[l];
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [3:0]               row;
+    logic [3:0]               col;
+    logic [5:0]               entry;
+    logic signed [WIDE-1:0]   a_re;
+    logic signed [WIDE-1:0]   a_im;
+    logic signed [NARROW-1:0] b_re;
+    logic signed [NARROW-1:0] b_im;
+    logic signed [WIDE-1:0]   pre_re;
+    logic signed [WIDE-1:0]   pre_im;
+    logic                     conj_a;
+    logic                     conj_b;
+
+    assign row   = lane_row[4*l +: 4];
+    assign col   = lane_col[4*l +: 4];
+    assign entry = lane_entry[6*l +: 6];
+
+    // Operand select
+    always_comb begin
+      a_re   = '0;
+      a_im   = '0;
+      b_re   = u_re[col];
+      b_im   = u_im[col];
+      pre_re = '0;
+      pre_im = '0;
+      conj_a = 1'b0;
+      conj_b = 1'b0;
+      case (op)
+        OP_E: begin
+          a_re   = w_re[col];
+          a_im   = w_im[col];
+          pre_re = WIDE'(d_re);
+          pre_im = WIDE'(d_im);
+        end
+        OP_PI: begin
+          a_re   = p_re[entry];
+          a_im   = p_im[entry];
+          conj_a = lane_conj[l];
+          conj_b = 1'b1;
+        end
+        OP_G: begin
+          a_re   = pi_re[row];
+          a_im   = pi_im[row];
+          b_re   = u_re[row];
+          b_im   = u_im[row];
+          pre_re = lambda;
+        end
+        OP_K: begin
+          a_re = pi_re[row];
+          a_im = pi_im[row];
+          b_re = recip;
+          b_im = '0;
+        end
+        OP_W: begin
+          a_re   = e_re;
+          a_im   = e_im;
+          b_re   = k_re[row];
+          b_im   = k_im[row];
+          pre_re = w_re[row];
+          pre_im = w_im[row];
+        end
+        OP_P: begin
+          a_re   = pi_re[col];
+          a_im   = pi_im[col];
+          conj_a = 1'b1;
+          b_re   = k_re[row];
+          b_im   = k_im[row];
+          pre_re = p_re[entry];
+          pre_im = p_im[entry];
+        end
+        default: begin
+        end
+      endcase
+      if (!lane_valid[l]) begin
+        a_re = '0;
+        a_im = '0;
+      end
+    end
+
+    upd_cmac #(.WIDE(WIDE), .NARROW(NARROW), .ACC(ACC), .RES(RES)) u_cmac (
+      .clk       (gclk),
+      .cfg_k     (k_shift),
+      .in_op     (op),
+      .in_first  (first),
+      .in_conj_a (conj_a),
+      .in_conj_b (conj_b),
+      .in_a_re   (a_re),
+      .in_a_im   (a_im),
+      .in_b_re   (b_re),
+      .in_b_im   (b_im),
+      .in_pre_re (pre_re),
+      .in_pre_im (pre_im),
+      .other_re  (l == 0 ? other_re : ACC'(0)),
+      .other_im  (l == 0 ? other_im : ACC'(0)),
+      .acc_re    (acc_re[l]),
+      .acc_im    (acc_im[l]),
+      .res_re    (res_re[l]),
+      .res_im    (res_im[l]),
+      .res_sat_re(res_sat_re[l]),
+      .res_sat_im(res_sat_im[l])
+    );
+
+    // Destination of each result, four cycles behind the issue
+    always_ff @(posedge gclk) begin
+      if (rst) begin
+        tag_write[l][0] <= 1'b0;
+        tag_write[l][1] <= 1'b0;
+        tag_write[l][2] <= 1'b0;
+        tag_write[l][3] <= 1'b0;
+      end else begin
+        tag_write[l][0] <= lane_write[l];
+        tag_write[l][1] <= tag_write[l][0];
+        tag_write[l][2] <= tag_write[l][1];
+        tag_write[l][3] <= tag_write[l][2];
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      tag[l][0] <= {op, row, entry};
+      tag[l][1] <= tag[l][0];
+      tag[l][2] <= tag[l][1];
+      tag[l][3] <= tag[l][2];
+    end
+  end
+
+  // Result tags
+  logic       res_write [LANES];
+  logic [2:0] res_op    [LANES];
+  logic [3:0] res_row   [LANES];
+  logic [5:0] res_entry [LANES];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      res_write[l] = tag_write[l][3];
+      res_op[l]    = tag[l][3][TAG-2 -: 3];
+      res_row[l]   = tag[l][3][9:6];
+      res_entry[l] = tag[l][3][5:0];
+    end
+  end
+
+  // Saturation of any written result
+  always_comb begin
+    sat_event = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (res_write[l]) begin
+        if (res_op[l] == OP_G || (res_op[l] == OP_P && is_diagonal(int'(res_entry[l])))) begin
+          sat_event = sat_event || res_sat_re[l];
+        end else begin
+          sat_event = sat_event || res_sat_re[l] || res_sat_im[l];
+        end
+      end
+    end
+  end
+
+  // Start values and results
+  always_ff @(posedge gclk) begin
+    if (res_write[0] && res_op[0] == OP_E) begin
+      e_re <= WIDE'(res_re[0]);
+      e_im <= WIDE'(res_im[0]);
+    end
+    if (res_write[0] && res_op[0] == OP_G) begin
+      gamma <= res_re[0];
+    end
+  end
+
+  for (genvar i = 0; i < N; i++) begin : g_vector
+    localparam int L = i % LANES;
+
+    always_ff @(posedge gclk) begin
+      if (load) begin
+        w_re[i] <= WIDE'(signed'(active_coefs[28*i +: 14])) <<< 12;
+        w_im[i] <= WIDE'(signed'(active_coefs[28*i + 14 +: 14])) <<< 12;
+      end else if (res_write[L] && res_op[L] == OP_W && res_row[L] == 4'(i)) begin
+        w_re[i] <= WIDE'(res_re[L]);
+        w_im[i] <= WIDE'(res_im[L]);
+      end
+      if (res_write[L] && res_op[L] == OP_PI && res_row[L] == 4'(i)) begin
+        pi_re[i] <= WIDE'(res_re[L]);
+        pi_im[i] <= WIDE'(res_im[L]);
+      end
+      if (res_write[L] && res_op[L] == OP_K && res_row[L] == 4'(i)) begin
+        k_re[i] <= NARROW'(res_re[L]);
+        k_im[i] <= NARROW'(res_im[L]);
+      end
+    end
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    localparam int L = e % LANES;
+    localparam bit DIAGONAL = is_diagonal(e);
+
+    logic write;
+
+    assign write = res_write[L] && res_op[L] == OP_P && res_entry[L] == 6'(e);
+
+    always_ff @(posedge gclk) begin
+      if (load) begin
+        p_re[e] <= DIAGONAL ? WIDE'(1) <<< (12 + cfg_p0) : '0;
+      end else if (write) begin
+        p_re[e] <= WIDE'(res_re[L]);
+      end
+    end
+
+    if (DIAGONAL) begin : g_real
+      assign p_im[e] = '0;
+    end else begin : g_complex
+      logic signed [WIDE-1:0] im;
+
+      always_ff @(posedge gclk) begin
+        if (load) begin
+          im <= '0;
+        end else if (write) begin
+          im <= WIDE'(res_im[L]);
+        end
+      end
+
+      assign p_im[e] = im;
+    end
+  end
+
+  // Reciprocal of gamma
+  upd_recip u_recip (
+    .clk  (gclk),
+    .gamma(gamma),
+    .recip(recip),
+    .sat  (recip_sat)
+  );
+
+  // Rounding of the weights to the coefficient format
+  logic signed [WIDE-1:0] out_re;
+  logic signed [WIDE-1:0] out_im;
+  logic signed [15:0]     coef_re;
+  logic signed [15:0]     coef_im;
+  logic                   coef_sat;
+  logic [31:0]            word;
+
+  always_comb begin
+    out_re = '0;
+    out_im = '0;
+    for (int i = 0; i < N; i++) begin
+      if (out_index == 4'(i)) begin
+        out_re = w_re[i];
+        out_im = w_im[i];
+      end
+    end
+    coef_re  = 16'(((WIDE+1)'(out_re) + (WIDE+1)'(1 << 11)) >>> 12);
+    coef_im  = 16'(((WIDE+1)'(out_im) + (WIDE+1)'(1 << 11)) >>> 12);
+    coef_sat = 1'b0;
+    if (coef_re > 16'sd8191 || coef_re < -16'sd8192 || coef_im > 16'sd8191 || coef_im < -16'sd8192) begin
+      coef_sat = 1'b1;
+    end
+    word = {2'b00, coef_im[13:0], 2'b00, coef_re[13:0]};
+    if (out_index == 4'd15) begin
+      word = '0;
+      for (int m = 0; m < MEM_TAPS; m++) begin
+        word[8*m +: 4] = delays[4*m +: 4];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      bank_we    <= 1'b0;
+      commit_set <= 1'b0;
+      out_sat    <= 1'b0;
+    end else begin
+      bank_we    <= out_write;
+      commit_set <= out_last;
+      out_sat    <= out_check && coef_sat;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    bank_addr  <= out_index;
+    bank_wdata <= word;
+  end
+
+endmodule
