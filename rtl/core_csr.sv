@@ -290,21 +290,31 @@ module core_csr #(
   end
 
   // Feedback delay as D + MU/64, stepped by the engine with saturation at both ends
-  logic [16:0] delay_sum;
+  logic [15:0] delay_up;
+  logic [15:0] delay_down;
+  logic        delay_at_max;
+  logic        delay_at_zero;
+  logic        step_up;
+  logic        step_down;
   logic        delay_saturated;
-  logic [15:0] delay_stepped;
 
-  assign delay_sum       = {1'b0, fb_delay} + {{15{mu_step[1]}}, mu_step};
-  assign delay_saturated = mu_step_valid & delay_sum[16];
-  assign delay_stepped   = delay_sum[16] ? {16{~mu_step[1]}} : delay_sum[15:0];
+  assign delay_up        = fb_delay + 16'd1;
+  assign delay_down      = fb_delay - 16'd1;
+  assign delay_at_max    = &fb_delay;
+  assign delay_at_zero   = ~|fb_delay;
+  assign step_up         = mu_step_valid & ~mu_step[1] & mu_step[0];
+  assign step_down       = mu_step_valid & mu_step[1];
+  assign delay_saturated = (step_up & delay_at_max) | (step_down & delay_at_zero);
 
   always_ff @(posedge clk) begin
     if (rst)
       fb_delay <= 16'd0;
     else if (do_write & is_fb_delay)
       fb_delay <= {req_wdata[9:0], req_wdata[21:16]};
-    else if (mu_step_valid)
-      fb_delay <= delay_stepped;
+    else if (step_up & ~delay_at_max)
+      fb_delay <= delay_up;
+    else if (step_down & ~delay_at_zero)
+      fb_delay <= delay_down;
   end
 
   assign fb_delay_d  = fb_delay[15:6];
