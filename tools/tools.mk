@@ -1,0 +1,27 @@
+# The team's tools and their options, for the project's Makefile
+
+THREADS := 8
+
+# Synthesis: gatesyn, with tools/synth.tcl reading the SYNTH_* variables
+SYNTH_TOOL := gatesyn
+SYNTH_EFFORT := medium
+define synthesize
+	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_TOP="$(TOP)" SYNTH_LIBS="$(SLOW_LIBS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SOURCES="$(SOURCES)" SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_NETLIST=$(1) SYNTH_STAGES=$(dir $(1))stages \
+	$(SYNTH_TOOL) --run-record $(1).record.json tools/synth.tcl > $(1).log 2>&1 || (tail -30 $(1).log; false)
+endef
+
+# Place and route: laypnr, which runs the OpenROAD flow scripts and the project's OpenROAD Tcl
+PNR_TOOL := /usr/local/bin/laypnr
+PNR := $(PNR_TOOL) -exit -no_init -threads $(THREADS)
+ORFS_TOOL_VARIABLES := OPENROAD_EXE=$(PNR_TOOL)
+
+# Simulation: Poppy
+SIM_TOOL := poppy
+
+# Equivalence: eqcheck against a reference that gatesyn writes from the RTL
+EQUIV_TOOL := eqcheck
+define prove_equal
+	tools/equiv.sh $(1) $(2) $(3) $(4) "$(TOP)" "$(SLOW_LIBS)" "$(SOURCES)" $(THREADS)
+endef
