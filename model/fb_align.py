@@ -1,10 +1,10 @@
 """Bit-exact model of the feedback alignment (cubic Lagrange fractional advance in 1/64 steps)."""
 
 # Port sample r(n) with mu = 0 leaves on fb_data this many cycles later
-LATENCY = 10
+LATENCY = 9
 
 # The output in cycle k is computed with the cfg_mu value seen in cycle k - MU_LATENCY
-MU_LATENCY = 7
+MU_LATENCY = 6
 
 # Window offsets around x0, oldest first
 WINDOW = (-1, 0, 1, 2)
@@ -18,9 +18,13 @@ OUT_MAX = 32767
 # Every weight of lagrange_weights(mu) is over this denominator (2 * 64^3)
 WEIGHT_SCALE = 2 * MU_STEPS ** 3
 
-# Exact floor division by 3 of a 20-bit unsigned number: (n * RECIPROCAL) >> RECIPROCAL_SHIFT
-RECIPROCAL = 699051
-RECIPROCAL_SHIFT = 21
+# Exact floor division by 3 of an unsigned number below 2^19: (m * RECIPROCAL) >> RECIPROCAL_SHIFT
+RECIPROCAL = 174763
+RECIPROCAL_SHIFT = 19
+
+# Offsets that keep the divided number positive: x0 + X0_OFFSET, and X0_OFFSET / 16 * 3 * 2^15 in total
+X0_OFFSET = 2560
+QUOTIENT_OFFSET = X0_OFFSET * 16
 
 
 def to_signed(value, bits):
@@ -64,12 +68,13 @@ def farrow_steps(xm1, x0, x1, x2, mu):
     c3 = x2 - xm1 + 3 * x0 - 3 * x1
     u = 192 * d2 + mu * c3
     v = 4096 * c1 + mu * u
-    w = mu * v + 3 * x0 * (1 << 19) + 49152
+    x0_offset = 3 * (x0 + X0_OFFSET)
+    w = mu * v + x0_offset * (1 << 19) + 49152
     m = w >> 15
-    n = m + 3 * (1 << 18)
-    q = (n * RECIPROCAL) >> RECIPROCAL_SHIFT
-    out = saturate(q - (1 << 18))
-    return {"c1": c1, "d2": d2, "c3": c3, "u": u, "v": v, "w": w, "m": m, "n": n, "q": q, "out": out}
+    q = (m * RECIPROCAL) >> RECIPROCAL_SHIFT
+    out = saturate(q - QUOTIENT_OFFSET)
+    return {"c1": c1, "d2": d2, "c3": c3, "u": u, "v": v, "x0_offset": x0_offset, "w": w, "m": m, "q": q,
+            "out": out}
 
 
 def align(valid, data, mu):

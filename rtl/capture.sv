@@ -130,21 +130,22 @@ module capture (
   end
 
   // Word packing, sample k of a word in bits [32k+31:32k]
-  logic [31:0]  tx_sample;
+  logic [23:0]  tx_codes [4];
   logic [127:0] tx_word;
   logic [127:0] fb_word;
-
-  assign tx_sample = {pd_data[23:12], 4'h0, pd_data[11:0], 4'h0};
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     always_ff @(posedge gclk) begin
       if (tx_take && tx_count[1:0] == 2'(lane)) begin
-        tx_word[32*lane +: 32] <= tx_sample;
+        tx_codes[lane] <= pd_data;
       end
       if (fb_take && fb_count[1:0] == 2'(lane)) begin
         fb_word[32*lane +: 32] <= fb_data;
       end
     end
+
+    // Transmit codes are stored in Q0.15 like the feedback
+    assign tx_word[32*lane +: 32] = {tx_codes[lane][23:12], 4'h0, tx_codes[lane][11:0], 4'h0};
   end
 
   // Read requests, ordered against capture by state

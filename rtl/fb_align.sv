@@ -1,8 +1,8 @@
 // Feedback alignment of the observation receiver's samples.
 // The port samples are registered by the east edge and shift through a four-sample window, on which a cubic
 // Lagrange interpolator in Farrow form advances each rail by cfg_mu/64 of a sample. The Farrow branches are
-// evaluated in Horner order on exact integers, and the final division by 3 * 2^15 is a reciprocal multiply
-// that is exact over the whole range, so each output is the Lagrange value rounded half up to Q0.15.
+// evaluated in Horner order on exact integers, and the final division by 3 * 2^15 is a shift and a reciprocal
+// multiply that is exact over the whole range, so each output is the Lagrange value rounded half up to Q0.15.
 module fb_align (
   input  logic        clk,
   input  logic        rst,
@@ -13,7 +13,7 @@ module fb_align (
   output logic [31:0] fb_data
 );
 
-  localparam int STAGES = 7;
+  localparam int STAGES = 6;
 
   // Port register and window
   logic        in_valid;
@@ -94,7 +94,7 @@ module fb_align (
     logic signed [15:0] c1_b;
     logic signed [11:0] x0_b;
     logic signed [27:0] v_c;
-    logic signed [13:0] x0_times3_c;
+    logic        [13:0] x0_offset_c;
 
     assign mu_b_signed = $signed({1'b0, mu_a});
     assign mu_c_signed = $signed({1'b0, mu_b});
@@ -108,54 +108,39 @@ module fb_align (
 
     always_ff @(posedge clk) begin
       v_c         <= 28'sd4096 * c1_b + mu_c_signed * u_b;
-      x0_times3_c <= 14'sd3 * x0_b;
+      x0_offset_c <= 14'(16'sd3 * (16'(x0_b) + 16'sd2560));
     end
 
-    // Three times the weighted sum, plus the rounding half of 3 * 2^14, in units of 2^-15 of an output LSB
-    logic signed [32:0] w;
-    logic signed [17:0] m_d;
+    // Three times the weighted sum in units of 2^-15 of an output LSB, plus the rounding half and an offset
+    // of 3 * 40960 output LSBs that keeps it positive. The offset rides on x0 as 3 * 2560 * 2^19.
+    logic signed [33:0] w;
+    logic        [17:0] m_d;
 
-    assign w = mu_d_signed * v_c + $signed({x0_times3_c, 19'h0c000});
+    assign w = mu_d_signed * v_c + $signed({1'b0, x0_offset_c, 19'h0c000});
 
     always_ff @(posedge clk) begin
       m_d <= w[32:15];
     end
 
-    // Exact floor(m / 3) as floor(n * 699051 / 2^21) with n = m + 3 * 2^18, split after the factor 5
-    logic [19:0] n;
-    logic [19:0] n_e;
-    logic [22:0] n_times5_e;
-    logic [40:0] product;
-    logic [18:0] q_f;
+    // Exact floor(m / 3) for m below 2^19
+    logic [35:0] product;
+    logic [16:0] q_e;
 
-    assign n = {1'b1, ~m_d[17], m_d[17], m_d[16:0]};
+    assign product = m_d * 18'd174763;
 
     always_ff @(posedge clk) begin
-      n_e        <= n;
-      n_times5_e <= {3'b000, n} + {1'b0, n, 2'b00};
+      q_e <= product[35:19];
     end
 
-    // 699051 = 5 * (2^17 + 2^13 + 2^9 + 2^5 + 2) + 1
-    assign product = {1'b0, n_times5_e, 17'h0} + {5'h0, n_times5_e, 13'h0} + {9'h0, n_times5_e, 9'h0}
-                   + {13'h0, n_times5_e, 5'h0} + {17'h0, n_times5_e, 1'b0} + {21'h0, n_e};
+    // floor(m / 3) less the offset 40960, saturated to Q0.15
+    logic signed [17:0] delta;
+
+    assign delta = $signed({1'b0, q_e}) - 18'sd40960;
 
     always_ff @(posedge clk) begin
-      q_f <= product[39:21];
-    end
-
-    // floor(m / 3) is q - 2^18, then saturate to Q0.15
-    logic signed [18:0] delta;
-    logic               over;
-    logic               under;
-
-    assign delta = $signed({~q_f[18], q_f[17:0]});
-    assign over  = delta > 19'sd32767;
-    assign under = delta < -19'sd32768;
-
-    always_ff @(posedge clk) begin
-      if (over) begin
+      if (delta > 18'sd32767) begin
         fb_data[16*rail +: 16] <= 16'h7fff;
-      end else if (under) begin
+      end else if (delta < -18'sd32768) begin
         fb_data[16*rail +: 16] <= 16'h8000;
       end else begin
         fb_data[16*rail +: 16] <= delta[15:0];
