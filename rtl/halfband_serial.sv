@@ -1,8 +1,8 @@
 // Halfband interpolator by two with one shift-and-add datapath time-shared over the input period.
-// Each cycle after in_stb takes one nonzero CSD digit of the odd-phase coefficients: it adds a symmetric
-// pair of history samples and accumulates the sum, shifted and signed by the digit. I runs first and Q
-// second, and the interpolated sample goes out when Q is rounded, followed half a period later by the
-// center sample. STAGE 1 uses an 11-tap set, the later stages a 7-tap set.
+// Each cycle after in_stb takes one nonzero CSD digit of the odd-phase coefficients, adding the symmetric
+// pair of history samples that the digit multiplies and accumulating the sum shifted and signed by it. I
+// runs first and Q second, and the interpolated sample goes out when Q is rounded, followed half a period
+// later by the center sample. STAGE 1 uses an 11-tap set and the later stages a 7-tap set.
 module halfband_serial #(
   parameter int IN_PERIOD = 64,
   parameter int STAGE     = 1
@@ -91,7 +91,6 @@ module halfband_serial #(
   logic                 load_interp;
   logic                 load_center;
 
-  // The first center slot after reset would belong to an input whose interpolated sample never went out
   assign load_interp = live & (cnt == CW'(ROUND_Q));
   assign load_center = paired & (cnt == CW'(CENTER_CNT));
 
@@ -99,7 +98,6 @@ module halfband_serial #(
     if (rst) begin
       cnt      <= '0;
       live     <= 1'b0;
-      paired   <= 1'b0;
       tag_hist <= '0;
       out_stb  <= 1'b0;
       out_tag  <= 1'b0;
@@ -111,7 +109,6 @@ module halfband_serial #(
         tag_hist <= {tag_hist[TAG_DEPTH-2:0], in_tag};
       end
       if (load_interp) begin
-        paired  <= 1'b1;
         out_tag <= tag_hist[HALF];
       end
       if (load_center) begin
@@ -120,8 +117,23 @@ module halfband_serial #(
     end
   end
 
-  // Clock gates: the history loads on every edge of its own gate, which opens only for in_stb, and the
-  // digit pipeline runs from in_stb to the interpolated result and again for the center load
+  generate
+    if (CENTER_AT >= IN_PERIOD) begin : g_wrap
+      // The first center slot after reset comes before any interpolated sample, so it is skipped
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          paired <= 1'b0;
+        end else if (load_interp) begin
+          paired <= 1'b1;
+        end
+      end
+    end else begin : g_nowrap
+      assign paired = live;
+    end
+  endgenerate
+
+  // The history loads on every edge of its own gate, which opens only for in_stb. The digit pipeline runs
+  // from in_stb to the interpolated result and again for the center load.
   logic hist_clk;
   logic gclk;
   logic active;

@@ -19,9 +19,10 @@ module rrc_interp (
   localparam int FRACTION = 10;
   localparam int ACC_W    = 23;
 
-  // Window cycles: tap k of I is read at k, of Q at 16 + k; results round at 11 and 27
-  localparam logic [5:0] ROUND_I  = 6'd11;
-  localparam logic [5:0] ROUND_Q  = 6'd27;
+  // Tap k of I is read in window cycle k and tap k of Q in cycle 16 + k. The accumulator restarts two
+  // cycles after a component's first read, and the sums round in cycles 11 and 27.
+  localparam logic [5:0] ROUND_I   = 6'd11;
+  localparam logic [5:0] ROUND_Q   = 6'd27;
   localparam logic [3:0] ACC_FIRST = 4'd2;
 
   localparam logic signed [11:0] TAPS [33] = '{
@@ -85,8 +86,8 @@ module rrc_interp (
     end
   end
 
-  // Clock gates: the history loads on every edge of its own gate, which opens only for in_stb, and the
-  // multiply-accumulate pipeline runs for the first 28 cycles of each window
+  // The history loads on every edge of its own gate, which opens only for in_stb. The multiply-accumulate
+  // pipeline runs for the first 28 cycles of each window.
   logic hist_clk;
   logic gclk;
 

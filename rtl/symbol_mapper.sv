@@ -1,6 +1,6 @@
-// Symbol mapper: unpacks bytes into Gray-coded QPSK or 16-QAM symbols and frames packets.
-// A free-running 256-cycle phase counter times one symbol slot a period (phase 1, strobe at phase 2). A
-// packet's first byte is taken only at phase 0 while idle, so the chain delay from that handshake is
+// Symbol mapper that unpacks bytes into Gray-coded QPSK or 16-QAM symbols and frames the packets.
+// A free-running 256-cycle phase counter times one symbol slot a period (phase 1, strobe at phase 2), and
+// a packet's first byte is taken only at phase 0 while idle, so the chain delay from that handshake is
 // fixed. A holding register takes the next byte while the current one is sent. After the last byte come
 // tagged tail symbols and untagged gap symbols, and the post-reset flush is a gap of 16 symbols.
 module symbol_mapper (
