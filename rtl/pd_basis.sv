@@ -15,6 +15,27 @@ module pd_basis (
   output logic [15:0] b5_q
 );
 
+  // Bits that the rows of a sum can set: products of A_WIDTH-bit multiplicands, then the constant row
+  function automatic logic [1023:0] live_rows(int products, int rows_each, int a_width, int width);
+    logic [1023:0] live;
+    live = '0;
+    for (int p = 0; p < products; p++) begin
+      for (int j = 0; j < rows_each; j++) begin
+        for (int i = 0; i < a_width && i + j < width; i++) begin
+          live[(p*rows_each+j)*width+i+j] = 1'b1;
+        end
+      end
+    end
+    for (int i = 0; i < width; i++) begin
+      live[products*rows_each*width+i] = 1'b1;
+    end
+    return live;
+  endfunction
+
+  localparam logic [1023:0] POWER_LIVE = live_rows(2, 12, 12, 24);
+  localparam logic [1023:0] FOURTH_LIVE = live_rows(1, 16, 16, 31);
+  localparam logic [1023:0] PRODUCT_LIVE = live_rows(1, 12, 16, 27);
+
   // Squared magnitude, Q2.14 unsigned, cycles 1 and 2
   logic [23:0] power_rows [25];
   logic [23:0] power_correction_i;
@@ -40,7 +61,7 @@ module pd_basis (
 
   assign power_rows[24] = power_correction_i + power_correction_q + 24'(1 << 7);
 
-  pd_sum #(.WIDTH(24), .ROWS(25), .SEGMENTS(2)) u_power (
+  pd_sum #(.WIDTH(24), .ROWS(25), .SEGMENTS(2), .LIVE(POWER_LIVE[25*24-1:0])) u_power (
     .clk (clk),
     .rows(power_rows),
     .sum (power_sum)
@@ -71,7 +92,7 @@ module pd_basis (
 
   assign fourth_rows[16] = fourth_correction + 31'(1 << 14);
 
-  pd_sum #(.WIDTH(31), .ROWS(17), .SEGMENTS(2)) u_fourth_sum (
+  pd_sum #(.WIDTH(31), .ROWS(17), .SEGMENTS(2), .LIVE(FOURTH_LIVE[17*31-1:0])) u_fourth_sum (
     .clk (clk),
     .rows(fourth_rows),
     .sum (fourth_sum)
@@ -104,13 +125,13 @@ module pd_basis (
   assign cube_rows_i[12] = cube_correction_i + 27'(1 << 10);
   assign cube_rows_q[12] = cube_correction_q + 27'(1 << 10);
 
-  pd_sum #(.WIDTH(27), .ROWS(13), .SEGMENTS(2)) u_cube_sum_i (
+  pd_sum #(.WIDTH(27), .ROWS(13), .SEGMENTS(2), .LIVE(PRODUCT_LIVE[13*27-1:0])) u_cube_sum_i (
     .clk (clk),
     .rows(cube_rows_i),
     .sum (cube_sum_i)
   );
 
-  pd_sum #(.WIDTH(27), .ROWS(13), .SEGMENTS(2)) u_cube_sum_q (
+  pd_sum #(.WIDTH(27), .ROWS(13), .SEGMENTS(2), .LIVE(PRODUCT_LIVE[13*27-1:0])) u_cube_sum_q (
     .clk (clk),
     .rows(cube_rows_q),
     .sum (cube_sum_q)
@@ -149,13 +170,13 @@ module pd_basis (
   assign fifth_rows_i[12] = fifth_correction_i + 27'(1 << 10);
   assign fifth_rows_q[12] = fifth_correction_q + 27'(1 << 10);
 
-  pd_sum #(.WIDTH(27), .ROWS(13), .SEGMENTS(2)) u_fifth_sum_i (
+  pd_sum #(.WIDTH(27), .ROWS(13), .SEGMENTS(2), .LIVE(PRODUCT_LIVE[13*27-1:0])) u_fifth_sum_i (
     .clk (clk),
     .rows(fifth_rows_i),
     .sum (fifth_sum_i)
   );
 
-  pd_sum #(.WIDTH(27), .ROWS(13), .SEGMENTS(2)) u_fifth_sum_q (
+  pd_sum #(.WIDTH(27), .ROWS(13), .SEGMENTS(2), .LIVE(PRODUCT_LIVE[13*27-1:0])) u_fifth_sum_q (
     .clk (clk),
     .rows(fifth_rows_q),
     .sum (fifth_sum_q)

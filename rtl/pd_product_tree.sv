@@ -24,6 +24,31 @@ module pd_product_tree #(
   localparam int PAIR_ROWS = 14 + COEF_B_WIDTH;
   localparam int ROWS = PRODUCTS * PAIR_ROWS + 1;
 
+  // Bits that a row can set: each partial-product row covers the width of its basis component
+  function automatic logic [ROWS*WIDTH-1:0] live_rows();
+    logic [ROWS*WIDTH-1:0] live;
+    int                    order;
+    int                    span;
+    int                    shift;
+    int                    place;
+    live = (ROWS*WIDTH)'(0);
+    for (int t = 0; t < PRODUCTS; t++) begin
+      order = t % 3;
+      span = order == 0 ? 12 : 16;
+      shift = order == 0 ? 3 : order - 1;
+      for (int j = 0; j < PAIR_ROWS; j++) begin
+        for (int i = 0; i < span; i++) begin
+          place = (j < 14 ? j : j - 14) + shift + i;
+          if (place < WIDTH) begin
+            live[(t*PAIR_ROWS+j)*WIDTH+place] = 1'b1;
+          end
+        end
+      end
+    end
+    live[(ROWS-1)*WIDTH +: WIDTH] = '1;
+    return live;
+  endfunction
+
   logic [WIDTH-1:0] rows [ROWS];
   logic [WIDTH-1:0] correction [2*PRODUCTS];
   logic [WIDTH-1:0] correction_total [2*PRODUCTS+1];
@@ -79,7 +104,7 @@ module pd_product_tree #(
   // Reduction and adder
   logic [WIDTH-1:0] total;
 
-  pd_sum #(.WIDTH(WIDTH), .ROWS(ROWS), .SEGMENTS(3), .FINAL_REGISTER(1'b1)) u_sum (
+  pd_sum #(.WIDTH(WIDTH), .ROWS(ROWS), .SEGMENTS(3), .FINAL_REGISTER(1'b1), .LIVE(live_rows())) u_sum (
     .clk (clk),
     .rows(rows),
     .sum (total)

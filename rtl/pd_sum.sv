@@ -1,13 +1,15 @@
 // Pipelined carry-save sum of many rows.
-// Rows are reduced by levels of 3:2 compressors, each level taking three rows to two, until two rows remain,
-// which a carry-propagate adder joins. The levels are cut into SEGMENTS register stages. The last stage gets
-// three levels, or two when it also holds the adder (no FINAL_REGISTER), and the earlier ones share the
-// rest, the first getting any extra level. The sum is combinational and wraps modulo 2^WIDTH.
+// Levels of 3:2 compressors take the rows down to two, which a carry-propagate adder joins, and the sum wraps
+// modulo 2^WIDTH. The levels are cut into SEGMENTS register stages. The last gets three levels, or two when it
+// also holds the adder, and the earlier ones share the rest, the first taking any extra level. LIVE marks the
+// input bits that can be non-zero (row r in bits [r*WIDTH +: WIDTH]), and a register stage holds only the bits
+// that can still be non-zero there, counting every bit of a constant row as live.
 module pd_sum #(
-  parameter int WIDTH          = 33,
-  parameter int ROWS           = 16,
-  parameter int SEGMENTS       = 2,
-  parameter bit FINAL_REGISTER = 1'b0
+  parameter int                    WIDTH          = 33,
+  parameter int                    ROWS           = 16,
+  parameter int                    SEGMENTS       = 2,
+  parameter bit                    FINAL_REGISTER = 1'b0,
+  parameter logic [ROWS*WIDTH-1:0] LIVE           = '1
 ) (
   input  logic             clk,
   input  logic [WIDTH-1:0] rows [ROWS],
@@ -69,6 +71,40 @@ module pd_sum #(
     return found;
   endfunction
 
+  // Bits that can be non-zero after some levels: a sum bit where any input can be, a carry where two can
+  function automatic logic [ROWS*WIDTH-1:0] live_after(int levels);
+    logic [ROWS*WIDTH-1:0] current;
+    logic [ROWS*WIDTH-1:0] next;
+    logic                  x;
+    logic                  y;
+    logic                  z;
+    int                    count;
+    int                    groups;
+    current = LIVE;
+    count = ROWS;
+    for (int l = 0; l < levels; l++) begin
+      next = (ROWS*WIDTH)'(0);
+      groups = count / 3;
+      for (int g = 0; g < groups; g++) begin
+        for (int b = 0; b < WIDTH; b++) begin
+          x = current[3*g*WIDTH+b];
+          y = current[(3*g+1)*WIDTH+b];
+          z = current[(3*g+2)*WIDTH+b];
+          next[2*g*WIDTH+b] = x | y | z;
+          if (b + 1 < WIDTH) begin
+            next[(2*g+1)*WIDTH+b+1] = (x & y) | (x & z) | (y & z);
+          end
+        end
+      end
+      for (int r = 0; r < count % 3; r++) begin
+        next[(2*groups+r)*WIDTH +: WIDTH] = current[(3*groups+r)*WIDTH +: WIDTH];
+      end
+      current = next;
+      count = count - groups;
+    end
+    return current;
+  endfunction
+
   for (genvar l = 0; l <= LEVELS; l++) begin : g_level
     localparam int COUNT = rows_after(l);
     logic [WIDTH-1:0] result  [COUNT];
@@ -100,8 +136,22 @@ module pd_sum #(
     end
 
     if (registered(l)) begin : g_register
-      always_ff @(posedge clk) begin
-        operand <= result;
+      localparam logic [ROWS*WIDTH-1:0] HELD = live_after(l);
+
+      for (genvar r = 0; r < COUNT; r++) begin : g_row
+        for (genvar b = 0; b < WIDTH; b++) begin : g_bit
+          if (HELD[r*WIDTH+b]) begin : g_flop
+            logic held;
+
+            always_ff @(posedge clk) begin
+              held <= result[r][b];
+            end
+
+            assign operand[r][b] = held;
+          end else begin : g_zero
+            assign operand[r][b] = 1'b0;
+          end
+        end
       end
     end else begin : g_wire
       assign operand = result;
