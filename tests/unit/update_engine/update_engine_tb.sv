@@ -168,43 +168,49 @@ module update_engine_tb;
     expect_writes  = int'(vectors[CAPTURE + 3][39:32]);
     // Stimulus changes on the falling edge, away from the gated clock's rising edge
     repeat (4) @(negedge clk);
-    rst <= 1'b0;
+    rst = 1'b0;
     repeat (3) @(negedge clk);
     if (updating || done) begin
       $display("BENCH FAIL busy after reset");
       errors++;
     end
-    start          <= 1'b1;
-    commit_pending <= hold != 0;
-    @(negedge clk);
-    start <= 1'b0;
-    fork
-      begin
-        while (finished < 0) begin
-          @(negedge clk);
-          if (hold != 0 && now - started >= int'(hold)) begin
-            commit_pending <= 1'b0;
+    // Two updates in a row, so that no state leaks from one into the next
+    for (int pass = 0; pass < 2; pass++) begin
+      writes         = 0;
+      finished       = -1;
+      start          = 1'b1;
+      commit_pending = hold != 0;
+      @(negedge clk);
+      start = 1'b0;
+      fork
+        begin
+          while (finished < 0) begin
+            @(negedge clk);
+            if (hold != 0 && now - started >= int'(hold)) begin
+              commit_pending = 1'b0;
+            end
           end
         end
+        begin
+          repeat (WATCHDOG) @(posedge clk);
+          $display("BENCH FAIL watchdog");
+          $finish;
+        end
+      join_any
+      disable fork;
+      repeat (3) @(negedge clk);
+      if (updating) begin
+        $display("BENCH FAIL still updating after done");
+        errors++;
       end
-      begin
-        repeat (WATCHDOG) @(posedge clk);
-        $display("BENCH FAIL watchdog");
-        $finish;
+      if (writes != expect_writes) begin
+        $display("BENCH FAIL %0d writes, expected %0d", writes, expect_writes);
+        errors++;
       end
-    join_any
-    repeat (3) @(negedge clk);
-    if (updating) begin
-      $display("BENCH FAIL still updating after done");
-      errors++;
-    end
-    if (writes != expect_writes) begin
-      $display("BENCH FAIL %0d writes, expected %0d", writes, expect_writes);
-      errors++;
-    end
-    if (cycles != expect_cycles || finished - started != int'(expect_cycles)) begin
-      $display("BENCH FAIL cycles %0d, measured %0d, expected %0d", cycles, finished - started, expect_cycles);
-      errors++;
+      if (cycles != expect_cycles || finished - started != int'(expect_cycles)) begin
+        $display("BENCH FAIL cycles %0d, measured %0d, expected %0d", cycles, finished - started, expect_cycles);
+        errors++;
+      end
     end
     $display("FIGURE update_cycles %0d", cycles);
     if (errors == 0) begin

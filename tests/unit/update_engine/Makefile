@@ -1,0 +1,31 @@
+# Unit bench of the update engine under Verilator
+VERILATOR ?= verilator
+PYTHON    ?= python3
+JOBS      ?= 2
+ROOT      := $(abspath ../../..)
+BUILD     ?= $(ROOT)/build/unit/update_engine
+
+SOURCES := $(ROOT)/tests/unit/update_engine/update_engine_tb.sv \
+           $(ROOT)/tests/unit/update_engine/icg.sv \
+           $(ROOT)/rtl/update_engine.sv \
+           $(wildcard $(ROOT)/rtl/upd_*.sv)
+
+BENCHES := $(foreach m,1 2 3,$(BUILD)/m$(m)/Vupdate_engine_tb)
+
+.PHONY: test benches cases clean
+
+test: benches
+	$(PYTHON) run.py --build $(BUILD)
+
+benches: $(BENCHES)
+
+$(BUILD)/m%/Vupdate_engine_tb: $(SOURCES)
+	mkdir -p $(BUILD)/m$*
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-WIDTH -GMEM_TAPS=$* --top-module update_engine_tb \
+	  -j $(JOBS) -Mdir $(BUILD)/m$* $(SOURCES)
+
+cases:
+	$(PYTHON) make_cases.py
+
+clean:
+	rm -rf $(BUILD)
