@@ -1,8 +1,10 @@
 """Writes the fb_align and capture unit vectors in this folder from the reference models."""
 
+import math
 import pathlib
 import random
 import sys
+from fractions import Fraction
 
 HERE = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parents[2] / "model"))
@@ -56,9 +58,36 @@ def fb_stream(rng):
     return valid, data, mu
 
 
+def lagrange_code(window, step):
+    """The rational Lagrange value at x0 + step/64 in Q0.15, rounded half up and saturated."""
+    t = Fraction(step, fb_align.MU_STEPS)
+    value = Fraction(0)
+    for j, sample in zip(fb_align.WINDOW, window):
+        weight = Fraction(1)
+        for k in fb_align.WINDOW:
+            if k != j:
+                weight *= (t - k) / (j - k)
+        value += weight * sample
+    return fb_align.saturate(math.floor(16 * value + Fraction(1, 2)))
+
+
+def check_farrow(windows, rng):
+    """The weight form, the pipeline's integers and the rational value agree, over the vectors and every corner."""
+    corners = [tuple((-2048, 2047)[(n >> b) & 1] for b in range(4)) for n in range(16)]
+    cases = list(windows) + [(corner, rng.randrange(fb_align.MU_STEPS)) for corner in corners * 8]
+    for window, step in cases:
+        code = fb_align.interpolate(*window, step)
+        assert code == fb_align.farrow_steps(*window, step)["out"] == lagrange_code(window, step), (window, step)
+
+
 def fb_vectors(rng):
     valid, data, mu = fb_stream(rng)
     out_valid, out_data = fb_align.align(valid, data, mu)
+    windows = []
+    for n in range(1, len(data) - 2):
+        for rail in (0, 1):
+            windows.append((tuple(fb_align.unpack(data[n + k])[rail] for k in fb_align.WINDOW), mu[n]))
+    check_farrow(windows, random.Random(7))
     stim = [f"1{0:08x}" for _ in range(RESET_CYCLES)]
     expect = [f"0{0:09x}" for _ in range(RESET_CYCLES)]
     for v, d, m, ov, od in zip(valid, data, mu, out_valid, out_data):
