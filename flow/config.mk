@@ -1,0 +1,45 @@
+# titmouse_dpd on OpenROAD-flow-scripts, asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = titmouse_dpd
+export DESIGN_NICKNAME = titmouse_dpd
+
+# Synthesis
+# The netlist comes from the project's own synthesis step (make synth); the flow only reads it.
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/synth/titmouse_dpd.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT RVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Floorplan
+# The outline is derived from the first synthesized netlist by scripts/outline.py; once frozen it is
+# committed as flow/outline.mk, which then wins over the derived one.
+ifneq ($(wildcard $(PROJECT_DIR)/flow/outline.mk),)
+include $(PROJECT_DIR)/flow/outline.mk
+else
+include $(PROJECT_DIR)/build/flow/outline.mk
+endif
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Power grid
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
