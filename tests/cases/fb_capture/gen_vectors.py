@@ -22,6 +22,11 @@ def write(name, lines):
 
 # fb_align: stimulus {rst, rf_rx_valid, cfg_mu[5:0], rf_rx_data[23:0]}, expected {check, fb_valid, fb_data}
 
+RAMP_START = -1000
+RAMP_SLOPE = 32
+RAMP_STEPS = (0, 1, 16, 32, 48, 63)
+
+
 def fb_stream(rng):
     valid, data, mu = [], [], []
 
@@ -50,6 +55,9 @@ def fb_stream(rng):
     # A new step in every cycle checks that each sample keeps its own
     for _ in range(400):
         add(uniform(1), rng.randrange(fb_align.MU_STEPS), gaps=0.05)
+    # On a ramp a larger step must give a later sample (the advance, not a delay)
+    for step in RAMP_STEPS:
+        add([(RAMP_START + RAMP_SLOPE * n, -RAMP_START - RAMP_SLOPE * n) for n in range(12)], step)
     add(uniform(24), 63)
     for _ in range(fb_align.LATENCY + 4):
         valid.append(False)
@@ -78,6 +86,11 @@ def check_farrow(windows, rng):
     for window, step in cases:
         code = fb_align.interpolate(*window, step)
         assert code == fb_align.farrow_steps(*window, step)["out"] == lagrange_code(window, step), (window, step)
+    for step in RAMP_STEPS:
+        for sign in (1, -1):
+            window = tuple(sign * (RAMP_START + RAMP_SLOPE * (n + 1)) for n in fb_align.WINDOW)
+            later = 16 * window[1] + sign * 16 * RAMP_SLOPE * step // fb_align.MU_STEPS
+            assert fb_align.interpolate(*window, step) == later, (window, step)
 
 
 def fb_vectors(rng):
