@@ -88,14 +88,17 @@ module core_csr #(
   logic        fw_commit;
 
   // Live state as firmware sees it
+  logic update_due;
   logic busy_capturing;
   logic busy_updating;
   logic busy_commit;
 
-  // The engine starts one cycle after upd_start and the commit flag rises one cycle after commit_set, so
-  // those cycles count as updating and as commit pending to leave no gap for a refused request.
+  // capturing falls as cap_done rises, the engine starts two cycles later and the commit flag rises one
+  // cycle after commit_set. Those cycles count as updating and as commit pending, so that no refused
+  // request slips into the gap.
+  assign update_due     = cap_done & update_armed;
   assign busy_capturing = capturing;
-  assign busy_updating  = updating | upd_start;
+  assign busy_updating  = updating | upd_start | update_due;
   assign busy_commit    = commit_pending | commit_set;
 
   // Request latch
@@ -253,7 +256,7 @@ module core_csr #(
       cap_start <= start_capture;
       if (start_capture)
         update_armed <= req_wdata[1];
-      upd_start <= cap_done & ~cap_abort & update_armed;
+      upd_start <= update_due;
     end
   end
 

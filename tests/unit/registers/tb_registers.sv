@@ -277,10 +277,12 @@ module tb_registers;
   assign swap_done = swap_done_q;
   assign bank_rdata = bank_sel ? active[bank_raddr] : staged[bank_raddr];
 
-  // Capture stub with the two-cycle read port
+  // Capture stub with the two-cycle read port, where capturing falls as cap_done or cap_abort rises
   logic         capturing_q;
-  logic         cap_done_q = 1'b0;
-  logic         cap_abort_q = 1'b0;
+  logic         cap_done_q;
+  logic         cap_abort_q;
+  logic         finish_done = 1'b0;
+  logic         finish_abort = 1'b0;
   logic         read_stage1;
   logic         read_stage2;
   logic [127:0] read_word;
@@ -300,14 +302,18 @@ module tb_registers;
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       capturing_q <= 1'b0;
+      cap_done_q  <= 1'b0;
+      cap_abort_q <= 1'b0;
       read_stage1 <= 1'b0;
       read_stage2 <= 1'b0;
     end else begin
+      cap_done_q  <= finish_done & capturing_q;
+      cap_abort_q <= finish_abort & capturing_q;
       if (set_state)
         capturing_q <= set_capturing;
-      else if (cap_start)
+      else if (cap_start & ~capturing_q)
         capturing_q <= 1'b1;
-      else if (cap_done_q | cap_abort_q)
+      else if (finish_done | finish_abort)
         capturing_q <= 1'b0;
       read_stage1 <= fw_rd_en;
       read_stage2 <= read_stage1;
@@ -385,12 +391,15 @@ module tb_registers;
   // Cycle at which each request executed in the core domain
   int execute_cycle = 0;
   int engine_final_cycle = 0;
+  int capture_done_cycle = 0;
 
   always @(posedge core_clk) begin
     if (u_csr.state == 3'd1)
       execute_cycle <= core_cycle;
     if (upd_commit_set_q)
       engine_final_cycle <= core_cycle;
+    if (cap_done_q)
+      capture_done_cycle <= core_cycle;
   end
 
   // Ready outputs never rise in reset
@@ -546,12 +555,12 @@ module tb_registers;
   task automatic end_capture(input bit aborted);
     @(posedge core_clk);
     if (aborted)
-      cap_abort_q <= 1'b1;
+      finish_abort <= 1'b1;
     else
-      cap_done_q <= 1'b1;
+      finish_done <= 1'b1;
     @(posedge core_clk);
-    cap_abort_q <= 1'b0;
-    cap_done_q <= 1'b0;
+    finish_abort <= 1'b0;
+    finish_done <= 1'b0;
     repeat (3) @(posedge core_clk);
   endtask
 
@@ -1005,6 +1014,45 @@ module tb_registers;
       check(offsets_seen.exists(offset), $sformatf("final write at offset %0d from execute was covered", offset));
   endtask
 
+  // Requests that an update refuses, meeting the end of the capture that starts it
+  task automatic test_capture_end_meets_firmware;
+    logic [1:0] resp;
+    logic [31:0] data;
+    int offsets_seen [int];
+    int starts;
+    for (int kind = 0; kind < 3; kind++) begin
+      offsets_seen.delete();
+      for (int lead = 0; lead < 12; lead++) begin
+        reset_core();
+        expect_write(CONTROL, 32'h0000_0003, OKAY);
+        starts = cap_starts;
+        fork
+          begin
+            repeat (lead) @(posedge core_clk);
+            end_capture(1'b0);
+          end
+          begin
+            repeat (3) @(posedge core_clk);
+            case (kind)
+              0: axi_write(CONTROL, 32'h0000_0001, resp);
+              1: axi_write(FB_DELAY, 32'h0000_0001, resp);
+              default: axi_read(CAPTURE_DATA, data, resp);
+            endcase
+          end
+        join
+        check(resp == SLVERR, $sformatf("request kind %0d near the end of capture (lead %0d)", kind, lead));
+        check(cap_starts == starts, "no second capture started");
+        offsets_seen[capture_done_cycle - execute_cycle] = 1;
+        repeat (4) @(posedge core_clk);
+        check(updating, "update runs after the capture");
+        end_update(1'b1, 2'b00, 16'd1, 32'h0);
+        expect_read(FB_DELAY, 32'h0);
+      end
+      for (int offset = -2; offset <= 1; offset++)
+        check(offsets_seen.exists(offset), $sformatf("cap_done at offset %0d from execute was covered", offset));
+    end
+  endtask
+
   // A core reset in each cycle of a core-side access
   task automatic test_core_reset_sweep;
     logic [1:0]  resp;
@@ -1263,6 +1311,8 @@ module tb_registers;
     test_channels();
     $display("engine meets firmware");
     test_engine_meets_firmware();
+    $display("capture end meets firmware");
+    test_capture_end_meets_firmware();
     $display("core reset sweep");
     test_core_reset_sweep();
     $display("core reset window");
