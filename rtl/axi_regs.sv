@@ -51,7 +51,7 @@ module axi_regs #(
   localparam int RLS_K_MAX   = 15;
   localparam int RLS_P0_MIN  = 0;
   localparam int RLS_P0_MAX  = 9;
-  localparam logic [3:0] RLS_K_RESET  = 4'd8;
+  localparam logic [3:0] RLS_K_RESET  = 4'd10;
   localparam logic [3:0] RLS_P0_RESET = 4'd8;
 
   localparam logic [31:0] ID_VALUE = 32'h5444_5044;

@@ -634,7 +634,7 @@ module tb_registers;
     expect_read(ID, 32'h5444_5044);
     expect_read(CONFIG, 32'h0);
     expect_read(CFR_LEVEL, 32'h0000_0FFF);
-    expect_read(RLS_CONFIG, 32'h0000_0808);
+    expect_read(RLS_CONFIG, 32'h0000_080A);
     expect_read(CONTROL, 32'h0);
     expect_read(STATUS, 32'h0);
     expect_read(IRQ_ENABLE, 32'h0);
@@ -648,7 +648,7 @@ module tb_registers;
       expect_read(ACTIVE_COEF + 12'(4 * i), i == 0 ? 32'h0000_1000 : 32'h0);
     end
     check(irq == 1'b0, "irq after reset");
-    check({cfg_mod16, cfg_cfr_level, cfg_rls_k, cfg_rls_p0} == {1'b0, 12'hFFF, 4'd8, 4'd8},
+    check({cfg_mod16, cfg_cfr_level, cfg_rls_k, cfg_rls_p0} == {1'b0, 12'hFFF, 4'd10, 4'd8},
           "configuration outputs after reset");
     check({fb_delay_d, fb_delay_mu} == 16'd0, "delay outputs after reset");
   endtask
