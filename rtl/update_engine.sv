@@ -312,9 +312,12 @@ module update_engine #(
         default: begin
         end
       endcase
+      // Idle lanes multiply zeros, so an index past the end reaches no accumulator.
       if (!lane_valid[l]) begin
         a_re = '0;
         a_im = '0;
+        b_re = '0;
+        b_im = '0;
       end
     end
 
