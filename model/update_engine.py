@@ -182,13 +182,16 @@ def unpack_delays(active_delays, mem_taps):
     return [(int(active_delays) >> (4 * m)) & 15 for m in range(mem_taps)]
 
 
-def update(tx, fb, active_coefs, active_delays, k, p0, mem_taps=2):
+def update(tx, fb, active_coefs, active_delays, k, p0, mem_taps=2, state=None):
     """Run one update.
 
     tx and fb are lists of 2048 (I, Q) pairs of 16-bit codes, or 512 packed
     128-bit words each. active_coefs and active_delays are the packed buses.
-    Returns (writes, invalid, mu_step, cycles), where writes lists the
-    staged-bank writes as (address, data) and is empty for an invalid result.
+    Returns (writes, invalid, mu_step, cycles). writes lists the staged-bank
+    writes as (address, data) in the order the engine makes them, and is empty
+    for an invalid result. mu_step is -1, 0 or +1, and cycles assumes that no
+    commit is pending when the result is ready. A dict passed as state receives
+    the final weights, P and the correlator sums.
     """
     if len(tx) == FITS:
         tx = words_to_samples(tx)
@@ -289,4 +292,6 @@ def update(tx, fb, active_coefs, active_delays, k, p0, mem_taps=2):
     invalid = sat.hit
     if invalid:
         writes = []
-    return writes, invalid, mu_step, update_cycles(mem_taps, invalid), {"w": w, "p": p, "corr": corr, "energy": energy}
+    if state is not None:
+        state.update({"w": w, "p": p, "corr": corr, "energy": energy})
+    return writes, invalid, mu_step, update_cycles(mem_taps, invalid)

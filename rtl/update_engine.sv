@@ -3,7 +3,7 @@
 // The state (weights, upper triangle of P, P u, gain, error, gamma) sits in registers around two or four
 // complex MAC lanes that a fixed schedule drives, so every fit takes the same number of cycles. A valid
 // result is rounded to the coefficient format, held while an earlier commit is pending, written into the
-// staged bank with the latched tap delays and committed; an invalid one is only reported.
+// staged bank with the latched tap delays and committed. An invalid one is only reported.
 module update_engine #(
   parameter int MEM_TAPS = 2
 ) (

@@ -62,8 +62,8 @@ def pack_coefs(coefs):
 def write_case(name, mem_taps, tx_words, fb_words, coefs, delays, k, p0, hold=0):
     packed_coefs = pack_coefs(coefs)
     packed_delays = sum(d << (4 * m) for m, d in enumerate(delays))
-    writes, invalid, mu_step, cycles, _ = model.update(tx_words, fb_words, packed_coefs, packed_delays,
-                                                      k, p0, mem_taps)
+    writes, invalid, mu_step, cycles = model.update(tx_words, fb_words, packed_coefs, packed_delays,
+                                                    k, p0, mem_taps)
     checked = model.update_cycles(mem_taps, True)
     wait = 0 if invalid else max(0, hold - checked)
     cycles = model.update_cycles(mem_taps, invalid, wait)
