@@ -55,6 +55,8 @@ module titmouse_dpd_tb;
   localparam int OP_RESET        = 'h0C;
   localparam int OP_WAIT_PKT_END = 'h0D;
   localparam int OP_SWEEP        = 'h0E;
+  localparam int OP_IRQ_LEVEL    = 'h0F;
+  localparam int OP_CAPFIND      = 'h10;
 
   // Clocks
   real    period_ns;
@@ -191,7 +193,7 @@ module titmouse_dpd_tb;
 
   // Vectors
   logic [31:0]  sym_mem [MAX_BYTES];
-  logic [31:0]  pkt_mem [MAX_PACKETS * 4];
+  logic [31:0]  pkt_mem [MAX_PACKETS * 5];
   logic [23:0]  tx_mem  [MAX_TX];
   logic [127:0] cap_mem [MAX_CAP];
   logic [31:0]  op_mem  [MAX_OPS * 5];
@@ -356,18 +358,16 @@ module titmouse_dpd_tb;
       end
     end
 
-    // A core reset abandons the packet being sent
+    // A core reset abandons the packet being sent and every accepted packet that is not out yet
     if (!core_rst_n) begin
-      if (src_pkt >= 0) begin
-        if (!src_first) begin
-          pkt_cut[src_pkt] = 1'b1;
-        end else begin
-          src_next = src_pkt;
-        end
-        src_pkt = -1;
+      if (src_pkt >= 0 && src_first) begin
+        src_next = src_pkt;
       end
-      if (tx_pkt >= 0) begin
-        pkt_cut[tx_pkt] = 1'b1;
+      src_pkt = -1;
+      for (int p = 0; p < packets; p++) begin
+        if (pkt_hs[p] >= 0 && !pkt_out[p]) begin
+          pkt_cut[p] = 1'b1;
+        end
       end
     end
 
@@ -394,13 +394,13 @@ module titmouse_dpd_tb;
           tx_start = cycle;
         end
         if (tx_pkt < packets) begin
-          if (tx_index >= int'(pkt_mem[4 * tx_pkt + 3])) begin
+          if (tx_index >= int'(pkt_mem[5 * tx_pkt + 3])) begin
             if (tx_bad == 0) begin
-              fail($sformatf("packet %0d longer than %0d samples", tx_pkt, pkt_mem[4 * tx_pkt + 3]));
+              fail($sformatf("packet %0d longer than %0d samples", tx_pkt, pkt_mem[5 * tx_pkt + 3]));
             end
             tx_bad = tx_bad + 1;
-          end else begin
-            entry = int'(pkt_mem[4 * tx_pkt + 2]) + tx_index;
+          end else if (tx_index < int'(pkt_mem[5 * tx_pkt + 4])) begin
+            entry = int'(pkt_mem[5 * tx_pkt + 2]) + tx_index;
             if (rf_tx_data !== tx_mem[entry]) begin
               if (tx_bad < 4) begin
                 fail($sformatf("packet %0d sample %0d: rf_tx_data %06h, expected %06h", tx_pkt, tx_index,
@@ -414,9 +414,9 @@ module titmouse_dpd_tb;
         tx_index = tx_index + 1;
       end else if (tx_pkt >= 0) begin
         if (tx_pkt < packets) begin
-          if (!pkt_cut[tx_pkt] && tx_index != int'(pkt_mem[4 * tx_pkt + 3])) begin
+          if (!pkt_cut[tx_pkt] && tx_index != int'(pkt_mem[5 * tx_pkt + 3])) begin
             fail($sformatf("packet %0d ended after %0d samples, expected %0d", tx_pkt, tx_index,
-                           pkt_mem[4 * tx_pkt + 3]));
+                           pkt_mem[5 * tx_pkt + 3]));
           end
           if (tx_bad > 0) begin
             fail($sformatf("packet %0d: %0d samples differ from the model", tx_pkt, tx_bad));
@@ -451,8 +451,8 @@ module titmouse_dpd_tb;
     if (src_pkt < 0 && core_rst_n && src_next < src_limit && src_next < packets) begin
       src_pkt = src_next;
       src_next = src_next + 1;
-      src_byte = int'(pkt_mem[4 * src_pkt]);
-      src_end = src_byte + int'(pkt_mem[4 * src_pkt + 1]);
+      src_byte = int'(pkt_mem[5 * src_pkt]);
+      src_end = src_byte + int'(pkt_mem[5 * src_pkt + 1]);
       src_first = 1'b1;
     end
     if (src_pkt >= 0 && core_rst_n) begin
@@ -801,6 +801,9 @@ module titmouse_dpd_tb;
     okay_count = 0;
     error_count = 0;
     lost_count = 0;
+    if (kind == 4) begin
+      drive_resets(1'b1, 1'b0, CORE_RESET_CYCLES);
+    end
     for (int k = 0; k < offsets; k++) begin
       value = 32'h0000_0100 + 32'(k);
       if (kind == 4) begin
@@ -911,9 +914,47 @@ module titmouse_dpd_tb;
         read_check(ADDR_CFR_LEVEL, 32'h0000_0FFF, 32'hFFFF_FFFF, OKAY);
       end
     end
-    if (kind != 4) begin
+    if (kind == 4) begin
+      // Exactly one more packet, which starts from the zero state and has nothing after it
+      src_limit = (src_pkt >= 0) ? src_next : src_next + 1;
+    end else begin
       $display("sweep %0d: %0d answered OKAY, %0d SLVERR, %0d cut by the reset over %0d offsets", kind, okay_count,
                error_count, lost_count, offsets);
+    end
+  endtask
+
+  // Where the first transmit word of a capture sits in the expected stream, against where the model put it
+  function automatic longint find_samples(logic [127:0] word);
+    logic [23:0] sample [4];
+    for (int k = 0; k < 4; k++) begin
+      sample[k] = {word[32 * k + 31 -: 12], word[32 * k + 15 -: 12]};
+    end
+    for (int n = 0; n + 3 < MAX_TX; n++) begin
+      if (tx_mem[n] === sample[0] && tx_mem[n + 1] === sample[1] && tx_mem[n + 2] === sample[2] &&
+          tx_mem[n + 3] === sample[3]) begin
+        return n;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic capture_find(input int capture);
+    logic [127:0] word;
+    logic [31:0]  lane;
+    longint       seen;
+    longint       expected;
+    write_check(ADDR_CAPTURE_ADDR, 32'd0, OKAY);
+    for (int k = 0; k < 4; k++) begin
+      read_value(ADDR_CAPTURE_DATA + 12'(4 * k), lane);
+      word[32 * k +: 32] = lane;
+    end
+    seen = find_samples(word);
+    expected = find_samples(cap_mem[1024 * capture]);
+    if (seen != expected) begin
+      fail($sformatf("capture %0d starts at expected sample %0d, the model's at %0d (%0d cycles apart)", capture,
+                     seen, expected, seen - expected));
+    end else begin
+      note($sformatf("capture %0d starts where the model's does (sample %0d)", capture, seen));
     end
   endtask
 
@@ -939,12 +980,35 @@ module titmouse_dpd_tb;
       pc = pc + 1;
       case (int'(op))
         OP_END: begin
+          // Every accepted packet that no reset cut must come out, and at least a of them
           started = cycle;
-          while (packets_done < int'(a) && cycle - started < 100000) begin
-            @(negedge core_clk);
-          end
-          if (packets_done < int'(a)) begin
-            fail($sformatf("only %0d of %0d packets came out", packets_done, a));
+          forever begin
+            int waiting;
+            int finished;
+            waiting = 0;
+            finished = 0;
+            for (int p = 0; p < packets; p++) begin
+              if (pkt_hs[p] >= 0 && !pkt_cut[p]) begin
+                if (pkt_out[p]) begin
+                  finished = finished + 1;
+                end else begin
+                  waiting = waiting + 1;
+                end
+              end
+            end
+            if (waiting == 0 && src_pkt < 0 && (src_next >= src_limit || src_next >= packets) && tx_pkt < 0) begin
+              if (finished < int'(a)) begin
+                fail($sformatf("only %0d packets came out whole, expected at least %0d", finished, a));
+              end
+              break;
+            end
+            if (cycle - started > 300000) begin
+              fail($sformatf("%0d accepted packets never came out", waiting));
+              break;
+            end
+            repeat (16) begin
+              @(negedge core_clk);
+            end
           end
           return;
         end
@@ -960,7 +1024,7 @@ module titmouse_dpd_tb;
           end
         end
         OP_WRITE: begin
-          axi_write(a[11:0], b, d[3:0] == 0 ? 4'hF : d[3:0], response, completed);
+          axi_write(a[11:0], b, d[3:0], response, completed);
           if (!completed) begin
             fail($sformatf("write %03h <= %08h did not complete", a[11:0], b));
           end else if (!c[31] && response !== c[1:0]) begin
@@ -1018,7 +1082,9 @@ module titmouse_dpd_tb;
           end
         end
         OP_RX_GAP: begin
-          wait_packet(int'(a), longint'(b));
+          while (pkt_hs[a] < 0) begin
+            @(negedge core_clk);
+          end
           fb_gap_start[fb_gaps] = pkt_hs[a] + b;
           fb_gap_end[fb_gaps] = pkt_hs[a] + b + c;
           fb_gaps = fb_gaps + 1;
@@ -1047,6 +1113,17 @@ module titmouse_dpd_tb;
         end
         OP_SWEEP: begin
           sweep_test(int'(a), int'(b));
+        end
+        OP_IRQ_LEVEL: begin
+          repeat (8) begin
+            @(negedge core_clk);
+          end
+          if (irq !== a[0]) begin
+            fail($sformatf("irq is %b, expected %b (script line %0d)", irq, a[0], pc - 1));
+          end
+        end
+        OP_CAPFIND: begin
+          capture_find(int'(a));
         end
         default: begin
           fail($sformatf("unknown script operation %0h at line %0d", op, pc - 1));
