@@ -1,0 +1,163 @@
+Verification
+============
+
+The top-level testbench ``titmouse_dpd_tb`` (``tb/titmouse_dpd_tb.sv``) drives ``titmouse_dpd`` at its ports
+with default parameters and checks every output against the reference model ``model/titmouse_dpd.py``. The
+model chains the unit models (front end, CFR, parallel halfbands, predistorter, feedback alignment, capture,
+update engine and register file) cycle by cycle from the first cycle after the core reset. The generator
+``tests/cases/top/generate.py`` runs the model for each run and writes the run's vectors and script into
+``tests/cases/top``. ``python3 tests/run_bench.py`` builds the bench with Verilator and runs every entry of
+``tb/runs.json``.
+
+Testbench
+---------
+
+``core_clk`` takes its period from ``+period_ns``, and ``axi_clk`` toggles on every ``core_clk`` rising edge,
+so the two rise together. Every input is driven and every output sampled at the falling edge of
+``core_clk``. A cycle number counts rising edges, and an event "in cycle t" is seen at the falling edge that
+follows rising edge t. Both resets start low for 16 core cycles. Outputs are judged only once the
+synchronized resets have taken, since gate-level runs start registers and memories at random.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Function
+   * - symbol source
+     - plays the run's bytes, each packet's first byte offered back to back or, where a byte carries a hold,
+       that many cycles after its packet's first handshake
+   * - PA loop
+     - ``rf_rx`` in cycle t is the PA applied to ``rf_tx`` of cycle t - L, with ``rf_rx_valid`` the delayed
+       ``rf_tx_valid``; the PA lags by a quarter sample, (3 x(n) + x(n-1) + 2) >> 2, and compresses with
+       gain (3900 - (|x|^2 >> 11)) / 4096, rounded half up and saturated, as ``pa_sample`` in the model
+   * - AXI4-Lite master
+     - one access at a time, presented on an ``axi_clk`` edge, with a 400-cycle answer timeout
+   * - transmit checker
+     - compares ``rf_tx_data`` sample by sample from the first valid sample of each packet, checks each
+       packet's length, and checks ``TX_LATENCY`` for every packet
+   * - reset checker
+     - no byte is accepted and no AXI ready is high while the logic behind the port is in reset, and the first
+       byte after a core reset is accepted exactly 4,096 cycles after the synchronized reset falls
+   * - script
+     - the run's accesses, polls, waits, capture readbacks, resets and sweeps, with the expected values and
+       responses from the model
+   * - watchdog
+     - ends a run that passes its cycle limit with ``BENCH FAIL``
+
+A run prints ``BENCH PASS`` as its last line only when every check passed. The bench writes no file, uses no
+DPI and reads nothing inside the DUT.
+
+Timing that the model relies on
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Source
+   * - ``TX_LATENCY``, first-byte handshake to the first ``rf_tx_valid``
+     - 1,434 cycles
+     - unit latencies of the front end, CFR, halfbands and predistorter
+   * - first byte after the core reset
+     - 4,096 cycles after the synchronized reset falls, which is 2 cycles after ``core_rst_n`` rises
+     - post-reset flush
+   * - capture start, from the write handshake of ``CONTROL`` to ``cap_start``
+     - 5 cycles
+     - measured by the bench (``capfind``), since no document gives it yet
+   * - transmit and feedback pairing
+     - ``pd_data`` of cycle c with ``fb_data`` of cycle c + D
+     - capture unit
+   * - update
+     - 31,273 cycles at ``MEM_TAPS`` = 2
+     - update engine schedule
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Run
+     - What it checks
+     - Covers
+   * - ``+test=workload``
+     - Five back-to-back QPSK packets with clipping, a capture and one complete update in packet 0, the
+       staged bank and delay step against the model, the engine's commit, the swap in the gap before packet
+       3, and packets 3 and 4 with the new coefficients. Prints ``FIGURE update_cycles`` and ``FIGURE
+       tx_samples_per_cycle`` (valid samples over the cycles from each packet's first to last valid sample).
+       Serves as the power workload.
+     - DR-3, one sample a clock, case 5
+   * - ``+test=capture``
+     - Capture readback of both streams against the model, SLVERR on capture reads, ``FB_DELAY`` writes and
+       a second capture while capturing, an abort when the transmit window runs past a packet's end, an
+       abort on a three-cycle gap in ``rf_rx_valid``, no update after an abort, and the capture window read
+       again after an update.
+     - case 3, DR-9
+   * - ``+test=regs``
+     - Reset values, field masks, SLVERR on unmapped and misaligned addresses, partial ``wstrb`` and
+       read-only registers, both ends of K and P0 and one step outside each, equal tap delays, W1C, ``irq``
+       against its enable, a commit with no traffic, and a capture that waits for a packet.
+     - register map, DR-4 (equal delays, K range)
+   * - ``+test=bank``
+     - Half of the staged bank written in packet 0 and the rest with new tap delays in packet 1, the active
+       bank unchanged across the gap between, the commit, SLVERR on a second commit and on staged writes
+       while it is pending, and packets 2 and 3 with the new coefficients and delays.
+     - DR-5, case 4
+   * - ``+test=qam16``
+     - 16-QAM packets with clipping, an underrun inside a packet with ``UNDERRUN`` and ``irq``, and a change
+       back to QPSK that takes effect at the next packet.
+     - 16-QAM, underrun
+   * - ``+test=updates``
+     - Updates at K = 8 with P0 = 9 and at K = 15 with P0 = 0, and on an all-zero capture after all-zero
+       coefficients have swapped in, each with status, staged bank and delay step against the model.
+     - DR-4
+   * - ``+test=carry``
+     - Four updates whose delay steps carry from 5 + 63/64 to 6 + 0/64, borrow from 16 + 0/64 to 15 + 63/64,
+       and saturate at 0 and at 1023 + 63/64 with ``DELAY_SATURATED``, each against the model.
+     - DR-4, case 1
+   * - ``+test=pending``
+     - Update B finishes while the commit of update A is pending in one long packet. B's result stays out of
+       the staged bank until A swaps, a commit meanwhile gets SLVERR, and the packet after the gap uses B.
+     - case 2, DR-5
+   * - ``+test=reset_core``
+     - A core reset at the minimum length in mid-packet, then a 64-cycle one with ``CORE_IN_RESET`` and
+       SLVERR on core-side accesses during it. Core-side registers return to reset, axi-side ones keep their
+       values, an access is presented in the first cycle after each reset, and the next packet is bit-exact
+       from the zero state.
+     - DR-1, DR-2, DR-6
+   * - ``+test=reset_axi``
+     - An axi reset at the minimum length and a longer one in mid-packet. Traffic continues unchanged,
+       axi-side registers return to reset, core-side ones keep their values, and an access is presented in
+       the first cycle after each reset.
+     - DR-6
+   * - ``+test=reset_both``
+     - Both resets together at the minimum length in mid-packet, twice, with the same checks.
+     - DR-1, DR-6
+   * - ``+test=reset_sweep``
+     - A core reset and an axi reset asserted in each of 24 cycles after a write and after a read of a
+       core-side register is presented: every transfer is answered or cut, an answered write has taken
+       effect, and the next transfers get their own answers. Then a core reset in each of the eight cycles
+       from 4 before to 3 after a first-byte handshake, and one packet bit-exact after the last.
+     - DR-6, DR-1
+
+Review case 6 (skew between the two clock pins) is a timing constraint of the integration notes, which no
+simulation shows, and DR-7, DR-8 and DR-10 are covered by sign-off checks and run records, not by the bench.
+
+Checks seen to fail
+-------------------
+
+Each kind of check was run once on a corrupted input, and the run failed with ``BENCH FAIL``: one flipped
+bit in an expected transmit sample (``workload``, packet 3 sample 7776), one in an expected capture word
+(``capture``, word 2 lane 2), and one in an expected register value (``regs``, the ID read). Missing vectors
+stop a run with ``BENCH FAIL``.
+
+Limits
+------
+
+Long runs keep the first 20,000 to 48,000 samples of each packet in their vectors and check the rest of
+each packet for its length only, to keep every vector file under 1 MB. The capture start of 5 cycles is
+measured and must be confirmed by the interface description. A packet's last 111 valid samples depend on the
+next packet's first symbol, which reaches them through the interpolators' look-ahead, so the model always
+runs whole sequences of packets rather than packets alone.
