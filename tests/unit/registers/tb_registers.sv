@@ -391,6 +391,7 @@ module tb_registers;
   // Cycle at which each request executed in the core domain
   int execute_cycle = 0;
   int engine_final_cycle = 0;
+  int reset_last_cycle = 0;
   int capture_done_cycle = 0;
 
   always @(posedge core_clk) begin
@@ -400,6 +401,8 @@ module tb_registers;
       engine_final_cycle <= core_cycle;
     if (cap_done_q)
       capture_done_cycle <= core_cycle;
+    if (core_rst)
+      reset_last_cycle <= core_cycle;
   end
 
   // Ready outputs never rise in reset
@@ -1054,12 +1057,13 @@ module tb_registers;
   endtask
 
   // A core reset in each cycle of a core-side access
-  task automatic test_core_reset_sweep;
+  task automatic test_core_reset_sweep(input int length);
     logic [1:0]  resp;
     logic [31:0] data;
     logic [11:0] address;
     int answered;
     int refused;
+    bit after;
     for (int kind = 0; kind < 4; kind++) begin
       answered = 0;
       refused = 0;
@@ -1076,23 +1080,27 @@ module tb_registers;
           end
           begin
             repeat (lead) @(posedge core_clk);
-            reset_core();
+            reset_core(length);
           end
         join
+        // An access that executed after the reset sees reset values, and one that was refused never executed
+        repeat (2) @(posedge core_clk);
+        after = execute_cycle > reset_last_cycle;
         if (kind == 3) begin
           check(resp == OKAY, "STATUS read answers during a core reset");
-          check(data == 32'h0 || data == 32'h8, "STATUS read data around a core reset");
+          check(data == 32'h0 || (data == 32'h8 && !after), "STATUS read data around a core reset");
           answered += (data == 32'h0) ? 1 : 0;
           refused += (data == 32'h8) ? 1 : 0;
         end else if (resp == OKAY) begin
-          check_value(data, kind == 0 ? 32'h0 : kind == 1 ? 32'h155 : capture_memory(0, 0)[63:32],
-                      "read finished before the core reset");
+          check_value(data, kind == 0 ? 32'h0 : kind == 1 ? (after ? 32'h0 : 32'h155)
+                      : capture_memory(0, 0)[63:32], "read around the core reset");
           answered++;
         end else begin
           check_value(data, 32'h0, "refused read");
+          check(!after, "a refused access did not execute");
           refused++;
         end
-        expect_read(FB_DELAY, 32'h0);
+        expect_read(FB_DELAY, (kind == 0 && after) ? 32'h2AA : 32'h0);
         expect_read(CONFIG, 32'h1);
         expect_write(FB_DELAY, 32'h0000_0100, OKAY);
         expect_read(FB_DELAY, 32'h100);
@@ -1154,66 +1162,87 @@ module tb_registers;
     check(first_seen, "a read decided at the first axi_clk edge after the core reset");
   endtask
 
-  // An axi reset in each cycle of a core-side write, then an access in the first cycle after it
-  task automatic test_axi_reset_sweep;
-    logic [1:0]  resp;
-    logic [31:0] data;
-    bit response_seen;
-    bit latched;
-    for (int lead = 0; lead < 10; lead++) begin
-      expect_write(CONFIG, 32'h1, OKAY);
-      expect_write(FB_DELAY, 32'h0000_0011, OKAY);
-      latch_seen = 1'b0;
-      response_seen = 1'b0;
-      @(negedge axi_clk);
-      fork
-        begin
-          repeat (lead) @(negedge axi_clk);
-          axi_rst_n = 1'b0;
-        end
-        begin
-          repeat (2) @(negedge axi_clk);
-          awvalid = 1'b1;
-          awaddr = FB_DELAY;
-          wvalid = 1'b1;
-          wdata = 32'h0000_0022;
-          wstrb = 4'hF;
-          bready = 1'b1;
-          @(negedge axi_clk);
-          awvalid = 1'b0;
-          wvalid = 1'b0;
-          repeat (12) begin
-            if (bvalid) begin
-              response_seen = 1'b1;
-              check(bresp == OKAY, "response before the axi reset");
-            end
-            @(negedge axi_clk);
-          end
-        end
-      join
-      bready = 1'b0;
-      latched = latch_seen;
-      check(latched == (lead >= 2), $sformatf("write reached the core iff the axi reset came later (lead %0d)",
-                                              lead));
-      check(!response_seen || latched, "a response implies the write reached the core");
-      repeat (6) @(negedge axi_clk);
-      // First cycle out of reset: arvalid is presented in the cycle in which rst falls
-      axi_rst_n = 1'b1;
-      while (axi_rst)
+  // An axi reset in each cycle of a core-side access, then an access in the first cycle after it
+  task automatic test_axi_reset_sweep(input int length);
+    logic [1:0]   resp;
+    logic [31:0]  data;
+    logic [127:0] word;
+    bit           response_seen;
+    bit           latched;
+    word = capture_memory(1'b1, 9'h0AB);
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int lead = 0; lead < 10; lead++) begin
+        expect_write(CONFIG, 32'h1, OKAY);
+        expect_write(FB_DELAY, 32'h0000_0011, OKAY);
+        expect_write(CAPTURE_ADDR, 32'h0000_10AB, OKAY);
+        latch_seen = 1'b0;
+        response_seen = 1'b0;
         @(negedge axi_clk);
-      arvalid = 1'b1;
-      araddr = (lead % 2 == 0) ? CONFIG : FB_DELAY;
-      check(arready, "arready in the first cycle after the axi reset");
-      @(negedge axi_clk);
-      arvalid = 1'b0;
-      take_read_response(data, resp, 0);
-      check(resp == OKAY, "first read after the axi reset");
-      if (lead % 2 == 0)
-        check_value(data, 32'h0, "CONFIG after the axi reset");
-      else
-        check_value(data, latched ? 32'h22 : 32'h11, "FB_DELAY after the axi reset");
-      expect_read(FB_DELAY, latched ? 32'h22 : 32'h11);
-      expect_read(CFR_LEVEL, 32'h0000_0FFF);
+        fork
+          begin
+            repeat (lead) @(negedge axi_clk);
+            axi_rst_n = 1'b0;
+            repeat (length) @(negedge axi_clk);
+            axi_rst_n = 1'b1;
+          end
+          begin
+            repeat (2) @(negedge axi_clk);
+            if (kind == 0) begin
+              awvalid = 1'b1;
+              awaddr = FB_DELAY;
+              wvalid = 1'b1;
+              wdata = 32'h0000_0022;
+              wstrb = 4'hF;
+            end else begin
+              arvalid = 1'b1;
+              araddr = CAPTURE_DATA;
+            end
+            bready = 1'b1;
+            rready = 1'b1;
+            @(negedge axi_clk);
+            awvalid = 1'b0;
+            wvalid = 1'b0;
+            arvalid = 1'b0;
+            for (int n = 0; n < 20 && !axi_rst; n++) begin
+              if (bvalid | rvalid) begin
+                response_seen = 1'b1;
+                check(kind == 0 ? bresp == OKAY : (rresp == OKAY && rdata == word[31:0]),
+                      "response before the axi reset");
+              end
+              @(negedge axi_clk);
+            end
+          end
+        join
+        bready = 1'b0;
+        rready = 1'b0;
+        repeat (2) @(posedge core_clk);
+        latched = latch_seen;
+        if (kind == 0) begin
+          check(latched == (lead >= 2), $sformatf("write reached the core iff the reset came later (lead %0d)",
+                                                  lead));
+          check(!response_seen || latched, "a response implies the write reached the core");
+        end
+
+        // First cycle out of reset: arvalid is presented in the cycle in which rst falls
+        while (axi_rst)
+          @(negedge axi_clk);
+        arvalid = 1'b1;
+        araddr = (kind == 1) ? CAPTURE_DATA + 12'd12 : (lead % 2 == 0) ? CONFIG : FB_DELAY;
+        check(arready, "arready in the first cycle after the axi reset");
+        @(negedge axi_clk);
+        arvalid = 1'b0;
+        take_read_response(data, resp, 0);
+        check(resp == OKAY, "first read after the axi reset");
+        if (kind == 1)
+          check_value(data, word[127:96], "capture lane 3 in the first cycle after the axi reset");
+        else if (lead % 2 == 0)
+          check_value(data, 32'h0, "CONFIG after the axi reset");
+        else
+          check_value(data, latched ? 32'h22 : 32'h11, "FB_DELAY after the axi reset");
+        if (kind == 0)
+          expect_read(FB_DELAY, latched ? 32'h22 : 32'h11);
+        expect_read(CFR_LEVEL, 32'h0000_0FFF);
+      end
     end
   endtask
 
@@ -1314,11 +1343,13 @@ module tb_registers;
     $display("capture end meets firmware");
     test_capture_end_meets_firmware();
     $display("core reset sweep");
-    test_core_reset_sweep();
+    test_core_reset_sweep(16);
+    test_core_reset_sweep(2);
     $display("core reset window");
     test_core_reset_window();
     $display("axi reset sweep");
-    test_axi_reset_sweep();
+    test_axi_reset_sweep(8);
+    test_axi_reset_sweep(1);
     $display("model vectors");
     test_vectors();
     $display("%0d checks, %0d errors", checks, errors);
