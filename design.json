@@ -66,7 +66,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=capture",
+      "+test=regs",
+      "+test=bank",
+      "+test=qam16",
+      "+test=updates",
+      "+test=carry",
+      "+test=pending",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/spec.rst",

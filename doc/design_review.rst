@@ -27,15 +27,16 @@ First review
      - After the core reset the mapper holds ``sym_ready`` low for 16 symbol
        periods and runs zero symbols through every history (specification,
        Post-reset flush).
-     - ``test=resets``, ``test=workload`` from a random start (gatesim), the
-       four-state simulation
+     - ``test=reset_core``, ``test=reset_both``, the sign-off gate-level runs
+       from random starts, the four-state simulation
    * - DR-2
      - Gated units sit behind closed clock gates during reset and scan shift,
        so their resets never take and their chains do not shift.
      - high
      - Gate enable is the unit's activity OR the synchronized reset, and the
        test enable is ``scan_en``.
-     - the four-state simulation, ``test=resets``, the scan shift simulation
+     - the four-state simulation, ``test=reset_core``, the scan shift
+       simulation
    * - DR-3
      - At three memory taps a fit needs 162 complex MACs and the update takes
        about 60,700 cycles against 45,000.
@@ -51,7 +52,8 @@ First review
      - K is bounded, equal delays and out-of-range K get SLVERR, any saturation
        marks the result invalid and blocks its commit, and the delay carry
        saturates with a status bit.
-     - ``test=update_limits``
+     - ``test=regs`` (refusals), ``test=updates`` (K at both ends, zero
+       capture), ``test=carry`` (saturation)
    * - DR-5
      - Firmware writes the bank in six transfers and a gap swaps in a
        half-old bank, and a firmware write can meet the engine's final write.
@@ -112,14 +114,15 @@ Second review
      - high
      - The Farrow filter advances the feedback by mu/64, so the alignment is
        D + mu/64 and the carry and saturation follow it.
-     - ``test=delay_carry``
+     - ``test=carry`` (carry and borrow only; convergence across a carry
+       is not shown, see the open points)
    * - R2-2
      - A second update could overwrite the staged bank while an earlier
        commit was pending, so an invalid or mixed bank could swap in.
      - high
      - The engine holds its result until no commit is pending, and never
        writes an invalid result.
-     - ``test=bank``
+     - ``test=pending``
    * - R2-3
      - A gap in either stream during a capture paired unrelated samples or
        never ended.
@@ -140,7 +143,7 @@ Second review
      - medium
      - A packet's first byte is accepted only at symbol phase zero, so the
        chain delay is the fixed ``TX_LATENCY``.
-     - ``test=workload`` (latency check)
+     - every run checks ``TX_LATENCY`` on every packet
    * - R2-6
      - Paths between ``core_clk`` and ``axi_clk`` had no allowance for skew
        between the two clock pins.
