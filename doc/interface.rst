@@ -1,0 +1,584 @@
+Ports and registers
+===================
+
+``titmouse_dpd`` takes symbol bytes on its west edge and sends predistorted
+samples to the RF-DAC on its east edge, where the observation receiver's
+samples also come back. Firmware controls it through an AXI4-Lite slave on
+``axi_clk``. The register file has two halves. The configuration and
+interrupt registers sit in the ``axi_clk`` domain (``u_regs``), next to the
+port. The registers that read or change the state of the core sit in the
+``core_clk`` domain (``u_csr``), and ``u_regs`` reaches them through a
+request handshake. This page gives what is seen at the ports and registers.
+The sample path itself (formats, tags, packet framing and the post-reset
+flush) is specified in :doc:`spec`, and each unit in its own section.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - 1.024 GHz core clock
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - 512 MHz, ``core_clk`` divided by two with rising edges aligned
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low, synchronized on ``core_clk``
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - AXI reset, active low, synchronized on ``axi_clk``
+   * - ``sym_valid``, ``sym_ready``
+     - in, out
+     - 1, 1
+     - ``core_clk``
+     - byte handshake, a byte moves in a cycle with both high
+   * - ``sym_data``
+     - in
+     - 8
+     - ``core_clk``
+     - four QPSK or two 16-QAM symbols, the first in the least significant bits
+   * - ``sym_last``
+     - in
+     - 1
+     - ``core_clk``
+     - the byte is the last of its packet
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr``
+     - in, out, in
+     - 1, 1, 12
+     - ``axi_clk``
+     - write address channel, byte address
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata``, ``s_axi_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - ``axi_clk``
+     - write data channel
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp``
+     - out, in, out
+     - 1, 1, 2
+     - ``axi_clk``
+     - write response channel, OKAY (0) or SLVERR (2)
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr``
+     - in, out, in
+     - 1, 1, 12
+     - ``axi_clk``
+     - read address channel, byte address
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata``, ``s_axi_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - ``axi_clk``
+     - read data channel, OKAY (0) or SLVERR (2)
+   * - ``irq``
+     - out
+     - 1
+     - ``axi_clk``
+     - interrupt, active high, level
+   * - ``rf_tx_valid``, ``rf_tx_data``
+     - out, out
+     - 1, 24
+     - ``core_clk``
+     - transmit sample {Q[11:0], I[11:0]}, valid for the samples of a packet
+   * - ``rf_rx_valid``, ``rf_rx_data``
+     - in, in
+     - 1, 24
+     - ``core_clk``
+     - observation sample {Q[11:0], I[11:0]} and its valid bit
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - shift mode
+     - scan chains 0 to 15, outputs low until the chains are stitched
+
+The symbol handshake, the packet framing and the delay from a packet's first
+byte to its first ``rf_tx_valid`` are given in the specification, sections
+Packets and the symbol phase and Post-reset flush. A capture needs
+``rf_rx_valid`` high in every cycle of its feedback window (see the capture
+unit's section).
+
+Clocks and skew
+---------------
+
+The two clocks are timed as synchronous clocks, and every path between them
+is a single ``core_clk`` period. These signals cross:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From ``axi_clk`` to ``core_clk``
+     - From ``core_clk`` to ``axi_clk``
+   * - ``creq``, ``creq_we``, ``creq_addr``, ``creq_wdata``
+     - ``cack``, ``cack_err``, ``cack_rdata``
+   * - ``cfg_mod16``, ``cfg_cfr_level``, ``cfg_rls_k``, ``cfg_rls_p0``
+     - ``sticky_status``, the synchronized core reset
+
+Every one of them leaves a flop. Because the launching and the capturing
+edges coincide every second ``core_clk`` cycle, the hold checks of these
+paths depend on the skew between the two clock pins. The block's timing
+allows a pin-to-pin skew of at most 20 ps between ``core_clk`` and
+``axi_clk`` at every corner (SS, TT and FF). The constraints add these 20 ps
+to the setup and hold uncertainty of every path between the two clocks
+(50 ps for setup and 28 ps for hold), and the integration notes make the
+chip hold the skew.
+
+Register map
+------------
+
+Addresses are byte addresses. Bits not listed read 0 and ignore writes.
+``MEM_TAPS`` (1 to 3, planned 2) sets how many coefficients and tap delays
+exist. The ``axi`` registers are held in ``u_regs`` and the ``core``
+registers in ``u_csr``, or in ``u_pd`` for the banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Side
+     - Access
+     - Fields
+     - Reset
+   * - 0x000
+     - ID
+     - axi
+     - RO
+     - [31:0] 0x5444_5044
+     - 0x5444_5044
+   * - 0x004
+     - CONFIG
+     - axi
+     - RW
+     - [0] MOD16 (0 QPSK, 1 16-QAM)
+     - 0
+   * - 0x008
+     - CFR_LEVEL
+     - axi
+     - RW
+     - [11:0] clip magnitude in sample codes (code/2048)
+     - 0xFFF
+   * - 0x00C
+     - RLS_CONFIG
+     - axi
+     - RW
+     - [3:0] K, forgetting factor 1 - 2^-K, legal 8 to 15. [11:8] P0_EXP, P starts as 2^(P0_EXP - 8) I, legal 0 to 9
+     - K = 10, P0_EXP = 8 (0x0000_080A)
+   * - 0x010
+     - CONTROL
+     - core
+     - WO
+     - [0] CAPTURE, [1] UPDATE, [2] COMMIT
+     - reads 0
+   * - 0x014
+     - STATUS
+     - core
+     - RO, W1C
+     - live [3:0], sticky [14:8], see below
+     - 0
+   * - 0x018
+     - IRQ_ENABLE
+     - axi
+     - RW
+     - [14:8] one enable for each sticky STATUS bit
+     - 0
+   * - 0x01C
+     - FB_DELAY
+     - core
+     - RW
+     - [9:0] D, integer delay in samples. [21:16] MU, fractional delay in 1/64
+     - 0
+   * - 0x020
+     - UPDATE_CYCLES
+     - core
+     - RO
+     - [15:0] cycles of the last update, from its start to its done (saturates)
+     - 0
+   * - 0x024
+     - CAPTURE_ADDR
+     - core
+     - RW
+     - [8:0] word 0 to 511, [12] stream (0 transmit, 1 feedback)
+     - 0
+   * - 0x030 + 4k
+     - CAPTURE_DATA0 to 3
+     - core
+     - RO
+     - lane k (bits [32k+31:32k]) of the addressed 128-bit capture word
+     - memory contents
+   * - 0x040
+     - STAGED_DELAYS
+     - core
+     - RW
+     - [3:0] d0, [11:8] d1, [19:16] d2, only the ``MEM_TAPS`` existing ones
+     - d_m = m (0x0000_0100 at ``MEM_TAPS`` = 2)
+   * - 0x044
+     - ACTIVE_DELAYS
+     - core
+     - RO
+     - as STAGED_DELAYS
+     - as STAGED_DELAYS
+   * - 0x080 + 4i
+     - STAGED_COEF[i]
+     - core
+     - RW
+     - i = 3m + (k-1)/2 < 3 ``MEM_TAPS``. [13:0] I, [29:16] Q
+     - 0x0000_1000 for i = 0, else 0
+   * - 0x0C0 + 4i
+     - ACTIVE_COEF[i]
+     - core
+     - RO
+     - as STAGED_COEF[i]
+     - as STAGED_COEF[i]
+
+Every other address is unmapped, including 0x028, 0x02C, 0x048 to 0x07C
+and the coefficient addresses from i = 3 ``MEM_TAPS`` up (0x098 to 0x0BC and
+0x0D8 to 0x0FC at ``MEM_TAPS`` = 2). Coefficients are 14-bit two's
+complement with 12 fraction bits, as in the specification, section
+Predistorter coefficients. The feedback delay is the 16-bit number
+D + MU/64, from 0 to 1023 + 63/64.
+
+.. list-table:: STATUS
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Kind
+     - Meaning
+   * - 0
+     - CAPTURING
+     - live
+     - a capture runs
+   * - 1
+     - UPDATING
+     - live
+     - an update runs or is about to start (from the cycle of the ``cap_done`` that starts it)
+   * - 2
+     - COMMIT_PENDING
+     - live
+     - a swap is armed (from the cycle after the commit) and has not happened yet
+   * - 3
+     - CORE_IN_RESET
+     - live
+     - the core domain is in reset, seen only by a read during that reset
+   * - 8
+     - CAPTURE_DONE
+     - sticky
+     - a capture completed
+   * - 9
+     - CAPTURE_ABORTED
+     - sticky
+     - a capture ended on a gap in one of its windows
+   * - 10
+     - UPDATE_DONE
+     - sticky
+     - an update finished, valid or invalid
+   * - 11
+     - UPDATE_INVALID
+     - sticky
+     - an update saturated, so its result was neither written nor committed
+   * - 12
+     - DELAY_SATURATED
+     - sticky
+     - a delay step would have gone below 0 or above 1023 + 63/64
+   * - 13
+     - UNDERRUN
+     - sticky
+     - a packet's next byte came late (see the mapper's section)
+   * - 14
+     - SWAPPED
+     - sticky
+     - the staged bank became active
+
+Writing 1 to a sticky bit clears it, and writing 0 leaves it. When an event
+sets a bit in the cycle in which a write clears it, the bit stays set, so no
+event is lost.
+
+A CONTROL write acts on each bit that is 1. CAPTURE starts a capture, and
+UPDATE, written together with CAPTURE, runs an update on it when it
+completes. UPDATE without CAPTURE does nothing. COMMIT arms the swap of the
+staged bank, which the predistorter carries out at the next idle gap between
+packets. A write of 0 is accepted and does nothing.
+
+After each update the engine steps FB_DELAY by -1, 0 or +1 in units of 1/64,
+carrying from MU into D and borrowing from D into MU. A step below 0 or above
+1023 + 63/64 leaves the value at that end and sets DELAY_SATURATED.
+
+AXI4-Lite behaviour
+-------------------
+
+The slave holds one write and one read at a time. ``s_axi_awready`` and
+``s_axi_wready`` are high while no write is held, fall after their own
+handshake, and rise again in the cycle after the write response's handshake.
+The address and the data may come in either order and at any distance.
+``s_axi_arready`` behaves in the same way for reads. Every ready output is
+its register ANDed with the inverted synchronized AXI reset, so none is high
+in reset.
+
+A write is pending once both of its handshakes are done, and a read once its
+address handshake is done. One access executes at a time. When a write and
+a read are both pending in the same cycle, the write executes first and the
+read after it, so a read of the address just written returns the new value.
+A response stays on the port, unchanged, until its ready is high.
+
+The latencies below count ``axi_clk`` cycles from the edge that completes the
+last handshake of the request to the edge after which ``s_axi_bvalid`` or
+``s_axi_rvalid`` is high, with nothing else in progress.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Latency
+   * - axi-side register, an error that ``u_regs`` decides (address, strobe, read-only register, RLS range), a core-side access during core reset
+     - 1
+   * - core-side register, accepted or refused by the core state
+     - 3
+   * - CAPTURE_DATA read
+     - 4
+
+A read that waits behind a write is picked at the ``axi_clk`` edge after the
+write's ``s_axi_bvalid`` rises, and its latency counts from there less one
+cycle.
+
+Error responses
+~~~~~~~~~~~~~~~
+
+Every SLVERR response has no effect, and an SLVERR read returns 0. The
+first rule that applies gives the response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Response
+   * - address bits [1:0] not 0
+     - SLVERR
+   * - unmapped address
+     - SLVERR
+   * - write with ``s_axi_wstrb`` other than 4'hF
+     - SLVERR
+   * - write to an RO register (ID, UPDATE_CYCLES, CAPTURE_DATA, ACTIVE_DELAYS, ACTIVE_COEF)
+     - SLVERR
+   * - RLS_CONFIG write with K outside 8 to 15 or P0_EXP outside 0 to 9
+     - SLVERR
+   * - STATUS read while the core domain is in reset
+     - OKAY, data 0x0000_0008
+   * - any other core-side access while the core domain is in reset
+     - SLVERR
+   * - a core-side access refused by the core state (next table)
+     - SLVERR
+   * - anything else
+     - OKAY
+
+The core state decides these refusals in the cycle in which the access
+executes in the core domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Refused while
+   * - CONTROL write with CAPTURE
+     - CAPTURING or UPDATING
+   * - CONTROL write with COMMIT
+     - UPDATING or COMMIT_PENDING
+   * - FB_DELAY write
+     - CAPTURING or UPDATING
+   * - CAPTURE_DATA read
+     - CAPTURING or UPDATING
+   * - STAGED_COEF write
+     - UPDATING or COMMIT_PENDING
+   * - STAGED_DELAYS write
+     - UPDATING or COMMIT_PENDING, or two of the existing delays are equal
+
+A refused CONTROL write does nothing at all, even for a bit that alone would
+have been accepted. At ``MEM_TAPS`` = 1 no delays can be equal. Reads of
+every other core-side register, including the staged and active banks, are
+never refused outside core reset.
+
+Core-side accesses
+------------------
+
+``u_regs`` raises ``creq`` with ``creq_we``, ``creq_addr[11:2]`` and
+``creq_wdata`` at the ``axi_clk`` edge at which it picks the request, the
+first edge after the request's last handshake when nothing else is in
+progress. ``u_csr`` takes the
+request at the next ``core_clk`` edge, executes it in the following cycle and
+raises ``cack`` with ``cack_err`` and ``cack_rdata``. ``u_regs`` drops
+``creq`` at the first ``axi_clk`` edge at which it sees ``cack``, and
+``u_csr`` drops ``cack`` one ``core_clk`` cycle after ``creq`` has fallen. A
+new request is raised only while ``cack`` is low, and ``u_csr`` takes a
+request only in a cycle in which it is idle and ``cack`` is low, so each
+request executes exactly once. Successive core-side accesses execute at least
+six ``core_clk`` cycles apart.
+
+A core-side write takes effect at the ``axi_clk`` edge two cycles after its
+last handshake, one cycle before ``s_axi_bvalid`` rises. A core-side read
+returns the state at that same edge, and a CAPTURE_DATA read performs one
+capture-port read (``fw_rd_en`` for one cycle) and returns the word's lane
+from cycle t + 2 of that read. Unmapped and misaligned addresses are decided
+in ``u_regs`` and never reach the core domain.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a write and a read pending in the same cycle
+     - the write executes first
+   * - a staged-bank write from firmware against the engine's writes, its final write and the commit
+     - the firmware write is refused. UPDATING covers every cycle of the engine's writes, and COMMIT_PENDING covers the cycle after its ``commit_set`` up to the swap, so no firmware write lands between the engine's final write and the swap
+   * - a firmware COMMIT while an update runs, or while a commit is pending
+     - refused
+   * - a capture or update started while a commit is pending
+     - accepted. The engine holds its result until the pending swap has happened (see the update engine's section)
+   * - CAPTURE_DATA reads during a capture or an update
+     - refused, with no read of the capture memories
+   * - CAPTURE_DATA reads at any other time
+     - each performs one read of the addressed word, through the capture path's clock gate, which the request opens
+   * - FB_DELAY write while capturing or updating
+     - refused. The engine steps the delay only while UPDATING, so a firmware write and a step never meet
+   * - a CAPTURE, FB_DELAY write or CAPTURE_DATA read that meets the end of a capture with UPDATE
+     - refused, because UPDATING is set from the cycle of the capture's ``cap_done``
+   * - K or P0_EXP out of range, or equal tap delays
+     - refused, the register keeps its value
+   * - delay fields of taps that do not exist
+     - ignored on write, read as 0
+   * - a sticky event in the cycle of a W1C clear of the same bit
+     - the bit stays set
+   * - reads of the staged bank during an update
+     - accepted, and return the entry as it stands in the cycle of the read
+   * - a CONFIG, CFR_LEVEL or RLS_CONFIG write while the core runs
+     - accepted at once. The mapper samples MOD16 with a packet's first byte, the CFR applies a new level from its next sample, and the engine takes K and P0_EXP when an update starts
+   * - any core-side access during a core reset
+     - refused, except a STATUS read, which returns 0x0000_0008
+   * - an access in flight when a reset starts
+     - see Resets
+
+Interrupt
+---------
+
+``irq`` is the OR of the sticky STATUS bits that IRQ_ENABLE enables,
+registered on ``axi_clk``. It rises at the first ``axi_clk`` edge after the
+``core_clk`` edge that sets the sticky bit. A W1C write that
+clears the last enabled bit has ``irq`` low by the cycle in which its
+``s_axi_bvalid`` is high, and a change of IRQ_ENABLE reaches ``irq`` one
+cycle after its ``s_axi_bvalid``. A core reset clears the sticky bits and an
+AXI reset clears IRQ_ENABLE, so either one takes ``irq`` low.
+
+Resets
+------
+
+Each domain is in reset while its synchronized reset is high at its clock
+edges. The two resets are independent, and either may come alone at any
+time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Core reset alone
+     - AXI reset alone
+   * - registers
+     - every core-side register returns to its reset value (STATUS, FB_DELAY, UPDATE_CYCLES, CAPTURE_ADDR) and both banks to the identity. The axi-side registers keep their values
+     - ID, CONFIG, CFR_LEVEL, RLS_CONFIG and IRQ_ENABLE return to reset, and the ``cfg_*`` outputs follow at once. The core-side registers keep their values
+   * - core units
+     - a capture, an update and a pending commit are dropped. The chain flushes after the reset, with ``sym_ready`` low (see the specification, section Post-reset flush)
+     - keep running with the reset configuration
+   * - AXI port
+     - keeps working. Core-side accesses get SLVERR while the reset lasts (STATUS reads return 0x0000_0008)
+     - every ready output is low. An access in progress is dropped without a response
+   * - ``irq``
+     - low, because the sticky bits are cleared
+     - low, because IRQ_ENABLE is cleared
+
+An access in flight when a reset starts ends as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - In flight
+     - Outcome
+   * - core
+     - a core-side access that ``u_regs`` has not yet seen answered when it sees the core reset
+     - SLVERR (a STATUS read returns OKAY and 0x0000_0008). ``creq`` is dropped at once
+   * - core
+     - a core-side access answered before ``u_regs`` sees the core reset
+     - its own response, and then the reset returns the register to its reset value
+   * - core
+     - a core-side access that executes after the reset has ended
+     - a normal access on the reset values
+   * - AXI
+     - a core-side write whose request reached ``u_csr`` before the AXI reset, that is, whose ``creq`` was raised at an ``axi_clk`` edge with the AXI domain out of reset
+     - takes effect in the core domain, and its response is lost with the reset. With nothing else in progress, this is the case when the AXI domain is out of reset at the ``axi_clk`` edge after the write's last handshake
+   * - AXI
+     - any other write, and every read
+     - no effect
+
+No port accepts a transfer in a cycle in which the logic behind it takes
+reset. In the first ``axi_clk`` cycle after the AXI reset ends every ready
+output is high, and an access presented then completes normally, reaching
+the core domain as well. In the first cycle after the core reset ends the
+core domain takes requests again, and a core-side access that ``u_regs``
+decides at the first ``axi_clk`` edge at which the core reset is low
+completes normally.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+``core_rst_n`` must be low for at least 16 ``core_clk`` cycles and
+``axi_rst_n`` for at least 8 ``axi_clk`` cycles. A synchronized reset is
+high for as many cycles as its pin was low at a rising edge, so the counts
+below are rising edges with the pin low. The needs behind these figures are
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Need
+     - Core reset
+     - AXI reset
+   * - the synchronous resets take effect, behind clock gates too, since the reset opens every gate before the next edge
+     - 1 cycle
+     - 1 cycle
+   * - ``u_regs``, which samples the core reset only at ``axi_clk`` edges, sees it at least once
+     - 2 cycles
+     -
+   * - ``creq`` has fallen before ``u_csr`` leaves reset, so that no request executes twice
+     - 2 cycles (``creq`` falls at the first ``axi_clk`` edge that sees the reset)
+     -
+   * - a core-side access that ``u_csr`` took before the AXI reset has raised ``cack`` before ``u_regs`` can pick a new request, so that the old answer cannot be taken for the new one
+     -
+     - 1 cycle (the longest access, a CAPTURE_DATA read, answers within 4 ``core_clk`` cycles of being taken, and a new request is picked two edges after the reset at the earliest)
+
+The register file therefore needs 2 ``core_clk`` cycles and one ``axi_clk``
+cycle. The block's minimums of 16 and 8 cycles leave room for the units'
+own needs, which their sections give, and for a pin edge that falls close to
+a clock edge. The unit testbench sweeps each reset over every cycle of a
+core-side access at the minimum length and at the register file's own need.
+
+The register-level model (``model/registers.py``) gives the response and the
+effect of each access from the core state, the delay step with its
+saturation, the reset values, and the latencies above as named constants.
