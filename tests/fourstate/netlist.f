@@ -1,0 +1,1 @@
+tests/fourstate/fourstate_tb.sv
