@@ -89,7 +89,7 @@ equiv: equiv-synth equiv-place
 equiv-synth: $(NETLIST)
 	$(call prove_equal,$(NETLIST),$(BUILD)/equiv/synth,$(BUILD)/synth/stages,0)
 equiv-place: $(BUILD)/results/3_place.def
-	$(call prove_equal,$(RESULTS)/3_place.v,$(BUILD)/equiv/place,$(BUILD)/synth/stages,1)
+	$(call prove_equal,$(RESULTS)/3_place_functional.v,$(BUILD)/equiv/place,$(BUILD)/synth/stages,1)
 
 # Early sign-off on the placed design
 early: $(BUILD)/results/3_place.def
