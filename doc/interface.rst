@@ -143,7 +143,9 @@ chip hold the skew.
 Register map
 ------------
 
-Addresses are byte addresses. Bits not listed read 0 and ignore writes.
+Addresses are byte addresses. Bits not listed read 0, and a write that sets
+one of them gets SLVERR, so that every bit of ``s_axi_wdata`` has a defined
+effect.
 ``MEM_TAPS`` (1 to 3, planned 2) sets how many coefficients and tap delays
 exist. The ``axi`` registers are held in ``u_regs`` and the ``core``
 registers in ``u_csr``, or in ``u_pd`` for the banks.
@@ -307,7 +309,9 @@ D + MU/64, from 0 to 1023 + 63/64.
      - sticky
      - the staged bank became active
 
-Writing 1 to a sticky bit clears it, and writing 0 leaves it. When an event
+Writing 1 to a sticky bit clears it, and writing 0 leaves it. The live bits
+[3:0] accept any value on a write and ignore it, so a value read from STATUS
+can be written back to clear the bits that it shows. When an event
 sets a bit in the cycle in which a write clears it, the bit stays set, so no
 event is lost.
 
@@ -347,7 +351,7 @@ last handshake of the request to the edge after which ``s_axi_bvalid`` or
 
    * - Access
      - Latency
-   * - axi-side register, an error that ``u_regs`` decides (address, strobe, read-only register, RLS range), a core-side access during core reset
+   * - axi-side register, an error that ``u_regs`` decides (address, strobe, read-only register, data bits, RLS range), a core-side access during core reset
      - 1
    * - core-side register, accepted or refused by the core state
      - 3
@@ -376,6 +380,8 @@ first rule that applies gives the response.
    * - write with ``s_axi_wstrb`` other than 4'hF
      - SLVERR
    * - write to an RO register (ID, UPDATE_CYCLES, CAPTURE_DATA, ACTIVE_DELAYS, ACTIVE_COEF)
+     - SLVERR
+   * - write that sets a data bit outside the register's fields (a delay field of a tap that does not exist included)
      - SLVERR
    * - RLS_CONFIG write with K outside 8 to 15 or P0_EXP outside 0 to 9
      - SLVERR
@@ -434,8 +440,9 @@ A core-side write takes effect at the ``axi_clk`` edge two cycles after its
 last handshake, one cycle before ``s_axi_bvalid`` rises. A core-side read
 returns the state at that same edge, and a CAPTURE_DATA read performs one
 capture-port read (``fw_rd_en`` for one cycle) and returns the word's lane
-from cycle t + 2 of that read. Unmapped and misaligned addresses are decided
-in ``u_regs`` and never reach the core domain.
+from cycle t + 2 of that read. The errors in the first six rows of the
+table above are decided in ``u_regs``, so those accesses never reach the core
+domain.
 
 Where requests meet
 -------------------
@@ -464,7 +471,7 @@ Where requests meet
    * - K or P0_EXP out of range, or equal tap delays
      - refused, the register keeps its value
    * - delay fields of taps that do not exist
-     - ignored on write, read as 0
+     - read as 0, and a write that sets one is refused
    * - a sticky event in the cycle of a W1C clear of the same bit
      - the bit stays set
    * - reads of the staged bank during an update

@@ -92,6 +92,23 @@ def decode(addr, mem_taps=2):
     return None
 
 
+def write_fields(name, mem_taps=2):
+    """Bits that a write may set; a write that sets any other bit gets SLVERR."""
+    fields = {
+        "CONFIG": 0x0000_0001,
+        "CFR_LEVEL": 0x0000_0FFF,
+        "RLS_CONFIG": 0x0000_0F0F,
+        "IRQ_ENABLE": 0x0000_7F00,
+        "CONTROL": 0x0000_0007,
+        "STATUS": 0x0000_7F0F,
+        "FB_DELAY": 0x003F_03FF,
+        "CAPTURE_ADDR": 0x0000_11FF,
+        "STAGED_DELAYS": delays_mask(mem_taps),
+        "STAGED_COEF": 0x3FFF_3FFF,
+    }
+    return fields.get(name, 0)
+
+
 def rls_legal(value):
     k = value & 15
     p0 = (value >> 8) & 15
@@ -220,7 +237,7 @@ class RegisterFile:
         if target is None or strb != 0xF:
             return SLVERR
         name, index, side, access = target
-        if access == "RO":
+        if access == "RO" or value & ~write_fields(name, self.mem_taps):
             return SLVERR
         if side == "axi":
             if name == "RLS_CONFIG" and not rls_legal(value):

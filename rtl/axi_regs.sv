@@ -46,6 +46,12 @@ module axi_regs #(
 
   localparam int COEFS = 3 * MEM_TAPS;
 
+  // Write fields of each register, so that every other data bit gets SLVERR
+  localparam logic [31:0] FIELDS_DELAYS = (MEM_TAPS == 1) ? 32'h0000_000F
+                                        : (MEM_TAPS == 2) ? 32'h0000_0F0F
+                                        : 32'h000F_0F0F;
+  localparam logic [31:0] FIELDS_COEF   = 32'h3FFF_3FFF;
+
   // Legal RLS settings, which the update engine's formats cover
   localparam int RLS_K_MIN   = 8;
   localparam int RLS_K_MAX   = 15;
@@ -133,6 +139,7 @@ module axi_regs #(
   logic        is_status;
   logic        is_coef;
   logic        coef_in_range;
+  logic [31:0] fields;
   logic        rls_legal;
   logic        static_error;
 
@@ -146,16 +153,47 @@ module axi_regs #(
     is_local     = 1'b0;
     is_core      = 1'b0;
     is_read_only = 1'b0;
+    fields       = FIELDS_COEF;
     case (word)
       ADDR_ID: begin
         is_local     = 1'b1;
         is_read_only = 1'b1;
       end
-      ADDR_CONFIG, ADDR_CFR_LEVEL, ADDR_RLS_CONFIG, ADDR_IRQ_ENABLE: begin
+      ADDR_CONFIG: begin
         is_local = 1'b1;
+        fields   = 32'h0000_0001;
       end
-      ADDR_CONTROL, ADDR_STATUS, ADDR_FB_DELAY, ADDR_CAPTURE_ADDR, ADDR_STAGED_DELAYS: begin
+      ADDR_CFR_LEVEL: begin
+        is_local = 1'b1;
+        fields   = 32'h0000_0FFF;
+      end
+      ADDR_RLS_CONFIG: begin
+        is_local = 1'b1;
+        fields   = 32'h0000_0F0F;
+      end
+      ADDR_IRQ_ENABLE: begin
+        is_local = 1'b1;
+        fields   = 32'h0000_7F00;
+      end
+      ADDR_CONTROL: begin
         is_core = 1'b1;
+        fields  = 32'h0000_0007;
+      end
+      ADDR_STATUS: begin
+        is_core = 1'b1;
+        fields  = 32'h0000_7F0F;
+      end
+      ADDR_FB_DELAY: begin
+        is_core = 1'b1;
+        fields  = 32'h003F_03FF;
+      end
+      ADDR_CAPTURE_ADDR: begin
+        is_core = 1'b1;
+        fields  = 32'h0000_11FF;
+      end
+      ADDR_STAGED_DELAYS: begin
+        is_core = 1'b1;
+        fields  = FIELDS_DELAYS;
       end
       ADDR_UPDATE_CYCLES, ADDR_ACTIVE_DELAYS, 10'h00C, 10'h00D, 10'h00E, 10'h00F: begin
         is_core      = 1'b1;
@@ -174,6 +212,7 @@ module axi_regs #(
   assign static_error = (addr[1:0] != 2'b00)
                       | ~(is_local | is_core)
                       | (pick_write & (wstrb_q != 4'hF))
+                      | (pick_write & ((wdata_q & ~fields) != 32'd0))
                       | (pick_write & is_read_only)
                       | (pick_write & (word == ADDR_RLS_CONFIG) & ~rls_legal);
 

@@ -5,7 +5,7 @@ JOBS      ?= 2
 ROOT      := ../../..
 BUILD     := obj_dir
 SOURCES   := $(ROOT)/rtl/axi_regs.sv $(ROOT)/rtl/core_csr.sv tb_registers.sv
-FLAGS     := --binary --timing -j $(JOBS) --x-initial unique --x-assign unique -Wno-fatal -Wno-INITIALDLY -Wno-TIMESCALEMOD --top-module tb_registers
+FLAGS     := --binary --timing -j $(JOBS) --x-initial unique --x-assign unique -Wno-fatal -Wno-INITIALDLY -Wno-TIMESCALEMOD --output-split-cfuncs 0 --top-module tb_registers
 
 .PHONY: all build vectors test flip clean
 

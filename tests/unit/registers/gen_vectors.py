@@ -29,6 +29,9 @@ def capture_memory(stream, word):
     return value
 
 
+WRITABLE = [0x004, 0x008, 0x00C, 0x010, 0x014, 0x018, 0x01C, 0x024, 0x040] + [0x080 + 4 * i for i in range(3 * MEM_TAPS)]
+
+
 def pick_address(rng):
     mapped = [0x000, 0x004, 0x008, 0x00C, 0x010, 0x014, 0x018, 0x01C, 0x020, 0x024,
               0x030, 0x034, 0x038, 0x03C, 0x040, 0x044]
@@ -45,15 +48,19 @@ def pick_address(rng):
 
 def pick_data(rng, addr):
     if addr == reg.RLS_CONFIG:
-        return (rng.randint(0, 15) << 8) | rng.randint(0, 15) | (rng.getrandbits(32) & 0xFFFF_F0F0)
-    if addr == reg.STAGED_DELAYS:
+        value = (rng.randint(0, 15) << 8) | rng.randint(0, 15)
+    elif addr == reg.STAGED_DELAYS:
         value = rng.getrandbits(32)
         if rng.random() < 0.3:
             value = (value & ~0xF00) | ((value & 0xF) << 8)
-        return value
-    if addr == reg.CONTROL:
-        return rng.getrandbits(3) | (rng.getrandbits(29) << 3 if rng.random() < 0.2 else 0)
-    return rng.getrandbits(32)
+    elif addr == reg.CONTROL:
+        value = rng.getrandbits(3)
+    else:
+        value = rng.getrandbits(32)
+    target = reg.decode(addr & ~3, MEM_TAPS)
+    if target is not None and rng.random() < 0.85:
+        value &= reg.write_fields(target[0], MEM_TAPS)
+    return value
 
 
 def main():
@@ -90,7 +97,7 @@ def main():
             if in_reset:
                 model.reset_core()
             model.core_in_reset = in_reset
-            addr = pick_address(rng)
+            addr = rng.choice(WRITABLE) if op == WRITE and rng.random() < 0.6 else pick_address(rng)
             if op == WRITE:
                 data = pick_data(rng, addr)
                 strb = 0xF if rng.random() < 0.9 else rng.randint(0, 14)

@@ -658,42 +658,65 @@ module tb_registers;
 
   // Read and write of every writable register, reserved bits ignored
   task automatic test_read_write;
-    expect_write(CONFIG, 32'hFFFF_FFFF, OKAY);
+    expect_write(CONFIG, 32'h0000_0001, OKAY);
     expect_read(CONFIG, 32'h1);
     check(cfg_mod16 == 1'b1, "cfg_mod16");
-    expect_write(CONFIG, 32'hFFFF_FFFE, OKAY);
+    expect_write(CONFIG, 32'h0, OKAY);
     expect_read(CONFIG, 32'h0);
-    expect_write(CFR_LEVEL, 32'hFFFF_F5A3, OKAY);
+    expect_write(CFR_LEVEL, 32'h0000_05A3, OKAY);
     expect_read(CFR_LEVEL, 32'h0000_05A3);
     check(cfg_cfr_level == 12'h5A3, "cfg_cfr_level");
-    expect_write(RLS_CONFIG, 32'hFFFF_F3FC, OKAY);
+    expect_write(RLS_CONFIG, 32'h0000_030C, OKAY);
     expect_read(RLS_CONFIG, 32'h0000_030C);
     check(cfg_rls_k == 4'd12 && cfg_rls_p0 == 4'd3, "cfg_rls_k and cfg_rls_p0");
-    expect_write(IRQ_ENABLE, 32'hFFFF_FFFF, OKAY);
+    expect_write(IRQ_ENABLE, 32'h0000_7F00, OKAY);
     expect_read(IRQ_ENABLE, 32'h0000_7F00);
     expect_write(IRQ_ENABLE, 32'h0, OKAY);
-    expect_write(FB_DELAY, 32'hFFFF_FFFF, OKAY);
+    expect_write(FB_DELAY, 32'h003F_03FF, OKAY);
     expect_read(FB_DELAY, 32'h003F_03FF);
     check(fb_delay_d == 10'd1023 && fb_delay_mu == 6'd63, "delay outputs");
     expect_write(FB_DELAY, 32'h0015_0123, OKAY);
     expect_read(FB_DELAY, 32'h0015_0123);
     check(fb_delay_d == 10'h123 && fb_delay_mu == 6'h15, "delay outputs");
-    expect_write(CAPTURE_ADDR, 32'hFFFF_FFFF, OKAY);
+    expect_write(CAPTURE_ADDR, 32'h0000_11FF, OKAY);
     expect_read(CAPTURE_ADDR, 32'h0000_11FF);
     check(fw_rd_word == 9'h1FF && fw_rd_stream == 1'b1, "capture address outputs");
     expect_write(CAPTURE_ADDR, 32'h0000_0055, OKAY);
     expect_read(CAPTURE_ADDR, 32'h0000_0055);
-    expect_write(STAGED_DELAYS, 32'hFFFF_F2F5, OKAY);
+    expect_write(STAGED_DELAYS, 32'h0000_0205, OKAY);
     expect_read(STAGED_DELAYS, 32'h0000_0205);
     for (int i = 0; i < COEFS; i++)
-      expect_write(STAGED_COEF + 12'(4 * i), 32'hC000_C000 | 32'(i * 32'h0101_0202), OKAY);
+      expect_write(STAGED_COEF + 12'(4 * i), 32'h3FFF_3FFF & 32'(i * 32'h0707_0B0B + 32'h2001_3002), OKAY);
     for (int i = 0; i < COEFS; i++)
-      expect_read(STAGED_COEF + 12'(4 * i), 32'(i * 32'h0101_0202) & 32'h3FFF_3FFF);
+      expect_read(STAGED_COEF + 12'(4 * i), 32'h3FFF_3FFF & 32'(i * 32'h0707_0B0B + 32'h2001_3002));
     expect_read(ACTIVE_COEF, 32'h0000_1000);
     expect_read(ACTIVE_DELAYS, 32'h0000_0100);
     expect_write(CONTROL, 32'h0, OKAY);
     expect_read(CONTROL, 32'h0);
+
+    // Each data bit outside a register's fields gets SLVERR, with no effect
+    for (int n = 0; n < 32; n++) begin
+      for (int r = 0; r < 10; r++) begin
+        if (((fields_of[r] >> n) & 32'd1) == 32'd0)
+          expect_write(writable[r], 32'd1 << n, SLVERR);
+      end
+    end
+    expect_read(CONFIG, 32'h0);
+    expect_read(CFR_LEVEL, 32'h0000_05A3);
+    expect_read(RLS_CONFIG, 32'h0000_030C);
+    expect_read(IRQ_ENABLE, 32'h0);
+    expect_read(FB_DELAY, 32'h0015_0123);
+    expect_read(CAPTURE_ADDR, 32'h0000_0055);
+    expect_read(STAGED_DELAYS, 32'h0000_0205);
+    expect_read(STAGED_COEF, 32'h2001_3002);
+    expect_read(STATUS, 32'h0);
+    check(cap_starts == 0, "no capture from a refused CONTROL write");
   endtask
+
+  logic [11:0] writable [10] = '{CONFIG, CFR_LEVEL, RLS_CONFIG, IRQ_ENABLE, CONTROL, STATUS, FB_DELAY,
+                                 CAPTURE_ADDR, STAGED_DELAYS, STAGED_COEF};
+  logic [31:0] fields_of [10] = '{32'h0000_0001, 32'h0000_0FFF, 32'h0000_0F0F, 32'h0000_7F00, 32'h0000_0007,
+                                  32'h0000_7F0F, 32'h003F_03FF, 32'h0000_11FF, 32'h0000_0F0F, 32'h3FFF_3FFF};
 
   // Decode errors and out-of-range settings, each without effect
   task automatic test_decode_errors;
@@ -728,7 +751,8 @@ module tb_registers;
     expect_write(RLS_CONFIG, 32'h0000_0A0F, SLVERR);
     expect_read(RLS_CONFIG, 32'h0000_0509);
     expect_write(STAGED_DELAYS, 32'h0000_0707, SLVERR);
-    expect_write(STAGED_DELAYS, 32'h0007_0307, OKAY);
+    expect_write(STAGED_DELAYS, 32'h0007_0307, SLVERR);
+    expect_write(STAGED_DELAYS, 32'h0000_0307, OKAY);
     expect_read(STAGED_DELAYS, 32'h0000_0307);
   endtask
 
@@ -782,7 +806,7 @@ module tb_registers;
     for (int i = 0; i < COEFS; i++)
       expect_read(ACTIVE_COEF + 12'(4 * i), 32'h0100_0200 + 32'(i));
     expect_read(ACTIVE_DELAYS, 32'h0000_0301);
-    expect_write(STATUS, 32'hFFFF_FFFF, OKAY);
+    expect_write(STATUS, 32'h0000_7F0F, OKAY);
     expect_read(STATUS, 32'h0);
     expect_write(STAGED_COEF, 32'h0000_0123, OKAY);
     expect_write(CONTROL, 32'h0000_0004, OKAY);
@@ -863,7 +887,7 @@ module tb_registers;
     repeat (3) @(negedge axi_clk);
     check(irq == 1'b1, "irq from UNDERRUN");
     expect_read(STATUS, 32'h0000_2000);
-    expect_write(STATUS, 32'h0000_DFFF, OKAY);
+    expect_write(STATUS, 32'h0000_5F0F, OKAY);
     expect_read(STATUS, 32'h0000_2000);
     check(irq == 1'b1, "irq stays while UNDERRUN is set");
     axi_write(STATUS, 32'h0000_2000, resp);
