@@ -28,7 +28,7 @@ FITS = 512
 FIT_STRIDE = 4
 DELAY_ADDRESS = 15
 
-# Correlator dead zone: no step while |C| * 2^DEAD_ZONE_SHIFT <= E
+# Correlator dead zone: no step while |C| * 2^DEAD_ZONE_SHIFT <= E, about 2.5/64 sample of error
 DEAD_ZONE_SHIFT = 16
 
 # Reciprocal seed table on the five bits after the leading one
@@ -218,9 +218,9 @@ def update(tx, fb, active_coefs, active_delays, k, p0, mem_taps=2, state=None):
             u.extend(basis(z[0], z[1]))
         d = tx[now]
         z = fb[now]
-        after = tx[now + 1]
-        before = sample(tx, now - 1)
-        corr += z[0] * (after[0] - before[0]) + z[1] * (after[1] - before[1])
+        d_before = sample(tx, now - FIT_STRIDE)
+        z_before = sample(fb, now - FIT_STRIDE)
+        corr += z_before[0] * d[0] + z_before[1] * d[1] - z[0] * d_before[0] - z[1] * d_before[1]
         energy += z[0] * z[0] + z[1] * z[1]
 
         # Error against the current weights

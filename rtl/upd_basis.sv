@@ -1,8 +1,8 @@
 // Sample fetch and regressor basis of the update engine.
 // A fetch reads the capture words that one fit needs into a small sample buffer: the feedback sample of
-// each tap, the feedback and transmit samples at the fit's own index and the transmit sample before it.
-// A run then computes b1 = z, b3 = z|z|^2 and b5 = z|z|^4 of every tap on a pair of time-shared
-// multipliers, loads the desired sample, and passes the correlator's two products per fit on.
+// each tap and the feedback and transmit samples at the fit's own index. A run then computes b1 = z,
+// b3 = z|z|^2 and b5 = z|z|^4 of every tap on a pair of time-shared multipliers, loads the desired
+// sample, and passes the correlator's products of this fit's and the previous fit's samples on.
 module upd_basis #(
   parameter int MEM_TAPS = 2
 ) (
@@ -29,18 +29,19 @@ module upd_basis #(
 );
 
   localparam int N = 3 * MEM_TAPS;
-  localparam int READS = MEM_TAPS + 3;
+  localparam int READS = MEM_TAPS + 2;
   localparam int CUBE_START = MEM_TAPS > 3 ? MEM_TAPS : 3;
   localparam int FIFTH_START = CUBE_START + MEM_TAPS + (MEM_TAPS > 3 ? MEM_TAPS : 3);
   localparam int CORR_SLOT = FIFTH_START + MEM_TAPS;
-  localparam int LAST_SLOT = CORR_SLOT + 1;
+  localparam int LAST_SLOT = CORR_SLOT + 2;
 
   localparam logic [2:0] SQUARE = 3'd0;
   localparam logic [2:0] CUBE   = 3'd1;
   localparam logic [2:0] FOURTH = 3'd2;
   localparam logic [2:0] FIFTH  = 3'd3;
   localparam logic [2:0] CORR   = 3'd4;
-  localparam logic [2:0] ENERGY = 3'd5;
+  localparam logic [2:0] BACK   = 3'd5;
+  localparam logic [2:0] ENERGY = 3'd6;
 
   // Fetch sequencer
   logic       fetching;
@@ -84,11 +85,8 @@ module upd_basis #(
     end else if (read_slot == 3'(MEM_TAPS)) begin
       position = $signed({1'b0, read_fit, 2'b00});
       stream   = 1'b1;
-    end else if (read_slot == 3'(MEM_TAPS + 1)) begin
-      position = $signed({1'b0, read_fit, 2'b00});
-      stream   = 1'b0;
     end else begin
-      position = $signed({1'b0, read_fit, 2'b00}) - 12'sd1;
+      position = $signed({1'b0, read_fit, 2'b00});
       stream   = 1'b0;
     end
   end
@@ -153,8 +151,10 @@ module upd_basis #(
   logic [31:0] tap_sample [MEM_TAPS];
   logic [31:0] own_feedback;
   logic [31:0] desired;
-  logic [31:0] tx_next;
-  logic [31:0] tx_previous;
+  logic [31:0] fb_now;
+  logic [31:0] tx_now;
+  logic [31:0] fb_before;
+  logic [31:0] tx_before;
 
   always_ff @(posedge clk) begin
     if (back_valid) begin
@@ -168,10 +168,6 @@ module upd_basis #(
       end
       if (back_slot == 3'(MEM_TAPS + 1)) begin
         desired <= picked;
-        tx_next   <= rd_data[63:32];
-      end
-      if (back_slot == 3'(MEM_TAPS + 2)) begin
-        tx_previous <= picked;
       end
     end
   end
@@ -212,6 +208,8 @@ module upd_basis #(
       tap  = 2'(slot - 5'(FIFTH_START));
     end else if (slot == 5'(CORR_SLOT)) begin
       kind = CORR;
+    end else if (slot == 5'(CORR_SLOT + 1)) begin
+      kind = BACK;
     end else if (slot == 5'(LAST_SLOT)) begin
       kind = ENERGY;
     end else begin
@@ -255,16 +253,22 @@ module upd_basis #(
         b_y = 20'(fourth[tap]);
       end
       CORR: begin
-        a_x = 19'(signed'(own_feedback[15:0]));
-        a_y = 19'(signed'(own_feedback[31:16]));
-        b_x = 20'(signed'(tx_next[15:0])) - 20'(signed'(tx_previous[15:0]));
-        b_y = 20'(signed'(tx_next[31:16])) - 20'(signed'(tx_previous[31:16]));
+        a_x = 19'(signed'(fb_before[15:0]));
+        a_y = 19'(signed'(fb_before[31:16]));
+        b_x = 20'(signed'(tx_now[15:0]));
+        b_y = 20'(signed'(tx_now[31:16]));
+      end
+      BACK: begin
+        a_x = 19'(signed'(fb_now[15:0]));
+        a_y = 19'(signed'(fb_now[31:16]));
+        b_x = -20'(signed'(tx_before[15:0]));
+        b_y = -20'(signed'(tx_before[31:16]));
       end
       ENERGY: begin
-        a_x = 19'(signed'(own_feedback[15:0]));
-        a_y = 19'(signed'(own_feedback[31:16]));
-        b_x = 20'(signed'(own_feedback[15:0]));
-        b_y = 20'(signed'(own_feedback[31:16]));
+        a_x = 19'(signed'(fb_now[15:0]));
+        a_y = 19'(signed'(fb_now[31:16]));
+        b_x = 20'(signed'(fb_now[15:0]));
+        b_y = 20'(signed'(fb_now[31:16]));
       end
       default: begin
       end
@@ -369,13 +373,20 @@ module upd_basis #(
     end
   end
 
-  // Desired sample of the coming fit
+  // Desired sample and correlator samples
+  // A run copies this fit's samples and keeps the previous fit's, because the correlator pairs the two
+  // fits. Fit 0 has no fit before it, so those samples read as zero there.
   always_ff @(posedge clk) begin
     if (run) begin
-      d_re <= desired[15:0];
-      d_im <= desired[31:16];
+      fb_now    <= own_feedback;
+      tx_now    <= desired;
+      fb_before <= read_fit == 9'd0 ? 32'd0 : fb_now;
+      tx_before <= read_fit == 9'd0 ? 32'd0 : tx_now;
     end
   end
+
+  assign d_re = tx_now[15:0];
+  assign d_im = tx_now[31:16];
 
   // Correlator products
   always_ff @(posedge clk) begin
@@ -383,7 +394,7 @@ module upd_basis #(
       corr_valid   <= 1'b0;
       energy_valid <= 1'b0;
     end else begin
-      corr_valid   <= issue1 && kind1 == CORR;
+      corr_valid   <= issue1 && (kind1 == CORR || kind1 == BACK);
       energy_valid <= issue1 && kind1 == ENERGY;
     end
   end

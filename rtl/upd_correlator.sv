@@ -1,7 +1,7 @@
 // Early-late correlator of the update engine.
-// C sums Re{conj(z(n)) (y(n+1) - y(n-1))} and E sums |z(n)|^2 over the fits. A negative C means that the
-// feedback window is early, so the step asks for later feedback (+1), and no step is taken while
-// |C| 2^DEAD_ZONE_SHIFT is at most E.
+// C sums Re{conj(z(n-4)) y(n) - conj(z(n)) y(n-4)} over the fits, two products a fit, and E sums |z(n)|^2.
+// C is zero at zero delay error for any window. A negative C means that the feedback window is early, so
+// the step asks for later feedback (+1), and no step is taken while |C| 2^DEAD_ZONE_SHIFT is at most E.
 module upd_correlator #(
   parameter int DEAD_ZONE_SHIFT = 16
 ) (

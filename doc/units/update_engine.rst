@@ -242,9 +242,9 @@ Offsets in cycles from the start of a fit:
      - 49 to 59
      - 58 to 69
    * - next fit's reads, then its basis
-     - 2 to 7, 14 to 25
-     - 2 to 8, 27 to 40
-     - 2 to 9, 36 to 51
+     - 2 to 6, 14 to 26
+     - 2 to 7, 27 to 41
+     - 2 to 8, 36 to 52
    * - fit period
      - 40
      - 61
@@ -284,25 +284,42 @@ that waits for a pending commit adds the cycles of the wait. It saturates at
 Basis and fetch
 ~~~~~~~~~~~~~~~
 
-A fetch reads ``MEM_TAPS`` + 3 capture words, one a cycle, and keeps one
-sample of each: z(n - d_m) for every tap, z(n), tx(n) together with
-tx(n + 1) from the same word, and tx(n - 1). A read whose sample index is
-negative is not issued and gives zero. The basis unit then computes the
-squares, cubes, fourth powers and fifth powers of every tap on a pair of
-19 by 20-bit multipliers, and the two correlator products of z(n). It writes
-u after the current fit's last gamma issue, and its last write lands well
-before the next fit's first issue.
+A fetch reads ``MEM_TAPS`` + 2 capture words, one a cycle, and keeps one
+sample of each: z(n - d_m) for every tap, z(n) and tx(n). A read whose
+sample index is negative is not issued and gives zero. The basis unit then
+computes the squares, cubes, fourth powers and fifth powers of every tap on
+a pair of 19 by 20-bit multipliers, followed by the two correlator products
+and abs(z(n))^2. It writes u after the current fit's last gamma issue, and
+its last write lands well before the next fit's first issue. The run keeps
+z(n) and tx(n) for the next fit's correlator products.
 
 Early-late correlator
 ~~~~~~~~~~~~~~~~~~~~~
 
-Over the same fits the correlator sums, exactly,
+The correlator pairs each fit with the one before it, four samples
+earlier, and sums exactly
 
-    C = sum over j of Re{conj(z(n)) (tx(n + 1) - tx(n - 1))},  E = sum over j of abs(z(n))^2
+    C = sum over j of Re{conj(z(n - 4)) tx(n) - conj(z(n)) tx(n - 4)},  E = sum over j of abs(z(n))^2
 
-with n = 4j and integer codes (44 and 41 bits). If the feedback is a delayed
-copy z(n) = g y(n - tau) with tau > 0, C is negative. The feedback window is
-then early, and the engine asks for later feedback.
+with n = 4j and integer codes (44 and 41 bits). Fit 0 has no fit before it
+and adds nothing to C. The alignment is D + MU/64, and the feedback advanced
+by it is z(n) = g y(n - tau), where y is the transmitted signal, g the loop
+gain and tau the remaining error in samples. With tau = 0 and a real g, each
+term is g Re{a - conj(a)} = 0 for a = conj(y(n - 4)) y(n), so C vanishes
+exactly for any window. For a small tau, z(n) = g (y(n) - tau y'(n)), and
+summation by parts gives
+
+    C = -8 g tau S + O(g tau y y'),  S = sum over j of abs(y'(n))^2
+
+with y' the change per sample and the window's edge terms only of the
+order y y'. A
+negative C therefore means that the feedback lags (tau > 0), so the window is
+early and the engine asks for later feedback. Pairing whole fits rather than
+neighbouring samples lets every quantization error appear twice with
+opposite signs, once against tx(n + 4) and once against tx(n - 4), so that
+it is weighted by the change of the signal over eight samples instead of by
+the signal itself. With 12-bit samples this keeps the spread of a single
+estimate near 0.2/64 sample, against about 15/64 for neighbouring samples.
 
 .. list-table::
    :header-rows: 1
@@ -320,9 +337,23 @@ then early, and the engine asks for later feedback.
      - 2'b11 (-1)
      - D + MU/64 shrinks by 1/64, earlier feedback
 
-The sign assumes that the observation path turns the phase by less than 90
-degrees. ``mu_step_valid`` pulses with every ``done``, valid or invalid,
-because the alignment estimate does not depend on the fit.
+The 256-fold oversampled transmit signal (4 Msymbol/s, root raised cosine
+with a roll-off of 0.25) changes by about 0.007 of its magnitude per
+sample, so S is about 4 x 10^-5 to 5 x 10^-5 of the transmit energy. At a
+loop gain near 0.95 the dead zone then ends between 2/64 and 3/64 sample of
+error. Errors of one or two steps are left alone, and three or more are
+stepped. The dead zone in samples grows with the loop gain and shrinks with
+the square of the signal's bandwidth.
+
+The loop is assumed to turn the phase by much less than the signal's
+phase change over the window. A phase turn phi adds 2 g sin(phi) times
+the sum of Im{conj(y(n - 4)) y(n)} to C, which does not vanish over eight
+symbols. Amplitude compression in the loop adds an edge term of the order
+of the compression times the change of abs(y)^4 across the window. Both
+are larger than a step, so the step holds the alignment to a step or two
+only for a loop of real gain without compression. ``mu_step_valid`` pulses
+with every ``done``, valid or invalid, because the alignment estimate does
+not depend on the fit.
 
 Result and commit
 ~~~~~~~~~~~~~~~~~
@@ -459,7 +490,8 @@ The unit bench in ``tests/unit/update_engine`` (``make test``, under plain
 Verilator) drives the engine from a behavioural capture memory with two
 cycles of read latency and checks every staged write, ``commit_set``,
 ``invalid``, ``mu_step``, ``cycles`` and the measured start-to-done time
-against vectors from the model. Each case runs twice in a row. The vectors
+against vectors from the model, and the correlator's sums C and E at
+``done``. Each case runs twice in a row. The vectors
 are written by ``make_cases.py`` from band-limited noise through a mildly
 compressing amplifier model (gain 0.9, phase 0.4 rad, 12% cubic
 compression, a 4% echo one sample late).
@@ -494,3 +526,14 @@ compression, a 4% echo one sample late).
    * - ``hold``
      - 2
      - ``commit_pending`` high until 31,400 cycles after the start, no write before it falls
+
+``converge.py`` in the same directory closes the alignment loop on the model.
+It captures 16-QAM at 256 samples a symbol, delayed by a known fraction and
+advanced by the cubic Lagrange filter of fb_align, runs 14 updates from
+five or six steps early and late, across a carry and across a borrow, and
+applies each mu_step as core_csr does. It fails unless the last four
+alignments are within two steps of the truth, and unless single updates at
+one to ten whole samples of error all step towards the truth. The options
+``--phase`` and ``--compress`` add a phase turn and the bench amplifier's
+compression to the loop, and with either the loop does not settle to two
+steps.

@@ -62,8 +62,10 @@ def pack_coefs(coefs):
 def write_case(name, mem_taps, tx_words, fb_words, coefs, delays, k, p0, hold=0):
     packed_coefs = pack_coefs(coefs)
     packed_delays = sum(d << (4 * m) for m, d in enumerate(delays))
+    state = {}
     writes, invalid, mu_step, cycles = model.update(tx_words, fb_words, packed_coefs, packed_delays,
-                                                    k, p0, mem_taps)
+                                                    k, p0, mem_taps, state)
+    sums = ((state["corr"] & ((1 << 44) - 1)) << 40) | (state["energy"] << 84)
     checked = model.update_cycles(mem_taps, True)
     wait = 0 if invalid else max(0, hold - checked)
     cycles = model.update_cycles(mem_taps, invalid, wait)
@@ -74,7 +76,7 @@ def write_case(name, mem_taps, tx_words, fb_words, coefs, delays, k, p0, hold=0)
     lines.append("%032x" % (k | (p0 << 4) | (packed_delays << 8) | (hold << 32)))
     lines.append("%032x" % (packed_coefs & ((1 << 128) - 1)))
     lines.append("%032x" % (packed_coefs >> 128))
-    lines.append("%032x" % (int(invalid) | ((mu_step & 3) << 4) | (cycles << 16) | (len(writes) << 32)))
+    lines.append("%032x" % (int(invalid) | ((mu_step & 3) << 4) | (cycles << 16) | (len(writes) << 32) | sums))
     for address, data in writes:
         lines.append("%032x" % (address | (data << 32)))
     path = os.path.join(OUT, "m%d_%s.hex" % (mem_taps, name))

@@ -25,6 +25,8 @@ module update_engine_tb;
   logic [1:0]              expect_step;
   logic [15:0]             expect_cycles;
   int                      expect_writes;
+  logic [43:0]             expect_corr;
+  logic [40:0]             expect_energy;
 
   initial begin
     if (!$value$plusargs("case=%s", path)) begin
@@ -148,6 +150,12 @@ module update_engine_tb;
           $display("BENCH FAIL mu_step %02b, expected %02b", mu_step, expect_step);
           errors++;
         end
+        // Correlator sums, so that an error too small to change the step is still seen
+        if (dut.u_corr.corr != expect_corr || dut.u_corr.energy != expect_energy) begin
+          $display("BENCH FAIL correlator %0d energy %0d, expected %0d and %0d", $signed(dut.u_corr.corr),
+                   dut.u_corr.energy, $signed(expect_corr), expect_energy);
+          errors++;
+        end
       end
       if (rd_en && !updating) begin
         $display("BENCH FAIL capture read while not updating");
@@ -166,6 +174,8 @@ module update_engine_tb;
     expect_step    = vectors[CAPTURE + 3][5:4];
     expect_cycles  = vectors[CAPTURE + 3][31:16];
     expect_writes  = int'(vectors[CAPTURE + 3][39:32]);
+    expect_corr    = vectors[CAPTURE + 3][83:40];
+    expect_energy  = vectors[CAPTURE + 3][124:84];
     // Stimulus changes on the falling edge, away from the gated clock's rising edge
     repeat (4) @(negedge clk);
     rst = 1'b0;
