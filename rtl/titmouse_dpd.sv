@@ -3,7 +3,7 @@
 // predistorted on their way to the east edge. Observation samples from the east edge are aligned and
 // captured next to the transmitted ones, and the update engine fits new coefficients from each capture.
 module titmouse_dpd #(
-  parameter int MEM_TAPS = 2
+  parameter int MEM_TAPS = 1
 ) (
   input  logic        core_clk,
   input  logic        axi_clk,
