@@ -146,7 +146,7 @@ Register map
 Addresses are byte addresses. Bits not listed read 0, and a write that sets
 one of them gets SLVERR, so that every bit of ``s_axi_wdata`` has a defined
 effect.
-``MEM_TAPS`` (1 to 3, planned 2) sets how many coefficients and tap delays
+``MEM_TAPS`` (1 to 3, set to 1 in the block) sets how many coefficients and tap delays
 exist. The ``axi`` registers are held in ``u_regs`` and the ``core``
 registers in ``u_csr``, or in ``u_pd`` for the banks.
 
@@ -230,7 +230,7 @@ registers in ``u_csr``, or in ``u_pd`` for the banks.
      - core
      - RW
      - [3:0] d0, [11:8] d1, [19:16] d2, only the ``MEM_TAPS`` existing ones
-     - d_m = m (0x0000_0100 at ``MEM_TAPS`` = 2)
+     - d_m = m (0 at ``MEM_TAPS`` = 1, 0x0000_0100 at 2, 0x0002_0100 at 3)
    * - 0x044
      - ACTIVE_DELAYS
      - core
@@ -251,8 +251,8 @@ registers in ``u_csr``, or in ``u_pd`` for the banks.
      - as STAGED_COEF[i]
 
 Every other address is unmapped, including 0x028, 0x02C, 0x048 to 0x07C
-and the coefficient addresses from i = 3 ``MEM_TAPS`` up (0x098 to 0x0BC and
-0x0D8 to 0x0FC at ``MEM_TAPS`` = 2). Coefficients are 14-bit two's
+and the coefficient addresses from i = 3 ``MEM_TAPS`` up (0x08C to 0x0BC and
+0x0CC to 0x0FC at ``MEM_TAPS`` = 1). Coefficients are 14-bit two's
 complement with 12 fraction bits, as in the specification, section
 Predistorter coefficients. The feedback delay is the 16-bit number
 D + MU/64, from 0 to 1023 + 63/64.
@@ -584,7 +584,8 @@ The register file therefore needs 2 ``core_clk`` cycles and one ``axi_clk``
 cycle. The block's minimums of 16 and 8 cycles leave room for the units'
 own needs, which their sections give, and for a pin edge that falls close to
 a clock edge. The unit testbench sweeps each reset over every cycle of a
-core-side access at the minimum length and at the register file's own need.
+core-side access at the minimum length and at the register file's own need,
+at each ``MEM_TAPS`` from 1 to 3.
 
 The register-level model (``model/registers.py``) gives the response and the
 effect of each access from the core state, the delay step with its

@@ -1,20 +1,26 @@
-# Unit bench of axi_regs and core_csr under Verilator
+# Unit bench of axi_regs and core_csr under Verilator, at each MEM_TAPS
 VERILATOR ?= verilator
 PYTHON    ?= python3
 JOBS      ?= 2
 ROOT      := ../../..
 BUILD     := obj_dir
+TAPS      := 1 2 3
 SOURCES   := $(ROOT)/rtl/axi_regs.sv $(ROOT)/rtl/core_csr.sv tb_registers.sv
-FLAGS     := --binary --timing -j $(JOBS) --x-initial unique --x-assign unique -Wno-fatal -Wno-INITIALDLY -Wno-TIMESCALEMOD --output-split-cfuncs 0 --top-module tb_registers
+BINARIES  := $(foreach taps,$(TAPS),$(BUILD)/taps$(taps)/Vtb_registers)
+
+# Splitting the bench's long initial block into several C++ functions loses a fork's state, so it stays whole
+FLAGS     := --binary --timing -j $(JOBS) --x-initial unique --x-assign unique -Wno-fatal -Wno-INITIALDLY \
+             -Wno-TIMESCALEMOD --output-split-cfuncs 0 --top-module tb_registers
 
 .PHONY: all build vectors test flip clean
 
 all: test
 
-build: $(BUILD)/Vtb_registers
+build: $(BINARIES)
 
-$(BUILD)/Vtb_registers: $(SOURCES)
-	$(VERILATOR) $(FLAGS) --Mdir $(BUILD) $(SOURCES)
+$(BUILD)/taps%/Vtb_registers: $(SOURCES)
+	mkdir -p $(BUILD)/taps$*
+	$(VERILATOR) $(FLAGS) -GMEM_TAPS=$* --Mdir $(BUILD)/taps$* $(SOURCES)
 
 vectors:
 	$(PYTHON) gen_vectors.py

@@ -1,4 +1,4 @@
-"""Runs the register-file unit bench from a zero start and from random starts."""
+"""Runs the register-file unit bench at each MEM_TAPS, from a zero start and from random starts."""
 
 import argparse
 import pathlib
@@ -7,7 +7,8 @@ import sys
 
 HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
-VECTORS = ROOT / "tests" / "cases" / "registers" / "accesses.hex"
+CASES = ROOT / "tests" / "cases" / "registers"
+TAPS = (1, 2, 3)
 
 
 def main():
@@ -17,24 +18,23 @@ def main():
     parser.add_argument("--seeds", type=int, default=3)
     args = parser.parse_args()
 
-    binary = HERE / args.build / "Vtb_registers"
     starts = [["+verilator+rand+reset+0"]]
     starts += [["+verilator+rand+reset+2", f"+verilator+seed+{seed}"] for seed in range(1, args.seeds + 1)]
     failures = 0
-    for start in starts:
-        command = [str(binary), f"+vectors={VECTORS}"] + start
+    runs = [(taps, start) for taps in TAPS for start in starts]
+    for taps, start in runs:
+        binary = HERE / args.build / f"taps{taps}" / "Vtb_registers"
+        command = [str(binary), f"+vectors={CASES / f'accesses_taps{taps}.hex'}"] + start
         if args.flip:
             command.append("+corrupt=1")
         try:
             result = subprocess.run(command, capture_output=True, text=True, timeout=300, cwd=ROOT)
             lines = (result.stdout + result.stderr).strip().splitlines()
-            passed = result.returncode == 0 and bool(lines) and lines[-1].strip().endswith("BENCH PASS")
-            passed = passed or (result.returncode == 0 and "BENCH PASS" in result.stdout
-                                and "BENCH FAIL" not in result.stdout)
+            passed = result.returncode == 0 and "BENCH PASS" in result.stdout and "BENCH FAIL" not in result.stdout
         except (OSError, subprocess.TimeoutExpired) as error:
             passed = False
             lines = [str(error)]
-        name = " ".join(start)
+        name = f"MEM_TAPS {taps} " + " ".join(start)
         if passed == args.flip:
             failures += 1
             print(f"FAIL {name}")

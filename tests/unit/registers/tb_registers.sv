@@ -1,10 +1,17 @@
 // Unit testbench of axi_regs and core_csr with stubs of the core units
 `timescale 1ns/1ps
 
-module tb_registers;
+module tb_registers #(
+  parameter int MEM_TAPS = 2
+);
 
-  localparam int MEM_TAPS = 2;
   localparam int COEFS = 3 * MEM_TAPS;
+
+  // Tap delays in the bank layout: the fields that exist, and the reset value d_m = m
+  localparam logic [31:0] DELAY_FIELDS = (MEM_TAPS == 1) ? 32'h0000_000F
+                                       : (MEM_TAPS == 2) ? 32'h0000_0F0F : 32'h000F_0F0F;
+  localparam logic [31:0] DELAYS_RESET = (MEM_TAPS == 1) ? 32'h0000_0000
+                                       : (MEM_TAPS == 2) ? 32'h0000_0100 : 32'h0002_0100;
   localparam int VECTORS = 600;
 
   localparam logic [1:0] OKAY   = 2'b00;
@@ -241,7 +248,7 @@ module tb_registers;
 
   function automatic logic [31:0] entry_mask(input logic [3:0] address);
     if (address == 4'd15)
-      return 32'h0000_0F0F;
+      return DELAY_FIELDS;
     return 32'h3FFF_3FFF;
   endfunction
 
@@ -255,8 +262,8 @@ module tb_registers;
       end
       staged[0]  <= 32'h0000_1000;
       active[0]  <= 32'h0000_1000;
-      staged[15] <= 32'h0000_0100;
-      active[15] <= 32'h0000_0100;
+      staged[15] <= DELAYS_RESET;
+      active[15] <= DELAYS_RESET;
       commit_pending_q <= 1'b0;
       swap_done_q <= 1'b0;
     end else begin
@@ -432,9 +439,9 @@ module tb_registers;
       latch_seen = 1'b1;
   end
 
-  logic [11:0] unmapped [12] = '{12'h028, 12'h02C, 12'h048, 12'h04C, 12'h07C, 12'h098, 12'h0BC, 12'h0D8,
-                                 12'h0FC, 12'h100, 12'h800, 12'hFFC};
-  localparam logic [11:0] UNMAPPED_CORE = 12'h0A0;
+  localparam logic [11:0] UNMAPPED_CORE = 12'h080 + 12'(4 * COEFS);
+  logic [11:0] unmapped [12] = '{12'h028, 12'h02C, 12'h048, 12'h04C, 12'h07C, UNMAPPED_CORE, 12'h0BC,
+                                 12'h0C0 + 12'(4 * COEFS), 12'h0FC, 12'h100, 12'h800, 12'hFFC};
 
   // AXI master
   int last_latency = 0;
@@ -579,7 +586,7 @@ module tb_registers;
         @(posedge core_clk);
       end
       upd_bank_addr_q  <= 4'd15;
-      upd_bank_wdata_q <= 32'h0000_0301;
+      upd_bank_wdata_q <= 32'h0004_0301 & DELAY_FIELDS;
       upd_commit_set_q <= 1'b1;
       @(posedge core_clk);
       upd_bank_we_q    <= 1'b0;
@@ -644,8 +651,8 @@ module tb_registers;
     expect_read(FB_DELAY, 32'h0);
     expect_read(UPDATE_CYCLES, 32'h0);
     expect_read(CAPTURE_ADDR, 32'h0);
-    expect_read(STAGED_DELAYS, 32'h0000_0100);
-    expect_read(ACTIVE_DELAYS, 32'h0000_0100);
+    expect_read(STAGED_DELAYS, DELAYS_RESET);
+    expect_read(ACTIVE_DELAYS, DELAYS_RESET);
     for (int i = 0; i < COEFS; i++) begin
       expect_read(STAGED_COEF + 12'(4 * i), i == 0 ? 32'h0000_1000 : 32'h0);
       expect_read(ACTIVE_COEF + 12'(4 * i), i == 0 ? 32'h0000_1000 : 32'h0);
@@ -683,14 +690,14 @@ module tb_registers;
     check(fw_rd_word == 9'h1FF && fw_rd_stream == 1'b1, "capture address outputs");
     expect_write(CAPTURE_ADDR, 32'h0000_0055, OKAY);
     expect_read(CAPTURE_ADDR, 32'h0000_0055);
-    expect_write(STAGED_DELAYS, 32'h0000_0205, OKAY);
-    expect_read(STAGED_DELAYS, 32'h0000_0205);
+    expect_write(STAGED_DELAYS, 32'h0001_0205 & DELAY_FIELDS, OKAY);
+    expect_read(STAGED_DELAYS, 32'h0001_0205 & DELAY_FIELDS);
     for (int i = 0; i < COEFS; i++)
       expect_write(STAGED_COEF + 12'(4 * i), 32'h3FFF_3FFF & 32'(i * 32'h0707_0B0B + 32'h2001_3002), OKAY);
     for (int i = 0; i < COEFS; i++)
       expect_read(STAGED_COEF + 12'(4 * i), 32'h3FFF_3FFF & 32'(i * 32'h0707_0B0B + 32'h2001_3002));
     expect_read(ACTIVE_COEF, 32'h0000_1000);
-    expect_read(ACTIVE_DELAYS, 32'h0000_0100);
+    expect_read(ACTIVE_DELAYS, DELAYS_RESET);
     expect_write(CONTROL, 32'h0, OKAY);
     expect_read(CONTROL, 32'h0);
 
@@ -707,7 +714,7 @@ module tb_registers;
     expect_read(IRQ_ENABLE, 32'h0);
     expect_read(FB_DELAY, 32'h0015_0123);
     expect_read(CAPTURE_ADDR, 32'h0000_0055);
-    expect_read(STAGED_DELAYS, 32'h0000_0205);
+    expect_read(STAGED_DELAYS, 32'h0001_0205 & DELAY_FIELDS);
     expect_read(STAGED_COEF, 32'h2001_3002);
     expect_read(STATUS, 32'h0);
     check(cap_starts == 0, "no capture from a refused CONTROL write");
@@ -716,7 +723,7 @@ module tb_registers;
   logic [11:0] writable [10] = '{CONFIG, CFR_LEVEL, RLS_CONFIG, IRQ_ENABLE, CONTROL, STATUS, FB_DELAY,
                                  CAPTURE_ADDR, STAGED_DELAYS, STAGED_COEF};
   logic [31:0] fields_of [10] = '{32'h0000_0001, 32'h0000_0FFF, 32'h0000_0F0F, 32'h0000_7F00, 32'h0000_0007,
-                                  32'h0000_7F0F, 32'h003F_03FF, 32'h0000_11FF, 32'h0000_0F0F, 32'h3FFF_3FFF};
+                                  32'h0000_7F0F, 32'h003F_03FF, 32'h0000_11FF, DELAY_FIELDS, 32'h3FFF_3FFF};
 
   // Decode errors and out-of-range settings, each without effect
   task automatic test_decode_errors;
@@ -752,8 +759,14 @@ module tb_registers;
     expect_read(RLS_CONFIG, 32'h0000_0509);
     expect_write(STAGED_DELAYS, 32'h0000_0707, SLVERR);
     expect_write(STAGED_DELAYS, 32'h0007_0307, SLVERR);
-    expect_write(STAGED_DELAYS, 32'h0000_0307, OKAY);
-    expect_read(STAGED_DELAYS, 32'h0000_0307);
+    expect_write(STAGED_DELAYS, 32'h0004_0307 & DELAY_FIELDS, OKAY);
+    expect_read(STAGED_DELAYS, 32'h0004_0307 & DELAY_FIELDS);
+    if (MEM_TAPS == 3) begin
+      expect_write(STAGED_DELAYS, 32'h0003_0307, SLVERR);
+      expect_write(STAGED_DELAYS, 32'h0007_0707, SLVERR);
+    end
+    if (MEM_TAPS == 1)
+      expect_write(STAGED_DELAYS, 32'h0000_0007, OKAY);
   endtask
 
   // Capture, update, commit and swap with their status bits
@@ -784,7 +797,7 @@ module tb_registers;
     expect_write(CONTROL, 32'h0000_0004, SLVERR);
     expect_write(FB_DELAY, 32'h0, SLVERR);
     expect_read(CAPTURE_DATA, 32'h0, SLVERR);
-    expect_write(STAGED_DELAYS, 32'h0000_0100, SLVERR);
+    expect_write(STAGED_DELAYS, DELAYS_RESET, SLVERR);
     expect_read(FB_DELAY, 32'h003F_0064);
     end_update(1'b0, 2'b01, 16'd41234, 32'h0100_0200);
     expect_read(FB_DELAY, 32'h0000_0065);
@@ -792,8 +805,8 @@ module tb_registers;
     expect_read(STATUS, 32'h0000_0504);
     for (int i = 0; i < COEFS; i++)
       expect_read(STAGED_COEF + 12'(4 * i), 32'h0100_0200 + 32'(i));
-    expect_read(STAGED_DELAYS, 32'h0000_0301);
-    expect_read(ACTIVE_DELAYS, 32'h0000_0100);
+    expect_read(STAGED_DELAYS, 32'h0004_0301 & DELAY_FIELDS);
+    expect_read(ACTIVE_DELAYS, DELAYS_RESET);
     expect_write(STAGED_COEF, 32'h0, SLVERR);
     expect_write(CONTROL, 32'h0000_0004, SLVERR);
     starts = cap_starts;
@@ -805,7 +818,7 @@ module tb_registers;
     expect_read(STATUS, 32'h0000_4700);
     for (int i = 0; i < COEFS; i++)
       expect_read(ACTIVE_COEF + 12'(4 * i), 32'h0100_0200 + 32'(i));
-    expect_read(ACTIVE_DELAYS, 32'h0000_0301);
+    expect_read(ACTIVE_DELAYS, 32'h0004_0301 & DELAY_FIELDS);
     expect_write(STATUS, 32'h0000_7F0F, OKAY);
     expect_read(STATUS, 32'h0);
     expect_write(STAGED_COEF, 32'h0000_0123, OKAY);
@@ -1175,7 +1188,7 @@ module tb_registers;
       join
       repeat (4) @(posedge core_clk);
       if (resp == OKAY) begin
-        check_value(data, 32'h0000_0100, "first read after a core reset");
+        check_value(data, DELAYS_RESET, "first read after a core reset");
         if (first_pick_after_reset)
           first_seen = 1'b1;
       end else begin
@@ -1288,7 +1301,7 @@ module tb_registers;
     logic [1:0]  resp;
     logic [31:0] data;
     if (!$value$plusargs("vectors=%s", path))
-      path = "tests/cases/registers/accesses.hex";
+      path = $sformatf("tests/cases/registers/accesses_taps%0d.hex", MEM_TAPS);
     vectors[VECTORS-1] = 'x;
     $readmemh(path, vectors);
     check(!$isunknown(vectors[VECTORS-1]), "vector file read");
