@@ -437,7 +437,12 @@ request executes exactly once. Successive core-side accesses execute at least
 six ``core_clk`` cycles apart.
 
 A core-side write takes effect at the ``axi_clk`` edge two cycles after its
-last handshake, one cycle before ``s_axi_bvalid`` rises. A core-side read
+last handshake, one cycle before ``s_axi_bvalid`` rises. The outputs of
+``u_csr`` that the write drives (``fb_delay_d``, ``fb_delay_mu``,
+``fw_rd_stream``, ``fw_rd_word``, the sticky bits, and the pulses
+``cap_start``, ``bank_we`` and ``commit_set``) change at that edge, and each
+pulse is high for the one ``core_clk`` cycle that follows, that is, four
+``core_clk`` cycles after the edge of the last handshake. A core-side read
 returns the state at that same edge, and a CAPTURE_DATA read performs one
 capture-port read (``fw_rd_en`` for one cycle) and returns the word's lane
 from cycle t + 2 of that read. The errors in the first six rows of the
