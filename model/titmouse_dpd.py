@@ -25,7 +25,7 @@ UPDATE_BOUND = 45000
 CAPTURE_SAMPLES = 2048
 CAPTURE_WORDS = 512
 
-# Behavioural PA of the testbench: a quarter-sample lag, gain and mild AM/AM compression
+# Behavioural PA of the testbench: a quarter-sample lag, gain and mild AM/AM compression, or a linear one
 PA_GAIN = 3900
 PA_SHIFT = 11
 
@@ -213,11 +213,20 @@ def pa_sample(now, previous):
     return pack(saturate((x_i * gain + 2048) >> 12), saturate((x_q * gain + 2048) >> 12))
 
 
-def pa_loop(tx_valid, tx_data, delay, gaps=()):
+def linear_sample(now, previous, frac, gain):
+    """The linear PA: a delay of frac/64 sample by linear interpolation and a real gain of gain/4096."""
+    n_i, n_q = unpack(now)
+    p_i, p_q = unpack(previous)
+    x_i = (64 - frac) * n_i + frac * p_i
+    x_q = (64 - frac) * n_q + frac * p_q
+    return pack(saturate((x_i * gain + (1 << 17)) >> 18), saturate((x_q * gain + (1 << 17)) >> 18))
+
+
+def pa_loop(tx_valid, tx_data, delay, gaps=(), linear=None):
     """rf_rx_valid and rf_rx_data in each cycle: the PA applied to rf_tx delay cycles earlier.
 
-    gaps lists (first cycle, length) spans in which the testbench holds rf_rx_valid low. This is pa_sample
-    over whole arrays.
+    gaps lists (first cycle, length) spans in which the testbench holds rf_rx_valid low. linear is None for
+    the compressing PA (pa_sample) or (frac, gain) for the linear one (linear_sample), over whole arrays.
     """
     tx_valid = np.asarray(tx_valid, np.int64)
     count = len(tx_valid)
@@ -228,11 +237,18 @@ def pa_loop(tx_valid, tx_data, delay, gaps=()):
         value = (word >> shift) & 0xFFF
         return value - ((value & 0x800) << 1)
 
-    x_i = (3 * part(now, 0) + part(previous, 0) + 2) >> 2
-    x_q = (3 * part(now, 12) + part(previous, 12) + 2) >> 2
-    gain = PA_GAIN - ((x_i * x_i + x_q * x_q) >> PA_SHIFT)
-    y_i = np.clip((x_i * gain + 2048) >> 12, -2048, 2047)
-    y_q = np.clip((x_q * gain + 2048) >> 12, -2048, 2047)
+    if linear is None:
+        x_i = (3 * part(now, 0) + part(previous, 0) + 2) >> 2
+        x_q = (3 * part(now, 12) + part(previous, 12) + 2) >> 2
+        gain = PA_GAIN - ((x_i * x_i + x_q * x_q) >> PA_SHIFT)
+        y_i = np.clip((x_i * gain + 2048) >> 12, -2048, 2047)
+        y_q = np.clip((x_q * gain + 2048) >> 12, -2048, 2047)
+    else:
+        frac, gain = linear
+        x_i = (64 - frac) * part(now, 0) + frac * part(previous, 0)
+        x_q = (64 - frac) * part(now, 12) + frac * part(previous, 12)
+        y_i = np.clip((x_i * gain + (1 << 17)) >> 18, -2048, 2047)
+        y_q = np.clip((x_q * gain + (1 << 17)) >> 18, -2048, 2047)
     out = ((y_q & 0xFFF) << 12) | (y_i & 0xFFF)
     rx_valid = np.zeros(count, np.int64)
     rx_data = np.zeros(count, np.int64)
@@ -244,14 +260,20 @@ def pa_loop(tx_valid, tx_data, delay, gaps=()):
     return rx_valid, rx_data
 
 
-def pa_loop_scheduled(tx_valid, tx_data, delays, gaps=()):
-    """pa_loop with the loop delay changing over time: delays lists (first cycle, delay)."""
+def pa_loop_scheduled(tx_valid, tx_data, settings, gaps=()):
+    """pa_loop with the PA changing over time.
+
+    settings lists (first cycle, delay) for the compressing PA or (first cycle, delay, frac, gain) for the
+    linear one.
+    """
     count = len(tx_valid)
     rx_valid = np.zeros(count, np.int64)
     rx_data = np.zeros(count, np.int64)
-    bounds = [start for start, _ in delays[1:]] + [count]
-    for (start, delay), end in zip(delays, bounds):
-        part_valid, part_data = pa_loop(tx_valid[:end], tx_data[:end], delay)
+    bounds = [entry[0] for entry in settings[1:]] + [count]
+    for entry, end in zip(settings, bounds):
+        start, delay = entry[:2]
+        linear = tuple(entry[2:]) if len(entry) > 2 else None
+        part_valid, part_data = pa_loop(tx_valid[:end], tx_data[:end], delay, linear=linear)
         rx_valid[start:end] = part_valid[start:end]
         rx_data[start:end] = part_data[start:end]
     for start, length in gaps:
@@ -300,10 +322,10 @@ def capture_window(tx, rx_valid, rx_data, mu, start, delay):
     return outcome, first, last, tx_words, fb_words
 
 
-def run_update(tx_words, fb_words, bank, k, p0, mem_taps):
-    """The update engine on one capture, starting from the given active bank."""
+def run_update(tx_words, fb_words, bank, k, p0, mem_taps, state=None):
+    """The update engine on one capture, starting from the given active bank; state as in update_engine.update."""
     coefs = predistorter.pack_coefs(bank)
     delays = predistorter.pack_delays(bank)
-    result = update_engine.update(tx_words, fb_words, coefs, delays, k, p0, mem_taps)
+    result = update_engine.update(tx_words, fb_words, coefs, delays, k, p0, mem_taps, state)
     writes, invalid, mu_step, cycles = result[:4]
     return writes, invalid, mu_step, cycles

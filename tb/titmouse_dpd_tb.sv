@@ -34,7 +34,7 @@ module titmouse_dpd_tb;
   localparam int MAX_BYTES   = 4096;
   localparam int MAX_PACKETS = 64;
   localparam int MAX_TX      = 262144;
-  localparam int MAX_CAP     = 8192;
+  localparam int MAX_CAP     = 16384;
   localparam int MAX_OPS     = 1024;
   localparam int MAX_PARS    = 64;
   localparam int MAX_FB_GAPS = 8;
@@ -50,13 +50,14 @@ module titmouse_dpd_tb;
   localparam int OP_CAPCHECK     = 'h07;
   localparam int OP_WAIT_IRQ     = 'h08;
   localparam int OP_RX_GAP       = 'h09;
-  localparam int OP_PA_DELAY     = 'h0A;
+  localparam int OP_PA_SET       = 'h0A;
   localparam int OP_UPDATE_FIG   = 'h0B;
   localparam int OP_RESET        = 'h0C;
   localparam int OP_WAIT_PKT_END = 'h0D;
   localparam int OP_SWEEP        = 'h0E;
   localparam int OP_IRQ_LEVEL    = 'h0F;
   localparam int OP_CAPFIND      = 'h10;
+  localparam int OP_ALIGN        = 'h11;
 
   // Clocks
   real    period_ns;
@@ -283,11 +284,15 @@ module titmouse_dpd_tb;
   longint span_cycles = 0;
   int     packets_done = 0;
 
-  // Feedback loop: a behavioural PA with delay, a quarter-sample lag and mild AM/AM compression
+  // Feedback loop: a behavioural PA with delay, either a quarter-sample lag with mild AM/AM compression or a
+  // linear one with a delay of pa_frac/64 sample and a real gain of pa_gain/4096
   localparam int PA_LINE = 2048;
   localparam int PA_GAIN = 3900;
   localparam int PA_SHIFT = 11;
   int          pa_delay = 5;
+  bit          pa_linear = 1'b0;
+  int          pa_frac = 0;
+  int          pa_gain = PA_GAIN;
   logic [24:0] pa_line [PA_LINE];
   int          pa_write = 0;
   longint      fb_gap_start [MAX_FB_GAPS];
@@ -314,6 +319,14 @@ module titmouse_dpd_tb;
     power = x_i * x_i + x_q * x_q;
     gain = PA_GAIN - (power >>> PA_SHIFT);
     return {saturate12((x_q * gain + 2048) >>> 12), saturate12((x_i * gain + 2048) >>> 12)};
+  endfunction
+
+  function automatic logic [23:0] linear_sample(logic [23:0] now, logic [23:0] previous);
+    longint x_i;
+    longint x_q;
+    x_i = (64 - pa_frac) * longint'($signed(now[11:0])) + pa_frac * longint'($signed(previous[11:0]));
+    x_q = (64 - pa_frac) * longint'($signed(now[23:12])) + pa_frac * longint'($signed(previous[23:12]));
+    return {saturate12((x_q * pa_gain + (1 << 17)) >>> 18), saturate12((x_i * pa_gain + (1 << 17)) >>> 18)};
   endfunction
 
   function automatic bit in_fb_gap(longint c);
@@ -441,7 +454,11 @@ module titmouse_dpd_tb;
     pa_write = (pa_write + 1) % PA_LINE;
     if (old_sample[24] && !in_fb_gap(cycle)) begin
       rf_rx_valid = 1'b1;
-      rf_rx_data = pa_sample(old_sample[23:0], prior_sample[24] ? prior_sample[23:0] : 24'd0);
+      if (pa_linear) begin
+        rf_rx_data = linear_sample(old_sample[23:0], prior_sample[24] ? prior_sample[23:0] : 24'd0);
+      end else begin
+        rf_rx_data = pa_sample(old_sample[23:0], prior_sample[24] ? prior_sample[23:0] : 24'd0);
+      end
     end else begin
       rf_rx_valid = 1'b0;
       rf_rx_data = '0;
@@ -970,6 +987,7 @@ module titmouse_dpd_tb;
     logic [1:0]  response;
     bit          completed;
     longint      started;
+    longint      misalignment;
     pc = 0;
     forever begin
       op = op_mem[5 * pc];
@@ -1089,8 +1107,12 @@ module titmouse_dpd_tb;
           fb_gap_end[fb_gaps] = pkt_hs[a] + b + c;
           fb_gaps = fb_gaps + 1;
         end
-        OP_PA_DELAY: begin
+        OP_PA_SET: begin
           pa_delay = int'(a);
+          pa_linear = b[0];
+          pa_frac = int'(c);
+          pa_gain = int'($signed(d));
+          note($sformatf("PA delay %0d + %0d/64, gain %0d/4096, linear %0b", pa_delay, pa_frac, pa_gain, pa_linear));
         end
         OP_UPDATE_FIG: begin
           read_value(ADDR_UPDATE_CYCLES, data);
@@ -1125,6 +1147,16 @@ module titmouse_dpd_tb;
         OP_CAPFIND: begin
           capture_find(int'(a));
         end
+        OP_ALIGN: begin
+          // The feedback delay against the loop's true delay a (both D * 64 + MU): at most b steps away
+          read_value(ADDR_FB_DELAY, data);
+          misalignment = 64 * longint'(data[9:0]) + longint'(data[21:16]) - longint'(a);
+          $display("alignment %0d + %0d/64, error %0d/64 sample", data[9:0], data[21:16], misalignment);
+          if (misalignment > longint'(b) || misalignment < -longint'(b)) begin
+            fail($sformatf("alignment error %0d/64 sample, at most %0d allowed (script line %0d)", misalignment, b,
+                           pc - 1));
+          end
+        end
         default: begin
           fail($sformatf("unknown script operation %0h at line %0d", op, pc - 1));
           return;
@@ -1150,6 +1182,9 @@ module titmouse_dpd_tb;
     end
     load_vectors();
     pa_delay = int'(par[4]);
+    pa_linear = par[6][0];
+    pa_frac = int'(par[7]);
+    pa_gain = par[6][0] ? int'($signed(par[8])) : PA_GAIN;
     watchdog_cycles = longint'(par[5]);
     $display("test %s: %0d packets, MEM_TAPS %0d, TX_LATENCY %0d, PA delay %0d", test_name, packets, mem_taps,
              tx_latency, pa_delay);
