@@ -693,6 +693,7 @@ def run_updates(rng):
 
 
 LINEAR_GAIN = 3900
+LOW_GAIN = 1200
 
 
 def true_delay(pa_delay, frac):
@@ -707,7 +708,7 @@ def run_carry(rng):
         ("carry", 7, 6, LINEAR_GAIN, (15 << 6) | 63, 5),
         ("borrow", 6, 58, LINEAR_GAIN, (16 << 6) | 1, 5),
         ("top", 1016, 0, LINEAR_GAIN, rg.DELAY_MAX, 1),
-        ("bottom", 7, 4, -LINEAR_GAIN, 0, 1),
+        ("bottom", 7, 4, -LOW_GAIN, 0, 1),
     ]
     count = sum(walk[-1] for walk in walks)
     packet_cycles = 30 * 1024
