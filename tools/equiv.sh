@@ -1,7 +1,8 @@
 #!/bin/sh
 # Prove a gate netlist equal to the RTL with eqcheck: equiv.sh NETLIST FOLDER STAGES SCAN TOP LIBS SOURCES THREADS
-# With SCAN at 1 the netlist carries stitched chains: scan_en is held low and scan_out is left out of the
-# reference, as it must already be left out of the netlist's copy.
+# Both resets are held for the interface's minimum of 16 core_clk cycles, so that free registers start from
+# states that the RTL can reach. With SCAN at 1 the netlist carries stitched chains: scan_en is held low, and
+# scan_out is left out of the reference, as it must already be left out of the netlist's copy.
 set -e
 netlist=$(realpath "$1")
 folder=$2
@@ -39,6 +40,8 @@ coarse_cells: true
 clock: ['core_clk', 'axi_clk']
 control_rule: off
 constants: {scan_en: 0}
+reset: {core_rst_n: 0, axi_rst_n: 0}
+reset_cycles: 16
 hints: ['net/stages']
 threads: $threads
 budget_wall_s: 3600
