@@ -33,7 +33,7 @@ NO_SCAN_TWIN := DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* $(NO_SCAN_TWIN) SDF* ICG* DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* $(NO_SCAN_TWIN) ICG*
 
-.PHONY: all synth outline place checks check-flow check-floorplan equiv equiv-synth equiv-place early \
+.PHONY: all synth outline freeze-outline place checks check-flow check-floorplan equiv equiv-synth equiv-place early \
   reports image ci clean-flow
 all: place
 
@@ -51,6 +51,10 @@ OUTLINE := $(BUILD)/outline.mk
 outline: $(OUTLINE)
 $(OUTLINE): $(NETLIST) scripts/outline.py
 	python3 scripts/outline.py $(NETLIST) --lef $(CELL_LEFS) -o $@
+
+# At RTL freeze the derived outline is committed as flow/outline.mk, which the flow then takes instead.
+freeze-outline: $(OUTLINE)
+	cp $(OUTLINE) flow/outline.mk
 
 # Floorplan and placement on OpenROAD-flow-scripts
 FLOW_VARIABLES := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(BUILD)/orfs) \
