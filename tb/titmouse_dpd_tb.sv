@@ -767,6 +767,7 @@ module titmouse_dpd_tb;
         @(negedge core_clk);
       end
       read_check(ADDR_STATUS, 32'h0000_0008, 32'h0000_0008, OKAY);
+      read_check(ADDR_STATUS + 12'd1, 32'h0, 32'hFFFF_FFFF, SLVERR);
       write_check(ADDR_STAGED_COEF + 12'd4, 32'h0000_0123, SLVERR);
       read_check(ADDR_STAGED_COEF + 12'd4, 32'h0, 32'h0, SLVERR);
       read_check(ADDR_ID, 32'h5444_5044, 32'hFFFF_FFFF, OKAY);

@@ -29,6 +29,9 @@ MEM_TAPS = 1
 # this yet; the value is the one that the capfind line of the bench measures.
 CAP_START_LAG = 5
 
+# Cycles from presenting a core-side access to the cycle in which u_csr executes it
+CORE_EXECUTE_LAG = CAP_START_LAG - 1
+
 # Closed-loop walks: errors up to WALK_DEAD_ZONE steps may be left alone, and a walk ends within WALK_SETTLED
 WALK_DEAD_ZONE = 4
 WALK_SETTLED = 3
@@ -364,7 +367,7 @@ def run_capture(rng):
     packets = random_packets(rng, 7, 12)
     seg = Segment(packets, 0, rg.CFR_LEVEL_RESET, 112000)
     loop = Loop(run, seg)
-    value = (15 << 6) | 16
+    value = (16 << 6) | 16
     loop.set_fb_delay(0, value)
     run.write(rg.FB_DELAY, fb_delay_word(value))
     run.op("src_limit", len(packets))
@@ -424,6 +427,12 @@ def run_capture(rng):
     run.op("wait_pkt", 3, 2400)
     run.write(rg.CONTROL, rg.CAPTURE | rg.UPDATE)
     index = run.add_capture(updated["tx_words"], updated["fb_words"])
+
+    # A STATUS read that executes in the cycle of cap_done sees UPDATING already and CAPTURING no longer
+    offset = updated["last"] + capture.END_LATENCY - CORE_EXECUTE_LAG - seg.hs(3)
+    assert offset % 2 == 0, "the cap_done cycle is not one that an access can meet"
+    run.op("wait_pkt", 3, offset)
+    run.read_raw(rg.STATUS, rg.UPDATING, rg.CAPTURING | rg.UPDATING)
     script_update(run, loop, updated, swap_irq=False)
     run.op("capcheck", index, 0, 4, 1)
     run.op("capcheck", index, 4, 24, 21)
@@ -551,11 +560,15 @@ def run_bank(rng):
     run = Run("bank", watchdog=120000)
     regs = run.regs
     packets = random_packets(rng, 4, 6)
-    seg = Segment(packets, 0, rg.CFR_LEVEL_RESET, 40000)
+    # Deep clipping, so that most samples take the CFR's reciprocal square root
+    cfr_level = 0x300
+    seg = Segment(packets, 0, cfr_level, 40000)
     seg.simulate()
+    run.write(rg.CFR_LEVEL, cfr_level)
     run.op("src_limit", len(packets))
     new = [(3700, 150), (-420, 260), (180, -90), (500, -300), (-200, 120), (60, 40)][:3 * run.mem_taps]
-    delays = [1, 4, 9][:run.mem_taps]
+    # The longest delay of the first tap passes the samples through every entry of the basis line
+    delays = [15, 4, 9][:run.mem_taps]
 
     # Half of the bank in packet 0, which stays inactive across the gap
     half = (3 * run.mem_taps + 1) // 2
