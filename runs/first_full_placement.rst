@@ -62,3 +62,12 @@ repair built (SLVT inverters and buffers), with 264 ps to spare.
 
 Not checked here: clock tree, hold at the fast corner, global routing and
 overflow, and DRC, since the flow stops at placement.
+
+The same flow then ran from a clean checkout of commit 0caafcb with an empty
+home folder: the bench (16 of 16 runs), synthesis (66,730 cells after the
+update engine shrank), placement and both placement checks passed in 1 min
+19 s. The early sign-off run on the placement of f946c84 passed lock, placement
+(taps), exceptions and constrained, and failed sdc only on the scan ports in
+functional mode, which no port entry of the configuration names yet; with
+the two entries added to a copy of the configuration it passed all 21 sdc
+items.
