@@ -860,6 +860,19 @@ def run_reset(rng, mode, name):
         for segment in (first, second, third):
             segment.simulate()
         offset = 3000
+        if not axi:
+            # Capture A completes in packet 0. Capture B is writing the first feedback memory when the reset
+            # comes, and the reset must leave the second one, which still holds A's second half, alone.
+            kept = Loop(run, first).capture(0, 2000, False)
+            assert kept["outcome"] == "done"
+            run.op("wait_pkt", 0, 2000)
+            run.write(rg.CONTROL, rg.CAPTURE)
+            run.poll(rg.STATUS, rg.CAPTURE_DONE, rg.CAPTURE_DONE, 8000)
+            regs.capture_end(aborted=False)
+            run.write(rg.STATUS, rg.STICKY_MASK)
+            index = run.add_capture(kept["tx_words"], kept["fb_words"])
+            run.op("wait_pkt", 1, 2000)
+            run.write(rg.CONTROL, rg.CAPTURE)
         run.op("wait_pkt", 1, offset)
         regs.reset_core()
         if axi:
@@ -872,6 +885,8 @@ def run_reset(rng, mode, name):
         run.read(rg.IRQ_ENABLE)
         run.read(coef_addr(0))
         run.read(rg.STATUS, 0x7F0F)
+        if not axi:
+            run.op("capcheck", index, 512 + 256 + 240, 16, 1)
         run.op("wait_pkt", 3, offset)
         regs.reset_core()
         length = 16 if axi else 64
