@@ -120,7 +120,7 @@ zero. A packet starts when the first byte is accepted, and ``sym_ready`` is
 raised for a packet's first byte only in the cycle in which the phase
 counter is zero and the mapper is idle. The delay from that handshake to the
 first ``rf_tx_valid`` is therefore a fixed number of cycles,
-``TX_LATENCY``, given in the chain timing section. Within a packet a byte
+``TX_LATENCY``, given in the section Chain timing. Within a packet a byte
 holds four QPSK or two 16-QAM symbols, first in the least significant bits,
 and the next byte is accepted while the current one is being sent. After the
 byte with ``sym_last`` the mapper sends ``TAIL_SYMBOLS`` = 4 zero symbols
@@ -153,8 +153,9 @@ coefficients and the ``MEM_TAPS`` tap delays (4 bits each). After a core
 reset both banks hold the identity: c(1,0) = 1.0, every other coefficient 0,
 and tap delays d_m = m.
 
-The memory-tap count is the top-level parameter ``MEM_TAPS`` (1 to 3, planned
-2). It sets the taps, coefficients, products and RLS unknowns together.
+The memory-tap count is the top-level parameter ``MEM_TAPS`` (1 to 3). It sets
+the taps, coefficients, products and RLS unknowns together. Two were planned,
+and the block is built with one (section Size and the memory-tap count).
 
 Unit interfaces
 ---------------
@@ -291,6 +292,84 @@ Paths between ``core_clk`` and ``axi_clk`` are timed in one ``core_clk``
 period. The constraints add 20 ps of pin-to-pin clock skew between the two
 clock pins to the setup and hold uncertainty of those paths, and the
 integration notes require the chip to hold that skew.
+
+Chain timing
+------------
+
+Every unit runs at a fixed cadence, so the delay from the handshake of a
+packet's first byte to its first ``rf_tx_valid`` is a constant,
+``TX_LATENCY`` = 1,434 cycles (1.400 us). The modem times the PA ramp against
+it. The predistorter's share, from the HB6 output register to the
+``rf_tx_data`` register, is 13 cycles against the bound of 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Latency, input strobe to first output strobe (cycles)
+   * - ``u_map`` (handshake at phase 0 to its symbol strobe)
+     - 2
+   * - ``u_rrc``
+     - 29
+   * - ``u_hb1``, ``u_hb2``, ``u_hb3``, ``u_hb4``
+     - 19, 9, 9, 9
+   * - ``u_cfr``
+     - 22
+   * - ``u_hb5``, ``u_hb6``
+     - 5, 4
+   * - ``u_pd``
+     - 13
+   * - ``u_fb`` (at mu = 0)
+     - 9
+
+Most of ``TX_LATENCY`` is group delay: the tag of each filter output follows
+the sample at its center tap, so the RRC's four-symbol half span (1,024
+cycles) dominates.
+
+Size and the memory-tap count
+-----------------------------
+
+The plan estimated about 55,000 synthesized cells at ``MEM_TAPS`` = 2, and
+the customer's 52,000 counts placed cells. The first full-size synthesis at
+two taps gave 81,983 cells and its placement 86,601 (runs, first full-size
+placement), mainly because the update engine's complex MAC lanes and the
+predistorter's product trees are larger than estimated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned cells (two taps)
+     - Synthesized alone, two taps
+     - Synthesized alone, one tap
+   * - predistorter
+     - 22,000
+     - 27,749
+     - 17,194
+   * - update engine
+     - 14,000
+     - 35,407
+     - 29,535
+   * - front end (mapper to HB6, CFR)
+     - 12,000
+     - 9,350
+     - 9,350
+   * - feedback and capture
+     - 4,500
+     - 5,080
+     - 5,080
+   * - register file, resets, clock gates
+     - 3,000
+     - about 2,500
+     - about 2,500
+
+One tap brings the placed count nearest 52,000 while the update takes 20,512
+cycles, well inside 45,000, so ``MEM_TAPS`` is 1. The block is still larger
+than the customer's estimate, and the planned size is corrected here rather
+than padded or cut: the placed count at one tap is given in the README with
+the run that measured it. With one tap the predistorter is a memoryless
+polynomial of orders 1, 3 and 5 at a programmable delay, and the rules that
+concern two or more taps (equal tap delays) are inactive.
 
 Floorplan
 ---------
