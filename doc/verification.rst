@@ -2,7 +2,7 @@ Verification
 ============
 
 The top-level testbench ``titmouse_dpd_tb`` (``tb/titmouse_dpd_tb.sv``) drives ``titmouse_dpd`` at its ports
-with default parameters and checks every output against the reference model ``model/titmouse_dpd.py``. The
+with default parameters (``MEM_TAPS`` = 1) and checks every output against the reference model ``model/titmouse_dpd.py``. The
 model chains the unit models (front end, CFR, parallel halfbands, predistorter, feedback alignment, capture,
 update engine and register file) cycle by cycle from the first cycle after the core reset. The generator
 ``tests/cases/top/generate.py`` runs the model for each run and writes the run's vectors and script into
@@ -28,8 +28,11 @@ synchronized resets have taken, since gate-level runs start registers and memori
        that many cycles after its packet's first handshake
    * - PA loop
      - ``rf_rx`` in cycle t is the PA applied to ``rf_tx`` of cycle t - L, with ``rf_rx_valid`` the delayed
-       ``rf_tx_valid``; the PA lags by a quarter sample, (3 x(n) + x(n-1) + 2) >> 2, and compresses with
-       gain (3900 - (|x|^2 >> 11)) / 4096, rounded half up and saturated, as ``pa_sample`` in the model
+       ``rf_tx_valid``. The compressing PA lags by a quarter sample, (3 x(n) + x(n-1) + 2) >> 2, and
+       compresses with gain (3900 - (|x|^2 >> 11)) / 4096 (``pa_sample`` in the model). The linear PA delays
+       by f/64 sample and has the real gain g/4096, (g ((64 - f) x(n) + f x(n-1)) + 2^17) >> 18
+       (``linear_sample``). Both round half up and saturate, and a script line may change L, the PA, f
+       and g
    * - AXI4-Lite master
      - one access at a time, presented on an ``axi_clk`` edge, with a 400-cycle answer timeout
    * - transmit checker
@@ -69,8 +72,11 @@ Timing that the model relies on
      - ``pd_data`` of cycle c with ``fb_data`` of cycle c + D
      - capture unit
    * - update
-     - 31,273 cycles at ``MEM_TAPS`` = 2
+     - 20,512 cycles at ``MEM_TAPS`` = 1 (one tap, three coefficients)
      - update engine schedule
+   * - loop delay seen by the alignment
+     - D + MU/64 = L + 9 + f/64 for the linear PA
+     - feedback alignment latency of 9 cycles
 
 Runs
 ----
@@ -92,18 +98,21 @@ Runs
    * - ``+test=capture``
      - Capture readback of both streams against the model, SLVERR on capture reads, ``FB_DELAY`` writes and
        a second capture while capturing, an abort when the transmit window runs past a packet's end, an
-       abort on a three-cycle gap in ``rf_rx_valid``, no update after an abort, and the capture window read
-       again after an update.
+       abort on a three-cycle gap in ``rf_rx_valid``, no update after an abort, a STATUS read that executes
+       in the cycle of ``cap_done`` of a capture with UPDATE and sees UPDATING without CAPTURING, and the
+       capture window read again after an update.
      - case 3, DR-9
    * - ``+test=regs``
      - Reset values, field masks, SLVERR on unmapped and misaligned addresses, partial ``wstrb`` and
-       read-only registers, both ends of K and P0 and one step outside each, equal tap delays, W1C, ``irq``
-       against its enable, a commit with no traffic, and a capture that waits for a packet.
-     - register map, DR-4 (equal delays, K range)
+       read-only registers, both ends of K and P0 and one step outside each, every d0 from 0 to 15 that
+       it writes taken and the fields of the missing taps refused, W1C, ``irq`` against its enable, a
+       commit with no traffic, and a capture that waits for a packet.
+     - register map, DR-4 (K range)
    * - ``+test=bank``
-     - Half of the staged bank written in packet 0 and the rest with new tap delays in packet 1, the active
-       bank unchanged across the gap between, the commit, SLVERR on a second commit and on staged writes
-       while it is pending, and packets 2 and 3 with the new coefficients and delays.
+     - Two of the three staged coefficients written in packet 0 and the third with the tap delay 15 in
+       packet 1, the active bank unchanged across the gap between, the commit, SLVERR on a second commit
+       and on staged writes while it is pending, and packets 2 and 3 with the new coefficients and delay.
+       ``CFR_LEVEL`` is 0x300, so that most samples are clipped.
      - DR-5, case 4
    * - ``+test=qam16``
      - 16-QAM packets with clipping, an underrun inside a packet with ``UNDERRUN`` and ``irq``, and a change
@@ -114,8 +123,14 @@ Runs
        coefficients have swapped in, each with status, staged bank and delay step against the model.
      - DR-4
    * - ``+test=carry``
-     - Four updates whose delay steps carry from 5 + 63/64 to 6 + 0/64, borrow from 16 + 0/64 to 15 + 63/64,
-       and saturate at 0 and at 1023 + 63/64 with ``DELAY_SATURATED``, each against the model.
+     - Twelve updates in twelve packets with the linear PA (g = 3900). Five start at 15 + 63/64 with the
+       loop at 16 + 6/64 (L = 7, f = 6) and walk up across the carry to 16 + 4/64. Five start at 16 + 1/64
+       with the loop at 15 + 58/64 (L = 6, f = 58) and walk down across the borrow to 15 + 60/64. Each
+       capture, update, staged and active bank and ``FB_DELAY`` is checked against the model, and after
+       each update the bench checks the alignment error itself: it must shrink while it is above 4 steps
+       and stay within 3 steps once it is below. One update at 1023 + 63/64 with the loop at 1025
+       (L = 1016) and one at 0 with g = -3900, which turns the step around, saturate at both ends with
+       ``DELAY_SATURATED``.
      - DR-4, case 1
    * - ``+test=pending``
      - Update B finishes while the commit of update A is pending in one long packet. B's result stays out of
@@ -123,7 +138,9 @@ Runs
      - case 2, DR-5
    * - ``+test=reset_core``
      - A core reset at the minimum length in mid-packet, then a 64-cycle one with ``CORE_IN_RESET`` and
-       SLVERR on core-side accesses during it. Core-side registers return to reset, axi-side ones keep their
+       SLVERR on core-side accesses during it, a misaligned STATUS read among them. The first reset comes
+       while a second capture writes the first feedback memory, and the words of the second feedback
+       memory around the address being written still hold the first capture afterwards. Core-side registers return to reset, axi-side ones keep their
        values, an access is presented in the first cycle after each reset, and the next packet is bit-exact
        from the zero state.
      - DR-1, DR-2, DR-6
@@ -150,13 +167,73 @@ Checks seen to fail
 
 Each kind of check was run once on a corrupted input, and the run failed with ``BENCH FAIL``: one flipped
 bit in an expected transmit sample (``workload``, packet 3 sample 7776), one in an expected capture word
-(``capture``, word 2 lane 2), and one in an expected register value (``regs``, the ID read). Missing vectors
-stop a run with ``BENCH FAIL``.
+(``capture``, word 2 lane 2), one in an expected register value (``regs``, the ID read), and a loop delay
+5 steps off in the first alignment check of ``carry``, which reported an error of 11 steps against the
+6 allowed. Missing vectors stop a run with ``BENCH FAIL``. The checks added against mutants were each
+run once on a copy of the RTL carrying that mutant, and each failed: the misaligned STATUS read
+(``reset_core``), the STATUS read at ``cap_done`` (``capture``), the feedback words after the reset
+(``reset_core``, word 504 of the feedback stream), and the deeply clipped and tap-delayed packets
+(``bank``).
+
+Coverage and mutants
+--------------------
+
+The sign-off coverage and mutant checks, run at the commit that adds the feedback readback after the
+reset, gave these results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bar
+   * - line coverage
+     - 98.2% (1,648 of 1,679)
+     - 90%
+   * - branch coverage
+     - 94.9% (664 of 700)
+     - 90%
+   * - mutants over all modules
+     - 26 of 30 caught, 1 more proved equivalent
+     - 26
+   * - mutants in control logic
+     - 20 of 20 caught
+     - 14
+
+Four mutants survive, and we found no input that shows them at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - ``upd_ctrl``, the state condition of ``invalid_sticky`` stuck at 1
+     - the flag then also collects in IDLE and FINISH, but the start clears it and only CHECK reads it
+   * - ``upd_cmac`` lane 1, ``fits_re`` of the gain stuck at 1
+     - the gain stays below 1.9 for every legal K and P0 (see the update engine's section, Settings and
+       their range), against its limit of 4, so the gain never saturates
+   * - ``u_hb4``, ``load_interp`` inverted in the load of ``paired``
+     - one extra center strobe right after reset, while the flush keeps every history at zero with the
+       tag low
+   * - the test enable of the transmit memory's clock gate inverted
+     - the macro's clock then runs in every cycle, but the macro acts only on its chip enable
+
+The first run at one tap caught 22 of 30 over all modules and 19 of 20 in control logic. The misaligned
+STATUS read during a core reset, the STATUS read at ``cap_done``, the tap delay of 15, the deep clipping and
+the feedback readback after a reset then caught five more.
 
 Limits
 ------
 
-Long runs keep the first 20,000 to 48,000 samples of each packet in their vectors and check the rest of
+The alignment walks use the linear PA only. With the compressing PA, or a loop that turns the phase, the
+early-late correlator does not settle (see the update engine's section, Early-late correlator), so the
+other runs check the delay step against the model alone and not against the loop's delay. The dead zone
+depends on the capture, because C grows with the signal's change and E with its energy. In a trial walk
+with the loop at 15 + 60/64, one capture 4 steps late gave abs(C) 2^16 / E = 0.87 and no step, and the
+next one stepped, which is why the bench lets errors up to 4 steps stand rather than the 2 or 3 that the
+update engine's section gives.
+
+Long runs keep the first 6,000 to 48,000 samples of each packet in their vectors and check the rest of
 each packet for its length only, to keep every vector file under 1 MB. The capture start of 5 cycles is
 measured and must be confirmed by the interface description. A packet's last 111 valid samples depend on the
 next packet's first symbol, which reaches them through the interpolators' look-ahead, so the model always
