@@ -341,8 +341,10 @@ The 256-fold oversampled transmit signal (4 Msymbol/s, root raised cosine
 with a roll-off of 0.25) changes by about 0.007 of its magnitude per
 sample, so S is about 4 x 10^-5 to 5 x 10^-5 of the transmit energy. At a
 loop gain near 0.95 the dead zone then ends between 2/64 and 3/64 sample of
-error. Errors of one or two steps are left alone, and three or more are
-stepped. The dead zone in samples grows with the loop gain and shrinks with
+error on the synthetic signal of the convergence check. S depends on the
+captured data, so on the chain's own packets an error of up to four steps
+can stand for one capture (the top-level ``carry`` run saw 4/64 left once,
+and stepped at the next capture). The dead zone in samples grows with the loop gain and shrinks with
 the square of the signal's bandwidth.
 
 The loop is assumed to turn the phase by much less than the signal's
