@@ -43,3 +43,21 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
+
+# Corners
+# Repairs see the slow and the fast corner together, so that hold is padded where sign-off finds it.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# Timing repair waits until the constraints are read again with the tree built (cts_post.tcl).
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC = $(PROJECT_DIR)/constraints/flow.sdc
+
+# Final layout
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_pre.tcl

@@ -20,6 +20,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--max-slvt", type=float, help="largest SLVT share of the standard cells, in percent")
     args = parser.parse_args()
 
     sizes = cell_sizes(args.lef)
@@ -51,6 +52,13 @@ def main():
     print("unit cells area_um2")
     for unit, figures in sorted(units.items(), key=lambda item: -item[1]["cells"]):
         print(f"{unit} {figures['cells']} {figures['area']:.1f}")
+
+    if args.max_slvt is not None:
+        share = 100.0 * flavours["SLVT"] / max(logic, 1)
+        verdict = "PASS" if share <= args.max_slvt else "FAIL"
+        print(f"slvt_share {share:.1f}% (at most {args.max_slvt:g}%) {verdict}")
+        if verdict == "FAIL":
+            raise SystemExit(1)
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 # Sign-off configuration of the flat block titmouse_dpd
-include = "signoff/titmouse_dpd.limits.toml"
+include = ["signoff/titmouse_dpd.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
