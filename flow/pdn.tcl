@@ -17,8 +17,8 @@ set sram_height [expr {[[[ord::get_db] findMaster fakeram_256x128] getHeight] / 
 
 # The predistorter takes the eastern half of the datapath band below the SRAM row, and the SRAM row the
 # top 86 um. Both draw about twice the block's average power density, so they get straps between the
-# regular ones: extra M5 and M7 straps over the predistorter's columns, extra M6 straps over its rows and
-# over the SRAM row.
+# regular ones: extra M5 straps over the predistorter's columns, extra M6 straps over its rows and over the
+# SRAM row.
 set predistorter_left [expr {floor(0.5 * $core_width / $strap_pitch) * $strap_pitch}]
 set predistorter_columns [expr {int(($core_width - $predistorter_left) / $strap_pitch)}]
 set predistorter_bottom [expr {floor(0.15 * $core_height / $strap_pitch) * $strap_pitch}]
@@ -35,11 +35,15 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pi
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
 
+# M7 straps over the whole core
+# With M7 only over the predistorter, the western half reached 3.1% of static drop at its bumps, since the
+# M8 straps met the M6 straps there only through stacked vias. M7 straps at the M5 pitch take 15% of M7's
+# tracks, where signals use about a tenth.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch $strap_pitch -offset 1.5
+
 # Predistorter columns and rows
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
   -offset [expr {$predistorter_left + 3.0}] -number_of_straps $predistorter_columns
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch $strap_pitch \
-  -offset [expr {$predistorter_left + 1.5}] -number_of_straps $predistorter_columns
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch \
   -offset [expr {$predistorter_bottom + 3.213}] -number_of_straps $predistorter_rows
 
@@ -48,7 +52,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pi
   -offset [expr {$sram_row_bottom + 3.213}] -number_of_straps $sram_rows
 
 # Vias between the layers. The cut pitches on the upper vias keep the cuts of pdngen's arrays apart as
-# the rule deck asks; M8 and M9 meet M6 through a stack where no M7 strap runs.
+# the rule deck asks; M8 and M9 meet M6 through a stack where the SRAM halos cut the M7 straps.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

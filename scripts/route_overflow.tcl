@@ -1,4 +1,4 @@
-# Global-route overflow of a database, routed afresh with the flow's layers and adjustments
+# Global-route overflow of the routes stored in a database, against the flow's layers and adjustments
 
 read_db $::env(ROUTE_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -6,7 +6,9 @@ source $::env(FASTROUTE_TCL)
 
 set report $::env(CONGESTION_REPORT)
 file delete -force $report
-global_route -allow_congestion -congestion_report_file $report
+# An empty incremental round changes no route and reports the congestion of those stored.
+global_route -start_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $report
 
 # The report lists one marker for each gcell edge short of tracks.
 set markers 0
