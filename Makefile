@@ -72,7 +72,7 @@ FLOW_VARIABLES := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(B
   $(ORFS_TOOL_VARIABLES)
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_VARIABLES) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
-LATER_STAGE_SCRIPTS := flow/cts_%.tcl flow/grt_%.tcl flow/route_%.tcl flow/final_%.tcl
+LATER_STAGE_SCRIPTS := flow/cts_%.tcl flow/grt_%.tcl flow/route_%.tcl flow/final_%.tcl flow/write_handoff.tcl
 FLOW_SCRIPTS := $(filter-out $(LATER_STAGE_SCRIPTS),$(wildcard flow/*.tcl flow/*.mk)) $(FLOW_SDC) $(FUNC_SDC)
 PLACED := $(RESULTS)/3_place.odb
 
@@ -174,6 +174,18 @@ slvt-share: $(FINAL_GDS)
 utilization: $(FINAL_GDS) scripts/utilization.py
 	python3 scripts/utilization.py $(FINAL_DEF) --lef $(CELL_LEFS) --outline $(OUTLINE_IN_USE) --start 46.0
 
+# Hand-off views: the Liberty model and SDC of each corner, each in a session of its own so that no corner
+# takes another's clock-to-output, with the LEF abstract and the netlist
+HANDOFF := $(BUILD)/handoff
+.PHONY: views
+views: $(HANDOFF)/titmouse_dpd_slow.lib $(HANDOFF)/titmouse_dpd_fast.lib
+$(HANDOFF)/titmouse_dpd_%.lib: $(FINAL_GDS) flow/write_handoff.tcl
+	mkdir -p $(HANDOFF)
+	CORNER=$* LIBS="$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))" FINAL_DB=$(RESULTS)/6_final.odb \
+	  MODE_SDC=$(FUNC_SDC) LAYOUT_SPEF=$(RESULTS)/6_final.spef VIEWS=$(HANDOFF) \
+	  $(PNR) flow/write_handoff.tcl > $(HANDOFF)/write_$*.log 2>&1 || (tail -20 $(HANDOFF)/write_$*.log; false)
+	cp $(FINAL_GDS) $(RESULTS)/6_final.spef $(HANDOFF)/
+
 # The bump map is committed; make signoff writes it again from the final DEF.
 bumps: $(FINAL_GDS) scripts/bumps.py
 	python3 scripts/bumps.py $(FINAL_DEF) -o signoff/bumps.toml
@@ -205,4 +217,4 @@ ci:
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/orfs \
-	  $(BUILD)/equiv $(BUILD)/early $(FINAL_REPORTS) $(OUTLINE)
+	  $(BUILD)/equiv $(BUILD)/early $(FINAL_REPORTS) $(HANDOFF) $(OUTLINE)

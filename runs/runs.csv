@@ -3,3 +3,11 @@ stand_in_flow,top with stand-in units,placement,2899,6102,180.5 x 157.7,24,0,,,,
 full_size_1,f946c84,synthesis,81983,17510,214.3 x 187.9,46.0,10.7,-17,,,,,first_full_placement.rst
 full_size_1,f946c84,placement,86601,18888,214.3 x 187.9,49.4,11.6,17.5,0.0,3.5,,,first_full_placement.rst
 clean_checkout,0caafcb,placement checks,66730,,200.1 x 177.1,49.2,,,,,,,first_full_placement.rst
+one_tap,9431c51,synthesis,66730,15375,200.1 x 177.1,46.0,10.7,-35,,,,,one_tap_placement.rst
+one_tap,9431c51,placement,70216,16514,200.1 x 177.1,49.2,11.2,19.3,0.0,5.3,,,one_tap_placement.rst
+routed_1,9431c51,clock tree,,,200.1 x 177.1,51.0,,16.9,0.0,10.0,,,first_routed_layout.rst
+routed_1,9431c51,global route,,,200.1 x 177.1,51.3,,12.9,0.0,10.0,0,,first_routed_layout.rst
+routed_1,9431c51,sign-off timing,76298,17194,200.1 x 177.1,51.2,8.5,28.8,0.0,3.4,0,0,first_routed_layout.rst
+routed_2,9431c51,global route,,,200.1 x 177.1,51.1,,13.3,0.0,10.1,0,,first_routed_layout.rst
+routed_2,9431c51,detailed route,76165,17140,200.1 x 177.1,51.1,10.7,18.7,0.0,2.2,0,0,first_routed_layout.rst
+routed_2,9431c51,sign-off timing,76165,17140,200.1 x 177.1,51.1,10.7,27.2,0.0,2.1,0,0,first_routed_layout.rst
