@@ -1,7 +1,7 @@
 #!/bin/sh
 # Prove a gate netlist equal to the RTL with eqcheck: equiv.sh NETLIST FOLDER STAGES SCAN TOP LIBS SOURCES THREADS
-# Both resets are held for the interface's minimum of 16 core_clk cycles, so that free registers start from
-# states that the RTL can reach. With SCAN at 1 the netlist carries stitched chains: scan_en is held low, and
+# The proof pairs registers one to one (mode strict), so it is combinational between register pairs and holds from
+# power-up with no reset assumed. With SCAN at 1 the netlist carries stitched chains: scan_en is held low, and
 # scan_out is left out of the reference, as it must already be left out of the netlist's copy.
 set -e
 netlist=$(realpath "$1")
@@ -12,6 +12,7 @@ top=$5
 libs=$6
 sources=$7
 threads=$8
+tools=$(dirname "$(realpath "$0")")
 
 # eqcheck takes no path through a symbolic link and no input in its own folder.
 rm -rf "$folder"
@@ -19,12 +20,23 @@ mkdir -p "$folder/ref" "$folder/net"
 folder=$(realpath "$folder")
 lib_flags=$(for lib in $libs; do printf ' --lib %s' "$lib"; done)
 remove_flags=""
-[ "$scan" = 1 ] && remove_flags="--remove-port scan_out"
+constants=""
+if [ "$scan" = 1 ]; then
+  remove_flags="--remove-port scan_out"
+  constants="constants: {scan_en: 0}"
+fi
 gatesyn ref --top "$top" $lib_flags $remove_flags --threads "$threads" \
-  -o "$folder/ref/ref.v" --findings "$folder/ref/findings.txt" $sources > "$folder/ref.log" 2>&1 \
+  -o "$folder/ref/golden.v" --findings "$folder/ref/findings.txt" $sources > "$folder/ref.log" 2>&1 \
   || { tail -20 "$folder/ref.log"; exit 1; }
-cp "$netlist" "$folder/net/net.v"
+cp "$folder/ref/golden.v.boxes" "$folder/ref/ref.v.boxes"
 cp -r "$stages" "$folder/net/stages"
+
+# Registers pair by name: each flop of the netlist's copy takes the name of its bit in the reference, and is
+# rewritten to store its data true, since the kit's flops store the complement. Register bits that synthesis
+# dropped as unused become free inputs of the reference's copy, so the proof holds whatever they hold.
+python3 "$tools/pair_registers.py" "$folder/ref/golden.v" "$netlist" --true-polarity \
+  --reference-out "$folder/ref/ref.v" --netlist-out "$folder/net/net.v" --map "$folder/pairs.tsv" \
+  --stages "$folder"/net/stages/*.v
 
 lib_list=$(for lib in $libs; do printf "'%s', " "$lib"; done)
 cat > "$folder/job.yaml" <<JOB
@@ -34,21 +46,20 @@ input_paths:
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${lib_list%, }]
-mode: replace
+mode: strict
+registers: paired
 golden_x: free
 coarse_cells: true
 clock: ['core_clk', 'axi_clk']
 control_rule: off
-constants: {scan_en: 0}
-reset: {core_rst_n: 0, axi_rst_n: 0}
-reset_cycles: 16
+$constants
 hints: ['net/stages']
 threads: $threads
-budget_wall_s: 3600
+budget_wall_s: 600
 report_json: 'report.json'
 JOB
 cd "$folder"
 status=0
 eqcheck --config job.yaml > equiv.log 2>&1 || status=$?
-tail -5 equiv.log
+grep -v 'search is at work' equiv.log | tail -3
 exit $status
