@@ -220,6 +220,8 @@ module upd_basis #(
   // Operands
   logic [17:0] power  [MEM_TAPS];
   logic [18:0] fourth [MEM_TAPS];
+  logic [17:0] power_tap;
+  logic [18:0] fourth_tap;
   logic [31:0] sample;
   logic signed [18:0] a_x;
   logic signed [18:0] a_y;
@@ -233,24 +235,32 @@ module upd_basis #(
         sample = tap_sample[m];
       end
     end
+    power_tap  = power[0];
+    fourth_tap = fourth[0];
+    for (int m = 1; m < MEM_TAPS; m++) begin
+      if (tap == 2'(m)) begin
+        power_tap  = power[m];
+        fourth_tap = fourth[m];
+      end
+    end
     a_x = 19'(signed'(sample[15:0]));
     a_y = 19'(signed'(sample[31:16]));
     b_x = 20'(signed'(sample[15:0]));
     b_y = 20'(signed'(sample[31:16]));
     case (kind)
       CUBE: begin
-        b_x = 20'(power[tap]);
-        b_y = 20'(power[tap]);
+        b_x = 20'(power_tap);
+        b_y = 20'(power_tap);
       end
       FOURTH: begin
-        a_x = 19'(power[tap]);
-        b_x = 20'(power[tap]);
+        a_x = 19'(power_tap);
+        b_x = 20'(power_tap);
         a_y = '0;
         b_y = '0;
       end
       FIFTH: begin
-        b_x = 20'(fourth[tap]);
-        b_y = 20'(fourth[tap]);
+        b_x = 20'(fourth_tap);
+        b_y = 20'(fourth_tap);
       end
       CORR: begin
         a_x = 19'(signed'(fb_before[15:0]));

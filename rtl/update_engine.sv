@@ -251,63 +251,126 @@ module update_engine #(
     logic signed [WIDE-1:0]   pre_im;
     logic                     conj_a;
     logic                     conj_b;
+    logic signed [NARROW-1:0] u_re_col;
+    logic signed [NARROW-1:0] u_im_col;
+    logic signed [NARROW-1:0] u_re_row;
+    logic signed [NARROW-1:0] u_im_row;
+    logic signed [WIDE-1:0]   w_re_col;
+    logic signed [WIDE-1:0]   w_im_col;
+    logic signed [WIDE-1:0]   w_re_row;
+    logic signed [WIDE-1:0]   w_im_row;
+    logic signed [WIDE-1:0]   pi_re_col;
+    logic signed [WIDE-1:0]   pi_im_col;
+    logic signed [WIDE-1:0]   pi_re_row;
+    logic signed [WIDE-1:0]   pi_im_row;
+    logic signed [NARROW-1:0] k_re_row;
+    logic signed [NARROW-1:0] k_im_row;
+    logic signed [WIDE-1:0]   p_re_entry;
+    logic signed [WIDE-1:0]   p_im_entry;
 
     assign row   = lane_row[4*l +: 4];
     assign col   = lane_col[4*l +: 4];
     assign entry = lane_entry[6*l +: 6];
 
+    // Vector and matrix reads
+    // Indices run past the arrays in idle slots, so each read selects entry 0 there instead of an unknown.
+    always_comb begin
+      u_re_col   = u_re[0];
+      u_im_col   = u_im[0];
+      u_re_row   = u_re[0];
+      u_im_row   = u_im[0];
+      w_re_col   = w_re[0];
+      w_im_col   = w_im[0];
+      w_re_row   = w_re[0];
+      w_im_row   = w_im[0];
+      pi_re_col  = pi_re[0];
+      pi_im_col  = pi_im[0];
+      pi_re_row  = pi_re[0];
+      pi_im_row  = pi_im[0];
+      k_re_row   = k_re[0];
+      k_im_row   = k_im[0];
+      for (int i = 1; i < N; i++) begin
+        if (col == 4'(i)) begin
+          u_re_col  = u_re[i];
+          u_im_col  = u_im[i];
+          w_re_col  = w_re[i];
+          w_im_col  = w_im[i];
+          pi_re_col = pi_re[i];
+          pi_im_col = pi_im[i];
+        end
+        if (row == 4'(i)) begin
+          u_re_row  = u_re[i];
+          u_im_row  = u_im[i];
+          w_re_row  = w_re[i];
+          w_im_row  = w_im[i];
+          pi_re_row = pi_re[i];
+          pi_im_row = pi_im[i];
+          k_re_row  = k_re[i];
+          k_im_row  = k_im[i];
+        end
+      end
+      p_re_entry = p_re[0];
+      p_im_entry = p_im[0];
+      for (int i = 1; i < ENTRIES; i++) begin
+        if (entry == 6'(i)) begin
+          p_re_entry = p_re[i];
+          p_im_entry = p_im[i];
+        end
+      end
+    end
+
     // Operand select
     always_comb begin
       a_re   = '0;
       a_im   = '0;
-      b_re   = u_re[col];
-      b_im   = u_im[col];
+      b_re   = u_re_col;
+      b_im   = u_im_col;
       pre_re = '0;
       pre_im = '0;
       conj_a = 1'b0;
       conj_b = 1'b0;
       case (op)
         OP_E: begin
-          a_re   = w_re[col];
-          a_im   = w_im[col];
+          a_re   = w_re_col;
+          a_im   = w_im_col;
           pre_re = WIDE'(d_re);
           pre_im = WIDE'(d_im);
         end
         OP_PI: begin
-          a_re   = p_re[entry];
-          a_im   = p_im[entry];
+          a_re   = p_re_entry;
+          a_im   = p_im_entry;
           conj_a = lane_conj[l];
           conj_b = 1'b1;
         end
         OP_G: begin
-          a_re   = pi_re[row];
-          a_im   = pi_im[row];
-          b_re   = u_re[row];
-          b_im   = u_im[row];
+          a_re   = pi_re_row;
+          a_im   = pi_im_row;
+          b_re   = u_re_row;
+          b_im   = u_im_row;
           pre_re = lambda;
         end
         OP_K: begin
-          a_re = pi_re[row];
-          a_im = pi_im[row];
+          a_re = pi_re_row;
+          a_im = pi_im_row;
           b_re = recip;
           b_im = '0;
         end
         OP_W: begin
           a_re   = e_re;
           a_im   = e_im;
-          b_re   = k_re[row];
-          b_im   = k_im[row];
-          pre_re = w_re[row];
-          pre_im = w_im[row];
+          b_re   = k_re_row;
+          b_im   = k_im_row;
+          pre_re = w_re_row;
+          pre_im = w_im_row;
         end
         OP_P: begin
-          a_re   = pi_re[col];
-          a_im   = pi_im[col];
+          a_re   = pi_re_col;
+          a_im   = pi_im_col;
           conj_a = 1'b1;
-          b_re   = k_re[row];
-          b_im   = k_im[row];
-          pre_re = p_re[entry];
-          pre_im = p_im[entry];
+          b_re   = k_re_row;
+          b_im   = k_im_row;
+          pre_re = p_re_entry;
+          pre_im = p_im_entry;
         end
         default: begin
         end
