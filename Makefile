@@ -211,9 +211,9 @@ signoff:
 
 # CI: the bench, synthesis, the flow through global placement and its checks
 ci:
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_bench
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 	$(MAKE) synth place
-	$(MAKE) checks equiv early
+	$(MAKE) checks equiv-place early
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/orfs \
