@@ -46,11 +46,5 @@ from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into the two-flop synchronizer of its own domain"
 
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "resets are held inactive in shift mode and enter the same synchronizers"
-
 [power]
 workload = "test=workload"
