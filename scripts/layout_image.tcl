@@ -16,4 +16,4 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.45 $::env(IMAGE)
+save_image -resolution 0.5 $::env(IMAGE)
