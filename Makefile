@@ -200,7 +200,7 @@ doc/layout.png: $(FINAL_GDS) scripts/layout_image.tcl
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) final
-	$(MAKE) bumps
+	$(MAKE) bumps views
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/so_full > build/so_full.log 2>&1 || status=1; \
 	tail -3 build/so_full.log; \

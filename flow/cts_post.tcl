@@ -6,6 +6,20 @@ foreach entry $::sram_clock_pins {
   puts "cts: [[$pin getInst] getName]/clk back on [$net getName]"
 }
 
+# SRAM clock gates
+# Each SRAM's gate drives the macro's clock pin across its halo, and the smallest gate left that edge over
+# the 320 ps slew limit at SS on the feedback pair. The gates take the x4 size, which repair never picks.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach entry $::sram_clock_pins {
+  lassign $entry pin net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] swapMaster $gate_master
+      puts "cts: [[$iterm getInst] getName] sized to [$gate_master getName]"
+    }
+  }
+}
+
 # Port budgets count from the mean arrival at the registers, which only the built tree gives.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
