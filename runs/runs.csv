@@ -11,3 +11,7 @@ routed_1,9431c51,sign-off timing,76298,17194,200.1 x 177.1,51.2,8.5,28.8,0.0,3.4
 routed_2,9431c51,global route,,,200.1 x 177.1,51.1,,13.3,0.0,10.1,0,,first_routed_layout.rst
 routed_2,9431c51,detailed route,76165,17140,200.1 x 177.1,51.1,10.7,18.7,0.0,2.2,0,0,first_routed_layout.rst
 routed_2,9431c51,sign-off timing,76165,17140,200.1 x 177.1,51.1,10.7,27.2,0.0,2.1,0,0,first_routed_layout.rst
+update_engine_change,0920232,synthesis,66704,15401,200.4 x 177.1,46.0,,,,,,,placement_density.rst
+update_engine_change,0920232,detailed route,,,200.4 x 177.1,51.1,7.7,12.8,0.0,3.9,7,0,placement_density.rst
+hold_margin_20,0920232,detailed route,,,200.4 x 177.1,52.5,9.4,18.1,0.0,10.0,18,,placement_density.rst
+density_055,0920232,detailed route,76014,17168,200.4 x 177.1,51.1,9.0,17.1,0.0,3.3,0,0,placement_density.rst
