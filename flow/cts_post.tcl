@@ -32,9 +32,10 @@ estimate_parasitics -placement
 # need no hold padding and the edges stay aligned as at the pins.
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set axi_port [$block findBTerm axi_clk]
 set axi_pin_box [$axi_port getBBox]
-set axi_pin_location [list [expr {[$axi_pin_box xCenter] / 1000.0}] [expr {[$axi_pin_box yCenter] / 1000.0 + 3.0}]]
+set axi_pin_location [list [expr {[$axi_pin_box xCenter] / double($dbu)}] [expr {[$axi_pin_box yCenter] / double($dbu) + 3.0}]]
 for {set count 0} {$count < 24} {incr count} {
   set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
   puts "cts: axi_clk arrives [format %.1f $gap] ps before core_clk at SS, $count delay buffers"

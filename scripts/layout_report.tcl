@@ -86,6 +86,7 @@ proc arrival {pin} {
 }
 # Port registers are those on the paths of the data ports. Scan and reset pins have no port budget in the
 # functional mode, and scan_en would reach every flop.
+# Some timers name the fan-in and fan-out walks get_fanin and get_fanout.
 if {[info commands all_fanout] eq ""} {
   interp alias {} all_fanout {} get_fanout
   interp alias {} all_fanin {} get_fanin
