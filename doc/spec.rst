@@ -371,13 +371,32 @@ the run that measured it. With one tap the predistorter is a memoryless
 polynomial of orders 1, 3 and 5 at a programmable delay, and the rules that
 concern two or more taps (equal tap delays) are inactive.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 0920232. Later RTL changes need a reason from a
+report, a review or a failing test. At freeze, 46% starting utilization over
+the synthesized netlist (66,704 cells, 9,775.5 um2 of cells, 5,625.4 um2 of
+SRAMs and about 185 um2 of taps) gave the outline below, which is committed in
+the flow's settings and held as a sign-off goal on the die area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Size
+   * - die
+     - 200.448 by 177.120 um (35,503 um2)
+   * - core
+     - 196.128 by 172.800 um, 2.16 um inside the die (33,891 um2)
+
 Floorplan
 ---------
 
 The outline is a rectangle at 46% starting utilization (standard cells, taps
 and macros over the core area, from the first synthesized netlist), with a
-width about 1.15 times its height. The flow computes it from the netlist and
-it is fixed at RTL freeze.
+width about 1.15 times its height. The flow computes it from the netlist,
+and it is fixed at RTL freeze.
 
 The four SRAMs (16.72 by 84 um) stand along the north edge, flush with the
 core edge, in two pairs. The macro's pins are all on its left edge, so the

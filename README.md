@@ -1,0 +1,122 @@
+# Titmouse-DPD
+
+Titmouse-DPD is the HDT transmit chain of a Bluetooth combo chip, with
+closed-loop digital predistortion, hardened as one flat ASAP7 block,
+`titmouse_dpd`, at 1.024 GHz. Symbols enter on the west edge, are mapped to
+Gray-coded QPSK or 16-QAM, shaped by a root-raised-cosine filter, interpolated
+to 1.024 GS/s, clipped and predistorted on their way to the RF-DAC on the east
+edge at one complex sample per clock. The observation receiver's samples come
+back on the east edge, are aligned by an integer and a cubic fractional delay
+and captured next to the transmitted ones in four 256x128 SRAMs, and an
+exponentially weighted RLS engine fits new predistorter coefficients from each
+capture. Firmware controls the block over AXI4-Lite.
+
+![Routed layout](doc/layout.png)
+
+## Targets and results
+
+Figures come from `make signoff` on a clean checkout of commit b719ada
+(run `sram_gates_x4` in [runs/runs.csv](runs/runs.csv), recorded in
+[runs/full_signoff.rst](runs/full_signoff.rst)), RTL of commit 0920232 with
+`MEM_TAPS` = 1. Figures that depend on the SRAMs rest on their typical-only
+model and are estimates.
+
+| Target | Limit | Measured |
+|---|---|---|
+| clock `core_clk` / `axi_clk` | 1.024 GHz / 512 MHz | met |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +24.5 ps (func), +5.56 ns (shift) |
+| hold at SS / TT / FF, 8 ps uncertainty | slack >= 0 | +17.8 / +11.0 / +4.6 ps |
+| samples to the RF-DAC | 1 per clock | `FIGURE tx_samples_per_cycle 1.0000` |
+| one update | <= 45,000 cycles | `FIGURE update_cycles 20512` |
+| predistorter latency | <= 15 cycles | 13 cycles |
+| starting utilization | 46% | 46.0% (final 50.7%) |
+| outline | rectangle, fixed at RTL freeze | 200.448 x 177.120 um |
+| placed cells | about 52,000 (estimate) | 70,199 placed, 75,713 final (see Status) |
+| signal layers / power layers | M1-M7 / M8-M9 | held by sign-off routing check |
+| global-route overflow at the starting utilization | 0 | 0 |
+| SLVT share | <= 32% of cells | 11.4% |
+| static IR drop, bump-fed | <= 3% per rail | 0.73% VDD, 0.45% VSS |
+| `core_clk` skew at SS | <= 40 ps | 18.7 ps |
+| port registers from the mean arrival at SS | <= 30 ps | 8.6 ps |
+| clock-pin slew at TT | <= 60 ps | 25.8 ps |
+| `axi_clk` insertion against `core_clk` at SS | <= 25 ps | 5.8 ps |
+| predistorter worst slack / routed wire | reported apart | +24.2 ps / 58,430 um (rest 347,795 um) |
+| DRC, LVS, router violations | none | none |
+| power at TT on the workload | | 27.4 mW |
+| coverage, lines / branches | >= 90% | 98.2% / 94.9% |
+| mutants, all / control | >= 26 of 30 / >= 14 of 20 | 26 / 20 |
+
+
+## Status
+
+The block is signed off: the whole sign-off command gave SIGNOFF PASS (29
+checks passed, none open) on the layout above, and the project's own checks
+passed on the same layout (four-state reset simulation, scan shift through all
+16 chains, SLVT share, utilization, overflow, port-register skew and the
+predistorter's figures). `signoff/pending` is empty. The RTL is frozen at
+commit 0920232, with the outline in `flow/outline.mk`.
+
+What stays open or is weak:
+
+- The block is larger than the customer's estimate of 52,000 placed cells:
+  70,199 placed at one memory tap, 86,601 at two. One tap was chosen as the
+  count nearest 52,000 with the update bound met, and the specification's
+  size table is corrected (section Size and the memory-tap count).
+- Hold at FF has 4.6 ps of slack, on the AXI write-data inputs. Chip-level
+  timing has read hold 4 to 6 ps worse than a block alone.
+- The early-late correlator steers across a carry and a borrow on a linear
+  loop, but wanders by several 1/64 steps when the loop compresses or turns
+  the phase (update engine section of the specification).
+- Four mutants survive, each argued in the verification plan, and 162
+  register bits that the RTL reads to no effect are dropped by synthesis
+  (freed in the equivalence proof).
+- The SRAM timing and power are estimates from a typical-only model, and the
+  bump map behind the IR-drop figure is an assumption for the chip to
+  confirm (integration notes).
+- The sign-off `rtl` check rests 1,344 of 37,639 compare points on random
+  cycles rather than proof, and the DRC deck ran on 76 of the die's 378
+  windows, as its notes say.
+
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs `signoff run signoff/titmouse_dpd.toml --only lock,design,bench,coverage,mutants`,
+synthesis and the layout flow through global placement with its checks (no
+unconstrained endpoint, no constraint that matches nothing, legal macros,
+every supply pin connected), the equivalence proof of that netlist against the
+RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check
+(`scripts/check_floorplan.py`).
+
+`make signoff` rebuilds the block from a clean checkout to GDS, runs the
+whole sign-off command and the project's own checks (four-state reset
+simulation, scan shift through every chain, SLVT share, utilization,
+global-route overflow, port-register skew, and the predistorter's slack and
+wirelength apart from the rest). `make views` writes the hand-off views.
+
+The project needs these installed tools:
+
+- `signoff`, the sign-off command (only its SIGNOFF PASS counts as signed off),
+- the team's synthesis, place-and-route, simulation and equivalence tools,
+  listed with their versions and the steps they run in [tools/README.rst](tools/README.rst),
+- OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Verilator,
+  OpenROAD and KLayout, Python 3.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `sim/` | simulation model of the SRAM macro and of the kit's clock gate |
+| `model/` | bit-exact Python reference model, unit by unit and for the chain |
+| `tb/`, `tests/` | top-level testbench, unit benches, generated vectors in `tests/cases/`, four-state and scan checks |
+| `constraints/` | SDC of the `func` and `shift` modes and of the flow |
+| `flow/` | layout settings and hooks: floorplan, macros, pins, power grid, scan, clock tree, routing |
+| `scripts/` | outline, floorplan check, reports, bump map |
+| `tools/` | everything that names the team's tools |
+| `signoff/` | sign-off configuration, locked limits, pending items |
+| `doc/` | specification, interface, integration notes, design review, verification plan |
+| `runs/` | run table and records |
