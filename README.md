@@ -73,7 +73,7 @@ What stays open or is weak:
 - The SRAM timing and power are estimates from a typical-only model, and the
   bump map behind the IR-drop figure is an assumption for the chip to
   confirm (integration notes).
-- The sign-off `rtl` check rests 1,344 of 37,639 compare points on random
+- The sign-off `rtl` check rests 1,356 of 37,645 compare points on random
   cycles rather than proof, and the DRC deck ran on 76 of the die's 378
   windows, as its notes say.
 
