@@ -108,3 +108,21 @@ The project's own checks passed on the same layout::
 Hold at FF is the thinnest figure. A 20 ps hold margin in the flow (instead
 of 10) doubled the hold buffers and brought back overflow, so it was not
 kept.
+
+Fourth run: make signoff from a clean checkout of commit 2596a74
+----------------------------------------------------------------
+
+After RTL freeze the outline was committed in ``flow/outline.mk`` and the die
+area became a sign-off goal. ``make signoff`` ran again from a fresh clone to
+show that the committed files still rebuild the signed-off layout. The flow
+took about 15 minutes and the sign-off command about 18, and the figures
+equal those of the third run::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS titmouse_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: ... die_area_um2=35503 ... setup_slack_ns=0.024522 hold_slack_ns=0.004637 ...
+
+The project's own checks passed again (layout reports at both corners,
+overflow, SLVT 11.4%, utilization, the four-state runs on the RTL, the
+synthesized and the final netlist, and the scan shift through all 16 chains).

@@ -17,3 +17,4 @@ hold_margin_20,0920232,detailed route,,,200.4 x 177.1,52.5,9.4,18.1,0.0,10.0,18,
 density_055,0920232,detailed route,76014,17168,200.4 x 177.1,51.1,9.0,17.1,0.0,3.3,0,0,placement_density.rst
 density_055,0920232,placement,70199,16541,200.4 x 177.1,49.3,12.5,,,,,,full_signoff.rst
 sram_gates_x4,0920232,sign-off,75713,17062,200.4 x 177.1,50.7,11.4,24.5,0.0,4.6,0,0,full_signoff.rst
+release_check,0920232,sign-off,75713,17062,200.4 x 177.1,50.7,11.4,24.5,0.0,4.6,0,0,full_signoff.rst

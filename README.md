@@ -15,11 +15,12 @@ capture. Firmware controls the block over AXI4-Lite.
 
 ## Targets and results
 
-Figures come from `make signoff` on a clean checkout of commit b719ada
-(run `sram_gates_x4` in [runs/runs.csv](runs/runs.csv), recorded in
+Figures come from `make signoff` on a clean checkout of commit 2596a74
+(run `release_check` in [runs/runs.csv](runs/runs.csv), recorded in
 [runs/full_signoff.rst](runs/full_signoff.rst)), RTL of commit 0920232 with
-`MEM_TAPS` = 1. Figures that depend on the SRAMs rest on their typical-only
-model and are estimates.
+`MEM_TAPS` = 1. The layout is the same as that of the earlier passing run at
+b719ada. Figures that depend on the SRAMs rest on their typical-only model and
+are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -50,7 +51,7 @@ model and are estimates.
 ## Status
 
 The block is signed off: the whole sign-off command gave SIGNOFF PASS (29
-checks passed, none open) on the layout above, and the project's own checks
+checks passed, none open) on the layout of that run, and the project's own checks
 passed on the same layout (four-state reset simulation, scan shift through all
 16 chains, SLVT share, utilization, overflow, port-register skew and the
 predistorter's figures). `signoff/pending` is empty. The RTL is frozen at
