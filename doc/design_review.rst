@@ -94,7 +94,8 @@ First review
      - low
      - Cells are counted at the first synthesis and at the first placement,
        and ``MEM_TAPS`` is chosen on the placed count.
-     - the trial-netlist run record
+     - the run records of the first full-size placement (two taps) and of
+       the placement at one tap
 
 Second review
 -------------
@@ -114,8 +115,9 @@ Second review
      - high
      - The Farrow filter advances the feedback by mu/64, so the alignment is
        D + mu/64 and the carry and saturation follow it.
-     - ``test=carry`` (carry and borrow only; convergence across a carry
-       is not shown, see the open points)
+     - ``test=carry``, which walks the alignment across a carry and a
+       borrow on a linear loop; with compression or a phase turn the
+       correlator still wanders (update engine section)
    * - R2-2
      - A second update could overwrite the staged bank while an earlier
        commit was pending, so an invalid or mixed bank could swap in.
