@@ -81,3 +81,8 @@ min = 1.0
 [[goal]]
 figure = "bench_update_cycles"
 max = 45000
+
+# outline fixed at RTL freeze: 200.448 by 177.120 um, which gives 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 35503.4

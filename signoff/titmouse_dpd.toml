@@ -49,7 +49,3 @@ reason = "asynchronous reset pins, each into the two-flop synchronizer of its ow
 [power]
 workload = "test=workload"
 
-# outline fixed at RTL freeze (200.448 by 177.120 um)
-[[goal]]
-figure = "die_area_um2"
-max = 35503.4
