@@ -1,7 +1,7 @@
 # Timing, clock tree and predistorter figures of a routed layout at one corner
 
 set corner $::env(CORNER)
-set limits [dict create skew 40.0 port_spread 30.0]
+set limits [dict create skew 40.0 port_spread 30.0 port_hold 20.0]
 set failures 0
 proc figure {name value {unit ps}} {
   puts [format "layout_report %s %s %s %s" $::corner $name $value $unit]
@@ -20,10 +20,12 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_def $::env(LAYOUT_DEF)
+# The SDC picks its port reference pins from the extracted clock arrivals, as sign-off does, so the SPEF
+# comes first.
+read_spef $::env(LAYOUT_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(LAYOUT_SPEF)
 
 # Setup and hold
 report_checks -path_delay max -group_path_count 5 -format end
@@ -32,6 +34,27 @@ figure setup_wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 figure setup_tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 figure hold_wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 figure hold_tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+
+# Hold at the ports
+# Chip-level timing through the block's models reads hold 4 to 6 ps worse than the block does, so port paths
+# keep 20 ps at every corner. The reset pins have no hold check.
+foreach {name ports} [list input [all_inputs -no_clocks] output [all_outputs]] {
+  set worst 1e30
+  foreach port $ports {
+    set slack [get_property $port slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst == 1e30} {
+    fail "no timed $name port"
+    continue
+  }
+  figure ${name}_hold_wns [format %.1f $worst]
+  if {$worst < [dict get $limits port_hold]} {
+    fail "$name port hold [format %.1f $worst] ps under [dict get $limits port_hold] ps"
+  }
+}
 
 # Predistorter apart from the rest
 # Register and output endpoints count by the unit of their instance, ports with the rest of the block.

@@ -43,10 +43,15 @@ def main():
             cells["flops"] += 1
         if master.startswith(("BUF", "HB")):
             cells["buffers"] += 1
+        # Repair names its hold buffers hold<N>.
+        if name.startswith("hold"):
+            cells["hold"] += 1
+            area["hold"] += width * height
 
     logic = cells["all"] - flavours["macro"]
     print(f"cells {cells['all']} (flops {cells['flops']}, buffers {cells['buffers']}, macros {flavours['macro']})")
     print(f"area {area['all']:.1f} um2")
+    print(f"hold buffers {cells['hold']}, {area['hold']:.1f} um2")
     for kind in ("LVT", "SLVT", "RVT"):
         print(f"{kind} {flavours[kind]} cells, {100.0 * flavours[kind] / max(logic, 1):.1f}% of standard cells")
     print("unit cells area_um2")
