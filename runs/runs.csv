@@ -18,3 +18,4 @@ density_055,0920232,detailed route,76014,17168,200.4 x 177.1,51.1,9.0,17.1,0.0,3
 density_055,0920232,placement,70199,16541,200.4 x 177.1,49.3,12.5,,,,,,full_signoff.rst
 sram_gates_x4,0920232,sign-off,75713,17062,200.4 x 177.1,50.7,11.4,24.5,0.0,4.6,0,0,full_signoff.rst
 release_check,0920232,sign-off,75713,17062,200.4 x 177.1,50.7,11.4,24.5,0.0,4.6,0,0,full_signoff.rst
+port_hold,0920232,sign-off timing,75897,17076,200.4 x 177.1,50.8,11.4,21.4,0.0,8.9,0,,port_hold.rst
