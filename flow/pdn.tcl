@@ -6,23 +6,13 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Regions, in um from the core's lower-left corner
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_width [expr {[$core dx] / double($dbu)}]
-set core_height [expr {[$core dy] / double($dbu)}]
-set strap_pitch 5.4
-set sram_height [expr {[[[ord::get_db] findMaster fakeram_256x128] getHeight] / double($dbu)}]
+# Regions
+source [file join [file dirname [info script]] regions.tcl]
 
-# The predistorter takes the eastern half of the datapath band below the SRAM row, and the SRAM row the
-# top 86 um. Both draw about twice the block's average power density, so they get straps between the
-# regular ones: extra M5 straps over the predistorter's columns, extra M6 straps over its rows and over the
-# SRAM row.
-set predistorter_left [expr {floor(0.5 * $core_width / $strap_pitch) * $strap_pitch}]
+# The predistorter and the SRAM row draw about twice the block's average power density, so they get straps
+# between the regular ones: extra M5 straps over the predistorter's columns, extra M6 straps over its rows
+# and over the SRAM row.
 set predistorter_columns [expr {int(($core_width - $predistorter_left) / $strap_pitch)}]
-set predistorter_bottom [expr {floor(0.15 * $core_height / $strap_pitch) * $strap_pitch}]
-set sram_row_bottom [expr {floor(($core_height - $sram_height - 2.0) / $strap_pitch) * $strap_pitch}]
 set predistorter_rows [expr {int(($sram_row_bottom - $predistorter_bottom) / $strap_pitch)}]
 set sram_rows [expr {int(($core_height - $sram_row_bottom) / $strap_pitch)}]
 
@@ -64,7 +54,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAM grid
 # The SRAMs' supply pins are M4 rails across the whole macro. M5 straps at half the core pitch join them
 # and reach the core's M6 straps, and M7 straps above add the SRAM row's share of the vertical mesh.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -halo {2.0 2.0 2.0 2.0} \
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -halo [lrepeat 4 $sram_halo] \
   -orient {R0 MY MX R180}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.448 -pitch $strap_pitch -offset 2.0
