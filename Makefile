@@ -149,7 +149,7 @@ $(BUILD)/place.png: $(BUILD)/results/3_place.def scripts/place_image.tcl
 	  LEFS="$(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS)" openroad -exit -no_init scripts/place_image.tcl
 
 # Figures and checks of the final layout: timing, clocks and the predistorter at each corner, global-route
-# overflow, threshold flavours, utilization, the supply bumps and a picture
+# overflow, threshold flavours, utilization and the supply bumps
 LAYOUT_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS)
 FINAL_REPORTS := $(BUILD)/final_reports
 LAYOUT_ENV := LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(RESULTS)/6_final.spef MODE_SDC=$(FUNC_SDC)
@@ -190,9 +190,9 @@ $(HANDOFF)/titmouse_dpd_%.lib: $(FINAL_GDS) flow/write_handoff.tcl
 bumps: $(FINAL_GDS) scripts/bumps.py
 	python3 scripts/bumps.py $(FINAL_DEF) -o signoff/bumps.toml
 
-doc/layout.png: $(FINAL_GDS) scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) IMAGE=$@ LEFS="$(LAYOUT_LEFS)" \
-	  openroad -exit -no_init scripts/layout_image.tcl > $(BUILD)/logs/layout_image.log 2>&1
+# The README's picture of the placed block
+doc/layout.png: $(BUILD)/results/3_place.def scripts/layout_picture.py
+	python3 scripts/layout_picture.py $(BUILD)/results/3_place.def --lef $(CELL_LEFS) -o $@
 
 # Sign-off from a clean build: the flow to GDS, the sign-off command, then the project's own checks. Every step
 # runs, and the target fails if any of them did.

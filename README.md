@@ -11,7 +11,12 @@ and captured next to the transmitted ones in four 256x128 SRAMs, and an
 exponentially weighted RLS engine fits new predistorter coefficients from each
 capture. Firmware controls the block over AXI4-Lite.
 
-![Routed layout](doc/layout.png)
+![Placed block](doc/layout.png)
+
+The picture shows the placed block (`make doc/layout.png`): the units by
+colour, the SRAM row along the north edge, the pins, and the M5 and M6
+straps, which are twice as dense over the predistorter's region and the SRAM
+row.
 
 ## Targets and results
 
