@@ -404,8 +404,9 @@ left SRAM of each pair is mirrored (MY) and the pins of the pair face a 20 um
 channel between them. The channel, less the 2 um halos, leaves 16 um rows
 that get taps and hold the word registers, address logic and hold buffers of
 the pair. The feedback pair (``u_ram_fb0``, ``u_ram_fb1``) sits at the
-north-east corner and the transmit pair (``u_ram_tx0``, ``u_ram_tx1``) west of
-the update engine. The register file takes the north-west corner.
+north-east corner and the transmit pair (``u_ram_tx0``, ``u_ram_tx1``) a
+quarter of the core width from the west edge. The register file takes the
+north-west corner.
 
 The datapath runs west to east below the SRAMs. The symbol and AXI pins are
 on the west edge, next to the mapper and the register file. The predistorter
@@ -414,6 +415,17 @@ stage, rounding and output registers within 20 um of the ``rf_tx_`` pins in
 the upper half of the east edge. The ``rf_rx_`` pins, the feedback input
 registers and the Farrow filter sit in the lower half of the east edge. The
 clock, reset and scan pins are near the middle of the south edge.
+
+The predistorter is held by a placement region to the eastern half of the
+datapath band, from 15% of the core height up to the SRAM row, which is where
+the power grid has its denser straps. The placer keeps other cells out of the
+region, so it is released before the clock tree is built, and clock and
+repair buffers can then go among the predistorter's registers. The gap
+between the two SRAM pairs carries a soft placement blockage. With the
+predistorter below it, cells placed there reach the rest of their unit only
+under the corner of the transmit pair, and global routing overflowed at that
+corner. The update engine therefore lies west of the predistorter and around
+the transmit pair.
 
 Power grid
 ----------

@@ -19,3 +19,6 @@ density_055,0920232,placement,70199,16541,200.4 x 177.1,49.3,12.5,,,,,,full_sign
 sram_gates_x4,0920232,sign-off,75713,17062,200.4 x 177.1,50.7,11.4,24.5,0.0,4.6,0,0,full_signoff.rst
 release_check,0920232,sign-off,75713,17062,200.4 x 177.1,50.7,11.4,24.5,0.0,4.6,0,0,full_signoff.rst
 port_hold,0920232,sign-off timing,75897,17076,200.4 x 177.1,50.8,11.4,21.4,0.0,8.9,0,,port_hold.rst
+predistorter_region_kept,0920232,sign-off timing,75611,17098,200.4 x 177.1,50.8,8.9,3.1,0.0,7.4,12,,predistorter_region.rst
+predistorter_region_released,0920232,detailed route,74882,17008,200.4 x 177.1,50.6,11.5,17.0,0.0,8.4,14,,predistorter_region.rst
+predistorter_region,0920232,sign-off timing,74395,17010,200.4 x 177.1,50.6,7.3,18.9,0.0,9.0,0,,predistorter_region.rst

@@ -68,8 +68,19 @@ What stays open or is weak:
   70,199 placed at one memory tap, 86,601 at two. One tap was chosen as the
   count nearest 52,000 with the update bound met, and the specification's
   size table is corrected (section Size and the memory-tap count).
-- Hold at FF has 4.6 ps of slack, on the AXI write-data inputs. Chip-level
-  timing has read hold 4 to 6 ps worse than a block alone.
+- The layout has changed since that run. The flow now pads the input-port
+  paths for hold 20 ps beyond the rest of the block, and holds the
+  predistorter in the rectangle of the denser power straps
+  ([runs/port_hold.rst](runs/port_hold.rst),
+  [runs/predistorter_region.rst](runs/predistorter_region.rst)). On the new
+  layout only sign-off's slack, electrical, power and IR checks have run:
+  hold at FF is +25.2 ps on input ports, +46.8 ps on outputs and +9.0 ps
+  inside, setup at SS +18.9 ps, static drop 0.35% (VDD) and 0.79% (VSS), and
+  the layout checks pass. The whole sign-off, the four-state runs and the scan
+  shift must run again.
+- Internal hold at FF has 9 ps of slack. Chip-level timing has read hold 4 to
+  6 ps worse than a block alone, which only the port paths now allow for.
+- The RF receive inputs carry that hold padding and set the setup WNS at SS.
 - The early-late correlator steers across a carry and a borrow on a linear
   loop, but wanders by several 1/64 steps when the loop compresses or turns
   the phase (update engine section of the specification).
