@@ -155,8 +155,17 @@ The setup WNS at SS stays on the RF receive inputs (``rf_rx_data[14]`` to
 ports. The predistorter's own paths gained a little. The router finished
 with no violations and no antenna violations.
 
+The checks of the placed design and the proof of the placed netlist pass,
+as do the early sign-off and, on the final netlist, the scan shift and the
+four-state run::
+
+    check_floorplan: chains of 810 to 811 core_clk flops, 172 axi_clk flops
+    Verdict: EQUIVALENT (exit 0)
+    scan_shift: PASS, 16 chains, 1067 shift cycles
+    fourstate: PASS, 9149 core cycles checked
+
 Not checked: the whole sign-off (only ``slack``, ``electrical``, ``power``
-and ``ir`` ran), the four-state and scan-shift runs and the hand-off views.
+and ``ir`` ran, and the early run on the placed DEF) and the hand-off views.
 The predistorter's output registers lie 33 to 95 um from the ``rf_tx_``
 pins, not within 20 um as the floorplan section of the specification asks.
 That was so before as well, and the output budget is met by 119 ps at SS.

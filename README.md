@@ -75,9 +75,9 @@ What stays open or is weak:
   [runs/predistorter_region.rst](runs/predistorter_region.rst)). On the new
   layout only sign-off's slack, electrical, power and IR checks have run:
   hold at FF is +25.2 ps on input ports, +46.8 ps on outputs and +9.0 ps
-  inside, setup at SS +18.9 ps, static drop 0.35% (VDD) and 0.79% (VSS), and
-  the layout checks pass. The whole sign-off, the four-state runs and the scan
-  shift must run again.
+  inside, setup at SS +18.9 ps, static drop 0.35% (VDD) and 0.79% (VSS). The
+  layout checks, the proof of the placed netlist, the scan shift and the
+  four-state run of the final netlist pass. The whole sign-off must run again.
 - Internal hold at FF has 9 ps of slack. Chip-level timing has read hold 4 to
   6 ps worse than a block alone, which only the port paths now allow for.
 - The RF receive inputs carry that hold padding and set the setup WNS at SS.
