@@ -11,7 +11,12 @@ and captured next to the transmitted ones in four 256x128 SRAMs, and an
 exponentially weighted RLS engine fits new predistorter coefficients from each
 capture. Firmware controls the block over AXI4-Lite.
 
-![Routed layout](doc/layout.png)
+![Placed block](doc/layout.png)
+
+The picture shows the placed block (`make doc/layout.png`): the units by
+colour, the SRAM row along the north edge, the pins, and the M5 and M6
+straps, which are twice as dense over the predistorter's region and the SRAM
+row.
 
 ## Targets and results
 
@@ -63,8 +68,19 @@ What stays open or is weak:
   70,199 placed at one memory tap, 86,601 at two. One tap was chosen as the
   count nearest 52,000 with the update bound met, and the specification's
   size table is corrected (section Size and the memory-tap count).
-- Hold at FF has 4.6 ps of slack, on the AXI write-data inputs. Chip-level
-  timing has read hold 4 to 6 ps worse than a block alone.
+- The layout has changed since that run. The flow now pads the input-port
+  paths for hold 20 ps beyond the rest of the block, and holds the
+  predistorter in the rectangle of the denser power straps
+  ([runs/port_hold.rst](runs/port_hold.rst),
+  [runs/predistorter_region.rst](runs/predistorter_region.rst)). On the new
+  layout only sign-off's slack, electrical, power and IR checks have run:
+  hold at FF is +25.2 ps on input ports, +46.8 ps on outputs and +9.0 ps
+  inside, setup at SS +18.9 ps, static drop 0.35% (VDD) and 0.79% (VSS). The
+  layout checks, the proof of the placed netlist, the scan shift and the
+  four-state run of the final netlist pass. The whole sign-off must run again.
+- Internal hold at FF has 9 ps of slack. Chip-level timing has read hold 4 to
+  6 ps worse than a block alone, which only the port paths now allow for.
+- The RF receive inputs carry that hold padding and set the setup WNS at SS.
 - The early-late correlator steers across a carry and a borrow on a linear
   loop, but wanders by several 1/64 steps when the loop compresses or turns
   the phase (update engine section of the specification).
