@@ -60,11 +60,27 @@ def windows(tx_ok, fb_ok, start, delay):
     return "done", first, end - 1
 
 
+def words_before(first, delay, cancel):
+    """Words of each stream that a capture wrote before a cancel in cycle cancel, as (transmit, feedback).
+
+    first is the transmit window's first cycle, or None while the capture still waits for a tagged sample. Word
+    w of a stream is written when its sample 4w + 3 came before the cancel's cycle.
+    """
+    if first is None:
+        return 0, 0
+
+    def count(opened):
+        return max(0, min(WORDS, (cancel - opened) // LANES))
+
+    return count(first), count(first + delay)
+
+
 def run(stimulus):
     """Port-level cycle model.
 
-    stimulus is a list of per-cycle dicts with the keys rst, cap_start, cfg_delay_d, pd_stb, pd_tag, pd_data,
-    fb_valid, fb_data, updating, fw_rd_en, fw_rd_stream, fw_rd_word, upd_rd_en, upd_rd_stream, upd_rd_word.
+    stimulus is a list of per-cycle dicts with the keys rst, cap_start, cap_cancel (may be left out),
+    cfg_delay_d, pd_stb, pd_tag, pd_data, fb_valid, fb_data, updating, fw_rd_en, fw_rd_stream, fw_rd_word,
+    upd_rd_en, upd_rd_stream, upd_rd_word.
     Returns one dict a cycle: the registered outputs capturing, cap_done, cap_abort and ram_ce (4-bit mask)
     as seen in that cycle, gate_open (whether the capture path's clock gate passes the edge that ends the
     cycle), and read_data, the word due in that cycle for a read requested two cycles earlier, or None where
@@ -130,14 +146,16 @@ def _next_state(state, inputs, request):
     fb_gap = fb_open and not inputs["fb_valid"]
     abort = tx_gap or fb_gap
     done = fb_take and state["fb_count"] == WINDOW - 1 and not abort
+    cancel = bool(inputs.get("cap_cancel", 0))
 
-    s["cap_done"] = done
-    s["cap_abort"] = abort
+    # A cancel wins over a gap or the last sample in its cycle: no pulse and no write
+    s["cap_done"] = done and not cancel
+    s["cap_abort"] = abort and not cancel
     if not state["capturing"]:
         if inputs["cap_start"]:
             s.update(capturing=True, armed=True, tx_count=0, fb_waiting=True, fb_lag=inputs["cfg_delay_d"],
                      fb_count=0)
-    elif abort or done:
+    elif abort or done or cancel:
         s.update(capturing=False, armed=False, tx_active=False, fb_waiting=False, fb_active=False)
     else:
         if tx_take:
@@ -161,7 +179,7 @@ def _next_state(state, inputs, request):
     s["ram_write"] = []
     s["ram_read"] = []
     ce = 0
-    if state["capturing"] and not abort:
+    if state["capturing"] and not abort and not cancel:
         if tx_take and state["tx_count"] % LANES == LANES - 1:
             word = state["tx_count"] // LANES
             s["ram_write"].append((ram_index(TX, word), word % RAM_WORDS, pack_word(s["tx_lanes"])))

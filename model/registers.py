@@ -38,6 +38,7 @@ ACTIVE_COEF = 0x0C0
 CAPTURE = 1 << 0
 UPDATE = 1 << 1
 COMMIT = 1 << 2
+CANCEL = 1 << 3
 
 # STATUS bits
 CAPTURING = 1 << 0
@@ -99,7 +100,7 @@ def write_fields(name, mem_taps=2):
         "CFR_LEVEL": 0x0000_0FFF,
         "RLS_CONFIG": 0x0000_0F0F,
         "IRQ_ENABLE": 0x0000_7F00,
-        "CONTROL": 0x0000_0007,
+        "CONTROL": 0x0000_000F,
         "STATUS": 0x0000_7F0F,
         "FB_DELAY": 0x003F_03FF,
         "CAPTURE_ADDR": 0x0000_11FF,
@@ -201,9 +202,11 @@ class RegisterFile:
     # Refusals of core-side accesses, given the core state
     def refused(self, write, name, value):
         if name == "CONTROL" and write:
-            capture = (value & CAPTURE) and (self.capturing or self.updating)
+            # CANCEL ends a capture before CAPTURE starts one, so CAPTURE with CANCEL is a restart
+            capture = (value & CAPTURE) and ((self.capturing and not value & CANCEL) or self.updating)
+            cancel = (value & CANCEL) and self.updating
             commit = (value & COMMIT) and (self.updating or self.commit_pending)
-            return bool(capture or commit)
+            return bool(capture or cancel or commit)
         if name == "FB_DELAY" and write:
             return self.capturing or self.updating
         if name == "CAPTURE_DATA":
@@ -294,6 +297,9 @@ class RegisterFile:
 
     def _write_core(self, name, index, value):
         if name == "CONTROL":
+            if value & CANCEL:
+                self.capturing = False
+                self.update_armed = False
             if value & CAPTURE:
                 self.capturing = True
                 self.update_armed = bool(value & UPDATE)

@@ -296,11 +296,13 @@ def align_span(rx_valid, rx_data, mu, first, last):
     return out_valid[first - base:], out_data[first - base:]
 
 
-def capture_window(tx, rx_valid, rx_data, mu, start, delay):
+def capture_window(tx, rx_valid, rx_data, mu, start, delay, cancel=None):
     """One capture started by cap_start in cycle start, with integer delay D.
 
-    Returns the outcome ("done", "abort" or "waiting"), the cycle of its last or offending sample, and the
-    512 transmit and 512 feedback words.
+    Returns the outcome ("done", "abort", "waiting" or "cancelled"), the first cycle of its transmit window,
+    the cycle of its last or offending sample, and the 512 transmit and 512 feedback words. cancel is the cycle
+    in which cap_cancel reaches the capture unit, if any. A cancelled capture gives the words that it wrote
+    and None for the others.
     """
     count = len(tx["valid"])
     first_guess = start + capture.START_LATENCY
@@ -310,15 +312,19 @@ def capture_window(tx, rx_valid, rx_data, mu, start, delay):
     fb_ok[first_guess:first_guess + len(fb_valid)] = fb_valid
     tx_ok = tx["valid"] != 0
     outcome, first, last = capture.windows(tx_ok, fb_ok, start, delay)
-    if outcome != "done":
+    tx_count = fb_count = CAPTURE_WORDS
+    if cancel is not None and cancel > start and (outcome == "waiting" or cancel <= last):
+        outcome, last = "cancelled", None
+        tx_count, fb_count = capture.words_before(first, delay, cancel)
+    elif outcome != "done":
         return outcome, first, last, None, None
     tx_words = []
     fb_words = []
     for w in range(CAPTURE_WORDS):
-        lanes = [capture.tx_sample(int(tx["data"][first + 4 * w + k])) for k in range(4)]
-        tx_words.append(capture.pack_word(lanes))
-        lanes = [fb_data[first + delay + 4 * w + k - first_guess] for k in range(4)]
-        fb_words.append(capture.pack_word(lanes))
+        lanes = [capture.tx_sample(int(tx["data"][first + 4 * w + k])) for k in range(4)] if w < tx_count else None
+        tx_words.append(capture.pack_word(lanes) if lanes else None)
+        lanes = [fb_data[first + delay + 4 * w + k - first_guess] for k in range(4)] if w < fb_count else None
+        fb_words.append(capture.pack_word(lanes) if lanes else None)
     return outcome, first, last, tx_words, fb_words
 
 

@@ -177,7 +177,7 @@ module axi_regs #(
       end
       ADDR_CONTROL: begin
         is_core = 1'b1;
-        fields  = 32'h0000_0007;
+        fields  = 32'h0000_000F;
       end
       ADDR_STATUS: begin
         is_core = 1'b1;

@@ -14,6 +14,7 @@ module capture (
   input  logic [31:0]  fb_data,
   input  logic [9:0]   cfg_delay_d,
   input  logic         cap_start,
+  input  logic         cap_cancel,
   input  logic         updating,
   output logic         capturing,
   output logic         cap_done,
@@ -67,6 +68,7 @@ module capture (
   logic fb_gap;
   logic abort_now;
   logic done_now;
+  logic stop_now;
 
   assign tx_ok      = pd_stb & pd_tag;
   assign tx_running = (armed & tx_ok) | tx_active;
@@ -77,6 +79,12 @@ module capture (
   assign fb_gap     = fb_open & ~fb_valid;
   assign abort_now  = tx_gap | fb_gap;
   assign done_now   = fb_take & (fb_count == 11'(LAST_SAMPLE)) & ~abort_now;
+
+  // The cancel was added after RTL freeze for the review finding "a capture that never ends": a capture that
+  // sees no tagged sample otherwise waits for a core reset. It wins over a gap or the last sample in its own
+  // cycle, ending the capture with neither pulse and no write. It needs no gate term, since it acts only while
+  // capturing is high.
+  assign stop_now   = abort_now | cap_cancel;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -91,8 +99,8 @@ module capture (
       cap_done   <= 1'b0;
       cap_abort  <= 1'b0;
     end else begin
-      cap_done  <= done_now;
-      cap_abort <= abort_now;
+      cap_done  <= done_now & ~cap_cancel;
+      cap_abort <= abort_now & ~cap_cancel;
       if (!capturing) begin
         if (cap_start) begin
           capturing  <= 1'b1;
@@ -102,7 +110,7 @@ module capture (
           fb_lag     <= cfg_delay_d;
           fb_count   <= '0;
         end
-      end else if (abort_now || done_now) begin
+      end else if (stop_now || done_now) begin
         capturing  <= 1'b0;
         armed      <= 1'b0;
         tx_active  <= 1'b0;
@@ -169,8 +177,8 @@ module capture (
   logic [7:0] tx_addr;
   logic [7:0] fb_addr;
 
-  assign tx_write = capturing & ~abort_now & tx_take & (tx_count[1:0] == 2'd3);
-  assign fb_write = capturing & ~abort_now & fb_take & (fb_count[1:0] == 2'd3);
+  assign tx_write = capturing & ~stop_now & tx_take & (tx_count[1:0] == 2'd3);
+  assign fb_write = capturing & ~stop_now & fb_take & (fb_count[1:0] == 2'd3);
 
   always_ff @(posedge gclk) begin
     if (rst) begin

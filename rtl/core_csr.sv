@@ -35,6 +35,7 @@ module core_csr #(
   input  logic         upd_commit_set,
 
   output logic         cap_start,
+  output logic         cap_cancel,
   input  logic         capturing,
   input  logic         cap_done,
   input  logic         cap_abort,
@@ -149,7 +150,8 @@ module core_csr #(
     refused = 1'b0;
     if (req_we) begin
       if (is_control)
-        refused = (req_wdata[0] & (busy_capturing | busy_updating))
+        refused = (req_wdata[0] & busy_capturing & ~req_wdata[3])
+                | ((req_wdata[0] | req_wdata[3]) & busy_updating)
                 | (req_wdata[2] & (busy_updating | busy_commit));
       if (is_fb_delay)
         refused = busy_capturing | busy_updating;
@@ -244,6 +246,12 @@ module core_csr #(
   logic start_capture;
 
   assign start_capture = do_write & is_control & req_wdata[0];
+
+  // CANCEL goes to the capture unit in the execute cycle rather than through a register, so that it meets
+  // the capture in the same cycle as the state that decided its refusal. A CAPTURE in the same write then
+  // starts a new capture one cycle later. Added after RTL freeze for the review finding "a capture that never
+  // ends".
+  assign cap_cancel    = do_write & is_control & req_wdata[3];
   assign fw_bank_we    = do_write & is_staged;
   assign fw_commit     = do_write & is_control & req_wdata[2];
 

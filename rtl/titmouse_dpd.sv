@@ -313,6 +313,7 @@ module titmouse_dpd #(
 
   // Capture and memories
   logic         cap_start;
+  logic         cap_cancel;
   logic         capturing;
   logic         cap_done;
   logic         cap_abort;
@@ -342,6 +343,7 @@ module titmouse_dpd #(
     .fb_data      (fb_data),
     .cfg_delay_d  (fb_delay_d),
     .cap_start    (cap_start),
+    .cap_cancel   (cap_cancel),
     .updating     (updating),
     .capturing    (capturing),
     .cap_done     (cap_done),
@@ -470,6 +472,7 @@ module titmouse_dpd #(
     .upd_bank_wdata(upd_bank_wdata),
     .upd_commit_set(upd_commit_set),
     .cap_start     (cap_start),
+    .cap_cancel    (cap_cancel),
     .capturing     (capturing),
     .cap_done      (cap_done),
     .cap_abort     (cap_abort),
