@@ -116,7 +116,7 @@ def fb_vectors(rng):
 STIM_FIELDS = (
     ("fb_data", 32), ("pd_data", 24), ("pd_stb", 1), ("pd_tag", 1), ("fb_valid", 1), ("cap_start", 1), ("rst", 1),
     ("updating", 1), ("cfg_delay_d", 10), ("fw_rd_en", 1), ("fw_rd_stream", 1), ("fw_rd_word", 9),
-    ("upd_rd_en", 1), ("upd_rd_stream", 1), ("upd_rd_word", 9),
+    ("upd_rd_en", 1), ("upd_rd_stream", 1), ("upd_rd_word", 9), ("cap_cancel", 1),
 )
 
 
@@ -142,7 +142,7 @@ class Scenario:
     def idle(self, count, **once):
         for n in range(count):
             cycle = {
-                "rst": 0, "cap_start": 0, "cfg_delay_d": self.delay, "pd_stb": 1, "pd_tag": int(self.tag),
+                "rst": 0, "cap_start": 0, "cap_cancel": 0, "cfg_delay_d": self.delay, "pd_stb": 1, "pd_tag": int(self.tag),
                 "pd_data": self.rng.getrandbits(24) if self.tag else 0, "fb_valid": int(self.fb),
                 "fb_data": self.rng.getrandbits(32), "updating": int(self.updating), "fw_rd_en": 0,
                 "fw_rd_stream": self.rng.getrandbits(1), "fw_rd_word": self.rng.getrandbits(9), "upd_rd_en": 0,
@@ -327,6 +327,62 @@ def scenario_reset(rng):
     return s
 
 
+def scenario_cancel(rng):
+    s = Scenario(rng)
+    s.reset(RESET_CYCLES)
+    s.idle(10)
+    # While waiting for a tagged sample, and while idle
+    s.start(3)
+    s.idle(40)
+    s.idle(1, cap_cancel=1)
+    s.idle(10)
+    s.idle(1, cap_cancel=1)
+    s.idle(5)
+    # A whole capture fills both streams
+    s.tag = True
+    s.start(4)
+    s.idle(4 + capture.WINDOW + 20)
+    # At D = 4 sample 403 of the transmit window and sample 399 of the feedback window complete a word in the
+    # same cycle, and the cancel there keeps both words out
+    s.start(4)
+    first = s.now()
+    s.idle(420)
+    s.set(first + 403, cap_cancel=1)
+    s.reads([(0, 99), (0, 100), (0, 101), (1, 98), (1, 99), (1, 100)], gap=1)
+    # A cancel in the cycle of a gap gives no abort
+    s.start(0)
+    first = s.now()
+    s.idle(60)
+    s.set(first + 50, pd_tag=0, cap_cancel=1)
+    # A cancel in the cycle of the last feedback sample gives no done and no last write
+    s.start(2)
+    first = s.now()
+    s.idle(2 + capture.WINDOW + 10)
+    s.set(first + 2 + capture.WINDOW - 1, cap_cancel=1)
+    s.reads([(0, 511), (1, 510), (1, 511)], gap=1)
+    # A start in the cycle after a cancel, and a start with a cancel while idle, both complete
+    s.start(1)
+    first = s.now()
+    s.idle(600)
+    s.set(first + 500, cap_cancel=1)
+    s.set(first + 501, cap_start=1, cfg_delay_d=6)
+    s.delay = 6
+    s.idle(capture.WINDOW + 20)
+    s.tag = False
+    s.idle(4)
+    s.start(5)
+    s.set(s.now() - 1, cap_cancel=1)
+    s.idle(20)
+    s.tag = True
+    s.idle(5 + capture.WINDOW + 10)
+    s.tag = False
+    s.idle(1, cap_cancel=1)
+    s.idle(10)
+    s.reads(all_words(rng, "shuffled")[:160], gap=0)
+    s.idle(10)
+    return s
+
+
 SCENARIOS = {
     "d0": scenario_d0,
     "d1": scenario_d1,
@@ -334,6 +390,7 @@ SCENARIOS = {
     "abort_tag": scenario_abort_tag,
     "abort_fb": scenario_abort_fb,
     "reset": scenario_reset,
+    "cancel": scenario_cancel,
 }
 
 
@@ -346,8 +403,10 @@ def check_windows(cycles, outputs):
             continue
         outcome, _first, last = capture.windows(tx_ok, fb_ok, start, cycles[start]["cfg_delay_d"])
         end = next((c for c in range(start + 1, len(cycles)) if not outputs[c]["capturing"]), None)
-        reset = any(c["rst"] for c in cycles[start:end])
-        if reset:
+        if any(c["rst"] for c in cycles[start:end]):
+            continue
+        if any(c["cap_cancel"] for c in cycles[start + 1:end]):
+            assert not outputs[end]["cap_done"] and not outputs[end]["cap_abort"], (start, end)
             continue
         pulse = "done" if outputs[end]["cap_done"] else "abort" if outputs[end]["cap_abort"] else None
         assert (pulse, end) == (outcome, last + capture.END_LATENCY), (start, pulse, end, outcome, last)

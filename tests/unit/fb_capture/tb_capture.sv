@@ -1,7 +1,7 @@
 // Unit bench of capture with its four SRAM wrappers against the reference model's vectors
 module tb_capture;
 
-  localparam int MAX_CYCLES = 8192;
+  localparam int MAX_CYCLES = 16384;
 
   logic         clk = 1'b0;
   logic         rst;
@@ -12,6 +12,7 @@ module tb_capture;
   logic [31:0]  fb_data;
   logic [9:0]   cfg_delay_d;
   logic         cap_start;
+  logic         cap_cancel;
   logic         updating;
   logic         capturing;
   logic         cap_done;
@@ -41,6 +42,7 @@ module tb_capture;
     .fb_data      (fb_data),
     .cfg_delay_d  (cfg_delay_d),
     .cap_start    (cap_start),
+    .cap_cancel   (cap_cancel),
     .updating     (updating),
     .capturing    (capturing),
     .cap_done     (cap_done),
@@ -83,7 +85,7 @@ module tb_capture;
   end
 
   // stim fields from the low bit: fb_data 32, pd_data 24, pd_stb, pd_tag, fb_valid, cap_start, rst, updating,
-  // cfg_delay_d 10, fw_rd_en, fw_rd_stream, fw_rd_word 9, upd_rd_en, upd_rd_stream, upd_rd_word 9
+  // cfg_delay_d 10, fw_rd_en, fw_rd_stream, fw_rd_word 9, upd_rd_en, upd_rd_stream, upd_rd_word 9, cap_cancel
   // expected: [127:0] read data, [128] read check, [129] capturing, [130] cap_done, [131] cap_abort,
   // [135:132] ram_ce, [136] gate open at the edge ending the cycle, [137] check
   logic [95:0]  stim     [MAX_CYCLES];
@@ -142,8 +144,8 @@ module tb_capture;
         if (fw_rd_data !== expected[c][127:0]) mismatch(c, "fw_rd_data", fw_rd_data, expected[c][127:0]);
         if (upd_rd_data !== expected[c][127:0]) mismatch(c, "upd_rd_data", upd_rd_data, expected[c][127:0]);
       end
-      {upd_rd_word, upd_rd_stream, upd_rd_en, fw_rd_word, fw_rd_stream, fw_rd_en, cfg_delay_d, updating, rst,
-       cap_start, fb_valid, pd_tag, pd_stb, pd_data, fb_data} = stim[c][93:0];
+      {cap_cancel, upd_rd_word, upd_rd_stream, upd_rd_en, fw_rd_word, fw_rd_stream, fw_rd_en, cfg_delay_d,
+       updating, rst, cap_start, fb_valid, pd_tag, pd_stb, pd_data, fb_data} = stim[c][94:0];
     end
 
     $display("%s: %0d cycles, %0d reads compared, %0d done, %0d aborts, gate closed in %0d cycles, %0d mismatches",

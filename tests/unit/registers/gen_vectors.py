@@ -50,7 +50,7 @@ def pick_data(rng, addr, mem_taps):
         if rng.random() < 0.3:
             value = (value & ~0xF00) | ((value & 0xF) << 8)
     elif addr == reg.CONTROL:
-        value = rng.getrandbits(3)
+        value = rng.getrandbits(4)
     else:
         value = rng.getrandbits(32)
     target = reg.decode(addr & ~3, mem_taps)

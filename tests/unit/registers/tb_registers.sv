@@ -118,6 +118,7 @@ module tb_registers #(
   logic [31:0]  upd_bank_wdata;
   logic         upd_commit_set;
   logic         cap_start;
+  logic         cap_cancel;
   logic         capturing;
   logic         cap_done;
   logic         cap_abort;
@@ -197,6 +198,7 @@ module tb_registers #(
     .upd_bank_wdata(upd_bank_wdata),
     .upd_commit_set(upd_commit_set),
     .cap_start     (cap_start),
+    .cap_cancel    (cap_cancel),
     .capturing     (capturing),
     .cap_done      (cap_done),
     .cap_abort     (cap_abort),
@@ -284,7 +286,8 @@ module tb_registers #(
   assign swap_done = swap_done_q;
   assign bank_rdata = bank_sel ? active[bank_raddr] : staged[bank_raddr];
 
-  // Capture stub with the two-cycle read port, where capturing falls as cap_done or cap_abort rises
+  // Capture stub with the two-cycle read port, where capturing falls as cap_done or cap_abort rises, and a
+  // cancel wins over the end in its own cycle
   logic         capturing_q;
   logic         cap_done_q;
   logic         cap_abort_q;
@@ -295,6 +298,7 @@ module tb_registers #(
   logic [127:0] read_word;
   int           capture_reads = 0;
   int           cap_starts = 0;
+  int           cap_cancels = 0;
 
   function automatic logic [127:0] capture_memory(input logic stream, input logic [8:0] word);
     logic [127:0] value;
@@ -314,13 +318,13 @@ module tb_registers #(
       read_stage1 <= 1'b0;
       read_stage2 <= 1'b0;
     end else begin
-      cap_done_q  <= finish_done & capturing_q;
-      cap_abort_q <= finish_abort & capturing_q;
+      cap_done_q  <= finish_done & capturing_q & ~cap_cancel;
+      cap_abort_q <= finish_abort & capturing_q & ~cap_cancel;
       if (set_state)
         capturing_q <= set_capturing;
       else if (cap_start & ~capturing_q)
         capturing_q <= 1'b1;
-      else if (finish_done | finish_abort)
+      else if (finish_done | finish_abort | cap_cancel)
         capturing_q <= 1'b0;
       read_stage1 <= fw_rd_en;
       read_stage2 <= read_stage1;
@@ -334,6 +338,10 @@ module tb_registers #(
     end
     if (cap_start & ~core_rst)
       cap_starts <= cap_starts + 1;
+    if (cap_cancel & ~core_rst)
+      cap_cancels <= cap_cancels + 1;
+    if (cap_cancel & (cap_start | (u_csr.state != 3'd1)))
+      check(1'b0, "cap_cancel outside the execute cycle of a request");
   end
 
   // Data is valid only in cycle t + 2
@@ -400,6 +408,7 @@ module tb_registers #(
   int engine_final_cycle = 0;
   int reset_last_cycle = 0;
   int capture_done_cycle = 0;
+  int capture_end_cycle = 0;
 
   always @(posedge core_clk) begin
     if (u_csr.state == 3'd1)
@@ -408,6 +417,8 @@ module tb_registers #(
       engine_final_cycle <= core_cycle;
     if (cap_done_q)
       capture_done_cycle <= core_cycle;
+    if (finish_done)
+      capture_end_cycle <= core_cycle + 1;
     if (core_rst)
       reset_last_cycle <= core_cycle;
   end
@@ -722,7 +733,7 @@ module tb_registers #(
 
   logic [11:0] writable [10] = '{CONFIG, CFR_LEVEL, RLS_CONFIG, IRQ_ENABLE, CONTROL, STATUS, FB_DELAY,
                                  CAPTURE_ADDR, STAGED_DELAYS, STAGED_COEF};
-  logic [31:0] fields_of [10] = '{32'h0000_0001, 32'h0000_0FFF, 32'h0000_0F0F, 32'h0000_7F00, 32'h0000_0007,
+  logic [31:0] fields_of [10] = '{32'h0000_0001, 32'h0000_0FFF, 32'h0000_0F0F, 32'h0000_7F00, 32'h0000_000F,
                                   32'h0000_7F0F, 32'h003F_03FF, 32'h0000_11FF, DELAY_FIELDS, 32'h3FFF_3FFF};
 
   // Decode errors and out-of-range settings, each without effect
@@ -1093,6 +1104,119 @@ module tb_registers #(
     end
   endtask
 
+  // CANCEL against the capture, the update request, the update and a commit
+  task automatic test_cancel;
+    int starts;
+    int updates;
+    reset_core();
+    starts = cap_starts;
+    updates = upd_starts;
+    expect_write(CONTROL, 32'h0000_0008, OKAY);
+    expect_read(STATUS, 32'h0);
+    check(cap_cancels == 1 && cap_starts == starts, "a cancel while idle starts nothing");
+
+    // A waiting capture ends with no pulse, and its update request goes with it
+    expect_write(CONTROL, 32'h0000_0003, OKAY);
+    expect_read(STATUS, 32'h0000_0001);
+    expect_write(FB_DELAY, 32'h0000_0012, SLVERR);
+    expect_write(CONTROL, 32'h0000_000A, OKAY);
+    expect_read(STATUS, 32'h0);
+    end_capture(1'b0);
+    expect_read(STATUS, 32'h0);
+    check(upd_starts == updates, "no update after a cancelled capture");
+    expect_write(FB_DELAY, 32'h0000_0012, OKAY);
+    expect_read(CAPTURE_DATA, capture_memory(0, 0)[31:0]);
+
+    // CANCEL with CAPTURE restarts, and the new write's UPDATE replaces the old one
+    expect_write(CONTROL, 32'h0000_0003, OKAY);
+    expect_write(CONTROL, 32'h0000_0009, OKAY);
+    check(cap_starts == starts + 3, "a restart starts a new capture");
+    expect_read(STATUS, 32'h0000_0001);
+    end_capture(1'b0);
+    expect_read(STATUS, 32'h0000_0100);
+    check(upd_starts == updates, "no update after a restart without UPDATE");
+    expect_write(STATUS, 32'h0000_0100, OKAY);
+    expect_write(CONTROL, 32'h0000_0001, OKAY);
+    expect_write(CONTROL, 32'h0000_000B, OKAY);
+    end_capture(1'b0);
+    check(upd_starts == updates + 1, "an update after a restart with UPDATE");
+
+    // A running update refuses every cancel, alone or with other bits
+    expect_read(STATUS, 32'h0000_0102);
+    expect_write(CONTROL, 32'h0000_0008, SLVERR);
+    expect_write(CONTROL, 32'h0000_0009, SLVERR);
+    expect_write(CONTROL, 32'h0000_000C, SLVERR);
+    expect_read(STATUS, 32'h0000_0102);
+    check(cap_starts == starts + 5, "no capture from a refused cancel");
+    end_update(1'b0, 2'b00, 16'd77, 32'h0000_0700);
+    expect_read(STATUS, 32'h0000_0504);
+    expect_read(UPDATE_CYCLES, 32'd77);
+
+    // While a commit is pending a cancel is taken and the commit stays armed, but COMMIT with it is refused
+    expect_write(CONTROL, 32'h0000_0008, OKAY);
+    expect_write(CONTROL, 32'h0000_000C, SLVERR);
+    expect_read(STATUS, 32'h0000_0504);
+    packet_gap();
+    expect_read(STATUS, 32'h0000_4500);
+    expect_read(ACTIVE_COEF, 32'h0000_0700);
+    expect_write(STATUS, 32'h0000_7F00, OKAY);
+
+    // Every bit at once while idle: the capture starts with its update request and the commit is armed
+    expect_write(CONTROL, 32'h0000_000F, OKAY);
+    expect_read(STATUS, 32'h0000_0005);
+    check(cap_starts == starts + 6, "CANCEL, CAPTURE, UPDATE and COMMIT in one write start a capture");
+    end_capture(1'b1);
+    check(upd_starts == updates + 1, "no update after an abort");
+    expect_read(STATUS, 32'h0000_0204);
+    packet_gap();
+    expect_write(STATUS, 32'h0000_7F00, OKAY);
+    expect_read(STATUS, 32'h0);
+  endtask
+
+  // A cancel meeting the end of a capture with UPDATE: it wins up to the cycle before cap_done, and from the
+  // cycle of cap_done on the update counts as running and refuses it
+  task automatic test_cancel_meets_capture_end;
+    logic [1:0] resp;
+    int offsets_seen [int];
+    int updates;
+    int won;
+    int lost;
+    won = 0;
+    lost = 0;
+    for (int lead = 0; lead < 12; lead++) begin
+      reset_core();
+      expect_write(CONTROL, 32'h0000_0003, OKAY);
+      updates = upd_starts;
+      fork
+        begin
+          repeat (lead) @(posedge core_clk);
+          end_capture(1'b0);
+        end
+        begin
+          repeat (3) @(posedge core_clk);
+          axi_write(CONTROL, 32'h0000_0008, resp);
+        end
+      join
+      repeat (4) @(posedge core_clk);
+      offsets_seen[capture_end_cycle - execute_cycle] = 1;
+      if (execute_cycle < capture_end_cycle) begin
+        won++;
+        check(resp == OKAY, $sformatf("cancel before cap_done (lead %0d)", lead));
+        check(upd_starts == updates && !updating, "no update after a cancel before cap_done");
+        expect_read(STATUS, 32'h0);
+      end else begin
+        lost++;
+        check(resp == SLVERR, $sformatf("cancel from the cycle of cap_done on (lead %0d)", lead));
+        check(upd_starts == updates + 1 && updating, "the update runs after a cancel that meets cap_done");
+        expect_read(STATUS, 32'h0000_0102);
+        end_update(1'b1, 2'b00, 16'd1, 32'h0);
+      end
+    end
+    for (int offset = -2; offset <= 1; offset++)
+      check(offsets_seen.exists(offset), $sformatf("cap_done at offset %0d from the cancel was covered", offset));
+    check(won > 0 && lost > 0, "the cancel met the end of the capture on both sides");
+  endtask
+
   // A core reset in each cycle of a core-side access
   task automatic test_core_reset_sweep(input int length);
     logic [1:0]  resp;
@@ -1379,6 +1503,10 @@ module tb_registers #(
     test_engine_meets_firmware();
     $display("capture end meets firmware");
     test_capture_end_meets_firmware();
+    $display("cancel");
+    test_cancel();
+    $display("cancel meets capture end");
+    test_cancel_meets_capture_end();
     $display("core reset sweep");
     test_core_reset_sweep(16);
     test_core_reset_sweep(2);
