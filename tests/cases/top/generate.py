@@ -242,6 +242,19 @@ def expect_bank(run, bank, addr_of, delays_addr):
     run.read_raw(delays_addr, pd.encode_delays(delays))
 
 
+def capture_image(image, result):
+    """The capture memories after a capture, as 1,024 words with the feedback stream from 512 on."""
+    words = result["tx_words"] + result["fb_words"]
+    return [old if new is None else new for old, new in zip(image, words)]
+
+
+def meet_offset(seg, result, cycle):
+    """Offset from the capture's packet at which an access is presented to execute in the given cycle."""
+    offset = cycle - CORE_EXECUTE_LAG - seg.hs(result["packet"])
+    assert offset % 2 == 0, "the cycle is not one that an access can meet"
+    return offset
+
+
 # Updates inside a segment
 
 class Loop:
@@ -259,14 +272,16 @@ class Loop:
         self.fb_delay = value
         self.segment.mu_changes.append((cycle, value & 63))
 
-    def capture(self, packet, offset, update, note=""):
-        """A capture requested by a CONTROL write presented at hs(packet) + offset."""
+    def capture(self, packet, offset, update, note="", cancel=None):
+        """A capture requested by a CONTROL write presented at hs(packet) + offset, with a CANCEL write
+        presented at hs(packet) + cancel if cancel is given."""
         seg = self.segment
         start = seg.hs(packet) + offset + CAP_START_LAG
         seg.simulate()
         delay = self.fb_delay >> 6
+        cancel_cycle = None if cancel is None else seg.hs(packet) + cancel + CORE_EXECUTE_LAG
         outcome, first, last, tx_words, fb_words = top.capture_window(seg.tx, seg.rx_valid, seg.rx_data,
-                                                                      seg.mu_array(), start, delay)
+                                                                      seg.mu_array(), start, delay, cancel_cycle)
         result = {"packet": packet, "offset": offset, "outcome": outcome, "first": first, "last": last,
                   "tx_words": tx_words, "fb_words": fb_words, "update": update, "note": note}
         if outcome == "done" and update:
@@ -362,15 +377,28 @@ def run_workload(rng):
 
 
 def run_capture(rng):
-    """Capture readback, refusals while capturing, aborts on a gap in either stream, readback after an update."""
-    run = Run("capture", watchdog=250000)
-    packets = random_packets(rng, 7, 12)
-    seg = Segment(packets, 0, rg.CFR_LEVEL_RESET, 112000)
+    """Capture readback, refusals while capturing, aborts on a gap in either stream, readback after an update,
+    and cancels against a waiting capture, a running one, the end of a capture and an update."""
+    run = Run("capture", watchdog=300000)
+    packets = random_packets(rng, 7, 12) + random_packets(rng, 3, 12)
+    seg = Segment(packets, 0, rg.CFR_LEVEL_RESET, 150000)
     loop = Loop(run, seg)
     value = (16 << 6) | 16
     loop.set_fb_delay(0, value)
     run.write(rg.FB_DELAY, fb_delay_word(value))
     run.op("src_limit", len(packets))
+
+    # A capture armed during the flush waits for the first packet, and a cancel ends it with no status bit
+    seg.simulate()
+    first_sample = int(seg.tx["valid"].nonzero()[0][0])
+    assert first_sample > 2000, "the cancel must come before the first packet"
+    run.write(rg.CONTROL, rg.CAPTURE | rg.UPDATE)
+    run.read(rg.STATUS, 0x7F07)
+    run.write(rg.FB_DELAY, fb_delay_word(value))
+    run.op("wait", 1000)
+    run.write(rg.CONTROL, rg.CANCEL)
+    run.read(rg.STATUS, 0x7F07)
+    run.write(rg.FB_DELAY, fb_delay_word(value))
 
     # A plain capture, then its words
     first = loop.capture(0, 2400, False)
@@ -439,10 +467,131 @@ def run_capture(rng):
     run.op("capcheck", index, 512, 4, 1)
     run.op("capcheck", index, 516, 24, 21)
     run.op("capcheck", index, 1020, 4, 1)
+    results = [first, aborted, aborted_fb, updated]
+    results += cancel_cases(run, loop, updated)
     run.op("end", len(packets))
     seg.simulate()
     run.add_segment(seg)
-    return run, [first, aborted, aborted_fb, updated]
+    return run, results
+
+
+def cancel_cases(run, loop, updated):
+    """Cancels in the capture run, after the update of packet 3."""
+    seg = loop.segment
+    regs = run.regs
+    image = updated["tx_words"] + updated["fb_words"]
+    results = []
+
+    # The swap of the update before clears COMMIT_PENDING
+    run.write(rg.IRQ_ENABLE, rg.SWAPPED)
+    run.op("wait_irq", 20000, seg.packet_after(updated["swap"]))
+    regs.swap()
+    run.write(rg.STATUS, rg.STICKY_MASK)
+    run.write(rg.IRQ_ENABLE, 0)
+
+    # A CANCEL that executes in the cycle of cap_done meets an update that counts as running, so it is refused,
+    # as is another one while the update runs
+    packet = 6
+    result = loop.capture(packet, 2400, True, note="cancel at cap_done, refused")
+    assert result["outcome"] == "done"
+    run.op("wait_pkt", packet, 2400)
+    run.write(rg.CONTROL, rg.CAPTURE | rg.UPDATE)
+    run.op("wait_pkt", packet, meet_offset(seg, result, result["last"] + capture.END_LATENCY))
+    regs.capture_end(aborted=False)
+    run.write(rg.CONTROL, rg.CANCEL, resp=SLVERR)
+    run.read(rg.STATUS, 0x7F07)
+    run.op("wait", 6000)
+    run.write(rg.CONTROL, rg.CANCEL | rg.CAPTURE, resp=SLVERR)
+    run.read(rg.STATUS, 0x7F07)
+    image = capture_image(image, result)
+    index = run.add_capture(image[:512], image[512:])
+    script_update(run, loop, result)
+    run.op("capcheck", index, 508, 8, 1)
+    results.append(result)
+
+    # A cancel in the middle of a capture with UPDATE: no status bit, no update, and the words written before it
+    packet = seg.packet_after(result["swap"])
+    result = loop.capture(packet, 2400, True, note="cancel in the window", cancel=3600)
+    assert result["outcome"] == "cancelled"
+    run.op("wait_pkt", packet, 2400)
+    run.write(rg.CONTROL, rg.CAPTURE | rg.UPDATE)
+    run.op("wait_pkt", packet, 3600)
+    run.write(rg.CONTROL, rg.CANCEL, resp=OKAY)
+    run.read(rg.STATUS, 0x7F07)
+    run.op("wait", 2000)
+    run.read(rg.STATUS, 0x7F07)
+    tx_written = sum(word is not None for word in result["tx_words"])
+    fb_written = sum(word is not None for word in result["fb_words"])
+    image = capture_image(image, result)
+    index = run.add_capture(image[:512], image[512:])
+    run.op("capcheck", index, 0, 2, 1)
+    run.op("capcheck", index, tx_written - 3, 6, 1)
+    run.op("capcheck", index, 512 + fb_written - 3, 6, 1)
+    run.op("capcheck", index, 1022, 2, 1)
+    results.append(result)
+
+    # CANCEL with CAPTURE restarts a running capture, and the restart without UPDATE runs no update
+    cancelled = loop.capture(packet, 8400, True, note="restarted", cancel=9000)
+    assert cancelled["outcome"] == "cancelled"
+    restarted = loop.capture(packet, 9000, False, note="restart")
+    assert restarted["outcome"] == "done"
+    run.op("wait_pkt", packet, 8400)
+    run.write(rg.CONTROL, rg.CAPTURE | rg.UPDATE)
+    run.op("wait_pkt", packet, 9000)
+    run.write(rg.CONTROL, rg.CANCEL | rg.CAPTURE)
+    run.read(rg.STATUS, 0x7F07)
+    run.poll(rg.STATUS, rg.CAPTURE_DONE | rg.CAPTURE_ABORTED, rg.CAPTURE_DONE, 20000)
+    regs.capture_end(aborted=False)
+    run.read(rg.STATUS, 0x7F07)
+    image = capture_image(capture_image(image, cancelled), restarted)
+    index = run.add_capture(image[:512], image[512:])
+    run.op("capfind", index)
+    run.op("capcheck", index, 0, 16, 67)
+    run.op("capcheck", index, 1023, 1, 1)
+    run.write(rg.STATUS, rg.STICKY_MASK)
+    results += [cancelled, restarted]
+
+    # Without UPDATE, a cancel in the cycle of cap_done finds the capture complete and does nothing
+    packet += 1
+    result = loop.capture(packet, 2400, False, note="cancel at cap_done, too late")
+    assert result["outcome"] == "done"
+    run.op("wait_pkt", packet, 2400)
+    run.write(rg.CONTROL, rg.CAPTURE)
+    run.op("wait_pkt", packet, meet_offset(seg, result, result["last"] + capture.END_LATENCY))
+    regs.capture_end(aborted=False)
+    run.write(rg.CONTROL, rg.CANCEL, resp=OKAY)
+    run.read(rg.STATUS, 0x7F07)
+    image = capture_image(image, result)
+    index = run.add_capture(image[:512], image[512:])
+    run.op("capcheck", index, 0, 4, 1)
+    run.op("capcheck", index, 508, 8, 1)
+    run.op("capcheck", index, 1020, 4, 1)
+    run.write(rg.STATUS, rg.STICKY_MASK)
+    results.append(result)
+
+    # At D = 17 the cancel can execute one cycle before cap_done, where it still wins: no done, and the last
+    # feedback word is not written
+    value = (17 << 6) | (loop.fb_delay & 63)
+    loop.set_fb_delay(seg.hs(packet) + 6000, value)
+    run.write(rg.FB_DELAY, fb_delay_word(value))
+    probe = loop.capture(packet, 7000, False, note="probe")
+    cancel = meet_offset(seg, probe, probe["last"] + capture.END_LATENCY - 1)
+    result = loop.capture(packet, 7000, False, note="cancel before cap_done", cancel=cancel)
+    loop.results.remove(probe)
+    assert result["outcome"] == "cancelled" and result["fb_words"][-1] is None and result["fb_words"][-2]
+    run.op("wait_pkt", packet, 7000)
+    run.write(rg.CONTROL, rg.CAPTURE)
+    run.op("wait_pkt", packet, cancel)
+    run.write(rg.CONTROL, rg.CANCEL, resp=OKAY)
+    run.read(rg.STATUS, 0x7F07)
+    run.op("wait", 200)
+    run.read(rg.STATUS, 0x7F07)
+    image = capture_image(image, result)
+    index = run.add_capture(image[:512], image[512:])
+    run.op("capcheck", index, 508, 4, 1)
+    run.op("capcheck", index, 1020, 4, 1)
+    results.append(result)
+    return results
 
 
 def run_regs(rng):
@@ -550,6 +699,30 @@ def run_regs(rng):
     run.write(rg.CONTROL, rg.COMMIT)
     run.op("wait", 200)
     regs.swap()
+    run.read(rg.STATUS, 0x7F07)
+
+    # CANCEL ends the waiting capture and lifts its refusals, does nothing while idle, and restarts a capture
+    # when CAPTURE comes with it
+    run.write(rg.CONTROL, rg.CANCEL)
+    run.read(rg.STATUS, 0x7F07)
+    run.write(rg.FB_DELAY, 0x0001_0001)
+    run.read(rg.FB_DELAY)
+    run.read(rg.CAPTURE_DATA + 8, 0)
+    run.write(rg.CONTROL, rg.CANCEL)
+    run.read(rg.STATUS, 0x7F07)
+    run.write(rg.CONTROL, rg.CANCEL | rg.CAPTURE)
+    run.read(rg.STATUS, 0x7F07)
+    run.write(rg.CONTROL, rg.CAPTURE)
+    run.write(rg.CONTROL, rg.CANCEL | rg.CAPTURE | rg.UPDATE)
+    run.read(rg.STATUS, 0x7F07)
+    run.write(rg.CONTROL, rg.CANCEL | rg.COMMIT)
+    run.op("wait", 200)
+    regs.swap()
+    run.read(rg.STATUS, 0x7F07)
+    run.write(rg.CONTROL, 0x10)
+    run.write(rg.CONTROL, rg.CANCEL | 0x10)
+    run.read(rg.STATUS, 0x7F07)
+    run.write(rg.CONTROL, rg.CANCEL)
     run.read(rg.STATUS, 0x7F07)
     run.op("end", 0)
     return run, []
@@ -670,6 +843,12 @@ def run_updates(rng):
         run.op("wait_pkt", packet, 2400)
         run.write(rg.CONTROL, rg.CAPTURE | rg.UPDATE)
         run.add_capture(result["tx_words"], result["fb_words"])
+        if packet == 0:
+            # A cancel that executes as upd_start rises is refused, and the update runs to its end
+            run.op("wait_pkt", packet, meet_offset(seg, result, result["last"] + capture.END_LATENCY + 1))
+            regs.capture_end(aborted=False)
+            run.write(rg.CONTROL, rg.CANCEL, resp=SLVERR)
+            run.read(rg.STATUS, 0x7F07)
         script_update(run, loop, result)
         results.append(result)
 
@@ -812,8 +991,12 @@ def run_case2(rng):
     run.write(rg.CONTROL, rg.CAPTURE | rg.UPDATE)
     run.write(rg.CONTROL, rg.COMMIT)
     run.add_capture(second["tx_words"], second["fb_words"])
-    # B's result may not reach the staged bank while A's commit is pending
-    run.op("wait", 48000)
+    # B's result may not reach the staged bank while A's commit is pending, and a cancel does not end B while
+    # it waits
+    run.op("wait", 24000)
+    regs.capture_end()
+    run.write(rg.CONTROL, rg.CANCEL, resp=SLVERR)
+    run.op("wait", 24000)
     run.read(rg.STATUS, rg.COMMIT_PENDING, rg.COMMIT_PENDING)
     expect_bank(run, first["staged"], coef_addr, rg.STAGED_DELAYS)
     expect_bank(run, pd.identity_bank(run.mem_taps), active_addr, rg.ACTIVE_DELAYS)
