@@ -80,10 +80,9 @@ module capture (
   assign abort_now  = tx_gap | fb_gap;
   assign done_now   = fb_take & (fb_count == 11'(LAST_SAMPLE)) & ~abort_now;
 
-  // The cancel was added after RTL freeze for the review finding "a capture that never ends": a capture that
-  // sees no tagged sample otherwise waits for a core reset. It wins over a gap or the last sample in its own
-  // cycle, ending the capture with neither pulse and no write. It needs no gate term, since it acts only while
-  // capturing is high.
+  // Cancel, added after RTL freeze for the review finding "a capture that never ends". It wins over a gap or
+  // the last sample in its own cycle, so the capture ends with neither pulse and no write. It needs no gate
+  // term because it acts only while capturing holds the gate open.
   assign stop_now   = abort_now | cap_cancel;
 
   always_ff @(posedge gclk) begin

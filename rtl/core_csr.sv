@@ -149,6 +149,7 @@ module core_csr #(
   always_comb begin
     refused = 1'b0;
     if (req_we) begin
+      // CANCEL with CAPTURE restarts a running capture
       if (is_control)
         refused = (req_wdata[0] & busy_capturing & ~req_wdata[3])
                 | ((req_wdata[0] | req_wdata[3]) & busy_updating)
@@ -246,14 +247,13 @@ module core_csr #(
   logic start_capture;
 
   assign start_capture = do_write & is_control & req_wdata[0];
-
-  // CANCEL goes to the capture unit in the execute cycle rather than through a register, so that it meets
-  // the capture in the same cycle as the state that decided its refusal. A CAPTURE in the same write then
-  // starts a new capture one cycle later. Added after RTL freeze for the review finding "a capture that never
-  // ends".
-  assign cap_cancel    = do_write & is_control & req_wdata[3];
   assign fw_bank_we    = do_write & is_staged;
   assign fw_commit     = do_write & is_control & req_wdata[2];
+
+  // Cancel, added after RTL freeze for the review finding "a capture that never ends". It leaves in the
+  // execute cycle, not through a register, so that it meets the capture in the state that decided its
+  // refusal, and a CAPTURE in the same write starts the new capture one cycle later.
+  assign cap_cancel = do_write & is_control & req_wdata[3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
