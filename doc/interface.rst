@@ -187,7 +187,7 @@ registers in ``u_csr``, or in ``u_pd`` for the banks.
      - CONTROL
      - core
      - WO
-     - [0] CAPTURE, [1] UPDATE, [2] COMMIT
+     - [0] CAPTURE, [1] UPDATE, [2] COMMIT, [3] CANCEL
      - reads 0
    * - 0x014
      - STATUS
@@ -267,7 +267,7 @@ D + MU/64, from 0 to 1023 + 63/64.
    * - 0
      - CAPTURING
      - live
-     - a capture runs
+     - a capture waits for its first tagged sample or runs
    * - 1
      - UPDATING
      - live
@@ -320,6 +320,19 @@ UPDATE, written together with CAPTURE, runs an update on it when it
 completes. UPDATE without CAPTURE does nothing. COMMIT arms the swap of the
 staged bank, which the predistorter carries out at the next idle gap between
 packets. A write of 0 is accepted and does nothing.
+
+CANCEL ends a capture that is waiting for its first tagged sample or running,
+and the update that UPDATE requested on it goes with it. The capture ends with
+neither CAPTURE_DONE nor CAPTURE_ABORTED, and no sticky bit or interrupt marks
+the cancel, because firmware learns the outcome from the write's response.
+After an OKAY no capture runs and no update will start. The words written
+before the cancel stay in the capture memories, and the others keep their old
+contents. A cancel never stops an update, so it is refused while UPDATING. A
+cancel while nothing runs is accepted and does nothing. When CANCEL and
+CAPTURE come in one write, the cancel acts first, so the write restarts a
+running capture with the UPDATE bit of the same write. CANCEL was added after
+RTL freeze for the review finding "a capture that never ends", since a capture
+armed while no packet came could only be ended by a core reset.
 
 After each update the engine steps FB_DELAY by -1, 0 or +1 in units of 1/64,
 carrying from MU into D and borrowing from D into MU. A step below 0 or above
@@ -403,9 +416,11 @@ executes in the core domain:
    * - Access
      - Refused while
    * - CONTROL write with CAPTURE
-     - CAPTURING or UPDATING
+     - CAPTURING (unless CANCEL is in the same write) or UPDATING
    * - CONTROL write with COMMIT
      - UPDATING or COMMIT_PENDING
+   * - CONTROL write with CANCEL
+     - UPDATING
    * - FB_DELAY write
      - CAPTURING or UPDATING
    * - CAPTURE_DATA read
@@ -442,7 +457,10 @@ last handshake, one cycle before ``s_axi_bvalid`` rises. The outputs of
 ``fw_rd_stream``, ``fw_rd_word``, the sticky bits, and the pulses
 ``cap_start``, ``bank_we`` and ``commit_set``) change at that edge, and each
 pulse is high for the one ``core_clk`` cycle that follows, that is, four
-``core_clk`` cycles after the edge of the last handshake. A core-side read
+``core_clk`` cycles after the edge of the last handshake. The one exception is
+``cap_cancel``, which is high in the execute cycle itself (the ``core_clk``
+cycle that ends at that edge), so that the capture unit acts on a cancel at
+the same edge and in the same state that decided its refusal. A core-side read
 returns the state at that same edge, and a CAPTURE_DATA read performs one
 capture-port read (``fw_rd_en`` for one cycle) and returns the word's lane
 from cycle t + 2 of that read. The errors in the first six rows of the
@@ -487,6 +505,33 @@ Where requests meet
      - refused, except a STATUS read, which returns 0x0000_0008
    * - an access in flight when a reset starts
      - see Resets
+
+A cancel is decided in its execute cycle, from the state that a STATUS read
+executing in the same cycle would return. The table gives what it meets in
+that cycle. A capture's last sample, or the gap that aborts it, comes one cycle
+before its ``cap_done`` or ``cap_abort``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - A cancel in the same cycle as
+     - Outcome
+   * - a capture's last sample or a gap in one of its windows
+     - accepted. The capture ends with neither pulse, and the word that this sample would complete is not written
+   * - ``cap_done`` of a capture with UPDATE
+     - refused, because UPDATING is set from that cycle. The update runs
+   * - ``cap_done`` of a capture without UPDATE, or ``cap_abort``
+     - accepted and does nothing, since the capture has already ended with CAPTURE_DONE or CAPTURE_ABORTED
+   * - the start of an update (``upd_start``), or any later cycle of it, also while its result waits for a pending swap
+     - refused, and the update runs to its end
+   * - CAPTURE in the same write
+     - while CAPTURING, the running capture is cancelled and a new one starts with ``cap_start`` in the next cycle, taking this write's UPDATE. While idle, a plain CAPTURE. While UPDATING, refused
+   * - COMMIT in the same write
+     - refused while UPDATING or COMMIT_PENDING, and then nothing happens. Otherwise both act
+   * - a core reset
+     - the reset ends the capture and drops its update request, whatever the response (see Resets)
+   * - an AXI reset
+     - as any core-side write (see Resets). A cancel whose request reached ``u_csr`` takes effect and its response is lost, so firmware reads STATUS after the reset to learn whether a capture still runs
 
 Interrupt
 ---------

@@ -68,6 +68,9 @@ Timing that the model relies on
    * - capture start, from the write handshake of ``CONTROL`` to ``cap_start``
      - 5 cycles
      - measured by the bench (``capfind``), since no document gives it yet
+   * - a core-side access's execute cycle, and ``cap_cancel``, from the write handshake
+     - 4 cycles, one before ``cap_start``
+     - the register file's execute cycle (Ports and registers, section Core-side accesses)
    * - transmit and feedback pairing
      - ``pd_data`` of cycle c with ``fb_data`` of cycle c + D
      - capture unit
@@ -100,14 +103,21 @@ Runs
        a second capture while capturing, an abort when the transmit window runs past a packet's end, an
        abort on a three-cycle gap in ``rf_rx_valid``, no update after an abort, a STATUS read that executes
        in the cycle of ``cap_done`` of a capture with UPDATE and sees UPDATING without CAPTURING, and the
-       capture window read again after an update.
-     - case 3, DR-9
+       capture window read again after an update. Then the cancels: a capture armed in the post-reset flush
+       and cancelled before the first packet, a CANCEL executing in the cycle of ``cap_done`` of a capture
+       with UPDATE and another during the update (both SLVERR, the update checked against the model), a
+       cancel in the middle of a capture with UPDATE (no status bit, no update, the words on both sides of
+       the last one written), a restart by CANCEL with CAPTURE, a cancel in the cycle of ``cap_done`` without
+       UPDATE (too late, the capture is whole), and at D = 17 a cancel one cycle before ``cap_done`` (no done,
+       the last feedback word keeps its old value).
+     - case 3, DR-9, capture cancel
    * - ``+test=regs``
      - Reset values, field masks, SLVERR on unmapped and misaligned addresses, partial ``wstrb`` and
        read-only registers, both ends of K and P0 and one step outside each, every d0 from 0 to 15 that
        it writes taken and the fields of the missing taps refused, W1C, ``irq`` against its enable, a
-       commit with no traffic, and a capture that waits for a packet.
-     - register map, DR-4 (K range)
+       commit with no traffic, a capture that waits for a packet, its cancel, cancels while idle, restarts
+       and CANCEL with COMMIT.
+     - register map, DR-4 (K range), capture cancel
    * - ``+test=bank``
      - Two of the three staged coefficients written in packet 0 and the third with the tap delay 15 in
        packet 1, the active bank unchanged across the gap between, the commit, SLVERR on a second commit
@@ -120,8 +130,9 @@ Runs
      - 16-QAM, underrun
    * - ``+test=updates``
      - Updates at K = 8 with P0 = 9 and at K = 15 with P0 = 0, and on an all-zero capture after all-zero
-       coefficients have swapped in, each with status, staged bank and delay step against the model.
-     - DR-4
+       coefficients have swapped in, each with status, staged bank and delay step against the model. A
+       CANCEL executing as the first update starts gets SLVERR.
+     - DR-4, capture cancel
    * - ``+test=carry``
      - Twelve updates in twelve packets with the linear PA (g = 3900). Five start at 15 + 63/64 with the
        loop at 16 + 6/64 (L = 7, f = 6) and walk up across the carry to 16 + 4/64. Five start at 16 + 1/64
@@ -134,8 +145,9 @@ Runs
      - DR-4, case 1
    * - ``+test=pending``
      - Update B finishes while the commit of update A is pending in one long packet. B's result stays out of
-       the staged bank until A swaps, a commit meanwhile gets SLVERR, and the packet after the gap uses B.
-     - case 2, DR-5
+       the staged bank until A swaps, a commit and a cancel meanwhile get SLVERR, and the packet after the
+       gap uses B.
+     - case 2, DR-5, capture cancel
    * - ``+test=reset_core``
      - A core reset at the minimum length in mid-packet, then a 64-cycle one with ``CORE_IN_RESET`` and
        SLVERR on core-side accesses during it, a misaligned STATUS read among them. The first reset comes

@@ -14,7 +14,8 @@ with the tag high in the transmit window and ``fb_valid`` high in the
 feedback window. A single gap ends the capture with a ``cap_abort`` pulse and
 no done, so no update runs on it. When both windows are complete,
 ``cap_done`` pulses. ``capturing`` is high from the cycle after the start up
-to the cycle before the done or abort pulse.
+to the cycle before the done or abort pulse. A ``cap_cancel`` from the
+core-side registers ends a waiting or running capture with neither pulse.
 
 Ports
 ~~~~~
@@ -50,6 +51,10 @@ Ports
      - in
      - 1
      - start pulse, accepted only while ``capturing`` is low
+   * - ``cap_cancel``
+     - in
+     - 1
+     - cancel, acting only while ``capturing`` is high
    * - ``updating``
      - in
      - 1
@@ -126,8 +131,8 @@ window and ``fb_valid`` may be low up to the cycle before the feedback window.
 If the last transmit and the last feedback sample fall in one cycle (D = 0),
 both must be present for a done. The cycle that aborts writes no word, and the
 words written before it stay in the SRAMs. Until a tagged sample arrives, a
-started capture waits, and only a core reset ends that wait. A core reset
-during a capture ends it with neither pulse.
+started capture waits, and only a cancel or a core reset ends that wait. A
+core reset during a capture ends it with neither pulse.
 
 The transmit sample j leaves on ``rf_tx_data`` in cycle T0 + j, since
 ``pd_*`` has the timing of ``rf_tx_*``. If a sample driven on ``rf_tx_data``
@@ -139,6 +144,33 @@ feedback sample j is that of transmit sample j when
 where 9 is the latency of ``fb_align`` (its ``LATENCY``). The integer delay
 thus costs a counter and no delay line, and D up to 1023 covers a loop delay R
 of up to 1014 cycles.
+
+Cancel
+~~~~~~
+
+The cancel was added after RTL freeze for the review finding "a capture that
+never ends". Before it, a capture started while no packet came waited for a
+tagged sample until a core reset. ``cap_cancel`` comes straight from the
+execute cycle of a CONTROL write with CANCEL, not from a register, so that
+it meets the capture in the cycle whose state decided the write's refusal.
+With ``cap_cancel`` high in cycle c while ``capturing`` is high:
+
+- ``capturing`` falls in cycle c + 1, and neither ``cap_done`` nor
+  ``cap_abort`` pulses, even when the last sample or a gap falls in cycle c.
+- The cycle c writes no word, as an aborting cycle does, and the words
+  written before it stay in the SRAMs. For a transmit window opened at T0,
+  word w of a stream is written when its sample 4w + 3 came before cycle c,
+  that is, at T0 + 4w + 3 < c for the transmit stream and
+  T0 + D + 4w + 3 < c for the feedback stream.
+- A ``cap_start`` in cycle c + 1 starts a new capture, which is how a CONTROL
+  write with CANCEL and CAPTURE restarts a capture.
+
+While ``capturing`` is low the cancel is ignored, and a ``cap_start`` in the
+same cycle starts a capture. The clock gate needs no term for the cancel,
+because it acts only while ``capturing`` holds the gate open. The capture
+unit knows nothing of updates. The core-side registers refuse a cancel from
+the cycle of ``cap_done`` of a capture with UPDATE on (see Ports and
+registers, section Where requests meet).
 
 Words and memories
 ~~~~~~~~~~~~~~~~~~
@@ -214,10 +246,11 @@ Model and verification
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``model/capture.py`` gives the window rule (``windows``), the word packing
-(``tx_sample``, ``pack_word``) and a port-level cycle model (``run``) that
-also tracks the SRAM contents, the read data and the cycles in which the gate
-is open. The unit bench (``tests/unit/fb_capture``) runs ``capture`` with the
-four SRAM wrappers, the SRAM model and the clock gate model, and compares
+(``tx_sample``, ``pack_word``), the words that a cancelled capture wrote
+(``words_before``) and a port-level cycle model (``run``) that also tracks the
+SRAM contents, the read data and the cycles in which the gate is open. The
+unit bench (``tests/unit/fb_capture``) runs ``capture`` with the four SRAM
+wrappers, the SRAM model and the clock gate model, and compares
 ``capturing``, both pulses, ``ram_ce``, the gated clock's edges and every
 read word in every cycle.
 
@@ -246,3 +279,9 @@ read word in every cycle.
        gap at the last transmit sample
    * - ``reset``
      - a core reset in the middle of a capture, then a capture that completes
+   * - ``cancel``
+     - cancels while waiting, while idle, in a cycle that completes a word of
+       both streams (D = 4), in the cycle of a gap and in the cycle of the
+       last feedback sample, each followed by reads of the words on both
+       sides, a start in the cycle after a cancel, and a start together with
+       a cancel while idle
