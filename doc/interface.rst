@@ -533,6 +533,10 @@ before its ``cap_done`` or ``cap_abort``.
    * - an AXI reset
      - as any core-side write (see Resets). A cancel whose request reached ``u_csr`` takes effect and its response is lost, so firmware reads STATUS after the reset to learn whether a capture still runs
 
+The register file's unit testbench moves a cancel across the end of a capture
+with UPDATE, from two cycles before ``cap_done`` to one cycle after it, and
+sees both outcomes.
+
 Interrupt
 ---------
 

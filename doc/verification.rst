@@ -187,6 +187,14 @@ run once on a copy of the RTL carrying that mutant, and each failed: the misalig
 (``reset_core``, word 504 of the feedback stream), and the deeply clipped and tap-delayed packets
 (``bank``).
 
+The cancel checks were run once on copies of the RTL with one fault each, and every fault failed a run:
+a cancel that the capture unit ignores (``capture``, ``regs`` and the capture unit's ``cancel`` case), a
+cancel that reaches the capture one cycle late through a register (``capture``, at the restart), a cancel
+accepted in the cycle of ``cap_done`` of a capture with UPDATE (``capture``, at that cycle, and the register
+file's sweep), a cancel that lets the word of its own cycle be written (``capture``, feedback word 511, and
+the unit case), CANCEL with CAPTURE refused while capturing (``capture`` and ``regs``), and a cancel accepted
+while updating (``updates``, ``pending`` and ``capture``).
+
 Coverage and mutants
 --------------------
 
