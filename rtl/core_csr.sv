@@ -35,6 +35,7 @@ module core_csr #(
   input  logic         upd_commit_set,
 
   output logic         cap_start,
+  output logic         cap_cancel,
   input  logic         capturing,
   input  logic         cap_done,
   input  logic         cap_abort,
@@ -148,8 +149,10 @@ module core_csr #(
   always_comb begin
     refused = 1'b0;
     if (req_we) begin
+      // CANCEL with CAPTURE restarts a running capture
       if (is_control)
-        refused = (req_wdata[0] & (busy_capturing | busy_updating))
+        refused = (req_wdata[0] & busy_capturing & ~req_wdata[3])
+                | ((req_wdata[0] | req_wdata[3]) & busy_updating)
                 | (req_wdata[2] & (busy_updating | busy_commit));
       if (is_fb_delay)
         refused = busy_capturing | busy_updating;
@@ -246,6 +249,11 @@ module core_csr #(
   assign start_capture = do_write & is_control & req_wdata[0];
   assign fw_bank_we    = do_write & is_staged;
   assign fw_commit     = do_write & is_control & req_wdata[2];
+
+  // Cancel, added after RTL freeze for the review finding "a capture that never ends". It leaves in the
+  // execute cycle, not through a register, so that it meets the capture in the state that decided its
+  // refusal, and a CAPTURE in the same write starts the new capture one cycle later.
+  assign cap_cancel = do_write & is_control & req_wdata[3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
