@@ -28,8 +28,22 @@ FITS = 512
 FIT_STRIDE = 4
 DELAY_ADDRESS = 15
 
-# Correlator dead zone: no step while |C| * 2^DEAD_ZONE_SHIFT <= E, about 2.5/64 sample of error
-DEAD_ZONE_SHIFT = 16
+# Delay detector window and spacing. Fits before DETECT_FIRST are left out while the RLS gain is large,
+# and DETECT_LAST is the last fit whose n + DETECT_SPACING lies in the capture.
+DETECT_SPACING = 64
+DETECT_FIRST = 64
+DETECT_LAST = 495
+
+# e is rounded from Q2.24 to Q2.16 for the basis unit's 19-bit multiplier operand
+DETECT_ERROR_SHIFT = 8
+DETECT_ERROR_BITS = 19
+
+# Exact sums: C signed, E unsigned
+DETECT_SUM_BITS = 45
+ENERGY_BITS = 40
+
+# Dead zone: no step while |C| * 2^DEAD_ZONE_SHIFT <= E, about 2.7/64 sample of error on a linear loop
+DEAD_ZONE_SHIFT = 11
 
 # Reciprocal seed table on the five bits after the leading one
 SEED_BITS = 5
@@ -97,7 +111,7 @@ def schedule(mem_taps):
 
 def prologue_cycles(mem_taps):
     fifth = 2 * max(mem_taps, 3) + mem_taps
-    return 2 * mem_taps + fifth + 8
+    return 2 * mem_taps + fifth + 9
 
 
 def update_cycles(mem_taps, invalid=False, hold=0):
@@ -191,7 +205,7 @@ def update(tx, fb, active_coefs, active_delays, k, p0, mem_taps=2, state=None):
     writes as (address, data) in the order the engine makes them, and is empty
     for an invalid result. mu_step is -1, 0 or +1, and cycles assumes that no
     commit is pending when the result is ready. A dict passed as state receives
-    the final weights, P and the correlator sums.
+    the final weights, P and the detector's sums C and E.
     """
     if len(tx) == FITS:
         tx = words_to_samples(tx)
@@ -217,11 +231,6 @@ def update(tx, fb, active_coefs, active_delays, k, p0, mem_taps=2, state=None):
             z = sample(fb, now - delays[m])
             u.extend(basis(z[0], z[1]))
         d = tx[now]
-        z = fb[now]
-        d_before = sample(tx, now - FIT_STRIDE)
-        z_before = sample(fb, now - FIT_STRIDE)
-        corr += z_before[0] * d[0] + z_before[1] * d[1] - z[0] * d_before[0] - z[1] * d_before[1]
-        energy += z[0] * z[0] + z[1] * z[1]
 
         # Error against the current weights
         acc = (d[0] << W_FRACTION, d[1] << W_FRACTION)
@@ -229,6 +238,16 @@ def update(tx, fb, active_coefs, active_delays, k, p0, mem_taps=2, state=None):
             prod = cmul(w[jj], u[jj])
             acc = (acc[0] - prod[0], acc[1] - prod[1])
         e = requantize(acc, BASIS_FRACTION, WIDE_BITS, sat)
+
+        # Delay detector
+        # Rounding e can only leave 19 bits from e's largest codes. It clips there and is not counted as a
+        # saturation of the fit, since e's own saturation already is.
+        if DETECT_FIRST <= j <= DETECT_LAST:
+            late = tx[now + DETECT_SPACING]
+            early = tx[now - DETECT_SPACING]
+            error = requantize(e, DETECT_ERROR_SHIFT, DETECT_ERROR_BITS, Saturation())
+            corr += error[0] * (late[0] - early[0]) + error[1] * (late[1] - early[1])
+            energy += d[0] * d[0] + d[1] * d[1]
 
         # pi = P conj(u)
         pi = []
@@ -282,9 +301,10 @@ def update(tx, fb, active_coefs, active_delays, k, p0, mem_taps=2, state=None):
         delay_word |= delays[m] << (8 * m)
     writes.append((DELAY_ADDRESS, delay_word))
 
+    # C > 0: the feedback lags, so the alignment grows
     if (abs(corr) << DEAD_ZONE_SHIFT) <= energy:
         mu_step = 0
-    elif corr < 0:
+    elif corr > 0:
         mu_step = 1
     else:
         mu_step = -1
