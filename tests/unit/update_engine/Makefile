@@ -2,6 +2,7 @@
 VERILATOR ?= verilator
 PYTHON    ?= python3
 JOBS      ?= 2
+WORKERS   ?= 4
 ROOT      := $(abspath ../../..)
 BUILD     ?= $(ROOT)/build/unit/update_engine
 
@@ -12,10 +13,14 @@ SOURCES := $(ROOT)/tests/unit/update_engine/update_engine_tb.sv \
 
 BENCHES := $(foreach m,1 2 3,$(BUILD)/m$(m)/Vupdate_engine_tb)
 
-.PHONY: test benches cases clean
+.PHONY: test benches cases converge clean
 
 test: benches
 	$(PYTHON) run.py --build $(BUILD)
+	$(PYTHON) converge.py --workers $(WORKERS)
+
+converge:
+	$(PYTHON) converge.py --workers $(WORKERS)
 
 benches: $(BENCHES)
 

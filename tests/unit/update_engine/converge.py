@@ -4,6 +4,7 @@
 import argparse
 import os
 import sys
+from multiprocessing import Pool
 
 import numpy as np
 
@@ -16,13 +17,28 @@ import update_engine as model  # noqa: E402
 SAMPLES = 2048
 SYMBOL = 256
 SPAN = 10
-MEM_TAPS = 2
-DELAYS = 0 | (1 << 4)
-UPDATES = 14
-TOLERANCE = 2
-SETTLED = 4
-SWEEP = range(-10, 11)
+MEM_TAPS = 1
+DELAYS = 0
 IDENTITY = 4096
+K = 10
+P0 = 8
+
+# Loops: every phase turn, without and with the bench amplifier's compression
+PHASES = (0.0, np.pi / 2, np.pi, 3 * np.pi / 2, 0.7)
+
+# Required accuracy in 1/64 sample, from the fit's residual against the alignment error
+ACCURACY_LINEAR = 4
+ACCURACY_COMPRESSED = 16
+
+# Walks: (name, true delay, start), both as D * 64 + MU
+WALKS = (("carry", 16 * 64 + 16, 15 * 64 + 60), ("borrow", 15 * 64 + 48, 16 * 64 + 4))
+WALK_UPDATES = 40
+SETTLED = 16
+
+# Sweep of whole-sample errors, each after WARM_UPDATES updates at the same alignment
+SWEEP = range(-10, 11)
+SWEEP_TRUTH = 15 * 64 + 16
+WARM_UPDATES = 3
 
 
 def rrc(x, beta=0.25):
@@ -51,7 +67,6 @@ class Capture:
         levels = np.array([-3, -1, 1, 3]) / np.sqrt(5)
         self.symbols = rng.choice(levels, self.count) + 1j * rng.choice(levels, self.count)
         self.level = level
-        self.table = {}
 
     def at(self, times):
         t = np.asarray(times, float) / SYMBOL + SPAN + 1
@@ -69,92 +84,151 @@ def codes(y):
             np.clip(np.round(y.imag), -2048, 2047).astype(np.int64))
 
 
-def amplifier(y, phase, compress):
-    """Gain 3900/4096 and a phase turn, less power/2^23 (the bench's compression) when compress is set."""
-    gain = (3900 - compress * np.abs(y) ** 2 / 2048) / 4096
-    return y * gain * np.exp(1j * phase)
+def amplifier(y, loop):
+    """Gain 3900/4096 and a phase turn; compression takes power/2^23 off the gain (the bench amplifier's), and
+    AM/PM turns the phase by ampm radians at full scale."""
+    power = np.abs(y) ** 2
+    gain = (3900 - loop["compress"] * power / 2048) / 4096
+    return y * gain * np.exp(1j * (loop["phase"] + loop["ampm"] * power / 2048 ** 2))
 
 
-def one_update(rng, true_delay, delay, mu, phase=0.0, compress=0):
-    """One capture and update at alignment delay + mu/64; returns (mu_step, C / E)."""
+def pack_coefs(writes, old):
+    """The active bank after a valid result: its staged coefficients, packed as the engine's input bus."""
+    if not writes:
+        return old
+    value = 0
+    for address, data in writes:
+        if address < 3 * MEM_TAPS:
+            value |= ((((data >> 16) & 0x3FFF) << 14) | (data & 0x3FFF)) << (28 * address)
+    return value
+
+
+def one_update(rng, true_steps, alignment, coefs, loop):
+    """One capture and update at alignment D * 64 + MU; returns (mu_step, C / E, next active bank)."""
     capture = Capture(rng)
     n = np.arange(SAMPLES)
     tx_i, tx_q = codes(capture.at(n))
+    delay, mu = divmod(alignment, 64)
     span = np.arange(delay - 1, SAMPLES + delay + 3)
-    rx_i, rx_q = codes(amplifier(capture.at(span - true_delay), phase, compress))
+    rx_i, rx_q = codes(amplifier(capture.at(span - true_steps / 64), loop))
     tx = [(int(i) << 4, int(q) << 4) for i, q in zip(tx_i, tx_q)]
     fb = []
     for k in range(SAMPLES):
         fb.append((fb_align.interpolate(*(int(v) for v in rx_i[k:k + 4]), mu),
                    fb_align.interpolate(*(int(v) for v in rx_q[k:k + 4]), mu)))
     state = {}
-    _, _, step, _ = model.update(tx, fb, IDENTITY, DELAYS, 10, 8, MEM_TAPS, state)
-    return step, state["corr"] / state["energy"]
+    writes, _, step, _ = model.update(tx, fb, coefs, DELAYS, K, P0, MEM_TAPS, state)
+    step = -step if loop["flip"] else step
+    return step, state["corr"] / max(state["energy"], 1), pack_coefs(writes, coefs)
 
 
-def apply_step(delay, mu, step):
-    """core_csr's rule: MU steps by one with carry into and borrow from D."""
-    mu += step
-    if mu == 64:
-        return delay + 1, 0
-    if mu < 0:
-        return delay - 1, 63
-    return delay, mu
+def apply_step(alignment, step):
+    """core_csr's rule on D * 64 + MU: MU steps by one with carry into and borrow from D."""
+    return alignment + step
 
 
-def walk(rng, name, true_steps, delay, mu, phase=0.0, compress=0):
-    """Successive updates from delay + mu/64 towards a true delay of true_steps/64 samples."""
-    errors = []
-    trace = []
-    for _ in range(UPDATES):
-        error = 64 * delay + mu - true_steps
-        errors.append(error)
-        step, ratio = one_update(rng, true_steps / 64, delay, mu, phase, compress)
-        trace.append("%+d%s" % (error, "+-0"[[1, -1, 0].index(step)]))
-        delay, mu = apply_step(delay, mu, step)
-    errors.append(64 * delay + mu - true_steps)
-    settled = errors[-SETTLED:]
-    passed = all(abs(e) <= TOLERANCE for e in settled)
-    print("%-34s %s -> %+d  %s" % (name, " ".join(trace), errors[-1], "pass" if passed else "FAIL"))
-    return passed
+def walk(job):
+    """Successive updates from identity coefficients, each starting from the last valid result."""
+    loop, seed, name, truth, start, updates = job
+    rng = np.random.default_rng(seed)
+    alignment = start
+    coefs = IDENTITY
+    errors = [alignment - truth]
+    steps = []
+    for _ in range(updates):
+        step, _, coefs = one_update(rng, truth, alignment, coefs, loop)
+        alignment = apply_step(alignment, step)
+        steps.append(step)
+        errors.append(alignment - truth)
+    return errors, steps, start >> 6, alignment >> 6
 
 
-def sweep(rng, true_steps, phase=0.0, compress=0):
-    """Single updates at whole-sample errors around the truth; each must step towards it."""
-    wrong = []
-    for offset in SWEEP:
-        delay, mu = divmod(true_steps + 64 * offset, 64)
-        step, ratio = one_update(rng, true_steps / 64, delay, mu, phase, compress)
-        right = step == (-1 if offset > 0 else 1) if offset else True
-        if not right:
-            wrong.append(offset)
-        print("  alignment error %+3d samples: mu_step %+d, C/E %+.3e" % (offset, step, ratio))
-    print("%-34s %d of %d steps towards the truth  %s" % ("sweep of whole samples", len(SWEEP) - 1 - len(wrong),
-                                                         len(SWEEP) - 1, "pass" if not wrong else "FAIL"))
-    return not wrong
+def sweep_point(job):
+    """One update at a whole-sample error, after WARM_UPDATES updates at the same alignment."""
+    loop, seed, offset = job
+    rng = np.random.default_rng(seed)
+    alignment = SWEEP_TRUTH + 64 * offset
+    coefs = IDENTITY
+    for _ in range(WARM_UPDATES):
+        _, _, coefs = one_update(rng, SWEEP_TRUTH, alignment, coefs, loop)
+    step, ratio, _ = one_update(rng, SWEEP_TRUTH, alignment, coefs, loop)
+    return step, ratio
+
+
+def loop_name(loop):
+    text = "phase %.4f" % loop["phase"]
+    if loop["compress"]:
+        text += ", compressing"
+        if loop["ampm"]:
+            text += ", AM/PM %.2f rad" % loop["ampm"]
+    return text
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--phase", type=float, default=0.0, help="phase turn of the loop in radians")
-    parser.add_argument("--compress", action="store_true", help="apply the bench amplifier's compression")
+    parser.add_argument("--phase", type=float, action="append", help="loop phase in radians (repeatable)")
+    parser.add_argument("--linear", action="store_true", help="only loops without compression")
+    parser.add_argument("--compress", action="store_true", help="only loops with compression")
+    parser.add_argument("--ampm", type=float, default=0.0, help="AM/PM of the compressing loops at full scale")
+    parser.add_argument("--flip", action="store_true", help="invert every mu_step (a detector of the wrong sign)")
+    parser.add_argument("--updates", type=int, default=WALK_UPDATES, help="updates of each walk")
+    parser.add_argument("--workers", type=int, default=4)
     args = parser.parse_args()
-    loop = {"phase": args.phase, "compress": int(args.compress)}
 
-    rng = np.random.default_rng(7)
-    results = []
-    print("alignment error in 1/64 sample before each update, then the step taken (+, -, 0 for none)")
-    true_steps = 15 * 64 + 17
-    results.append(walk(rng, "true 15+17/64, start 5 steps early", true_steps, 15, 12, **loop))
-    results.append(walk(rng, "true 15+17/64, start 5 steps late", true_steps, 15, 22, **loop))
-    results.append(walk(rng, "true 16+2/64, carry from 15+60/64", 16 * 64 + 2, 15, 60, **loop))
-    results.append(walk(rng, "true 15+62/64, borrow from 16+4/64", 15 * 64 + 62, 16, 4, **loop))
-    results.append(sweep(rng, 15 * 64 + 16, **loop))
-    if all(results):
-        print("CONVERGE PASS")
-        return 0
-    print("CONVERGE FAIL")
-    return 1
+    phases = args.phase or PHASES
+    kinds = [0, 1]
+    if args.linear and not args.compress:
+        kinds = [0]
+    elif args.compress and not args.linear:
+        kinds = [1]
+    loops = [{"phase": p, "compress": c, "ampm": args.ampm if c else 0.0, "flip": args.flip}
+             for c in kinds for p in phases]
+
+    walk_jobs = []
+    sweep_jobs = []
+    for number, loop in enumerate(loops):
+        for index, (name, truth, start) in enumerate(WALKS):
+            walk_jobs.append((loop, 1000 * number + index, name, truth, start, args.updates))
+        for offset in SWEEP:
+            if offset:
+                sweep_jobs.append((loop, 1000 * number + 100 + offset, offset))
+    with Pool(args.workers) as pool:
+        walks = pool.map(walk, walk_jobs, chunksize=1)
+        sweeps = pool.map(sweep_point, sweep_jobs, chunksize=2)
+
+    print("walks: alignment error in 1/64 sample after each update")
+    failures = 0
+    for loop in loops:
+        accuracy = ACCURACY_COMPRESSED if loop["compress"] else ACCURACY_LINEAR
+        print(loop_name(loop))
+        for job, (errors, steps, first, last) in zip(walk_jobs, walks):
+            if job[0] is not loop:
+                continue
+            name = job[2]
+            settled = errors[-SETTLED:]
+            crossed = last > first if name == "carry" else last < first
+            passed = crossed and all(abs(e) <= accuracy for e in settled)
+            failures += not passed
+            print("  %-6s %+4d ->%s  last %d within %+d..%+d, %s  %s" % (
+                name, errors[0], "".join(" %+d" % e for e in errors[1::4]), SETTLED, min(settled), max(settled),
+                "crossed" if crossed else "NOT CROSSED", "pass" if passed else "FAIL"))
+        wrong = []
+        line = []
+        for job, (step, ratio) in zip(sweep_jobs, sweeps):
+            if job[0] is not loop:
+                continue
+            offset = job[2]
+            if step != (-1 if offset > 0 else 1):
+                wrong.append(offset)
+            line.append("%+d%s" % (offset, "+0-"[1 - step]))
+        failures += bool(wrong)
+        print("  sweep  %s  %d of %d towards the truth  %s" % (" ".join(line), len(line) - len(wrong), len(line),
+                                                               "pass" if not wrong else "FAIL"))
+    if failures:
+        print("CONVERGE FAIL (%d failing walks or sweeps)" % failures)
+        return 1
+    print("CONVERGE PASS")
+    return 0
 
 
 if __name__ == "__main__":
