@@ -363,7 +363,7 @@ predistorter's product trees are larger than estimated.
      - about 2,500
      - about 2,500
 
-One tap brings the placed count nearest 52,000 while the update takes 20,512
+One tap brings the placed count nearest 52,000 while the update takes 20,513
 cycles, well inside 45,000, so ``MEM_TAPS`` is 1. The block is still larger
 than the customer's estimate, and the planned size is corrected here rather
 than padded or cut: the placed count at one tap is given in the README with

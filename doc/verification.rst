@@ -72,7 +72,7 @@ Timing that the model relies on
      - ``pd_data`` of cycle c with ``fb_data`` of cycle c + D
      - capture unit
    * - update
-     - 20,512 cycles at ``MEM_TAPS`` = 1 (one tap, three coefficients)
+     - 20,513 cycles at ``MEM_TAPS`` = 1 (one tap, three coefficients)
      - update engine schedule
    * - loop delay seen by the alignment
      - D + MU/64 = L + 9 + f/64 for the linear PA
@@ -225,13 +225,13 @@ the feedback readback after a reset then caught five more.
 Limits
 ------
 
-The alignment walks use the linear PA only. With the compressing PA, or a loop that turns the phase, the
-early-late correlator does not settle (see the update engine's section, Early-late correlator), so the
-other runs check the delay step against the model alone and not against the loop's delay. The dead zone
-depends on the capture, because C grows with the signal's change and E with its energy. In a trial walk
-with the loop at 15 + 60/64, one capture 4 steps late gave abs(C) 2^16 / E = 0.87 and no step, and the
-next one stepped, which is why the bench lets errors up to 4 steps stand rather than the 2 or 3 that the
-update engine's section gives.
+The top-level bench walks the alignment on one loop, the compressing PA with a phase turn, and only for a
+few updates near the truth. The update engine's convergence check covers the other phases, the linear
+loop, AM/PM and the long walks from reset, on the model alone (see the update engine's section, Delay
+detector). Under compression the detector's bias depends on how far the weights have converged, so a
+short walk from the identity coefficients can settle up to 16 steps late, and the bench allows the
+required accuracy of 16 steps rather than the 3 steps that a linear loop reaches. No run has a PA with
+memory, so the shift of the detector's zero that memory can cause is not checked.
 
 Long runs keep the first 6,000 to 48,000 samples of each packet in their vectors and check the rest of
 each packet for its length only, to keep every vector file under 1 MB. The capture start of 5 cycles is

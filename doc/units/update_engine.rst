@@ -113,6 +113,18 @@ code divided by 2^(fraction bits).
      - 27
      - Q2.24
      -
+   * - e' (delay detector)
+     - 19
+     - Q2.16
+     - e rounded by 8 bits, saturating
+   * - tx(n + 64) - tx(n - 64)
+     - 17
+     - Q1.15
+     - exact
+   * - C, E
+     - 45, 40 unsigned
+     - integer sums of codes
+     - no window can overflow them
    * - P, pi
      - 27
      - Q6.20
@@ -241,10 +253,14 @@ Offsets in cycles from the start of a fit:
      - 35 to 37
      - 49 to 59
      - 58 to 69
+   * - delay detector product, then abs(tx(n))^2
+     - 7, 8
+     - 8, 9
+     - 8, 9
    * - next fit's reads, then its basis
-     - 2 to 6, 14 to 26
-     - 2 to 7, 27 to 41
-     - 2 to 8, 36 to 52
+     - 2 to 7, 14 to 23
+     - 2 to 8, 27 to 38
+     - 2 to 9, 36 to 49
    * - fit period
      - 40
      - 61
@@ -252,8 +268,10 @@ Offsets in cycles from the start of a fit:
 
 The period is the larger of the lanes' busy time and the time until the
 last P entry can be read again by the next fit's P u, which starts after the
-next error. Before the first fit a prologue of 3 ``MEM_TAPS`` + 14 cycles
-fetches and expands fit 0. After the last fit, 2 cycles drain the lanes,
+next error. The detector's product is issued on the basis unit's
+multipliers in the first cycle after this fit's error is written, and
+abs(tx(n))^2 in the next. Before the first fit a prologue of 3 ``MEM_TAPS``
++ 15 cycles fetches and expands fit 0. After the last fit, 2 cycles drain the lanes,
 N + 2 cycles round and check the weights, and a valid result takes one cycle
 to see that no commit is pending and N + 3 more to write the bank.
 
@@ -265,16 +283,16 @@ to see that no commit is pending and N + 3 more to write the bank.
      - Cycles, invalid result
      - Share of the 45,000-cycle bound
    * - 1
-     - 20,512
-     - 20,505
+     - 20,513
+     - 20,506
      - 46%
    * - 2
-     - 31,273
-     - 31,263
+     - 31,274
+     - 31,264
      - 69%
    * - 3
-     - 36,402
-     - 36,389
+     - 36,403
+     - 36,390
      - 81%
 
 ``cycles`` counts from the start pulse to the done pulse, so a valid result
@@ -284,42 +302,63 @@ that waits for a pending commit adds the cycles of the wait. It saturates at
 Basis and fetch
 ~~~~~~~~~~~~~~~
 
-A fetch reads ``MEM_TAPS`` + 2 capture words, one a cycle, and keeps one
-sample of each: z(n - d_m) for every tap, z(n) and tx(n). A read whose
-sample index is negative is not issued and gives zero. The basis unit then
-computes the squares, cubes, fourth powers and fifth powers of every tap on
-a pair of 19 by 20-bit multipliers, followed by the two correlator products
-and abs(z(n))^2. It writes u after the current fit's last gamma issue, and
-its last write lands well before the next fit's first issue. The run keeps
-z(n) and tx(n) for the next fit's correlator products.
+A fetch reads ``MEM_TAPS`` + 3 capture words, one a cycle, and keeps one
+sample of each: z(n - d_m) for every tap, tx(n), tx(n + 64) and
+tx(n - 64). A read whose sample index is negative is not issued and gives
+zero, and so are the two detector reads of a fit outside the detector's
+window. The basis unit then computes the squares, cubes, fourth powers and
+fifth powers of every tap on a pair of 19 by 20-bit multipliers. It writes u
+after the current fit's last gamma issue, and its last write lands well
+before the next fit's first issue. The run also keeps tx(n) and the
+difference tx(n + 64) - tx(n - 64) for the next fit. Once that fit's error
+is written, the same multipliers form Re{conj(e') (tx(n + 64) -
+tx(n - 64))} and abs(tx(n))^2 in two cycles in which they are idle.
 
-Early-late correlator
-~~~~~~~~~~~~~~~~~~~~~
+Delay detector
+~~~~~~~~~~~~~~
 
-The correlator pairs each fit with the one before it, four samples
-earlier, and sums exactly
+The delay detector steers the feedback alignment D + MU/64 by one step of
+1/64 sample per update (``mu_step``, applied by ``core_csr``). It replaced
+the early-late correlator after RTL freeze. That change to frozen RTL was
+made for the review's finding on delay steering, because the correlator
+stepped at random on a loop that turns the phase or compresses.
 
-    C = sum over j of Re{conj(z(n - 4)) tx(n) - conj(z(n)) tx(n - 4)},  E = sum over j of abs(z(n))^2
+The detector correlates the fit's own a-priori error e(n), which the error
+step computes anyway, with the central difference of the transmitted signal
+over S = 64 samples (a quarter symbol):
 
-with n = 4j and integer codes (44 and 41 bits). Fit 0 has no fit before it
-and adds nothing to C. The alignment is D + MU/64, and the feedback advanced
-by it is z(n) = g y(n - tau), where y is the transmitted signal, g the loop
-gain and tau the remaining error in samples. With tau = 0 and a real g, each
-term is g Re{a - conj(a)} = 0 for a = conj(y(n - 4)) y(n), so C vanishes
-exactly for any window. For a small tau, z(n) = g (y(n) - tau y'(n)), and
-summation by parts gives
+    C = sum over j of Re{conj(e'(n)) (tx(n + 64) - tx(n - 64))},  E = sum over j of abs(tx(n))^2
 
-    C = -8 g tau S + O(g tau y y'),  S = sum over j of abs(y'(n))^2
+with n = 4j for the fits j = 64 to 495. e' is e rounded by 8 bits to 19
+bits (Q2.16), and C and E are exact integer sums of the codes, 45 bits
+signed and 40 bits unsigned.
 
-with y' the change per sample and the window's edge terms only of the
-order y y'. A
-negative C therefore means that the feedback lags (tau > 0), so the window is
-early and the engine asks for later feedback. Pairing whole fits rather than
-neighbouring samples lets every quantization error appear twice with
-opposite signs, once against tx(n + 4) and once against tx(n - 4), so that
-it is weighted by the change of the signal over eight samples instead of by
-the signal itself. With 12-bit samples this keeps the spread of a single
-estimate near 0.2/64 sample, against about 15/64 for neighbouring samples.
+The postdistorter absorbs the loop's phase and its memoryless AM/AM and
+AM/PM into w, so what is left in e is the fit's residual plus, for feedback
+that lags by tau samples, about tau tx'(n). The central difference picks out
+the second part, and C grows with tau (about 1.8 x 10^-4 E a step on a
+linear loop). The residual of a memoryless loop is a function of tx(n)
+alone. For a time-symmetric signal such as root-raised-cosine-shaped
+symbols, it correlates equally with tx(n + 64) and tx(n - 64) in
+expectation, so it adds nothing to C on average for any phase or memoryless
+compression. Because e is measured in transmit units, C/E does not depend
+on the loop gain either. The detector costs two transmit reads and one
+complex product a fit, on the basis unit's multipliers (see Basis and
+fetch).
+
+We did not keep a detector that compares z with tx directly. Any such form,
+the old early-late sum or abs(R(+s))^2 - abs(R(-s))^2 of z against tx
+among them, sees the compression's distortion as noise, and over the eight
+symbols of one capture its spread is about a whole sample with the bench
+amplifier's compression. The fit removes that distortion from e before the
+correlation.
+
+Fits 16 to 495 keep both n - 64 and n + 64 inside the capture, so the
+window has no edge terms. We start it at fit 64, one symbol in, because the
+RLS gain is largest in the first fits and the error there follows the
+weights' settling more than the delay. On the model, starting at 64 instead
+of 16 halves the spread of C/E at an update from the identity on a linear
+loop and leaves converged loops unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -327,35 +366,92 @@ estimate near 0.2/64 sample, against about 15/64 for neighbouring samples.
    * - Condition
      - mu_step
      - Meaning for core_csr
-   * - abs(C) 2^16 <= E
+   * - abs(C) 2^11 <= E
      - 2'b00
      - no step (dead zone)
-   * - C < 0
-     - 2'b01 (+1)
-     - D + MU/64 grows by 1/64, later feedback
    * - C > 0
+     - 2'b01 (+1)
+     - feedback lags, D + MU/64 grows by 1/64
+   * - C < 0
      - 2'b11 (-1)
-     - D + MU/64 shrinks by 1/64, earlier feedback
+     - feedback leads, D + MU/64 shrinks by 1/64
 
-The 256-fold oversampled transmit signal (4 Msymbol/s, root raised cosine
-with a roll-off of 0.25) changes by about 0.007 of its magnitude per
-sample, so S is about 4 x 10^-5 to 5 x 10^-5 of the transmit energy. At a
-loop gain near 0.95 the dead zone then ends between 2/64 and 3/64 sample of
-error on the synthetic signal of the convergence check. S depends on the
-captured data, so on the chain's own packets an error of up to four steps
-can stand for one capture (the top-level ``carry`` run saw 4/64 left once,
-and stepped at the next capture). The dead zone in samples grows with the loop gain and shrinks with
-the square of the signal's bandwidth.
+Required accuracy
+^^^^^^^^^^^^^^^^^
 
-The loop is assumed to turn the phase by much less than the signal's
-phase change over the window. A phase turn phi adds 2 g sin(phi) times
-the sum of Im{conj(y(n - 4)) y(n)} to C, which does not vanish over eight
-symbols. Amplitude compression in the loop adds an edge term of the order
-of the compression times the change of abs(y)^4 across the window. Both
-are larger than a step, so the step holds the alignment to a step or two
-only for a loop of real gain without compression. ``mu_step_valid`` pulses
-with every ``done``, valid or invalid, because the alignment estimate does
-not depend on the fit.
+The accuracy the fit needs follows from its residual against the alignment
+error. The table gives the residual of the fitted weights over the capture,
+relative to the transmit power, from the model's convergence loop (16-QAM,
+loop phase 0.7 rad, eight captures at each error, each fit after five
+updates at the same alignment). The compressing loop has the bench
+amplifier's compression.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Error (1/64 sample)
+     - 0
+     - 4
+     - 8
+     - 16
+     - 32
+     - 64
+   * - linear loop
+     - -61.9 dB
+     - -60.9 dB
+     - -58.8 dB
+     - -54.8 dB
+     - -49.6 dB
+     - -43.8 dB
+   * - compressing loop
+     - -30.1 dB
+     - -30.1 dB
+     - -30.1 dB
+     - -30.1 dB
+     - -30.1 dB
+     - -29.9 dB
+
+On the linear loop the floor is the 12-bit quantization, and the delay
+error's own residual grows by 6 dB for each doubling of the error, to about
+-55 dB at 16 steps. An error of 4 steps raises the residual by 1 dB, so we
+require 4 steps there. With compression the fit's own residual is far
+larger than what any of these errors adds. Even an ideal least-squares fit of b1, b3 and b5
+reaches only -38 to -40 dB, where 16 steps cost under 1 dB and 64 steps
+about 3 dB, so we require 16 steps (a quarter sample) with compression.
+
+Dead zone
+^^^^^^^^^
+
+The dead zone holds a linear loop still instead of dithering it by a step.
+With abs(C) 2^11 <= E it ends at abs(C)/E = 4.9 x 10^-4, which is 2.7 steps on the
+linear loop, where the spread of C/E from capture to capture at zero error is
+1.3 x 10^-4 (0.7 step). A linear loop therefore settles within 3 steps and
+stays there. The dead zone in samples shrinks with the square of the
+signal's bandwidth and does not depend on the loop gain or phase. With
+compression the spread of C/E is about 2.2 x 10^-3 (12 steps), so the dead
+zone hardly acts there and the loop averages over updates instead.
+
+Limits
+^^^^^^
+
+The a-priori error has been fitted to the past samples of the capture but
+not yet to the future ones, so it correlates less with tx(n - 64) than with
+tx(n + 64). This adds a positive bias to C in proportion to the fit's
+residual power. It is negligible on a linear loop. With compression it is
+about 16 steps after five updates from the identity coefficients and about
+4 steps after thirty, as the weights converge, so a compressing loop settles
+late by that much. A PA with memory leaves a residual that is not a
+function of tx(n) alone and can shift the zero of C in either direction.
+With two or three taps the fit can model part of a fractional delay
+through the taps, so e keeps only the rest of it and C's gain shrinks. AM/PM
+widens the spread, to about 35 steps from capture to capture with 0.5 rad at
+full scale, and walks from reset then take about 80 updates instead of 40
+to stay within 16 steps. One step per update means that a whole-sample
+error takes 64 updates to walk off, so firmware must set D close to the
+loop's delay first. ``mu_step_valid`` pulses with every ``done``, valid or
+invalid. An invalid update still steps, because its usual cause, a
+coefficient beyond the bank's range at a low loop gain, leaves e and C
+intact.
 
 Result and commit
 ~~~~~~~~~~~~~~~~~
@@ -432,7 +528,7 @@ Ports
    * - ``mu_step_valid``, ``mu_step``
      - out
      - 1, 2
-     - the correlator's step, with ``done``
+     - the delay detector's step, with ``done``
 
 Every output is a register. The engine's registers sit behind one clock gate
 whose enable is ``updating`` OR ``rst`` OR ``start``, so the gate is open for
@@ -447,7 +543,8 @@ A trial synthesis of the engine alone, with LVT cells at the SS corner and the
 976 ps clock, gave these counts. The lanes' 27 by 9-bit half products
 dominate, at about 9,000 cells a lane. The plan's 14,000 cells at
 ``MEM_TAPS`` = 2 is therefore too low by about 21,000 cells, and the block's
-planned size has to be corrected with it.
+planned size has to be corrected with it. These counts predate the delay
+detector.
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +589,7 @@ The unit bench in ``tests/unit/update_engine`` (``make test``, under plain
 Verilator) drives the engine from a behavioural capture memory with two
 cycles of read latency and checks every staged write, ``commit_set``,
 ``invalid``, ``mu_step``, ``cycles`` and the measured start-to-done time
-against vectors from the model, and the correlator's sums C and E at
+against vectors from the model, and the delay detector's sums C and E at
 ``done``. Each case runs twice in a row. The vectors
 are written by ``make_cases.py`` from band-limited noise through a mildly
 compressing amplifier model (gain 0.9, phase 0.4 rad, 12% cubic
@@ -529,13 +626,35 @@ compression, a 4% echo one sample late).
      - 2
      - ``commit_pending`` high until 31,400 cycles after the start, no write before it falls
 
-``converge.py`` in the same directory closes the alignment loop on the model.
-It captures 16-QAM at 256 samples a symbol, delayed by a known fraction and
-advanced by the cubic Lagrange filter of fb_align, runs 14 updates from
-five or six steps early and late, across a carry and across a borrow, and
-applies each mu_step as core_csr does. It fails unless the last four
-alignments are within two steps of the truth, and unless single updates at
-one to ten whole samples of error all step towards the truth. The options
-``--phase`` and ``--compress`` add a phase turn and the bench amplifier's
-compression to the loop, and with either the loop does not settle to two
-steps.
+``converge.py`` in the same directory closes the alignment loop on the
+model at ``MEM_TAPS`` = 1, and ``make test`` runs it after the bench (under a
+minute on four workers). It captures 16-QAM at 256 samples a symbol, delayed
+by a known fraction and advanced by the cubic Lagrange filter of fb_align,
+and applies each mu_step as core_csr does. It runs ten loops, the phases 0,
+pi/2, pi, 3pi/2 and 0.7 rad, each linear and with the bench amplifier's
+compression. Each update starts from the coefficients of the last valid
+one, as the engine starts from the active bank, and the first from the
+identity. In every loop, two walks of 40 updates start 20 steps from the
+truth, one below a carry and one above a borrow. Each must cross it and
+stay within the required accuracy (4 steps linear, 16 compressing) for its
+last 16 updates. Single updates at whole-sample errors from -10 to +10,
+each after three updates at the same alignment, must all step towards the
+truth. ``--ampm`` adds AM/PM to the compressing loops, ``--updates``
+lengthens the walks, and ``--flip`` inverts every step, which fails every
+walk and sweep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loops
+     - Walks, error over the last 16 updates
+     - Sweep
+   * - linear, five phases
+     - within 2 steps
+     - 100 of 100
+   * - compressing, five phases
+     - -4 to +10 steps
+     - 100 of 100
+   * - compressing with 0.5 rad AM/PM, 80 updates
+     - -14 to +15 steps
+     - 50 of 50
