@@ -28,22 +28,25 @@ FITS = 512
 FIT_STRIDE = 4
 DELAY_ADDRESS = 15
 
-# Delay detector window and spacing. Fits before DETECT_FIRST are left out while the RLS gain is large,
-# and DETECT_LAST is the last fit whose n + DETECT_SPACING lies in the capture.
+# Delay detector window and spacing: the fits whose n - DETECT_SPACING and n + DETECT_SPACING lie in the capture
 DETECT_SPACING = 64
-DETECT_FIRST = 64
+DETECT_FIRST = 16
 DETECT_LAST = 495
 
-# e is rounded from Q2.24 to Q2.16 for the basis unit's 19-bit multiplier operand
+# The active coefficients' error is rounded from Q2.24 to Q2.16 for the basis unit's 19-bit operand
 DETECT_ERROR_SHIFT = 8
 DETECT_ERROR_BITS = 19
 
-# Exact sums: C signed, E unsigned
+# Exact sums: C signed, E and F unsigned
 DETECT_SUM_BITS = 45
 ENERGY_BITS = 40
+FEEDBACK_BITS = 27
 
-# Dead zone: no step while |C| * 2^DEAD_ZONE_SHIFT <= E, about 2.7/64 sample of error on a linear loop
+# Dead zone: no step while |C| * 2^DEAD_ZONE_SHIFT <= E, about 2.2/64 sample of error on a linear loop
 DEAD_ZONE_SHIFT = 11
+
+# No step while the feedback energy is below 1/32 of the transmit energy: F * 2^FEEDBACK_SHIFT < E
+FEEDBACK_SHIFT = 19
 
 # Reciprocal seed table on the five bits after the leading one
 SEED_BITS = 5
@@ -100,13 +103,16 @@ def schedule(mem_taps):
     steps = ceil_div(n, lanes)
     pi_steps = steps * n
     p_steps = ceil_div(n * (n + 1) // 2, lanes)
-    t_g = pi_steps + max(steps, LANE_LATENCY)
+    t_active = steps + pi_steps
+    t_g = max(pi_steps + max(steps, LANE_LATENCY), t_active + steps)
     t_k = t_g + steps + LANE_LATENCY - 1 + RECIP_LATENCY
     t_w = t_k + max(steps, LANE_LATENCY)
     t_p = t_w + steps
+    t_detect = t_active + steps + LANE_LATENCY
     period = max(t_p + p_steps, t_p + p_steps + LANE_LATENCY - 1 - steps, t_p + LANE_LATENCY - 1)
-    return {"lanes": lanes, "steps": steps, "e": 0, "pi": steps, "pi_steps": pi_steps, "g": t_g,
-            "k": t_k, "w": t_w, "p": t_p, "p_steps": p_steps, "run": t_g + steps, "period": period}
+    return {"lanes": lanes, "steps": steps, "e": 0, "pi": steps, "pi_steps": pi_steps, "active": t_active,
+            "g": t_g, "k": t_k, "w": t_w, "p": t_p, "p_steps": p_steps, "detect": t_detect,
+            "run": t_detect + 1, "period": period}
 
 
 def prologue_cycles(mem_taps):
@@ -222,8 +228,12 @@ def update(tx, fb, active_coefs, active_delays, k, p0, mem_taps=2, state=None):
     pairs = upper_pairs(n)
     p = {pair: ((start, 0) if pair[0] == pair[1] else (0, 0)) for pair in pairs}
 
+    # The detector's fixed weights are the active coefficients
+    active = list(w)
+    detect = Saturation()
     corr = 0
     energy = 0
+    feedback = 0
     for j in range(FITS):
         now = FIT_STRIDE * j
         u = []
@@ -239,15 +249,20 @@ def update(tx, fb, active_coefs, active_delays, k, p0, mem_taps=2, state=None):
             acc = (acc[0] - prod[0], acc[1] - prod[1])
         e = requantize(acc, BASIS_FRACTION, WIDE_BITS, sat)
 
-        # Delay detector
-        # Rounding e can only leave 19 bits from e's largest codes. It clips there and is not counted as a
-        # saturation of the fit, since e's own saturation already is.
+        # Delay detector on the active coefficients' error
         if DETECT_FIRST <= j <= DETECT_LAST:
+            acc = (d[0] << W_FRACTION, d[1] << W_FRACTION)
+            for jj in range(n):
+                prod = cmul(active[jj], u[jj])
+                acc = (acc[0] - prod[0], acc[1] - prod[1])
+            error = requantize(requantize(acc, BASIS_FRACTION, WIDE_BITS, detect), DETECT_ERROR_SHIFT,
+                               DETECT_ERROR_BITS, detect)
             late = tx[now + DETECT_SPACING]
             early = tx[now - DETECT_SPACING]
-            error = requantize(e, DETECT_ERROR_SHIFT, DETECT_ERROR_BITS, Saturation())
             corr += error[0] * (late[0] - early[0]) + error[1] * (late[1] - early[1])
             energy += d[0] * d[0] + d[1] * d[1]
+            z = sample(fb, now - delays[0])
+            feedback += round_shift(z[0] * z[0] + z[1] * z[1], 2 * SAMPLE_FRACTION - POWER_FRACTION)
 
         # pi = P conj(u)
         pi = []
@@ -302,7 +317,7 @@ def update(tx, fb, active_coefs, active_delays, k, p0, mem_taps=2, state=None):
     writes.append((DELAY_ADDRESS, delay_word))
 
     # C > 0: the feedback lags, so the alignment grows
-    if (abs(corr) << DEAD_ZONE_SHIFT) <= energy:
+    if detect.hit or (feedback << FEEDBACK_SHIFT) < energy or (abs(corr) << DEAD_ZONE_SHIFT) <= energy:
         mu_step = 0
     elif corr > 0:
         mu_step = 1
@@ -313,5 +328,5 @@ def update(tx, fb, active_coefs, active_delays, k, p0, mem_taps=2, state=None):
     if invalid:
         writes = []
     if state is not None:
-        state.update({"w": w, "p": p, "corr": corr, "energy": energy})
+        state.update({"w": w, "p": p, "corr": corr, "energy": energy, "feedback": feedback})
     return writes, invalid, mu_step, update_cycles(mem_taps, invalid)
