@@ -92,13 +92,13 @@ def amplifier(y, loop):
     return y * gain * np.exp(1j * (loop["phase"] + loop["ampm"] * power / 2048 ** 2))
 
 
-def pack_coefs(writes, old):
+def pack_coefs(writes, old, mem_taps):
     """The active bank after a valid result: its staged coefficients, packed as the engine's input bus."""
     if not writes:
         return old
     value = 0
     for address, data in writes:
-        if address < 3 * MEM_TAPS:
+        if address < 3 * mem_taps:
             value |= ((((data >> 16) & 0x3FFF) << 14) | (data & 0x3FFF)) << (28 * address)
     return value
 
@@ -117,9 +117,9 @@ def one_update(rng, true_steps, alignment, coefs, loop):
         fb.append((fb_align.interpolate(*(int(v) for v in rx_i[k:k + 4]), mu),
                    fb_align.interpolate(*(int(v) for v in rx_q[k:k + 4]), mu)))
     state = {}
-    writes, _, step, _ = model.update(tx, fb, coefs, DELAYS, K, P0, MEM_TAPS, state)
+    writes, _, step, _ = model.update(tx, fb, coefs, loop["delays"], K, P0, loop["taps"], state)
     step = -step if loop["flip"] else step
-    return step, state["corr"] / max(state["energy"], 1), pack_coefs(writes, coefs)
+    return step, state["corr"] / max(state["energy"], 1), pack_coefs(writes, coefs, loop["taps"])
 
 
 def apply_step(alignment, step):
@@ -157,6 +157,9 @@ def sweep_point(job):
 
 def loop_name(loop):
     text = "phase %.4f" % loop["phase"]
+    if loop["taps"] != MEM_TAPS:
+        text += ", %d taps at %s" % (loop["taps"], ",".join(str((loop["delays"] >> (4 * m)) & 15)
+                                                          for m in range(loop["taps"])))
     if loop["compress"]:
         text += ", compressing"
         if loop["ampm"]:
@@ -172,6 +175,8 @@ def main():
     parser.add_argument("--ampm", type=float, default=0.0, help="AM/PM of the compressing loops at full scale")
     parser.add_argument("--flip", action="store_true", help="invert every mu_step (a detector of the wrong sign)")
     parser.add_argument("--updates", type=int, default=WALK_UPDATES, help="updates of each walk")
+    parser.add_argument("--taps", type=int, default=MEM_TAPS, help="MEM_TAPS of the engine")
+    parser.add_argument("--delays", default="0,1,2", help="tap delays d_m when --taps is 2 or 3")
     parser.add_argument("--workers", type=int, default=4)
     args = parser.parse_args()
 
@@ -181,8 +186,11 @@ def main():
         kinds = [0]
     elif args.compress and not args.linear:
         kinds = [1]
-    loops = [{"phase": p, "compress": c, "ampm": args.ampm if c else 0.0, "flip": args.flip}
-             for c in kinds for p in phases]
+    delays = DELAYS
+    if args.taps != MEM_TAPS:
+        delays = sum(int(d) << (4 * m) for m, d in enumerate(args.delays.split(",")[:args.taps]))
+    loops = [{"phase": p, "compress": c, "ampm": args.ampm if c else 0.0, "flip": args.flip, "taps": args.taps,
+              "delays": delays} for c in kinds for p in phases]
 
     walk_jobs = []
     sweep_jobs = []
