@@ -228,10 +228,12 @@ Limits
 The top-level bench walks the alignment on one loop, the compressing PA with a phase turn, and only for a
 few updates near the truth. The update engine's convergence check covers the other phases, the linear
 loop, AM/PM and the long walks from reset, on the model alone (see the update engine's section, Delay
-detector). Under compression the detector's bias depends on how far the weights have converged, so a
-short walk from the identity coefficients can settle up to 16 steps late, and the bench allows the
-required accuracy of 16 steps rather than the 3 steps that a linear loop reaches. No run has a PA with
-memory, so the shift of the detector's zero that memory can cause is not checked.
+detector). Under compression the spread from capture to capture is about 8 steps, so the bench allows the
+required accuracy of 16 steps rather than the 3 steps that a linear loop reaches. The detector's first
+steps after reset come from the identity coefficients and are random on a loop that turns the phase,
+which the bench's walk allows for. No top-level run has a PA with memory beyond the compressing PA's
+quarter-sample lag, and the unit bench amplifier's 4% echo, which moves the detector's zero by about 2
+steps, is checked against the model only.
 
 Long runs keep the first 6,000 to 48,000 samples of each packet in their vectors and check the rest of
 each packet for its length only, to keep every vector file under 1 MB. The capture start of 5 cycles is

@@ -96,7 +96,7 @@ code divided by 2^(fraction bits).
    * - squared magnitude abs(z)^2
      - 18, unsigned
      - Q1.16
-     - rounded from the exact 31-bit sum
+     - rounded from the exact 32-bit sum
    * - fourth power abs(z)^4
      - 19, unsigned
      - Q2.16
@@ -113,16 +113,20 @@ code divided by 2^(fraction bits).
      - 27
      - Q2.24
      -
-   * - e' (delay detector)
-     - 19
-     - Q2.16
-     - e rounded by 8 bits, saturating
+   * - e_a (delay detector)
+     - 27, then 19
+     - Q2.24, then Q2.16
+     - the active coefficients' error, rounded like e, then by 8 more bits, saturating
    * - tx(n + 64) - tx(n - 64)
      - 17
      - Q1.15
      - exact
-   * - C, E
-     - 45, 40 unsigned
+   * - C
+     - 45
+     - integer sum of codes
+     - signed, no window can overflow it
+   * - E, F
+     - 40 and 27, unsigned
      - integer sums of codes
      - no window can overflow them
    * - P, pi
@@ -233,44 +237,50 @@ Offsets in cycles from the start of a fit:
      - 2 to 7
      - 3 to 20
      - 3 to 29
+   * - active coefficients' error
+     - 8 to 9
+     - 21 to 23
+     - 30 to 32
    * - gamma
      - 11 to 12
-     - 23 to 25
-     - 32 to 34
+     - 24 to 26
+     - 33 to 35
    * - gamma ready, then 1/gamma ready
      - 17, 28
-     - 30, 41
-     - 39, 50
+     - 31, 42
+     - 40, 51
    * - gain
      - 28 to 29
-     - 41 to 43
-     - 50 to 52
+     - 42 to 44
+     - 51 to 53
    * - weights
      - 33 to 34
-     - 46 to 48
-     - 55 to 57
+     - 47 to 49
+     - 56 to 58
    * - P update
      - 35 to 37
-     - 49 to 59
-     - 58 to 69
+     - 50 to 60
+     - 59 to 70
    * - delay detector product, then abs(tx(n))^2
-     - 7, 8
-     - 8, 9
-     - 8, 9
+     - 15, 16
+     - 29, 30
+     - 38, 39
    * - next fit's reads, then its basis
-     - 2 to 7, 14 to 23
-     - 2 to 8, 27 to 38
-     - 2 to 9, 36 to 49
+     - 2 to 7, 17 to 26
+     - 2 to 8, 31 to 42
+     - 2 to 9, 40 to 53
    * - fit period
      - 40
-     - 61
-     - 71
+     - 62
+     - 72
 
 The period is the larger of the lanes' busy time and the time until the
 last P entry can be read again by the next fit's P u, which starts after the
-next error. The detector's product is issued on the basis unit's
-multipliers in the first cycle after this fit's error is written, and
-abs(tx(n))^2 in the next. Before the first fit a prologue of 3 ``MEM_TAPS``
+next error. The active coefficients' error follows P u in the lanes' idle
+cycles before gamma, which delays gamma by one cycle at two and three taps.
+The detector's product takes the basis unit's multipliers in the first cycle
+in which that error can be read, abs(tx(n))^2 the cycle after, and the next
+fit's basis run starts in the cycle after that. Before the first fit a prologue of 3 ``MEM_TAPS``
 + 15 cycles fetches and expands fit 0. After the last fit, 2 cycles drain the lanes,
 N + 2 cycles round and check the weights, and a valid result takes one cycle
 to see that no commit is pending and N + 3 more to write the bank.
@@ -287,13 +297,13 @@ to see that no commit is pending and N + 3 more to write the bank.
      - 20,506
      - 46%
    * - 2
-     - 31,274
-     - 31,264
-     - 69%
+     - 31,786
+     - 31,776
+     - 71%
    * - 3
-     - 36,403
-     - 36,390
-     - 81%
+     - 36,915
+     - 36,902
+     - 82%
 
 ``cycles`` counts from the start pulse to the done pulse, so a valid result
 that waits for a pending commit adds the cycles of the wait. It saturates at
@@ -309,72 +319,138 @@ zero, and so are the two detector reads of a fit outside the detector's
 window. The basis unit then computes the squares, cubes, fourth powers and
 fifth powers of every tap on a pair of 19 by 20-bit multipliers. It writes u
 after the current fit's last gamma issue, and its last write lands well
-before the next fit's first issue. The run also keeps tx(n) and the
-difference tx(n + 64) - tx(n - 64) for the next fit. Once that fit's error
-is written, the same multipliers form Re{conj(e') (tx(n + 64) -
-tx(n - 64))} and abs(tx(n))^2 in two cycles in which they are idle.
+before the next fit's first issue. The run copies tx(n) and the difference
+tx(n + 64) - tx(n - 64) from the fetch registers into registers of their
+own, since the following fetch rewrites the fetch registers in cycles 2 to
+9 of the next fit, while the detector reads the copies in cycle 15 or later.
+In the next fit the same multipliers form Re{conj(e_a) (tx(n + 64) -
+tx(n - 64))} and abs(tx(n))^2 in two cycles in which they are idle, and the
+square of tap 0 also adds to F.
 
 Delay detector
 ~~~~~~~~~~~~~~
 
-The delay detector steers the feedback alignment D + MU/64 by one step of
-1/64 sample per update (``mu_step``, applied by ``core_csr``). It replaced
-the early-late correlator after RTL freeze. That change to frozen RTL was
-made for the review's finding on delay steering, because the correlator
-stepped at random on a loop that turns the phase or compresses.
+The delay detector steers the feedback alignment A = D + MU/64 by one step
+of 1/64 sample per update (``mu_step``, applied by ``core_csr``). The
+capture pairs tx(n) with the feedback taken A samples later, so with a loop
+delay L the feedback lags by tau = L - A, and the alignment error is
+A - L = -tau. The detector replaced the early-late correlator after RTL
+freeze. That change to frozen RTL was made for the review's finding on delay
+steering, because the correlator stepped at random on a loop that turns the
+phase or compresses.
 
-The detector correlates the fit's own a-priori error e(n), which the error
-step computes anyway, with the central difference of the transmitted signal
-over S = 64 samples (a quarter symbol):
+The detector correlates the error of the active coefficients (the bank that
+the update started from and the predistorter uses),
 
-    C = sum over j of Re{conj(e'(n)) (tx(n + 64) - tx(n - 64))},  E = sum over j of abs(tx(n))^2
+    e_a(n) = d(n) - w_a^T u(n),
 
-with n = 4j for the fits j = 64 to 495. e' is e rounded by 8 bits to 19
-bits (Q2.16), and C and E are exact integer sums of the codes, 45 bits
-signed and 40 bits unsigned.
+with the central difference of the transmitted signal over S = 64 samples
+(a quarter symbol):
 
-The postdistorter absorbs the loop's phase and its memoryless AM/AM and
-AM/PM into w, so what is left in e is the fit's residual plus, for feedback
-that lags by tau samples, about tau tx'(n). The central difference picks out
-the second part, and C grows with tau (about 1.8 x 10^-4 E a step on a
-linear loop). The residual of a memoryless loop is a function of tx(n)
-alone. For a time-symmetric signal such as root-raised-cosine-shaped
-symbols, it correlates equally with tx(n + 64) and tx(n - 64) in
-expectation, so it adds nothing to C on average for any phase or memoryless
-compression. Because e is measured in transmit units, C/E does not depend
-on the loop gain either. The detector costs two transmit reads and one
-complex product a fit, on the basis unit's multipliers (see Basis and
-fetch).
+    C = sum over j of Re{conj(e_a(n)) (tx(n + 64) - tx(n - 64))},  E = sum over j of abs(tx(n))^2
 
-We did not keep a detector that compares z with tx directly. Any such form,
-the old early-late sum or abs(R(+s))^2 - abs(R(-s))^2 of z against tx
-among them, sees the compression's distortion as noise, and over the eight
-symbols of one capture its spread is about a whole sample with the bench
-amplifier's compression. The fit removes that distortion from e before the
-correlation.
+with n = 4j for the fits j = 16 to 495, the fits whose n - 64 and n + 64
+both lie in the capture. e_a is formed on the lanes like e and rounded by 8
+more bits to 19 bits (Q2.16). C and E are exact integer sums of the codes,
+so C/E below is a ratio of codes (the values' ratio is half of it).
 
-Fits 16 to 495 keep both n - 64 and n + 64 inside the capture, so the
-window has no edge terms. We start it at fit 64, one symbol in, because the
-RLS gain is largest in the first fits and the error there follows the
-weights' settling more than the delay. On the model, starting at 64 instead
-of 16 halves the spread of C/E at an update from the identity on a linear
-loop and leaves converged loops unchanged.
+The active coefficients hold the previous update's postdistorter, which has
+absorbed the loop's phase and its memoryless AM/AM and AM/PM. What is left
+in e_a is that postdistorter's residual plus, for a lag of tau samples,
+about tau tx'(n), and the central difference picks out the second part. C/E
+grows by about 2.2 x 10^-4 a step of lag. With fixed weights the residual of
+a memoryless loop is a fixed function of the capture sample at n. For a
+time-symmetric signal such as root-raised-cosine-shaped symbols, such a
+function correlates equally with tx(n + 64) and tx(n - 64) in expectation,
+so it adds nothing to C on average for any phase or memoryless compression.
+Because e_a is in transmit units, C/E does not depend on the loop gain
+either.
 
 .. list-table::
    :header-rows: 1
 
-   * - Condition
+   * - Condition (first match)
      - mu_step
      - Meaning for core_csr
+   * - e_a saturated in a window fit
+     - 2'b00
+     - no step
+   * - F 2^19 < E
+     - 2'b00
+     - no step, the feedback is below 1/32 of the transmit energy
    * - abs(C) 2^11 <= E
      - 2'b00
      - no step (dead zone)
    * - C > 0
      - 2'b01 (+1)
-     - feedback lags, D + MU/64 grows by 1/64
+     - feedback lags, A grows by 1/64
    * - C < 0
      - 2'b11 (-1)
-     - feedback leads, D + MU/64 shrinks by 1/64
+     - feedback leads, A shrinks by 1/64
+
+F is the sum over the same fits of the basis unit's abs(z(n - d_0))^2
+(Q1.16). Without feedback e_a is tx(n) itself, and C collapses to the
+difference of two 16-term sums at the ends of the window, which steps at
+random, so the gate holds the alignment still instead. The step does not
+depend on the fit, so an invalid update steps like a valid one.
+
+Choice of the error
+^^^^^^^^^^^^^^^^^^^
+
+We first planned to use the fit's own a-priori error e, which needs no extra
+dot product. The RLS has fitted e to the capture's past samples but not yet
+to its future ones, so e correlates less with tx(n - 64) than with
+tx(n + 64). This biases C in proportion to the fit's residual power. On the
+model's compressing loop (16 captures at zero error) the bias was +21 steps
+after three updates from the identity and +8 after ten, against +2 and +1
+with e_a. A second pass over the window with the final weights is unbiased
+too and has a smaller spread than e_a. We estimate it at 18 to 23 cycles a
+fit on the present basis unit, about 8,600 cycles at one tap and 11,000 at
+three, which takes three taps past the 45,000-cycle bound. e_a costs one more error dot
+product a fit in the lanes' idle cycles.
+
+We did not keep a detector that compares z with tx directly. Any such form,
+the old early-late sum or abs(R(+s))^2 - abs(R(-s))^2 of z against tx
+among them, sees the compression's distortion as noise, and over the eight
+symbols of one capture its spread is about a whole sample with the bench
+amplifier's compression.
+
+Spacing
+^^^^^^^
+
+The gain of C/E grows with S up to about half a symbol, and the window
+loses S/4 fits at each end. The table gives both for a float fit of a
+scalar gain on the convergence loop's signal (40 captures).
+
+.. list-table::
+   :header-rows: 1
+
+   * - S (samples)
+     - 16
+     - 32
+     - 64
+     - 128
+     - 192
+   * - C/E a step of lag
+     - 4.2 x 10^-5
+     - 8.3 x 10^-5
+     - 1.6 x 10^-4
+     - 2.5 x 10^-4
+     - 2.6 x 10^-4
+   * - window fits
+     - 504
+     - 496
+     - 480
+     - 448
+     - 416
+
+Every spacing stepped the right way at lags of 1 to 10 samples in all 40
+captures. In float experiments the spread grew with the gain, so the ratio
+of spread to gain, and with it the accuracy, hardly depends on S. S = 64
+gives four times the numbers of S = 16 for the fixed-point sums and the
+dead zone, and keeps 480 of the 512 fits, while S = 128 gains 60% more at
+the cost of 32 fits. The dead zone's threshold follows the gain, so a
+different S would need a threshold scaled with it.
 
 Required accuracy
 ^^^^^^^^^^^^^^^^^
@@ -415,43 +491,46 @@ On the linear loop the floor is the 12-bit quantization, and the delay
 error's own residual grows by 6 dB for each doubling of the error, to about
 -55 dB at 16 steps. An error of 4 steps raises the residual by 1 dB, so we
 require 4 steps there. With compression the fit's own residual is far
-larger than what any of these errors adds. Even an ideal least-squares fit of b1, b3 and b5
-reaches only -38 to -40 dB, where 16 steps cost under 1 dB and 64 steps
-about 3 dB, so we require 16 steps (a quarter sample) with compression.
+larger than what any of these errors adds. A float least-squares fit of b1,
+b3 and b5 to the same compressing loop reaches -38 to -40 dB, and there an
+error of 16 steps cost under 1 dB and one of 64 steps 3 to 5 dB, more than
+the linear loop's delay term alone would add, because the error also
+misaligns the compression. We therefore require 16 steps (a quarter sample)
+with compression.
 
 Dead zone
 ^^^^^^^^^
 
 The dead zone holds a linear loop still instead of dithering it by a step.
-With abs(C) 2^11 <= E it ends at abs(C)/E = 4.9 x 10^-4, which is 2.7 steps on the
-linear loop, where the spread of C/E from capture to capture at zero error is
-1.3 x 10^-4 (0.7 step). A linear loop therefore settles within 3 steps and
-stays there. The dead zone in samples shrinks with the square of the
-signal's bandwidth and does not depend on the loop gain or phase. With
-compression the spread of C/E is about 2.2 x 10^-3 (12 steps), so the dead
-zone hardly acts there and the loop averages over updates instead.
+With abs(C) 2^11 <= E it ends at abs(C)/E = 4.9 x 10^-4, which is 2.2 steps
+on the linear loop, where the spread of C/E from capture to capture at zero
+error is 1.9 x 10^-4 (0.9 step). A linear loop therefore settles within 3
+steps. The dead zone in samples shrinks with the square of the signal's
+bandwidth and does not depend on the loop gain or phase. With compression
+the spread is about 1.9 x 10^-3 (8 steps), so the dead zone hardly acts
+there and the loop averages over updates instead.
 
 Limits
 ^^^^^^
 
-The a-priori error has been fitted to the past samples of the capture but
-not yet to the future ones, so it correlates less with tx(n - 64) than with
-tx(n + 64). This adds a positive bias to C in proportion to the fit's
-residual power. It is negligible on a linear loop. With compression it is
-about 16 steps after five updates from the identity coefficients and about
-4 steps after thirty, as the weights converge, so a compressing loop settles
-late by that much. A PA with memory leaves a residual that is not a
-function of tx(n) alone and can shift the zero of C in either direction.
-With two or three taps the fit can model part of a fractional delay
-through the taps, so e keeps only the rest of it and C's gain shrinks. AM/PM
-widens the spread, to about 35 steps from capture to capture with 0.5 rad at
-full scale, and walks from reset then take about 80 updates instead of 40
-to stay within 16 steps. One step per update means that a whole-sample
-error takes 64 updates to walk off, so firmware must set D close to the
-loop's delay first. ``mu_step_valid`` pulses with every ``done``, valid or
-invalid. An invalid update still steps, because its usual cause, a
-coefficient beyond the bank's range at a low loop gain, leaves e and C
-intact.
+After reset the active coefficients are the identity, and on a loop that
+turns the phase e_a is then about as large as the signal. The first update
+therefore steps at random, and so does every update until a valid result
+has swapped in. AM/PM widens the spread, to about 31 steps from capture to
+capture with 0.5 rad at full scale. Walks from reset then take about 100
+updates instead of 40 to stay within 16 steps, and 2 of 100 single updates
+at an error of one sample did not step towards the truth. A PA with memory
+leaves a residual that is not a function of the capture sample at n and can
+shift the zero of C in either direction (about 2 steps for the unit bench
+amplifier's 4% echo). The detector aligns the fit's own tap-0 regressor
+z(n - d_0) with tx(n), so with a tap delay d_0 the alignment settles d_0
+samples above the loop delay. With two or three taps the fit absorbs part
+of an alignment error through a tap near that error, so e_a loses part of
+its delay term, and the accuracy above holds at ``MEM_TAPS`` = 1 only. The
+convergence check's results at two and three taps are listed under
+Verification. One step per update means that a whole-sample error takes 64
+updates to walk off, so firmware must set D close to the loop's delay
+first.
 
 Result and commit
 ~~~~~~~~~~~~~~~~~
@@ -589,11 +668,15 @@ The unit bench in ``tests/unit/update_engine`` (``make test``, under plain
 Verilator) drives the engine from a behavioural capture memory with two
 cycles of read latency and checks every staged write, ``commit_set``,
 ``invalid``, ``mu_step``, ``cycles`` and the measured start-to-done time
-against vectors from the model, and the delay detector's sums C and E at
-``done``. Each case runs twice in a row. The vectors
-are written by ``make_cases.py`` from band-limited noise through a mildly
-compressing amplifier model (gain 0.9, phase 0.4 rad, 12% cubic
-compression, a 4% echo one sample late).
+against vectors from the model, and the delay detector's sums C, E and F at
+``done``. Each case runs twice in a row. The vectors are written by
+``make_cases.py`` from noise in a band of a few percent of the sample rate,
+so that it changes little over the detector's spacing as the chain's signal
+does, through a mildly compressing amplifier model (gain 0.9, phase 0.4 rad,
+12% cubic compression, a 4% echo one sample late). A step in the table is
+the model's result for that case's vectors, not a property of every
+capture. From the identity with the amplifier's phase turn the step is
+random.
 
 .. list-table::
    :header-rows: 1
@@ -606,10 +689,11 @@ compression, a 4% echo one sample late).
      - nominal fit from the identity, K = 10, P0 = 8
    * - ``zero``
      - 1, 2, 3
-     - all-zero feedback, P grows in every direction, weights unchanged, no step
+     - all-zero feedback, P grows in every direction, weights unchanged, no step from the feedback gate
    * - ``late``, ``early``
      - 1, 2, 3 and 2
-     - feedback delayed by +0.4 and -0.4 samples, steps +1 and -1
+     - feedback delayed by +0.4 and -0.4 samples, from the coefficients of three updates without delay, tap
+       delays 0, 1, 3 and 0, 4, steps +1 and -1
    * - ``equal``
      - 2, 3
      - equal tap delays, collinear regressors
@@ -624,7 +708,7 @@ compression, a 4% echo one sample late).
      - unrelated random capture words
    * - ``hold``
      - 2
-     - ``commit_pending`` high until 31,400 cycles after the start, no write before it falls
+     - ``commit_pending`` high until 32,400 cycles after the start, no write before it falls
 
 ``converge.py`` in the same directory closes the alignment loop on the
 model at ``MEM_TAPS`` = 1, and ``make test`` runs it after the bench (under a
@@ -639,9 +723,10 @@ truth, one below a carry and one above a borrow. Each must cross it and
 stay within the required accuracy (4 steps linear, 16 compressing) for its
 last 16 updates. Single updates at whole-sample errors from -10 to +10,
 each after three updates at the same alignment, must all step towards the
-truth. ``--ampm`` adds AM/PM to the compressing loops, ``--updates``
-lengthens the walks, and ``--flip`` inverts every step, which fails every
-walk and sweep.
+truth. Errors are A - L in 1/64 sample. ``--ampm`` adds AM/PM to the
+compressing loops, ``--updates`` lengthens the walks, ``--taps`` and
+``--delays`` set ``MEM_TAPS`` and the tap delays, and ``--flip`` inverts
+every step, which fails every walk and sweep.
 
 .. list-table::
    :header-rows: 1
@@ -650,11 +735,26 @@ walk and sweep.
      - Walks, error over the last 16 updates
      - Sweep
    * - linear, five phases
-     - within 2 steps
+     - -2 to +2 steps
      - 100 of 100
    * - compressing, five phases
-     - -4 to +10 steps
+     - -5 to +5 steps
      - 100 of 100
-   * - compressing with 0.5 rad AM/PM, 80 updates
-     - -14 to +15 steps
-     - 50 of 50
+   * - compressing with 0.5 rad AM/PM, 100 updates
+     - -11 to +12 steps
+     - 98 of 100 (fail)
+   * - two taps at delays 0 and 1, all ten loops
+     - -6 to +20 steps (fail)
+     - 199 of 200 (fail)
+   * - two taps at delays 0 and 4
+     - -9 to +38 steps (fail)
+     - 191 of 200 (fail)
+   * - two taps at delays 0 and 15
+     - -18 to +31 steps (fail)
+     - 182 of 200 (fail)
+   * - three taps at delays 0, 1 and 15
+     - -18 to +26 steps (fail)
+     - 191 of 200 (fail)
+
+Only the first two rows are part of ``make test``. The others are the
+limits of the detector, kept here as listed misses.
