@@ -1,8 +1,9 @@
 // Sample fetch and regressor basis of the update engine.
 // A fetch reads the capture words that one fit needs into a small sample buffer: the feedback sample of
-// each tap and the feedback and transmit samples at the fit's own index. A run then computes b1 = z,
-// b3 = z|z|^2 and b5 = z|z|^4 of every tap on a pair of time-shared multipliers, loads the desired
-// sample, and passes the correlator's products of this fit's and the previous fit's samples on.
+// each tap, the desired sample tx(n), and tx(n+64) and tx(n-64) for the delay detector. A run then computes
+// b1 = z, b3 = z|z|^2 and b5 = z|z|^4 of every tap on a pair of time-shared multipliers and keeps tx(n) and
+// tx(n+64) - tx(n-64) for the next fit, in which a detect pulse puts the detector's product and |tx(n)|^2
+// on the same multipliers.
 module upd_basis #(
   parameter int MEM_TAPS = 2
 ) (
@@ -12,6 +13,7 @@ module upd_basis #(
 
   input  logic                      fetch,
   input  logic [8:0]                fetch_fit,
+  input  logic                      fetch_window,
   output logic                      rd_en,
   output logic                      rd_stream,
   output logic [8:0]                rd_word,
@@ -22,26 +24,32 @@ module upd_basis #(
   output logic signed [15:0]        d_re,
   output logic signed [15:0]        d_im,
 
+  input  logic                      detect,
+  input  logic signed [26:0]        e_a_re,
+  input  logic signed [26:0]        e_a_im,
+  output logic                      detect_sat,
+
   output logic                      corr_valid,
-  output logic signed [33:0]        corr_value,
+  output logic signed [35:0]        corr_value,
   output logic                      energy_valid,
-  output logic [31:0]               energy_value
+  output logic [31:0]               energy_value,
+  output logic                      feedback_valid,
+  output logic [17:0]               feedback_value
 );
 
   localparam int N = 3 * MEM_TAPS;
-  localparam int READS = MEM_TAPS + 2;
+  localparam int READS = MEM_TAPS + 3;
   localparam int CUBE_START = MEM_TAPS > 3 ? MEM_TAPS : 3;
   localparam int FIFTH_START = CUBE_START + MEM_TAPS + (MEM_TAPS > 3 ? MEM_TAPS : 3);
-  localparam int CORR_SLOT = FIFTH_START + MEM_TAPS;
-  localparam int LAST_SLOT = CORR_SLOT + 2;
+  localparam int LAST_SLOT = FIFTH_START + MEM_TAPS - 1;
+  localparam int SPACING = 64;
 
   localparam logic [2:0] SQUARE = 3'd0;
   localparam logic [2:0] CUBE   = 3'd1;
   localparam logic [2:0] FOURTH = 3'd2;
   localparam logic [2:0] FIFTH  = 3'd3;
-  localparam logic [2:0] CORR   = 3'd4;
-  localparam logic [2:0] BACK   = 3'd5;
-  localparam logic [2:0] ENERGY = 3'd6;
+  localparam logic [2:0] DETECT = 3'd4;
+  localparam logic [2:0] ENERGY = 3'd5;
 
   // Fetch sequencer
   logic       fetching;
@@ -61,15 +69,21 @@ module upd_basis #(
     end
   end
 
+  logic read_window;
+
   always_ff @(posedge clk) begin
     if (fetch) begin
-      read_fit <= fetch_fit;
+      read_fit    <= fetch_fit;
+      read_window <= fetch_window;
     end
   end
 
   // Word and lane of each read
+  // The detector's reads, tx(n+64) and tx(n-64), are issued only for fits in its window, where both lie in
+  // the capture.
   logic signed [11:0] position;
   logic               stream;
+  logic               skip;
   logic [3:0]         tap_delay;
 
   always_comb begin
@@ -79,15 +93,21 @@ module upd_basis #(
         tap_delay = delays[4*m +: 4];
       end
     end
+    skip = 1'b0;
     if (read_slot < 3'(MEM_TAPS)) begin
       position = $signed({1'b0, read_fit, 2'b00}) - $signed({8'd0, tap_delay});
       stream   = 1'b1;
     end else if (read_slot == 3'(MEM_TAPS)) begin
       position = $signed({1'b0, read_fit, 2'b00});
-      stream   = 1'b1;
-    end else begin
-      position = $signed({1'b0, read_fit, 2'b00});
       stream   = 1'b0;
+    end else if (read_slot == 3'(MEM_TAPS + 1)) begin
+      position = $signed({1'b0, read_fit, 2'b00}) + 12'sd64;
+      stream   = 1'b0;
+      skip     = !read_window;
+    end else begin
+      position = $signed({1'b0, read_fit, 2'b00}) - 12'sd64;
+      stream   = 1'b0;
+      skip     = !read_window;
     end
   end
 
@@ -99,14 +119,14 @@ module upd_basis #(
     if (rst) begin
       rd_en <= 1'b0;
     end else begin
-      rd_en <= fetching && !position[11];
+      rd_en <= fetching && !position[11] && !skip;
     end
   end
 
   always_ff @(posedge clk) begin
     rd_stream <= stream;
     rd_word   <= position[10:2];
-    rd_zero   <= !fetching || position[11];
+    rd_zero   <= !fetching || position[11] || skip;
     rd_slot   <= read_slot;
     rd_lane   <= position[1:0];
   end
@@ -149,12 +169,12 @@ module upd_basis #(
 
   // Sample buffer
   logic [31:0] tap_sample [MEM_TAPS];
-  logic [31:0] own_feedback;
   logic [31:0] desired;
-  logic [31:0] fb_now;
+  logic [31:0] tx_late;
+  logic [31:0] tx_early;
   logic [31:0] tx_now;
-  logic [31:0] fb_before;
-  logic [31:0] tx_before;
+  logic signed [16:0] diff_re;
+  logic signed [16:0] diff_im;
 
   always_ff @(posedge clk) begin
     if (back_valid) begin
@@ -164,10 +184,13 @@ module upd_basis #(
         end
       end
       if (back_slot == 3'(MEM_TAPS)) begin
-        own_feedback <= picked;
+        desired <= picked;
       end
       if (back_slot == 3'(MEM_TAPS + 1)) begin
-        desired <= picked;
+        tx_late <= picked;
+      end
+      if (back_slot == 3'(MEM_TAPS + 2)) begin
+        tx_early <= picked;
       end
     end
   end
@@ -192,12 +215,28 @@ module upd_basis #(
   logic       issue;
   logic [2:0] kind;
   logic [1:0] tap;
+  logic       detect_energy;
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      detect_energy <= 1'b0;
+    end else begin
+      detect_energy <= detect;
+    end
+  end
+
+  // The sequencer never runs the basis in a detect or energy cycle.
   always_comb begin
     issue = running;
     kind  = SQUARE;
     tap   = '0;
-    if (slot < 5'(MEM_TAPS)) begin
+    if (detect) begin
+      issue = 1'b1;
+      kind  = DETECT;
+    end else if (detect_energy) begin
+      issue = 1'b1;
+      kind  = ENERGY;
+    end else if (slot < 5'(MEM_TAPS)) begin
       kind = SQUARE;
       tap  = 2'(slot);
     end else if (slot >= 5'(CUBE_START) && slot < 5'(CUBE_START + 2 * MEM_TAPS)) begin
@@ -206,16 +245,22 @@ module upd_basis #(
     end else if (slot >= 5'(FIFTH_START) && slot < 5'(FIFTH_START + MEM_TAPS)) begin
       kind = FIFTH;
       tap  = 2'(slot - 5'(FIFTH_START));
-    end else if (slot == 5'(CORR_SLOT)) begin
-      kind = CORR;
-    end else if (slot == 5'(CORR_SLOT + 1)) begin
-      kind = BACK;
-    end else if (slot == 5'(LAST_SLOT)) begin
-      kind = ENERGY;
     end else begin
       issue = 1'b0;
     end
   end
+
+  // Active coefficients' error rounded to Q2.16; only its largest codes can leave 19 bits
+  logic signed [19:0] error_re;
+  logic signed [19:0] error_im;
+  logic signed [18:0] round_error_re;
+  logic signed [18:0] round_error_im;
+
+  assign error_re = 20'((28'(e_a_re) + 28'sd128) >>> 8);
+  assign error_im = 20'((28'(e_a_im) + 28'sd128) >>> 8);
+  assign round_error_re = error_re > 20'sd262143 ? 19'sd262143 : 19'(error_re);
+  assign round_error_im = error_im > 20'sd262143 ? 19'sd262143 : 19'(error_im);
+  assign detect_sat = detect && (error_re > 20'sd262143 || error_im > 20'sd262143);
 
   // Operands
   logic [17:0] power  [MEM_TAPS];
@@ -262,23 +307,17 @@ module upd_basis #(
         b_x = 20'(fourth_tap);
         b_y = 20'(fourth_tap);
       end
-      CORR: begin
-        a_x = 19'(signed'(fb_before[15:0]));
-        a_y = 19'(signed'(fb_before[31:16]));
-        b_x = 20'(signed'(tx_now[15:0]));
-        b_y = 20'(signed'(tx_now[31:16]));
-      end
-      BACK: begin
-        a_x = 19'(signed'(fb_now[15:0]));
-        a_y = 19'(signed'(fb_now[31:16]));
-        b_x = -20'(signed'(tx_before[15:0]));
-        b_y = -20'(signed'(tx_before[31:16]));
+      DETECT: begin
+        a_x = round_error_re;
+        a_y = round_error_im;
+        b_x = 20'(diff_re);
+        b_y = 20'(diff_im);
       end
       ENERGY: begin
-        a_x = 19'(signed'(fb_now[15:0]));
-        a_y = 19'(signed'(fb_now[31:16]));
-        b_x = 20'(signed'(fb_now[15:0]));
-        b_y = 20'(signed'(fb_now[31:16]));
+        a_x = 19'(signed'(tx_now[15:0]));
+        a_y = 19'(signed'(tx_now[31:16]));
+        b_x = 20'(signed'(tx_now[15:0]));
+        b_y = 20'(signed'(tx_now[31:16]));
       end
       default: begin
       end
@@ -383,35 +422,37 @@ module upd_basis #(
     end
   end
 
-  // Desired sample and correlator samples
-  // A run copies this fit's samples and keeps the previous fit's, because the correlator pairs the two
-  // fits. Fit 0 has no fit before it, so those samples read as zero there.
+  // Desired sample and detector difference
+  // The run copies them out of the sample buffer, which the next fetch rewrites before this fit's detect
+  // pulse.
   always_ff @(posedge clk) begin
     if (run) begin
-      fb_now    <= own_feedback;
-      tx_now    <= desired;
-      fb_before <= read_fit == 9'd0 ? 32'd0 : fb_now;
-      tx_before <= read_fit == 9'd0 ? 32'd0 : tx_now;
+      tx_now  <= desired;
+      diff_re <= 17'(signed'(tx_late[15:0])) - 17'(signed'(tx_early[15:0]));
+      diff_im <= 17'(signed'(tx_late[31:16])) - 17'(signed'(tx_early[31:16]));
     end
   end
 
   assign d_re = tx_now[15:0];
   assign d_im = tx_now[31:16];
 
-  // Correlator products
+  // Detector sums: the product and |tx(n)|^2 of each detect pulse, and the tap-0 power of window fits
   always_ff @(posedge clk) begin
     if (rst) begin
-      corr_valid   <= 1'b0;
-      energy_valid <= 1'b0;
+      corr_valid     <= 1'b0;
+      energy_valid   <= 1'b0;
+      feedback_valid <= 1'b0;
     end else begin
-      corr_valid   <= issue1 && (kind1 == CORR || kind1 == BACK);
-      energy_valid <= issue1 && kind1 == ENERGY;
+      corr_valid     <= issue1 && kind1 == DETECT;
+      energy_valid   <= issue1 && kind1 == ENERGY;
+      feedback_valid <= issue1 && kind1 == SQUARE && tap1 == 2'd0 && read_window;
     end
   end
 
   always_ff @(posedge clk) begin
-    corr_value   <= pair[33:0];
-    energy_value <= pair[31:0];
+    corr_value     <= pair[35:0];
+    energy_value   <= pair[31:0];
+    feedback_value <= 18'((pair + 40'sd8192) >>> 14);
   end
 
 endmodule

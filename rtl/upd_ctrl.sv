@@ -1,8 +1,8 @@
 // Sequencer of the update engine.
 // After a prologue that fetches and expands the first fit's samples, every fit runs the same fixed
-// schedule of lane operations (error, P u, gamma, gain, weights, P update) while the next fit's samples
-// are fetched and expanded beside it. The result is then checked for saturation, held while an earlier
-// commit is pending, and written into the staged bank with the commit.
+// schedule of lane operations (error, P u, the active coefficients' error, gamma, gain, weights, P update)
+// while the next fit's samples are fetched and expanded beside it. The result is then checked for
+// saturation, held while an earlier commit is pending, and written into the staged bank with the commit.
 module upd_ctrl #(
   parameter int MEM_TAPS = 2,
   parameter int LANES    = 2
@@ -19,7 +19,9 @@ module upd_ctrl #(
   output logic                 busy,
   output logic                 fetch,
   output logic [8:0]           fetch_fit,
+  output logic                 fetch_window,
   output logic                 run,
+  output logic                 detect,
 
   output logic [2:0]           op,
   output logic [LANES-1:0]     lane_valid,
@@ -46,11 +48,17 @@ module upd_ctrl #(
   localparam int LATENCY  = 5;
   localparam int RECIP    = 11;
   localparam int T_PI     = STEPS;
-  localparam int T_G      = PI_STEPS + (STEPS > LATENCY ? STEPS : LATENCY);
+  // The active coefficients' error and the detector were added after RTL freeze for the review's finding
+  // on delay steering. The error takes the lanes' idle cycles after P u, which delays gamma by one cycle at
+  // two and three taps, and the basis run waits for the detector's two products.
+  localparam int T_ACTIVE = STEPS + PI_STEPS;
+  localparam int G_PI     = PI_STEPS + (STEPS > LATENCY ? STEPS : LATENCY);
+  localparam int T_G      = G_PI > T_ACTIVE + STEPS ? G_PI : T_ACTIVE + STEPS;
   localparam int T_K      = T_G + STEPS + LATENCY - 1 + RECIP;
   localparam int T_W      = T_K + (STEPS > LATENCY ? STEPS : LATENCY);
   localparam int T_P      = T_W + STEPS;
-  localparam int T_RUN    = T_G + STEPS;
+  localparam int T_DETECT = T_ACTIVE + STEPS + LATENCY;
+  localparam int T_RUN    = T_DETECT + 1;
   localparam int BUSY_END = T_P + P_STEPS;
   localparam int P_READY  = T_P + P_STEPS + LATENCY - 1 - STEPS;
   localparam int W_READY  = T_P + LATENCY - 1;
@@ -58,10 +66,12 @@ module upd_ctrl #(
                                                : (P_READY > W_READY ? P_READY : W_READY);
   localparam int WIDEST   = MEM_TAPS > 3 ? MEM_TAPS : 3;
   localparam int FIFTH    = WIDEST + MEM_TAPS + WIDEST;
-  localparam int PRO_RUN  = MEM_TAPS + 6;
-  localparam int PRO_LEN  = 2 * MEM_TAPS + FIFTH + 8;
+  localparam int PRO_RUN  = MEM_TAPS + 7;
+  localparam int PRO_LEN  = 2 * MEM_TAPS + FIFTH + 9;
   localparam int DRAIN    = 2;
   localparam int FITS     = 512;
+  localparam int FIRST    = 16;
+  localparam int LAST     = 495;
 
   localparam logic [2:0] OP_E  = 3'd0;
   localparam logic [2:0] OP_PI = 3'd1;
@@ -226,23 +236,30 @@ module upd_ctrl #(
     end
   end
 
-  // Fetch and basis runs
+  // Fetch, basis runs and detector
   logic fit_more;
+  logic window;
+  logic next_window;
 
-  assign fit_more = fit != 9'(FITS - 1);
+  assign fit_more    = fit != 9'(FITS - 1);
+  assign window      = fit >= 9'(FIRST) && fit <= 9'(LAST);
+  assign next_window = fit >= 9'(FIRST - 1) && fit <= 9'(LAST - 1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fetch <= 1'b0;
-      run   <= 1'b0;
+      fetch  <= 1'b0;
+      run    <= 1'b0;
+      detect <= 1'b0;
     end else begin
-      fetch <= (state == PROLOGUE && tick == 7'd0) || (state == FIT && tick == 7'd0 && fit_more);
-      run   <= (state == PROLOGUE && tick == 7'(PRO_RUN)) || (state == FIT && tick == 7'(T_RUN) && fit_more);
+      fetch  <= (state == PROLOGUE && tick == 7'd0) || (state == FIT && tick == 7'd0 && fit_more);
+      run    <= (state == PROLOGUE && tick == 7'(PRO_RUN)) || (state == FIT && tick == 7'(T_RUN) && fit_more);
+      detect <= state == FIT && tick == 7'(T_DETECT - 1) && window;
     end
   end
 
   always_ff @(posedge clk) begin
-    fetch_fit <= state == FIT ? fit + 9'd1 : 9'd0;
+    fetch_fit    <= state == FIT ? fit + 9'd1 : 9'd0;
+    fetch_window <= state == FIT && next_window;
   end
 
   // PI row and column counters
@@ -311,6 +328,18 @@ module upd_ctrl #(
           end
         end
       end
+    end else if (in_fit && tick >= 7'(T_ACTIVE) && tick < 7'(T_ACTIVE + STEPS)) begin
+      // Active coefficients' error: an error operation whose row 1 selects the active coefficients and the
+      // destination e_a, issued only for fits in the detector's window
+      next_op    = OP_E;
+      step       = 4'(tick - 7'(T_ACTIVE));
+      next_first = step == 4'd0;
+      for (int l = 0; l < LANES; l++) begin
+        next_row[4*l +: 4] = 4'd1;
+        next_col[4*l +: 4] = 4'(l) + 4'(LANES) * step;
+        next_valid[l]      = window && 4'(l) + 4'(LANES) * step < 4'(N);
+      end
+      next_write[0] = window && step == 4'(STEPS - 1);
     end else if (in_fit && tick >= 7'(T_G) && tick < 7'(T_G + STEPS)) begin
       next_op    = OP_G;
       step       = 4'(tick - 7'(T_G));

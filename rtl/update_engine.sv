@@ -1,5 +1,5 @@
 // Update engine: exponentially weighted RLS fit of a postdistorter from the captured feedback to the
-// transmitted samples, with an early-late correlator for the fractional feedback delay.
+// transmitted samples, with a delay detector for the fractional feedback delay.
 // The state (weights, upper triangle of P, P u, gain, error, gamma) sits in registers around two or four
 // complex MAC lanes that a fixed schedule drives, so every fit takes the same number of cycles. A valid
 // result is rounded to the coefficient format, held while an earlier commit is pending, written into the
@@ -81,7 +81,9 @@ module update_engine #(
   // Sequencer
   logic               fetch;
   logic [8:0]         fetch_fit;
+  logic               fetch_window;
   logic               run;
+  logic               detect;
   logic [2:0]         op;
   logic [LANES-1:0]   lane_valid;
   logic [LANES-1:0]   lane_write;
@@ -110,7 +112,9 @@ module update_engine #(
     .busy          (busy),
     .fetch         (fetch),
     .fetch_fit     (fetch_fit),
+    .fetch_window  (fetch_window),
     .run           (run),
+    .detect        (detect),
     .op            (op),
     .lane_valid    (lane_valid),
     .lane_write    (lane_write),
@@ -143,51 +147,69 @@ module update_engine #(
     end
   end
 
-  // Samples and basis
-  logic [36*N-1:0]    u_flat;
-  logic signed [15:0] d_re;
-  logic signed [15:0] d_im;
-  logic               corr_valid;
-  logic signed [33:0] corr_value;
-  logic               energy_valid;
-  logic [31:0]        energy_value;
-  logic [1:0]         step;
+  // Samples, basis and delay detector
+  // The detector replaced the early-late correlator after RTL freeze, for the review's finding on delay
+  // steering. It works on e_a, the error of the active coefficients latched at the start, and its step does
+  // not depend on the fit. A saturated e_a suppresses the step.
+  logic [36*N-1:0]        u_flat;
+  logic signed [15:0]     d_re;
+  logic signed [15:0]     d_im;
+  logic signed [WIDE-1:0] e_a_re;
+  logic signed [WIDE-1:0] e_a_im;
+  logic                   detect_sat;
+  logic                   detect_bad;
+  logic                   corr_valid;
+  logic signed [35:0]     corr_value;
+  logic                   energy_valid;
+  logic [31:0]            energy_value;
+  logic                   feedback_valid;
+  logic [17:0]            feedback_value;
+  logic [1:0]             step;
 
   upd_basis #(.MEM_TAPS(MEM_TAPS)) u_basis (
-    .clk         (gclk),
-    .rst         (rst),
-    .delays      (delays),
-    .fetch       (fetch),
-    .fetch_fit   (fetch_fit),
-    .rd_en       (rd_en),
-    .rd_stream   (rd_stream),
-    .rd_word     (rd_word),
-    .rd_data     (rd_data),
-    .run         (run),
-    .u_flat      (u_flat),
-    .d_re        (d_re),
-    .d_im        (d_im),
-    .corr_valid  (corr_valid),
-    .corr_value  (corr_value),
-    .energy_valid(energy_valid),
-    .energy_value(energy_value)
+    .clk           (gclk),
+    .rst           (rst),
+    .delays        (delays),
+    .fetch         (fetch),
+    .fetch_fit     (fetch_fit),
+    .fetch_window  (fetch_window),
+    .rd_en         (rd_en),
+    .rd_stream     (rd_stream),
+    .rd_word       (rd_word),
+    .rd_data       (rd_data),
+    .run           (run),
+    .u_flat        (u_flat),
+    .d_re          (d_re),
+    .d_im          (d_im),
+    .detect        (detect),
+    .e_a_re        (e_a_re),
+    .e_a_im        (e_a_im),
+    .detect_sat    (detect_sat),
+    .corr_valid    (corr_valid),
+    .corr_value    (corr_value),
+    .energy_valid  (energy_valid),
+    .energy_value  (energy_value),
+    .feedback_valid(feedback_valid),
+    .feedback_value(feedback_value)
   );
 
   upd_correlator u_corr (
-    .clk         (gclk),
-    .clear       (load),
-    .corr_valid  (corr_valid),
-    .corr_value  (corr_value),
-    .energy_valid(energy_valid),
-    .energy_value(energy_value),
-    .step        (step)
+    .clk           (gclk),
+    .clear         (load),
+    .corr_valid    (corr_valid),
+    .corr_value    (corr_value),
+    .energy_valid  (energy_valid),
+    .energy_value  (energy_value),
+    .feedback_valid(feedback_valid),
+    .feedback_value(feedback_value),
+    .step          (step)
   );
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       mu_step <= 2'b00;
     end else if (out_check) begin
-      mu_step <= step;
+      mu_step <= detect_bad ? 2'b00 : step;
     end
   end
 
@@ -212,6 +234,8 @@ module update_engine #(
   logic signed [WIDE-1:0]   p_im  [ENTRIES];
   logic signed [WIDE-1:0]   e_re;
   logic signed [WIDE-1:0]   e_im;
+  logic signed [13:0]       act_re [N];
+  logic signed [13:0]       act_im [N];
   logic signed [RES-1:0]    gamma;
   logic signed [NARROW-1:0] recip;
 
@@ -257,6 +281,8 @@ module update_engine #(
     logic signed [NARROW-1:0] u_im_row;
     logic signed [WIDE-1:0]   w_re_col;
     logic signed [WIDE-1:0]   w_im_col;
+    logic signed [13:0]       act_re_col;
+    logic signed [13:0]       act_im_col;
     logic signed [WIDE-1:0]   w_re_row;
     logic signed [WIDE-1:0]   w_im_row;
     logic signed [WIDE-1:0]   pi_re_col;
@@ -281,6 +307,8 @@ module update_engine #(
       u_im_row   = u_im[0];
       w_re_col   = w_re[0];
       w_im_col   = w_im[0];
+      act_re_col = act_re[0];
+      act_im_col = act_im[0];
       w_re_row   = w_re[0];
       w_im_row   = w_im[0];
       pi_re_col  = pi_re[0];
@@ -295,6 +323,8 @@ module update_engine #(
           u_im_col  = u_im[i];
           w_re_col  = w_re[i];
           w_im_col  = w_im[i];
+          act_re_col = act_re[i];
+          act_im_col = act_im[i];
           pi_re_col = pi_re[i];
           pi_im_col = pi_im[i];
         end
@@ -331,8 +361,9 @@ module update_engine #(
       conj_b = 1'b0;
       case (op)
         OP_E: begin
-          a_re   = w_re_col;
-          a_im   = w_im_col;
+          // Row 1 marks the active coefficients' error
+          a_re   = row[0] ? WIDE'(act_re_col) <<< 12 : w_re_col;
+          a_im   = row[0] ? WIDE'(act_im_col) <<< 12 : w_im_col;
           pre_re = WIDE'(d_re);
           pre_im = WIDE'(d_im);
         end
@@ -445,11 +476,15 @@ module update_engine #(
     end
   end
 
-  // Saturation of any written result
+  // Saturation of any written result but e_a, whose saturation only suppresses the step
+  logic active_write;
+
+  assign active_write = res_write[0] && res_op[0] == OP_E && res_row[0] == 4'd1;
+
   always_comb begin
     sat_event = 1'b0;
     for (int l = 0; l < LANES; l++) begin
-      if (res_write[l]) begin
+      if (res_write[l] && !(l == 0 && active_write)) begin
         if (res_op[l] == OP_G || (res_op[l] == OP_P && is_diagonal(int'(res_entry[l])))) begin
           sat_event = sat_event || res_sat_re[l];
         end else begin
@@ -459,11 +494,23 @@ module update_engine #(
     end
   end
 
+  always_ff @(posedge gclk) begin
+    if (load) begin
+      detect_bad <= 1'b0;
+    end else if ((active_write && (res_sat_re[0] || res_sat_im[0])) || detect_sat) begin
+      detect_bad <= 1'b1;
+    end
+  end
+
   // Start values and results
   always_ff @(posedge gclk) begin
-    if (res_write[0] && res_op[0] == OP_E) begin
+    if (res_write[0] && res_op[0] == OP_E && res_row[0] == 4'd0) begin
       e_re <= WIDE'(res_re[0]);
       e_im <= WIDE'(res_im[0]);
+    end
+    if (active_write) begin
+      e_a_re <= WIDE'(res_re[0]);
+      e_a_im <= WIDE'(res_im[0]);
     end
     if (res_write[0] && res_op[0] == OP_G) begin
       gamma <= res_re[0];
@@ -472,6 +519,13 @@ module update_engine #(
 
   for (genvar i = 0; i < N; i++) begin : g_vector
     localparam int L = i % LANES;
+
+    always_ff @(posedge gclk) begin
+      if (load) begin
+        act_re[i] <= active_coefs[28*i +: 14];
+        act_im[i] <= active_coefs[28*i + 14 +: 14];
+      end
+    end
 
     always_ff @(posedge gclk) begin
       if (load) begin
