@@ -25,8 +25,9 @@ module update_engine_tb;
   logic [1:0]              expect_step;
   logic [15:0]             expect_cycles;
   int                      expect_writes;
-  logic [43:0]             expect_corr;
-  logic [40:0]             expect_energy;
+  logic [44:0]             expect_corr;
+  logic [39:0]             expect_energy;
+  logic [26:0]             expect_feedback;
 
   initial begin
     if (!$value$plusargs("case=%s", path)) begin
@@ -150,10 +151,11 @@ module update_engine_tb;
           $display("BENCH FAIL mu_step %02b, expected %02b", mu_step, expect_step);
           errors++;
         end
-        // Correlator sums, so that an error too small to change the step is still seen
-        if (dut.u_corr.corr != expect_corr || dut.u_corr.energy != expect_energy) begin
-          $display("BENCH FAIL correlator %0d energy %0d, expected %0d and %0d", $signed(dut.u_corr.corr),
-                   dut.u_corr.energy, $signed(expect_corr), expect_energy);
+        // Detector sums, so that an error too small to change the step is still seen
+        if (dut.u_corr.corr != expect_corr || dut.u_corr.energy != expect_energy
+            || dut.u_corr.feedback != expect_feedback) begin
+          $display("BENCH FAIL detector C %0d E %0d F %0d, expected %0d, %0d and %0d", $signed(dut.u_corr.corr),
+                   dut.u_corr.energy, dut.u_corr.feedback, $signed(expect_corr), expect_energy, expect_feedback);
           errors++;
         end
       end
@@ -174,8 +176,9 @@ module update_engine_tb;
     expect_step    = vectors[CAPTURE + 3][5:4];
     expect_cycles  = vectors[CAPTURE + 3][31:16];
     expect_writes  = int'(vectors[CAPTURE + 3][39:32]);
-    expect_corr    = vectors[CAPTURE + 3][83:40];
-    expect_energy  = vectors[CAPTURE + 3][124:84];
+    expect_corr     = vectors[CAPTURE + 3][84:40];
+    expect_energy   = vectors[CAPTURE + 3][124:85];
+    expect_feedback = vectors[CAPTURE][90:64];
     // Stimulus changes on the falling edge, away from the gated clock's rising edge
     repeat (4) @(negedge clk);
     rst = 1'b0;
