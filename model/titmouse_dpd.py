@@ -25,9 +25,12 @@ UPDATE_BOUND = 45000
 CAPTURE_SAMPLES = 2048
 CAPTURE_WORDS = 512
 
-# Behavioural PA of the testbench: a quarter-sample lag, gain and mild AM/AM compression, or a linear one
+# Behavioural PA of the testbench: a lag of f/64 sample (a quarter by default), gain and mild AM/AM
+# compression, or a linear one, and a phase turn of (cos + j sin)/4096 on either
 PA_GAIN = 3900
 PA_SHIFT = 11
+PA_FRAC = 16
+TURN_ONE = 4096
 
 
 def signed(value, bits):
@@ -203,14 +206,21 @@ def packets_out(valid):
 
 # Feedback loop of the testbench
 
-def pa_sample(now, previous):
+def pa_sample(now, previous, frac=PA_FRAC):
     n_i, n_q = unpack(now)
     p_i, p_q = unpack(previous)
-    x_i = (3 * n_i + p_i + 2) >> 2
-    x_q = (3 * n_q + p_q + 2) >> 2
+    x_i = ((64 - frac) * n_i + frac * p_i + 32) >> 6
+    x_q = ((64 - frac) * n_q + frac * p_q + 32) >> 6
     power = x_i * x_i + x_q * x_q
     gain = PA_GAIN - (power >> PA_SHIFT)
     return pack(saturate((x_i * gain + 2048) >> 12), saturate((x_q * gain + 2048) >> 12))
+
+
+def turn_sample(word, turn):
+    """The PA output turned by (cos + j sin)/4096, turn = (cos, sin)."""
+    y_i, y_q = unpack(word)
+    cos, sin = turn
+    return pack(saturate((y_i * cos - y_q * sin + 2048) >> 12), saturate((y_i * sin + y_q * cos + 2048) >> 12))
 
 
 def linear_sample(now, previous, frac, gain):
@@ -222,11 +232,12 @@ def linear_sample(now, previous, frac, gain):
     return pack(saturate((x_i * gain + (1 << 17)) >> 18), saturate((x_q * gain + (1 << 17)) >> 18))
 
 
-def pa_loop(tx_valid, tx_data, delay, gaps=(), linear=None):
+def pa_loop(tx_valid, tx_data, delay, gaps=(), linear=None, frac=PA_FRAC, turn=None):
     """rf_rx_valid and rf_rx_data in each cycle: the PA applied to rf_tx delay cycles earlier.
 
     gaps lists (first cycle, length) spans in which the testbench holds rf_rx_valid low. linear is None for
-    the compressing PA (pa_sample) or (frac, gain) for the linear one (linear_sample), over whole arrays.
+    the compressing PA (pa_sample with frac) or (frac, gain) for the linear one (linear_sample), over whole
+    arrays. turn is None or (cos, sin) of a phase turn after either PA (turn_sample).
     """
     tx_valid = np.asarray(tx_valid, np.int64)
     count = len(tx_valid)
@@ -238,8 +249,8 @@ def pa_loop(tx_valid, tx_data, delay, gaps=(), linear=None):
         return value - ((value & 0x800) << 1)
 
     if linear is None:
-        x_i = (3 * part(now, 0) + part(previous, 0) + 2) >> 2
-        x_q = (3 * part(now, 12) + part(previous, 12) + 2) >> 2
+        x_i = ((64 - frac) * part(now, 0) + frac * part(previous, 0) + 32) >> 6
+        x_q = ((64 - frac) * part(now, 12) + frac * part(previous, 12) + 32) >> 6
         gain = PA_GAIN - ((x_i * x_i + x_q * x_q) >> PA_SHIFT)
         y_i = np.clip((x_i * gain + 2048) >> 12, -2048, 2047)
         y_q = np.clip((x_q * gain + 2048) >> 12, -2048, 2047)
@@ -249,6 +260,10 @@ def pa_loop(tx_valid, tx_data, delay, gaps=(), linear=None):
         x_q = (64 - frac) * part(now, 12) + frac * part(previous, 12)
         y_i = np.clip((x_i * gain + (1 << 17)) >> 18, -2048, 2047)
         y_q = np.clip((x_q * gain + (1 << 17)) >> 18, -2048, 2047)
+    if turn is not None:
+        cos, sin = turn
+        y_i, y_q = (np.clip((y_i * cos - y_q * sin + 2048) >> 12, -2048, 2047),
+                    np.clip((y_i * sin + y_q * cos + 2048) >> 12, -2048, 2047))
     out = ((y_q & 0xFFF) << 12) | (y_i & 0xFFF)
     rx_valid = np.zeros(count, np.int64)
     rx_data = np.zeros(count, np.int64)
@@ -260,11 +275,11 @@ def pa_loop(tx_valid, tx_data, delay, gaps=(), linear=None):
     return rx_valid, rx_data
 
 
-def pa_loop_scheduled(tx_valid, tx_data, settings, gaps=()):
+def pa_loop_scheduled(tx_valid, tx_data, settings, gaps=(), turn=None):
     """pa_loop with the PA changing over time.
 
-    settings lists (first cycle, delay) for the compressing PA or (first cycle, delay, frac, gain) for the
-    linear one.
+    settings lists (first cycle, delay) or (first cycle, delay, frac) for the compressing PA, or (first cycle,
+    delay, frac, gain) for the linear one.
     """
     count = len(tx_valid)
     rx_valid = np.zeros(count, np.int64)
@@ -272,8 +287,10 @@ def pa_loop_scheduled(tx_valid, tx_data, settings, gaps=()):
     bounds = [entry[0] for entry in settings[1:]] + [count]
     for entry, end in zip(settings, bounds):
         start, delay = entry[:2]
-        linear = tuple(entry[2:]) if len(entry) > 2 else None
-        part_valid, part_data = pa_loop(tx_valid[:end], tx_data[:end], delay, linear=linear)
+        linear = tuple(entry[2:]) if len(entry) > 3 else None
+        frac = entry[2] if len(entry) == 3 else PA_FRAC
+        part_valid, part_data = pa_loop(tx_valid[:end], tx_data[:end], delay, linear=linear, frac=frac,
+                                        turn=turn)
         rx_valid[start:end] = part_valid[start:end]
         rx_data[start:end] = part_data[start:end]
     for start, length in gaps:

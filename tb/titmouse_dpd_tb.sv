@@ -284,15 +284,19 @@ module titmouse_dpd_tb;
   longint span_cycles = 0;
   int     packets_done = 0;
 
-  // Feedback loop: a behavioural PA with delay, either a quarter-sample lag with mild AM/AM compression or a
-  // linear one with a delay of pa_frac/64 sample and a real gain of pa_gain/4096
+  // Feedback loop: a behavioural PA with a delay and a lag of pa_frac/64 sample, either with mild AM/AM
+  // compression or linear with a real gain of pa_gain/4096, and a phase turn of (pa_cos + j pa_sin)/4096
+  // when pa_turn is set
   localparam int PA_LINE = 2048;
   localparam int PA_GAIN = 3900;
   localparam int PA_SHIFT = 11;
   int          pa_delay = 5;
   bit          pa_linear = 1'b0;
-  int          pa_frac = 0;
+  int          pa_frac = 16;
   int          pa_gain = PA_GAIN;
+  bit          pa_turn = 1'b0;
+  int          pa_cos = 4096;
+  int          pa_sin = 0;
   logic [24:0] pa_line [PA_LINE];
   int          pa_write = 0;
   longint      fb_gap_start [MAX_FB_GAPS];
@@ -314,8 +318,9 @@ module titmouse_dpd_tb;
     longint x_q;
     longint power;
     longint gain;
-    x_i = (3 * longint'($signed(now[11:0])) + longint'($signed(previous[11:0])) + 2) >>> 2;
-    x_q = (3 * longint'($signed(now[23:12])) + longint'($signed(previous[23:12])) + 2) >>> 2;
+    x_i = ((64 - pa_frac) * longint'($signed(now[11:0])) + pa_frac * longint'($signed(previous[11:0])) + 32) >>> 6;
+    x_q = ((64 - pa_frac) * longint'($signed(now[23:12])) + pa_frac * longint'($signed(previous[23:12])) + 32)
+          >>> 6;
     power = x_i * x_i + x_q * x_q;
     gain = PA_GAIN - (power >>> PA_SHIFT);
     return {saturate12((x_q * gain + 2048) >>> 12), saturate12((x_i * gain + 2048) >>> 12)};
@@ -327,6 +332,15 @@ module titmouse_dpd_tb;
     x_i = (64 - pa_frac) * longint'($signed(now[11:0])) + pa_frac * longint'($signed(previous[11:0]));
     x_q = (64 - pa_frac) * longint'($signed(now[23:12])) + pa_frac * longint'($signed(previous[23:12]));
     return {saturate12((x_q * pa_gain + (1 << 17)) >>> 18), saturate12((x_i * pa_gain + (1 << 17)) >>> 18)};
+  endfunction
+
+  function automatic logic [23:0] turn_sample(logic [23:0] out);
+    longint y_i;
+    longint y_q;
+    y_i = longint'($signed(out[11:0]));
+    y_q = longint'($signed(out[23:12]));
+    return {saturate12((y_i * pa_sin + y_q * pa_cos + 2048) >>> 12),
+            saturate12((y_i * pa_cos - y_q * pa_sin + 2048) >>> 12)};
   endfunction
 
   function automatic bit in_fb_gap(longint c);
@@ -458,6 +472,9 @@ module titmouse_dpd_tb;
         rf_rx_data = linear_sample(old_sample[23:0], prior_sample[24] ? prior_sample[23:0] : 24'd0);
       end else begin
         rf_rx_data = pa_sample(old_sample[23:0], prior_sample[24] ? prior_sample[23:0] : 24'd0);
+      end
+      if (pa_turn) begin
+        rf_rx_data = turn_sample(rf_rx_data);
       end
     end else begin
       rf_rx_valid = 1'b0;
@@ -1113,7 +1130,8 @@ module titmouse_dpd_tb;
           pa_linear = b[0];
           pa_frac = int'(c);
           pa_gain = int'($signed(d));
-          note($sformatf("PA delay %0d + %0d/64, gain %0d/4096, linear %0b", pa_delay, pa_frac, pa_gain, pa_linear));
+          note($sformatf("PA delay %0d + %0d/64, gain %0d/4096, linear %0b, turn %0b", pa_delay, pa_frac, pa_gain,
+                         pa_linear, pa_turn));
         end
         OP_UPDATE_FIG: begin
           read_value(ADDR_UPDATE_CYCLES, data);
@@ -1186,6 +1204,9 @@ module titmouse_dpd_tb;
     pa_linear = par[6][0];
     pa_frac = int'(par[7]);
     pa_gain = par[6][0] ? int'($signed(par[8])) : PA_GAIN;
+    pa_turn = par[9][0];
+    pa_cos = par[9][0] ? int'($signed(par[10])) : 4096;
+    pa_sin = par[9][0] ? int'($signed(par[11])) : 0;
     watchdog_cycles = longint'(par[5]);
     $display("test %s: %0d packets, MEM_TAPS %0d, TX_LATENCY %0d, PA delay %0d", test_name, packets, mem_taps,
              tx_latency, pa_delay);

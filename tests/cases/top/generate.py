@@ -5,6 +5,7 @@ sym (bytes), pkt (packet table), tx (expected rf_tx_data of every packet) and ca
 """
 
 import argparse
+import math
 import pathlib
 import random
 import sys
@@ -32,9 +33,8 @@ CAP_START_LAG = 5
 # Cycles from presenting a core-side access to the cycle in which u_csr executes it
 CORE_EXECUTE_LAG = CAP_START_LAG - 1
 
-# Closed-loop walks: errors up to WALK_DEAD_ZONE steps may be left alone, and a walk ends within WALK_SETTLED
-WALK_DEAD_ZONE = 4
-WALK_SETTLED = 3
+# Closed-loop walks on the compressing PA: the delay detector's required accuracy in 1/64 sample
+WALK_ACCURACY = 16
 
 # Script operations of the bench
 OP = {"end": 0x00, "src_limit": 0x01, "wait_pkt": 0x02, "wait": 0x03, "write": 0x04, "read": 0x05,
@@ -64,7 +64,8 @@ def fb_delay_word(value):
 class Segment:
     """The chain from one core reset to the next: packets, bank events, captures and the feedback loop."""
 
-    def __init__(self, packets, mod16, cfr_level, cycles, holds=None, pa_delay=5, mem_taps=MEM_TAPS, linear=None):
+    def __init__(self, packets, mod16, cfr_level, cycles, holds=None, pa_delay=5, mem_taps=MEM_TAPS, linear=None,
+                 frac=top.PA_FRAC, turn=None):
         self.packets = packets
         self.mem_taps = mem_taps
         self.cycles = cycles
@@ -82,7 +83,8 @@ class Segment:
             offers = self._offers(accepted)
         self.chain = top.front_end(self.data, self.lasts, self.mod16, offers, cfr_level, cycles)
         self.events = {}
-        self.pa_delays = [(0, pa_delay) + (tuple(linear) if linear else ())]
+        self.pa_delays = [(0, pa_delay) + (tuple(linear) if linear else (frac,))]
+        self.turn = turn
         self.gaps = []
         self.mu_changes = [(0, 0)]
         self.tx = None
@@ -117,7 +119,7 @@ class Segment:
     def simulate(self):
         self.tx = top.transmit(self.chain, self.events, self.mem_taps)
         self.rx_valid, self.rx_data = top.pa_loop_scheduled(self.tx["valid"], self.tx["data"], self.pa_delays,
-                                                            self.gaps)
+                                                            self.gaps, self.turn)
         return self.tx
 
     def runs(self):
@@ -137,8 +139,11 @@ class Segment:
 class Run:
     """One plusargs entry: its vectors, its script and the register model that the script is checked with."""
 
-    def __init__(self, name, pa_delay=5, watchdog=400000, mem_taps=MEM_TAPS, stored=None, linear=None):
+    def __init__(self, name, pa_delay=5, watchdog=400000, mem_taps=MEM_TAPS, stored=None, linear=None,
+                 frac=top.PA_FRAC, turn=None):
         self.name = name
+        self.frac = frac
+        self.turn = turn
         # Samples of each packet kept in the vectors; the rest is checked for length only
         self.stored = stored
         self.mem_taps = mem_taps
@@ -212,9 +217,10 @@ class Run:
 
     def write_files(self):
         packets = len(self.pkt)
-        frac, gain = self.linear or (0, 0)
+        frac, gain = self.linear or (self.frac, 0)
+        turn = [1, self.turn[0] & NONE, self.turn[1] & NONE] if self.turn else [0] * 3
         par = [MAGIC, self.mem_taps, packets, self.tx_latency or 0, self.pa_delay, self.watchdog,
-               int(self.linear is not None), frac, gain & NONE] + [0] * 3
+               int(self.linear is not None), frac, gain & NONE] + turn
         par += [len(self.cap) // 1024]
         files = {
             "par": [f"{v:08x}" for v in par],
@@ -275,7 +281,7 @@ class Loop:
             state = {}
             writes, invalid, mu_step, cycles = top.run_update(tx_words, fb_words, bank, self.k, self.p0,
                                                               seg.mem_taps, state)
-            result["margin"] = abs(state["corr"]) * 2 ** 16 / max(state["energy"], 1)
+            result["margin"] = abs(state["corr"]) * 2 ** ue.DEAD_ZONE_SHIFT / max(state["energy"], 1)
             done = begin + cycles
             # A result waits while an earlier commit is pending, and is then written
             pending = seg.tx["commit_pending"]
@@ -705,8 +711,8 @@ def run_updates(rng):
     return run, results
 
 
-LINEAR_GAIN = 3900
-LOW_GAIN = 1200
+# The carry run's loop turns the phase by 0.7 rad
+TURN = (round(top.TURN_ONE * math.cos(0.7)), round(top.TURN_ONE * math.sin(0.7)))
 
 
 def true_delay(pa_delay, frac):
@@ -714,62 +720,88 @@ def true_delay(pa_delay, frac):
     return ((pa_delay + fb_align.LATENCY) << 6) + frac
 
 
+def step_at(loop, packet, offset):
+    """The model's delay step for a capture at hs(packet) + offset, without keeping the capture."""
+    seg = loop.segment
+    seg.simulate()
+    start = seg.hs(packet) + offset + CAP_START_LAG
+    outcome, _, last, tx_words, fb_words = top.capture_window(seg.tx, seg.rx_valid, seg.rx_data, seg.mu_array(),
+                                                            start, loop.fb_delay >> 6)
+    if outcome != "done":
+        return None
+    bank = seg.bank_at(last + capture.END_LATENCY + 1)
+    return top.run_update(tx_words, fb_words, bank, loop.k, loop.p0, seg.mem_taps)[2]
+
+
 def run_carry(rng):
-    """Closed-loop walks of the feedback delay across a carry and a borrow, and saturation at both ends."""
-    # Walks: (name, PA delay, PA fraction in 1/64, gain in 1/4096, starting FB_DELAY, updates)
+    """Closed-loop walks of the feedback delay across a carry and a borrow, and saturation at both ends.
+
+    The loop is the compressing PA turned by 0.7 rad. Each walk starts a little beyond the detector's
+    accuracy on the far side of the carry or borrow.
+    """
+    # Walks: (name, PA delay, PA lag in 1/64, starting FB_DELAY, updates)
     walks = [
-        ("carry", 7, 6, LINEAR_GAIN, (15 << 6) | 63, 5),
-        ("borrow", 6, 58, LINEAR_GAIN, (16 << 6) | 1, 5),
-        ("top", 1016, 0, LINEAR_GAIN, rg.DELAY_MAX, 1),
-        ("bottom", 7, 4, -LOW_GAIN, 0, 1),
+        ("carry", 7, 14, (15 << 6) | 61, 5),
+        ("borrow", 6, 48, (16 << 6) | 1, 5),
+        ("top", 1016, 16, rg.DELAY_MAX, 1),
+        ("bottom", 1016, 16, 0, 1),
     ]
     count = sum(walk[-1] for walk in walks)
     packet_cycles = 30 * 1024
     first = walks[0]
-    run = Run("carry", pa_delay=first[1], linear=first[2:4], watchdog=count * packet_cycles + 40000, stored=6000)
+    run = Run("carry", pa_delay=first[1], frac=first[2], turn=TURN, watchdog=count * packet_cycles + 40000,
+              stored=6000)
     packets = random_packets(rng, count, 28)
     seg = Segment(packets, 0, rg.CFR_LEVEL_RESET, count * packet_cycles + 12000, pa_delay=first[1],
-                  linear=first[2:4])
+                  frac=first[2], turn=TURN)
     loop = Loop(run, seg)
     run.op("src_limit", len(packets))
     results = []
     packet = 0
-    for name, pa_delay, frac, gain, start, updates in walks:
+    for name, pa_delay, frac, start, updates in walks:
         truth = true_delay(pa_delay, frac)
         if packet:
-            seg.pa_delays.append((seg.hs(packet) + 998, pa_delay, frac, gain))
+            seg.pa_delays.append((seg.hs(packet) + 998, pa_delay, frac))
             run.op("wait_pkt", packet, 1000)
-            run.op("pa_set", pa_delay, 1, frac, gain)
+            run.op("pa_set", pa_delay, 0, frac, 0)
         loop.set_fb_delay(seg.hs(packet) + 1200, start)
         run.op("wait_pkt", packet, 1200)
         run.write(rg.FB_DELAY, fb_delay_word(start))
+        # At 0 the capture pairs samples four symbols apart and the step is random, so the run takes the
+        # first capture at which the model steps down, which is what reaches the bottom's saturation.
+        offset = 2400
+        if name == "bottom":
+            while step_at(loop, packet, offset) != -1:
+                offset += 400
         trace = []
+        within = abs(start - truth) <= WALK_ACCURACY
         for _ in range(updates):
             before = loop.fb_delay - truth
-            result = loop.capture(packet, 2400, True, note=f"{name} FB_DELAY {loop.fb_delay >> 6} + "
-                                                           f"{loop.fb_delay & 63}/64, truth {truth >> 6} + {truth & 63}/64")
+            result = loop.capture(packet, offset, True, note=f"{name} FB_DELAY {loop.fb_delay >> 6} + "
+                                                             f"{loop.fb_delay & 63}/64, truth {truth >> 6} + {truth & 63}/64")
             assert result["outcome"] == "done", result["outcome"]
-            run.op("wait_pkt", packet, 2400)
+            run.op("wait_pkt", packet, offset)
             run.write(rg.CONTROL, rg.CAPTURE | rg.UPDATE)
             run.add_capture(result["tx_words"], result["fb_words"])
             script_update(run, loop, result)
             after = result["fb_delay"] - truth
             trace.append((before, result["mu_step"], round(result["margin"], 2)))
             if name in ("carry", "borrow"):
-                # Outside the dead zone every step must go towards the truth, and none may go away from it
-                bound = abs(before) - 1 if abs(before) > WALK_DEAD_ZONE else max(abs(before), WALK_SETTLED)
+                # Never more than a step beyond the start, and within the accuracy once there
+                bound = WALK_ACCURACY if within else abs(start - truth) + 1
                 if abs(after) > bound:
                     raise RuntimeError(f"carry: the {name} walk went from {before} to {after} steps of error")
+                within = within or abs(after) <= WALK_ACCURACY
                 run.op("align", truth, bound)
             results.append(result)
             packet += 1
-        print(f"  {name} walk, error before each update, the step and abs(C) 2^16 / E: {trace}")
+        print(f"  {name} walk, error before each update, the step and abs(C) 2^11 / E: {trace}")
         ends = [start >> 6, loop.fb_delay >> 6]
         if name == "carry" and not ends[1] > ends[0]:
             raise RuntimeError("carry: the walk did not carry into D")
         if name == "borrow" and not ends[1] < ends[0]:
             raise RuntimeError("carry: the walk did not borrow from D")
-        if name in ("carry", "borrow") and abs(loop.fb_delay - truth) > WALK_SETTLED:
+        if name in ("carry", "borrow") and abs(loop.fb_delay - truth) > WALK_ACCURACY:
             raise RuntimeError(f"carry: the {name} walk ended {loop.fb_delay - truth} steps from the truth")
         if name in ("top", "bottom") and not results[-1]["saturated"]:
             raise RuntimeError(f"carry: no saturation at the {name}")
