@@ -116,8 +116,9 @@ Second review
      - The Farrow filter advances the feedback by mu/64, so the alignment is
        D + mu/64 and the carry and saturation follow it.
      - ``test=carry``, which walks the alignment across a carry and a
-       borrow on a linear loop; with compression or a phase turn the
-       correlator still wanders (update engine section)
+       borrow on the compressing PA turned by 0.7 rad, and the update
+       engine's convergence check over five phases (update engine
+       section, Delay detector)
    * - R2-2
      - A second update could overwrite the staged bank while an earlier
        commit was pending, so an invalid or mixed bank could swap in.

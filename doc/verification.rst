@@ -28,11 +28,12 @@ synchronized resets have taken, since gate-level runs start registers and memori
        that many cycles after its packet's first handshake
    * - PA loop
      - ``rf_rx`` in cycle t is the PA applied to ``rf_tx`` of cycle t - L, with ``rf_rx_valid`` the delayed
-       ``rf_tx_valid``. The compressing PA lags by a quarter sample, (3 x(n) + x(n-1) + 2) >> 2, and
-       compresses with gain (3900 - (|x|^2 >> 11)) / 4096 (``pa_sample`` in the model). The linear PA delays
-       by f/64 sample and has the real gain g/4096, (g ((64 - f) x(n) + f x(n-1)) + 2^17) >> 18
-       (``linear_sample``). Both round half up and saturate, and a script line may change L, the PA, f
-       and g
+       ``rf_tx_valid``. The compressing PA lags by f/64 sample, ((64 - f) x(n) + f x(n-1) + 32) >> 6 with
+       f = 16 unless a run sets it, and compresses with gain (3900 - (|x|^2 >> 11)) / 4096 (``pa_sample`` in
+       the model). The linear PA delays by f/64 sample and has the real gain g/4096, (g ((64 - f) x(n) +
+       f x(n-1)) + 2^17) >> 18 (``linear_sample``). A run may turn either PA's output by a phase,
+       ((c + j s) y + 2048) >> 12 with c and s from the run's settings (``turn_sample``). All round half up
+       and saturate, and a script line may change L, the PA, f and g
    * - AXI4-Lite master
      - one access at a time, presented on an ``axi_clk`` edge, with a 400-cycle answer timeout
    * - transmit checker
@@ -75,7 +76,7 @@ Timing that the model relies on
      - 20,513 cycles at ``MEM_TAPS`` = 1 (one tap, three coefficients)
      - update engine schedule
    * - loop delay seen by the alignment
-     - D + MU/64 = L + 9 + f/64 for the linear PA
+     - D + MU/64 = L + 9 + f/64 for either PA
      - feedback alignment latency of 9 cycles
 
 Runs
@@ -123,15 +124,17 @@ Runs
        coefficients have swapped in, each with status, staged bank and delay step against the model.
      - DR-4
    * - ``+test=carry``
-     - Twelve updates in twelve packets with the linear PA (g = 3900). Five start at 15 + 63/64 with the
-       loop at 16 + 6/64 (L = 7, f = 6) and walk up across the carry to 16 + 4/64. Five start at 16 + 1/64
-       with the loop at 15 + 58/64 (L = 6, f = 58) and walk down across the borrow to 15 + 60/64. Each
-       capture, update, staged and active bank and ``FB_DELAY`` is checked against the model, and after
-       each update the bench checks the alignment error itself: it must shrink while it is above 4 steps
-       and stay within 3 steps once it is below. One update at 1023 + 63/64 with the loop at 1025
-       (L = 1016) and one at 0 with g = -3900, which turns the step around, saturate at both ends with
-       ``DELAY_SATURATED``.
-     - DR-4, case 1
+     - Twelve updates in twelve packets with the compressing PA turned by 0.7 rad (c = 3133, s = 2639).
+       Five start at 15 + 61/64 with the loop at 16 + 14/64 (L = 7, f = 14) and walk up across the carry.
+       Five start at 16 + 1/64 with the loop at 15 + 48/64 (L = 6, f = 48) and walk down across the borrow
+       and back and forth across it. Each capture, update, staged and active bank and ``FB_DELAY`` is
+       checked against the model, and after each update the bench checks the alignment error itself: never
+       more than one step beyond the walk's start of 17 steps, and within the required 16 steps once there.
+       One update at 1023 + 63/64 with the loop at 1025 + 16/64 (L = 1016) saturates at the top with
+       ``DELAY_SATURATED``. One at 0 with the same loop pairs samples four symbols apart, where the
+       detector steps at random, and the run takes the first capture offset at which the model steps down,
+       so that it saturates at the bottom.
+     - DR-4, case 1, the review's finding on delay steering
    * - ``+test=pending``
      - Update B finishes while the commit of update A is pending in one long packet. B's result stays out of
        the staged bank until A swaps, a commit meanwhile gets SLVERR, and the packet after the gap uses B.
@@ -168,8 +171,9 @@ Checks seen to fail
 Each kind of check was run once on a corrupted input, and the run failed with ``BENCH FAIL``: one flipped
 bit in an expected transmit sample (``workload``, packet 3 sample 7776), one in an expected capture word
 (``capture``, word 2 lane 2), one in an expected register value (``regs``, the ID read), and a loop delay
-5 steps off in the first alignment check of ``carry``, which reported an error of 11 steps against the
-6 allowed. Missing vectors stop a run with ``BENCH FAIL``. The checks added against mutants were each
+20 steps off in the first alignment check of ``carry``, which reported an error of 36 steps against the
+18 allowed. The run also failed with its phase turn switched off in the settings, at the first staged
+coefficient read. Missing vectors stop a run with ``BENCH FAIL``. The checks added against mutants were each
 run once on a copy of the RTL carrying that mutant, and each failed: the misaligned STATUS read
 (``reset_core``), the STATUS read at ``cap_done`` (``capture``), the feedback words after the reset
 (``reset_core``, word 504 of the feedback stream), and the deeply clipped and tap-delayed packets

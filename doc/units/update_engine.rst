@@ -625,6 +625,18 @@ dominate, at about 9,000 cells a lane. The plan's 14,000 cells at
 planned size has to be corrected with it. These counts predate the delay
 detector.
 
+The detector was sized by synthesizing the whole block at ``MEM_TAPS`` = 1
+with the project's flow, before and after the change. The engine grew from
+31,149 to 32,021 cells (4,368 to 4,477 um2), and the block from 66,704 to
+67,782 cells, with 150 more flops. Most of the growth is the active
+coefficients (84 flops), e_a (54), the detector's two transmit samples and
+difference (98) and F, less the correlator's four sample registers (128).
+In a static timing run of both netlists without wires, the detector's own
+paths have 128 ps or more of slack. The block's worst path, in the lane
+accumulators that the change does not touch, had 89 ps less slack after the
+change (+7 ps against +96 ps), a difference in how synthesis built those
+adders, so the next layout must confirm the lanes' timing.
+
 .. list-table::
    :header-rows: 1
 

@@ -65,9 +65,13 @@ What stays open or is weak:
   size table is corrected (section Size and the memory-tap count).
 - Hold at FF has 4.6 ps of slack, on the AXI write-data inputs. Chip-level
   timing has read hold 4 to 6 ps worse than a block alone.
-- The early-late correlator steers across a carry and a borrow on a linear
-  loop, but wanders by several 1/64 steps when the loop compresses or turns
-  the phase (update engine section of the specification).
+- The update engine's delay detector was changed after the signed-off run,
+  for the review's finding on delay steering, and the layout and sign-off
+  figures above predate it (update takes 20,513 cycles with it). It holds
+  the alignment within 16 steps of 1/64 sample on compressing loops at any
+  phase turn, but only at one memory tap, and its first steps after reset
+  are random on a loop that turns the phase (update engine section of the
+  specification).
 - Four mutants survive, each argued in the verification plan, and 162
   register bits that the RTL reads to no effect are dropped by synthesis
   (freed in the equivalence proof).
