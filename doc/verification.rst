@@ -125,15 +125,17 @@ Runs
      - DR-4
    * - ``+test=carry``
      - Twelve updates in twelve packets with the compressing PA turned by 0.7 rad (c = 3133, s = 2639).
-       Five start at 15 + 61/64 with the loop at 16 + 14/64 (L = 7, f = 14) and walk up across the carry.
-       Five start at 16 + 1/64 with the loop at 15 + 48/64 (L = 6, f = 48) and walk down across the borrow
-       and back and forth across it. Each capture, update, staged and active bank and ``FB_DELAY`` is
-       checked against the model, and after each update the bench checks the alignment error itself: never
-       more than one step beyond the walk's start of 17 steps, and within the required 16 steps once there.
-       One update at 1023 + 63/64 with the loop at 1025 + 16/64 (L = 1016) saturates at the top with
-       ``DELAY_SATURATED``. One at 0 with the same loop pairs samples four symbols apart, where the
-       detector steps at random, and the run takes the first capture offset at which the model steps down,
-       so that it saturates at the bottom.
+       Four start at 15 + 61/64 with the loop at 16 + 14/64 (L = 7, f = 14) and walk up across the carry.
+       Four start at 16 + 1/64 with the loop at 15 + 48/64 (L = 6, f = 48) and walk down across the
+       borrow. Each capture, update, staged and active bank and ``FB_DELAY`` is checked against the model,
+       and after each walk update the bench checks the alignment error itself: never more than one step
+       beyond the walk's start of 17 steps, and within the required 16 steps once there. Then the linear
+       PA with g = 0 gives feedback without energy, and the detector's gate must hold the alignment, and
+       with g = -1200 the fit leaves the coefficient range, so that update is invalid and the next one
+       must clear ``UPDATE_INVALID``. One update at 1023 + 63/64 with the loop at 1025 + 16/64
+       (L = 1016) saturates at the top with ``DELAY_SATURATED``. One at 0 with the same loop pairs
+       samples four symbols apart, where the detector steps at random, and the run takes the first
+       capture offset at which the model steps down, so that it saturates at the bottom.
      - DR-4, case 1, the review's finding on delay steering
    * - ``+test=pending``
      - Update B finishes while the commit of update A is pending in one long packet. B's result stays out of

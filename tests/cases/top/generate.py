@@ -711,6 +711,8 @@ def run_updates(rng):
     return run, results
 
 
+LOW_GAIN = 1200
+
 # The carry run's loop turns the phase by 0.7 rad
 TURN = (round(top.TURN_ONE * math.cos(0.7)), round(top.TURN_ONE * math.sin(0.7)))
 
@@ -737,14 +739,18 @@ def run_carry(rng):
     """Closed-loop walks of the feedback delay across a carry and a borrow, and saturation at both ends.
 
     The loop is the compressing PA turned by 0.7 rad. Each walk starts a little beyond the detector's
-    accuracy on the far side of the carry or borrow.
+    accuracy on the far side of the carry or borrow. Between the walks and the ends, one update has no
+    feedback, which the detector's gate must hold still, and one has a loop gain so low that the fit leaves
+    the coefficient range, which makes the update invalid.
     """
-    # Walks: (name, PA delay, PA lag in 1/64, starting FB_DELAY, updates)
+    # Updates: (name, PA delay, PA lag in 1/64, linear PA gain or None, starting FB_DELAY or None, updates)
     walks = [
-        ("carry", 7, 14, (15 << 6) | 61, 5),
-        ("borrow", 6, 48, (16 << 6) | 1, 5),
-        ("top", 1016, 16, rg.DELAY_MAX, 1),
-        ("bottom", 1016, 16, 0, 1),
+        ("carry", 7, 14, None, (15 << 6) | 61, 4),
+        ("borrow", 6, 48, None, (16 << 6) | 1, 4),
+        ("silent", 6, 48, 0, None, 1),
+        ("low", 6, 48, -LOW_GAIN, None, 1),
+        ("top", 1016, 16, None, rg.DELAY_MAX, 1),
+        ("bottom", 1016, 16, None, 0, 1),
     ]
     count = sum(walk[-1] for walk in walks)
     packet_cycles = 30 * 1024
@@ -758,15 +764,23 @@ def run_carry(rng):
     run.op("src_limit", len(packets))
     results = []
     packet = 0
-    for name, pa_delay, frac, start, updates in walks:
+    for name, pa_delay, frac, gain, start, updates in walks:
         truth = true_delay(pa_delay, frac)
         if packet:
-            seg.pa_delays.append((seg.hs(packet) + 998, pa_delay, frac))
-            run.op("wait_pkt", packet, 1000)
-            run.op("pa_set", pa_delay, 0, frac, 0)
-        loop.set_fb_delay(seg.hs(packet) + 1200, start)
-        run.op("wait_pkt", packet, 1200)
-        run.write(rg.FB_DELAY, fb_delay_word(start))
+            if gain is None:
+                seg.pa_delays.append((seg.hs(packet) + 998, pa_delay, frac))
+                run.op("wait_pkt", packet, 1000)
+                run.op("pa_set", pa_delay, 0, frac, 0)
+            else:
+                seg.pa_delays.append((seg.hs(packet) + 998, pa_delay, frac, gain))
+                run.op("wait_pkt", packet, 1000)
+                run.op("pa_set", pa_delay, 1, frac, gain)
+        if start is None:
+            start = loop.fb_delay
+        else:
+            loop.set_fb_delay(seg.hs(packet) + 1200, start)
+            run.op("wait_pkt", packet, 1200)
+            run.write(rg.FB_DELAY, fb_delay_word(start))
         # At 0 the capture pairs samples four symbols apart and the step is random, so the run takes the
         # first capture at which the model steps down, which is what reaches the bottom's saturation.
         offset = 2400
@@ -795,7 +809,7 @@ def run_carry(rng):
                 run.op("align", truth, bound)
             results.append(result)
             packet += 1
-        print(f"  {name} walk, error before each update, the step and abs(C) 2^11 / E: {trace}")
+        print(f"  {name}, error before each update, the step and abs(C) 2^11 / E: {trace}")
         ends = [start >> 6, loop.fb_delay >> 6]
         if name == "carry" and not ends[1] > ends[0]:
             raise RuntimeError("carry: the walk did not carry into D")
@@ -803,8 +817,12 @@ def run_carry(rng):
             raise RuntimeError("carry: the walk did not borrow from D")
         if name in ("carry", "borrow") and abs(loop.fb_delay - truth) > WALK_ACCURACY:
             raise RuntimeError(f"carry: the {name} walk ended {loop.fb_delay - truth} steps from the truth")
-        if name in ("top", "bottom") and not results[-1]["saturated"]:
-            raise RuntimeError(f"carry: no saturation at the {name}")
+        if name == "silent" and (results[-1]["mu_step"] != 0 or results[-1]["invalid"]):
+            raise RuntimeError("carry: the update without feedback stepped or was invalid")
+        if name == "low" and not results[-1]["invalid"]:
+            raise RuntimeError("carry: the low-gain update was valid")
+        if name in ("top", "bottom") and (not results[-1]["saturated"] or results[-1]["invalid"]):
+            raise RuntimeError(f"carry: no saturation at the {name}, or an invalid update there")
     run.op("end", len(packets))
     seg.simulate()
     run.add_segment(seg)
