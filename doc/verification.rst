@@ -184,8 +184,8 @@ run once on a copy of the RTL carrying that mutant, and each failed: the misalig
 Coverage and mutants
 --------------------
 
-The sign-off coverage and mutant checks, run at the commit that adds the feedback readback after the
-reset, gave these results.
+The sign-off coverage and mutant checks, run after the delay detector replaced the early-late
+correlator, gave these results. The mutant check fails its bar over all modules.
 
 .. list-table::
    :header-rows: 1
@@ -194,19 +194,19 @@ reset, gave these results.
      - Result
      - Bar
    * - line coverage
-     - 98.2% (1,648 of 1,679)
+     - 98.1% (1,730 of 1,764)
      - 90%
    * - branch coverage
-     - 94.9% (664 of 700)
+     - 94.3% (684 of 725)
      - 90%
    * - mutants over all modules
-     - 26 of 30 caught, 1 more proved equivalent
+     - 25 of 30 caught, 1 more proved equivalent (fail)
      - 26
    * - mutants in control logic
      - 20 of 20 caught
      - 14
 
-Four mutants survive, and we found no input that shows them at the ports.
+Five mutants survive, and we found no input that shows them at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -221,12 +221,18 @@ Four mutants survive, and we found no input that shows them at the ports.
    * - ``u_hb4``, ``load_interp`` inverted in the load of ``paired``
      - one extra center strobe right after reset, while the flush keeps every history at zero with the
        tag low
+   * - ``upd_correlator``, bit 12 of the energy sum E inverted while it holds
+     - E then toggles by 4,096 in every cycle without a product, which moves it by about a part in 10^6
+       of a capture's E. Only a capture whose abs(C) 2^11 or F 2^19 lies that close to E would step
+       differently. The unit bench, which reads C, E and F at ``done``, fails on it in every case
    * - the test enable of the transmit memory's clock gate inverted
      - the macro's clock then runs in every cycle, but the macro acts only on its chip enable
 
-The first run at one tap caught 22 of 30 over all modules and 19 of 20 in control logic. The misaligned
-STATUS read during a core reset, the STATUS read at ``cap_done``, the tap delay of 15, the deep clipping and
-the feedback readback after a reset then caught five more.
+The first run with the delay detector also left the feedback sum's valid stuck at 1 and the invalid pulse
+held past ``done`` in control logic. The carry run's update without feedback and its invalid low-gain
+update now catch both. The first run at one tap caught 22 of 30 over all modules and 19 of 20 in control
+logic. The misaligned STATUS read during a core reset, the STATUS read at ``cap_done``, the tap delay of
+15, the deep clipping and the feedback readback after a reset then caught five more.
 
 Limits
 ------

@@ -706,6 +706,10 @@ random.
      - 1, 2, 3 and 2
      - feedback delayed by +0.4 and -0.4 samples, from the coefficients of three updates without delay, tap
        delays 0, 1, 3 and 0, 4, steps +1 and -1
+   * - ``loud``
+     - 1
+     - active coefficients of -2 against feedback in phase, so that the active coefficients' error leaves
+       its format and suppresses the step
    * - ``equal``
      - 2, 3
      - equal tap delays, collinear regressors

@@ -122,6 +122,9 @@ def main():
         if mem_taps > 1:
             write_case("equal", mem_taps, tx_words, feedback(), identity, [3] * mem_taps, 9, 9)
 
+    # Active coefficients of -2 against feedback in phase: their error leaves its format, so no step
+    write_case("loud", 1, tx_words, feedback(gain=1.0, phase=0.0, cubic=0.0), [(-8192, 0)] * 3, [0], 10, 8)
+
     identity = [(IDENTITY, 0)] + [(0, 0)] * 5
     start = [(3900, -600), (200, 40), (0, 0), (-150, 90), (0, 0), (0, 0)]
     write_case("k_min", 2, tx_words, feedback(), identity, [0, 2], model.K_MIN, model.P0_MAX)
