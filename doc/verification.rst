@@ -224,7 +224,7 @@ Five mutants survive, and we found no input that shows them at the ports.
    * - ``upd_correlator``, bit 12 of the energy sum E inverted while it holds
      - E then toggles by 4,096 in every cycle without a product, which moves it by about a part in 10^6
        of a capture's E. Only a capture whose abs(C) 2^11 or F 2^19 lies that close to E would step
-       differently. The unit bench, which reads C, E and F at ``done``, fails on it in every case
+       differently. The unit bench, which reads C, E and F at ``done``, fails on it in every one-tap case
    * - the test enable of the transmit memory's clock gate inverted
      - the macro's clock then runs in every cycle, but the macro acts only on its chip enable
 
