@@ -72,9 +72,10 @@ What stays open or is weak:
   phase turn, but only at one memory tap, and its first steps after reset
   are random on a loop that turns the phase (update engine section of the
   specification).
-- Four mutants survive, each argued in the verification plan, and 162
-  register bits that the RTL reads to no effect are dropped by synthesis
-  (freed in the equivalence proof).
+- Five mutants survive, each argued in the verification plan, so with the
+  delay detector the mutant check catches 25 of 30 over all modules against
+  its bar of 26. 162 register bits that the RTL reads to no effect are
+  dropped by synthesis (freed in the equivalence proof).
 - The SRAM timing and power are estimates from a typical-only model, and the
   bump map behind the IR-drop figure is an assumption for the chip to
   confirm (integration notes).
