@@ -28,11 +28,12 @@ synchronized resets have taken, since gate-level runs start registers and memori
        that many cycles after its packet's first handshake
    * - PA loop
      - ``rf_rx`` in cycle t is the PA applied to ``rf_tx`` of cycle t - L, with ``rf_rx_valid`` the delayed
-       ``rf_tx_valid``. The compressing PA lags by a quarter sample, (3 x(n) + x(n-1) + 2) >> 2, and
-       compresses with gain (3900 - (|x|^2 >> 11)) / 4096 (``pa_sample`` in the model). The linear PA delays
-       by f/64 sample and has the real gain g/4096, (g ((64 - f) x(n) + f x(n-1)) + 2^17) >> 18
-       (``linear_sample``). Both round half up and saturate, and a script line may change L, the PA, f
-       and g
+       ``rf_tx_valid``. The compressing PA lags by f/64 sample, ((64 - f) x(n) + f x(n-1) + 32) >> 6 with
+       f = 16 unless a run sets it, and compresses with gain (3900 - (|x|^2 >> 11)) / 4096 (``pa_sample`` in
+       the model). The linear PA delays by f/64 sample and has the real gain g/4096, (g ((64 - f) x(n) +
+       f x(n-1)) + 2^17) >> 18 (``linear_sample``). A run may turn either PA's output by a phase,
+       ((c + j s) y + 2048) >> 12 with c and s from the run's settings (``turn_sample``). All round half up
+       and saturate, and a script line may change L, the PA, f and g
    * - AXI4-Lite master
      - one access at a time, presented on an ``axi_clk`` edge, with a 400-cycle answer timeout
    * - transmit checker
@@ -75,10 +76,10 @@ Timing that the model relies on
      - ``pd_data`` of cycle c with ``fb_data`` of cycle c + D
      - capture unit
    * - update
-     - 20,512 cycles at ``MEM_TAPS`` = 1 (one tap, three coefficients)
+     - 20,513 cycles at ``MEM_TAPS`` = 1 (one tap, three coefficients)
      - update engine schedule
    * - loop delay seen by the alignment
-     - D + MU/64 = L + 9 + f/64 for the linear PA
+     - D + MU/64 = L + 9 + f/64 for either PA
      - feedback alignment latency of 9 cycles
 
 Runs
@@ -134,15 +135,19 @@ Runs
        CANCEL executing as the first update starts gets SLVERR.
      - DR-4, capture cancel
    * - ``+test=carry``
-     - Twelve updates in twelve packets with the linear PA (g = 3900). Five start at 15 + 63/64 with the
-       loop at 16 + 6/64 (L = 7, f = 6) and walk up across the carry to 16 + 4/64. Five start at 16 + 1/64
-       with the loop at 15 + 58/64 (L = 6, f = 58) and walk down across the borrow to 15 + 60/64. Each
-       capture, update, staged and active bank and ``FB_DELAY`` is checked against the model, and after
-       each update the bench checks the alignment error itself: it must shrink while it is above 4 steps
-       and stay within 3 steps once it is below. One update at 1023 + 63/64 with the loop at 1025
-       (L = 1016) and one at 0 with g = -3900, which turns the step around, saturate at both ends with
-       ``DELAY_SATURATED``.
-     - DR-4, case 1
+     - Twelve updates in twelve packets with the compressing PA turned by 0.7 rad (c = 3133, s = 2639).
+       Four start at 15 + 61/64 with the loop at 16 + 14/64 (L = 7, f = 14) and walk up across the carry.
+       Four start at 16 + 1/64 with the loop at 15 + 48/64 (L = 6, f = 48) and walk down across the
+       borrow. Each capture, update, staged and active bank and ``FB_DELAY`` is checked against the model,
+       and after each walk update the bench checks the alignment error itself: never more than one step
+       beyond the walk's start of 17 steps, and within the required 16 steps once there. Then the linear
+       PA with g = 0 gives feedback without energy, and the detector's gate must hold the alignment, and
+       with g = -1200 the fit leaves the coefficient range, so that update is invalid and the next one
+       must clear ``UPDATE_INVALID``. One update at 1023 + 63/64 with the loop at 1025 + 16/64
+       (L = 1016) saturates at the top with ``DELAY_SATURATED``. One at 0 with the same loop pairs
+       samples four symbols apart, where the detector steps at random, and the run takes the first
+       capture offset at which the model steps down, so that it saturates at the bottom.
+     - DR-4, case 1, the review's finding on delay steering
    * - ``+test=pending``
      - Update B finishes while the commit of update A is pending in one long packet. B's result stays out of
        the staged bank until A swaps, a commit and a cancel meanwhile get SLVERR, and the packet after the
@@ -180,8 +185,9 @@ Checks seen to fail
 Each kind of check was run once on a corrupted input, and the run failed with ``BENCH FAIL``: one flipped
 bit in an expected transmit sample (``workload``, packet 3 sample 7776), one in an expected capture word
 (``capture``, word 2 lane 2), one in an expected register value (``regs``, the ID read), and a loop delay
-5 steps off in the first alignment check of ``carry``, which reported an error of 11 steps against the
-6 allowed. Missing vectors stop a run with ``BENCH FAIL``. The checks added against mutants were each
+20 steps off in the first alignment check of ``carry``, which reported an error of 36 steps against the
+18 allowed. The run also failed with its phase turn switched off in the settings, at the first staged
+coefficient read. Missing vectors stop a run with ``BENCH FAIL``. The checks added against mutants were each
 run once on a copy of the RTL carrying that mutant, and each failed: the misaligned STATUS read
 (``reset_core``), the STATUS read at ``cap_done`` (``capture``), the feedback words after the reset
 (``reset_core``, word 504 of the feedback stream), and the deeply clipped and tap-delayed packets
@@ -198,8 +204,8 @@ while updating (``updates``, ``pending`` and ``capture``).
 Coverage and mutants
 --------------------
 
-The sign-off coverage and mutant checks, run at the commit that adds the feedback readback after the
-reset, gave these results.
+The sign-off coverage and mutant checks, run after the delay detector replaced the early-late
+correlator, gave these results. The mutant check fails its bar over all modules.
 
 .. list-table::
    :header-rows: 1
@@ -208,19 +214,19 @@ reset, gave these results.
      - Result
      - Bar
    * - line coverage
-     - 98.2% (1,648 of 1,679)
+     - 98.1% (1,730 of 1,764)
      - 90%
    * - branch coverage
-     - 94.9% (664 of 700)
+     - 94.3% (684 of 725)
      - 90%
    * - mutants over all modules
-     - 26 of 30 caught, 1 more proved equivalent
+     - 25 of 30 caught, 1 more proved equivalent (fail)
      - 26
    * - mutants in control logic
      - 20 of 20 caught
      - 14
 
-Four mutants survive, and we found no input that shows them at the ports.
+Five mutants survive, and we found no input that shows them at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -235,23 +241,31 @@ Four mutants survive, and we found no input that shows them at the ports.
    * - ``u_hb4``, ``load_interp`` inverted in the load of ``paired``
      - one extra center strobe right after reset, while the flush keeps every history at zero with the
        tag low
+   * - ``upd_correlator``, bit 12 of the energy sum E inverted while it holds
+     - E then toggles by 4,096 in every cycle without a product, which moves it by about a part in 10^6
+       of a capture's E. Only a capture whose abs(C) 2^11 or F 2^19 lies that close to E would step
+       differently. The unit bench, which reads C, E and F at ``done``, fails on it in every one-tap case
    * - the test enable of the transmit memory's clock gate inverted
      - the macro's clock then runs in every cycle, but the macro acts only on its chip enable
 
-The first run at one tap caught 22 of 30 over all modules and 19 of 20 in control logic. The misaligned
-STATUS read during a core reset, the STATUS read at ``cap_done``, the tap delay of 15, the deep clipping and
-the feedback readback after a reset then caught five more.
+The first run with the delay detector also left the feedback sum's valid stuck at 1 and the invalid pulse
+held past ``done`` in control logic. The carry run's update without feedback and its invalid low-gain
+update now catch both. The first run at one tap caught 22 of 30 over all modules and 19 of 20 in control
+logic. The misaligned STATUS read during a core reset, the STATUS read at ``cap_done``, the tap delay of
+15, the deep clipping and the feedback readback after a reset then caught five more.
 
 Limits
 ------
 
-The alignment walks use the linear PA only. With the compressing PA, or a loop that turns the phase, the
-early-late correlator does not settle (see the update engine's section, Early-late correlator), so the
-other runs check the delay step against the model alone and not against the loop's delay. The dead zone
-depends on the capture, because C grows with the signal's change and E with its energy. In a trial walk
-with the loop at 15 + 60/64, one capture 4 steps late gave abs(C) 2^16 / E = 0.87 and no step, and the
-next one stepped, which is why the bench lets errors up to 4 steps stand rather than the 2 or 3 that the
-update engine's section gives.
+The top-level bench walks the alignment on one loop, the compressing PA with a phase turn, and only for a
+few updates near the truth. The update engine's convergence check covers the other phases, the linear
+loop, AM/PM and the long walks from reset, on the model alone (see the update engine's section, Delay
+detector). Under compression the spread from capture to capture is about 8 steps, so the bench allows the
+required accuracy of 16 steps rather than the 3 steps that a linear loop reaches. The detector's first
+steps after reset come from the identity coefficients and are random on a loop that turns the phase,
+which the bench's walk allows for. No top-level run has a PA with memory beyond the compressing PA's
+quarter-sample lag, and the unit bench amplifier's 4% echo, which moves the detector's zero by about 2
+steps, is checked against the model only.
 
 Long runs keep the first 6,000 to 48,000 samples of each packet in their vectors and check the rest of
 each packet for its length only, to keep every vector file under 1 MB. The capture start of 5 cycles is

@@ -81,12 +81,17 @@ What stays open or is weak:
 - Internal hold at FF has 9 ps of slack. Chip-level timing has read hold 4 to
   6 ps worse than a block alone, which only the port paths now allow for.
 - The RF receive inputs carry that hold padding and set the setup WNS at SS.
-- The early-late correlator steers across a carry and a borrow on a linear
-  loop, but wanders by several 1/64 steps when the loop compresses or turns
-  the phase (update engine section of the specification).
-- Four mutants survive, each argued in the verification plan, and 162
-  register bits that the RTL reads to no effect are dropped by synthesis
-  (freed in the equivalence proof).
+- The update engine's delay detector was changed after the signed-off run,
+  for the review's finding on delay steering, and the layout and sign-off
+  figures above predate it (update takes 20,513 cycles with it). It holds
+  the alignment within 16 steps of 1/64 sample on compressing loops at any
+  phase turn, but only at one memory tap, and its first steps after reset
+  are random on a loop that turns the phase (update engine section of the
+  specification).
+- Five mutants survive, each argued in the verification plan, so with the
+  delay detector the mutant check catches 25 of 30 over all modules against
+  its bar of 26. 162 register bits that the RTL reads to no effect are
+  dropped by synthesis (freed in the equivalence proof).
 - The SRAM timing and power are estimates from a typical-only model, and the
   bump map behind the IR-drop figure is an assumption for the chip to
   confirm (integration notes).
