@@ -174,17 +174,61 @@ slvt-share: $(FINAL_GDS)
 utilization: $(FINAL_GDS) scripts/utilization.py
 	python3 scripts/utilization.py $(FINAL_DEF) --lef $(CELL_LEFS) --outline $(OUTLINE_IN_USE) --start 46.0
 
-# Hand-off views: the Liberty model and SDC of each corner, each in a session of its own so that no corner
-# takes another's clock-to-output, with the LEF abstract and the netlist
-HANDOFF := $(BUILD)/handoff
+# Hand-off views in one folder: GDS, LEF abstract, netlist, the SPEF, and for each mode and corner the
+# Liberty model, the SDC as signed off and the clock arrival at the port budgets' reference register.
+# Every model and SDC is written in a session of its own, so that no corner takes another's clock-to-output.
+# The open timer extracts and writes the SDC, as sign-off does (tools page, section Hand-off views).
+HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow fast
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+RESET_PORTS := $(shell python3 -c 'import json; d = json.load(open("design.json")); \
+  print(" ".join([d["reset"]["port"]] + [r["port"] for r in d.get("more_resets", [])]))')
+
+# Run-time copies of the sequential libraries without the clock gates' condition on CLK to GCLK. With
+# scan_en held at 1 in shift mode the timer otherwise passes no clock edge through a gate, and the
+# registers behind it go untimed. Sign-off reads the libraries with the same change.
+ICG_FREE := $(HANDOFF_WORK)/liberty
+ungated = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(ICG_FREE)/$(notdir $(lib)),$(lib)))
+ICG_FREE_LIBS := $(filter $(ICG_FREE)/%,$(call ungated,$(SLOW_LIBS) $(FAST_LIBS)))
+$(ICG_FREE)/%.lib: $(LIB_DIR)/%.lib
+	mkdir -p $(dir $@)
+	grep -q 'when : "(ENA) + (!ENA \* SE)";' $<
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+corner_libs = $(call ungated,$(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS)))
+model_lib = $(HANDOFF)/titmouse_dpd_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+HANDOFF_ENV := VIEWS=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) PLATFORM_DIR=$(PLATFORM_DIR) RESET_PORTS="$(RESET_PORTS)" \
+  LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(HANDOFF)/titmouse_dpd.spef
+define handoff_step
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(HANDOFF_ENV) $(1) > $(HANDOFF_WORK)/$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(2).log; false)
+endef
+
 .PHONY: views
-views: $(HANDOFF)/titmouse_dpd_slow.lib $(HANDOFF)/titmouse_dpd_fast.lib
-$(HANDOFF)/titmouse_dpd_%.lib: $(FINAL_GDS) flow/write_handoff.tcl
+views: $(HANDOFF)/titmouse_dpd.gds $(HANDOFF)/titmouse_dpd.lef $(HANDOFF)/titmouse_dpd.v $(HANDOFF)/titmouse_dpd.spef \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call model_lib,$(mode),$(corner)) \
+    $(HANDOFF)/titmouse_dpd_$(mode)_$(corner).sdc $(HANDOFF)/titmouse_dpd_$(mode)_$(corner)_reference.tsv))
+
+$(HANDOFF)/titmouse_dpd.gds: $(FINAL_GDS)
 	mkdir -p $(HANDOFF)
-	CORNER=$* LIBS="$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))" FINAL_DB=$(RESULTS)/6_final.odb \
-	  MODE_SDC=$(FUNC_SDC) LAYOUT_SPEF=$(RESULTS)/6_final.spef VIEWS=$(HANDOFF) \
-	  $(PNR) flow/write_handoff.tcl > $(HANDOFF)/write_$*.log 2>&1 || (tail -20 $(HANDOFF)/write_$*.log; false)
-	cp $(FINAL_GDS) $(RESULTS)/6_final.spef $(HANDOFF)/
+	cp $(FINAL_GDS) $@
+	test -s $@
+$(HANDOFF)/titmouse_dpd.lef $(HANDOFF)/titmouse_dpd.v &: $(FINAL_GDS) flow/write_handoff.tcl
+	$(call handoff_step,STEP=abstract LIBS="$(SLOW_LIBS)" FINAL_DB=$(RESULTS)/6_final.odb $(PNR) flow/write_handoff.tcl,abstract)
+$(HANDOFF)/titmouse_dpd.spef: $(FINAL_GDS) flow/write_handoff.tcl
+	$(call handoff_step,STEP=parasitics LIBS="$(SLOW_LIBS)" $(OPENROAD) flow/write_handoff.tcl,parasitics)
+
+define handoff_rules
+$(call model_lib,$(1),$(2)): $(HANDOFF)/titmouse_dpd.spef constraints/$(1).sdc flow/write_handoff.tcl $(ICG_FREE_LIBS)
+	$$(call handoff_step,STEP=model MODE=$(1) CORNER=$(2) MODE_SDC=constraints/$(1).sdc LIBS="$$(call corner_libs,$(2))" \
+	  FINAL_DB=$$(RESULTS)/6_final.odb $$(PNR) flow/write_handoff.tcl,model_$(1)_$(2))
+$(HANDOFF)/titmouse_dpd_$(1)_$(2).sdc $(HANDOFF)/titmouse_dpd_$(1)_$(2)_reference.tsv &: $(HANDOFF)/titmouse_dpd.spef \
+  constraints/$(1).sdc flow/write_handoff.tcl $(ICG_FREE_LIBS)
+	$$(call handoff_step,STEP=constraints MODE=$(1) CORNER=$(2) MODE_SDC=constraints/$(1).sdc LIBS="$$(call corner_libs,$(2))" \
+	  $$(OPENROAD) flow/write_handoff.tcl,constraints_$(1)_$(2))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_rules,$(mode),$(corner)))))
 
 # The bump map is committed; make signoff writes it again from the final DEF.
 bumps: $(FINAL_GDS) scripts/bumps.py
@@ -217,4 +261,4 @@ ci:
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/orfs \
-	  $(BUILD)/equiv $(BUILD)/early $(FINAL_REPORTS) $(HANDOFF) $(OUTLINE)
+	  $(BUILD)/equiv $(BUILD)/early $(FINAL_REPORTS) $(HANDOFF) $(HANDOFF_WORK) $(OUTLINE)
