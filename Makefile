@@ -230,6 +230,59 @@ $(HANDOFF)/titmouse_dpd_$(1)_$(2).sdc $(HANDOFF)/titmouse_dpd_$(1)_$(2)_referenc
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_rules,$(mode),$(corner)))))
 
+# The views checked as the chip uses them: each mode and corner timed through the model in a small top and
+# compared port by port with the flat block, and the abstract's pins and obstructions against the GDS and
+# the netlist. Each check is also run once on a doctored input, on which it must fail.
+HANDOFF_CHECK := build/handoff_check
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+VIEW_COMPARISONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/compare_$(mode)_$(corner).txt))
+.PHONY: views-check views-timing views-abstract views-doctored
+views-check: views-timing views-abstract views-doctored
+views-timing: $(VIEW_COMPARISONS)
+
+define view_check_rules
+$(HANDOFF_CHECK)/chip_$(1)_$(2).tsv: $(call model_lib,$(1),$(2)) $(HANDOFF)/titmouse_dpd.lef $(HANDOFF)/titmouse_dpd_$(1)_$(2).sdc \
+  $(HANDOFF)/titmouse_dpd_$(1)_$(2)_reference.tsv scripts/chip_timing.tcl scripts/port_slacks.tcl $(ICG_FREE_LIBS)
+	mkdir -p $(HANDOFF_CHECK)
+	VIEWS=$(HANDOFF) MODE=$(1) CORNER=$(2) WORK=$(HANDOFF_CHECK) TECH_LEF=$(TECH_LEF) LIBS="$$(call corner_libs,$(2))" \
+	  MODEL=$$(call model_lib,$(1),$(2)) PORT_SLACKS=$$@ $$(OPENROAD) scripts/chip_timing.tcl > $(HANDOFF_CHECK)/chip_$(1)_$(2).log 2>&1 \
+	  || (rm -f $$@; tail -20 $(HANDOFF_CHECK)/chip_$(1)_$(2).log; false)
+	grep '^chip_timing' $(HANDOFF_CHECK)/chip_$(1)_$(2).log
+$(HANDOFF_CHECK)/block_$(1)_$(2).tsv: $(HANDOFF)/titmouse_dpd.spef constraints/$(1).sdc scripts/block_port_timing.tcl \
+  scripts/port_slacks.tcl $(ICG_FREE_LIBS)
+	mkdir -p $(HANDOFF_CHECK)
+	MODE=$(1) CORNER=$(2) LEFS="$(LAYOUT_LEFS)" LIBS="$$(call corner_libs,$(2))" LAYOUT_DEF=$(FINAL_DEF) \
+	  LAYOUT_SPEF=$(HANDOFF)/titmouse_dpd.spef MODE_SDC=constraints/$(1).sdc PORT_SLACKS=$$@ \
+	  $$(OPENROAD) scripts/block_port_timing.tcl > $(HANDOFF_CHECK)/block_$(1)_$(2).log 2>&1 \
+	  || (rm -f $$@; tail -20 $(HANDOFF_CHECK)/block_$(1)_$(2).log; false)
+	grep '^block_port_timing' $(HANDOFF_CHECK)/block_$(1)_$(2).log
+$(HANDOFF_CHECK)/compare_$(1)_$(2).txt: $(HANDOFF_CHECK)/block_$(1)_$(2).tsv $(HANDOFF_CHECK)/chip_$(1)_$(2).tsv \
+  scripts/compare_port_slacks.py
+	python3 scripts/compare_port_slacks.py $(HANDOFF_CHECK)/block_$(1)_$(2).tsv $(HANDOFF_CHECK)/chip_$(1)_$(2).tsv \
+	  --label "$(1) $(2)" > $$@.new; status=$$$$?; grep '^compare_port_slacks' $$@.new; mv $$@.new $$@; exit $$$$status
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view_check_rules,$(mode),$(corner)))))
+
+ABSTRACT_INPUTS := $(HANDOFF)/titmouse_dpd.lef $(HANDOFF)/titmouse_dpd.gds $(HANDOFF)/titmouse_dpd.v
+views-abstract: $(ABSTRACT_INPUTS) scripts/check_abstract.py
+	python3 scripts/check_abstract.py $(HANDOFF)/titmouse_dpd.lef --gds $(HANDOFF)/titmouse_dpd.gds \
+	  --netlist $(HANDOFF)/titmouse_dpd.v --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --tech-lef $(TECH_LEF)
+
+# Doctored copies: a pin moved to another layer, a pin renamed, M3 left out of the obstructions, and a
+# model slack list one port of which reads 1 ps better than the block. Both checks must fail on them.
+views-doctored: $(ABSTRACT_INPUTS) $(HANDOFF_CHECK)/block_func_fast.tsv scripts/check_abstract.py scripts/compare_port_slacks.py
+	mkdir -p $(HANDOFF_CHECK)/doctored
+	sed -e '/^  PIN sym_valid/,/^  END sym_valid/s/LAYER M[0-9] ;/LAYER M2 ;/' -e 's/^  PIN irq$$/  PIN irq_n/' \
+	  -e 's/^  END irq$$/  END irq_n/' -e '/^  OBS/,/^  END/{/LAYER M3 ;/,+1d}' \
+	  $(HANDOFF)/titmouse_dpd.lef > $(HANDOFF_CHECK)/doctored/titmouse_dpd.lef
+	! python3 scripts/check_abstract.py $(HANDOFF_CHECK)/doctored/titmouse_dpd.lef --gds $(HANDOFF)/titmouse_dpd.gds \
+	  --netlist $(HANDOFF)/titmouse_dpd.v --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --tech-lef $(TECH_LEF)
+	awk -F'\t' 'BEGIN { OFS = FS } $$1 == "s_axi_wdata[13]" { $$4 = sprintf("%.2f", $$4 + 1) } { print }' \
+	  $(HANDOFF_CHECK)/block_func_fast.tsv > $(HANDOFF_CHECK)/doctored/model_func_fast.tsv
+	python3 scripts/compare_port_slacks.py $(HANDOFF_CHECK)/block_func_fast.tsv $(HANDOFF_CHECK)/doctored/model_func_fast.tsv \
+	  --label doctored > $(HANDOFF_CHECK)/doctored/compare.txt; status=$$?; \
+	  grep '^compare_port_slacks' $(HANDOFF_CHECK)/doctored/compare.txt; test $$status -ne 0
+
 # The bump map is committed; make signoff writes it again from the final DEF.
 bumps: $(FINAL_GDS) scripts/bumps.py
 	python3 scripts/bumps.py $(FINAL_DEF) -o signoff/bumps.toml
@@ -251,6 +304,7 @@ signoff:
 	$(MAKE) -k layout-checks || status=1; \
 	$(MAKE) fourstate fourstate-stitched || status=1; \
 	$(MAKE) scan-shift || status=1; \
+	$(MAKE) -k views-check || status=1; \
 	exit $$status
 
 # CI: the bench, synthesis, the flow through global placement and its checks
@@ -261,4 +315,4 @@ ci:
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/orfs \
-	  $(BUILD)/equiv $(BUILD)/early $(FINAL_REPORTS) $(HANDOFF) $(HANDOFF_WORK) $(OUTLINE)
+	  $(BUILD)/equiv $(BUILD)/early $(FINAL_REPORTS) $(HANDOFF) $(HANDOFF_WORK) $(HANDOFF_CHECK) $(OUTLINE)
