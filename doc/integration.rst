@@ -2,10 +2,34 @@ Integration notes
 =================
 
 These notes are for the chip integration of ``titmouse_dpd``. The block is
-delivered as a hard macro with a GDS, a LEF abstract, a gate-level netlist,
-SS and FF Liberty timing models, the SPEF of the routed block and the SDC of
-each mode that the models were written with. ``make views`` rebuilds every
-one of them from this repository.
+delivered as a hard macro, and ``make views`` rebuilds all of its views from
+this repository into ``build/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - layout
+     - ``titmouse_dpd.gds``
+   * - abstract
+     - ``titmouse_dpd.lef``
+   * - gate-level netlist
+     - ``titmouse_dpd.v``
+   * - parasitics of the routed block
+     - ``titmouse_dpd.spef``
+   * - timing models, functional mode
+     - ``titmouse_dpd_slow.lib`` (SS), ``titmouse_dpd_fast.lib`` (FF)
+   * - timing models, scan shift mode
+     - ``titmouse_dpd_shift_slow.lib``, ``titmouse_dpd_shift_fast.lib``
+   * - constraints of each mode and corner, as signed off
+     - ``titmouse_dpd_func_slow.sdc`` and so on
+   * - reference register of the port budgets
+     - ``titmouse_dpd_func_slow_reference.tsv`` and so on
+
+The kit has a single set of extraction rules, so one SPEF serves both
+corners. ``make views-check`` times the views as described under Timing
+models and checks the abstract against the GDS and the netlist.
 
 Clocks
 ------
@@ -21,7 +45,8 @@ between the ``core_clk`` and ``axi_clk`` pins within 20 ps at SS and at FF.
 This is a checked chip-level constraint: the top-level timing must report the
 difference of the two pin arrivals, because the block's timing models
 describe only the ports and cannot show a register-to-register miss inside the
-block.
+block. No port path crosses between the two clocks either, so the skew shows
+on no arc of the models.
 
 Inside the block the ``axi_clk`` tree is balanced to the ``core_clk`` tree's
 insertion delay within 25 ps at SS.
@@ -70,6 +95,42 @@ inside the block, and are met at SS with 5% OCV.
 
 Every input is characterized with a ``BUFx4_ASAP7_75t_L`` driver and every
 output with a 10 fF load.
+
+Timing models
+-------------
+
+Load each model in a session or scene of its own, the SS model with the SS
+libraries and the FF model with the FF ones. The functional models are the
+main ones. The shift models time the scan ports at the 100 MHz shift clock,
+with ``scan_en`` high and both resets held inactive.
+
+The models' setup and hold checks already carry the block's 5% on-chip
+variation. Their clock-to-output arcs do not, so the chip applies the same
+early and late derates to the block's instance as to its own cells. The
+hand-off SDC's global ``set_timing_derate`` lines do exactly that.
+
+The port budgets above count from a register inside the block, which the
+hand-off SDC names with ``-reference_pin``. The chip sees only the clock pin,
+so it moves each port delay by that register's arrival, which the
+``_reference.tsv`` file of the mode and corner gives. A maximum delay takes
+the late arrival and a minimum delay the early one, for inputs and outputs
+alike. An input delay is increased by the arrival and an output delay
+decreased by it. For example, at SS in functional mode ``core_clk`` reaches
+its reference register at 239.6 ps early and 284.8 ps late, so the
+``rf_rx_data`` inputs arrive at most 635 + 284.8 ps and at least 239.6 ps
+after the edge at the ``core_clk`` pin. ``scripts/chip_timing.tcl`` applies
+the SDC this way.
+
+The reset pins' arcs hold the delay from the pin to the first synchronizer
+flop plus its setup, with no clock latency. They must be timed against the
+SDC's maximum delay of 488 ps from the pin, which ignores clock latency, and
+not as a synchronous setup check.
+
+On the signed-off layout the models read no port more than 0.12 ps better
+than the block's own timing. They read most ports 0 to 3 ps worse,
+``s_axi_rready`` hold up to 16 ps worse and ``sym_valid`` setup up to 8 ps
+worse. The run record "Hand-off views, checked as the chip uses them" gives
+the measured differences and their causes.
 
 Power
 -----

@@ -63,8 +63,11 @@ What stays open or is weak:
   70,199 placed at one memory tap, 86,601 at two. One tap was chosen as the
   count nearest 52,000 with the update bound met, and the specification's
   size table is corrected (section Size and the memory-tap count).
-- Hold at FF has 4.6 ps of slack, on the AXI write-data inputs. Chip-level
-  timing has read hold 4 to 6 ps worse than a block alone.
+- Hold at FF has 4.6 ps of slack, on the AXI write-data inputs. Through the
+  hand-off models the chip reads it as 2.5 ps, and no port better than the
+  block. The models rest on the place-and-route tool's delay calculation,
+  which differs from sign-off's by up to 15 ps on single cells, so
+  `make views-check` must be run on every new layout.
 - The early-late correlator steers across a carry and a borrow on a linear
   loop, but wanders by several 1/64 steps when the loop compresses or turns
   the phase (update engine section of the specification).
@@ -96,7 +99,10 @@ RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check
 whole sign-off command and the project's own checks (four-state reset
 simulation, scan shift through every chain, SLVT share, utilization,
 global-route overflow, port-register skew, and the predistorter's slack and
-wirelength apart from the rest). `make views` writes the hand-off views.
+wirelength apart from the rest). `make views` writes the hand-off views into
+`build/handoff`, and `make views-check` (also part of `make signoff`) times
+them in a small chip-level top against the block's own timing, port by port,
+and checks the abstract against the GDS and the netlist.
 
 The project needs these installed tools:
 
@@ -116,7 +122,7 @@ The project needs these installed tools:
 | `tb/`, `tests/` | top-level testbench, unit benches, generated vectors in `tests/cases/`, four-state and scan checks |
 | `constraints/` | SDC of the `func` and `shift` modes and of the flow |
 | `flow/` | layout settings and hooks: floorplan, macros, pins, power grid, scan, clock tree, routing |
-| `scripts/` | outline, floorplan check, reports, bump map |
+| `scripts/` | outline, floorplan check, reports, bump map, checks of the hand-off views |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, integration notes, design review, verification plan |
