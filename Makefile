@@ -174,17 +174,114 @@ slvt-share: $(FINAL_GDS)
 utilization: $(FINAL_GDS) scripts/utilization.py
 	python3 scripts/utilization.py $(FINAL_DEF) --lef $(CELL_LEFS) --outline $(OUTLINE_IN_USE) --start 46.0
 
-# Hand-off views: the Liberty model and SDC of each corner, each in a session of its own so that no corner
-# takes another's clock-to-output, with the LEF abstract and the netlist
-HANDOFF := $(BUILD)/handoff
+# Hand-off views in one folder: GDS, LEF abstract, netlist, the SPEF, and for each mode and corner the
+# Liberty model, the SDC as signed off and the clock arrival at the port budgets' reference register.
+# Every model and SDC is written in a session of its own, so that no corner takes another's clock-to-output.
+# The open timer extracts and writes the SDC, as sign-off does (tools page, section Hand-off views).
+HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow fast
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+RESET_PORTS := $(shell python3 -c 'import json; d = json.load(open("design.json")); \
+  print(" ".join([d["reset"]["port"]] + [r["port"] for r in d.get("more_resets", [])]))')
+
+# Run-time copies of the sequential libraries without the clock gates' condition on CLK to GCLK. With
+# scan_en held at 1 in shift mode the timer otherwise passes no clock edge through a gate, and the
+# registers behind it go untimed. Sign-off reads the libraries with the same change.
+ICG_FREE := $(HANDOFF_WORK)/liberty
+ungated = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(ICG_FREE)/$(notdir $(lib)),$(lib)))
+ICG_FREE_LIBS := $(filter $(ICG_FREE)/%,$(call ungated,$(SLOW_LIBS) $(FAST_LIBS)))
+$(ICG_FREE)/%.lib: $(LIB_DIR)/%.lib
+	mkdir -p $(dir $@)
+	grep -q 'when : "(ENA) + (!ENA \* SE)";' $<
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+corner_libs = $(call ungated,$(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS)))
+model_lib = $(HANDOFF)/titmouse_dpd_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+HANDOFF_ENV := VIEWS=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) PLATFORM_DIR=$(PLATFORM_DIR) RESET_PORTS="$(RESET_PORTS)" \
+  LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(HANDOFF)/titmouse_dpd.spef
+define handoff_step
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(HANDOFF_ENV) $(1) > $(HANDOFF_WORK)/$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(2).log; false)
+endef
+
 .PHONY: views
-views: $(HANDOFF)/titmouse_dpd_slow.lib $(HANDOFF)/titmouse_dpd_fast.lib
-$(HANDOFF)/titmouse_dpd_%.lib: $(FINAL_GDS) flow/write_handoff.tcl
+views: $(HANDOFF)/titmouse_dpd.gds $(HANDOFF)/titmouse_dpd.lef $(HANDOFF)/titmouse_dpd.v $(HANDOFF)/titmouse_dpd.spef \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call model_lib,$(mode),$(corner)) \
+    $(HANDOFF)/titmouse_dpd_$(mode)_$(corner).sdc $(HANDOFF)/titmouse_dpd_$(mode)_$(corner)_reference.tsv))
+
+$(HANDOFF)/titmouse_dpd.gds: $(FINAL_GDS)
 	mkdir -p $(HANDOFF)
-	CORNER=$* LIBS="$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))" FINAL_DB=$(RESULTS)/6_final.odb \
-	  MODE_SDC=$(FUNC_SDC) LAYOUT_SPEF=$(RESULTS)/6_final.spef VIEWS=$(HANDOFF) \
-	  $(PNR) flow/write_handoff.tcl > $(HANDOFF)/write_$*.log 2>&1 || (tail -20 $(HANDOFF)/write_$*.log; false)
-	cp $(FINAL_GDS) $(RESULTS)/6_final.spef $(HANDOFF)/
+	cp $(FINAL_GDS) $@
+	test -s $@
+$(HANDOFF)/titmouse_dpd.lef $(HANDOFF)/titmouse_dpd.v &: $(FINAL_GDS) flow/write_handoff.tcl
+	$(call handoff_step,STEP=abstract LIBS="$(SLOW_LIBS)" FINAL_DB=$(RESULTS)/6_final.odb $(PNR) flow/write_handoff.tcl,abstract)
+$(HANDOFF)/titmouse_dpd.spef: $(FINAL_GDS) flow/write_handoff.tcl
+	$(call handoff_step,STEP=parasitics LIBS="$(SLOW_LIBS)" $(OPENROAD) flow/write_handoff.tcl,parasitics)
+
+define handoff_rules
+$(call model_lib,$(1),$(2)): $(HANDOFF)/titmouse_dpd.spef constraints/$(1).sdc flow/write_handoff.tcl $(ICG_FREE_LIBS)
+	$$(call handoff_step,STEP=model MODE=$(1) CORNER=$(2) MODE_SDC=constraints/$(1).sdc LIBS="$$(call corner_libs,$(2))" \
+	  FINAL_DB=$$(RESULTS)/6_final.odb $$(PNR) flow/write_handoff.tcl,model_$(1)_$(2))
+$(HANDOFF)/titmouse_dpd_$(1)_$(2).sdc $(HANDOFF)/titmouse_dpd_$(1)_$(2)_reference.tsv &: $(HANDOFF)/titmouse_dpd.spef \
+  constraints/$(1).sdc flow/write_handoff.tcl $(ICG_FREE_LIBS)
+	$$(call handoff_step,STEP=constraints MODE=$(1) CORNER=$(2) MODE_SDC=constraints/$(1).sdc LIBS="$$(call corner_libs,$(2))" \
+	  $$(OPENROAD) flow/write_handoff.tcl,constraints_$(1)_$(2))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_rules,$(mode),$(corner)))))
+
+# The views checked as the chip uses them: each mode and corner timed through the model in a small top and
+# compared port by port with the flat block, and the abstract's pins and obstructions against the GDS and
+# the netlist. Each check is also run once on a doctored input, on which it must fail.
+HANDOFF_CHECK := build/handoff_check
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+VIEW_COMPARISONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/compare_$(mode)_$(corner).txt))
+.PHONY: views-check views-timing views-abstract views-doctored
+views-check: views-timing views-abstract views-doctored
+views-timing: $(VIEW_COMPARISONS)
+
+define view_check_rules
+$(HANDOFF_CHECK)/chip_$(1)_$(2).tsv: $(call model_lib,$(1),$(2)) $(HANDOFF)/titmouse_dpd.lef $(HANDOFF)/titmouse_dpd_$(1)_$(2).sdc \
+  $(HANDOFF)/titmouse_dpd_$(1)_$(2)_reference.tsv scripts/chip_timing.tcl scripts/port_slacks.tcl $(ICG_FREE_LIBS)
+	mkdir -p $(HANDOFF_CHECK)
+	VIEWS=$(HANDOFF) MODE=$(1) CORNER=$(2) WORK=$(HANDOFF_CHECK) TECH_LEF=$(TECH_LEF) LIBS="$$(call corner_libs,$(2))" \
+	  MODEL=$$(call model_lib,$(1),$(2)) PORT_SLACKS=$$@ $$(OPENROAD) scripts/chip_timing.tcl > $(HANDOFF_CHECK)/chip_$(1)_$(2).log 2>&1 \
+	  || (rm -f $$@; tail -20 $(HANDOFF_CHECK)/chip_$(1)_$(2).log; false)
+	grep '^chip_timing' $(HANDOFF_CHECK)/chip_$(1)_$(2).log
+$(HANDOFF_CHECK)/block_$(1)_$(2).tsv: $(HANDOFF)/titmouse_dpd.spef constraints/$(1).sdc scripts/block_port_timing.tcl \
+  scripts/port_slacks.tcl $(ICG_FREE_LIBS)
+	mkdir -p $(HANDOFF_CHECK)
+	MODE=$(1) CORNER=$(2) LEFS="$(LAYOUT_LEFS)" LIBS="$$(call corner_libs,$(2))" LAYOUT_DEF=$(FINAL_DEF) \
+	  LAYOUT_SPEF=$(HANDOFF)/titmouse_dpd.spef MODE_SDC=constraints/$(1).sdc PORT_SLACKS=$$@ \
+	  $$(OPENROAD) scripts/block_port_timing.tcl > $(HANDOFF_CHECK)/block_$(1)_$(2).log 2>&1 \
+	  || (rm -f $$@; tail -20 $(HANDOFF_CHECK)/block_$(1)_$(2).log; false)
+	grep '^block_port_timing' $(HANDOFF_CHECK)/block_$(1)_$(2).log
+$(HANDOFF_CHECK)/compare_$(1)_$(2).txt: $(HANDOFF_CHECK)/block_$(1)_$(2).tsv $(HANDOFF_CHECK)/chip_$(1)_$(2).tsv \
+  scripts/compare_port_slacks.py
+	python3 scripts/compare_port_slacks.py $(HANDOFF_CHECK)/block_$(1)_$(2).tsv $(HANDOFF_CHECK)/chip_$(1)_$(2).tsv \
+	  --label "$(1) $(2)" > $$@.new; status=$$$$?; grep '^compare_port_slacks' $$@.new; mv $$@.new $$@; exit $$$$status
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view_check_rules,$(mode),$(corner)))))
+
+ABSTRACT_INPUTS := $(HANDOFF)/titmouse_dpd.lef $(HANDOFF)/titmouse_dpd.gds $(HANDOFF)/titmouse_dpd.v
+views-abstract: $(ABSTRACT_INPUTS) scripts/check_abstract.py
+	python3 scripts/check_abstract.py $(HANDOFF)/titmouse_dpd.lef --gds $(HANDOFF)/titmouse_dpd.gds \
+	  --netlist $(HANDOFF)/titmouse_dpd.v --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --tech-lef $(TECH_LEF)
+
+# Doctored copies: a pin moved to another layer, a pin renamed, M3 left out of the obstructions, and a
+# model slack list one port of which reads 1 ps better than the block. Both checks must fail on them.
+views-doctored: $(ABSTRACT_INPUTS) $(HANDOFF_CHECK)/block_func_fast.tsv scripts/check_abstract.py scripts/compare_port_slacks.py
+	mkdir -p $(HANDOFF_CHECK)/doctored
+	sed -e '/^  PIN sym_valid/,/^  END sym_valid/s/LAYER M[0-9] ;/LAYER M2 ;/' -e 's/^  PIN irq$$/  PIN irq_n/' \
+	  -e 's/^  END irq$$/  END irq_n/' -e '/^  OBS/,/^  END/{/LAYER M3 ;/,+1d}' \
+	  $(HANDOFF)/titmouse_dpd.lef > $(HANDOFF_CHECK)/doctored/titmouse_dpd.lef
+	! python3 scripts/check_abstract.py $(HANDOFF_CHECK)/doctored/titmouse_dpd.lef --gds $(HANDOFF)/titmouse_dpd.gds \
+	  --netlist $(HANDOFF)/titmouse_dpd.v --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --tech-lef $(TECH_LEF)
+	awk -F'\t' 'BEGIN { OFS = FS } $$1 == "s_axi_wdata[13]" { $$4 = sprintf("%.2f", $$4 + 1) } { print }' \
+	  $(HANDOFF_CHECK)/block_func_fast.tsv > $(HANDOFF_CHECK)/doctored/model_func_fast.tsv
+	python3 scripts/compare_port_slacks.py $(HANDOFF_CHECK)/block_func_fast.tsv $(HANDOFF_CHECK)/doctored/model_func_fast.tsv \
+	  --label doctored > $(HANDOFF_CHECK)/doctored/compare.txt; status=$$?; \
+	  grep '^compare_port_slacks' $(HANDOFF_CHECK)/doctored/compare.txt; test $$status -ne 0
 
 # The bump map is committed; make signoff writes it again from the final DEF.
 bumps: $(FINAL_GDS) scripts/bumps.py
@@ -207,6 +304,7 @@ signoff:
 	$(MAKE) -k layout-checks || status=1; \
 	$(MAKE) fourstate fourstate-stitched || status=1; \
 	$(MAKE) scan-shift || status=1; \
+	$(MAKE) -k views-check || status=1; \
 	exit $$status
 
 # CI: the bench, synthesis, the flow through global placement and its checks
@@ -217,4 +315,4 @@ ci:
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/orfs \
-	  $(BUILD)/equiv $(BUILD)/early $(FINAL_REPORTS) $(HANDOFF) $(OUTLINE)
+	  $(BUILD)/equiv $(BUILD)/early $(FINAL_REPORTS) $(HANDOFF) $(HANDOFF_WORK) $(HANDOFF_CHECK) $(OUTLINE)

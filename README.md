@@ -92,6 +92,10 @@ What stays open or is weak:
   delay detector the mutant check catches 25 of 30 over all modules against
   its bar of 26. 162 register bits that the RTL reads to no effect are
   dropped by synthesis (freed in the equivalence proof).
+- Through the hand-off models the chip reads no port better than the block
+  (run record handoff_views). The models rest on the place-and-route tool's
+  delay calculation, which differs from sign-off's by up to 15 ps on single
+  cells, so `make views-check` must be run on every new layout.
 - The SRAM timing and power are estimates from a typical-only model, and the
   bump map behind the IR-drop figure is an assumption for the chip to
   confirm (integration notes).
@@ -117,7 +121,10 @@ RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check
 whole sign-off command and the project's own checks (four-state reset
 simulation, scan shift through every chain, SLVT share, utilization,
 global-route overflow, port-register skew, and the predistorter's slack and
-wirelength apart from the rest). `make views` writes the hand-off views.
+wirelength apart from the rest). `make views` writes the hand-off views into
+`build/handoff`, and `make views-check` (also part of `make signoff`) times
+them in a small chip-level top against the block's own timing, port by port,
+and checks the abstract against the GDS and the netlist.
 
 The project needs these installed tools:
 
@@ -137,7 +144,7 @@ The project needs these installed tools:
 | `tb/`, `tests/` | top-level testbench, unit benches, generated vectors in `tests/cases/`, four-state and scan checks |
 | `constraints/` | SDC of the `func` and `shift` modes and of the flow |
 | `flow/` | layout settings and hooks: floorplan, macros, pins, power grid, scan, clock tree, routing |
-| `scripts/` | outline, floorplan check, reports, bump map |
+| `scripts/` | outline, floorplan check, reports, bump map, checks of the hand-off views |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, integration notes, design review, verification plan |
