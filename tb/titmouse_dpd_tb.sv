@@ -498,6 +498,30 @@ module titmouse_dpd_tb;
     end
   end
 
+  // East edge after a core reset. Nothing moves the chain behind hb4 until hb4 sends its first sample after the
+  // reset, in cycle HB4_FIRST_OUT of the model's front-end timing, so rf_tx_data must hold from the release until
+  // then. The histories carry no reset, so the held value itself is not checked.
+  localparam int HB4_FIRST_OUT = 99;
+
+  logic [23:0] held_tx_data;
+  bit          holding = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (judge && core_rst_n && core_rise > core_fall && cycle > core_rise &&
+        cycle < core_rise + SYNC_STAGES + HB4_FIRST_OUT) begin
+      if (!holding) begin
+        held_tx_data = rf_tx_data;
+        holding = 1'b1;
+      end else if (rf_tx_data !== held_tx_data) begin
+        fail($sformatf("rf_tx_data moved from %06h to %06h %0d cycles after core_rst_n rose, before hb4's first sample",
+                       held_tx_data, rf_tx_data, cycle - core_rise));
+        held_tx_data = rf_tx_data;
+      end
+    end else begin
+      holding = 1'b0;
+    end
+  end
+
   // AXI4-Lite master. Every task returns at a falling edge in an even cycle, the last one before an axi edge.
   longint axi_timeout = 400;
   longint last_access_cycles = 0;
