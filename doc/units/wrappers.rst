@@ -157,4 +157,6 @@ register on the gated clock takes the value from before the shared edge, that
 an enable raised while the clock is high makes no gated edge, and that the
 SRAM wrapper replaces words, returns the old word on a write, holds ``rdata``,
 makes no access in scan shift or in reset, and keeps its contents through
-both.
+both. It also counts the edges on the macro's clock pin, which must be none
+over four idle cycles and exactly one for an access. The top-level bench
+cannot see that pin, so this is the only check of the gate's test enable.

@@ -153,6 +153,21 @@ module tb_wrappers;
     .rdata  (ram_rdata)
   );
 
+  // Macro clock edges
+  int macro_edges = 0;
+
+  always @(posedge u_ram.u_macro.clk) begin
+    macro_edges++;
+  end
+
+  task automatic expect_macro_edges(input string what, input int since, input int want);
+    checks++;
+    if (macro_edges - since != (checks == flip ? want + 1 : want)) begin
+      errors++;
+      $display("%t: %0d macro clock edges %s, expected %0d", $realtime, macro_edges - since, what, want);
+    end
+  endtask
+
   // One access in the cycle after the call; rdata is checked in the cycle after that
   task automatic access(input logic we, input logic [7:0] addr, input logic [127:0] data);
     @(negedge clk);
@@ -171,6 +186,8 @@ module tb_wrappers;
   localparam logic [127:0] PATTERN_B = 128'h8000_0001_7fff_fffe_0000_ffff_3333_cccc;
 
   initial begin
+    int edges_before;
+
     // Reset synchronizer at several points of the cycle
     repeat (3) @(posedge clk);
     reset_pulse(0.1, 3);
@@ -194,13 +211,18 @@ module tb_wrappers;
     access(1'b0, 8'd200, '0);
     expect_word("rdata of the second word", ram_rdata, PATTERN_A);
 
-    // rdata holds while ce is low
+    // rdata holds while ce is low, and the macro clock stands still
+    edges_before = macro_edges;
     repeat (4) @(negedge clk);
     expect_word("rdata held", ram_rdata, PATTERN_A);
+    expect_macro_edges("over four idle cycles", edges_before, 0);
 
-    // A read in the cycle of a write returns the old word
+    // A read in the cycle of a write returns the old word, and the access takes one macro clock edge
+    edges_before = macro_edges;
     access(1'b1, 8'd200, PATTERN_B);
     expect_word("rdata of a write", ram_rdata, PATTERN_A);
+    @(negedge clk);
+    expect_macro_edges("for one access", edges_before, 1);
 
     // Scan shift runs the macro clock with ce_in held low, so the contents stay
     @(negedge clk);
