@@ -209,9 +209,28 @@ signoff:
 	$(MAKE) scan-shift || status=1; \
 	exit $$status
 
-# CI: the bench, synthesis, the flow through global placement and its checks
+# Unit benches, each building into its own folder under build/unit. Every bench runs, and the target fails
+# if any of them failed. A bench's builds run side by side on one thread each.
+UNIT_BENCHES := $(patsubst tests/unit/%/Makefile,%,$(wildcard tests/unit/*/Makefile))
+UNIT_JOBS := 3
+.PHONY: unit
+unit:
+	@status=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  started=$$(date +%s); \
+	  if $(MAKE) --no-print-directory -j $(UNIT_JOBS) -C tests/unit/$$bench test JOBS=1 \
+	      BUILD=$(CURDIR)/build/unit/$$bench; then \
+	    echo "unit: $$bench passed in $$(( $$(date +%s) - started )) s"; \
+	  else \
+	    echo "unit: $$bench FAILED"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# CI: the bench, the unit benches, synthesis, the flow through global placement and its checks
 ci:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
+	$(MAKE) unit
 	$(MAKE) synth place
 	$(MAKE) checks equiv-place early
 

@@ -1,10 +1,11 @@
-# Front-end unit benches under Verilator: make (all), make mapper, make rrc, make hb1 .. hb4, make chain
+# Front-end unit benches under Verilator: make (all) or make test, make mapper, make rrc, make hb1 .. hb4, make chain
 VERILATOR ?= verilator
 PYTHON    ?= python3
+JOBS      ?= 2
 ROOT      := $(abspath ../../..)
 BUILD     ?= $(ROOT)/build/unit/frontend
 SEED      ?= 1
-VFLAGS    := --binary --timing --timescale 1ns/1ps -j 2 --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style
+VFLAGS    := --binary --timing --timescale 1ns/1ps -j $(JOBS) --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style
 RUNFLAGS  := +verilator+rand+reset+2 +verilator+seed+$(SEED)
 CASES     := $(ROOT)/tests/cases/frontend
 RTL       := $(ROOT)/rtl/symbol_mapper.sv $(ROOT)/rtl/rrc_interp.sv $(ROOT)/rtl/halfband_serial.sv
@@ -12,8 +13,9 @@ STUB      := icg_model.sv
 
 BENCHES := mapper rrc hb1 hb2 hb3 hb4 chain
 
-.PHONY: all vectors $(BENCHES)
+.PHONY: all test vectors $(BENCHES)
 all: $(BENCHES)
+test: $(BENCHES)
 
 vectors:
 	cd $(CASES) && $(PYTHON) generate.py

@@ -86,11 +86,11 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run signoff/titmouse_dpd.toml --only lock,design,bench,coverage,mutants`,
-synthesis and the layout flow through global placement with its checks (no
-unconstrained endpoint, no constraint that matches nothing, legal macros,
-every supply pin connected), the equivalence proof of that netlist against the
-RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check
-(`scripts/check_floorplan.py`).
+the unit benches (`make unit`), synthesis and the layout flow through global
+placement with its checks (no unconstrained endpoint, no constraint that
+matches nothing, legal macros, every supply pin connected), the equivalence
+proof of that netlist against the RTL, `signoff run --early` on the placed
+DEF, and the floorplan and scan check (`scripts/check_floorplan.py`).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 whole sign-off command and the project's own checks (four-state reset
