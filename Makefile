@@ -227,10 +227,28 @@ unit:
 	done; \
 	exit $$status
 
-# CI: the bench, the unit benches, synthesis, the flow through global placement and its checks
+# Proof that the surviving upd_ctrl mutant changes no port, at each MEM_TAPS. The control mutant must fail,
+# with a counterexample and not an error, to show that the miter can fail at all.
+FORMAL := build/formal
+FORMAL_TASKS := taps1 taps2 taps3
+.PHONY: formal
+formal:
+	python3 tests/formal/mutate.py sticky_always -o $(FORMAL)/sticky_always.sv
+	python3 tests/formal/mutate.py sticky_never -o $(FORMAL)/sticky_never.sv
+	@cd tests/formal && for task in $(FORMAL_TASKS); do \
+	  sby -f -d $(CURDIR)/$(FORMAL)/upd_ctrl_$$task upd_ctrl_sticky.sby $$task > $(CURDIR)/$(FORMAL)/$$task.log 2>&1; \
+	  status=$$?; grep -h DONE $(CURDIR)/$(FORMAL)/$$task.log; \
+	  if [ $$status -ne 0 ]; then echo "formal: $$task did not pass"; exit 1; fi; \
+	done
+	@cd tests/formal && sby -f -d $(CURDIR)/$(FORMAL)/upd_ctrl_control upd_ctrl_sticky.sby control \
+	  > $(CURDIR)/$(FORMAL)/control.log 2>&1; \
+	  status=$$?; grep -h DONE $(CURDIR)/$(FORMAL)/control.log; \
+	  if [ $$status -ne 2 ]; then echo "formal: the control mutant did not fail with a counterexample"; exit 1; fi
+
+# CI: the bench, the unit benches and proofs, synthesis, the flow through global placement and its checks
 ci:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
-	$(MAKE) unit
+	$(MAKE) unit formal
 	$(MAKE) synth place
 	$(MAKE) checks equiv-place early
 

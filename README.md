@@ -86,11 +86,12 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run signoff/titmouse_dpd.toml --only lock,design,bench,coverage,mutants`,
-the unit benches (`make unit`), synthesis and the layout flow through global
-placement with its checks (no unconstrained endpoint, no constraint that
-matches nothing, legal macros, every supply pin connected), the equivalence
-proof of that netlist against the RTL, `signoff run --early` on the placed
-DEF, and the floorplan and scan check (`scripts/check_floorplan.py`).
+the unit benches (`make unit`), the proof that a surviving mutant changes no
+port (`make formal`), synthesis and the layout flow through global placement
+with its checks (no unconstrained endpoint, no constraint that matches
+nothing, legal macros, every supply pin connected), the equivalence proof of
+that netlist against the RTL, `signoff run --early` on the placed DEF, and the
+floorplan and scan check (`scripts/check_floorplan.py`).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the
 whole sign-off command and the project's own checks (four-state reset
@@ -104,7 +105,8 @@ The project needs these installed tools:
 - the team's synthesis, place-and-route, simulation and equivalence tools,
   listed with their versions and the steps they run in [tools/README.rst](tools/README.rst),
 - OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Verilator,
-  OpenROAD and KLayout, Python 3.
+  OpenROAD and KLayout, Python 3,
+- SymbiYosys with Yosys (and its SystemVerilog front end) and Yices, for `make formal`.
 
 ## Layout of the repository
 
