@@ -41,6 +41,10 @@ synchronized resets have taken, since gate-level runs start registers and memori
    * - reset checker
      - no byte is accepted and no AXI ready is high while the logic behind the port is in reset, and the first
        byte after a core reset is accepted exactly 4,096 cycles after the synchronized reset falls
+   * - hold checker
+     - ``rf_tx_data`` holds still after every core reset, from the cycle after ``core_rst_n`` rises until
+       hb4's first sample after the reset can move the chain behind it. Its value is not checked, because the
+       histories carry no reset
    * - script
      - the run's accesses, polls, waits, capture readbacks, resets and sweeps, with the expected values and
        responses from the model
@@ -65,6 +69,9 @@ Timing that the model relies on
    * - first byte after the core reset
      - 4,096 cycles after the synchronized reset falls, which is 2 cycles after ``core_rst_n`` rises
      - post-reset flush
+   * - hb4's first output strobe after the core reset
+     - 99 cycles after the synchronized reset falls
+     - stage timing of the model's front end, from the mapper's first flush symbol
    * - capture start, from the write handshake of ``CONTROL`` to ``cap_start``
      - 5 cycles
      - measured by the bench (``capfind``), since no document gives it yet
@@ -175,11 +182,19 @@ run once on a copy of the RTL carrying that mutant, and each failed: the misalig
 (``reset_core``, word 504 of the feedback stream), and the deeply clipped and tap-delayed packets
 (``bank``).
 
+With ``paired`` loaded on an inverted ``load_interp`` in hb4 only, the hold checker failed ``reset_core``,
+``reset_both`` and ``reset_sweep`` from the zero start (in ``reset_core``, ``rf_tx_data`` moved from d9ce54 to
+d85e90 28 cycles after the release) and all twelve runs from the all-ones start (from ffffff to 000fff, 46
+cycles after the power-up release). With the test enable inverted in the SRAM wrapper, the wrapper's unit
+bench counted 4 macro clock edges over the four idle cycles and 3 for one access, and failed. A unit bench
+that fails makes ``make unit`` fail. A mutant that is not equivalent, put in place of the ``upd_ctrl``
+survivor (the flag collecting in every state but IDLE and CHECK), made ``make formal`` fail at its first
+proof, and ``tests/gain_margin.py`` exits with 1 when its limit is set to 0.5.
+
 Coverage and mutants
 --------------------
 
-The sign-off coverage and mutant checks, run at the commit that adds the feedback readback after the
-reset, gave these results.
+The sign-off coverage and mutant checks gave these results at the commit that adds the hold checker.
 
 .. list-table::
    :header-rows: 1
@@ -188,39 +203,115 @@ reset, gave these results.
      - Result
      - Bar
    * - line coverage
-     - 98.2% (1,648 of 1,679)
+     - 98.2% (1,689 of 1,720)
      - 90%
    * - branch coverage
-     - 94.9% (664 of 700)
+     - 94.9% (670 of 706)
      - 90%
    * - mutants over all modules
-     - 26 of 30 caught, 1 more proved equivalent
+     - 27 of 30 caught, 1 more proved equivalent by the sign-off
      - 26
    * - mutants in control logic
      - 20 of 20 caught
      - 14
 
-Four mutants survive, and we found no input that shows them at the ports.
+Three mutants survive in the sign-off's count. One of them we proved equivalent ourselves, and two stay
+open.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no run catches it
+     - Outcome
    * - ``upd_ctrl``, the state condition of ``invalid_sticky`` stuck at 1
-     - the flag then also collects in IDLE and FINISH, but the start clears it and only CHECK reads it
+     - proved equivalent at the module's ports (below). The flag then also collects in IDLE and FINISH, but
+       the start clears it and only CHECK reads it
    * - ``upd_cmac`` lane 1, ``fits_re`` of the gain stuck at 1
-     - the gain stays below 1.9 for every legal K and P0 (see the update engine's section, Settings and
-       their range), against its limit of 4, so the gain never saturates
+     - open. The gain stays below 1.9 for every legal K and P0 (see the update engine's section, Settings
+       and their range), against its limit of 4, so no legal input saturates it
    * - ``u_hb4``, ``load_interp`` inverted in the load of ``paired``
-     - one extra center strobe right after reset, while the flush keeps every history at zero with the
-       tag low
+     - caught by the hold checker (``regs`` from the all-ones start)
    * - the test enable of the transmit memory's clock gate inverted
-     - the macro's clock then runs in every cycle, but the macro acts only on its chip enable
+     - open in the top-level bench, caught by the wrapper's unit bench
+
+The hb4 mutant makes hb4 send center strobes from the first cycles after a reset, before its first input. They
+carry whatever the history held, tagged low, so no valid sample changes and the transmit checker saw nothing.
+They do move ``rf_tx_data`` before hb4's first real sample could, which the hold checker catches. From the
+zero start the histories hold zeros at power-up, but a reset in mid-packet leaves data in them, so
+``reset_core``, ``reset_both`` and ``reset_sweep`` catch it from either start.
+
+The gain mutant needs a gain of 4 or more on lane 1. ``python3 tests/gain_margin.py`` runs the model with
+every gain recorded before saturation. Over the 19 updates of the twelve runs, the largest gain is 0.43 in the
+real part and 0.31 in the imaginary part. At K = 8 and P0 = 9, the settings that let P grow most, a capture
+that is zero except for one feedback sample in the last fit gives at most 1.92 over amplitudes from 1 to
+32,767 codes, next to the bound of 1.9 that the update engine's section derives in exact arithmetic. The
+register file refuses the settings that could go further (K below 8, P0 above 9), so we found no input that
+shows this mutant at the ports.
+
+The clock-gate mutant clocks the macro in every cycle while ``scan_en`` is low. The macro acts only on
+``ce_in``, so only its clock pin shows the change. A checker bound into ``fakeram_256x128`` from the bench
+side caught it in a trial sign-off run (``regs``, at the first edge after the reset released the gate), but
+the sign-off's design check refuses a bench that reaches inside the design (``bench/inside``), so the bench
+does not carry it. The wrapper's unit bench (``tests/unit/fb_capture/tb_wrappers.sv``) counts the macro
+clock's edges instead. It expects none over four idle cycles and one for an access, and it runs in CI through
+``make unit``.
 
 The first run at one tap caught 22 of 30 over all modules and 19 of 20 in control logic. The misaligned
 STATUS read during a core reset, the STATUS read at ``cap_done``, the tap delay of 15, the deep clipping and
-the feedback readback after a reset then caught five more.
+the feedback readback after a reset then caught five more, and the hold checker caught the hb4 mutant.
+
+Proof of the upd_ctrl mutant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make formal`` writes a copy of ``rtl/upd_ctrl.sv`` with the mutant, named ``upd_ctrl_mutant``
+(``tests/formal/mutate.py``), and proves the miter ``tests/formal/upd_ctrl_miter.sv`` with SymbiYosys
+(``tests/formal/upd_ctrl_sticky.sby``). The miter drives both copies from the same inputs and starts them
+in one common, otherwise unconstrained state. It asserts that every output is equal in every cycle. Two
+helper assertions make that inductive: all other registers pair up, and the two flags agree except in
+IDLE and FINISH. k-induction at depth 4 proves all three at ``MEM_TAPS`` = 1, 2 and 3. The sign-off's own
+proof of this mutant did not finish, and neither did 10 minutes of PDR on the miter without the helpers.
+Without them, an induction would have to span the 20,512 cycles of an update.
+
+.. code-block:: text
+
+   $ make formal
+   SBY [build/formal/upd_ctrl_taps1] DONE (PASS, rc=0)
+   SBY [build/formal/upd_ctrl_taps2] DONE (PASS, rc=0)
+   SBY [build/formal/upd_ctrl_taps3] DONE (PASS, rc=0)
+   SBY [build/formal/upd_ctrl_control] DONE (FAIL, rc=2)
+
+Each proof takes under 10 seconds. The last task is a control: the flag stuck at 0, with the helpers left
+out, must give a counterexample to the output equality, and it does in step 2. The target fails if any
+proof does not pass or if the control does not fail.
+
+Unit benches
+------------
+
+``make unit`` runs ``make test`` in every folder under ``tests/unit`` with its build folder under
+``build/unit``, and fails if any bench failed. CI runs it after the sign-off checks, and ``make formal``
+after it. The target runs a bench's builds three at a time, on one thread each where the bench takes a
+``JOBS`` setting, and most of the time goes into those builds. From a clean build folder the whole
+target took 4 min 45 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Time from a clean build
+   * - ``cfr``
+     - 8 s
+   * - ``fb_capture``
+     - 17 s
+   * - ``frontend``
+     - 32 s
+   * - ``halfband_parallel``
+     - 10 s
+   * - ``predistorter``
+     - 74 s
+   * - ``registers``
+     - 107 s
+   * - ``update_engine``
+     - 37 s
 
 Limits
 ------
