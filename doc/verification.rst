@@ -238,7 +238,9 @@ The hb4 mutant makes hb4 send center strobes from the first cycles after a reset
 carry whatever the history held, tagged low, so no valid sample changes and the transmit checker saw nothing.
 They do move ``rf_tx_data`` before hb4's first real sample could, which the hold checker catches. From the
 zero start the histories hold zeros at power-up, but a reset in mid-packet leaves data in them, so
-``reset_core``, ``reset_both`` and ``reset_sweep`` catch it from either start.
+``reset_core``, ``reset_both`` and ``reset_sweep`` catch it from either start. With the hold checker, all
+twelve runs pass on the synthesized netlist from three random starts and from all ones (the sign-off's
+gate-level check). The routed netlist has not been run with it yet.
 
 The gain mutant needs a gain of 4 or more on lane 1. ``python3 tests/gain_margin.py`` runs the model with
 every gain recorded before saturation. Over the 19 updates of the twelve runs, the largest gain is 0.43 in the
