@@ -147,7 +147,7 @@ module cfr (
 
   // Gain chain registers
   logic [23:0]        power;
-  logic [23:0]        mantissa;
+  logic [23:10]       mantissa;
   logic [3:0]         exponent;
   logic [9:0]         seed;
   logic signed [13:0] mantissa_neg;
@@ -241,7 +241,8 @@ module cfr (
   end
 
   // Normalization by an even shift into [2^22, 2^24), valid in slot 5
-  logic [3:0] top_pair;
+  logic [3:0]  top_pair;
+  logic [23:0] normalized;
 
   always_comb begin
     top_pair = '0;
@@ -252,8 +253,10 @@ module cfr (
     end
   end
 
+  assign normalized = power << (5'd22 - {top_pair, 1'b0});
+
   always_ff @(posedge clk) begin
-    mantissa <= power << (5'd22 - {top_pair, 1'b0});
+    mantissa <= normalized[23:10];
     exponent <= top_pair;
   end
 
@@ -266,8 +269,9 @@ module cfr (
     .value(seed_value)
   );
 
-  // -round(n / 2^11) is (1023 - n) >> 11, and 1023 - n is ~n + 1024
-  assign mantissa_inv = ~{1'b0, mantissa};
+  // -round(n / 2^11) is (1023 - n) >> 11, and 1023 - n is ~n + 1024. The low 10 bits of ~n never carry
+  // into the 1024, so zeros stand in for them.
+  assign mantissa_inv = {~{1'b0, mantissa}, 10'd0};
 
   always_ff @(posedge clk_hold) begin
     seed          <= seed_value;
