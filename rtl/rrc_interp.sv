@@ -140,7 +140,7 @@ module rrc_interp (
 
   // Multiply in two halves, accumulate
   logic signed [18:0]      prod_lo;
-  logic signed [17:0]      prod_hi;
+  logic signed [16:0]      prod_hi;
   logic signed [ACC_W-1:0] acc;
   logic signed [ACC_W-1:0] acc_base;
   logic signed [ACC_W-1:0] part_hi;
@@ -148,6 +148,9 @@ module rrc_interp (
   logic [11:0]             res_i;
 
   assign acc_base = (cnt[3:0] == ACC_FIRST) ? '0 : acc;
+
+  // The shift by 6 pushes the sign bit of the 18-bit product out of the accumulator, so the high half keeps
+  // 17 bits.
   assign part_hi  = ACC_W'(prod_hi) <<< 6;
   assign part_lo  = ACC_W'(prod_lo);
 
