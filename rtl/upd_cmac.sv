@@ -44,6 +44,7 @@ module upd_cmac #(
   localparam int PROD = WIDE + NARROW + 1;
   localparam int SHIFT = 15;
   localparam int GAIN_SHIFT = 21;
+  localparam int KEPT = SHIFT - 1;
 
   // Operand registers
   logic [2:0]              op0;
@@ -188,25 +189,31 @@ module upd_cmac #(
   end
 
   // Combine
-  logic signed [ACC-1:0] sum_re;
-  logic signed [ACC-1:0] sum_im;
-  logic signed [ACC-1:0] total_re3;
-  logic signed [ACC-1:0] total_im3;
-  logic [2:0]            op3;
+  logic signed [ACC-1:0]  sum_re;
+  logic signed [ACC-1:0]  sum_im;
+  logic signed [ACC-1:0]  total_re2;
+  logic signed [ACC-1:0]  total_im2;
+  logic [ACC-1:KEPT]      total_re3;
+  logic [ACC-1:KEPT]      total_im3;
+  logic signed [ACC-1:0]  total_re;
+  logic signed [ACC-1:0]  total_im;
+  logic [2:0]             op3;
 
   assign sum_re = (op2 == OP_E || op2 == OP_G) ? acc_re + other_re : acc_re;
   assign sum_im = (op2 == OP_E || op2 == OP_G) ? acc_im + other_im : acc_im;
 
+  assign total_re2 = (op2 == OP_E || op2 == OP_P) ? pre_re2 - sum_re : pre_re2 + sum_re;
+  assign total_im2 = (op2 == OP_E || op2 == OP_P) ? pre_im2 - sum_im : pre_im2 + sum_im;
+
+  // Every result rounds at SHIFT bits or more, so the bits below its half LSB add no carry and are not kept.
   always_ff @(posedge clk) begin
-    if (op2 == OP_E || op2 == OP_P) begin
-      total_re3 <= pre_re2 - sum_re;
-      total_im3 <= pre_im2 - sum_im;
-    end else begin
-      total_re3 <= pre_re2 + sum_re;
-      total_im3 <= pre_im2 + sum_im;
-    end
-    op3 <= op2;
+    total_re3 <= total_re2[ACC-1:KEPT];
+    total_im3 <= total_im2[ACC-1:KEPT];
+    op3       <= op2;
   end
+
+  assign total_re = {total_re3, KEPT'(0)};
+  assign total_im = {total_im3, KEPT'(0)};
 
   // Round half up and saturate
   logic signed [ACC-1:0] round_re;
@@ -218,22 +225,22 @@ module upd_cmac #(
 
   always_comb begin
     if (op3 == OP_K) begin
-      round_re = (total_re3 + ACC'(1 << (GAIN_SHIFT - 1))) >>> GAIN_SHIFT;
-      round_im = (total_im3 + ACC'(1 << (GAIN_SHIFT - 1))) >>> GAIN_SHIFT;
+      round_re = (total_re + ACC'(1 << (GAIN_SHIFT - 1))) >>> GAIN_SHIFT;
+      round_im = (total_im + ACC'(1 << (GAIN_SHIFT - 1))) >>> GAIN_SHIFT;
       fits_re  = &round_re[ACC-1:NARROW-1] || !(|round_re[ACC-1:NARROW-1]);
       fits_im  = &round_im[ACC-1:NARROW-1] || !(|round_im[ACC-1:NARROW-1]);
       clip_re  = RES'(signed'({round_re[ACC-1], {(NARROW-1){!round_re[ACC-1]}}}));
       clip_im  = RES'(signed'({round_im[ACC-1], {(NARROW-1){!round_im[ACC-1]}}}));
     end else if (op3 == OP_G) begin
-      round_re = (total_re3 + ACC'(1 << (SHIFT - 1))) >>> SHIFT;
-      round_im = (total_im3 + ACC'(1 << (SHIFT - 1))) >>> SHIFT;
+      round_re = (total_re + ACC'(1 << (SHIFT - 1))) >>> SHIFT;
+      round_im = (total_im + ACC'(1 << (SHIFT - 1))) >>> SHIFT;
       fits_re  = &round_re[ACC-1:RES-1] || !(|round_re[ACC-1:RES-1]);
       fits_im  = 1'b1;
       clip_re  = {round_re[ACC-1], {(RES-1){!round_re[ACC-1]}}};
       clip_im  = '0;
     end else begin
-      round_re = (total_re3 + ACC'(1 << (SHIFT - 1))) >>> SHIFT;
-      round_im = (total_im3 + ACC'(1 << (SHIFT - 1))) >>> SHIFT;
+      round_re = (total_re + ACC'(1 << (SHIFT - 1))) >>> SHIFT;
+      round_im = (total_im + ACC'(1 << (SHIFT - 1))) >>> SHIFT;
       fits_re  = &round_re[ACC-1:WIDE-1] || !(|round_re[ACC-1:WIDE-1]);
       fits_im  = &round_im[ACC-1:WIDE-1] || !(|round_im[ACC-1:WIDE-1]);
       clip_re  = RES'(signed'({round_re[ACC-1], {(WIDE-1){!round_re[ACC-1]}}}));
