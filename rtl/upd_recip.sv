@@ -99,15 +99,19 @@ module upd_recip #(
     seed2  <= seed;
   end
 
-  // First Newton step on the 8-bit seed
-  logic [MANT+7:0] mx3;
+  // First Newton step on the 8-bit seed. The products of this step round at bit 8, and the bits below the
+  // rounding constant at bit 7 add no carry, so they are not kept.
+  logic [MANT+7:0] mx2;
+  logic [MANT+7:7] mx3;
   logic [MANT-1:0] mant3;
   logic [3:0]      shift3;
   logic            low3;
   logic [7:0]      seed3;
 
+  assign mx2 = mant2 * seed2;
+
   always_ff @(posedge clk) begin
-    mx3    <= mant2 * seed2;
+    mx3    <= mx2[MANT+7:7];
     mant3  <= mant2;
     shift3 <= shift2;
     low3   <= low2;
@@ -122,7 +126,7 @@ module upd_recip #(
   logic            low4;
   logic [7:0]      seed4;
 
-  assign mx_round = (mx3 + (MANT+8)'(128)) >> 8;
+  assign mx_round = ({mx3, 7'd0} + (MANT+8)'(128)) >> 8;
 
   always_ff @(posedge clk) begin
     two_minus4 <= ~mx_round[MANT-1:0];
@@ -132,13 +136,16 @@ module upd_recip #(
     seed4      <= seed3;
   end
 
-  logic [MANT+7:0] x5;
+  logic [MANT+7:0] x4;
+  logic [MANT+7:7] x5;
   logic [MANT-1:0] mant5;
   logic [3:0]      shift5;
   logic            low5;
 
+  assign x4 = seed4 * two_minus4;
+
   always_ff @(posedge clk) begin
-    x5     <= seed4 * two_minus4;
+    x5     <= x4[MANT+7:7];
     mant5  <= mant4;
     shift5 <= shift4;
     low5   <= low4;
@@ -150,7 +157,7 @@ module upd_recip #(
   logic [3:0]      shift6;
   logic            low6;
 
-  assign x_round5 = (x5 + (MANT+8)'(128)) >> 8;
+  assign x_round5 = ({x5, 7'd0} + (MANT+8)'(128)) >> 8;
 
   always_ff @(posedge clk) begin
     x6     <= x_round5[MANT-1:0];
@@ -159,16 +166,21 @@ module upd_recip #(
     low6   <= low5;
   end
 
-  // Second Newton step at full width, split on the second operand
-  logic [MANT+8:0] mx_hi7;
-  logic [MANT+8:0] mx_lo7;
+  // Second Newton step at full width, split on the second operand. The sum of the halves is read from bit 17
+  // to bit MANT+16. The top bit of the high half lands above that, and bits 0 to 8 of the low half meet
+  // nothing they could carry with, so neither is kept.
+  logic [MANT+8:0] mx_lo6;
+  logic [MANT+7:0] mx_hi7;
+  logic [MANT+8:9] mx_lo7;
   logic [MANT-1:0] x7;
   logic [3:0]      shift7;
   logic            low7;
 
+  assign mx_lo6 = mant6 * x6[8:0];
+
   always_ff @(posedge clk) begin
     mx_hi7 <= mant6 * x6[MANT-1:9];
-    mx_lo7 <= mant6 * x6[8:0];
+    mx_lo7 <= mx_lo6[MANT+8:9];
     x7     <= x6;
     shift7 <= shift6;
     low7   <= low6;
@@ -180,7 +192,7 @@ module upd_recip #(
   logic [3:0]        shift8;
   logic              low8;
 
-  assign mx_sum7 = ((2*MANT)'(mx_hi7) << 9) + (2*MANT)'(mx_lo7) + (2*MANT)'(1 << 16);
+  assign mx_sum7 = ((2*MANT)'(mx_hi7) << 9) + (2*MANT)'({mx_lo7, 9'd0}) + (2*MANT)'(1 << 16);
 
   always_ff @(posedge clk) begin
     two_minus8 <= ~mx_sum7[MANT+16:17];
@@ -189,14 +201,17 @@ module upd_recip #(
     low8       <= low7;
   end
 
-  logic [MANT+8:0] xd_hi9;
-  logic [MANT+8:0] xd_lo9;
+  logic [MANT+8:0] xd_lo8;
+  logic [MANT+7:0] xd_hi9;
+  logic [MANT+8:9] xd_lo9;
   logic [3:0]      shift9;
   logic            low9;
 
+  assign xd_lo8 = x8 * two_minus8[8:0];
+
   always_ff @(posedge clk) begin
     xd_hi9 <= x8 * two_minus8[MANT-1:9];
-    xd_lo9 <= x8 * two_minus8[8:0];
+    xd_lo9 <= xd_lo8[MANT+8:9];
     shift9 <= shift8;
     low9   <= low8;
   end
@@ -206,7 +221,7 @@ module upd_recip #(
   logic [3:0]        shift10;
   logic              low10;
 
-  assign xd_sum9 = ((2*MANT)'(xd_hi9) << 9) + (2*MANT)'(xd_lo9) + (2*MANT)'(1 << 16);
+  assign xd_sum9 = ((2*MANT)'(xd_hi9) << 9) + (2*MANT)'({xd_lo9, 9'd0}) + (2*MANT)'(1 << 16);
 
   always_ff @(posedge clk) begin
     x10     <= xd_sum9[MANT+16:17];
