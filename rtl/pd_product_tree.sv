@@ -2,11 +2,13 @@
 // Every product's partial-product rows go into a single carry-save tree, which takes three register stages,
 // and a carry-propagate adder in a fourth stage gives the registered sum. A products are coef_a times the
 // a basis components, B products coef_b times the b components. The products of each order are aligned to
-// 26 fraction bits, and the constant adds half an LSB of the 11-bit output fraction.
+// 26 fraction bits, and the constant adds half an LSB of the 11-bit output fraction. The sum leaves from
+// bit LOW up.
 module pd_product_tree #(
   parameter int MEM_TAPS     = 2,
   parameter int COEF_B_WIDTH = 14,
-  parameter int WIDTH        = 33
+  parameter int WIDTH        = 33,
+  parameter int LOW          = 0
 ) (
   input  logic                                   clk,
   input  logic [MEM_TAPS-1:0][11:0]              b1_a,
@@ -17,7 +19,7 @@ module pd_product_tree #(
   input  logic [MEM_TAPS-1:0][15:0]              b5_b,
   input  logic [3*MEM_TAPS-1:0][13:0]            coef_a,
   input  logic [3*MEM_TAPS-1:0][COEF_B_WIDTH-1:0] coef_b,
-  output logic [WIDTH-1:0]                       sum
+  output logic [WIDTH-1:LOW]                     sum
 );
 
   localparam int PRODUCTS = 3 * MEM_TAPS;
@@ -102,9 +104,16 @@ module pd_product_tree #(
   assign rows[ROWS-1] = correction_total[2*PRODUCTS];
 
   // Reduction and adder
-  logic [WIDTH-1:0] total;
+  logic [WIDTH-1:LOW] total;
 
-  pd_sum #(.WIDTH(WIDTH), .ROWS(ROWS), .SEGMENTS(3), .FINAL_REGISTER(1'b1), .LIVE(live_rows())) u_sum (
+  pd_sum #(
+    .WIDTH         (WIDTH),
+    .ROWS          (ROWS),
+    .SEGMENTS      (3),
+    .FINAL_REGISTER(1'b1),
+    .LIVE          (live_rows()),
+    .LOW           (LOW)
+  ) u_sum (
     .clk (clk),
     .rows(rows),
     .sum (total)

@@ -3,17 +3,18 @@
 // modulo 2^WIDTH. The levels are cut into SEGMENTS register stages. The last gets three levels, or two when it
 // also holds the adder, and the earlier ones share the rest, the first taking any extra level. LIVE marks the
 // input bits that can be non-zero (row r in bits [r*WIDTH +: WIDTH]), and a register stage holds only the bits
-// that can still be non-zero there, counting every bit of a constant row as live.
+// that can still be non-zero there, counting every bit of a constant row as live. The sum leaves from bit LOW up.
 module pd_sum #(
   parameter int                    WIDTH          = 33,
   parameter int                    ROWS           = 16,
   parameter int                    SEGMENTS       = 2,
   parameter bit                    FINAL_REGISTER = 1'b0,
-  parameter logic [ROWS*WIDTH-1:0] LIVE           = '1
+  parameter logic [ROWS*WIDTH-1:0] LIVE           = '1,
+  parameter int                    LOW            = 0
 ) (
-  input  logic             clk,
-  input  logic [WIDTH-1:0] rows [ROWS],
-  output logic [WIDTH-1:0] sum
+  input  logic               clk,
+  input  logic [WIDTH-1:0]   rows [ROWS],
+  output logic [WIDTH-1:LOW] sum
 );
 
   function automatic int rows_after(int levels);
@@ -105,6 +106,31 @@ module pd_sum #(
     return current;
   endfunction
 
+  // Bits of the adder's two rows that can reach the sum from bit LOW up: bits at LOW and above, and a lower
+  // bit only where it can start or pass on a carry that propagates as far as LOW
+  function automatic logic [ROWS*WIDTH-1:0] reach_low(logic [ROWS*WIDTH-1:0] live);
+    logic [ROWS*WIDTH-1:0] kept;
+    logic [WIDTH:0]        carry;
+    logic [WIDTH:0]        passes;
+    carry = '0;
+    for (int b = 0; b < WIDTH; b++) begin
+      carry[b+1] = (live[b] & live[WIDTH+b]) | ((live[b] | live[WIDTH+b]) & carry[b]);
+    end
+    passes = '0;
+    passes[LOW] = 1'b1;
+    for (int b = LOW - 1; b >= 0; b--) begin
+      passes[b] = passes[b+1] & (live[b] | live[WIDTH+b]);
+    end
+    kept = live;
+    for (int b = 0; b < LOW; b++) begin
+      if (!passes[b+1] || (!(live[b] & live[WIDTH+b]) && !carry[b])) begin
+        kept[b] = 1'b0;
+        kept[WIDTH+b] = 1'b0;
+      end
+    end
+    return kept;
+  endfunction
+
   for (genvar l = 0; l <= LEVELS; l++) begin : g_level
     localparam int COUNT = rows_after(l);
     logic [WIDTH-1:0] result  [COUNT];
@@ -136,7 +162,7 @@ module pd_sum #(
     end
 
     if (registered(l)) begin : g_register
-      localparam logic [ROWS*WIDTH-1:0] HELD = live_after(l);
+      localparam logic [ROWS*WIDTH-1:0] HELD = l == LEVELS ? reach_low(live_after(l)) : live_after(l);
 
       for (genvar r = 0; r < COUNT; r++) begin : g_row
         for (genvar b = 0; b < WIDTH; b++) begin : g_bit
@@ -158,6 +184,9 @@ module pd_sum #(
     end
   end
 
-  assign sum = g_level[LEVELS].operand[0] + g_level[LEVELS].operand[1];
+  logic [WIDTH-1:0] total;
+
+  assign total = g_level[LEVELS].operand[0] + g_level[LEVELS].operand[1];
+  assign sum   = total[WIDTH-1:LOW];
 
 endmodule

@@ -31,6 +31,7 @@ module predistorter #(
 
   localparam int COEFS = 3 * MEM_TAPS;
   localparam int WIDTH = 32 + $clog2(MEM_TAPS);
+  localparam int OUTPUT_LSB = 15;
   localparam int LINE_STAGE = 5;
   localparam int LAST_STAGE = 12;
 
@@ -144,10 +145,10 @@ module predistorter #(
   end
 
   // Products: I = cI bI - cQ bQ, Q = cI bQ + cQ bI
-  logic [WIDTH-1:0] sum_i;
-  logic [WIDTH-1:0] sum_q;
+  logic [WIDTH-1:OUTPUT_LSB] sum_i;
+  logic [WIDTH-1:OUTPUT_LSB] sum_q;
 
-  pd_product_tree #(.MEM_TAPS(MEM_TAPS), .COEF_B_WIDTH(15), .WIDTH(WIDTH)) u_tree_i (
+  pd_product_tree #(.MEM_TAPS(MEM_TAPS), .COEF_B_WIDTH(15), .WIDTH(WIDTH), .LOW(OUTPUT_LSB)) u_tree_i (
     .clk   (clk),
     .b1_a  (tap_b1_i),
     .b3_a  (tap_b3_i),
@@ -160,7 +161,7 @@ module predistorter #(
     .sum   (sum_i)
   );
 
-  pd_product_tree #(.MEM_TAPS(MEM_TAPS), .COEF_B_WIDTH(14), .WIDTH(WIDTH)) u_tree_q (
+  pd_product_tree #(.MEM_TAPS(MEM_TAPS), .COEF_B_WIDTH(14), .WIDTH(WIDTH), .LOW(OUTPUT_LSB)) u_tree_q (
     .clk   (clk),
     .b1_a  (tap_b1_q),
     .b3_a  (tap_b3_q),
@@ -173,10 +174,11 @@ module predistorter #(
     .sum   (sum_q)
   );
 
-  // Round and saturate: the rounding constant is already in the sum
-  function automatic logic [11:0] saturate(logic [WIDTH-1:0] sum);
+  // Round and saturate: the rounding constant is already in the sum, and the trees leave out the bits below
+  // the output LSB
+  function automatic logic [11:0] saturate(logic [WIDTH-1:OUTPUT_LSB] sum);
     if (sum[WIDTH-1:26] == '0 || sum[WIDTH-1:26] == '1) begin
-      return sum[26:15];
+      return sum[26:OUTPUT_LSB];
     end
     return sum[WIDTH-1] ? 12'h800 : 12'h7ff;
   endfunction
