@@ -129,6 +129,7 @@ check-floorplan: $(BUILD)/results/3_place.def scripts/check_floorplan.py
 	  --config flow/config.mk --outline $(OUTLINE_IN_USE)
 
 # Equivalence of the synthesized and the placed netlist with the RTL
+EQUIV_FREED := tests/equiv/freed_bits.txt
 equiv: equiv-synth equiv-place
 equiv-synth: $(NETLIST)
 	$(call prove_equal,$(NETLIST),$(BUILD)/equiv/synth,$(BUILD)/synth/stages,0)
