@@ -1,5 +1,5 @@
 #!/bin/sh
-# Prove a gate netlist equal to the RTL with eqcheck: equiv.sh NETLIST FOLDER STAGES SCAN TOP LIBS SOURCES THREADS
+# Prove a gate netlist equal to the RTL with eqcheck: equiv.sh NETLIST FOLDER STAGES SCAN TOP LIBS SOURCES THREADS FREED
 # The proof pairs registers one to one (mode strict), so it is combinational between register pairs and holds from
 # power-up with no reset assumed. With SCAN at 1 the netlist carries stitched chains: scan_en is held low, and
 # scan_out is left out of the reference, as it must already be left out of the netlist's copy.
@@ -12,6 +12,7 @@ top=$5
 libs=$6
 sources=$7
 threads=$8
+freed=$(realpath "$9")
 tools=$(dirname "$(realpath "$0")")
 
 # eqcheck takes no path through a symbolic link and no input in its own folder.
@@ -32,11 +33,12 @@ cp "$folder/ref/golden.v.boxes" "$folder/ref/ref.v.boxes"
 cp -r "$stages" "$folder/net/stages"
 
 # Registers pair by name: each flop of the netlist's copy takes the name of its bit in the reference, and is
-# rewritten to store its data true, since the kit's flops store the complement. Register bits that synthesis
-# dropped as unused become free inputs of the reference's copy, so the proof holds whatever they hold.
+# rewritten to store its data true, since the kit's flops store the complement. A register bit that synthesis
+# dropped as unused becomes a free input of the reference's copy, which hides the logic that reads it, so the
+# job stops unless FREED lists that bit with its reason.
 python3 "$tools/pair_registers.py" "$folder/ref/golden.v" "$netlist" --true-polarity \
   --reference-out "$folder/ref/ref.v" --netlist-out "$folder/net/net.v" --map "$folder/pairs.tsv" \
-  --stages "$folder"/net/stages/*.v
+  --stages "$folder"/net/stages/*.v --allow "$freed"
 
 lib_list=$(for lib in $libs; do printf "'%s', " "$lib"; done)
 cat > "$folder/job.yaml" <<JOB

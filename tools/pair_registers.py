@@ -12,6 +12,7 @@ Q_PIN = re.compile(r'\.Q\((.*?)\)\s*$', re.S)
 TERM = re.compile(r'(\\\S+|[A-Za-z_][\w$.]*)\s*(?:\[(-?\d+)(?::(-?\d+))?\])?')
 HEADER = re.compile(r'module\s+(\\\S+|[\w$]+)\s*\(')
 TAG = re.compile(r'\$_[A-Z0-9_]+_$')
+ENTRY = re.compile(r'(\S+?)(?:\[(\d+)(?::(\d+))?\])?\s+(\S.*)')
 FLOP_CELL = re.compile(r'^([ \t]*)([A-Z]*DF\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);', re.S | re.M)
 PIN = re.compile(r'\.(\w+)\(\s*(.*?)\)\s*(?:,|$)', re.S)
 
@@ -134,6 +135,51 @@ def add_ports(text, ports):
     return text[:header.end()] + names + text[header.end():end] + declarations + text[end:]
 
 
+def read_allowed(path):
+    """Register bits that may be freed, each with its reason, from lines of 'name[msb:lsb] reason'."""
+    allowed = {}
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if not line or line.startswith('#'):
+            continue
+        match = ENTRY.fullmatch(line)
+        if not match:
+            raise ValueError(f'{path}:{number}: expected a register, its bits and a reason: {line!r}')
+        name, first, second, reason = match.groups()
+        if first is None:
+            bits = [name]
+        else:
+            low, high = sorted((int(first), int(second if second is not None else first)))
+            bits = [f'{name}[{index}]' for index in range(low, high + 1)]
+        for bit in bits:
+            allowed[bit] = reason
+    return allowed
+
+
+def ranges(bits):
+    """Bits grouped by register, as name[msb:lsb] runs."""
+    groups = {}
+    for bit in bits:
+        match = re.fullmatch(r'(.*)\[(\d+)\]', bit)
+        name, index = (match.group(1), int(match.group(2))) if match else (bit, None)
+        groups.setdefault(name, []).append(index)
+    text = []
+    for name, indexes in groups.items():
+        if indexes == [None]:
+            text.append(name)
+            continue
+        indexes = sorted(indexes)
+        start = previous = indexes[0]
+        for index in indexes[1:] + [None]:
+            if index is not None and index == previous + 1:
+                previous = index
+                continue
+            text.append(f'{name}[{previous}:{start}]' if previous != start else f'{name}[{start}]')
+            if index is not None:
+                start = previous = index
+    return text
+
+
 def rename_ladder(path, names):
     lines = []
     for line in open(path):
@@ -158,7 +204,14 @@ def main():
     parser.add_argument('--true-polarity', action='store_true',
                         help='rewrite each flop that stores its data inverted as one that stores it true')
     parser.add_argument('--ladder', help='register table of the stages, whose cells are renamed in place')
+    parser.add_argument('--allow', help='list of register bits that may be freed, each with its reason; '
+                                        'without it no bit may be')
     args = parser.parse_args()
+    try:
+        allowed = read_allowed(args.allow) if args.allow else {}
+    except (OSError, ValueError) as error:
+        print(f'pair_registers: error: {error}')
+        return 1
 
     reference = Reference(args.reference)
     renamed = {}
@@ -194,10 +247,27 @@ def main():
             for bit in bits:
                 table.write(f'{cell}\t{bit} cut, free input {port}\n')
 
-    cut = sum(len(bits) for _, _, _, bits in ports)
+    cut = [bit for _, _, _, bits in ports for bit in bits]
     print(f'pair_registers: {len(renamed)} of {len(reference.names)} register bits of the reference paired '
-          f'by name, {cut} without a flop cut to free inputs')
-    return 0
+          f'by name, {len(cut)} without a flop cut to free inputs')
+
+    # A freed bit hides whatever logic reads it from the proof, so each must be listed with its reason.
+    unlisted = [bit for bit in cut if bit not in allowed]
+    stale = [bit for bit in allowed if bit not in cut]
+    listed = [bit for bit in cut if bit in allowed]
+    for text in ranges(listed):
+        first = re.sub(r'\[(\d+):\d+\]$', r'[\1]', text)
+        print(f'pair_registers: freed as listed: {text} ({allowed[first]})')
+    if unlisted:
+        print(f'pair_registers: error: {len(unlisted)} register bits without a flop are not on the list of '
+              f'bits that may be freed:')
+        for text in ranges(unlisted):
+            print(f'pair_registers:   {text}')
+    if stale:
+        print(f'pair_registers: error: {len(stale)} listed bits are not freed (paired or unknown):')
+        for text in ranges(stale):
+            print(f'pair_registers:   {text}')
+    return 1 if unlisted or stale else 0
 
 
 if __name__ == '__main__':

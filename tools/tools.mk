@@ -23,5 +23,5 @@ SIM_TOOL := poppy
 # Equivalence: eqcheck against a reference that gatesyn writes from the RTL
 EQUIV_TOOL := eqcheck
 define prove_equal
-	tools/equiv.sh $(1) $(2) $(3) $(4) "$(TOP)" "$(SLOW_LIBS)" "$(SOURCES)" $(THREADS)
+	tools/equiv.sh $(1) $(2) $(3) $(4) "$(TOP)" "$(SLOW_LIBS)" "$(SOURCES)" $(THREADS) $(EQUIV_FREED)
 endef
