@@ -310,10 +310,11 @@ module upd_basis #(
     b_y0  <= b_y;
   end
 
-  // Half products
-  logic signed [29:0] x_hi1;
+  // Half products. The results read the sums up to bit 34 of x and bit 33 of y, so the high halves keep
+  // 25 and 24 bits.
+  logic signed [24:0] x_hi1;
   logic signed [29:0] x_lo1;
-  logic signed [29:0] y_hi1;
+  logic signed [23:0] y_hi1;
   logic signed [29:0] y_lo1;
   logic               issue1;
   logic [2:0]         kind1;

@@ -212,7 +212,7 @@ module update_engine #(
   logic signed [WIDE-1:0]   p_im  [ENTRIES];
   logic signed [WIDE-1:0]   e_re;
   logic signed [WIDE-1:0]   e_im;
-  logic signed [RES-1:0]    gamma;
+  logic [RES-1:2]           gamma;
   logic signed [NARROW-1:0] recip;
 
   // Lanes
@@ -466,7 +466,7 @@ module update_engine #(
       e_im <= WIDE'(res_im[0]);
     end
     if (res_write[0] && res_op[0] == OP_G) begin
-      gamma <= res_re[0];
+      gamma <= res_re[0][RES-1:2];
     end
   end
 
@@ -525,10 +525,10 @@ module update_engine #(
     end
   end
 
-  // Reciprocal of gamma
+  // Reciprocal of gamma. Its 18-bit mantissa starts at bit 2 at the least, so gamma keeps no bits below.
   upd_recip u_recip (
     .clk  (gclk),
-    .gamma(gamma),
+    .gamma({gamma, 2'b00}),
     .recip(recip),
     .sat  (recip_sat)
   );
@@ -577,9 +577,14 @@ module update_engine #(
     end
   end
 
+  // Bits 14, 15, 30 and 31 of every word are zero, so they are not kept.
+  logic [27:0] bank_word;
+
   always_ff @(posedge gclk) begin
-    bank_addr  <= out_index;
-    bank_wdata <= word;
+    bank_addr <= out_index;
+    bank_word <= {word[29:16], word[13:0]};
   end
+
+  assign bank_wdata = {2'b00, bank_word[27:14], 2'b00, bank_word[13:0]};
 
 endmodule
