@@ -338,13 +338,20 @@ module axi_regs #(
     end
   end
 
+  // The core side uses no bit 15, 30 or 31 of a request, so they are not kept.
+  logic [29:16] creq_wdata_high;
+  logic [14:0]  creq_wdata_low;
+
   always_ff @(posedge clk) begin
     if (core_start) begin
-      creq_we    <= pick_write;
-      creq_addr  <= word;
-      creq_wdata <= wdata_q;
+      creq_we         <= pick_write;
+      creq_addr       <= word;
+      creq_wdata_high <= wdata_q[29:16];
+      creq_wdata_low  <= wdata_q[14:0];
     end
   end
+
+  assign creq_wdata = {2'b00, creq_wdata_high, 1'b0, creq_wdata_low};
 
   // Configuration registers
   logic local_write;

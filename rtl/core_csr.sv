@@ -78,6 +78,8 @@ module core_csr #(
   state_t      state;
   logic        req_we;
   logic [11:2] req_addr;
+  logic [29:16] req_wdata_high;
+  logic [14:0] req_wdata_low;
   logic [31:0] req_wdata;
 
   logic        update_armed;
@@ -104,13 +106,17 @@ module core_csr #(
   // Request latch
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
-      req_we     <= creq_we;
-      req_addr   <= creq_addr;
-      req_wdata  <= creq_wdata;
-      bank_raddr <= creq_addr[7] ? creq_addr[5:2] : DELAYS_ENTRY;
-      bank_sel   <= creq_addr[7] ? creq_addr[6] : creq_addr[2];
+      req_we         <= creq_we;
+      req_addr       <= creq_addr;
+      req_wdata_high <= creq_wdata[29:16];
+      req_wdata_low  <= creq_wdata[14:0];
+      bank_raddr     <= creq_addr[7] ? creq_addr[5:2] : DELAYS_ENTRY;
+      bank_sel       <= creq_addr[7] ? creq_addr[6] : creq_addr[2];
     end
   end
+
+  // No register field and no bank word uses bits 15, 30 and 31, so they are not kept.
+  assign req_wdata = {2'b00, req_wdata_high, 1'b0, req_wdata_low};
 
   // Decode
   logic is_control;
@@ -271,15 +277,20 @@ module core_csr #(
     end
   end
 
+  // The bank reads neither the gap between the coefficient halves nor the bits above them.
+  logic [27:0] bank_word;
+
   always_ff @(posedge clk) begin
     if (upd_bank_we) begin
-      bank_addr  <= upd_bank_addr;
-      bank_wdata <= upd_bank_wdata;
+      bank_addr <= upd_bank_addr;
+      bank_word <= {upd_bank_wdata[29:16], upd_bank_wdata[13:0]};
     end else begin
-      bank_addr  <= is_coef ? req_addr[5:2] : DELAYS_ENTRY;
-      bank_wdata <= req_wdata;
+      bank_addr <= is_coef ? req_addr[5:2] : DELAYS_ENTRY;
+      bank_word <= {req_wdata[29:16], req_wdata[13:0]};
     end
   end
+
+  assign bank_wdata = {2'b00, bank_word[27:14], 2'b00, bank_word[13:0]};
 
   // Capture address
   always_ff @(posedge clk) begin
