@@ -262,7 +262,7 @@ module cfr (
 
   // Seed, negated rounded mantissa and exponent, held for the rest of the chain
   logic [9:0]         seed_value;
-  logic signed [24:0] mantissa_inv;
+  logic signed [14:0] mantissa_inv;
 
   cfr_rsqrt_table u_table (
     .index(mantissa[23:18]),
@@ -270,12 +270,12 @@ module cfr (
   );
 
   // -round(n / 2^11) is (1023 - n) >> 11, and 1023 - n is ~n + 1024. The low 10 bits of ~n never carry
-  // into the 1024, so zeros stand in for them.
-  assign mantissa_inv = {~{1'b0, mantissa}, 10'd0};
+  // into the 1024, so the register keeps n from bit 10 up and the step runs from there.
+  assign mantissa_inv = ~{1'b0, mantissa};
 
   always_ff @(posedge clk_hold) begin
     seed          <= seed_value;
-    mantissa_neg  <= 14'((mantissa_inv + 25'sd1024) >>> 11);
+    mantissa_neg  <= 14'((mantissa_inv + 15'sd1) >>> 1);
     exponent_hold <= exponent;
     exponent_late <= exponent_hold;
   end

@@ -45,6 +45,8 @@ module upd_cmac #(
   localparam int SHIFT = 15;
   localparam int GAIN_SHIFT = 21;
   localparam int KEPT = SHIFT - 1;
+  localparam int TOTAL = ACC - KEPT;
+  localparam int GAIN_TOTAL = ACC - GAIN_SHIFT + 1;
 
   // Operand registers
   logic [2:0]              op0;
@@ -189,15 +191,13 @@ module upd_cmac #(
   end
 
   // Combine
-  logic signed [ACC-1:0]  sum_re;
-  logic signed [ACC-1:0]  sum_im;
-  logic signed [ACC-1:0]  total_re2;
-  logic signed [ACC-1:0]  total_im2;
-  logic [ACC-1:KEPT]      total_re3;
-  logic [ACC-1:KEPT]      total_im3;
-  logic signed [ACC-1:0]  total_re;
-  logic signed [ACC-1:0]  total_im;
-  logic [2:0]             op3;
+  logic signed [ACC-1:0]    sum_re;
+  logic signed [ACC-1:0]    sum_im;
+  logic signed [ACC-1:0]    total_re2;
+  logic signed [ACC-1:0]    total_im2;
+  logic signed [ACC-1:KEPT] total_re3;
+  logic signed [ACC-1:KEPT] total_im3;
+  logic [2:0]               op3;
 
   assign sum_re = (op2 == OP_E || op2 == OP_G) ? acc_re + other_re : acc_re;
   assign sum_im = (op2 == OP_E || op2 == OP_G) ? acc_im + other_im : acc_im;
@@ -206,41 +206,47 @@ module upd_cmac #(
   assign total_im2 = (op2 == OP_E || op2 == OP_P) ? pre_im2 - sum_im : pre_im2 + sum_im;
 
   // Every result rounds at SHIFT bits or more, so the bits below its half LSB add no carry and are not kept.
+  // Each rounding below starts from its own half LSB.
   always_ff @(posedge clk) begin
     total_re3 <= total_re2[ACC-1:KEPT];
     total_im3 <= total_im2[ACC-1:KEPT];
     op3       <= op2;
   end
 
-  assign total_re = {total_re3, KEPT'(0)};
-  assign total_im = {total_im3, KEPT'(0)};
-
   // Round half up and saturate
-  logic signed [ACC-1:0] round_re;
-  logic signed [ACC-1:0] round_im;
-  logic                  fits_re;
-  logic                  fits_im;
-  logic signed [RES-1:0] clip_re;
-  logic signed [RES-1:0] clip_im;
+  logic signed [TOTAL-1:0]      half_up_re;
+  logic signed [TOTAL-1:0]      half_up_im;
+  logic signed [GAIN_TOTAL-1:0] gain_up_re;
+  logic signed [GAIN_TOTAL-1:0] gain_up_im;
+  logic signed [ACC-1:0]        round_re;
+  logic signed [ACC-1:0]        round_im;
+  logic                         fits_re;
+  logic                         fits_im;
+  logic signed [RES-1:0]        clip_re;
+  logic signed [RES-1:0]        clip_im;
 
   always_comb begin
+    half_up_re = total_re3 + TOTAL'(1);
+    half_up_im = total_im3 + TOTAL'(1);
+    gain_up_re = $signed(total_re3[ACC-1:GAIN_SHIFT-1]) + GAIN_TOTAL'(1);
+    gain_up_im = $signed(total_im3[ACC-1:GAIN_SHIFT-1]) + GAIN_TOTAL'(1);
     if (op3 == OP_K) begin
-      round_re = (total_re + ACC'(1 << (GAIN_SHIFT - 1))) >>> GAIN_SHIFT;
-      round_im = (total_im + ACC'(1 << (GAIN_SHIFT - 1))) >>> GAIN_SHIFT;
+      round_re = gain_up_re >>> 1;
+      round_im = gain_up_im >>> 1;
       fits_re  = &round_re[ACC-1:NARROW-1] || !(|round_re[ACC-1:NARROW-1]);
       fits_im  = &round_im[ACC-1:NARROW-1] || !(|round_im[ACC-1:NARROW-1]);
       clip_re  = RES'(signed'({round_re[ACC-1], {(NARROW-1){!round_re[ACC-1]}}}));
       clip_im  = RES'(signed'({round_im[ACC-1], {(NARROW-1){!round_im[ACC-1]}}}));
     end else if (op3 == OP_G) begin
-      round_re = (total_re + ACC'(1 << (SHIFT - 1))) >>> SHIFT;
-      round_im = (total_im + ACC'(1 << (SHIFT - 1))) >>> SHIFT;
+      round_re = half_up_re >>> 1;
+      round_im = half_up_im >>> 1;
       fits_re  = &round_re[ACC-1:RES-1] || !(|round_re[ACC-1:RES-1]);
       fits_im  = 1'b1;
       clip_re  = {round_re[ACC-1], {(RES-1){!round_re[ACC-1]}}};
       clip_im  = '0;
     end else begin
-      round_re = (total_re + ACC'(1 << (SHIFT - 1))) >>> SHIFT;
-      round_im = (total_im + ACC'(1 << (SHIFT - 1))) >>> SHIFT;
+      round_re = half_up_re >>> 1;
+      round_im = half_up_im >>> 1;
       fits_re  = &round_re[ACC-1:WIDE-1] || !(|round_re[ACC-1:WIDE-1]);
       fits_im  = &round_im[ACC-1:WIDE-1] || !(|round_im[ACC-1:WIDE-1]);
       clip_re  = RES'(signed'({round_re[ACC-1], {(WIDE-1){!round_re[ACC-1]}}}));

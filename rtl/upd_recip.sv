@@ -100,7 +100,7 @@ module upd_recip #(
   end
 
   // First Newton step on the 8-bit seed. The products of this step round at bit 8, and the bits below the
-  // rounding constant at bit 7 add no carry, so they are not kept.
+  // rounding constant at bit 7 add no carry, so they are not kept and the rounding runs from bit 7.
   logic [MANT+7:0] mx2;
   logic [MANT+7:7] mx3;
   logic [MANT-1:0] mant3;
@@ -119,17 +119,17 @@ module upd_recip #(
   end
 
   // 2 - m x is taken as the ones' complement of m x, one LSB below the exact difference.
-  logic [MANT+7:0] mx_round;
+  logic [MANT:0]   mx_round;
   logic [MANT-1:0] two_minus4;
   logic [MANT-1:0] mant4;
   logic [3:0]      shift4;
   logic            low4;
   logic [7:0]      seed4;
 
-  assign mx_round = ({mx3, 7'd0} + (MANT+8)'(128)) >> 8;
+  assign mx_round = mx3 + (MANT+1)'(1);
 
   always_ff @(posedge clk) begin
-    two_minus4 <= ~mx_round[MANT-1:0];
+    two_minus4 <= ~mx_round[MANT:1];
     mant4      <= mant3;
     shift4     <= shift3;
     low4       <= low3;
@@ -151,16 +151,16 @@ module upd_recip #(
     low5   <= low4;
   end
 
-  logic [MANT+7:0] x_round5;
+  logic [MANT:0]   x_round5;
   logic [MANT-1:0] x6;
   logic [MANT-1:0] mant6;
   logic [3:0]      shift6;
   logic            low6;
 
-  assign x_round5 = ({x5, 7'd0} + (MANT+8)'(128)) >> 8;
+  assign x_round5 = x5 + (MANT+1)'(1);
 
   always_ff @(posedge clk) begin
-    x6     <= x_round5[MANT-1:0];
+    x6     <= x_round5[MANT:1];
     mant6  <= mant5;
     shift6 <= shift5;
     low6   <= low5;
@@ -168,7 +168,7 @@ module upd_recip #(
 
   // Second Newton step at full width, split on the second operand. The sum of the halves is read from bit 17
   // to bit MANT+16. The top bit of the high half lands above that, and bits 0 to 8 of the low half meet
-  // nothing they could carry with, so neither is kept.
+  // nothing they could carry with, so neither is kept, and the sum runs from bit 9.
   logic [MANT+8:0] mx_lo6;
   logic [MANT+7:0] mx_hi7;
   logic [MANT+8:9] mx_lo7;
@@ -186,16 +186,16 @@ module upd_recip #(
     low7   <= low6;
   end
 
-  logic [2*MANT-1:0] mx_sum7;
-  logic [MANT-1:0]   two_minus8;
-  logic [MANT-1:0]   x8;
-  logic [3:0]        shift8;
-  logic              low8;
+  logic [MANT+8:0] mx_sum7;
+  logic [MANT-1:0] two_minus8;
+  logic [MANT-1:0] x8;
+  logic [3:0]      shift8;
+  logic            low8;
 
-  assign mx_sum7 = ((2*MANT)'(mx_hi7) << 9) + (2*MANT)'({mx_lo7, 9'd0}) + (2*MANT)'(1 << 16);
+  assign mx_sum7 = (MANT+9)'(mx_hi7) + ((MANT+9)'(mx_lo7) + (MANT+9)'(1 << 7));
 
   always_ff @(posedge clk) begin
-    two_minus8 <= ~mx_sum7[MANT+16:17];
+    two_minus8 <= ~mx_sum7[MANT+7:8];
     x8         <= x7;
     shift8     <= shift7;
     low8       <= low7;
@@ -216,15 +216,15 @@ module upd_recip #(
     low9   <= low8;
   end
 
-  logic [2*MANT-1:0] xd_sum9;
-  logic [MANT-1:0]   x10;
-  logic [3:0]        shift10;
-  logic              low10;
+  logic [MANT+8:0] xd_sum9;
+  logic [MANT-1:0] x10;
+  logic [3:0]      shift10;
+  logic            low10;
 
-  assign xd_sum9 = ((2*MANT)'(xd_hi9) << 9) + (2*MANT)'({xd_lo9, 9'd0}) + (2*MANT)'(1 << 16);
+  assign xd_sum9 = (MANT+9)'(xd_hi9) + ((MANT+9)'(xd_lo9) + (MANT+9)'(1 << 7));
 
   always_ff @(posedge clk) begin
-    x10     <= xd_sum9[MANT+16:17];
+    x10     <= xd_sum9[MANT+7:8];
     shift10 <= shift9;
     low10   <= low9;
   end
