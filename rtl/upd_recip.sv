@@ -5,23 +5,25 @@
 module upd_recip #(
   parameter int GAMMA_BITS = 29,
   parameter int GAMMA_FRACTION = 20,
-  parameter int OUT_BITS = 18
+  parameter int OUT_BITS = 18,
+  localparam int MANT = 18,
+  localparam int GAMMA_LSB = GAMMA_FRACTION - MANT
 ) (
-  input  logic                         clk,
-  input  logic signed [GAMMA_BITS-1:0] gamma,
-  output logic signed [OUT_BITS-1:0]   recip,
-  output logic                         sat
+  input  logic                                 clk,
+  input  logic signed [GAMMA_BITS-1:GAMMA_LSB] gamma,
+  output logic signed [OUT_BITS-1:0]           recip,
+  output logic                                 sat
 );
 
-  localparam int MANT = 18;
+  // The mantissa starts at bit GAMMA_FRACTION - 1 or above, so no bit of gamma below GAMMA_LSB is read.
   localparam int TOPS = GAMMA_BITS - GAMMA_FRACTION;
-  localparam logic [GAMMA_BITS-1:0] FLOOR = GAMMA_BITS'(1) << (GAMMA_FRACTION - 1);
+  localparam logic [GAMMA_BITS-1:GAMMA_LSB] FLOOR = (GAMMA_BITS-GAMMA_LSB)'(1) << (GAMMA_FRACTION - 1 - GAMMA_LSB);
 
   // Normalize
-  logic [GAMMA_BITS-1:0] clamped;
-  logic                  low;
-  logic [MANT-1:0]       mant_n;
-  logic [3:0]            shift_n;
+  logic [GAMMA_BITS-1:GAMMA_LSB] clamped;
+  logic                          low;
+  logic [MANT-1:0]               mant_n;
+  logic [3:0]                    shift_n;
 
   assign low     = gamma[GAMMA_BITS-1] || $unsigned(gamma) < FLOOR;
   assign clamped = low ? FLOOR : $unsigned(gamma);

@@ -525,10 +525,10 @@ module update_engine #(
     end
   end
 
-  // Reciprocal of gamma. Its 18-bit mantissa starts at bit 2 at the least, so gamma keeps no bits below.
+  // Reciprocal of gamma, which reads gamma from bit 2 up
   upd_recip u_recip (
     .clk  (gclk),
-    .gamma({gamma, 2'b00}),
+    .gamma(gamma),
     .recip(recip),
     .sat  (recip_sat)
   );
