@@ -1,35 +1,98 @@
 Integration notes
 =================
 
-These notes are for the chip integration of ``titmouse_dpd``. The block is
-delivered as a hard macro, and ``make views`` rebuilds all of its views from
-this repository into ``build/handoff``.
+``titmouse_dpd`` is delivered as a hard macro for the chip's top level. These
+notes give what the chip integration needs to place it, feed it, clock it and
+time it. ``make views`` rebuilds every view below from this repository into
+``build/handoff``, and ``make views-check`` checks them as the chip uses them.
+Figures come from the release run named in the README.
+
+Views
+-----
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Files
+     - File in ``build/handoff``
+     - Format
+     - Corner or mode
+     - Rests on
    * - layout
      - ``titmouse_dpd.gds``
+     - GDS
+     - all
+     - the routed block with fill, merged with the kit's cell layouts and the
+       SRAMs' abstract layouts
    * - abstract
      - ``titmouse_dpd.lef``
+     - LEF 5.8
+     - all
+     - pins and obstructions of the routed block
    * - gate-level netlist
      - ``titmouse_dpd.v``
-   * - parasitics of the routed block
+     - Verilog
+     - all
+     - the final netlist with scan, without taps, fill and decap cells
+   * - parasitics
      - ``titmouse_dpd.spef``
-   * - timing models, functional mode
-     - ``titmouse_dpd_slow.lib`` (SS), ``titmouse_dpd_fast.lib`` (FF)
-   * - timing models, scan shift mode
+     - SPEF
+     - SS, TT and FF alike
+     - the kit's single set of extraction rules, as the sign-off extracts
+   * - timing model, functional mode
+     - ``titmouse_dpd_slow.lib``, ``titmouse_dpd_fast.lib``
+     - Liberty
+     - SS and FF
+     - the routed block with its SPEF; the SRAM arcs from a typical-only
+       view, derated by 10%, so they are estimates
+   * - timing model, shift mode
      - ``titmouse_dpd_shift_slow.lib``, ``titmouse_dpd_shift_fast.lib``
-   * - constraints of each mode and corner, as signed off
-     - ``titmouse_dpd_func_slow.sdc`` and so on
-   * - reference register of the port budgets
-     - ``titmouse_dpd_func_slow_reference.tsv`` and so on
+     - Liberty
+     - SS and FF
+     - as above, with ``scan_en`` high
+   * - constraints as signed off
+     - ``titmouse_dpd_{func,shift}_{slow,fast}.sdc``
+     - SDC
+     - each mode and corner
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
+   * - reference registers of the port budgets
+     - ``titmouse_dpd_{func,shift}_{slow,fast}_reference.tsv``
+     - text
+     - each mode and corner
+     - the clock arrival at the register that each budget counts from
 
-The kit has a single set of extraction rules, so one SPEF serves both
-corners. ``make views-check`` times the views as described under Timing
-models and checks the abstract against the GDS and the netlist.
+Outline and pins
+----------------
+
+The block is a rectangle of 200.448 by 177.120 um (35,503 um2). Its core lies
+2.16 um inside each edge, and no cell of the block stands in that margin.
+The four SRAMs form a row along the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+   * - west, whole edge
+     - ``sym_*``, ``s_axi_*``, ``irq``
+     - M4
+   * - east, below the SRAM row
+     - ``rf_tx_*`` in the upper half, ``rf_rx_*`` in the lower half
+     - M4
+   * - south, middle third
+     - ``core_clk``, ``axi_clk``, ``core_rst_n``, ``axi_rst_n``, ``scan_*``
+     - M5
+   * - north
+     - none
+     - none
+   * - top
+     - ``VDD`` and ``VSS`` straps
+     - M9
+
+The abstract obstructs M1 to M9 over the whole outline apart from the pins,
+so the chip routes no signal over the block. The chip's own rows may abut
+the outline, and each pin needs an access from outside on its own layer.
 
 Clocks
 ------
@@ -48,22 +111,67 @@ describe only the ports and cannot show a register-to-register miss inside the
 block. No port path crosses between the two clocks either, so the skew shows
 on no arc of the models.
 
-Inside the block the ``axi_clk`` tree is balanced to the ``core_clk`` tree's
-insertion delay within 25 ps at SS.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Insertion delay at SS (mean, spread)
+     - Insertion delay at FF (mean, spread)
+   * - ``core_clk``
+     - 12,309
+     - 271.1 ps, 16.6 ps
+     - 149.3 ps, 18.2 ps
+   * - ``axi_clk``
+     - 174
+     - 279.2 ps, 4.3 ps
+     - 158.9 ps, 6.6 ps
+
+The ``axi_clk`` tree is balanced to the ``core_clk`` tree's insertion delay
+(8.1 ps apart at SS, 9.6 ps at FF). The chip's tree should balance the two
+pins to each other, and treat the insertion delays above as the block's
+clock latency.
 
 Resets
 ------
 
 ``core_rst_n`` and ``axi_rst_n`` are asynchronous, active low, and each is
-synchronized in its own domain. Each must be held low for at least the
-minimum length given in :doc:`interface`. The resets are independent, and a
-reset of one domain alone is allowed at any time.
+synchronized in its own domain. The two are independent, and either may come
+alone at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - During the reset
+     - After the reset
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - ``sym_ready`` and ``rf_tx_valid`` are low. A capture, an update and a
+       pending commit are dropped. Core-side register accesses get SLVERR,
+       and a STATUS read returns 0x0000_0008
+     - the core-side registers and both coefficient banks are at reset. The
+       chain flushes its filters before it takes the first symbol
+   * - ``axi_rst_n``
+     - 8 ``axi_clk`` cycles
+     - the AXI4-Lite ready outputs are low, and ``irq`` is low
+     - the axi-side registers are at reset, and the ``cfg_*`` settings follow
+       at once. The core domain keeps running with the reset settings
+   * - both
+     - both of the above
+     - as both of the above
+     - the whole block is at reset
+
+The interface description, section Resets, gives the outcome of an access in
+flight when a reset starts.
 
 Port timing
 -----------
 
-The port budgets below count from the mean clock arrival at the registers
-inside the block, and are met at SS with 5% OCV.
+The port budgets count from the mean clock arrival at the registers inside
+the block, and are met at SS with 5% OCV. The budget outside the block is
+what the chip may spend.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +202,11 @@ inside the block, and are met at SS with 5% OCV.
      - 4 ns of the 10 ns period
 
 Every input is characterized with a ``BUFx4_ASAP7_75t_L`` driver and every
-output with a 10 fF load.
+output with a 10 fF load. Hold at the block rests on a minimum input delay
+of 0 and a minimum output delay of 0, both counted from the same reference.
+The layout pads the input paths for hold to at least 20 ps beyond that at SS
+and FF, so the chip's inputs may arrive up to 20 ps before the edge before
+the block's hold is at risk. The outputs keep more than 20 ps of hold at FF.
 
 Timing models
 -------------
@@ -126,25 +238,85 @@ flop plus its setup, with no clock latency. They must be timed against the
 SDC's maximum delay of 488 ps from the pin, which ignores clock latency, and
 not as a synchronous setup check.
 
-On the signed-off layout the models read no port more than 0.12 ps better
-than the block's own timing. They read most ports 0 to 3 ps worse,
-``s_axi_rready`` hold up to 16 ps worse and ``sym_valid`` setup up to 8 ps
-worse. The run record "Hand-off views, checked as the chip uses them" gives
-the measured differences and their causes.
+On the signed-off layout the models read no port better than the block's
+own timing. The run record "Hand-off views, checked as the chip uses them"
+gives the measured differences and their causes.
+
+Scan
+----
+
+Sixteen chains are stitched by location after the first global placement.
+Each chain begins at ``scan_in[i]`` and ends at ``scan_out[i]``, and no chain
+mixes clocks, so none needs a lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0 to 6
+     - ``core_clk``
+     - 811 flops each
+   * - 7 to 14
+     - ``core_clk``
+     - 810 flops each
+   * - 15
+     - ``axi_clk``
+     - 172 flops
+
+Shift mode runs both clocks at 100 MHz with ``scan_en`` high and both resets
+inactive. ``scan_en`` must be low in functional mode, and it must be static
+while either clock runs at speed, because the block times it only in shift
+mode. With ``scan_en`` high the clock gates of the SRAMs and of the gated
+register groups are open, so every flop shifts.
 
 Power
 -----
 
-The block's supply pins are on M9. The static IR-drop analysis assumes the
-chip's bump map: each rail fed at bumps on a 50 um pitch, each bump a 16 um
-pad whose footprint gives the feed points on the M9 straps beneath it. The
-chip's bump plan must confirm that assumption, because the drop budget of 3%
-per rail rests on it.
+The block's ``VDD`` and ``VSS`` pins are its M9 straps. The static IR-drop
+analysis assumes the chip's bump map: each rail fed at bumps on a 50 um
+pitch, the VSS grid half a pitch off the VDD grid, and each bump a 16 um pad
+whose footprint gives the feed points on the M9 straps beneath it
+(``signoff/bumps.toml``, written by ``scripts/bumps.py``). The chip's bump
+plan must confirm that assumption.
 
-SRAM models
------------
+.. list-table::
+   :header-rows: 1
 
-The four ``fakeram_256x128`` macros ship with a single typical Liberty view.
-The block's SRAM timing is therefore derated by 10% at every corner, and every
-figure that depends on the SRAM arcs is an estimate until corner views of the
-memories exist.
+   * - Figure
+     - Value
+   * - static drop inside the block from the bumps, VDD
+     - 0.35%
+   * - static drop inside the block from the bumps, VSS
+     - 0.79%
+   * - share of the 3% per-rail limit left for the chip's grid and package
+     - 2.2% on VSS, 2.6% on VDD
+   * - power on the workload at TT
+     - 27.4 mW
+
+The drops of the chip's own grid and package add to the block's, so the chip
+must keep its share of each rail within what the table leaves.
+
+Known limits and estimates
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - SRAM timing and power from a typical-only view, derated by 10%
+     - every SRAM arc and the SRAMs' share of power
+     - release run
+   * - bump map assumed for the static drop
+     - 50 um pitch, 16 um pads
+     - release run
+   * - size against the customer's estimate of 52,000 cells
+     - about 70,000 placed cells
+     - release run
+   * - internal hold margin at FF, which chip-level timing cannot see through
+       the models
+     - about 5 ps
+     - release run

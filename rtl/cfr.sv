@@ -147,7 +147,7 @@ module cfr (
 
   // Gain chain registers
   logic [23:0]        power;
-  logic [23:0]        mantissa;
+  logic [23:10]       mantissa;
   logic [3:0]         exponent;
   logic [9:0]         seed;
   logic signed [13:0] mantissa_neg;
@@ -241,7 +241,8 @@ module cfr (
   end
 
   // Normalization by an even shift into [2^22, 2^24), valid in slot 5
-  logic [3:0] top_pair;
+  logic [3:0]  top_pair;
+  logic [23:0] normalized;
 
   always_comb begin
     top_pair = '0;
@@ -252,26 +253,29 @@ module cfr (
     end
   end
 
+  assign normalized = power << (5'd22 - {top_pair, 1'b0});
+
   always_ff @(posedge clk) begin
-    mantissa <= power << (5'd22 - {top_pair, 1'b0});
+    mantissa <= normalized[23:10];
     exponent <= top_pair;
   end
 
   // Seed, negated rounded mantissa and exponent, held for the rest of the chain
   logic [9:0]         seed_value;
-  logic signed [24:0] mantissa_inv;
+  logic signed [14:0] mantissa_inv;
 
   cfr_rsqrt_table u_table (
     .index(mantissa[23:18]),
     .value(seed_value)
   );
 
-  // -round(n / 2^11) is (1023 - n) >> 11, and 1023 - n is ~n + 1024
+  // -round(n / 2^11) is (1023 - n) >> 11, and 1023 - n is ~n + 1024. The low 10 bits of ~n never carry
+  // into the 1024, so the register keeps n from bit 10 up and the step runs from there.
   assign mantissa_inv = ~{1'b0, mantissa};
 
   always_ff @(posedge clk_hold) begin
     seed          <= seed_value;
-    mantissa_neg  <= 14'((mantissa_inv + 25'sd1024) >>> 11);
+    mantissa_neg  <= 14'((mantissa_inv + 15'sd1) >>> 1);
     exponent_hold <= exponent;
     exponent_late <= exponent_hold;
   end

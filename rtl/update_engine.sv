@@ -236,7 +236,7 @@ module update_engine #(
   logic signed [WIDE-1:0]   e_im;
   logic signed [13:0]       act_re [N];
   logic signed [13:0]       act_im [N];
-  logic signed [RES-1:0]    gamma;
+  logic [RES-1:2]           gamma;
   logic signed [NARROW-1:0] recip;
 
   // Lanes
@@ -513,7 +513,7 @@ module update_engine #(
       e_a_im <= WIDE'(res_im[0]);
     end
     if (res_write[0] && res_op[0] == OP_G) begin
-      gamma <= res_re[0];
+      gamma <= res_re[0][RES-1:2];
     end
   end
 
@@ -579,7 +579,7 @@ module update_engine #(
     end
   end
 
-  // Reciprocal of gamma
+  // Reciprocal of gamma, which reads gamma from bit 2 up
   upd_recip u_recip (
     .clk  (gclk),
     .gamma(gamma),
@@ -631,9 +631,14 @@ module update_engine #(
     end
   end
 
+  // Bits 14, 15, 30 and 31 of every word are zero, so they are not kept.
+  logic [27:0] bank_word;
+
   always_ff @(posedge gclk) begin
-    bank_addr  <= out_index;
-    bank_wdata <= word;
+    bank_addr <= out_index;
+    bank_word <= {word[29:16], word[13:0]};
   end
+
+  assign bank_wdata = {2'b00, bank_word[27:14], 2'b00, bank_word[13:0]};
 
 endmodule
