@@ -154,8 +154,9 @@ module update_engine #(
   logic [36*N-1:0]        u_flat;
   logic signed [15:0]     d_re;
   logic signed [15:0]     d_im;
-  logic signed [WIDE-1:0] e_a_re;
-  logic signed [WIDE-1:0] e_a_im;
+  // The detector rounds e_a by 8 bits with half added at bit 7, so bits 6:0 never reach it and are not kept.
+  logic signed [WIDE-1:7] e_a_re;
+  logic signed [WIDE-1:7] e_a_im;
   logic                   detect_sat;
   logic                   detect_bad;
   logic                   corr_valid;
@@ -182,8 +183,8 @@ module update_engine #(
     .d_re          (d_re),
     .d_im          (d_im),
     .detect        (detect),
-    .e_a_re        (e_a_re),
-    .e_a_im        (e_a_im),
+    .e_a_re        ({e_a_re, 7'd0}),
+    .e_a_im        ({e_a_im, 7'd0}),
     .detect_sat    (detect_sat),
     .corr_valid    (corr_valid),
     .corr_value    (corr_value),
@@ -509,8 +510,8 @@ module update_engine #(
       e_im <= WIDE'(res_im[0]);
     end
     if (active_write) begin
-      e_a_re <= WIDE'(res_re[0]);
-      e_a_im <= WIDE'(res_im[0]);
+      e_a_re <= res_re[0][WIDE-1:7];
+      e_a_im <= res_im[0][WIDE-1:7];
     end
     if (res_write[0] && res_op[0] == OP_G) begin
       gamma <= res_re[0][RES-1:2];
