@@ -18,3 +18,5 @@ density_055,0920232,detailed route,76014,17168,200.4 x 177.1,51.1,9.0,17.1,0.0,3
 density_055,0920232,placement,70199,16541,200.4 x 177.1,49.3,12.5,,,,,,full_signoff.rst
 sram_gates_x4,0920232,sign-off,75713,17062,200.4 x 177.1,50.7,11.4,24.5,0.0,4.6,0,0,full_signoff.rst
 release_check,0920232,sign-off,75713,17062,200.4 x 177.1,50.7,11.4,24.5,0.0,4.6,0,0,full_signoff.rst
+dead_bits,0511824,synthesis,66957,15422,200.4 x 177.1,46.0,12.4,-16,,,,,dead_register_bits.rst
+dead_bits,0511824,placement,70430,16559,200.4 x 177.1,49.3,12.9,25.6,0.0,3.2,,,dead_register_bits.rst

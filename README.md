@@ -54,8 +54,12 @@ The block is signed off: the whole sign-off command gave SIGNOFF PASS (29
 checks passed, none open) on the layout of that run, and the project's own checks
 passed on the same layout (four-state reset simulation, scan shift through all
 16 chains, SLVT share, utilization, overflow, port-register skew and the
-predistorter's figures). `signoff/pending` is empty. The RTL is frozen at
-commit 0920232, with the outline in `flow/outline.mk`.
+predistorter's figures). `signoff/pending` is empty. The RTL was frozen at
+commit 0920232, with the outline in `flow/outline.mk`. Since then the only
+RTL change removes 162 register bits that no output depended on
+([runs/dead_register_bits.rst](runs/dead_register_bits.rst)). That RTL is
+proved equal to the netlist of the old RTL and placed, but not yet routed or
+signed off.
 
 What stays open or is weak:
 
@@ -68,9 +72,10 @@ What stays open or is weak:
 - The early-late correlator steers across a carry and a borrow on a linear
   loop, but wanders by several 1/64 steps when the loop compresses or turns
   the phase (update engine section of the specification).
-- Four mutants survive, each argued in the verification plan, and 162
-  register bits that the RTL reads to no effect are dropped by synthesis
-  (freed in the equivalence proof).
+- Four mutants survive, each argued in the verification plan.
+- The paired equivalence proof of the synthesized netlist takes about 7.5
+  minutes on 4 threads against its budget of 10, and ran out of it once on a
+  loaded machine.
 - The SRAM timing and power are estimates from a typical-only model, and the
   bump map behind the IR-drop figure is an assumption for the chip to
   confirm (integration notes).
