@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and a second set of cases was worked through the
-plan later. Each row gives the failing case, its severity, the fix now in the
+plan later. A review of the first signed-off commit and a review of the
+delay detector's specification came after the RTL freeze. Each row gives the failing case, its severity, the fix now in the
 specification, and the run or check that covers it. Runs are the testbench's
 plusargs entries (``test=NAME``), and checks are sign-off checks or the
 project's own scripts.
@@ -154,3 +155,132 @@ Second review
      - 20 ps of pin-to-pin skew is added to the inter-clock uncertainty, and
        the integration notes make it a chip-level constraint.
      - sign-off check ``slack`` in both modes
+
+Review after the first sign-off
+-------------------------------
+
+A review of the first signed-off commit, reading the specification, model,
+tests, flow and run records, found the faults below. Each RTL change after
+the freeze takes its reason from this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The early-late correlator stepped the feedback alignment at random
+       when the loop turned the phase or compressed.
+     - high
+     - A delay detector correlates the error of the active coefficients with
+       tx(n + 64) - tx(n - 64), and steps only with enough feedback energy
+       and an unsaturated error (update engine section, Delay detector).
+     - the update engine's convergence check over five phases with and
+       without compression, and ``test=carry`` on the compressing PA turned
+       by 0.7 rad
+   * - R3-2
+     - Sign-off hold at FF was 4.6 ps on the AXI write-data inputs, less than
+       chip-level timing may lose.
+     - medium
+     - The layout flow times the clocked inputs with a minimum delay of
+       -20 ps, so input paths keep 20 ps of hold at SS and FF.
+     - ``make layout-checks`` (input and output hold at each corner), run
+       records port_hold and handoff_views
+   * - R3-3
+     - 162 register bits were read to no effect and freed in the proofs.
+     - medium
+     - The bits are gone from the RTL, and the proofs stop on a freed bit.
+     - ``make equiv``, run record dead_register_bits
+   * - R3-4
+     - A capture armed with no packet, or with ``rf_rx_valid`` low, waited
+       for a core reset.
+     - medium
+     - CONTROL[3] CANCEL ends a waiting or running capture and drops its
+       update request (interface description, Registers).
+     - ``test=capture``, ``test=regs``, ``test=updates``, ``test=pending``
+       and the unit benches of the capture and the register file
+   * - R3-5
+     - Four mutants survived with arguments only.
+     - low
+     - The hb4 mutant is caught by a post-reset hold check, the ``upd_ctrl``
+       one is proved equivalent, the SRAM clock-gate one is caught by the
+       wrapper's unit bench, and the rest stay listed (verification plan,
+       Coverage and mutants).
+     - sign-off check ``mutants``, ``make formal``, ``make unit``
+   * - R3-6
+     - The README's picture showed only routing, and the predistorter did
+       not lie under the denser straps the grid put over its assumed place.
+     - low
+     - A placement region holds the predistorter in the grid's rectangle,
+       and the picture shows the placed units by colour.
+     - run record predistorter_region, ``make doc/layout.png``
+
+Review of the delay detector
+----------------------------
+
+The delay detector's specification was reviewed before its RTL was written,
+against the requirements and the changed sections alone, by working cases
+through them. The verdict was to accept with changes, with ten findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - Id
+     - Finding
+     - Severity
+     - Outcome
+   * - D-1
+     - The a-priori error of the RLS has adapted to the capture's past
+       samples, which biases the detector's zero under compression by about
+       the whole 16-step accuracy.
+     - high
+     - Fixed. The detector uses the error of the active coefficients, which
+       are held through the update. The bias fell to about 2 steps after
+       three updates and 1 after ten on the model. A second pass with the
+       final weights would have taken three taps past 45,000 cycles.
+   * - D-2
+     - With two or three memory taps the zero moves on a linear loop.
+     - medium
+     - Listed. The block ships one tap, and the Limits give the measured
+       walks at two and three taps.
+   * - D-3
+     - Zero feedback still stepped.
+     - medium
+     - Fixed. No step while the feedback energy is below 1/32 of the
+       transmit energy; ``test=carry`` has an update without feedback.
+   * - D-4
+     - The spacing of 64 samples was not justified.
+     - medium
+     - Fixed. The section gives the gain against the spacing and the window
+       it costs.
+   * - D-5
+     - A first update from the identity coefficients steps at random.
+     - low
+     - Listed in the Limits.
+   * - D-6
+     - The sign of the error and the direction of D + MU/64 were not
+       defined.
+     - low
+     - Fixed in the text.
+   * - D-7
+     - The accuracy figure at 64 steps and the units of C/E were wrong or
+       unstated.
+     - low
+     - Fixed in the text.
+   * - D-8
+     - An invalid update stepped even when the error itself saturated.
+     - low
+     - Fixed. A saturated error suppresses the step.
+   * - D-9
+     - Figures and widths disagreed between subsections.
+     - low
+     - Fixed in the text.
+   * - D-10
+     - The size and timing figures predated the detector.
+     - low
+     - Fixed. The release run gives the cells and slack with the detector.

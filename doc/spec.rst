@@ -390,6 +390,26 @@ the flow's settings and held as a sign-off goal on the die area.
    * - core
      - 196.128 by 172.800 um, 2.16 um inside the die (33,891 um2)
 
+The review of the first signed-off commit (design review, section Review
+after the first sign-off) gave the reasons for these changes after the
+freeze. The outline stayed as frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Units
+     - Reason
+   * - delay detector in place of the early-late correlator
+     - ``u_upd``
+     - R3-1, delay steering with a loop phase or compression
+   * - CONTROL[3] CANCEL
+     - ``u_regs``, ``u_csr``, ``u_cap``
+     - R3-4, a capture that never ends
+   * - register bits that nothing read removed
+     - ``u_cfr``, ``u_rrc``, ``u_pd``, ``u_upd``, ``u_regs``, ``u_csr``
+     - R3-3, dead register bits
+
 Floorplan
 ---------
 

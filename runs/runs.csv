@@ -22,3 +22,5 @@ port_hold,0920232,sign-off timing,75897,17076,200.4 x 177.1,50.8,11.4,21.4,0.0,8
 predistorter_region_kept,0920232,sign-off timing,75611,17098,200.4 x 177.1,50.8,8.9,3.1,0.0,7.4,12,,predistorter_region.rst
 predistorter_region_released,0920232,detailed route,74882,17008,200.4 x 177.1,50.6,11.5,17.0,0.0,8.4,14,,predistorter_region.rst
 predistorter_region,0920232,sign-off timing,74395,17010,200.4 x 177.1,50.6,7.3,18.9,0.0,9.0,0,,predistorter_region.rst
+dead_bits,0511824,synthesis,66957,15422,200.4 x 177.1,46.0,12.4,-16,,,,,dead_register_bits.rst
+dead_bits,0511824,placement,70430,16559,200.4 x 177.1,49.3,12.9,25.6,0.0,3.2,,,dead_register_bits.rst

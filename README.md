@@ -59,8 +59,12 @@ The block is signed off: the whole sign-off command gave SIGNOFF PASS (29
 checks passed, none open) on the layout of that run, and the project's own checks
 passed on the same layout (four-state reset simulation, scan shift through all
 16 chains, SLVT share, utilization, overflow, port-register skew and the
-predistorter's figures). `signoff/pending` is empty. The RTL is frozen at
-commit 0920232, with the outline in `flow/outline.mk`.
+predistorter's figures). `signoff/pending` is empty. The RTL was frozen at
+commit 0920232, with the outline in `flow/outline.mk`. Since then the only
+RTL change removes 162 register bits that no output depended on
+([runs/dead_register_bits.rst](runs/dead_register_bits.rst)). That RTL is
+proved equal to the netlist of the old RTL and placed, but not yet routed or
+signed off.
 
 What stays open or is weak:
 
@@ -96,6 +100,9 @@ What stays open or is weak:
   (run record handoff_views). The models rest on the place-and-route tool's
   delay calculation, which differs from sign-off's by up to 15 ps on single
   cells, so `make views-check` must be run on every new layout.
+- The paired equivalence proof of the synthesized netlist takes about 7.5
+  minutes on 4 threads against its budget of 10, and ran out of it once on a
+  loaded machine.
 - The SRAM timing and power are estimates from a typical-only model, and the
   bump map behind the IR-drop figure is an assumption for the chip to
   confirm (integration notes).
