@@ -635,7 +635,12 @@ In a static timing run of both netlists without wires, the detector's own
 paths have 128 ps or more of slack. The block's worst path, in the lane
 accumulators that the change does not touch, had 89 ps less slack after the
 change (+7 ps against +96 ps), a difference in how synthesis built those
-adders, so the next layout must confirm the lanes' timing.
+adders. The re-closed layout with the detector, the capture cancel and the
+dead bits removed confirmed it: the engine has 32,038 placed cells, and the
+block's worst setup path at SS (+19.6 ps at sign-off) is on the RF receive
+inputs, not in the engine (run record Re-closure after the review of the
+first sign-off). The e_a registers keep only bits 26 to 7, since the
+detector's rounding never reads the rest.
 
 .. list-table::
    :header-rows: 1
