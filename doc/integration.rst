@@ -119,16 +119,16 @@ on no arc of the models.
      - Insertion delay at SS (mean, spread)
      - Insertion delay at FF (mean, spread)
    * - ``core_clk``
-     - 12,309
-     - 271.1 ps, 16.6 ps
-     - 149.3 ps, 18.2 ps
+     - 12,306
+     - 269.1 ps, 15.6 ps
+     - 150.6 ps, 13.9 ps
    * - ``axi_clk``
      - 174
-     - 279.2 ps, 4.3 ps
-     - 158.9 ps, 6.6 ps
+     - 280.4 ps, 3.4 ps
+     - 158.7 ps, 3.9 ps
 
 The ``axi_clk`` tree is balanced to the ``core_clk`` tree's insertion delay
-(8.1 ps apart at SS, 9.6 ps at FF). The chip's tree should balance the two
+(11.4 ps apart at SS, 8.2 ps at FF, against the 25 ps allowed). The chip's tree should balance the two
 pins to each other, and treat the insertion delays above as the block's
 clock latency.
 
@@ -228,8 +228,8 @@ so it moves each port delay by that register's arrival, which the
 the late arrival and a minimum delay the early one, for inputs and outputs
 alike. An input delay is increased by the arrival and an output delay
 decreased by it. For example, at SS in functional mode ``core_clk`` reaches
-its reference register at 239.6 ps early and 284.8 ps late, so the
-``rf_rx_data`` inputs arrive at most 635 + 284.8 ps and at least 239.6 ps
+its reference register at 248.4 ps early and 295.8 ps late, so the
+``rf_rx_data`` inputs arrive at most 635 + 295.8 ps and at least 248.4 ps
 after the edge at the ``core_clk`` pin. ``scripts/chip_timing.tcl`` applies
 the SDC this way.
 
@@ -255,12 +255,12 @@ mixes clocks, so none needs a lockup latch.
    * - Chains
      - Clock
      - Length
-   * - 0 to 6
+   * - 0 to 3
      - ``core_clk``
-     - 811 flops each
-   * - 7 to 14
+     - 821 flops each
+   * - 4 to 14
      - ``core_clk``
-     - 810 flops each
+     - 820 flops each
    * - 15
      - ``axi_clk``
      - 172 flops
@@ -287,13 +287,13 @@ plan must confirm that assumption.
    * - Figure
      - Value
    * - static drop inside the block from the bumps, VDD
-     - 0.35%
+     - 0.41%
    * - static drop inside the block from the bumps, VSS
-     - 0.79%
+     - 0.83%
    * - share of the 3% per-rail limit left for the chip's grid and package
-     - 2.2% on VSS, 2.6% on VDD
+     - 2.1% on VSS, 2.5% on VDD
    * - power on the workload at TT
-     - 27.4 mW
+     - 27.2 mW
 
 The drops of the chip's own grid and package add to the block's, so the chip
 must keep its share of each rail within what the table leaves.
@@ -314,9 +314,17 @@ Known limits and estimates
      - 50 um pitch, 16 um pads
      - release run
    * - size against the customer's estimate of 52,000 cells
-     - about 70,000 placed cells
+     - 71,249 placed cells, 75,938 in the final netlist
      - release run
    * - internal hold margin at FF, which chip-level timing cannot see through
        the models
-     - about 5 ps
+     - 9.3 ps at FF (input ports 21.2 ps)
      - release run
+   * - feedback alignment steered by one step of 1/64 sample an update, within
+       16 steps on a compressing loop at one memory tap. Firmware sets
+       FB_DELAY near the loop's delay first
+     - 64 updates to walk off a whole sample
+     - update engine section, Delay detector
+   * - the capture cancel ends a capture, never an update
+     - an update runs its 20,513 cycles to the end
+     - interface description, Registers
