@@ -10,6 +10,9 @@ Figures come from the release run named in the README.
 Views
 -----
 
+Every view is written by ``make views`` (``flow/write_handoff.tcl``, one
+session for each corner) after ``make final``, and ``make signoff`` runs both.
+
 .. list-table::
    :header-rows: 1
 
