@@ -142,6 +142,20 @@ though still met by 21 ps.
 
 Not checked here: the whole sign-off (only ``slack`` and ``electrical`` ran),
 the four-state and scan-shift runs, and chip-level timing through new
-hand-off views. The 4 to 6 ps gap at the chip level is taken as given; this
-change only leaves room for it on the input paths. Internal paths still have
-+8.9 ps at FF.
+hand-off views. The 4 to 6 ps gap at the chip level was taken as given, and
+this change only leaves room for it on the input paths. Internal paths still
+have +8.9 ps at FF.
+
+Where the gap came from
+-----------------------
+
+The run record of the hand-off views traced it. Through the first views, hold
+at SS read 3.6 to 4.6 ps worse on the core inputs. About 2 ps of that was the
+``core_clk`` pin wire, counted once in the model's clock-to-pin arcs and once
+more by the chip's own wire to the pin, and the rest was the flow's
+extraction, which gave 11% more capacitance than the sign-off's. The same
+views read the AXI write data 5.0 ps better than the block, which is the
+dangerous direction. The views are now written from the sign-off's
+extraction with the pin wires counted once, and read no port better than the
+block. On the re-closed layout the input ports keep 21.2 ps of hold at FF
+(run record Re-closure after the review of the first sign-off).
