@@ -26,3 +26,4 @@ dead_bits,0511824,synthesis,66957,15422,200.4 x 177.1,46.0,12.4,-16,,,,,dead_reg
 dead_bits,0511824,placement,70430,16559,200.4 x 177.1,49.3,12.9,25.6,0.0,3.2,,,dead_register_bits.rst
 merge_detector_cancel,5c1fbe4,layout report,,,200.4 x 177.1,51.2,8.2,13.9,0.0,4.6,0,,closure_after_review.rst
 closure,7d4f42e,sign-off,75938,17193,200.4 x 177.1,51.1,7.5,19.6,0.0,9.3,0,0,closure_after_review.rst
+release_1_0,f3c52cd,sign-off,75938,17193,200.4 x 177.1,51.1,7.5,19.6,0.0,9.3,0,0,release_1_0.rst

@@ -9,107 +9,104 @@ edge at one complex sample per clock. The observation receiver's samples come
 back on the east edge, are aligned by an integer and a cubic fractional delay
 and captured next to the transmitted ones in four 256x128 SRAMs, and an
 exponentially weighted RLS engine fits new predistorter coefficients from each
-capture. Firmware controls the block over AXI4-Lite.
+capture and steers the alignment. Firmware controls the block over AXI4-Lite.
+
+This is release 1.0 ([doc/release.rst](doc/release.rst)). The chip
+integration receives the views that `make views` writes into `build/handoff`
+(GDS, LEF, netlist, SPEF, SS and FF Liberty of each mode, SDC as signed off),
+described in the integration notes ([doc/integration.rst](doc/integration.rst)).
 
 ![Placed block](doc/layout.png)
 
 The picture shows the placed block (`make doc/layout.png`): the units by
-colour, the SRAM row along the north edge, the pins, and the M5 and M6
-straps, which are twice as dense over the predistorter's region and the SRAM
-row.
+colour, the SRAM row along the north edge, the pins by side, and the M5 and
+M6 straps, which are twice as dense over the predistorter's region and the
+SRAM row. A placement region holds the predistorter under those straps.
 
 ## Targets and results
 
-Figures come from `make signoff` on a clean checkout of commit 2596a74
-(run `release_check` in [runs/runs.csv](runs/runs.csv), recorded in
-[runs/full_signoff.rst](runs/full_signoff.rst)), RTL of commit 0920232 with
-`MEM_TAPS` = 1. The layout is the same as that of the earlier passing run at
-b719ada. Figures that depend on the SRAMs rest on their typical-only model and
-are estimates.
+Figures come from `make signoff` on a clean checkout of commit
+f3c52cd (run `release_1_0` in [runs/runs.csv](runs/runs.csv), recorded
+in [runs/release_1_0.rst](runs/release_1_0.rst)), with `MEM_TAPS` = 1. Later
+commits change only documents, records and the wall budget of the
+equivalence proofs, which `make signoff` does not run. Figures that depend on the SRAMs
+rest on their typical-only model and are estimates. Rows marked (report) come
+from the project's layout report, which uses the flow's own extraction.
 
 | Target | Limit | Measured |
 |---|---|---|
 | clock `core_clk` / `axi_clk` | 1.024 GHz / 512 MHz | met |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +24.5 ps (func), +5.56 ns (shift) |
-| hold at SS / TT / FF, 8 ps uncertainty | slack >= 0 | +17.8 / +11.0 / +4.6 ps |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +19.6 ps (func), +5.49 ns (shift) |
+| hold at SS / TT / FF, 8 ps uncertainty | slack >= 0 | +24.4 / +15.3 / +9.3 ps |
+| hold on input ports at FF / SS (report) | >= 20 ps, the project's target | +21.2 / +55.1 ps |
 | samples to the RF-DAC | 1 per clock | `FIGURE tx_samples_per_cycle 1.0000` |
-| one update | <= 45,000 cycles | `FIGURE update_cycles 20512` |
+| one update | <= 45,000 cycles | `FIGURE update_cycles 20513` |
 | predistorter latency | <= 15 cycles | 13 cycles |
-| starting utilization | 46% | 46.0% (final 50.7%) |
-| outline | rectangle, fixed at RTL freeze | 200.448 x 177.120 um |
-| placed cells | about 52,000 (estimate) | 70,199 placed, 75,713 final (see Status) |
+| starting utilization | 46% | 46.0% (final 51.1%) |
+| outline | rectangle, fixed at RTL freeze, die area <= 35,503.4 um2 | 200.448 x 177.120 um (35,503 um2) |
+| placed cells | about 52,000 (estimate) | 71,249 placed, 75,938 final (see Status) |
 | signal layers / power layers | M1-M7 / M8-M9 | held by sign-off routing check |
 | global-route overflow at the starting utilization | 0 | 0 |
-| SLVT share | <= 32% of cells | 11.4% |
-| static IR drop, bump-fed | <= 3% per rail | 0.73% VDD, 0.45% VSS |
-| `core_clk` skew at SS | <= 40 ps | 18.7 ps |
-| port registers from the mean arrival at SS | <= 30 ps | 8.6 ps |
-| clock-pin slew at TT | <= 60 ps | 25.8 ps |
-| `axi_clk` insertion against `core_clk` at SS | <= 25 ps | 5.8 ps |
-| predistorter worst slack / routed wire | reported apart | +24.2 ps / 58,430 um (rest 347,795 um) |
+| SLVT share | <= 32% of cells | 7.5% |
+| static IR drop, bump-fed | <= 3% per rail | 0.41% VDD, 0.83% VSS |
+| `core_clk` skew at SS (report) | <= 40 ps | 15.6 ps |
+| port registers from the mean arrival at SS | <= 30 ps | 6.5 ps |
+| clock-pin slew at TT | <= 60 ps | 30.9 ps |
+| `axi_clk` insertion against `core_clk` at SS (report) | <= 25 ps | 11.4 ps |
+| predistorter worst slack / routed wire (report) | reported apart | +20.3 ps / 61,262 um (rest 361,845 um) |
 | DRC, LVS, router violations | none | none |
-| power at TT on the workload | | 27.4 mW |
-| coverage, lines / branches | >= 90% | 98.2% / 94.9% |
+| power at TT on the workload | | 27.15 mW |
+| coverage, lines / branches | >= 90% | 98.1% / 94.4% |
 | mutants, all / control | >= 26 of 30 / >= 14 of 20 | 26 / 20 |
-
+| hand-off models against the block, port by port | no port optimistic | none optimistic (`make views-check`) |
 
 ## Status
 
-The block is signed off: the whole sign-off command gave SIGNOFF PASS (29
-checks passed, none open) on the layout of that run, and the project's own checks
-passed on the same layout (four-state reset simulation, scan shift through all
-16 chains, SLVT share, utilization, overflow, port-register skew and the
-predistorter's figures). `signoff/pending` is empty. The RTL was frozen at
-commit 0920232, with the outline in `flow/outline.mk`. Since then the only
-RTL change removes 162 register bits that no output depended on
-([runs/dead_register_bits.rst](runs/dead_register_bits.rst)). That RTL is
-proved equal to the netlist of the old RTL and placed, but not yet routed or
-signed off.
+Release 1.0 is signed off: the whole sign-off command gave SIGNOFF PASS (29
+checks passed, none open, five with nothing to judge) on the layout of the
+release run, and the project's own checks passed on the same layout (layout
+report at SS and FF, overflow, SLVT share, utilization, the views' chip-side
+timing and abstract checks, four-state reset simulation and scan shift
+through all 16 chains). `signoff/pending` does not exist, because nothing is
+pending. The RTL was frozen at commit 0920232 and changed after that only for
+the review of the first sign-off (design review, section Review after the
+first sign-off): the delay detector, the capture cancel and the removal of
+the register bits that nothing read. The outline in `flow/outline.mk` did
+not change.
 
 What stays open or is weak:
 
 - The block is larger than the customer's estimate of 52,000 placed cells:
-  70,199 placed at one memory tap, 86,601 at two. One tap was chosen as the
-  count nearest 52,000 with the update bound met, and the specification's
-  size table is corrected (section Size and the memory-tap count).
-- The layout has changed since that run. The flow now pads the input-port
-  paths for hold 20 ps beyond the rest of the block, and holds the
-  predistorter in the rectangle of the denser power straps
-  ([runs/port_hold.rst](runs/port_hold.rst),
-  [runs/predistorter_region.rst](runs/predistorter_region.rst)). On the new
-  layout only sign-off's slack, electrical, power and IR checks have run:
-  hold at FF is +25.2 ps on input ports, +46.8 ps on outputs and +9.0 ps
-  inside, setup at SS +18.9 ps, static drop 0.35% (VDD) and 0.79% (VSS). The
-  layout checks, the proof of the placed netlist, the scan shift and the
-  four-state run of the final netlist pass. The whole sign-off must run again.
-- Internal hold at FF has 9 ps of slack. Chip-level timing has read hold 4 to
-  6 ps worse than a block alone, which only the port paths now allow for.
+  71,249 placed at one memory tap, because the update engine (about 32,000
+  cells) and the predistorter (about 18,800) are far above their plan. One
+  tap was chosen as the count nearest 52,000 with the update bound met, and
+  the specification's size table is corrected (section Size and the
+  memory-tap count).
+- Hold inside the block at FF has 9.3 ps. The input ports have their own
+  20 ps target ([runs/port_hold.rst](runs/port_hold.rst)), but internal
+  paths have no room for what chip-level timing may lose.
 - The RF receive inputs carry that hold padding and set the setup WNS at SS.
-- The update engine's delay detector was changed after the signed-off run,
-  for the review's finding on delay steering, and the layout and sign-off
-  figures above predate it (update takes 20,513 cycles with it). It holds
-  the alignment within 16 steps of 1/64 sample on compressing loops at any
-  phase turn, but only at one memory tap, and its first steps after reset
-  are random on a loop that turns the phase (update engine section of the
-  specification).
-- Five mutants survive, each argued in the verification plan, so with the
-  delay detector the mutant check catches 25 of 30 over all modules against
-  its bar of 26. 162 register bits that the RTL reads to no effect are
-  dropped by synthesis (freed in the equivalence proof).
-- Through the hand-off models the chip reads no port better than the block
-  (run record handoff_views). The models rest on the place-and-route tool's
-  delay calculation, which differs from sign-off's by up to 15 ps on single
-  cells, so `make views-check` must be run on every new layout.
-- The paired equivalence proof of the synthesized netlist takes about 7.5
-  minutes on 4 threads against its budget of 10, and ran out of it once on a
-  loaded machine.
+- The delay detector holds the alignment within 16 steps of 1/64 sample on a
+  compressing loop at any phase turn, but only at one memory tap, and its
+  first steps from the identity coefficients are random on a loop that turns
+  the phase (update engine section of the specification, Delay detector).
+- Four mutants survive the sign-off's draw: one is proved equivalent by
+  `make formal`, two are caught only by unit benches, and the gain
+  saturation of `upd_cmac` lane 1 stays open, since no legal setting
+  reaches it (verification plan, Coverage and mutants).
+- The timing models rest on the place-and-route tool's delay calculation,
+  which differs from sign-off's by up to 15 ps on single cells. Through them
+  no port reads better than the block on this layout
+  ([runs/handoff_views.rst](runs/handoff_views.rst)), and `make views-check`
+  must run on every new layout.
 - The SRAM timing and power are estimates from a typical-only model, and the
   bump map behind the IR-drop figure is an assumption for the chip to
   confirm (integration notes).
-- The sign-off `rtl` check rests 1,356 of 37,645 compare points on random
-  cycles rather than proof, and the DRC deck ran on 76 of the die's 378
-  windows, as its notes say.
-
+- The sign-off `rtl` check rests 1,378 of 12,490 registers on random cycles
+  rather than proof, and the DRC deck ran on 76 of the die's 378 windows, as
+  its notes say.
+- The paired equivalence proofs take 7 to 8 minutes each on 8 threads, and
+  their wall budget is 30 minutes.
 
 ## Building and testing
 
