@@ -189,12 +189,13 @@ the freeze takes its reason from this review.
      - The layout flow times the clocked inputs with a minimum delay of
        -20 ps, so input paths keep 20 ps of hold at SS and FF.
      - ``make layout-checks`` (input and output hold at each corner), run
-       records port_hold and handoff_views
+       records "Hold target at the input ports" and "Hand-off views,
+       checked as the chip uses them"
    * - R3-3
      - 162 register bits were read to no effect and freed in the proofs.
      - medium
      - The bits are gone from the RTL, and the proofs stop on a freed bit.
-     - ``make equiv``, run record dead_register_bits
+     - ``make equiv``, run record "Removal of the dead register bits"
    * - R3-4
      - A capture armed with no packet, or with ``rf_rx_valid`` low, waited
        for a core reset.
@@ -217,7 +218,7 @@ the freeze takes its reason from this review.
      - low
      - A placement region holds the predistorter in the grid's rectangle,
        and the picture shows the placed units by colour.
-     - run record predistorter_region, ``make doc/layout.png``
+     - run record "Predistorter region", ``make doc/layout.png``
 
 Review of the delay detector
 ----------------------------

@@ -11,10 +11,10 @@ and captured next to the transmitted ones in four 256x128 SRAMs, and an
 exponentially weighted RLS engine fits new predistorter coefficients from each
 capture and steers the alignment. Firmware controls the block over AXI4-Lite.
 
-This is release 1.0 ([doc/release.rst](doc/release.rst)). The chip
+This is release 1.0 (see the [release notes](doc/release.rst)). The chip
 integration receives the views that `make views` writes into `build/handoff`
 (GDS, LEF, netlist, SPEF, SS and FF Liberty of each mode, SDC as signed off),
-described in the integration notes ([doc/integration.rst](doc/integration.rst)).
+described in the [integration notes](doc/integration.rst).
 
 ![Placed block](doc/layout.png)
 
@@ -26,8 +26,8 @@ SRAM row. A placement region holds the predistorter under those straps.
 ## Targets and results
 
 Figures come from `make signoff` on a clean checkout of commit
-f3c52cd (run `release_1_0` in [runs/runs.csv](runs/runs.csv), recorded
-in [runs/release_1_0.rst](runs/release_1_0.rst)), with `MEM_TAPS` = 1. Later
+f3c52cd (run `release_1_0` in the [run table](runs/runs.csv), recorded
+in the run record [Release 1.0](runs/release_1_0.rst)), with `MEM_TAPS` = 1. Later
 commits change only documents, records and the wall budget of the
 equivalence proofs, which `make signoff` does not run. Figures that depend on the SRAMs
 rest on their typical-only model and are estimates. Rows marked (report) come
@@ -83,7 +83,7 @@ What stays open or is weak:
   the specification's size table is corrected (section Size and the
   memory-tap count).
 - Hold inside the block at FF has 9.3 ps. The input ports have their own
-  20 ps target ([runs/port_hold.rst](runs/port_hold.rst)), but internal
+  20 ps target (run record [Hold target at the input ports](runs/port_hold.rst)), but internal
   paths have no room for what chip-level timing may lose.
 - The RF receive inputs carry that hold padding and set the setup WNS at SS.
 - The delay detector holds the alignment within 16 steps of 1/64 sample on a
@@ -97,7 +97,7 @@ What stays open or is weak:
 - The timing models rest on the place-and-route tool's delay calculation,
   which differs from sign-off's by up to 15 ps on single cells. Through them
   no port reads better than the block on this layout
-  ([runs/handoff_views.rst](runs/handoff_views.rst)), and `make views-check`
+  (run record [Hand-off views, checked as the chip uses them](runs/handoff_views.rst)), and `make views-check`
   must run on every new layout.
 - The SRAM timing and power are estimates from a typical-only model, and the
   bump map behind the IR-drop figure is an assumption for the chip to
@@ -135,7 +135,7 @@ The project needs these installed tools:
 
 - `signoff`, the sign-off command (only its SIGNOFF PASS counts as signed off),
 - the team's synthesis, place-and-route, simulation and equivalence tools,
-  listed with their versions and the steps they run in [tools/README.rst](tools/README.rst),
+  listed with their versions and the steps they run on the [tools page](tools/README.rst),
 - OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Verilator,
   OpenROAD and KLayout, Python 3,
 - SymbiYosys with Yosys (and its SystemVerilog front end) and Yices, for `make formal`.
