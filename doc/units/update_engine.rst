@@ -11,9 +11,9 @@ a negative index reads as zero.
 
 The state lives in registers: the weights w, the upper triangle of P (only
 the real part on its diagonal), P u, the gain vector, the error and gamma.
-Two complex multiply-accumulate lanes (four at ``MEM_TAPS`` = 3) do every
-product of a fit on a fixed schedule, so each fit takes the same number of
-cycles whatever the data. Beside them, a small basis unit fetches and
+One complex multiply-accumulate lane (two at ``MEM_TAPS`` = 2, four at 3)
+does every product of a fit on a fixed schedule, so each fit takes the same
+number of cycles whatever the data. Beside it, a small basis unit fetches and
 expands the next fit's samples, and a table-seeded reciprocal gives 1/gamma.
 All arithmetic is in fixed point, and the model ``model/update_engine.py``
 follows it bit for bit, including the cycle count.
@@ -204,8 +204,16 @@ value near 256/m, and x starts as T << 9 (Q1.17). Two Newton steps follow:
 where 2^18 - 1 - t, the ones' complement of t, stands for 2 - m x at no
 cost, one LSB low. The result r = round(x / 2^s) (no rounding at s = 0)
 saturates at 2 - 2^-16. The error of r is within a few LSBs of Q1.16 over the
-whole range of gamma. The pipeline has 11 stages and runs freely on the
-gamma register.
+whole range of gamma.
+
+The reciprocal starts in the cycle in which a new gamma leaves its register
+and forms every product on one unsigned 18 by 9-bit multiplier, so a product
+with an 18-bit second operand takes two cycles, one for each half. r and its
+saturation flag are ready 11 cycles after the new gamma and hold until the
+next fit's gamma is written, so the schedule is the same as with the
+freely running pipeline of four multipliers that release 1.0 used. gamma is
+written once a fit, at least 40 cycles apart, so the multiplier is never
+asked for two products in one cycle.
 
 Schedule
 ~~~~~~~~
@@ -216,9 +224,12 @@ register, a stage of half products (the 18-bit operand is split in two
 accumulator, a combine stage that adds the preload (and on lane 0 the other
 lanes' accumulators, for the error and gamma dot products), and a rounding
 stage that writes the destination register directly. A result can be used by
-an operation issued 5 cycles after the one that produced it. Lane l takes
-elements l, l + L, l + 2L and so on (L lanes), rows of P u likewise, and P
-entries in upper-triangle order, so every element has one writing lane.
+an operation issued 5 cycles after the one that produced it.
+
+Lane l takes elements l, l + L, l + 2L and so on (L lanes), rows of P u
+likewise, and P entries in upper-triangle order, so every element has one
+writing lane. With one lane every element, row and entry is issued on lane 0
+in index order.
 
 Offsets in cycles from the start of a fit:
 
@@ -226,88 +237,127 @@ Offsets in cycles from the start of a fit:
    :header-rows: 1
 
    * - Step
-     - MEM_TAPS = 1 (2 lanes)
+     - MEM_TAPS = 1 (1 lane)
      - MEM_TAPS = 2 (2 lanes)
      - MEM_TAPS = 3 (4 lanes)
    * - error, issue cycles
-     - 0 to 1
+     - 0 to 2
      - 0 to 2
      - 0 to 2
    * - P u
-     - 2 to 7
+     - 3 to 11
      - 3 to 20
      - 3 to 29
    * - active coefficients' error
-     - 8 to 9
+     - 12 to 14
      - 21 to 23
      - 30 to 32
    * - gamma
-     - 11 to 12
+     - 15 to 17
      - 24 to 26
      - 33 to 35
    * - gamma ready, then 1/gamma ready
-     - 17, 28
+     - 22, 33
      - 31, 42
      - 40, 51
    * - gain
-     - 28 to 29
+     - 33 to 35
      - 42 to 44
      - 51 to 53
    * - weights
-     - 33 to 34
+     - 38 to 40
      - 47 to 49
      - 56 to 58
    * - P update
-     - 35 to 37
+     - 41 to 46
      - 50 to 60
      - 59 to 70
    * - delay detector product, then abs(tx(n))^2
-     - 15, 16
+     - 20, 21
      - 29, 30
      - 38, 39
    * - next fit's reads, then its basis
-     - 2 to 7, 17 to 26
+     - 2 to 7, 22 to 31
      - 2 to 8, 31 to 42
      - 2 to 9, 40 to 53
    * - fit period
-     - 40
+     - 48
      - 62
      - 72
 
 The period is the larger of the lanes' busy time and the time until the
 last P entry can be read again by the next fit's P u, which starts after the
-next error. The active coefficients' error follows P u in the lanes' idle
-cycles before gamma, which delays gamma by one cycle at two and three taps.
+next error. At one tap the lane issues in 30 of the 48 cycles. It waits in
+cycles 18 to 32 for gamma's rounding and the reciprocal, and in 36 and 37
+for the gain, and no other operation of the same fit can fill those cycles,
+since the gain needs 1/gamma and the weights and P need the gain. The active coefficients' error follows P u in the lanes' idle
+cycles before gamma, which delays gamma by one cycle at every tap count.
 The detector's product takes the basis unit's multipliers in the first cycle
 in which that error can be read, abs(tx(n))^2 the cycle after, and the next
-fit's basis run starts in the cycle after that. Before the first fit a prologue of 3 ``MEM_TAPS``
-+ 15 cycles fetches and expands fit 0. After the last fit, 2 cycles drain the lanes,
-N + 2 cycles round and check the weights, and a valid result takes one cycle
-to see that no commit is pending and N + 3 more to write the bank.
+fit's basis run starts in the cycle after that. Before the first fit a
+prologue of 3 ``MEM_TAPS`` + 15 cycles fetches and expands fit 0. After the
+last fit, 2 cycles drain the lanes, N + 2 cycles round and check the
+weights, and a valid result takes one cycle to see that no commit is pending
+and N + 3 more to write the bank.
 
 .. list-table::
    :header-rows: 1
 
    * - MEM_TAPS
+     - Lanes
      - Cycles, valid result
      - Cycles, invalid result
      - Share of the 45,000-cycle bound
    * - 1
-     - 20,513
-     - 20,506
-     - 46%
+     - 1
+     - 24,609
+     - 24,602
+     - 55%
    * - 2
+     - 2
      - 31,786
      - 31,776
      - 71%
    * - 3
+     - 4
      - 36,915
      - 36,902
      - 82%
 
 ``cycles`` counts from the start pulse to the done pulse, so a valid result
 that waits for a pending commit adds the cycles of the wait. It saturates at
-65,535.
+65,535. The model computes the same count from the schedule, and the unit
+bench and the top-level bench check it on every update.
+
+The schedule must keep a fit within 78 cycles at every tap count, which
+puts a whole update at about 40,000 cycles and leaves 11% of the bound for
+the prologue, the result pass and one more pipeline stage in the lane or the
+reciprocal, should timing closure need one (each adds 512 cycles). One lane
+at one tap uses 48 cycles a fit, so an update takes 24,609 cycles, 45%
+inside the bound. Release 1.0 used two lanes at one tap, 40 cycles a fit
+and 20,513 cycles an update. A second lane would take 8 cycles off each
+fit, which the bound does not need, for about 9,500 cells.
+
+A core reset in any cycle of an update returns the sequencer to idle and
+clears the valid bits of the lane, the reciprocal and the result pass, so
+no result that was in flight writes a register afterwards, and no ``done``
+follows. The other state is loaded again by the next start. The reset also
+returns both banks to the identity, so a write to the staged bank that the
+reset cut short leaves nothing behind. CANCEL is refused while an update
+runs (register interface, CONTROL), so only a reset ends one early.
+
+Accumulation order
+^^^^^^^^^^^^^^^^^^
+
+With two lanes the error and gamma dot products were split between the
+lanes, and lane 0 added lane 1's accumulator in its combine stage. With one
+lane the same products are added in one accumulator in index order. Every
+product of a 27-bit and an 18-bit operand is below 2^44 in each part, so
+the sum of at most nine of them stays below 2^48 and the preload below
+2^51, inside the 52-bit accumulator in any order. Rounding and saturation act
+only on the complete sum, so every result, every saturation flag and with
+them every coefficient, ``invalid`` and ``mu_step`` are the same as with two
+lanes. The unit bench's vectors changed only in the cycle count.
 
 Basis and fetch
 ~~~~~~~~~~~~~~~
@@ -618,65 +668,108 @@ bits of its pipelines and the output pulses are reset.
 Size and timing
 ~~~~~~~~~~~~~~~
 
-A trial synthesis of the engine alone, with LVT cells at the SS corner and the
-976 ps clock, gave these counts. The lanes' 27 by 9-bit half products
-dominate, at about 9,000 cells a lane. The plan's 14,000 cells at
-``MEM_TAPS`` = 2 is therefore too low by about 21,000 cells, and the block's
-planned size has to be corrected with it. These counts predate the delay
-detector.
+The block's synthesis names every cell after its unit, so the engine's
+share can be read by submodule from the block's own netlist. In release 1.0
+the engine had 32,078 of the block's 67,893 synthesized cells at
+``MEM_TAPS`` = 1, and 32,038 placed.
 
-The detector was sized by synthesizing the whole block at ``MEM_TAPS`` = 1
-with the project's flow, before and after the change. The engine grew from
-31,149 to 32,021 cells (4,368 to 4,477 um2), and the block from 66,704 to
-67,782 cells, with 150 more flops. Most of the growth is the active
-coefficients (84 flops), e_a (54), the detector's two transmit samples and
-difference (98) and F, less the correlator's four sample registers (128).
-In a static timing run of both netlists without wires, the detector's own
-paths have 128 ps or more of slack. The block's worst path, in the lane
-accumulators that the change does not touch, had 89 ps less slack after the
-change (+7 ps against +96 ps), a difference in how synthesis built those
-adders. The re-closed layout with the detector, the capture cancel and the
-dead bits removed confirmed it: the engine has 32,038 placed cells, and the
-block's worst setup path at SS (+19.6 ps at sign-off) is on the RF receive
-inputs, not in the engine (run record Re-closure after the review of the
-first sign-off). The e_a registers keep only bits 26 to 7, since the
-detector's rounding never reads the rest.
+.. list-table::
+   :header-rows: 1
+
+   * - Part of ``u_upd``
+     - Release 1.0, cells (flops)
+     - One lane, cells (flops)
+   * - lane 0 (with the other lanes' sum)
+     - 10,227 (1,055)
+     - 9,496 (1,055)
+   * - lane 1
+     - 9,426 (1,055)
+     - none
+   * - state registers, operand selection, result rounding
+     - 4,098 (1,038)
+     - 3,194 (982)
+   * - basis and fetch
+     - 3,836 (680)
+     - 3,848 (680)
+   * - reciprocal
+     - 3,074 (435)
+     - 3,106 (435)
+   * - delay detector sums
+     - 906 (114)
+     - 908 (114)
+   * - sequencer
+     - 510 (120)
+     - 467 (103)
+   * - total
+     - 32,078 (4,497)
+     - 21,021 (3,369)
+
+The second column is a trial synthesis of the whole block with only the lane
+count changed. Its worst path at synthesis, in the lane's half products, had
+-99 ps against -138 ps for release 1.0, where layout closes both.
+
+We judged the ways to take the area back on these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Figures
+     - Decision
+   * - one lane at ``MEM_TAPS`` = 1
+     - -11,057 cells, fit period 40 to 48 cycles, update 20,513 to 24,609
+       cycles
+     - taken, since the bound has room for it (see Schedule)
+   * - the reciprocal's four multipliers on one 18 by 9-bit multiplier
+     - four multipliers and 435 flops busy 11 cycles of every 48
+     - taken, at the same 11-cycle latency, so the schedule does not change
+   * - the reciprocal on the lane
+     - four dependent products at the lane's 5-cycle latency add about 20
+       cycles a fit (10,000 an update), and the lane would need a 17-bit
+       rounding and an unsigned operand path
+     - not taken, the reciprocal's own multiplier costs less
+   * - the basis unit's two 19 by 20-bit multipliers on the lane
+     - about 1,500 cells, for 10 more lane cycles a fit and three more
+       rounding positions in the lane's rounding stage, which holds the
+       engine's slowest paths
+     - not taken in this release
+   * - operand selection from registered selects
+     - at one tap the selects choose among 3 vector or 6 P registers, and
+       their decoding is a few tens of cells beside about 2,200 cells of
+       multiplexers, which stay
+     - not taken
+   * - narrower products
+     - every operand of the lane uses its full format, since the rounding of
+       each sum depends on every product bit below it
+     - not possible without changing results
+
+The engine's floor at one tap is the lane's complex product of a 27-bit and
+an 18-bit operand (about 9,500 cells), the basis unit (about 3,850), and the
+state registers that the RLS recursion keeps (982 flops with P, the weights,
+P u, the gain and the active coefficients).
 
 .. list-table::
    :header-rows: 1
 
    * - MEM_TAPS
-     - Cells
-     - Registers
      - Lanes
-     - Reciprocal
-     - Basis and fetch
-     - State, operand selection and the rest
-     - Estimated slack
+     - Engine cells, release 1.1
+     - Engine cells, release 1.0
    * - 1
-     - 29,535
-     - 4,046
-     - 2 x 9,000
-     - 2,900
-     - 3,450
-     - 5,100
-     - +2 ps
+     - 1
+     - 19,100 (predicted)
+     - 29,535 alone, 32,078 in the block
    * - 2
-     - 35,407
-     - 5,409
-     - 2 x 9,200
-     - 2,950
-     - 4,030
-     - 10,100
-     - +8 ps
+     - 2
+     - unchanged but for the reciprocal
+     - 35,407 alone
    * - 3
-     - 69,288
-     - 9,295
-     - 4 x 9,400
-     - 2,970
-     - 4,580
-     - 24,250
-     - -3 ps
+     - 4
+     - unchanged but for the reciprocal
+     - 69,288 alone
+
+The figures for two and three taps come from a synthesis of the engine alone
+in release 1.0, which predates the delay detector.
 
 Verification
 ~~~~~~~~~~~~
