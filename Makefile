@@ -344,9 +344,16 @@ formal:
 	  status=$$?; grep -h DONE $(CURDIR)/$(FORMAL)/control.log; \
 	  if [ $$status -ne 2 ]; then echo "formal: the control mutant did not fail with a counterexample"; exit 1; fi
 
-# CI: the bench, the unit benches and proofs, synthesis, the flow through global placement and its checks
+# The coefficients, flags and delay steps that the top-level vectors expect of the updates, against release 1.0
+.PHONY: check-results
+check-results:
+	python3 tests/cases/top/update_results.py --check
+
+# CI: the bench and the update results, the unit benches and proofs, synthesis, the flow through global placement
+# and its checks
 ci:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
+	$(MAKE) check-results
 	$(MAKE) unit formal
 	$(MAKE) synth place
 	$(MAKE) checks equiv-place early
