@@ -285,3 +285,105 @@ through them. The verdict was to accept with changes, with ten findings.
      - The size and timing figures predated the detector.
      - low
      - Fixed. The release run gives the cells and slack with the detector.
+
+Review of the one-lane update engine
+------------------------------------
+
+For release 1.1 the update engine's specification was changed before its
+RTL: one MAC lane at one tap, the reciprocal on one time-shared multiplier
+and the area plan. The review read the requirements and the changed
+sections (the engine's introduction, Reciprocal, Schedule with its cycle
+counts, and Size and timing), with the unchanged sections Fit and Result and
+commit that they refer to, and worked cases through them: the hazards of a
+fit on the new schedule, the longest update at each tap count, a commit
+pending at the end of an update, and a cancel or a reset in each phase of
+one. It found no data hazard. Every operand on the one-lane schedule is
+written at least one cycle before it is read (the closest are pi(2) for
+gamma, 1/gamma for the gain and the gain for the weights, with no cycle to
+spare), and the cycle table agreed with the text at every tap count (margins
+of 20,391, 13,214 and 8,085 cycles). The verdict was to accept with changes,
+with ten findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - Id
+     - Finding and case
+     - Severity
+     - Outcome
+   * - L-1
+     - A valid result waits without limit while a swap is armed, so the
+       update's length, ``cycles`` (saturating after a wait of 40,926
+       cycles at one tap) and the bound were not defined for that case, and
+       CANCEL cannot end the wait.
+     - medium
+     - Fixed in the text. ``cycles`` is defined cycle by cycle, and the
+       45,000-cycle bound excludes the wait, which firmware sets by when it
+       arms a swap. CANCEL stays refused during the wait, as in release 1.0,
+       since release 1.1 changes no behaviour but the cycle count. Listed as
+       a limit.
+   * - L-2
+     - The time-shared reciprocal was described too loosely to build or
+       verify, and the 11 cycles were not shown. Four dependent products on
+       one 18 by 9-bit multiplier take 10 to 14 cycles depending on what
+       each cycle holds, and the start and the sampling of the saturation
+       flag were unstated.
+     - medium
+     - Fixed. The Reciprocal section has a cycle-by-cycle table, the start
+       (the cycle after gamma's write), the hold of the result and the flag
+       until the next result, and the sampling of the flag when the gain is
+       issued.
+   * - L-3
+     - A reset left the basis unit's reads and products and the detector's
+       products in flight, which the text did not cover, and the reciprocal
+       now has a step sequencer rather than valid bits.
+     - medium
+     - Fixed in the text. Every valid bit and step bit is reset, and the
+       next start loads or clears every register a fit reads before it is
+       written. The reset length and an AXI-only reset stay in the register
+       interface.
+   * - L-4
+     - One more lane stage adds a cycle to each of three dependent steps,
+       1,536 cycles an update, not 512.
+     - low
+     - Fixed in the text, with three taps at 38,451 cycles for that case.
+   * - L-5
+     - The listed phases added up to one cycle less than the table, and the
+       write's N + 3 cycles were not itemized.
+     - low
+     - Fixed. The count runs from the cycle after the start to the cycle
+       that raises ``done``, with every phase listed (18 + 512 x 48 + 2 + 5
+       + 1 + 6 + 1 = 24,609).
+   * - L-6
+     - The accumulation bounds allowed a total above the 52-bit format, and
+       the real preloads were not used.
+     - low
+     - Fixed. The argument is modular (two's-complement sums do not depend
+       on the order) with the actual bounds: products below 2^44, preloads
+       below 2^41, totals below 2^48.
+   * - L-7
+     - The active coefficients' error was not in the MAC count, and the
+       detector's cycle (20) was one after the first cycle in which e_a can
+       be read.
+     - low
+     - Fixed in the text. e_a is defined in the Delay detector section,
+       which the review did not receive.
+   * - L-8
+     - Where the next fit's fetched samples wait before the basis run was
+       not stated.
+     - low
+     - Fixed by a reference to the Basis and fetch section, and the last
+       fit fetches nothing.
+   * - L-9
+     - The drain of two cycles leaves the last P entry's rounding in the
+       first check cycle.
+     - low
+     - Fixed in the text. Saturation counts until the end of the check, so
+       the decision sees it; the RTL already did so.
+   * - L-10
+     - ``commit_set`` comes 4,096 cycles later, so a swap can land in a
+       later packet gap.
+     - low
+     - Fixed. Noted in the Schedule section, and the top-level scripts are
+       regenerated for it.

@@ -73,8 +73,10 @@ shifted value as X + (X >> K) + (X >> 2K), with floor shifts, which is
 stored and counts as zero. gamma and a diagonal entry saturate on their real
 part alone, every other result on both parts.
 
-A fit needs 4N + N^2 + N(N+1)/2 complex MACs (81 at N = 6, 162 at N = 9),
-counting the real gain products as MACs, and one reciprocal.
+A fit needs 4N + N^2 + N(N+1)/2 complex MACs (27 at N = 3, 81 at N = 6,
+162 at N = 9), counting the real gain products as MACs, and one reciprocal.
+The delay detector's error of the active coefficients (section Delay
+detector) takes N more in the fits of its window.
 
 Formats
 ~~~~~~~
@@ -206,14 +208,50 @@ cost, one LSB low. The result r = round(x / 2^s) (no rounding at s = 0)
 saturates at 2 - 2^-16. The error of r is within a few LSBs of Q1.16 over the
 whole range of gamma.
 
-The reciprocal starts in the cycle in which a new gamma leaves its register
-and forms every product on one unsigned 18 by 9-bit multiplier, so a product
-with an 18-bit second operand takes two cycles, one for each half. r and its
-saturation flag are ready 11 cycles after the new gamma and hold until the
-next fit's gamma is written, so the schedule is the same as with the
-freely running pipeline of four multipliers that release 1.0 used. gamma is
-written once a fit, at least 40 cycles apart, so the multiplier is never
-asked for two products in one cycle.
+The reciprocal forms every product on one unsigned 18 by 9-bit multiplier
+with an adder behind it. A product with an 18-bit second operand takes two
+cycles: the low half goes unrounded into a register, and the high half is
+added to it with the rounding constant, since the low half's bits 0 to 8
+meet nothing they could carry with. The engine starts a run in the cycle
+after gamma's write, when the new gamma is first on the unit's input, and
+the run takes these cycles, counted from that one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - clamp and normalize gamma, keep m, the scale 2^(8 - s) and the clamp flag
+   * - 1
+     - seed T from the five bits after the leading one
+   * - 2
+     - m T, rounded at bit 8, complemented: 2 - m x for x = T
+   * - 3
+     - x (2 - m x) rounded at bit 8: the first step's x
+   * - 4, 5
+     - m x, low half, then high half with the rounding, complemented
+   * - 6, 7
+     - x (2 - m x), split on x, low half, then high half with the rounding: the
+       second step's x
+   * - 8, 9
+     - idle
+   * - 10
+     - x 2^(8 - s) rounded at bit 8, which is round(x / 2^s), then the
+       saturation check, into the output register
+
+Splitting the last product of the second step on x instead of on 2 - m x
+gives the same rounded value. r and its saturation flag are on the output
+from cycle 11 and hold until the next run's result replaces them, so the
+schedule is the same as with the freely running pipeline of four
+multipliers that release 1.0 used. The sequencer is a shift register of the
+start, which a reset clears. gamma is written once a fit, 48 or more cycles
+apart, and a run needs 11, so runs never overlap. The engine reads the
+saturation flag into the update's invalid flag in the cycle that issues the
+first gain product, which is cycle 11 of the run, so a flag of the previous
+fit can never count twice. The unit bench of the reciprocal compares it with
+release 1.0's pipeline for every 18-bit mantissa at every leading-one
+position, and at the clamp and the largest gamma (1,183,751 results).
 
 Schedule
 ~~~~~~~~
@@ -292,13 +330,20 @@ cycles 18 to 32 for gamma's rounding and the reciprocal, and in 36 and 37
 for the gain, and no other operation of the same fit can fill those cycles,
 since the gain needs 1/gamma and the weights and P need the gain. The active coefficients' error follows P u in the lanes' idle
 cycles before gamma, which delays gamma by one cycle at every tap count.
-The detector's product takes the basis unit's multipliers in the first cycle
-in which that error can be read, abs(tx(n))^2 the cycle after, and the next
-fit's basis run starts in the cycle after that. Before the first fit a
+The detector's product takes the basis unit's multipliers in the cycle after
+the one in which that error can first be read (cycle 20 at one tap),
+abs(tx(n))^2 the cycle after, and the next fit's basis run starts in the
+cycle after that. The next fit's samples wait in the basis unit's fetch
+registers from their reads until that run (section Basis and fetch), and
+the last fit fetches nothing. Before the first fit a
 prologue of 3 ``MEM_TAPS`` + 15 cycles fetches and expands fit 0. After the
-last fit, 2 cycles drain the lanes, N + 2 cycles round and check the
-weights, and a valid result takes one cycle to see that no commit is pending
-and N + 3 more to write the bank.
+last fit come 2 drain cycles and N + 2 cycles that round and check the
+weights. The last P entry is rounded in the first check cycle, and the
+saturation of every result counts until the end of the check, so the
+decision sees it. An invalid result then takes one cycle in which ``done``
+and ``invalid`` are set. A valid one takes at least one cycle to see that no
+commit is pending, N + 3 cycles that write addresses 0 to N - 1 and 15 with
+``commit_set`` on the last, and the cycle in which ``done`` is set.
 
 .. list-table::
    :header-rows: 1
@@ -324,40 +369,58 @@ and N + 3 more to write the bank.
      - 36,902
      - 82%
 
-``cycles`` counts from the start pulse to the done pulse, so a valid result
-that waits for a pending commit adds the cycles of the wait. It saturates at
-65,535. The model computes the same count from the schedule, and the unit
-bench and the top-level bench check it on every update.
+``cycles`` counts these cycles, from the cycle after the start pulse to the
+one that raises ``done``, so at one tap a valid result takes 18 + 512 x 48 +
+2 + 5 + 1 + 6 + 1 = 24,609 cycles when no commit is pending. A pending
+commit adds the cycles of its wait, which firmware sets by when it arms a
+swap and which the 45,000-cycle bound does not include. ``cycles``
+saturates at 65,535. The model computes the same count from the schedule
+and the wait, and the unit bench and the top-level bench check it on every
+update.
 
 The schedule must keep a fit within 78 cycles at every tap count, which
 puts a whole update at about 40,000 cycles and leaves 11% of the bound for
 the prologue, the result pass and one more pipeline stage in the lane or the
-reciprocal, should timing closure need one (each adds 512 cycles). One lane
+reciprocal, should timing closure need one. A reciprocal stage adds one
+cycle a fit (512 an update). A lane stage adds one cycle to each of the
+three dependent steps gamma, gain and P update (1,536 an update), so three
+taps would take 38,451 cycles, still inside the bound. One lane
 at one tap uses 48 cycles a fit, so an update takes 24,609 cycles, 45%
 inside the bound. Release 1.0 used two lanes at one tap, 40 cycles a fit
 and 20,513 cycles an update. A second lane would take 8 cycles off each
 fit, which the bound does not need, for about 9,500 cells.
 
 A core reset in any cycle of an update returns the sequencer to idle and
-clears the valid bits of the lane, the reciprocal and the result pass, so
-no result that was in flight writes a register afterwards, and no ``done``
-follows. The other state is loaded again by the next start. The reset also
-returns both banks to the identity, so a write to the staged bank that the
-reset cut short leaves nothing behind. CANCEL is refused while an update
-runs (register interface, CONTROL), so only a reset ends one early.
+clears the valid bits of the lane, the basis unit's fetch and products, the
+reciprocal's steps and the result pass, so no result that was in flight
+writes a register afterwards, and no ``done`` follows. The next start loads
+the weights, P, the active coefficients and the settings, and clears the
+detector's sums and the saturation flags, and every other register that a
+fit reads is written in that fit before its first read. The reset also
+returns both banks to the identity and drops a pending commit, so a write
+to the staged bank that the reset cut short leaves nothing behind. The
+register interface gives the reset's minimum length and what a reset of the
+AXI domain alone does. CANCEL is refused while an update runs, including
+its wait for a pending commit, so only a core reset ends an update early.
 
 Accumulation order
 ^^^^^^^^^^^^^^^^^^
 
 With two lanes the error and gamma dot products were split between the
 lanes, and lane 0 added lane 1's accumulator in its combine stage. With one
-lane the same products are added in one accumulator in index order. Every
-product of a 27-bit and an 18-bit operand is below 2^44 in each part, so
-the sum of at most nine of them stays below 2^48 and the preload below
-2^51, inside the 52-bit accumulator in any order. Rounding and saturation act
-only on the complete sum, so every result, every saturation flag and with
-them every coefficient, ``invalid`` and ``mu_step`` are the same as with two
-lanes. The unit bench's vectors changed only in the cycle count.
+lane the same products are added in one accumulator in index order. The
+accumulator adds in two's complement, so any order of the same terms gives
+the same 52-bit word, and that word is the exact sum while the sum stays
+inside the format. It does: each part of a product of a 27-bit and an
+18-bit operand is at most 2^44 in magnitude, at most nine of them are
+summed, and the preloads are at most 2^41 (a weight or a P entry shifted up
+by 15 bits) or 2^39 (the desired sample shifted up by 24), so every total
+stays below 2^48, well inside the 2^51 of the format. Rounding and
+saturation act only on the complete sum, so every result, every saturation
+flag and with them every coefficient, ``invalid`` and ``mu_step`` are the
+same as with two lanes. ``commit_set`` and ``done`` come 4,096 cycles later
+than in release 1.0, so a swap can fall into a later packet gap, and the
+top-level bench's scripts allow for that.
 
 Basis and fetch
 ~~~~~~~~~~~~~~~
@@ -757,7 +820,7 @@ P u, the gain and the active coefficients).
      - Engine cells, release 1.0
    * - 1
      - 1
-     - 19,100 (predicted)
+     - 19,163 in the block (19,100 predicted)
      - 29,535 alone, 32,078 in the block
    * - 2
      - 2
