@@ -89,7 +89,7 @@ def to_signed(value, bits):
 
 
 def lanes_for(mem_taps):
-    return 4 if mem_taps == 3 else 2
+    return {1: 1, 2: 2, 3: 4}[mem_taps]
 
 
 def ceil_div(a, b):
