@@ -37,7 +37,7 @@ module update_engine #(
 
   localparam int N       = 3 * MEM_TAPS;
   localparam int ENTRIES = N * (N + 1) / 2;
-  localparam int LANES   = MEM_TAPS == 3 ? 4 : 2;
+  localparam int LANES   = MEM_TAPS == 3 ? 4 : MEM_TAPS == 2 ? 2 : 1;
   localparam int WIDE    = 27;
   localparam int NARROW  = 18;
   localparam int ACC     = 52;
