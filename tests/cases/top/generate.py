@@ -387,7 +387,12 @@ def run_capture(rng):
     and cancels against a waiting capture, a running one, the end of a capture and an update."""
     run = Run("capture", watchdog=300000)
     packets = random_packets(rng, 7, 12) + random_packets(rng, 3, 12)
-    seg = Segment(packets, 0, rg.CFR_LEVEL_RESET, 150000)
+    # The updates of packets 3 and 6 end as packets 4 and 7 leave, so those two carry four more bytes (4,096
+    # cycles) to keep each swap 4,107 cycles after its done. The bytes are drawn last to leave every other
+    # byte, and so every capture, as it was.
+    for packet in (4, 7):
+        packets[packet] += random_packets(rng, 1, 4)[0]
+    seg = Segment(packets, 0, rg.CFR_LEVEL_RESET, 160000)
     loop = Loop(run, seg)
     value = (16 << 6) | 16
     loop.set_fb_delay(0, value)
