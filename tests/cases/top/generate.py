@@ -937,11 +937,15 @@ def run_carry(rng):
         ("bottom", 1016, 16, None, 0, 1),
     ]
     count = sum(walk[-1] for walk in walks)
-    packet_cycles = 30 * 1024
+    packet_cycles = 34 * 1024
     first = walks[0]
     run = Run("carry", pa_delay=first[1], frac=first[2], turn=TURN, watchdog=count * packet_cycles + 40000,
               stored=6000)
+    # Every update ends as its packet leaves. Four more bytes a packet (4,096 cycles) keep each swap 6,156 cycles
+    # after its done, and they are drawn after all the 28-byte packets to leave the captures as they were.
     packets = random_packets(rng, count, 28)
+    for packet in packets:
+        packet += random_packets(rng, 1, 4)[0]
     seg = Segment(packets, 0, rg.CFR_LEVEL_RESET, count * packet_cycles + 12000, pa_delay=first[1],
                   frac=first[2], turn=TURN)
     loop = Loop(run, seg)
