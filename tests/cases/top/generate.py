@@ -1040,7 +1040,8 @@ def run_case2(rng):
     expect_bank(run, first["staged"], coef_addr, rg.STAGED_DELAYS)
     run.write(rg.STATUS, rg.STICKY_MASK)
 
-    # Update B in the same packet, while A's commit waits for the gap
+    # Update B in the same packet, while A's commit waits for the gap. B follows A's done, so it captures other
+    # samples than in release 1.0, and the results check replays it from that release's capture instead.
     offset = first["done"] - seg.hs(0) + 600
     offset -= offset % 2
     second = loop.capture(0, offset, True, note="update B")
@@ -1052,7 +1053,10 @@ def run_case2(rng):
     run.add_capture(second["tx_words"], second["fb_words"])
     # B's result may not reach the staged bank while A's commit is pending, and a cancel does not end B while
     # it waits
-    run.op("wait", 24000)
+    wait = 28000
+    if not second["begin"] + second["cycles"] < seg.hs(0) + offset + wait < second["done"]:
+        raise RuntimeError("pending: the cancel does not come while update B waits for A's commit")
+    run.op("wait", wait)
     regs.capture_end()
     run.write(rg.CONTROL, rg.CANCEL, resp=SLVERR)
     run.op("wait", 24000)
