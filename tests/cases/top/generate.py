@@ -387,7 +387,12 @@ def run_capture(rng):
     and cancels against a waiting capture, a running one, the end of a capture and an update."""
     run = Run("capture", watchdog=300000)
     packets = random_packets(rng, 7, 12) + random_packets(rng, 3, 12)
-    seg = Segment(packets, 0, rg.CFR_LEVEL_RESET, 150000)
+    # The updates of packets 3 and 6 end as packets 4 and 7 leave, so those two carry four more bytes (4,096
+    # cycles) to keep each swap 4,107 cycles after its done. The bytes are drawn last to leave every other
+    # byte, and so every capture, as it was.
+    for packet in (4, 7):
+        packets[packet] += random_packets(rng, 1, 4)[0]
+    seg = Segment(packets, 0, rg.CFR_LEVEL_RESET, 160000)
     loop = Loop(run, seg)
     value = (16 << 6) | 16
     loop.set_fb_delay(0, value)
@@ -932,11 +937,15 @@ def run_carry(rng):
         ("bottom", 1016, 16, None, 0, 1),
     ]
     count = sum(walk[-1] for walk in walks)
-    packet_cycles = 30 * 1024
+    packet_cycles = 34 * 1024
     first = walks[0]
     run = Run("carry", pa_delay=first[1], frac=first[2], turn=TURN, watchdog=count * packet_cycles + 40000,
               stored=6000)
+    # Every update ends as its packet leaves. Four more bytes a packet (4,096 cycles) keep each swap 6,156 cycles
+    # after its done, and they are drawn after all the 28-byte packets to leave the captures as they were.
     packets = random_packets(rng, count, 28)
+    for packet in packets:
+        packet += random_packets(rng, 1, 4)[0]
     seg = Segment(packets, 0, rg.CFR_LEVEL_RESET, count * packet_cycles + 12000, pa_delay=first[1],
                   frac=first[2], turn=TURN)
     loop = Loop(run, seg)
@@ -1031,7 +1040,8 @@ def run_case2(rng):
     expect_bank(run, first["staged"], coef_addr, rg.STAGED_DELAYS)
     run.write(rg.STATUS, rg.STICKY_MASK)
 
-    # Update B in the same packet, while A's commit waits for the gap
+    # Update B in the same packet, while A's commit waits for the gap. B follows A's done, so it captures other
+    # samples than in release 1.0, and the results check replays it from that release's capture instead.
     offset = first["done"] - seg.hs(0) + 600
     offset -= offset % 2
     second = loop.capture(0, offset, True, note="update B")
@@ -1043,7 +1053,10 @@ def run_case2(rng):
     run.add_capture(second["tx_words"], second["fb_words"])
     # B's result may not reach the staged bank while A's commit is pending, and a cancel does not end B while
     # it waits
-    run.op("wait", 24000)
+    wait = 28000
+    if not second["begin"] + second["cycles"] < seg.hs(0) + offset + wait < second["done"]:
+        raise RuntimeError("pending: the cancel does not come while update B waits for A's commit")
+    run.op("wait", wait)
     regs.capture_end()
     run.write(rg.CONTROL, rg.CANCEL, resp=SLVERR)
     run.op("wait", 24000)
