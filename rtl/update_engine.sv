@@ -1,6 +1,6 @@
 // Update engine: exponentially weighted RLS fit of a postdistorter from the captured feedback to the
 // transmitted samples, with a delay detector for the fractional feedback delay.
-// The state (weights, upper triangle of P, P u, gain, error, gamma) sits in registers around two or four
+// The state (weights, upper triangle of P, P u, gain, error, gamma) sits in registers around one, two or four
 // complex MAC lanes that a fixed schedule drives, so every fit takes the same number of cycles. A valid
 // result is rounded to the coefficient format, held while an earlier commit is pending, written into the
 // staged bank with the latched tap delays and committed. An invalid one is only reported.
@@ -580,9 +580,21 @@ module update_engine #(
     end
   end
 
-  // Reciprocal of gamma, which reads gamma from bit 2 up
+  // Reciprocal of gamma, which reads gamma from bit 2 up and starts in the cycle after gamma's write
+  logic gamma_load;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      gamma_load <= 1'b0;
+    end else begin
+      gamma_load <= res_write[0] && res_op[0] == OP_G;
+    end
+  end
+
   upd_recip u_recip (
     .clk  (gclk),
+    .rst  (rst),
+    .load (gamma_load),
     .gamma(gamma),
     .recip(recip),
     .sat  (recip_sat)
