@@ -450,10 +450,12 @@ module upd_basis #(
     end
   end
 
+  // C and E take the product of their own cycles, so E reads the low bits of C's register.
   always_ff @(posedge clk) begin
     corr_value     <= pair[35:0];
-    energy_value   <= pair[31:0];
     feedback_value <= 18'((pair + 40'sd8192) >>> 14);
   end
+
+  assign energy_value = corr_value[31:0];
 
 endmodule
