@@ -350,11 +350,11 @@ module upd_basis #(
   end
 
   // Half products. The results read the sums up to bit 34 of x and bit 33 of y, so the high halves keep
-  // 25 and 24 bits.
+  // 25 and 24 bits. A low half is at most 1023 times a 19-bit operand and fits in 29 bits.
   logic signed [24:0] x_hi1;
-  logic signed [29:0] x_lo1;
+  logic signed [28:0] x_lo1;
   logic signed [23:0] y_hi1;
-  logic signed [29:0] y_lo1;
+  logic signed [28:0] y_lo1;
   logic               issue1;
   logic [2:0]         kind1;
   logic [1:0]         tap1;
