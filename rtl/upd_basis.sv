@@ -342,7 +342,6 @@ module upd_basis #(
 
   always_ff @(posedge clk) begin
     kind0 <= kind;
-    tap0  <= tap;
     a_x0  <= a_x;
     a_y0  <= a_y;
     b_x0  <= b_x;
@@ -373,7 +372,17 @@ module upd_basis #(
     y_hi1 <= a_y0 * $signed(b_y0[19:10]);
     y_lo1 <= a_y0 * $signed({1'b0, b_y0[9:0]});
     kind1 <= kind0;
-    tap1  <= tap0;
+  end
+
+  // A single tap has no tap number to carry.
+  if (MEM_TAPS > 1) begin : g_tap
+    always_ff @(posedge clk) begin
+      tap0 <= tap;
+      tap1 <= tap0;
+    end
+  end else begin : g_one_tap
+    assign tap0 = '0;
+    assign tap1 = '0;
   end
 
   // Results
