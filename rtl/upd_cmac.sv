@@ -40,7 +40,7 @@ module upd_cmac #(
   localparam logic [2:0] OP_P  = 3'd5;
 
   localparam int HALF = NARROW / 2;
-  localparam int HP   = WIDE + HALF + 1;
+  localparam int HP   = WIDE + HALF;
   localparam int PROD = WIDE + NARROW + 1;
   localparam int SHIFT = 15;
   localparam int GAIN_SHIFT = 21;
@@ -74,6 +74,8 @@ module upd_cmac #(
   end
 
   // Half products
+  // Each half product is a WIDE-bit operand times a 9-bit signed high half or unsigned low half, so it
+  // fits in WIDE + HALF bits.
   logic signed [HALF:0] b_re_hi;
   logic signed [HALF:0] b_re_lo;
   logic signed [HALF:0] b_im_hi;
