@@ -117,8 +117,10 @@ module upd_cmac #(
   end
 
   // Preload, widened to the accumulator's fraction
-  logic signed [ACC-1:0] pre_base_re1;
-  logic signed [ACC-1:0] pre_base_im1;
+  // The base is shifted by SHIFT to SHIFT + 9 bits, so its bits below SHIFT are zero and bit ACC-1 repeats
+  // the sign at bit ACC-2. Neither is kept.
+  logic signed [ACC-2:SHIFT] pre_base_re1;
+  logic signed [ACC-2:SHIFT] pre_base_im1;
   logic signed [ACC-1:0] pre_up_re1;
   logic signed [ACC-1:0] pre_up_im1;
   logic signed [ACC-1:0] pre_down_re1;
@@ -135,12 +137,12 @@ module upd_cmac #(
   always_ff @(posedge clk) begin
     case (op0)
       OP_E: begin
-        pre_base_re1 <= ACC'(pre_re0) <<< (SHIFT + 9);
-        pre_base_im1 <= ACC'(pre_im0) <<< (SHIFT + 9);
+        pre_base_re1 <= (ACC-1-SHIFT)'(pre_re0) <<< 9;
+        pre_base_im1 <= (ACC-1-SHIFT)'(pre_im0) <<< 9;
       end
       OP_G, OP_W, OP_P: begin
-        pre_base_re1 <= pre_re_wide;
-        pre_base_im1 <= pre_im_wide;
+        pre_base_re1 <= (ACC-1-SHIFT)'(pre_re0);
+        pre_base_im1 <= (ACC-1-SHIFT)'(pre_im0);
       end
       default: begin
         pre_base_re1 <= '0;
@@ -187,8 +189,8 @@ module upd_cmac #(
       acc_re <= acc_re + ACC'(prod_re);
       acc_im <= acc_im + ACC'(prod_im);
     end
-    pre_re2 <= pre_base_re1 + pre_up_re1 + pre_down_re1;
-    pre_im2 <= pre_base_im1 + pre_up_im1 + pre_down_im1;
+    pre_re2 <= (ACC'(pre_base_re1) <<< SHIFT) + pre_up_re1 + pre_down_re1;
+    pre_im2 <= (ACC'(pre_base_im1) <<< SHIFT) + pre_up_im1 + pre_down_im1;
     op2     <= op1;
   end
 
