@@ -43,6 +43,7 @@ module upd_cmac #(
   localparam int HP   = WIDE + HALF;
   localparam int PROD = WIDE + NARROW + 1;
   localparam int SHIFT = 15;
+  localparam int PRE_MSB = WIDE + SHIFT - 1;
   localparam int GAIN_SHIFT = 21;
   localparam int KEPT = SHIFT - 1;
   localparam int TOTAL = ACC - KEPT;
@@ -121,16 +122,19 @@ module upd_cmac #(
   // the sign at bit ACC-2. Neither is kept.
   logic signed [ACC-2:SHIFT] pre_base_re1;
   logic signed [ACC-2:SHIFT] pre_base_im1;
-  logic signed [ACC-1:0] pre_up_re1;
-  logic signed [ACC-1:0] pre_up_im1;
-  logic signed [ACC-1:0] pre_down_re1;
-  logic signed [ACC-1:0] pre_down_im1;
-  logic signed [ACC-1:0] pre_re_wide;
-  logic signed [ACC-1:0] pre_im_wide;
-  logic [4:0]            down_shift;
+  // The series terms shift the widened entry right, so their bits above PRE_MSB only repeat the sign and
+  // are not kept. From bit PRE_MSB-1 up, pre_down also equals pre_up (the sign for K > 0, the same bit for
+  // K = 0), so pre_down keeps only the bits below.
+  logic signed [PRE_MSB:0]   pre_up_re1;
+  logic signed [PRE_MSB:0]   pre_up_im1;
+  logic signed [PRE_MSB-2:0] pre_down_re1;
+  logic signed [PRE_MSB-2:0] pre_down_im1;
+  logic signed [PRE_MSB:0]   pre_re_wide;
+  logic signed [PRE_MSB:0]   pre_im_wide;
+  logic [4:0]                down_shift;
 
-  assign pre_re_wide = ACC'(pre_re0) <<< SHIFT;
-  assign pre_im_wide = ACC'(pre_im0) <<< SHIFT;
+  assign pre_re_wide = (PRE_MSB+1)'(pre_re0) <<< SHIFT;
+  assign pre_im_wide = (PRE_MSB+1)'(pre_im0) <<< SHIFT;
   assign down_shift  = {cfg_k, 1'b0};
 
   // Division by lambda is the series 1 + 2^-K + 2^-2K on the widened entry.
@@ -152,8 +156,8 @@ module upd_cmac #(
     if (op0 == OP_P) begin
       pre_up_re1   <= pre_re_wide >>> cfg_k;
       pre_up_im1   <= pre_im_wide >>> cfg_k;
-      pre_down_re1 <= pre_re_wide >>> down_shift;
-      pre_down_im1 <= pre_im_wide >>> down_shift;
+      pre_down_re1 <= (PRE_MSB-1)'(pre_re_wide >>> down_shift);
+      pre_down_im1 <= (PRE_MSB-1)'(pre_im_wide >>> down_shift);
     end else begin
       pre_up_re1   <= '0;
       pre_up_im1   <= '0;
@@ -171,7 +175,12 @@ module upd_cmac #(
   logic signed [PROD:0]   prod_im;
   logic signed [ACC-1:0]  pre_re2;
   logic signed [ACC-1:0]  pre_im2;
+  logic signed [ACC-1:0]  pre_down_re;
+  logic signed [ACC-1:0]  pre_down_im;
   logic [2:0]             op2;
+
+  assign pre_down_re = ACC'(signed'({pre_up_re1[PRE_MSB -: 2], pre_down_re1}));
+  assign pre_down_im = ACC'(signed'({pre_up_im1[PRE_MSB -: 2], pre_down_im1}));
 
   assign rr = (PROD'(rr_hi1) <<< HALF) + PROD'(rr_lo1);
   assign ii = (PROD'(ii_hi1) <<< HALF) + PROD'(ii_lo1);
@@ -189,8 +198,8 @@ module upd_cmac #(
       acc_re <= acc_re + ACC'(prod_re);
       acc_im <= acc_im + ACC'(prod_im);
     end
-    pre_re2 <= (ACC'(pre_base_re1) <<< SHIFT) + pre_up_re1 + pre_down_re1;
-    pre_im2 <= (ACC'(pre_base_im1) <<< SHIFT) + pre_up_im1 + pre_down_im1;
+    pre_re2 <= (ACC'(pre_base_re1) <<< SHIFT) + ACC'(pre_up_re1) + pre_down_re;
+    pre_im2 <= (ACC'(pre_base_im1) <<< SHIFT) + ACC'(pre_up_im1) + pre_down_im;
     op2     <= op1;
   end
 
