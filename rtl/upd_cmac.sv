@@ -30,7 +30,8 @@ module upd_cmac #(
   output logic signed [RES-1:0]  res_re,
   output logic signed [RES-1:0]  res_im,
   output logic                   res_sat_re,
-  output logic                   res_sat_im
+  output logic                   res_sat_im,
+  output logic [2:0]             res_op
 );
 
   localparam logic [2:0] OP_E  = 3'd0;
@@ -272,5 +273,6 @@ module upd_cmac #(
   assign res_im     = fits_im ? RES'(round_im) : clip_im;
   assign res_sat_re = !fits_re;
   assign res_sat_im = !fits_im;
+  assign res_op     = op3;
 
 endmodule

@@ -42,7 +42,7 @@ module update_engine #(
   localparam int NARROW  = 18;
   localparam int ACC     = 52;
   localparam int RES     = 29;
-  localparam int TAG     = 1 + 3 + 4 + 6;
+  localparam int TAG     = 4 + 6;
 
   localparam logic [2:0] OP_E  = 3'd0;
   localparam logic [2:0] OP_PI = 3'd1;
@@ -247,8 +247,9 @@ module update_engine #(
   logic signed [RES-1:0]  res_im   [LANES];
   logic                   res_sat_re [LANES];
   logic                   res_sat_im [LANES];
+  logic [2:0]             res_op     [LANES];
   logic                   tag_write [LANES][4];
-  logic [TAG-2:0]         tag       [LANES][4];
+  logic [TAG-1:0]         tag       [LANES][4];
   logic signed [ACC-1:0]  other_re;
   logic signed [ACC-1:0]  other_im;
   logic signed [WIDE-1:0] lambda;
@@ -436,10 +437,12 @@ module update_engine #(
       .res_re    (res_re[l]),
       .res_im    (res_im[l]),
       .res_sat_re(res_sat_re[l]),
-      .res_sat_im(res_sat_im[l])
+      .res_sat_im(res_sat_im[l]),
+      .res_op    (res_op[l])
     );
 
-    // Destination of each result, four cycles behind the issue
+    // Destination of each result, four cycles behind the issue. The lane's own pipeline carries the
+    // operation.
     always_ff @(posedge gclk) begin
       if (rst) begin
         tag_write[l][0] <= 1'b0;
@@ -455,7 +458,7 @@ module update_engine #(
     end
 
     always_ff @(posedge gclk) begin
-      tag[l][0] <= {op, row, entry};
+      tag[l][0] <= {row, entry};
       tag[l][1] <= tag[l][0];
       tag[l][2] <= tag[l][1];
       tag[l][3] <= tag[l][2];
@@ -464,14 +467,12 @@ module update_engine #(
 
   // Result tags
   logic       res_write [LANES];
-  logic [2:0] res_op    [LANES];
   logic [3:0] res_row   [LANES];
   logic [5:0] res_entry [LANES];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       res_write[l] = tag_write[l][3];
-      res_op[l]    = tag[l][3][TAG-2 -: 3];
       res_row[l]   = tag[l][3][9:6];
       res_entry[l] = tag[l][3][5:0];
     end
