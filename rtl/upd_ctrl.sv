@@ -45,6 +45,8 @@ module upd_ctrl #(
   localparam int STEPS    = (N + LANES - 1) / LANES;
   localparam int PI_STEPS = STEPS * N;
   localparam int P_STEPS  = (ENTRIES + LANES - 1) / LANES;
+  localparam int ROW_BITS = $clog2(LANES * STEPS);
+  localparam int ENTRY_BITS = $clog2(LANES * P_STEPS);
   localparam int LATENCY  = 5;
   localparam int RECIP    = 11;
   localparam int T_PI     = STEPS;
@@ -395,13 +397,27 @@ module upd_ctrl #(
     end
   end
 
+  // Every issued row is below LANES * STEPS and every entry below LANES * P_STEPS, idle lanes included, so
+  // the bits above them are always zero and are not kept.
+  logic [ROW_BITS*LANES-1:0]   issued_row;
+  logic [ENTRY_BITS*LANES-1:0] issued_entry;
+
   always_ff @(posedge clk) begin
-    op         <= next_op;
-    first      <= next_first;
-    lane_row   <= next_row;
-    lane_col   <= next_col;
-    lane_entry <= next_entry;
-    lane_conj  <= next_conj;
+    op        <= next_op;
+    first     <= next_first;
+    lane_col  <= next_col;
+    lane_conj <= next_conj;
+    for (int l = 0; l < LANES; l++) begin
+      issued_row[ROW_BITS*l +: ROW_BITS]       <= next_row[4*l +: ROW_BITS];
+      issued_entry[ENTRY_BITS*l +: ENTRY_BITS] <= next_entry[6*l +: ENTRY_BITS];
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_row[4*l +: 4]   = 4'(issued_row[ROW_BITS*l +: ROW_BITS]);
+      lane_entry[6*l +: 6] = 6'(issued_entry[ENTRY_BITS*l +: ENTRY_BITS]);
+    end
   end
 
   // Result pass: saturation check, then the staged writes

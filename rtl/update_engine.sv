@@ -42,7 +42,9 @@ module update_engine #(
   localparam int NARROW  = 18;
   localparam int ACC     = 52;
   localparam int RES     = 29;
-  localparam int TAG     = 4 + 6;
+  localparam int ROW_BITS   = $clog2(LANES * ((N + LANES - 1) / LANES));
+  localparam int ENTRY_BITS = $clog2(LANES * ((ENTRIES + LANES - 1) / LANES));
+  localparam int TAG        = ROW_BITS + ENTRY_BITS;
 
   localparam logic [2:0] OP_E  = 3'd0;
   localparam logic [2:0] OP_PI = 3'd1;
@@ -442,7 +444,7 @@ module update_engine #(
     );
 
     // Destination of each result, four cycles behind the issue. The lane's own pipeline carries the
-    // operation.
+    // operation, and the row and entry keep only the bits that the sequencer registers.
     always_ff @(posedge gclk) begin
       if (rst) begin
         tag_write[l][0] <= 1'b0;
@@ -458,7 +460,7 @@ module update_engine #(
     end
 
     always_ff @(posedge gclk) begin
-      tag[l][0] <= {row, entry};
+      tag[l][0] <= {row[ROW_BITS-1:0], entry[ENTRY_BITS-1:0]};
       tag[l][1] <= tag[l][0];
       tag[l][2] <= tag[l][1];
       tag[l][3] <= tag[l][2];
@@ -473,8 +475,8 @@ module update_engine #(
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       res_write[l] = tag_write[l][3];
-      res_row[l]   = tag[l][3][9:6];
-      res_entry[l] = tag[l][3][5:0];
+      res_row[l]   = 4'(tag[l][3][TAG-1 -: ROW_BITS]);
+      res_entry[l] = 6'(tag[l][3][ENTRY_BITS-1:0]);
     end
   end
 
