@@ -47,6 +47,7 @@ module upd_ctrl #(
   localparam int P_STEPS  = (ENTRIES + LANES - 1) / LANES;
   localparam int ROW_BITS = $clog2(LANES * STEPS);
   localparam int ENTRY_BITS = $clog2(LANES * P_STEPS);
+  localparam int INDEX_BITS = $clog2(N);
   localparam int LATENCY  = 5;
   localparam int RECIP    = 11;
   localparam int T_PI     = STEPS;
@@ -434,8 +435,14 @@ module upd_ctrl #(
     end
   end
 
+  // The delay word's index 15 is registered as all ones in INDEX_BITS bits, a code that no coefficient
+  // uses because N is never a power of two.
+  logic [INDEX_BITS-1:0] word_index;
+
   always_ff @(posedge clk) begin
-    out_index <= tick < 7'(N) ? 4'(tick) : 4'd15;
+    word_index <= tick < 7'(N) ? INDEX_BITS'(tick) : '1;
   end
+
+  assign out_index = &word_index ? 4'd15 : 4'(word_index);
 
 endmodule

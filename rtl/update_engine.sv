@@ -45,6 +45,7 @@ module update_engine #(
   localparam int ROW_BITS   = $clog2(LANES * ((N + LANES - 1) / LANES));
   localparam int ENTRY_BITS = $clog2(LANES * ((ENTRIES + LANES - 1) / LANES));
   localparam int TAG        = ROW_BITS + ENTRY_BITS;
+  localparam int INDEX_BITS = $clog2(N);
 
   localparam logic [2:0] OP_E  = 3'd0;
   localparam logic [2:0] OP_PI = 3'd1;
@@ -650,10 +651,16 @@ module update_engine #(
   // Bits 14, 15, 30 and 31 of every word are zero, so they are not kept.
   logic [27:0] bank_word;
 
+  // The address keeps the sequencer's code, in which all ones in INDEX_BITS bits stands for the delay
+  // word at 15.
+  logic [INDEX_BITS-1:0] bank_index;
+
   always_ff @(posedge gclk) begin
-    bank_addr <= out_index;
-    bank_word <= {word[29:16], word[13:0]};
+    bank_index <= out_index[INDEX_BITS-1:0];
+    bank_word  <= {word[29:16], word[13:0]};
   end
+
+  assign bank_addr = &bank_index ? 4'd15 : 4'(bank_index);
 
   assign bank_wdata = {2'b00, bank_word[27:14], 2'b00, bank_word[13:0]};
 
