@@ -65,7 +65,7 @@ module upd_recip #(
   logic [MANT-1:0] mant;
   logic [HALF-1:0] scale;
   logic            low;
-  logic [7:0]      seed;
+  logic [6:0]      seed;
   logic [MANT-1:0] x;
   logic [MANT-1:0] partial;
   logic [MANT+8:0] product;
@@ -91,41 +91,48 @@ module upd_recip #(
   end
 
   // Seed table on the five bits after the leading one
-  always_ff @(posedge clk) begin
+  // Every seed is at least 128, so bit 7 is always one and is not kept.
+  logic [7:0] seed_n;
+
+  always_comb begin
     case (mant[MANT-2 -: 5])
-      5'd0:  seed <= 8'd252;
-      5'd1:  seed <= 8'd245;
-      5'd2:  seed <= 8'd237;
-      5'd3:  seed <= 8'd231;
-      5'd4:  seed <= 8'd224;
-      5'd5:  seed <= 8'd218;
-      5'd6:  seed <= 8'd213;
-      5'd7:  seed <= 8'd207;
-      5'd8:  seed <= 8'd202;
-      5'd9:  seed <= 8'd197;
-      5'd10: seed <= 8'd193;
-      5'd11: seed <= 8'd188;
-      5'd12: seed <= 8'd184;
-      5'd13: seed <= 8'd180;
-      5'd14: seed <= 8'd176;
-      5'd15: seed <= 8'd172;
-      5'd16: seed <= 8'd169;
-      5'd17: seed <= 8'd165;
-      5'd18: seed <= 8'd162;
-      5'd19: seed <= 8'd159;
-      5'd20: seed <= 8'd156;
-      5'd21: seed <= 8'd153;
-      5'd22: seed <= 8'd150;
-      5'd23: seed <= 8'd148;
-      5'd24: seed <= 8'd145;
-      5'd25: seed <= 8'd142;
-      5'd26: seed <= 8'd140;
-      5'd27: seed <= 8'd138;
-      5'd28: seed <= 8'd135;
-      5'd29: seed <= 8'd133;
-      5'd30: seed <= 8'd131;
-      default: seed <= 8'd129;
+      5'd0:  seed_n = 8'd252;
+      5'd1:  seed_n = 8'd245;
+      5'd2:  seed_n = 8'd237;
+      5'd3:  seed_n = 8'd231;
+      5'd4:  seed_n = 8'd224;
+      5'd5:  seed_n = 8'd218;
+      5'd6:  seed_n = 8'd213;
+      5'd7:  seed_n = 8'd207;
+      5'd8:  seed_n = 8'd202;
+      5'd9:  seed_n = 8'd197;
+      5'd10: seed_n = 8'd193;
+      5'd11: seed_n = 8'd188;
+      5'd12: seed_n = 8'd184;
+      5'd13: seed_n = 8'd180;
+      5'd14: seed_n = 8'd176;
+      5'd15: seed_n = 8'd172;
+      5'd16: seed_n = 8'd169;
+      5'd17: seed_n = 8'd165;
+      5'd18: seed_n = 8'd162;
+      5'd19: seed_n = 8'd159;
+      5'd20: seed_n = 8'd156;
+      5'd21: seed_n = 8'd153;
+      5'd22: seed_n = 8'd150;
+      5'd23: seed_n = 8'd148;
+      5'd24: seed_n = 8'd145;
+      5'd25: seed_n = 8'd142;
+      5'd26: seed_n = 8'd140;
+      5'd27: seed_n = 8'd138;
+      5'd28: seed_n = 8'd135;
+      5'd29: seed_n = 8'd133;
+      5'd30: seed_n = 8'd131;
+      default: seed_n = 8'd129;
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    seed <= seed_n[6:0];
   end
 
   // Operands by step
@@ -150,7 +157,7 @@ module upd_recip #(
     end else if (step[10]) begin
       half = scale;
     end else begin
-      half = HALF'(seed);
+      half = HALF'({1'b1, seed});
     end
   end
 
