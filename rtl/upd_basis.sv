@@ -342,7 +342,6 @@ module upd_basis #(
 
   always_ff @(posedge clk) begin
     kind0 <= kind;
-    tap0  <= tap;
     a_x0  <= a_x;
     a_y0  <= a_y;
     b_x0  <= b_x;
@@ -350,11 +349,11 @@ module upd_basis #(
   end
 
   // Half products. The results read the sums up to bit 34 of x and bit 33 of y, so the high halves keep
-  // 25 and 24 bits.
+  // 25 and 24 bits. A low half is at most 1023 times a 19-bit operand and fits in 29 bits.
   logic signed [24:0] x_hi1;
-  logic signed [29:0] x_lo1;
+  logic signed [28:0] x_lo1;
   logic signed [23:0] y_hi1;
-  logic signed [29:0] y_lo1;
+  logic signed [28:0] y_lo1;
   logic               issue1;
   logic [2:0]         kind1;
   logic [1:0]         tap1;
@@ -373,7 +372,17 @@ module upd_basis #(
     y_hi1 <= a_y0 * $signed(b_y0[19:10]);
     y_lo1 <= a_y0 * $signed({1'b0, b_y0[9:0]});
     kind1 <= kind0;
-    tap1  <= tap0;
+  end
+
+  // A single tap has no tap number to carry.
+  if (MEM_TAPS > 1) begin : g_tap
+    always_ff @(posedge clk) begin
+      tap0 <= tap;
+      tap1 <= tap0;
+    end
+  end else begin : g_one_tap
+    assign tap0 = '0;
+    assign tap1 = '0;
   end
 
   // Results
@@ -450,10 +459,12 @@ module upd_basis #(
     end
   end
 
+  // C and E take the product of their own cycles, so E reads the low bits of C's register.
   always_ff @(posedge clk) begin
     corr_value     <= pair[35:0];
-    energy_value   <= pair[31:0];
     feedback_value <= 18'((pair + 40'sd8192) >>> 14);
   end
+
+  assign energy_value = corr_value[31:0];
 
 endmodule

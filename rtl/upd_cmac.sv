@@ -30,7 +30,8 @@ module upd_cmac #(
   output logic signed [RES-1:0]  res_re,
   output logic signed [RES-1:0]  res_im,
   output logic                   res_sat_re,
-  output logic                   res_sat_im
+  output logic                   res_sat_im,
+  output logic [2:0]             res_op
 );
 
   localparam logic [2:0] OP_E  = 3'd0;
@@ -40,9 +41,10 @@ module upd_cmac #(
   localparam logic [2:0] OP_P  = 3'd5;
 
   localparam int HALF = NARROW / 2;
-  localparam int HP   = WIDE + HALF + 1;
+  localparam int HP   = WIDE + HALF;
   localparam int PROD = WIDE + NARROW + 1;
   localparam int SHIFT = 15;
+  localparam int PRE_MSB = WIDE + SHIFT - 1;
   localparam int GAIN_SHIFT = 21;
   localparam int KEPT = SHIFT - 1;
   localparam int TOTAL = ACC - KEPT;
@@ -74,6 +76,8 @@ module upd_cmac #(
   end
 
   // Half products
+  // Each half product is a WIDE-bit operand times a 9-bit signed high half or unsigned low half, so it
+  // fits in WIDE + HALF bits.
   logic signed [HALF:0] b_re_hi;
   logic signed [HALF:0] b_re_lo;
   logic signed [HALF:0] b_im_hi;
@@ -115,30 +119,35 @@ module upd_cmac #(
   end
 
   // Preload, widened to the accumulator's fraction
-  logic signed [ACC-1:0] pre_base_re1;
-  logic signed [ACC-1:0] pre_base_im1;
-  logic signed [ACC-1:0] pre_up_re1;
-  logic signed [ACC-1:0] pre_up_im1;
-  logic signed [ACC-1:0] pre_down_re1;
-  logic signed [ACC-1:0] pre_down_im1;
-  logic signed [ACC-1:0] pre_re_wide;
-  logic signed [ACC-1:0] pre_im_wide;
-  logic [4:0]            down_shift;
+  // The base is shifted by SHIFT to SHIFT + 9 bits, so its bits below SHIFT are zero and bit ACC-1 repeats
+  // the sign at bit ACC-2. Neither is kept.
+  logic signed [ACC-2:SHIFT] pre_base_re1;
+  logic signed [ACC-2:SHIFT] pre_base_im1;
+  // The series terms shift the widened entry right, so their bits above PRE_MSB only repeat the sign and
+  // are not kept. From bit PRE_MSB-1 up, pre_down also equals pre_up (the sign for K > 0, the same bit for
+  // K = 0), so pre_down keeps only the bits below.
+  logic signed [PRE_MSB:0]   pre_up_re1;
+  logic signed [PRE_MSB:0]   pre_up_im1;
+  logic signed [PRE_MSB-2:0] pre_down_re1;
+  logic signed [PRE_MSB-2:0] pre_down_im1;
+  logic signed [PRE_MSB:0]   pre_re_wide;
+  logic signed [PRE_MSB:0]   pre_im_wide;
+  logic [4:0]                down_shift;
 
-  assign pre_re_wide = ACC'(pre_re0) <<< SHIFT;
-  assign pre_im_wide = ACC'(pre_im0) <<< SHIFT;
+  assign pre_re_wide = (PRE_MSB+1)'(pre_re0) <<< SHIFT;
+  assign pre_im_wide = (PRE_MSB+1)'(pre_im0) <<< SHIFT;
   assign down_shift  = {cfg_k, 1'b0};
 
   // Division by lambda is the series 1 + 2^-K + 2^-2K on the widened entry.
   always_ff @(posedge clk) begin
     case (op0)
       OP_E: begin
-        pre_base_re1 <= ACC'(pre_re0) <<< (SHIFT + 9);
-        pre_base_im1 <= ACC'(pre_im0) <<< (SHIFT + 9);
+        pre_base_re1 <= (ACC-1-SHIFT)'(pre_re0) <<< 9;
+        pre_base_im1 <= (ACC-1-SHIFT)'(pre_im0) <<< 9;
       end
       OP_G, OP_W, OP_P: begin
-        pre_base_re1 <= pre_re_wide;
-        pre_base_im1 <= pre_im_wide;
+        pre_base_re1 <= (ACC-1-SHIFT)'(pre_re0);
+        pre_base_im1 <= (ACC-1-SHIFT)'(pre_im0);
       end
       default: begin
         pre_base_re1 <= '0;
@@ -148,8 +157,8 @@ module upd_cmac #(
     if (op0 == OP_P) begin
       pre_up_re1   <= pre_re_wide >>> cfg_k;
       pre_up_im1   <= pre_im_wide >>> cfg_k;
-      pre_down_re1 <= pre_re_wide >>> down_shift;
-      pre_down_im1 <= pre_im_wide >>> down_shift;
+      pre_down_re1 <= (PRE_MSB-1)'(pre_re_wide >>> down_shift);
+      pre_down_im1 <= (PRE_MSB-1)'(pre_im_wide >>> down_shift);
     end else begin
       pre_up_re1   <= '0;
       pre_up_im1   <= '0;
@@ -167,7 +176,12 @@ module upd_cmac #(
   logic signed [PROD:0]   prod_im;
   logic signed [ACC-1:0]  pre_re2;
   logic signed [ACC-1:0]  pre_im2;
+  logic signed [ACC-1:0]  pre_down_re;
+  logic signed [ACC-1:0]  pre_down_im;
   logic [2:0]             op2;
+
+  assign pre_down_re = ACC'(signed'({pre_up_re1[PRE_MSB -: 2], pre_down_re1}));
+  assign pre_down_im = ACC'(signed'({pre_up_im1[PRE_MSB -: 2], pre_down_im1}));
 
   assign rr = (PROD'(rr_hi1) <<< HALF) + PROD'(rr_lo1);
   assign ii = (PROD'(ii_hi1) <<< HALF) + PROD'(ii_lo1);
@@ -185,8 +199,8 @@ module upd_cmac #(
       acc_re <= acc_re + ACC'(prod_re);
       acc_im <= acc_im + ACC'(prod_im);
     end
-    pre_re2 <= pre_base_re1 + pre_up_re1 + pre_down_re1;
-    pre_im2 <= pre_base_im1 + pre_up_im1 + pre_down_im1;
+    pre_re2 <= (ACC'(pre_base_re1) <<< SHIFT) + ACC'(pre_up_re1) + pre_down_re;
+    pre_im2 <= (ACC'(pre_base_im1) <<< SHIFT) + ACC'(pre_up_im1) + pre_down_im;
     op2     <= op1;
   end
 
@@ -259,5 +273,6 @@ module upd_cmac #(
   assign res_im     = fits_im ? RES'(round_im) : clip_im;
   assign res_sat_re = !fits_re;
   assign res_sat_im = !fits_im;
+  assign res_op     = op3;
 
 endmodule
