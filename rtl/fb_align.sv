@@ -77,13 +77,11 @@ module fb_align (
     logic signed [15:0] c1_a;
     logic signed [13:0] d2_a;
     logic signed [14:0] c3_a;
-    logic signed [11:0] x0_a;
 
     always_ff @(posedge clk) begin
       c1_a <= 16'sd6 * x1 - 16'sd2 * xm1 - 16'sd3 * x0 - 16'(x2);
       d2_a <= 14'(xm1) + 14'(x1) - 14'sd2 * x0;
       c3_a <= 15'(x2) - 15'(xm1) + 15'sd3 * (15'(x0) - 15'(x1));
-      x0_a <= x0;
     end
 
     // Horner steps in units of 1/64
@@ -100,10 +98,11 @@ module fb_align (
     assign mu_c_signed = $signed({1'b0, mu_b});
     assign mu_d_signed = $signed({1'b0, mu_c});
 
+    // The window moves on every clock, so x0 of stage A is already in window_data[2] (xm1)
     always_ff @(posedge clk) begin
       u_b  <= 22'sd192 * d2_a + mu_b_signed * c3_a;
       c1_b <= c1_a;
-      x0_b <= x0_a;
+      x0_b <= xm1;
     end
 
     always_ff @(posedge clk) begin

@@ -147,8 +147,8 @@ Pipeline
      - ``window_data``, ``window_valid``
      - three older samples, so the window is complete behind the port register
    * - A
-     - C1, D2, C3, x(0), mu
-     - the Farrow branches
+     - C1, D2, C3, mu
+     - the Farrow branches, with x(0) one place on in ``window_data``
    * - B
      - U, C1, x(0), mu
      - first Horner step, a 6 by 15 multiply
