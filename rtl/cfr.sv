@@ -111,8 +111,9 @@ module cfr (
   assign own_i = sample[1][11:0];
   assign own_q = sample[1][23:12];
 
-  // Multiplier pair
-  logic signed [13:0] a_i;
+  // Multiplier pair. Every a of multiplier i (I, the factor or the seed) fits 13 bits, so the top bit of each
+  // of its half products would only copy the sign and is not kept.
+  logic signed [12:0] a_i;
   logic signed [14:0] b_i;
   logic signed [29:0] bias_i;
   logic signed [11:0] add_i;
@@ -125,7 +126,7 @@ module cfr (
   logic [1:0]         shift_q;
   logic [24:0]        product_q;
 
-  cfr_mult #(.WIDTH(23)) u_mult_i (
+  cfr_mult #(.A_WIDTH(13), .WIDTH(23)) u_mult_i (
     .clk    (clk),
     .a      (a_i),
     .b      (b_i),
@@ -164,9 +165,9 @@ module cfr (
   //   7  (factor + 1) x on both, giving the noise with 4 fraction bits
   always_comb begin
     case (slot)
-      3'd1:    a_i = 14'(new_i);
-      3'd7:    a_i = 14'(factor);
-      default: a_i = {4'd0, seed};
+      3'd1:    a_i = 13'(new_i);
+      3'd7:    a_i = factor;
+      default: a_i = {3'd0, seed};
     endcase
     case (slot)
       3'd1:    b_i = 15'(new_i);
@@ -316,7 +317,7 @@ module cfr (
     logic signed [17:0] pair [4];
     logic signed [16:0] middle;
     logic signed [21:0] side;
-    logic signed [21:0] center;
+    logic signed [21:1] center;
     logic signed [13:0] reduced;
 
     for (genvar k = 0; k < NOISE; k++) begin : g_tap
@@ -332,14 +333,15 @@ module cfr (
       middle <= e[4];
     end
 
-    // 12 = 16 - 4 and 14 = 16 - 2
+    // 12 = 16 - 4 and 14 = 16 - 2. The center weights are even, so bit 0 of the center term is always zero and
+    // the register keeps bits 21:1, which are 8 pair[3] + 7 middle.
     always_ff @(posedge clk) begin
       side   <= 22'(pair[0]) + (22'(pair[1]) <<< 2) + (22'(pair[2]) <<< 3) - (22'(pair[3]) <<< 2);
-      center <= (22'(pair[3]) <<< 4) + (22'(middle) <<< 4) - (22'(middle) <<< 1);
+      center <= (21'(pair[3]) <<< 3) + (21'(middle) <<< 3) - 21'(middle);
     end
 
     always_ff @(posedge clk) begin
-      reduced <= 14'(((24'(delayed) <<< 10) - 24'(side) - 24'(center) + 24'sd512) >>> 10);
+      reduced <= 14'(((24'(delayed) <<< 10) - 24'(side) - 24'($signed({center, 1'b0})) + 24'sd512) >>> 10);
     end
 
     if (part == 0) begin : g_i

@@ -160,8 +160,9 @@ The slot counter is 1 in the cycle after ``in_stb`` and counts modulo 8, so
 cycle t after the ``in_stb`` of x(n) is slot t mod 8. A multiplier takes its
 operands in its issue cycle, forms the products of a with the low and high
 halves of b, and one cycle later adds them with a bias and a sample and
-shifts the sum right by 0, 8, 10 or 11 bits into its product register. Each
-multiplier is 14 by 15 bits signed.
+shifts the sum right by 0, 8, 10 or 11 bits into its product register.
+Multiplier q is 14 by 15 bits signed. Multiplier i is 13 by 15 bits, since
+none of its a operands (I, the seed and the clipping factor) needs more.
 
 .. list-table::
    :header-rows: 1
