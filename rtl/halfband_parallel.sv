@@ -104,8 +104,9 @@ module halfband_parallel #(
       logic signed [12:0] pair_outer;
       logic signed [12:0] pair_middle;
       logic signed [12:0] pair_inner;
-      logic signed [17:0] part_outer;
-      logic signed [20:0] part_inner;
+      logic signed [17:0] outer_sum;
+      logic signed [17:1] part_outer;
+      logic signed [20:1] part_inner;
       logic signed [12:0] total;
 
       always_ff @(posedge clk) begin
@@ -114,17 +115,20 @@ module halfband_parallel #(
         pair_inner  <= 13'(tap[2]) + 13'(tap[3]);
       end
 
-      // Rounding half goes in with the outer part
+      // Rounding half goes in with the outer part. 150 c is even, so bit 0 of the outer part never carries into
+      // the result, and both registers keep their bits from 1 up (75 c = 64 c + 8 c + 2 c + c).
+      assign outer_sum = (18'(pair_outer) <<< 2) - 18'(pair_outer)
+                         - (18'(pair_middle) <<< 4) - (18'(pair_middle) <<< 3) - 18'(pair_middle)
+                         + 18'sd128;
+
       always_ff @(posedge clk) begin
-        part_outer <= (18'(pair_outer) <<< 2) - 18'(pair_outer)
-                      - (18'(pair_middle) <<< 4) - (18'(pair_middle) <<< 3) - 18'(pair_middle)
-                      + 18'sd128;
-        part_inner <= (21'(pair_inner) <<< 7) + (21'(pair_inner) <<< 4)
-                      + (21'(pair_inner) <<< 2) + (21'(pair_inner) <<< 1);
+        part_outer <= 17'(outer_sum >>> 1);
+        part_inner <= (20'(pair_inner) <<< 6) + (20'(pair_inner) <<< 3)
+                      + (20'(pair_inner) <<< 1) + 20'(pair_inner);
       end
 
       always_ff @(posedge clk) begin
-        total <= 13'((21'(part_outer) + part_inner) >>> 8);
+        total <= 13'((21'(part_outer) + 21'(part_inner)) >>> 7);
       end
 
       assign fir = saturate(total);

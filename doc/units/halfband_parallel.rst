@@ -128,7 +128,8 @@ the output stage holds only the saturation and the slot multiplexer.
      - pair sums a, b, c (13 bits)
      - pair sums a, b (13 bits)
    * - t + 2
-     - 3 a - 25 b + 128 (18 bits) and 150 c (21 bits)
+     - 3 a - 25 b + 128 and 150 c from bit 1 up (17 and 20 bits), since
+       bit 0 of their sum never carries
      - 9 b - a + 8, shifted right by 4 (13 bits)
    * - t + 3
      - sum shifted right by 8 (13 bits)
