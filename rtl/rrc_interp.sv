@@ -139,7 +139,7 @@ module rrc_interp (
   assign coef = tap_coef(tap, cnt[7:6]);
 
   // Multiply in two halves, accumulate
-  logic signed [18:0]      prod_lo;
+  logic signed [17:0]      prod_lo;
   logic signed [16:0]      prod_hi;
   logic signed [ACC_W-1:0] acc;
   logic signed [ACC_W-1:0] acc_base;
@@ -150,7 +150,7 @@ module rrc_interp (
   assign acc_base = (cnt[3:0] == ACC_FIRST) ? '0 : acc;
 
   // The shift by 6 pushes the sign bit of the 18-bit product out of the accumulator, so the high half keeps
-  // 17 bits.
+  // 17 bits. The low half, at most 2048 * 63 in magnitude, fits 18 bits signed.
   assign part_hi  = ACC_W'(prod_hi) <<< 6;
   assign part_lo  = ACC_W'(prod_lo);
 
