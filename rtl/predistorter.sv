@@ -131,17 +131,23 @@ module predistorter #(
     assign {tap_b5_q[m], tap_b5_i[m], tap_b3_q[m], tap_b3_i[m], tap_b1_q[m], tap_b1_i[m]} = taps[m];
   end
 
-  // Local copy of the active coefficients
+  // Local copy of the active coefficients. Bit 0 of -c equals bit 0 of c, so coef_q keeps bits 13:1 and the
+  // Q tree takes bit 0 from the negated copy.
   logic [COEFS-1:0][13:0] coef_i;
-  logic [COEFS-1:0][13:0] coef_q;
+  logic [COEFS-1:0][13:1] coef_q;
   logic [COEFS-1:0][14:0] coef_q_negated;
+  logic [COEFS-1:0][13:0] coef_b_q;
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < COEFS; t++) begin
       coef_i[t] <= active_coefs[28*t +: 14];
-      coef_q[t] <= active_coefs[28*t+14 +: 14];
+      coef_q[t] <= active_coefs[28*t+15 +: 13];
       coef_q_negated[t] <= -{active_coefs[28*t+27], active_coefs[28*t+14 +: 14]};
     end
+  end
+
+  for (genvar t = 0; t < COEFS; t++) begin : g_coef
+    assign coef_b_q[t] = {coef_q[t], coef_q_negated[t][0]};
   end
 
   // Products: I = cI bI - cQ bQ, Q = cI bQ + cQ bI
@@ -170,7 +176,7 @@ module predistorter #(
     .b3_b  (tap_b3_i),
     .b5_b  (tap_b5_i),
     .coef_a(coef_i),
-    .coef_b(coef_q),
+    .coef_b(coef_b_q),
     .sum   (sum_q)
   );
 
@@ -191,7 +197,9 @@ module predistorter #(
     y_q <= saturate(sum_q);
   end
 
-  // Output registers by the east edge, and the copy for the capture unit
+  // Output registers by the east edge, and the copy for the capture unit. The two pairs hold the same values
+  // on purpose. rf_tx_data and rf_tx_valid must sit within 20 um of their pins with nothing but a port buffer
+  // behind them, and pd_data and pd_tag go to the capture unit elsewhere in the block.
   always_ff @(posedge clk) begin
     rf_tx_data <= {y_q, y_i};
     pd_data <= {y_q, y_i};
