@@ -15,8 +15,10 @@ module pd_basis (
   output logic [15:0] b5_q
 );
 
-  // Bits that the rows of a sum can set: products of A_WIDTH-bit multiplicands, then the constant row
-  function automatic logic [1023:0] live_rows(int products, int rows_each, int a_width, int width);
+  // Bits that the rows of a sum can set: products of A_WIDTH-bit multiplicands, then the ones of the constant
+  // row
+  function automatic logic [1023:0] live_rows(int products, int rows_each, int a_width, int width,
+                                              logic [31:0] constant);
     logic [1023:0] live;
     live = '0;
     for (int p = 0; p < products; p++) begin
@@ -27,20 +29,36 @@ module pd_basis (
       end
     end
     for (int i = 0; i < width; i++) begin
-      live[products*rows_each*width+i] = 1'b1;
+      live[products*rows_each*width+i] = constant[i];
     end
     return live;
   endfunction
 
-  localparam logic [1023:0] POWER_LIVE = live_rows(2, 12, 12, 24);
-  localparam logic [1023:0] FOURTH_LIVE = live_rows(1, 16, 16, 31);
-  localparam logic [1023:0] PRODUCT_LIVE = live_rows(1, 12, 16, 27);
+  // Weight of the partial-product bits that pd_partial inverts, which its correction takes back
+  function automatic logic [31:0] inverted_weight(int a_width, int b_width, bit a_signed, bit b_signed);
+    logic [31:0] total;
+    total = '0;
+    for (int j = 0; j < b_width; j++) begin
+      for (int i = 0; i < a_width; i++) begin
+        if ((a_signed && i == a_width - 1) != (b_signed && j == b_width - 1)) begin
+          total = total + (32'd1 << (i + j));
+        end
+      end
+    end
+    return total;
+  endfunction
+
+  localparam logic [1023:0] POWER_LIVE = live_rows(2, 12, 12, 24,
+                                                   (32'd1 << 7) - 2 * inverted_weight(12, 12, 1'b1, 1'b1));
+  localparam logic [1023:0] FOURTH_LIVE = live_rows(1, 16, 16, 31, 32'd1 << 14);
+  localparam logic [1023:0] PRODUCT_LIVE = live_rows(1, 12, 16, 27,
+                                                     (32'd1 << 10) - inverted_weight(16, 12, 1'b0, 1'b1));
 
   // Squared magnitude, Q2.14 unsigned, cycles 1 and 2
   logic [23:0] power_rows [25];
   logic [23:0] power_correction_i;
   logic [23:0] power_correction_q;
-  logic [23:0] power_sum;
+  logic [23:8] power_sum;
   logic [15:0] power;
   logic [11:0] x_i_d [1:5];
   logic [11:0] x_q_d [1:5];
@@ -61,14 +79,14 @@ module pd_basis (
 
   assign power_rows[24] = power_correction_i + power_correction_q + 24'(1 << 7);
 
-  pd_sum #(.WIDTH(24), .ROWS(25), .SEGMENTS(2), .LIVE(POWER_LIVE[25*24-1:0])) u_power (
+  pd_sum #(.WIDTH(24), .ROWS(25), .SEGMENTS(2), .LIVE(POWER_LIVE[25*24-1:0]), .LOW(8)) u_power (
     .clk (clk),
     .rows(power_rows),
     .sum (power_sum)
   );
 
   always_ff @(posedge clk) begin
-    power <= power_sum[23:8];
+    power <= power_sum;
     x_i_d[1] <= x_i;
     x_q_d[1] <= x_q;
     for (int k = 2; k <= 5; k++) begin
@@ -80,7 +98,7 @@ module pd_basis (
   // Fourth power, Q3.13 unsigned, cycles 3 and 4
   logic [30:0] fourth_rows [17];
   logic [30:0] fourth_correction;
-  logic [30:0] fourth_sum;
+  logic [30:15] fourth_sum;
   logic [15:0] fourth;
 
   pd_partial #(.A_WIDTH(16), .B_WIDTH(16), .A_SIGNED(1'b0), .B_SIGNED(1'b0), .WIDTH(31)) u_fourth (
@@ -92,7 +110,7 @@ module pd_basis (
 
   assign fourth_rows[16] = fourth_correction + 31'(1 << 14);
 
-  pd_sum #(.WIDTH(31), .ROWS(17), .SEGMENTS(2), .LIVE(FOURTH_LIVE[17*31-1:0])) u_fourth_sum (
+  pd_sum #(.WIDTH(31), .ROWS(17), .SEGMENTS(2), .LIVE(FOURTH_LIVE[17*31-1:0]), .LOW(15)) u_fourth_sum (
     .clk (clk),
     .rows(fourth_rows),
     .sum (fourth_sum)
@@ -103,8 +121,8 @@ module pd_basis (
   logic [26:0] cube_rows_q [13];
   logic [26:0] cube_correction_i;
   logic [26:0] cube_correction_q;
-  logic [26:0] cube_sum_i;
-  logic [26:0] cube_sum_q;
+  logic [26:11] cube_sum_i;
+  logic [26:11] cube_sum_q;
   logic [15:0] cube_i;
   logic [15:0] cube_q;
 
@@ -125,22 +143,22 @@ module pd_basis (
   assign cube_rows_i[12] = cube_correction_i + 27'(1 << 10);
   assign cube_rows_q[12] = cube_correction_q + 27'(1 << 10);
 
-  pd_sum #(.WIDTH(27), .ROWS(13), .SEGMENTS(2), .LIVE(PRODUCT_LIVE[13*27-1:0])) u_cube_sum_i (
+  pd_sum #(.WIDTH(27), .ROWS(13), .SEGMENTS(2), .LIVE(PRODUCT_LIVE[13*27-1:0]), .LOW(11)) u_cube_sum_i (
     .clk (clk),
     .rows(cube_rows_i),
     .sum (cube_sum_i)
   );
 
-  pd_sum #(.WIDTH(27), .ROWS(13), .SEGMENTS(2), .LIVE(PRODUCT_LIVE[13*27-1:0])) u_cube_sum_q (
+  pd_sum #(.WIDTH(27), .ROWS(13), .SEGMENTS(2), .LIVE(PRODUCT_LIVE[13*27-1:0]), .LOW(11)) u_cube_sum_q (
     .clk (clk),
     .rows(cube_rows_q),
     .sum (cube_sum_q)
   );
 
   always_ff @(posedge clk) begin
-    fourth <= fourth_sum[30:15];
-    cube_i <= cube_sum_i[26:11];
-    cube_q <= cube_sum_q[26:11];
+    fourth <= fourth_sum;
+    cube_i <= cube_sum_i;
+    cube_q <= cube_sum_q;
     b3_i <= cube_i;
     b3_q <= cube_q;
   end
@@ -150,8 +168,8 @@ module pd_basis (
   logic [26:0] fifth_rows_q [13];
   logic [26:0] fifth_correction_i;
   logic [26:0] fifth_correction_q;
-  logic [26:0] fifth_sum_i;
-  logic [26:0] fifth_sum_q;
+  logic [26:11] fifth_sum_i;
+  logic [26:11] fifth_sum_q;
 
   pd_partial #(.A_WIDTH(16), .B_WIDTH(12), .A_SIGNED(1'b0), .B_SIGNED(1'b1), .WIDTH(27)) u_fifth_i (
     .a         (fourth),
@@ -170,13 +188,13 @@ module pd_basis (
   assign fifth_rows_i[12] = fifth_correction_i + 27'(1 << 10);
   assign fifth_rows_q[12] = fifth_correction_q + 27'(1 << 10);
 
-  pd_sum #(.WIDTH(27), .ROWS(13), .SEGMENTS(2), .LIVE(PRODUCT_LIVE[13*27-1:0])) u_fifth_sum_i (
+  pd_sum #(.WIDTH(27), .ROWS(13), .SEGMENTS(2), .LIVE(PRODUCT_LIVE[13*27-1:0]), .LOW(11)) u_fifth_sum_i (
     .clk (clk),
     .rows(fifth_rows_i),
     .sum (fifth_sum_i)
   );
 
-  pd_sum #(.WIDTH(27), .ROWS(13), .SEGMENTS(2), .LIVE(PRODUCT_LIVE[13*27-1:0])) u_fifth_sum_q (
+  pd_sum #(.WIDTH(27), .ROWS(13), .SEGMENTS(2), .LIVE(PRODUCT_LIVE[13*27-1:0]), .LOW(11)) u_fifth_sum_q (
     .clk (clk),
     .rows(fifth_rows_q),
     .sum (fifth_sum_q)
@@ -184,7 +202,7 @@ module pd_basis (
 
   assign b1_i = x_i_d[5];
   assign b1_q = x_q_d[5];
-  assign b5_i = fifth_sum_i[26:11];
-  assign b5_q = fifth_sum_q[26:11];
+  assign b5_i = fifth_sum_i;
+  assign b5_q = fifth_sum_q;
 
 endmodule

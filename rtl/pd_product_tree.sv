@@ -26,28 +26,37 @@ module pd_product_tree #(
   localparam int PAIR_ROWS = 14 + COEF_B_WIDTH;
   localparam int ROWS = PRODUCTS * PAIR_ROWS + 1;
 
-  // Bits that a row can set: each partial-product row covers the width of its basis component
+  // Bits that a row can set. Each partial-product row covers the width of its basis component, and the
+  // constant row sets only its ones: the rounding half less the weight of every bit that pd_partial inverts
+  // (the sign bit of exactly one operand).
   function automatic logic [ROWS*WIDTH-1:0] live_rows();
     logic [ROWS*WIDTH-1:0] live;
+    logic [WIDTH-1:0]      constant;
     int                    order;
     int                    span;
     int                    shift;
     int                    place;
+    bit                    sign_row;
     live = (ROWS*WIDTH)'(0);
+    constant = WIDTH'(1 << 14);
     for (int t = 0; t < PRODUCTS; t++) begin
       order = t % 3;
       span = order == 0 ? 12 : 16;
       shift = order == 0 ? 3 : order - 1;
       for (int j = 0; j < PAIR_ROWS; j++) begin
+        sign_row = j == 13 || j == PAIR_ROWS - 1;
         for (int i = 0; i < span; i++) begin
           place = (j < 14 ? j : j - 14) + shift + i;
           if (place < WIDTH) begin
             live[(t*PAIR_ROWS+j)*WIDTH+place] = 1'b1;
+            if ((i == span - 1) != sign_row) begin
+              constant = constant - (WIDTH'(1) << place);
+            end
           end
         end
       end
     end
-    live[(ROWS-1)*WIDTH +: WIDTH] = '1;
+    live[(ROWS-1)*WIDTH +: WIDTH] = constant;
     return live;
   endfunction
 

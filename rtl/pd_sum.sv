@@ -2,8 +2,9 @@
 // Levels of 3:2 compressors take the rows down to two, which a carry-propagate adder joins, and the sum wraps
 // modulo 2^WIDTH. The levels are cut into SEGMENTS register stages. The last gets three levels, or two when it
 // also holds the adder, and the earlier ones share the rest, the first taking any extra level. LIVE marks the
-// input bits that can be non-zero (row r in bits [r*WIDTH +: WIDTH]), and a register stage holds only the bits
-// that can still be non-zero there, counting every bit of a constant row as live. The sum leaves from bit LOW up.
+// input bits that can be non-zero (row r in bits [r*WIDTH +: WIDTH]), which for a constant row are its ones.
+// A register stage holds only the bits that can still be non-zero there and can reach the sum, which leaves
+// from bit LOW up.
 module pd_sum #(
   parameter int                    WIDTH          = 33,
   parameter int                    ROWS           = 16,
@@ -72,7 +73,33 @@ module pd_sum #(
     return found;
   endfunction
 
-  // Bits that can be non-zero after some levels: a sum bit where any input can be, a carry where two can
+  // Bits of a register stage that can reach the sum from bit LOW up. The bits below column k never carry into
+  // column k when their largest possible total is below 2^k, so those columns are left out.
+  function automatic logic [ROWS*WIDTH-1:0] reach_low(logic [ROWS*WIDTH-1:0] live);
+    logic [ROWS*WIDTH-1:0] kept;
+    int                    total;
+    int                    dropped;
+    total = 0;
+    dropped = 0;
+    for (int b = 0; b < LOW; b++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        total = total + (int'(live[r*WIDTH+b]) << b);
+      end
+      if (total < (1 << (b + 1))) begin
+        dropped = b + 1;
+      end
+    end
+    kept = live;
+    for (int r = 0; r < ROWS; r++) begin
+      for (int b = 0; b < dropped; b++) begin
+        kept[r*WIDTH+b] = 1'b0;
+      end
+    end
+    return kept;
+  endfunction
+
+  // Bits that can be non-zero after some levels: a sum bit where any input can be, a carry where two can, and
+  // at a register stage only the bits that reach the sum
   function automatic logic [ROWS*WIDTH-1:0] live_after(int levels);
     logic [ROWS*WIDTH-1:0] current;
     logic [ROWS*WIDTH-1:0] next;
@@ -83,6 +110,9 @@ module pd_sum #(
     int                    groups;
     current = LIVE;
     count = ROWS;
+    if (registered(0)) begin
+      current = reach_low(current);
+    end
     for (int l = 0; l < levels; l++) begin
       next = (ROWS*WIDTH)'(0);
       groups = count / 3;
@@ -102,33 +132,11 @@ module pd_sum #(
       end
       current = next;
       count = count - groups;
-    end
-    return current;
-  endfunction
-
-  // Bits of the adder's two rows that can reach the sum from bit LOW up: bits at LOW and above, and a lower
-  // bit only where it can start or pass on a carry that propagates as far as LOW
-  function automatic logic [ROWS*WIDTH-1:0] reach_low(logic [ROWS*WIDTH-1:0] live);
-    logic [ROWS*WIDTH-1:0] kept;
-    logic [WIDTH:0]        carry;
-    logic [WIDTH:0]        passes;
-    carry = '0;
-    for (int b = 0; b < WIDTH; b++) begin
-      carry[b+1] = (live[b] & live[WIDTH+b]) | ((live[b] | live[WIDTH+b]) & carry[b]);
-    end
-    passes = '0;
-    passes[LOW] = 1'b1;
-    for (int b = LOW - 1; b >= 0; b--) begin
-      passes[b] = passes[b+1] & (live[b] | live[WIDTH+b]);
-    end
-    kept = live;
-    for (int b = 0; b < LOW; b++) begin
-      if (!passes[b+1] || (!(live[b] & live[WIDTH+b]) && !carry[b])) begin
-        kept[b] = 1'b0;
-        kept[WIDTH+b] = 1'b0;
+      if (registered(l + 1)) begin
+        current = reach_low(current);
       end
     end
-    return kept;
+    return current;
   endfunction
 
   for (genvar l = 0; l <= LEVELS; l++) begin : g_level
@@ -162,7 +170,7 @@ module pd_sum #(
     end
 
     if (registered(l)) begin : g_register
-      localparam logic [ROWS*WIDTH-1:0] HELD = l == LEVELS ? reach_low(live_after(l)) : live_after(l);
+      localparam logic [ROWS*WIDTH-1:0] HELD = live_after(l);
 
       for (genvar r = 0; r < COUNT; r++) begin : g_row
         for (genvar b = 0; b < WIDTH; b++) begin : g_bit
