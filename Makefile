@@ -344,6 +344,11 @@ formal:
 	  status=$$?; grep -h DONE $(CURDIR)/$(FORMAL)/control.log; \
 	  if [ $$status -ne 2 ]; then echo "formal: the control mutant did not fail with a counterexample"; exit 1; fi
 
+# No register of the synthesized netlist repeats another or holds a constant, but those listed with a reason
+.PHONY: check-registers
+check-registers: $(NETLIST) scripts/duplicate_registers.py tests/equiv/repeated_registers.txt
+	python3 scripts/duplicate_registers.py $(NETLIST) --allowed tests/equiv/repeated_registers.txt
+
 # The coefficients, flags and delay steps that the top-level vectors expect of the updates, against release 1.0
 .PHONY: check-results
 check-results:
@@ -355,7 +360,7 @@ ci:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 	$(MAKE) check-results
 	$(MAKE) unit formal
-	$(MAKE) synth place
+	$(MAKE) synth check-registers place
 	$(MAKE) checks equiv-place early
 
 clean-flow:
