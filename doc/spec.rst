@@ -364,7 +364,13 @@ predistorter's product trees are larger than estimated.
      - about 2,500
 
 One tap brings the placed count nearest 52,000 while the update takes 20,513
-cycles, well inside 45,000, so ``MEM_TAPS`` is 1. The block is still larger
+cycles, well inside 45,000, so ``MEM_TAPS`` is 1. Release 1.1 takes back the
+update engine's area at one tap with one MAC lane in place of two and a
+reciprocal on one time-shared multiplier (update engine section, Size and
+timing): the engine has 18,860 synthesized cells instead of 32,078, the
+block 54,428 instead of 67,893, and an update takes 24,609 cycles, 55% of
+the bound. The same release removed 336 registers that only repeated
+another register or a constant (section RTL freeze). The block is still larger
 than the customer's estimate, and the planned size is corrected here rather
 than padded or cut: the placed count at one tap is given in the README with
 the run that measured it. With one tap the predistorter is a memoryless
@@ -374,25 +380,30 @@ concern two or more taps (equal tap delays) are inactive.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0920232. Later RTL changes need a reason from a
-report, a review or a failing test. At freeze, 46% starting utilization over
-the synthesized netlist (66,704 cells, 9,775.5 um2 of cells, 5,625.4 um2 of
-SRAMs and about 185 um2 of taps) gave the outline below, which is committed in
-the flow's settings and held as a sign-off goal on the die area.
+The RTL of release 1.1 is frozen at commit 250a557. Later RTL changes need a
+reason from a report, a review or a failing test. At freeze, 46% starting
+utilization over the synthesized netlist (54,428 cells, 7,978.4 um2 of
+cells, 5,623.2 um2 of SRAMs and about 174 um2 of taps) gave the outline
+below, which is committed in the flow's settings.
 
 .. list-table::
    :header-rows: 1
 
    * - Outline
-     - Size
+     - Release 1.1
+     - Release 1.0
    * - die
+     - 189.216 by 166.320 um (31,470 um2)
      - 200.448 by 177.120 um (35,503 um2)
    * - core
-     - 196.128 by 172.800 um, 2.16 um inside the die (33,891 um2)
+     - 184.896 by 162.000 um, 2.16 um inside the die (29,953 um2)
+     - 196.128 by 172.800 um (33,891 um2)
 
-The review of the first signed-off commit (design review, section Review
-after the first sign-off) gave the reasons for these changes after the
-freeze. The outline stayed as frozen.
+Release 1.0's RTL was frozen at commit 0920232 with the outline in the
+right-hand column, which is also the die-area goal of the sign-off limits
+until release 1.1 has landed. The review of its first signed-off commit
+(design review, section Review after the first sign-off) gave the reasons
+for the changes after that freeze, and the area recovery gave the last.
 
 .. list-table::
    :header-rows: 1
@@ -409,14 +420,28 @@ freeze. The outline stayed as frozen.
    * - register bits that nothing read removed
      - ``u_cfr``, ``u_rrc``, ``u_pd``, ``u_upd``, ``u_regs``, ``u_csr``
      - R3-3, dead register bits
+   * - one MAC lane at one tap, the reciprocal on one multiplier (release
+       1.1)
+     - ``u_upd``
+     - the engine's size (update engine section, Size and timing), reviewed
+       before the RTL (design review, Review of the one-lane update engine)
+   * - registers that repeat another register or a constant removed
+       (release 1.1, 336 flops)
+     - ``u_upd``, ``u_pd``, ``u_fb``, ``u_cfr``, ``u_hb5``, ``u_rrc``
+     - a report of the synthesized netlist (flops with the same data input
+       and clock), now ``make check-registers``
 
 Floorplan
 ---------
 
 The outline is a rectangle at 46% starting utilization (standard cells, taps
-and macros over the core area, from the first synthesized netlist), with a
-width about 1.15 times its height. The flow computes it from the netlist,
-and it is fixed at RTL freeze.
+and macros over the core area, from the synthesized netlist at RTL freeze),
+with a width about 1.15 times its height. The flow computes it from the
+netlist, and it is fixed at RTL freeze. The floorplan scripts place every
+macro, region and pin relative to the core, so the smaller outline of
+release 1.1 keeps the plan below with every distance scaled, and the SRAM
+row, which does not scale, takes a larger share of the core's height (86 of
+162 um).
 
 The four SRAMs (16.72 by 84 um) stand along the north edge, flush with the
 core edge, in two pairs. The macro's pins are all on its left edge, so the

@@ -808,7 +808,7 @@ We judged the ways to take the area back on these figures.
 
 The engine's floor at one tap is the lane's complex product of a 27-bit and
 an 18-bit operand (about 9,500 cells), the basis unit (about 3,850), and the
-state registers that the RLS recursion keeps (982 flops with P, the weights,
+state registers that the RLS recursion keeps (949 flops with P, the weights,
 P u, the gain and the active coefficients).
 
 .. list-table::
@@ -820,7 +820,8 @@ P u, the gain and the active coefficients).
      - Engine cells, release 1.0
    * - 1
      - 1
-     - 19,163 in the block (19,100 predicted)
+     - 19,163 in the block (19,100 predicted), 18,860 with the repeated
+       registers removed
      - 29,535 alone, 32,078 in the block
    * - 2
      - 2
