@@ -83,7 +83,7 @@ Timing that the model relies on
      - ``pd_data`` of cycle c with ``fb_data`` of cycle c + D
      - capture unit
    * - update
-     - 20,513 cycles at ``MEM_TAPS`` = 1 (one tap, three coefficients)
+     - 24,609 cycles at ``MEM_TAPS`` = 1 (one tap, three coefficients, one MAC lane)
      - update engine schedule
    * - loop delay seen by the alignment
      - D + MU/64 = L + 9 + f/64 for either PA
@@ -308,7 +308,8 @@ in one common, otherwise unconstrained state. It asserts that every output is eq
 helper assertions make that inductive: all other registers pair up, and the two flags agree except in
 IDLE and FINISH. k-induction at depth 4 proves all three at ``MEM_TAPS`` = 1, 2 and 3. The sign-off's own
 proof of this mutant did not finish, and neither did 10 minutes of PDR on the miter without the helpers.
-Without them, an induction would have to span the 20,512 cycles of an update.
+Without them, an induction would have to span the 24,608 cycles of an update. Since release 1.1 the
+one-tap proof and the control run with one lane, as the RTL has at one tap.
 
 .. code-block:: text
 
@@ -348,8 +349,46 @@ target took 4 min 45 s.
      - 74 s
    * - ``registers``
      - 107 s
+   * - ``recip``
+     - 11 s
    * - ``update_engine``
      - 37 s
+
+Results against release 1.0
+---------------------------
+
+Release 1.1 rebuilt the update engine with one MAC lane at one tap and a reciprocal on one time-shared
+multiplier. Its results must be bit-identical to release 1.0 for the same capture and settings, and only
+``cycles`` and the timing of ``done`` may change. Three checks show it, and CI runs all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it compares
+     - Seen to fail on
+   * - ``make check-results`` (``tests/cases/top/update_results.py --check``)
+     - every result that an update decides in the twelve top-level scripts (bank reads, delay words,
+       ``FB_DELAY``, the update's status and interrupt bits, 367 results) against the listing of release
+       1.0's vectors, ``tests/cases/top/results_1_0.txt``
+     - one changed coefficient in an expected read, a missing case or file, an unparsed word, a case with
+       no results
+   * - the same check, moved updates
+     - an update whose capture had to move because the longer update occupies its old place (``pending``'s
+       second update), replayed through the present model from release 1.0's capture
+       (``tests/cases/top/captures_1_0.txt``), must give release 1.0's coefficients, delays, flags and step
+     - a flipped bit in the replayed capture, and a moved update whose results equal release 1.0's
+   * - ``tests/unit/recip`` (``make unit``)
+     - the reciprocal against release 1.0's pipeline, kept as the bench's reference, for every 18-bit
+       mantissa at every leading-one position, at the clamp, for the largest gamma and for random codes,
+       with loads 12 to 60 cycles apart (1,183,751 results)
+     - a changed seed entry, a rounding moved by one bit, a lowered ones' complement, a result one cycle
+       early
+
+The generator keeps every capture of release 1.0 in the other eleven runs. Where an update's ``done``
+now comes too close to the next swap for the script to read the staged bank first, it lengthens the
+packet before the swap instead of moving the capture (``capture``, ``carry``). The update engine's unit
+vectors changed only in their cycle count.
 
 Limits
 ------
