@@ -67,7 +67,7 @@ session for each corner) after ``make final``, and ``make signoff`` runs both.
 Outline and pins
 ----------------
 
-The block is a rectangle of 200.448 by 177.120 um (35,503 um2). Its core lies
+The block is a rectangle of 189.216 by 166.320 um (31,470 um2). Its core lies
 2.16 um inside each edge, and no cell of the block stands in that margin.
 The four SRAMs form a row along the north edge.
 
@@ -122,16 +122,16 @@ on no arc of the models.
      - Insertion delay at SS (mean, spread)
      - Insertion delay at FF (mean, spread)
    * - ``core_clk``
-     - 12,306
-     - 269.1 ps, 15.6 ps
-     - 150.6 ps, 13.9 ps
+     - 10,509
+     - 244.9 ps, 18.3 ps
+     - 135.2 ps, 17.5 ps
    * - ``axi_clk``
      - 174
-     - 280.4 ps, 3.4 ps
-     - 158.7 ps, 3.9 ps
+     - 249.0 ps, 3.6 ps
+     - 141.0 ps, 2.8 ps
 
 The ``axi_clk`` tree is balanced to the ``core_clk`` tree's insertion delay
-(11.4 ps apart at SS, 8.2 ps at FF, against the 25 ps allowed). The chip's tree should balance the two
+(4.1 ps apart at SS, 5.8 ps at FF, against the 25 ps allowed). The chip's tree should balance the two
 pins to each other, and treat the insertion delays above as the block's
 clock latency.
 
@@ -231,8 +231,8 @@ so it moves each port delay by that register's arrival, which the
 the late arrival and a minimum delay the early one, for inputs and outputs
 alike. An input delay is increased by the arrival and an output delay
 decreased by it. For example, at SS in functional mode ``core_clk`` reaches
-its reference register at 248.4 ps early and 295.8 ps late, so the
-``rf_rx_data`` inputs arrive at most 635 + 295.8 ps and at least 248.4 ps
+its reference register at 225.6 ps early and 265.9 ps late, so the
+``rf_rx_data`` inputs arrive at most 635 + 265.9 ps and at least 225.6 ps
 after the edge at the ``core_clk`` pin. ``scripts/chip_timing.tcl`` applies
 the SDC this way.
 
@@ -258,12 +258,12 @@ mixes clocks, so none needs a lockup latch.
    * - Chains
      - Clock
      - Length
-   * - 0 to 3
+   * - 0 to 6
      - ``core_clk``
-     - 821 flops each
-   * - 4 to 14
+     - 701 flops each
+   * - 7 to 14
      - ``core_clk``
-     - 820 flops each
+     - 700 flops each
    * - 15
      - ``axi_clk``
      - 172 flops
@@ -290,16 +290,58 @@ plan must confirm that assumption.
    * - Figure
      - Value
    * - static drop inside the block from the bumps, VDD
-     - 0.41%
+     - 0.75%
    * - static drop inside the block from the bumps, VSS
-     - 0.83%
+     - 0.71%
    * - share of the 3% per-rail limit left for the chip's grid and package
-     - 2.1% on VSS, 2.5% on VDD
+     - 2.25% on VDD, 2.29% on VSS
    * - power on the workload at TT
-     - 27.2 mW
+     - 26.1 mW, of which 0.58 mW leakage
 
 The drops of the chip's own grid and package add to the block's, so the chip
 must keep its share of each rail within what the table leaves.
+
+Changes for the chip since release 1.0
+--------------------------------------
+
+Release 1.1 takes back area in the update engine and removes registers that
+repeated another one. The ports, the pin sides and layers, the clocks, the
+resets, the port budgets and every result at the ports are as in release 1.0,
+except the length of an update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.0
+   * - outline
+     - 189.216 by 166.320 um (31,470 um2)
+     - 200.448 by 177.120 um (35,503 um2)
+   * - pin positions
+     - the same order and sides, spread over the shorter edges
+     - as placed on the larger outline
+   * - one update, start to ``done``
+     - 24,609 cycles
+     - 20,513 cycles
+   * - ``core_clk`` insertion delay at SS / FF
+     - 244.9 / 135.2 ps
+     - 269.1 / 150.6 ps
+   * - scan chains
+     - 15 of 700 or 701 flops on ``core_clk``, 1 of 172 on ``axi_clk``
+     - 15 of 820 or 821, 1 of 172
+   * - power on the workload at TT
+     - 26.1 mW
+     - 27.2 mW
+   * - static drop, VDD / VSS
+     - 0.75% / 0.71%
+     - 0.41% / 0.83%
+
+The chip must place the block again on its new outline, take the new LEF,
+timing models and pin positions, and balance its trees to the new insertion
+delays. Firmware that waits for an update by a fixed time must allow the
+longer update, and firmware that polls UPDATE_DONE or takes the interrupt
+needs no change.
 
 Known limits and estimates
 --------------------------
@@ -317,11 +359,11 @@ Known limits and estimates
      - 50 um pitch, 16 um pads
      - release run
    * - size against the customer's estimate of 52,000 cells
-     - 71,249 placed cells, 75,938 in the final netlist
+     - 56,972 placed cells, 61,549 in the final netlist
      - release run
    * - internal hold margin at FF, which chip-level timing cannot see through
        the models
-     - 9.3 ps at FF (input ports 21.2 ps)
+     - 8.9 ps at FF (input ports 32.2 ps)
      - release run
    * - feedback alignment steered by one step of 1/64 sample an update, within
        16 steps on a compressing loop at one memory tap. Firmware sets
@@ -329,5 +371,5 @@ Known limits and estimates
      - 64 updates to walk off a whole sample
      - update engine section, Delay detector
    * - the capture cancel ends a capture, never an update
-     - an update runs its 20,513 cycles to the end
+     - an update runs its 24,609 cycles to the end
      - interface description, Registers
