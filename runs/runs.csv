@@ -27,3 +27,7 @@ dead_bits,0511824,placement,70430,16559,200.4 x 177.1,49.3,12.9,25.6,0.0,3.2,,,d
 merge_detector_cancel,5c1fbe4,layout report,,,200.4 x 177.1,51.2,8.2,13.9,0.0,4.6,0,,closure_after_review.rst
 closure,7d4f42e,sign-off,75938,17193,200.4 x 177.1,51.1,7.5,19.6,0.0,9.3,0,0,closure_after_review.rst
 release_1_0,f3c52cd,sign-off,75938,17193,200.4 x 177.1,51.1,7.5,19.6,0.0,9.3,0,0,release_1_0.rst
+one_lane_trial,one lane at one tap (uncommitted trial),sign-off layout report,65181,15610,192.8 x 168.5,50.9,7.6,17.5,0.0,9.6,0,,area_recovery.rst
+lane_and_recip,223b670,sign-off (failed: old bump map and record),62029,15183,189.0 x 168.5,50.5,8.6,22.2,0.0,8.6,0,0,area_recovery.rst
+release_1_1_closure,250a557,sign-off,61549,15044,189.2 x 166.3,50.7,6.6,38.5,0.0,8.9,0,0,area_recovery.rst
+release_1_1,19eead2,sign-off,61549,15044,189.2 x 166.3,50.7,6.6,38.5,0.0,8.9,0,0,release_1_1.rst
