@@ -220,9 +220,8 @@ proof, and ``tests/gain_margin.py`` exits with 1 when its limit is set to 0.5.
 Coverage and mutants
 --------------------
 
-The sign-off coverage and mutant checks, run in the whole sign-off of the re-closed layout (delay
-detector, capture cancel, dead bits removed, hold checker; run record Re-closure after the review of the
-first sign-off), gave these results.
+The sign-off coverage and mutant checks, run in the release 1.1 sign-off (run record Release 1.1), gave
+these results.
 
 .. list-table::
    :header-rows: 1
@@ -231,21 +230,23 @@ first sign-off), gave these results.
      - Result
      - Bar
    * - line coverage
-     - 98.1% (1,734 of 1,768)
+     - 97.9% (1,714 of 1,751)
      - 90%
    * - branch coverage
-     - 94.4% (686 of 727)
+     - 94.5% (705 of 746)
      - 90%
    * - mutants over all modules
-     - 26 of 30 caught, 2 more proved equivalent by the sign-off
+     - 26 of 30 caught, 1 more proved equivalent by the sign-off
      - 26
    * - mutants in control logic
      - 20 of 20 caught
      - 14
 
 Four mutants survive in the sign-off's count. We proved one of them equivalent ourselves, unit benches
-that the sign-off does not run catch two, and one stays open. The table also keeps the hb4 mutant, a
-survivor of the first landing that the hold checker now catches.
+that the sign-off does not run catch two, and one stays open. The draw changed with the RTL of release 1.1:
+the mutant of ``upd_cmac`` lane 1 of release 1.0 no longer exists, since one tap has one lane, and the
+mutant of ``is_diagonal`` is new. The table also keeps the hb4 mutant, a survivor of the first landing
+that the hold checker now catches.
 
 .. list-table::
    :header-rows: 1
@@ -255,18 +256,24 @@ survivor of the first landing that the hold checker now catches.
    * - ``upd_ctrl``, the state condition of ``invalid_sticky`` stuck at 1
      - proved equivalent at the module's ports (below). The flag then also collects in IDLE and FINISH, but
        the start clears it and only CHECK reads it
-   * - ``upd_cmac`` lane 1, ``fits_re`` of the gain stuck at 1
-     - open. The gain stays below 1.9 for every legal K and P0 (see the update engine's section, Settings
-       and their range), against its limit of 4, so no legal input saturates it
+   * - ``update_engine``, ``is_diagonal`` true for every P entry in the saturation check (new in 1.1)
+     - open. The check then ignores the imaginary part of the off-diagonal P entries. At one tap the three
+       regressors are one sample scaled by real factors, up to their roundings, so P stays real but for
+       rounding. ``python3 tests/p_margin.py`` records that imaginary part before saturation: at most 72
+       codes over the bench's updates and 137 in a search at K = 8, P0 = 9, against the limit of 2^26, so no
+       legal input shows this mutant at the ports
    * - ``u_hb4``, ``load_interp`` inverted in the load of ``paired``
      - caught by the hold checker (``regs`` from the all-ones start)
    * - ``upd_correlator``, bit 12 of the energy sum E inverted while it holds
      - E then toggles by 4,096 in every cycle without a product, which moves it by about a part in 10^6
        of a capture's E. Only a capture whose abs(C) 2^11 or F 2^19 lies that close to E would step
        differently. Caught by the update engine's unit bench, which reads C, E and F at ``done`` and fails
-       on it in every one-tap case
+       on it in every case (run again on the release 1.1 RTL: 0 of 18 cases pass)
    * - the test enable of the transmit memory's clock gate inverted
      - caught by the wrapper's unit bench, not by the top-level bench (below)
+
+``tests/p_margin.py`` exits with 1 when its limit is set to 10^-4. Release 1.0's lane-1 gain mutant needed
+a gain of 4, and ``python3 tests/gain_margin.py`` still shows that no legal setting comes near it (below).
 
 The hb4 mutant makes hb4 send center strobes from the first cycles after a reset, before its first input. They
 carry whatever the history held, tagged low, so no valid sample changes and the transmit checker saw nothing.
@@ -276,8 +283,8 @@ zero start the histories hold zeros at power-up, but a reset in mid-packet leave
 twelve runs pass on the synthesized netlist from three random starts and from all ones (the sign-off's
 gate-level check). The routed netlist has not been run with it yet.
 
-The gain mutant needs a gain of 4 or more on lane 1. ``python3 tests/gain_margin.py`` runs the model with
-every gain recorded before saturation. Over the 19 updates of the twelve runs, the largest gain is 0.43 in the
+Release 1.0's gain mutant needed a gain of 4 or more on lane 1. ``python3 tests/gain_margin.py`` runs the model with
+every gain recorded before saturation. Over the 21 updates of the twelve runs, the largest gain is 0.43 in the
 real part and 0.31 in the imaginary part. At K = 8 and P0 = 9, the settings that let P grow most, a capture
 that is zero except for one feedback sample in the last fit gives at most 1.92 over amplitudes from 1 to
 32,767 codes, next to the bound of 1.9 that the update engine's section derives in exact arithmetic. The
