@@ -44,7 +44,8 @@ First review
      - medium
      - The lane count follows ``MEM_TAPS`` (two lanes at one or two taps, four
        at three), and the schedule of each value is in the update engine's
-       section.
+       section. Since release 1.1 one tap has one lane (Review of the
+       one-lane update engine).
      - ``FIGURE update_cycles`` of ``test=workload``
    * - DR-4
      - Equal tap delays, an all-zero capture and extreme K values drive the RLS

@@ -1,3 +1,117 @@
+Release 1.1
+===========
+
+Release 1.1 takes back the update engine's area without changing any
+result. At one memory tap the engine has one complex MAC lane instead of two
+and a reciprocal that forms its products on one time-shared multiplier, and
+336 registers that only repeated another register or a constant are gone
+from the engine and five other units. For the same captures and settings
+every coefficient, flag, status and delay step is the one of release 1.0;
+only an update's length changes, from 20,513 to 24,609 cycles (55% of the
+45,000-cycle bound). The RTL was frozen again at commit 250a557 with a new
+outline of 189.216 by 166.320 um, and the block was closed and signed off
+on it. The README names the commit of the release run, and the run record
+"Release 1.1" gives its lines.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - one MAC lane at ``MEM_TAPS`` = 1 (two at 2, four at 3), a 48-cycle fit
+     - ``rtl/update_engine.sv``, the model, the specification's update engine
+       section, reviewed before the RTL (design review, Review of the one-lane
+       update engine)
+   * - the reciprocal on one 18 by 9-bit multiplier, same 11-cycle latency
+     - ``rtl/upd_recip.sv``, its comparison bench against release 1.0's
+       reciprocal in ``tests/unit/recip``
+   * - registers that repeat another register or a constant removed, and a
+       check that keeps them out (``make check-registers``)
+     - ``u_upd``, ``u_pd``, ``u_fb``, ``u_cfr``, ``u_hb5``, ``u_rrc``
+   * - top-level vectors regenerated for the longer update, with every
+       capture of release 1.0 kept but one, and a check of every update
+       result against release 1.0 (``make check-results``)
+     - ``tests/cases/top``
+   * - the outline, the bump map and the layout on it
+     - ``flow/outline.mk``, ``signoff/bumps.toml``
+
+Area and power recovered
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - update engine, synthesized in the block / placed
+     - 32,078 / 32,038 cells
+     - 18,860 / 18,785 cells
+   * - block, synthesized / placed / final
+     - 67,889 / 71,249 / 75,934 cells
+     - 54,424 / 56,972 / 61,549 cells
+   * - placed cells against the estimate of 52,000
+     - 37% above
+     - 9.6% above
+   * - die area
+     - 35,503 um2
+     - 31,470 um2
+   * - power at TT on the workload, block / leakage
+     - 27.15 / 0.617 mW
+     - 26.06 / 0.585 mW
+   * - power at TT on the workload, update engine / leakage
+     - 2.065 mW / 58.3 uW
+     - 1.547 mW / 31.1 uW
+
+Sign-off
+--------
+
+``make signoff`` on a clean checkout of commit 19eead2 gave::
+
+    SIGNOFF PASS titmouse_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and every own check passed: the layout report at SS and FF, overflow 0,
+SLVT 6.6%, utilization 46.0% at the start and 50.7% at the end, the views
+through a chip-side timing run (no port optimistic) and the abstract check,
+the four-state reset runs and the scan shift through all 16 chains. Setup at
+SS has +38.5 ps and hold at FF +8.9 ps.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - size against the customer's estimate of 52,000 cells
+     - 56,972 placed cells, with the predistorter at about 18,500 and the
+       update engine at about 18,800
+   * - hold inside the block at FF
+     - 8.9 ps, which chip-level timing cannot see through the models
+   * - mutants
+     - 26 of 30 caught. One survivor is proved equivalent by ``make formal``,
+       two are caught only by unit benches, and the new ``is_diagonal``
+       survivor stays open, since P's off-diagonal imaginary parts stay
+       below 137 codes of 2^26 (``tests/p_margin.py``)
+   * - sign-off's rtl check
+     - 934 of 32,668 compare points rest on random cycles rather than proof
+   * - DRC
+     - the deck ran on 65 of the die's 323 windows
+   * - SRAM figures, bump map, delay steering and timing models
+     - as in release 1.0 below
+
+Rebuilding release 1.0
+----------------------
+
+Release 1.0 is rebuilt from its own commit: check out 339e33d (whose figures
+come from f3c52cd), make ``build/`` an empty folder, and run ``make
+signoff``. Its layout uses the outline of 200.448 by 177.120 um in its
+``flow/outline.mk``.
+
 Release 1.0
 ===========
 
