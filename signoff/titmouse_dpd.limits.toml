@@ -82,7 +82,7 @@ min = 1.0
 figure = "bench_update_cycles"
 max = 45000
 
-# outline fixed at RTL freeze: 200.448 by 177.120 um, which gives 46% starting utilization
+# outline fixed at the RTL freeze of release 1.1: 189.216 by 166.320 um, which gives 46% starting utilization
 [[goal]]
 figure = "die_area_um2"
-max = 35503.4
+max = 31470.5
