@@ -72,7 +72,7 @@ FLOW_VARIABLES := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(B
   $(ORFS_TOOL_VARIABLES)
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_VARIABLES) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
-LATER_STAGE_SCRIPTS := flow/cts_%.tcl flow/grt_%.tcl flow/route_%.tcl flow/final_%.tcl flow/write_handoff.tcl
+LATER_STAGE_SCRIPTS := flow/cts_%.tcl flow/grt_%.tcl flow/route_%.tcl flow/final_%.tcl flow/write_handoff.tcl flow/eco.tcl
 FLOW_SCRIPTS := $(filter-out $(LATER_STAGE_SCRIPTS),$(wildcard flow/*.tcl flow/*.mk)) $(FLOW_SDC) $(FUNC_SDC)
 PLACED := $(RESULTS)/3_place.odb
 

@@ -1,6 +1,14 @@
 --- a/rtl/core_csr.sv
 +++ b/rtl/core_csr.sv
-@@ -155,11 +155,11 @@
+@@ -36,6 +36,7 @@
+ 
+   output logic         cap_start,
+   output logic         cap_cancel,
++  output logic         upd_cancel,
+   input  logic         capturing,
+   input  logic         cap_done,
+   input  logic         cap_abort,
+@@ -155,11 +156,11 @@
    always_comb begin
      refused = 1'b0;
      if (req_we) begin
@@ -16,7 +24,7 @@
        if (is_fb_delay)
          refused = busy_capturing | busy_updating;
        if (is_staged)
-@@ -258,7 +258,9 @@
+@@ -258,9 +259,21 @@
  
    // Cancel, added after RTL freeze for the review finding "a capture that never ends". It leaves in the
    // execute cycle, not through a register, so that it meets the capture in the state that decided its
@@ -26,8 +34,20 @@
 +  // staged writes and commit still on their way here.
    assign cap_cancel = do_write & is_control & req_wdata[3];
  
++  // The engine stops one cycle after the cancel, from a register, so that the cancel does not reach deep into its
++  // sequencer. Whatever the engine delivers in that cycle (a staged write, the commit, done, the delay step) is
++  // dropped here.
++  always_ff @(posedge clk) begin
++    if (rst)
++      upd_cancel <= 1'b0;
++    else
++      upd_cancel <= cap_cancel;
++  end
++
    always_ff @(posedge clk) begin
-@@ -270,7 +272,7 @@
+     if (rst) begin
+       cap_start    <= 1'b0;
+@@ -270,7 +283,7 @@
        cap_start <= start_capture;
        if (start_capture)
          update_armed <= req_wdata[1];
@@ -36,17 +56,38 @@
      end
    end
  
-@@ -280,8 +282,8 @@
+@@ -280,8 +293,8 @@
        bank_we    <= 1'b0;
        commit_set <= 1'b0;
      end else begin
 -      bank_we    <= fw_bank_we | upd_bank_we;
 -      commit_set <= fw_commit | upd_commit_set;
-+      bank_we    <= fw_bank_we | (upd_bank_we & ~cap_cancel);
-+      commit_set <= fw_commit | (upd_commit_set & ~cap_cancel);
++      bank_we    <= fw_bank_we | (upd_bank_we & ~cap_cancel & ~upd_cancel);
++      commit_set <= fw_commit | (upd_commit_set & ~cap_cancel & ~upd_cancel);
      end
    end
  
+@@ -324,8 +337,8 @@
+   assign delay_down      = fb_delay - 16'd1;
+   assign delay_at_max    = &fb_delay;
+   assign delay_at_zero   = ~|fb_delay;
+-  assign step_up         = mu_step_valid & ~mu_step[1] & mu_step[0];
+-  assign step_down       = mu_step_valid & mu_step[1];
++  assign step_up         = mu_step_valid & ~upd_cancel & ~mu_step[1] & mu_step[0];
++  assign step_down       = mu_step_valid & ~upd_cancel & mu_step[1];
+   assign delay_saturated = (step_up & delay_at_max) | (step_down & delay_at_zero);
+ 
+   always_ff @(posedge clk) begin
+@@ -346,7 +359,8 @@
+   logic [6:0] sticky_set;
+   logic [6:0] sticky_clear;
+ 
+-  assign sticky_set   = {swap_done, underrun, delay_saturated, upd_invalid, upd_done, cap_abort, cap_done};
++  assign sticky_set   = {swap_done, underrun, delay_saturated, upd_invalid & ~upd_cancel, upd_done & ~upd_cancel,
++                         cap_abort, cap_done};
+   assign sticky_clear = (do_write & is_status) ? req_wdata[14:8] : 7'd0;
+ 
+   always_ff @(posedge clk) begin
 --- a/rtl/pd_bank.sv
 +++ b/rtl/pd_bank.sv
 @@ -10,6 +10,7 @@
@@ -98,15 +139,16 @@
      .swap_done     (swap_done),
 --- a/rtl/titmouse_dpd.sv
 +++ b/rtl/titmouse_dpd.sv
-@@ -260,6 +260,7 @@
+@@ -260,6 +260,8 @@
    logic [3:0]        bank_addr;
    logic [31:0]       bank_wdata;
    logic              commit_set;
 +  logic              cap_cancel;
++  logic              upd_cancel;
    logic              commit_pending;
    logic              swap_done;
    logic [3:0]        bank_raddr;
-@@ -281,6 +282,7 @@
+@@ -281,6 +283,7 @@
      .bank_addr     (bank_addr),
      .bank_wdata    (bank_wdata),
      .commit_set    (commit_set),
@@ -114,7 +156,7 @@
      .commit_pending(commit_pending),
      .swap_done     (swap_done),
      .bank_raddr    (bank_raddr),
-@@ -313,7 +315,6 @@
+@@ -313,7 +316,6 @@
  
    // Capture and memories
    logic         cap_start;
@@ -122,14 +164,22 @@
    logic         capturing;
    logic         cap_done;
    logic         cap_abort;
-@@ -424,6 +425,7 @@
+@@ -424,6 +426,7 @@
      .rst           (core_rst),
      .scan_en       (scan_en),
      .start         (upd_start),
-+    .cancel        (cap_cancel),
++    .cancel        (upd_cancel),
      .cfg_k         (cfg_rls_k),
      .cfg_p0        (cfg_rls_p0),
      .active_coefs  (active_coefs),
+@@ -473,6 +476,7 @@
+     .upd_commit_set(upd_commit_set),
+     .cap_start     (cap_start),
+     .cap_cancel    (cap_cancel),
++    .upd_cancel    (upd_cancel),
+     .capturing     (capturing),
+     .cap_done      (cap_done),
+     .cap_abort     (cap_abort),
 --- a/rtl/upd_ctrl.sv
 +++ b/rtl/upd_ctrl.sv
 @@ -9,6 +9,7 @@
@@ -179,28 +229,24 @@
            end
          end
          default: begin
-@@ -227,7 +230,19 @@
+@@ -227,7 +230,15 @@
      end
    end
  
 -  // Update length
-+  // Update length, taken at the edge that raises done. Only the reset clears it, so a cancelled update leaves
++  // Update length, taken at the end of the done cycle. Only the reset clears it, so a cancelled update leaves
 +  // the last finished update's count.
-+  logic finishing;
-+
-+  assign finishing = (state == CHECK && tick == 7'(N + 1) && bad) || (state == WRITE && tick == 7'(N + 2));
-+
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      cycles <= '0;
-+    end else if (finishing && !cancel) begin
-+      cycles <= &cycle_count ? cycle_count : cycle_count + 16'd1;
++    end else if (state == FINISH && !cancel) begin
++      cycles <= cycle_count;
 +    end
 +  end
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -249,7 +264,7 @@
+@@ -249,7 +260,7 @@
    assign next_window = fit >= 9'(FIRST - 1) && fit <= 9'(LAST - 1);
  
    always_ff @(posedge clk) begin
@@ -209,7 +255,7 @@
        fetch  <= 1'b0;
        run    <= 1'b0;
        detect <= 1'b0;
-@@ -387,7 +402,7 @@
+@@ -387,7 +398,7 @@
    end
  
    always_ff @(posedge clk) begin
@@ -218,7 +264,7 @@
        lane_valid  <= '0;
        lane_write  <= '0;
        recip_check <= 1'b0;
-@@ -424,7 +439,7 @@
+@@ -424,7 +435,7 @@
    // Result pass: saturation check, then the staged writes
  
    always_ff @(posedge clk) begin
@@ -237,13 +283,15 @@
    input  logic [3:0]               cfg_k,
    input  logic [3:0]               cfg_p0,
    input  logic [28*3*MEM_TAPS-1:0] active_coefs,
-@@ -72,6 +73,13 @@
+@@ -72,6 +73,15 @@
    logic gclk;
    logic busy;
  
 +  // A cancel (functional ECO of release 1.2) stops the engine as the core reset does: the sequencer, the
-+  // fetch and the result pipeline return to idle at its edge. The clock gate needs no term for it, since a
-+  // cancel acts only while busy or start is high. UPDATE_CYCLES alone keeps its value (u_ctrl).
++  // fetch and the result pipeline return to idle. It comes from a register in u_csr, one cycle after the
++  // cancel's execute cycle, and u_csr drops what the engine delivers in that cycle. The clock gate needs no
++  // term for it, since the engine is busy or starting whenever a cancel has anything to stop. UPDATE_CYCLES
++  // alone keeps its value (u_ctrl).
 +  logic stop;
 +
 +  assign stop = rst | cancel;
@@ -251,7 +299,7 @@
    icg u_icg (
      .clk    (clk),
      .en     (busy | rst | start),
-@@ -106,6 +114,7 @@
+@@ -106,6 +116,7 @@
    upd_ctrl #(.MEM_TAPS(MEM_TAPS), .LANES(LANES)) u_ctrl (
      .clk           (gclk),
      .rst           (rst),
@@ -259,7 +307,7 @@
      .start         (start),
      .commit_pending(commit_pending),
      .sat_event     (sat_event),
-@@ -172,7 +181,7 @@
+@@ -172,7 +183,7 @@
  
    upd_basis #(.MEM_TAPS(MEM_TAPS)) u_basis (
      .clk           (gclk),
@@ -268,7 +316,7 @@
      .delays        (delays),
      .fetch         (fetch),
      .fetch_fit     (fetch_fit),
-@@ -210,7 +219,7 @@
+@@ -210,7 +221,7 @@
    );
  
    always_ff @(posedge gclk) begin
@@ -277,7 +325,7 @@
        mu_step <= 2'b00;
      end else if (out_check) begin
        mu_step <= detect_bad ? 2'b00 : step;
-@@ -447,7 +456,7 @@
+@@ -447,7 +458,7 @@
      // Destination of each result, four cycles behind the issue. The lane's own pipeline carries the
      // operation, and the row and entry keep only the bits that the sequencer registers.
      always_ff @(posedge gclk) begin
@@ -286,7 +334,7 @@
          tag_write[l][0] <= 1'b0;
          tag_write[l][1] <= 1'b0;
          tag_write[l][2] <= 1'b0;
-@@ -588,7 +597,7 @@
+@@ -588,7 +599,7 @@
    logic gamma_load;
  
    always_ff @(posedge gclk) begin
@@ -295,7 +343,7 @@
        gamma_load <= 1'b0;
      end else begin
        gamma_load <= res_write[0] && res_op[0] == OP_G;
-@@ -597,7 +606,7 @@
+@@ -597,7 +608,7 @@
  
    upd_recip u_recip (
      .clk  (gclk),
@@ -304,7 +352,7 @@
      .load (gamma_load),
      .gamma(gamma),
      .recip(recip),
-@@ -637,7 +646,7 @@
+@@ -637,7 +648,7 @@
    end
  
    always_ff @(posedge gclk) begin
