@@ -321,18 +321,41 @@ completes. UPDATE without CAPTURE does nothing. COMMIT arms the swap of the
 staged bank, which the predistorter carries out at the next idle gap between
 packets. A write of 0 is accepted and does nothing.
 
-CANCEL ends a capture that is waiting for its first tagged sample or running,
-and the update that UPDATE requested on it goes with it. The capture ends with
-neither CAPTURE_DONE nor CAPTURE_ABORTED, and no sticky bit or interrupt marks
-the cancel, because firmware learns the outcome from the write's response.
-After an OKAY no capture runs and no update will start. The words written
-before the cancel stay in the capture memories, and the others keep their old
-contents. A cancel never stops an update, so it is refused while UPDATING. A
-cancel while nothing runs is accepted and does nothing. When CANCEL and
-CAPTURE come in one write, the cancel acts first, so the write restarts a
-running capture with the UPDATE bit of the same write. CANCEL was added after
-RTL freeze for the review finding "a capture that never ends", since a capture
-armed while no packet came could only be ended by a core reset.
+CANCEL drops whatever capture, update or swap is under way, so that
+firmware can abandon a fit when the channel or the PA's operating point
+changes. It is accepted in every state. After its OKAY no capture runs, no
+update runs or waits for a swap, and no swap is armed. The active bank and
+the active delays stay in use, and FB_DELAY is not stepped by the cancelled
+update. A cancel while nothing runs does nothing.
+
+In detail, a cancel:
+
+- ends a capture that is waiting for its first tagged sample or running,
+  with neither CAPTURE_DONE nor CAPTURE_ABORTED. The words written before
+  the cancel stay in the capture memories, and the others keep their old
+  contents. The UPDATE requested with that capture goes with it;
+- stops a running update, also one whose valid result waits for a pending
+  swap. The engine returns to idle without ``done``, so UPDATE_DONE,
+  UPDATE_INVALID and DELAY_SATURATED are not set, FB_DELAY keeps its value
+  and UPDATE_CYCLES keeps the count of the last update that finished;
+- leaves the staged bank as the engine's writes left it. Words that the
+  engine wrote before the cancel (see the next table for the cycle) hold the
+  new fit, and the others their old values, so a cancel during the engine's
+  write phase leaves a mix of the two fits. Firmware that wants to commit the
+  staged bank after such a cancel writes it again first;
+- disarms a pending swap, whether a firmware COMMIT or the engine armed it.
+  A swap that would happen at the cancel's own edge does not happen, and
+  SWAPPED is not set.
+
+A cancel sets no sticky bit and raises no interrupt, because firmware learns
+the outcome from the write's response and from STATUS. The other bits of
+the same write act after the cancel, on the state that it leaves, so a write
+with CANCEL is never refused: CAPTURE starts a new capture (with the UPDATE
+bit of the same write), and COMMIT arms a swap of the staged bank as it
+stands after the cancel. CANCEL was added after RTL freeze of release 1.0
+for the review finding "a capture that never ends", and extended to
+updates and swaps in release 1.2. In release 1.1 a cancel was refused while
+UPDATING, and a swap once armed could only be dropped by a core reset.
 
 After each update the engine steps FB_DELAY by -1, 0 or +1 in units of 1/64,
 carrying from MU into D and borrowing from D into MU. A step below 0 or above
@@ -415,12 +438,12 @@ executes in the core domain:
 
    * - Access
      - Refused while
-   * - CONTROL write with CAPTURE
-     - CAPTURING (unless CANCEL is in the same write) or UPDATING
-   * - CONTROL write with COMMIT
+   * - CONTROL write with CAPTURE, without CANCEL
+     - CAPTURING or UPDATING
+   * - CONTROL write with COMMIT, without CANCEL
      - UPDATING or COMMIT_PENDING
    * - CONTROL write with CANCEL
-     - UPDATING
+     - never
    * - FB_DELAY write
      - CAPTURING or UPDATING
    * - CAPTURE_DATA read
@@ -459,8 +482,13 @@ last handshake, one cycle before ``s_axi_bvalid`` rises. The outputs of
 pulse is high for the one ``core_clk`` cycle that follows, that is, four
 ``core_clk`` cycles after the edge of the last handshake. The one exception is
 ``cap_cancel``, which is high in the execute cycle itself (the ``core_clk``
-cycle that ends at that edge), so that the capture unit acts on a cancel at
-the same edge and in the same state that decided its refusal. A core-side read
+cycle that ends at that edge), so that the capture unit, the engine's start,
+the staged-bank port and the swap act on a cancel at the same edge and in
+the same state that a STATUS read would see. The engine itself stops one
+cycle later, from ``upd_cancel`` (``cap_cancel`` registered), so that the
+cancel does not reach deep into its sequencer, and ``u_csr`` drops whatever
+the engine delivers in that cycle: a staged write, its commit, ``done`` and
+the delay step. A core-side read
 returns the state at that same edge, and a CAPTURE_DATA read performs one
 capture-port read (``fw_rd_en`` for one cycle) and returns the word's lane
 from cycle t + 2 of that read. The errors in the first six rows of the
@@ -506,10 +534,16 @@ Where requests meet
    * - an access in flight when a reset starts
      - see Resets
 
-A cancel is decided in its execute cycle, from the state that a STATUS read
-executing in the same cycle would return. The table gives what it meets in
-that cycle. A capture's last sample, or the gap that aborts it, comes one cycle
-before its ``cap_done`` or ``cap_abort``.
+A cancel is decided in its execute cycle x, from the state that a STATUS
+read executing in the same cycle would return, and acts at the edge that
+ends x. The table gives the outcome with each event that it can meet in
+cycle x. A capture's last sample, or the gap that aborts it, comes one cycle
+before its ``cap_done`` or ``cap_abort``. The engine's result reaches the
+staged bank as N + 1 single-word writes on consecutive edges (N = 3
+``MEM_TAPS`` coefficients, then the delays word), each in a cycle in which
+``u_csr`` drives ``bank_we``. The engine's ``done`` and its ``commit_set``
+are high in the cycle of the last of these writes, and COMMIT_PENDING rises
+in the next cycle.
 
 .. list-table::
    :header-rows: 1
@@ -517,25 +551,37 @@ before its ``cap_done`` or ``cap_abort``.
    * - A cancel in the same cycle as
      - Outcome
    * - a capture's last sample or a gap in one of its windows
-     - accepted. The capture ends with neither pulse, and the word that this sample would complete is not written
-   * - ``cap_done`` of a capture with UPDATE
-     - refused, because UPDATING is set from that cycle. The update runs
+     - the capture ends with neither pulse, and the word that this sample would complete is not written
    * - ``cap_done`` of a capture without UPDATE, or ``cap_abort``
-     - accepted and does nothing, since the capture has already ended with CAPTURE_DONE or CAPTURE_ABORTED
-   * - the start of an update (``upd_start``), or any later cycle of it, also while its result waits for a pending swap
-     - refused, and the update runs to its end
-   * - CAPTURE in the same write
-     - while CAPTURING, the running capture is cancelled and a new one starts with ``cap_start`` in the next cycle, taking this write's UPDATE. While idle, a plain CAPTURE. While UPDATING, refused
+     - the capture has already ended, with CAPTURE_DONE or CAPTURE_ABORTED. The cancel does nothing more
+   * - ``cap_done`` of a capture with UPDATE
+     - CAPTURE_DONE is set, and the update never starts
+   * - the engine's start (``upd_start``), or any cycle of the update before its first staged write
+     - the update stops, and the staged bank is unchanged
+   * - the engine's write of word k (k = 0 to N - 1)
+     - words 0 to k hold the new fit and the others keep their old values. No ``done``, no step, no commit
+   * - the engine's last write, with its ``done`` and ``commit_set``
+     - the update has finished: every word is written, UPDATE_DONE (and UPDATE_INVALID for an invalid result) is set, UPDATE_CYCLES is new and FB_DELAY is stepped. Only its commit is dropped, so COMMIT_PENDING never rises
+   * - a result that waits for a pending swap (HOLD)
+     - the update stops before its first write and the pending swap is disarmed, so neither bank changes
+   * - a pending swap, also in the cycle in which the predistorter is idle and the swap would happen
+     - the swap is disarmed and does not happen. The active bank stays and SWAPPED is not set
+   * - CAPTURE, with or without UPDATE, in the same write
+     - everything above, then a new capture starts with ``cap_start`` in the next cycle
    * - COMMIT in the same write
-     - refused while UPDATING or COMMIT_PENDING, and then nothing happens. Otherwise both act
+     - everything above, then a swap of the staged bank as it stands is armed, with COMMIT_PENDING from the next cycle
    * - a core reset
-     - the reset ends the capture and drops its update request, whatever the response (see Resets)
+     - the reset wins: capture, update and pending swap end as at any core reset, both banks return to the identity, and the response is lost (see Resets)
    * - an AXI reset
-     - as any core-side write (see Resets). A cancel whose request reached ``u_csr`` takes effect and its response is lost, so firmware reads STATUS after the reset to learn whether a capture still runs
+     - as any core-side write (see Resets). A cancel whose request reached ``u_csr`` takes effect and its response is lost, so firmware reads STATUS after the reset to learn what still runs
+
+The next core-side access executes six ``core_clk`` cycles after the cancel
+at the earliest, and finds the core idle: an FB_DELAY write, a staged-bank
+write, a CAPTURE_DATA read and a CAPTURE are all accepted.
 
 The register file's unit testbench moves a cancel across the end of a capture
-with UPDATE, from two cycles before ``cap_done`` to one cycle after it, and
-sees both outcomes.
+with UPDATE, from two cycles before ``cap_done`` to one cycle after it. The
+top-level case ``cancel`` of release 1.2 meets every row of the table.
 
 Interrupt
 ---------

@@ -430,6 +430,10 @@ for the changes after that freeze, and the area recovery gave the last.
      - ``u_upd``, ``u_pd``, ``u_fb``, ``u_cfr``, ``u_hb5``, ``u_rrc``
      - a report of the synthesized netlist (flops with the same data input
        and clock), now ``make check-registers``
+   * - CANCEL ends an update and disarms a pending swap (release 1.2,
+       functional ECO on the release 1.1 layout)
+     - ``u_csr``, ``u_upd``, ``u_pd``
+     - L-1 of the review of the one-lane engine, firmware has to drop a fit
 
 Floorplan
 ---------

@@ -400,8 +400,21 @@ fit reads is written in that fit before its first read. The reset also
 returns both banks to the identity and drops a pending commit, so a write
 to the staged bank that the reset cut short leaves nothing behind. The
 register interface gives the reset's minimum length and what a reset of the
-AXI domain alone does. CANCEL is refused while an update runs, including
-its wait for a pending commit, so only a core reset ends an update early.
+AXI domain alone does.
+
+A cancel (release 1.2) ends an update in the same way, from ``upd_cancel``,
+the register interface's cancel registered in ``u_csr``. It acts as the
+core reset does on every register of the engine but ``cycles``, which keeps
+the last finished update's count, and it leaves both banks alone. Since
+``upd_cancel`` comes one cycle after the cancel's execute cycle, the engine
+may deliver one more staged write, its commit or ``done`` in that cycle, and
+``u_csr`` drops each of them. ``cycles`` is taken at the end of the cycle in
+which ``done`` is high, unless ``upd_cancel`` is high then, so a cancel that
+meets ``done`` finds the update finished and one that comes a cycle earlier
+finds it cancelled, with UPDATE_CYCLES unchanged. The clock gate needs no
+term for the cancel, because the engine is busy or starting whenever a
+cancel has something to stop. The register interface gives the outcome of a
+cancel in each cycle of the result pass.
 
 Accumulation order
 ^^^^^^^^^^^^^^^^^^
