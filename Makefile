@@ -180,6 +180,11 @@ utilization: $(FINAL_GDS) scripts/utilization.py
 # Every model and SDC is written in a session of its own, so that no corner takes another's clock-to-output.
 # The open timer extracts and writes the SDC, as sign-off does (tools page, section Hand-off views).
 HANDOFF := build/handoff
+# What ships is the layout after the functional ECO of release 1.2 (eco/eco.mk). SHIP_RESULTS=$(RESULTS) writes the
+# views of release 1.1's layout instead.
+SHIP_RESULTS ?= $(abspath build/eco/results)
+SHIP_DEF := $(SHIP_RESULTS)/6_final.def
+SHIP_GDS := $(SHIP_RESULTS)/6_final.gds
 HANDOFF_WORK := build/handoff_work
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
@@ -200,7 +205,7 @@ $(ICG_FREE)/%.lib: $(LIB_DIR)/%.lib
 corner_libs = $(call ungated,$(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS)))
 model_lib = $(HANDOFF)/titmouse_dpd_$(if $(filter func,$(1)),,$(1)_)$(2).lib
 HANDOFF_ENV := VIEWS=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) PLATFORM_DIR=$(PLATFORM_DIR) RESET_PORTS="$(RESET_PORTS)" \
-  LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(HANDOFF)/titmouse_dpd.spef
+  LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$(SHIP_DEF) LAYOUT_SPEF=$(HANDOFF)/titmouse_dpd.spef
 define handoff_step
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	$(HANDOFF_ENV) $(1) > $(HANDOFF_WORK)/$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(2).log; false)
@@ -211,19 +216,19 @@ views: $(HANDOFF)/titmouse_dpd.gds $(HANDOFF)/titmouse_dpd.lef $(HANDOFF)/titmou
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call model_lib,$(mode),$(corner)) \
     $(HANDOFF)/titmouse_dpd_$(mode)_$(corner).sdc $(HANDOFF)/titmouse_dpd_$(mode)_$(corner)_reference.tsv))
 
-$(HANDOFF)/titmouse_dpd.gds: $(FINAL_GDS)
+$(HANDOFF)/titmouse_dpd.gds: $(SHIP_GDS)
 	mkdir -p $(HANDOFF)
-	cp $(FINAL_GDS) $@
+	cp $(SHIP_GDS) $@
 	test -s $@
-$(HANDOFF)/titmouse_dpd.lef $(HANDOFF)/titmouse_dpd.v &: $(FINAL_GDS) flow/write_handoff.tcl
-	$(call handoff_step,STEP=abstract LIBS="$(SLOW_LIBS)" FINAL_DB=$(RESULTS)/6_final.odb $(PNR) flow/write_handoff.tcl,abstract)
-$(HANDOFF)/titmouse_dpd.spef: $(FINAL_GDS) flow/write_handoff.tcl
+$(HANDOFF)/titmouse_dpd.lef $(HANDOFF)/titmouse_dpd.v &: $(SHIP_GDS) flow/write_handoff.tcl
+	$(call handoff_step,STEP=abstract LIBS="$(SLOW_LIBS)" FINAL_DB=$(SHIP_RESULTS)/6_final.odb $(PNR) flow/write_handoff.tcl,abstract)
+$(HANDOFF)/titmouse_dpd.spef: $(SHIP_GDS) flow/write_handoff.tcl
 	$(call handoff_step,STEP=parasitics LIBS="$(SLOW_LIBS)" $(OPENROAD) flow/write_handoff.tcl,parasitics)
 
 define handoff_rules
 $(call model_lib,$(1),$(2)): $(HANDOFF)/titmouse_dpd.spef constraints/$(1).sdc flow/write_handoff.tcl $(ICG_FREE_LIBS)
 	$$(call handoff_step,STEP=model MODE=$(1) CORNER=$(2) MODE_SDC=constraints/$(1).sdc LIBS="$$(call corner_libs,$(2))" \
-	  FINAL_DB=$$(RESULTS)/6_final.odb $$(PNR) flow/write_handoff.tcl,model_$(1)_$(2))
+	  FINAL_DB=$$(SHIP_RESULTS)/6_final.odb $$(PNR) flow/write_handoff.tcl,model_$(1)_$(2))
 $(HANDOFF)/titmouse_dpd_$(1)_$(2).sdc $(HANDOFF)/titmouse_dpd_$(1)_$(2)_reference.tsv &: $(HANDOFF)/titmouse_dpd.spef \
   constraints/$(1).sdc flow/write_handoff.tcl $(ICG_FREE_LIBS)
 	$$(call handoff_step,STEP=constraints MODE=$(1) CORNER=$(2) MODE_SDC=constraints/$(1).sdc LIBS="$$(call corner_libs,$(2))" \
@@ -252,7 +257,7 @@ $(HANDOFF_CHECK)/chip_$(1)_$(2).tsv: $(call model_lib,$(1),$(2)) $(HANDOFF)/titm
 $(HANDOFF_CHECK)/block_$(1)_$(2).tsv: $(HANDOFF)/titmouse_dpd.spef constraints/$(1).sdc scripts/block_port_timing.tcl \
   scripts/port_slacks.tcl $(ICG_FREE_LIBS)
 	mkdir -p $(HANDOFF_CHECK)
-	MODE=$(1) CORNER=$(2) LEFS="$(LAYOUT_LEFS)" LIBS="$$(call corner_libs,$(2))" LAYOUT_DEF=$(FINAL_DEF) \
+	MODE=$(1) CORNER=$(2) LEFS="$(LAYOUT_LEFS)" LIBS="$$(call corner_libs,$(2))" LAYOUT_DEF=$(SHIP_DEF) \
 	  LAYOUT_SPEF=$(HANDOFF)/titmouse_dpd.spef MODE_SDC=constraints/$(1).sdc PORT_SLACKS=$$@ \
 	  $$(OPENROAD) scripts/block_port_timing.tcl > $(HANDOFF_CHECK)/block_$(1)_$(2).log 2>&1 \
 	  || (rm -f $$@; tail -20 $(HANDOFF_CHECK)/block_$(1)_$(2).log; false)
@@ -292,19 +297,23 @@ bumps: $(FINAL_GDS) scripts/bumps.py
 doc/layout.png: $(BUILD)/results/3_place.def scripts/layout_picture.py
 	python3 scripts/layout_picture.py $(BUILD)/results/3_place.def --lef $(CELL_LEFS) -o $@
 
-# Sign-off from a clean build: the flow to GDS, the sign-off command, then the project's own checks. Every step
-# runs, and the target fails if any of them did.
+# Sign-off from a clean build: release 1.1's flow to GDS and the ECO of release 1.2 on it, the sign-off command on
+# both layouts, then the project's own checks. Every step runs, and the target fails if any of them did.
 .PHONY: signoff
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) final
-	$(MAKE) bumps views
+	$(MAKE) bumps eco eco-src
+	$(MAKE) views
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/so_full > build/so_full.log 2>&1 || status=1; \
 	tail -3 build/so_full.log; \
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --out build/so_eco > build/so_eco.log 2>&1 || status=1; \
+	tail -3 build/so_eco.log; \
 	$(MAKE) -k layout-checks || status=1; \
 	$(MAKE) fourstate fourstate-stitched || status=1; \
 	$(MAKE) scan-shift || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
 	$(MAKE) -k views-check || status=1; \
 	exit $$status
 
@@ -358,6 +367,8 @@ check-results:
 # and its checks
 ci:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
+	$(MAKE) eco-src
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_eco_bench
 	$(MAKE) check-results
 	$(MAKE) unit formal
 	$(MAKE) synth check-registers place
@@ -365,7 +376,7 @@ ci:
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/orfs \
-	  $(BUILD)/equiv $(BUILD)/early $(FINAL_REPORTS) $(HANDOFF) $(HANDOFF_WORK) $(HANDOFF_CHECK) $(OUTLINE)
+	  $(BUILD)/equiv $(BUILD)/early $(FINAL_REPORTS) $(HANDOFF) $(HANDOFF_WORK) $(HANDOFF_CHECK) $(OUTLINE) build/eco
 
 # Functional ECO of release 1.2
 include eco/eco.mk
