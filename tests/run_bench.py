@@ -12,17 +12,19 @@ BUILD = ROOT / "build" / "bench"
 PERIOD_NS = 0.9765625
 
 
-def sources():
+def sources(src, rtl):
     # RTL, then the simulation models of the SRAM macro and the clock-gate cell
-    files = sorted(str(p) for p in (ROOT / "rtl").glob("*.sv"))
+    files = sorted(str(p) for p in (rtl or src / "rtl").glob("*.sv"))
+    if not files:
+        raise SystemExit(f"run_bench: no RTL in {rtl or src / 'rtl'}")
     files += sorted(str(p) for p in (ROOT / "sim").glob("*.sv"))
-    return files + [str(ROOT / "tb" / "titmouse_dpd_tb.sv")]
+    return files + [str(src / "tb" / "titmouse_dpd_tb.sv")]
 
 
-def build(threads):
-    BUILD.mkdir(parents=True, exist_ok=True)
+def build(threads, build_dir, files):
+    build_dir.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", str(threads),
-               "--top-module", "titmouse_dpd_tb", "--Mdir", str(BUILD), "-o", "titmouse_dpd_tb"] + sources()
+               "--top-module", "titmouse_dpd_tb", "--Mdir", str(build_dir), "-o", "titmouse_dpd_tb"] + files
     started = time.time()
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     if result.returncode != 0:
@@ -32,8 +34,10 @@ def build(threads):
     return True
 
 
-def run(entry):
-    command = [str(BUILD / "titmouse_dpd_tb")] + entry.split() + [f"+period_ns={PERIOD_NS}"]
+def run(entry, build_dir, cases):
+    command = [str(build_dir / "titmouse_dpd_tb")] + entry.split() + [f"+period_ns={PERIOD_NS}"]
+    if cases:
+        command.append(f"+cases={cases.as_posix().rstrip('/')}/")
     started = time.time()
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=600)
     seconds = time.time() - started
@@ -49,14 +53,32 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("-v", "--verbose", action="store_true")
+    parser.add_argument("--src", type=pathlib.Path, default=ROOT,
+                        help="folder holding rtl/ and tb/, e.g. build/eco/src (default: the repository)")
+    parser.add_argument("--rtl", type=pathlib.Path, help="RTL folder in place of SRC/rtl")
+    parser.add_argument("--cases", type=pathlib.Path,
+                        help="vector folder passed to the testbench as +cases (a testbench that knows it)")
+    parser.add_argument("--runs", type=pathlib.Path, default=ROOT / "tb" / "runs.json",
+                        help="list of plusargs entries, or a design description with bench.plusargs")
+    parser.add_argument("--build", type=pathlib.Path, help="build folder (default build/bench, build/bench_eco with --src, build/bench_mixed with --rtl)")
     args = parser.parse_args()
-    entries = args.entries or json.loads((ROOT / "tb" / "runs.json").read_text())
-    if not args.no_build and not build(args.threads):
+    src = args.src.resolve()
+    rtl = args.rtl.resolve() if args.rtl else None
+    build_dir = args.build.resolve() if args.build else BUILD
+    if not args.build and rtl:
+        build_dir = BUILD.parent / "bench_mixed"
+    elif not args.build and src != ROOT:
+        build_dir = BUILD.parent / "bench_eco"
+    listed = json.loads((ROOT / args.runs).read_text())
+    if isinstance(listed, dict):
+        listed = listed["bench"]["plusargs"]
+    entries = args.entries or listed
+    if not args.no_build and not build(args.threads, build_dir, sources(src, rtl)):
         return 1
     failed = 0
     total = 0.0
     for entry in entries:
-        passed, seconds, lines = run(entry)
+        passed, seconds, lines = run(entry, build_dir, args.cases)
         total += seconds
         failed += not passed
         figures = [line for line in lines if line.startswith("FIGURE")]
