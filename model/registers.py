@@ -149,12 +149,15 @@ class RegisterFile:
     """Register state of both domains, with the core state that the refusals depend on.
 
     capturing, updating and commit_pending are the live STATUS bits. Banks are held as lists of packed
-    words, as u_pd stores them. capture_memory(stream, word) returns a 128-bit capture word.
+    words, as u_pd stores them. capture_memory(stream, word) returns a 128-bit capture word. cancel_ends_update selects the CANCEL of
+    release 1.2; release 1.1's is the default.
     """
 
-    def __init__(self, mem_taps=2, capture_memory=None):
+    def __init__(self, mem_taps=2, capture_memory=None, cancel_ends_update=False):
         self.mem_taps = mem_taps
         self.capture_memory = capture_memory
+        # Release 1.2: CANCEL also ends an update and disarms a pending swap, and is never refused
+        self.cancel_ends_update = cancel_ends_update
         self.reset_axi()
         self.reset_core()
 
@@ -202,6 +205,9 @@ class RegisterFile:
     # Refusals of core-side accesses, given the core state
     def refused(self, write, name, value):
         if name == "CONTROL" and write:
+            # Release 1.2: the cancel leaves nothing running or pending, so nothing refuses the other bits
+            if self.cancel_ends_update and value & CANCEL:
+                return False
             # CANCEL ends a capture before CAPTURE starts one, so CAPTURE with CANCEL is a restart
             capture = (value & CAPTURE) and ((self.capturing and not value & CANCEL) or self.updating)
             cancel = (value & CANCEL) and self.updating
@@ -300,6 +306,9 @@ class RegisterFile:
             if value & CANCEL:
                 self.capturing = False
                 self.update_armed = False
+                if self.cancel_ends_update:
+                    self.updating = False
+                    self.commit_pending = False
             if value & CAPTURE:
                 self.capturing = True
                 self.update_armed = bool(value & UPDATE)

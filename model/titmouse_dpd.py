@@ -116,6 +116,10 @@ def front_end(data, lasts, mod16, offers, cfr_level, cycles):
 def bank_control(tags, stb, events, mem_taps):
     """Staged and active banks by cycle, following the predistorter's commit and swap rule.
 
+    events[c] lists what reaches the bank in cycle c: ("write", address, data) lands at the edge that ends c,
+    ("commit",) arms the swap from c + 1, and ("cancel",), release 1.2's cancel, disarms it at that edge and
+    stops a swap due in c.
+
     Returns the active bank index of each cycle, the list of banks, the commit-pending trace and the swap
     cycles, as predistorter.run gives them.
     """
@@ -132,21 +136,24 @@ def bank_control(tags, stb, events, mem_taps):
     for c in range(count):
         active[c] = active_index
         pending_trace[c] = pending
-        swap = pending and quiet >= predistorter.SWAP_GAP
         commit = False
+        cancel = False
         next_staged = staged
         for event in events.get(c, []):
             if event[0] == "write":
                 next_staged = predistorter.write_bank(next_staged, event[1], event[2], mem_taps)
             elif event[0] == "commit":
                 commit = True
+            elif event[0] == "cancel":
+                cancel = True
+        swap = pending and quiet >= predistorter.SWAP_GAP and not cancel
         if swap:
             banks.append(staged)
             active_index = len(banks) - 1
             swaps.append(c + 1)
         staged = next_staged
         staged_at[c + 1] = staged
-        pending = int((pending and not swap) or commit)
+        pending = int(((pending and not swap) or commit) and not cancel)
         if stb[c]:
             quiet = 0 if tags[c] else min(quiet + 1, predistorter.SWAP_GAP)
     return active, banks, pending_trace, swaps

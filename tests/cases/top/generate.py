@@ -263,6 +263,25 @@ def meet_offset(seg, result, cycle):
 
 # Updates inside a segment
 
+# RTL timing of an update's end, in cycles before its done pulse (engine done, u_csr commit_set): u_csr's
+# bank_we is high for word n of the N + 1 staged writes in done - N + n, so the last word lands at the edge
+# that ends the done cycle. A valid result enters HOLD in done - HOLD_TO_DONE and leaves it in the first cycle
+# without a pending commit, so a held result is done HOLD_TO_DONE cycles after that cycle.
+HOLD_TO_DONE = 7
+
+
+def staged_bank(seg, cycle):
+    """The staged bank in a cycle, from the bank writes that landed at the edges before it."""
+    bank = pd.identity_bank(seg.mem_taps)
+    for c in sorted(seg.events):
+        if c >= cycle:
+            break
+        for event in seg.events[c]:
+            if event[0] == "write":
+                bank = pd.write_bank(bank, event[1], event[2], seg.mem_taps)
+    return bank
+
+
 class Loop:
     """Captures and updates on one segment, in time order, with the register model kept alongside."""
 
@@ -273,6 +292,8 @@ class Loop:
         self.p0 = p0
         self.fb_delay = 0
         self.results = []
+        # Release 1.2 cancels, which end an update and disarm a swap
+        self.cancel_ends_update = run.regs.cancel_ends_update
 
     def set_fb_delay(self, cycle, value):
         self.fb_delay = value
@@ -291,38 +312,83 @@ class Loop:
         result = {"packet": packet, "offset": offset, "outcome": outcome, "first": first, "last": last,
                   "tx_words": tx_words, "fb_words": fb_words, "update": update, "note": note}
         if outcome == "done" and update:
-            begin = last + capture.END_LATENCY + 1
-            bank = seg.bank_at(begin)
-            state = {}
-            writes, invalid, mu_step, cycles = top.run_update(tx_words, fb_words, bank, self.k, self.p0,
-                                                              seg.mem_taps, state)
-            result["margin"] = abs(state["corr"]) * 2 ** ue.DEAD_ZONE_SHIFT / max(state["energy"], 1)
-            done = begin + cycles
-            # A result waits while an earlier commit is pending, and is then written
-            pending = seg.tx["commit_pending"]
-            while done < seg.cycles and pending[done]:
-                done += 1
-            for n, (address, data) in enumerate(writes):
-                seg.add_event(done - len(writes) - 1 + n, ("write", address, data))
-            if writes:
-                seg.add_event(done - 1, ("commit",))
-            stepped, saturated = rg.fb_delay_step(self.fb_delay, mu_step)
-            self.set_fb_delay(done, stepped)
-            result.update(begin=begin, done=done, writes=writes, invalid=invalid, mu_step=mu_step, cycles=cycles,
-                          saturated=saturated, fb_delay=stepped, start_bank=bank)
-            seg.simulate()
-            if writes:
-                swaps = [c for c in seg.tx["swap_cycles"] if c >= done]
-                result["swap"] = swaps[0] if swaps else None
-                result["staged"] = pd.write_bank(bank, 0, writes[0][1], seg.mem_taps)
-                staged = bank
-                for address, data in writes:
-                    staged = pd.write_bank(staged, address, data, seg.mem_taps)
-                result["staged"] = staged
-            else:
-                result["swap"] = None
+            self._update(result)
         self.results.append(result)
+        if cancel_cycle is not None and self.cancel_ends_update:
+            self.cancel(cancel_cycle)
         return result
+
+    def _update(self, result):
+        seg = self.segment
+        begin = result["last"] + capture.END_LATENCY + 1
+        bank = seg.bank_at(begin)
+        state = {}
+        writes, invalid, mu_step, cycles = top.run_update(result["tx_words"], result["fb_words"], bank, self.k,
+                                                          self.p0, seg.mem_taps, state)
+        result["margin"] = abs(state["corr"]) * 2 ** ue.DEAD_ZONE_SHIFT / max(state["energy"], 1)
+        done = begin + cycles
+        # A valid result waits in HOLD while an earlier commit is pending, and is then written
+        if writes:
+            pending = seg.tx["commit_pending"]
+            free = done - HOLD_TO_DONE
+            while free < seg.cycles and pending[free]:
+                free += 1
+            done = free + HOLD_TO_DONE
+        events = [(done - len(writes) + 1 + n, ("write", address, data)) for n, (address, data) in enumerate(writes)]
+        if writes:
+            events.append((done, ("commit",)))
+        for cycle, event in events:
+            seg.add_event(cycle, event)
+        before = self.fb_delay
+        stepped, saturated = rg.fb_delay_step(self.fb_delay, mu_step)
+        self.set_fb_delay(done, stepped)
+        staged = staged_bank(seg, begin)
+        for address, data in writes:
+            staged = pd.write_bank(staged, address, data, seg.mem_taps)
+        result.update(begin=begin, done=done, writes=writes, invalid=invalid, mu_step=mu_step, cycles=cycles,
+                      saturated=saturated, fb_delay=stepped, start_bank=bank, staged=staged, events=events,
+                      fb_delay_before=before, finished=True, written=len(writes))
+        self._swap(result)
+
+    def _swap(self, result):
+        seg = self.segment
+        seg.simulate()
+        if result["writes"] and "cancelled" not in result:
+            swaps = [c for c in seg.tx["swap_cycles"] if c >= result["done"]]
+            result["swap"] = swaps[0] if swaps else None
+        else:
+            result["swap"] = None
+
+    def cancel(self, cycle):
+        """A release 1.2 cancel executed in the cycle: the update that runs then ends, and the swap is disarmed."""
+        seg = self.segment
+        seg.add_event(cycle, ("cancel",))
+        for result in self.results:
+            # A cancel in the cycle of cap_done keeps upd_start low
+            if result.get("begin") is None or not result["begin"] - 1 <= cycle <= result["done"]:
+                continue
+            # Words that land at the cancel's edge or before it stay. A cancel in the done cycle finds the update
+            # finished, but the commit of that cycle arms nothing.
+            kept = [(c, e) for c, e in result["events"] if c <= cycle and e[0] == "write"]
+            for c, e in result["events"]:
+                if (c, e) not in kept:
+                    seg.events[c].remove(e)
+            result["events"] = kept
+            result["written"] = len(kept)
+            result["cancelled"] = cycle
+            result["finished"] = cycle == result["done"]
+            staged = staged_bank(seg, result["begin"])
+            for _, (_, address, data) in kept:
+                staged = pd.write_bank(staged, address, data, seg.mem_taps)
+            result["staged"] = staged
+            if not result["finished"]:
+                seg.mu_changes.remove((result["done"], result["fb_delay"] & 63))
+                self.fb_delay = result["fb_delay_before"]
+                result["fb_delay"] = self.fb_delay
+        seg.simulate()
+        for result in self.results:
+            if result.get("cancelled") == cycle:
+                self._swap(result)
 
 
 def script_update(run, loop, result, capture_index=None, swap_irq=True):
