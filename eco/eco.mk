@@ -14,3 +14,14 @@ $(ECO_SRC)/patched: $(RTL) tb/titmouse_dpd_tb.sv $(ECO_PATCHES)
 	cp -r rtl tb $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
+
+# Vectors of release 1.2 (generated, committed in eco/cases/top) and the bench on the patched copies
+.PHONY: eco-vectors check-results-eco eco-bench
+eco-vectors:
+	python3 tests/cases/top/generate.py --eco
+
+check-results-eco:
+	python3 tests/cases/top/update_results.py --check --eco
+
+eco-bench: eco-src
+	python3 tests/run_bench.py --src $(ECO_SRC) --runs eco/design.json
