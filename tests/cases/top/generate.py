@@ -47,7 +47,10 @@ WALK_ACCURACY = 16
 OP = {"end": 0x00, "src_limit": 0x01, "wait_pkt": 0x02, "wait": 0x03, "write": 0x04, "read": 0x05,
       "poll": 0x06, "capcheck": 0x07, "wait_irq": 0x08, "rx_gap": 0x09, "pa_set": 0x0A,
       "update_figure": 0x0B, "reset": 0x0C, "wait_pkt_end": 0x0D, "sweep": 0x0E, "irq_level": 0x0F,
-      "capfind": 0x10, "align": 0x11}
+      "capfind": 0x10, "align": 0x11, "write_reset": 0x12}
+
+# Flag of a write or read line that the bench presents at once, back to back with the access before
+AT_ONCE = 0x10
 
 NO_CHECK = 0x8000_0000
 NONE = 0xFFFF_FFFF
@@ -172,24 +175,24 @@ class Run:
     def op(self, name, a=0, b=0, c=0, d=0):
         self.ops.append((OP[name], a & NONE, b & NONE, c & NONE, d & NONE))
 
-    def write(self, addr, value, resp=None, strb=0xF):
+    def write(self, addr, value, resp=None, strb=0xF, at_once=False):
         expected = self.regs.write(addr, value, strb)
         if resp is not None and resp != expected:
             raise RuntimeError(f"{self.name}: write {addr:03x} expected {resp}, register model says {expected}")
-        self.op("write", addr, value, expected, strb)
+        self.op("write", addr, value, expected, strb | (AT_ONCE if at_once else 0))
         return expected
 
-    def read(self, addr, mask=NONE, expect=None, resp=None):
+    def read(self, addr, mask=NONE, expect=None, resp=None, at_once=False):
         model_resp, data = self.regs.read(addr)
         if expect is not None:
             data = expect
         if resp is not None:
             model_resp = resp
-        self.op("read", addr, data, mask, model_resp)
+        self.op("read", addr, data, mask, model_resp | (AT_ONCE if at_once else 0))
         return data
 
-    def read_raw(self, addr, value, mask=NONE, resp=OKAY):
-        self.op("read", addr, value, mask, resp)
+    def read_raw(self, addr, value, mask=NONE, resp=OKAY, at_once=False):
+        self.op("read", addr, value, mask, resp | (AT_ONCE if at_once else 0))
 
     def poll(self, addr, mask, value, timeout):
         self.op("poll", addr, mask, value, timeout)
@@ -377,7 +380,7 @@ class Loop:
         seg.add_event(cycle, ("cancel",))
         for result in self.results:
             # A cancel in the cycle of cap_done keeps upd_start low
-            if result.get("begin") is None or not result["begin"] - 1 <= cycle <= result["done"]:
+            if result.get("begin") is None or "cancelled" in result or not result["begin"] - 1 <= cycle <= result["done"]:
                 continue
             # Words that land at the cancel's edge or before it stay. A cancel in the done cycle finds the update
             # finished, but the commit of that cycle arms nothing.
@@ -1270,6 +1273,353 @@ def run_sweep(rng):
     return run, []
 
 
+# Cycles that the bench may spend on one core-side access, with margin
+ACCESS_CYCLES = 40
+
+# Marker words in the staged bank before an update that a cancel cuts, so that every word the engine writes
+# shows. The third coefficient is small, since the bank of the update cancelled with COMMIT goes active.
+MARKERS = [(4096 + 300, 200), (-150, 90), (30, -20)]
+MARKER_DELAYS = [3]
+
+# Packet sizes in bytes (1,024 cycles each) of the cancel run: four long packets for the updates that end in
+# their write phase, short ones where only a swap is wanted, and the packet that the core reset cuts
+CANCEL_PACKETS = [92, 60, 44, 10, 64, 30]
+
+
+def run_cancel(rng):
+    """Release 1.2's cancel in mid-traffic: in each state of a capture, an update and a commit, in the cycle of
+    each event at an update's end, with CAPTURE and COMMIT in the same write, and with a core reset."""
+    sizes = CANCEL_PACKETS
+    packets = [random_packets(rng, 1, size)[0] for size in sizes] + random_packets(rng, 1, 4)
+    seg = Segment(packets[:len(sizes)], 0, rg.CFR_LEVEL_RESET, sum(sizes) * 1024 + 12000)
+    run = Run("cancel", stored=8000, watchdog=sum(sizes) * 1024 + 60000)
+    regs = run.regs
+    loop = Loop(run, seg)
+    seg.simulate()
+    results = []
+    clock = [0]
+
+    # Script helpers. clock[0] estimates the model cycle in which the script is free again.
+    def spend(accesses=1):
+        clock[0] += accesses * ACCESS_CYCLES
+
+    def execute_at(cycle, exact=True):
+        """Wait so that the next access executes in the given cycle, or the first that an access meets."""
+        if not exact:
+            cycle += cycle % 2
+        if cycle < clock[0]:
+            raise RuntimeError(f"cancel: the script is not free for cycle {cycle} before {clock[0]}")
+        packet = max(q for q in range(len(sizes)) if seg.hs(q) < cycle - CORE_EXECUTE_LAG)
+        offset = cycle - CORE_EXECUTE_LAG - seg.hs(packet)
+        if offset % 2:
+            raise RuntimeError(f"cancel: cycle {cycle} is not one that an access can meet")
+        run.op("wait_pkt", packet, offset)
+        clock[0] = cycle - CORE_EXECUTE_LAG
+
+    def executed():
+        """The execute cycle of the next access, as the script's clock estimates it."""
+        return clock[0] + CORE_EXECUTE_LAG
+
+    def write(addr, value, at_once=False):
+        run.write(addr, value, resp=OKAY, at_once=at_once)
+        spend()
+
+    def read(addr, mask=NONE, at_once=False):
+        run.read(addr, mask, at_once=at_once)
+        spend()
+
+    def status(at_once=False):
+        read(rg.STATUS, 0x7F0F, at_once)
+
+    def cancel(bits=0, at_once=False):
+        cycle = executed()
+        write(rg.CONTROL, rg.CANCEL | bits, at_once)
+        return cycle
+
+    def banks():
+        expect_bank(run, staged_bank(seg, clock[0]), coef_addr, rg.STAGED_DELAYS)
+        expect_bank(run, seg.bank_at(clock[0]), active_addr, rg.ACTIVE_DELAYS)
+        spend(8)
+
+    def outcome():
+        """What the update left: status, UPDATE_CYCLES, FB_DELAY and both banks; then the sticky bits clear."""
+        if regs.fb_delay != loop.fb_delay:
+            raise RuntimeError(f"cancel: FB_DELAY {regs.fb_delay} in the register model, {loop.fb_delay} in the loop")
+        status()
+        read(rg.UPDATE_CYCLES)
+        read(rg.FB_DELAY)
+        banks()
+        write(rg.STATUS, rg.STICKY_MASK)
+
+    def stage(bank):
+        for i, coef in enumerate(bank[0]):
+            cycle = executed()
+            write(coef_addr(i), pd.encode_coef(*coef))
+            seg.add_event(cycle + 1, ("write", i, pd.encode_coef(*coef)))
+        cycle = executed()
+        write(rg.STAGED_DELAYS, pd.encode_delays(bank[1]))
+        seg.add_event(cycle + 1, ("write", pd.DELAY_ADDRESS, pd.encode_delays(bank[1])))
+
+    def commit(bits=0):
+        cycle = executed()
+        write(rg.CONTROL, rg.COMMIT | bits)
+        if bits & rg.CANCEL:
+            loop.cancel(cycle)
+        seg.add_event(cycle + 1, ("commit",))
+        return cycle
+
+    def set_delay(d, at_once=False):
+        value = (d << 6) | (loop.fb_delay & 63)
+        loop.set_fb_delay(executed(), value)
+        write(rg.FB_DELAY, fb_delay_word(value), at_once)
+
+    def request(update=True, note="", packet=None, margin=200):
+        """A capture, with UPDATE by default, in the earliest cycle whose window fits its packet."""
+        cycle = clock[0] + margin
+        if packet is not None:
+            cycle = max(cycle, seg.hs(packet) + 2400 + CORE_EXECUTE_LAG)
+        cycle += cycle % 2
+        for packet, (first, length) in enumerate(seg.runs()):
+            end = first + length - 2048 - (loop.fb_delay >> 6) - 200
+            if cycle < end and seg.hs(packet) < cycle:
+                cycle = max(cycle, first + 2)
+                break
+        else:
+            raise RuntimeError(f"cancel: no packet left for a capture after cycle {cycle}")
+        return start_capture(cycle, update, note)
+
+    def start_capture(cycle, update, note, bits=0):
+        execute_at(cycle)
+        packet = max(q for q in range(len(sizes)) if seg.hs(q) < cycle - CORE_EXECUTE_LAG)
+        result = loop.capture(packet, cycle - CORE_EXECUTE_LAG - seg.hs(packet), update, note=note)
+        if result["outcome"] != "done" or (update and (result["invalid"] or not result["writes"])):
+            raise RuntimeError(f"cancel: capture {note} {result['outcome']}, not a capture with a valid update")
+        write(rg.CONTROL, rg.CAPTURE | (rg.UPDATE if update else 0) | bits)
+        results.append(result)
+        return result
+
+    def distinct(result, delays=True):
+        staged = staged_bank(seg, result["begin"])
+        for address, data in result["writes"]:
+            same = pd.write_bank(staged, address, data, seg.mem_taps) == staged
+            if same and (delays or address != pd.DELAY_ADDRESS):
+                raise RuntimeError(f"cancel: {result['note']} writes word {address} as it stands")
+
+    # Flush: a cancel with nothing running, and one of a capture that waits for its first tagged sample
+    value = (15 << 6) | 16
+    loop.set_fb_delay(0, value)
+    write(rg.FB_DELAY, fb_delay_word(value))
+    cancel()
+    status()
+    write(rg.CONTROL, rg.CAPTURE | rg.UPDATE)
+    status()
+    run.op("wait", 1000)
+    spend(25)
+    loop.cancel(cancel())
+    status(at_once=True)
+    if clock[0] + 200 > int(seg.tx["valid"].nonzero()[0][0]):
+        raise RuntimeError("cancel: the waiting capture meets the first packet")
+    run.op("src_limit", len(packets))
+
+    # A running capture with UPDATE: no status bit and no update
+    cycle = seg.hs(0) + 2400 + CORE_EXECUTE_LAG
+    execute_at(cycle)
+    result = loop.capture(0, 2400, True, note="cancel in the window", cancel=3600)
+    assert result["outcome"] == "cancelled"
+    write(rg.CONTROL, rg.CAPTURE | rg.UPDATE)
+    results.append(result)
+    execute_at(seg.hs(0) + 3600 + CORE_EXECUTE_LAG)
+    cancel()
+    status()
+
+    # Cancels at the staged writes. At D = 15 the first staged write and the last coefficient's write meet an
+    # access, at D = 16 the second write and the done cycle, at D = 15 again the cycle after done.
+    marked = (MARKERS, MARKER_DELAYS)
+    stage(marked)
+    result = request(note="cancel at the first staged write")
+    distinct(result)
+    execute_at(result["done"] - 3)
+    regs.capture_end()
+    loop.cancel(cancel())
+    cycle = executed()
+    write(coef_addr(2), pd.encode_coef(-70, 45), at_once=True)
+    seg.add_event(cycle + 1, ("write", 2, pd.encode_coef(-70, 45)))
+    outcome()
+
+    stage(marked)
+    result = request(note="cancel at the last coefficient's write")
+    distinct(result)
+    execute_at(result["done"] - 1)
+    regs.capture_end()
+    loop.cancel(cancel())
+    status(at_once=True)
+    outcome()
+
+    # Cancelled with COMMIT at the second write, the bank goes active as the cancel left it
+    set_delay(16)
+    stage((MARKERS, [0]))
+    result = request(note="cancel with COMMIT at the second staged write")
+    distinct(result, delays=False)
+    execute_at(result["done"] - 2)
+    regs.capture_end()
+    commit(rg.CANCEL)
+    outcome()
+    seg.simulate()
+    swap = [c for c in seg.tx["swap_cycles"] if c > result["done"]][0]
+    write(rg.IRQ_ENABLE, rg.SWAPPED)
+    if clock[0] + 200 > swap:
+        raise RuntimeError("cancel: the swap comes before the script waits for it")
+    run.op("wait_irq", 60000, seg.packet_after(swap))
+    clock[0] = swap
+    regs.swap()
+    outcome()
+    write(rg.IRQ_ENABLE, 0)
+
+    # In the done cycle the update is finished but arms no commit, and the next access is accepted at once
+    stage(marked)
+    result = request(note="cancel at done", packet=1)
+    distinct(result)
+    execute_at(result["done"])
+    regs.capture_end()
+    regs.update_end(result["writes"], result["invalid"], result["mu_step"], result["cycles"])
+    loop.cancel(cancel())
+    set_delay(15, at_once=True)
+    outcome()
+
+    # One cycle after done the commit is pending, and the cancel disarms it: no swap in the next gap
+    stage(marked)
+    result = request(note="cancel the cycle after done")
+    distinct(result)
+    execute_at(result["done"] + 1)
+    regs.capture_end()
+    regs.update_end(result["writes"], result["invalid"], result["mu_step"], result["cycles"])
+    loop.cancel(cancel())
+    outcome()
+    execute_at(seg.hs(2) + 200 + CORE_EXECUTE_LAG)
+    outcome()
+
+    # At upd_start and at cap_done no update starts
+    result = request(note="cancel at upd_start", packet=2)
+    execute_at(result["begin"])
+    regs.capture_end()
+    loop.cancel(cancel())
+    status(at_once=True)
+    run.op("wait", 200)
+    spend(5)
+    outcome()
+    set_delay(16)
+    result = request(note="cancel at cap_done")
+    execute_at(result["last"] + capture.END_LATENCY)
+    regs.capture_end()
+    loop.cancel(cancel())
+    run.op("wait", 200)
+    spend(5)
+    outcome()
+
+    # CANCEL with CAPTURE and UPDATE in the prologue restarts the capture, whose update a cancel ends in a fit.
+    # The capture memory is read at once after it.
+    result = request(note="cancelled in the prologue with CAPTURE and UPDATE")
+    cycle = result["begin"] + 9
+    cycle += cycle % 2
+    execute_at(cycle)
+    regs.capture_end()
+    loop.cancel(cycle)
+    result = start_capture(cycle, True, "cancelled in a fit", rg.CANCEL)
+    status()
+    cycle = result["begin"] + 3000
+    cycle += cycle % 2
+    execute_at(cycle)
+    regs.capture_end()
+    loop.cancel(cancel())
+    run.read_raw(rg.CAPTURE_DATA, result["tx_words"][0] & NONE, at_once=True)
+    spend()
+    outcome()
+
+    # CANCEL with CAPTURE in a fit: the new capture runs without an update
+    result = request(note="cancelled in a fit with CAPTURE")
+    cycle = result["begin"] + 2000
+    cycle += cycle % 2
+    execute_at(cycle)
+    regs.capture_end()
+    loop.cancel(cycle)
+    result = start_capture(cycle, False, "capture without UPDATE after the cancel", rg.CANCEL)
+    status()
+    execute_at(result["last"] + 200, exact=False)
+    regs.capture_end()
+    outcome()
+
+    # A cancel while nothing runs, then a commit that a cancel disarms before its gap, and one that a cancel
+    # meets in the cycle of its swap
+    cancel()
+    status()
+    changed = ([(4000, 50), (100, -60), (-30, 20)], [0])
+    stage(changed)
+    commit()
+    status()
+    loop.cancel(cancel())
+    status()
+    commit()
+    seg.simulate()
+    swap = [c for c in seg.tx["swap_cycles"] if c > clock[0]][0]
+    execute_at(swap - 1)
+    loop.cancel(cancel())
+    execute_at(swap + 200, exact=False)
+    outcome()
+
+    # CANCEL with COMMIT while a commit is pending arms it again, and the swap comes in the next gap
+    execute_at(max(clock[0] + 100, seg.hs(3) + 2400), exact=False)
+    commit()
+    commit(rg.CANCEL)
+    status()
+    seg.simulate()
+    swap = [c for c in seg.tx["swap_cycles"] if c > clock[0]][0]
+    write(rg.IRQ_ENABLE, rg.SWAPPED)
+    run.op("wait_irq", 60000, seg.packet_after(swap))
+    clock[0] = swap
+    regs.swap()
+    outcome()
+    write(rg.IRQ_ENABLE, 0)
+
+    # A result that waits in HOLD for a pending commit: CANCEL with CAPTURE and UPDATE ends it and disarms the
+    # commit, and the update of the new capture runs to its end, commit and swap
+    execute_at(max(clock[0] + 100, seg.hs(4) + 2000), exact=False)
+    stage(([(4050, -40), (80, 30), (-20, -10)], [0]))
+    commit()
+    held = request(note="cancel in HOLD", packet=4)
+    cycle = held["begin"] + held["cycles"] + 200
+    if not cycle < held["done"]:
+        raise RuntimeError("cancel: the update does not wait in HOLD")
+    execute_at(cycle)
+    regs.capture_end()
+    loop.cancel(cycle)
+    result = start_capture(cycle, True, "after the cancelled update", rg.CANCEL)
+    status()
+    script_update(run, loop, result)
+    clock[0] = result["swap"] + 1000
+
+    # A core reset in the cycle of a cancel with CAPTURE and COMMIT, while an update runs: the reset wins
+    result = request(note="cancel in the cycle of a core reset", packet=5)
+    cycle = result["begin"] + 5000
+    cycle += cycle % 2
+    execute_at(cycle)
+    run.op("write_reset", rg.CONTROL, rg.CANCEL | rg.CAPTURE | rg.COMMIT, 2, 16)
+    result["reset"] = cycle
+    regs.reset_core()
+    run.op("wait", 40)
+    for addr in (rg.STATUS, rg.UPDATE_CYCLES, rg.FB_DELAY, rg.CAPTURE_ADDR, rg.STAGED_DELAYS, rg.ACTIVE_DELAYS):
+        run.read(addr, 0x7F0F if addr == rg.STATUS else NONE)
+    for i in range(3 * run.mem_taps):
+        run.read(coef_addr(i))
+        run.read(active_addr(i))
+    run.op("end", len(packets) - 1)
+    seg.simulate()
+    run.add_segment(seg, cut=(len(sizes) - 1,))
+    after = Segment(packets[len(sizes):], 0, rg.CFR_LEVEL_RESET, 12000)
+    after.simulate()
+    run.add_segment(after)
+    return run, results
+
+
 RUNS = {
     "workload": run_workload,
     "capture": run_capture,
@@ -1291,9 +1641,16 @@ def describe(name, run, results):
           f"{len(run.ops)} script lines, TX_LATENCY {run.tx_latency}")
     for r in results:
         line = f"  capture p{r['packet']}+{r['offset']} {r['note']}: {r['outcome']}"
-        if r.get("writes") is not None:
+        if r.get("reset") is not None:
+            line += ", update ended by the core reset"
+        elif r.get("cancelled") is not None and not r["finished"]:
+            line += (f", update cancelled {r['cancelled'] - r['done']} cycles from its done with {r['written']} "
+                     f"of {len(r['writes'])} words written")
+        elif r.get("writes") is not None:
             line += (f", update {r['cycles']} cycles, invalid {r['invalid']}, mu step {r['mu_step']}, "
                      f"FB_DELAY {r['fb_delay'] >> 6}+{r['fb_delay'] & 63}/64 saturated {r['saturated']}")
+            if r.get("cancelled") is not None:
+                line += f", cancelled {r['cancelled'] - r['done']} cycles from its done"
         print(line)
 
 
@@ -1302,10 +1659,10 @@ def main():
     parser.add_argument("runs", nargs="*")
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--eco", action="store_true",
-                        help="release 1.2's vectors in eco/cases/top")
+                        help="release 1.2's vectors in eco/cases/top: every run and the cancel case")
     args = parser.parse_args()
     Run.eco = args.eco
-    runs = RUNS
+    runs = dict(RUNS, cancel=run_cancel) if args.eco else RUNS
     for name in args.runs or list(runs):
         rng = random.Random(f"{args.seed}-{name}")
         run, results = runs[name](rng)
