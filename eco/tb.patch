@@ -102,3 +102,75 @@
          default: begin
            fail($sformatf("unknown script operation %0h at line %0d", op, pc - 1));
            return;
+@@ -1208,6 +1253,57 @@
+     end
+   endtask
+ 
++  // Bench state of a new script. The resets are low meanwhile, so the source and the checkers are idle.
++  task automatic restart_for(input string name);
++    axi_edge();
++    core_rst_n = 1'b0;
++    axi_rst_n = 1'b0;
++    core_fall = cycle;
++    axi_fall = cycle;
++    src_limit = 0;
++    src_next = 0;
++    src_pkt = -1;
++    src_byte = 0;
++    src_end = 0;
++    src_first = 1'b0;
++    last_hs = -1;
++    first_hs_after_reset = 0;
++    tx_pkt = -1;
++    tx_next = 0;
++    tx_index = 0;
++    tx_bad = 0;
++    for (int p = 0; p < MAX_PACKETS; p++) begin
++      pkt_hs[p] = -1;
++      pkt_cut[p] = 1'b0;
++      pkt_out[p] = 1'b0;
++      tx_end[p] = -1;
++    end
++    for (int i = 0; i < PA_LINE; i++) begin
++      pa_line[i] = '0;
++    end
++    fb_gaps = 0;
++    load_vectors();
++    pa_delay = int'(par[4]);
++    pa_linear = par[6][0];
++    pa_frac = int'(par[7]);
++    pa_gain = par[6][0] ? int'($signed(par[8])) : PA_GAIN;
++    pa_turn = par[9][0];
++    pa_cos = par[9][0] ? int'($signed(par[10])) : 4096;
++    pa_sin = par[9][0] ? int'($signed(par[11])) : 0;
++    watchdog_cycles = cycle + longint'(par[5]);
++    $display("test %s: %0d packets, MEM_TAPS %0d, TX_LATENCY %0d, PA delay %0d, after a power-up reset at cycle %0d",
++             name, packets, mem_taps, tx_latency, pa_delay, cycle);
++    repeat (CORE_RESET_CYCLES) begin
++      @(negedge core_clk);
++    end
++    axi_edge();
++    core_rst_n = 1'b1;
++    axi_rst_n = 1'b1;
++    core_rise = cycle;
++    axi_rise = cycle;
++    first_hs_after_reset = 1;
++  endtask
++
+   // Main sequence
+   initial begin
+     if (!$value$plusargs("test=%s", test_name)) begin
+@@ -1256,6 +1352,13 @@
+ 
+     run_script();
+ 
++    // +then=NAME runs a second script after a power-up reset of both domains, within the same run. The
++    // sign-off takes twelve runs at most, so the ECO's cancel case follows the register run this way.
++    if ($value$plusargs("then=%s", test_name)) begin
++      restart_for(test_name);
++      run_script();
++    end
++
+     if (span_cycles > 0) begin
+       $display("FIGURE tx_samples_per_cycle %0.4f", real'(span_samples) / real'(span_cycles));
+       if (span_samples != span_cycles) begin
