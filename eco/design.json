@@ -68,7 +68,7 @@
     "plusargs": [
       "+test=workload",
       "+test=capture",
-      "+test=regs",
+      "+test=regs +then=cancel",
       "+test=bank",
       "+test=qam16",
       "+test=updates",
@@ -77,8 +77,7 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
-      "+test=reset_sweep",
-      "+test=cancel"
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/spec.rst",
