@@ -415,3 +415,183 @@ each packet for its length only, to keep every vector file under 1 MB. The captu
 measured and must be confirmed by the interface description. A packet's last 111 valid samples depend on the
 next packet's first symbol, which reaches them through the interpolators' look-ahead, so the model always
 runs whole sequences of packets rather than packets alone.
+
+ECO bench of release 1.2
+------------------------
+
+Release 1.2 changes what CANCEL does. A CONTROL write with CANCEL is never refused any more. Besides ending
+a capture, it stops a running update, drops the staged writes still on their way, and disarms a pending
+swap, as the specification's section on CANCEL describes. The RTL change is ``eco/rtl.patch``, and the
+testbench change is ``eco/tb.patch``. ``make eco-src`` applies both to copies under ``build/eco/src``, and
+``make eco-bench`` runs the entries of ``eco/design.json`` on them (``tests/run_bench.py --src
+build/eco/src``). The release RTL, the release testbench and ``tests/cases/top`` stay as they are, and
+``python3 tests/run_bench.py`` still runs release 1.1.
+
+The model takes the new behaviour as an option. ``RegisterFile(cancel_ends_update=True)`` accepts every
+CANCEL and clears the update and the pending commit before the write's other bits act, and a
+``("cancel",)`` bank event disarms the swap at its edge. Release 1.1 stays the default.
+``python3 tests/cases/top/generate.py --eco`` writes the ECO's vectors into ``eco/cases/top``: the twelve
+release runs and the new ``cancel`` case. Regenerating the release vectors without ``--eco`` changes no
+file of ``tests/cases/top``.
+
+The patched testbench reads its vectors from ``eco/cases/top`` unless ``+cases=FOLDER/`` names another
+folder. It also brings three things that the cancel case needs. A write or read line with bit 4 of its
+last word set is presented at once, back to back with the access before. ``OP_WRITE_RESET`` presents a
+write and drops ``core_rst_n`` a given number of cycles later. ``+then=NAME`` runs a second script after a
+power-up reset of both domains in the same run. The sign-off takes twelve runs at most, so the cancel case
+runs after the register run, as ``+test=regs +then=cancel``.
+
+Cancels moved out of the release runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three release runs hold a CANCEL that meets an update and expect SLVERR. Release 1.2 accepts it and ends
+the update, so those runs fail on the patched RTL. Their ECO vectors leave each such write out and wait 20
+cycles in its place, so that every update of the twelve runs still ends as in release 1.0. The cancel case
+takes the same meeting cycles with the new outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cancel in release 1.1 (SLVERR)
+     - Where the cancel case meets the same cycle
+   * - ``capture``
+     - CANCEL in the cycle of ``cap_done`` of a capture with UPDATE, and CANCEL with CAPTURE 6,000 cycles
+       later while the update runs
+     - cancel at ``cap_done``, and CANCEL with CAPTURE in a fit
+   * - ``updates``
+     - CANCEL in the cycle of ``upd_start``
+     - cancel at ``upd_start``
+   * - ``pending``
+     - CANCEL while update B waits in HOLD for A's commit
+     - CANCEL with CAPTURE and UPDATE in HOLD
+
+``make check-results-eco`` (``update_results.py --check --eco``) lists the update results of the twelve ECO
+runs and compares them with the release 1.0 listing, in the same way as ``make check-results`` does for the
+release vectors. All 367 results agree. With one bit of an expected STAGED_COEF[1] read flipped in a copy of
+``updates_ops.hex``, the check failed at result 4 of ``updates`` and exited with 1.
+
+Update timing at a cancel
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A cancel has to meet the engine's writes in exact cycles, so the generator now places an update's end at the
+RTL's cycles. All cycles are model cycles, and ``done`` is the cycle of the engine's done pulse, ``upd_start``
+plus ``UPDATE_CYCLES`` (24,609 at ``MEM_TAPS`` = 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - ``cap_done``
+     - last + 1, where last is the cycle of the window's last sample
+   * - ``upd_start``
+     - last + 2
+   * - u_csr ``bank_we`` of word n (coefficients 0 to 2, then the delays word)
+     - done - 3 + n, each word landing at the edge that ends its cycle
+   * - done, ``UPDATE_DONE``, u_csr ``commit_set``, the ``FB_DELAY`` step
+     - done
+   * - ``COMMIT_PENDING`` after the engine's commit
+     - from done + 1
+   * - a valid result enters HOLD
+     - done - 7. A held result is done 7 cycles after the first cycle without a pending commit
+   * - firmware write or COMMIT executed in cycle x
+     - the bank write lands, or the swap is armed, at the edge that ends x + 1
+
+Release 1.1's generator wrote the words at done - 5 + n and committed at done - 1, and it took a held result
+as done in the first cycle without a pending commit. Those cycles only moved the staged bank, which no read
+saw so early, so no release vector changed when they were corrected. A probe of the patched RTL showed each
+cancel of the case in the cycle of its event (the u_csr ``bank_we`` of the intended word, ``upd_start``,
+``cap_done``, the FINISH state at done, the swap and the synchronized core reset). Vectors made with release
+1.1's write timing fail the case at the first staged read of three updates and at the transmit samples after
+the swap of the mixed bank.
+
+An access executes 4 cycles after it is presented, and it is presented on an ``axi_clk`` edge, so a cancel
+executes in an even model cycle. A window's last sample moves with D, so at an odd D the case meets
+``upd_start``, done - 3, done - 1 and done + 1, and at an even D ``cap_done``, done - 2 and done.
+
+The cancel case
+~~~~~~~~~~~~~~~
+
+``+test=cancel`` runs six packets of 92, 60, 44, 10, 64 and 30 bytes with the compressing PA (L = 5) and
+``FB_DELAY`` at 15 + 16/64 or 16 + 16/64, then a four-byte packet after a core reset. Before each update
+that a cancel cuts in its write phase, firmware fills the staged bank with marker words, and the generator
+checks that every word the engine writes differs from its marker. After each step the script reads STATUS,
+``UPDATE_CYCLES``, ``FB_DELAY`` and both banks, then clears the sticky bits. The transmit checker compares
+every packet's first 8,000 samples, so a swap that should not happen, or one that should, shows in the
+samples after the gap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cancel
+     - Expected outcome
+   * - idle, in the post-reset flush
+     - OKAY, nothing changes
+   * - capture with UPDATE waiting for its first tagged sample
+     - no status bit, and a STATUS read presented back to back shows nothing capturing
+   * - capture with UPDATE running (packet 0)
+     - no status bit and no update
+   * - done - 3, the first staged write (D = 15)
+     - word 0 written, the rest keep their markers, no ``UPDATE_DONE``, ``UPDATE_CYCLES`` still 0,
+       ``FB_DELAY`` not stepped, no commit. A staged write presented back to back is accepted
+   * - done - 1, the last coefficient's write (D = 15)
+     - words 0 to 2 written, the delays word keeps its marker 3. A STATUS read back to back shows nothing
+       running
+   * - done - 2 with COMMIT (D = 16)
+     - words 0 and 1 written, and the swap armed by the same write puts this mixed bank in the active bank in
+       the next gap (``SWAPPED``, both banks, transmit samples)
+   * - done, the last write (D = 16)
+     - every word written, ``UPDATE_DONE``, ``UPDATE_CYCLES`` 24,609, ``FB_DELAY`` stepped, but no
+       ``COMMIT_PENDING`` and no swap. An ``FB_DELAY`` write presented back to back is accepted
+   * - done + 1 (D = 15)
+     - the update is finished and its commit disarmed. No swap in the next gap
+   * - ``upd_start`` (D = 15) and ``cap_done`` (D = 16)
+     - ``CAPTURE_DONE``, no update, ``UPDATE_CYCLES`` keeps 24,609
+   * - CANCEL with CAPTURE and UPDATE in the prologue
+     - the update ends and the new capture starts one cycle later, with its own update
+   * - that update in a fit
+     - the update ends, and a CAPTURE_DATA read presented back to back is accepted and returns the capture's
+       first transmit word
+   * - CANCEL with CAPTURE in a fit
+     - the update ends, and the new capture without UPDATE ends with ``CAPTURE_DONE`` and no update
+   * - idle, mid-traffic
+     - OKAY, nothing changes
+   * - firmware commit pending before its gap
+     - ``COMMIT_PENDING`` clears and the gap swaps nothing
+   * - the cycle of the swap
+     - the swap does not happen (active bank, no ``SWAPPED``, transmit samples)
+   * - CANCEL with COMMIT while a commit is pending
+     - the swap is armed again and comes in the next gap
+   * - CANCEL with CAPTURE and UPDATE while a result waits in HOLD for a firmware commit
+     - the held update ends, the commit is disarmed, and the new capture's update runs to its end. Its
+       coefficients, delays word, flags, ``FB_DELAY`` step and ``UPDATE_CYCLES`` match the model, and its
+       commit swaps in the next gap
+   * - CANCEL with CAPTURE and COMMIT in the cycle in which the synchronized core reset is high, during a fit
+     - the reset wins: STATUS, ``UPDATE_CYCLES``, ``FB_DELAY``, ``CAPTURE_ADDR`` and both banks read their
+       reset values, and the next packet is bit-exact from the zero state
+
+The case takes 1.8 s in Verilator (310,990 cycles). On the patched copies all twelve entries of
+``eco/design.json`` pass, the cancel case included, and the ECO sign-off's bench and coverage checks pass
+with 97.9% of lines (1,715 of 1,752) and 94.6% of branches (707 of 747), for 10.4 s of simulation. The new
+lines of the patch are all reached. On the release 1.1 RTL the case fails at its first cancel in the write
+phase, and then at every cancel that meets an update (SLVERR instead of OKAY). The release runs with the
+release vectors still pass on the release RTL, and on the patched RTL ``capture``, ``updates`` and
+``pending`` fail as expected.
+
+These cancels are not covered:
+
+* an update in DRAINING or CHECK, and an invalid update, so a cancel at the done of an invalid result
+  (``UPDATE_INVALID`` set, nothing written) is not run
+* a cancel at a done whose ``FB_DELAY`` step saturates (``DELAY_SATURATED``)
+* a cancel one cycle after a swap, and one cycle before it
+* an axi reset during a cancel
+* a capture that waits for its first tagged sample in a gap between packets, since the model does not hold
+  a packet back. The case cancels one in the post-reset flush instead
+* ``MEM_TAPS`` of 2 or 3, where the engine writes more words. The bench runs ``MEM_TAPS`` = 1 only
+* every update of the case is valid and takes 24,609 cycles, so ``UPDATE_CYCLES`` after a cancel can show
+  a cleared or kept count, not a kept count against a different new one
+
+The response to the write that meets the core reset is not checked, since the reset may cut it. The run
+records it (SLVERR). The mutants check of the ECO level has not been run on this bench.
