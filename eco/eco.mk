@@ -94,3 +94,14 @@ eco-fourstate: $(ECO_GDS)
 	  FOURSTATE_BUILD=$(ECO)/fourstate
 eco-scan-shift: $(ECO_GDS)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_BUILD=$(ECO)/scan
+
+# Vectors of release 1.2 (generated, committed in eco/cases/top) and the bench on the patched copies
+.PHONY: eco-vectors check-results-eco eco-bench
+eco-vectors:
+	python3 tests/cases/top/generate.py --eco
+
+check-results-eco:
+	python3 tests/cases/top/update_results.py --check --eco
+
+eco-bench: eco-src
+	python3 tests/run_bench.py --src $(ECO_SRC) --runs eco/design.json
