@@ -388,3 +388,103 @@ with ten findings.
      - low
      - Fixed. Noted in the Schedule section, and the top-level scripts are
        regenerated for it.
+
+Review of the cancel of release 1.2
+-----------------------------------
+
+Release 1.2 lets CANCEL end an update and disarm a pending swap (L-1 above),
+as a functional ECO on the release 1.1 layout. The review read the
+requirements and the changed sections only: Registers (CONTROL and CANCEL),
+the refusals of Error responses, the timing of a write's effects in
+Core-side accesses, the cancel's table in Where requests meet, and the reset
+and cancel paragraph of the update engine's Size and timing. It worked a
+cancel through the engine's first and last staged write, ``commit_set``,
+``done``, the swap and a core reset, each also with CAPTURE, UPDATE or COMMIT
+in the same write, and the staged bank, sticky bits, counters and FB_DELAY
+after it. The capture cases, the engine's start, a result waiting for a
+swap, the swap cycle, UPDATE_CYCLES and SWAPPED were found complete. The
+verdict was to accept with changes, with nine findings. The draft that it
+read had been written beside a first RTL patch, so findings that asked for
+hardware were weighed against a change on a signed-off layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - Id
+     - Finding and case
+     - Severity
+     - Outcome
+   * - C-1
+     - A cancel in the cycle of the engine's write of word k leaves a mix
+       of two fits in the staged bank, which CANCEL with COMMIT, or a later
+       COMMIT, can make active, and nothing in STATUS shows it. The review
+       proposed a STAGED_PARTIAL bit that refuses COMMIT until firmware has
+       written every word.
+     - high
+     - Fixed in the text, without hardware: after a cancel with UPDATE_DONE
+       still clear the staged bank is unknown and firmware writes all of it
+       before its next COMMIT, and CANCEL with COMMIT is never written while
+       an update runs. The status bit is not taken, since it adds registers
+       and a refusal to a signed-off layout; it stays listed as open. Test:
+       ``cancel`` (CANCEL with COMMIT during an update, which swaps the mix
+       in the next gap, as specified).
+   * - C-2
+     - The Registers text said a cancelled update sets no UPDATE_DONE and
+       no step, while the table let an update whose ``done`` meets the
+       cancel finish.
+     - medium
+     - Fixed in the text: an update whose ``done`` is high in the cancel's
+       cycle has finished, and only its swap is dropped. Test: ``cancel``
+       (cancel at done and at done + 1).
+   * - C-3
+     - An invalid result's ``done`` against a cancel had no row, and
+       DELAY_SATURATED was missing from the last write's row.
+     - medium
+     - Fixed in the text, with a row for an invalid result. Not covered by
+       the top-level case, which has no invalid update and no saturating
+       step (verification plan, ECO bench of release 1.2).
+   * - C-4
+     - Firmware cannot tell the outcomes apart from the write's response.
+     - medium
+     - Fixed in the text: a table of STATUS after the cancel, with
+       UPDATE_DONE and SWAPPED cleared before the update, and firmware's
+       next step for each. Test: ``cancel`` reads STATUS after every cancel.
+   * - C-5
+     - The core-reset row said the response is lost, as for an AXI reset,
+       although a core reset alone leaves the AXI port answering.
+     - high
+     - Fixed in the text: a cancel executed before ``u_regs`` sees the core
+       reset gets OKAY and the reset then drops all that it started,
+       otherwise SLVERR and no effect. The refusal table says "never
+       (outside core reset)". Test: ``cancel`` (CANCEL with CAPTURE and
+       COMMIT two cycles before a core reset). The response of that write is
+       not checked by the case.
+   * - C-6
+     - Firmware written for release 1.1 that cancels a stuck capture now
+       also drops a swap it committed, without an error, and cannot tell
+       the releases apart.
+     - medium
+     - Fixed in the integration notes, with CANCEL with COMMIT as the way
+       to keep a committed swap. No ID or feature bit was added: the ID
+       register is fixed by the specification, and a new register is not
+       worth an ECO. Listed as open.
+   * - C-7
+     - "The next access finds the core idle" is wrong after CANCEL with
+       CAPTURE or COMMIT, the serialization of reads and writes was not
+       stated, and the cycle of COMMIT_PENDING and the gap of a re-armed
+       swap were loose.
+     - low
+     - Fixed in the text.
+   * - C-8
+     - The text read as if the staged-bank write in the cancel's cycle
+       were blocked, while the table keeps it.
+     - low
+     - Fixed in the text: the write that ``u_csr`` drives in that cycle is
+       performed, the one that the engine hands over is dropped. Test:
+       ``cancel`` (cancels at each staged write).
+   * - C-9
+     - The cycles that the top-level case must meet were not fixed.
+     - low
+     - The verification plan lists them with the cycle mapping of the
+       model and the meetings left out.

@@ -323,10 +323,17 @@ packets. A write of 0 is accepted and does nothing.
 
 CANCEL drops whatever capture, update or swap is under way, so that
 firmware can abandon a fit when the channel or the PA's operating point
-changes. It is accepted in every state. After its OKAY no capture runs, no
-update runs or waits for a swap, and no swap is armed. The active bank and
-the active delays stay in use, and FB_DELAY is not stepped by the cancelled
-update. A cancel while nothing runs does nothing.
+changes. Outside core reset it is accepted in every state. After the OKAY of
+a write with CANCEL alone, no capture runs, no update runs or waits for a
+swap, and no swap is armed. The active bank and the active delays stay in
+use, and FB_DELAY is not stepped by the cancelled update. A cancel while
+nothing runs does nothing.
+
+An update whose ``done`` is high in the cancel's execute cycle has already
+finished: its UPDATE_DONE (with its interrupt), UPDATE_INVALID,
+UPDATE_CYCLES, delay step and DELAY_SATURATED stand, and only the swap that
+it armed is dropped. A STATUS read in that cycle still shows UPDATING. The
+bullets below are about an update that has not reached ``done``.
 
 In detail, a cancel:
 
@@ -339,20 +346,45 @@ In detail, a cancel:
   UPDATE_INVALID and DELAY_SATURATED are not set, FB_DELAY keeps its value
   and UPDATE_CYCLES keeps the count of the last update that finished;
 - leaves the staged bank as the engine's writes left it. Words that the
-  engine wrote before the cancel (see the next table for the cycle) hold the
+  engine wrote up to the cancel (see the next table for the cycle) hold the
   new fit, and the others their old values, so a cancel during the engine's
-  write phase leaves a mix of the two fits. Firmware that wants to commit the
-  staged bank after such a cancel writes it again first;
+  write phase leaves a mix of the two fits, new coefficients with old delays
+  among them. Nothing in STATUS shows such a mix. After a cancel that stops
+  an update, that is, with UPDATE_DONE still clear for the update that
+  firmware requested, the staged bank must be taken as unknown, and firmware
+  writes all of it (every coefficient and STAGED_DELAYS) before its next
+  COMMIT;
 - disarms a pending swap, whether a firmware COMMIT or the engine armed it.
   A swap that would happen at the cancel's own edge does not happen, and
   SWAPPED is not set.
 
-A cancel sets no sticky bit and raises no interrupt, because firmware learns
-the outcome from the write's response and from STATUS. The other bits of
-the same write act after the cancel, on the state that it leaves, so a write
-with CANCEL is never refused: CAPTURE starts a new capture (with the UPDATE
-bit of the same write), and COMMIT arms a swap of the staged bank as it
-stands after the cancel. CANCEL was added after RTL freeze of release 1.0
+A cancel sets no sticky bit and raises no interrupt of its own. The other
+bits of the same write act after the cancel, on the state that it leaves,
+so a write with CANCEL is refused only during core reset: CAPTURE starts a
+new capture (with the UPDATE bit of the same write), and COMMIT arms a swap
+of the staged bank as it stands after the cancel. CANCEL with COMMIT is
+meant for a staged bank that firmware wrote itself, for example to keep a
+swap that it committed while it cancels a capture. Written while an update
+runs, it can commit a mix of two fits, so firmware never does that.
+
+Firmware learns the outcome from STATUS, read after the OKAY, with
+UPDATE_DONE and SWAPPED cleared (W1C) before the update was requested:
+
+.. list-table::
+   :header-rows: 1
+
+   * - STATUS after the cancel
+     - Banks and FB_DELAY
+     - Firmware's next step
+   * - UPDATE_DONE clear, SWAPPED clear
+     - the update was stopped. Active bank and FB_DELAY as before it, staged bank unknown
+     - write the whole staged bank before any COMMIT
+   * - UPDATE_DONE set, SWAPPED clear
+     - the update finished, its result is in the staged bank (if valid) and FB_DELAY was stepped, but its swap was dropped
+     - write FB_DELAY back if the step is unwanted, and the staged bank before any COMMIT
+   * - SWAPPED set
+     - the swap happened before the cancel, so the new fit is active
+     - write the staged bank with the fit to return to, and COMMIT it CANCEL was added after RTL freeze of release 1.0
 for the review finding "a capture that never ends", and extended to
 updates and swaps in release 1.2. In release 1.1 a cancel was refused while
 UPDATING, and a swap once armed could only be dropped by a core reset.
@@ -443,7 +475,7 @@ executes in the core domain:
    * - CONTROL write with COMMIT, without CANCEL
      - UPDATING or COMMIT_PENDING
    * - CONTROL write with CANCEL
-     - never
+     - never (outside core reset)
    * - FB_DELAY write
      - CAPTURING or UPDATING
    * - CAPTURE_DATA read
@@ -482,13 +514,15 @@ last handshake, one cycle before ``s_axi_bvalid`` rises. The outputs of
 pulse is high for the one ``core_clk`` cycle that follows, that is, four
 ``core_clk`` cycles after the edge of the last handshake. The one exception is
 ``cap_cancel``, which is high in the execute cycle itself (the ``core_clk``
-cycle that ends at that edge), so that the capture unit, the engine's start,
-the staged-bank port and the swap act on a cancel at the same edge and in
-the same state that a STATUS read would see. The engine itself stops one
-cycle later, from ``upd_cancel`` (``cap_cancel`` registered), so that the
-cancel does not reach deep into its sequencer, and ``u_csr`` drops whatever
-the engine delivers in that cycle: a staged write, its commit, ``done`` and
-the delay step. A core-side read
+cycle that ends at that edge), so that the capture unit, the engine's start
+and the swap act on a cancel at the same edge and in the same state that a
+STATUS read would see. An engine write that ``u_csr`` drives to the staged
+bank in that cycle is performed, and one that the engine hands to ``u_csr``
+in that cycle is dropped. The engine itself stops one cycle later, from
+``upd_cancel`` (``cap_cancel`` registered), so that the cancel does not
+reach deep into its sequencer, and ``u_csr`` drops whatever the engine
+delivers in that cycle: a staged write, its commit, ``done`` and the delay
+step. A core-side read
 returns the state at that same edge, and a CAPTURE_DATA read performs one
 capture-port read (``fw_rd_en`` for one cycle) and returns the word's lane
 from cycle t + 2 of that read. The errors in the first six rows of the
@@ -561,7 +595,9 @@ in the next cycle.
    * - the engine's write of word k (k = 0 to N - 1)
      - words 0 to k hold the new fit and the others keep their old values. No ``done``, no step, no commit
    * - the engine's last write, with its ``done`` and ``commit_set``
-     - the update has finished: every word is written, UPDATE_DONE (and UPDATE_INVALID for an invalid result) is set, UPDATE_CYCLES is new and FB_DELAY is stepped. Only its commit is dropped, so COMMIT_PENDING never rises
+     - the update has finished: every word is written, UPDATE_DONE is set, UPDATE_CYCLES is new and FB_DELAY is stepped (DELAY_SATURATED if the step saturates). Only its commit is dropped, so COMMIT_PENDING never rises
+   * - ``done`` of an invalid result
+     - an invalid result writes nothing and arms nothing. UPDATE_DONE, UPDATE_INVALID, UPDATE_CYCLES and the delay step stand. A cancel one cycle earlier leaves all of them as they were
    * - a result that waits for a pending swap (HOLD)
      - the update stops before its first write and the pending swap is disarmed, so neither bank changes
    * - a pending swap, also in the cycle in which the predistorter is idle and the swap would happen
@@ -569,19 +605,25 @@ in the next cycle.
    * - CAPTURE, with or without UPDATE, in the same write
      - everything above, then a new capture starts with ``cap_start`` in the next cycle
    * - COMMIT in the same write
-     - everything above, then a swap of the staged bank as it stands is armed, with COMMIT_PENDING from the next cycle
+     - everything above, then a swap of the staged bank as it stands is armed. COMMIT_PENDING reads 1 from the next cycle (``commit_set``, then the bank's flag), and the swap takes the first cycle in which the predistorter is idle, which may lie in the gap that is running
    * - a core reset
-     - the reset wins: capture, update and pending swap end as at any core reset, both banks return to the identity, and the response is lost (see Resets)
+     - a cancel that executed before ``u_regs`` sees the core reset is answered with OKAY, and the reset then drops everything that the write started (its ``cap_start``, ``commit_set`` and ``upd_cancel`` included). One that had not is answered with SLVERR and does nothing. Either way the reset ends capture, update and swap and returns both banks to the identity (see Resets)
    * - an AXI reset
      - as any core-side write (see Resets). A cancel whose request reached ``u_csr`` takes effect and its response is lost, so firmware reads STATUS after the reset to learn what still runs
 
-The next core-side access executes six ``core_clk`` cycles after the cancel
-at the earliest, and finds the core idle: an FB_DELAY write, a staged-bank
-write, a CAPTURE_DATA read and a CAPTURE are all accepted.
+``u_regs`` executes one access at a time, reads and writes alike, so the
+next core-side access executes six ``core_clk`` cycles after the cancel at
+the earliest. After a write with CANCEL alone it finds the core idle: an
+FB_DELAY write, a staged-bank write, a CAPTURE_DATA read and a CAPTURE are
+all accepted. After CANCEL with CAPTURE the core is capturing, and after
+CANCEL with COMMIT a commit is pending, with the refusals that go with
+those states.
 
 The register file's unit testbench moves a cancel across the end of a capture
 with UPDATE, from two cycles before ``cap_done`` to one cycle after it. The
-top-level case ``cancel`` of release 1.2 meets every row of the table.
+top-level case ``cancel`` of release 1.2 meets the rows of the table at the
+cycles that the verification plan lists (section ECO bench of release 1.2),
+which also names the meetings that it leaves out.
 
 Interrupt
 ---------
