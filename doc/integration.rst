@@ -343,6 +343,42 @@ delays. Firmware that waits for an update by a fixed time must allow the
 longer update, and firmware that polls UPDATE_DONE or takes the interrupt
 needs no change.
 
+Changes for firmware and the chip in release 1.2
+------------------------------------------------
+
+Release 1.2 is a functional ECO on the routed layout of release 1.1. CANCEL
+(CONTROL bit 3) is now accepted in every state outside core reset: it ends a
+capture as before, and also stops a running update, including a result
+that waits for a pending swap, and disarms a pending swap, whoever armed it.
+The active bank and FB_DELAY stay as they were (interface description,
+Registers and Where requests meet).
+
+For firmware this changes three things:
+
+- a CANCEL that release 1.1 refused with SLVERR while UPDATING now gets OKAY
+  and stops the update;
+- a CANCEL written to end a stuck capture also drops a swap that firmware
+  had committed. Write CANCEL with COMMIT to keep it, which is safe while no
+  update runs, because nothing can change the staged bank then;
+- after a cancel that stopped an update (UPDATE_DONE still clear), the staged
+  bank is unknown, since the engine may have written part of its result.
+  Write the whole staged bank before the next COMMIT. STATUS after the
+  cancel tells the outcomes apart, as the interface description's table
+  shows.
+
+No register, field or address is new, and the ID register still reads
+0x5444_5044, so firmware cannot read which release it runs on; the chip's
+own version register has to tell.
+
+For the chip the ports, pins, outline, clocks and port budgets are those of
+release 1.1, and so is the placement of every cell but the 32 that the ECO
+added (and 8 that it removed). One register, ``u_csr.upd_cancel``, joins the
+``core_clk`` tree on an existing leaf net and stays out of the scan chains,
+so the chains keep their lengths (seven of 701, eight of 700 and 172 on
+``axi_clk``). The chip takes the new GDS, LEF, netlist, SPEF and timing
+models. Slack and insertion delays moved by under 1 ps (the ECO's run
+record).
+
 Known limits and estimates
 --------------------------
 
@@ -370,6 +406,11 @@ Known limits and estimates
        FB_DELAY near the loop's delay first
      - 64 updates to walk off a whole sample
      - update engine section, Delay detector
-   * - the capture cancel ends a capture, never an update
-     - an update runs its 24,609 cycles to the end
+   * - a cancel that stops an update in its write phase leaves a mix of two
+       fits in the staged bank, which nothing in STATUS shows. Firmware
+       writes the whole staged bank after a stopped update
+     - N + 1 = 4 write cycles at one memory tap
      - interface description, Registers
+   * - ``u_csr.upd_cancel``, added by the ECO, is not on a scan chain
+     - 1 of 10,684 flops
+     - ECO run record

@@ -148,6 +148,41 @@ foreach net [$block getNets] {
   }
 }
 
+# Registers whose data the edit reaches: forward from every changed net through logic to register and macro pins
+set registers [dict create]
+set seen [dict create]
+set front {}
+foreach name $rerouted {
+  lappend front [$block findNet $name]
+}
+while { [llength $front] } {
+  set next {}
+  foreach net $front {
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach term [$net getITerms] {
+      if { ![$term isInputSignal] } {
+        continue
+      }
+      set inst [$term getInst]
+      if { [$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock] } {
+        if { [[$term getMTerm] getName] ni {CLK SE SI} } {
+          dict set registers [$inst getName] 1
+        }
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+          lappend next [$out getNet]
+        }
+      }
+    }
+  }
+  set front $next
+}
+
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
@@ -156,13 +191,14 @@ check_placement
 
 # Record of the edit
 set record [open $::env(ECO_RECORD) w]
-foreach {kind names} [list added $added removed $removed resized $resized rerouted $rerouted] {
+foreach {kind names} [list added $added removed $removed resized $resized rerouted $rerouted \
+                         register [dict keys $registers]] {
   foreach name [lsort $names] {
     puts $record "$kind\t$name"
   }
 }
 close $record
 puts "eco: [llength $added] cells added, [llength $removed] removed, [llength $resized] resized,\
-  [llength $rerouted] nets rerouted"
+  [llength $rerouted] nets rerouted, [dict size $registers] registers and macros reached"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
