@@ -50,7 +50,21 @@ reason = "asynchronous reset pins, each into the two-flop synchronizer of its ow
 workload = "test=workload"
 
 
-# The ECO starts from the final layout of release 1.1
+# The ECO starts from the final layout of release 1.1. Its own targets, derived in the ECO's run record, bound the
+# cells that it adds and the nets that it routes again.
 [frozen]
 start = "build/flow/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_2572_", "_2573_", "u_csr._0747_", "u_csr._0812_", "u_pd.u_bank._0435_", "u_pd.u_bank._0522_",
+  "u_upd.u_ctrl._682_", "u_upd.u_ctrl._784_", "u_csr.upd_cancel$_DFF_P_"]
+reason = """the netlist update removes eight gates of the old cancel, refusal, swap and sequencer logic, whose places
+are left empty, and adds one register, u_csr.upd_cancel, which the ECO stage hangs on the core_clk leaf net of the
+nearest u_csr register. Every other cell keeps its place, and the tree keeps its cells and places."""
+
+[[goal]]
+figure = "cells_added"
+max = 64
+
+[[goal]]
+figure = "nets_rerouted"
+max = 240
