@@ -1,3 +1,73 @@
+Release 1.2
+===========
+
+Release 1.2 lets firmware drop a fit. CANCEL, which release 1.1 refused
+while an update ran, now stops a running update, also one whose result waits
+for a pending swap, and disarms a pending swap, so that a fit of an old
+channel no longer swaps in at the next packet gap. The active bank and
+FB_DELAY stay as they were. The change was made after RTL freeze, on the
+signed-off layout of release 1.1, as a functional ECO: the frozen RTL,
+constraints and layout scripts still rebuild release 1.1, a patch gives the
+new RTL and testbench, and a scripted stage brings the changed logic into
+release 1.1's routed database. Both layouts are signed off. The README names
+the commit of the release run, and the run record "Release 1.2" gives its
+lines.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - CANCEL accepted in every state outside core reset: it ends a capture,
+       stops an update and disarms a swap, and its outcome is specified
+       against every event of its cycle (design review, Review of the
+       cancel of release 1.2)
+     - ``doc/interface.rst``, the update engine section, ``eco/rtl.patch``
+       (``u_csr``, ``u_upd``, ``u_pd.u_bank``)
+   * - the testbench patch, the ECO vectors of the twelve cases and the new
+       case ``cancel``, the model's release 1.2 cancel
+     - ``eco/tb.patch``, ``eco/cases``, ``model/``, ``tests/cases/top``
+   * - the ECO stage: synthesis of the patched RTL, the release layout's
+       scan chains carried over, the netlist update on the routed database
+       with every other cell locked, incremental routing
+     - ``eco/eco.mk``, ``eco/scan_netlist.py``, ``flow/eco.tcl``, ``tools/``
+   * - the sign-off level ``titmouse_dpd_eco``, frozen against release
+       1.1's final layout
+     - ``signoff/titmouse_dpd_eco.toml``, ``eco/design.json``
+
+The layout
+----------
+
+The ECO added 32 cells (one of them the register ``u_csr.upd_cancel``),
+removed 8 and resized none, and routed 119 nets again. Every other cell
+keeps its place, the clock tree keeps its cells, and the ports, pins, pin
+order and outline are unchanged. Slack and the predistorter's figures moved
+by under 1 ps (run record "Functional ECO of release 1.2").
+
+Open items
+----------
+
+- After a cancel that stops an update in its write phase the staged bank
+  holds a mix of two fits, which nothing in STATUS shows; firmware writes
+  the whole staged bank before its next COMMIT (review finding C-1).
+- Firmware cannot read the release from the block (C-6).
+- The new register ``u_csr.upd_cancel`` is not on a scan chain.
+- The cancel case leaves out a cancel in the engine's drain and check, on an
+  invalid update, at a saturating step, one cycle either side of a swap,
+  and an AXI reset during a cancel (verification plan, ECO bench of release
+  1.2).
+- Everything open at release 1.1 stays open, below.
+
+Earlier releases
+----------------
+
+Release 1.1 is rebuilt by ``make signoff`` as part of release 1.2 (its
+layout is the ECO's start, signed off as ``titmouse_dpd``), or alone with
+``make final``. Release 1.0 is rebuilt from its commit 339e33d.
+
 Release 1.1
 ===========
 
