@@ -594,4 +594,10 @@ These cancels are not covered:
   a cleared or kept count, not a kept count against a different new one
 
 The response to the write that meets the core reset is not checked, since the reset may cut it. The run
-records it (SLVERR). The mutants check of the ECO level has not been run on this bench.
+records it (SLVERR).
+
+The ECO level's sign-off (run record "Functional ECO of release 1.2") drew the same 30 and 20 mutants on the
+patched RTL and caught 26 of 30 (one more proved equivalent) and 20 of 20. The four survivors are those of
+release 1.1 (the ``upd_ctrl`` sticky condition that ``make formal`` proves to change no port, ``is_diagonal``
+in the saturation check, ``energy[12]`` of the detector and the clock gate's ``test_en``), and none lies in
+the patch's new logic.

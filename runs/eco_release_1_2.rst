@@ -98,8 +98,26 @@ record (``build/eco/changes.tsv``) and ``make eco-checks``:
      - 
      - 0 (2 in the first pass)
 
-Internal hold at FF is no worse than release 1.1's (sign-off reads 8.9 ps on
-both; the release run gives the ECO's figure).
+Sign-off on the ECO layout (``signoff run signoff/titmouse_dpd_eco.toml
+--record`` on commit 3fb77f3, run ``so_eco2``) gave SIGNOFF PASS, 29
+checks, with these figures against release 1.1's sign-off::
+
+    slack setup/func/SS    0.038494 ns -> 0.035304 ns, rf_rx_data[22] to u_fb.in_data[22]
+    slack hold/func/FF     0.008897 ns -> 0.008895 ns
+    slack hold/func/SS     0.026772 ns (ECO)          slack hold/func/TT 0.01603 ns (ECO)
+    ir drop VDD / VSS      0.74971 % / 0.71429 % on both
+    power_mw               26.061 -> 26.063
+    frozen                 7 of 7 items passed; placement: except allows 8 changes; clock_tree: 1
+    goals                  cells_added 32 (at most 64), nets_rerouted 124 (at most 240)
+    mutants                26 of 30 (1 proved equivalent), 20 of 20, the survivors of release 1.1
+
+Internal hold at FF is no worse than release 1.1's 8.9 ps. The worst setup
+path, an input port into ``u_fb``, lost 3.2 ps although no cell on it
+changed; its cause (the port budgets count from the mean clock arrival of
+the registers, and the extraction of the rerouted neighbourhood) was not
+traced further. Sign-off counts 124 nets rerouted where the stage's own
+record counts 119, since it also counts nets whose wires the router touched
+around the new cells.
 
 The netlist update reports what it changed::
 
