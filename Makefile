@@ -363,13 +363,13 @@ check-registers: $(NETLIST) scripts/duplicate_registers.py tests/equiv/repeated_
 check-results:
 	python3 tests/cases/top/update_results.py --check
 
-# CI: the bench and the update results, the unit benches and proofs, synthesis, the flow through global placement
-# and its checks
+# CI: the benches of both levels and the update results, the unit benches and proofs, synthesis, the flow through
+# global placement and its checks
 ci:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 	$(MAKE) eco-src
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_eco_bench
-	$(MAKE) check-results
+	$(MAKE) check-results check-results-eco
 	$(MAKE) unit formal
 	$(MAKE) synth check-registers place
 	$(MAKE) checks equiv-place early

@@ -11,11 +11,16 @@ and captured next to the transmitted ones in four 256x128 SRAMs, and an
 exponentially weighted RLS engine fits new predistorter coefficients from each
 capture and steers the alignment. Firmware controls the block over AXI4-Lite.
 
-This is release 1.1 (see the [release notes](doc/release.rst)), which takes
-back the update engine's area with results bit-identical to release 1.0. The chip
-integration receives the views that `make views` writes into `build/handoff`
-(GDS, LEF, netlist, SPEF, SS and FF Liberty of each mode, SDC as signed off),
-described in the [integration notes](doc/integration.rst).
+This is release 1.2 (see the [release notes](doc/release.rst)). It lets
+CANCEL stop an update and disarm a pending swap, so that firmware can drop a
+fit, and it was made as a functional ECO on the signed-off layout of release
+1.1: the frozen RTL, constraints and layout scripts still build release
+1.1's database, `eco/rtl.patch` and `eco/tb.patch` give the new RTL and
+testbench, and a scripted stage (`make eco`) brings only the changed logic
+into the routed database. The chip integration receives the views of the
+ECO layout that `make views` writes into `build/handoff` (GDS, LEF, netlist,
+SPEF, SS and FF Liberty of each mode, SDC as signed off), described in the
+[integration notes](doc/integration.rst).
 
 ![Placed block](doc/layout.png)
 
@@ -26,17 +31,21 @@ SRAM row. A placement region holds the predistorter under those straps.
 
 ## Targets and results
 
-Figures come from `make signoff` on a clean checkout of commit 19eead2 (run
-`release_1_1` in the [run table](runs/runs.csv), recorded in the run record
-[Release 1.1](runs/release_1_1.rst)), with `MEM_TAPS` = 1. Later commits
-change only documents and records. Figures that depend on the SRAMs rest on
+Figures are those of the ECO layout, which ships, from `make signoff` on a
+clean checkout of commit 4ca3ef3 (run `release_1_2` in the
+[run table](runs/runs.csv), recorded in the run record
+[Release 1.2](runs/release_1_2.rst)), with `MEM_TAPS` = 1. Later commits
+change only documents, records and the CI target (which also checks the ECO
+vectors' update results). The ECO's own figures (cells and nets
+changed, slack before and after) are in the run record
+[Functional ECO of release 1.2](runs/eco_release_1_2.rst). Figures that depend on the SRAMs rest on
 their typical-only model and are estimates. Rows marked (report) come from
 the project's layout report, which uses the flow's own extraction.
 
 | Target | Limit | Measured |
 |---|---|---|
 | clock `core_clk` / `axi_clk` | 1.024 GHz / 512 MHz | met |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +38.5 ps (func), +5.46 ns (shift) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +35.3 ps (func; release 1.1 +38.5), +5.46 ns (shift) |
 | hold at SS / TT / FF, 8 ps uncertainty | slack >= 0 | +26.8 / +16.0 / +8.9 ps |
 | hold on input ports at FF / SS (report) | >= 20 ps, the project's target | +32.2 / +88.8 ps |
 | samples to the RF-DAC | 1 per clock | `FIGURE tx_samples_per_cycle 1.0000` |
@@ -44,8 +53,10 @@ the project's layout report, which uses the flow's own extraction.
 | predistorter latency | <= 15 cycles | 13 cycles |
 | starting utilization | 46% | 46.0% (final 50.7%) |
 | outline | rectangle, fixed at RTL freeze | 189.216 x 166.320 um (31,470 um2) |
-| placed cells | about 52,000 (estimate) | 56,972 placed, 61,549 final (see Status) |
-| update engine, placed cells | below 32,038, aim 20,000 | 18,785 |
+| placed cells | about 52,000 (estimate) | 56,972 placed in release 1.1, 61,569 final after the ECO (see Status) |
+| update engine, placed cells | below 32,038, aim 20,000 | 18,785 (release 1.1) |
+| ECO: cells added / nets routed again | <= 64 / <= 240 (the ECO's own goals) | 32 / 124, 8 cells removed, none resized |
+| ECO: cells moved, clock tree, ports, pins, outline | unchanged but listed exceptions | unchanged; 8 removed gates and the new register on the tree listed |
 | signal layers / power layers | M1-M7 / M8-M9 | held by sign-off routing check |
 | global-route overflow at the starting utilization | 0 | 0 |
 | SLVT share | <= 32% of cells | 6.6% |
@@ -54,34 +65,49 @@ the project's layout report, which uses the flow's own extraction.
 | port registers from the mean arrival at SS | <= 30 ps | 6.8 ps |
 | clock-pin slew at TT | <= 60 ps | 26.8 ps |
 | `axi_clk` insertion against `core_clk` at SS (report) | <= 25 ps | 4.1 ps |
-| predistorter worst slack / routed wire (report) | reported apart | +42.2 ps / 51,803 um (rest 265,876 um) |
+| predistorter worst slack / routed wire (report) | reported apart | +42.2 ps / 51,805 um (rest 266,183 um) |
 | DRC, LVS, router violations | none | none |
-| power at TT on the workload (block / update engine) | | 26.06 mW / 1.55 mW (release 1.0: 27.15 / 2.07) |
-| coverage, lines / branches | >= 90% | 97.9% / 94.5% |
-| mutants, all / control | >= 26 of 30 / >= 14 of 20 | 26 / 20 |
-| update results against release 1.0 | bit-identical | 12 of 12 cases (`make check-results`) |
+| power at TT on the workload (block) | | 26.06 mW (release 1.0: 27.15) |
+| coverage, lines / branches | >= 90% | 97.9% / 94.6% (patched RTL, 12 runs with the cancel case) |
+| mutants, all / control | >= 26 of 30 / >= 14 of 20 | 26 / 20 (none survives in the new logic) |
+| update results against release 1.0 | bit-identical | 12 of 12 cases, release and ECO vectors (`make check-results`, `make check-results-eco`) |
 | hand-off models against the block, port by port | no port optimistic | none optimistic (`make views-check`) |
 
 ## Status
 
-Release 1.1 is signed off: the whole sign-off command gave SIGNOFF PASS (29
-checks passed, none open, five with nothing to judge) on the layout of the
-release run, and the project's own checks passed on the same layout (layout
-report at SS and FF, overflow, SLVT share, utilization, the views' chip-side
-timing and abstract checks, four-state reset simulation and scan shift
-through all 16 chains). Nothing is pending (`tb/pending` does not exist).
-The RTL was frozen again for release 1.1 at commit 250a557, after the
-update engine's one-lane schedule (reviewed before the RTL, design review,
-section Review of the one-lane update engine), the reciprocal on one
-multiplier and the removal of 336 registers that repeated another one; the
-outline in `flow/outline.mk` was derived from that netlist. The run record
-[Area and power recovery of the update engine](runs/area_recovery.rst) gives
-the steps with their figures against release 1.0.
+Release 1.2 is signed off: the whole sign-off command gave SIGNOFF PASS for
+both levels on the layouts of the release run, `titmouse_dpd` (release
+1.1's layout, rebuilt from the frozen files) and `titmouse_dpd_eco` (the
+ECO layout, which ships), and the project's own checks passed on both
+(layout report at SS and FF, overflow, SLVT share, utilization, four-state
+reset simulation and scan shift through all 16 chains), and the views'
+chip-side timing and abstract checks on the ECO layout. Nothing is pending
+(`tb/pending` does not exist). The ECO level's frozen check keeps ports,
+pins, pin order, outline, the placement of every untouched cell and the
+clock tree against release 1.1's final layout, with the eight removed gates
+and the new register listed as exceptions with their reason. Its equiv
+check proves the ECO layout's netlist against the resynthesized patched
+RTL, register by register. The change was specified and reviewed (design
+review, section Review of the cancel of release 1.2); the first RTL patch
+was drafted beside the specification rather than after it, to judge the
+ECO's size.
 
-Release 1.0 is rebuilt from its commit 339e33d (figures from f3c52cd): check
-it out, make `build/` an empty folder and run `make signoff`.
+Release 1.1 is rebuilt by `make final` (its layout, which `make signoff`
+also signs off as `titmouse_dpd`); its own figures are in the run record
+[Release 1.1](runs/release_1_1.rst). Release 1.0 is rebuilt from its commit
+339e33d (figures from f3c52cd): check it out, make `build/` an empty folder
+and run `make signoff`.
 
 What stays open or is weak:
+
+- After a cancel that stops an update in its write phase, the staged bank
+  holds a mix of two fits that nothing in STATUS shows; firmware must write
+  the whole staged bank before its next COMMIT (review finding C-1, no
+  hardware interlock). Firmware cannot read the release from the block.
+- The register added by the ECO, `u_csr.upd_cancel`, is not on a scan chain.
+- The cancel case leaves out a cancel in the engine's drain and check, on
+  an invalid update, at a saturating delay step, one cycle either side of a
+  swap, and during an AXI reset (verification plan, ECO bench of release 1.2).
 
 - The block is still 9.6% larger than the customer's estimate of 52,000
   placed cells: 56,972 at one memory tap, with the predistorter (about 18,500
@@ -89,7 +115,7 @@ What stays open or is weak:
   floor at one tap is its lane's complex product (about 9,500 cells), the
   basis unit and its RLS state (update engine section of the specification,
   Size and timing).
-- Hold inside the block at FF has 8.9 ps. The input ports have their own
+- Hold inside the block at FF has 8.9 ps (release 1.1 and the ECO alike). The input ports have their own
   20 ps target (run record [Hold target at the input ports](runs/port_hold.rst)), but internal
   paths have no room for what chip-level timing may lose.
 - The delay detector holds the alignment within 16 steps of 1/64 sample on a
@@ -108,11 +134,9 @@ What stays open or is weak:
 - The SRAM timing and power are estimates from a typical-only model, and the
   bump map behind the IR-drop figure is an assumption for the chip to
   confirm (integration notes).
-- The sign-off `rtl` check rests 934 of 32,668 compare points on random
+- The sign-off `rtl` check rests 933 of 32,671 compare points (ECO level) on random
   cycles rather than proof, and the DRC deck ran on 65 of the die's 323
   windows, as its notes say.
-- The die-area goal of the locked limits is still release 1.0's 35,503.4 um2;
-  release 1.1's die is 31,470 um2.
 
 ## Building and testing
 
@@ -121,7 +145,10 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run signoff/titmouse_dpd.toml --only lock,design,bench,coverage,mutants`,
-the check of every update result against release 1.0 (`make check-results`),
+then `make eco-src` and `signoff run signoff/titmouse_dpd_eco.toml --only lock,design,bench,mutants`
+on the patched RTL and testbench of release 1.2, the check of every update
+result of the release and the ECO vectors against release 1.0
+(`make check-results check-results-eco`),
 the unit benches (`make unit`), the proof that a surviving mutant changes no
 port (`make formal`), synthesis with the check that no register repeats
 another (`make check-registers`), the layout flow through global placement
@@ -130,8 +157,10 @@ nothing, legal macros, every supply pin connected), the equivalence proof of
 that netlist against the RTL, `signoff run --early` on the placed DEF, and the
 floorplan and scan check (`scripts/check_floorplan.py`).
 
-`make signoff` rebuilds the block from a clean checkout to GDS, runs the
-whole sign-off command and the project's own checks (four-state reset
+`make signoff` rebuilds release 1.1's layout from a clean checkout to GDS,
+runs the ECO stage of release 1.2 on it (`make eco`), then the whole
+sign-off command on both levels and the project's own checks on both
+layouts (four-state reset
 simulation, scan shift through every chain, SLVT share, utilization,
 global-route overflow, port-register skew, and the predistorter's slack and
 wirelength apart from the rest). `make views` writes the hand-off views into
@@ -160,6 +189,7 @@ The project needs these installed tools:
 | `flow/` | layout settings and hooks: floorplan, macros, pins, power grid, scan, clock tree, routing |
 | `scripts/` | outline, floorplan check, reports, bump map, checks of the hand-off views |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configuration of both levels, locked limits |
+| `eco/` | release 1.2's RTL and testbench patches, ECO vectors, the ECO stage's make rules and scan carry-over |
 | `doc/` | specification, interface, integration notes, design review, verification plan |
 | `runs/` | run table and records |
