@@ -24,7 +24,8 @@ SPEF, SS and FF Liberty of each mode, SDC as signed off), described in the
 
 ![Placed block](doc/layout.png)
 
-The picture shows the placed block (`make doc/layout.png`): the units by
+The picture shows release 1.1's placed block (`make doc/layout.png`), which
+the ECO of release 1.2 keeps but for 32 added and 8 removed cells: the units by
 colour, the SRAM row along the north edge, the pins by side, and the M5 and
 M6 straps, which are twice as dense over the predistorter's region and the
 SRAM row. A placement region holds the predistorter under those straps.
