@@ -42,8 +42,8 @@ cones where the synchronous reset had entered them, at their start::
 
 ``repair_timing`` on that layout, with the flow's SDC, resized 34,313 cells
 and removed 1,659 buffers for paths that met at sign-off (the flow's SDC
-alone reads false misses at the ports), which no frozen placement allows. With
-``-few_cells`` it changed little and left -190 ps. The cause was the
+alone reads false misses at the ports), which no frozen placement allows.
+Held to changes of a few cells on failing paths, it left -190 ps. The cause was the
 cancel's depth, not the cells, so the RTL patch was changed: the engine
 stops one cycle later from ``upd_cancel``, the cancel registered in
 ``u_csr``, and ``u_csr`` drops the staged write, commit, ``done`` and step
@@ -119,12 +119,10 @@ traced further. Sign-off counts 124 nets rerouted where the stage's own
 record counts 119, since it also counts nets whose wires the router touched
 around the new cells.
 
-The netlist update reports what it changed::
-
-    [INFO ECO-0020] Of 43423 inputs of registers, blocks and output ports 7 get another signal.
-      17 gates of the new netlist come, 0 signals are mended by a few gates, 137 inputs of gates move.
-    [INFO ECO-0022] Registers, blocks and cells that pair by name: 1 come, 0 go ...
-    [INFO ECO-0023] Of 65977 cells 8 go and 30 come; 134 pins of cells that stay change nets; 118 nets have other pins.
+The netlist update reports that 7 inputs of registers, macros and output
+ports get another signal, 17 gates of the new netlist come in, 137 inputs
+of existing gates move to other nets, and 118 nets change their pins; its
+log lines are on the tools page (section Functional ECO).
 
 Cells removed: ``_2572_``, ``_2573_``, ``u_csr._0747_``, ``u_csr._0812_``,
 ``u_pd.u_bank._0435_``, ``u_pd.u_bank._0522_``, ``u_upd.u_ctrl._682_`` and
