@@ -197,6 +197,19 @@ four per new cell (119 here), so the bound is 240. Both hold with the
 netlist update as it stands, and a change of the stage that copies cones
 instead of matching them would break them.
 
+Checks of the stage seen to fail
+--------------------------------
+
+The stage's check that no old cell moved stopped a trial in which a repair
+ran before the cells were locked (``u_csr._0607_`` moved by one site, 54
+nm), which is why every placed cell is now locked before the netlist edit.
+``eco/scan_netlist.py`` stopped on its first runs on a chain link through a
+clock inverter that it did not yet follow, and on the reset synchronizers,
+which are flops outside the chains; both are now handled, and any other
+unknown link or missing flop still stops it. The frozen check of sign-off
+failed on the first ECO layout until its exceptions were listed (8 removed
+gates, 1 added clock sink).
+
 What was not run
 ----------------
 
