@@ -92,8 +92,11 @@ eco-utilization: $(ECO_GDS) scripts/utilization.py
 eco-fourstate: $(ECO_GDS)
 	$(MAKE) --no-print-directory fourstate-stitched FOURSTATE_STITCHED=$(ECO_RESULTS)/6_final.v \
 	  FOURSTATE_BUILD=$(ECO)/fourstate
+# The register that the ECO adds, u_csr.upd_cancel, stays off the scan chains, since stitching it in would change a
+# chain of the signed-off layout and need hold repair on a new shift path. It is listed as open.
 eco-scan-shift: $(ECO_GDS)
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_BUILD=$(ECO)/scan
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_BUILD=$(ECO)/scan \
+	  SCAN_TRACE_OPTIONS="$(SCAN_TRACE_OPTIONS) --unscanned 'u_csr.upd_cancel*'"
 
 # Vectors of release 1.2 (generated, committed in eco/cases/top) and the bench on the patched copies
 .PHONY: eco-vectors check-results-eco eco-bench

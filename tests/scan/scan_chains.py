@@ -508,6 +508,9 @@ def main():
     parser.add_argument("--se-pin", default="SE")
     parser.add_argument("--synchronizer", action="append", default=[],
                         help="instance pattern of reset synchronizer flops (fnmatch)")
+    parser.add_argument("--unscanned", action="append", default=[],
+                        help="instance pattern of a flop that may stay off the chains (fnmatch), with its reason "
+                             "given where the option is set")
     parser.add_argument("--expect-clock", action="append", default=[],
                         help="CHAINS=PORT, for example 0-14=core_clk")
     parser.add_argument("--svh", help="write the chain parameters for the shift bench")
@@ -539,6 +542,8 @@ def main():
             if inversion is None:
                 raise SystemExit(f"scan_chains: the scan input of {cell_name} does not reach its output")
             scan_flops[instance] = (cell, outputs[0], inversion)
+        elif any(fnmatch.fnmatchcase(instance, pattern) for pattern in args.unscanned):
+            print(f"scan_chains: {instance} ({cell_name}) stays off the chains, as listed")
         elif not is_synchronizer(instance):
             plain_flops.append(instance)
     for instance in plain_flops[:10]:
