@@ -111,7 +111,10 @@ checks, with these figures against release 1.1's sign-off::
     goals                  cells_added 32 (at most 64), nets_rerouted 124 (at most 240)
     mutants                26 of 30 (1 proved equivalent), 20 of 20, the survivors of release 1.1
 
-Internal hold at FF is no worse than release 1.1's 8.9 ps. The worst setup
+Internal hold at FF is release 1.1's 8.9 ps on the same path
+(``u_upd.u_recip.mant[2]`` to ``mant[5]``, a scan path that the ECO did not
+touch): 8.895 ps against 8.897 ps, a difference of 2 fs from the
+re-extraction of its neighbourhood. The worst setup
 path, an input port into ``u_fb``, lost 3.2 ps although no cell on it
 changed; its cause (the port budgets count from the mean clock arrival of
 the registers, and the extraction of the rerouted neighbourhood) was not
