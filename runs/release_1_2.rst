@@ -1,6 +1,15 @@
 Release 1.2
 ===========
 
+The release run is ``make signoff`` on a clean clone of commit 26c810c, with
+``build/`` a link to an empty folder and 8 threads: it exited 0 in 37
+minutes, both sign-off runs gave SIGNOFF PASS with the record check passing,
+and every own check passed on both layouts, the views' checks included. Its
+figures equal those of the first release run below, line for line.
+
+First release run
+-----------------
+
 ``make signoff`` ran on a clean clone of commit 4ca3ef3, with ``build/`` a
 link to an empty folder and 8 threads. It rebuilt release 1.1's layout from
 the frozen RTL to GDS, ran the ECO stage of release 1.2 on it, wrote the

@@ -34,3 +34,4 @@ release_1_1,19eead2,sign-off,61549,15044,189.2 x 166.3,50.7,6.6,38.5,0.0,8.9,0,0
 eco_first,ead58a5 (patch with the engine stopped by the execute-cycle cancel),ECO layout (failed: setup -510.6 ps),61569,15044,189.2 x 166.3,50.7,6.6,-510.6,-21480.0,9.3,0,0,eco_release_1_2.rst
 eco_registered_cancel,3fb77f3,ECO sign-off,61569,15044,189.2 x 166.3,50.7,6.6,35.3,0.0,8.9,0,0,eco_release_1_2.rst
 release_1_2,4ca3ef3,sign-off of both levels (ECO layout figures),61569,15044,189.2 x 166.3,50.7,6.6,35.3,0.0,8.9,0,0,release_1_2.rst
+release_1_2_final,26c810c,sign-off of both levels (ECO layout figures),61569,15044,189.2 x 166.3,50.7,6.6,35.3,0.0,8.9,0,0,release_1_2.rst

@@ -33,7 +33,7 @@ SRAM row. A placement region holds the predistorter under those straps.
 ## Targets and results
 
 Figures are those of the ECO layout, which ships, from `make signoff` on a
-clean checkout of commit 4ca3ef3 (run `release_1_2` in the
+clean checkout of commit 26c810c (run `release_1_2` in the
 [run table](runs/runs.csv), recorded in the run record
 [Release 1.2](runs/release_1_2.rst)), with `MEM_TAPS` = 1. Later commits
 change only documents, records and the CI target (which also checks the ECO
@@ -82,12 +82,11 @@ both levels on the layouts of the release run, `titmouse_dpd` (release
 ECO layout, which ships), and the project's own checks passed on both
 (layout report at SS and FF, overflow, SLVT share, utilization, four-state
 reset simulation and scan shift through all 16 chains), and the views'
-chip-side timing and abstract checks on the ECO layout. In the release run
-the scan check of the ECO layout failed on the register that the ECO adds,
-which is no scan flop; commit 33235d6 lists it as staying off the chains,
-and the ECO checks were run again on the same build and passed (run record
-[Release 1.2](runs/release_1_2.rst)), so `make signoff` at 4ca3ef3 itself
-exited 2. Nothing is pending
+chip-side timing and abstract checks on the ECO layout; `make signoff`
+exited 0 in 37 minutes. A first release run on 4ca3ef3 had failed the scan
+check of the ECO layout on the register that the ECO adds, which is no scan
+flop; commit 33235d6 lists it as staying off the chains (run record
+[Release 1.2](runs/release_1_2.rst)). Nothing is pending
 (`tb/pending` does not exist). The ECO level's frozen check keeps ports,
 pins, pin order, outline, the placement of every untouched cell and the
 clock tree against release 1.1's final layout, with the eight removed gates
