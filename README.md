@@ -36,8 +36,7 @@ Figures are those of the ECO layout, which ships, from `make signoff` on a
 clean checkout of commit 26c810c (run `release_1_2` in the
 [run table](runs/runs.csv), recorded in the run record
 [Release 1.2](runs/release_1_2.rst)), with `MEM_TAPS` = 1. Later commits
-change only documents, records and the CI target (which also checks the ECO
-vectors' update results). The ECO's own figures (cells and nets
+change only documents and records. The ECO's own figures (cells and nets
 changed, slack before and after) are in the run record
 [Functional ECO of release 1.2](runs/eco_release_1_2.rst). Figures that depend on the SRAMs rest on
 their typical-only model and are estimates. Rows marked (report) come from
