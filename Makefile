@@ -180,9 +180,8 @@ utilization: $(FINAL_GDS) scripts/utilization.py
 # Every model and SDC is written in a session of its own, so that no corner takes another's clock-to-output.
 # The open timer extracts and writes the SDC, as sign-off does (tools page, section Hand-off views).
 HANDOFF := build/handoff
-# What ships is the layout after the functional ECO of release 1.2 (eco/eco.mk). SHIP_RESULTS=$(RESULTS) writes the
-# views of release 1.1's layout instead.
-SHIP_RESULTS ?= $(abspath build/eco/results)
+# What ships is the release layout. SHIP_RESULTS=$(abspath build/eco/results) writes the views of an ECO's layout.
+SHIP_RESULTS ?= $(RESULTS)
 SHIP_DEF := $(SHIP_RESULTS)/6_final.def
 SHIP_GDS := $(SHIP_RESULTS)/6_final.gds
 HANDOFF_WORK := build/handoff_work
@@ -297,23 +296,20 @@ bumps: $(FINAL_GDS) scripts/bumps.py
 doc/layout.png: $(BUILD)/results/3_place.def scripts/layout_picture.py
 	python3 scripts/layout_picture.py $(BUILD)/results/3_place.def --lef $(CELL_LEFS) -o $@
 
-# Sign-off from a clean build: release 1.1's flow to GDS and the ECO of release 1.2 on it, the sign-off command on
-# both layouts, then the project's own checks. Every step runs, and the target fails if any of them did.
+# Sign-off from a clean build: the flow to GDS, the sign-off command on the layout, then the project's own checks.
+# Every step runs, and the target fails if any of them did.
 .PHONY: signoff
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) final
-	$(MAKE) bumps eco eco-src
+	$(MAKE) bumps
 	$(MAKE) views
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/so_full > build/so_full.log 2>&1 || status=1; \
 	tail -3 build/so_full.log; \
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --out build/so_eco > build/so_eco.log 2>&1 || status=1; \
-	tail -3 build/so_eco.log; \
 	$(MAKE) -k layout-checks || status=1; \
 	$(MAKE) fourstate fourstate-stitched || status=1; \
 	$(MAKE) scan-shift || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
 	$(MAKE) -k views-check || status=1; \
 	exit $$status
 
@@ -363,13 +359,11 @@ check-registers: $(NETLIST) scripts/duplicate_registers.py tests/equiv/repeated_
 check-results:
 	python3 tests/cases/top/update_results.py --check
 
-# CI: the benches of both levels and the update results, the unit benches and proofs, synthesis, the flow through
-# global placement and its checks
+# CI: the bench and the update results, the unit benches and proofs, synthesis, the flow through global placement
+# and its checks
 ci:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
-	$(MAKE) eco-src
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_eco_bench
-	$(MAKE) check-results check-results-eco
+	$(MAKE) check-results
 	$(MAKE) unit formal
 	$(MAKE) synth check-registers place
 	$(MAKE) checks equiv-place early
@@ -378,5 +372,5 @@ clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/orfs \
 	  $(BUILD)/equiv $(BUILD)/early $(FINAL_REPORTS) $(HANDOFF) $(HANDOFF_WORK) $(HANDOFF_CHECK) $(OUTLINE) build/eco
 
-# Functional ECO of release 1.2
+# Functional ECO on the release layout
 include eco/eco.mk

@@ -68,7 +68,7 @@
     "plusargs": [
       "+test=workload",
       "+test=capture",
-      "+test=regs",
+      "+test=regs +then=cancel",
       "+test=bank",
       "+test=qam16",
       "+test=updates",

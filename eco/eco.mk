@@ -1,9 +1,10 @@
-# Functional ECO of release 1.2: the patched RTL and testbench, their synthesis, and the ECO stage on the routed
-# database of release 1.1
+# Functional ECO on the routed database of the release: the patched RTL and testbench, their synthesis, and the ECO
+# stage. Release 1.2 was made so (its commit holds its patches); release 1.3 has no patch, and the stage waits here
+# for the next change.
 
 ECO := build/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_PATCHES := $(wildcard eco/*.patch)
 
 # Patched copies of the frozen RTL and the testbench
 .PHONY: eco-src
@@ -92,19 +93,9 @@ eco-utilization: $(ECO_GDS) scripts/utilization.py
 eco-fourstate: $(ECO_GDS)
 	$(MAKE) --no-print-directory fourstate-stitched FOURSTATE_STITCHED=$(ECO_RESULTS)/6_final.v \
 	  FOURSTATE_BUILD=$(ECO)/fourstate
-# The register that the ECO adds, u_csr.upd_cancel, stays off the scan chains, since stitching it in would change a
-# chain of the signed-off layout and need hold repair on a new shift path. It is listed as open.
+# A register that an ECO adds stays off the scan chains unless a spare flop on a chain takes its place; list it here
+# with --unscanned and its reason.
+ECO_UNSCANNED ?=
 eco-scan-shift: $(ECO_GDS)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_BUILD=$(ECO)/scan \
-	  SCAN_TRACE_OPTIONS="$(SCAN_TRACE_OPTIONS) --unscanned 'u_csr.upd_cancel*'"
-
-# Vectors of release 1.2 (generated, committed in eco/cases/top) and the bench on the patched copies
-.PHONY: eco-vectors check-results-eco eco-bench
-eco-vectors:
-	python3 tests/cases/top/generate.py --eco
-
-check-results-eco:
-	python3 tests/cases/top/update_results.py --check --eco
-
-eco-bench: eco-src
-	python3 tests/run_bench.py --src $(ECO_SRC) --runs eco/design.json
+	  SCAN_TRACE_OPTIONS="$(SCAN_TRACE_OPTIONS) $(ECO_UNSCANNED)"

@@ -36,6 +36,7 @@ module core_csr #(
 
   output logic         cap_start,
   output logic         cap_cancel,
+  output logic         upd_cancel,
   input  logic         capturing,
   input  logic         cap_done,
   input  logic         cap_abort,
@@ -155,11 +156,11 @@ module core_csr #(
   always_comb begin
     refused = 1'b0;
     if (req_we) begin
-      // CANCEL with CAPTURE restarts a running capture
+      // A write with CANCEL is never refused (functional ECO of release 1.2): the cancel acts first and leaves
+      // no capture, no update and no pending swap, so its CAPTURE and COMMIT bits find nothing to refuse them.
       if (is_control)
-        refused = (req_wdata[0] & busy_capturing & ~req_wdata[3])
-                | ((req_wdata[0] | req_wdata[3]) & busy_updating)
-                | (req_wdata[2] & (busy_updating | busy_commit));
+        refused = ~req_wdata[3] & ((req_wdata[0] & (busy_capturing | busy_updating))
+                                 | (req_wdata[2] & (busy_updating | busy_commit)));
       if (is_fb_delay)
         refused = busy_capturing | busy_updating;
       if (is_staged)
@@ -258,8 +259,20 @@ module core_csr #(
 
   // Cancel, added after RTL freeze for the review finding "a capture that never ends". It leaves in the
   // execute cycle, not through a register, so that it meets the capture in the state that decided its
-  // refusal, and a CAPTURE in the same write starts the new capture one cycle later.
+  // refusal, and a CAPTURE in the same write starts the new capture one cycle later. Since the functional ECO
+  // of release 1.2 the same pulse also stops the update engine, disarms the swap and drops the engine's
+  // staged writes and commit still on their way here.
   assign cap_cancel = do_write & is_control & req_wdata[3];
+
+  // The engine stops one cycle after the cancel, from a register, so that the cancel does not reach deep into its
+  // sequencer. Whatever the engine delivers in that cycle (a staged write, the commit, done, the delay step) is
+  // dropped here.
+  always_ff @(posedge clk) begin
+    if (rst)
+      upd_cancel <= 1'b0;
+    else
+      upd_cancel <= cap_cancel;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -270,7 +283,7 @@ module core_csr #(
       cap_start <= start_capture;
       if (start_capture)
         update_armed <= req_wdata[1];
-      upd_start <= update_due;
+      upd_start <= update_due & ~cap_cancel;
     end
   end
 
@@ -280,8 +293,8 @@ module core_csr #(
       bank_we    <= 1'b0;
       commit_set <= 1'b0;
     end else begin
-      bank_we    <= fw_bank_we | upd_bank_we;
-      commit_set <= fw_commit | upd_commit_set;
+      bank_we    <= fw_bank_we | (upd_bank_we & ~cap_cancel & ~upd_cancel);
+      commit_set <= fw_commit | (upd_commit_set & ~cap_cancel & ~upd_cancel);
     end
   end
 
@@ -324,8 +337,8 @@ module core_csr #(
   assign delay_down      = fb_delay - 16'd1;
   assign delay_at_max    = &fb_delay;
   assign delay_at_zero   = ~|fb_delay;
-  assign step_up         = mu_step_valid & ~mu_step[1] & mu_step[0];
-  assign step_down       = mu_step_valid & mu_step[1];
+  assign step_up         = mu_step_valid & ~upd_cancel & ~mu_step[1] & mu_step[0];
+  assign step_down       = mu_step_valid & ~upd_cancel & mu_step[1];
   assign delay_saturated = (step_up & delay_at_max) | (step_down & delay_at_zero);
 
   always_ff @(posedge clk) begin
@@ -346,7 +359,8 @@ module core_csr #(
   logic [6:0] sticky_set;
   logic [6:0] sticky_clear;
 
-  assign sticky_set   = {swap_done, underrun, delay_saturated, upd_invalid, upd_done, cap_abort, cap_done};
+  assign sticky_set   = {swap_done, underrun, delay_saturated, upd_invalid & ~upd_cancel, upd_done & ~upd_cancel,
+                         cap_abort, cap_done};
   assign sticky_clear = (do_write & is_status) ? req_wdata[14:8] : 7'd0;
 
   always_ff @(posedge clk) begin

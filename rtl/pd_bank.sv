@@ -10,6 +10,7 @@ module pd_bank #(
   input  logic [3:0]               bank_addr,
   input  logic [31:0]              bank_wdata,
   input  logic                     commit_set,
+  input  logic                     cancel,
   input  logic                     idle,
   output logic                     commit_pending,
   output logic                     swap_done,
@@ -61,8 +62,9 @@ module pd_bank #(
     end
   end
 
-  // Commit and swap
-  assign swap = commit_pending && idle;
+  // Commit and swap. A cancel (functional ECO of release 1.2) disarms the swap at its edge: a swap that would
+  // happen at that edge does not, and a commit_set in the cancel's cycle arms nothing.
+  assign swap = commit_pending && idle && !cancel;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -75,7 +77,7 @@ module pd_bank #(
         active_coefs <= staged_coefs;
         active_delays <= staged_delays;
       end
-      commit_pending <= (commit_pending && !swap) || commit_set;
+      commit_pending <= ((commit_pending && !swap) || commit_set) && !cancel;
       swap_done <= swap;
     end
   end

@@ -260,6 +260,8 @@ module titmouse_dpd #(
   logic [3:0]        bank_addr;
   logic [31:0]       bank_wdata;
   logic              commit_set;
+  logic              cap_cancel;
+  logic              upd_cancel;
   logic              commit_pending;
   logic              swap_done;
   logic [3:0]        bank_raddr;
@@ -281,6 +283,7 @@ module titmouse_dpd #(
     .bank_addr     (bank_addr),
     .bank_wdata    (bank_wdata),
     .commit_set    (commit_set),
+    .cancel        (cap_cancel),
     .commit_pending(commit_pending),
     .swap_done     (swap_done),
     .bank_raddr    (bank_raddr),
@@ -313,7 +316,6 @@ module titmouse_dpd #(
 
   // Capture and memories
   logic         cap_start;
-  logic         cap_cancel;
   logic         capturing;
   logic         cap_done;
   logic         cap_abort;
@@ -424,6 +426,7 @@ module titmouse_dpd #(
     .rst           (core_rst),
     .scan_en       (scan_en),
     .start         (upd_start),
+    .cancel        (upd_cancel),
     .cfg_k         (cfg_rls_k),
     .cfg_p0        (cfg_rls_p0),
     .active_coefs  (active_coefs),
@@ -473,6 +476,7 @@ module titmouse_dpd #(
     .upd_commit_set(upd_commit_set),
     .cap_start     (cap_start),
     .cap_cancel    (cap_cancel),
+    .upd_cancel    (upd_cancel),
     .capturing     (capturing),
     .cap_done      (cap_done),
     .cap_abort     (cap_abort),

@@ -9,6 +9,7 @@ module upd_ctrl #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 cancel,
   input  logic                 start,
   input  logic                 commit_pending,
   input  logic                 sat_event,
@@ -141,8 +142,13 @@ module upd_ctrl #(
 
   assign bad = invalid_sticky || out_sat;
 
+  // A cancel returns the sequencer to idle as the reset does, without done, invalid or a new UPDATE_CYCLES.
+  logic stop;
+
+  assign stop = rst | cancel;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (stop) begin
       state          <= IDLE;
       tick           <= '0;
       fit            <= '0;
@@ -150,7 +156,6 @@ module upd_ctrl #(
       done           <= 1'b0;
       invalid        <= 1'b0;
       invalid_sticky <= 1'b0;
-      cycles         <= '0;
     end else begin
       if (state != IDLE && state != FINISH) begin
         invalid_sticky <= invalid_sticky || sat_event || (recip_check && recip_sat) || out_sat;
@@ -197,7 +202,6 @@ module upd_ctrl #(
               state   <= FINISH;
               done    <= 1'b1;
               invalid <= 1'b1;
-              cycles  <= &cycle_count ? cycle_count : cycle_count + 16'd1;
             end else begin
               state <= HOLD;
             end
@@ -214,7 +218,6 @@ module upd_ctrl #(
           if (tick == 7'(N + 2)) begin
             state  <= FINISH;
             done   <= 1'b1;
-            cycles <= &cycle_count ? cycle_count : cycle_count + 16'd1;
           end
         end
         default: begin
@@ -227,7 +230,15 @@ module upd_ctrl #(
     end
   end
 
-  // Update length
+  // Update length, taken at the end of the done cycle. Only the reset clears it, so a cancelled update leaves
+  // the last finished update's count.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cycles <= '0;
+    end else if (state == FINISH && !cancel) begin
+      cycles <= cycle_count;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -249,7 +260,7 @@ module upd_ctrl #(
   assign next_window = fit >= 9'(FIRST - 1) && fit <= 9'(LAST - 1);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (stop) begin
       fetch  <= 1'b0;
       run    <= 1'b0;
       detect <= 1'b0;
@@ -387,7 +398,7 @@ module upd_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (stop) begin
       lane_valid  <= '0;
       lane_write  <= '0;
       recip_check <= 1'b0;
@@ -424,7 +435,7 @@ module upd_ctrl #(
   // Result pass: saturation check, then the staged writes
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (stop) begin
       out_write <= 1'b0;
       out_last  <= 1'b0;
       out_check <= 1'b0;

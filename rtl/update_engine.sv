@@ -11,6 +11,7 @@ module update_engine #(
   input  logic                     rst,
   input  logic                     scan_en,
   input  logic                     start,
+  input  logic                     cancel,
   input  logic [3:0]               cfg_k,
   input  logic [3:0]               cfg_p0,
   input  logic [28*3*MEM_TAPS-1:0] active_coefs,
@@ -72,6 +73,15 @@ module update_engine #(
   logic gclk;
   logic busy;
 
+  // A cancel (functional ECO of release 1.2) stops the engine as the core reset does: the sequencer, the
+  // fetch and the result pipeline return to idle. It comes from a register in u_csr, one cycle after the
+  // cancel's execute cycle, and u_csr drops what the engine delivers in that cycle. The clock gate needs no
+  // term for it, since the engine is busy or starting whenever a cancel has anything to stop. UPDATE_CYCLES
+  // alone keeps its value (u_ctrl).
+  logic stop;
+
+  assign stop = rst | cancel;
+
   icg u_icg (
     .clk    (clk),
     .en     (busy | rst | start),
@@ -106,6 +116,7 @@ module update_engine #(
   upd_ctrl #(.MEM_TAPS(MEM_TAPS), .LANES(LANES)) u_ctrl (
     .clk           (gclk),
     .rst           (rst),
+    .cancel        (cancel),
     .start         (start),
     .commit_pending(commit_pending),
     .sat_event     (sat_event),
@@ -172,7 +183,7 @@ module update_engine #(
 
   upd_basis #(.MEM_TAPS(MEM_TAPS)) u_basis (
     .clk           (gclk),
-    .rst           (rst),
+    .rst           (stop),
     .delays        (delays),
     .fetch         (fetch),
     .fetch_fit     (fetch_fit),
@@ -210,7 +221,7 @@ module update_engine #(
   );
 
   always_ff @(posedge gclk) begin
-    if (rst) begin
+    if (stop) begin
       mu_step <= 2'b00;
     end else if (out_check) begin
       mu_step <= detect_bad ? 2'b00 : step;
@@ -447,7 +458,7 @@ module update_engine #(
     // Destination of each result, four cycles behind the issue. The lane's own pipeline carries the
     // operation, and the row and entry keep only the bits that the sequencer registers.
     always_ff @(posedge gclk) begin
-      if (rst) begin
+      if (stop) begin
         tag_write[l][0] <= 1'b0;
         tag_write[l][1] <= 1'b0;
         tag_write[l][2] <= 1'b0;
@@ -588,7 +599,7 @@ module update_engine #(
   logic gamma_load;
 
   always_ff @(posedge gclk) begin
-    if (rst) begin
+    if (stop) begin
       gamma_load <= 1'b0;
     end else begin
       gamma_load <= res_write[0] && res_op[0] == OP_G;
@@ -597,7 +608,7 @@ module update_engine #(
 
   upd_recip u_recip (
     .clk  (gclk),
-    .rst  (rst),
+    .rst  (stop),
     .load (gamma_load),
     .gamma(gamma),
     .recip(recip),
@@ -637,7 +648,7 @@ module update_engine #(
   end
 
   always_ff @(posedge gclk) begin
-    if (rst) begin
+    if (stop) begin
       bank_we    <= 1'b0;
       commit_set <= 1'b0;
       out_sat    <= 1'b0;
