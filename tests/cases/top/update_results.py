@@ -77,7 +77,7 @@ class VectorError(Exception):
 
 def run_names():
     entries = json.loads((ROOT / "tb" / "runs.json").read_text())
-    return [entry.split("=", 1)[1] for entry in entries]
+    return [entry.split()[0].split("=", 1)[1] for entry in entries]
 
 
 def hex_words(path):
