@@ -193,7 +193,7 @@ registers in ``u_csr``, or in ``u_pd`` for the banks.
      - STATUS
      - core
      - RO, W1C
-     - live [3:0], sticky [14:8], see below
+     - live [4:0], sticky [14:8], see below
      - 0
    * - 0x018
      - IRQ_ENABLE
@@ -219,6 +219,12 @@ registers in ``u_csr``, or in ``u_pd`` for the banks.
      - RW
      - [8:0] word 0 to 511, [12] stream (0 transmit, 1 feedback)
      - 0
+   * - 0x028
+     - REVISION
+     - axi
+     - RO
+     - [3:0] METAL, [9:8] ``MEM_TAPS``, [23:16] MINOR, [31:24] MAJOR
+     - 0x0103_0100 in release 1.3
    * - 0x030 + 4k
      - CAPTURE_DATA0 to 3
      - core
@@ -250,7 +256,7 @@ registers in ``u_csr``, or in ``u_pd`` for the banks.
      - as STAGED_COEF[i]
      - as STAGED_COEF[i]
 
-Every other address is unmapped, including 0x028, 0x02C, 0x048 to 0x07C
+Every other address is unmapped, including 0x02C, 0x048 to 0x07C
 and the coefficient addresses from i = 3 ``MEM_TAPS`` up (0x08C to 0x0BC and
 0x0CC to 0x0FC at ``MEM_TAPS`` = 1). Coefficients are 14-bit two's
 complement with 12 fraction bits, as in the specification, section
@@ -280,6 +286,10 @@ D + MU/64, from 0 to 1023 + 63/64.
      - CORE_IN_RESET
      - live
      - the core domain is in reset, seen only by a read during that reset
+   * - 4
+     - STAGED_PARTIAL
+     - live
+     - the staged bank may hold words of two fits, so no COMMIT is taken (see Staged-bank interlock)
    * - 8
      - CAPTURE_DONE
      - sticky
@@ -310,7 +320,7 @@ D + MU/64, from 0 to 1023 + 63/64.
      - the staged bank became active
 
 Writing 1 to a sticky bit clears it, and writing 0 leaves it. The live bits
-[3:0] accept any value on a write and ignore it, so a value read from STATUS
+[4:0] accept any value on a write and ignore it, so a value read from STATUS
 can be written back to clear the bits that it shows. When an event
 sets a bit in the cycle in which a write clears it, the bit stays set, so no
 event is lost.
@@ -349,11 +359,8 @@ In detail, a cancel:
   engine wrote up to the cancel (see the next table for the cycle) hold the
   new fit, and the others their old values, so a cancel during the engine's
   write phase leaves a mix of the two fits, new coefficients with old delays
-  among them. Nothing in STATUS shows such a mix. After a cancel that stops
-  an update, that is, with UPDATE_DONE still clear for the update that
-  firmware requested, the staged bank must be taken as unknown, and firmware
-  writes all of it (every coefficient and STAGED_DELAYS) before its next
-  COMMIT;
+  among them. Such a cancel sets STAGED_PARTIAL, and no COMMIT is taken
+  until the whole bank has been written again (see Staged-bank interlock);
 - disarms a pending swap, whether a firmware COMMIT or the engine armed it.
   A swap that would happen at the cancel's own edge does not happen, and
   SWAPPED is not set.
@@ -364,8 +371,11 @@ so a write with CANCEL is refused only during core reset: CAPTURE starts a
 new capture (with the UPDATE bit of the same write), and COMMIT arms a swap
 of the staged bank as it stands after the cancel. CANCEL with COMMIT is
 meant for a staged bank that firmware wrote itself, for example to keep a
-swap that it committed while it cancels a capture. Written while an update
-runs, it can commit a mix of two fits, so firmware never does that.
+swap that it committed while it cancels a capture. If STAGED_PARTIAL is set
+after the cancel, whether it was set before or the cancel itself sets it,
+the COMMIT bit of that write is dropped while the cancel and any CAPTURE
+still act, and the response is OKAY. COMMIT_PENDING then reads 0 and
+STAGED_PARTIAL 1.
 
 Firmware learns the outcome from STATUS, read after the OKAY, with
 UPDATE_DONE and SWAPPED cleared (W1C) before the update was requested:
@@ -376,18 +386,104 @@ UPDATE_DONE and SWAPPED cleared (W1C) before the update was requested:
    * - STATUS after the cancel
      - Banks and FB_DELAY
      - Firmware's next step
-   * - UPDATE_DONE clear, SWAPPED clear
-     - the update was stopped. Active bank and FB_DELAY as before it, staged bank unknown
-     - write the whole staged bank before any COMMIT
+   * - UPDATE_DONE clear, SWAPPED clear, STAGED_PARTIAL set
+     - the update was stopped in its write phase. Active bank and FB_DELAY as before it, staged bank mixed
+     - write every word of the staged bank, then COMMIT if wanted
+   * - UPDATE_DONE clear, SWAPPED clear, STAGED_PARTIAL clear
+     - the update was stopped before its first write, or no update ran. Active bank, staged bank and FB_DELAY as before it
+     - nothing, or a new CAPTURE with UPDATE
    * - UPDATE_DONE set, SWAPPED clear
      - the update finished, its result is in the staged bank (if valid) and FB_DELAY was stepped, but its swap was dropped
-     - write FB_DELAY back if the step is unwanted, and the staged bank before any COMMIT
+     - write FB_DELAY back if the step is unwanted, and COMMIT the staged bank if its fit is wanted
    * - SWAPPED set
      - the swap happened before the cancel, so the new fit is active
-     - write the staged bank with the fit to return to, and COMMIT it CANCEL was added after RTL freeze of release 1.0
+     - write the staged bank with the fit to return to, and COMMIT it
+
+CANCEL was added after RTL freeze of release 1.0
 for the review finding "a capture that never ends", and extended to
 updates and swaps in release 1.2. In release 1.1 a cancel was refused while
 UPDATING, and a swap once armed could only be dropped by a core reset.
+Release 1.3 adds the interlock below, which release 1.2 left to a firmware
+rule.
+
+Staged-bank interlock
+---------------------
+
+``u_csr`` keeps one stale flag for each word of the staged bank (3
+``MEM_TAPS`` coefficients and the delays word, 4 flags at one tap).
+STAGED_PARTIAL is the OR of the flags. The flags are set, all of them, at
+the edge that ends a cancel's execute cycle x when the cancel stops an
+update that has already written a word of the staged bank, that is, when
+the engine performed a staged write in an earlier cycle of this update or
+``u_csr`` drives one in cycle x, and the engine's ``done`` is not high in x.
+A cancel in the cycle of the engine's last write, with its ``done``, finds
+the update finished and sets nothing. A cancel before the first write, at
+HOLD or with no update sets nothing either.
+
+Each staged write clears the flag of its word at the edge at which it is
+written, whether firmware or the engine writes it. A flag set and cleared at
+the same edge ends set. STAGED_PARTIAL therefore clears at the edge at which
+the last stale word is written. Firmware clears it by writing every
+STAGED_COEF[i] (i < 3 ``MEM_TAPS``) and STAGED_DELAYS, in any order, each
+with OKAY. An update that finishes with a valid result writes every word
+and clears it too, while an invalid result writes nothing and leaves it set.
+A core reset clears every flag, since it returns both banks to the
+identity. An AXI reset leaves the flags as they are.
+
+While STAGED_PARTIAL is set:
+
+- a CONTROL write with COMMIT and without CANCEL is refused with SLVERR and
+  does nothing at all, as every refused CONTROL write;
+- in a CONTROL write with CANCEL and COMMIT the COMMIT bit alone is dropped,
+  and the response is OKAY (see CANCEL above);
+- CAPTURE, UPDATE, staged-bank writes, FB_DELAY writes and reads are
+  accepted as at any other time.
+
+The engine arms its swap with ``commit_set`` in the cycle of its last write,
+after it has written every word of the bank in consecutive cycles, so its
+own commit always finds the flags clear and is never dropped by the
+interlock. No swap can be pending while STAGED_PARTIAL is set, because the
+flags are set only by a cancel, which disarms every pending swap, and
+neither COMMIT path arms a swap while they are set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - The interlock meets
+     - Outcome
+   * - CANCEL in the cycle of the engine's first staged write
+     - the word is written and STAGED_PARTIAL reads 1 from the next cycle
+   * - CANCEL in the cycle of the engine's last write, with ``done``
+     - the update has finished. STAGED_PARTIAL is not set, and only the commit is dropped
+   * - CANCEL with COMMIT in the engine's write phase
+     - the cancel sets STAGED_PARTIAL, and the COMMIT of the same write is dropped with OKAY
+   * - CANCEL while STAGED_PARTIAL is set
+     - the flags stay as they are unless the cancel stops another update in its write phase, which sets them all again
+   * - COMMIT while STAGED_PARTIAL is set
+     - SLVERR. COMMIT_PENDING stays 0
+   * - UPDATE while STAGED_PARTIAL is set
+     - accepted. A valid result clears STAGED_PARTIAL and arms its swap, an invalid one leaves it set
+   * - the last firmware write of a stale word
+     - STAGED_PARTIAL reads 0 from the cycle after the write's pulse, and the next COMMIT is accepted
+   * - the swap
+     - cannot meet it, since no swap is pending while it is set
+   * - a core reset
+     - clears it at the first edge of the reset
+   * - an AXI reset
+     - none. The flags keep their value, and STATUS shows them after the reset
+
+Revision
+--------
+
+REVISION tells firmware which release of the block it runs on. MAJOR and
+MINOR give the release (1 and 3 here), and the ``MEM_TAPS`` field the
+parameter's value. METAL counts changes made on the metal layers alone
+after the base layers are committed, and is 0 in each new tape-out. Each
+METAL bit is driven by its own tie-low cell placed beside a spare tie-high
+cell, so that a metal-only change can move that bit's wire from one to the
+other (see the specification, section Spare cells). Firmware that must tell
+release 1.2 from later releases reads REVISION: release 1.2 and earlier
+answer SLVERR and 0 at this address. ID keeps its value.
 
 After each update the engine steps FB_DELAY by -1, 0 or +1 in units of 1/64,
 carrying from MU into D and borrowing from D into MU. A step below 0 or above
@@ -447,7 +543,7 @@ first rule that applies gives the response.
      - SLVERR
    * - write with ``s_axi_wstrb`` other than 4'hF
      - SLVERR
-   * - write to an RO register (ID, UPDATE_CYCLES, CAPTURE_DATA, ACTIVE_DELAYS, ACTIVE_COEF)
+   * - write to an RO register (ID, REVISION, UPDATE_CYCLES, CAPTURE_DATA, ACTIVE_DELAYS, ACTIVE_COEF)
      - SLVERR
    * - write that sets a data bit outside the register's fields (a delay field of a tap that does not exist included)
      - SLVERR
@@ -473,7 +569,7 @@ executes in the core domain:
    * - CONTROL write with CAPTURE, without CANCEL
      - CAPTURING or UPDATING
    * - CONTROL write with COMMIT, without CANCEL
-     - UPDATING or COMMIT_PENDING
+     - UPDATING, COMMIT_PENDING or STAGED_PARTIAL
    * - CONTROL write with CANCEL
      - never (outside core reset)
    * - FB_DELAY write
@@ -593,7 +689,7 @@ in the next cycle.
    * - the engine's start (``upd_start``), or any cycle of the update before its first staged write
      - the update stops, and the staged bank is unchanged
    * - the engine's write of word k (k = 0 to N - 1)
-     - words 0 to k hold the new fit and the others keep their old values. No ``done``, no step, no commit
+     - words 0 to k hold the new fit and the others keep their old values, and STAGED_PARTIAL is set. No ``done``, no step, no commit
    * - the engine's last write, with its ``done`` and ``commit_set``
      - the update has finished: every word is written, UPDATE_DONE is set, UPDATE_CYCLES is new and FB_DELAY is stepped (DELAY_SATURATED if the step saturates). Only its commit is dropped, so COMMIT_PENDING never rises
    * - ``done`` of an invalid result
@@ -605,7 +701,7 @@ in the next cycle.
    * - CAPTURE, with or without UPDATE, in the same write
      - everything above, then a new capture starts with ``cap_start`` in the next cycle
    * - COMMIT in the same write
-     - everything above, then a swap of the staged bank as it stands is armed. COMMIT_PENDING reads 1 from the next cycle (``commit_set``, then the bank's flag), and the swap takes the first cycle in which the predistorter is idle, which may lie in the gap that is running
+     - everything above, then a swap of the staged bank as it stands is armed, unless STAGED_PARTIAL is set after the cancel, in which case the COMMIT is dropped. An armed swap reads COMMIT_PENDING 1 from the next cycle (``commit_set``, then the bank's flag), and the swap takes the first cycle in which the predistorter is idle, which may lie in the gap that is running
    * - a core reset
      - a cancel that executed before ``u_regs`` sees the core reset is answered with OKAY, and the reset then drops everything that the write started (its ``cap_start``, ``commit_set`` and ``upd_cancel`` included). One that had not is answered with SLVERR and does nothing. Either way the reset ends capture, update and swap and returns both banks to the identity (see Resets)
    * - an AXI reset
@@ -621,9 +717,9 @@ those states.
 
 The register file's unit testbench moves a cancel across the end of a capture
 with UPDATE, from two cycles before ``cap_done`` to one cycle after it. The
-top-level case ``cancel`` of release 1.2 meets the rows of the table at the
-cycles that the verification plan lists (section ECO bench of release 1.2),
-which also names the meetings that it leaves out.
+top-level case ``cancel`` meets the rows of this table and of the interlock's
+at the cycles that the verification plan lists, which also names the
+meetings that it leaves out.
 
 Interrupt
 ---------

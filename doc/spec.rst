@@ -434,6 +434,11 @@ for the changes after that freeze, and the area recovery gave the last.
        functional ECO on the release 1.1 layout)
      - ``u_csr``, ``u_upd``, ``u_pd``
      - L-1 of the review of the one-lane engine, firmware has to drop a fit
+   * - release 1.2's patch taken into the RTL, staged-bank interlock
+       (STAGED_PARTIAL), REVISION register, spare cells (release 1.3)
+     - ``u_csr``, ``u_regs``, layout
+     - C-1 and C-6 of the review of the cancel, and fixes on the metal
+       layers alone after tape-out
 
 Floorplan
 ---------
@@ -516,12 +521,127 @@ Scan
 
 Scan replaces every flop except the reset synchronizers' with a scan flop
 after the floorplan, and stitches 16 chains by location after global
-placement. Chains 0 to 14 hold the ``core_clk`` flops, balanced within one
+placement. Every register of the RTL and every spare flop is on a chain,
+with one exception: the four flops of the two reset synchronizers
+(``u_rst_core``, ``u_rst_axi``). Their reset pin is asynchronous, the kit has
+no scan flop with such a pin, and shift mode holds both resets inactive, so
+these flops hold 0 through shift and capture. The scan shift check lists
+them as the only registers off the chains and fails on any other. Chains 0 to 14 hold the ``core_clk`` flops, balanced within one
 flop, and chain 15 holds the ``axi_clk`` flops. No chain mixes clocks, so no
 lockup latch is needed, and no chain ends on a synchronizer stage. The flow
 leaves ``scan_en`` free so that shift paths get hold repair, and the sign-off
 modes hold it by case analysis (``func`` at 0, ``shift`` at 1). Shift mode
 runs both clock pins at 100 MHz with the resets inactive.
+
+Spare cells
+-----------
+
+Once the base layers of the chip are committed, a logic fix must be made on
+the metal layers alone, from cells that are already placed. The block
+carries spare cells for that, in clusters spread over the core, with more of
+them in the units where changes have come so far.
+
+The mix of a cluster follows release 1.2's change, which added 32 gates and
+one register (runs, functional ECO of release 1.2): 10 inverters and 2
+buffers for fanout and polarity, 11 AND and AND-OR gates, 6 OR-AND gates,
+one NAND, two tie cells and a flop. Built again from fixed cells, such a
+change needs about twice as many gates, because the AND-OR gates of three
+and more inputs become an AOI and a NAND or an inverter. The kit has no
+multiplexer, so an AO22 serves as one with an inverter for the select.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Serves as
+   * - INVx2
+     - 2
+     - inverter, select of the mux, buffer in pairs
+   * - BUFx4
+     - 1
+     - buffer for a long or heavy net
+   * - NAND2x1
+     - 2
+     - NAND, AND with an inverter
+   * - NOR2x1
+     - 1
+     - NOR, OR with an inverter
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - AND-OR and OR-AND of three inputs
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - AND-OR and OR-AND of four inputs
+   * - AO22x1
+     - 1
+     - two-input multiplexer
+   * - XOR2x1
+     - 1
+     - comparison, parity
+   * - SDFHx1
+     - 1
+     - register
+   * - TIELOx1
+     - 1
+     - holds the cluster's inputs low
+
+A cluster thus has 13 gates, one flop and its tie cell, 6.37 um of one row
+(1.72 um2). The units that changed in release 1.2 or that a later register
+change would touch first are ``u_csr``, ``u_regs``, ``u_upd.u_ctrl``,
+``u_pd.u_bank`` and ``u_cap``. Each of them gets two clusters, 26 gates, so
+that release 1.2's change, which lay in three of them, could have drawn its
+64 or so gates from the six clusters of those units. Twelve more clusters
+stand on a grid of four columns and three rows over the core, so that no
+cell is far from a spare. That makes 22 clusters, 286 gates, 22 flops and 22
+tie cells (330 cells, 37.8 um2, 0.3% of the cell area).
+
+A unit's two clusters stand at the centres of the western and the eastern
+half of its cells after the first global placement, and a grid cluster at
+the centre of its grid field. Each is moved to the nearest free run of
+sites in a row outside the macros, their halos and the soft blockage. The
+layout names every cell ``spare_<cluster>_<cell>_<n>`` (``spare_csr0_nand2_1``,
+``spare_grid_r1c2_sdfh_0``), and the flow writes the list of spare cells with
+their master and location into the hand-off views.
+
+Every input of a spare gate is tied low by its cluster's tie cell, and every
+output is left open. A spare flop takes its clock from the root of its
+unit's clock, ahead of any clock gate (``axi_clk`` for ``u_regs``,
+``core_clk`` for the others), so the tree builder balances it as any other
+register and it is clocked in every mode. Its D input is tied low and its
+SE pin is on ``scan_en``, and the chains take it by location like every other
+flop (chain 15 for the ``axi_clk`` ones). The scan flop has no reset pin, as
+every flop of the design, whose resets are synchronous: a change that needs
+a reset builds it in front of D from spare gates.
+
+Synthesis never sees the spare cells. The layout creates them right after
+the first global placement, before the chains are stitched, at legal sites
+and with the placement status FIRM, so that global and detailed placement,
+the repairs, the tree builder's legalization and fill place around them and
+never move them. The spare gates, their tie cells and the tie nets are
+dont_touch from the start, so that no buffer removal, resizing or repair
+takes them. The spare flops become dont_touch only once the tree is built,
+because the tree builder cannot take a dont_touch sink. The flow checks at
+placement and on the final layout that every spare cell of the list is
+present with its master, location and orientation, its inputs tied and its
+outputs open.
+
+A metal-only change may change signal wiring on M2 to M7 and the vias V1
+to V6, which also reach the cells' M1 pins. It adds, removes, moves, flips
+or resizes no cell, fill and taps included, and leaves M1 and every layer
+below, and the power grid on M1, M8 and M9, as they are. A check compares
+the layout before and after such a change: every component with its master,
+location and orientation, and every GDS layer below V1 with an XOR.
+
+The REVISION register's METAL field comes from four single-bit modules
+(``revision_metal``) that synthesis keeps with their ports, so that each bit
+is driven by its own tie-low cell and the read logic cannot fold the
+constant. Before the floorplan's tie repair, the flow replaces each of these
+with ``u_regs.revision_metal_lo_<b>``, a tie-low cell of the RVT flavour,
+which the tie repair leaves alone, and adds beside it ``u_regs.revision_metal_hi_<b>``,
+a tie-high cell with its output open. Both are placed FIRM next to the
+``u_regs`` clusters and are dont_touch. A metal-only change sets bit b by moving
+the bit's wire from the first cell's output to the second's.
 
 Threshold voltages
 ------------------
