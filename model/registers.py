@@ -5,6 +5,11 @@ SLVERR = 2
 
 ID_VALUE = 0x5444_5044
 
+# Release and metal revision in REVISION
+RELEASE_MAJOR = 1
+RELEASE_MINOR = 3
+METAL_REVISION = 0
+
 # Legal RLS settings, which the update engine's formats cover
 RLS_K_MIN = 8
 RLS_K_MAX = 15
@@ -28,6 +33,7 @@ IRQ_ENABLE = 0x018
 FB_DELAY = 0x01C
 UPDATE_CYCLES = 0x020
 CAPTURE_ADDR = 0x024
+REVISION = 0x028
 CAPTURE_DATA = 0x030
 STAGED_DELAYS = 0x040
 ACTIVE_DELAYS = 0x044
@@ -45,6 +51,7 @@ CAPTURING = 1 << 0
 UPDATING = 1 << 1
 COMMIT_PENDING = 1 << 2
 CORE_IN_RESET = 1 << 3
+STAGED_PARTIAL = 1 << 4
 CAPTURE_DONE = 1 << 8
 CAPTURE_ABORTED = 1 << 9
 UPDATE_DONE = 1 << 10
@@ -77,6 +84,7 @@ def decode(addr, mem_taps=2):
         FB_DELAY: ("FB_DELAY", "core", "RW"),
         UPDATE_CYCLES: ("UPDATE_CYCLES", "core", "RO"),
         CAPTURE_ADDR: ("CAPTURE_ADDR", "core", "RW"),
+        REVISION: ("REVISION", "axi", "RO"),
         STAGED_DELAYS: ("STAGED_DELAYS", "core", "RW"),
         ACTIVE_DELAYS: ("ACTIVE_DELAYS", "core", "RO"),
     }
@@ -101,7 +109,7 @@ def write_fields(name, mem_taps=2):
         "RLS_CONFIG": 0x0000_0F0F,
         "IRQ_ENABLE": 0x0000_7F00,
         "CONTROL": 0x0000_000F,
-        "STATUS": 0x0000_7F0F,
+        "STATUS": 0x0000_7F1F,
         "FB_DELAY": 0x003F_03FF,
         "CAPTURE_ADDR": 0x0000_11FF,
         "STAGED_DELAYS": delays_mask(mem_taps),
@@ -139,6 +147,10 @@ def identity_bank(mem_taps):
     for m in range(mem_taps):
         delays |= m << (8 * m)
     return coefs, delays
+
+
+def revision_value(mem_taps):
+    return (RELEASE_MAJOR << 24) | (RELEASE_MINOR << 16) | (mem_taps << 8) | METAL_REVISION
 
 
 def capture_lane(word, lane):
@@ -182,6 +194,11 @@ class RegisterFile:
         self.upd_cycles = 0
         self.staged_coefs, self.staged_delays = identity_bank(self.mem_taps)
         self.active_coefs, self.active_delays = identity_bank(self.mem_taps)
+        # Staged words that a stopped update may have left from another fit (STAGED_PARTIAL)
+        self.stale = set()
+
+    def staged_words(self):
+        return list(range(3 * self.mem_taps)) + [DELAYS_ENTRY]
 
     # Views
     @property
@@ -192,6 +209,7 @@ class RegisterFile:
     def status(self):
         live = (CAPTURING if self.capturing else 0) | (UPDATING if self.updating else 0)
         live |= COMMIT_PENDING if self.commit_pending else 0
+        live |= STAGED_PARTIAL if self.stale else 0
         return self.sticky | live
 
     @property
@@ -211,7 +229,7 @@ class RegisterFile:
             # CANCEL ends a capture before CAPTURE starts one, so CAPTURE with CANCEL is a restart
             capture = (value & CAPTURE) and ((self.capturing and not value & CANCEL) or self.updating)
             cancel = (value & CANCEL) and self.updating
-            commit = (value & COMMIT) and (self.updating or self.commit_pending)
+            commit = (value & COMMIT) and (self.updating or self.commit_pending or bool(self.stale))
             return bool(capture or cancel or commit)
         if name == "FB_DELAY" and write:
             return self.capturing or self.updating
@@ -261,6 +279,8 @@ class RegisterFile:
     def _read_axi(self, name):
         if name == "ID":
             return ID_VALUE
+        if name == "REVISION":
+            return revision_value(self.mem_taps)
         if name == "CONFIG":
             return self.mod16
         if name == "CFR_LEVEL":
@@ -312,7 +332,8 @@ class RegisterFile:
             if value & CAPTURE:
                 self.capturing = True
                 self.update_armed = bool(value & UPDATE)
-            if value & COMMIT:
+            # The interlock drops a COMMIT that would arm a swap of a mixed staged bank.
+            if value & COMMIT and not self.stale:
                 self.commit_pending = True
         elif name == "STATUS":
             self.sticky &= ~value & STICKY_MASK
@@ -323,8 +344,10 @@ class RegisterFile:
             self.capture_stream = (value >> 12) & 1
         elif name == "STAGED_DELAYS":
             self.staged_delays = value & delays_mask(self.mem_taps)
+            self.stale.discard(DELAYS_ENTRY)
         elif name == "STAGED_COEF":
             self.staged_coefs[index] = value & 0x3FFF_3FFF
+            self.stale.discard(index)
 
     # Core events
     def capture_end(self, aborted=False):
@@ -337,16 +360,28 @@ class RegisterFile:
 
     def update_end(self, writes, invalid, mu_step, cycles):
         """End of an update with the engine's staged writes (address, data) and its delay step."""
-        for address, data in writes:
-            if address == DELAYS_ENTRY:
-                self.staged_delays = data & delays_mask(self.mem_taps)
-            else:
-                self.staged_coefs[address] = data & 0x3FFF_3FFF
+        self.staged_write(writes)
         if writes:
             self.commit_pending = True
         self.fb_delay, saturated = fb_delay_step(self.fb_delay, mu_step)
         self.sticky |= UPDATE_DONE | (UPDATE_INVALID if invalid else 0) | (DELAY_SATURATED if saturated else 0)
         self.upd_cycles = cycles
+        self.updating = False
+
+    def staged_write(self, writes):
+        """Engine writes (address, data) into the staged bank; each clears its word's stale flag."""
+        for address, data in writes:
+            if address == DELAYS_ENTRY:
+                self.staged_delays = data & delays_mask(self.mem_taps)
+            else:
+                self.staged_coefs[address] = data & 0x3FFF_3FFF
+            self.stale.discard(address)
+
+    def update_stopped(self, writes):
+        """A cancel stopped an update after the given engine writes. Any write leaves a bank of two fits."""
+        self.staged_write(writes)
+        if writes:
+            self.stale = set(self.staged_words())
         self.updating = False
 
     def swap(self):
