@@ -428,7 +428,8 @@ hardware were weighed against a change on a signed-off layout.
        an update runs. The status bit is not taken, since it adds registers
        and a refusal to a signed-off layout; it stays listed as open. Test:
        ``cancel`` (CANCEL with COMMIT during an update, which swaps the mix
-       in the next gap, as specified).
+       in the next gap, as specified). Settled in release 1.3 by the
+       staged-bank interlock (STAGED_PARTIAL), see the review below.
    * - C-2
      - The Registers text said a cancelled update sets no UPDATE_DONE and
        no step, while the table let an update whose ``done`` meets the
@@ -468,7 +469,8 @@ hardware were weighed against a change on a signed-off layout.
      - Fixed in the integration notes, with CANCEL with COMMIT as the way
        to keep a committed swap. No ID or feature bit was added: the ID
        register is fixed by the specification, and a new register is not
-       worth an ECO. Listed as open.
+       worth an ECO. Listed as open. Settled in release 1.3 by the
+       REVISION register.
    * - C-7
      - "The next access finds the core idle" is wrong after CANCEL with
        CAPTURE or COMMIT, the serialization of reads and writes was not
@@ -488,3 +490,84 @@ hardware were weighed against a change on a signed-off layout.
      - low
      - The verification plan lists them with the cycle mapping of the
        model and the meetings left out.
+
+Review of release 1.3
+---------------------
+
+Release 1.3 takes release 1.2's patch into the RTL and adds the staged-bank
+interlock, the REVISION register, spare cells and full scan. The review read
+the requirements and the changed sections only: the register and STATUS
+tables, the CANCEL text and its tables, Staged-bank interlock, Revision, the
+refusals and Where requests meet, and the specification's Scan and Spare
+cells. It worked a cancel through the first and last staged write, the
+cycle after ``done`` and HOLD, CANCEL with COMMIT, a COMMIT six cycles after
+the last stale word, both resets, the cluster widths and the REVISION value,
+and found the interlock to hold in these. The verdict was to accept with
+changes, with eight findings. All were taken into the specification before
+the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - Id
+     - Finding and case
+     - Severity
+     - Outcome
+   * - R13-1
+     - The metal-only rule froze M1 and XORed every layer below V1, while
+       signal pins and some router wires lie on M1. Freeing a spare NAND's
+       input from its tie net needs an M1 edit that the check would fail.
+     - high
+     - Fixed in the text: a metal-only change may change signal wiring on
+       M1 to M7 and V1 to V6, and the XOR covers the layers below M1 only.
+   * - R13-2
+     - The power grid's M2 rails and M5 to M7 straps were neither frozen nor
+       checked, and an antenna fault on a rerouted net had no fix without a
+       diode.
+     - medium
+     - Fixed in the text: every power shape and via is compared, the static
+       drop is checked again, and antennas are fixed by a layer change only.
+   * - R13-3
+     - A valid update after a cancel in the write phase clears the last
+       flag at the edge of its own ``commit_set``, so the text that said
+       neither COMMIT path arms a swap with the flags set would drop it.
+     - medium
+     - Fixed in the text: the engine's commit is not gated, and a row gives
+       this case. Test: ``cancel`` (an update after the interlock is set).
+   * - R13-4
+     - The set condition could be read as true for a cancel one cycle after
+       ``done``, which would refuse the next COMMIT of a complete fit.
+     - medium
+     - Fixed in the text: a written bit, cleared by ``done``, ``upd_start``
+       and a cancel, decides, and a row gives the cancel after ``done``.
+       Test: ``cancel`` (cancel at done + 1).
+   * - R13-5
+     - The cluster had 12 gates, not 13, with fewer inverters and NANDs
+       than release 1.2's change had and no tie-high cell, and six unit
+       clusters gave 36 simple gates where such a change needs 47.
+     - medium
+     - Fixed in the text: 4 inverters, 3 NANDs, 2 NORs and a tie-high cell
+       a cluster, 16 gates. Six clusters give 60 simple and 36 other gates.
+       22 clusters hold 418 cells and 45.2 um2. Test: the spare-cell reach
+       report on the layout.
+   * - R13-6
+     - The spare check asked every spare for tied inputs and open outputs,
+       which the flops' clock, scan enable and chain pins break.
+     - low
+     - Fixed in the text: the flops have a rule of their own. Test: the
+       spare check and its doctored run.
+   * - R13-7
+     - The reason given for the reset synchronizers off the chains (an
+       asynchronous reset pin) is false, since they are plain flops.
+     - low
+     - Fixed in the text: they are the reset crossings' synchronizers, into
+       which a scan multiplexer would put logic. Test: the scan shift check
+       lists exactly these four.
+   * - R13-8
+     - Unchanged text still said a commit is pending after CANCEL with
+       COMMIT, the COMMIT row of Where requests meet left out the
+       interlock, and the change table missed ``u_upd`` and ``u_pd``.
+     - low
+     - Fixed in the text.
+

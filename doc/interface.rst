@@ -411,14 +411,16 @@ Staged-bank interlock
 
 ``u_csr`` keeps one stale flag for each word of the staged bank (3
 ``MEM_TAPS`` coefficients and the delays word, 4 flags at one tap).
-STAGED_PARTIAL is the OR of the flags. The flags are set, all of them, at
-the edge that ends a cancel's execute cycle x when the cancel stops an
-update that has already written a word of the staged bank, that is, when
-the engine performed a staged write in an earlier cycle of this update or
-``u_csr`` drives one in cycle x, and the engine's ``done`` is not high in x.
-A cancel in the cycle of the engine's last write, with its ``done``, finds
-the update finished and sets nothing. A cancel before the first write, at
-HOLD or with no update sets nothing either.
+STAGED_PARTIAL is the OR of the flags. Beside them, a written bit is set at
+the edge of the engine's first staged write of an update and cleared at the
+edge that ends a cycle in which the engine's ``done`` is high, ``upd_start``
+is high or a cancel executes. The flags are set, all of them, at the edge
+that ends a cancel's execute cycle x when the written bit is set in x or
+``u_csr`` drives an engine write to the staged bank in x, and ``done`` is not
+high in x. A cancel in the cycle of the engine's last write, with its
+``done``, finds the update finished and sets nothing, and so does a cancel
+in any later cycle, since ``done`` has cleared the written bit. A cancel
+before the first write, at HOLD or with no update sets nothing either.
 
 Each staged write clears the flag of its word at the edge at which it is
 written, whether firmware or the engine writes it. A flag set and cleared at
@@ -439,12 +441,15 @@ While STAGED_PARTIAL is set:
 - CAPTURE, UPDATE, staged-bank writes, FB_DELAY writes and reads are
   accepted as at any other time.
 
-The engine arms its swap with ``commit_set`` in the cycle of its last write,
-after it has written every word of the bank in consecutive cycles, so its
-own commit always finds the flags clear and is never dropped by the
-interlock. No swap can be pending while STAGED_PARTIAL is set, because the
-flags are set only by a cancel, which disarms every pending swap, and
-neither COMMIT path arms a swap while they are set.
+The engine's ``commit_set`` is not gated by the flags. It comes in the
+cycle of the engine's last write, after the same update has written every
+other word of the bank in the cycles before, so the last write clears the
+last flag at the same edge at which the commit arms the swap. A valid
+result therefore always arms its swap, and its bank holds one fit. No swap
+can be pending while STAGED_PARTIAL is set: the flags are set only by a
+cancel, which disarms every pending swap, a firmware COMMIT is refused or
+dropped while they are set, and the engine's commit clears them at its own
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -455,6 +460,10 @@ neither COMMIT path arms a swap while they are set.
      - the word is written and STAGED_PARTIAL reads 1 from the next cycle
    * - CANCEL in the cycle of the engine's last write, with ``done``
      - the update has finished. STAGED_PARTIAL is not set, and only the commit is dropped
+   * - CANCEL one cycle after ``done`` of a valid update, with COMMIT_PENDING set
+     - the swap is disarmed and STAGED_PARTIAL is not set, so a later COMMIT is accepted
+   * - the last of the engine's writes of a valid update while STAGED_PARTIAL is set from an earlier cancel
+     - the writes before it have cleared every other flag, and this one clears the last at the edge at which ``commit_set`` arms the swap. STAGED_PARTIAL reads 0 and COMMIT_PENDING 1 from the next cycle
    * - CANCEL with COMMIT in the engine's write phase
      - the cancel sets STAGED_PARTIAL, and the COMMIT of the same write is dropped with OKAY
    * - CANCEL while STAGED_PARTIAL is set
@@ -637,7 +646,7 @@ Where requests meet
      - the write executes first
    * - a staged-bank write from firmware against the engine's writes, its final write and the commit
      - the firmware write is refused. UPDATING covers every cycle of the engine's writes, and COMMIT_PENDING covers the cycle after its ``commit_set`` up to the swap, so no firmware write lands between the engine's final write and the swap
-   * - a firmware COMMIT while an update runs, or while a commit is pending
+   * - a firmware COMMIT while an update runs, while a commit is pending, or while STAGED_PARTIAL is set
      - refused
    * - a capture or update started while a commit is pending
      - accepted. The engine holds its result until the pending swap has happened (see the update engine's section)
@@ -713,7 +722,8 @@ the earliest. After a write with CANCEL alone it finds the core idle: an
 FB_DELAY write, a staged-bank write, a CAPTURE_DATA read and a CAPTURE are
 all accepted. After CANCEL with CAPTURE the core is capturing, and after
 CANCEL with COMMIT a commit is pending, with the refusals that go with
-those states.
+those states, unless STAGED_PARTIAL is set after the cancel, in which case
+the COMMIT was dropped and no commit is pending.
 
 The register file's unit testbench moves a cancel across the end of a capture
 with UPDATE, from two cycles before ``cap_done`` to one cycle after it. The

@@ -436,7 +436,7 @@ for the changes after that freeze, and the area recovery gave the last.
      - L-1 of the review of the one-lane engine, firmware has to drop a fit
    * - release 1.2's patch taken into the RTL, staged-bank interlock
        (STAGED_PARTIAL), REVISION register, spare cells (release 1.3)
-     - ``u_csr``, ``u_regs``, layout
+     - ``u_csr``, ``u_regs``, ``u_upd``, ``u_pd``, layout
      - C-1 and C-6 of the review of the cancel, and fixes on the metal
        layers alone after tape-out
 
@@ -523,10 +523,12 @@ Scan replaces every flop except the reset synchronizers' with a scan flop
 after the floorplan, and stitches 16 chains by location after global
 placement. Every register of the RTL and every spare flop is on a chain,
 with one exception: the four flops of the two reset synchronizers
-(``u_rst_core``, ``u_rst_axi``). Their reset pin is asynchronous, the kit has
-no scan flop with such a pin, and shift mode holds both resets inactive, so
-these flops hold 0 through shift and capture. The scan shift check lists
-them as the only registers off the chains and fails on any other. Chains 0 to 14 hold the ``core_clk`` flops, balanced within one
+(``u_rst_core``, ``u_rst_axi``). They are the crossings of the asynchronous
+reset pins, and a scan multiplexer in front of the first stage would put
+logic into a two-flop synchronizer, which that scheme forbids. Shift mode
+holds both reset pins inactive, so these flops hold 0 through shift and
+capture. The scan shift check lists them as the only registers off the
+chains and fails on any other. Chains 0 to 14 hold the ``core_clk`` flops, balanced within one
 flop, and chain 15 holds the ``axi_clk`` flops. No chain mixes clocks, so no
 lockup latch is needed, and no chain ends on a synchronizer stage. The flow
 leaves ``scan_en`` free so that shift paths get hold repair, and the sign-off
@@ -544,10 +546,12 @@ them in the units where changes have come so far.
 The mix of a cluster follows release 1.2's change, which added 32 gates and
 one register (runs, functional ECO of release 1.2): 10 inverters and 2
 buffers for fanout and polarity, 11 AND and AND-OR gates, 6 OR-AND gates,
-one NAND, two tie cells and a flop. Built again from fixed cells, such a
-change needs about twice as many gates, because the AND-OR gates of three
-and more inputs become an AOI and a NAND or an inverter. The kit has no
-multiplexer, so an AO22 serves as one with an inverter for the select.
+one NAND, a tie-low and a tie-high cell, and a flop. Built again from fixed
+cells, its AND-OR and OR-AND gates of three and more inputs each become an
+AOI or OAI with a NAND or an inverter, so the same change needs about 64
+gates, of which at most 17 are AOI, OAI or mux cells and the other 47 or
+more are inverters, buffers, NANDs and NORs. The kit has no multiplexer, so
+an AO22 serves as one with an inverter for the select.
 
 .. list-table:: One cluster
    :header-rows: 1
@@ -556,16 +560,16 @@ multiplexer, so an AO22 serves as one with an inverter for the select.
      - Count
      - Serves as
    * - INVx2
-     - 2
+     - 4
      - inverter, select of the mux, buffer in pairs
    * - BUFx4
      - 1
      - buffer for a long or heavy net
    * - NAND2x1
-     - 2
+     - 3
      - NAND, AND with an inverter
    * - NOR2x1
-     - 1
+     - 2
      - NOR, OR with an inverter
    * - AOI21x1, OAI21x1
      - 1 each
@@ -582,19 +586,20 @@ multiplexer, so an AO22 serves as one with an inverter for the select.
    * - SDFHx1
      - 1
      - register
-   * - TIELOx1
-     - 1
-     - holds the cluster's inputs low
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - hold the cluster's inputs low, and give a change a constant 1
 
-A cluster thus has 13 gates, one flop and its tie cell, 6.37 um of one row
-(1.72 um2). The units that changed in release 1.2 or that a later register
-change would touch first are ``u_csr``, ``u_regs``, ``u_upd.u_ctrl``,
-``u_pd.u_bank`` and ``u_cap``. Each of them gets two clusters, 26 gates, so
-that release 1.2's change, which lay in three of them, could have drawn its
-64 or so gates from the six clusters of those units. Twelve more clusters
-stand on a grid of four columns and three rows over the core, so that no
-cell is far from a spare. That makes 22 clusters, 286 gates, 22 flops and 22
-tie cells (330 cells, 37.8 um2, 0.3% of the cell area).
+A cluster thus has 16 gates (10 simple, 6 AOI, OAI, mux or XOR), one flop
+and two tie cells, 19 cells in 7.61 um of one row (2.06 um2). The units that
+changed in release 1.2 or that a later register change would touch first
+are ``u_csr``, ``u_regs``, ``u_upd.u_ctrl``, ``u_pd.u_bank`` and ``u_cap``.
+Each of them gets two clusters. Release 1.2's change lay in three of them,
+whose six clusters hold 60 simple and 36 other gates, enough for the 47 and
+17 that it would need. Twelve more clusters stand on a grid of four columns
+and three rows over the core, so that no cell is far from a spare. That
+makes 22 clusters, 352 gates, 22 flops and 44 tie cells (418 cells,
+45.2 um2, 0.57% of release 1.1's cell area).
 
 A unit's two clusters stand at the centres of the western and the eastern
 half of its cells after the first global placement, and a grid cluster at
@@ -604,8 +609,8 @@ layout names every cell ``spare_<cluster>_<cell>_<n>`` (``spare_csr0_nand2_1``,
 ``spare_grid_r1c2_sdfh_0``), and the flow writes the list of spare cells with
 their master and location into the hand-off views.
 
-Every input of a spare gate is tied low by its cluster's tie cell, and every
-output is left open. A spare flop takes its clock from the root of its
+Every input of a spare gate is tied low by its cluster's tie-low cell, and
+every output is left open, as is the tie-high cell's. A spare flop takes its clock from the root of its
 unit's clock, ahead of any clock gate (``axi_clk`` for ``u_regs``,
 ``core_clk`` for the others), so the tree builder balances it as any other
 register and it is clocked in every mode. Its D input is tied low and its
@@ -623,15 +628,21 @@ dont_touch from the start, so that no buffer removal, resizing or repair
 takes them. The spare flops become dont_touch only once the tree is built,
 because the tree builder cannot take a dont_touch sink. The flow checks at
 placement and on the final layout that every spare cell of the list is
-present with its master, location and orientation, its inputs tied and its
-outputs open.
+present with its master, location and orientation, and that each spare gate
+has its inputs tied and its output open, and each spare flop its D tied,
+its clock on a clock net of its unit's clock, its SE on ``scan_en`` and its SI
+and QN on a chain.
 
-A metal-only change may change signal wiring on M2 to M7 and the vias V1
-to V6, which also reach the cells' M1 pins. It adds, removes, moves, flips
-or resizes no cell, fill and taps included, and leaves M1 and every layer
-below, and the power grid on M1, M8 and M9, as they are. A check compares
-the layout before and after such a change: every component with its master,
-location and orientation, and every GDS layer below V1 with an XOR.
+A metal-only change may change signal wiring on M1 to M7 and the vias V1
+to V6 between them. It adds, removes, moves, flips or resizes no cell,
+fill, taps and antenna diodes included, so the cells' own shapes and every
+layer below M1 stay as they are, and it leaves every shape and via of the
+power grid (M1 and M2 rails, straps on M5 to M9) as it is. Antenna faults
+on rerouted nets are fixed by moving a wire to a higher layer, never by a
+diode. A check compares the layout before and after such a change: every
+component with its master, location and orientation, the power nets'
+shapes and vias, and every GDS layer below M1 by an XOR. The static drop
+is then checked again.
 
 The REVISION register's METAL field comes from four single-bit modules
 (``revision_metal``) that synthesis keeps with their ports, so that each bit
