@@ -46,6 +46,15 @@ module axi_regs #(
 
   localparam int COEFS = 3 * MEM_TAPS;
 
+  // Metal revision, one tie cell a bit, so that a change on the metal layers alone can flip a bit
+  logic [3:0] metal_revision;
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_metal
+    revision_metal u_tie (
+      .value (metal_revision[bit_index])
+    );
+  end
+
   // Write fields of each register, so that every other data bit gets SLVERR
   localparam logic [31:0] FIELDS_DELAYS = (MEM_TAPS == 1) ? 32'h0000_000F
                                         : (MEM_TAPS == 2) ? 32'h0000_0F0F
@@ -61,6 +70,8 @@ module axi_regs #(
   localparam logic [3:0] RLS_P0_RESET = 4'd8;
 
   localparam logic [31:0] ID_VALUE = 32'h5444_5044;
+  localparam logic [7:0]  RELEASE_MAJOR = 8'd1;
+  localparam logic [7:0]  RELEASE_MINOR = 8'd3;
   localparam logic [31:0] STATUS_IN_RESET = 32'h0000_0008;
   localparam logic [1:0]  RESP_OKAY   = 2'b00;
   localparam logic [1:0]  RESP_SLVERR = 2'b10;
@@ -76,6 +87,7 @@ module axi_regs #(
   localparam logic [9:0] ADDR_FB_DELAY      = 10'h007;
   localparam logic [9:0] ADDR_UPDATE_CYCLES = 10'h008;
   localparam logic [9:0] ADDR_CAPTURE_ADDR  = 10'h009;
+  localparam logic [9:0] ADDR_REVISION      = 10'h00A;
   localparam logic [9:0] ADDR_STAGED_DELAYS = 10'h010;
   localparam logic [9:0] ADDR_ACTIVE_DELAYS = 10'h011;
 
@@ -155,7 +167,7 @@ module axi_regs #(
     is_read_only = 1'b0;
     fields       = FIELDS_COEF;
     case (word)
-      ADDR_ID: begin
+      ADDR_ID, ADDR_REVISION: begin
         is_local     = 1'b1;
         is_read_only = 1'b1;
       end
@@ -181,7 +193,7 @@ module axi_regs #(
       end
       ADDR_STATUS: begin
         is_core = 1'b1;
-        fields  = 32'h0000_7F0F;
+        fields  = 32'h0000_7F1F;
       end
       ADDR_FB_DELAY: begin
         is_core = 1'b1;
@@ -244,6 +256,7 @@ module axi_regs #(
   always_comb begin
     case (word)
       ADDR_ID:         local_rdata = ID_VALUE;
+      ADDR_REVISION:   local_rdata = {RELEASE_MAJOR, RELEASE_MINOR, 6'd0, 2'(MEM_TAPS), 4'd0, metal_revision};
       ADDR_CONFIG:     local_rdata = {31'd0, mod16_q};
       ADDR_CFR_LEVEL:  local_rdata = {20'd0, cfr_level_q};
       ADDR_RLS_CONFIG: local_rdata = {20'd0, rls_p0_q, 4'd0, rls_k_q};

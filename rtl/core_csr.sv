@@ -91,6 +91,17 @@ module core_csr #(
   logic        fw_bank_we;
   logic        fw_commit;
 
+  // Staged-bank interlock
+  localparam int STAGED_WORDS = 3 * MEM_TAPS + 1;
+
+  logic                    bank_by_engine;
+  logic                    engine_write;
+  logic                    update_wrote;
+  logic                    stale_set;
+  logic [STAGED_WORDS-1:0] staged_stale;
+  logic [STAGED_WORDS-1:0] word_written;
+  logic                    staged_partial;
+
   // Live state as firmware sees it
   logic update_due;
   logic busy_capturing;
@@ -160,7 +171,7 @@ module core_csr #(
       // no capture, no update and no pending swap, so its CAPTURE and COMMIT bits find nothing to refuse them.
       if (is_control)
         refused = ~req_wdata[3] & ((req_wdata[0] & (busy_capturing | busy_updating))
-                                 | (req_wdata[2] & (busy_updating | busy_commit)));
+                                 | (req_wdata[2] & (busy_updating | busy_commit | staged_partial)));
       if (is_fb_delay)
         refused = busy_capturing | busy_updating;
       if (is_staged)
@@ -179,7 +190,8 @@ module core_csr #(
 
   always_comb begin
     case (req_addr)
-      ADDR_STATUS:        read_data = {17'd0, sticky_status, 5'd0, busy_commit, busy_updating, busy_capturing};
+      ADDR_STATUS:        read_data = {17'd0, sticky_status, 3'd0, staged_partial, 1'b0, busy_commit, busy_updating,
+                                       busy_capturing};
       ADDR_FB_DELAY:      read_data = {10'd0, fb_delay[5:0], 6'd0, fb_delay[15:6]};
       ADDR_UPDATE_CYCLES: read_data = {16'd0, upd_cycles};
       ADDR_CAPTURE_ADDR:  read_data = {19'd0, capture_stream, 3'd0, capture_word};
@@ -255,7 +267,7 @@ module core_csr #(
 
   assign start_capture = do_write & is_control & req_wdata[0];
   assign fw_bank_we    = do_write & is_staged;
-  assign fw_commit     = do_write & is_control & req_wdata[2];
+  assign fw_commit     = do_write & is_control & req_wdata[2] & ~(req_wdata[3] & (staged_partial | stale_set));
 
   // Cancel, added after RTL freeze for the review finding "a capture that never ends". It leaves in the
   // execute cycle, not through a register, so that it meets the capture in the state that decided its
@@ -297,6 +309,41 @@ module core_csr #(
       commit_set <= fw_commit | (upd_commit_set & ~cap_cancel & ~upd_cancel);
     end
   end
+
+  always_ff @(posedge clk) begin
+    bank_by_engine <= upd_bank_we;
+  end
+
+  // Staged-bank interlock. A cancel that stops an update after its first staged write marks every word stale,
+  // and each later write of a word, by firmware or the engine, clears that word's flag. COMMIT is refused or
+  // dropped while any flag is set. The engine's own commit comes with its last write, which clears the last
+  // flag at the same edge, so it is not gated.
+  assign engine_write = bank_we & bank_by_engine;
+  assign stale_set    = cap_cancel & (update_wrote | engine_write) & ~upd_done;
+
+  always_ff @(posedge clk) begin
+    if (rst | cap_cancel | upd_done | upd_start)
+      update_wrote <= 1'b0;
+    else if (engine_write)
+      update_wrote <= 1'b1;
+  end
+
+  always_comb begin
+    for (int word = 0; word < STAGED_WORDS - 1; word++)
+      word_written[word] = bank_we & (bank_addr == 4'(word));
+    word_written[STAGED_WORDS - 1] = bank_we & (bank_addr == DELAYS_ENTRY);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      staged_stale <= '0;
+    else if (stale_set)
+      staged_stale <= '1;
+    else
+      staged_stale <= staged_stale & ~word_written;
+  end
+
+  assign staged_partial = |staged_stale;
 
   // The bank reads neither the gap between the coefficient halves nor the bits above them.
   logic [27:0] bank_word;
