@@ -18,7 +18,6 @@
     "rtl/pd_product_tree.sv",
     "rtl/pd_sum.sv",
     "rtl/predistorter.sv",
-    "rtl/revision_metal.sv",
     "rtl/reset_sync.sv",
     "rtl/rrc_interp.sv",
     "rtl/sram_256x128.sv",

@@ -488,9 +488,12 @@ REVISION tells firmware which release of the block it runs on. MAJOR and
 MINOR give the release (1 and 3 here), and the ``MEM_TAPS`` field the
 parameter's value. METAL counts changes made on the metal layers alone
 after the base layers are committed, and is 0 in each new tape-out. Each
-METAL bit is driven by its own tie-low cell placed beside a spare tie-high
-cell, so that a metal-only change can move that bit's wire from one to the
-other (see the specification, section Spare cells). Firmware that must tell
+METAL bit is a flop on ``axi_clk`` without reset whose D input is driven by
+its own tie-low cell, placed beside a spare tie-high cell, so that a
+metal-only change can move that bit's D wire from one to the other (see the
+specification, section Spare cells). The flops load their value at every
+``axi_clk`` edge, in reset too, so REVISION reads its value from the second
+edge after power-up on. Firmware that must tell
 release 1.2 from later releases reads REVISION: release 1.2 and earlier
 answer SLVERR and 0 at this address. ID keeps its value.
 

@@ -644,15 +644,18 @@ component with its master, location and orientation, the power nets'
 shapes and vias, and every GDS layer below M1 by an XOR. The static drop
 is then checked again.
 
-The REVISION register's METAL field comes from four single-bit modules
-(``revision_metal``) that synthesis keeps with their ports, so that each bit
-is driven by its own tie-low cell and the read logic cannot fold the
-constant. Before the floorplan's tie repair, the flow replaces each of these
-with ``u_regs.revision_metal_lo_<b>``, a tie-low cell of the RVT flavour,
-which the tie repair leaves alone, and adds beside it ``u_regs.revision_metal_hi_<b>``,
-a tie-high cell with its output open. Both are placed FIRM next to the
-``u_regs`` clusters and are dont_touch. A metal-only change sets bit b by moving
-the bit's wire from the first cell's output to the second's.
+The REVISION register's METAL field is held in four flops
+(``u_regs.metal_revision``) whose D inputs are constant. A constant alone would
+be folded into the read logic by synthesis, and a flop keeps a net for each
+bit that a metal-only change can drive with another cell. Synthesis ties the
+four D inputs together. Before the floorplan's tie repair, the flow gives
+each bit its own tie-low cell, ``u_regs.revision_metal_lo_<b>``, of the RVT
+flavour, which the tie repair leaves alone, and beside it
+``u_regs.revision_metal_hi_<b>``, a tie-high cell with its output open. Both
+are placed FIRM next to the ``u_regs`` clusters and are dont_touch. A
+metal-only change sets bit b by moving the flop's D wire from the first
+cell's output to the second's. The four flops are on scan chain 15 like any
+other ``axi_clk`` flop.
 
 Threshold voltages
 ------------------
