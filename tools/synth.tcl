@@ -21,9 +21,6 @@ set_design_rules -same_polarity
 # Logic is optimised across the unit borders but grouped back into the units, and the flat netlist names
 # every cell after its unit (u_pd...), so that layout reports can tell the predistorter from the rest.
 set_keep_hierarchy -all -across
-# Each metal revision bit keeps its own tie cell, which a metal-only change can replace, so nothing folds its
-# constant into the read logic.
-set_keep_hierarchy -ports revision_metal
 
 # Sources and constraints
 read_rtl -top $env(SYNTH_TOP) {*}$env(SYNTH_SOURCES)
