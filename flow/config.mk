@@ -23,6 +23,7 @@ include $(PROJECT_DIR)/flow/outline.mk
 else
 include $(PROJECT_DIR)/build/flow/outline.mk
 endif
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/revision_ties.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
