@@ -73,7 +73,7 @@ FLOW_VARIABLES := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(B
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_VARIABLES) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 LATER_STAGE_SCRIPTS := flow/cts_%.tcl flow/grt_%.tcl flow/route_%.tcl flow/final_%.tcl flow/write_handoff.tcl flow/eco.tcl
-FLOW_SCRIPTS := $(filter-out $(LATER_STAGE_SCRIPTS),$(wildcard flow/*.tcl flow/*.mk)) $(FLOW_SDC) $(FUNC_SDC)
+FLOW_SCRIPTS := $(filter-out $(LATER_STAGE_SCRIPTS),$(wildcard flow/*.tcl flow/*.mk)) flow/spare_kit.txt $(FLOW_SDC) $(FUNC_SDC)
 PLACED := $(RESULTS)/3_place.odb
 
 place: $(BUILD)/results/3_place.def
@@ -84,6 +84,8 @@ $(PLACED): $(NETLIST) $(OUTLINE_IN_USE) $(FLOW_SCRIPTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) place
+$(RESULTS)/spares.tsv: $(PLACED)
+	test -s $@
 $(BUILD)/results/3_place.def: $(PLACED) flow/write_views.tcl
 	PLACED_DB=$(PLACED) VIEWS=$(RESULTS)/3_place $(PNR) flow/write_views.tcl > $(BUILD)/logs/write_views.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/write_views.log; false)
