@@ -49,6 +49,17 @@ for {set count 0} {$count < 24} {incr count} {
 }
 detailed_placement
 
+# Spare flops
+# The tree builder cannot connect a dont_touch sink, so the spare flops are held only now, ahead of repair.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "cts: $spare_flops spare flops set dont_touch"
+
 source $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
