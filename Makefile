@@ -42,8 +42,8 @@ NO_SCAN_TWIN := DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* $(NO_SCAN_TWIN) SDF* ICG* DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* $(NO_SCAN_TWIN) ICG*
 
-.PHONY: all synth outline freeze-outline place cts grt route final checks check-flow check-floorplan equiv equiv-synth equiv-place early \
-  reports image ci clean-flow
+.PHONY: all synth outline freeze-outline place cts grt route final checks check-flow check-floorplan check-spares \
+  check-spares-doctored equiv equiv-synth equiv-place early reports image ci clean-flow
 all: place
 
 # Synthesis
@@ -122,13 +122,31 @@ $(FINAL_GDS): $(FINAL_DEF)
 
 # Checks of the placed design
 STAGE_ENV := PLACED_DB=$(PLACED) SLOW_LIBS="$(SLOW_LIBS)" FLOW_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
-checks: check-flow check-floorplan
+checks: check-flow check-floorplan check-spares check-spares-doctored
 check-flow: $(BUILD)/results/3_place.def flow/check_flow.tcl
 	$(STAGE_ENV) $(PNR) flow/check_flow.tcl > $(BUILD)/logs/check_flow.log 2>&1; \
 	  status=$$?; grep '^check_flow' $(BUILD)/logs/check_flow.log; exit $$status
 check-floorplan: $(BUILD)/results/3_place.def scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py $(BUILD)/results/3_place.def --lef $(CELL_LEFS) \
 	  --config flow/config.mk --outline $(OUTLINE_IN_USE)
+
+# Spare cells: every one of the placement's list where it was put, its inputs on its cluster's tie cell and its
+# outputs open. The doctored copy moves one spare by a site and puts another's input on scan_en, and the
+# check must fail on it and name both.
+SPARE_KIT := flow/spare_kit.txt
+SPARES_CHECK := $(BUILD)/spares_check
+check-spares: $(BUILD)/results/3_place.def $(RESULTS)/spares.tsv scripts/check_spares.py $(SPARE_KIT)
+	python3 scripts/check_spares.py $(BUILD)/results/3_place.def --lef $(CELL_LEFS) --spares $(RESULTS)/spares.tsv \
+	  --kit $(SPARE_KIT)
+check-spares-doctored: $(BUILD)/results/3_place.def $(RESULTS)/spares.tsv scripts/check_spares.py $(SPARE_KIT)
+	mkdir -p $(SPARES_CHECK)
+	awk '$$2 == "spare_grid_r1c2_inv2_0" && $$5 == "FIXED" { $$7 += 54 } { print }' $(BUILD)/results/3_place.def \
+	  | sed -e 's/ ( spare_csr0_nand2_0 A )//' -e 's/^\( *- scan_en ( PIN scan_en )\)/\1 ( spare_csr0_nand2_0 A )/' \
+	  > $(SPARES_CHECK)/3_place_doctored.def
+	python3 scripts/check_spares.py $(SPARES_CHECK)/3_place_doctored.def --lef $(CELL_LEFS) --spares $(RESULTS)/spares.tsv \
+	  --kit $(SPARE_KIT) > $(SPARES_CHECK)/doctored.txt; status=$$?; cat $(SPARES_CHECK)/doctored.txt; \
+	  test $$status -ne 0 && grep -q 'FAIL spare_grid_r1c2_inv2_0 is at' $(SPARES_CHECK)/doctored.txt \
+	  && grep -q 'FAIL spare_csr0_nand2_0/A is on scan_en' $(SPARES_CHECK)/doctored.txt
 
 # Equivalence of the synthesized and the placed netlist with the RTL
 EQUIV_FREED := tests/equiv/freed_bits.txt
@@ -156,8 +174,9 @@ $(BUILD)/place.png: $(BUILD)/results/3_place.def scripts/place_image.tcl
 LAYOUT_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS)
 FINAL_REPORTS := $(BUILD)/final_reports
 LAYOUT_ENV := LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(RESULTS)/6_final.spef MODE_SDC=$(FUNC_SDC)
-.PHONY: layout-checks layout-report-slow layout-report-fast route-overflow slvt-share utilization bumps
-layout-checks: layout-report-slow layout-report-fast route-overflow slvt-share utilization
+.PHONY: layout-checks layout-report-slow layout-report-fast route-overflow slvt-share utilization check-spares-final \
+  bumps
+layout-checks: layout-report-slow layout-report-fast route-overflow slvt-share utilization check-spares-final
 layout-report-slow layout-report-fast: layout-report-%: $(FINAL_GDS) scripts/layout_report.tcl
 	mkdir -p $(FINAL_REPORTS)
 	CORNER=$* LIBS="$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))" $(LAYOUT_ENV) \
@@ -176,6 +195,8 @@ slvt-share: $(FINAL_GDS)
 	  | tee $(FINAL_REPORTS)/cells_final.txt
 utilization: $(FINAL_GDS) scripts/utilization.py
 	python3 scripts/utilization.py $(FINAL_DEF) --lef $(CELL_LEFS) --outline $(OUTLINE_IN_USE) --start 46.0
+check-spares-final: $(FINAL_GDS) $(RESULTS)/spares.tsv scripts/check_spares.py $(SPARE_KIT)
+	python3 scripts/check_spares.py $(FINAL_DEF) --lef $(CELL_LEFS) --spares $(RESULTS)/spares.tsv --kit $(SPARE_KIT)
 
 # Hand-off views in one folder: GDS, LEF abstract, netlist, the SPEF, and for each mode and corner the
 # Liberty model, the SDC as signed off and the clock arrival at the port budgets' reference register.
@@ -214,6 +235,7 @@ endef
 
 .PHONY: views
 views: $(HANDOFF)/titmouse_dpd.gds $(HANDOFF)/titmouse_dpd.lef $(HANDOFF)/titmouse_dpd.v $(HANDOFF)/titmouse_dpd.spef \
+  $(HANDOFF)/titmouse_dpd_spares.tsv \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call model_lib,$(mode),$(corner)) \
     $(HANDOFF)/titmouse_dpd_$(mode)_$(corner).sdc $(HANDOFF)/titmouse_dpd_$(mode)_$(corner)_reference.tsv))
 
@@ -221,6 +243,10 @@ $(HANDOFF)/titmouse_dpd.gds: $(SHIP_GDS)
 	mkdir -p $(HANDOFF)
 	cp $(SHIP_GDS) $@
 	test -s $@
+# The spare cells of the shipped layout, with master and location, for metal-only changes
+$(HANDOFF)/titmouse_dpd_spares.tsv: $(SHIP_GDS) scripts/check_spares.py
+	mkdir -p $(HANDOFF)
+	python3 scripts/check_spares.py $(SHIP_DEF) --lef $(CELL_LEFS) --write-list $@
 $(HANDOFF)/titmouse_dpd.lef $(HANDOFF)/titmouse_dpd.v &: $(SHIP_GDS) flow/write_handoff.tcl
 	$(call handoff_step,STEP=abstract LIBS="$(SLOW_LIBS)" FINAL_DB=$(SHIP_RESULTS)/6_final.odb $(PNR) flow/write_handoff.tcl,abstract)
 $(HANDOFF)/titmouse_dpd.spef: $(SHIP_GDS) flow/write_handoff.tcl
@@ -372,7 +398,7 @@ ci:
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/orfs \
-	  $(BUILD)/equiv $(BUILD)/early $(FINAL_REPORTS) $(HANDOFF) $(HANDOFF_WORK) $(HANDOFF_CHECK) $(OUTLINE) build/eco
+	  $(BUILD)/equiv $(BUILD)/early $(SPARES_CHECK) $(FINAL_REPORTS) $(HANDOFF) $(HANDOFF_WORK) $(HANDOFF_CHECK) $(OUTLINE) build/eco
 
 # Functional ECO on the release layout
 include eco/eco.mk
