@@ -58,8 +58,8 @@ $(NETLIST): $(SOURCES) $(FUNC_SDC) tools/synth.tcl
 # Outline, derived from the synthesized netlist until it is frozen in flow/outline.mk
 OUTLINE := $(BUILD)/outline.mk
 outline: $(OUTLINE)
-$(OUTLINE): $(NETLIST) scripts/outline.py
-	python3 scripts/outline.py $(NETLIST) --lef $(CELL_LEFS) -o $@
+$(OUTLINE): $(NETLIST) scripts/outline.py flow/spare_kit.txt
+	python3 scripts/outline.py $(NETLIST) --lef $(CELL_LEFS) --spares flow/spare_kit.txt -o $@
 
 # At RTL freeze the derived outline is committed as flow/outline.mk, which the flow then takes instead.
 freeze-outline: $(OUTLINE)

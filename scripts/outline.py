@@ -4,6 +4,7 @@ import argparse
 import math
 import sys
 
+from check_spares import read_kit
 from netlist import cell_sizes, masters
 
 SITE_WIDTH = 0.054
@@ -24,17 +25,21 @@ def main():
     parser.add_argument("--tap", default="TAPCELL_ASAP7_75t_L")
     parser.add_argument("--macro-row", type=float, default=4 * 16.72 + 2 * 20.0 + 2 * 2.0,
                         help="width that the SRAM row needs, pairs and channels")
+    parser.add_argument("--spares", required=True, help="the spare-cell kit, whose clusters the layout adds")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
     sizes = cell_sizes(args.lef)
     counts = masters(args.netlist)
-    missing = sorted(name for name in counts if name not in sizes)
+    kit, clusters = read_kit(args.spares)
+    spares = {master: count * len(clusters) for _, master, count in kit}
+    missing = sorted(name for name in list(counts) + list(spares) if name not in sizes)
     if missing:
         sys.exit(f"outline: no LEF size for {', '.join(missing)}")
 
     macro_area = sum(n * sizes[m][0] * sizes[m][1] for m, n in counts.items() if sizes[m][0] > 5 * ROW_HEIGHT)
-    cell_area = sum(n * sizes[m][0] * sizes[m][1] for m, n in counts.items()) - macro_area
+    spare_area = sum(n * sizes[m][0] * sizes[m][1] for m, n in spares.items())
+    cell_area = sum(n * sizes[m][0] * sizes[m][1] for m, n in counts.items()) - macro_area + spare_area
     tap_width, tap_height = sizes[args.tap]
 
     # Taps depend on the rows, which depend on the area, so iterate to a fixed point.
@@ -56,8 +61,9 @@ def main():
     utilization = (cell_area + macro_area + tap_area) / (width * height)
     with open(args.output, "w") as out:
         out.write("# Outline derived by scripts/outline.py from the synthesized netlist\n")
-        out.write(f"# cells {sum(counts.values())}, cell area {cell_area:.1f} um2, macros {macro_area:.1f} um2, "
-                  f"taps about {tap_area:.1f} um2, utilization {100 * utilization:.1f}%\n")
+        out.write(f"# cells {sum(counts.values())} and {sum(spares.values())} spare cells, cell area {cell_area:.1f} um2 "
+                  f"(spares {spare_area:.1f}), macros {macro_area:.1f} um2, taps about {tap_area:.1f} um2, "
+                  f"utilization {100 * utilization:.1f}%\n")
         out.write(f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}\n")
         out.write(f"export CORE_AREA = {MARGIN:.3f} {MARGIN:.3f} {MARGIN + width:.3f} {MARGIN + height:.3f}\n")
     print(f"core {width:.3f} x {height:.3f} um ({width * height:.0f} um2), die {die_width:.3f} x {die_height:.3f} um, "

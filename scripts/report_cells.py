@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cell count, area, threshold-flavour shares and units of a flat gate netlist."""
+"""Cell count, area, threshold-flavour shares and units of a flat gate netlist, with the spare cells apart."""
 import argparse
 from collections import Counter, defaultdict
 
@@ -7,6 +7,7 @@ from netlist import cell_sizes, instances
 
 FLAVOURS = {"_L": "LVT", "_SL": "SLVT", "_R": "RVT"}
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+SPARES = ("spare_", "u_regs.revision_metal_")
 
 
 def flavour(master):
@@ -28,8 +29,16 @@ def main():
     area = Counter()
     flavours = Counter()
     units = defaultdict(Counter)
+    spares = Counter()
     for master, name in instances(args.netlist):
         if master.startswith(PHYSICAL):
+            continue
+        if name.startswith(SPARES):
+            width, height = sizes[master]
+            spares["cells"] += 1
+            spares["area"] += width * height
+            spares["flops"] += master.startswith(("DFF", "SDF"))
+            spares["ties"] += master.startswith("TIE")
             continue
         unit = name.split(".")[0] if "." in name else "top"
         width, height = sizes[master]
@@ -52,6 +61,8 @@ def main():
     print(f"cells {cells['all']} (flops {cells['flops']}, buffers {cells['buffers']}, macros {flavours['macro']})")
     print(f"area {area['all']:.1f} um2")
     print(f"hold buffers {cells['hold']}, {area['hold']:.1f} um2")
+    print(f"spare cells {spares['cells']} (flops {spares['flops']}, tie cells {spares['ties']}), {spares['area']:.1f} um2, "
+          f"not counted above")
     for kind in ("LVT", "SLVT", "RVT"):
         print(f"{kind} {flavours[kind]} cells, {100.0 * flavours[kind] / max(logic, 1):.1f}% of standard cells")
     print("unit cells area_um2")
