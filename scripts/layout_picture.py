@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of a placed DEF: units in colour, SRAMs, pins, placement regions and the M5/M6 straps, with a legend."""
+"""Picture of a placed DEF: units and spare cells in colour, SRAMs, pins, placement regions and the M5/M6 straps, with a legend."""
 import argparse
 import re
 
@@ -15,6 +15,8 @@ UNITS = [
     ("other logic and buffers", (), 0x9a9a9a),
 ]
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+SPARES = ("spare_", "u_regs.revision_metal_")
+SPARE_COLOR = 0xff00ff
 STRAP_LAYERS = ("M5", "M6")
 INTERFACES = [
     ("sym_", "symbols"), ("s_axi_", "AXI4-Lite"), ("irq", "interrupt"), ("rf_tx_", "RF transmit"),
@@ -94,6 +96,7 @@ def main():
     # Cells and SRAMs
     component = re.compile(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
     counts = [0] * len(UNITS)
+    spares = 0
     macros = []
     for entry in parts["COMPONENTS"].split(";"):
         match = component.search(entry)
@@ -109,6 +112,10 @@ def main():
         if block:
             shapes("macro").insert(box)
             macros.append((name.split(".")[0], box))
+            continue
+        if name.startswith(SPARES):
+            spares += 1
+            shapes("spare").insert(box)
             continue
         unit = unit_of(name)
         counts[unit] += 1
@@ -165,6 +172,8 @@ def main():
         shapes("text").insert(db.Text(name, db.Trans(db.Point(box.left + um(0.5), box.top - um(5.0)))))
 
     legend = [(f"{label}, {counts[index]} cells", f"unit{index}") for index, (label, _, _) in enumerate(UNITS)]
+    if spares:
+        legend.append((f"spare cells, {spares} cells", "spare"))
     legend += [("SRAM macros", "macro"), ("M5 and M6 power straps", "strap")]
     if "region" in layers:
         legend.append(("placement region", "region"))
@@ -190,6 +199,7 @@ def main():
     style += [(f"unit{index}", color, color, 0, 0) for index, (_, _, color) in enumerate(UNITS)]
     style += [("strap", 0xc4c4c4, 0xc4c4c4, 0, 0), ("macro", 0x505050, 0xe0e0e0, 1, 0),
               ("region", 0x000000, None, 2, 2), ("blockage", 0x606060, None, 1, 1),
+              ("spare", SPARE_COLOR, SPARE_COLOR, 2, 0),
               ("pin", 0x000000, 0x000000, 0, 0),
               ("text", 0xffffff, 0xffffff, 1, 0)]
 
@@ -220,7 +230,7 @@ def main():
     view.zoom_box(frame)
     view.save_image(args.output, args.width, height)
     print(f"layout_picture: {args.output}, {args.width} x {height} pixels, "
-          + ", ".join(f"{UNITS[index][0]} {counts[index]}" for index in range(len(UNITS))))
+          + ", ".join(f"{UNITS[index][0]} {counts[index]}" for index in range(len(UNITS))) + f", spare cells {spares}")
 
 
 if __name__ == "__main__":
