@@ -175,7 +175,7 @@ LAYOUT_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS)
 FINAL_REPORTS := $(BUILD)/final_reports
 LAYOUT_ENV := LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(RESULTS)/6_final.spef MODE_SDC=$(FUNC_SDC)
 .PHONY: layout-checks layout-report-slow layout-report-fast route-overflow slvt-share utilization check-spares-final \
-  bumps
+  spare-reach bumps
 layout-checks: layout-report-slow layout-report-fast route-overflow slvt-share utilization check-spares-final
 layout-report-slow layout-report-fast: layout-report-%: $(FINAL_GDS) scripts/layout_report.tcl
 	mkdir -p $(FINAL_REPORTS)
@@ -197,6 +197,15 @@ utilization: $(FINAL_GDS) scripts/utilization.py
 	python3 scripts/utilization.py $(FINAL_DEF) --lef $(CELL_LEFS) --outline $(OUTLINE_IN_USE) --start 46.0
 check-spares-final: $(FINAL_GDS) $(RESULTS)/spares.tsv scripts/check_spares.py $(SPARE_KIT)
 	python3 scripts/check_spares.py $(FINAL_DEF) --lef $(CELL_LEFS) --spares $(RESULTS)/spares.tsv --kit $(SPARE_KIT)
+
+# Reach of the spare cells: for each cell that release 1.2's ECO added, the nearest spare that could stand in
+# for it on a layout's spare list, its coordinates scaled from the old die to this one
+SPARE_LIST ?= $(HANDOFF)/titmouse_dpd_spares.tsv
+ECO_CELLS := runs/eco_release_1_2_cells.tsv
+spare-reach: $(SPARE_LIST) $(ECO_CELLS) scripts/spare_reach.py
+	mkdir -p $(FINAL_REPORTS)
+	python3 scripts/spare_reach.py $(ECO_CELLS) --spares $(SPARE_LIST) --outline $(OUTLINE_IN_USE) \
+	  -o $(FINAL_REPORTS)/spare_reach.txt
 
 # Hand-off views in one folder: GDS, LEF abstract, netlist, the SPEF, and for each mode and corner the
 # Liberty model, the SDC as signed off and the clock arrival at the port budgets' reference register.
