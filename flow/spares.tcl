@@ -73,6 +73,25 @@ for {set row 0} {$row < $grid_rows} {incr row} {
   }
 }
 
+# Metal revision ties (flow/revision_ties.tcl), placed as one more run next to the western u_regs cluster
+set revision_cells {}
+set revision_width 0
+for {set bit 0} {$bit < 4} {incr bit} {
+  foreach side {lo hi} {
+    set inst [$block findInst u_regs.revision_metal_${side}_$bit]
+    if {$inst eq "NULL"} {
+      error "spares: no metal revision tie u_regs.revision_metal_${side}_$bit"
+    }
+    lappend revision_cells $inst
+    incr revision_width [[$inst getMaster] getWidth]
+  }
+}
+foreach target $targets {
+  if {[lindex $target 0] eq "regs0"} {
+    lappend targets [list revision [lindex $target 1] [lindex $target 2] axi_clk]
+  }
+}
+
 # Obstacles in each row: fixed cells, macros with their halos, and every placement blockage
 set halo [expr {round($sram_halo * $dbu)}]
 set obstacles {}
@@ -136,6 +155,7 @@ set created 0
 set spare_area 0.0
 foreach target $targets {
   lassign $target cluster centre_x centre_y clock
+  set width [expr {$cluster eq "revision" ? $revision_width : $cluster_width}]
   set best ""
   set best_distance ""
   foreach row_entry $rows {
@@ -147,14 +167,14 @@ foreach target $targets {
     foreach run $runs {
       lassign $run run_left run_right
       set low [expr {$origin + (($run_left - $origin + $site_width - 1) / $site_width) * $site_width}]
-      set high [expr {$origin + (($run_right - $cluster_width - $origin) / $site_width) * $site_width}]
+      set high [expr {$origin + (($run_right - $width - $origin) / $site_width) * $site_width}]
       if {$low > $high} {
         continue
       }
-      set wanted [expr {$centre_x - $cluster_width / 2}]
+      set wanted [expr {$centre_x - $width / 2}]
       set x [expr {$origin + round(double($wanted - $origin) / $site_width) * $site_width}]
       set x [expr {min(max($x, $low), $high)}]
-      set distance [expr {abs($x + $cluster_width / 2 - $centre_x) + $distance_y}]
+      set distance [expr {abs($x + $width / 2 - $centre_x) + $distance_y}]
       if {$best_distance eq "" || $distance < $best_distance} {
         set best_distance $distance
         set best [list $x $row_y $orient]
@@ -162,7 +182,7 @@ foreach target $targets {
     }
   }
   if {$best eq ""} {
-    error "spares: no free run of [expr {$cluster_width / double($dbu)}] um for cluster $cluster"
+    error "spares: no free run of [expr {$width / double($dbu)}] um for cluster $cluster"
   }
   lassign $best cluster_x cluster_y orient
 
@@ -174,12 +194,12 @@ foreach target $targets {
       set kept {}
       foreach run $runs {
         lassign $run run_left run_right
-        if {$cluster_x >= $run_left && $cluster_x + $cluster_width <= $run_right} {
+        if {$cluster_x >= $run_left && $cluster_x + $width <= $run_right} {
           if {$cluster_x > $run_left} {
             lappend kept [list $run_left $cluster_x]
           }
-          if {$cluster_x + $cluster_width < $run_right} {
-            lappend kept [list [expr {$cluster_x + $cluster_width}] $run_right]
+          if {$cluster_x + $width < $run_right} {
+            lappend kept [list [expr {$cluster_x + $width}] $run_right]
           }
         } else {
           lappend kept $run
@@ -190,6 +210,22 @@ foreach target $targets {
     lappend updated [list $origin $row_y $row_orient $runs]
   }
   set rows $updated
+
+  # The metal revision ties, already in the netlist, go in a run of their own beside the u_regs clusters
+  if {$cluster eq "revision"} {
+    set x $cluster_x
+    foreach inst $revision_cells {
+      $inst setOrient $orient
+      $inst setLocation $x $cluster_y
+      $inst setPlacementStatus FIRM
+      puts $list_file [format "%s\t%s\t%s\t%.3f\t%.3f\t%s" [$inst getName] [[$inst getMaster] getName] $cluster \
+        [expr {$x / double($dbu)}] [expr {$cluster_y / double($dbu)}] $orient]
+      set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+    puts [format "spares: metal revision ties at %.3f %.3f um" [expr {$cluster_x / double($dbu)}] \
+      [expr {$cluster_y / double($dbu)}]]
+    continue
+  }
 
   # Cells of the cluster, abutting in the row
   # The spare flop stays free of dont_touch until the tree is built (cts_post.tcl), since the tree builder

@@ -187,7 +187,7 @@ def main():
         if args.kit:
             cells, clocks = read_kit(args.kit)
             expected = Counter({master: count * len(clocks) for _, master, count in cells})
-            have = Counter(row["master"] for row in listed)
+            have = Counter(row["master"] for row in listed if (row.get("cluster") or cluster_of(row["name"])) != "revision")
             if have != expected:
                 fail(f"the list holds {dict(have)}, the kit asks for {dict(expected)}")
 
@@ -226,7 +226,15 @@ def main():
                 where = net.net_of.get((name, pin))
                 if direction == "OUTPUT":
                     others = [t for t in net.design["nets"].get(where, []) if t != (name, pin)]
-                    if master.startswith(TIES):
+                    if cluster == "revision":
+                        # A metal revision tie-low cell drives its own bit's flop, and the tie-high beside it
+                        # nothing.
+                        bit = name.rsplit("_", 1)[1]
+                        wanted = [] if "_hi_" in name else [f"u_regs.metal_revision[{bit}]"]
+                        reached = [t[0].replace("\\", "").split("$")[0] for t in others if t[1] == "D"]
+                        if reached != wanted or len(others) != len(wanted):
+                            fail(f"{name}/{pin} drives {others[:3]}, not only {wanted or 'nothing'}")
+                    elif master.startswith(TIES):
                         strangers = [t for t in others if t[0] == "PIN" or not t[0].startswith(SPARE_PREFIXES)
                                      or cluster_of(t[0]) != cluster or t[1] in ("CLK", "SE", "SI")]
                         if strangers:
