@@ -12,10 +12,12 @@ FITS = [
     (r"N?OR\d*", ("NOR2x1",)),
     (r"AOI?21", ("AOI21x1",)),
     (r"OA21|OA211|OAI21", ("OAI21x1",)),
-    (r"AO22|AO32|AO33|AOI22", ("AOI22x1",)),
+    (r"AO22", ("AO22x1", "AOI22x1")),
+    (r"AO32|AO33|AOI22", ("AOI22x1",)),
     (r"OA22|OA331|OAI22", ("OAI22x1",)),
     (r"XN?OR2", ("XOR2x1",)),
-    (r"TIE(LO|HI)", ("TIELOx1",)),
+    (r"TIELO", ("TIELOx1",)),
+    (r"TIEHI", ("TIEHIx1",)),
     (r"DFF\w*|SDF\w*", ("SDFHx1",)),
 ]
 
