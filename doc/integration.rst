@@ -379,6 +379,42 @@ so the chains keep their lengths (seven of 701, eight of 700 and 172 on
 models. Slack and insertion delays moved by under 1 ps (the ECO's run
 record).
 
+Changes for firmware and the chip in release 1.3
+------------------------------------------------
+
+Release 1.3 is a new layout from the RTL, with release 1.2's cancel taken
+into it. Three things are new for firmware.
+
+- REVISION (0x028, read-only) reads 0x0103_0100: release 1.3, one memory
+  tap, metal revision 0. Releases 1.2 and earlier answer this address with
+  SLVERR, so firmware that reads REVISION first can tell them apart. ID
+  still reads 0x5444_5044.
+- STATUS bit 4, STAGED_PARTIAL, is set when a cancel stops an update after
+  its first staged write, so the staged bank may hold words of two fits.
+  While it is set, a COMMIT is refused with SLVERR, and beside CANCEL in
+  one write it is dropped with OKAY. Firmware clears the bit by writing
+  every STAGED_COEF[i] (i < 3 at one tap) and STAGED_DELAYS, and a valid
+  update clears it too. The firmware rule of release 1.2, to rewrite the
+  whole staged bank after a stopped update, is now enforced: firmware that
+  follows it sees no change, and firmware that did not gets SLVERR on its
+  COMMIT instead of a mixed bank.
+- Writes of 1 to STATUS bit 4 are accepted and ignored, as for the other
+  live bits. Release 1.2 answered them with SLVERR.
+
+For the chip the block has a new outline, pin positions, timing models and
+insertion delays (the table in the README gives the figures of the release
+run), and the hand-off views carry ``titmouse_dpd_spares.tsv``, the list of
+spare cells with name, master and location. Every register is now on a scan
+chain but the four flops of the reset synchronizers, and the chains are
+longer by the spare flops and the registers of release 1.2's change.
+
+A later fix on the metal layers alone takes its gates from the spare
+clusters (specification, section Spare cells) and may change signal wiring
+on M1 to M7 only. Such a change sets a bit of REVISION's METAL field by
+moving that bit's wire from its tie-low cell to the tie-high cell beside it
+(``u_regs.revision_metal_lo_<b>`` and ``u_regs.revision_metal_hi_<b>``), so
+firmware can tell the metal revisions apart.
+
 Known limits and estimates
 --------------------------
 
@@ -406,11 +442,6 @@ Known limits and estimates
        FB_DELAY near the loop's delay first
      - 64 updates to walk off a whole sample
      - update engine section, Delay detector
-   * - a cancel that stops an update in its write phase leaves a mix of two
-       fits in the staged bank, which nothing in STATUS shows. Firmware
-       writes the whole staged bank after a stopped update
-     - N + 1 = 4 write cycles at one memory tap
-     - interface description, Registers
-   * - ``u_csr.upd_cancel``, added by the ECO, is not on a scan chain
-     - 1 of 10,684 flops
-     - ECO run record
+   * - the four reset-synchronizer flops are not on a scan chain
+     - 4 flops
+     - specification, section Scan

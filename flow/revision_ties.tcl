@@ -2,7 +2,8 @@
 
 # Synthesis ties the four metal revision flops' D inputs together. Each bit gets a tie-low cell of its own and a
 # spare tie-high cell beside it, so that a metal-only change can move one bit's D wire. Both are RVT, a flavour
-# that the tie repair does not take, and dont_touch, so that no later step merges or removes them.
+# that the tie repair does not take, and dont_touch, so that no later step merges or removes them. The bit's net
+# becomes dont_touch only when the spares are placed (spares.tcl), since the scan swap rebuilds the flop on it.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set tie_low [$db findMaster TIELOx1_ASAP7_75t_R]
@@ -24,7 +25,6 @@ for {set bit 0} {$bit < 4} {incr bit} {
   $pin connect $net
   $low setDoNotTouch 1
   $high setDoNotTouch 1
-  $net setDoNotTouch 1
 
   # The shared tie goes once nothing else reads it
   if {$old ne "NULL" && [llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {

@@ -215,6 +215,11 @@ foreach target $targets {
   if {$cluster eq "revision"} {
     set x $cluster_x
     foreach inst $revision_cells {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 1
+        }
+      }
       $inst setOrient $orient
       $inst setLocation $x $cluster_y
       $inst setPlacementStatus FIRM
