@@ -199,12 +199,12 @@ check-spares-final: $(FINAL_GDS) $(RESULTS)/spares.tsv scripts/check_spares.py $
 	python3 scripts/check_spares.py $(FINAL_DEF) --lef $(CELL_LEFS) --spares $(RESULTS)/spares.tsv --kit $(SPARE_KIT)
 
 # Reach of the spare cells: for each cell that release 1.2's ECO added, the nearest spare that could stand in
-# for it on a layout's spare list, its coordinates scaled from the old die to this one
-SPARE_LIST ?= $(HANDOFF)/titmouse_dpd_spares.tsv
+# for it on a layout's spare list, each ECO cell placed at the centre of the registers that it joined
+SPARE_LIST ?= build/handoff/titmouse_dpd_spares.tsv
 ECO_CELLS := runs/eco_release_1_2_cells.tsv
-spare-reach: $(SPARE_LIST) $(ECO_CELLS) scripts/spare_reach.py
+spare-reach: $(SPARE_LIST) $(ECO_CELLS) $(FINAL_DEF) scripts/spare_reach.py
 	mkdir -p $(FINAL_REPORTS)
-	python3 scripts/spare_reach.py $(ECO_CELLS) --spares $(SPARE_LIST) --outline $(OUTLINE_IN_USE) \
+	python3 scripts/spare_reach.py $(ECO_CELLS) --spares $(SPARE_LIST) --def $(FINAL_DEF) \
 	  -o $(FINAL_REPORTS)/spare_reach.txt
 
 # Hand-off views in one folder: GDS, LEF abstract, netlist, the SPEF, and for each mode and corner the

@@ -54,61 +54,77 @@ def read_rows(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("eco_cells", help="the earlier ECO's cells, with master and location, and its die in a comment")
+    parser.add_argument("eco_cells", help="the earlier ECO's cells, with master and the registers that they join")
     parser.add_argument("--spares", required=True, help="a layout's spare list")
-    parser.add_argument("--outline", required=True, help="the layout's outline settings, with DIE_AREA")
+    parser.add_argument("--def", dest="def_file", required=True,
+                        help="the layout's DEF, where each ECO cell is placed at the centre of the registers it joins")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
     cells, comments = read_rows(args.eco_cells)
-    old_die = None
-    for line in comments:
-        match = re.search(r"die ([\d.]+) by ([\d.]+) um", line)
-        if match:
-            old_die = (float(match.group(1)), float(match.group(2)))
-    if old_die is None:
-        sys.exit(f"spare_reach: {args.eco_cells} gives no die size")
-    die = re.search(r"DIE_AREA\s*=\s*(\S+) (\S+) (\S+) (\S+)", open(args.outline).read())
-    if not die:
-        sys.exit(f"spare_reach: {args.outline} has no DIE_AREA")
-    x0, y0, x1, y1 = (float(value) for value in die.groups())
-    scale = ((x1 - x0) / old_die[0], (y1 - y0) / old_die[1])
-
     spares, _ = read_rows(args.spares)
     if not spares:
         sys.exit(f"spare_reach: {args.spares} lists no spare cell")
 
-    lines = ["cell\tmaster\tx_um\ty_um\tspare\tspare_master\tdistance_um"]
+    # Register locations on this layout: the ECO cell's registers keep their names between releases
+    text = open(args.def_file).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units or "\nCOMPONENTS" not in text:
+        sys.exit(f"spare_reach: {args.def_file} has no units or components")
+    dbu = int(units.group(1))
+    start = text.index("\nCOMPONENTS")
+    located = {}
+    for match in re.finditer(r"- (\S+) (\S+)[^;]*?\( (-?\d+) (-?\d+) \)", text[start:text.index("END COMPONENTS", start)]):
+        name = match.group(1).replace("\\", "")
+        located[name] = (int(match.group(3)) / dbu, int(match.group(4)) / dbu)
+        located.setdefault(name.split("$")[0], located[name])
+
+    lines = ["cell\tmaster\tx_um\ty_um\tregisters_found\tspare\tspare_master\tdistance_um"]
     distances = []
     unmatched = []
+    lost = []
+    used = set()
     for cell in cells:
-        x = float(cell["x_um"]) * scale[0]
-        y = float(cell["y_um"]) * scale[1]
+        names = [name for name in cell.get("registers", "").split(",") if name]
+        points = [located.get(name) or located.get(name.split("$")[0]) for name in names]
+        points = [point for point in points if point]
+        if not points:
+            lost.append(cell)
+            lines.append(f"{cell['name']}\t{cell['master']}\t-\t-\t0 of {len(names)}\t-\t-\t-")
+            continue
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        found = f"{len(points)} of {len(names)}"
         wanted = fitting(cell["master"])
+        # A change takes each spare once, so cells are served in list order from the spares left.
         candidates = [] if wanted is None else [
-            spare for spare in spares if spare["master"].split("_ASAP7")[0] in wanted]
+            spare for spare in spares if spare["master"].split("_ASAP7")[0] in wanted and spare["name"] not in used]
         if not candidates:
             unmatched.append(cell)
-            lines.append(f"{cell['name']}\t{cell['master']}\t{x:.3f}\t{y:.3f}\t-\t"
+            lines.append(f"{cell['name']}\t{cell['master']}\t{x:.3f}\t{y:.3f}\t{found}\t-\t"
                          f"{'no kit cell fits' if wanted is None else 'none of ' + ','.join(wanted)}\t-")
             continue
         spare = min(candidates, key=lambda s: (abs(float(s["x_um"]) - x) + abs(float(s["y_um"]) - y), s["name"]))
         distance = abs(float(spare["x_um"]) - x) + abs(float(spare["y_um"]) - y)
+        if not spare["master"].startswith("TIE"):
+            used.add(spare["name"])
         distances.append(distance)
-        lines.append(f"{cell['name']}\t{cell['master']}\t{x:.3f}\t{y:.3f}\t{spare['name']}\t"
+        lines.append(f"{cell['name']}\t{cell['master']}\t{x:.3f}\t{y:.3f}\t{found}\t{spare['name']}\t"
                      f"{spare['master']}\t{distance:.3f}")
 
-    summary = [f"spare_reach: {len(cells)} ECO cells, die scaled by {scale[0]:.4f} x {scale[1]:.4f}, "
+    summary = [f"spare_reach: {len(cells)} ECO cells placed at the centre of their registers on this layout, "
                f"{len(spares)} spare cells"]
     if distances:
         summary.append(f"spare_reach: nearest fitting spare at most {max(distances):.3f} um, "
                        f"mean {sum(distances) / len(distances):.3f} um (Manhattan, cell origins)")
+    for cell in lost:
+        summary.append(f"spare_reach: FAIL none of the registers of {cell['name']} is in {args.def_file}")
     for cell in unmatched:
         summary.append(f"spare_reach: FAIL {cell['name']} ({cell['master']}) has no fitting spare")
     with open(args.output, "w") as out:
         out.write("\n".join(lines + [""] + summary) + "\n")
     print("\n".join(summary))
-    sys.exit(1 if unmatched or not distances else 0)
+    sys.exit(1 if unmatched or lost or not distances else 0)
 
 
 if __name__ == "__main__":
