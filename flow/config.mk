@@ -39,7 +39,9 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # Placement
-export PLACE_DENSITY = 0.55
+# At 0.55 global routing of release 1.3 left 2 gcell edges one track over near u_pd.u_bank, where the spare
+# clusters stand as fixed cells at the units' centres. 0.54 spreads the cells there enough.
+export PLACE_DENSITY = 0.54
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/place_regions.tcl
