@@ -38,6 +38,7 @@ module tb_predistorter #(
     .in_stb        (in_stb),
     .in_data       (in_data),
     .in_tag        (in_tag),
+    .cancel        (1'b0),
     .bank_we       (bank_we),
     .bank_addr     (bank_addr),
     .bank_wdata    (bank_wdata),

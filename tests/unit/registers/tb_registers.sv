@@ -27,6 +27,7 @@ module tb_registers #(
   localparam logic [11:0] FB_DELAY      = 12'h01C;
   localparam logic [11:0] UPDATE_CYCLES = 12'h020;
   localparam logic [11:0] CAPTURE_ADDR  = 12'h024;
+  localparam logic [11:0] REVISION      = 12'h028;
   localparam logic [11:0] CAPTURE_DATA  = 12'h030;
   localparam logic [11:0] STAGED_DELAYS = 12'h040;
   localparam logic [11:0] ACTIVE_DELAYS = 12'h044;
@@ -119,6 +120,7 @@ module tb_registers #(
   logic         upd_commit_set;
   logic         cap_start;
   logic         cap_cancel;
+  logic         upd_cancel;
   logic         capturing;
   logic         cap_done;
   logic         cap_abort;
@@ -199,6 +201,7 @@ module tb_registers #(
     .upd_commit_set(upd_commit_set),
     .cap_start     (cap_start),
     .cap_cancel    (cap_cancel),
+    .upd_cancel    (upd_cancel),
     .capturing     (capturing),
     .cap_done      (cap_done),
     .cap_abort     (cap_abort),
@@ -254,7 +257,8 @@ module tb_registers #(
     return 32'h3FFF_3FFF;
   endfunction
 
-  assign swap = commit_pending_q & gap;
+  // A cancel disarms the swap, also one due in its own cycle
+  assign swap = commit_pending_q & gap & ~cap_cancel;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -277,7 +281,7 @@ module tb_registers #(
       if (set_state)
         commit_pending_q <= set_commit;
       else
-        commit_pending_q <= (commit_pending_q & ~swap) | commit_set;
+        commit_pending_q <= ((commit_pending_q & ~swap) | commit_set) & ~cap_cancel;
       swap_done_q <= swap;
     end
   end
@@ -375,25 +379,35 @@ module tb_registers #(
         updating_q <= set_updating;
       else if (upd_start)
         updating_q <= 1'b1;
-      else if (upd_done_q)
+      else if (upd_done_q | upd_cancel)
         updating_q <= 1'b0;
       if (upd_done_q)
         upd_cycles_q <= upd_cycles_next;
     end
     if (upd_start & ~core_rst)
       upd_starts <= upd_starts + 1;
-    if ((upd_bank_we_q | upd_commit_set_q | mu_step_valid_q | upd_done_q) & ~updating_q)
+    if ((upd_bank_we_q | upd_commit_set_q | mu_step_valid_q | upd_done_q) & ~updating_q & ~upd_stopped)
       check(1'b0, "engine stub drove its outputs while not updating");
   end
 
+  // A cancelled update's remaining outputs are suppressed, as the engine stops one cycle after cap_cancel
+  logic upd_stopped = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst | upd_start | set_state)
+      upd_stopped <= 1'b0;
+    else if (upd_cancel & updating_q)
+      upd_stopped <= 1'b1;
+  end
+
   assign updating       = updating_q;
-  assign upd_done       = upd_done_q;
-  assign upd_invalid    = upd_invalid_q;
-  assign upd_bank_we    = upd_bank_we_q;
+  assign upd_done       = upd_done_q & ~upd_stopped;
+  assign upd_invalid    = upd_invalid_q & ~upd_stopped;
+  assign upd_bank_we    = upd_bank_we_q & ~upd_stopped;
   assign upd_bank_addr  = upd_bank_addr_q;
   assign upd_bank_wdata = upd_bank_wdata_q;
-  assign upd_commit_set = upd_commit_set_q;
-  assign mu_step_valid  = mu_step_valid_q;
+  assign upd_commit_set = upd_commit_set_q & ~upd_stopped;
+  assign mu_step_valid  = mu_step_valid_q & ~upd_stopped;
   assign mu_step        = mu_step_q;
   assign upd_cycles     = upd_cycles_q;
 
@@ -451,7 +465,7 @@ module tb_registers #(
   end
 
   localparam logic [11:0] UNMAPPED_CORE = 12'h080 + 12'(4 * COEFS);
-  logic [11:0] unmapped [12] = '{12'h028, 12'h02C, 12'h048, 12'h04C, 12'h07C, UNMAPPED_CORE, 12'h0BC,
+  logic [11:0] unmapped [11] = '{12'h02C, 12'h048, 12'h04C, 12'h07C, UNMAPPED_CORE, 12'h0BC,
                                  12'h0C0 + 12'(4 * COEFS), 12'h0FC, 12'h100, 12'h800, 12'hFFC};
 
   // AXI master
@@ -662,6 +676,7 @@ module tb_registers #(
     expect_read(FB_DELAY, 32'h0);
     expect_read(UPDATE_CYCLES, 32'h0);
     expect_read(CAPTURE_ADDR, 32'h0);
+    expect_read(REVISION, {8'd1, 8'd3, 6'd0, 2'(MEM_TAPS), 8'd0});
     expect_read(STAGED_DELAYS, DELAYS_RESET);
     expect_read(ACTIVE_DELAYS, DELAYS_RESET);
     for (int i = 0; i < COEFS; i++) begin
@@ -734,7 +749,7 @@ module tb_registers #(
   logic [11:0] writable [10] = '{CONFIG, CFR_LEVEL, RLS_CONFIG, IRQ_ENABLE, CONTROL, STATUS, FB_DELAY,
                                  CAPTURE_ADDR, STAGED_DELAYS, STAGED_COEF};
   logic [31:0] fields_of [10] = '{32'h0000_0001, 32'h0000_0FFF, 32'h0000_0F0F, 32'h0000_7F00, 32'h0000_000F,
-                                  32'h0000_7F0F, 32'h003F_03FF, 32'h0000_11FF, DELAY_FIELDS, 32'h3FFF_3FFF};
+                                  32'h0000_7F1F, 32'h003F_03FF, 32'h0000_11FF, DELAY_FIELDS, 32'h3FFF_3FFF};
 
   // Decode errors and out-of-range settings, each without effect
   task automatic test_decode_errors;
@@ -755,6 +770,8 @@ module tb_registers #(
       expect_write(unmapped[i], 32'hFFFF_FFFF, SLVERR);
     end
     expect_write(ID, 32'h0, SLVERR);
+    expect_write(REVISION, 32'h0, SLVERR);
+    expect_read(REVISION, {8'd1, 8'd3, 6'd0, 2'(MEM_TAPS), 8'd0});
     expect_write(UPDATE_CYCLES, 32'h0, SLVERR);
     expect_write(ACTIVE_DELAYS, 32'h0, SLVERR);
     expect_write(ACTIVE_COEF, 32'h0, SLVERR);
@@ -830,7 +847,7 @@ module tb_registers #(
     for (int i = 0; i < COEFS; i++)
       expect_read(ACTIVE_COEF + 12'(4 * i), 32'h0100_0200 + 32'(i));
     expect_read(ACTIVE_DELAYS, 32'h0004_0301 & DELAY_FIELDS);
-    expect_write(STATUS, 32'h0000_7F0F, OKAY);
+    expect_write(STATUS, 32'h0000_7F1F, OKAY);
     expect_read(STATUS, 32'h0);
     expect_write(STAGED_COEF, 32'h0000_0123, OKAY);
     expect_write(CONTROL, 32'h0000_0004, OKAY);
@@ -1141,20 +1158,34 @@ module tb_registers #(
     end_capture(1'b0);
     check(upd_starts == updates + 1, "an update after a restart with UPDATE");
 
-    // A running update refuses every cancel, alone or with other bits
+    // A cancel stops a running update, alone or with CAPTURE, and leaves no done, step or cycle count
     expect_read(STATUS, 32'h0000_0102);
-    expect_write(CONTROL, 32'h0000_0008, SLVERR);
-    expect_write(CONTROL, 32'h0000_0009, SLVERR);
-    expect_write(CONTROL, 32'h0000_000C, SLVERR);
-    expect_read(STATUS, 32'h0000_0102);
-    check(cap_starts == starts + 5, "no capture from a refused cancel");
+    expect_write(CONTROL, 32'h0000_0008, OKAY);
+    expect_read(STATUS, 32'h0000_0100);
+    check(!updating, "a cancel stops the update");
+    expect_write(CONTROL, 32'h0000_0003, OKAY);
+    end_capture(1'b0);
+    check(upd_starts == updates + 2 && updating, "an update after the capture");
+    expect_write(CONTROL, 32'h0000_0009, OKAY);
+    expect_read(STATUS, 32'h0000_0101);
+    check(cap_starts == starts + 7 && !updating, "CANCEL with CAPTURE stops the update and starts a capture");
+    end_capture(1'b1);
+    expect_read(UPDATE_CYCLES, 32'd0);
+    expect_write(STATUS, 32'h0000_7F00, OKAY);
+    expect_write(CONTROL, 32'h0000_0003, OKAY);
+    end_capture(1'b0);
     end_update(1'b0, 2'b00, 16'd77, 32'h0000_0700);
     expect_read(STATUS, 32'h0000_0504);
     expect_read(UPDATE_CYCLES, 32'd77);
 
-    // While a commit is pending a cancel is taken and the commit stays armed, but COMMIT with it is refused
+    // A cancel disarms a pending commit, and CANCEL with COMMIT arms it again
     expect_write(CONTROL, 32'h0000_0008, OKAY);
-    expect_write(CONTROL, 32'h0000_000C, SLVERR);
+    expect_read(STATUS, 32'h0000_0500);
+    packet_gap();
+    expect_read(STATUS, 32'h0000_0500);
+    expect_read(ACTIVE_COEF, 32'h0000_1000);
+    expect_write(CONTROL, 32'h0000_0004, OKAY);
+    expect_write(CONTROL, 32'h0000_000C, OKAY);
     expect_read(STATUS, 32'h0000_0504);
     packet_gap();
     expect_read(STATUS, 32'h0000_4500);
@@ -1164,17 +1195,17 @@ module tb_registers #(
     // Every bit at once while idle: the capture starts with its update request and the commit is armed
     expect_write(CONTROL, 32'h0000_000F, OKAY);
     expect_read(STATUS, 32'h0000_0005);
-    check(cap_starts == starts + 6, "CANCEL, CAPTURE, UPDATE and COMMIT in one write start a capture");
+    check(cap_starts == starts + 9, "CANCEL, CAPTURE, UPDATE and COMMIT in one write start a capture");
     end_capture(1'b1);
-    check(upd_starts == updates + 1, "no update after an abort");
+    check(upd_starts == updates + 3, "no update after an abort");
     expect_read(STATUS, 32'h0000_0204);
     packet_gap();
     expect_write(STATUS, 32'h0000_7F00, OKAY);
     expect_read(STATUS, 32'h0);
   endtask
 
-  // A cancel meeting the end of a capture with UPDATE: it wins up to the cycle before cap_done, and from the
-  // cycle of cap_done on the update counts as running and refuses it
+  // A cancel meeting the end of a capture with UPDATE: up to the cycle before cap_done it ends the capture, in
+  // the cycle of cap_done it keeps the update from starting, and after it it stops the update
   task automatic test_cancel_meets_capture_end;
     logic [1:0] resp;
     int offsets_seen [int];
@@ -1206,15 +1237,87 @@ module tb_registers #(
         expect_read(STATUS, 32'h0);
       end else begin
         lost++;
-        check(resp == SLVERR, $sformatf("cancel from the cycle of cap_done on (lead %0d)", lead));
-        check(upd_starts == updates + 1 && updating, "the update runs after a cancel that meets cap_done");
-        expect_read(STATUS, 32'h0000_0102);
-        end_update(1'b1, 2'b00, 16'd1, 32'h0);
+        check(resp == OKAY, $sformatf("cancel from the cycle of cap_done on (lead %0d)", lead));
+        check(upd_starts == updates + (execute_cycle > capture_end_cycle) && !updating,
+              $sformatf("no update runs after a cancel from the cycle of cap_done on (lead %0d)", lead));
+        expect_read(STATUS, 32'h0000_0100);
       end
     end
     for (int offset = -2; offset <= 1; offset++)
       check(offsets_seen.exists(offset), $sformatf("cap_done at offset %0d from the cancel was covered", offset));
     check(won > 0 && lost > 0, "the cancel met the end of the capture on both sides");
+  endtask
+
+  // A cancel moved across the engine's staged writes. One that executes from the cycle of the first write to the
+  // cycle before done marks every word stale, so COMMIT is refused until firmware has written each word again.
+  int engine_first_cycle = 0;
+
+  always @(posedge core_clk) begin
+    if (upd_bank_we_q & ~upd_bank_we_previous)
+      engine_first_cycle <= core_cycle + 1;
+  end
+
+  logic upd_bank_we_previous = 1'b0;
+
+  always @(posedge core_clk) upd_bank_we_previous <= upd_bank_we_q;
+
+  task automatic test_interlock;
+    logic [1:0] resp;
+    int offsets_seen [int];
+    int offset;
+    int last_word;
+    bit partial;
+    for (int lead = 0; lead < 14; lead++) begin
+      reset_core();
+      force_state(1'b0, 1'b1, 1'b0);
+      fork
+        begin
+          repeat (lead) @(posedge core_clk);
+          end_update(1'b0, 2'b00, 16'd5, 32'h0000_0500);
+        end
+        begin
+          repeat (6) @(posedge core_clk);
+          axi_write(CONTROL, 32'h0000_0008, resp);
+        end
+      join
+      repeat (4) @(posedge core_clk);
+      check(resp == OKAY, $sformatf("cancel across the staged writes (lead %0d)", lead));
+      offset = execute_cycle - engine_first_cycle;
+      offsets_seen[offset] = 1;
+      partial = offset >= 0 && offset < COEFS;
+      expect_read(STATUS, (partial ? 32'h0000_0010 : 32'h0) | (offset >= COEFS ? 32'h0000_0400 : 32'h0));
+      for (int i = 0; i < COEFS; i++)
+        expect_read(STAGED_COEF + 12'(4 * i), (offset >= i) ? 32'h0000_0500 + 32'(i) : (i == 0 ? 32'h0000_1000 : 32'h0));
+      if (!partial)
+        continue;
+
+      // Refused alone, dropped beside CANCEL, and taken once every word is written again, the last one varied
+      expect_write(CONTROL, 32'h0000_0004, SLVERR);
+      expect_write(CONTROL, 32'h0000_000C, OKAY);
+      expect_read(STATUS, 32'h0000_0010);
+      last_word = lead % (COEFS + 1);
+      for (int i = 0; i <= COEFS; i++) begin
+        if (i == last_word)
+          continue;
+        if (i == COEFS)
+          expect_write(STAGED_DELAYS, DELAYS_RESET, OKAY);
+        else
+          expect_write(STAGED_COEF + 12'(4 * i), 32'h0000_0600 + 32'(i), OKAY);
+      end
+      expect_read(STATUS, 32'h0000_0010);
+      if (last_word == COEFS)
+        expect_write(STAGED_DELAYS, DELAYS_RESET, OKAY);
+      else
+        expect_write(STAGED_COEF + 12'(4 * last_word), 32'h0000_0600 + 32'(last_word), OKAY);
+      expect_read(STATUS, 32'h0);
+      expect_write(CONTROL, 32'h0000_0004, OKAY);
+      expect_read(STATUS, 32'h0000_0004);
+      packet_gap();
+      expect_read(ACTIVE_COEF, 32'h0000_0600);
+    end
+    for (int offset = -1; offset <= COEFS + 1; offset++)
+      check(offsets_seen.exists(offset), $sformatf("cancel at offset %0d from the first staged write was covered",
+                                                   offset));
   endtask
 
   // A core reset in each cycle of a core-side access
@@ -1507,6 +1610,8 @@ module tb_registers #(
     test_cancel();
     $display("cancel meets capture end");
     test_cancel_meets_capture_end();
+    $display("staged-bank interlock");
+    test_interlock();
     $display("core reset sweep");
     test_core_reset_sweep(16);
     test_core_reset_sweep(2);
