@@ -206,6 +206,7 @@ module titmouse_dpd_tb;
   int    packets;
   int    tx_latency;
   int    mem_taps;
+  bit    core_lag;
   string cases_dir = "tests/cases/top/";
 
   task automatic load_vectors();
@@ -230,6 +231,21 @@ module titmouse_dpd_tb;
     end
     mem_taps = int'(par[1]);
     tx_latency = int'(par[3]);
+    core_lag = par[13] === 32'd1;
+  endtask
+
+  // Release of both resets after a power-up reset. A run may release the core one cycle after the axi domain,
+  // so that its core-side accesses execute in odd core cycles and meet the events of the other parity.
+  task automatic release_resets();
+    axi_edge();
+    axi_rst_n = 1'b1;
+    axi_rise = cycle;
+    if (core_lag) begin
+      @(negedge core_clk);
+    end
+    core_rst_n = 1'b1;
+    core_rise = cycle;
+    first_hs_after_reset = 1;
   endtask
 
   // Reset bookkeeping: pin edges in core cycles, and whether outputs may be judged yet
@@ -638,6 +654,10 @@ module titmouse_dpd_tb;
         response = s_axi_rresp;
         data = s_axi_rdata;
         completed = 1'b1;
+        // No swap may be pending while the staged bank is mixed, whatever the script expects
+        if (address == ADDR_STATUS && response === OKAY && data[2] === 1'b1 && data[4] === 1'b1) begin
+          fail($sformatf("STATUS %08h shows COMMIT_PENDING and STAGED_PARTIAL together", data));
+        end
       end
       axi_edge();
       if (!axi_rst_n) begin
@@ -844,41 +864,66 @@ module titmouse_dpd_tb;
     read_check(ADDR_ID, 32'h5444_5044, 32'hFFFF_FFFF, OKAY);
   endtask
 
-  // A core-side write with core_rst_n falling offset cycles after the write is presented, held low for length
-  // cycles. At an offset of 2 the synchronized reset is high in the write's execute cycle.
-  task automatic write_reset(input logic [11:0] address, input logic [31:0] value, input int offset,
+  // A core-side write with a reset pin falling offset cycles after the write is presented (before it, for a
+  // negative offset), held low for length cycles. At an offset of 2 the synchronized core reset is high in the
+  // write's execute cycle. The axi reset may cut the write's response, which is then not expected.
+  task automatic write_reset(input logic [11:0] address, input logic [31:0] value, input bit axi, input int offset,
                              input int length);
     logic [1:0] response;
     bit         completed;
     longint     presented;
+    longint     fallen;
     axi_edge();
+    if (offset < 0) begin
+      axi_rst_n = 1'b0;
+      axi_fall = cycle;
+      fallen = cycle;
+      repeat (-offset) begin
+        @(negedge core_clk);
+      end
+    end
     presented = cycle;
     fork
       axi_write(address, value, 4'hF, response, completed, 1'b1);
       begin
-        while (cycle < presented + offset) begin
+        while (offset >= 0 && cycle < presented + offset) begin
           @(negedge core_clk);
         end
-        core_rst_n = 1'b0;
-        core_fall = cycle;
+        if (offset >= 0) begin
+          fallen = cycle;
+          if (axi) begin
+            axi_rst_n = 1'b0;
+            axi_fall = cycle;
+          end else begin
+            core_rst_n = 1'b0;
+            core_fall = cycle;
+          end
+        end
       end
     join
-    if (!completed) begin
-      fail($sformatf("write %03h <= %08h not answered across the core reset", address, value));
+    if (completed) begin
+      note($sformatf("write %03h <= %08h with the %s reset %0d cycles after it: %s", address, value,
+                     axi ? "axi" : "core", offset, resp_name(response)));
+    end else if (axi) begin
+      note($sformatf("write %03h <= %08h with the axi reset %0d cycles after it: cut", address, value, offset));
     end else begin
-      note($sformatf("write %03h <= %08h with the core reset %0d cycles after it: %s", address, value, offset,
-                     resp_name(response)));
+      fail($sformatf("write %03h <= %08h not answered across the core reset", address, value));
     end
-    while (cycle < core_fall + length) begin
+    while (cycle < fallen + length) begin
       @(negedge core_clk);
     end
     axi_edge();
-    core_rst_n = 1'b1;
-    core_rise = cycle;
-    first_hs_after_reset = 1;
-    tx_pkt = -1;
-    for (int g = 0; g < fb_gaps; g++) begin
-      fb_gap_end[g] = 0;
+    if (axi) begin
+      axi_rst_n = 1'b1;
+      axi_rise = cycle;
+    end else begin
+      core_rst_n = 1'b1;
+      core_rise = cycle;
+      first_hs_after_reset = 1;
+      tx_pkt = -1;
+      for (int g = 0; g < fb_gaps; g++) begin
+        fb_gap_end[g] = 0;
+      end
     end
   endtask
 
@@ -1243,7 +1288,8 @@ module titmouse_dpd_tb;
           end
         end
         OP_WRITE_RESET: begin
-          write_reset(a[11:0], b, int'(c), int'(d));
+          // a[16] selects the axi reset
+          write_reset(a[11:0], b, a[16], int'($signed(c)), int'(d));
         end
         default: begin
           fail($sformatf("unknown script operation %0h at line %0d", op, pc - 1));
@@ -1296,12 +1342,7 @@ module titmouse_dpd_tb;
     repeat (CORE_RESET_CYCLES) begin
       @(negedge core_clk);
     end
-    axi_edge();
-    core_rst_n = 1'b1;
-    axi_rst_n = 1'b1;
-    core_rise = cycle;
-    axi_rise = cycle;
-    first_hs_after_reset = 1;
+    release_resets();
   endtask
 
   // Main sequence
@@ -1343,17 +1384,12 @@ module titmouse_dpd_tb;
     repeat (CORE_RESET_CYCLES - 2 * SYNC_STAGES - 2) begin
       @(negedge core_clk);
     end
-    axi_edge();
-    core_rst_n = 1'b1;
-    axi_rst_n = 1'b1;
-    core_rise = cycle;
-    axi_rise = cycle;
-    first_hs_after_reset = 1;
+    release_resets();
 
     run_script();
 
     // +then=NAME runs a second script after a power-up reset of both domains, within the same run. The
-    // sign-off takes twelve runs at most, so the ECO's cancel case follows the register run this way.
+    // sign-off takes twelve runs at most, so the cancel cases follow other runs this way.
     if ($value$plusargs("then=%s", test_name)) begin
       restart_for(test_name);
       run_script();
