@@ -70,7 +70,7 @@
       "+test=workload",
       "+test=capture",
       "+test=regs +then=cancel",
-      "+test=bank",
+      "+test=bank +then=interlock",
       "+test=qam16",
       "+test=updates",
       "+test=carry",

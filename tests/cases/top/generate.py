@@ -147,8 +147,11 @@ class Run:
     """One plusargs entry: its vectors, its script and the register model that the script is checked with."""
 
     def __init__(self, name, pa_delay=5, watchdog=400000, mem_taps=MEM_TAPS, stored=None, linear=None,
-                 frac=top.PA_FRAC, turn=None):
+                 frac=top.PA_FRAC, turn=None, core_lag=0):
         self.name = name
+        # 1 releases the core reset one cycle after the axi reset, so that core-side accesses execute in odd
+        # model cycles
+        self.core_lag = core_lag
         self.frac = frac
         self.turn = turn
         # Samples of each packet kept in the vectors; the rest is checked for length only
@@ -228,7 +231,7 @@ class Run:
         turn = [1, self.turn[0] & NONE, self.turn[1] & NONE] if self.turn else [0] * 3
         par = [MAGIC, self.mem_taps, packets, self.tx_latency or 0, self.pa_delay, self.watchdog,
                int(self.linear is not None), frac, gain & NONE] + turn
-        par += [len(self.cap) // 1024]
+        par += [len(self.cap) // 1024, self.core_lag]
         files = {
             "par": [f"{v:08x}" for v in par],
             "ops": [f"{v:08x}" for entry in self.ops + [(0, 0, 0, 0, 0)] for v in entry],
@@ -261,10 +264,10 @@ def capture_image(image, result):
     return [old if new is None else new for old, new in zip(image, words)]
 
 
-def meet_offset(seg, result, cycle):
+def meet_offset(seg, result, cycle, core_lag=0):
     """Offset from the capture's packet at which an access is presented to execute in the given cycle."""
     offset = cycle - CORE_EXECUTE_LAG - seg.hs(result["packet"])
-    assert offset % 2 == 0, "the cycle is not one that an access can meet"
+    assert offset % 2 == core_lag, "the cycle is not one that an access can meet"
     return offset
 
 
@@ -367,7 +370,8 @@ class Loop:
             result["swap"] = None
 
     def cancel(self, cycle):
-        """A release 1.2 cancel executed in the cycle: the update that runs then ends, and the swap is disarmed."""
+        """A cancel executed in the cycle: the update that runs then ends, and the swap is disarmed. The register
+        model learns what the stopped update wrote, so call this before the model takes the CANCEL write."""
         seg = self.segment
         seg.add_event(cycle, ("cancel",))
         for result in self.results:
@@ -389,6 +393,8 @@ class Loop:
                 staged = pd.write_bank(staged, address, data, seg.mem_taps)
             result["staged"] = staged
             if not result["finished"]:
+                # A stopped update leaves its words in the staged bank, and any of them marks every word stale
+                self.run.regs.update_stopped([(address, data) for _, (_, address, data) in kept])
                 seg.mu_changes.remove((result["done"], result["fb_delay"] & 63))
                 self.fb_delay = result["fb_delay_before"]
                 result["fb_delay"] = self.fb_delay
@@ -410,7 +416,7 @@ def script_update(run, loop, result, capture_index=None, swap_irq=True):
         raise RuntimeError(f"{run.name}: swap {result['swap'] - result['done']} cycles after the update, "
                            "too soon to read the staged bank first")
     status = regs.status
-    run.read_raw(rg.STATUS, status, 0x1F07)
+    run.read_raw(rg.STATUS, status, 0x1F17)
     run.op("update_figure", result["cycles"] if not result.get("waited") else NONE)
     if result["writes"]:
         expect_bank(run, result["staged"], coef_addr, rg.STAGED_DELAYS)
@@ -420,9 +426,9 @@ def script_update(run, loop, result, capture_index=None, swap_irq=True):
         run.op("wait_irq", 60000, seg.packet_after(result["swap"]))
         regs.swap()
         expect_bank(run, result["staged"], active_addr, rg.ACTIVE_DELAYS)
-        run.read_raw(rg.STATUS, regs.status, 0x7F07)
+        run.read_raw(rg.STATUS, regs.status, 0x7F17)
     run.write(rg.STATUS, rg.STICKY_MASK)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     run.write(rg.IRQ_ENABLE, 0)
 
 
@@ -444,7 +450,7 @@ def run_workload(rng):
     assert result["outcome"] == "done", result["outcome"]
     run.op("wait_pkt", 0, 6400)
     run.write(rg.CONTROL, rg.CAPTURE | rg.UPDATE)
-    run.read(rg.STATUS, 0x3)
+    run.read(rg.STATUS, 0x13)
     run.read(rg.CAPTURE_DATA, 0)
     index = run.add_capture(result["tx_words"], result["fb_words"])
     script_update(run, loop, result)
@@ -477,11 +483,11 @@ def run_capture(rng):
     first_sample = int(seg.tx["valid"].nonzero()[0][0])
     assert first_sample > 2000, "the cancel must come before the first packet"
     run.write(rg.CONTROL, rg.CAPTURE | rg.UPDATE)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     run.write(rg.FB_DELAY, fb_delay_word(value))
     run.op("wait", 1000)
     run.write(rg.CONTROL, rg.CANCEL)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     run.write(rg.FB_DELAY, fb_delay_word(value))
 
     # A plain capture, then its words
@@ -495,7 +501,7 @@ def run_capture(rng):
     run.write(rg.STAGED_COEF, 0x0000_1000)
     run.poll(rg.STATUS, rg.CAPTURE_DONE | rg.CAPTURE_ABORTED, rg.CAPTURE_DONE, 20000)
     run.regs.capture_end(aborted=False)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     index = run.add_capture(first["tx_words"], first["fb_words"])
     run.op("capfind", index)
     run.op("capcheck", index, 0, 8, 1)
@@ -515,9 +521,9 @@ def run_capture(rng):
     run.write(rg.CONTROL, rg.CAPTURE | rg.UPDATE)
     run.poll(rg.STATUS, rg.CAPTURE_DONE | rg.CAPTURE_ABORTED, rg.CAPTURE_ABORTED, 20000)
     run.regs.capture_end(aborted=True)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     run.op("wait", 1000)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     run.write(rg.STATUS, rg.STICKY_MASK)
 
     # rf_rx_valid drops for three cycles inside the feedback window
@@ -530,7 +536,7 @@ def run_capture(rng):
     run.write(rg.CONTROL, rg.CAPTURE | rg.UPDATE)
     run.poll(rg.STATUS, rg.CAPTURE_DONE | rg.CAPTURE_ABORTED, rg.CAPTURE_ABORTED, 20000)
     run.regs.capture_end(aborted=True)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     run.write(rg.STATUS, rg.STICKY_MASK)
 
     # Capture and update in packet 3, then the window is read again
@@ -589,10 +595,10 @@ def cancel_cases(run, loop, updated):
     run.op("wait_pkt", packet, meet_offset(seg, result, result["last"] + capture.END_LATENCY))
     regs.capture_end(aborted=False)
     skip_cancel(run, rg.CANCEL)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     run.op("wait", 6000)
     skip_cancel(run, rg.CANCEL | rg.CAPTURE)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     image = capture_image(image, result)
     index = run.add_capture(image[:512], image[512:])
     script_update(run, loop, result)
@@ -607,9 +613,9 @@ def cancel_cases(run, loop, updated):
     run.write(rg.CONTROL, rg.CAPTURE | rg.UPDATE)
     run.op("wait_pkt", packet, 3600)
     run.write(rg.CONTROL, rg.CANCEL, resp=OKAY)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     run.op("wait", 2000)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     tx_written = sum(word is not None for word in result["tx_words"])
     fb_written = sum(word is not None for word in result["fb_words"])
     image = capture_image(image, result)
@@ -629,10 +635,10 @@ def cancel_cases(run, loop, updated):
     run.write(rg.CONTROL, rg.CAPTURE | rg.UPDATE)
     run.op("wait_pkt", packet, 9000)
     run.write(rg.CONTROL, rg.CANCEL | rg.CAPTURE)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     run.poll(rg.STATUS, rg.CAPTURE_DONE | rg.CAPTURE_ABORTED, rg.CAPTURE_DONE, 20000)
     regs.capture_end(aborted=False)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     image = capture_image(capture_image(image, cancelled), restarted)
     index = run.add_capture(image[:512], image[512:])
     run.op("capfind", index)
@@ -650,7 +656,7 @@ def cancel_cases(run, loop, updated):
     run.op("wait_pkt", packet, meet_offset(seg, result, result["last"] + capture.END_LATENCY))
     regs.capture_end(aborted=False)
     run.write(rg.CONTROL, rg.CANCEL, resp=OKAY)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     image = capture_image(image, result)
     index = run.add_capture(image[:512], image[512:])
     run.op("capcheck", index, 0, 4, 1)
@@ -673,9 +679,9 @@ def cancel_cases(run, loop, updated):
     run.write(rg.CONTROL, rg.CAPTURE)
     run.op("wait_pkt", packet, cancel)
     run.write(rg.CONTROL, rg.CANCEL, resp=OKAY)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     run.op("wait", 200)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     image = capture_image(image, result)
     index = run.add_capture(image[:512], image[512:])
     run.op("capcheck", index, 508, 4, 1)
@@ -691,17 +697,19 @@ def run_regs(rng):
     taps = run.mem_taps
     coefs = 3 * taps
     mapped = [rg.ID, rg.CONFIG, rg.CFR_LEVEL, rg.RLS_CONFIG, rg.CONTROL, rg.STATUS, rg.IRQ_ENABLE, rg.FB_DELAY,
-              rg.UPDATE_CYCLES, rg.CAPTURE_ADDR, rg.STAGED_DELAYS, rg.ACTIVE_DELAYS]
+              rg.UPDATE_CYCLES, rg.CAPTURE_ADDR, rg.REVISION, rg.STAGED_DELAYS, rg.ACTIVE_DELAYS]
     mapped += [coef_addr(i) for i in range(coefs)] + [active_addr(i) for i in range(coefs)]
 
     # Reset values
     for addr in mapped:
         run.read(addr)
+    if run.regs.read(rg.REVISION) != (OKAY, 0x0103_0000 | (taps << 8)):
+        raise RuntimeError("regs: REVISION of the register model is not that of release 1.3")
     for lane in range(4):
         run.read(rg.CAPTURE_DATA + 4 * lane, 0)
 
     # Unmapped, misaligned and partial accesses
-    for addr in (0x028, 0x02C, 0x048, 0x07C, coef_addr(coefs), active_addr(coefs), 0x100, 0xFFC):
+    for addr in (0x02C, 0x048, 0x07C, coef_addr(coefs), active_addr(coefs), 0x100, 0xFFC):
         run.read(addr)
         run.write(addr, 0xFFFF_FFFF)
     for addr in (0x001, 0x006, 0x00B, 0x083):
@@ -714,9 +722,20 @@ def run_regs(rng):
     run.read(coef_addr(1))
 
     # Read-only registers refuse writes
-    for addr in (rg.ID, rg.UPDATE_CYCLES, rg.ACTIVE_DELAYS, active_addr(0), rg.CAPTURE_DATA):
+    for addr in (rg.ID, rg.REVISION, rg.UPDATE_CYCLES, rg.ACTIVE_DELAYS, active_addr(0), rg.CAPTURE_DATA):
         run.write(addr, 0x5A5A_5A5A)
         run.read(addr, 0 if addr == rg.CAPTURE_DATA else NONE)
+    for value in (0x0000_0001, 0x0000_0100, 0x0000_0000):
+        run.write(rg.REVISION, value)
+    run.read(rg.REVISION)
+
+    # STATUS takes any value in its live bits and ignores it, and refuses the bits outside its fields. These reads
+    # leave out the bits that the update results list, which release 1.0's script did not read here.
+    for value in (rg.STAGED_PARTIAL, 0x0000_001F, 0x0000_7F1F):
+        run.write(rg.STATUS, value, resp=OKAY)
+        run.read(rg.STATUS, 0x031B)
+    for value in (0x0000_0020, 0x0000_00E0, 0x0000_8000):
+        run.write(rg.STATUS, value, resp=SLVERR)
 
     # Field masks
     for addr in (rg.CONFIG, rg.CFR_LEVEL, rg.IRQ_ENABLE, rg.FB_DELAY, rg.CAPTURE_ADDR, coef_addr(coefs - 1)):
@@ -780,7 +799,7 @@ def run_regs(rng):
 
     # A capture with no traffic waits for a packet, and the capture-side refusals hold meanwhile
     run.write(rg.CONTROL, rg.CAPTURE | rg.UPDATE)
-    run.read(rg.STATUS, 0x3)
+    run.read(rg.STATUS, 0x13)
     run.write(rg.CONTROL, rg.CAPTURE)
     run.write(rg.FB_DELAY, 0x0001_0001)
     run.read(rg.CAPTURE_DATA + 8, 0)
@@ -789,31 +808,31 @@ def run_regs(rng):
     run.write(rg.CONTROL, rg.COMMIT)
     run.op("wait", 200)
     regs.swap()
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
 
     # CANCEL ends the waiting capture and lifts its refusals, does nothing while idle, and restarts a capture
     # when CAPTURE comes with it
     run.write(rg.CONTROL, rg.CANCEL)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     run.write(rg.FB_DELAY, 0x0001_0001)
     run.read(rg.FB_DELAY)
     run.read(rg.CAPTURE_DATA + 8, 0)
     run.write(rg.CONTROL, rg.CANCEL)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     run.write(rg.CONTROL, rg.CANCEL | rg.CAPTURE)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     run.write(rg.CONTROL, rg.CAPTURE)
     run.write(rg.CONTROL, rg.CANCEL | rg.CAPTURE | rg.UPDATE)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     run.write(rg.CONTROL, rg.CANCEL | rg.COMMIT)
     run.op("wait", 200)
     regs.swap()
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     run.write(rg.CONTROL, 0x10)
     run.write(rg.CONTROL, rg.CANCEL | 0x10)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     run.write(rg.CONTROL, rg.CANCEL)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     run.op("end", 0)
     return run, []
 
@@ -850,12 +869,12 @@ def run_bank(rng):
     run.read(rg.ACTIVE_DELAYS)
     commit_at = seg.hs(1) + 2600
     run.write(rg.CONTROL, rg.COMMIT)
-    run.read(rg.STATUS, 0x7)
+    run.read(rg.STATUS, 0x17)
     run.write(rg.CONTROL, rg.COMMIT)
     run.write(coef_addr(0), 0x0000_1000)
     run.write(rg.STAGED_DELAYS, pd.encode_delays([5, 6, 7][:run.mem_taps]))
     run.write(rg.CONTROL, rg.CAPTURE | rg.COMMIT)
-    run.read(rg.STATUS, 0x7)
+    run.read(rg.STATUS, 0x17)
     for i in range(3 * run.mem_taps):
         run.read(coef_addr(i))
     run.read(rg.STAGED_DELAYS)
@@ -871,10 +890,10 @@ def run_bank(rng):
     run.op("wait_irq", 30000, seg.packet_after(swap))
     regs.swap()
     expect_bank(run, bank, active_addr, rg.ACTIVE_DELAYS)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     run.write(rg.STATUS, rg.STICKY_MASK)
     run.op("irq_level", 0)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     run.write(rg.IRQ_ENABLE, 0)
     run.op("end", len(packets))
     run.add_segment(seg)
@@ -897,15 +916,15 @@ def run_qam16(rng):
     run.op("src_limit", len(packets))
     run.op("wait_pkt", 0, 2000)
     run.op("irq_level", 0)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     run.op("wait_pkt", 1, 1000)
     run.op("wait_irq", 8000, NONE)
     regs.underrun()
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     run.write(rg.CONFIG, 0)
     run.write(rg.STATUS, rg.UNDERRUN)
     run.op("irq_level", 0)
-    run.read(rg.STATUS, 0x7F07)
+    run.read(rg.STATUS, 0x7F17)
     run.op("end", len(packets))
     run.add_segment(seg)
     return run, []
@@ -938,7 +957,7 @@ def run_updates(rng):
             run.op("wait_pkt", packet, meet_offset(seg, result, result["last"] + capture.END_LATENCY + 1))
             regs.capture_end(aborted=False)
             skip_cancel(run, rg.CANCEL)
-            run.read(rg.STATUS, 0x7F07)
+            run.read(rg.STATUS, 0x7F17)
         script_update(run, loop, result)
         results.append(result)
 
@@ -1115,7 +1134,7 @@ def run_case2(rng):
     run.poll(rg.STATUS, rg.UPDATE_DONE, rg.UPDATE_DONE, 80000)
     regs.capture_end()
     regs.update_end(first["writes"], first["invalid"], first["mu_step"], first["cycles"])
-    run.read(rg.STATUS, 0x1F07)
+    run.read(rg.STATUS, 0x1F17)
     expect_bank(run, first["staged"], coef_addr, rg.STAGED_DELAYS)
     run.write(rg.STATUS, rg.STICKY_MASK)
 
@@ -1209,14 +1228,14 @@ def run_reset(rng, mode, name):
         run.read(rg.RLS_CONFIG)
         run.read(rg.IRQ_ENABLE)
         run.read(coef_addr(0))
-        run.read(rg.STATUS, 0x7F0F)
+        run.read(rg.STATUS, 0x7F1F)
         if not axi:
             run.op("capcheck", index, 512 + 256 + 240, 16, 1)
         run.op("wait_pkt", 3, offset)
         regs.reset_core()
         length = 16 if axi else 64
         run.op("reset", mode, length, coef_addr(0), 0x0000_1000)
-        run.read(rg.STATUS, 0x7F0F)
+        run.read(rg.STATUS, 0x7F1F)
         run.op("end", 1)
         run.add_segment(first, cut=(1,))
         run.add_segment(second, cut=(1,))
@@ -1231,7 +1250,7 @@ def run_reset(rng, mode, name):
         run.read(rg.RLS_CONFIG)
         run.read(rg.CONFIG)
         run.read(coef_addr(1))
-        run.read(rg.STATUS, 0x7F0F)
+        run.read(rg.STATUS, 0x7F1F)
         run.op("wait_pkt", 3, 3000)
         run.op("reset", mode, 40, rg.RLS_CONFIG, (rg.RLS_P0_RESET << 8) | rg.RLS_K_RESET)
         run.read(coef_addr(1))
@@ -1266,18 +1285,195 @@ def run_sweep(rng):
 ACCESS_CYCLES = 40
 
 # Marker words in the staged bank before an update that a cancel cuts, so that every word the engine writes
-# shows. The third coefficient is small, since the bank of the update cancelled with COMMIT goes active.
+# shows. The third coefficient is small, since the bank of the cancel case's firmware commit goes active.
 MARKERS = [(4096 + 300, 200), (-150, 90), (30, -20)]
 MARKER_DELAYS = [3]
 
-# Packet sizes in bytes (1,024 cycles each) of the cancel run: four long packets for the updates that end in
-# their write phase, short ones where only a swap is wanted, and the packet that the core reset cuts
-CANCEL_PACKETS = [92, 60, 44, 10, 64, 30]
+# Live and sticky bits that the cancel runs read
+STATUS_BITS = 0x7F1F
+
+
+class Timeline:
+    """The script of a cancel run. clock estimates the model cycle in which the script is free again, and is
+    exact after execute_at until the next access."""
+
+    def __init__(self, run, seg, loop):
+        self.run = run
+        self.seg = seg
+        self.loop = loop
+        self.regs = run.regs
+        self.clock = 0
+        self.results = []
+
+    def spend(self, accesses=1):
+        self.clock += accesses * ACCESS_CYCLES
+
+    def meet(self, cycle):
+        """The first cycle from the given one in which an access can execute."""
+        return cycle + (cycle - self.run.core_lag) % 2
+
+    def reachable(self, cycle):
+        return (cycle - self.run.core_lag) % 2 == 0
+
+    def packet_of(self, cycle):
+        return max(q for q in range(len(self.seg.packets)) if self.seg.hs(q) < cycle - CORE_EXECUTE_LAG)
+
+    def execute_at(self, cycle, exact=True):
+        """Wait so that the next access executes in the given cycle, or the first that an access meets."""
+        if not exact:
+            cycle = self.meet(cycle)
+        if cycle - CORE_EXECUTE_LAG < self.clock:
+            raise RuntimeError(f"{self.run.name}: the script is not free for cycle {cycle} before {self.clock}")
+        if not self.reachable(cycle):
+            raise RuntimeError(f"{self.run.name}: cycle {cycle} is not one that an access can meet")
+        packet = self.packet_of(cycle)
+        self.run.op("wait_pkt", packet, cycle - CORE_EXECUTE_LAG - self.seg.hs(packet))
+        self.clock = cycle - CORE_EXECUTE_LAG
+
+    def wait_packet(self, packet, offset):
+        """Wait until hs(packet) + offset, taken to the next cycle at which an access can be presented."""
+        offset += (offset - self.run.core_lag) % 2
+        if self.seg.hs(packet) + offset < self.clock:
+            raise RuntimeError(f"{self.run.name}: the script is not free for packet {packet} + {offset}")
+        self.run.op("wait_pkt", packet, offset)
+        self.clock = self.seg.hs(packet) + offset
+        return offset
+
+    def executed(self):
+        """The execute cycle of the next access."""
+        return self.clock + CORE_EXECUTE_LAG
+
+    def write(self, addr, value, resp=OKAY, at_once=False):
+        self.run.write(addr, value, resp=resp, at_once=at_once)
+        self.spend()
+
+    def read(self, addr, mask=NONE, at_once=False):
+        self.run.read(addr, mask, at_once=at_once)
+        self.spend()
+
+    def status(self, at_once=False):
+        self.read(rg.STATUS, STATUS_BITS, at_once)
+
+    def cancel(self, bits=0, at_once=False):
+        cycle = self.executed()
+        self.loop.cancel(cycle)
+        self.write(rg.CONTROL, rg.CANCEL | bits, at_once=at_once)
+        return cycle
+
+    def commit(self, bits=0, resp=OKAY):
+        """COMMIT, with CANCEL where bits has it; the swap is armed only if the register model takes it."""
+        cycle = self.executed()
+        if bits & rg.CANCEL:
+            self.loop.cancel(cycle)
+        self.write(rg.CONTROL, rg.COMMIT | bits, resp=resp)
+        if resp == OKAY and self.regs.commit_pending:
+            self.seg.add_event(cycle + 1, ("commit",))
+        return cycle
+
+    def banks(self):
+        staged = staged_bank(self.seg, self.clock)
+        model = ([pd.encode_coef(*c) for c in staged[0]], pd.encode_delays(staged[1]))
+        if model != (self.regs.staged_coefs, self.regs.staged_delays):
+            raise RuntimeError(f"{self.run.name}: the staged bank of the register model differs from the chain's")
+        expect_bank(self.run, staged, coef_addr, rg.STAGED_DELAYS)
+        expect_bank(self.run, self.seg.bank_at(self.clock), active_addr, rg.ACTIVE_DELAYS)
+        self.spend(8)
+
+    def outcome(self):
+        """What the update left: status, UPDATE_CYCLES, FB_DELAY and both banks; then the sticky bits clear."""
+        if self.regs.fb_delay != self.loop.fb_delay:
+            raise RuntimeError(f"{self.run.name}: FB_DELAY {self.regs.fb_delay} in the register model, "
+                               f"{self.loop.fb_delay} in the loop")
+        self.status()
+        self.read(rg.UPDATE_CYCLES)
+        self.read(rg.FB_DELAY)
+        self.banks()
+        self.write(rg.STATUS, rg.STICKY_MASK)
+
+    def stage(self, bank, order=None):
+        """Firmware writes words of the staged bank in the given order (word N is the delays word), every word by
+        default. While words are stale, STATUS is read before the last write and after it."""
+        words = [(coef_addr(i), pd.encode_coef(*c), i) for i, c in enumerate(bank[0])]
+        words.append((rg.STAGED_DELAYS, pd.encode_delays(bank[1]), pd.DELAY_ADDRESS))
+        if order is not None:
+            words = [words[n] for n in order]
+        checked = bool(self.regs.stale)
+        for n, (addr, value, entry) in enumerate(words):
+            if checked and n == len(words) - 1:
+                self.status()
+            cycle = self.executed()
+            self.write(addr, value)
+            self.seg.add_event(cycle + 1, ("write", entry, value))
+        if checked:
+            self.status()
+
+    def set_delay(self, d, mu=None, at_once=False):
+        value = (d << 6) | ((self.loop.fb_delay & 63) if mu is None else mu)
+        self.loop.set_fb_delay(self.executed(), value)
+        self.write(rg.FB_DELAY, fb_delay_word(value), at_once=at_once)
+
+    def request(self, update=True, note="", packet=None, margin=200, valid=True):
+        """A capture, with UPDATE by default, in the earliest cycle whose window fits its packet."""
+        cycle = self.clock + CORE_EXECUTE_LAG + margin
+        if packet is not None:
+            cycle = max(cycle, self.seg.hs(packet) + 2400 + CORE_EXECUTE_LAG)
+        cycle = self.meet(cycle)
+        for packet, (first, length) in enumerate(self.seg.runs()):
+            end = first + length - 2048 - (self.loop.fb_delay >> 6) - 200
+            if cycle < end and self.seg.hs(packet) < cycle:
+                cycle = max(cycle, self.meet(first + 2))
+                break
+        else:
+            raise RuntimeError(f"{self.run.name}: no packet left for a capture after cycle {cycle}")
+        return self.start_capture(cycle, update, note, valid=valid)
+
+    def start_capture(self, cycle, update, note, bits=0, valid=True):
+        self.execute_at(cycle)
+        packet = self.packet_of(cycle)
+        result = self.loop.capture(packet, cycle - CORE_EXECUTE_LAG - self.seg.hs(packet), update, note=note)
+        if result["outcome"] != "done":
+            raise RuntimeError(f"{self.run.name}: capture {note} {result['outcome']}")
+        if update and bool(result["invalid"] or not result["writes"]) == valid:
+            raise RuntimeError(f"{self.run.name}: capture {note} has an update that is not "
+                               f"{'valid' if valid else 'invalid'}")
+        self.write(rg.CONTROL, rg.CAPTURE | (rg.UPDATE if update else 0) | bits)
+        self.results.append(result)
+        return result
+
+    def distinct(self, result, delays=True):
+        staged = staged_bank(self.seg, result["begin"])
+        for address, data in result["writes"]:
+            same = pd.write_bank(staged, address, data, self.seg.mem_taps) == staged
+            if same and (delays or address != pd.DELAY_ADDRESS):
+                raise RuntimeError(f"{self.run.name}: {result['note']} writes word {address} as it stands")
+
+    def wait_swap(self, after):
+        """The next swap after a cycle, waited for with its interrupt."""
+        self.seg.simulate()
+        swap = [c for c in self.seg.tx["swap_cycles"] if c > after][0]
+        self.write(rg.IRQ_ENABLE, rg.SWAPPED)
+        if self.clock + 200 > swap:
+            raise RuntimeError(f"{self.run.name}: the swap comes before the script waits for it")
+        self.run.op("wait_irq", 60000, self.seg.packet_after(swap))
+        self.clock = swap
+        self.regs.swap()
+        return swap
+
+    def swap_edge(self, after):
+        """The cycle whose ending edge makes the next swap after a cycle."""
+        self.seg.simulate()
+        return [c for c in self.seg.tx["swap_cycles"] if c > after][0] - 1
+
+
+# Packet sizes in bytes (1,024 cycles each) of the cancel run: long packets for the updates that end in their
+# write phase, short ones where only a swap is wanted, and the packet that the core reset cuts
+CANCEL_PACKETS = [92, 32, 60, 44, 10, 64, 30]
 
 
 def run_cancel(rng):
-    """Release 1.2's cancel in mid-traffic: in each state of a capture, an update and a commit, in the cycle of
-    each event at an update's end, with CAPTURE and COMMIT in the same write, and with a core reset."""
+    """The cancel in mid-traffic: in each state of a capture, an update and a commit, in the cycle of each event
+    at an update's end, with CAPTURE and COMMIT in the same write, and with a core reset, and the interlock on
+    the staged bank that a cancel in the write phase leaves mixed."""
     sizes = CANCEL_PACKETS
     packets = [random_packets(rng, 1, size)[0] for size in sizes] + random_packets(rng, 1, 4)
     seg = Segment(packets[:len(sizes)], 0, rg.CFR_LEVEL_RESET, sum(sizes) * 1024 + 12000)
@@ -1285,318 +1481,224 @@ def run_cancel(rng):
     regs = run.regs
     loop = Loop(run, seg)
     seg.simulate()
-    results = []
-    clock = [0]
-
-    # Script helpers. clock[0] estimates the model cycle in which the script is free again.
-    def spend(accesses=1):
-        clock[0] += accesses * ACCESS_CYCLES
-
-    def execute_at(cycle, exact=True):
-        """Wait so that the next access executes in the given cycle, or the first that an access meets."""
-        if not exact:
-            cycle += cycle % 2
-        if cycle < clock[0]:
-            raise RuntimeError(f"cancel: the script is not free for cycle {cycle} before {clock[0]}")
-        packet = max(q for q in range(len(sizes)) if seg.hs(q) < cycle - CORE_EXECUTE_LAG)
-        offset = cycle - CORE_EXECUTE_LAG - seg.hs(packet)
-        if offset % 2:
-            raise RuntimeError(f"cancel: cycle {cycle} is not one that an access can meet")
-        run.op("wait_pkt", packet, offset)
-        clock[0] = cycle - CORE_EXECUTE_LAG
-
-    def executed():
-        """The execute cycle of the next access, as the script's clock estimates it."""
-        return clock[0] + CORE_EXECUTE_LAG
-
-    def write(addr, value, at_once=False):
-        run.write(addr, value, resp=OKAY, at_once=at_once)
-        spend()
-
-    def read(addr, mask=NONE, at_once=False):
-        run.read(addr, mask, at_once=at_once)
-        spend()
-
-    def status(at_once=False):
-        read(rg.STATUS, 0x7F0F, at_once)
-
-    def cancel(bits=0, at_once=False):
-        cycle = executed()
-        write(rg.CONTROL, rg.CANCEL | bits, at_once)
-        return cycle
-
-    def banks():
-        expect_bank(run, staged_bank(seg, clock[0]), coef_addr, rg.STAGED_DELAYS)
-        expect_bank(run, seg.bank_at(clock[0]), active_addr, rg.ACTIVE_DELAYS)
-        spend(8)
-
-    def outcome():
-        """What the update left: status, UPDATE_CYCLES, FB_DELAY and both banks; then the sticky bits clear."""
-        if regs.fb_delay != loop.fb_delay:
-            raise RuntimeError(f"cancel: FB_DELAY {regs.fb_delay} in the register model, {loop.fb_delay} in the loop")
-        status()
-        read(rg.UPDATE_CYCLES)
-        read(rg.FB_DELAY)
-        banks()
-        write(rg.STATUS, rg.STICKY_MASK)
-
-    def stage(bank):
-        for i, coef in enumerate(bank[0]):
-            cycle = executed()
-            write(coef_addr(i), pd.encode_coef(*coef))
-            seg.add_event(cycle + 1, ("write", i, pd.encode_coef(*coef)))
-        cycle = executed()
-        write(rg.STAGED_DELAYS, pd.encode_delays(bank[1]))
-        seg.add_event(cycle + 1, ("write", pd.DELAY_ADDRESS, pd.encode_delays(bank[1])))
-
-    def commit(bits=0):
-        cycle = executed()
-        write(rg.CONTROL, rg.COMMIT | bits)
-        if bits & rg.CANCEL:
-            loop.cancel(cycle)
-        seg.add_event(cycle + 1, ("commit",))
-        return cycle
-
-    def set_delay(d, at_once=False):
-        value = (d << 6) | (loop.fb_delay & 63)
-        loop.set_fb_delay(executed(), value)
-        write(rg.FB_DELAY, fb_delay_word(value), at_once)
-
-    def request(update=True, note="", packet=None, margin=200):
-        """A capture, with UPDATE by default, in the earliest cycle whose window fits its packet."""
-        cycle = clock[0] + margin
-        if packet is not None:
-            cycle = max(cycle, seg.hs(packet) + 2400 + CORE_EXECUTE_LAG)
-        cycle += cycle % 2
-        for packet, (first, length) in enumerate(seg.runs()):
-            end = first + length - 2048 - (loop.fb_delay >> 6) - 200
-            if cycle < end and seg.hs(packet) < cycle:
-                cycle = max(cycle, first + 2)
-                break
-        else:
-            raise RuntimeError(f"cancel: no packet left for a capture after cycle {cycle}")
-        return start_capture(cycle, update, note)
-
-    def start_capture(cycle, update, note, bits=0):
-        execute_at(cycle)
-        packet = max(q for q in range(len(sizes)) if seg.hs(q) < cycle - CORE_EXECUTE_LAG)
-        result = loop.capture(packet, cycle - CORE_EXECUTE_LAG - seg.hs(packet), update, note=note)
-        if result["outcome"] != "done" or (update and (result["invalid"] or not result["writes"])):
-            raise RuntimeError(f"cancel: capture {note} {result['outcome']}, not a capture with a valid update")
-        write(rg.CONTROL, rg.CAPTURE | (rg.UPDATE if update else 0) | bits)
-        results.append(result)
-        return result
-
-    def distinct(result, delays=True):
-        staged = staged_bank(seg, result["begin"])
-        for address, data in result["writes"]:
-            same = pd.write_bank(staged, address, data, seg.mem_taps) == staged
-            if same and (delays or address != pd.DELAY_ADDRESS):
-                raise RuntimeError(f"cancel: {result['note']} writes word {address} as it stands")
+    t = Timeline(run, seg, loop)
 
     # Flush: a cancel with nothing running, and one of a capture that waits for its first tagged sample
     value = (15 << 6) | 16
     loop.set_fb_delay(0, value)
-    write(rg.FB_DELAY, fb_delay_word(value))
-    cancel()
-    status()
-    write(rg.CONTROL, rg.CAPTURE | rg.UPDATE)
-    status()
+    t.write(rg.FB_DELAY, fb_delay_word(value))
+    t.cancel()
+    t.status()
+    t.write(rg.CONTROL, rg.CAPTURE | rg.UPDATE)
+    t.status()
     run.op("wait", 1000)
-    spend(25)
-    loop.cancel(cancel())
-    status(at_once=True)
-    if clock[0] + 200 > int(seg.tx["valid"].nonzero()[0][0]):
+    t.spend(25)
+    t.cancel()
+    t.status(at_once=True)
+    if t.clock + 200 > int(seg.tx["valid"].nonzero()[0][0]):
         raise RuntimeError("cancel: the waiting capture meets the first packet")
     run.op("src_limit", len(packets))
 
     # A running capture with UPDATE: no status bit and no update
-    cycle = seg.hs(0) + 2400 + CORE_EXECUTE_LAG
-    execute_at(cycle)
+    t.execute_at(seg.hs(0) + 2400 + CORE_EXECUTE_LAG)
     result = loop.capture(0, 2400, True, note="cancel in the window", cancel=3600)
     assert result["outcome"] == "cancelled"
-    write(rg.CONTROL, rg.CAPTURE | rg.UPDATE)
-    results.append(result)
-    execute_at(seg.hs(0) + 3600 + CORE_EXECUTE_LAG)
-    cancel()
-    status()
+    t.write(rg.CONTROL, rg.CAPTURE | rg.UPDATE)
+    t.results.append(result)
+    t.execute_at(seg.hs(0) + 3600 + CORE_EXECUTE_LAG)
+    t.cancel()
+    t.status()
 
     # Cancels at the staged writes. At D = 15 the first staged write and the last coefficient's write meet an
     # access, at D = 16 the second write and the done cycle, at D = 15 again the cycle after done.
     marked = (MARKERS, MARKER_DELAYS)
-    stage(marked)
-    result = request(note="cancel at the first staged write")
-    distinct(result)
-    execute_at(result["done"] - 3)
+    words = 3 * run.mem_taps + 1
+    t.stage(marked)
+    result = t.request(note="cancel at the first staged write")
+    t.distinct(result)
+    t.execute_at(result["done"] - 3)
     regs.capture_end()
-    loop.cancel(cancel())
-    cycle = executed()
-    write(coef_addr(2), pd.encode_coef(-70, 45), at_once=True)
+    t.cancel()
+    cycle = t.executed()
+    t.write(coef_addr(2), pd.encode_coef(-70, 45), at_once=True)
     seg.add_event(cycle + 1, ("write", 2, pd.encode_coef(-70, 45)))
-    outcome()
+    t.outcome()
 
-    stage(marked)
-    result = request(note="cancel at the last coefficient's write")
-    distinct(result)
-    execute_at(result["done"] - 1)
+    # Word 0, written at the cancel's own edge, is the last stale word that firmware writes
+    t.stage(marked, order=list(range(1, words)) + [0])
+    result = t.request(note="cancel at the last coefficient's write")
+    t.distinct(result)
+    t.execute_at(result["done"] - 1)
     regs.capture_end()
-    loop.cancel(cancel())
-    status(at_once=True)
-    outcome()
+    t.cancel()
+    t.status(at_once=True)
+    t.outcome()
 
-    # Cancelled with COMMIT at the second write, the bank goes active as the cancel left it
-    set_delay(16)
-    stage((MARKERS, [0]))
-    result = request(note="cancel with COMMIT at the second staged write")
-    distinct(result, delays=False)
-    execute_at(result["done"] - 2)
+    # An update while STAGED_PARTIAL is set: its last write clears the last flag as its commit arms the swap, so
+    # a STATUS read in the next cycle shows COMMIT_PENDING and not STAGED_PARTIAL
+    result = t.request(note="update while STAGED_PARTIAL is set")
+    t.execute_at(result["done"] + 1)
     regs.capture_end()
-    commit(rg.CANCEL)
-    outcome()
-    seg.simulate()
-    swap = [c for c in seg.tx["swap_cycles"] if c > result["done"]][0]
-    write(rg.IRQ_ENABLE, rg.SWAPPED)
-    if clock[0] + 200 > swap:
-        raise RuntimeError("cancel: the swap comes before the script waits for it")
-    run.op("wait_irq", 60000, seg.packet_after(swap))
-    clock[0] = swap
-    regs.swap()
-    outcome()
-    write(rg.IRQ_ENABLE, 0)
+    regs.update_end(result["writes"], result["invalid"], result["mu_step"], result["cycles"])
+    t.status()
+    t.outcome()
+    t.wait_swap(result["done"])
+    t.outcome()
+    t.write(rg.IRQ_ENABLE, 0)
+
+    # CANCEL with COMMIT at the second write: the cancel leaves the bank mixed, so its COMMIT is dropped. A COMMIT
+    # is refused and one beside CANCEL dropped until firmware has written every word, the one written at the
+    # cancel's edge last, and the next COMMIT swaps the bank that firmware wrote.
+    t.set_delay(16)
+    bank = (MARKERS, [0])
+    t.stage(bank)
+    result = t.request(note="cancel with COMMIT at the second staged write")
+    t.distinct(result, delays=False)
+    t.execute_at(result["done"] - 2)
+    regs.capture_end()
+    t.commit(rg.CANCEL)
+    t.outcome()
+    t.commit(resp=SLVERR)
+    t.status()
+    t.commit(rg.CANCEL)
+    t.status()
+    t.cancel()
+    t.status()
+    t.write(rg.STATUS, STATUS_BITS)
+    t.status()
+    t.stage(bank, order=[0] + list(range(2, words)) + [1])
+    cycle = t.commit()
+    t.status()
+    t.wait_swap(cycle)
+    t.outcome()
+    t.write(rg.IRQ_ENABLE, 0)
 
     # In the done cycle the update is finished but arms no commit, and the next access is accepted at once
-    stage(marked)
-    result = request(note="cancel at done", packet=1)
-    distinct(result)
-    execute_at(result["done"])
+    t.stage(marked)
+    result = t.request(note="cancel at done", packet=2)
+    t.distinct(result)
+    t.execute_at(result["done"])
     regs.capture_end()
     regs.update_end(result["writes"], result["invalid"], result["mu_step"], result["cycles"])
-    loop.cancel(cancel())
-    set_delay(15, at_once=True)
-    outcome()
+    t.cancel()
+    t.set_delay(15, at_once=True)
+    t.outcome()
 
-    # One cycle after done the commit is pending, and the cancel disarms it: no swap in the next gap
-    stage(marked)
-    result = request(note="cancel the cycle after done")
-    distinct(result)
-    execute_at(result["done"] + 1)
+    # One cycle after done the commit is pending, and the cancel disarms it: no swap in the next gap. The bank
+    # holds one fit, so a later COMMIT is taken, and a cancel disarms it again.
+    t.stage(marked)
+    result = t.request(note="cancel the cycle after done")
+    t.distinct(result)
+    t.execute_at(result["done"] + 1)
     regs.capture_end()
     regs.update_end(result["writes"], result["invalid"], result["mu_step"], result["cycles"])
-    loop.cancel(cancel())
-    outcome()
-    execute_at(seg.hs(2) + 200 + CORE_EXECUTE_LAG)
-    outcome()
+    t.cancel()
+    t.outcome()
+    t.execute_at(seg.hs(3) + 200 + CORE_EXECUTE_LAG, exact=False)
+    t.outcome()
+    t.execute_at(seg.hs(3) + 1600, exact=False)
+    t.commit()
+    t.status()
+    t.cancel()
+    t.status()
 
     # At upd_start and at cap_done no update starts
-    result = request(note="cancel at upd_start", packet=2)
-    execute_at(result["begin"])
+    result = t.request(note="cancel at upd_start", packet=3)
+    t.execute_at(result["begin"])
     regs.capture_end()
-    loop.cancel(cancel())
-    status(at_once=True)
+    t.cancel()
+    t.status(at_once=True)
     run.op("wait", 200)
-    spend(5)
-    outcome()
-    set_delay(16)
-    result = request(note="cancel at cap_done")
-    execute_at(result["last"] + capture.END_LATENCY)
+    t.spend(5)
+    t.outcome()
+    t.set_delay(16)
+    result = t.request(note="cancel at cap_done")
+    t.execute_at(result["last"] + capture.END_LATENCY)
     regs.capture_end()
-    loop.cancel(cancel())
+    t.cancel()
     run.op("wait", 200)
-    spend(5)
-    outcome()
+    t.spend(5)
+    t.outcome()
 
     # CANCEL with CAPTURE and UPDATE in the prologue restarts the capture, whose update a cancel ends in a fit.
     # The capture memory is read at once after it.
-    result = request(note="cancelled in the prologue with CAPTURE and UPDATE")
-    cycle = result["begin"] + 9
-    cycle += cycle % 2
-    execute_at(cycle)
+    result = t.request(note="cancelled in the prologue with CAPTURE and UPDATE")
+    cycle = t.meet(result["begin"] + 9)
+    t.execute_at(cycle)
     regs.capture_end()
     loop.cancel(cycle)
-    result = start_capture(cycle, True, "cancelled in a fit", rg.CANCEL)
-    status()
-    cycle = result["begin"] + 3000
-    cycle += cycle % 2
-    execute_at(cycle)
+    result = t.start_capture(cycle, True, "cancelled in a fit", rg.CANCEL)
+    t.status()
+    t.execute_at(t.meet(result["begin"] + 3000))
     regs.capture_end()
-    loop.cancel(cancel())
+    t.cancel()
     run.read_raw(rg.CAPTURE_DATA, result["tx_words"][0] & NONE, at_once=True)
-    spend()
-    outcome()
+    t.spend()
+    t.outcome()
 
     # CANCEL with CAPTURE in a fit: the new capture runs without an update
-    result = request(note="cancelled in a fit with CAPTURE")
-    cycle = result["begin"] + 2000
-    cycle += cycle % 2
-    execute_at(cycle)
+    result = t.request(note="cancelled in a fit with CAPTURE")
+    cycle = t.meet(result["begin"] + 2000)
+    t.execute_at(cycle)
     regs.capture_end()
     loop.cancel(cycle)
-    result = start_capture(cycle, False, "capture without UPDATE after the cancel", rg.CANCEL)
-    status()
-    execute_at(result["last"] + 200, exact=False)
+    result = t.start_capture(cycle, False, "capture without UPDATE after the cancel", rg.CANCEL)
+    t.status()
+    t.execute_at(result["last"] + 200, exact=False)
     regs.capture_end()
-    outcome()
+    t.outcome()
 
     # A cancel while nothing runs, then a commit that a cancel disarms before its gap, and one that a cancel
     # meets in the cycle of its swap
-    cancel()
-    status()
+    t.cancel()
+    t.status()
     changed = ([(4000, 50), (100, -60), (-30, 20)], [0])
-    stage(changed)
-    commit()
-    status()
-    loop.cancel(cancel())
-    status()
-    commit()
-    seg.simulate()
-    swap = [c for c in seg.tx["swap_cycles"] if c > clock[0]][0]
-    execute_at(swap - 1)
-    loop.cancel(cancel())
-    execute_at(swap + 200, exact=False)
-    outcome()
+    t.stage(changed)
+    t.commit()
+    t.status()
+    t.cancel()
+    t.status()
+    cycle = t.commit()
+    t.execute_at(t.swap_edge(cycle))
+    t.cancel()
+    t.execute_at(t.clock + 200, exact=False)
+    t.outcome()
 
     # CANCEL with COMMIT while a commit is pending arms it again, and the swap comes in the next gap
-    execute_at(max(clock[0] + 100, seg.hs(3) + 2400), exact=False)
-    commit()
-    commit(rg.CANCEL)
-    status()
-    seg.simulate()
-    swap = [c for c in seg.tx["swap_cycles"] if c > clock[0]][0]
-    write(rg.IRQ_ENABLE, rg.SWAPPED)
-    run.op("wait_irq", 60000, seg.packet_after(swap))
-    clock[0] = swap
-    regs.swap()
-    outcome()
-    write(rg.IRQ_ENABLE, 0)
+    t.execute_at(max(t.clock + 100, seg.hs(4) + 2400), exact=False)
+    t.commit()
+    cycle = t.commit(rg.CANCEL)
+    t.status()
+    t.wait_swap(cycle)
+    t.outcome()
+    t.write(rg.IRQ_ENABLE, 0)
 
     # A result that waits in HOLD for a pending commit: CANCEL with CAPTURE and UPDATE ends it and disarms the
     # commit, and the update of the new capture runs to its end, commit and swap
-    execute_at(max(clock[0] + 100, seg.hs(4) + 2000), exact=False)
-    stage(([(4050, -40), (80, 30), (-20, -10)], [0]))
-    commit()
-    held = request(note="cancel in HOLD", packet=4)
-    cycle = held["begin"] + held["cycles"] + 200
+    t.execute_at(max(t.clock + 100, seg.hs(5) + 2000), exact=False)
+    t.stage(([(4050, -40), (80, 30), (-20, -10)], [0]))
+    t.commit()
+    held = t.request(note="cancel in HOLD", packet=5)
+    cycle = t.meet(held["begin"] + held["cycles"] + 200)
     if not cycle < held["done"]:
         raise RuntimeError("cancel: the update does not wait in HOLD")
-    execute_at(cycle)
+    t.execute_at(cycle)
     regs.capture_end()
     loop.cancel(cycle)
-    result = start_capture(cycle, True, "after the cancelled update", rg.CANCEL)
-    status()
+    result = t.start_capture(cycle, True, "after the cancelled update", rg.CANCEL)
+    t.status()
     script_update(run, loop, result)
-    clock[0] = result["swap"] + 1000
+    t.clock = result["swap"] + 1000
 
     # A core reset in the cycle of a cancel with CAPTURE and COMMIT, while an update runs: the reset wins
-    result = request(note="cancel in the cycle of a core reset", packet=5)
-    cycle = result["begin"] + 5000
-    cycle += cycle % 2
-    execute_at(cycle)
+    result = t.request(note="cancel in the cycle of a core reset", packet=6)
+    t.execute_at(t.meet(result["begin"] + 5000))
     run.op("write_reset", rg.CONTROL, rg.CANCEL | rg.CAPTURE | rg.COMMIT, 2, 16)
-    result["reset"] = cycle
+    result["reset"] = t.executed()
     regs.reset_core()
     run.op("wait", 40)
     for addr in (rg.STATUS, rg.UPDATE_CYCLES, rg.FB_DELAY, rg.CAPTURE_ADDR, rg.STAGED_DELAYS, rg.ACTIVE_DELAYS):
-        run.read(addr, 0x7F0F if addr == rg.STATUS else NONE)
+        run.read(addr, STATUS_BITS if addr == rg.STATUS else NONE)
     for i in range(3 * run.mem_taps):
         run.read(coef_addr(i))
         run.read(active_addr(i))
@@ -1606,7 +1708,226 @@ def run_cancel(rng):
     after = Segment(packets[len(sizes):], 0, rg.CFR_LEVEL_RESET, 12000)
     after.simulate()
     run.add_segment(after)
-    return run, results
+    return run, t.results
+
+
+# The interlock run's loops as (PA delay L, lag f in 1/64, linear gain or None): the top end of FB_DELAY, the
+# linear loop whose fits leave the coefficient range, and the cancel case's loop
+SATURATION_LOOP = (1016, 16, None)
+INVALID_LOOP = (6, 48, -LOW_GAIN)
+CANCEL_LOOP = (5, 16, None)
+
+# Packet sizes in bytes: three updates at the top end, three invalid updates, the two axi resets, the engine's
+# DRAINING, CHECK and WRITE states, two short packets for the swaps, and the packet that the core reset cuts
+INTERLOCK_PACKETS = [84, 84, 44, 92, 8, 8, 36]
+
+
+def run_interlock(rng):
+    """Release 1.3's staged-bank interlock in the rows that the cancel case leaves to it, and the cancels that the
+    cancel case leaves out: at a saturating step, on an invalid update, in DRAINING and CHECK, around a swap and
+    during an axi reset. The core reset is released one cycle after the axi reset, so that accesses execute in
+    odd model cycles and meet a swap one cycle on either side."""
+    sizes = INTERLOCK_PACKETS
+    packets = [random_packets(rng, 1, size)[0] for size in sizes] + random_packets(rng, 1, 4)
+    delay, frac, _ = SATURATION_LOOP
+    seg = Segment(packets[:len(sizes)], 0, rg.CFR_LEVEL_RESET, sum(sizes) * 1024 + 12000, pa_delay=delay,
+                  frac=frac)
+    run = Run("interlock", pa_delay=delay, frac=frac, stored=8000, watchdog=sum(sizes) * 1024 + 60000, core_lag=1)
+    regs = run.regs
+    loop = Loop(run, seg)
+    seg.simulate()
+    t = Timeline(run, seg, loop)
+    words = 3 * run.mem_taps + 1
+    marked = (MARKERS, MARKER_DELAYS)
+
+    def pa_loop(packet, settings):
+        delay, frac, gain = settings
+        offset = t.wait_packet(packet, 1000)
+        if gain is None:
+            seg.pa_delays.append((seg.hs(packet) + offset - 2, delay, frac))
+            run.op("pa_set", delay, 0, frac, 0)
+        else:
+            seg.pa_delays.append((seg.hs(packet) + offset - 2, delay, frac, gain))
+            run.op("pa_set", delay, 1, frac, gain)
+
+    def ended(result):
+        regs.capture_end()
+        regs.update_end(result["writes"], result["invalid"], result["mu_step"], result["cycles"])
+
+    # The core domain leaves reset after the axi domain, so the script waits before its first core-side access
+    run.op("wait", 64)
+    t.spend(2)
+
+    # At 0 the capture pairs samples far apart on the long loop, and the detector steps at random, so the run
+    # takes the first capture at which the model steps down. The cancel in its done cycle finds the update
+    # finished: DELAY_SATURATED, FB_DELAY at 0, every word written, and no commit.
+    t.status()
+    run.op("src_limit", len(packets))
+    offset = 2400 + run.core_lag
+    while True:
+        seg.simulate()
+        start = seg.hs(0) + offset + CAP_START_LAG
+        outcome, _, last, tx_words, fb_words = top.capture_window(seg.tx, seg.rx_valid, seg.rx_data, seg.mu_array(),
+                                                                start, 0)
+        if outcome == "done":
+            writes, _, step, _ = top.run_update(tx_words, fb_words, seg.bank_at(last + capture.END_LATENCY + 1),
+                                                loop.k, loop.p0, seg.mem_taps)
+            if writes and step == -1:
+                break
+        offset += 400
+    result = t.start_capture(seg.hs(0) + offset + CORE_EXECUTE_LAG, True, "cancel at a done that saturates")
+    if not result["saturated"]:
+        raise RuntimeError("interlock: the first update does not saturate")
+    t.execute_at(result["done"])
+    ended(result)
+    t.cancel()
+    t.outcome()
+
+    # At the top end of FB_DELAY the step saturates too
+    t.set_delay(1023, 63)
+
+    # One cycle earlier the cancel stops the update at its last coefficient's write: no step, no DELAY_SATURATED,
+    # and every word stale. COMMIT is refused, COMMIT beside CANCEL dropped, a cancel with nothing to stop leaves
+    # the flags, and so does a STATUS write with the live bits set.
+    t.stage(marked)
+    result = t.request(note="cancel one cycle before a saturating done")
+    if not result["saturated"]:
+        raise RuntimeError("interlock: the second update does not saturate")
+    t.distinct(result)
+    t.execute_at(result["done"] - 1)
+    regs.capture_end()
+    t.cancel()
+    t.outcome()
+    t.commit(resp=SLVERR)
+    t.status()
+    t.commit(rg.CANCEL)
+    t.status()
+    t.cancel()
+    t.status()
+    t.write(rg.STATUS, STATUS_BITS)
+    t.status()
+
+    # Firmware writes every word but word 0, and a cancel at the next update's first write sets every flag again:
+    # after word 0 is written, STATUS still shows STAGED_PARTIAL
+    t.stage(marked, order=list(range(1, words)))
+    t.status()
+    result = t.request(note="cancel at the first write while STAGED_PARTIAL is set")
+    t.distinct(result)
+    t.execute_at(result["done"] - 3)
+    regs.capture_end()
+    t.cancel()
+    t.status()
+    t.stage(marked, order=[0, 1])
+    t.status()
+
+    # Invalid updates on the linear loop, with words 2 and 3 still stale: one that runs to its end leaves the
+    # flags, a cancel at an invalid done lets UPDATE_INVALID, UPDATE_CYCLES and the step stand, and a cancel one
+    # cycle earlier leaves everything as it was
+    pa_loop(1, INVALID_LOOP)
+    t.set_delay(15, 63)
+    result = t.request(note="invalid update while STAGED_PARTIAL is set", packet=1, valid=False)
+    run.poll(rg.STATUS, rg.UPDATE_DONE, rg.UPDATE_DONE, 80000)
+    ended(result)
+    t.clock = result["done"] + 100
+    t.outcome()
+    t.set_delay(15)
+    result = t.request(note="cancel at an invalid done", valid=False)
+    t.execute_at(result["done"])
+    ended(result)
+    t.cancel()
+    t.outcome()
+    t.set_delay(16)
+    result = t.request(note="cancel one cycle before an invalid done", valid=False)
+    t.execute_at(result["done"] - 1)
+    regs.capture_end()
+    t.cancel()
+    t.outcome()
+
+    # An axi reset that falls as a cancel is presented in a fit: the request reaches u_csr, the cancel stops the
+    # update and its response is lost. The flags keep their value across the axi reset.
+    pa_loop(2, CANCEL_LOOP)
+    t.set_delay(15)
+    result = t.request(note="cancel during an axi reset", packet=2)
+    t.execute_at(t.meet(result["begin"] + 3000))
+    regs.capture_end()
+    loop.cancel(t.executed())
+    regs.write(rg.CONTROL, rg.CANCEL)
+    regs.reset_axi()
+    run.op("write_reset", rg.CONTROL | 1 << 16, rg.CANCEL, 0, 16)
+    t.spend(2)
+    t.outcome()
+
+    # One that falls two cycles before the write is presented lets the handshake through but not the request, so
+    # the update runs to its end. Its writes clear the last flags, and its commit swaps in the next gap.
+    result = t.request(note="cancel lost in an axi reset")
+    t.execute_at(t.meet(result["begin"] + 3000))
+    regs.capture_end()
+    regs.reset_axi()
+    run.op("write_reset", rg.CONTROL | 1 << 16, rg.CANCEL, -2, 16)
+    t.spend(2)
+    t.status()
+    run.poll(rg.STATUS, rg.UPDATE_DONE, rg.UPDATE_DONE, 80000)
+    ended(result)
+    t.clock = result["done"] + 100
+    t.outcome()
+    t.wait_swap(result["done"])
+    t.outcome()
+    t.write(rg.IRQ_ENABLE, 0)
+
+    # Cancels in DRAINING, in the last CHECK cycle and in the cycle before the first staged write: the update
+    # stops, nothing is written and no flag is set
+    t.set_delay(16)
+    t.stage(marked)
+    for note, before in (("cancel in DRAINING", 14), ("cancel in CHECK", 8), ("cancel before the first write", 4)):
+        result = t.request(note=note, packet=3)
+        t.distinct(result)
+        t.execute_at(result["done"] - before)
+        regs.capture_end()
+        t.cancel()
+        t.outcome()
+
+    # A cancel one cycle before the edge of a swap disarms it, and one a cycle after that edge finds it done
+    changed = ([(4000, 50), (100, -60), (-30, 20)], [0])
+    t.execute_at(seg.hs(4) + 2000, exact=False)
+    t.stage(changed)
+    cycle = t.commit()
+    t.execute_at(t.swap_edge(cycle) - 1)
+    t.cancel()
+    t.execute_at(t.clock + 200, exact=False)
+    t.outcome()
+    t.execute_at(seg.hs(5) + 2000, exact=False)
+    cycle = t.commit()
+    edge = t.swap_edge(cycle)
+    t.execute_at(edge + 1)
+    t.clock = edge + 1 - CORE_EXECUTE_LAG
+    regs.swap()
+    t.cancel()
+    t.execute_at(t.clock + 200, exact=False)
+    t.outcome()
+
+    # A core reset clears the flags: a cancel at the second write sets them, firmware writes every word but the
+    # delays word, and after the reset STATUS reads 0
+    t.stage(marked)
+    result = t.request(note="cancel before a core reset", packet=6)
+    t.distinct(result)
+    t.execute_at(result["done"] - 2)
+    regs.capture_end()
+    t.cancel()
+    t.outcome()
+    t.stage(marked, order=list(range(words - 1)))
+    t.status()
+    regs.reset_core()
+    run.op("reset", 0, 16, coef_addr(0), pd.encode_coef(4096, 0))
+    for addr in (rg.STATUS, rg.FB_DELAY, rg.STAGED_DELAYS):
+        run.read(addr, STATUS_BITS if addr == rg.STATUS else NONE)
+    run.op("end", len(packets) - 1)
+    seg.simulate()
+    run.add_segment(seg, cut=(len(sizes) - 1,))
+    after = Segment(packets[len(sizes):], 0, rg.CFR_LEVEL_RESET, 12000, pa_delay=CANCEL_LOOP[0],
+                    frac=CANCEL_LOOP[1])
+    after.simulate()
+    run.add_segment(after)
+    return run, t.results
 
 
 RUNS = {
@@ -1648,7 +1969,7 @@ def main():
     parser.add_argument("runs", nargs="*")
     parser.add_argument("--seed", type=int, default=7)
     args = parser.parse_args()
-    runs = dict(RUNS, cancel=run_cancel)
+    runs = dict(RUNS, cancel=run_cancel, interlock=run_interlock)
     for name in args.runs or list(runs):
         rng = random.Random(f"{args.seed}-{name}")
         run, results = runs[name](rng)
