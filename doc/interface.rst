@@ -726,10 +726,11 @@ those states, unless STAGED_PARTIAL is set after the cancel, in which case
 the COMMIT was dropped and no commit is pending.
 
 The register file's unit testbench moves a cancel across the end of a capture
-with UPDATE, from two cycles before ``cap_done`` to one cycle after it. The
-top-level case ``cancel`` meets the rows of this table and of the interlock's
-at the cycles that the verification plan lists, which also names the
-meetings that it leaves out.
+with UPDATE, from two cycles before ``cap_done`` to one cycle after it, and
+across the engine's staged writes. The top-level cases ``cancel`` and
+``interlock`` meet the rows of this table and of the interlock's at the cycles
+that the verification plan lists, which also names the meetings that they
+leave out.
 
 Interrupt
 ---------

@@ -112,34 +112,34 @@ Runs
        abort on a three-cycle gap in ``rf_rx_valid``, no update after an abort, a STATUS read that executes
        in the cycle of ``cap_done`` of a capture with UPDATE and sees UPDATING without CAPTURING, and the
        capture window read again after an update. Then the cancels: a capture armed in the post-reset flush
-       and cancelled before the first packet, a CANCEL executing in the cycle of ``cap_done`` of a capture
-       with UPDATE and another during the update (both SLVERR, the update checked against the model), a
-       cancel in the middle of a capture with UPDATE (no status bit, no update, the words on both sides of
+       and cancelled before the first packet, a wait in place of the two cancels that met an update in
+       release 1.1 (the update checked against the model), a cancel in the middle of a capture with UPDATE (no status bit, no update, the words on both sides of
        the last one written), a restart by CANCEL with CAPTURE, a cancel in the cycle of ``cap_done`` without
        UPDATE (too late, the capture is whole), and at D = 17 a cancel one cycle before ``cap_done`` (no done,
        the last feedback word keeps its old value).
      - case 3, DR-9, capture cancel
-   * - ``+test=regs``
-     - Reset values, field masks, SLVERR on unmapped and misaligned addresses, partial ``wstrb`` and
-       read-only registers, both ends of K and P0 and one step outside each, every d0 from 0 to 15 that
-       it writes taken and the fields of the missing taps refused, W1C, ``irq`` against its enable, a
-       commit with no traffic, a capture that waits for a packet, its cancel, cancels while idle, restarts
-       and CANCEL with COMMIT.
-     - register map, DR-4 (K range), capture cancel
-   * - ``+test=bank``
+   * - ``+test=regs +then=cancel``
+     - Reset values, REVISION (0x0103_0100, SLVERR on writes), field masks, SLVERR on unmapped and
+       misaligned addresses, partial ``wstrb`` and read-only registers, STATUS writes of the live bits
+       taken and ignored, both ends of K and P0 and one step outside each, every d0 from 0 to 15 that it
+       writes taken and the fields of the missing taps refused, W1C, ``irq`` against its enable, a commit
+       with no traffic, a capture that waits for a packet, its cancel, cancels while idle, restarts and
+       CANCEL with COMMIT. Then the cancel case (below).
+     - register map, DR-4 (K range), capture cancel, cancel, interlock
+   * - ``+test=bank +then=interlock``
      - Two of the three staged coefficients written in packet 0 and the third with the tap delay 15 in
        packet 1, the active bank unchanged across the gap between, the commit, SLVERR on a second commit
        and on staged writes while it is pending, and packets 2 and 3 with the new coefficients and delay.
-       ``CFR_LEVEL`` is 0x300, so that most samples are clipped.
-     - DR-5, case 4
+       ``CFR_LEVEL`` is 0x300, so that most samples are clipped. Then the interlock case (below).
+     - DR-5, case 4, interlock, cancel
    * - ``+test=qam16``
      - 16-QAM packets with clipping, an underrun inside a packet with ``UNDERRUN`` and ``irq``, and a change
        back to QPSK that takes effect at the next packet.
      - 16-QAM, underrun
    * - ``+test=updates``
      - Updates at K = 8 with P0 = 9 and at K = 15 with P0 = 0, and on an all-zero capture after all-zero
-       coefficients have swapped in, each with status, staged bank and delay step against the model. A
-       CANCEL executing as the first update starts gets SLVERR.
+       coefficients have swapped in, each with status, staged bank and delay step against the model. The
+       script waits where release 1.1 had a CANCEL at the first update's start.
      - DR-4, capture cancel
    * - ``+test=carry``
      - Twelve updates in twelve packets with the compressing PA turned by 0.7 rad (c = 3133, s = 2639).
@@ -157,8 +157,8 @@ Runs
      - DR-4, case 1, the review's finding on delay steering
    * - ``+test=pending``
      - Update B finishes while the commit of update A is pending in one long packet. B's result stays out of
-       the staged bank until A swaps, a commit and a cancel meanwhile get SLVERR, and the packet after the
-       gap uses B.
+       the staged bank until A swaps, a commit meanwhile gets SLVERR (the script waits where release 1.1 had
+       a cancel), and the packet after the gap uses B.
      - case 2, DR-5, capture cancel
    * - ``+test=reset_core``
      - A core reset at the minimum length in mid-packet, then a 64-cycle one with ``CORE_IN_RESET`` and
@@ -220,8 +220,8 @@ proof, and ``tests/gain_margin.py`` exits with 1 when its limit is set to 0.5.
 Coverage and mutants
 --------------------
 
-The sign-off coverage and mutant checks, run in the release 1.1 sign-off (run record Release 1.1), gave
-these results.
+The sign-off coverage and mutant checks (``signoff run signoff/titmouse_dpd.toml -j 6 --only
+lock,design,bench,coverage,mutants`` on commit 13dbc86) gave these results.
 
 .. list-table::
    :header-rows: 1
@@ -230,10 +230,10 @@ these results.
      - Result
      - Bar
    * - line coverage
-     - 97.9% (1,714 of 1,751)
+     - 97.9% (1,738 of 1,775)
      - 90%
    * - branch coverage
-     - 94.5% (705 of 746)
+     - 94.7% (714 of 754)
      - 90%
    * - mutants over all modules
      - 26 of 30 caught, 1 more proved equivalent by the sign-off
@@ -242,8 +242,11 @@ these results.
      - 20 of 20 caught
      - 14
 
-Four mutants survive in the sign-off's count. We proved one of them equivalent ourselves, unit benches
-that the sign-off does not run catch two, and one stays open. The draw changed with the RTL of release 1.1:
+Four mutants survive in the sign-off's count, the same four as in release 1.1 and release 1.2's ECO level.
+We proved one of them equivalent ourselves, unit benches that the sign-off does not run catch two, and one
+stays open. The draw of release 1.3 holds no mutant in its new logic, so two review draws of the same run
+(``--only mutants --seed 2`` and ``--seed 3``) were run for it (Release 1.3 bench, below). The draw changed
+with the RTL of release 1.1:
 the mutant of ``upd_cmac`` lane 1 of release 1.0 no longer exists, since one tap has one lane, and the
 mutant of ``is_diagonal`` is new. The table also keeps the hb4 mutant, a survivor of the first landing
 that the hold checker now catches.
@@ -337,7 +340,11 @@ Unit benches
 ``build/unit``, and fails if any bench failed. CI runs it after the sign-off checks, and ``make formal``
 after it. The target runs a bench's builds three at a time, on one thread each where the bench takes a
 ``JOBS`` setting, and most of the time goes into those builds. From a clean build folder the whole
-target took 4 min 45 s.
+target took 4 min 41 s on commit 13dbc86. The register and predistorter benches had not followed release
+1.2 (the register bench still expected a cancel to be refused while updating, and the predistorter bench
+left the new ``cancel`` input open, which stopped its build), so ``make unit`` failed until release 1.3's
+bench brought both up to date. The register bench now also reads REVISION and moves a cancel across the
+engine's staged writes (below).
 
 .. list-table::
    :header-rows: 1
@@ -345,21 +352,21 @@ target took 4 min 45 s.
    * - Bench
      - Time from a clean build
    * - ``cfr``
-     - 8 s
+     - 4 s
    * - ``fb_capture``
-     - 17 s
+     - 8 s
    * - ``frontend``
-     - 32 s
+     - 18 s
    * - ``halfband_parallel``
-     - 10 s
+     - 6 s
    * - ``predistorter``
-     - 74 s
+     - 49 s
    * - ``registers``
-     - 107 s
+     - 116 s
    * - ``recip``
-     - 11 s
+     - 15 s
    * - ``update_engine``
-     - 37 s
+     - 65 s
 
 Results against release 1.0
 ---------------------------
@@ -416,188 +423,278 @@ measured and must be confirmed by the interface description. A packet's last 111
 next packet's first symbol, which reaches them through the interpolators' look-ahead, so the model always
 runs whole sequences of packets rather than packets alone.
 
-ECO bench of release 1.2
-------------------------
+Release 1.3 bench
+-----------------
 
-Release 1.2 changes what CANCEL does. A CONTROL write with CANCEL is never refused any more. Besides ending
-a capture, it stops a running update, drops the staged writes still on their way, and disarms a pending
-swap, as the specification's section on CANCEL describes. The RTL change is ``eco/rtl.patch``, and the
-testbench change is ``eco/tb.patch``. ``make eco-src`` applies both to copies under ``build/eco/src``, and
-``make eco-bench`` runs the entries of ``eco/design.json`` on them (``tests/run_bench.py --src
-build/eco/src``). The release RTL, the release testbench and ``tests/cases/top`` stay as they are, and
-``python3 tests/run_bench.py`` still runs release 1.1.
+Release 1.3 adds STAGED_PARTIAL with the staged-bank interlock and the REVISION register (Ports and
+registers, sections Staged-bank interlock and Revision). Release 1.2's cancel is part of the release RTL
+since then, and its case runs from ``tests/cases/top`` like every other script. Two runs chain a second
+script after a power-up reset of both domains: ``+test=regs +then=cancel`` and ``+test=bank
++then=interlock``. The update results check lists the first script of each run, so neither second script
+changes it, and ``make check-results`` still finds all 367 results of release 1.0.
 
-The model takes the new behaviour as an option. ``RegisterFile(cancel_ends_update=True)`` accepts every
-CANCEL and clears the update and the pending commit before the write's other bits act, and a
-``("cancel",)`` bank event disarms the swap at its edge. Release 1.1 stays the default.
-``python3 tests/cases/top/generate.py --eco`` writes the ECO's vectors into ``eco/cases/top``: the twelve
-release runs and the new ``cancel`` case. Regenerating the release vectors without ``--eco`` changes no
-file of ``tests/cases/top``.
+The generator keeps the register model's stale flags in step with the chain. Wherever a cancel stops an
+update, ``Loop.cancel`` hands the words that landed at or before the cancel's edge to
+``RegisterFile.update_stopped()`` before the model takes the CANCEL write, so that a COMMIT in the same
+write is dropped as in the RTL. Every bank check of the two scripts also compares the register model's
+staged bank with the chain's. Every STATUS read of every script includes bit 4 in its mask, and the
+testbench fails the run when any STATUS read returns COMMIT_PENDING and STAGED_PARTIAL both set, whatever
+the script expects.
 
-The patched testbench reads its vectors from ``eco/cases/top`` unless ``+cases=FOLDER/`` names another
-folder. It also brings three things that the cancel case needs. A write or read line with bit 4 of its
-last word set is presented at once, back to back with the access before. ``OP_WRITE_RESET`` presents a
-write and drops ``core_rst_n`` a given number of cycles later. ``+then=NAME`` runs a second script after a
-power-up reset of both domains in the same run. The sign-off takes twelve runs at most, so the cancel case
-runs after the register run, as ``+test=regs +then=cancel``.
+The testbench gained two things. A run's settings may release the core reset one cycle after the axi reset
+(word 13 of ``_par.hex``), which the interlock case uses. Core-side accesses then execute in odd model
+cycles, so the case meets the events that the even cycles of the other scripts cannot. The write-with-reset
+line takes either reset (bit 16 of its address word selects the axi reset), and its pin may fall before
+the write is presented.
 
-Cancels moved out of the release runs
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Three release runs hold a CANCEL that meets an update and expect SLVERR. Release 1.2 accepts it and ends
-the update, so those runs fail on the patched RTL. Their ECO vectors leave each such write out and wait 20
-cycles in its place, so that every update of the twelve runs still ends as in release 1.0. The cancel case
-takes the same meeting cycles with the new outcome.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Cancel in release 1.1 (SLVERR)
-     - Where the cancel case meets the same cycle
-   * - ``capture``
-     - CANCEL in the cycle of ``cap_done`` of a capture with UPDATE, and CANCEL with CAPTURE 6,000 cycles
-       later while the update runs
-     - cancel at ``cap_done``, and CANCEL with CAPTURE in a fit
-   * - ``updates``
-     - CANCEL in the cycle of ``upd_start``
-     - cancel at ``upd_start``
-   * - ``pending``
-     - CANCEL while update B waits in HOLD for A's commit
-     - CANCEL with CAPTURE and UPDATE in HOLD
-
-``make check-results-eco`` (``update_results.py --check --eco``) lists the update results of the twelve ECO
-runs and compares them with the release 1.0 listing, in the same way as ``make check-results`` does for the
-release vectors. All 367 results agree. With one bit of an expected STAGED_COEF[1] read flipped in a copy of
-``updates_ops.hex``, the check failed at result 4 of ``updates`` and exited with 1.
-
-Update timing at a cancel
+Cycles of an update's end
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A cancel has to meet the engine's writes in exact cycles, so the generator now places an update's end at the
-RTL's cycles. All cycles are model cycles, and ``done`` is the cycle of the engine's done pulse, ``upd_start``
-plus ``UPDATE_CYCLES`` (24,609 at ``MEM_TAPS`` = 1).
+All cycles are model cycles, and ``done`` is the cycle of the engine's done pulse.
 
 .. list-table::
    :header-rows: 1
 
    * - Event
-     - Cycle
-   * - ``cap_done``
-     - last + 1, where last is the cycle of the window's last sample
+     - Valid result
+     - Invalid result
    * - ``upd_start``
+     - last + 2, where last is the cycle of the window's last sample
      - last + 2
-   * - u_csr ``bank_we`` of word n (coefficients 0 to 2, then the delays word)
-     - done - 3 + n, each word landing at the edge that ends its cycle
-   * - done, ``UPDATE_DONE``, u_csr ``commit_set``, the ``FB_DELAY`` step
-     - done
-   * - ``COMMIT_PENDING`` after the engine's commit
-     - from done + 1
-   * - a valid result enters HOLD
-     - done - 7. A held result is done 7 cycles after the first cycle without a pending commit
-   * - firmware write or COMMIT executed in cycle x
-     - the bank write lands, or the swap is armed, at the edge that ends x + 1
+   * - DRAINING
+     - done - 14 and done - 13
+     - done - 7 and done - 6
+   * - CHECK
+     - done - 12 to done - 8
+     - done - 5 to done - 1
+   * - HOLD
+     - from done - 7, one cycle with no pending commit
+     -
+   * - engine hands word n to ``u_csr`` (WRITE)
+     - done - 4 + n
+     -
+   * - ``u_csr`` ``bank_we`` of word n (coefficients 0 to 2, then the delays word)
+     - done - 3 + n
+     -
+   * - done (FINISH), ``UPDATE_DONE``, the ``FB_DELAY`` step, ``u_csr`` ``commit_set``
+     - done = ``upd_start`` + 24,609
+     - done = ``upd_start`` + 24,602
+   * - swap, when the commit finds the predistorter idle
+     - at the edge that ends the first idle cycle from done + 1
+     -
 
-Release 1.1's generator wrote the words at done - 5 + n and committed at done - 1, and it took a held result
-as done in the first cycle without a pending commit. Those cycles only moved the staged bank, which no read
-saw so early, so no release vector changed when they were corrected. A probe of the patched RTL showed each
-cancel of the case in the cycle of its event (the u_csr ``bank_we`` of the intended word, ``upd_start``,
-``cap_done``, the FINISH state at done, the swap and the synchronized core reset). Vectors made with release
-1.1's write timing fail the case at the first staged read of three updates and at the transmit samples after
-the swap of the mixed bank.
+A capture requested by an access that executes in cycle x in the middle of a packet has its done in
+x + D + 2,051 + ``UPDATE_CYCLES``. A cancel in cycle x' executes at the same parity as x, so it meets
+done + k when D + k is even for a valid update and odd for an invalid one. The top end of ``FB_DELAY``
+(D = 1023) therefore meets a valid done only through a capture that waits for its packet, and such a
+capture aborts, because the feedback of the long loop starts two cycles after the feedback window. The
+case meets the top at done - 1 and the bottom (D = 0) at done. A swap in a gap between packets takes the
+parity of the packet timing, so the cancel case meets the edge of the swap and the interlock case the
+cycles on either side of it.
 
-An access executes 4 cycles after it is presented, and it is presented on an ``axi_clk`` edge, so a cancel
-executes in an even model cycle. A window's last sample moves with D, so at an odd D the case meets
-``upd_start``, done - 3, done - 1 and done + 1, and at an even D ``cap_done``, done - 2 and done.
+An axi reset pin that falls as a write is presented still lets the write's handshake and ``u_regs``'s pick
+of the request through, so the request reaches ``u_csr``, executes 4 cycles after the write was presented
+and loses its response. A pin that falls two cycles earlier lets the handshake through, but ``u_regs`` is
+in reset at the edge that would pick the request, so nothing reaches the core.
+
+A probe (a copy of the testbench outside the repository that prints the engine's state, ``u_csr``'s bank
+write, ``upd_done``, the pending swap and the stale flags at every ``cap_cancel``) showed each cancel of both
+cases in the state and cycle that this section gives: FINISH with the delays word's ``bank_we`` at done,
+WRITE with ``bank_we`` of words 0, 1 and 2 at done - 3, done - 2 and done - 1, WRITE with only the
+engine's hand-over at done - 4, CHECK at done - 8 and at the invalid done - 1, DRAINING at done - 14, HOLD,
+FIT, PROLOGUE, a swap at the edge of bench cycle 381,815 with the cancel in 381,816, and the request of the
+first axi-reset write in ``u_csr`` one cycle before its cancel executed.
 
 The cancel case
 ~~~~~~~~~~~~~~~
 
-``+test=cancel`` runs six packets of 92, 60, 44, 10, 64 and 30 bytes with the compressing PA (L = 5) and
-``FB_DELAY`` at 15 + 16/64 or 16 + 16/64, then a four-byte packet after a core reset. Before each update
-that a cancel cuts in its write phase, firmware fills the staged bank with marker words, and the generator
-checks that every word the engine writes differs from its marker. After each step the script reads STATUS,
-``UPDATE_CYCLES``, ``FB_DELAY`` and both banks, then clears the sticky bits. The transmit checker compares
-every packet's first 8,000 samples, so a swap that should not happen, or one that should, shows in the
-samples after the gap.
+``+test=cancel`` keeps release 1.2's meetings in seven packets of 92, 32, 60, 44, 10, 64 and 30 bytes with
+the compressing PA (L = 5) and ``FB_DELAY`` at 15 + 16/64 or 16 + 16/64, then a four-byte packet after a
+core reset (about 346,000 cycles). Before each update that a cancel cuts in its write phase, firmware fills the
+staged bank with marker words, and the generator checks that every word the engine writes differs from its
+marker. After each step the script reads STATUS, ``UPDATE_CYCLES``, ``FB_DELAY`` and both banks, then
+clears the sticky bits. The transmit checker compares every packet's first 8,000 samples, so a swap that
+should not happen, or one that should, shows in the samples after the gap. The outcomes that release 1.3
+changes are these.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Cancel
-     - Expected outcome
-   * - idle, in the post-reset flush
-     - OKAY, nothing changes
-   * - capture with UPDATE waiting for its first tagged sample
-     - no status bit, and a STATUS read presented back to back shows nothing capturing
-   * - capture with UPDATE running (packet 0)
-     - no status bit and no update
+     - Expected outcome in release 1.3
    * - done - 3, the first staged write (D = 15)
-     - word 0 written, the rest keep their markers, no ``UPDATE_DONE``, ``UPDATE_CYCLES`` still 0,
-       ``FB_DELAY`` not stepped, no commit. A staged write presented back to back is accepted
+     - word 0 written, STAGED_PARTIAL 1. A staged write presented back to back is taken, and STAGED_PARTIAL
+       stays 1 until firmware has written words 1, 2 and 3 and then word 0
    * - done - 1, the last coefficient's write (D = 15)
-     - words 0 to 2 written, the delays word keeps its marker 3. A STATUS read back to back shows nothing
-       running
+     - words 0 to 2 written, STAGED_PARTIAL 1. The next update runs with the flags set, and a STATUS read
+       executing at its done + 1 shows COMMIT_PENDING 1 and STAGED_PARTIAL 0. Its swap comes in the next gap
    * - done - 2 with COMMIT (D = 16)
-     - words 0 and 1 written, and the swap armed by the same write puts this mixed bank in the active bank in
-       the next gap (``SWAPPED``, both banks, transmit samples)
+     - OKAY, words 0 and 1 written, COMMIT_PENDING 0, STAGED_PARTIAL 1, no swap. COMMIT alone gets SLVERR,
+       CANCEL with COMMIT is taken with its COMMIT dropped, CANCEL alone and a STATUS write of 0x7F1F leave
+       the flags. Firmware writes words 0, 2, 3 and then 1, STAGED_PARTIAL reads 0, and its COMMIT swaps the
+       bank that it wrote in the next gap (``SWAPPED``, both banks, transmit samples)
    * - done, the last write (D = 16)
-     - every word written, ``UPDATE_DONE``, ``UPDATE_CYCLES`` 24,609, ``FB_DELAY`` stepped, but no
-       ``COMMIT_PENDING`` and no swap. An ``FB_DELAY`` write presented back to back is accepted
+     - as in release 1.2, with STAGED_PARTIAL 0
    * - done + 1 (D = 15)
-     - the update is finished and its commit disarmed. No swap in the next gap
-   * - ``upd_start`` (D = 15) and ``cap_done`` (D = 16)
-     - ``CAPTURE_DONE``, no update, ``UPDATE_CYCLES`` keeps 24,609
-   * - CANCEL with CAPTURE and UPDATE in the prologue
-     - the update ends and the new capture starts one cycle later, with its own update
-   * - that update in a fit
-     - the update ends, and a CAPTURE_DATA read presented back to back is accepted and returns the capture's
-       first transmit word
-   * - CANCEL with CAPTURE in a fit
-     - the update ends, and the new capture without UPDATE ends with ``CAPTURE_DONE`` and no update
-   * - idle, mid-traffic
-     - OKAY, nothing changes
-   * - firmware commit pending before its gap
-     - ``COMMIT_PENDING`` clears and the gap swaps nothing
-   * - the cycle of the swap
-     - the swap does not happen (active bank, no ``SWAPPED``, transmit samples)
-   * - CANCEL with COMMIT while a commit is pending
-     - the swap is armed again and comes in the next gap
-   * - CANCEL with CAPTURE and UPDATE while a result waits in HOLD for a firmware commit
-     - the held update ends, the commit is disarmed, and the new capture's update runs to its end. Its
-       coefficients, delays word, flags, ``FB_DELAY`` step and ``UPDATE_CYCLES`` match the model, and its
-       commit swaps in the next gap
-   * - CANCEL with CAPTURE and COMMIT in the cycle in which the synchronized core reset is high, during a fit
-     - the reset wins: STATUS, ``UPDATE_CYCLES``, ``FB_DELAY``, ``CAPTURE_ADDR`` and both banks read their
-       reset values, and the next packet is bit-exact from the zero state
+     - the commit is disarmed and STAGED_PARTIAL reads 0. No swap in the next gap, and after it a COMMIT gets
+       OKAY and COMMIT_PENDING 1, which a cancel disarms again
+   * - every other meeting
+     - as in release 1.2, with STAGED_PARTIAL 0 in every STATUS read
 
-The case takes 1.8 s in Verilator (310,990 cycles). On the patched copies all twelve entries of
-``eco/design.json`` pass, the cancel case included, and the ECO sign-off's bench and coverage checks pass
-with 97.9% of lines (1,715 of 1,752) and 94.6% of branches (707 of 747), for 10.4 s of simulation. The new
-lines of the patch are all reached. On the release 1.1 RTL the case fails at its first cancel in the write
-phase, and then at every cancel that meets an update (SLVERR instead of OKAY). The release runs with the
-release vectors still pass on the release RTL, and on the patched RTL ``capture``, ``updates`` and
-``pending`` fail as expected.
+Release 1.2's vectors of the case fail on the release 1.3 RTL, which drops the COMMIT of the cancel at
+the second write: first at packet 1's samples, which expect the mixed bank, then at the SWAPPED interrupt,
+which never comes, and at the STATUS read after it (0x10 read, 0x4000 expected).
 
-These cancels are not covered:
+The interlock case
+~~~~~~~~~~~~~~~~~~
 
-* an update in DRAINING or CHECK, and an invalid update, so a cancel at the done of an invalid result
-  (``UPDATE_INVALID`` set, nothing written) is not run
-* a cancel at a done whose ``FB_DELAY`` step saturates (``DELAY_SATURATED``)
-* a cancel one cycle after a swap, and one cycle before it
-* an axi reset during a cancel
+``+test=interlock`` releases the core reset one cycle after the axi reset and runs seven packets of 84, 84,
+44, 92, 8, 8 and 36 bytes, then a four-byte packet after a core reset (about 384,000 cycles). Packet 0 runs on the
+long loop of the carry run (L = 1016, f = 16), packet 1 on the linear loop with g = -1200 (L = 6, f = 48),
+whose fits leave the coefficient range, and the rest on the cancel case's loop (L = 5, f = 16). Its steps
+are checked as in the cancel case.
+
+.. list-table:: Rows of the interlock's table
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Row
+     - Script
+     - Meeting and check
+   * - CANCEL at the engine's first staged write
+     - cancel, interlock
+     - done - 3 at D = 15 and at D = 1023: STAGED_PARTIAL 1 in the next STATUS read, word 0 stale although
+       it was written at the cancel's edge (firmware writes it last in the cancel case)
+   * - CANCEL at the last write, with ``done``
+     - cancel, interlock
+     - done at D = 16 and at D = 0: STAGED_PARTIAL 0, UPDATE_DONE 1, COMMIT_PENDING 0
+   * - CANCEL one cycle after ``done``
+     - cancel
+     - done + 1 at D = 15: STAGED_PARTIAL 0, and a later COMMIT gets OKAY
+   * - the engine's last write while the flags are set
+     - cancel, interlock
+     - STATUS executing at done + 1 reads COMMIT_PENDING 1 and STAGED_PARTIAL 0 (cancel). In the interlock
+       case the update after the lost cancel clears flags 2 and 3 and swaps
+   * - CANCEL with COMMIT in the write phase
+     - cancel
+     - done - 2 at D = 16: OKAY, COMMIT_PENDING 0, STAGED_PARTIAL 1, no swap
+   * - CANCEL while STAGED_PARTIAL is set
+     - cancel, interlock
+     - a cancel with nothing to stop leaves the flags. With only word 0 stale, a cancel at the next update's
+       first write sets every flag again: after firmware writes word 0, STAGED_PARTIAL still reads 1
+   * - COMMIT while STAGED_PARTIAL is set
+     - cancel, interlock
+     - SLVERR and COMMIT_PENDING 0. CANCEL with COMMIT while set and idle: OKAY, COMMIT dropped
+   * - UPDATE while STAGED_PARTIAL is set
+     - cancel, interlock
+     - a valid result clears the flags and arms its swap (cancel). An invalid result that runs to its end
+       leaves STAGED_PARTIAL 1 with UPDATE_DONE and UPDATE_INVALID (interlock)
+   * - the last firmware write of a stale word
+     - cancel, interlock
+     - STATUS before the last write reads 1 and after it 0, with words 0 and 1 (cancel) and 2 (interlock)
+       last. The COMMIT that follows swaps (cancel)
+   * - the swap
+     - none
+     - cannot meet it. Every STATUS read checks that no swap is pending while the flags are set
+   * - a core reset
+     - interlock
+     - flags set by a cancel at done - 2 (D = 16), words 0 to 2 rewritten, STAGED_PARTIAL 1, then a 16-cycle
+       core reset: STATUS, ``FB_DELAY``, STAGED_DELAYS and STAGED_COEF[0] read their reset values
+   * - an axi reset
+     - interlock
+     - words 2 and 3 stale across the axi reset of the cancel below: STAGED_PARTIAL 1 after it
+   * - STATUS written with bit 4
+     - regs, cancel, interlock
+     - while clear, 0x10, 0x1F and 0x7F1F are taken and bit 4 reads 0, and bits 5 to 7 or 15 get SLVERR
+       (regs). While set, 0x7F1F is taken and STAGED_PARTIAL stays 1
+
+.. list-table:: Cancels that release 1.2 left out
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cancel
+     - Expected outcome
+   * - done of a step that saturates at the bottom (D = 0, long loop, the first capture from packet 0 +
+       2,400 at which the model steps down, packet 0 + 3,201)
+     - UPDATE_DONE, DELAY_SATURATED, ``FB_DELAY`` 0, ``UPDATE_CYCLES`` 24,609, every word written, no
+       COMMIT_PENDING, STAGED_PARTIAL 0
+   * - done - 1 of a step that would saturate at the top (1023 + 63/64)
+     - no UPDATE_DONE, no DELAY_SATURATED, ``FB_DELAY`` unchanged, ``UPDATE_CYCLES`` keeps 24,609, words 0
+       to 2 written, STAGED_PARTIAL 1
+   * - done of an invalid result (D = 15, linear loop)
+     - UPDATE_DONE, UPDATE_INVALID, ``UPDATE_CYCLES`` 24,602 and the step to 15 + 1/64 stand, nothing
+       written, the flags as they were
+   * - done - 1 of an invalid result, its last CHECK cycle (D = 16)
+     - nothing set, ``FB_DELAY`` not stepped, ``UPDATE_CYCLES`` keeps 24,602 of the update before, which
+       differs from a valid update's count
+   * - DRAINING, done - 14 (D = 16)
+     - the update stops, the staged bank keeps its markers
+   * - the last CHECK cycle, done - 8 (D = 16)
+     - as in DRAINING
+   * - done - 4, in WRITE as the engine hands word 0 to ``u_csr``
+     - the word is dropped, the staged bank keeps its markers, STAGED_PARTIAL 0
+   * - one cycle before the edge of a swap
+     - the swap is disarmed: COMMIT_PENDING 0, no SWAPPED, the old bank in the next packet's samples
+   * - one cycle after the edge of a swap
+     - SWAPPED, the new bank active, and the cancel changes nothing
+   * - during an axi reset, the pin falling as the CANCEL is presented in a fit
+     - the response is cut, the update stops, and after the reset STATUS shows CAPTURE_DONE and no UPDATING
+   * - during an axi reset, the pin falling two cycles before the CANCEL is presented
+     - the cancel is lost: the update runs to its end with UPDATE_DONE and its swap
+
+These are still not covered:
+
+* ``MEM_TAPS`` of 2 or 3, where the engine writes more words. The register file's unit bench moves a cancel
+  across the engine's staged writes at each ``MEM_TAPS`` from 1 to 3 (from one cycle before the first write
+  to one after done), checks STAGED_PARTIAL and the staged words after each, the COMMIT refused and dropped,
+  and firmware's rewrite with the last word varied
+* a STATUS read in the cycle after the cancel. The next access executes 6 cycles later at the earliest, so
+  "from the next cycle" is checked 6 or more cycles after the cancel
+* a cancel at the done of a saturating step at the top and at done - 1 at the bottom, which the parity rule
+  above excludes
+* firmware writing the delays word as the last stale word, which only the engine does (the update after a
+  cancel at done - 1)
+* an axi reset during a cancel in the write phase, and a core reset in the cycle in which a cancel sets the
+  flags
 * a capture that waits for its first tagged sample in a gap between packets, since the model does not hold
-  a packet back. The case cancels one in the post-reset flush instead
-* ``MEM_TAPS`` of 2 or 3, where the engine writes more words. The bench runs ``MEM_TAPS`` = 1 only
-* every update of the case is valid and takes 24,609 cycles, so ``UPDATE_CYCLES`` after a cancel can show
-  a cleared or kept count, not a kept count against a different new one
+  a packet back
 
-The response to the write that meets the core reset is not checked, since the reset may cut it. The run
-records it (SLVERR).
+In ``python3 tests/run_bench.py`` on commit 13dbc86 the two runs took 2.1 s (``regs +then=cancel``) and
+2.6 s (``bank +then=interlock``), and all twelve runs 12.1 s.
 
-The ECO level's sign-off (run record "Functional ECO of release 1.2") drew the same 30 and 20 mutants on the
-patched RTL and caught 26 of 30 (one more proved equivalent) and 20 of 20. The four survivors are those of
-release 1.1 (the ``upd_ctrl`` sticky condition that ``make formal`` proves to change no port, ``is_diagonal``
-in the saturation check, ``energy[12]`` of the detector and the clock gate's ``test_en``), and none lies in
-the patch's new logic.
+Sign-off and faults
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/titmouse_dpd.toml -j 6 --only lock,design,bench,coverage,mutants`` on commit 13dbc86
+passed lock (2 of 2), design (14 of 14), bench (16 of 16, 14.3 s of simulation), coverage (97.9% of lines,
+94.7% of branches) and mutants (26 of 30 with 1 more proved equivalent, 20 of 20 in control logic). Its
+draw holds no mutant in the interlock, REVISION or ``revision_metal``, and its four survivors are those of
+release 1.1 (Coverage and mutants, above). The review draws ``--only mutants --seed 2`` and ``--seed 3`` on
+the same commit drew four mutants in the new logic, and every one was caught: ``staged_partial`` stuck at 1
+(``qam16``), ``req_wdata[3]`` stuck at 0 in the COMMIT drop (``regs +then=cancel``), the COMMIT drop's
+condition stuck at 1 (``updates``), and the clear of the written bit stuck at 0 (``capture``). Both draws
+passed their bars. Their survivors (four and six) lie in the correlator, the predistorter's basis and quiet
+counter, hb3's tag load, the clock gates' test enables, an SRAM enable and the update engine's basis unit,
+none in RTL that release 1.3 changed.
+
+The new checks were run once on copies of commit 13dbc86's RTL outside the repository with one fault each
+(``python3 tests/run_bench.py --rtl COPY``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Fault
+     - Outcome
+   * - the stale flags never set
+     - ``regs +then=cancel`` failed with 11 errors, first at the STATUS read after the cancel at the first
+       staged write (0x100 read, 0x110 expected), and ``bank +then=interlock`` with 22, first after the
+       cancel at done - 1 of the top. The other ten runs passed
+   * - COMMIT not refused while STAGED_PARTIAL is set
+     - both second scripts failed with 3 errors: the COMMIT answered OKAY instead of SLVERR, and the next
+       STATUS read (0x14) failed the testbench's check of COMMIT_PENDING with STAGED_PARTIAL and the
+       expected value. The other ten runs passed
+   * - REVISION with MINOR 2
+     - ``regs +then=cancel`` failed with 3 errors at the REVISION reads (0x0102_0100 read, 0x0103_0100
+       expected). The other eleven runs passed
