@@ -5,7 +5,7 @@ JOBS      ?= 2
 ROOT      := ../../..
 BUILD     := obj_dir
 TAPS      := 1 2 3
-SOURCES   := $(ROOT)/rtl/axi_regs.sv $(ROOT)/rtl/core_csr.sv $(ROOT)/rtl/revision_metal.sv tb_registers.sv
+SOURCES   := $(ROOT)/rtl/axi_regs.sv $(ROOT)/rtl/core_csr.sv tb_registers.sv
 BINARIES  := $(foreach taps,$(TAPS),$(BUILD)/taps$(taps)/Vtb_registers)
 
 # Splitting the bench's long initial block into several C++ functions loses a fork's state, so it stays whole
