@@ -443,8 +443,9 @@ hardware were weighed against a change on a signed-off layout.
        DELAY_SATURATED was missing from the last write's row.
      - medium
      - Fixed in the text, with a row for an invalid result. Not covered by
-       the top-level case, which has no invalid update and no saturating
-       step (verification plan, ECO bench of release 1.2).
+       the top-level case of release 1.2, which had no invalid update and
+       no saturating step. Since release 1.3 the interlock case meets both
+       (verification plan, Release 1.3 bench).
    * - C-4
      - Firmware cannot tell the outcomes apart from the write's response.
      - medium

@@ -380,24 +380,33 @@ concern two or more taps (equal tap delays) are inactive.
 RTL freeze
 ----------
 
-The RTL of release 1.1 is frozen at commit 250a557. Later RTL changes need a
+The RTL of release 1.3 is frozen at commit 417777e. Later RTL changes need a
 reason from a report, a review or a failing test. At freeze, 46% starting
-utilization over the synthesized netlist (54,428 cells, 7,978.4 um2 of
-cells, 5,623.2 um2 of SRAMs and about 174 um2 of taps) gave the outline
-below, which is committed in the flow's settings.
+utilization over the synthesized netlist with its spare cells (54,456 cells
+and 418 spare cells, 8,024.8 um2 of cells of which 45.2 um2 are spares,
+5,624.0 um2 of SRAMs and about 175 um2 of taps), at release 1.1's aspect
+ratio and grid, gave the outline below, which is committed in the flow's
+settings. It is one step of the grid wider than release 1.1's, so the
+die-area goal of the sign-off limits, which is release 1.1's outline, is
+listed as open with this figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Outline
-     - Release 1.1
+     - Release 1.3
+     - Release 1.1 and 1.2
      - Release 1.0
    * - die
+     - 189.864 by 166.320 um (31,578 um2)
      - 189.216 by 166.320 um (31,470 um2)
      - 200.448 by 177.120 um (35,503 um2)
    * - core
-     - 184.896 by 162.000 um, 2.16 um inside the die (29,953 um2)
+     - 185.544 by 162.000 um, 2.16 um inside the die (30,058 um2)
+     - 184.896 by 162.000 um (29,953 um2)
      - 196.128 by 172.800 um (33,891 um2)
+
+Release 1.1's RTL was frozen at commit 250a557 with 54,428 synthesized cells.
 
 Release 1.0's RTL was frozen at commit 0920232 with the outline in the
 right-hand column, which is also the die-area goal of the sign-off limits
