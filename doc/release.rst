@@ -1,3 +1,74 @@
+Release 1.3
+===========
+
+Release 1.3 is a new tape-out of the block that prepares it for fixes on the
+metal layers alone. Release 1.2's cancel is now part of the RTL and its
+testbench, and three things are new: the staged-bank interlock
+(STAGED_PARTIAL in STATUS), which keeps a staged bank of two fits from ever
+being committed, the REVISION register with a metal revision field that a
+metal-only change can set, and 22 clusters of spare cells spread over the
+core, more of them in the units that change most. Every register is on a
+scan chain but the four reset-synchronizer flops. The function, the update
+results and ``MEM_TAPS`` = 1 are those of release 1.2. The README names the
+commit of the release run, and the run record "Release 1.3" gives its
+lines.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - release 1.2's patches taken into the RTL and the testbench, its cancel
+       case and vectors among the release's cases, the ECO level out of
+       ``make signoff`` and CI (the ECO stage stays in ``eco/`` and
+       ``flow/eco.tcl``)
+     - ``rtl/``, ``tb/``, ``tests/cases/top``, ``eco/eco.mk``
+   * - STATUS[4] STAGED_PARTIAL and the staged-bank interlock, specified and
+       reviewed before the RTL (design review, Review of release 1.3)
+     - ``doc/interface.rst``, ``rtl/core_csr.sv``, ``model/registers.py``
+   * - REVISION at 0x028 (release 1.3, ``MEM_TAPS``, metal revision), its
+       metal bits in flops with their own tie cells
+     - ``rtl/axi_regs.sv``, ``flow/revision_ties.tcl``
+   * - spare cells: kit, places, ties, clocks and scan, fixed from their
+       creation after the first global placement, a check at placement and
+       on the final layout, the list in the hand-off views, their colour in
+       the picture, and a reach report against release 1.2's change
+     - specification, section Spare cells, ``flow/spare_kit.txt``,
+       ``flow/spares.tcl``, ``scripts/check_spares.py``,
+       ``scripts/spare_reach.py``
+   * - the interlock case and the cancels that release 1.2 left out, REVISION
+       in the register case
+     - ``tests/cases/top/generate.py``, ``tb/``, verification plan, section
+       Release 1.3 bench
+   * - a new outline at RTL freeze, by release 1.1's rule, and a placement
+       density of 0.54
+     - ``flow/outline.mk``, ``flow/config.mk``
+
+Open items
+----------
+
+- The die-area goal of the sign-off limits is release 1.1's outline
+  (31,470.5 um2), and release 1.3's outline by the same rule is 31,578 um2,
+  so the goal stands as pending and the sign-off verdict is SIGNOFF OPEN
+  rather than PASS until the limit follows.
+- Hold inside the block at FF is 9.0 ps, and the twelve listed predistorter
+  sum-tree bits, the engine's SLVT leakage, CANCEL refused during a commit
+  wait (review L-1), the typical-only SRAM model, the bump map assumption,
+  the rtl check's random points and the DRC window sampling stay as in
+  release 1.2 (below and the README).
+
+Earlier releases
+----------------
+
+Release 1.2 is rebuilt from its commit 1723263 (figures from its release
+run on 26c810c): check it out, make ``build/`` an empty folder and run ``make
+signoff``, which builds release 1.1's layout and the ECO of release 1.2 on
+it. At that commit ``make final`` alone rebuilds release 1.1. Release 1.0 is
+rebuilt from its commit 339e33d.
+
 Release 1.2
 ===========
 
@@ -50,6 +121,8 @@ by under 1 ps (run record "Functional ECO of release 1.2").
 Open items
 ----------
 
+The first four were open at release 1.2 and are settled in release 1.3.
+
 - After a cancel that stops an update in its write phase the staged bank
   holds a mix of two fits, which nothing in STATUS shows; firmware writes
   the whole staged bank before its next COMMIT (review finding C-1).
@@ -57,8 +130,7 @@ Open items
 - The new register ``u_csr.upd_cancel`` is not on a scan chain.
 - The cancel case leaves out a cancel in the engine's drain and check, on an
   invalid update, at a saturating step, one cycle either side of a swap,
-  and an AXI reset during a cancel (verification plan, ECO bench of release
-  1.2).
+  and an AXI reset during a cancel.
 - Everything open at release 1.1 stays open, below.
 
 Earlier releases
