@@ -1,31 +1,16 @@
 name,figure,value
 titmouse_dpd,bench_tx_samples_per_cycle,1
 titmouse_dpd,bench_update_cycles,24609
-titmouse_dpd,cell_area_um2,9425.69
-titmouse_dpd,core_area_um2,29953.2
-titmouse_dpd,die_area_um2,31470.4
+titmouse_dpd,cell_area_um2,9512.12
+titmouse_dpd,core_area_um2,30058.1
+titmouse_dpd,die_area_um2,31578.2
 titmouse_dpd,excepted_endpoints,4
 titmouse_dpd,exceptions,6
-titmouse_dpd,hold_slack_ns,0.008897
+titmouse_dpd,hold_slack_ns,0.008954
 titmouse_dpd,max_delays_ns,0.488
 titmouse_dpd,period_ns,0.976562
-titmouse_dpd,power_mw,26.061
-titmouse_dpd,setup_slack_ns,0.038494
-titmouse_dpd,synth_cells,54424
-titmouse_dpd,timed_endpoints,43876
-titmouse_dpd,wire_length_um,317246
-titmouse_dpd_eco,bench_tx_samples_per_cycle,1
-titmouse_dpd_eco,bench_update_cycles,24609
-titmouse_dpd_eco,cell_area_um2,9427.68
-titmouse_dpd_eco,core_area_um2,29953.2
-titmouse_dpd_eco,die_area_um2,31470.4
-titmouse_dpd_eco,excepted_endpoints,4
-titmouse_dpd_eco,exceptions,6
-titmouse_dpd_eco,hold_slack_ns,0.008895
-titmouse_dpd_eco,max_delays_ns,0.488
-titmouse_dpd_eco,period_ns,0.976562
-titmouse_dpd_eco,power_mw,26.0628
-titmouse_dpd_eco,setup_slack_ns,0.035304
-titmouse_dpd_eco,synth_cells,54138
-titmouse_dpd_eco,timed_endpoints,43878
-titmouse_dpd_eco,wire_length_um,317601
+titmouse_dpd,power_mw,26.3473
+titmouse_dpd,setup_slack_ns,0.019157
+titmouse_dpd,synth_cells,54452
+titmouse_dpd,timed_endpoints,43956
+titmouse_dpd,wire_length_um,327766
