@@ -6,6 +6,7 @@ module upd_ctrl_miter #(
 ) (
   input logic clk,
   input logic rst,
+  input logic cancel,
   input logic start,
   input logic commit_pending,
   input logic sat_event,
@@ -22,6 +23,7 @@ module upd_ctrl_miter #(
   upd_ctrl #(.MEM_TAPS(MEM_TAPS), .LANES(LANES)) u_design (
     .clk           (clk),
     .rst           (rst),
+    .cancel        (cancel),
     .start         (start),
     .commit_pending(commit_pending),
     .sat_event     (sat_event),
@@ -51,6 +53,7 @@ module upd_ctrl_miter #(
   upd_ctrl_mutant #(.MEM_TAPS(MEM_TAPS), .LANES(LANES)) u_mutant (
     .clk           (clk),
     .rst           (rst),
+    .cancel        (cancel),
     .start         (start),
     .commit_pending(commit_pending),
     .sat_event     (sat_event),
