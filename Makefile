@@ -348,6 +348,7 @@ signoff:
 	$(MAKE) fourstate fourstate-stitched || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) -k views-check || status=1; \
+	$(MAKE) spare-reach || status=1; \
 	exit $$status
 
 # Unit benches, each building into its own folder under build/unit. Every bench runs, and the target fails
