@@ -258,15 +258,12 @@ mixes clocks, so none needs a lockup latch.
    * - Chains
      - Clock
      - Length
-   * - 0 to 6
+   * - 0 to 14
      - ``core_clk``
-     - 701 flops each
-   * - 7 to 14
-     - ``core_clk``
-     - 700 flops each
+     - 702 or 703 flops each, 20 spare flops among them
    * - 15
      - ``axi_clk``
-     - 172 flops
+     - 178 flops, with the 2 spare flops of ``u_regs`` and the 4 metal revision flops
 
 Shift mode runs both clocks at 100 MHz with ``scan_en`` high and both resets
 inactive. ``scan_en`` must be low in functional mode, and it must be static
@@ -290,13 +287,13 @@ plan must confirm that assumption.
    * - Figure
      - Value
    * - static drop inside the block from the bumps, VDD
-     - 0.75%
+     - 0.79%
    * - static drop inside the block from the bumps, VSS
-     - 0.71%
+     - 0.75%
    * - share of the 3% per-rail limit left for the chip's grid and package
-     - 2.25% on VDD, 2.29% on VSS
+     - 2.21% on VDD, 2.25% on VSS
    * - power on the workload at TT
-     - 26.1 mW, of which 0.58 mW leakage
+     - 26.3 mW, of which 0.60 mW leakage
 
 The drops of the chip's own grid and package add to the block's, so the chip
 must keep its share of each rail within what the table leaves.
@@ -402,9 +399,33 @@ into it. Three things are new for firmware.
   live bits. Release 1.2 answered them with SLVERR.
 
 For the chip the block has a new outline, pin positions, timing models and
-insertion delays (the table in the README gives the figures of the release
-run), and the hand-off views carry ``titmouse_dpd_spares.tsv``, the list of
-spare cells with name, master and location. Every register is now on a scan
+insertion delays, and the hand-off views carry ``titmouse_dpd_spares.tsv``,
+the list of spare cells with name, master and location.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.2
+   * - outline
+     - 189.864 by 166.320 um (31,578 um2)
+     - 189.216 by 166.320 um (31,470 um2)
+   * - pin positions
+     - the same order and sides, spread over the wider edges
+     - as in release 1.1
+   * - ``core_clk`` insertion delay at SS / FF
+     - 246.9 / 137.0 ps
+     - 244.9 / 135.2 ps
+   * - scan chains
+     - 15 of 702 or 703 flops on ``core_clk``, 1 of 178 on ``axi_clk``
+     - 15 of 700 or 701, 1 of 172
+   * - power on the workload at TT
+     - 26.3 mW
+     - 26.1 mW
+   * - static drop, VDD / VSS
+     - 0.79% / 0.75%
+     - 0.75% / 0.71% Every register is now on a scan
 chain but the four flops of the reset synchronizers, and the chains are
 longer by the spare flops and the registers of release 1.2's change.
 
@@ -431,11 +452,11 @@ Known limits and estimates
      - 50 um pitch, 16 um pads
      - release run
    * - size against the customer's estimate of 52,000 cells
-     - 56,972 placed cells, 61,549 in the final netlist
+     - 62,250 design cells and 426 spare cells in the final netlist, 54,456 synthesized
      - release run
    * - internal hold margin at FF, which chip-level timing cannot see through
        the models
-     - 8.9 ps at FF (input ports 32.2 ps)
+     - 9.0 ps at FF (input ports 29.0 ps)
      - release run
    * - feedback alignment steered by one step of 1/64 sample an update, within
        16 steps on a compressing loop at one memory tap. Firmware sets

@@ -35,3 +35,7 @@ eco_first,ead58a5 (patch with the engine stopped by the execute-cycle cancel),EC
 eco_registered_cancel,3fb77f3,ECO sign-off,61569,15044,189.2 x 166.3,50.7,6.6,35.3,0.0,8.9,0,0,eco_release_1_2.rst
 release_1_2,4ca3ef3,sign-off of both levels (ECO layout figures),61569,15044,189.2 x 166.3,50.7,6.6,35.3,0.0,8.9,0,0,release_1_2.rst
 release_1_2_final,26c810c,sign-off of both levels (ECO layout figures),61569,15044,189.2 x 166.3,50.7,6.6,35.3,0.0,8.9,0,0,release_1_2.rst
+release_1_3_density_055,79b8974,final layout and project report (placement density 0.55),62150,,189.9 x 166.3,50.6,9.0,16.7,0.0,9.2,2,0,release_1_3.rst
+release_1_3_density_053,79b8974,global route (placement density 0.53),,,189.9 x 166.3,,,,,,1,,release_1_3.rst
+release_1_3_density_054,a29ee8c,sign-off with --record (placement density 0.54),62250,15084,189.9 x 166.3,50.8,7.0,19.2,0.0,9.0,0,0,release_1_3.rst
+release_1_3,4c15a2c,sign-off (SIGNOFF OPEN: die-area goal pending),62250,15084,189.9 x 166.3,50.8,7.0,19.2,0.0,9.0,0,0,release_1_3.rst
