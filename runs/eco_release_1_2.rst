@@ -216,6 +216,6 @@ gates, 1 added clock sink).
 What was not run
 ----------------
 
-The eqcheck proof of the ECO netlist (``make equiv`` style) was not set up
+The project's own equivalence proof of the ECO netlist (as ``make equiv``) was not set up
 for the ECO level; sign-off's equiv check proves the ECO layout's netlist
 against the patched RTL's synthesis instead, register by register.

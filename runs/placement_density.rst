@@ -6,9 +6,8 @@ array reads) brought the netlist to 66,704 cells, and the outline derived
 from it is 200.4 by 177.1 um. The flow of commit bb4c26c, at a placement
 density of 0.60, routed it with overflow left over::
 
-    [INFO GRT-9038] Overflow: 16 tracks on 16 gcell edges, 0 edges short of tracks.
-    [INFO GRT-9010] 16 gcell edges exceed the adjusted capacity by 16 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (87.8, 87.8) (90.1, 90.1) um: 100% of what detailed routing can fill
+    16 tracks of overflow on 16 gcell edges, each over the adjusted capacity by one track
+    tightest area (87.8, 87.8) to (90.1, 90.1) um
 
 The global router stops once every edge over its adjusted capacity still has
 free tracks, so the flow went on. After timing repair, the overflow script

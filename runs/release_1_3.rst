@@ -35,7 +35,7 @@ METAL bits are therefore four flops with a constant D input (commit
 417777e), which synthesis keeps as every register. Before the floorplan's
 tie repair, ``flow/revision_ties.tcl`` gives each flop its own tie-low cell
 and a spare tie-high cell beside it. In its first layout run the floorplan
-stopped with ODB-0372, because the bit's net was already dont_touch when the
+stopped, because the bit's net was already dont_touch when the
 scan swap rebuilt the flop on it. The net now becomes dont_touch when the
 spares are placed.
 
@@ -68,8 +68,9 @@ At the flow's placement density of 0.55 the first complete layout of release
 edges over the adjusted capacity, one track each, on M2 near ``u_pd.u_bank``
 (x 94 um, y 76 to 79 um)::
 
-    [INFO GRT-9038] Overflow: 2 tracks on 2 gcell edges, 0 edges short of tracks.
     route_overflow gcell edges over capacity: 2
+    violation type: Horizontal congestion ... capacity:17 usage:18 ... bbox = (94.0500, 76.3800) - (94.6200, 76.9500)
+    violation type: Horizontal congestion ... capacity:20 usage:21 ... bbox = (94.0500, 78.0900) - (94.6200, 78.6600)
 
 Release 1.1 had routed there with none. The spare clusters of ``u_csr``
 and ``u_pd.u_bank`` stand as fixed cells at the centres of those units,
