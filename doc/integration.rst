@@ -63,6 +63,12 @@ session for each corner) after ``make final``, and ``make signoff`` runs both.
      - text
      - each mode and corner
      - the clock arrival at the register that each budget counts from
+   * - spare cells
+     - ``titmouse_dpd_spares.tsv``
+     - text
+     - all
+     - name, master, cluster and location of every spare cell and metal
+       revision tie on the final layout
 
 Outline and pins
 ----------------
