@@ -229,7 +229,11 @@ on a clean clone with an empty ``HOME`` first failed on commit 4c15a2c in
 ``make formal``: the miter of the surviving ``upd_ctrl`` mutant left open
 the cancel input that release 1.2 added to ``upd_ctrl``, so each copy saw
 its own free value. Commit 940dfc4 connects it, and the proof passes at all
-three tap counts with its control mutant still failing.
+three tap counts with its control mutant still failing. CI then passed on a
+clean clone of 940dfc4 with an empty ``HOME`` in 30 minutes, of which the
+equivalence proof of the placed netlist took 11. The commits after it change
+documents, records, the tools page and the ``signoff`` target (the reach
+report), none of which CI runs.
 
 What was not run
 ----------------
