@@ -670,7 +670,10 @@ Sign-off and faults
 passed lock (2 of 2), design (14 of 14), bench (16 of 16, 14.3 s of simulation), coverage (97.9% of lines,
 94.7% of branches) and mutants (26 of 30 with 1 more proved equivalent, 20 of 20 in control logic). Its
 draw holds no mutant in the interlock, REVISION or ``revision_metal``, and its four survivors are those of
-release 1.1 (Coverage and mutants, above). The review draws ``--only mutants --seed 2`` and ``--seed 3`` on
+release 1.1 (Coverage and mutants, above). Commit 13dbc86 drove the METAL bits from a one-bit module,
+``revision_metal``, which the RTL freeze (417777e) replaced by four flops with a constant input. The whole
+sign-off command on the release run (commit 4c15a2c) gave the same coverage (97.9% and 94.7%) and mutants
+(26 of 30 with 1 proved equivalent, 20 of 20), with the same four survivors. The review draws ``--only mutants --seed 2`` and ``--seed 3`` on
 the same commit drew four mutants in the new logic, and every one was caught: ``staged_partial`` stuck at 1
 (``qam16``), ``req_wdata[3]`` stuck at 0 in the COMMIT drop (``regs +then=cancel``), the COMMIT drop's
 condition stuck at 1 (``updates``), and the clear of the written bit stuck at 0 (``capture``). Both draws
