@@ -233,7 +233,8 @@ three tap counts with its control mutant still failing. CI then passed on a
 clean clone of 940dfc4 with an empty ``HOME`` in 30 minutes, of which the
 equivalence proof of the placed netlist took 11. The commits after it change
 documents, records, the tools page and the ``signoff`` target (the reach
-report), none of which CI runs.
+report), none of which CI runs. CI passed again on a clean clone of f14a4af
+in 9 minutes with nothing else running on the machine.
 
 What was not run
 ----------------
