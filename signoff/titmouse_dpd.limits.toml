@@ -82,7 +82,7 @@ min = 1.0
 figure = "bench_update_cycles"
 max = 45000
 
-# outline fixed at the RTL freeze of release 1.1: 189.216 by 166.320 um, which gives 46% starting utilization
+# outline fixed at the RTL freeze of release 1.3 (spare cells included): 189.864 by 166.320 um, which gives 46% starting utilization
 [[goal]]
 figure = "die_area_um2"
-max = 31470.5
+max = 31578.5
