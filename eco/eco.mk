@@ -1,6 +1,5 @@
-# Functional ECO on the routed database of the release: the patched RTL and testbench, their synthesis, and the ECO
-# stage. Release 1.2 was made so (its commit holds its patches); release 1.3 has no patch, and the stage waits here
-# for the next change.
+# ECO on the routed database of the release: the patched RTL and testbench, their synthesis, and the ECO stage.
+# Release 1.3.1 is a change on the metal layers alone, made from the spare cells of release 1.3.
 
 ECO := build/eco
 ECO_SRC := $(ECO)/src
@@ -29,10 +28,10 @@ $(ECO_NETLIST): $(ECO_SRC)/patched $(FUNC_SDC) tools/synth.tcl
 	$(call synthesize,$@)
 	python3 scripts/report_cells.py $@ --lef $(CELL_LEFS) | tee $(ECO)/synth/cells.txt
 
-# The ECO stage. The new netlist takes the release layout's scan flops and chains, the routed database takes it on,
-# new cells are placed with every other cell locked, and the touched nets are routed again. The flow's own final
-# report and GDS merge then run on the result.
-ECO_TARGET := $(ECO)/synth/$(TOP)_scan.v
+# The ECO stage. On the routed database of the release, the pins of spare cells and of the cells that they feed move
+# as eco/plan.tsv says, and the nets whose pins moved are routed again. The flow's own final report and GDS merge
+# then run on the result.
+ECO_PLAN := eco/plan.tsv
 ECO_RESULTS := $(abspath $(ECO)/results)
 ECO_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(ECO)/orfs) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(abspath $(ECO)/logs) \
@@ -42,18 +41,15 @@ ECO_FILLED := $(ECO_RESULTS)/6_1_fill.odb
 ECO_DEF := $(ECO_RESULTS)/6_final.def
 ECO_GDS := $(ECO_RESULTS)/6_final.gds
 
-$(ECO_TARGET): $(ECO_NETLIST) $(FINAL_GDS) eco/scan_netlist.py
-	python3 eco/scan_netlist.py $(RESULTS)/6_final.v $(ECO_NETLIST) -o $@
-
 .PHONY: eco eco-layout
 eco: $(ECO_GDS)
 eco-layout: $(ECO_FILLED)
-$(ECO_FILLED): $(ECO_TARGET) $(FINAL_GDS) flow/eco.tcl tools/eco_netlist.tcl
+$(ECO_FILLED): $(ECO_PLAN) $(FINAL_GDS) flow/eco.tcl
 	rm -rf $(ECO_RESULTS) $(ECO)/logs $(ECO)/reports $(ECO)/objects $(ECO)/orfs
 	mkdir -p $(ECO_RESULTS) $(ECO)/logs $(ECO)/reports
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
-	ECO_START_DB=$(RESULTS)/6_final.odb ECO_TARGET=$(abspath $(ECO_TARGET)) ECO_NETLIST_TCL=$(ECO_NETLIST_TCL) \
-	  ECO_RECORD=$(abspath $(ECO))/changes.tsv $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	ECO_START_DB=$(RESULTS)/6_final.odb ECO_PLAN=$(abspath $(ECO_PLAN)) ECO_RECORD=$(abspath $(ECO))/changes.tsv \
+	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
 	grep '^eco:' $(ECO)/logs/eco.log
 	test -s $@
 $(ECO_DEF): $(ECO_FILLED)
@@ -64,13 +60,15 @@ $(ECO_GDS): $(ECO_DEF)
 	test -s $@
 
 # The project's own checks on the ECO layout: timing, clocks and the predistorter at each corner, threshold
-# flavours and utilization as for the release, the overflow of the ECO's incremental global route, four-state
-# reset simulation and scan shift through every chain
+# flavours and utilization as for the release, the overflow of the ECO's incremental global route, the power
+# grid's shapes below M8 against the release, the spare cells against the plan, four-state reset simulation and
+# scan shift through every chain
 ECO_REPORTS := $(ECO)/final_reports
 .PHONY: eco-checks eco-layout-report-slow eco-layout-report-fast eco-overflow eco-slvt-share eco-utilization \
-  eco-fourstate eco-scan-shift
+  eco-power-shapes eco-power-shapes-doctored eco-spares eco-fourstate eco-scan-shift
 eco-checks: eco-layout-report-slow eco-layout-report-fast eco-overflow eco-slvt-share eco-utilization \
-  eco-fourstate eco-scan-shift
+  eco-power-shapes eco-power-shapes-doctored eco-cells eco-cells-doctored eco-spares eco-paths eco-fourstate \
+  eco-scan-shift
 eco-layout-report-slow eco-layout-report-fast: eco-layout-report-%: $(ECO_GDS) scripts/layout_report.tcl
 	mkdir -p $(ECO_REPORTS)
 	CORNER=$* LIBS="$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))" LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(ECO_DEF) \
@@ -99,3 +97,56 @@ ECO_UNSCANNED ?=
 eco-scan-shift: $(ECO_GDS)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_BUILD=$(ECO)/scan \
 	  SCAN_TRACE_OPTIONS="$(SCAN_TRACE_OPTIONS) $(ECO_UNSCANNED)"
+
+# Power and ground on M1 to M7, which the sign-off's frozen check leaves out, shape by shape and via by via against
+# the release. The doctored copy moves one M5 strap end and drops one M4 to M5 via, and the check must name both.
+eco-power-shapes: $(ECO_GDS) scripts/check_power_shapes.py
+	python3 scripts/check_power_shapes.py $(FINAL_DEF) $(ECO_DEF)
+eco-power-shapes-doctored: $(ECO_GDS) scripts/check_power_shapes.py
+	mkdir -p $(ECO_REPORTS)/doctored
+	sed -e '0,/NEW M5 120 + SHAPE STRIPE ( 99796 80544 )/s//NEW M5 120 + SHAPE STRIPE ( 99796 80580 )/' \
+	  -e '0,/NEW M4 0 + SHAPE STRIPE ( 99796 163536 ) VIA45_1_2_58_58/{//d}' $(ECO_DEF) \
+	  > $(ECO_REPORTS)/doctored/6_final.def
+	python3 scripts/check_power_shapes.py $(FINAL_DEF) $(ECO_REPORTS)/doctored/6_final.def \
+	  > $(ECO_REPORTS)/doctored/power_shapes.txt; status=$$?; cat $(ECO_REPORTS)/doctored/power_shapes.txt; \
+	  test $$status -ne 0 && grep -q 'FAIL VDD lost M5 width 120 + SHAPE STRIPE (99796 80544)' \
+	  $(ECO_REPORTS)/doctored/power_shapes.txt && grep -q 'FAIL VDD lost M4 .*(99796 163536) VIA45_1_2_58_58' \
+	  $(ECO_REPORTS)/doctored/power_shapes.txt
+
+# Spare cells of the ECO layout: the release's list and rules, with the pins that the plan moved held to the plan
+eco-spares: $(ECO_GDS) $(RESULTS)/spares.tsv scripts/check_spares.py $(SPARE_KIT) $(ECO_PLAN)
+	python3 scripts/check_spares.py $(ECO_DEF) --lef $(CELL_LEFS) --spares $(RESULTS)/spares.tsv --kit $(SPARE_KIT) \
+	  --plan $(ECO_PLAN)
+
+# Timing of the paths through the pins that the plan moved, at each corner: on the ECO layout, and on the release
+# layout for the pins that exist there with their old connections
+.PHONY: eco-paths
+eco-paths: $(ECO_GDS) scripts/eco_paths.tcl $(ECO_PLAN)
+	mkdir -p $(ECO_REPORTS)
+	for corner in slow fast; do \
+	  for layout in release eco; do \
+	    results=$$(if [ $$layout = eco ]; then echo $(ECO_RESULTS); else echo $(RESULTS); fi); \
+	    CORNER=$$corner LIBS="$$(if [ $$corner = slow ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi)" \
+	      LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$$results/6_final.def LAYOUT_SPEF=$$results/6_final.spef \
+	      MODE_SDC=$(FUNC_SDC) ECO_PLAN=$(ECO_PLAN) $(PNR) scripts/eco_paths.tcl \
+	      > $(ECO_REPORTS)/paths_$${layout}_$$corner.txt 2>&1 || exit 1; \
+	  done; \
+	done
+	grep -h '^eco_paths' $(ECO_REPORTS)/paths_eco_slow.txt $(ECO_REPORTS)/paths_eco_fast.txt
+
+# Every cell of the ECO layout against the release, name, master, place and orientation, standing in for the
+# sign-off's cells_added figure (open, see the pending list). The doctored copy flips one spare gate, swaps a
+# filler for a larger one and drops a tap cell, and the check must name all three.
+.PHONY: eco-cells eco-cells-doctored
+eco-cells: $(ECO_GDS) scripts/compare_cells.py
+	python3 scripts/compare_cells.py $(FINAL_DEF) $(ECO_DEF)
+eco-cells-doctored: $(ECO_GDS) scripts/compare_cells.py
+	mkdir -p $(ECO_REPORTS)/doctored
+	sed -e '/^    - spare_csr0_nand2_1 /s/ ) FS ;/ ) S ;/' -e 's/^\(    - FILLER_0_1014 \)DECAPx4_ASAP7_75t_L/\1DECAPx6_ASAP7_75t_L/' \
+	  -e '0,/^    - TAP_/{/^    - TAP_/d}' -e 's/^COMPONENTS \([0-9]*\) ;/echo "COMPONENTS $$((\1 - 1)) ;"/e' $(ECO_DEF) \
+	  > $(ECO_REPORTS)/doctored/cells.def
+	python3 scripts/compare_cells.py $(FINAL_DEF) $(ECO_REPORTS)/doctored/cells.def > $(ECO_REPORTS)/doctored/cells.txt; \
+	  status=$$?; cat $(ECO_REPORTS)/doctored/cells.txt; test $$status -ne 0 \
+	  && grep -q 'FAIL spare_csr0_nand2_1 was' $(ECO_REPORTS)/doctored/cells.txt \
+	  && grep -q 'FAIL FILLER_0_1014 was' $(ECO_REPORTS)/doctored/cells.txt \
+	  && grep -q 'FAIL removed TAP_' $(ECO_REPORTS)/doctored/cells.txt

@@ -1,204 +1,154 @@
-# Functional ECO on the routed database of release 1.1
-# Run in the flow's environment. The netlist edit itself is a hook (ECO_NETLIST_TCL) that makes the layout take on
-# ECO_TARGET, the patched RTL's synthesis with the release's scan chains. Only new and resized cells are placed,
-# and only the nets that the edit touched are routed again.
+# Metal-only ECO on the final layout of the release
+# Run in the flow's environment. The spare cells and metal revision ties that the release placed take the change,
+# as eco/plan.tsv lists it, and only the nets whose pins change are routed again. No cell is added, removed,
+# moved or resized, and fill stays in place.
 
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty $lib
-}
+set_thread_count $::env(NUM_CORES)
 read_db $::env(ECO_START_DB)
 set block [ord::get_db_block]
 
-# Cells and nets before the edit
+# Cells before the change
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] \
     [$inst getLocation] [$inst getOrient]]
 }
-set wired_before [dict create]
-foreach net [$block getNets] {
-  if { [$net getWire] ne "NULL" } {
-    dict set wired_before [$net getName] 1
+
+# The plan
+set rows {}
+set plan [open $::env(ECO_PLAN)]
+while { [gets $plan line] >= 0 } {
+  if { [string match "#*" $line] || [string match "cell\t*" $line] || [string trim $line] eq "" } {
+    continue
   }
+  lappend rows [split $line "\t"]
+}
+close $plan
+if { [llength $rows] == 0 } {
+  error "eco: the plan $::env(ECO_PLAN) has no rows"
 }
 
-# Fill comes out, and the global router follows the edit
-remove_fillers
+# The global router follows the change
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental -allow_congestion
 
-# Every placed cell is locked through the edit and its repairs
-set locked_names [dict create]
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    dict set locked_names [$inst getName] 1
+# Pins move as the plan says. Spare cells and the revision ties are dont_touch, which blocks a change of their
+# pins, so the flag is lifted for the change and set again after it.
+set touched_nets [dict create]
+set touched_cells [dict create]
+set created {}
+foreach row $rows {
+  lassign $row cell pin leaves joins new
+  set inst [$block findInst $cell]
+  if { $inst eq "NULL" } {
+    error "eco: no cell $cell"
   }
-}
-
-source $::env(ECO_NETLIST_TCL)
-
-# A new register takes the clock net of the nearest register of its own unit, so that it joins the built tree
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set clock [$inst findITerm CLK]
-  if { [dict exists $before $name] || $clock eq "NULL" } {
-    continue
+  set term [$inst findITerm $pin]
+  if { $term eq "NULL" } {
+    error "eco: $cell has no pin $pin"
   }
-  set unit [lindex [split $name .] 0]
-  lassign [$inst getLocation] x y
-  set nearest ""
-  set best 1e30
-  foreach other [$block getInsts] {
-    set other_clock [$other findITerm CLK]
-    if { $other eq $inst || $other_clock eq "NULL" || [$other_clock getNet] eq "NULL" \
-         || ![string match "$unit.*" [$other getName]] || ![dict exists $before [$other getName]] } {
-      continue
+  set current [$term getNet]
+  set current_name [expr {$current eq "NULL" ? "-" : [$current getName]}]
+  if { $current_name ne $leaves } {
+    error "eco: $cell/$pin is on $current_name, and the plan expects $leaves"
+  }
+  set net [$block findNet $joins]
+  if { $new eq "yes" } {
+    if { $net ne "NULL" } {
+      error "eco: the new net $joins exists already"
     }
-    lassign [$other getLocation] ox oy
-    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-    if { $distance < $best } {
-      set best $distance
-      set nearest $other
-    }
+    set net [odb::dbNet_create $block $joins]
+    $net setSigType SIGNAL
+    lappend created $joins
+  } elseif { $net eq "NULL" } {
+    error "eco: no net $joins"
   }
-  if { $nearest eq "" } {
-    error "eco: no register of $unit near the new register $name"
+  if { [$inst isDoNotTouch] } {
+    dict set touched_cells $cell 1
+    $inst setDoNotTouch 0
   }
-  set net [[$nearest findITerm CLK] getNet]
-  $clock disconnect
-  $clock connect $net
-  puts "eco: new register $name clocked from [$net getName], as [$nearest getName]"
-}
-
-# The edit moves gate inputs onto new nets as they stand, unbuffered, so slew, load and fanout are repaired on
-# the new nets. Timing is judged afterwards on the extracted layout: the flow's constraints alone, without the
-# port budgets that the clock tree step sets, would read false misses at the ports.
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-repair_design
-
-# Unchanged cells stay locked while new and resized ones are legalized, and then take their status back
-set added {}
-set resized {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $before $name] } {
-    lappend added $name
-    $inst setPlacementStatus PLACED
-  } elseif { [[$inst getMaster] getName] ne [lindex [dict get $before $name] 0] } {
-    lappend resized $name
-    $inst setPlacementStatus PLACED
-  }
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if { [dict exists $locked_names [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED" } {
-    lappend locked $inst
-  }
-}
-set after [dict create]
-foreach inst [$block getInsts] {
-  dict set after [$inst getName] 1
-}
-set removed {}
-dict for {name record} $before {
-  if { ![dict exists $after $name] && ![string match "FILLER_*" $name] } {
-    lappend removed $name
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# Cells that did not move keep their place
-foreach inst $locked {
-  lassign [dict get $before [$inst getName]] master status location orient
-  if { [$inst getLocation] ne $location || [$inst getOrient] ne $orient } {
-    error "eco: [$inst getName] moved from $location $orient ($master $status) to [$inst getLocation] [$inst getOrient] ([[$inst getMaster] getName])"
-  }
-}
-
-# Wires of nets on new or resized cells go, so that the router takes them up again
-set moved_nets [dict create]
-foreach name [concat $added $resized] {
-  foreach term [[$block findInst $name] getITerms] {
-    set net [$term getNet]
-    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
-      dict set moved_nets [$net getName] 1
-      if { [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
+  foreach changed [list $current $net] {
+    if { $changed ne "NULL" } {
+      if { [$changed isDoNotTouch] } {
+        $changed setDoNotTouch 0
+        dict set touched_nets [$changed getName] dont_touch
+      } elseif { ![dict exists $touched_nets [$changed getName]] } {
+        dict set touched_nets [$changed getName] free
       }
     }
   }
+  $term disconnect
+  $term connect $net
+  puts "eco: $cell/$pin from $leaves to $joins"
+}
+
+# The wires of every net whose pins changed go, and the router takes them up again
+set rerouted {}
+dict for {name flag} $touched_nets {
+  set net [$block findNet $name]
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted $name
 }
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-
-# Nets without wires are routed again: those of the edit and those on new or resized cells
-set rerouted {}
-foreach net [$block getNets] {
-  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  if { [$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && $pins > 1 } {
-    lappend rerouted [$net getName]
-  }
-}
-
-# Registers whose data the edit reaches: forward from every changed net through logic to register and macro pins
-set registers [dict create]
-set seen [dict create]
-set front {}
-foreach name $rerouted {
-  lappend front [$block findNet $name]
-}
-while { [llength $front] } {
-  set next {}
-  foreach net $front {
-    if { [dict exists $seen [$net getName]] } {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach term [$net getITerms] {
-      if { ![$term isInputSignal] } {
-        continue
-      }
-      set inst [$term getInst]
-      if { [$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock] } {
-        if { [[$term getMTerm] getName] ni {CLK SE SI} } {
-          dict set registers [$inst getName] 1
-        }
-        continue
-      }
-      foreach out [$inst getITerms] {
-        if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
-          lappend next [$out getNet]
-        }
-      }
-    }
-  }
-  set front $next
-}
-
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
-# Record of the edit
-set record [open $::env(ECO_RECORD) w]
-foreach {kind names} [list added $added removed $removed resized $resized rerouted $rerouted \
-                         register [dict keys $registers]] {
-  foreach name [lsort $names] {
-    puts $record "$kind\t$name"
+dict for {name flag} $touched_nets {
+  if { $flag eq "dont_touch" } {
+    [$block findNet $name] setDoNotTouch 1
   }
 }
+dict for {name flag} $touched_cells {
+  [$block findInst $name] setDoNotTouch 1
+}
+
+# No cell was added, removed, moved, flipped or resized
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] } {
+    puts "eco: ERROR cell $name was added"
+    incr changed_cells
+    continue
+  }
+  set now [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient]]
+  if { $now ne [dict get $before $name] } {
+    puts "eco: ERROR cell $name changed from [dict get $before $name] to $now"
+    incr changed_cells
+  }
+  dict unset before $name
+}
+foreach name [dict keys $before] {
+  puts "eco: ERROR cell $name was removed"
+  incr changed_cells
+}
+if { $changed_cells } {
+  error "eco: $changed_cells cells changed"
+}
+
+# Antenna rules on the new wires. A violation stops the stage: the change may mend it by routing on another
+# layer, never by a diode.
+set antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.rpt]
+if { $antenna_violations } {
+  error "eco: $antenna_violations nets break the antenna rules"
+}
+
+# Record of the change
+set record [open $::env(ECO_RECORD) w]
+foreach row $rows {
+  puts $record "pin\t[join [lrange $row 0 3] \t]"
+}
+foreach name [lsort $created] {
+  puts $record "created\t$name"
+}
+foreach name [lsort $rerouted] {
+  puts $record "rerouted\t$name"
+}
 close $record
-puts "eco: [llength $added] cells added, [llength $removed] removed, [llength $resized] resized,\
-  [llength $rerouted] nets rerouted, [dict size $registers] registers and macros reached"
+puts "eco: [llength $rows] pins moved, [llength $created] nets created, [llength $rerouted] nets routed again,\
+  [dict size $touched_cells] dont_touch cells changed, 0 cells added, removed, moved or resized"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

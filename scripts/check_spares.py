@@ -48,7 +48,7 @@ def read_def(path):
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
     for match in re.finditer(r"^\s*- (\S+) (\S+)([^;]*);", section, re.M):
         place = re.search(r"\+ (PLACED|FIXED|COVER|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", match.group(3))
-        design["components"][match.group(1)] = {
+        design["components"][match.group(1).replace("\\", "")] = {
             "master": match.group(2),
             "status": place.group(1) if place else "UNPLACED",
             "at": (int(place.group(2)), int(place.group(3))) if place else None,
@@ -60,7 +60,8 @@ def read_def(path):
         design["pins"][match.group(1)] = direction.group(1) if direction else "INPUT"
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
     for match in re.finditer(r"^\s*- (\S+)((?:\s+\( \S+ \S+ \))*)", section, re.M):
-        design["nets"][match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+        design["nets"][match.group(1).replace("\\", "")] = [
+            (inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2))]
     return design
 
 
@@ -164,6 +165,7 @@ def main():
     parser.add_argument("--spares", help="the list written when the spare cells were placed")
     parser.add_argument("--kit", help="the kit, whose count and clocks the list must match")
     parser.add_argument("--write-list", help="write the DEF's spare cells with master and location to this file")
+    parser.add_argument("--plan", help="a metal-only change's plan: the pins that it moves are held to it instead")
     args = parser.parse_args()
     if not args.spares and not args.write_list:
         parser.error("nothing to do: give --spares, --write-list or both")
@@ -178,6 +180,18 @@ def main():
     def fail(text):
         failures.append(text)
         print(f"check_spares: FAIL {text}")
+
+    # Pins that a metal-only change moved, and the net that each must be on
+    planned = {}
+    functions = {}
+    if args.plan:
+        for row in read_table(args.plan):
+            planned[(row["cell"], row["pin"])] = row["joins"]
+            if row["cell"].startswith(SPARE_PREFIXES) and row.get("function") and row["cell"] not in functions:
+                functions[row["cell"]] = row["function"]
+        if not planned:
+            fail(f"{args.plan} moves no pin")
+    used = {cell for cell, _ in planned if cell.startswith(SPARE_PREFIXES)}
 
     if args.spares:
         listed = read_table(args.spares)
@@ -215,6 +229,12 @@ def main():
         # Ties, open outputs, clock, scan enable and scan path
         pins = lef_pins(args.lef)
         net = Connectivity(design, pins)
+        for (cell, pin), joins in sorted(planned.items()):
+            where = net.net_of.get((cell, pin)) if cell in components else None
+            if cell not in components:
+                fail(f"{cell} of the plan is missing")
+            elif where != joins:
+                fail(f"{cell}/{pin} is on {where}, and the plan joins it to {joins}")
         for row in listed:
             name = row["name"]
             if name not in components:
@@ -224,13 +244,17 @@ def main():
             flop = master.startswith("SDF")
             for pin, direction in sorted(pins.get(master, {}).items()):
                 where = net.net_of.get((name, pin))
+                if (name, pin) in planned:
+                    continue
                 if direction == "OUTPUT":
                     others = [t for t in net.design["nets"].get(where, []) if t != (name, pin)]
                     if cluster == "revision":
                         # A metal revision tie-low cell drives its own bit's flop, and the tie-high beside it
-                        # nothing.
+                        # nothing, unless a metal-only change moved the flop to the tie-high cell.
                         bit = name.rsplit("_", 1)[1]
-                        wanted = [] if "_hi_" in name else [f"u_regs.metal_revision[{bit}]"]
+                        moved = any(cell.startswith(f"u_regs.metal_revision[{bit}]") and pin_name == "D"
+                                    for cell, pin_name in planned)
+                        wanted = [] if "_hi_" in name or moved else [f"u_regs.metal_revision[{bit}]"]
                         reached = [t[0].replace("\\", "").split("$")[0] for t in others if t[1] == "D"]
                         if reached != wanted or len(others) != len(wanted):
                             fail(f"{name}/{pin} drives {others[:3]}, not only {wanted or 'nothing'}")
@@ -241,7 +265,8 @@ def main():
                             fail(f"{name}/{pin} also drives {strangers[:3]}")
                     elif flop and pin == "QN":
                         strangers = [t for t in net.sinks(where) if not (t[1] == "SI" or t[0] == "PIN"
-                                                                         and t[1].startswith("scan_out"))]
+                                                                         and t[1].startswith("scan_out"))
+                                     and t not in planned]
                         if strangers:
                             fail(f"{name}/{pin} drives {strangers[:3]}, not only the next scan input")
                     elif others:
@@ -274,16 +299,16 @@ def main():
 
         clusters = len({row.get("cluster") or cluster_of(row["name"]) for row in listed})
         print(f"check_spares: {len(listed)} spare cells in {clusters} clusters on the list, {len(found)} in "
-              f"{args.def_file}, {len(failures)} failures")
+              f"{args.def_file}, {len(used)} of them used by the plan ({len(planned)} pins), {len(failures)} failures")
 
     if args.write_list:
         with open(args.write_list, "w") as out:
-            out.write("name\tmaster\tcluster\tx_um\ty_um\torient\n")
+            out.write("name\tmaster\tcluster\tx_um\ty_um\torient\tused\tfunction\n")
             for name in found:
                 component = components[name]
                 x, y = component["at"] if component["at"] else (0, 0)
                 out.write(f"{name}\t{component['master']}\t{cluster_of(name)}\t{x / dbu:.3f}\t{y / dbu:.3f}\t"
-                          f"{component['orient']}\n")
+                          f"{component['orient']}\t{'yes' if name in used else 'no'}\t{functions.get(name, '')}\n")
         print(f"check_spares: {len(found)} spare cells listed in {args.write_list}")
         if not found:
             fail(f"{args.def_file} holds no spare cell")

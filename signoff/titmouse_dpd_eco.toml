@@ -74,8 +74,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The plan joins or cuts pins on 29 nets (the ECO plan in the specification); the router may take up some
-# neighbours of the new wires as well, which the plan allows for up to twice that count.
+# The plan moves pins on 29 nets (the ECO plan in the specification). The router may take up neighbours of the
+# new wires as well, which the bound allows for up to the same count again.
 [[goal]]
 figure = "nets_rerouted"
 max = 60
