@@ -25,6 +25,3 @@ EQUIV_TOOL := eqcheck
 define prove_equal
 	tools/equiv.sh $(1) $(2) $(3) $(4) "$(TOP)" "$(SLOW_LIBS)" "$(SOURCES)" $(THREADS) $(EQUIV_FREED)
 endef
-
-# Netlist edit of the functional ECO: laypnr's update_netlist
-ECO_NETLIST_TCL := $(CURDIR)/tools/eco_netlist.tcl
