@@ -198,7 +198,7 @@ utilization: $(FINAL_GDS) scripts/utilization.py
 check-spares-final: $(FINAL_GDS) $(RESULTS)/spares.tsv scripts/check_spares.py $(SPARE_KIT)
 	python3 scripts/check_spares.py $(FINAL_DEF) --lef $(CELL_LEFS) --spares $(RESULTS)/spares.tsv --kit $(SPARE_KIT)
 
-# Reach of the spare cells: for each cell that release 1.2's ECO added, the nearest spare that could stand in
+# Reach of the spare cells: for each cell that release 1.2's ECO added, the nearest free spare that could stand in
 # for it on a layout's spare list, each ECO cell placed at the centre of the registers that it joined
 SPARE_LIST ?= build/handoff/titmouse_dpd_spares.tsv
 ECO_CELLS := runs/eco_release_1_2_cells.tsv
@@ -212,8 +212,9 @@ spare-reach: $(SPARE_LIST) $(ECO_CELLS) $(FINAL_DEF) scripts/spare_reach.py
 # Every model and SDC is written in a session of its own, so that no corner takes another's clock-to-output.
 # The open timer extracts and writes the SDC, as sign-off does (tools page, section Hand-off views).
 HANDOFF := build/handoff
-# What ships is the release layout. SHIP_RESULTS=$(abspath build/eco/results) writes the views of an ECO's layout.
-SHIP_RESULTS ?= $(RESULTS)
+# What ships is the layout after the metal-only ECO of release 1.3.1 (eco/eco.mk). SHIP_RESULTS=$(RESULTS) writes the
+# views of release 1.3's layout.
+SHIP_RESULTS ?= $(abspath build/eco/results)
 SHIP_DEF := $(SHIP_RESULTS)/6_final.def
 SHIP_GDS := $(SHIP_RESULTS)/6_final.gds
 HANDOFF_WORK := build/handoff_work
@@ -252,10 +253,12 @@ $(HANDOFF)/titmouse_dpd.gds: $(SHIP_GDS)
 	mkdir -p $(HANDOFF)
 	cp $(SHIP_GDS) $@
 	test -s $@
-# The spare cells of the shipped layout, with master and location, for metal-only changes
-$(HANDOFF)/titmouse_dpd_spares.tsv: $(SHIP_GDS) scripts/check_spares.py
+# The spare cells of the shipped layout, with master and location, for metal-only changes, and those that the
+# ECO's plan has taken marked as used
+$(HANDOFF)/titmouse_dpd_spares.tsv: $(SHIP_GDS) scripts/check_spares.py eco/plan.tsv
 	mkdir -p $(HANDOFF)
-	python3 scripts/check_spares.py $(SHIP_DEF) --lef $(CELL_LEFS) --write-list $@
+	python3 scripts/check_spares.py $(SHIP_DEF) --lef $(CELL_LEFS) --write-list $@ \
+	  $(if $(filter $(ECO_RESULTS),$(SHIP_RESULTS)),--plan $(ECO_PLAN))
 $(HANDOFF)/titmouse_dpd.lef $(HANDOFF)/titmouse_dpd.v &: $(SHIP_GDS) flow/write_handoff.tcl
 	$(call handoff_step,STEP=abstract LIBS="$(SLOW_LIBS)" FINAL_DB=$(SHIP_RESULTS)/6_final.odb $(PNR) flow/write_handoff.tcl,abstract)
 $(HANDOFF)/titmouse_dpd.spef: $(SHIP_GDS) flow/write_handoff.tcl
@@ -329,24 +332,28 @@ views-doctored: $(ABSTRACT_INPUTS) $(HANDOFF_CHECK)/block_func_fast.tsv scripts/
 bumps: $(FINAL_GDS) scripts/bumps.py
 	python3 scripts/bumps.py $(FINAL_DEF) -o signoff/bumps.toml
 
-# The README's picture of the placed block
-doc/layout.png: $(BUILD)/results/3_place.def scripts/layout_picture.py
-	python3 scripts/layout_picture.py $(BUILD)/results/3_place.def --lef $(CELL_LEFS) -o $@
+# The README's picture of the placed block, with the spare cells that the metal-only ECO took drawn apart
+doc/layout.png: $(BUILD)/results/3_place.def scripts/layout_picture.py eco/plan.tsv
+	python3 scripts/layout_picture.py $(BUILD)/results/3_place.def --lef $(CELL_LEFS) --plan eco/plan.tsv -o $@
 
-# Sign-off from a clean build: the flow to GDS, the sign-off command on the layout, then the project's own checks.
-# Every step runs, and the target fails if any of them did.
+# Sign-off from a clean build: release 1.3's flow to GDS and the metal-only ECO of release 1.3.1 on it, the
+# sign-off command on both layouts, then the project's own checks. Every step runs, and the target fails if any of
+# them did.
 .PHONY: signoff
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) final
-	$(MAKE) bumps
+	$(MAKE) bumps eco-src eco
 	$(MAKE) views
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/so_full > build/so_full.log 2>&1 || status=1; \
 	tail -3 build/so_full.log; \
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --out build/so_eco > build/so_eco.log 2>&1 || status=1; \
+	tail -3 build/so_eco.log; \
 	$(MAKE) -k layout-checks || status=1; \
 	$(MAKE) fourstate fourstate-stitched || status=1; \
 	$(MAKE) scan-shift || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
 	$(MAKE) -k views-check || status=1; \
 	$(MAKE) spare-reach || status=1; \
 	exit $$status
@@ -397,11 +404,13 @@ check-registers: $(NETLIST) scripts/duplicate_registers.py tests/equiv/repeated_
 check-results:
 	python3 tests/cases/top/update_results.py --check
 
-# CI: the bench and the update results, the unit benches and proofs, synthesis, the flow through global placement
-# and its checks
+# CI: the benches of both levels and the update results, the unit benches and proofs, synthesis, the flow through
+# global placement and its checks
 ci:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
-	$(MAKE) check-results
+	$(MAKE) eco-src
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_eco_bench
+	$(MAKE) check-results check-results-eco
 	$(MAKE) unit formal
 	$(MAKE) synth check-registers place
 	$(MAKE) checks equiv-place early
@@ -410,5 +419,5 @@ clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/orfs \
 	  $(BUILD)/equiv $(BUILD)/early $(SPARES_CHECK) $(FINAL_REPORTS) $(HANDOFF) $(HANDOFF_WORK) $(HANDOFF_CHECK) $(OUTLINE) build/eco
 
-# Functional ECO on the release layout
+# ECO on the release layout
 include eco/eco.mk

@@ -17,6 +17,7 @@ UNITS = [
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 SPARES = ("spare_", "u_regs.revision_metal_")
 SPARE_COLOR = 0xff00ff
+USED_SPARE_COLOR = 0x000000
 STRAP_LAYERS = ("M5", "M6")
 INTERFACES = [
     ("sym_", "symbols"), ("s_axi_", "AXI4-Lite"), ("irq", "interrupt"), ("rf_tx_", "RF transmit"),
@@ -70,6 +71,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--plan", help="a metal-only change's plan, whose spare cells are drawn apart as used")
     args = parser.parse_args()
 
     text = open(args.def_file).read()
@@ -97,6 +99,16 @@ def main():
     component = re.compile(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
     counts = [0] * len(UNITS)
     spares = 0
+    used = set()
+    if args.plan:
+        with open(args.plan) as plan:
+            for line in plan:
+                fields = line.rstrip("\n").split("\t")
+                if fields and fields[0].startswith(SPARES):
+                    used.add(fields[0])
+        if not used:
+            raise SystemExit(f"layout_picture: {args.plan} takes no spare cell")
+    used_drawn = 0
     macros = []
     for entry in parts["COMPONENTS"].split(";"):
         match = component.search(entry)
@@ -112,6 +124,10 @@ def main():
         if block:
             shapes("macro").insert(box)
             macros.append((name.split(".")[0], box))
+            continue
+        if name.replace("\\", "") in used:
+            used_drawn += 1
+            shapes("spare_used").insert(box)
             continue
         if name.startswith(SPARES):
             spares += 1
@@ -173,7 +189,11 @@ def main():
 
     legend = [(f"{label}, {counts[index]} cells", f"unit{index}") for index, (label, _, _) in enumerate(UNITS)]
     if spares:
-        legend.append((f"spare cells, {spares} cells", "spare"))
+        legend.append((f"free spare cells, {spares} cells" if used else f"spare cells, {spares} cells", "spare"))
+    if used:
+        if used_drawn != len(used):
+            raise SystemExit(f"layout_picture: {used_drawn} of the plan's {len(used)} spare cells are in {args.def_file}")
+        legend.append((f"spare cells used by the ECO, {used_drawn} cells", "spare_used"))
     legend += [("SRAM macros", "macro"), ("M5 and M6 power straps", "strap")]
     if "region" in layers:
         legend.append(("placement region", "region"))
@@ -200,6 +220,7 @@ def main():
     style += [("strap", 0xc4c4c4, 0xc4c4c4, 0, 0), ("macro", 0x505050, 0xe0e0e0, 1, 0),
               ("region", 0x000000, None, 2, 2), ("blockage", 0x606060, None, 1, 1),
               ("spare", SPARE_COLOR, SPARE_COLOR, 2, 0),
+              ("spare_used", USED_SPARE_COLOR, USED_SPARE_COLOR, 3, 0),
               ("pin", 0x000000, 0x000000, 0, 0),
               ("text", 0xffffff, 0xffffff, 1, 0)]
 
@@ -230,7 +251,7 @@ def main():
     view.zoom_box(frame)
     view.save_image(args.output, args.width, height)
     print(f"layout_picture: {args.output}, {args.width} x {height} pixels, "
-          + ", ".join(f"{UNITS[index][0]} {counts[index]}" for index in range(len(UNITS))) + f", spare cells {spares}")
+          + ", ".join(f"{UNITS[index][0]} {counts[index]}" for index in range(len(UNITS))) + f", spare cells {spares}" + (f", used spare cells {used_drawn}" if used else ""))
 
 
 if __name__ == "__main__":

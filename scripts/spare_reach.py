@@ -65,6 +65,9 @@ def main():
     spares, _ = read_rows(args.spares)
     if not spares:
         sys.exit(f"spare_reach: {args.spares} lists no spare cell")
+    # Spares that a metal-only change has taken serve no later one
+    taken = [spare for spare in spares if spare.get("used") == "yes"]
+    spares = [spare for spare in spares if spare.get("used") != "yes"]
 
     # Register locations on this layout: the ECO cell's registers keep their names between releases
     text = open(args.def_file).read()
@@ -113,7 +116,7 @@ def main():
                      f"{spare['master']}\t{distance:.3f}")
 
     summary = [f"spare_reach: {len(cells)} ECO cells placed at the centre of their registers on this layout, "
-               f"{len(spares)} spare cells"]
+               f"{len(spares)} free spare cells ({len(taken)} taken by an earlier change left out)"]
     if distances:
         summary.append(f"spare_reach: nearest fitting spare at most {max(distances):.3f} um, "
                        f"mean {sum(distances) / len(distances):.3f} um (Manhattan, cell origins)")
