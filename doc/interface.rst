@@ -193,13 +193,13 @@ registers in ``u_csr``, or in ``u_pd`` for the banks.
      - STATUS
      - core
      - RO, W1C
-     - live [4:0], sticky [14:8], see below
+     - live [4:0], sticky [15:8], see below
      - 0
    * - 0x018
      - IRQ_ENABLE
      - axi
      - RW
-     - [14:8] one enable for each sticky STATUS bit
+     - [14:8] one enable for each sticky STATUS bit. [14] also enables COMMIT_DROPPED (STATUS[15])
      - 0
    * - 0x01C
      - FB_DELAY
@@ -224,7 +224,7 @@ registers in ``u_csr``, or in ``u_pd`` for the banks.
      - axi
      - RO
      - [3:0] METAL, [9:8] ``MEM_TAPS``, [23:16] MINOR, [31:24] MAJOR
-     - 0x0103_0100 in release 1.3
+     - 0x0103_0101 in release 1.3.1 at ``MEM_TAPS`` = 1 (0x0103_0100 in release 1.3)
    * - 0x030 + 4k
      - CAPTURE_DATA0 to 3
      - core
@@ -318,6 +318,10 @@ D + MU/64, from 0 to 1023 + 63/64.
      - SWAPPED
      - sticky
      - the staged bank became active
+   * - 15
+     - COMMIT_DROPPED
+     - sticky
+     - the staged-bank interlock dropped the COMMIT of a CONTROL write with CANCEL, so no swap is armed and no SWAPPED will come (since release 1.3.1, see Dropped commits)
 
 Writing 1 to a sticky bit clears it, and writing 0 leaves it. The live bits
 [4:0] accept any value on a write and ignore it, so a value read from STATUS
@@ -374,8 +378,8 @@ meant for a staged bank that firmware wrote itself, for example to keep a
 swap that it committed while it cancels a capture. If STAGED_PARTIAL is set
 after the cancel, whether it was set before or the cancel itself sets it,
 the COMMIT bit of that write is dropped while the cancel and any CAPTURE
-still act, and the response is OKAY. COMMIT_PENDING then reads 0 and
-STAGED_PARTIAL 1.
+still act, and the response is OKAY. COMMIT_PENDING then reads 0,
+STAGED_PARTIAL 1 and COMMIT_DROPPED 1.
 
 Firmware learns the outcome from STATUS, read after the OKAY, with
 UPDATE_DONE and SWAPPED cleared (W1C) before the update was requested:
@@ -437,7 +441,8 @@ While STAGED_PARTIAL is set:
 - a CONTROL write with COMMIT and without CANCEL is refused with SLVERR and
   does nothing at all, as every refused CONTROL write;
 - in a CONTROL write with CANCEL and COMMIT the COMMIT bit alone is dropped,
-  and the response is OKAY (see CANCEL above);
+  COMMIT_DROPPED is set and the response is OKAY (see CANCEL above and
+  Dropped commits below);
 - CAPTURE, UPDATE, staged-bank writes, FB_DELAY writes and reads are
   accepted as at any other time.
 
@@ -465,7 +470,9 @@ edge.
    * - the last of the engine's writes of a valid update while STAGED_PARTIAL is set from an earlier cancel
      - the writes before it have cleared every other flag, and this one clears the last at the edge at which ``commit_set`` arms the swap. STAGED_PARTIAL reads 0 and COMMIT_PENDING 1 from the next cycle
    * - CANCEL with COMMIT in the engine's write phase
-     - the cancel sets STAGED_PARTIAL, and the COMMIT of the same write is dropped with OKAY
+     - the cancel sets STAGED_PARTIAL, and the COMMIT of the same write is dropped with OKAY and sets COMMIT_DROPPED
+   * - CANCEL with COMMIT in the cycle of the engine's last write, with ``done``, while STAGED_PARTIAL is set from an earlier cancel
+     - the last write clears the last flag at the cancel's edge, but the COMMIT is decided on the flags of the execute cycle, so it is dropped and COMMIT_DROPPED is set while STAGED_PARTIAL reads 0 afterwards. The engine's own commit is dropped by the cancel, so no swap is armed
    * - CANCEL while STAGED_PARTIAL is set
      - the flags stay as they are unless the cancel stops another update in its write phase, which sets them all again
    * - COMMIT while STAGED_PARTIAL is set
@@ -481,13 +488,63 @@ edge.
    * - an AXI reset
      - none. The flags keep their value, and STATUS shows them after the reset
 
+Dropped commits
+---------------
+
+Release 1.3.1 adds COMMIT_DROPPED (STATUS[15]) on the metal layers alone.
+Before it, a COMMIT that the interlock dropped was answered with OKAY and
+left COMMIT_PENDING at 0, so firmware that committed and then waited for
+SWAPPED waited for ever unless it read STATUS after every COMMIT.
+
+The bit is set at the edge that ends the execute cycle of a CONTROL write
+with CANCEL and COMMIT whose COMMIT the interlock drops, that is, when
+STAGED_PARTIAL is set in that cycle or the cancel of the same write sets
+it. No other write sets it. A COMMIT without CANCEL while STAGED_PARTIAL is
+set is refused with SLVERR and does nothing at all, as before, so the
+response already tells firmware. A CANCEL with COMMIT while STAGED_PARTIAL
+is clear arms the swap and leaves the bit alone.
+
+COMMIT_DROPPED is sticky and cleared by writing 1 to STATUS[15], as the
+other sticky bits. STATUS accepts bit 15 in a write from release 1.3.1 on
+(fields 0x0000_FF1F), so a value read from STATUS can still be written back
+to clear what it shows. A core reset clears the bit at its first edge, and
+an AXI reset leaves it. The bit shares SWAPPED's interrupt enable,
+IRQ_ENABLE[14] (see Interrupt).
+
+The W1C of bit 15 has no request register of its own. ``u_csr`` reads bit
+15 of the request from ``u_regs``'s write data register in the execute
+cycle, which holds the write's data from its acceptance until its response,
+also across an AXI reset that starts during the request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - COMMIT_DROPPED meets
+     - Outcome
+   * - a W1C of bit 15 in the cycle in which a drop sets it
+     - cannot happen. Both come from core-side requests, and ``u_csr`` executes one request at a time. The bit's logic keeps it set, as for every sticky bit
+   * - a W1C of bit 15 while the bit is clear, or of other bits while it is set
+     - OKAY. The write clears only the bits that it names
+   * - an event on another sticky bit in the cycle of a W1C of bit 15
+     - the other bit is set and COMMIT_DROPPED is cleared
+   * - a core reset high in the cancel's execute cycle
+     - the reset wins at that edge, as for every sticky bit, so the bit reads 0 after it
+   * - the end of a core reset
+     - the bit is 0 from the reset's first edge on. A CONTROL write is refused while the core is in reset (SLVERR), so the first drop can come only from a write that executes after the reset has ended
+   * - an AXI reset
+     - the bit keeps its value. IRQ_ENABLE clears, so ``irq`` stays low until firmware enables it again. A cancel with COMMIT whose request reached ``u_csr`` may set the bit while its response is lost, so firmware reads STATUS after the reset
+   * - a swap
+     - cannot meet it. The write that sets the bit disarms every pending swap, and no swap can be armed while STAGED_PARTIAL is set
+
 Revision
 --------
 
 REVISION tells firmware which release of the block it runs on. MAJOR and
 MINOR give the release (1 and 3 here), and the ``MEM_TAPS`` field the
 parameter's value. METAL counts changes made on the metal layers alone
-after the base layers are committed, and is 0 in each new tape-out. Each
+after the base layers are committed, and is 0 in each new tape-out. Release
+1.3.1, the first such change, reads METAL 1 (0x0103_0101 at ``MEM_TAPS`` =
+1), and firmware tells it from release 1.3 by that field alone. Each
 METAL bit is a flop on ``axi_clk`` without reset whose D input is driven by
 its own tie-low cell, placed beside a spare tie-high cell, so that a
 metal-only change can move that bit's D wire from one to the other (see the
@@ -667,6 +724,8 @@ Where requests meet
      - read as 0, and a write that sets one is refused
    * - a sticky event in the cycle of a W1C clear of the same bit
      - the bit stays set
+   * - a STATUS write with bit 15 set (release 1.3.1)
+     - accepted, and clears COMMIT_DROPPED. An IRQ_ENABLE write with bit 15 set is refused, since IRQ_ENABLE has no bit 15
    * - reads of the staged bank during an update
      - accepted, and return the entry as it stands in the cycle of the read
    * - a CONFIG, CFR_LEVEL or RLS_CONFIG write while the core runs
@@ -739,7 +798,11 @@ Interrupt
 ---------
 
 ``irq`` is the OR of the sticky STATUS bits that IRQ_ENABLE enables,
-registered on ``axi_clk``. It rises at the first ``axi_clk`` edge after the
+registered on ``axi_clk``. COMMIT_DROPPED is enabled by IRQ_ENABLE[14],
+SWAPPED's enable, since firmware that waits for SWAPPED by interrupt is the
+one that must learn of a dropped commit, and the metal-only change has no
+spare register to give it an enable of its own. IRQ_ENABLE[15] stays
+reserved. It rises at the first ``axi_clk`` edge after the
 ``core_clk`` edge that sets the sticky bit. A W1C write that
 clears the last enabled bit has ``irq`` low by the cycle in which its
 ``s_axi_bvalid`` is high, and a change of IRQ_ENABLE reaches ``irq`` one

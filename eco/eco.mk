@@ -67,7 +67,8 @@ ECO_REPORTS := $(ECO)/final_reports
 .PHONY: eco-checks eco-layout-report-slow eco-layout-report-fast eco-overflow eco-slvt-share eco-utilization \
   eco-power-shapes eco-power-shapes-doctored eco-spares eco-fourstate eco-scan-shift
 eco-checks: eco-layout-report-slow eco-layout-report-fast eco-overflow eco-slvt-share eco-utilization \
-  eco-power-shapes eco-power-shapes-doctored eco-cells eco-cells-doctored eco-spares eco-paths eco-fourstate \
+  eco-power-shapes eco-power-shapes-doctored eco-cells eco-cells-doctored eco-base-layers eco-base-layers-doctored \
+  eco-spares eco-paths eco-fourstate \
   eco-scan-shift
 eco-layout-report-slow eco-layout-report-fast: eco-layout-report-%: $(ECO_GDS) scripts/layout_report.tcl
 	mkdir -p $(ECO_REPORTS)
@@ -150,3 +151,19 @@ eco-cells-doctored: $(ECO_GDS) scripts/compare_cells.py
 	  && grep -q 'FAIL spare_csr0_nand2_1 was' $(ECO_REPORTS)/doctored/cells.txt \
 	  && grep -q 'FAIL FILLER_0_1014 was' $(ECO_REPORTS)/doctored/cells.txt \
 	  && grep -q 'FAIL removed TAP_' $(ECO_REPORTS)/doctored/cells.txt
+
+# GDS layers below M1 of the ECO layout against the release, cell by cell and placement by placement. The doctored
+# copy moves one placed cell by a site, and the check must name it.
+.PHONY: eco-base-layers eco-base-layers-doctored
+eco-base-layers: $(ECO_GDS) scripts/compare_base_layers.py
+	python3 scripts/compare_base_layers.py $(FINAL_GDS) $(ECO_GDS)
+eco-base-layers-doctored: $(ECO_GDS) scripts/compare_base_layers.py
+	mkdir -p $(ECO_REPORTS)/doctored
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  top = layout.top_cell(); nand = layout.cell("NAND2x1_ASAP7_75t_L").cell_index(); \
+	  first = next(i for i in top.each_inst() if i.cell_index == nand); \
+	  first.transform(db.Trans(db.Vector(54, 0))); layout.write(sys.argv[2])' \
+	  $(ECO_GDS) $(ECO_REPORTS)/doctored/base_layers.gds
+	python3 scripts/compare_base_layers.py $(FINAL_GDS) $(ECO_REPORTS)/doctored/base_layers.gds \
+	  > $(ECO_REPORTS)/doctored/base_layers.txt; status=$$?; cat $(ECO_REPORTS)/doctored/base_layers.txt; \
+	  test $$status -ne 0 && grep -q "FAIL placement lost ('NAND2x1_ASAP7_75t_L'" $(ECO_REPORTS)/doctored/base_layers.txt
