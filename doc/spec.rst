@@ -380,7 +380,8 @@ concern two or more taps (equal tap delays) are inactive.
 RTL freeze
 ----------
 
-The RTL of release 1.3 is frozen at commit 417777e. Later RTL changes need a
+The RTL of release 1.3 is frozen at commit 417777e, and release 1.3.1 changes it
+only through ``eco/rtl.patch`` (section Metal-only change of release 1.3.1). Later RTL changes need a
 reason from a report, a review or a failing test. At freeze, 46% starting
 utilization over the synthesized netlist with its spare cells (54,456 cells
 and 418 spare cells, 8,024.8 um2 of cells of which 45.2 um2 are spares,
@@ -448,6 +449,10 @@ for the changes after that freeze, and the area recovery gave the last.
      - ``u_csr``, ``u_regs``, ``u_upd``, ``u_pd``, layout
      - C-1 and C-6 of the review of the cancel, and fixes on the metal
        layers alone after tape-out
+   * - COMMIT_DROPPED and REVISION METAL 1 (release 1.3.1, metal-only
+       change on release 1.3's layout, ``eco/rtl.patch``)
+     - ``u_csr``, ``u_regs``
+     - firmware that waits for SWAPPED after a dropped COMMIT waits for ever
 
 Floorplan
 ---------
@@ -648,10 +653,10 @@ fill, taps and antenna diodes included, so the cells' own shapes and every
 layer below M1 stay as they are, and it leaves every shape and via of the
 power grid (M1 and M2 rails, straps on M5 to M9) as it is. Antenna faults
 on rerouted nets are fixed by moving a wire to a higher layer, never by a
-diode. A check compares the layout before and after such a change: every
+diode. Checks compare the layout before and after such a change: every
 component with its master, location and orientation, the power nets'
-shapes and vias, and every GDS layer below M1 by an XOR. The static drop
-is then checked again.
+shapes and vias on M1 to M7, and the GDS layers below M1 cell by cell and
+placement by placement. The static drop is then checked again.
 
 The REVISION register's METAL field is held in four flops
 (``u_regs.metal_revision``) whose D inputs are constant. A constant alone would
@@ -665,6 +670,109 @@ are placed FIRM next to the ``u_regs`` clusters and are dont_touch. A
 metal-only change sets bit b by moving the flop's D wire from the first
 cell's output to the second's. The four flops are on scan chain 15 like any
 other ``axi_clk`` flop.
+
+Metal-only change of release 1.3.1
+----------------------------------
+
+Release 1.3.1 adds COMMIT_DROPPED (interface, section Dropped commits) and
+sets REVISION's METAL field to 1 on release 1.3's layout, with the spare
+cells and the metal revision ties that it placed. No cell is added,
+removed, moved, flipped or resized, and only signal wiring on M1 to M7
+changes. The patched RTL (``eco/rtl.patch``) is the reference: synthesis of
+it is the netlist against which sign-off proves the changed layout.
+
+The new logic, in terms of nets that the release layout already has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Release 1.3 nets that it reads
+     - Gates from the kit
+   * - set of COMMIT_DROPPED: cancel and COMMIT in the request, with a
+       stale bank
+     - ``_2439_`` (``cap_cancel``), ``u_csr._0559_`` (STAGED_PARTIAL or the
+       cancel sets it), ``_0606_`` (COMMIT bit of the request, inverted)
+     - set = NOR2(NAND2(cancel, stale), COMMIT inverted)
+   * - hold of COMMIT_DROPPED unless a STATUS write clears bit 15
+     - ``u_csr._0521_`` (no STATUS write executes), ``u_regs._0027_``
+       (write data bit 15, inverted), the spare flop's QN
+     - kept = INV(OAI22(no write, bit 15 inverted, bit, bit)), bit = INV(QN)
+   * - next COMMIT_DROPPED, zero in core reset
+     - ``net2569`` (core reset released)
+     - AO22(released, set, released, kept) into the spare flop's D
+   * - STATUS[15] in the read data
+     - ``net94`` and ``u_csr._0092_`` (a STATUS read executes),
+       ``net3843`` (bit 15 of the other registers' read data, inverted)
+     - OAI21(NAND2(read, STATUS), QN, other data inverted) into the load
+       gate of ``cack_rdata[15]`` (``remap4018``/B2)
+   * - interrupt term of IRQ_ENABLE[14]
+     - ``_0308_`` (SWAPPED, inverted), the spare flop's QN
+     - NAND2 into ``u_regs._0751_``/B2, in place of SWAPPED
+   * - STATUS accepts write data bit 15
+     - ``u_regs._0027_``, ``u_regs._0216_`` (the access is to STATUS)
+     - NOR2 into ``u_regs._0725_``/D, the unmapped data bits of the
+       static error, in place of bit 15
+   * - METAL bit 0
+     - none
+     - the D wire of ``u_regs.metal_revision[0]`` moves from
+       ``u_regs.revision_metal_lo_0`` to ``u_regs.revision_metal_hi_0``
+
+Each net was found in the release netlist by simulating its logic from
+random register states with the kit's cell functions and matching the
+signatures against the RTL's terms. The sign-off's equivalence check of the
+changed layout against the patched RTL's synthesis is what proves the
+result.
+
+The cells come from the two clusters nearest to the logic that they join.
+``csr0`` (76.6, 86.1 um) gives 10 of its 16 gates and its flop, ``regs1``
+(70.5, 78.0 um) one NOR2, and the revision ties their bit 0 tie-high cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Cells taken
+     - Left free
+   * - ``csr0``
+     - NAND2x1 three, NOR2x1, INVx2 two, OAI22x1, AO22x1, OAI21x1, SDFHx1
+     - INVx2 two, BUFx4, NOR2x1, AOI21x1, AOI22x1, XOR2x1, the tie cells
+   * - ``regs1``
+     - NOR2x1
+     - the other 15 gates, the flop and the tie cells
+   * - revision ties
+     - ``u_regs.revision_metal_hi_0``
+     - the ties of bits 1 to 3
+
+The spare flop keeps its clock (a ``core_clk`` leaf of the ``u_csr``
+registers), its SE on ``scan_en`` and its place on its chain. Its QN goes on
+driving the next flop's SI and now also three gates, so the chain and the
+scan shift are unchanged. ``eco/plan.tsv`` lists every pin that moves, the
+net that it leaves and the net that it joins: 39 pins on 29 nets, 11 of
+them new. Three cells of the release lose a load and keep their inputs: the
+inverter ``remap3981`` (the old bit 15 read data), the tie-low of METAL bit
+0 and, of the spare tie cells, ``csr0``'s and ``regs1``'s, which hold
+fewer inputs. Every spare that the change does not take keeps its ties.
+
+The 29 nets are routed again, and no other, so the sign-off's
+``nets_rerouted`` goal is set at 60, twice the plan's count, to leave room
+for the router taking up neighbours. Their wire grows from 226 to 385 um.
+The longest new wires are the write data bit 15 from ``u_regs`` to ``csr0``
+(35 um) and the METAL bit 0 tie (33 um, as the revision ties stand beside
+``regs0``).
+
+All new paths are short. On the routed layout, the worst setup slack
+through a moved pin is 315 ps at the slow corner (the STATUS read data into
+``cack_rdata[15]``), and the worst hold slack 36.5 ps at the fast corner
+(write data bit 15 into the new flop across from ``axi_clk``). The block's
+worst slacks stay where they were (run record Metal-only ECO of release
+1.3.1).
+
+Left unchecked: the new flop's own reset at power-up is random until the
+first core reset, as every register's; the change is not re-simulated at
+gate level with SPEF delays, only timed; and no ATPG pattern was made for
+the new logic, whose faults the scan chains reach only through the flop's
+D and the gates' fan-out.
 
 Threshold voltages
 ------------------
