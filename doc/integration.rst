@@ -68,7 +68,8 @@ session for each corner) after ``make final``, and ``make signoff`` runs both.
      - text
      - all
      - name, master, cluster and location of every spare cell and metal
-       revision tie on the final layout
+       revision tie on the final layout, and whether a metal-only change
+       has taken it, with the function that it now serves
 
 Outline and pins
 ----------------
@@ -431,9 +432,11 @@ the list of spare cells with name, master and location.
      - 26.1 mW
    * - static drop, VDD / VSS
      - 0.79% / 0.75%
-     - 0.75% / 0.71% Every register is now on a scan
-chain but the four flops of the reset synchronizers, and the chains are
-longer by the spare flops and the registers of release 1.2's change.
+     - 0.75% / 0.71%
+
+Every register is now on a scan chain but the four flops of the reset
+synchronizers, and the chains are longer by the spare flops and the
+registers of release 1.2's change.
 
 A later fix on the metal layers alone takes its gates from the spare
 clusters (specification, section Spare cells) and may change signal wiring
@@ -441,6 +444,52 @@ on M1 to M7 only. Such a change sets a bit of REVISION's METAL field by
 moving that bit's wire from its tie-low cell to the tie-high cell beside it
 (``u_regs.revision_metal_lo_<b>`` and ``u_regs.revision_metal_hi_<b>``), so
 firmware can tell the metal revisions apart.
+
+Changes for firmware and the chip in release 1.3.1
+--------------------------------------------------
+
+Release 1.3.1 is release 1.3 with a change on the metal layers alone. Its
+base layers, outline, pins, clock tree and power grid are release 1.3's, so
+a chip that placed release 1.3 takes release 1.3.1 as new metal masks from
+M1 to M7. For firmware:
+
+- STATUS bit 15, COMMIT_DROPPED, is set when a CONTROL write with CANCEL and
+  COMMIT gets OKAY but its COMMIT is dropped by the staged-bank interlock.
+  Firmware that commits beside a cancel and then waits for SWAPPED should
+  wait for SWAPPED or COMMIT_DROPPED. The bit is cleared by writing 1 to it,
+  and STATUS writes with bit 15 set are now accepted (release 1.3 answered
+  them with SLVERR).
+- IRQ_ENABLE[14] enables the interrupt of COMMIT_DROPPED as well as that of
+  SWAPPED. Firmware reads STATUS to tell which one came. IRQ_ENABLE[15]
+  stays reserved, and a write that sets it is refused.
+- REVISION reads 0x0103_0101 (metal revision 1).
+
+For the chip nothing changes in the views' ports, pins, outline or
+insertion delays. The timing models and the SPEF are written again from the
+changed layout, and ``titmouse_dpd_spares.tsv`` marks the 11 spare cells and
+the revision tie-high cell that the change took as used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3.1
+     - Release 1.3
+   * - cells and places
+     - the same 157,262 components in the same places
+     - 
+   * - signal nets routed again
+     - 29, of which 11 new
+     - 
+   * - ``core_clk`` insertion delay at SS / FF
+     - 246.9 / 137.0 ps
+     - 246.9 / 137.0 ps
+   * - worst slack, setup at SS / hold at FF
+     - +19.2 / +9.0 ps
+     - +19.2 / +9.0 ps
+   * - free spare cells
+     - 407 of 418, and the tie-high cells of METAL bits 1 to 3
+     - 418, and the four METAL tie-high cells
 
 Known limits and estimates
 --------------------------

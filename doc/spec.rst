@@ -725,7 +725,7 @@ changed layout against the patched RTL's synthesis is what proves the
 result.
 
 The cells come from the two clusters nearest to the logic that they join.
-``csr0`` (76.6, 86.1 um) gives 10 of its 16 gates and its flop, ``regs1``
+``csr0`` (76.6, 86.1 um) gives 9 of its 16 gates and its flop, ``regs1``
 (70.5, 78.0 um) one NOR2, and the revision ties their bit 0 tie-high cell:
 
 .. list-table::
