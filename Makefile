@@ -376,8 +376,9 @@ unit:
 	done; \
 	exit $$status
 
-# Proof that the surviving upd_ctrl mutant changes no port, at each MEM_TAPS. The control mutant must fail,
-# with a counterexample and not an error, to show that the miter can fail at all.
+# Proof that the surviving upd_ctrl mutant changes no port, at each MEM_TAPS, and that u_regs of release 1.3.1 holds
+# write data bit 15 still while a core-side write is in flight. Each control copy must fail, with a counterexample
+# and not an error, to show that the proof can fail at all.
 FORMAL := build/formal
 FORMAL_TASKS := taps1 taps2 taps3
 .PHONY: formal
@@ -393,6 +394,20 @@ formal:
 	  > $(CURDIR)/$(FORMAL)/control.log 2>&1; \
 	  status=$$?; grep -h DONE $(CURDIR)/$(FORMAL)/control.log; \
 	  if [ $$status -ne 2 ]; then echo "formal: the control mutant did not fail with a counterexample"; exit 1; fi
+	$(MAKE) --no-print-directory eco-src
+	mkdir -p $(FORMAL)/wdata_stable $(FORMAL)/wdata_stable_control
+	cp $(ECO_SRC)/rtl/axi_regs.sv $(FORMAL)/wdata_stable/axi_regs.sv
+	sed 's/assign s_axi_wready  = wready_q & ~rst;/assign s_axi_wready  = ~rst;/' $(ECO_SRC)/rtl/axi_regs.sv \
+	  > $(FORMAL)/wdata_stable_control/axi_regs.sv
+	! cmp -s $(FORMAL)/wdata_stable/axi_regs.sv $(FORMAL)/wdata_stable_control/axi_regs.sv
+	@cd tests/formal && sby -f -d $(CURDIR)/$(FORMAL)/wdata_stable_prove wdata_stable.sby stable \
+	  > $(CURDIR)/$(FORMAL)/wdata_stable.log 2>&1; \
+	  status=$$?; grep -h DONE $(CURDIR)/$(FORMAL)/wdata_stable.log; \
+	  if [ $$status -ne 0 ]; then echo "formal: write data bit 15 is not proved stable"; exit 1; fi
+	@cd tests/formal && sby -f -d $(CURDIR)/$(FORMAL)/wdata_stable_fail wdata_stable.sby control \
+	  > $(CURDIR)/$(FORMAL)/wdata_stable_control.log 2>&1; \
+	  status=$$?; grep -h DONE $(CURDIR)/$(FORMAL)/wdata_stable_control.log; \
+	  if [ $$status -ne 2 ]; then echo "formal: the open write channel did not fail with a counterexample"; exit 1; fi
 
 # No register of the synthesized netlist repeats another or holds a constant, but those listed with a reason
 .PHONY: check-registers
