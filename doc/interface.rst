@@ -131,7 +131,15 @@ is a single ``core_clk`` period. These signals cross:
    * - ``cfg_mod16``, ``cfg_cfr_level``, ``cfg_rls_k``, ``cfg_rls_p0``
      - ``sticky_status``, the synchronized core reset
 
-Every one of them leaves a flop. Because the launching and the capturing
+Every one of them leaves a flop. Since release 1.3.1, bit 15 of
+``creq_wdata`` is ``u_regs``'s write data register itself, not a request
+register. It loads only while the write channel is open, which it is not
+from the write's acceptance to its response, and an AXI reset cannot open it
+before the edge after the core's execute cycle, so it holds still for one
+``axi_clk`` cycle beyond that cycle (``make formal`` proves that it holds
+still while a core-side write is in flight). In the layout, the interrupt
+term of COMMIT_DROPPED crosses as a gate that two ``core_clk`` flops
+drive (SWAPPED and COMMIT_DROPPED). Because the launching and the capturing
 edges coincide every second ``core_clk`` cycle, the hold checks of these
 paths depend on the skew between the two clock pins. The block's timing
 allows a pin-to-pin skew of at most 20 ps between ``core_clk`` and
@@ -321,7 +329,7 @@ D + MU/64, from 0 to 1023 + 63/64.
    * - 15
      - COMMIT_DROPPED
      - sticky
-     - the staged-bank interlock dropped the COMMIT of a CONTROL write with CANCEL, so no swap is armed and no SWAPPED will come (since release 1.3.1, see Dropped commits)
+     - the staged-bank interlock dropped the COMMIT of a CONTROL write with CANCEL, so that write armed no swap. A later SWAPPED comes only from a later commit, such as that of an update which the same write started (since release 1.3.1, see Dropped commits)
 
 Writing 1 to a sticky bit clears it, and writing 0 leaves it. The live bits
 [4:0] accept any value on a write and ignore it, so a value read from STATUS
@@ -376,13 +384,15 @@ new capture (with the UPDATE bit of the same write), and COMMIT arms a swap
 of the staged bank as it stands after the cancel. CANCEL with COMMIT is
 meant for a staged bank that firmware wrote itself, for example to keep a
 swap that it committed while it cancels a capture. If STAGED_PARTIAL is set
-after the cancel, whether it was set before or the cancel itself sets it,
-the COMMIT bit of that write is dropped while the cancel and any CAPTURE
-still act, and the response is OKAY. COMMIT_PENDING then reads 0,
-STAGED_PARTIAL 1 and COMMIT_DROPPED 1.
+in the cancel's execute cycle, or the cancel itself sets it, the COMMIT bit
+of that write is dropped while the cancel and any CAPTURE still act, and the
+response is OKAY. COMMIT_PENDING then reads 0 and COMMIT_DROPPED 1.
+STAGED_PARTIAL reads 1, unless the engine's last write in that same cycle
+cleared the last flag (see the interlock's table).
 
 Firmware learns the outcome from STATUS, read after the OKAY, with
-UPDATE_DONE and SWAPPED cleared (W1C) before the update was requested:
+UPDATE_DONE, SWAPPED and COMMIT_DROPPED cleared (W1C) before the update was
+requested:
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +412,9 @@ UPDATE_DONE and SWAPPED cleared (W1C) before the update was requested:
    * - SWAPPED set
      - the swap happened before the cancel, so the new fit is active
      - write the staged bank with the fit to return to, and COMMIT it
+   * - COMMIT_DROPPED set, STAGED_PARTIAL clear, UPDATE_DONE set (a CANCEL with COMMIT in the cycle of the engine's last write, with flags from an earlier cancel)
+     - the update finished and its last write made the staged bank whole, but the COMMIT was decided on the flags of the execute cycle and dropped
+     - COMMIT again if the finished fit is wanted
 
 CANCEL was added after RTL freeze of release 1.0
 for the review finding "a capture that never ends", and extended to
@@ -772,7 +785,7 @@ in the next cycle.
    * - CAPTURE, with or without UPDATE, in the same write
      - everything above, then a new capture starts with ``cap_start`` in the next cycle
    * - COMMIT in the same write
-     - everything above, then a swap of the staged bank as it stands is armed, unless STAGED_PARTIAL is set after the cancel, in which case the COMMIT is dropped. An armed swap reads COMMIT_PENDING 1 from the next cycle (``commit_set``, then the bank's flag), and the swap takes the first cycle in which the predistorter is idle, which may lie in the gap that is running
+     - everything above, then a swap of the staged bank as it stands is armed, unless STAGED_PARTIAL is set in x or the cancel sets it, in which case the COMMIT is dropped and COMMIT_DROPPED is set. An armed swap reads COMMIT_PENDING 1 from the next cycle (``commit_set``, then the bank's flag), and the swap takes the first cycle in which the predistorter is idle, which may lie in the gap that is running
    * - a core reset
      - a cancel that executed before ``u_regs`` sees the core reset is answered with OKAY, and the reset then drops everything that the write started (its ``cap_start``, ``commit_set`` and ``upd_cancel`` included). One that had not is answered with SLVERR and does nothing. Either way the reset ends capture, update and swap and returns both banks to the identity (see Resets)
    * - an AXI reset
@@ -784,8 +797,9 @@ the earliest. After a write with CANCEL alone it finds the core idle: an
 FB_DELAY write, a staged-bank write, a CAPTURE_DATA read and a CAPTURE are
 all accepted. After CANCEL with CAPTURE the core is capturing, and after
 CANCEL with COMMIT a commit is pending, with the refusals that go with
-those states, unless STAGED_PARTIAL is set after the cancel, in which case
-the COMMIT was dropped and no commit is pending.
+those states, unless STAGED_PARTIAL was set in the cancel's execute cycle
+or set by the cancel, in which case the COMMIT was dropped, COMMIT_DROPPED
+is set and no commit is pending.
 
 The register file's unit testbench moves a cancel across the end of a capture
 with UPDATE, from two cycles before ``cap_done`` to one cycle after it, and
@@ -802,7 +816,12 @@ registered on ``axi_clk``. COMMIT_DROPPED is enabled by IRQ_ENABLE[14],
 SWAPPED's enable, since firmware that waits for SWAPPED by interrupt is the
 one that must learn of a dropped commit, and the metal-only change has no
 spare register to give it an enable of its own. IRQ_ENABLE[15] stays
-reserved. It rises at the first ``axi_clk`` edge after the
+reserved. Firmware that sets IRQ_ENABLE[14] must therefore clear STATUS[15]
+with STATUS[14] in its handler, by writing back the value that it read or a
+mask that holds 0x8000. A W1C of 0x7F00 or 0x4000 leaves ``irq`` high while
+COMMIT_DROPPED is set, and so does a COMMIT_DROPPED left over from an
+earlier drop when IRQ_ENABLE[14] is set. This is the one change that
+firmware written for release 1.3 can see. It rises at the first ``axi_clk`` edge after the
 ``core_clk`` edge that sets the sticky bit. A W1C write that
 clears the last enabled bit has ``irq`` low by the cycle in which its
 ``s_axi_bvalid`` is high, and a change of IRQ_ENABLE reaches ``irq`` one
