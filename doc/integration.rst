@@ -460,8 +460,15 @@ M1 to M7. For firmware:
   and STATUS writes with bit 15 set are now accepted (release 1.3 answered
   them with SLVERR).
 - IRQ_ENABLE[14] enables the interrupt of COMMIT_DROPPED as well as that of
-  SWAPPED. Firmware reads STATUS to tell which one came. IRQ_ENABLE[15]
+  SWAPPED. Firmware reads STATUS to tell which one came, and its handler
+  must clear bit 15 with bit 14 (write back the value read, or a mask with
+  0x8000): a W1C of 0x7F00 or 0x4000 leaves ``irq`` high. This is the one
+  change that firmware written for release 1.3 can see. IRQ_ENABLE[15]
   stays reserved, and a write that sets it is refused.
+- A COMMIT without CANCEL while STAGED_PARTIAL is set is still refused with
+  SLVERR and sets no bit, since a refused write has no effect and its
+  response already tells firmware. Where the bus does not report write
+  errors (posted writes), firmware reads COMMIT_PENDING after a COMMIT.
 - REVISION reads 0x0103_0101 (metal revision 1).
 
 For the chip nothing changes in the views' ports, pins, outline or

@@ -768,11 +768,13 @@ through a moved pin is 315 ps at the slow corner (the STATUS read data into
 worst slacks stay where they were (run record Metal-only ECO of release
 1.3.1).
 
-Left unchecked: the new flop's own reset at power-up is random until the
-first core reset, as every register's; the change is not re-simulated at
-gate level with SPEF delays, only timed; and no ATPG pattern was made for
-the new logic, whose faults the scan chains reach only through the flop's
-D and the gates' fan-out.
+Left unchecked: the new flop's state at power-up is random until the first
+core reset, as every register's; the change is not simulated at gate level
+with SPEF delays, only timed; no ATPG pattern was made for the new logic,
+whose faults the scan chains reach only through the flop's D and the gates'
+fan-out; and the nets were found by signature matching, which only the
+sign-off's equivalence check (with ``scan_en`` at 0) proves. No formal
+property restates the new bit's next state beside that equivalence.
 
 Threshold voltages
 ------------------
