@@ -9,6 +9,8 @@ ID_VALUE = 0x5444_5044
 RELEASE_MAJOR = 1
 RELEASE_MINOR = 3
 METAL_REVISION = 0
+# Metal revision after the metal-only change of release 1.3.1
+METAL_REVISION_ECO = 1
 
 # Legal RLS settings, which the update engine's formats cover
 RLS_K_MIN = 8
@@ -60,6 +62,9 @@ DELAY_SATURATED = 1 << 12
 UNDERRUN = 1 << 13
 SWAPPED = 1 << 14
 STICKY_MASK = 0x7F00
+# Release 1.3.1: a COMMIT dropped beside a CANCEL, with the interrupt enable of SWAPPED
+COMMIT_DROPPED = 1 << 15
+STICKY_MASK_ECO = 0xFF00
 
 # Latencies in axi_clk cycles, from the cycle after the later of the address and data handshakes (the
 # address handshake for a read) to the first cycle with bvalid or rvalid high, with nothing else pending
@@ -101,7 +106,7 @@ def decode(addr, mem_taps=2):
     return None
 
 
-def write_fields(name, mem_taps=2):
+def write_fields(name, mem_taps=2, commit_dropped=False):
     """Bits that a write may set; a write that sets any other bit gets SLVERR."""
     fields = {
         "CONFIG": 0x0000_0001,
@@ -109,7 +114,7 @@ def write_fields(name, mem_taps=2):
         "RLS_CONFIG": 0x0000_0F0F,
         "IRQ_ENABLE": 0x0000_7F00,
         "CONTROL": 0x0000_000F,
-        "STATUS": 0x0000_7F1F,
+        "STATUS": 0x0000_FF1F if commit_dropped else 0x0000_7F1F,
         "FB_DELAY": 0x003F_03FF,
         "CAPTURE_ADDR": 0x0000_11FF,
         "STAGED_DELAYS": delays_mask(mem_taps),
@@ -149,8 +154,8 @@ def identity_bank(mem_taps):
     return coefs, delays
 
 
-def revision_value(mem_taps):
-    return (RELEASE_MAJOR << 24) | (RELEASE_MINOR << 16) | (mem_taps << 8) | METAL_REVISION
+def revision_value(mem_taps, metal=METAL_REVISION):
+    return (RELEASE_MAJOR << 24) | (RELEASE_MINOR << 16) | (mem_taps << 8) | metal
 
 
 def capture_lane(word, lane):
@@ -162,14 +167,18 @@ class RegisterFile:
 
     capturing, updating and commit_pending are the live STATUS bits. Banks are held as lists of packed
     words, as u_pd stores them. capture_memory(stream, word) returns a 128-bit capture word. cancel_ends_update selects the CANCEL of
-    release 1.2; release 1.1's is the default.
+    release 1.2; release 1.1's is the default. commit_dropped selects the metal-only change of release 1.3.1
+    (COMMIT_DROPPED and METAL 1).
     """
 
-    def __init__(self, mem_taps=2, capture_memory=None, cancel_ends_update=False):
+    def __init__(self, mem_taps=2, capture_memory=None, cancel_ends_update=False, commit_dropped=False):
         self.mem_taps = mem_taps
         self.capture_memory = capture_memory
         # Release 1.2: CANCEL also ends an update and disarms a pending swap, and is never refused
         self.cancel_ends_update = cancel_ends_update
+        self.commit_dropped = commit_dropped
+        self.sticky_mask = STICKY_MASK_ECO if commit_dropped else STICKY_MASK
+        self.metal = METAL_REVISION_ECO if commit_dropped else METAL_REVISION
         self.reset_axi()
         self.reset_core()
 
@@ -203,7 +212,8 @@ class RegisterFile:
     # Views
     @property
     def irq(self):
-        return int((self.sticky & self.irq_enable) != 0)
+        shared = COMMIT_DROPPED if self.irq_enable & SWAPPED else 0
+        return int((self.sticky & (self.irq_enable | shared)) != 0)
 
     @property
     def status(self):
@@ -264,7 +274,7 @@ class RegisterFile:
         if target is None or strb != 0xF:
             return SLVERR
         name, index, side, access = target
-        if access == "RO" or value & ~write_fields(name, self.mem_taps):
+        if access == "RO" or value & ~write_fields(name, self.mem_taps, self.commit_dropped):
             return SLVERR
         if side == "axi":
             if name == "RLS_CONFIG" and not rls_legal(value):
@@ -280,7 +290,7 @@ class RegisterFile:
         if name == "ID":
             return ID_VALUE
         if name == "REVISION":
-            return revision_value(self.mem_taps)
+            return revision_value(self.mem_taps, self.metal)
         if name == "CONFIG":
             return self.mod16
         if name == "CFR_LEVEL":
@@ -332,11 +342,14 @@ class RegisterFile:
             if value & CAPTURE:
                 self.capturing = True
                 self.update_armed = bool(value & UPDATE)
-            # The interlock drops a COMMIT that would arm a swap of a mixed staged bank.
+            # The interlock drops a COMMIT that would arm a swap of a mixed staged bank. Only a write with CANCEL
+            # gets this far with the bank mixed, and since release 1.3.1 its drop sets COMMIT_DROPPED.
             if value & COMMIT and not self.stale:
                 self.commit_pending = True
+            elif value & COMMIT and self.commit_dropped:
+                self.sticky |= COMMIT_DROPPED
         elif name == "STATUS":
-            self.sticky &= ~value & STICKY_MASK
+            self.sticky &= ~(value & self.sticky_mask)
         elif name == "FB_DELAY":
             self.fb_delay = ((value & 0x3FF) << 6) | ((value >> 16) & 63)
         elif name == "CAPTURE_ADDR":
