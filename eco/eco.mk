@@ -99,3 +99,15 @@ ECO_UNSCANNED ?=
 eco-scan-shift: $(ECO_GDS)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_BUILD=$(ECO)/scan \
 	  SCAN_TRACE_OPTIONS="$(SCAN_TRACE_OPTIONS) $(ECO_UNSCANNED)"
+
+# Release 1.3.1 bench: the vectors of the metal-only change (generated, committed in eco/cases/top), their update
+# results against release 1.0, and the twelve runs on the patched copies
+.PHONY: eco-vectors check-results-eco eco-bench
+eco-vectors:
+	python3 tests/cases/top/generate.py --eco
+
+check-results-eco:
+	python3 tests/cases/top/update_results.py --check --eco
+
+eco-bench: eco-src
+	python3 tests/run_bench.py --src $(ECO_SRC) --runs eco/design.json
