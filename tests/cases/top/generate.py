@@ -1774,7 +1774,8 @@ def run_interlock(rng):
     """Release 1.3's staged-bank interlock in the rows that the cancel case leaves to it, and the cancels that the
     cancel case leaves out: at a saturating step, on an invalid update, in DRAINING and CHECK, around a swap and
     during an axi reset. The core reset is released one cycle after the axi reset, so that accesses execute in
-    odd model cycles and meet a swap one cycle on either side."""
+    odd model cycles and meet a swap one cycle on either side. Release 1.3.1's vectors also set COMMIT_DROPPED
+    and check it with the interrupt, in a W1C at an invalid done and across both resets."""
     sizes = INTERLOCK_PACKETS
     packets = [random_packets(rng, 1, size)[0] for size in sizes] + random_packets(rng, 1, 4)
     delay, frac, _ = SATURATION_LOOP
