@@ -701,3 +701,220 @@ The new checks were run once on copies of commit 13dbc86's RTL outside the repos
    * - REVISION with MINOR 2
      - ``regs +then=cancel`` failed with 3 errors at the REVISION reads (0x0102_0100 read, 0x0103_0100
        expected). The other eleven runs passed
+
+Release 1.3.1 bench
+-------------------
+
+Release 1.3.1 is a metal-only change of release 1.3 (``eco/rtl.patch``). STATUS bit 15, COMMIT_DROPPED, is
+set when the interlock drops the COMMIT of a write that carries CANCEL, shares the interrupt enable of
+SWAPPED (IRQ_ENABLE bit 14) and is cleared by its W1C or a core reset. REVISION reads 0x0103_0101. The
+frozen ``rtl/`` and ``tb/`` stay as they are, and ``make eco-src`` writes patched copies of both into
+``build/eco/src``, which the ECO level (``signoff/titmouse_dpd_eco.toml`` with ``eco/design.json``) runs.
+
+The register model takes the change as an option (``RegisterFile(commit_dropped=True)``), so release 1.3's
+vectors regenerate unchanged. ``make eco-vectors`` (``tests/cases/top/generate.py --eco``) writes the
+vectors of release 1.3.1 into ``eco/cases/top``, and the testbench patch (``eco/tb.patch``) changes only the
+folder that the testbench reads by default. The twelve plusargs are those of release 1.3. Every STATUS read
+of every script checks bit 15 against the model, so the testbench itself needs no new check. Most new cases
+sit in the second scripts (``cancel`` and ``interlock``), which the update results check does not list, and
+the lines added to ``regs`` read no bit that it lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Case
+     - Script
+     - Check
+   * - COMMIT beside a CANCEL that sets STAGED_PARTIAL itself
+     - cancel
+     - CANCEL with COMMIT at done - 2: OKAY, COMMIT_PENDING 0, bit 15 set
+   * - COMMIT beside a CANCEL while STAGED_PARTIAL is set
+     - cancel, interlock
+     - idle with the bank mixed, once in the cancel case and four times in the interlock case: OKAY, bit 15
+       set
+   * - COMMIT without CANCEL while STAGED_PARTIAL is set
+     - cancel, interlock
+     - SLVERR, and bit 15 stays 0 in the next STATUS read
+   * - the interrupt
+     - interlock
+     - IRQ_ENABLE 0x3F00 leaves ``irq`` low with bit 15 set, 0x4000 raises it, and a W1C of SWAPPED leaves it
+       high. SWAPPED alone still raises it at the swaps that follow
+   * - W1C of bit 15
+     - cancel, interlock
+     - 0x8000 alone clears it and leaves CAPTURE_DONE (cancel) or takes ``irq`` low (interlock). With other
+       bits, 0xFF00 after each step and 0xFF1F, a value read back, clear it too. 0x7F1F leaves it
+   * - STATUS write with bit 15 while clear
+     - regs
+     - 0x8000 and 0xFF1F get OKAY and change nothing. 0x0001_8000 gets SLVERR
+   * - another sticky event in the cycle of a clear
+     - interlock
+     - 0x8C00 executing in the done cycle of an invalid update: bit 15 clears, UPDATE_DONE and
+       UPDATE_INVALID stay set
+   * - core reset
+     - interlock
+     - bit 15 set with IRQ_ENABLE 0x4000, then a 16-cycle core reset: STATUS reads 0, ``irq`` low,
+       IRQ_ENABLE kept
+   * - axi reset
+     - interlock
+     - bit 15 set and ``irq`` high across the axi reset of the cut CANCEL: ``irq`` low, bit 15 still set,
+       ``irq`` high again once IRQ_ENABLE is written, and low after the W1C
+   * - REVISION
+     - regs, interlock
+     - 0x0103_0101 at reset, after refused writes and after an axi reset
+   * - IRQ_ENABLE write with bit 15
+     - regs
+     - 0x8000 and 0xC000 get SLVERR, and IRQ_ENABLE keeps 0x4000
+
+For bit 15 a set and a clear cannot meet, since both come from requests and the core executes one request
+at a time. The case above therefore checks that the wider clear leaves the other bits' rule intact.
+
+Figures
+~~~~~~~
+
+``signoff run signoff/titmouse_dpd_eco.toml -j 4 --only lock,design,bench,coverage,mutants`` on commit
+cab9dbd passed lock (3 of 3), design (14 of 14), bench (16 of 16 items, the twelve runs and 15.7 s of
+simulation), coverage and mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.3.1
+     - Bar
+   * - line coverage
+     - 97.9% (1,740 of 1,777), nothing uncovered in ``axi_regs`` or ``core_csr``
+     - 90%
+   * - branch coverage
+     - 94.7% (714 of 754)
+     - 90%
+   * - mutants over all modules
+     - 26 of 30 caught, 1 more proved equivalent
+     - 26
+   * - mutants in control logic
+     - 20 of 20 caught, 1 more proved equivalent
+     - 14
+
+The four survivors are release 1.1's (Coverage and mutants, above). The default draw holds one mutant in the
+new logic, ``metal_revision[0]`` stuck at 1, which is its value and was proved equivalent. We therefore ran
+review draws (``--only mutants --seed N``, seeds 2 to 12) on the same sources. Seed 9 drew the new interrupt
+expression of ``irq_q`` inverted, which ``qam16`` caught, and seed 12 drew ``metal_revision[0]`` stuck at 0,
+which ``regs +then=cancel`` caught. Seed 7 drew the STATUS item of ``read_data``, a line that the patch
+changed, although the mutant sits in its address compare (caught by ``qam16``). No draw left a survivor in
+the new logic, and none reached ``commit_dropped``, the clear of bit 15 or the STATUS field constant, for
+which the fault copies below stand in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - All modules (bar 26)
+     - Control logic (bar 14)
+     - Survivors lie in
+   * - 2
+     - 25 of 30
+     - 20 of 20
+     - ``icg``, ``sram_256x128``, ``upd_basis`` (2), ``upd_correlator``
+   * - 3
+     - 27 of 30
+     - 17 of 20
+     - ``halfband_serial``, ``icg``, ``pd_partial``, ``predistorter``, ``sram_256x128``, ``upd_basis``
+   * - 4
+     - 29 of 30
+     - 18 of 20
+     - ``upd_basis``, ``upd_ctrl``, ``update_engine``
+   * - 5
+     - 24 of 30
+     - 17 of 20
+     - ``capture``, ``cfr_rsqrt_table``, ``halfband_parallel``, ``icg``, ``upd_basis`` (3), ``upd_correlator``, ``update_engine``
+   * - 6
+     - 24 of 30
+     - 19 of 20
+     - ``capture``, ``halfband_parallel``, ``icg``, ``pd_partial``, ``pd_sum``, ``upd_cmac``, ``upd_correlator``
+   * - 7
+     - 28 of 30
+     - 17 of 20
+     - ``core_csr``, ``pd_sum``, ``predistorter``, ``upd_ctrl`` (2)
+   * - 8
+     - 28 of 30
+     - 16 of 20
+     - ``axi_regs``, ``halfband_serial``, ``upd_basis`` (2), ``upd_recip``, ``update_engine``
+   * - 9
+     - 25 of 30
+     - 19 of 20
+     - ``halfband_parallel``, ``icg``, ``upd_cmac``, ``upd_correlator``, ``upd_ctrl``, ``upd_recip``
+   * - 10
+     - 27 of 30
+     - 18 of 20
+     - ``cfr``, ``halfband_serial``, ``upd_basis`` (2), ``update_engine``
+   * - 11
+     - 27 of 30
+     - 17 of 20
+     - ``axi_regs``, ``core_csr``, ``halfband_serial``, ``sram_256x128``, ``upd_ctrl``, ``upd_recip``
+   * - 12
+     - 28 of 30
+     - 18 of 20
+     - ``axi_regs``, ``pd_sum``, ``symbol_mapper``, ``upd_basis``
+
+Draws 2, 5, 6 and 9 fall short of the bar over all modules, and every draw passes the bar in control logic.
+The survivors lie in the datapath units, the clock gates and the SRAM wrapper, and five in the register
+file's older logic (``is_staged`` and the capture-read refusal in ``u_csr``, and the AXI write channel's
+address, ready and data registers in ``u_regs``), none in RTL that the patch changed. ``make
+check-results`` and ``make check-results-eco`` both give 12 of 12 cases with the update results of release
+1.0 (367 results, 5 of them replayed). ``make eco-bench`` passed all twelve runs in 12.0 s, 2.1 s for
+``regs +then=cancel`` and 2.5 s for ``bank +then=interlock``. Release 1.3's own bench,
+``signoff run signoff/titmouse_dpd.toml --only lock,design,bench``, still passes 16 of 16.
+
+Fault copies
+~~~~~~~~~~~~
+
+The new checks were run once on copies of the patched RTL outside the repository with one fault each
+(``python3 tests/run_bench.py --src build/eco/src --rtl COPY --runs eco/design.json``). Each failed. Runs not
+named passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Fault
+     - Outcome
+   * - bit 15 never sets
+     - ``regs +then=cancel`` (4 errors) and ``bank +then=interlock`` (11), first at the STATUS read after
+       CANCEL with COMMIT at done - 2 (0x0110 read, 0x8110 expected)
+   * - set only by the cancel's own flags (``stale_set``)
+     - both second scripts (3 and 11 errors), first at the COMMIT beside a CANCEL with the bank already mixed
+   * - set only while STAGED_PARTIAL is set before the write
+     - ``regs +then=cancel`` (1 error), at the CANCEL with COMMIT at done - 2
+   * - the W1C does not clear bit 15
+     - ``regs +then=cancel`` (46 errors) and ``bank +then=interlock`` (47), first after the W1C of 0x8000
+       alone (0x8110 read, 0x0110 expected in the cancel case, ``irq`` still 1 in the interlock case)
+   * - STATUS fields left at 0x7F1F
+     - ``regs +then=cancel`` (75 errors) and ``bank +then=interlock`` (93), first at the STATUS write of
+       0x8000 in ``regs`` and at the first W1C of 0xFF00 in the interlock case, both answered SLVERR
+   * - ``irq`` without bit 15
+     - ``bank +then=interlock`` (5 errors), ``irq`` 0 where 1 is expected
+   * - METAL reads 0
+     - ``regs +then=cancel`` (3 errors) and ``bank +then=interlock`` (1), 0x0103_0100 read
+   * - the core reset keeps bit 15
+     - ``bank +then=interlock`` (2 errors), STATUS 0x8000 and ``irq`` 1 after the reset
+   * - a clear wins over a set in the same cycle
+     - ``bank +then=interlock`` (2 errors), UPDATE_DONE and UPDATE_INVALID lost at the invalid done
+
+The update results check (``update_results.py --check``, which ``--eco`` points at ``eco/cases/top``) failed
+on a copy of ``eco/cases/top`` given with ``--vectors`` and one bit flipped in ``workload``'s first STAGED_COEF[0] read (000111fd against release
+1.0's 000111fc), and ``generate.py --eco`` stops when the register model's REVISION is not 0x0103_0101.
+
+Left out
+~~~~~~~~
+
+* A CANCEL with COMMIT in the done cycle of a valid update that began with STAGED_PARTIAL set. The last
+  write clears the last flag at the cancel's edge, but the flag is still set in the write's own cycle, so
+  the RTL drops the COMMIT and sets COMMIT_DROPPED, and STATUS then reads STAGED_PARTIAL 0 with a whole fit
+  in the staged bank. The model arms the swap there instead. A probe (a copy of the generator outside the
+  repository, with the interlock case's lost-cancel update moved to D = 16 so that its done can be met)
+  read 0x8500 where the model expected 0x0504. No script of the bench meets this cycle.
+* ``MEM_TAPS`` of 2 or 3, gate-level runs and the register unit bench, which still runs release 1.3's RTL.
+* The W1C of bit 15 is read from ``u_regs``'s write data register in the execute cycle, not from the
+  request. No run changes ``s_axi_wdata`` after the data handshake of a write in flight, which is why the
+  seed 12 survivor (that register loaded in every cycle) stays, and no run puts an axi reset between the
+  pick of a STATUS write with bit 15 and its execute cycle.
