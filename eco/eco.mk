@@ -167,3 +167,15 @@ eco-base-layers-doctored: $(ECO_GDS) scripts/compare_base_layers.py
 	python3 scripts/compare_base_layers.py $(FINAL_GDS) $(ECO_REPORTS)/doctored/base_layers.gds \
 	  > $(ECO_REPORTS)/doctored/base_layers.txt; status=$$?; cat $(ECO_REPORTS)/doctored/base_layers.txt; \
 	  test $$status -ne 0 && grep -q "FAIL placement lost ('NAND2x1_ASAP7_75t_L'" $(ECO_REPORTS)/doctored/base_layers.txt
+
+# Release 1.3.1 bench: the vectors of the metal-only change (generated, committed in eco/cases/top), their update
+# results against release 1.0, and the twelve runs on the patched copies
+.PHONY: eco-vectors check-results-eco eco-bench
+eco-vectors:
+	python3 tests/cases/top/generate.py --eco
+
+check-results-eco:
+	python3 tests/cases/top/update_results.py --check --eco
+
+eco-bench: eco-src
+	python3 tests/run_bench.py --src $(ECO_SRC) --runs eco/design.json
