@@ -55,10 +55,12 @@ Open items
   so the goal stands as pending and the sign-off verdict is SIGNOFF OPEN
   rather than PASS until the limit follows.
 - Hold inside the block at FF is 9.0 ps, and the twelve listed predistorter
-  sum-tree bits, the engine's SLVT leakage, CANCEL refused during a commit
-  wait (review L-1), the typical-only SRAM model, the bump map assumption,
-  the rtl check's random points and the DRC window sampling stay as in
-  release 1.2 (below and the README).
+  sum-tree bits, the engine's SLVT leakage, the typical-only SRAM model, the
+  bump map assumption, the rtl check's random points and the DRC window
+  sampling stay as in release 1.2 (below and the README). These notes, as
+  first written for release 1.3, also listed CANCEL as refused during a
+  commit wait (review L-1). That was stale: release 1.2 closed L-1, and
+  CANCEL disarms a pending swap.
 
 Earlier releases
 ----------------
