@@ -1,3 +1,71 @@
+Release 1.3.1
+=============
+
+Release 1.3.1 is release 1.3 changed on the metal layers alone, as a chip
+takes a fix after tape-out. Its base layers, outline, pins, clock tree and
+power grid are release 1.3's. STATUS bit 15, COMMIT_DROPPED, now tells
+firmware that the staged-bank interlock dropped the COMMIT of a CONTROL
+write with CANCEL, which release 1.3 answered with OKAY and nothing else,
+so that firmware waiting for SWAPPED waited for ever. The bit raises the
+interrupt through SWAPPED's enable, and REVISION reads 0x0103_0101. The
+change was built from the spare cells of release 1.3: 10 spare gates and a
+spare flop of two clusters and the tie-high cell of METAL bit 0, on 29
+rerouted nets. The README names the commit of the release run, and the run
+record "Metal-only ECO of release 1.3.1" gives its lines.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - COMMIT_DROPPED, its W1C and interrupt, REVISION METAL 1, specified
+       and reviewed (design review, Review of release 1.3.1)
+     - ``doc/interface.rst``, ``eco/rtl.patch``
+   * - the plan of the change in the kit's cells, with the release nets that
+       it reads and the spares that it takes
+     - specification, section Metal-only change of release 1.3.1,
+       ``eco/plan.tsv``
+   * - the ECO stage on release 1.3's final database, and the ECO level of
+       the sign-off, whose frozen check starts from release 1.3's layout
+     - ``flow/eco.tcl``, ``eco/eco.mk``, ``signoff/titmouse_dpd_eco.toml``
+   * - checks of a metal-only change: power shapes on M1 to M7, every
+       component, the GDS layers below M1, the spares against the plan, the
+       paths through moved pins
+     - ``scripts/check_power_shapes.py``, ``scripts/compare_cells.py``,
+       ``scripts/compare_base_layers.py``, ``scripts/check_spares.py``,
+       ``scripts/eco_paths.tcl``
+   * - the model's option, the vectors and the testbench patch of the
+       change, and a proof that write data bit 15 holds still
+     - ``model/registers.py``, ``eco/cases/top``, ``eco/tb.patch``,
+       ``tests/formal``, verification plan
+   * - the hand-off views from the ECO layout, with the used spares marked
+     - ``Makefile``, integration notes
+
+For firmware written for release 1.3, one thing changes: with IRQ_ENABLE[14]
+set, a handler that clears STATUS with a fixed mask must include bit 15, or
+``irq`` stays high after a dropped COMMIT (interface, section Interrupt).
+
+Open items
+----------
+
+- The sign-off's ``cells_added`` goal reads 1 for a change that adds no
+  cell: the frozen check counts the revision tie-high cell, which had no net
+  before, as added. It stands in the pending list as a ``tool:`` row, and
+  ``make eco-cells`` stands in for it.
+- A CANCEL with COMMIT in the cycle of the engine's last write, with flags
+  left by an earlier cancel, is not met by the top-level vectors, and the
+  model orders it after the update's end, so that it arms the swap where the
+  RTL drops the COMMIT.
+- Hold inside the block at FF stays at 9.0 ps, and the other open items of
+  release 1.3 stand.
+
+Release 1.3 is rebuilt from this commit by ``make final`` (the release
+layout is the ECO's start), or from its own commit ea9b4c5 by ``make
+signoff``.
+
 Release 1.3
 ===========
 

@@ -14,3 +14,18 @@ titmouse_dpd,setup_slack_ns,0.019157
 titmouse_dpd,synth_cells,54452
 titmouse_dpd,timed_endpoints,43956
 titmouse_dpd,wire_length_um,327766
+titmouse_dpd_eco,bench_tx_samples_per_cycle,1
+titmouse_dpd_eco,bench_update_cycles,24609
+titmouse_dpd_eco,cell_area_um2,9512.12
+titmouse_dpd_eco,core_area_um2,30058.1
+titmouse_dpd_eco,die_area_um2,31578.2
+titmouse_dpd_eco,excepted_endpoints,4
+titmouse_dpd_eco,exceptions,6
+titmouse_dpd_eco,hold_slack_ns,0.008954
+titmouse_dpd_eco,max_delays_ns,0.488
+titmouse_dpd_eco,period_ns,0.976562
+titmouse_dpd_eco,power_mw,26.3475
+titmouse_dpd_eco,setup_slack_ns,0.019157
+titmouse_dpd_eco,synth_cells,54277
+titmouse_dpd_eco,timed_endpoints,43958
+titmouse_dpd_eco,wire_length_um,327924
