@@ -572,3 +572,102 @@ the RTL.
      - low
      - Fixed in the text.
 
+
+Review of release 1.3.1
+-----------------------
+
+Release 1.3.1 adds COMMIT_DROPPED (STATUS[15]) with SWAPPED's interrupt
+enable and sets REVISION's METAL field to 1, on release 1.3's layout from
+its spare cells. The review read the requirements, the changed interface
+sections (register map, STATUS, CANCEL, Staged-bank interlock, Dropped
+commits, Revision, Error responses, Where requests meet, Interrupt,
+Resets), the specification's Spare cells and Metal-only change of release
+1.3.1, the RTL patch and the gate-level plan. It worked through the set term
+with the flags preset, set by the cancel, at each engine write and at the
+last write with ``done``, COMMIT without CANCEL, the W1C alone, with other
+bits and in the cycle of a set, both resets at every phase, an AXI reset
+during a STATUS write, the interrupt, an IRQ_ENABLE write with bit 15,
+REVISION, and each gate of the plan against the RTL and the release
+netlist. It found the RTL and the plan correct, and the live read of write
+data bit 15 safe with one ``axi_clk`` cycle of margin. The verdict was to
+accept with changes, with seven findings.
+
+The RTL patch was written before the interface text of the change, and the
+review came after both, so its findings changed the text, the tests and the
+proofs, and none the RTL or the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - Id
+     - Finding and case
+     - Severity
+     - Outcome
+   * - R131-1
+     - At review, the change had no model option, vectors, testbench patch
+       or unit bench on the patched RTL. The ECO level's bench failed on
+       release 1.3's vectors (REVISION read 0x0103_0101, and an early
+       ``irq`` in the interlock case), and no vector set or read STATUS[15].
+     - high
+     - Fixed: the model's option for release 1.3.1, vectors in
+       ``eco/cases/top`` that check bit 15 at every STATUS read, drop a
+       COMMIT with the flags preset and set by the cancel, refuse COMMIT
+       without CANCEL, clear the bit alone and with other bits, raise
+       ``irq`` through IRQ_ENABLE[14] and meet both resets, and
+       ``eco/tb.patch``. Test: the ECO level's bench, coverage and mutants,
+       nine fault copies that each fail the bench (verification plan,
+       Release 1.3.1 bench), and the register unit bench on the patched RTL
+       (verification plan, Register unit bench of release 1.3.1).
+   * - R131-2
+     - With flags left by an earlier cancel, a CANCEL with COMMIT in the
+       cycle of the engine's last write is dropped by the RTL, which decides
+       on the flags of the execute cycle, while STAGED_PARTIAL reads 0
+       afterwards. The CANCEL text and the cancel table decided on the state
+       after the cancel and so predicted an armed swap.
+     - medium
+     - Fixed in the text: every passage decides on the flags of the execute
+       cycle or those that the cancel sets, and the firmware table has a
+       row for this outcome. Test: the register unit bench sweep of the
+       cancel across the last write. The top-level vectors do not meet this
+       cycle, and the model orders the cancel after the update's end there
+       (listed open).
+   * - R131-3
+     - Under the shared enable, firmware that clears STATUS with a fixed
+       mask of 0x7F00 or 0x4000 leaves ``irq`` high after a drop, and a bit
+       left from an earlier drop raises ``irq`` as soon as IRQ_ENABLE[14] is
+       set.
+     - medium
+     - Fixed in the text (Interrupt, integration notes, release notes):
+       handlers must clear bit 15 with bit 14. An enable of its own needs a
+       register that the change does not have. Test: the interlock vectors
+       raise ``irq`` through IRQ_ENABLE[14] on a drop, and the register unit
+       bench clears it with 0x4000 and 0x8000.
+   * - R131-4
+     - The change was asked for with CANCEL or without, and the text sets
+       the bit only for the OKAY drop beside CANCEL.
+     - low
+     - Accepted as specified: a refused write has no effect, and its SLVERR
+       already tells firmware. The integration notes add that firmware on a
+       bus without write errors reads COMMIT_PENDING. Test: COMMIT without
+       CANCEL while STAGED_PARTIAL in the interlock vectors (SLVERR, bit 15
+       stays 0).
+   * - R131-5
+     - "No SWAPPED will come" is false when the same write starts a capture
+       with UPDATE, whose valid result arms its own swap.
+     - low
+     - Fixed in the text of the STATUS table.
+   * - R131-6
+     - The list of crossing signals did not name write data bit 15, which
+       reaches the core from ``u_regs``' write data register, nor the
+       interrupt term, a gate of two ``core_clk`` flops.
+     - low
+     - Fixed in the text (Clocks and skew). Test: ``make formal`` proves
+       that bit 15 holds still while a core-side write is in flight, and a
+       copy whose write channel never closes fails.
+   * - R131-7
+     - The specification's list of what stays unchecked left out the net
+       identification, which rests on the equivalence check, and the
+       missing formal property of the new bit.
+     - low
+     - Fixed in the text.
