@@ -167,3 +167,41 @@ eco-base-layers-doctored: $(ECO_GDS) scripts/compare_base_layers.py
 	python3 scripts/compare_base_layers.py $(FINAL_GDS) $(ECO_REPORTS)/doctored/base_layers.gds \
 	  > $(ECO_REPORTS)/doctored/base_layers.txt; status=$$?; cat $(ECO_REPORTS)/doctored/base_layers.txt; \
 	  test $$status -ne 0 && grep -q "FAIL placement lost ('NAND2x1_ASAP7_75t_L'" $(ECO_REPORTS)/doctored/base_layers.txt
+
+# Register unit bench of release 1.3.1
+
+# A copy of tests/unit/registers with eco/unit_registers.patch, built against the patched axi_regs and core_csr
+# at each MEM_TAPS and run on release 1.3's access vectors. The flip run must fail every run.
+ECO_UNIT := $(ECO)/unit/registers
+ECO_UNIT_PATCH := eco/unit_registers.patch
+ECO_UNIT_FILES := $(wildcard tests/unit/registers/Makefile tests/unit/registers/*.sv tests/unit/registers/*.py)
+ECO_UNIT_RUN = $(MAKE) --no-print-directory -j $(UNIT_JOBS) -C $(ECO_UNIT) JOBS=1 CASES=$(CURDIR)/tests/cases/registers
+
+# The bench's patch applies to tests/, which the patched RTL copy does not hold
+ECO_PATCHES := $(filter-out $(ECO_UNIT_PATCH),$(ECO_PATCHES))
+
+$(ECO_UNIT)/patched: $(ECO_UNIT_FILES) $(ECO_UNIT_PATCH)
+	rm -rf $(ECO_UNIT)
+	mkdir -p $(ECO_UNIT)
+	cp $(ECO_UNIT_FILES) $(ECO_UNIT)/
+	patch -s -p4 -d $(ECO_UNIT) --no-backup-if-mismatch < $(ECO_UNIT_PATCH)
+	touch $@
+
+.PHONY: eco-unit eco-unit-fault
+eco-unit: $(ECO_SRC)/patched $(ECO_UNIT)/patched
+	$(ECO_UNIT_RUN) test SOURCES="$(abspath $(ECO_SRC)/rtl/axi_regs.sv $(ECO_SRC)/rtl/core_csr.sv) tb_registers.sv"
+	$(ECO_UNIT_RUN) flip SOURCES="$(abspath $(ECO_SRC)/rtl/axi_regs.sv $(ECO_SRC)/rtl/core_csr.sv) tb_registers.sv"
+
+# The same bench on a copy of core_csr whose COMMIT_DROPPED is never set must fail every run
+ECO_UNIT_FAULT := $(abspath $(ECO)/unit/fault)
+eco-unit-fault: $(ECO_SRC)/patched $(ECO_UNIT)/patched
+	rm -rf $(ECO_UNIT_FAULT)
+	mkdir -p $(ECO_UNIT_FAULT)
+	sed "s/^  assign commit_dropped = .*/  assign commit_dropped = 1'b0;/" $(ECO_SRC)/rtl/core_csr.sv \
+	  > $(ECO_UNIT_FAULT)/core_csr.sv
+	! cmp -s $(ECO_SRC)/rtl/core_csr.sv $(ECO_UNIT_FAULT)/core_csr.sv
+	$(ECO_UNIT_RUN) test BUILD=$(ECO_UNIT_FAULT)/obj_dir \
+	  SOURCES="$(abspath $(ECO_SRC)/rtl/axi_regs.sv) $(ECO_UNIT_FAULT)/core_csr.sv tb_registers.sv" \
+	  > $(ECO_UNIT_FAULT)/runs.txt 2>&1; status=$$?; grep -e '^ok' -e '^FAIL' -e 'checks,' $(ECO_UNIT_FAULT)/runs.txt; \
+	  test $$status -ne 0 && test $$(grep -c '^FAIL MEM_TAPS' $(ECO_UNIT_FAULT)/runs.txt) -eq 12 \
+	  && ! grep -q '^ok' $(ECO_UNIT_FAULT)/runs.txt
