@@ -701,3 +701,90 @@ The new checks were run once on copies of commit 13dbc86's RTL outside the repos
    * - REVISION with MINOR 2
      - ``regs +then=cancel`` failed with 3 errors at the REVISION reads (0x0102_0100 read, 0x0103_0100
        expected). The other eleven runs passed
+
+Register unit bench of release 1.3.1
+------------------------------------
+
+The register unit bench of release 1.3 stays as it is in ``tests/unit``, and release 1.3.1 runs a patched
+copy of it against the patched ``axi_regs`` and ``core_csr`` (``make eco-unit``). The patch widens
+``sticky_status`` to 8 bits, expects STATUS fields 0x0000_FF1F and REVISION with METAL 1, and reads
+COMMIT_DROPPED after the dropped COMMIT of the interlock test. Its random accesses are still those of
+release 1.3's register model, so the bench expects METAL 1 in their REVISION reads. None of them can set
+COMMIT_DROPPED, because they run no engine writes.
+
+The new checks cover the following cases:
+
+* COMMIT, CAPTURE with COMMIT and CAPTURE, UPDATE and COMMIT without CANCEL while STAGED_PARTIAL is set
+  get SLVERR, start nothing and leave the bit and ``irq`` at 0.
+* CANCEL with COMMIT on preset flags with nothing running gets OKAY and sets the bit, and no swap follows at
+  the next gap. With CAPTURE in the same write the capture starts as well.
+* CANCEL with COMMIT is moved across the engine's staged writes from two cycles before the first write to
+  one cycle after ``done``, at each ``MEM_TAPS``. We run it once with the flags clear and once with them
+  preset by an earlier cancel, and check STATUS, every staged word and the active bank after the next gap.
+  At the last write with ``done`` on preset flags the COMMIT is dropped while STAGED_PARTIAL reads 0, and a
+  COMMIT alone is then accepted and swaps.
+* The W1C of bit 15 is checked alone, while the bit is clear, together with UNDERRUN, as a write-back of the
+  value read, and with an UNDERRUN event in its own execute cycle. A write with bit 15 to IRQ_ENABLE,
+  CONTROL, FB_DELAY, STAGED_COEF or CONFIG gets SLVERR, and the reads after it answer normally.
+* ``irq`` rises in the cycle of the dropped COMMIT's ``s_axi_bvalid`` with IRQ_ENABLE 0x4000. It stays high
+  after a W1C of 0x4000, of 0x7F00 or of UNDERRUN alone, and is low by the ``s_axi_bvalid`` of a W1C of
+  0x8000. With the bit already set, an IRQ_ENABLE write of 0x4000 raises it one cycle after its response,
+  and IRQ_ENABLE 0x3F00 leaves it low.
+* The core reset sweep (16 and 2 cycles) and the AXI reset sweep (8 and 1 cycles) are repeated with a STATUS
+  W1C of bit 15 and with CANCEL with COMMIT as the access. After an AXI reset the W1C or the drop has
+  taken effect exactly when its request reached the core, and a STATUS write with bit 15 clear, presented
+  in the first cycle after the reset, does not change that outcome. ``irq`` is low after either reset.
+
+On commit 72e8afa every one of the 12 runs passed (3 ``MEM_TAPS`` values, each from a zero start and from
+three random starts), and every flip run failed as it must. Each run makes more checks than the release 1.3
+bench did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MEM_TAPS``
+     - Checks in release 1.3's bench
+     - Checks in the patched bench
+   * - 1
+     - 11,960
+     - 15,788
+   * - 2
+     - 12,354
+     - 16,977
+   * - 3
+     - 12,779
+     - 18,197
+
+``make eco-unit`` took 4 min 31 s from a clean folder on a machine that was running other builds. Nearly
+all of it goes into the three builds, and each run takes well under a second.
+
+``make eco-unit-fault`` runs the same bench on a copy of ``core_csr`` whose COMMIT_DROPPED is never set, and
+requires every run to fail. All 12 runs failed, with 125, 140 and 155 errors at ``MEM_TAPS`` 1, 2 and 3.
+Three more faulty copies were run once by hand at ``MEM_TAPS`` 1 from a zero start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Errors
+   * - COMMIT_DROPPED never set (``make eco-unit-fault``)
+     - 125, at every STATUS read after a drop and at the ``irq`` checks
+   * - bit 15 left out of ``irq``
+     - 5, every ``irq`` check that needs the shared enable
+   * - the W1C of bit 15 ignored
+     - 68, at the STATUS reads after each clear and at ``irq`` after the W1C of 0x8000
+   * - the drop decided on the flags after the cancel instead of those of its execute cycle
+     - 2, both in the sweep with preset flags at the engine's last write (0x0000_0400 read, 0x0000_8400
+       expected)
+
+The bench leaves out the following:
+
+* random accesses from the register model of release 1.3.1, since the bench still uses release 1.3's vectors
+* a W1C of bit 15 in the cycle of a drop, which cannot happen because ``u_csr`` executes one request at a
+  time
+* the update and swap that a CANCEL, CAPTURE, UPDATE and COMMIT on preset flags starts after its drop
+* which lead of the core reset sweep put the reset in the cancel's own execute cycle. The sweep checks the
+  response and STATUS around the reset, not that cycle
+* an assertion that ``u_regs`` holds ``wdata_q[15]`` while the request is in flight, which ``make formal``
+  proves instead
+* the synthesized and layout netlists, since the bench runs on the RTL only
