@@ -426,7 +426,7 @@ ci:
 	$(MAKE) eco-src
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_eco_bench
 	$(MAKE) check-results check-results-eco
-	$(MAKE) unit formal
+	$(MAKE) unit eco-unit formal
 	$(MAKE) synth check-registers place
 	$(MAKE) checks equiv-place early
 

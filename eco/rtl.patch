@@ -100,7 +100,7 @@ diff -ru a/rtl/core_csr.sv b/rtl/core_csr.sv
    assign fb_delay_mu = fb_delay[5:0];
  
 +  // A COMMIT that the interlock drops beside a CANCEL (metal-only change of release 1.3.1): the write is answered
-+  // with OKAY and arms nothing, so COMMIT_DROPPED tells firmware that no SWAPPED will come.
++  // with OKAY and arms no swap, so COMMIT_DROPPED tells firmware not to wait for SWAPPED from this commit.
 +  logic commit_dropped;
 +
 +  assign commit_dropped = cap_cancel & req_wdata[2] & (staged_partial | stale_set);
