@@ -56,9 +56,9 @@ Open items
   before, as added. It stands in the pending list as a ``tool:`` row, and
   ``make eco-cells`` stands in for it.
 - A CANCEL with COMMIT in the cycle of the engine's last write, with flags
-  left by an earlier cancel, is not met by the top-level vectors, and the
-  model orders it after the update's end, so that it arms the swap where the
-  RTL drops the COMMIT.
+  left by an earlier cancel, is met by the register unit bench only. The
+  top-level vectors do not meet it, and the model orders it after the
+  update's end, so that it arms the swap where the RTL drops the COMMIT.
 - Hold inside the block at FF stays at 9.0 ps, and the other open items of
   release 1.3 stand.
 
