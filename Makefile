@@ -343,7 +343,7 @@ doc/layout.png: $(BUILD)/results/3_place.def scripts/layout_picture.py eco/plan.
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) final
-	$(MAKE) bumps eco-src eco
+	$(MAKE) bumps eco-src eco-synth eco
 	$(MAKE) views
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/so_full > build/so_full.log 2>&1 || status=1; \
