@@ -39,3 +39,5 @@ release_1_3_density_055,79b8974,final layout and project report (placement densi
 release_1_3_density_053,79b8974,global route (placement density 0.53),,,189.9 x 166.3,,,,,,1,,release_1_3.rst
 release_1_3_density_054,a29ee8c,sign-off with --record (placement density 0.54),62250,15084,189.9 x 166.3,50.8,7.0,19.2,0.0,9.0,0,0,release_1_3.rst
 release_1_3,4c15a2c,sign-off (SIGNOFF OPEN: die-area goal pending),62250,15084,189.9 x 166.3,50.8,7.0,19.2,0.0,9.0,0,0,release_1_3.rst
+release_1_3_1_record,bb2a0d9,ECO level sign-off with --record (SIGNOFF OPEN: cells_added tool row),62250,15084,189.9 x 166.3,50.8,7.0,19.2,0.0,9.0,0,0,release_1_3_1.rst
+release_1_3_1,4ad415f,sign-off of both levels (release 1.3 layout SIGNOFF PASS; ECO layout SIGNOFF OPEN: cells_added tool row),62250,15084,189.9 x 166.3,50.8,7.0,19.2,0.0,9.0,0,0,release_1_3_1.rst

@@ -38,7 +38,7 @@ SRAM row. A placement region holds the predistorter under those straps.
 
 ## Targets and results
 
-Figures come from `make signoff` on a clean checkout of commit RELEASE_COMMIT
+Figures come from `make signoff` on a clean checkout of commit 4ad415f
 (run `release_1_3_1` in the [run table](runs/runs.csv), recorded in the run
 record [Metal-only ECO of release 1.3.1](runs/release_1_3_1.rst)), with
 `MEM_TAPS` = 1, and are those of the ECO layout unless marked. Later
@@ -81,7 +81,28 @@ extraction.
 
 ## Status
 
-SIGNOFF_STATUS
+Release 1.3.1 is not signed off at the ECO level. In the release run the
+sign-off command gave SIGNOFF PASS for release 1.3's layout
+(`signoff/titmouse_dpd.toml`, 29 checks) and SIGNOFF OPEN for the ECO
+layout (`signoff/titmouse_dpd_eco.toml`, 29 checks passed, the record
+among them), with one item open: the goal `cells_added`, which reads 1
+where no cell was added and stands in `tb/pending` as a `tool:` row
+(below). Every other goal of the ECO level passed (`cells_removed`,
+`cells_resized` and `cells_moved` 0, `nets_rerouted` 29 of at most 60), as
+did its frozen check (ports, pins, pin order, outline, base layers, clock
+tree, and M8, V8 and M9 unchanged), equivalence with the patched RTL's
+synthesis, the bench on the patched RTL and testbench, gate-level
+simulation, DRC, LVS and IR drop. Every own check passed on both layouts:
+layout report at SS and FF, overflow, SLVT share, utilization, four-state
+reset simulation, scan shift through all 16 chains with the used spare
+flop on its chain, and on the ECO layout the power shapes, components and
+layers below M1 against release 1.3, the spares against the plan and the
+paths through the moved pins, each with its doctored input failing, and
+the views' checks. `make signoff` exited 0 in 50 minutes. CI (`.ci/run` on
+a clean checkout with an empty HOME) passed on the same commit in 37
+minutes, beside the release run. The change was specified and reviewed
+(design review, section Review of release 1.3.1), with the RTL patch
+written before its interface text.
 
 Release 1.3 is rebuilt by `make final` from this commit (its layout is the
 ECO's start), and signed off from its own commit ea9b4c5 by `make signoff`
