@@ -57,7 +57,7 @@ control_rule: off
 $constants
 hints: ['net/stages']
 threads: $threads
-budget_wall_s: 1800
+budget_wall_s: 3600
 report_json: 'report.json'
 JOB
 cd "$folder"
