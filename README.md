@@ -42,7 +42,8 @@ Figures come from `make signoff` on a clean checkout of commit 4ad415f
 (run `release_1_3_1` in the [run table](runs/runs.csv), recorded in the run
 record [Metal-only ECO of release 1.3.1](runs/release_1_3_1.rst)), with
 `MEM_TAPS` = 1, and are those of the ECO layout unless marked. Later
-commits change documents and records only. Figures that depend on the SRAMs
+commits change documents and records, and the equivalence job's time
+budget. Figures that depend on the SRAMs
 rest on their typical-only model and are estimates. Rows marked (report)
 come from the project's layout report, which uses the flow's own
 extraction.
@@ -168,6 +169,9 @@ What stays open or is weak:
 - The sign-off `rtl` check rests 954 of 32,725 compare points on random
   cycles rather than proof, and the DRC deck ran on 65 of the die's 323
   windows, as its notes say.
+- CI's equivalence proof of the placed netlist took 18 to 20 minutes of the
+  37 and 33 minutes that CI took beside other runs, so its budget was raised
+  to one hour (tools page).
 
 ## Building and testing
 
