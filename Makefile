@@ -16,6 +16,8 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SOURCES ?= $(RTL)
 FUNC_SDC := constraints/func.sdc
 FLOW_SDC := constraints/flow.sdc
+FLOW_CONFIG := flow/config.mk
+FROZEN_OUTLINE := flow/outline.mk
 
 # Libraries at the slow corner: LVT first, then SLVT and RVT, the SRAM model last
 VT_FLAVOURS := LVT SLVT RVT
@@ -63,21 +65,22 @@ $(OUTLINE): $(NETLIST) scripts/outline.py flow/spare_kit.txt
 
 # At RTL freeze the derived outline is committed as flow/outline.mk, which the flow then takes instead.
 freeze-outline: $(OUTLINE)
-	cp $(OUTLINE) flow/outline.mk
+	cp $(OUTLINE) $(FROZEN_OUTLINE)
 
 # Floorplan and placement on OpenROAD-flow-scripts
-FLOW_VARIABLES := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(BUILD)/orfs) \
+FLOW_VARIABLES := DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(abspath $(BUILD)/orfs) \
   RESULTS_DIR=$(RESULTS) LOG_DIR=$(abspath $(BUILD)/logs) REPORTS_DIR=$(abspath $(BUILD)/reports) \
   OBJECTS_DIR=$(abspath $(BUILD)/objects) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
   $(ORFS_TOOL_VARIABLES)
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_VARIABLES) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 LATER_STAGE_SCRIPTS := flow/cts_%.tcl flow/grt_%.tcl flow/route_%.tcl flow/final_%.tcl flow/write_handoff.tcl flow/eco.tcl
-FLOW_SCRIPTS := $(filter-out $(LATER_STAGE_SCRIPTS),$(wildcard flow/*.tcl flow/*.mk)) flow/spare_kit.txt $(FLOW_SDC) $(FUNC_SDC)
+FLOW_SCRIPTS := $(filter-out $(LATER_STAGE_SCRIPTS),$(wildcard flow/*.tcl)) $(FLOW_CONFIG) $(wildcard flow/config.mk $(FROZEN_OUTLINE)) \
+  flow/spare_kit.txt $(FLOW_SDC) $(FUNC_SDC)
 PLACED := $(RESULTS)/3_place.odb
 
 place: $(BUILD)/results/3_place.def
-OUTLINE_IN_USE := $(if $(wildcard flow/outline.mk),flow/outline.mk,$(OUTLINE))
+OUTLINE_IN_USE := $(if $(wildcard $(FROZEN_OUTLINE)),$(FROZEN_OUTLINE),$(OUTLINE))
 $(PLACED): $(NETLIST) $(OUTLINE_IN_USE) $(FLOW_SCRIPTS)
 	rm -rf $(RESULTS) $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
 	mkdir -p $(RESULTS)
@@ -128,7 +131,7 @@ check-flow: $(BUILD)/results/3_place.def flow/check_flow.tcl
 	  status=$$?; grep '^check_flow' $(BUILD)/logs/check_flow.log; exit $$status
 check-floorplan: $(BUILD)/results/3_place.def scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py $(BUILD)/results/3_place.def --lef $(CELL_LEFS) \
-	  --config flow/config.mk --outline $(OUTLINE_IN_USE)
+	  --config $(FLOW_CONFIG) --outline $(OUTLINE_IN_USE)
 
 # Spare cells: every one of the placement's list where it was put, its inputs on its cluster's tie cell and its
 # outputs open. The doctored copy moves one spare by a site and puts another's input on scan_en, and the
@@ -436,3 +439,6 @@ clean-flow:
 
 # ECO on the release layout
 include eco/eco.mk
+
+# Two-tap derivative
+include taps2/taps2.mk

@@ -35,6 +35,11 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
+# Predistorter region, as fractions of the core from its west and south edges (flow/regions.tcl). The power
+# grid's denser straps cover the same rectangle.
+export PREDISTORTER_WEST = 0.5
+export PREDISTORTER_SOUTH = 0.15
+
 # Power grid
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 

@@ -1,0 +1,19 @@
+# titmouse_dpd_taps2: the release's flow settings, with the derivative's design, netlist, outline and floorplan
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
+
+export DESIGN_NAME = titmouse_dpd_taps2
+export DESIGN_NICKNAME = titmouse_dpd_taps2
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/taps2/flow/synth/titmouse_dpd_taps2.v
+
+# Outline, derived from the derivative's first synthesis until it is frozen in flow/taps2/outline.mk
+ifneq ($(wildcard $(PROJECT_DIR)/flow/taps2/outline.mk),)
+include $(PROJECT_DIR)/flow/taps2/outline.mk
+else
+include $(PROJECT_DIR)/build/taps2/flow/outline.mk
+endif
+
+# Predistorter region. At two taps the predistorter's cells (4,106 um2 synthesized) fill the release's fractions
+# of this core to 55.8%, as the release's region is filled to 55.7%, so the fractions stay.
+export PREDISTORTER_WEST = 0.5
+export PREDISTORTER_SOUTH = 0.15
