@@ -1,0 +1,103 @@
+{
+  "top": "titmouse_dpd_taps2",
+  "files": [
+    "build/taps2/src/rtl/axi_regs.sv",
+    "build/taps2/src/rtl/capture.sv",
+    "build/taps2/src/rtl/cfr.sv",
+    "build/taps2/src/rtl/cfr_mult.sv",
+    "build/taps2/src/rtl/cfr_rsqrt_table.sv",
+    "build/taps2/src/rtl/core_csr.sv",
+    "build/taps2/src/rtl/fb_align.sv",
+    "build/taps2/src/rtl/halfband_parallel.sv",
+    "build/taps2/src/rtl/halfband_serial.sv",
+    "build/taps2/src/rtl/icg.sv",
+    "build/taps2/src/rtl/pd_bank.sv",
+    "build/taps2/src/rtl/pd_basis.sv",
+    "build/taps2/src/rtl/pd_delay_line.sv",
+    "build/taps2/src/rtl/pd_partial.sv",
+    "build/taps2/src/rtl/pd_product_tree.sv",
+    "build/taps2/src/rtl/pd_sum.sv",
+    "build/taps2/src/rtl/predistorter.sv",
+    "build/taps2/src/rtl/reset_sync.sv",
+    "build/taps2/src/rtl/rrc_interp.sv",
+    "build/taps2/src/rtl/sram_256x128.sv",
+    "build/taps2/src/rtl/symbol_mapper.sv",
+    "build/taps2/src/rtl/upd_basis.sv",
+    "build/taps2/src/rtl/upd_cmac.sv",
+    "build/taps2/src/rtl/upd_correlator.sv",
+    "build/taps2/src/rtl/upd_ctrl.sv",
+    "build/taps2/src/rtl/upd_recip.sv",
+    "build/taps2/src/rtl/update_engine.sv",
+    "build/taps2/src/rtl/titmouse_dpd_taps2.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.9765625,
+      "target_ns": 0.9765625
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.953125,
+      "target_ns": 1.953125
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "titmouse_dpd_tb",
+    "files": [
+      "build/taps2/src/tb/titmouse_dpd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/taps2"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=capture",
+      "+test=regs +then=cancel",
+      "+test=bank +then=interlock",
+      "+test=qam16",
+      "+test=updates",
+      "+test=carry",
+      "+test=pending",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=reset_sweep"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/titmouse_dpd.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/taps2/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tx_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
