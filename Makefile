@@ -331,6 +331,22 @@ views-doctored: $(ABSTRACT_INPUTS) $(HANDOFF_CHECK)/block_func_fast.tsv scripts/
 	  --label doctored > $(HANDOFF_CHECK)/doctored/compare.txt; status=$$?; \
 	  grep '^compare_port_slacks' $(HANDOFF_CHECK)/doctored/compare.txt; test $$status -ne 0
 
+# Release 1.3's layout, rebuilt at this commit, against the digest recorded from its release build (components with
+# master, place and orientation, and every connection). The doctored copy flips one spare gate and moves one load to
+# another net, and the check must name both parts.
+RELEASE_DIGEST := runs/release_1_3_layout.digest
+.PHONY: release-digest release-digest-doctored
+release-digest: $(FINAL_GDS) scripts/layout_digest.py $(RELEASE_DIGEST)
+	python3 scripts/layout_digest.py $(FINAL_DEF) --check $(RELEASE_DIGEST)
+release-digest-doctored: $(FINAL_GDS) scripts/layout_digest.py $(RELEASE_DIGEST)
+	mkdir -p $(FINAL_REPORTS)/doctored
+	sed -e '/^    - spare_csr0_nand2_1 /s/ ) FS ;/ ) S ;/' -e '0,/ ( spare_grid_r0c0_nand2_0 A )/s///' \
+	  -e '0,/^\( *- scan_en ( PIN scan_en )\)/s//\1 ( spare_grid_r0c0_nand2_0 A )/' $(FINAL_DEF) > $(FINAL_REPORTS)/doctored/digest.def
+	python3 scripts/layout_digest.py $(FINAL_REPORTS)/doctored/digest.def --check $(RELEASE_DIGEST) \
+	  > $(FINAL_REPORTS)/doctored/digest.txt; status=$$?; cat $(FINAL_REPORTS)/doctored/digest.txt; test $$status -ne 0 \
+	  && grep -q 'FAIL components' $(FINAL_REPORTS)/doctored/digest.txt && grep -q 'FAIL connections' $(FINAL_REPORTS)/doctored/digest.txt \
+	  && ! grep -q 'FAIL supply_connections' $(FINAL_REPORTS)/doctored/digest.txt
+
 # The bump map is committed; make signoff writes it again from the final DEF.
 bumps: $(FINAL_GDS) scripts/bumps.py
 	python3 scripts/bumps.py $(FINAL_DEF) -o signoff/bumps.toml
