@@ -8,12 +8,12 @@ KIT_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog
 SRAM_CELL_MODEL ?= $(KIT_VERILOG)/fakeram_256x128.v
 CELL_MODELS ?= build/cells/asap7_cells.v
 
-FOURSTATE_BUILD := build/fourstate
-FOURSTATE_RTL_FILES := tests/fourstate/rtl.f
+FOURSTATE_BUILD ?= build/fourstate
+FOURSTATE_RTL_FILES ?= tests/fourstate/rtl.f
 FOURSTATE_NETLIST_FILES := tests/fourstate/netlist.f
 FOURSTATE_NETLIST ?= build/flow/synth/titmouse_dpd.v
 FOURSTATE_STITCHED ?= $(firstword $(wildcard $(addprefix build/flow/results/,6_final.v 5_route.v 4_cts.v 3_place.v)))
-FOURSTATE_OPTIONS := --top fourstate_tb --seed 1 --timescale 1ps/1fs --threads $(SIM_THREADS) \
+FOURSTATE_OPTIONS := --top fourstate_tb --seed 1 $(FOURSTATE_DEFINES) --timescale 1ps/1fs --threads $(SIM_THREADS) \
   --build-threads $(SIM_THREADS)
 FOURSTATE_NETLIST_OPTIONS := $(FOURSTATE_OPTIONS) -nospecify $(CELL_MODELS) $(SRAM_CELL_MODEL)
 

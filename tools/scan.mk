@@ -10,13 +10,13 @@ CELL_MODELS ?= build/cells/asap7_cells.v
 
 # The latest stitched netlist of the flow, or the one given on the command line
 SCAN_NETLIST ?= $(firstword $(wildcard $(addprefix build/flow/results/,6_final.v 5_route.v 4_cts.v 3_place.v)))
-SCAN_BUILD := build/scan
+SCAN_BUILD ?= build/scan
 SCAN_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SCAN_LIBERTY ?= $(foreach vt,LVT SLVT RVT,$(wildcard $(SCAN_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_*.lib*)) \
   $(SCAN_LIB_DIR)/fakeram_256x128.lib
 SCAN_TRACE_OPTIONS := --chains 16 --synchronizer 'u_rst_core.*' --synchronizer 'u_rst_axi.*' \
   --expect-clock 0-14=core_clk --expect-clock 15=axi_clk
-SCAN_OPTIONS := --top scan_shift_tb --seed 1 -nospecify +incdir+$(SCAN_BUILD) --threads $(SIM_THREADS) \
+SCAN_OPTIONS := --top scan_shift_tb --seed 1 $(SCAN_DEFINES) -nospecify +incdir+$(SCAN_BUILD) --threads $(SIM_THREADS) \
   --build-threads $(SIM_THREADS)
 
 ifndef CELL_MODELS_RULE
