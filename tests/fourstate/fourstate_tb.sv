@@ -50,7 +50,11 @@ module fourstate_tb #(
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  titmouse_dpd dut (.*);
+  // The two-tap derivative runs with DUT_MODULE=titmouse_dpd_taps2
+`ifndef DUT_MODULE
+`define DUT_MODULE titmouse_dpd
+`endif
+  `DUT_MODULE dut (.*);
 
   // Clocks
   // Both clocks toggle in one process, so every axi_clk edge falls in the same time step as a core_clk

@@ -45,7 +45,11 @@ module scan_shift_tb #(
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  titmouse_dpd dut (.*);
+  // The two-tap derivative runs with DUT_MODULE=titmouse_dpd_taps2
+`ifndef DUT_MODULE
+`define DUT_MODULE titmouse_dpd
+`endif
+  `DUT_MODULE dut (.*);
 
   // Shift mode: both clock pins at 100 MHz with aligned edges
   initial begin
