@@ -214,6 +214,7 @@ spare-reach: $(SPARE_LIST) $(ECO_CELLS) $(FINAL_DEF) scripts/spare_reach.py
 # Liberty model, the SDC as signed off and the clock arrival at the port budgets' reference register.
 # Every model and SDC is written in a session of its own, so that no corner takes another's clock-to-output.
 # The open timer extracts and writes the SDC, as sign-off does (tools page, section Hand-off views).
+VIEW_NAME := $(TOP)
 HANDOFF := build/handoff
 # What ships is the layout after the metal-only ECO of release 1.3.1 (eco/eco.mk). SHIP_RESULTS=$(RESULTS) writes the
 # views of release 1.3's layout.
@@ -238,40 +239,40 @@ $(ICG_FREE)/%.lib: $(LIB_DIR)/%.lib
 	grep -q 'when : "(ENA) + (!ENA \* SE)";' $<
 	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 corner_libs = $(call ungated,$(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS)))
-model_lib = $(HANDOFF)/titmouse_dpd_$(if $(filter func,$(1)),,$(1)_)$(2).lib
-HANDOFF_ENV := VIEWS=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) PLATFORM_DIR=$(PLATFORM_DIR) RESET_PORTS="$(RESET_PORTS)" \
-  LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$(SHIP_DEF) LAYOUT_SPEF=$(HANDOFF)/titmouse_dpd.spef
+model_lib = $(HANDOFF)/$(VIEW_NAME)_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+HANDOFF_ENV := VIEWS=$(HANDOFF) VIEW_NAME=$(VIEW_NAME) HANDOFF_WORK=$(HANDOFF_WORK) PLATFORM_DIR=$(PLATFORM_DIR) RESET_PORTS="$(RESET_PORTS)" \
+  LEFS="$(LAYOUT_LEFS)" FINAL_DEF=$(SHIP_DEF) LAYOUT_SPEF=$(HANDOFF)/$(VIEW_NAME).spef
 define handoff_step
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	$(HANDOFF_ENV) $(1) > $(HANDOFF_WORK)/$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(2).log; false)
 endef
 
 .PHONY: views
-views: $(HANDOFF)/titmouse_dpd.gds $(HANDOFF)/titmouse_dpd.lef $(HANDOFF)/titmouse_dpd.v $(HANDOFF)/titmouse_dpd.spef \
-  $(HANDOFF)/titmouse_dpd_spares.tsv \
+views: $(HANDOFF)/$(VIEW_NAME).gds $(HANDOFF)/$(VIEW_NAME).lef $(HANDOFF)/$(VIEW_NAME).v $(HANDOFF)/$(VIEW_NAME).spef \
+  $(HANDOFF)/$(VIEW_NAME)_spares.tsv \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call model_lib,$(mode),$(corner)) \
-    $(HANDOFF)/titmouse_dpd_$(mode)_$(corner).sdc $(HANDOFF)/titmouse_dpd_$(mode)_$(corner)_reference.tsv))
+    $(HANDOFF)/$(VIEW_NAME)_$(mode)_$(corner).sdc $(HANDOFF)/$(VIEW_NAME)_$(mode)_$(corner)_reference.tsv))
 
-$(HANDOFF)/titmouse_dpd.gds: $(SHIP_GDS)
+$(HANDOFF)/$(VIEW_NAME).gds: $(SHIP_GDS)
 	mkdir -p $(HANDOFF)
 	cp $(SHIP_GDS) $@
 	test -s $@
 # The spare cells of the shipped layout, with master and location, for metal-only changes, and those that the
 # ECO's plan has taken marked as used
-$(HANDOFF)/titmouse_dpd_spares.tsv: $(SHIP_GDS) scripts/check_spares.py eco/plan.tsv
+$(HANDOFF)/$(VIEW_NAME)_spares.tsv: $(SHIP_GDS) scripts/check_spares.py eco/plan.tsv
 	mkdir -p $(HANDOFF)
 	python3 scripts/check_spares.py $(SHIP_DEF) --lef $(CELL_LEFS) --write-list $@ \
 	  $(if $(filter $(ECO_RESULTS),$(SHIP_RESULTS)),--plan $(ECO_PLAN))
-$(HANDOFF)/titmouse_dpd.lef $(HANDOFF)/titmouse_dpd.v &: $(SHIP_GDS) flow/write_handoff.tcl
+$(HANDOFF)/$(VIEW_NAME).lef $(HANDOFF)/$(VIEW_NAME).v &: $(SHIP_GDS) flow/write_handoff.tcl
 	$(call handoff_step,STEP=abstract LIBS="$(SLOW_LIBS)" FINAL_DB=$(SHIP_RESULTS)/6_final.odb $(PNR) flow/write_handoff.tcl,abstract)
-$(HANDOFF)/titmouse_dpd.spef: $(SHIP_GDS) flow/write_handoff.tcl
+$(HANDOFF)/$(VIEW_NAME).spef: $(SHIP_GDS) flow/write_handoff.tcl
 	$(call handoff_step,STEP=parasitics LIBS="$(SLOW_LIBS)" $(OPENROAD) flow/write_handoff.tcl,parasitics)
 
 define handoff_rules
-$(call model_lib,$(1),$(2)): $(HANDOFF)/titmouse_dpd.spef constraints/$(1).sdc flow/write_handoff.tcl $(ICG_FREE_LIBS)
+$(call model_lib,$(1),$(2)): $(HANDOFF)/$(VIEW_NAME).spef constraints/$(1).sdc flow/write_handoff.tcl $(ICG_FREE_LIBS)
 	$$(call handoff_step,STEP=model MODE=$(1) CORNER=$(2) MODE_SDC=constraints/$(1).sdc LIBS="$$(call corner_libs,$(2))" \
 	  FINAL_DB=$$(SHIP_RESULTS)/6_final.odb $$(PNR) flow/write_handoff.tcl,model_$(1)_$(2))
-$(HANDOFF)/titmouse_dpd_$(1)_$(2).sdc $(HANDOFF)/titmouse_dpd_$(1)_$(2)_reference.tsv &: $(HANDOFF)/titmouse_dpd.spef \
+$(HANDOFF)/$(VIEW_NAME)_$(1)_$(2).sdc $(HANDOFF)/$(VIEW_NAME)_$(1)_$(2)_reference.tsv &: $(HANDOFF)/$(VIEW_NAME).spef \
   constraints/$(1).sdc flow/write_handoff.tcl $(ICG_FREE_LIBS)
 	$$(call handoff_step,STEP=constraints MODE=$(1) CORNER=$(2) MODE_SDC=constraints/$(1).sdc LIBS="$$(call corner_libs,$(2))" \
 	  $$(OPENROAD) flow/write_handoff.tcl,constraints_$(1)_$(2))
@@ -289,18 +290,18 @@ views-check: views-timing views-abstract views-doctored
 views-timing: $(VIEW_COMPARISONS)
 
 define view_check_rules
-$(HANDOFF_CHECK)/chip_$(1)_$(2).tsv: $(call model_lib,$(1),$(2)) $(HANDOFF)/titmouse_dpd.lef $(HANDOFF)/titmouse_dpd_$(1)_$(2).sdc \
-  $(HANDOFF)/titmouse_dpd_$(1)_$(2)_reference.tsv scripts/chip_timing.tcl scripts/port_slacks.tcl $(ICG_FREE_LIBS)
+$(HANDOFF_CHECK)/chip_$(1)_$(2).tsv: $(call model_lib,$(1),$(2)) $(HANDOFF)/$(VIEW_NAME).lef $(HANDOFF)/$(VIEW_NAME)_$(1)_$(2).sdc \
+  $(HANDOFF)/$(VIEW_NAME)_$(1)_$(2)_reference.tsv scripts/chip_timing.tcl scripts/port_slacks.tcl $(ICG_FREE_LIBS)
 	mkdir -p $(HANDOFF_CHECK)
-	VIEWS=$(HANDOFF) MODE=$(1) CORNER=$(2) WORK=$(HANDOFF_CHECK) TECH_LEF=$(TECH_LEF) LIBS="$$(call corner_libs,$(2))" \
+	VIEWS=$(HANDOFF) VIEW_NAME=$(VIEW_NAME) MODE=$(1) CORNER=$(2) WORK=$(HANDOFF_CHECK) TECH_LEF=$(TECH_LEF) LIBS="$$(call corner_libs,$(2))" \
 	  MODEL=$$(call model_lib,$(1),$(2)) PORT_SLACKS=$$@ $$(OPENROAD) scripts/chip_timing.tcl > $(HANDOFF_CHECK)/chip_$(1)_$(2).log 2>&1 \
 	  || (rm -f $$@; tail -20 $(HANDOFF_CHECK)/chip_$(1)_$(2).log; false)
 	grep '^chip_timing' $(HANDOFF_CHECK)/chip_$(1)_$(2).log
-$(HANDOFF_CHECK)/block_$(1)_$(2).tsv: $(HANDOFF)/titmouse_dpd.spef constraints/$(1).sdc scripts/block_port_timing.tcl \
+$(HANDOFF_CHECK)/block_$(1)_$(2).tsv: $(HANDOFF)/$(VIEW_NAME).spef constraints/$(1).sdc scripts/block_port_timing.tcl \
   scripts/port_slacks.tcl $(ICG_FREE_LIBS)
 	mkdir -p $(HANDOFF_CHECK)
 	MODE=$(1) CORNER=$(2) LEFS="$(LAYOUT_LEFS)" LIBS="$$(call corner_libs,$(2))" LAYOUT_DEF=$(SHIP_DEF) \
-	  LAYOUT_SPEF=$(HANDOFF)/titmouse_dpd.spef MODE_SDC=constraints/$(1).sdc PORT_SLACKS=$$@ \
+	  LAYOUT_SPEF=$(HANDOFF)/$(VIEW_NAME).spef MODE_SDC=constraints/$(1).sdc PORT_SLACKS=$$@ \
 	  $$(OPENROAD) scripts/block_port_timing.tcl > $(HANDOFF_CHECK)/block_$(1)_$(2).log 2>&1 \
 	  || (rm -f $$@; tail -20 $(HANDOFF_CHECK)/block_$(1)_$(2).log; false)
 	grep '^block_port_timing' $(HANDOFF_CHECK)/block_$(1)_$(2).log
@@ -311,10 +312,10 @@ $(HANDOFF_CHECK)/compare_$(1)_$(2).txt: $(HANDOFF_CHECK)/block_$(1)_$(2).tsv $(H
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view_check_rules,$(mode),$(corner)))))
 
-ABSTRACT_INPUTS := $(HANDOFF)/titmouse_dpd.lef $(HANDOFF)/titmouse_dpd.gds $(HANDOFF)/titmouse_dpd.v
+ABSTRACT_INPUTS := $(HANDOFF)/$(VIEW_NAME).lef $(HANDOFF)/$(VIEW_NAME).gds $(HANDOFF)/$(VIEW_NAME).v
 views-abstract: $(ABSTRACT_INPUTS) scripts/check_abstract.py
-	python3 scripts/check_abstract.py $(HANDOFF)/titmouse_dpd.lef --gds $(HANDOFF)/titmouse_dpd.gds \
-	  --netlist $(HANDOFF)/titmouse_dpd.v --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --tech-lef $(TECH_LEF)
+	python3 scripts/check_abstract.py $(HANDOFF)/$(VIEW_NAME).lef --gds $(HANDOFF)/$(VIEW_NAME).gds \
+	  --netlist $(HANDOFF)/$(VIEW_NAME).v --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --tech-lef $(TECH_LEF) --top $(VIEW_NAME)
 
 # Doctored copies: a pin moved to another layer, a pin renamed, M3 left out of the obstructions, and a
 # model slack list one port of which reads 1 ps better than the block. Both checks must fail on them.
@@ -322,9 +323,9 @@ views-doctored: $(ABSTRACT_INPUTS) $(HANDOFF_CHECK)/block_func_fast.tsv scripts/
 	mkdir -p $(HANDOFF_CHECK)/doctored
 	sed -e '/^  PIN sym_valid/,/^  END sym_valid/s/LAYER M[0-9] ;/LAYER M2 ;/' -e 's/^  PIN irq$$/  PIN irq_n/' \
 	  -e 's/^  END irq$$/  END irq_n/' -e '/^  OBS/,/^  END/{/LAYER M3 ;/,+1d}' \
-	  $(HANDOFF)/titmouse_dpd.lef > $(HANDOFF_CHECK)/doctored/titmouse_dpd.lef
-	! python3 scripts/check_abstract.py $(HANDOFF_CHECK)/doctored/titmouse_dpd.lef --gds $(HANDOFF)/titmouse_dpd.gds \
-	  --netlist $(HANDOFF)/titmouse_dpd.v --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --tech-lef $(TECH_LEF)
+	  $(HANDOFF)/$(VIEW_NAME).lef > $(HANDOFF_CHECK)/doctored/$(VIEW_NAME).lef
+	! python3 scripts/check_abstract.py $(HANDOFF_CHECK)/doctored/$(VIEW_NAME).lef --gds $(HANDOFF)/$(VIEW_NAME).gds \
+	  --netlist $(HANDOFF)/$(VIEW_NAME).v --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --tech-lef $(TECH_LEF) --top $(VIEW_NAME)
 	awk -F'\t' 'BEGIN { OFS = FS } $$1 == "s_axi_wdata[13]" { $$4 = sprintf("%.2f", $$4 + 1) } { print }' \
 	  $(HANDOFF_CHECK)/block_func_fast.tsv > $(HANDOFF_CHECK)/doctored/model_func_fast.tsv
 	python3 scripts/compare_port_slacks.py $(HANDOFF_CHECK)/block_func_fast.tsv $(HANDOFF_CHECK)/doctored/model_func_fast.tsv \

@@ -2,6 +2,7 @@
 
 set step $::env(STEP)
 set views $::env(VIEWS)
+set block_name $::env(VIEW_NAME)
 set work $::env(HANDOFF_WORK)
 file mkdir $views $work
 
@@ -32,17 +33,17 @@ if {$step eq "parasitics"} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $views/titmouse_dpd.spef
-  written $views/titmouse_dpd.spef
+  write_spef $views/${block_name}.spef
+  written $views/${block_name}.spef
   exit
 }
 
 # Abstract and netlist
 if {$step eq "abstract"} {
-  write_abstract_lef -bloat_occupied_layers $views/titmouse_dpd.lef
-  written $views/titmouse_dpd.lef
-  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views/titmouse_dpd.v
-  written $views/titmouse_dpd.v
+  write_abstract_lef -bloat_occupied_layers $views/${block_name}.lef
+  written $views/${block_name}.lef
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views/${block_name}.v
+  written $views/${block_name}.v
   exit
 }
 
@@ -73,7 +74,7 @@ read_spef $::env(LAYOUT_SPEF)
 
 # Timing model
 if {$step eq "model"} {
-  set name [expr {$mode eq "func" ? "titmouse_dpd_$corner" : "titmouse_dpd_${mode}_$corner"}]
+  set name [expr {$mode eq "func" ? "${block_name}_$corner" : "${block_name}_${mode}_$corner"}]
   if {[info commands all_fanout] eq ""} {
     interp alias {} all_fanout {} get_fanout
   }
@@ -106,7 +107,7 @@ if {$step eq "model"} {
     puts "write_handoff clock pin wire [get_name $port] [format %.2f $delay] ps"
   }
 
-  write_timing_model -library_name $name -cell_name titmouse_dpd $views/$name.lib
+  write_timing_model -library_name $name -cell_name $block_name $views/$name.lib
   written $views/$name.lib
 
   set handle [open $views/$name.lib]
@@ -151,12 +152,12 @@ if {$step eq "model"} {
 
 # Constraints as signed off, and the clock arrival at each reference register, which a level that sees
 # only the model needs to place the port budgets
-write_sdc -no_timestamp $views/titmouse_dpd_${mode}_$corner.sdc
-written $views/titmouse_dpd_${mode}_$corner.sdc
+write_sdc -no_timestamp $views/${block_name}_${mode}_$corner.sdc
+written $views/${block_name}_${mode}_$corner.sdc
 if {![array exists ::clock_arrival::chosen]} {
   error "write_handoff: the constraints chose no reference register"
 }
-set handle [open $views/titmouse_dpd_${mode}_${corner}_reference.tsv w]
+set handle [open $views/${block_name}_${mode}_${corner}_reference.tsv w]
 puts $handle "clock\treference_pin\tearly_ps\tlate_ps"
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   set pin $::clock_arrival::chosen($key)
@@ -165,4 +166,4 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
     [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
 }
 close $handle
-written $views/titmouse_dpd_${mode}_${corner}_reference.tsv
+written $views/${block_name}_${mode}_${corner}_reference.tsv

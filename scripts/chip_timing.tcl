@@ -3,6 +3,7 @@
 source [file dirname [info script]]/port_slacks.tcl
 
 set views $::env(VIEWS)
+set block_name $::env(VIEW_NAME)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set work $::env(WORK)
@@ -10,16 +11,16 @@ file mkdir $work
 
 # Technology, abstract and libraries
 read_lef $::env(TECH_LEF)
-read_lef $views/titmouse_dpd.lef
+read_lef $views/${block_name}.lef
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_liberty $::env(MODEL)
 
 # Top with one instance of the block, each pin on a port of its own name
-set master [[ord::get_db] findMaster titmouse_dpd]
+set master [[ord::get_db] findMaster $block_name]
 if {$master eq "NULL"} {
-  error "chip_timing: the abstract has no macro titmouse_dpd"
+  error "chip_timing: the abstract has no macro $block_name"
 }
 set buses {}
 foreach mterm [$master getMTerms] {
@@ -46,7 +47,7 @@ set top $work/chip_top.v
 set handle [open $top w]
 puts $handle "module chip_top ([join [dict keys $buses] {, }]);"
 puts $handle "[join $declarations ";\n"];"
-puts $handle "  titmouse_dpd u_dpd (\n[join $connections ",\n"]\n  );"
+puts $handle "  $block_name u_dpd (\n[join $connections ",\n"]\n  );"
 puts $handle "endmodule"
 close $handle
 read_verilog $top
@@ -59,7 +60,7 @@ link_design chip_top
 # minimum delays, of inputs and outputs alike. What names other inside objects is covered by the model
 # and left out.
 set arrival {}
-set handle [open $views/titmouse_dpd_${mode}_${corner}_reference.tsv]
+set handle [open $views/${block_name}_${mode}_${corner}_reference.tsv]
 gets $handle
 while {[gets $handle line] >= 0} {
   lassign [split $line \t] clock pin early late
@@ -88,7 +89,7 @@ proc moved_delay {command args} {
   }
 }
 
-set handle [open $views/titmouse_dpd_${mode}_$corner.sdc]
+set handle [open $views/${block_name}_${mode}_$corner.sdc]
 set text [read $handle]
 close $handle
 regsub -all {\\\n\s*} $text { } text

@@ -28,3 +28,33 @@ TAPS2_MAKE := $(MAKE) --no-print-directory TOP=$(TAPS2_TOP) BUILD=$(TAPS2)/flow 
 .PHONY: $(addprefix taps2-,$(TAPS2_FLOW_TARGETS))
 $(addprefix taps2-,$(TAPS2_FLOW_TARGETS)): taps2-%: $(TAPS2_SRC)/patched
 	$(TAPS2_MAKE) $*
+
+# Supply bumps of the derivative's outline, written from its final DEF like the release's
+.PHONY: taps2-bumps
+taps2-bumps: taps2-final scripts/bumps.py
+	python3 scripts/bumps.py $(TAPS2)/flow/results/6_final.def -o signoff/bumps_taps2.toml
+
+# Four-state reset simulation on the derivative's RTL, synthesized and final netlists, and scan shift through every
+# chain of its final netlist
+TAPS2_DEFINES := -D DUT_MODULE=$(TAPS2_TOP)
+TAPS2_FOURSTATE := $(TAPS2)/fourstate
+.PHONY: taps2-fourstate taps2-scan-shift
+taps2-fourstate: $(TAPS2_SRC)/patched
+	mkdir -p $(TAPS2_FOURSTATE)
+	sed 's#^rtl/$(TOP).sv$$#rtl/$(TAPS2_TOP).sv#; s#^rtl/#$(TAPS2_SRC)/rtl/#' tests/fourstate/rtl.f > $(TAPS2_FOURSTATE)/rtl.f
+	grep -q '^$(TAPS2_SRC)/rtl/$(TAPS2_TOP).sv$$' $(TAPS2_FOURSTATE)/rtl.f
+	$(MAKE) --no-print-directory fourstate-rtl fourstate-synth fourstate-stitched FOURSTATE_DEFINES="$(TAPS2_DEFINES)" \
+	  FOURSTATE_BUILD=$(TAPS2_FOURSTATE) FOURSTATE_RTL_FILES=$(TAPS2_FOURSTATE)/rtl.f \
+	  FOURSTATE_NETLIST=$(TAPS2)/flow/synth/$(TAPS2_TOP).v FOURSTATE_STITCHED=$(TAPS2)/flow/results/6_final.v
+taps2-scan-shift: taps2-final
+	$(MAKE) --no-print-directory scan-shift SCAN_DEFINES="$(TAPS2_DEFINES)" SCAN_NETLIST=$(TAPS2)/flow/results/6_final.v \
+	  SCAN_BUILD=$(TAPS2)/scan
+
+# Hand-off views of the derivative, in a folder of their own, and their checks
+TAPS2_VIEWS := $(MAKE) --no-print-directory TOP=$(TAPS2_TOP) HANDOFF=$(TAPS2)/handoff HANDOFF_WORK=$(TAPS2)/handoff_work \
+  HANDOFF_CHECK=$(TAPS2)/handoff_check SHIP_RESULTS=$(abspath $(TAPS2)/flow/results)
+.PHONY: taps2-views taps2-views-check
+taps2-views: taps2-final
+	$(TAPS2_VIEWS) views
+taps2-views-check: taps2-views
+	$(TAPS2_VIEWS) views-check
