@@ -155,7 +155,8 @@ and tap delays d_m = m.
 
 The memory-tap count is the top-level parameter ``MEM_TAPS`` (1 to 3). It sets
 the taps, coefficients, products and RLS unknowns together. Two were planned,
-and the block is built with one (section Size and the memory-tap count).
+and the block is built with one (section Size and the memory-tap count). The
+derivative ``titmouse_dpd_taps2`` is built with two (section Two-tap derivative).
 
 Unit interfaces
 ---------------
@@ -775,6 +776,408 @@ whose faults the scan chains reach only through the flop's D and the gates'
 fan-out; and the nets were found by signature matching, which only the
 sign-off's equivalence check (with ``scan_en`` at 0) proves. No formal
 property restates the new bit's next state beside that equivalence.
+
+Two-tap derivative
+------------------
+
+``titmouse_dpd_taps2`` is the block with the two memory taps that the
+customer planned. Its RTL is release 1.3's frozen RTL with release 1.3.1's
+metal-only change (``eco/rtl.patch``) and a patch of its own
+(``taps2/rtl.patch``), which sets ``MEM_TAPS`` = 2, names the top module
+``titmouse_dpd_taps2`` and makes REVISION read 0x0104_0200 (RELEASE_MINOR 4,
+the ``MEM_TAPS`` field 2 from the parameter, METAL 0). METAL is 0 because a
+new set of base layers starts its count again, and the metal revision flops
+keep their own tie cells as in release 1.3 (section Spare cells). Clocks,
+modes and every port name are those of ``titmouse_dpd``, and releases 1.3 and
+1.3.1 stay as they are. The derivative has its own outline and is laid out
+by the release's flow with its own settings (``flow/taps2/config.mk``,
+``flow/taps2/outline.mk``) in ``build/taps2``, through ``make taps2-synth``,
+``make taps2-place`` and the other ``taps2-`` targets.
+
+Each figure below is marked as measured (from the derivative's first
+synthesis or first placement), derived (computed from the RTL or from the
+flow's scripts) or predicted (to be confirmed by a later run).
+
+Size
+~~~~
+
+Measured on the derivative's first synthesis and first placement. The plan's
+column is the estimate of section Size and the memory-tap count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Plan, two taps
+     - Synthesized
+     - Placed
+   * - predistorter (``u_pd``)
+     - 22,000
+     - 27,710
+     - 27,678
+   * - update engine (``u_upd``)
+     - 14,000
+     - 35,649
+     - 35,488
+   * - front end (``u_map`` to ``u_hb6``, ``u_cfr``)
+     - 12,000
+     - 10,224
+     - 10,220
+   * - feedback and capture (``u_fb``, ``u_cap``)
+     - 4,500
+     - 4,537
+     - 4,513
+   * - register file, resets and top-level logic
+     - 3,000
+     - 2,599
+     - 7,013
+   * - SRAM wrappers, with the macros
+     - none
+     - 16
+     - 80
+   * - block
+     - 55,500
+     - 80,735
+     - 84,992 and 426 spare cells
+
+The top-level logic takes the port, repair and tie cells that placement adds
+(1,108 cells synthesized, 5,532 placed). The customer's estimate of about
+52,000 placed cells was given for the planned two taps, and the derivative
+is far above it: 84,992 placed cells are 63% more, and 80,735 synthesized
+cells are 45% more than the plan's 55,500. The final layout will add the
+clock tree and hold buffers to the placed count. Release 1.3 at one tap is
+compared below (section RTL freeze, and run record Release 1.3, Cost against
+release 1.2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3, one tap
+     - Derivative, two taps
+   * - synthesized cells
+     - 54,456
+     - 80,735 (+48%)
+   * - cells without spares
+     - 62,250 on the final layout
+     - 84,992 at the first placement
+   * - spare cells and metal revision ties
+     - 426
+     - 426
+   * - standard-cell area at synthesis, with the spares
+     - 8,024.8 um2
+     - 11,672.6 um2 (+45%)
+   * - die
+     - 189.864 by 166.320 um (31,578 um2)
+     - 211.734 by 187.920 um (39,789 um2)
+   * - one update
+     - 24,609 cycles, measured by the testbench
+     - 31,786 cycles, predicted
+   * - predistorter latency
+     - 13 cycles
+     - 13 cycles, derived
+
+Nearly all of the 26,279 added cells are in two units. The update engine
+has about twice its one-tap size (about 18,800 placed cells in release 1.3,
+README, Status), because two taps need its second MAC lane (Update engine
+at two taps, below) and six unknowns in place of three. Its two lanes take
+20,843 cells, the state registers, operand selection and rounding 8,068, and
+the basis unit 4,256. The predistorter grows from about 18,400 placed cells
+to 27,710 synthesized, of which its two product trees, with twice the rows
+of one tap, hold 16,217. Its basis (3,744 cells) does not depend on the tap
+count, and its delay line (5,934) only through the second tap's
+multiplexer and register. These figures are the derivative's planned size from now
+on. They correct the plan's estimate, and no logic is added or removed to
+bring the block nearer to 52,000 cells.
+
+Predistorter at two taps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Derived from the RTL (``predistorter.sv``, ``pd_product_tree.sv``,
+``pd_partial.sv``, ``pd_sum.sv``) at ``MEM_TAPS`` = 2.
+
+Each output component is the sum of 12 real products. For each of the six
+coefficients c(k,m), the I component takes c_I b_I and (-c_Q) b_Q of the
+basis b_k at tap m, and the Q component takes c_I b_Q and c_Q b_I. The
+partial-product rows of all 12 products go into one carry-save tree per
+component, with the rounding constant and the sign corrections as one more
+row, so no product is summed on its own. The I tree has 175 rows, since
+-c_Q has 15 bits, and the Q tree 169.
+
+The active bank (``u_pd.u_bank``) feeds a local copy of the coefficients in
+``u_pd``, 42 flops for each coefficient (c_I, c_Q without bit 0, and -c_Q)
+and 252 in all. Each bit of the copy selects one partial-product row, so it
+drives one gate at every bit of the basis component in its products: a c_I
+bit drives 24 gates across both trees for order 1 and 32 for orders 3 and 5,
+and a -c_Q or c_Q bit 12 or 16. In the other direction each bit of a tap
+register drives 28 or 29 gates. The copy changes only in the cycle after a
+swap, but its paths are timed in one cycle like all others, so the
+broadcast is a matter of placement and buffering and needs no timing
+exception.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product trees
+     - One tap
+     - Two taps
+   * - real products per output component
+     - 6
+     - 12
+   * - rows of the I and Q trees
+     - 88 and 85
+     - 175 and 169
+   * - 3:2 compressor levels
+     - 10
+     - 12
+   * - levels in the three compressor stages
+     - 4, 3, 3
+     - 5, 4, 3
+   * - sum width
+     - 32 bits
+     - 33 bits
+   * - local coefficient copy
+     - 126 flops
+     - 252 flops
+   * - HB6 output register to ``rf_tx_data`` register
+     - 13 cycles
+     - 13 cycles
+
+The tree keeps its four register stages at two taps: three stages of
+compressors and the adder into the sum register. The two added levels go to
+the first two stages, so the first stage holds the partial products and five
+levels, one more than at one tap. Counted in the RTL at ``MEM_TAPS`` = 2, a
+sample in the HB6 output register in cycle 0 is in the basis registers in
+cycles 1 to 5, the line's entry 0 in cycle 6, the tap registers in 7, the
+three tree stages in 8 to 10, the sum in 11, y in 12 and ``rf_tx_data`` in
+13 (predistorter section, Pipeline). The latency stays 13 cycles, two inside
+the bound of 15. One more tree stage, should timing need it, would give 14.
+The strobe and tag pipeline has a fixed length (``LAST_STAGE`` in
+``predistorter.sv``), so such a stage must lengthen it as well.
+
+Update engine at two taps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Derived from the schedule (``update_engine.sv``, ``upd_ctrl.sv``) at
+``MEM_TAPS`` = 2, with N = 6 unknowns and ``LANES`` = 2.
+
+A fit takes 4N + N^2 + N(N+1)/2 = 24 + 36 + 21 = 81 complex MACs: N each
+for the error, gamma, the gain and the weights, N^2 for P u and 21 for the
+upper triangle of P. A fit in the delay detector's window (fits 16 to 495)
+adds N more for the active coefficients' error. With two lanes a step over N
+elements takes 3 issue cycles, P u takes 18 and the P update 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles of a fit
+   * - error
+     - 0 to 2
+   * - P u
+     - 3 to 20
+   * - active coefficients' error
+     - 21 to 23
+   * - gamma
+     - 24 to 26
+   * - gamma ready, then 1/gamma ready
+     - 31, 42
+   * - gain
+     - 42 to 44
+   * - weights
+     - 47 to 49
+   * - P update
+     - 50 to 60
+   * - fit period
+     - 62
+
+The last P entry, issued in cycle 60, can be read 5 cycles later, in cycle
+65, which is cycle 3 of the next fit, where its P u starts. That sets the
+period at 62 cycles. The lanes issue in 44 of them, with 87 MACs in 88 lane
+slots inside the detector's window and 81 outside it, and wait for gamma's
+rounding and the reciprocal (cycles 27 to 41), for the gain (45 and 46) and
+in cycle 61.
+
+An update then takes a prologue of 3 ``MEM_TAPS`` + 15 = 21 cycles, 512 fits
+of 62 cycles (31,744), 2 drain cycles, N + 2 = 8 check cycles, at least one
+cycle to see that no commit is pending, N + 3 = 9 write cycles and the cycle
+that raises ``done``:
+
+    21 + 31,744 + 2 + 8 + 1 + 9 + 1 = 31,786 cycles
+
+This confirms the prediction of the update engine section (Schedule). It is
+70.6% of the 45,000-cycle bound, with 13,214 cycles to spare. An invalid
+result ends after the check, at 31,776 cycles, and a pending commit adds its
+wait as at one tap. The top-level testbench measures ``update_cycles`` on the
+derivative, and its figure is the result. One lane at two taps would take
+102 cycles a fit and 52,266 an update, 16% over the bound, which is why the
+RTL takes two lanes at two taps.
+
+Outline
+~~~~~~~
+
+Derived by ``scripts/outline.py`` from the derivative's first synthesis with
+the spare kit, and frozen in ``flow/taps2/outline.mk``. The rule is release
+1.3's (section RTL freeze): 46% starting utilization at a width of 1.15
+times the height, the core height a whole number of 8-row steps (2.16 um)
+and the width a whole number of sites (0.054 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - standard cells, spares included
+     - 11,672.6 um2 (45.2 um2 of spares)
+   * - macros
+     - 5,625.4 um2 (the four SRAMs and 17 buffers wider than five rows)
+   * - taps
+     - about 216 um2
+   * - core at 46%
+     - 17,514.2 / 0.46 = 38,074 um2
+   * - core height at 1.15
+     - 182.0 um, rounded up to 85 steps, 183.600 um
+   * - core width
+     - 207.414 um (3,841 sites)
+   * - core
+     - 207.414 by 183.600 um (38,081 um2), 1.13 times as wide as high
+   * - die, with 2.16 um margins
+     - 211.734 by 187.920 um (39,789 um2)
+   * - starting utilization
+     - 46.0%
+
+The die is 26% larger than release 1.3's, and its area is the die-area goal
+of the derivative's sign-off level (39,789.1 um2).
+
+Floorplan
+~~~~~~~~~
+
+Derived from the flow's scripts at this outline. Every script places its
+objects relative to the core, so the plan of section Floorplan carries over
+with its distances scaled, and the coordinates below are in um from the
+core's lower-left corner unless marked.
+
+The SRAM row stands along the north edge as in release 1.3
+(``flow/macros.tcl``), flush with the core edge from y = 99.6 to 183.6 um.
+Each pair faces its pin edges across a 20 um channel, the transmit pair a
+quarter of the core width from the west edge and the feedback pair in the
+north-east corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - x
+     - Orientation
+   * - ``u_ram_tx0``
+     - 51.840 to 68.560
+     - MY
+   * - ``u_ram_tx1``
+     - 88.560 to 105.280
+     - R0
+   * - ``u_ram_fb0``
+     - 153.974 to 170.694
+     - MY
+   * - ``u_ram_fb1``
+     - 190.694 to 207.414
+     - R0
+
+The gap between the pairs is 48.7 um wide (32.4 um in release 1.3), and a
+soft blockage covers it from 107.28 to 151.97 um, inside the halos.
+
+The predistorter's region runs from 50% of the core width to the east edge
+and from 15% of the core height up to the SRAM row's bottom, less its halo,
+with each edge moved down to the 5.4 um strap pitch: 102.6 to 207.4 by 27.0
+to 97.2 um (7,357.9 um2). At two taps ``u_pd`` has 4,106.3 um2 of
+synthesized cells, which fill it to 55.8%. Release 1.3's region (91.8 to
+185.5 by 21.6 to 75.6 um, 5,062.2 um2) is filled to 55.7%, so the release's
+fractions stay (``flow/taps2/config.mk``). The update engine lies west of
+the region and around the transmit pair, as in release 1.3.
+
+Pins by side (``flow/pins.tcl``, in um along the die edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span
+   * - west
+     - ``sym_*``, ``s_axi_*``, ``irq`` (118)
+     - whole edge
+   * - east, upper
+     - ``rf_tx_*`` (25)
+     - 51.88 to 97.76, from the middle of the datapath band to the SRAM row
+   * - east, lower
+     - ``rf_rx_*`` (25)
+     - 4.00 to 49.88
+   * - south
+     - clocks, resets, ``scan_en``, ``scan_in``, ``scan_out`` (37)
+     - middle third, 70.58 to 141.16
+
+On the RF ports the budget leaves 341.6 ps of the ``core_clk`` period inside
+the block, 311.6 ps less uncertainty (section Timing budgets). The tree's
+output, the ``rf_tx_data`` and ``rf_tx_valid`` registers, therefore belongs
+at the region's east end beside the ``rf_tx_`` pins, with the sum and
+saturation stages next to it. The alignment input, the ``u_fb`` registers
+behind ``rf_rx_*`` (``in_data``, ``in_valid``), belongs by the lower east
+edge. The ``rf_rx_`` pins above 29.16 um of the die face the predistorter's
+region, which other cells cannot enter until the clock tree is built, so
+those registers must stand just below the region's south-east corner.
+
+The power grid is release 1.3's (``flow/pdn.tcl``, section Power grid). M5
+and M6 straps are doubled over the predistorter's region, M6 straps over the
+SRAM row, M7 straps at the M5 pitch cover the whole core, and the M8 and M9
+mesh carries the supply pins on M9. The bumps stand on a 50 um pitch for
+each rail, VSS half a pitch off VDD, which gives 12 bumps per rail on this
+die (4 by 3) against 9 on release 1.3's. The static drop is checked on the
+final layout.
+
+Spare cells and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The spare plan is release 1.3's (``flow/spare_kit.txt``, section Spare
+cells): the same cluster of 16 gates, one flop and two tie cells, two
+clusters each for ``u_csr``, ``u_regs``, ``u_upd.u_ctrl``, ``u_pd.u_bank``
+and ``u_cap`` at the centres of the western and eastern halves of the unit's
+cells, and 12 on a grid of four columns and three rows. They are created
+FIRM right after the first global placement: 418 spare cells (45.2 um2) and
+the 8 metal revision ties beside the ``u_regs`` clusters. The kit does not
+grow with the block, so the spares are 0.39% of the cell area, against
+0.57% in release 1.3.
+
+Measured at the first placement, 20 clusters stand within 1.6 um of their
+centres. Two centres fall in the SRAM row, ``cap1`` in the halo of
+``u_ram_fb0`` and ``grid_r2c2`` under the soft blockage, and both clusters
+move to the feedback pair's channel, 23.8 and 47.1 um from their centres.
+The middle of the north band thus has no spare nearer than the two channels.
+
+Scan keeps release 1.3's 16 chains (section Scan), stitched by location
+after global placement. At the first placement 13,958 flops are scan flops,
+the four synchronizer flops are kept off the chains, and with the 22 spare
+flops chains 0 and 1 hold 921 ``core_clk`` flops, chains 2 to 14 hold 920,
+and chain 15 holds the 178 ``axi_clk`` flops. At 100 MHz a load of the
+longest chain takes 921 shift cycles, 9.21 us, against 7.03 us for release
+1.3's chains of 703 flops.
+
+What the layout must show
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures above come from synthesis, the first placement, the RTL and
+the flow's scripts. Timing at every corner and mode, routing without
+overflow, the static drop, the SLVT share, DRC and LVS and the scan shift
+are left to the layout and the sign-off, and the update time to the
+testbench.
+
+At the first placement (SS, ideal clocks) the predistorter's worst setup
+slack was +27.8 ps and the rest of the block's -60.7 ps, on the ``u_csr``
+read data (``req_addr[2]`` to ``cack_rdata[18]``), with hold at -17.0 ps
+before repair and SLVT at 11.7% of the cells. The port registers were not yet
+by the east edge. The ``rf_tx_data`` registers stood 11.5 to 110.4 um from
+their pins, the low I bits beside ``y_i`` at the region's north-west corner,
+and the ``u_fb`` input registers 8.4 to 124.2 um from theirs. Only 9 of the
+50 were within the 20 um of section Timing budgets, and no step of the flow
+places them there.
 
 Threshold voltages
 ------------------
