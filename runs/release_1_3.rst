@@ -182,7 +182,7 @@ Release run
 -----------
 
 ``make signoff`` ran on a clean clone of commit 4c15a2c, with ``build/`` a
-link to an empty folder, ``../shared/lock`` beside it and 8 threads. It
+link to an empty folder, the limits of the lock in place and 8 threads. It
 synthesized the RTL, built the layout to GDS, wrote the bump map and the
 hand-off views, ran the whole sign-off command, then the project's own
 checks and the views' checks. It exited 0 in 28 minutes (1,696 s). Its

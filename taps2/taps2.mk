@@ -58,3 +58,7 @@ taps2-views: taps2-final
 	$(TAPS2_VIEWS) views
 taps2-views-check: taps2-views
 	$(TAPS2_VIEWS) views-check
+
+# Picture of the derivative's placed block, as the README's for the release
+doc/layout_taps2.png: $(TAPS2)/flow/results/3_place.def scripts/layout_picture.py
+	python3 scripts/layout_picture.py $(TAPS2)/flow/results/3_place.def --lef $(CELL_LEFS) -o $@
