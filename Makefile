@@ -356,26 +356,33 @@ bumps: $(FINAL_GDS) scripts/bumps.py
 doc/layout.png: $(BUILD)/results/3_place.def scripts/layout_picture.py eco/plan.tsv
 	python3 scripts/layout_picture.py $(BUILD)/results/3_place.def --lef $(CELL_LEFS) --plan eco/plan.tsv -o $@
 
-# Sign-off from a clean build: release 1.3's flow to GDS and the metal-only ECO of release 1.3.1 on it, the
-# sign-off command on both layouts, then the project's own checks. Every step runs, and the target fails if any of
-# them did.
+# Sign-off from a clean build: release 1.3's flow to GDS, checked against the digest of its release build, the
+# metal-only ECO of release 1.3.1 on it, and the two-tap derivative on its own outline; the sign-off command on the
+# three layouts, then the project's own checks. Every step runs, and the target fails if any of them did. The
+# derivative's sign-off runs on 4 threads, since at its size 8 did not fit beside the machine's other work.
 .PHONY: signoff
 signoff:
-	$(MAKE) clean-flow
+	$(MAKE) clean-flow taps2-clean
 	$(MAKE) final
 	$(MAKE) bumps eco-src eco-synth eco
 	$(MAKE) views
+	$(MAKE) taps2-final
+	$(MAKE) taps2-bumps taps2-views
 	status=0; \
+	$(MAKE) release-digest release-digest-doctored || status=1; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/so_full > build/so_full.log 2>&1 || status=1; \
 	tail -3 build/so_full.log; \
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --out build/so_eco > build/so_eco.log 2>&1 || status=1; \
 	tail -3 build/so_eco.log; \
+	signoff run signoff/$(TAPS2_TOP).toml -j 4 --out build/so_taps2 > build/so_taps2.log 2>&1 || status=1; \
+	tail -3 build/so_taps2.log; \
 	$(MAKE) -k layout-checks || status=1; \
 	$(MAKE) fourstate fourstate-stitched || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) -k eco-checks || status=1; \
 	$(MAKE) -k views-check || status=1; \
 	$(MAKE) spare-reach || status=1; \
+	$(MAKE) -k taps2-checks || status=1; \
 	exit $$status
 
 # Unit benches, each building into its own folder under build/unit. Every bench runs, and the target fails

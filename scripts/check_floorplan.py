@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Hold a placed DEF and the flow's settings to the floorplan and scan targets."""
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -99,8 +100,13 @@ def read_def(path):
 
 
 def make_variables(path):
+    """Assignments of a make file, with those of the file that it includes from its own folder taken first."""
     values = {}
     for line in read_text(path).splitlines():
+        included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if included:
+            values.update(make_variables(os.path.join(os.path.dirname(path), included.group(1))))
+            continue
         match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)", line)
         if match:
             values[match.group(1)] = match.group(2).strip()

@@ -20,7 +20,7 @@ $(TAPS2_SRC)/patched: $(RTL) tb/titmouse_dpd_tb.sv $(TAPS2_PATCHES)
 
 # The release's flow targets on the derivative: make taps2-synth, taps2-place, taps2-final and so on run the target of
 # the same name with the derivative's sources, settings and build folder.
-TAPS2_FLOW_TARGETS := synth outline freeze-outline place cts grt route final checks check-flow check-floorplan \
+TAPS2_FLOW_TARGETS := synth outline freeze-outline place cts grt route final check-flow check-floorplan \
   check-spares check-spares-doctored equiv equiv-synth equiv-place reports image layout-checks layout-report-slow \
   layout-report-fast route-overflow slvt-share utilization check-spares-final check-registers
 TAPS2_MAKE := $(MAKE) --no-print-directory TOP=$(TAPS2_TOP) BUILD=$(TAPS2)/flow SOURCES="$(TAPS2_SOURCES)" \
@@ -62,3 +62,24 @@ taps2-views-check: taps2-views
 # Picture of the derivative's placed block, as the README's for the release
 doc/layout_taps2.png: $(TAPS2)/flow/results/3_place.def scripts/layout_picture.py
 	python3 scripts/layout_picture.py $(TAPS2)/flow/results/3_place.def --lef $(CELL_LEFS) -o $@
+
+# Reach of the derivative's spare cells, as for the release
+.PHONY: taps2-spare-reach
+taps2-spare-reach: taps2-views
+	$(TAPS2_MAKE) spare-reach SPARE_LIST=$(TAPS2)/handoff/$(TAPS2_TOP)_spares.tsv
+
+# The project's own checks on the derivative: the placed design against the floorplan and scan targets, then the
+# final layout
+.PHONY: taps2-checks taps2-clean
+taps2-checks: $(TAPS2_SRC)/patched
+	status=0; \
+	$(TAPS2_MAKE) -k checks || status=1; \
+	$(MAKE) -k taps2-layout-checks || status=1; \
+	$(MAKE) taps2-fourstate || status=1; \
+	$(MAKE) taps2-scan-shift || status=1; \
+	$(MAKE) -k taps2-views-check || status=1; \
+	$(MAKE) taps2-spare-reach || status=1; \
+	exit $$status
+
+taps2-clean:
+	rm -rf $(TAPS2)
