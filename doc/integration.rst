@@ -74,7 +74,7 @@ session for each corner) after ``make final``, and ``make signoff`` runs both.
 Outline and pins
 ----------------
 
-The block is a rectangle of 189.216 by 166.320 um (31,470 um2). Its core lies
+The block is a rectangle of 189.864 by 166.320 um (31,578 um2). Its core lies
 2.16 um inside each edge, and no cell of the block stands in that margin.
 The four SRAMs form a row along the north edge.
 
