@@ -671,3 +671,123 @@ proofs, and none the RTL or the plan.
        missing formal property of the new bit.
      - low
      - Fixed in the text.
+
+Review of the two-tap derivative
+--------------------------------
+
+The review read the requirements and the specification's section Two-tap
+derivative, with the sections that it leans on (Timing budgets, Chain
+timing, Floorplan, Power grid, Clock tree, Scan and Spare cells), the
+patched RTL and the flow's settings, and held its figures against the
+derivative's first routed layout and that layout's sign-off timing (SS, TT
+and FF with extracted parasitics and 5% OCV). It worked through the
+predistorter region against the unit's synthesized and placed cells, the
+east-edge paths at SS, hold at FF, the predistorter latency, the bump map,
+the scan chains, the update schedule and the size. It ran the predistorter
+unit bench and the delay detector's convergence check at two taps, and
+timed every ``rf_rx_`` path of the routed layout again at SS and FF.
+
+The size and outline arithmetic, the product trees and the coefficient
+fan-out were found correct. The latency is 13 cycles, as the unit bench
+measures at two taps. The sequencer's parameters at two taps give the fit
+period of 62 cycles (set by the last P entry's read) and the update of
+31,786 cycles, 13,214 inside the bound. The bump map has 12 bumps a rail,
+4 by 3. The chains hold 13,802 ``core_clk`` flops in chains of 921 and 920
+and 178 ``axi_clk`` flops, so a load takes 9.21 us at 100 MHz. Hold at FF
+meets the 20 ps target on every input port (26.7 ps at worst, on
+``s_axi_wdata``). The routed layout has 90,003 cells and 426 spare cells,
+73% above the customer's estimate and inside the sign-off ceiling of
+104,000. The static drop was not estimated, because its activity comes from
+the derivative's workload run, which cannot run yet (T2-2). The verdict was
+to accept with changes, with five findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T2-1
+     - At two taps (delays 0 and 1) the delay detector's convergence check
+       fails four of its 30 walks and sweeps. The linear walks at pi/2 and
+       pi end 6 and 8 steps from the truth against 4, the compressing walk
+       at pi ends 20 steps off against 16, and one single update (+1
+       sample, pi, compressing) does not step. D-2 listed this because the
+       block shipped one tap, and the derivative ships two. The section
+       does not mention it.
+     - high
+     - To be confirmed. The section must list the detector's accuracy at
+       two taps as a limit of the derivative, with the measured walks of
+       the update engine section (Verification), or the detector must be
+       changed for two taps before the derivative is released.
+     - the update engine's convergence check with ``--taps 2``, kept as a
+       listed miss until the detector meets it
+   * - T2-2
+     - The derivative's testbench instantiates ``titmouse_dpd``, which its
+       sources do not contain (the top is ``titmouse_dpd_taps2``), so
+       elaboration stops on a missing module. The vector folder that its
+       design file names (``tests/cases/taps2``) does not exist. The
+       31,786-cycle update, one sample per clock and the workload's
+       activity for the static drop have no run at two taps.
+     - medium
+     - To be confirmed. A testbench patch for the derivative that takes
+       the module's name as a macro, as the four-state and scan benches
+       do, and vectors generated at ``MEM_TAPS`` = 2 with the derivative's
+       REVISION.
+     - the derivative's sign-off bench (``FIGURE update_cycles`` of
+       ``test=workload`` against 31,786) and its static drop, to be
+       confirmed
+   * - T2-3
+     - ``rf_rx_data[23]`` meets setup at SS by 8.1 ps on the routed layout.
+       Of its 311.6 ps, 50.4 ps go to the clock (5% OCV on both clock
+       paths and the register 13 ps ahead of the mean arrival), 41.9 ps to
+       the port buffer, 17.6 ps to setup and 193.7 ps to five hold
+       buffers. The section budgets a port buffer only. At FF, with the
+       flow's minimum input delay of -20 ps, the path needs 48 ps of padding
+       to reach the 10 ps repair margin (118 ps at SS) and got 78 ps, with
+       40.4 ps of hold. Every ``rf_rx_data`` bit carries 151 to 200 ps of
+       padding at SS.
+     - medium
+     - To be confirmed. The section gives the ``rf_rx_`` window, which
+       for ``rf_rx_data[23]`` is at least 55 ps from pin to D at FF (the
+       20 ps target) and at most 243.6 ps at SS. The padding that the target needs takes 110 to
+       135 ps at SS on every bit. The flow then pads these inputs to the
+       target and no further, which would leave this path about 80 ps at
+       SS.
+     - sign-off setup at SS and hold at FF on every ``rf_rx_`` input of
+       the routed layout, to be confirmed
+   * - T2-4
+     - On the routed layout 2 of the 25 ``rf_tx_`` registers and 9 of the
+       25 ``rf_rx_`` registers stand within 20 um of their pins (Manhattan,
+       pin to cell centre), ``rf_tx_data[2]`` at 110 um and
+       ``u_fb.in_valid`` at 123 um, and no step of the flow places them.
+       The distance does not decide these paths. ``rf_tx_data[1]`` at
+       95 um has the worst output slack, 107.3 ps at SS, and ``in_valid``
+       at 123 um meets by 77.3 ps with 33 ps of padding, while the worst
+       input sits 7.5 um from its pin. A register next to its pin needs
+       more hold padding, not less.
+     - low
+     - To be confirmed. Either the 20 um rule gives way to the port
+       slacks at SS and the window of T2-3, or the flow gets the
+       placement step that the rule needs.
+     - sign-off port budgets on the routed layout, and the CI floorplan
+       script if a distance rule stays
+   * - T2-5
+     - The section fills the predistorter region to 55.8% with the
+       synthesized 4,106.3 um2. After the scan swap ``u_pd`` has
+       4,446.0 um2 at global placement, 60.7% of the region's free area,
+       so the placer raises its target density there from 0.54 to 0.61
+       and then 0.62. With repair buffers, taps and spares the region is
+       filled to 62.0% at placement and 63.4% on the routed layout, so the
+       wire-bound unit is packed denser than the rest of the block.
+     - low
+     - To be confirmed. The section gives the fill from the placed cells,
+       and either the region grows (a west edge at 86.4 um gives
+       8,495 um2 and 52.3% with the placed cells) or it stays and the
+       routed layout's overflow and DRC are the evidence.
+     - global-route overflow (0 on the first routed layout), sign-off DRC,
+       and the predistorter's worst slack and wirelength on the routed
+       layout
