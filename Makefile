@@ -446,16 +446,20 @@ check-registers: $(NETLIST) scripts/duplicate_registers.py tests/equiv/repeated_
 check-results:
 	python3 tests/cases/top/update_results.py --check
 
-# CI: the benches of both levels and the update results, the unit benches and proofs, synthesis, the flow through
-# global placement and its checks
+# CI: the benches of the three levels and the update results, the unit benches and proofs, synthesis, the flow
+# through global placement and its checks, and the derivative's constraints on its synthesized netlist
 ci:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 	$(MAKE) eco-src
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_eco_bench
-	$(MAKE) check-results check-results-eco
+	$(MAKE) taps2-src
+	signoff run signoff/$(TAPS2_TOP).toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_taps2_bench
+	$(MAKE) check-results check-results-eco check-results-taps2
 	$(MAKE) unit eco-unit formal
 	$(MAKE) synth check-registers place
 	$(MAKE) checks equiv-place early
+	$(MAKE) taps2-synth
+	signoff run signoff/$(TAPS2_TOP).toml -j $(THREADS) --early $(TAPS2)/flow/synth/$(TAPS2_TOP).v --out $(TAPS2)/early
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/orfs \

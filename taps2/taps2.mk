@@ -83,3 +83,9 @@ taps2-checks: $(TAPS2_SRC)/patched
 
 taps2-clean:
 	rm -rf $(TAPS2)
+
+# The alignment loop closed on the model at two taps (delays 0 and 1). The delay detector misses its accuracy there
+# (update engine section, Verification), so this check fails and stands as a listed miss, outside make signoff and CI.
+.PHONY: taps2-converge
+taps2-converge:
+	python3 tests/unit/update_engine/converge.py --taps 2 --delays 0,1 --workers 4
