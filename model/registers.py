@@ -205,6 +205,8 @@ class RegisterFile:
         self.active_coefs, self.active_delays = identity_bank(self.mem_taps)
         # Staged words that a stopped update may have left from another fit (STAGED_PARTIAL)
         self.stale = set()
+        # The flags in an update's done cycle, for an access that executes in that cycle
+        self.done_flags = None
 
     def staged_words(self):
         return list(range(3 * self.mem_taps)) + [DELAYS_ENTRY]
@@ -254,6 +256,7 @@ class RegisterFile:
     # Accesses
     def read(self, addr):
         """Return (resp, data) of a read, with its effect on the state."""
+        self.done_flags = None
         target = decode(addr, self.mem_taps)
         if target is None:
             return SLVERR, 0
@@ -270,6 +273,8 @@ class RegisterFile:
 
     def write(self, addr, value, strb=0xF):
         """Return the response of a write, with its effect on the state."""
+        flags = self.stale if self.done_flags is None else self.done_flags
+        self.done_flags = None
         target = decode(addr, self.mem_taps)
         if target is None or strb != 0xF:
             return SLVERR
@@ -283,7 +288,7 @@ class RegisterFile:
             return OKAY
         if self.core_in_reset or self.refused(True, name, value):
             return SLVERR
-        self._write_core(name, index, value)
+        self._write_core(name, index, value, flags)
         return OKAY
 
     def _read_axi(self, name):
@@ -331,7 +336,7 @@ class RegisterFile:
             return self.active_coefs[index]
         return 0
 
-    def _write_core(self, name, index, value):
+    def _write_core(self, name, index, value, flags):
         if name == "CONTROL":
             if value & CANCEL:
                 self.capturing = False
@@ -342,9 +347,10 @@ class RegisterFile:
             if value & CAPTURE:
                 self.capturing = True
                 self.update_armed = bool(value & UPDATE)
-            # The interlock drops a COMMIT that would arm a swap of a mixed staged bank. Only a write with CANCEL
+            # The interlock drops a COMMIT that would arm a swap of a mixed staged bank, on the flags of the
+            # execute cycle, which include those that the cancel of the same write sets. Only a write with CANCEL
             # gets this far with the bank mixed, and since release 1.3.1 its drop sets COMMIT_DROPPED.
-            if value & COMMIT and not self.stale:
+            if value & COMMIT and not flags:
                 self.commit_pending = True
             elif value & COMMIT and self.commit_dropped:
                 self.sticky |= COMMIT_DROPPED
@@ -371,8 +377,11 @@ class RegisterFile:
         self.updating = start
         return start
 
-    def update_end(self, writes, invalid, mu_step, cycles):
-        """End of an update with the engine's staged writes (address, data) and its delay step."""
+    def update_end(self, writes, invalid, mu_step, cycles, access_in_done=False):
+        """End of an update with the engine's staged writes (address, data) and its delay step. With
+        access_in_done the next access executes in the done cycle, whose flags still hold the word of the last
+        write, which lands at the edge that ends that cycle."""
+        done_flags = self.stale - {address for address, _ in writes[:-1]}
         self.staged_write(writes)
         if writes:
             self.commit_pending = True
@@ -380,6 +389,7 @@ class RegisterFile:
         self.sticky |= UPDATE_DONE | (UPDATE_INVALID if invalid else 0) | (DELAY_SATURATED if saturated else 0)
         self.upd_cycles = cycles
         self.updating = False
+        self.done_flags = done_flags if access_in_done else None
 
     def staged_write(self, writes):
         """Engine writes (address, data) into the staged bank; each clears its word's stale flag."""

@@ -1627,7 +1627,7 @@ def run_cancel(rng):
     t.distinct(result)
     t.execute_at(result["done"])
     regs.capture_end()
-    regs.update_end(result["writes"], result["invalid"], result["mu_step"], result["cycles"])
+    regs.update_end(result["writes"], result["invalid"], result["mu_step"], result["cycles"], access_in_done=True)
     t.cancel()
     t.set_delay(15, at_once=True)
     t.outcome()
@@ -1799,9 +1799,9 @@ def run_interlock(rng):
             seg.pa_delays.append((seg.hs(packet) + offset - 2, delay, frac, gain))
             run.op("pa_set", delay, 1, frac, gain)
 
-    def ended(result):
+    def ended(result, access_in_done=False):
         regs.capture_end()
-        regs.update_end(result["writes"], result["invalid"], result["mu_step"], result["cycles"])
+        regs.update_end(result["writes"], result["invalid"], result["mu_step"], result["cycles"], access_in_done)
 
     # The core domain leaves reset after the axi domain, so the script waits before its first core-side access
     run.op("wait", 64)
@@ -1828,7 +1828,7 @@ def run_interlock(rng):
     if not result["saturated"]:
         raise RuntimeError("interlock: the first update does not saturate")
     t.execute_at(result["done"])
-    ended(result)
+    ended(result, access_in_done=True)
     t.cancel()
     t.outcome()
 
@@ -1906,7 +1906,7 @@ def run_interlock(rng):
     t.set_delay(15)
     result = t.request(note="cancel at an invalid done", valid=False)
     t.execute_at(result["done"])
-    ended(result)
+    ended(result, access_in_done=True)
     t.cancel()
     t.outcome()
     t.set_delay(16)
