@@ -154,8 +154,8 @@ def identity_bank(mem_taps):
     return coefs, delays
 
 
-def revision_value(mem_taps, metal=METAL_REVISION):
-    return (RELEASE_MAJOR << 24) | (RELEASE_MINOR << 16) | (mem_taps << 8) | metal
+def revision_value(mem_taps, metal=METAL_REVISION, release=(RELEASE_MAJOR, RELEASE_MINOR)):
+    return (release[0] << 24) | (release[1] << 16) | (mem_taps << 8) | metal
 
 
 def capture_lane(word, lane):
@@ -168,17 +168,22 @@ class RegisterFile:
     capturing, updating and commit_pending are the live STATUS bits. Banks are held as lists of packed
     words, as u_pd stores them. capture_memory(stream, word) returns a 128-bit capture word. cancel_ends_update selects the CANCEL of
     release 1.2; release 1.1's is the default. commit_dropped selects the metal-only change of release 1.3.1
-    (COMMIT_DROPPED and METAL 1).
+    (COMMIT_DROPPED and METAL 1). release and metal give REVISION of a derivative, such as titmouse_dpd_taps2
+    (release 1.4, METAL 0, with COMMIT_DROPPED).
     """
 
-    def __init__(self, mem_taps=2, capture_memory=None, cancel_ends_update=False, commit_dropped=False):
+    def __init__(self, mem_taps=2, capture_memory=None, cancel_ends_update=False, commit_dropped=False,
+                 release=(RELEASE_MAJOR, RELEASE_MINOR), metal=None):
         self.mem_taps = mem_taps
         self.capture_memory = capture_memory
         # Release 1.2: CANCEL also ends an update and disarms a pending swap, and is never refused
         self.cancel_ends_update = cancel_ends_update
         self.commit_dropped = commit_dropped
         self.sticky_mask = STICKY_MASK_ECO if commit_dropped else STICKY_MASK
-        self.metal = METAL_REVISION_ECO if commit_dropped else METAL_REVISION
+        self.release = release
+        if metal is None:
+            metal = METAL_REVISION_ECO if commit_dropped else METAL_REVISION
+        self.metal = metal
         self.reset_axi()
         self.reset_core()
 
@@ -295,7 +300,7 @@ class RegisterFile:
         if name == "ID":
             return ID_VALUE
         if name == "REVISION":
-            return revision_value(self.mem_taps, self.metal)
+            return revision_value(self.mem_taps, self.metal, self.release)
         if name == "CONFIG":
             return self.mod16
         if name == "CFR_LEVEL":

@@ -28,3 +28,8 @@ TAPS2_MAKE := $(MAKE) --no-print-directory TOP=$(TAPS2_TOP) BUILD=$(TAPS2)/flow 
 .PHONY: $(addprefix taps2-,$(TAPS2_FLOW_TARGETS))
 $(addprefix taps2-,$(TAPS2_FLOW_TARGETS)): taps2-%: $(TAPS2_SRC)/patched
 	$(TAPS2_MAKE) $*
+
+# The derivative's bench vectors (generated, committed in tests/cases/taps2)
+.PHONY: taps2-vectors
+taps2-vectors:
+	python3 tests/cases/top/generate.py --taps2
