@@ -29,7 +29,30 @@ TAPS2_MAKE := $(MAKE) --no-print-directory TOP=$(TAPS2_TOP) BUILD=$(TAPS2)/flow 
 $(addprefix taps2-,$(TAPS2_FLOW_TARGETS)): taps2-%: $(TAPS2_SRC)/patched
 	$(TAPS2_MAKE) $*
 
-# The derivative's bench vectors (generated, committed in tests/cases/taps2)
-.PHONY: taps2-vectors
+# The derivative's bench vectors (generated, committed in tests/cases/taps2), and their update results against
+# vectors that the model writes afresh at two taps
+.PHONY: taps2-vectors check-results-taps2 check-results-taps2-doctored
 taps2-vectors:
 	python3 tests/cases/top/generate.py --taps2
+
+check-results-taps2:
+	python3 tests/cases/top/update_results.py --check --taps2 --scratch $(TAPS2)/model_vectors
+
+# A copy of workload's vectors with bit 0 flipped in its first STAGED_COEF[0] read must fail, and the check must
+# name that result
+TAPS2_DOCTORED := $(TAPS2)/doctored_vectors
+check-results-taps2-doctored:
+	rm -rf $(TAPS2_DOCTORED)
+	mkdir -p $(TAPS2_DOCTORED)
+	cp tests/cases/taps2/workload_*.hex $(TAPS2_DOCTORED)/
+	python3 -c 'import sys; path = sys.argv[1]; lines = open(path).read().splitlines(); \
+	  words = [n for n, line in enumerate(lines) if not line.startswith("//")]; \
+	  first = next(k for k in range(0, len(words), 5) if int(lines[words[k]], 16) == 5 \
+	    and int(lines[words[k + 1]], 16) == 0x80); \
+	  n = words[first + 2]; lines[n] = f"{int(lines[n], 16) ^ 1:08x}"; \
+	  open(path, "w").write("\n".join(lines) + "\n")' $(TAPS2_DOCTORED)/workload_ops.hex
+	! cmp -s tests/cases/taps2/workload_ops.hex $(TAPS2_DOCTORED)/workload_ops.hex
+	python3 tests/cases/top/update_results.py --check --taps2 --vectors $(TAPS2_DOCTORED) \
+	  --scratch $(TAPS2)/model_vectors_doctored workload > $(TAPS2_DOCTORED)/check.txt; \
+	  status=$$?; cat $(TAPS2_DOCTORED)/check.txt; \
+	  test $$status -ne 0 && grep -q '^workload: FAIL, result .*STAGED_COEF\[0\]' $(TAPS2_DOCTORED)/check.txt
