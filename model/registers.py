@@ -154,8 +154,8 @@ def identity_bank(mem_taps):
     return coefs, delays
 
 
-def revision_value(mem_taps, metal=METAL_REVISION):
-    return (RELEASE_MAJOR << 24) | (RELEASE_MINOR << 16) | (mem_taps << 8) | metal
+def revision_value(mem_taps, metal=METAL_REVISION, release=(RELEASE_MAJOR, RELEASE_MINOR)):
+    return (release[0] << 24) | (release[1] << 16) | (mem_taps << 8) | metal
 
 
 def capture_lane(word, lane):
@@ -168,17 +168,22 @@ class RegisterFile:
     capturing, updating and commit_pending are the live STATUS bits. Banks are held as lists of packed
     words, as u_pd stores them. capture_memory(stream, word) returns a 128-bit capture word. cancel_ends_update selects the CANCEL of
     release 1.2; release 1.1's is the default. commit_dropped selects the metal-only change of release 1.3.1
-    (COMMIT_DROPPED and METAL 1).
+    (COMMIT_DROPPED and METAL 1). release and metal give REVISION of a derivative, such as titmouse_dpd_taps2
+    (release 1.4, METAL 0, with COMMIT_DROPPED).
     """
 
-    def __init__(self, mem_taps=2, capture_memory=None, cancel_ends_update=False, commit_dropped=False):
+    def __init__(self, mem_taps=2, capture_memory=None, cancel_ends_update=False, commit_dropped=False,
+                 release=(RELEASE_MAJOR, RELEASE_MINOR), metal=None):
         self.mem_taps = mem_taps
         self.capture_memory = capture_memory
         # Release 1.2: CANCEL also ends an update and disarms a pending swap, and is never refused
         self.cancel_ends_update = cancel_ends_update
         self.commit_dropped = commit_dropped
         self.sticky_mask = STICKY_MASK_ECO if commit_dropped else STICKY_MASK
-        self.metal = METAL_REVISION_ECO if commit_dropped else METAL_REVISION
+        self.release = release
+        if metal is None:
+            metal = METAL_REVISION_ECO if commit_dropped else METAL_REVISION
+        self.metal = metal
         self.reset_axi()
         self.reset_core()
 
@@ -205,6 +210,8 @@ class RegisterFile:
         self.active_coefs, self.active_delays = identity_bank(self.mem_taps)
         # Staged words that a stopped update may have left from another fit (STAGED_PARTIAL)
         self.stale = set()
+        # The flags in an update's done cycle, for an access that executes in that cycle
+        self.done_flags = None
 
     def staged_words(self):
         return list(range(3 * self.mem_taps)) + [DELAYS_ENTRY]
@@ -254,6 +261,7 @@ class RegisterFile:
     # Accesses
     def read(self, addr):
         """Return (resp, data) of a read, with its effect on the state."""
+        self.done_flags = None
         target = decode(addr, self.mem_taps)
         if target is None:
             return SLVERR, 0
@@ -270,6 +278,8 @@ class RegisterFile:
 
     def write(self, addr, value, strb=0xF):
         """Return the response of a write, with its effect on the state."""
+        flags = self.stale if self.done_flags is None else self.done_flags
+        self.done_flags = None
         target = decode(addr, self.mem_taps)
         if target is None or strb != 0xF:
             return SLVERR
@@ -283,14 +293,14 @@ class RegisterFile:
             return OKAY
         if self.core_in_reset or self.refused(True, name, value):
             return SLVERR
-        self._write_core(name, index, value)
+        self._write_core(name, index, value, flags)
         return OKAY
 
     def _read_axi(self, name):
         if name == "ID":
             return ID_VALUE
         if name == "REVISION":
-            return revision_value(self.mem_taps, self.metal)
+            return revision_value(self.mem_taps, self.metal, self.release)
         if name == "CONFIG":
             return self.mod16
         if name == "CFR_LEVEL":
@@ -331,7 +341,7 @@ class RegisterFile:
             return self.active_coefs[index]
         return 0
 
-    def _write_core(self, name, index, value):
+    def _write_core(self, name, index, value, flags):
         if name == "CONTROL":
             if value & CANCEL:
                 self.capturing = False
@@ -342,9 +352,10 @@ class RegisterFile:
             if value & CAPTURE:
                 self.capturing = True
                 self.update_armed = bool(value & UPDATE)
-            # The interlock drops a COMMIT that would arm a swap of a mixed staged bank. Only a write with CANCEL
+            # The interlock drops a COMMIT that would arm a swap of a mixed staged bank, on the flags of the
+            # execute cycle, which include those that the cancel of the same write sets. Only a write with CANCEL
             # gets this far with the bank mixed, and since release 1.3.1 its drop sets COMMIT_DROPPED.
-            if value & COMMIT and not self.stale:
+            if value & COMMIT and not flags:
                 self.commit_pending = True
             elif value & COMMIT and self.commit_dropped:
                 self.sticky |= COMMIT_DROPPED
@@ -371,8 +382,11 @@ class RegisterFile:
         self.updating = start
         return start
 
-    def update_end(self, writes, invalid, mu_step, cycles):
-        """End of an update with the engine's staged writes (address, data) and its delay step."""
+    def update_end(self, writes, invalid, mu_step, cycles, access_in_done=False):
+        """End of an update with the engine's staged writes (address, data) and its delay step. With
+        access_in_done the next access executes in the done cycle, whose flags still hold the word of the last
+        write, which lands at the edge that ends that cycle."""
+        done_flags = self.stale - {address for address, _ in writes[:-1]}
         self.staged_write(writes)
         if writes:
             self.commit_pending = True
@@ -380,6 +394,7 @@ class RegisterFile:
         self.sticky |= UPDATE_DONE | (UPDATE_INVALID if invalid else 0) | (DELAY_SATURATED if saturated else 0)
         self.upd_cycles = cycles
         self.updating = False
+        self.done_flags = done_flags if access_in_done else None
 
     def staged_write(self, writes):
         """Engine writes (address, data) into the staged bank; each clears its word's stale flag."""
