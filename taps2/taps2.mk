@@ -10,12 +10,16 @@ TAPS2_SOURCES := $(patsubst rtl/%,$(TAPS2_SRC)/rtl/%,$(patsubst rtl/$(TOP).sv,rt
 # Patched copies of the frozen RTL and the testbench
 .PHONY: taps2-src
 taps2-src: $(TAPS2_SRC)/patched
+# The copy is made aside and only files whose content changed replace those in the folder, so that a change to the
+# bench alone does not redo synthesis and layout.
 $(TAPS2_SRC)/patched: $(RTL) tb/titmouse_dpd_tb.sv $(TAPS2_PATCHES)
-	rm -rf $(TAPS2_SRC)
-	mkdir -p $(TAPS2_SRC)
-	cp -r rtl tb $(TAPS2_SRC)/
-	for patch in $(TAPS2_PATCHES); do patch -s -p1 -d $(TAPS2_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
-	test -s $(TAPS2_SRC)/rtl/$(TAPS2_TOP).sv
+	rm -rf $(TAPS2)/src_new
+	mkdir -p $(TAPS2)/src_new $(TAPS2_SRC)
+	cp -r rtl tb $(TAPS2)/src_new/
+	for patch in $(TAPS2_PATCHES); do patch -s -p1 -d $(TAPS2)/src_new --no-backup-if-mismatch < $$patch || exit 1; done
+	test -s $(TAPS2)/src_new/rtl/$(TAPS2_TOP).sv
+	rsync -rc --delete --exclude patched $(TAPS2)/src_new/ $(TAPS2_SRC)/
+	rm -rf $(TAPS2)/src_new
 	touch $@
 
 # The release's flow targets on the derivative: make taps2-synth, taps2-place, taps2-final and so on run the target of
