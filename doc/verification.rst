@@ -914,10 +914,12 @@ Left out
   repository, with the interlock case's lost-cancel update moved to D = 16 so that its done can be met)
   read 0x8500 where the model expected 0x0504. No script of the bench meets this cycle. The interface now
   gives the RTL's outcome (review finding R131-2), and the register unit bench of release 1.3.1 meets it
-  (next section). The model is left as it is.
+  (next section). The model now decides that COMMIT on the flags of the execute cycle, as the RTL does, but
+  the vectors of release 1.3.1 are unchanged and still do not meet the cycle. The derivative's bench does
+  (Two-tap derivative bench).
 * ``MEM_TAPS`` of 2 or 3 at the top level. The sign-off's gate-level runs of the twelve scripts (synthesized
   and layout netlists) passed in the ECO level's whole run, and the register unit bench of release 1.3.1
-  sweeps ``MEM_TAPS`` 1 to 3 on the RTL.
+  sweeps ``MEM_TAPS`` 1 to 3 on the RTL. The two-tap derivative's bench runs ``MEM_TAPS`` 2 on the RTL.
 * The W1C of bit 15 is read from ``u_regs``'s write data register in the execute cycle, not from the
   request. No run changes ``s_axi_wdata`` after the data handshake of a write in flight, which is why the
   seed 12 survivor (that register loaded in every cycle) stays, and no run puts an axi reset between the
@@ -1010,3 +1012,184 @@ The bench leaves out the following:
 * an assertion that ``u_regs`` holds ``wdata_q[15]`` while the request is in flight, which ``make formal``
   proves instead
 * the synthesized and layout netlists, since the bench runs on the RTL only
+
+Two-tap derivative bench
+------------------------
+
+The derivative ``titmouse_dpd_taps2`` is release 1.3's RTL with release 1.3.1's change and
+``taps2/rtl.patch`` (``MEM_TAPS`` 2, REVISION 0x0104_0200). ``make taps2-vectors``
+(``tests/cases/top/generate.py --taps2``) writes its vectors into ``tests/cases/taps2`` with release
+1.3.1's COMMIT_DROPPED and the derivative's REVISION. ``taps2/tb.patch``, which ``make taps2-src`` applies
+after ``eco/tb.patch``, changes the module name of the DUT and the folder that the testbench reads, and
+nothing else, since the testbench takes ``MEM_TAPS`` from the vectors. The twelve plusargs are those of
+release 1.3.
+
+Register model
+~~~~~~~~~~~~~~
+
+The register model now decides the COMMIT of a CONTROL write on the flags of its execute cycle. In an
+update's done cycle those flags still hold the word of the engine's last write, which lands at the edge
+that ends the cycle, so the generator tells ``update_end`` when the next access executes in that cycle
+(``access_in_done``). A CANCEL with COMMIT in the done cycle of an update that began with every flag set
+is then dropped and sets COMMIT_DROPPED, as the interface and the RTL have it, where the model used to arm
+the swap. The vectors of release 1.3 (``generate.py``) and release 1.3.1 (``generate.py --eco``)
+regenerate bit-identical, since none of their scripts meets that cycle.
+
+Vectors at two taps
+~~~~~~~~~~~~~~~~~~~
+
+An update takes 31,786 cycles at two taps (31,776 when invalid), against 24,609 (24,602) at one tap, and
+the staged bank holds 7 words instead of 4. The generator keeps every one-tap value and changes these at
+two taps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Change at two taps
+   * - ``capture``
+     - one more 12-byte packet, since each update ends one packet later
+   * - ``carry``
+     - 12 more bytes a packet instead of 4, and a linear gain of 900 instead of 1,200 for the invalid update
+   * - ``pending``
+     - the cancel waits 36,000 cycles instead of 28,000, to come while update B waits for A's commit
+   * - ``cancel``
+     - packets of 116, 76, 76, 44, 10, 72 and 30 bytes, and the drop at done below
+   * - ``interlock``
+     - packets of 106, 106, 52, 114, 8, 8 and 44 bytes, and the linear gain of 900
+   * - ``cancel`` and ``interlock``
+     - the banks that firmware stages carry small words for tap 1 and a tap delay of 9. Cancels counted from
+       done meet the first write at done - 6 and the second at done - 5, and DRAINING, the last CHECK cycle
+       and the cycle before the first write at done - 20, - 11 and - 7. D is set to 15 or 16 before each
+       such update so that an access meets the cycle
+
+Accesses execute in cycles of one parity, and the update's length has the other parity at two taps. Two
+meetings of the interlock case therefore move. The cancel at the done of the update that saturates at
+FB_DELAY 0 comes one cycle after done, where it disarms the commit, since D must stay 0 there. The cancel
+before the done of the update that saturates at the top end comes two cycles before done, at the write of
+coefficient 4, since D must stay 1023.
+
+The ``cancel`` script meets the cycle of the register model's change. After the CANCEL with COMMIT at the
+second write has set every flag, an update runs to its end, and a CANCEL with COMMIT executes in its done
+cycle. STATUS then reads 0x8500 (COMMIT_DROPPED, UPDATE_DONE and CAPTURE_DONE, with STAGED_PARTIAL and
+COMMIT_PENDING 0), the staged bank holds the whole fit, and no swap follows. The generator stops if the
+register model arms that COMMIT.
+
+Update results
+~~~~~~~~~~~~~~
+
+The derivative has no earlier release to compare with. ``make check-results-taps2``
+(``update_results.py --check --taps2``) writes the vectors afresh from the model at two taps into
+``build/taps2/model_vectors`` and requires the results of every script of the committed vectors, the
+second scripts included, to be bit-identical to those. On commit d3f6c59 it passed with 1,077 results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Results
+     - Script
+     - Results
+   * - workload
+     - 20
+     - reset_core
+     - 5
+   * - capture
+     - 45
+     - reset_axi
+     - 3
+   * - regs
+     - 59
+     - reset_both
+     - 4
+   * - bank
+     - 28
+     - reset_sweep
+     - 4
+   * - qam16
+     - 3
+     - cancel
+     - 319
+   * - updates
+     - 61
+     - interlock
+     - 260
+   * - carry
+     - 232
+     -
+     -
+   * - pending
+     - 34
+     -
+     -
+
+``make check-results-taps2-doctored`` flips bit 0 of the first STAGED_COEF[0] read in a copy of
+``workload``'s script and requires the check to fail on it. It failed with
+``result 3 (script line 11): the model 'STAGED_COEF[0] 00031105', the vectors 'STAGED_COEF[0] 00031104'``.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/titmouse_dpd_taps2.toml -j 4`` on commit d3f6c59 ran with a copy of
+``signoff/bumps.toml`` as ``signoff/bumps_taps2.toml``, which the derivative does not have yet. The bump
+file does not enter these checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bar
+   * - lock, design, bench
+     - 3 of 3, 14 of 14, 16 of 16 (all 12 runs pass)
+     -
+   * - ``update_cycles``
+     - 31,786
+     - 45,000
+   * - ``tx_samples_per_cycle``
+     - 1.0000
+     - 1
+   * - line coverage
+     - 98.2% (1,755 of 1,787)
+     - 90%
+   * - branch coverage
+     - 95.4% (724 of 759)
+     - 90%
+   * - mutants over all modules
+     - 26 of 30 caught, 1 more proved equivalent by the sign-off
+     - 85%
+   * - mutants in control logic
+     - 20 of 20 caught
+     - 70%
+
+No top-level vector can catch the four survivors, for the reasons in the table. Each was run against the
+test named there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Survivor
+     - Outcome
+   * - ``upd_ctrl``, the state condition of ``invalid_sticky`` stuck at 1
+     - equivalent at the module's ports. The ``taps2`` proof of ``make formal`` passes
+   * - ``upd_cmac`` lane 1, ``fits_re`` of the gain stuck at 1
+     - the gain would have to reach 4. Over the fourteen scripts at two taps the largest gain is 0.43 (real)
+       and 0.31 (imaginary), and the search of ``tests/gain_margin.py`` run at two taps (K = 8, P0 = 9)
+       reaches 1.92
+   * - ``upd_correlator``, bit 12 of E inverted while it holds
+     - E moves by 61,440 in about 7.1 x 10^10, so only a capture whose abs(C) 2^11 or F 2^19 lies that close
+       to E would step differently. The update engine's unit bench fails all 18 cases on a copy with this
+       mutant, the ten at ``MEM_TAPS`` 2 included
+   * - the test enable of the transmit memory's clock gate inverted
+     - only the macro's clock pin shows it. The wrapper's unit bench fails (3 macro clock edges for one
+       access, 1 expected)
+
+``make unit`` passed every bench. The three that sweep ``MEM_TAPS`` passed at 2: ``predistorter`` (2,299
+samples compared, from a zero and a random start, and the corrupted vectors rejected), ``registers`` (four
+runs) and ``update_engine`` (ten cases). The update engine's convergence check runs at one tap only.
+
+The derivative's bench leaves out the gate-level runs, the cancel in the done cycle of an update that
+saturates, which moved as above, and the register unit bench with the derivative's REVISION, since
+``make eco-unit`` expects that of release 1.3.1.
