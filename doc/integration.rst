@@ -498,6 +498,59 @@ the revision tie-high cell that the change took as used.
      - 407 of 418, and the tie-high cells of METAL bits 1 to 3
      - 418, and the four METAL tie-high cells
 
+The two-tap derivative of release 1.4
+-------------------------------------
+
+``titmouse_dpd_taps2`` is a second macro, not a change of ``titmouse_dpd``:
+the same function at ``MEM_TAPS`` = 2 on base layers of its own. It has the
+same ports with the same names, clocks, modes, port budgets, pin sides and
+pin order, and the same supply straps on M9, so a chip takes it in place of
+``titmouse_dpd`` with a larger footprint. ``make taps2-views`` writes its
+views into ``build/taps2/handoff`` under the names of the table in section
+Views with ``titmouse_dpd_taps2`` for ``titmouse_dpd`` (for example
+``titmouse_dpd_taps2_slow.lib``, whose cell is ``titmouse_dpd_taps2``), and
+``make taps2-views-check`` checks them as for the release. For firmware:
+
+- REVISION reads 0x0104_0200 (release 1.4, TAPS field 2, METAL 0), so
+  firmware tells the derivative from release 1.3.1 by REVISION alone.
+- Coefficient indices 0 to 5 and two tap delays (STAGED_DELAYS and
+  ACTIVE_DELAYS bits [3:0] and [11:8]) are in use, as the register map gives
+  for two taps. Index 6 and up and the third delay field get SLVERR.
+- An update takes 31,786 cycles (31 us) in place of 24,609.
+- COMMIT_DROPPED, its interrupt through IRQ_ENABLE[14] and every other
+  register behave as in release 1.3.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``titmouse_dpd_taps2``
+     - ``titmouse_dpd`` release 1.3.1
+   * - outline
+     - 211.734 by 187.920 um (39,789 um2)
+     - 189.864 by 166.320 um (31,578 um2)
+   * - pin positions
+     - the same sides and order, spread over the longer edges
+     - 
+   * - ``core_clk`` insertion delay at SS / FF
+     - 271.8 / 149.4 ps
+     - 246.9 / 137.0 ps
+   * - worst slack, setup at SS / hold at FF
+     - +8.1 / +8.8 ps
+     - +19.2 / +9.0 ps
+   * - worst port slack, setup at SS / hold at FF
+     - +8.1 ps (``rf_rx_data[23]``) / +26.7 ps
+     - 
+   * - scan chains
+     - 15 of 920 or 921 flops on ``core_clk``, 1 of 178 on ``axi_clk``
+     - 15 of 702 or 703, 1 of 178
+   * - power on the workload at TT
+     - 31.14 mW
+     - 26.35 mW
+   * - spare cells
+     - 418 free, and the four METAL tie-high cells
+     - 407 free, and the tie-high cells of METAL bits 1 to 3
+
 Known limits and estimates
 --------------------------
 
