@@ -719,12 +719,12 @@ to accept with changes, with five findings.
        block shipped one tap, and the derivative ships two. The section
        does not mention it.
      - high
-     - To be confirmed. The section must list the detector's accuracy at
-       two taps as a limit of the derivative, with the measured walks of
-       the update engine section (Verification), or the detector must be
-       changed for two taps before the derivative is released.
-     - the update engine's convergence check with ``--taps 2``, kept as a
-       listed miss until the detector meets it
+     - Listed. The section (Layout and limits) gives the detector's
+       accuracy at two taps as a limit of the derivative. Changing the
+       detector is an RTL change beyond the derivative's patch, and was not
+       made.
+     - ``make taps2-converge`` (the convergence check with ``--taps 2``),
+       which fails 4 of 30 and stays a listed miss
    * - T2-2
      - The derivative's testbench instantiates ``titmouse_dpd``, which its
        sources do not contain (the top is ``titmouse_dpd_taps2``), so
@@ -733,13 +733,12 @@ to accept with changes, with five findings.
        31,786-cycle update, one sample per clock and the workload's
        activity for the static drop have no run at two taps.
      - medium
-     - To be confirmed. A testbench patch for the derivative that takes
-       the module's name as a macro, as the four-state and scan benches
-       do, and vectors generated at ``MEM_TAPS`` = 2 with the derivative's
-       REVISION.
-     - the derivative's sign-off bench (``FIGURE update_cycles`` of
-       ``test=workload`` against 31,786) and its static drop, to be
-       confirmed
+     - Fixed. ``taps2/tb.patch`` names the derivative's module and its
+       vector folder, and ``tests/cases/taps2`` holds vectors generated at
+       ``MEM_TAPS`` = 2 with the derivative's REVISION.
+     - the derivative's sign-off bench, 12 runs passed, ``update_cycles``
+       31,786 and ``tx_samples_per_cycle`` 1.0000, and its static drop
+       (0.37% VDD, 1.13% VSS)
    * - T2-3
      - ``rf_rx_data[23]`` meets setup at SS by 8.1 ps on the routed layout.
        Of its 311.6 ps, 50.4 ps go to the clock (5% OCV on both clock
@@ -751,14 +750,11 @@ to accept with changes, with five findings.
        40.4 ps of hold. Every ``rf_rx_data`` bit carries 151 to 200 ps of
        padding at SS.
      - medium
-     - To be confirmed. The section gives the ``rf_rx_`` window, which
-       for ``rf_rx_data[23]`` is at least 55 ps from pin to D at FF (the
-       20 ps target) and at most 243.6 ps at SS. The padding that the target needs takes 110 to
-       135 ps at SS on every bit. The flow then pads these inputs to the
-       target and no further, which would leave this path about 80 ps at
-       SS.
-     - sign-off setup at SS and hold at FF on every ``rf_rx_`` input of
-       the routed layout, to be confirmed
+     - Listed. The section (Layout and limits) gives the ``rf_rx_``
+       window and names these inputs the thinnest setup margin. The path
+       meets, and the repair's overshoot was not changed.
+     - sign-off slack on the routed layout: setup +8.1 ps at SS, input
+       hold +26.7 ps at FF, both passed
    * - T2-4
      - On the routed layout 2 of the 25 ``rf_tx_`` registers and 9 of the
        25 ``rf_rx_`` registers stand within 20 um of their pins (Manhattan,
@@ -770,11 +766,9 @@ to accept with changes, with five findings.
        input sits 7.5 um from its pin. A register next to its pin needs
        more hold padding, not less.
      - low
-     - To be confirmed. Either the 20 um rule gives way to the port
-       slacks at SS and the window of T2-3, or the flow gets the
-       placement step that the rule needs.
-     - sign-off port budgets on the routed layout, and the CI floorplan
-       script if a distance rule stays
+     - Fixed in the text. The section (Layout and limits) states that the
+       port slacks, not the distance, stand for the rule.
+     - sign-off port budgets on the routed layout, passed
    * - T2-5
      - The section fills the predistorter region to 55.8% with the
        synthesized 4,106.3 um2. After the scan swap ``u_pd`` has
@@ -784,10 +778,9 @@ to accept with changes, with five findings.
        filled to 62.0% at placement and 63.4% on the routed layout, so the
        wire-bound unit is packed denser than the rest of the block.
      - low
-     - To be confirmed. The section gives the fill from the placed cells,
-       and either the region grows (a west edge at 86.4 um gives
-       8,495 um2 and 52.3% with the placed cells) or it stays and the
-       routed layout's overflow and DRC are the evidence.
+     - Fixed in the text. The section gives the placed fill, and the
+       region stays, with the routed layout's overflow and DRC as the
+       evidence.
      - global-route overflow (0 on the first routed layout), sign-off DRC,
        and the predistorter's worst slack and wirelength on the routed
        layout

@@ -1160,24 +1160,43 @@ and chain 15 holds the 178 ``axi_clk`` flops. At 100 MHz a load of the
 longest chain takes 921 shift cycles, 9.21 us, against 7.03 us for release
 1.3's chains of 703 flops.
 
-What the layout must show
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Layout and limits
+~~~~~~~~~~~~~~~~~
 
-The figures above come from synthesis, the first placement, the RTL and
-the flow's scripts. Timing at every corner and mode, routing without
-overflow, the static drop, the SLVT share, DRC and LVS and the scan shift
-are left to the layout and the sign-off, and the update time to the
-testbench.
+The first floorplan routed and signed off as it was (run record Two-tap
+derivative). At the first placement (SS, ideal clocks) the predistorter had
++27.8 ps of setup and the rest of the block -60.7 ps, on the ``u_csr`` read
+data (``req_addr[2]`` to ``cack_rdata[18]``), which repair after the tree
+closed. The routed layout has 90,003 cells and 426 spare cells, 50.7%
+utilization, 7.4% SLVT cells and no global-route overflow. Sign-off gives
++8.1 ps of setup at SS, +8.8 ps of hold at FF (internal) and +26.7 ps on the
+input ports, 31.14 mW on the workload, 0.37% and 1.13% of static drop on
+VDD and VSS, and an update of 31,786 cycles.
 
-At the first placement (SS, ideal clocks) the predistorter's worst setup
-slack was +27.8 ps and the rest of the block's -60.7 ps, on the ``u_csr``
-read data (``req_addr[2]`` to ``cack_rdata[18]``), with hold at -17.0 ps
-before repair and SLVT at 11.7% of the cells. The port registers were not yet
-by the east edge. The ``rf_tx_data`` registers stood 11.5 to 110.4 um from
-their pins, the low I bits beside ``y_i`` at the region's north-west corner,
-and the ``u_fb`` input registers 8.4 to 124.2 um from theirs. Only 9 of the
-50 were within the 20 um of section Timing budgets, and no step of the flow
-places them there.
+The design review (Review of the two-tap derivative) found four things that
+this section now states.
+
+- The predistorter's region is filled to 62.0% once placed (63.4% routed),
+  since the scan flops, repair buffers, taps and spares come on top of the
+  synthesized 55.8%. The placer raises its density there from 0.54 to about
+  0.62. The region's routing showed no overflow and no violation, so it
+  stays.
+- On the RF receive inputs the window inside the block is at least about
+  55 ps at FF, for the 20 ps hold target and the flow's 20 ps lead, and at
+  most 243.6 ps at SS for ``rf_rx_data[23]``. Hold padding takes 151 to
+  200 ps of it at SS on every ``rf_rx_data`` bit, so these inputs are the
+  block's thinnest setup margin (+8.1 ps), not the predistorter.
+- The 20 um distance of section Timing budgets is not met by the port
+  registers, and no flow step places them. On this layout 2 of 25
+  ``rf_tx_`` and 9 of 25 ``rf_rx_`` registers are within it, and the
+  distance does not decide the paths (``rf_tx_data[1]`` at 95 um keeps
+  +107.3 ps). The port slacks at SS and FF, which the sign-off checks,
+  stand for the rule.
+- The delay detector's accuracy at two taps is a limit of the derivative.
+  At delays 0 and 1 its convergence check fails 4 of 30 walks and sweeps
+  (update engine section, Verification), ``make taps2-converge`` runs it,
+  and it stays a listed miss. As at one tap, firmware sets FB_DELAY near
+  the loop's delay first.
 
 Threshold voltages
 ------------------
