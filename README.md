@@ -28,6 +28,12 @@ Liberty of each mode, SDC as signed off, and the list of spare cells with
 the used ones marked), described in the [integration
 notes](doc/integration.rst).
 
+Release 1.4 adds a second macro beside it, the two-tap derivative
+`titmouse_dpd_taps2`: the same block with the two memory taps that the
+customer planned (`MEM_TAPS` = 2), on an outline of its own, with the same
+ports, clocks and modes (section [Two-tap derivative](#two-tap-derivative-release-14)
+below).
+
 ![Placed block](doc/layout.png)
 
 The picture shows the placed block (`make doc/layout.png`): the units by
@@ -129,8 +135,11 @@ What stays open or is weak:
   dropped COMMIT (interface, Interrupt). An enable of its own needs a
   register that the change does not have.
 - A CANCEL with COMMIT in the cycle of the engine's last write, with flags
-  from an earlier cancel, is met only by the register unit bench, and the
-  model arms the swap there where the RTL drops the COMMIT.
+  from an earlier cancel, is met at the top level only by the derivative's
+  vectors (`MEM_TAPS` = 2). Release 1.3.1's vectors do not meet it, and its
+  register unit bench does. The model now drops the COMMIT there, as the
+  specification and the RTL do, and the vectors of releases 1.3 and 1.3.1
+  regenerate bit-identical.
 - Hold inside the block at FF has 9.0 ps. The input ports have their own
   20 ps target (run record [Hold target at the input ports](runs/port_hold.rst)), but internal
   paths have no room for what chip-level timing may lose. Setup at SS has
@@ -173,6 +182,88 @@ What stays open or is weak:
   37 and 33 minutes that CI took beside other runs, so its budget was raised
   to one hour (tools page).
 
+## Two-tap derivative (release 1.4)
+
+`titmouse_dpd_taps2` is release 1.3's frozen RTL with release 1.3.1's change
+and its own patch `taps2/rtl.patch` (`MEM_TAPS` = 2, the module's name,
+REVISION 0x0104_0200), laid out by the same flow with its own settings
+(`flow/taps2`) on its own outline, frozen at its first synthesis. Its bench
+is the frozen testbench with `eco/tb.patch` and `taps2/tb.patch`, on
+vectors that the model writes at two taps (`tests/cases/taps2`). The
+specification's section Two-tap derivative plans it, the design review's
+section Review of the two-tap derivative gives its five findings, and the
+run record [Two-tap derivative](runs/taps2_derivative.rst) gives its runs.
+`make taps2-final` builds its layout into `build/taps2`, and `make
+taps2-views` writes its views into `build/taps2/handoff`.
+
+![Placed two-tap derivative](doc/layout_taps2.png)
+
+The picture (`make doc/layout_taps2.png`) shows the derivative's placed
+block as the one above: units, spare cells, SRAMs, pins and straps, with the
+larger predistorter in its region.
+
+Figures come from `make signoff` on a clean checkout of commit 5e57666 (run
+`release_1_4` in the [run table](runs/runs.csv)), and match the sign-off
+record of the same layout (`runs/signoff.csv`).
+
+| Target | Limit | Measured |
+|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +8.1 ps (func, on `rf_rx_data[23]`), +5.53 ns (shift) |
+| hold at SS / TT / FF, 8 ps uncertainty | slack >= 0 | +20.1 / +14.8 / +8.8 ps |
+| hold inside the block / on input ports at FF (report) | >= 0 / >= 20 ps | +9.1 / +26.2 ps |
+| port budgets by mode | met | met in `func` and `shift` (sign-off `slack`, `sdc`) |
+| samples to the RF-DAC | 1 per clock | `FIGURE tx_samples_per_cycle 1.0000` |
+| one update | <= 45,000 cycles | `FIGURE update_cycles 31786` (71%) |
+| predistorter latency | <= 15 cycles | 13 cycles |
+| starting utilization | 46% | 46.0% with the spare cells (final 50.7%) |
+| outline | rectangle, fixed at its first synthesis; goal <= 39,789.1 um2 | 211.734 x 187.920 um (39,789 um2) |
+| placed cells | about 52,000 (estimate, for two taps) | 90,003 design cells and 426 spare cells, 80,735 synthesized |
+| signal layers / power layers | M1-M7 / M8-M9 | held by sign-off routing check |
+| global-route overflow | 0 | 0 |
+| SLVT share | <= 32% of cells | 7.4% |
+| static IR drop, bump-fed, 2 mW per SRAM | <= 3% per rail | 0.37% VDD, 1.13% VSS |
+| `core_clk` skew at SS (report) | <= 40 ps | 18.7 ps |
+| port registers from the mean arrival at SS | <= 30 ps | 9.4 ps |
+| clock-pin slew at TT | <= 60 ps | 25.5 ps |
+| `axi_clk` insertion against `core_clk` at SS (report) | <= 25 ps | 13.3 ps |
+| predistorter worst slack / routed wire (report) | reported apart | +23.9 ps / 89,676 um (rest +7.4 ps, 437,262 um) |
+| DRC, LVS, router violations | none | none |
+| power at TT on the workload | | 31.14 mW |
+| coverage, lines / branches | >= 90% | 98.2% / 95.4% |
+| mutants, all / control | >= 26 of 30 / >= 14 of 20 | 26 (one proved equivalent) / 20 |
+| update results against the model at two taps | bit-identical | 1,077 results of 14 scripts (`make check-results-taps2`) |
+| spare cells and reach | in place, free | 418 cells and 8 metal revision ties; nearest fitting spare at most 28.5 um, mean 10.2 um |
+| release 1.3's layout rebuilt at this commit | unchanged | digest of components and connections equal (`make release-digest`) |
+
+The derivative is signed off: SIGNOFF PASS at `titmouse_dpd_taps2` with
+nothing pending, and every own check passed (layout report at SS and FF,
+overflow, SLVT share, utilization, floorplan and scan targets, four-state
+reset simulation on RTL and both netlists, scan shift through all 16
+chains, the spare check and reach, and the views' checks). What stays open
+or is weak for it:
+
+- The RF receive inputs have the thinnest setup margin, +8.1 ps at SS,
+  since hold padding for the input-port target takes 151 to 200 ps of their
+  window at SS (design review, T2-3).
+- The delay detector misses its accuracy at two taps: `make taps2-converge`
+  fails 4 of its 30 walks and sweeps at delays 0 and 1, a listed miss
+  (design review, T2-1; update engine section, Verification).
+- The port registers do not meet the specification's 20 um distance from
+  their pins, and the port slacks stand for that rule (T2-4). The
+  predistorter's region is filled to 63% on the routed layout (T2-5).
+- The block is 73% above the customer's estimate of 52,000 placed cells,
+  which they gave for two taps. The update engine's two lanes and the
+  predistorter's two trees carry the growth.
+- The same four mutants survive as at one tap, caught only by `make formal`
+  and the unit benches. Two interlock meetings of saturating updates moved
+  by a cycle at two taps, so the cancel in the done cycle of a saturating
+  update is not met there (verification plan, Two-tap derivative bench).
+- Internal hold at FF has 8.8 ps, and the SRAM, bump map and
+  SLVT-leakage limits of release 1.3.1 hold for the derivative too.
+- CI runs the derivative's `lock,design,bench`, its update results and
+  `signoff run --early` on its synthesized netlist, which took 2.5 minutes
+  beside other runs. CI does not place the derivative.
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
@@ -192,13 +283,20 @@ with its checks (no unconstrained endpoint, no constraint that matches
 nothing, legal macros, every supply pin connected, every spare cell in place
 with its ties, and that check failing on a doctored copy), the equivalence proof of
 that netlist against the RTL, `signoff run --early` on the placed DEF, and the
-floorplan and scan check (`scripts/check_floorplan.py`).
+floorplan and scan check (`scripts/check_floorplan.py`). For the two-tap
+derivative it runs `signoff run signoff/titmouse_dpd_taps2.toml --only
+lock,design,bench` on its patched copies (`make taps2-src`), the check of
+its update results against the model (`make check-results-taps2`), its
+synthesis and `signoff run --early` on that netlist.
 
-`make signoff` builds release 1.3's layout from a clean checkout to GDS and
-the metal-only ECO on it (`make eco`), then runs the whole sign-off command
-on both levels (`signoff/titmouse_dpd.toml` and
-`signoff/titmouse_dpd_eco.toml`) and the project's own checks on both
-layouts (four-state reset simulation, scan shift through every chain, SLVT
+`make signoff` builds release 1.3's layout from a clean checkout to GDS,
+compares it with the digest recorded from release 1.3's build (`make
+release-digest`, which also fails on a doctored copy), builds the metal-only
+ECO on it (`make eco`) and the two-tap derivative (`make taps2-final`),
+then runs the whole sign-off command on the three levels
+(`signoff/titmouse_dpd.toml`, `signoff/titmouse_dpd_eco.toml` and
+`signoff/titmouse_dpd_taps2.toml`) and the project's own checks on the
+layouts (`make taps2-checks` for the derivative) (four-state reset simulation, scan shift through every chain, SLVT
 share, utilization, global-route overflow, port-register skew, the
 predistorter's slack and wirelength apart from the rest, the spare cells,
 and on the ECO layout the power shapes, components and layers below M1
@@ -231,5 +329,6 @@ The project needs these installed tools:
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `eco/` | the metal-only ECO of release 1.3.1: RTL, testbench and unit-bench patches, the plan, vectors and make rules |
+| `taps2/` | the two-tap derivative: RTL and testbench patches, design file and make rules (its flow settings are in `flow/taps2`) |
 | `doc/` | specification, interface, integration notes, design review, verification plan |
 | `runs/` | run table and records |
