@@ -1,3 +1,61 @@
+Release 1.4
+===========
+
+Release 1.4 adds the two-tap derivative ``titmouse_dpd_taps2`` as a second
+macro: the block at the two memory taps that the customer planned, on an
+outline of its own (211.734 by 187.920 um), with the ports, clocks, modes and
+port budgets of ``titmouse_dpd``. Releases 1.3 and 1.3.1 stay as they are,
+and ``make signoff`` rebuilds all three. The derivative signed off with
+nothing pending. The README names the commit of the release run, and the run
+record "Two-tap derivative" gives its runs.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - the derivative's RTL patch (``MEM_TAPS`` = 2, its module name,
+       REVISION 0x0104_0200), planned and reviewed (design review, Review
+       of the two-tap derivative)
+     - ``taps2/rtl.patch``, specification section Two-tap derivative
+   * - its build folder, flow settings and outline, with the predistorter
+       region's fractions as flow settings
+     - ``taps2/taps2.mk``, ``flow/taps2``, ``flow/regions.tcl``
+   * - its sign-off level, design file and bump map
+     - ``signoff/titmouse_dpd_taps2.toml``, ``taps2/design.json``,
+       ``signoff/bumps_taps2.toml``
+   * - the model drops a CANCEL with COMMIT in the done cycle of an update
+       on flags from an earlier cancel, as the specification and the RTL do;
+       the derivative's vectors meet that cycle
+     - ``model/registers.py``, ``tests/cases/top/generate.py``,
+       ``tests/cases/taps2``, ``taps2/tb.patch``
+   * - the derivative's views and their checks, the four-state and scan
+       benches with the module's name as a macro
+     - ``Makefile``, ``flow/write_handoff.tcl``, ``scripts/chip_timing.tcl``,
+       ``tests/fourstate``, ``tests/scan``
+   * - a digest of release 1.3's final DEF, checked on every rebuild
+     - ``scripts/layout_digest.py``, ``runs/release_1_3_layout.digest``
+
+For firmware the derivative differs from release 1.3.1 in REVISION, in six
+coefficients and two tap delays, and in an update of 31,786 cycles
+(integration notes, The two-tap derivative of release 1.4).
+
+Open items
+----------
+
+- The delay detector misses its accuracy at two taps (``make
+  taps2-converge`` fails 4 of 30 walks and sweeps), a listed miss.
+- The RF receive inputs of the derivative keep +8.1 ps of setup at SS, its
+  thinnest margin, after hold padding.
+- The port registers do not meet the specification's 20 um distance, and
+  the port slacks stand for it.
+- The derivative has 90,003 placed cells, 73% above the customer's estimate
+  of 52,000 for two taps.
+- Release 1.3.1's ECO level keeps its ``cells_added`` tool row.
+
 Release 1.3.1
 =============
 
