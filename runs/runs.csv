@@ -41,3 +41,7 @@ release_1_3_density_054,a29ee8c,sign-off with --record (placement density 0.54),
 release_1_3,4c15a2c,sign-off (SIGNOFF OPEN: die-area goal pending),62250,15084,189.9 x 166.3,50.8,7.0,19.2,0.0,9.0,0,0,release_1_3.rst
 release_1_3_1_record,bb2a0d9,ECO level sign-off with --record (SIGNOFF OPEN: cells_added tool row),62250,15084,189.9 x 166.3,50.8,7.0,19.2,0.0,9.0,0,0,release_1_3_1.rst
 release_1_3_1,4ad415f,sign-off of both levels (release 1.3 layout SIGNOFF PASS; ECO layout SIGNOFF OPEN: cells_added tool row),62250,15084,189.9 x 166.3,50.8,7.0,19.2,0.0,9.0,0,0,release_1_3_1.rst
+taps2_synth,dc4784e,synthesis of the two-tap derivative (outline frozen from it),80735,17253,211.7 x 187.9,46.0,10.7,,,,,,taps2_derivative.rst
+taps2_place_1,dc4784e,placement of the derivative (report at SS; ideal clocks),84992,18579,211.7 x 187.9,49.3,11.7,-60.7,-74.8,-17.0,,,taps2_derivative.rst
+taps2_layout_1,dc4784e,final layout of the derivative (report at SS; hold at FF),90003,19112,211.7 x 187.9,50.7,7.4,7.4,0.0,9.1,0,0,taps2_derivative.rst
+taps2_record,072f6b9,derivative sign-off with --record (SIGNOFF PASS),90003,19112,211.7 x 187.9,50.7,7.4,8.1,0.0,8.8,0,0,taps2_derivative.rst
