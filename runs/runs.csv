@@ -45,3 +45,4 @@ taps2_synth,dc4784e,synthesis of the two-tap derivative (outline frozen from it)
 taps2_place_1,dc4784e,placement of the derivative (report at SS; ideal clocks),84992,18579,211.7 x 187.9,49.3,11.7,-60.7,-74.8,-17.0,,,taps2_derivative.rst
 taps2_layout_1,dc4784e,final layout of the derivative (report at SS; hold at FF),90003,19112,211.7 x 187.9,50.7,7.4,7.4,0.0,9.1,0,0,taps2_derivative.rst
 taps2_record,072f6b9,derivative sign-off with --record (SIGNOFF PASS),90003,19112,211.7 x 187.9,50.7,7.4,8.1,0.0,8.8,0,0,taps2_derivative.rst
+release_1_4,5e57666,sign-off of three levels (release 1.3 SIGNOFF PASS; ECO SIGNOFF OPEN: cells_added tool row; derivative SIGNOFF PASS),90003,19112,211.7 x 187.9,50.7,7.4,8.1,0.0,8.8,0,0,taps2_derivative.rst

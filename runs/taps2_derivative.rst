@@ -162,6 +162,28 @@ Coverage was 98.2% of lines and 95.4% of branches, and mutants 26 of 30
      - 
      - 31,786 cycles
 
+Release run
+-----------
+
+``make signoff`` on a clean checkout of commit 5e57666 (8 threads, the
+derivative's sign-off on 4) exited 0 in 102 minutes. It rebuilt release
+1.3's layout, whose final DEF equalled the recorded digest (and a doctored
+copy failed), the ECO of release 1.3.1 on it, and the derivative, with the
+same figures as above::
+
+    layout_digest: PASS against runs/release_1_3_layout.digest
+    SIGNOFF PASS titmouse_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN titmouse_dpd_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS titmouse_dpd_taps2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ECO level's open goal is its ``cells_added`` tool row, which read 1 again.
+The derivative's own checks passed: the layout report at SS and FF,
+overflow, SLVT share, utilization, the floorplan and scan check, four-state
+reset simulation on the RTL, the synthesized and the final netlist, scan
+shift through 16 chains (1,177 shift cycles), the views' checks port by
+port in both modes and corners with their doctored copies failing, and the
+spare reach (at most 28.5 um, mean 10.2 um).
+
 What was not done
 -----------------
 

@@ -47,9 +47,10 @@ SRAM row. A placement region holds the predistorter under those straps.
 Figures come from `make signoff` on a clean checkout of commit 4ad415f
 (run `release_1_3_1` in the [run table](runs/runs.csv), recorded in the run
 record [Metal-only ECO of release 1.3.1](runs/release_1_3_1.rst)), with
-`MEM_TAPS` = 1, and are those of the ECO layout unless marked. Later
-commits change documents and records, and the equivalence job's time
-budget. Figures that depend on the SRAMs
+`MEM_TAPS` = 1, and are those of the ECO layout unless marked. Release
+1.4's run of `make signoff` on a clean checkout of commit 5e57666 (run
+`release_1_4`) rebuilt both layouts with every figure below unchanged, and
+release 1.3's final DEF equal to its recorded digest. Figures that depend on the SRAMs
 rest on their typical-only model and are estimates. Rows marked (report)
 come from the project's layout report, which uses the flow's own
 extraction.
@@ -87,6 +88,15 @@ extraction.
 | hand-off models against the block, port by port | no port optimistic | none optimistic (`make views-check`) |
 
 ## Status
+
+Release 1.4's run (`make signoff` on a clean checkout of commit 5e57666,
+8 threads, 102 minutes) exited 0. It gave SIGNOFF PASS for release 1.3's
+layout, SIGNOFF OPEN for the ECO layout of release 1.3.1 (open only on its
+`cells_added` tool row, tried again with the same result), and SIGNOFF
+PASS for the two-tap derivative, each with its record, and every own check
+of the three layouts passed, the release digest and its doctored copy
+included. CI (`.ci/run` on a clean checkout of commit 1278ca1 with an empty
+HOME) passed in 19 minutes. Later commits change documents and records.
 
 Release 1.3.1 is not signed off at the ECO level. In the release run the
 sign-off command gave SIGNOFF PASS for release 1.3's layout
