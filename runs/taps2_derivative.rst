@@ -187,6 +187,15 @@ spare reach (at most 28.5 um, mean 10.2 um).
 What was not done
 -----------------
 
+The order was not the planned one. The specification's section Two-tap
+derivative was written from the first synthesis and placement while the
+first layout went on to routing, and its review came after the first routed
+layout, which it read. No finding of the review changed the layout, and the
+section was then completed with the layout's results. The derivative needed
+no timing exception of its own, so it has no constraints file apart from
+the release's.
+
+
 No second floorplan was routed, and no Vt swap by slack was tried. The delay
 detector's convergence check at two taps (``make taps2-converge``, delays 0
 and 1) fails 4 of its 30 walks and sweeps, as the update engine section
