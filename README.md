@@ -268,6 +268,9 @@ or is weak for it:
   and the unit benches. Two interlock meetings of saturating updates moved
   by a cycle at two taps, so the cancel in the done cycle of a saturating
   update is not met there (verification plan, Two-tap derivative bench).
+- The specification's section was written from the first synthesis and
+  placement while the first layout routed, and reviewed after that layout,
+  not before any layout (run record, What was not done).
 - Internal hold at FF has 8.8 ps, and the SRAM, bump map and
   SLVT-leakage limits of release 1.3.1 hold for the derivative too.
 - CI runs the derivative's `lock,design,bench`, its update results and
