@@ -81,3 +81,8 @@ min = 1.0
 [[goal]]
 figure = "bench_update_cycles"
 max = 45000
+
+# outline frozen at the two-tap freeze: 211.734 by 187.920 um
+[[goal]]
+figure = "die_area_um2"
+max = 39789.1

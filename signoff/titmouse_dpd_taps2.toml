@@ -48,9 +48,3 @@ reason = "asynchronous reset pins, each into the two-flop synchronizer of its ow
 
 [power]
 workload = "test=workload"
-
-# outline frozen at the derivative's first synthesis (flow/taps2/outline.mk): 211.734 by 187.920 um, which gives 46%
-# starting utilization with the spare cells
-[[goal]]
-figure = "die_area_um2"
-max = 39789.1
