@@ -784,3 +784,110 @@ to accept with changes, with five findings.
      - global-route overflow (0 on the first routed layout), sign-off DRC,
        and the predistorter's worst slack and wirelength on the routed
        layout
+
+Review of the two-tap detector
+------------------------------
+
+Release 1.5 changes the update engine's delay detector for the derivative
+(update engine section, Collapsed weights), so the change was reviewed before
+its RTL was written. The review read the requirements, the update engine
+section, the specification's section Two-tap derivative and the interface's
+text on FB_DELAY, the update, CANCEL and REVISION, and ran the model's
+convergence check and its own cases on the model. The first text collapsed
+the active coefficients onto tap 0 by adding them into 15-bit registers, and
+saturated the sum at three taps.
+
+It reproduced the predicted accuracy at delays 0 and 1, 0 and 4 and 0 and
+15, and found the detector sound at delays 7 and 8, at three taps (0, 1 and
+15) and with 0.5 rad of AM/PM at two taps (walks within -10 to +12 steps,
+99 of 100 sweep points, the one-tap limit). The feedback gate held every
+update at 1/49 of the transmit energy. The update takes 31,786 cycles valid
+and 31,776 invalid, and nothing of a cancelled update reaches the next one
+(read from the RTL, since the change was not yet written). It found nine
+faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D2-1
+     - Tap delays with d_0 > d_1 are legal. The fits before tap 0's delay
+       read it as zero and put the weight on tap 1, which the later fits
+       hardly move back, while the detector aligns tap 0. At delays 15 and
+       0 the linear walks ended 14 and 9 steps off against 4, and the fitted
+       bank's residual was -28.3 dB against -64.4 dB at delays 0 and 1. From
+       an alignment at the loop delay every update stepped towards tap 0's
+       delay, 15 samples away.
+     - high
+     - Fixed. The detector collapses onto the main tap, the tap with the
+       smallest delay, where the first fits put the weight.
+     - ``make taps2-converge`` at delays 0 and 1, 0 and 4 and 0 and 15, and
+       the model's check at 1 and 0 and at 15 and 0 (run record of the
+       detector); unit cases ``m2_main_tap`` and ``m3_main_tap``
+   * - D2-2
+     - The Verification table still gave release 1.4's failing two-tap rows
+       beside the new predicted ones, and did not say which check runs the
+       new detector.
+     - medium
+     - Fixed in the text. The table labels each detector's rows and names
+       ``make taps2-converge``.
+     - update engine section, Verification
+   * - D2-3
+     - REVISION of the derivative read 0x0105_0200 in the new section and
+       0x0104_0200 in the specification's first paragraph, the interface,
+       the integration notes and the committed vectors.
+     - medium
+     - Fixed. Every text gives 0x0105_0200 and the vectors are written
+       again.
+     - the derivative's ``regs`` run reads REVISION
+   * - D2-4
+     - With feedback between 1/32 and about 1/10 of the transmit energy
+       every fit from the identity is invalid, the bank stays the identity
+       and the detector steps at random for good (steps ``--+++-----+-``
+       at 0.19 and 0.30 of the signal's amplitude, the same whatever the
+       phase). Release 1.3 does the same.
+     - medium
+     - Fixed in the derivative. An invalid result takes no step.
+     - ``converge.py --weak`` (every update of loops at 0.19 and 0.25
+       holds), unit case ``m2_low_gain`` (invalid, no step)
+   * - D2-5
+     - At three taps a valid bank whose sum passes 4 (1.5 on each tap,
+       feedback at 1/4.5) saturated the sum and stopped the detector at
+       errors of 128 steps, with C/E 40 times the dead zone.
+     - medium
+     - Fixed. The lanes multiply each active coefficient with the main
+       tap's basis and the accumulator forms the sum exactly, so nothing
+       saturates at any tap count.
+     - unit case ``m3_large_sum`` (steps at a sum of 4.5)
+   * - D2-6
+     - The text gave C/E a step as 2.2 x 10^-4. The model gives 1.81 x
+       10^-4 at one tap and 1.74 x 10^-4 at two, so the dead zone is 2.7
+       steps, not 2.2.
+     - medium
+     - Fixed in the text, with the measurement named.
+     - ``converge.py --gain``
+   * - D2-7
+     - The cost was given as 84 flops saved where the registers shrink by
+       78, and "the model predicts fewer cells" says nothing.
+     - low
+     - The fix for D2-5 keeps the registers. The text gives the cost that
+       synthesis measures.
+     - specification, Delay detector of release 1.5
+   * - D2-8
+     - The text argued equal tap delays, which the register file refuses,
+       so only the unit bench reaches them.
+     - low
+     - Fixed in the text.
+     - unit cases ``m2_equal``, ``m3_equal``
+   * - D2-9
+     - At three taps the sum saturated in the load cycle, which also clears
+       the detector's flag, so an RTL that followed the text would lose the
+       flag.
+     - low
+     - No longer applies, since nothing saturates (D2-5).
+     - none needed

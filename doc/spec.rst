@@ -1013,6 +1013,44 @@ derivative, and its figure is the result. One lane at two taps would take
 102 cycles a fit and 52,266 an update, 16% over the bound, which is why the
 RTL takes two lanes at two taps.
 
+Delay detector of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's detector did not hold its accuracy at two taps, because the
+fit absorbs part of an alignment error through tap 1. Release 1.5's
+derivative correlates the error of the active coefficients collapsed onto
+the main tap, the tap with the smallest delay, whose weights keep the
+loop's gain, phase and compression but no delay (update engine section,
+Collapsed weights). It also takes no step on an invalid result. A second
+patch, ``taps2/detector.patch``, makes the change in ``update_engine.sv``
+after ``taps2/rtl.patch``, and ``taps2/rtl.patch`` now makes REVISION read
+0x0105_0200 (RELEASE_MINOR 5). Release 1.3's RTL is not touched, and at one
+tap the two detectors differ only in the step after an invalid result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5, predicted
+   * - cycles of an update
+     - 31,786
+     - 31,786, the schedule is unchanged
+   * - added logic
+     - none
+     - a 1-bit main-tap register, the main tap's basis selection on each
+       of the two lanes, and the step's gate on ``invalid``
+   * - convergence, walks over the last 16 updates (0 and 1, 0 and 4, 0 and 15)
+     - -6 to +20, -9 to +38, -18 to +31 steps (fail)
+     - within -2 to +2 steps linear and -5 to +6 compressing
+   * - convergence, sweep points towards the truth
+     - 199, 191 and 182 of 200 (fail)
+     - 200 of 200 at each pair
+
+The model's figures are in the update engine section (Collapsed weights).
+Synthesis and the routed layout give the measured ones, and the run record
+of the detector holds them.
+
 Outline
 ~~~~~~~
 

@@ -352,10 +352,11 @@ def capture_window(tx, rx_valid, rx_data, mu, start, delay, cancel=None):
     return outcome, first, last, tx_words, fb_words
 
 
-def run_update(tx_words, fb_words, bank, k, p0, mem_taps, state=None):
-    """The update engine on one capture, starting from the given active bank; state as in update_engine.update."""
+def run_update(tx_words, fb_words, bank, k, p0, mem_taps, state=None, detector="active"):
+    """The update engine on one capture, starting from the given active bank; state and detector as in
+    update_engine.update."""
     coefs = predistorter.pack_coefs(bank)
     delays = predistorter.pack_delays(bank)
-    result = update_engine.update(tx_words, fb_words, coefs, delays, k, p0, mem_taps, state)
+    result = update_engine.update(tx_words, fb_words, coefs, delays, k, p0, mem_taps, state, detector)
     writes, invalid, mu_step, cycles = result[:4]
     return writes, invalid, mu_step, cycles

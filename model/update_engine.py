@@ -202,7 +202,28 @@ def unpack_delays(active_delays, mem_taps):
     return [(int(active_delays) >> (4 * m)) & 15 for m in range(mem_taps)]
 
 
-def update(tx, fb, active_coefs, active_delays, k, p0, mem_taps=2, state=None):
+def main_tap(delays):
+    """The tap with the smallest delay, the lowest index among equal ones."""
+    return min(range(len(delays)), key=lambda m: (delays[m], m))
+
+
+def detector_basis(mem_taps, delays, detector):
+    """For each element of the regressor, the element whose basis the detector's error multiplies with it.
+
+    "active" (release 1.3) multiplies each active coefficient with its own basis. "collapsed" (the derivative from
+    release 1.5) multiplies every tap's coefficient of a basis function with that function of the main tap, so that
+    the error is that of the active coefficients collapsed onto the main tap: each basis function's weight is the
+    sum of its coefficients over the taps, and no tap's delay survives in it.
+    """
+    if detector == "active":
+        return list(range(3 * mem_taps))
+    if detector != "collapsed":
+        raise ValueError("unknown detector %r" % detector)
+    base = 3 * main_tap(delays)
+    return [base + i % 3 for i in range(3 * mem_taps)]
+
+
+def update(tx, fb, active_coefs, active_delays, k, p0, mem_taps=2, state=None, detector="active"):
     """Run one update.
 
     tx and fb are lists of 2048 (I, Q) pairs of 16-bit codes, or 512 packed
@@ -211,7 +232,9 @@ def update(tx, fb, active_coefs, active_delays, k, p0, mem_taps=2, state=None):
     writes as (address, data) in the order the engine makes them, and is empty
     for an invalid result. mu_step is -1, 0 or +1, and cycles assumes that no
     commit is pending when the result is ready. A dict passed as state receives
-    the final weights, P and the detector's sums C and E.
+    the final weights, P and the detector's sums C and E. detector is "active"
+    for release 1.3's detector and "collapsed" for the derivative's from release
+    1.5 (detector_basis), which also takes no step on an invalid result.
     """
     if len(tx) == FITS:
         tx = words_to_samples(tx)
@@ -231,6 +254,7 @@ def update(tx, fb, active_coefs, active_delays, k, p0, mem_taps=2, state=None):
     # The detector's fixed weights are the active coefficients
     active = list(w)
     detect = Saturation()
+    columns = detector_basis(mem_taps, delays, detector)
     corr = 0
     energy = 0
     feedback = 0
@@ -253,7 +277,7 @@ def update(tx, fb, active_coefs, active_delays, k, p0, mem_taps=2, state=None):
         if DETECT_FIRST <= j <= DETECT_LAST:
             acc = (d[0] << W_FRACTION, d[1] << W_FRACTION)
             for jj in range(n):
-                prod = cmul(active[jj], u[jj])
+                prod = cmul(active[jj], u[columns[jj]])
                 acc = (acc[0] - prod[0], acc[1] - prod[1])
             error = requantize(requantize(acc, BASIS_FRACTION, WIDE_BITS, detect), DETECT_ERROR_SHIFT,
                                DETECT_ERROR_BITS, detect)
@@ -317,7 +341,9 @@ def update(tx, fb, active_coefs, active_delays, k, p0, mem_taps=2, state=None):
     writes.append((DELAY_ADDRESS, delay_word))
 
     # C > 0: the feedback lags, so the alignment grows
-    if detect.hit or (feedback << FEEDBACK_SHIFT) < energy or (abs(corr) << DEAD_ZONE_SHIFT) <= energy:
+    # The derivative's detector holds still on an invalid result, whose active coefficients may not model the loop
+    held = detector == "collapsed" and sat.hit
+    if held or detect.hit or (feedback << FEEDBACK_SHIFT) < energy or (abs(corr) << DEAD_ZONE_SHIFT) <= energy:
         mu_step = 0
     elif corr > 0:
         mu_step = 1

@@ -465,8 +465,9 @@ freeze. That change to frozen RTL was made for the review's finding on delay
 steering, because the correlator stepped at random on a loop that turns the
 phase or compresses.
 
-The detector correlates the error of the active coefficients (the bank that
-the update started from and the predistorter uses),
+The detector correlates the error of its own fixed weights w_a, which come
+from the active coefficients (the bank that the update started from and the
+predistorter uses),
 
     e_a(n) = d(n) - w_a^T u(n),
 
@@ -476,7 +477,11 @@ with the central difference of the transmitted signal over S = 64 samples
     C = sum over j of Re{conj(e_a(n)) (tx(n + 64) - tx(n - 64))},  E = sum over j of abs(tx(n))^2
 
 with n = 4j for the fits j = 16 to 495, the fits whose n - 64 and n + 64
-both lie in the capture. e_a is formed on the lanes like e and rounded by 8
+both lie in the capture. Release 1.3 takes the active coefficients as they
+are. From release 1.5 the derivative collapses them onto its main tap, the
+tap with the smallest delay (section Collapsed weights). At one tap the two
+are the same, so the rest of this section holds for both. e_a is formed on
+the lanes like e and rounded by 8
 more bits to 19 bits (Q2.16). C and E are exact integer sums of the codes,
 so C/E below is a ratio of codes (the values' ratio is half of it).
 
@@ -484,7 +489,10 @@ The active coefficients hold the previous update's postdistorter, which has
 absorbed the loop's phase and its memoryless AM/AM and AM/PM. What is left
 in e_a is that postdistorter's residual plus, for a lag of tau samples,
 about tau tx'(n), and the central difference picks out the second part. C/E
-grows by about 2.2 x 10^-4 a step of lag. With fixed weights the residual of
+grows by about 1.8 x 10^-4 a step of lag on the convergence loop's linear
+loop (a fit of C/E to errors of -16 to +16 steps, six captures each, with
+``converge.py --gain``: 1.81 x 10^-4 at one tap and 1.74 x 10^-4 with the
+collapsed weights at two). With fixed weights the residual of
 a memoryless loop is a fixed function of the capture sample at n. For a
 time-symmetric signal such as root-raised-cosine-shaped symbols, such a
 function correlates equally with tx(n + 64) and tx(n - 64) in expectation,
@@ -540,6 +548,98 @@ the old early-late sum or abs(R(+s))^2 - abs(R(-s))^2 of z against tx
 among them, sees the compression's distortion as noise, and over the eight
 symbols of one capture its spread is about a whole sample with the bench
 amplifier's compression.
+
+Collapsed weights
+^^^^^^^^^^^^^^^^^
+
+With two or three taps the fit can absorb an alignment error. The signal
+changes slowly over a few samples (256 samples a symbol), so a pair of taps
+acts as a fractional-delay filter. At delays 0 and 1, for example, a lag of a
+quarter sample is met by about 1.25 g z(n) - 0.25 g z(n - 1), where g is the
+loop's inverse gain, and the same holds for the higher basis functions. An
+update that starts from such coefficients sees little delay term in the
+error of the active coefficients, so C loses its gain while the fit goes on
+tracking the error. In the model's convergence loop release 1.4's detector
+then let the alignment drift by up to 38 steps (section Verification).
+
+The sum of a filter's taps is its gain at zero frequency, and it does not
+depend on the delay that the filter makes. The derivative's detector
+therefore collapses the active coefficients onto one tap,
+
+    e_a(n) = d(n) - sum over k of (sum over m of c(k, m)) b_k(z(n - d_main)),
+
+where the main tap is the tap with the smallest delay (the lowest index
+among equal delays, which only the unit bench can set, since the register
+file refuses equal delays). The collapsed weights keep the loop's gain, phase and
+memoryless AM/AM and AM/PM, which the detector must remove from the error,
+and drop whatever delay the taps had absorbed. In the example above the
+collapsed weight is g. The error is then a function of z(n - d_main) alone
+plus the whole alignment term tau tx'(n), as at one tap, and C/E has the
+one-tap gain. A delay can only be absorbed by weights on more than one tap,
+and the collapsed weights sit on one.
+
+The main tap is the one with the smallest delay because the fits before a
+tap's delay read that tap as zero (section Basis and fetch). Those first fits
+put the weight on the taps that do read samples, and the taps are so nearly
+collinear that the later fits hardly move it back. On the tap with the
+smallest delay that weight lands where the detector aligns, and the
+predistorter's main path takes the shortest delay. A detector pinned to tap 0
+walked a loop with delays 15 and 0 towards tap 0's delay, 15 samples away,
+and missed the accuracy on the way (design review, Review of the two-tap
+detector). The alignment now settles d_main samples above the loop delay.
+
+The engine forms the collapsed error without adding coefficients. The lanes
+issue the same N products of the active coefficients' error as before, each
+active coefficient c(k, m) times basis function k of the main tap instead of
+tap m, and the accumulator sums them exactly (section Accumulation order).
+Nothing saturates at any tap count, the schedule and the 31,786 cycles of an
+update at two taps stay as they are, and the active coefficients keep their
+N registers. The cost is a register of the main tap's index, loaded at the
+start, and on each lane a second selection of the basis for these products.
+At one tap the main tap is tap 0 and the error is release 1.3's.
+
+The derivative's detector also takes no step on an invalid result. Between
+the feedback gate and a loop strong enough for a valid fit (feedback at
+about 1/30 to 1/10 of the transmit energy at two taps), every result is
+invalid and the active bank stays the identity, so e_a is mostly the signal
+itself and the detector stepped at random for as long as such a loop ran.
+It now holds the alignment, as the feedback gate does, and firmware sees
+``invalid``.
+
+Predicted accuracy, from the model's convergence check before the RTL was
+changed (ten loops, two walks and 20 sweep points each, error over the last
+16 updates of each walk, scored against L + d_main):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap delays
+     - Linear walks
+     - Compressing walks
+     - Sweep
+   * - 0 and 1
+     - -2 to +2 steps
+     - -5 to +5 steps
+     - 200 of 200
+   * - 0 and 4
+     - -2 to +2 steps
+     - -5 to +5 steps
+     - 200 of 200
+   * - 0 and 15
+     - -2 to +2 steps
+     - -5 to +6 steps
+     - 200 of 200
+   * - 1 and 0
+     - -2 to +1 steps
+     - -5 to +5 steps
+     - 200 of 200
+   * - 15 and 0
+     - -2 to +1 steps
+     - -5 to +5 steps
+     - 200 of 200
+
+These are the one-tap figures within a step, inside the required 4 and 16
+steps. With ``--flip`` every walk and every sweep fails at each pair.
 
 Spacing
 ^^^^^^^
@@ -628,10 +728,10 @@ Dead zone
 ^^^^^^^^^
 
 The dead zone holds a linear loop still instead of dithering it by a step.
-With abs(C) 2^11 <= E it ends at abs(C)/E = 4.9 x 10^-4, which is 2.2 steps
+With abs(C) 2^11 <= E it ends at abs(C)/E = 4.9 x 10^-4, which is 2.7 steps
 on the linear loop, where the spread of C/E from capture to capture at zero
-error is 1.9 x 10^-4 (0.9 step). A linear loop therefore settles within 3
-steps. The dead zone in samples shrinks with the square of the signal's
+error is 1.3 x 10^-4 (0.7 step, ``converge.py --gain``). A linear loop
+therefore settles within 3 steps. The dead zone in samples shrinks with the square of the signal's
 bandwidth and does not depend on the loop gain or phase. With compression
 the spread is about 1.9 x 10^-3 (8 steps), so the dead zone hardly acts
 there and the loop averages over updates instead.
@@ -642,19 +742,23 @@ Limits
 After reset the active coefficients are the identity, and on a loop that
 turns the phase e_a is then about as large as the signal. The first update
 therefore steps at random, and so does every update until a valid result
-has swapped in. AM/PM widens the spread, to about 31 steps from capture to
+has swapped in. In the derivative an invalid result takes no step, so a
+loop too weak for a valid fit holds its alignment. AM/PM widens the spread, to about 31 steps from capture to
 capture with 0.5 rad at full scale. Walks from reset then take about 100
 updates instead of 40 to stay within 16 steps, and 2 of 100 single updates
 at an error of one sample did not step towards the truth. A PA with memory
 leaves a residual that is not a function of the capture sample at n and can
 shift the zero of C in either direction (about 2 steps for the unit bench
 amplifier's 4% echo). The detector aligns the fit's own tap-0 regressor
-z(n - d_0) with tx(n), so with a tap delay d_0 the alignment settles d_0
-samples above the loop delay. With two or three taps the fit absorbs part
-of an alignment error through a tap near that error, so e_a loses part of
-its delay term, and the accuracy above holds at ``MEM_TAPS`` = 1 only. The
-convergence check's results at two and three taps are listed under
-Verification. One step per update means that a whole-sample error takes 64
+z(n - d_0) with tx(n) (the main tap's z(n - d_main) in the derivative), so
+the alignment settles that tap's delay above the loop delay. With two or
+three taps the fit absorbs part of an alignment error through a tap near
+that error. With release 1.3's weights e_a then loses part of its delay
+term, and the accuracy above holds at ``MEM_TAPS`` = 1 only. The collapsed
+weights of release 1.5's derivative keep it at every tap count and pair of
+delays that the convergence check has run (section Verification). A memory
+tap that compensates a real echo of the amplifier collapses too, so the
+echo's residual shifts the zero of C as it does at one tap. One step per update means that a whole-sample error takes 64
 updates to walk off, so firmware must set D close to the loop's delay
 first.
 

@@ -89,7 +89,7 @@ def amplifier(y, loop):
     AM/PM turns the phase by ampm radians at full scale."""
     power = np.abs(y) ** 2
     gain = (3900 - loop["compress"] * power / 2048) / 4096
-    return y * gain * np.exp(1j * (loop["phase"] + loop["ampm"] * power / 2048 ** 2))
+    return y * gain * loop.get("scale", 1.0) * np.exp(1j * (loop["phase"] + loop["ampm"] * power / 2048 ** 2))
 
 
 def pack_coefs(writes, old, mem_taps):
@@ -117,7 +117,7 @@ def one_update(rng, true_steps, alignment, coefs, loop):
         fb.append((fb_align.interpolate(*(int(v) for v in rx_i[k:k + 4]), mu),
                    fb_align.interpolate(*(int(v) for v in rx_q[k:k + 4]), mu)))
     state = {}
-    writes, _, step, _ = model.update(tx, fb, coefs, loop["delays"], K, P0, loop["taps"], state)
+    writes, _, step, _ = model.update(tx, fb, coefs, loop["delays"], K, P0, loop["taps"], state, loop["detector"])
     step = -step if loop["flip"] else step
     return step, state["corr"] / max(state["energy"], 1), pack_coefs(writes, coefs, loop["taps"])
 
@@ -155,6 +155,74 @@ def sweep_point(job):
     return step, ratio
 
 
+# Gain of C/E: captures at each of these errors on the linear loop at 0.7 rad, each after WARM_UPDATES updates
+GAIN_ERRORS = (-16, -8, 0, 8, 16)
+GAIN_CAPTURES = 6
+
+
+def gain_point(job):
+    """C/E of one update at an alignment error, after WARM_UPDATES updates at the same alignment."""
+    loop, seed, error = job
+    rng = np.random.default_rng(seed)
+    coefs = IDENTITY
+    for _ in range(WARM_UPDATES):
+        _, _, coefs = one_update(rng, SWEEP_TRUTH, SWEEP_TRUTH + error, coefs, loop)
+    return error, one_update(rng, SWEEP_TRUTH, SWEEP_TRUTH + error, coefs, loop)[1]
+
+
+def measure_gain(loop, workers):
+    """C/E a step of alignment error (a straight-line fit), and its spread at zero error in steps."""
+    jobs = [(loop, 100 * k + error + 5000, error) for error in GAIN_ERRORS for k in range(GAIN_CAPTURES)]
+    with Pool(workers) as pool:
+        points = pool.map(gain_point, jobs, chunksize=1)
+    errors = np.array([e for e, _ in points], float)
+    ratios = np.array([r for _, r in points])
+    slope = np.polyfit(errors, ratios, 1)[0]
+    spread = ratios[errors == 0].std()
+    print("gain: C/E %.3e a step of error, spread at zero error %.2e (%.1f steps), %d captures" % (
+        slope, spread, spread / abs(slope), len(points)))
+    return 0 if slope < 0 else 1
+
+
+# Weak loops: feedback between the detector's gate (1/32 of the transmit energy) and a valid fit from the identity
+WEAK_SCALES = (0.19, 0.25)
+WEAK_UPDATES = 12
+
+
+def weak_walk(job):
+    """Updates from the identity at the truth; returns the steps taken while the bank stayed the identity and the
+    final error."""
+    loop, seed = job
+    rng = np.random.default_rng(seed)
+    alignment = SWEEP_TRUTH
+    coefs = IDENTITY
+    held = []
+    for _ in range(WEAK_UPDATES):
+        step, _, new = one_update(rng, SWEEP_TRUTH, alignment, coefs, loop)
+        if new == coefs == IDENTITY:
+            held.append(step)
+        coefs = new
+        alignment = apply_step(alignment, step)
+    return held, alignment - SWEEP_TRUTH
+
+
+def weak_loops(base, workers):
+    """Every update of a loop too weak for a valid fit must hold the alignment."""
+    loops = [dict(base, phase=p, scale=scale) for scale in WEAK_SCALES for p in (0.0, 0.7, np.pi)]
+    with Pool(workers) as pool:
+        results = pool.map(weak_walk, [(loop, 7) for loop in loops], chunksize=1)
+    failures = 0
+    for loop, (held, error) in zip(loops, results):
+        moved = sum(1 for step in held if step)
+        passed = moved == 0 and abs(error) <= ACCURACY_LINEAR
+        failures += not passed
+        print("weak loop x%.2f, phase %.4f: %d of %d updates kept the identity, %d of them stepped, final error %+d"
+              "  %s" % (loop["scale"], loop["phase"], len(held), WEAK_UPDATES, moved, error,
+                        "pass" if passed else "FAIL"))
+    print("CONVERGE %s" % ("FAIL (%d weak loops moved)" % failures if failures else "PASS"))
+    return 1 if failures else 0
+
+
 def loop_name(loop):
     text = "phase %.4f" % loop["phase"]
     if loop["taps"] != MEM_TAPS:
@@ -177,6 +245,14 @@ def main():
     parser.add_argument("--updates", type=int, default=WALK_UPDATES, help="updates of each walk")
     parser.add_argument("--taps", type=int, default=MEM_TAPS, help="MEM_TAPS of the engine")
     parser.add_argument("--delays", default="0,1,2", help="tap delays d_m when --taps is 2 or 3")
+    parser.add_argument("--detector", choices=("active", "collapsed"), default="active",
+                        help="the detector's weights: release 1.3's, or the derivative's collapsed onto tap 0")
+    parser.add_argument("--all-fail", action="store_true",
+                        help="pass only if every walk and every sweep fails, as they must with --flip")
+    parser.add_argument("--weak", action="store_true",
+                        help="loops too weak for a valid fit, which must hold the alignment, instead of the walks")
+    parser.add_argument("--gain", action="store_true",
+                        help="measure C/E a step of error on the linear loop at 0.7 rad, instead of the walks")
     parser.add_argument("--workers", type=int, default=4)
     args = parser.parse_args()
 
@@ -190,7 +266,14 @@ def main():
     if args.taps != MEM_TAPS:
         delays = sum(int(d) << (4 * m) for m, d in enumerate(args.delays.split(",")[:args.taps]))
     loops = [{"phase": p, "compress": c, "ampm": args.ampm if c else 0.0, "flip": args.flip, "taps": args.taps,
-              "delays": delays} for c in kinds for p in phases]
+              "delays": delays, "detector": args.detector} for c in kinds for p in phases]
+    base = {"phase": 0.7, "compress": 0, "ampm": 0.0, "flip": args.flip, "taps": args.taps, "delays": delays,
+            "detector": args.detector}
+    if args.weak:
+        return weak_loops(base, args.workers)
+    if args.gain:
+        return measure_gain({"phase": 0.7, "compress": 0, "ampm": 0.0, "flip": args.flip, "taps": args.taps,
+                             "delays": delays, "detector": args.detector}, args.workers)
 
     walk_jobs = []
     sweep_jobs = []
@@ -206,6 +289,9 @@ def main():
 
     print("walks: alignment error in 1/64 sample after each update")
     failures = 0
+    checks = 0
+    ranges = {False: [], True: []}
+    towards = 0
     for loop in loops:
         accuracy = ACCURACY_COMPRESSED if loop["compress"] else ACCURACY_LINEAR
         print(loop_name(loop))
@@ -217,6 +303,8 @@ def main():
             crossed = last > first if name == "carry" else last < first
             passed = crossed and all(abs(e) <= accuracy for e in settled)
             failures += not passed
+            checks += 1
+            ranges[bool(loop["compress"])] += settled
             print("  %-6s %+4d ->%s  last %d within %+d..%+d, %s  %s" % (
                 name, errors[0], "".join(" %+d" % e for e in errors[1::4]), SETTLED, min(settled), max(settled),
                 "crossed" if crossed else "NOT CROSSED", "pass" if passed else "FAIL"))
@@ -230,8 +318,22 @@ def main():
                 wrong.append(offset)
             line.append("%+d%s" % (offset, "+0-"[1 - step]))
         failures += bool(wrong)
+        checks += 1
+        towards += len(line) - len(wrong)
         print("  sweep  %s  %d of %d towards the truth  %s" % (" ".join(line), len(line) - len(wrong), len(line),
                                                                "pass" if not wrong else "FAIL"))
+    summary = []
+    for compress, name in ((False, "linear"), (True, "compressing")):
+        if ranges[compress]:
+            summary.append("%s walks within %+d..%+d" % (name, min(ranges[compress]), max(ranges[compress])))
+    summary.append("sweeps %d of %d towards the truth" % (towards, len(sweep_jobs)))
+    print("summary: " + ", ".join(summary))
+    if args.all_fail:
+        if failures == checks:
+            print("CONVERGE PASS (all %d walks and sweeps failed, as they must)" % checks)
+            return 0
+        print("CONVERGE FAIL (%d of %d walks and sweeps passed, where all must fail)" % (checks - failures, checks))
+        return 1
     if failures:
         print("CONVERGE FAIL (%d failing walks or sweeps)" % failures)
         return 1
