@@ -4,7 +4,7 @@
 TAPS2 := build/taps2
 TAPS2_TOP := titmouse_dpd_taps2
 TAPS2_SRC := $(TAPS2)/src
-TAPS2_PATCHES := eco/rtl.patch eco/tb.patch taps2/rtl.patch $(wildcard taps2/tb.patch)
+TAPS2_PATCHES := eco/rtl.patch eco/tb.patch taps2/rtl.patch taps2/detector.patch taps2/tb.patch
 TAPS2_SOURCES := $(patsubst rtl/%,$(TAPS2_SRC)/rtl/%,$(patsubst rtl/$(TOP).sv,rtl/$(TAPS2_TOP).sv,$(RTL)))
 
 # Patched copies of the frozen RTL and the testbench
@@ -26,7 +26,8 @@ $(TAPS2_SRC)/patched: $(RTL) tb/titmouse_dpd_tb.sv $(TAPS2_PATCHES)
 # the same name with the derivative's sources, settings and build folder.
 TAPS2_FLOW_TARGETS := synth outline freeze-outline place cts grt route final check-flow check-floorplan \
   check-spares check-spares-doctored equiv equiv-synth equiv-place reports image layout-checks layout-report-slow \
-  layout-report-fast route-overflow slvt-share utilization check-spares-final check-registers
+  layout-report-fast route-overflow slvt-share utilization check-spares-final check-registers rx-window-slow \
+  rx-window-fast
 TAPS2_MAKE := $(MAKE) --no-print-directory TOP=$(TAPS2_TOP) BUILD=$(TAPS2)/flow SOURCES="$(TAPS2_SOURCES)" \
   FLOW_CONFIG=flow/taps2/config.mk FROZEN_OUTLINE=flow/taps2/outline.mk
 .PHONY: $(addprefix taps2-,$(TAPS2_FLOW_TARGETS))
@@ -88,11 +89,32 @@ taps2-checks: $(TAPS2_SRC)/patched
 taps2-clean:
 	rm -rf $(TAPS2)
 
-# The alignment loop closed on the model at two taps (delays 0 and 1). The delay detector misses its accuracy there
-# (update engine section, Verification), so this check fails and stands as a listed miss, outside make signoff and CI.
-.PHONY: taps2-converge
+# The update engine's unit bench on the derivative's RTL, with the derivative's detector, at each tap count, then the
+# alignment loop closed on the model at two taps (delays 0 and 1)
+TAPS2_UNIT := $(TAPS2)/unit
+.PHONY: taps2-unit taps2-converge
+taps2-unit: $(TAPS2_SRC)/patched
+	$(MAKE) --no-print-directory -j 3 -C tests/unit/update_engine test JOBS=1 BUILD=$(abspath $(TAPS2_UNIT)) \
+	  RTL_DIR=$(abspath $(TAPS2_SRC))/rtl CASES=$(CURDIR)/tests/cases/update_engine_taps2 DETECTOR=collapsed \
+	  CONVERGE="--taps 2 --delays 0,1 --workers 4"
+
+# The alignment loop at two taps, at delays 0 and 1, 0 and 4 and 0 and 15, each with the detector's sign inverted
+# too, which must fail every walk and sweep. Every run goes, and the target fails if any of them did.
+TAPS2_CONVERGE_DELAYS := 0,1 0,4 0,15
 taps2-converge:
-	python3 tests/unit/update_engine/converge.py --taps 2 --delays 0,1 --workers 4
+	mkdir -p $(TAPS2)/converge
+	status=0; \
+	for delays in $(TAPS2_CONVERGE_DELAYS); do \
+	  log=$(TAPS2)/converge/delays_$$delays.log; \
+	  python3 tests/unit/update_engine/converge.py --taps 2 --delays $$delays --detector collapsed --workers 4 \
+	    > $$log 2>&1 || status=1; \
+	  echo "delays $$delays: $$(tail -2 $$log | tr '\n' ' ')"; \
+	  log=$(TAPS2)/converge/delays_$${delays}_flip.log; \
+	  python3 tests/unit/update_engine/converge.py --taps 2 --delays $$delays --detector collapsed --workers 4 --flip \
+	    --all-fail > $$log 2>&1 || status=1; \
+	  echo "delays $$delays, flipped: $$(tail -2 $$log | tr '\n' ' ')"; \
+	done; \
+	exit $$status
 
 # The derivative's bench vectors (generated, committed in tests/cases/taps2), and their update results against
 # vectors that the model writes afresh at two taps

@@ -5,22 +5,26 @@ JOBS      ?= 2
 WORKERS   ?= 4
 ROOT      := $(abspath ../../..)
 BUILD     ?= $(ROOT)/build/unit/update_engine
+RTL_DIR   ?= $(ROOT)/rtl
+CASES     ?= $(ROOT)/tests/cases/update_engine
+DETECTOR  ?= active
+CONVERGE  ?= --workers $(WORKERS)
 
 SOURCES := $(ROOT)/tests/unit/update_engine/update_engine_tb.sv \
            $(ROOT)/tests/unit/update_engine/icg.sv \
-           $(ROOT)/rtl/update_engine.sv \
-           $(wildcard $(ROOT)/rtl/upd_*.sv)
+           $(RTL_DIR)/update_engine.sv \
+           $(wildcard $(RTL_DIR)/upd_*.sv)
 
 BENCHES := $(foreach m,1 2 3,$(BUILD)/m$(m)/Vupdate_engine_tb)
 
 .PHONY: test benches cases converge clean
 
 test: benches
-	$(PYTHON) run.py --build $(BUILD)
-	$(PYTHON) converge.py --workers $(WORKERS)
+	$(PYTHON) run.py --build $(BUILD) --cases $(CASES)
+	$(PYTHON) converge.py $(CONVERGE) --detector $(DETECTOR)
 
 converge:
-	$(PYTHON) converge.py --workers $(WORKERS)
+	$(PYTHON) converge.py $(CONVERGE) --detector $(DETECTOR)
 
 benches: $(BENCHES)
 
@@ -30,7 +34,7 @@ $(BUILD)/m%/Vupdate_engine_tb: $(SOURCES)
 	  -j $(JOBS) -Mdir $(BUILD)/m$* $(SOURCES)
 
 cases:
-	$(PYTHON) make_cases.py
+	$(PYTHON) make_cases.py --detector $(DETECTOR)
 
 clean:
 	rm -rf $(BUILD)

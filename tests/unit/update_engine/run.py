@@ -14,9 +14,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
     parser.add_argument("--timeout", type=float, default=60.0)
+    parser.add_argument("--cases", default=os.path.join(ROOT, "tests", "cases", "update_engine"),
+                        help="folder of the cases")
+    parser.add_argument("--taps", help="run only the cases of these tap counts, such as 23")
     args = parser.parse_args()
 
-    cases = sorted(glob.glob(os.path.join(ROOT, "tests", "cases", "update_engine", "m*_*.hex")))
+    cases = sorted(glob.glob(os.path.join(args.cases, "m*_*.hex")))
+    if args.taps:
+        cases = [case for case in cases if os.path.basename(case)[1] in args.taps]
     if not cases:
         print("no cases found")
         return 1
