@@ -107,7 +107,7 @@ $(CTS_DB): $(PLACED) flow/cts_pre.tcl flow/cts_post.tcl $(FLOW_SDC) $(FUNC_SDC)
 	$(FLOW) cts
 
 grt: $(GRT_DB)
-$(GRT_DB): $(CTS_DB)
+$(GRT_DB): $(CTS_DB) $(wildcard flow/grt_*.tcl)
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(FLOW) grt
 
@@ -179,12 +179,19 @@ FINAL_REPORTS := $(BUILD)/final_reports
 LAYOUT_ENV := LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(RESULTS)/6_final.spef MODE_SDC=$(FUNC_SDC)
 .PHONY: layout-checks layout-report-slow layout-report-fast route-overflow slvt-share utilization check-spares-final \
   spare-reach bumps
-layout-checks: layout-report-slow layout-report-fast route-overflow slvt-share utilization check-spares-final
+layout-checks: layout-report-slow layout-report-fast route-overflow slvt-share utilization check-spares-final \
+  rx-window-slow rx-window-fast
 layout-report-slow layout-report-fast: layout-report-%: $(FINAL_GDS) scripts/layout_report.tcl
 	mkdir -p $(FINAL_REPORTS)
 	CORNER=$* LIBS="$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))" $(LAYOUT_ENV) \
 	  $(PNR) scripts/layout_report.tcl > $(FINAL_REPORTS)/layout_$*.txt 2>&1; \
 	  status=$$?; grep '^layout_report' $(FINAL_REPORTS)/layout_$*.txt; exit $$status
+# RF receive inputs: slacks and the delay that hold repair put on each, at SS and FF
+rx-window-slow rx-window-fast: rx-window-%: $(FINAL_GDS) scripts/rx_window.tcl
+	mkdir -p $(FINAL_REPORTS)
+	CORNER=$* LIBS="$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))" $(LAYOUT_ENV) \
+	  $(PNR) scripts/rx_window.tcl > $(FINAL_REPORTS)/rx_window_$*.txt 2>&1; \
+	  status=$$?; grep '^rx_window' $(FINAL_REPORTS)/rx_window_$*.txt; exit $$status
 route-overflow: $(GRT_DB) scripts/route_overflow.tcl
 	mkdir -p $(FINAL_REPORTS)
 	ROUTE_DB=$(GRT_DB) PLATFORM_DIR=$(PLATFORM_DIR) FASTROUTE_TCL=$(PLATFORM_DIR)/fastroute.tcl \

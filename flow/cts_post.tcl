@@ -64,6 +64,14 @@ source $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+# Repair buffers and options that a design's settings add (the derivative's, for its hold padding)
+if {[info exists ::env(REPAIR_DONT_USE)] && $::env(REPAIR_DONT_USE) ne ""} {
+  set_dont_use $::env(REPAIR_DONT_USE)
+}
+set repair_args {}
+if {[info exists ::env(REPAIR_TIMING_ARGS)] && $::env(REPAIR_TIMING_ARGS) ne ""} {
+  set repair_args $::env(REPAIR_TIMING_ARGS)
+}
+repair_timing_helper {*}$repair_args
 detailed_placement
 check_placement -verbose

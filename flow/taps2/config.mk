@@ -17,3 +17,10 @@ endif
 # of this core to 55.8%, as the release's region is filled to 55.7%, so the fractions stay.
 export PREDISTORTER_WEST = 0.5
 export PREDISTORTER_SOUTH = 0.15
+
+# RF receive inputs
+# Hold at FF sets their padding, and the RVT buffers that repair picks are about 2.5 times slower at SS than at
+# FF, so each ps of FF hold cost 2.5 ps of the SS window (151 to 200 ps in release 1.4). LVT buffers cost about
+# 2.1. The repair's options that stop it at the hold margin come from the tools' settings.
+export REPAIR_DONT_USE = BUFx*_ASAP7_75t_R
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
