@@ -17,6 +17,13 @@ PNR_TOOL := /usr/local/bin/laypnr
 PNR := $(PNR_TOOL) -exit -no_init -threads $(THREADS)
 ORFS_TOOL_VARIABLES := OPENROAD_EXE=$(PNR_TOOL)
 
+# Hold repair of the two-tap derivative: laypnr's repair pads only the ends that miss the hold margin and stops at
+# the margin, where its default goes on past the margin and pads ends that meet it (flow/cts_post.tcl and
+# flow/grt_pre.tcl add REPAIR_TIMING_ARGS to the flow's repair)
+ifeq ($(TOP),titmouse_dpd_taps2)
+export REPAIR_TIMING_ARGS := -hold_beyond 0 -hold_missed_only
+endif
+
 # Simulation: Poppy
 SIM_TOOL := poppy
 
