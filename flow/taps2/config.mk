@@ -14,9 +14,11 @@ include $(PROJECT_DIR)/build/taps2/flow/outline.mk
 endif
 
 # Predistorter region. At two taps the predistorter's cells (4,106 um2 synthesized) fill the release's fractions
-# of this core to 55.8%, as the release's region is filled to 55.7%, so the fractions stay.
+# of this core to 55.8%, and the region was 63% full once routed. With release 1.5's update engine one gcell edge
+# inside it stayed one track over global route's capacity. The region now reaches further south (0.10 of the core
+# instead of 0.15), which gives it 15% more area and took the overflow to none.
 export PREDISTORTER_WEST = 0.5
-export PREDISTORTER_SOUTH = 0.15
+export PREDISTORTER_SOUTH = 0.10
 
 # RF receive inputs
 # Hold at FF sets their padding, and the RVT buffers that repair picks are about 2.5 times slower at SS than at
