@@ -365,7 +365,8 @@ doc/layout.png: $(BUILD)/results/3_place.def scripts/layout_picture.py eco/plan.
 
 # Sign-off from a clean build: release 1.3's flow to GDS, checked against the digest of its release build, the
 # metal-only ECO of release 1.3.1 on it, and the two-tap derivative on its own outline; the sign-off command on the
-# three layouts, then the project's own checks. Every step runs, and the target fails if any of them did. The
+# three layouts, then the project's own checks, with the derivative's detector on its unit bench, its mutants
+# and its alignment loop at three pairs of tap delays. Every step runs, and the target fails if any of them did. The
 # derivative's sign-off runs on 4 threads, since at its size 8 did not fit beside the machine's other work.
 .PHONY: signoff
 signoff:
@@ -390,6 +391,7 @@ signoff:
 	$(MAKE) -k views-check || status=1; \
 	$(MAKE) spare-reach || status=1; \
 	$(MAKE) -k taps2-checks || status=1; \
+	$(MAKE) taps2-unit taps2-detector-mutants taps2-converge || status=1; \
 	exit $$status
 
 # Unit benches, each building into its own folder under build/unit. Every bench runs, and the target fails
@@ -453,7 +455,8 @@ check-registers: $(NETLIST) scripts/duplicate_registers.py tests/equiv/repeated_
 check-results:
 	python3 tests/cases/top/update_results.py --check
 
-# CI: the benches of the three levels and the update results, the unit benches and proofs, synthesis, the flow
+# CI: the benches of the three levels and the update results, the unit benches (the derivative's update engine
+# with its alignment loop at delays 0 and 1 among them) and proofs, synthesis, the flow
 # through global placement and its checks, and the derivative's constraints on its synthesized netlist
 ci:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
@@ -462,7 +465,7 @@ ci:
 	$(MAKE) taps2-src
 	signoff run signoff/$(TAPS2_TOP).toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_taps2_bench
 	$(MAKE) check-results check-results-eco check-results-taps2
-	$(MAKE) unit eco-unit formal
+	$(MAKE) unit eco-unit taps2-unit formal
 	$(MAKE) synth check-registers place
 	$(MAKE) checks equiv-place early
 	$(MAKE) taps2-synth

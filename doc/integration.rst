@@ -498,8 +498,8 @@ the revision tie-high cell that the change took as used.
      - 407 of 418, and the tie-high cells of METAL bits 1 to 3
      - 418, and the four METAL tie-high cells
 
-The two-tap derivative of release 1.4
--------------------------------------
+The two-tap derivative
+----------------------
 
 ``titmouse_dpd_taps2`` is a second macro, not a change of ``titmouse_dpd``:
 the same function at ``MEM_TAPS`` = 2 on base layers of its own. It has the
@@ -511,8 +511,15 @@ Views with ``titmouse_dpd_taps2`` for ``titmouse_dpd`` (for example
 ``titmouse_dpd_taps2_slow.lib``, whose cell is ``titmouse_dpd_taps2``), and
 ``make taps2-views-check`` checks them as for the release. For firmware:
 
-- REVISION reads 0x0104_0200 (release 1.4, TAPS field 2, METAL 0), so
-  firmware tells the derivative from release 1.3.1 by REVISION alone.
+- REVISION reads 0x0105_0200 (release 1.5, TAPS field 2, METAL 0), so
+  firmware tells the derivative from release 1.3.1, and release 1.5's
+  derivative from release 1.4's (0x0104_0200), by REVISION alone.
+- The delay detector of release 1.5 aligns the main tap, the tap with the
+  smallest delay, so FB_DELAY settles that tap's delay above the loop's
+  delay. Release 1.4's derivative aligned tap 0 (specification, Delay
+  detector of release 1.5).
+- An update whose result is invalid no longer steps FB_DELAY. Its ``done``,
+  ``invalid`` and interrupt are as before.
 - Coefficient indices 0 to 5 and two tap delays (STAGED_DELAYS and
   ACTIVE_DELAYS bits [3:0] and [11:8]) are in use, as the register map gives
   for two taps. Index 6 and up and the third delay field get SLVERR.

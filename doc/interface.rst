@@ -232,7 +232,7 @@ registers in ``u_csr``, or in ``u_pd`` for the banks.
      - axi
      - RO
      - [3:0] METAL, [9:8] ``MEM_TAPS``, [23:16] MINOR, [31:24] MAJOR
-     - 0x0103_0101 in release 1.3.1 at ``MEM_TAPS`` = 1 (0x0103_0100 in release 1.3, 0x0104_0200 in ``titmouse_dpd_taps2``, specification section Two-tap derivative)
+     - 0x0103_0101 in release 1.3.1 at ``MEM_TAPS`` = 1 (0x0103_0100 in release 1.3, 0x0105_0200 in ``titmouse_dpd_taps2`` of release 1.5 and 0x0104_0200 in that of release 1.4, specification section Two-tap derivative)
    * - 0x030 + 4k
      - CAPTURE_DATA0 to 3
      - core

@@ -41,7 +41,7 @@ What changed
 
 For firmware the derivative differs from release 1.3.1 in REVISION, in six
 coefficients and two tap delays, and in an update of 31,786 cycles
-(integration notes, The two-tap derivative of release 1.4).
+(integration notes, The two-tap derivative).
 
 Open items
 ----------

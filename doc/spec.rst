@@ -784,8 +784,10 @@ Two-tap derivative
 customer planned. Its RTL is release 1.3's frozen RTL with release 1.3.1's
 metal-only change (``eco/rtl.patch``) and a patch of its own
 (``taps2/rtl.patch``), which sets ``MEM_TAPS`` = 2, names the top module
-``titmouse_dpd_taps2`` and makes REVISION read 0x0104_0200 (RELEASE_MINOR 4,
-the ``MEM_TAPS`` field 2 from the parameter, METAL 0). METAL is 0 because a
+``titmouse_dpd_taps2`` and makes REVISION read 0x0105_0200 (RELEASE_MINOR 5,
+the ``MEM_TAPS`` field 2 from the parameter, METAL 0), and from release 1.5 a
+second patch with the delay detector (section Delay detector of release
+1.5). Release 1.4's derivative read 0x0104_0200. METAL is 0 because a
 new set of base layers starts its count again, and the metal revision flops
 keep their own tie cells as in release 1.3 (section Spare cells). Clocks,
 modes and every port name are those of ``titmouse_dpd``, and releases 1.3 and

@@ -1017,7 +1017,8 @@ Two-tap derivative bench
 ------------------------
 
 The derivative ``titmouse_dpd_taps2`` is release 1.3's RTL with release 1.3.1's change and
-``taps2/rtl.patch`` (``MEM_TAPS`` 2, REVISION 0x0104_0200). ``make taps2-vectors``
+``taps2/rtl.patch`` (``MEM_TAPS`` 2, REVISION 0x0105_0200) and ``taps2/detector.patch`` (the delay
+detector of release 1.5). ``make taps2-vectors``
 (``tests/cases/top/generate.py --taps2``) writes its vectors into ``tests/cases/taps2`` with release
 1.3.1's COMMIT_DROPPED and the derivative's REVISION. ``taps2/tb.patch``, which ``make taps2-src`` applies
 after ``eco/tb.patch``, changes the module name of the DUT and the folder that the testbench reads, and
@@ -1127,6 +1128,25 @@ second scripts included, to be bit-identical to those. On commit d3f6c59 it pass
 ``make check-results-taps2-doctored`` flips bit 0 of the first STAGED_COEF[0] read in a copy of
 ``workload``'s script and requires the check to fail on it. It failed with
 ``result 3 (script line 11): the model 'STAGED_COEF[0] 00031105', the vectors 'STAGED_COEF[0] 00031104'``.
+
+Delay detector of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``taps2/detector.patch`` changes the derivative's update engine (update engine section, Collapsed
+weights), and ``generate.py --taps2`` writes the vectors with the model's collapsed detector and REVISION
+0x0105_0200. Three files changed against release 1.4's: ``regs`` and ``interlock`` read the new
+REVISION, and in ``carry`` one update of the walk steps differently, so a later FB_DELAY read gives
+D 15 and MU 63 where release 1.4 gave D 16 and MU 0. The other scripts give the same results, since
+their updates start from banks whose tap 1 holds no weight or end invalid at the same step. The bench
+passed on the new vectors with ``signoff run --only lock,design,bench`` (16 of 16, 31,786 cycles, one
+sample per clock), and ``make check-results-taps2`` passed with the results of all 14 scripts. The
+vectors of release 1.3 and 1.3.1 regenerate bit-identical.
+
+The detector's own logic is covered by the update engine's unit bench on the patched RTL (``make
+taps2-unit``), by 11 mutants of that logic (``make taps2-detector-mutants``, all caught) and by the
+alignment loop on the model (``make taps2-converge``), as the update engine section's Verification
+gives. The top-level vectors reach the main tap only at tap 0, since their scripts keep tap 0's delay
+the smallest, so the unit bench is the test of the other main taps.
 
 Sign-off
 ~~~~~~~~

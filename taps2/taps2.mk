@@ -98,6 +98,12 @@ taps2-unit: $(TAPS2_SRC)/patched
 	  RTL_DIR=$(abspath $(TAPS2_SRC))/rtl CASES=$(CURDIR)/tests/cases/update_engine_taps2 DETECTOR=collapsed \
 	  CONVERGE="--taps 2 --delays 0,1 --workers 4"
 
+# Mutants of the detector's own logic in the patched RTL, each of which the unit bench must catch
+.PHONY: taps2-detector-mutants
+taps2-detector-mutants: $(TAPS2_SRC)/patched
+	python3 tests/unit/update_engine/detector_mutants.py --rtl $(TAPS2_SRC)/rtl --build $(TAPS2)/detector_mutants \
+	  --jobs 6
+
 # The alignment loop at two taps, at delays 0 and 1, 0 and 4 and 0 and 15, each with the detector's sign inverted
 # too, which must fail every walk and sweep. Every run goes, and the target fails if any of them did.
 TAPS2_CONVERGE_DELAYS := 0,1 0,4 0,15
@@ -114,6 +120,10 @@ taps2-converge:
 	    --all-fail > $$log 2>&1 || status=1; \
 	  echo "delays $$delays, flipped: $$(tail -2 $$log | tr '\n' ' ')"; \
 	done; \
+	log=$(TAPS2)/converge/weak.log; \
+	python3 tests/unit/update_engine/converge.py --taps 2 --delays 0,1 --detector collapsed --workers 4 --weak \
+	  > $$log 2>&1 || status=1; \
+	echo "weak loops: $$(tail -1 $$log)"; \
 	exit $$status
 
 # The derivative's bench vectors (generated, committed in tests/cases/taps2), and their update results against

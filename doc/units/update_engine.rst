@@ -1023,6 +1023,8 @@ compressing loops, ``--updates`` lengthens the walks, ``--taps`` and
 ``--delays`` set ``MEM_TAPS`` and the tap delays, and ``--flip`` inverts
 every step, which fails every walk and sweep.
 
+Release 1.3's detector (``--detector active``):
+
 .. list-table::
    :header-rows: 1
 
@@ -1052,4 +1054,66 @@ every step, which fails every walk and sweep.
      - 191 of 200 (fail)
 
 Only the first two rows are part of ``make test``. The others are the
-limits of the detector, kept here as listed misses.
+limits of release 1.3's detector, which release 1.3 ships at one tap, and
+they are kept as listed misses.
+
+The derivative's detector (``--detector collapsed``), on the model before
+its RTL was written and again on the final model. The walks are scored
+against L + d_main:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loops
+     - Walks, error over the last 16 updates
+     - Sweep
+   * - one tap, all ten loops
+     - -2 to +2 linear, -5 to +5 compressing
+     - 200 of 200
+   * - one tap, compressing with 0.5 rad AM/PM, 100 updates
+     - -11 to +12 steps
+     - 98 of 100 (fail, as release 1.3)
+   * - two taps at delays 0 and 1, all ten loops
+     - -2 to +2 linear, -5 to +5 compressing
+     - 200 of 200
+   * - two taps at delays 0 and 4
+     - -2 to +2 linear, -5 to +5 compressing
+     - 200 of 200
+   * - two taps at delays 0 and 15
+     - -2 to +2 linear, -5 to +6 compressing
+     - 200 of 200
+   * - two taps at delays 1 and 0, and 15 and 0
+     - -2 to +1 linear, -5 to +5 compressing
+     - 200 of 200 each
+   * - two taps at delays 0 and 1, compressing with 0.5 rad AM/PM, 100
+       updates
+     - -10 to +12 steps
+     - 99 of 100 (fail, inside the one-tap limit)
+   * - three taps at delays 0, 1 and 15
+     - -2 to +2 linear, -5 to +5 compressing
+     - 200 of 200
+   * - each pair with ``--flip``
+     - every walk fails
+     - every sweep fails
+   * - ``--weak``: feedback at 0.19 and 0.25 of the signal, three phases,
+       12 updates from the identity
+     - no update steps, every result is invalid
+     -
+
+``make taps2-unit`` runs the unit bench on the derivative's patched RTL at
+``MEM_TAPS`` = 1, 2 and 3 with the cases of ``make_cases.py --detector
+collapsed`` (``tests/cases/update_engine_taps2``), then the check at delays
+0 and 1, and CI runs it. Besides the cases above, these vectors hold
+``m2_absorbed`` (coefficients fitted 0.4 samples late, so that tap 1 holds
+part of the delay), ``m2_main_tap``, ``m3_main_tap`` and ``m3_main_last``
+(main tap 1 and 2), ``m3_large_sum`` (1.5 on each of three taps against
+feedback at 1/4.5) and ``m2_extreme`` (every coefficient at an end of its
+range). Release 1.3's RTL fails 11 of the 24. ``make taps2-converge`` runs
+the check at delays 0 and 1, 0 and 4 and 0 and 15, each also with
+``--flip --all-fail``, which passes only when every walk and sweep fails,
+and ``--weak``, which release 1.3's detector fails. ``make
+taps2-detector-mutants`` (``detector_mutants.py``) builds the bench with
+each of 11 mutants of the detector's own logic (the main tap's search and
+register, the basis selection on each part and the gate on ``invalid``)
+and requires every one to fail a case and the clean copy to pass all.
+``make signoff`` runs the last two.
