@@ -719,12 +719,12 @@ to accept with changes, with five findings.
        block shipped one tap, and the derivative ships two. The section
        does not mention it.
      - high
-     - Listed. The section (Layout and limits) gives the detector's
-       accuracy at two taps as a limit of the derivative. Changing the
-       detector is an RTL change beyond the derivative's patch, and was not
-       made.
-     - ``make taps2-converge`` (the convergence check with ``--taps 2``),
-       which fails 4 of 30 and stays a listed miss
+     - Listed in release 1.4. Closed in release 1.5 by the collapsed
+       detector (``taps2/detector.patch``, update engine section, Collapsed
+       weights), reviewed below (Review of the two-tap detector).
+     - ``make taps2-converge``, which passes at delays 0 and 1, 0 and 4
+       and 0 and 15 (walks within -2 to +2 steps linear and -5 to +6
+       compressing, 200 of 200 sweep points each)
    * - T2-2
      - The derivative's testbench instantiates ``titmouse_dpd``, which its
        sources do not contain (the top is ``titmouse_dpd_taps2``), so
@@ -750,11 +750,14 @@ to accept with changes, with five findings.
        40.4 ps of hold. Every ``rf_rx_data`` bit carries 151 to 200 ps of
        padding at SS.
      - medium
-     - Listed. The section (Layout and limits) gives the ``rf_rx_``
-       window and names these inputs the thinnest setup margin. The path
-       meets, and the repair's overshoot was not changed.
-     - sign-off slack on the routed layout: setup +8.1 ps at SS, input
-       hold +26.7 ps at FF, both passed
+     - Listed in release 1.4. In release 1.5 the cause was found in the
+       repair: FF hold sets the padding, the repair went past its margin
+       after the tree and after global route, and its RVT buffers cost
+       2.5 ps at SS for each ps at FF. The derivative's repair now uses
+       LVT buffers and stops at the margin (run record Delay detector and
+       second layout of the two-tap derivative).
+     - ``make taps2-rx-window-slow`` (padding RX_PAD at SS) and the
+       sign-off slack on the routed layout
    * - T2-4
      - On the routed layout 2 of the 25 ``rf_tx_`` registers and 9 of the
        25 ``rf_rx_`` registers stand within 20 um of their pins (Manhattan,
@@ -778,10 +781,10 @@ to accept with changes, with five findings.
        filled to 62.0% at placement and 63.4% on the routed layout, so the
        wire-bound unit is packed denser than the rest of the block.
      - low
-     - Fixed in the text. The section gives the placed fill, and the
-       region stays, with the routed layout's overflow and DRC as the
-       evidence.
-     - global-route overflow (0 on the first routed layout), sign-off DRC,
+     - Fixed in the text in release 1.4. In release 1.5 one gcell edge in
+       the region overflowed by a track at global route, and the region was
+       made 15% taller (``PREDISTORTER_SOUTH`` 0.10).
+     - global-route overflow (0 on release 1.5's layout), sign-off DRC,
        and the predistorter's worst slack and wirelength on the routed
        layout
 

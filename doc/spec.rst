@@ -1126,13 +1126,18 @@ The gap between the pairs is 48.7 um wide (32.4 um in release 1.3), and a
 soft blockage covers it from 107.28 to 151.97 um, inside the halos.
 
 The predistorter's region runs from 50% of the core width to the east edge
-and from 15% of the core height up to the SRAM row's bottom, less its halo,
-with each edge moved down to the 5.4 um strap pitch: 102.6 to 207.4 by 27.0
-to 97.2 um (7,357.9 um2). At two taps ``u_pd`` has 4,106.3 um2 of
-synthesized cells, which fill it to 55.8%. Release 1.3's region (91.8 to
-185.5 by 21.6 to 75.6 um, 5,062.2 um2) is filled to 55.7%, so the release's
-fractions stay (``flow/taps2/config.mk``). The update engine lies west of
-the region and around the transmit pair, as in release 1.3.
+and from 10% of the core height up to the SRAM row's bottom, less its halo,
+with each edge moved down to the 5.4 um strap pitch: 102.6 to 207.4 by 16.2
+to 97.2 um (8,489.9 um2). At two taps ``u_pd`` has 4,109.0 um2 of
+synthesized cells, which fill it to 48.4%. Release 1.4 started the region at
+15% of the core height (27.0 um, 7,357.9 um2), which the synthesized cells
+filled to 55.8% as release 1.3's region (91.8 to 185.5 by 21.6 to 75.6 um,
+5,062.2 um2) is filled to 55.7%. That region was 63% full once routed, and
+with release 1.5's update engine one gcell edge in it overflowed at global
+route, so release 1.5 made it 15% taller (``flow/taps2/config.mk``, run
+record Delay detector and second layout of the two-tap derivative). The
+update engine lies west of the region and around the transmit pair, as in
+release 1.3.
 
 Pins by side (``flow/pins.tcl``, in um along the die edge):
 
