@@ -26,3 +26,10 @@ export PREDISTORTER_SOUTH = 0.10
 # 2.1. The repair's options that stop it at the hold margin come from the tools' settings.
 export REPAIR_DONT_USE = BUFx*_ASAP7_75t_R
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
+
+# Hold inside the block
+# Repair that stops at the 10 ps margin left scan-in paths of the update engine at +3.3 ps of hold at FF in
+# sign-off, since detailed routing took up to 8 ps off them after global route. A second pass after global route
+# pads ends inside the block to 14 ps and leaves the RF receive paths as the first pass padded them.
+export GRT_HOLD_MARGIN = 14
+export HOLD_KEEP_PORTS = rf_rx_*
