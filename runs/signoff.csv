@@ -31,16 +31,16 @@ titmouse_dpd_eco,timed_endpoints,43958
 titmouse_dpd_eco,wire_length_um,327924
 titmouse_dpd_taps2,bench_tx_samples_per_cycle,1
 titmouse_dpd_taps2,bench_update_cycles,31786
-titmouse_dpd_taps2,cell_area_um2,13539.8
+titmouse_dpd_taps2,cell_area_um2,13661.9
 titmouse_dpd_taps2,core_area_um2,38081.2
 titmouse_dpd_taps2,die_area_um2,39789.1
 titmouse_dpd_taps2,excepted_endpoints,4
 titmouse_dpd_taps2,exceptions,6
-titmouse_dpd_taps2,hold_slack_ns,0.008829
+titmouse_dpd_taps2,hold_slack_ns,0.00602
 titmouse_dpd_taps2,max_delays_ns,0.488
 titmouse_dpd_taps2,period_ns,0.976562
-titmouse_dpd_taps2,power_mw,31.1436
-titmouse_dpd_taps2,setup_slack_ns,0.008079
-titmouse_dpd_taps2,synth_cells,80731
-titmouse_dpd_taps2,timed_endpoints,57008
-titmouse_dpd_taps2,wire_length_um,526196
+titmouse_dpd_taps2,power_mw,30.9589
+titmouse_dpd_taps2,setup_slack_ns,0.027129
+titmouse_dpd_taps2,synth_cells,81076
+titmouse_dpd_taps2,timed_endpoints,57012
+titmouse_dpd_taps2,wire_length_um,545017
