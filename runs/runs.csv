@@ -46,3 +46,14 @@ taps2_place_1,dc4784e,placement of the derivative (report at SS; ideal clocks),8
 taps2_layout_1,dc4784e,final layout of the derivative (report at SS; hold at FF),90003,19112,211.7 x 187.9,50.7,7.4,7.4,0.0,9.1,0,0,taps2_derivative.rst
 taps2_record,072f6b9,derivative sign-off with --record (SIGNOFF PASS),90003,19112,211.7 x 187.9,50.7,7.4,8.1,0.0,8.8,0,0,taps2_derivative.rst
 release_1_4,5e57666,sign-off of three levels (release 1.3 SIGNOFF PASS; ECO SIGNOFF OPEN: cells_added tool row; derivative SIGNOFF PASS),90003,19112,211.7 x 187.9,50.7,7.4,8.1,0.0,8.8,0,0,taps2_derivative.rst
+taps2_synth_2,02caf18,synthesis of the derivative with release 1.5's delay detector,81080,17276,211.7 x 187.9,46.05,10.6,,,,,,taps2_detector.rst
+taps2_layout_2a,02caf18,final layout with release 1.4's hold repair (set off on the command line); region 0.50/0.15; report at SS; hold at FF,90162,19160,211.7 x 187.9,50.8,8.5,11.0,0.0,8.8,1,0,taps2_detector.rst
+taps2_layout_2b,c94f8bf,final layout with release 1.5's hold repair; region 0.50/0.15 (overflow failed),89853,19137,211.7 x 187.9,50.8,7.4,19.3,0.0,8.9,1,0,taps2_detector.rst
+taps2_layout_c1,c94f8bf,final layout with region 0.47/0.15 (command line; not kept),90044,19116,211.7 x 187.9,50.7,8.8,12.7,0.0,3.5,0,0,taps2_detector.rst
+taps2_layout_3,ac46a8f,final layout with region 0.50/0.10,90774,19190,211.7 x 187.9,50.9,8.1,16.8,0.0,4.4,0,0,taps2_detector.rst
+taps2_record_2,ac46a8f,derivative sign-off with --record on taps2_layout_3 (SIGNOFF PASS; hold at FF +3.3 ps),90774,19190,211.7 x 187.9,50.9,8.1,22.8,0.0,3.3,0,0,taps2_detector.rst
+taps2_layout_e,ac46a8f,final layout with a hold margin of 15 ps at both repairs (command line; not kept: 961 more hold buffers than taps2_layout_3),91612,19265,211.7 x 187.9,51.1,7.5,15.5,0.0,6.1,0,0,taps2_detector.rst
+taps2_layout_f,ac46a8f,final layout with LVT repair buffers but release 1.4's repair options (command line; not kept: RF receive padding up to 160.4 ps),91850,19279,211.7 x 187.9,51.1,7.6,12.7,0.0,2.0,0,0,taps2_detector.rst
+taps2_layout_4,3ea3565,final layout with the second hold pass to 14 ps after global route,91318,19234,211.7 x 187.9,51.0,8.0,20.2,0.0,6.0,0,0,taps2_detector.rst
+taps2_record_3,3ea3565,derivative sign-off with --record on taps2_layout_4 (SIGNOFF PASS),91318,19234,211.7 x 187.9,51.0,8.0,27.1,0.0,6.0,0,0,taps2_detector.rst
+release_1_5,c71d7ba,sign-off of three levels (release 1.3 SIGNOFF PASS; ECO SIGNOFF OPEN: cells_added tool row; derivative SIGNOFF PASS),91318,19234,211.7 x 187.9,51.0,8.0,27.1,0.0,6.0,0,0,taps2_detector.rst
