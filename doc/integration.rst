@@ -540,19 +540,20 @@ Views with ``titmouse_dpd_taps2`` for ``titmouse_dpd`` (for example
      - the same sides and order, spread over the longer edges
      - 
    * - ``core_clk`` insertion delay at SS / FF
-     - 271.8 / 149.4 ps
+     - 283.3 / 156.3 ps
      - 246.9 / 137.0 ps
    * - worst slack, setup at SS / hold at FF
-     - +8.1 / +8.8 ps
+     - +27.1 / +6.0 ps
      - +19.2 / +9.0 ps
    * - worst port slack, setup at SS / hold at FF
-     - +8.1 ps (``rf_rx_data[23]``) / +26.7 ps
+     - +29.2 ps (``sym_valid``) / +28.2 ps (``s_axi_wdata[22]``);
+       ``rf_rx_data`` +74.6 ps at SS
      - 
    * - scan chains
      - 15 of 920 or 921 flops on ``core_clk``, 1 of 178 on ``axi_clk``
      - 15 of 702 or 703, 1 of 178
    * - power on the workload at TT
-     - 31.14 mW
+     - 30.96 mW
      - 26.35 mW
    * - spare cells
      - 418 free, and the four METAL tie-high cells
@@ -571,14 +572,18 @@ Known limits and estimates
      - every SRAM arc and the SRAMs' share of power
      - release run
    * - bump map assumed for the static drop
-     - 50 um pitch, 16 um pads
+     - 50 um pitch, 16 um pads. On the derivative's outline it leaves the
+       south-east corner 60 to 75 um from a VSS bump, so its VSS drop is
+       1.12% against 0.44% on VDD, and a VSS bump near that corner would
+       even them
      - release run
    * - size against the customer's estimate of 52,000 cells
      - 62,250 design cells and 426 spare cells in the final netlist, 54,456 synthesized
      - release run
    * - internal hold margin at FF, which chip-level timing cannot see through
        the models
-     - 9.0 ps at FF (input ports 29.0 ps)
+     - 9.0 ps at FF (input ports 29.0 ps); ``titmouse_dpd_taps2`` 6.0 ps
+       (input ports 28.2 ps), on scan-in paths of its update engine
      - release run
    * - feedback alignment steered by one step of 1/64 sample an update, within
        16 steps on a compressing loop at one memory tap. Firmware sets

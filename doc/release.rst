@@ -1,3 +1,70 @@
+Release 1.5
+===========
+
+Release 1.5 changes the two-tap derivative ``titmouse_dpd_taps2`` only. Its
+delay detector now holds the required accuracy at two taps, and the
+derivative was laid out again on its frozen outline. Releases 1.3 and 1.3.1
+stay as they are, and ``make signoff`` rebuilds all three. The README names
+the commit of the release run, and the run record "Delay detector and
+second layout of the two-tap derivative" gives its runs.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - the derivative's delay detector: the active coefficients collapsed
+       onto the main tap, the tap with the smallest delay, and no step on an
+       invalid result, specified, modelled and reviewed before its RTL
+       (design review, Review of the two-tap detector)
+     - ``taps2/detector.patch``, update engine section (Collapsed weights),
+       ``model/update_engine.py``
+   * - REVISION 0x0105_0200
+     - ``taps2/rtl.patch``
+   * - the detector's unit bench on the patched RTL, its mutants and the
+       alignment loop at three pairs of tap delays, in ``make signoff``; the
+       unit bench and one pair in CI
+     - ``taps2/taps2.mk``, ``tests/unit/update_engine``,
+       ``tests/cases/update_engine_taps2``
+   * - the derivative's vectors, written again
+     - ``tests/cases/taps2``
+   * - the derivative's hold repair: LVT buffers, and a repair that stops at
+       the margin, for the RF receive inputs' window
+     - ``flow/cts_post.tcl``, ``flow/grt_pre.tcl``, ``flow/taps2/config.mk``,
+       ``tools/tools.mk``
+   * - the predistorter's region 15% taller, for one gcell edge that
+       overflowed at global route
+     - ``flow/taps2/config.mk``
+   * - the RF receive inputs' slacks and padding as a layout check, and a
+       drop map by area from the sign-off's IR analysis
+     - ``scripts/rx_window.tcl``, ``scripts/drop_map.py``
+   * - the derivative's die-area goal is now a locked limit
+     - ``signoff/titmouse_dpd_taps2.limits.toml``
+
+For firmware the derivative of release 1.5 differs from that of release
+1.4 in REVISION, in FB_DELAY settling with the main tap, and in an invalid
+update leaving FB_DELAY alone (integration notes, The two-tap derivative).
+
+Open items
+----------
+
+- Hold inside the derivative at FF is +6.0 ps, thinner than release 1.4's
+  +8.8 ps, since its hold repair now stops at the margin to give the RF
+  receive inputs their window (up to 147.9 ps of padding at SS, just inside
+  150 ps).
+- The port registers do not meet the specification's 20 um distance, and
+  the port slacks stand for it.
+- The derivative has 91,318 placed cells, 76% above the customer's estimate
+  of 52,000 for two taps.
+- The detector misses one sweep point in 100 with 0.5 rad of AM/PM, as at
+  one tap. The top-level vectors meet the main tap only at tap 0.
+- The assumed bump map leaves the derivative's south-east corner far from a
+  VSS bump, so its VSS drop (1.12%) is three times VDD's.
+- Release 1.3.1's ECO level keeps its ``cells_added`` tool row.
+
 Release 1.4
 ===========
 

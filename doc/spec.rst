@@ -1050,8 +1050,13 @@ tap the two detectors differ only in the step after an invalid result.
      - 200 of 200 at each pair
 
 The model's figures are in the update engine section (Collapsed weights).
-Synthesis and the routed layout give the measured ones, and the run record
-of the detector holds them.
+Synthesis measured the cost: 81,080 cells for the derivative, 345 more than
+release 1.4's first synthesis, of which the update engine took 257 cells
+(35,649 to 35,906, +22.9 um2) and one flop, the main-tap register. At the
+frozen outline the starting utilization rises from 46.0% to 46.05%. The
+update took 31,786 cycles in the top-level testbench, as predicted. The run
+record Delay detector and second layout of the two-tap derivative holds the
+figures of the routed layout.
 
 Outline
 ~~~~~~~
@@ -1208,7 +1213,17 @@ longest chain takes 921 shift cycles, 9.21 us, against 7.03 us for release
 Layout and limits
 ~~~~~~~~~~~~~~~~~
 
-The first floorplan routed and signed off as it was (run record Two-tap
+Release 1.5's layout has 91,318 cells and 426 spare cells, 51.0%
+utilization from a start of 46.05%, 8.0% SLVT cells and no global-route
+overflow, with the taller predistorter region and the derivative's hold
+repair (run record Delay detector and second layout of the two-tap
+derivative). Sign-off gives +27.1 ps of setup at SS (``u_cfr``), +6.0 ps of
+hold at FF, 30.96 mW on the workload and 0.44% and 1.12% of static drop on
+VDD and VSS. The RF receive inputs carry 114 to 148 ps of hold padding at
+SS and meet setup by at least +71.7 ps. The rest of this section gives
+release 1.4's layout and its review.
+
+Release 1.4's first floorplan routed and signed off as it was (run record Two-tap
 derivative). At the first placement (SS, ideal clocks) the predistorter had
 +27.8 ps of setup and the rest of the block -60.7 ps, on the ``u_csr`` read
 data (``req_addr[2]`` to ``cack_rdata[18]``), which repair after the tree
@@ -1237,11 +1252,11 @@ this section now states.
   distance does not decide the paths (``rf_tx_data[1]`` at 95 um keeps
   +107.3 ps). The port slacks at SS and FF, which the sign-off checks,
   stand for the rule.
-- The delay detector's accuracy at two taps is a limit of the derivative.
-  At delays 0 and 1 its convergence check fails 4 of 30 walks and sweeps
-  (update engine section, Verification), ``make taps2-converge`` runs it,
-  and it stays a listed miss. As at one tap, firmware sets FB_DELAY near
-  the loop's delay first.
+- The delay detector's accuracy at two taps was a limit of release 1.4's
+  derivative. At delays 0 and 1 its convergence check failed 4 of 30 walks
+  and sweeps (update engine section, Verification). Release 1.5's detector
+  (section Delay detector of release 1.5) meets it. As at one tap, firmware
+  sets FB_DELAY near the loop's delay first.
 
 Threshold voltages
 ------------------

@@ -1213,3 +1213,11 @@ runs) and ``update_engine`` (ten cases). The update engine's convergence check r
 The derivative's bench leaves out the gate-level runs, the cancel in the done cycle of an update that
 saturates, which moved as above, and the register unit bench with the derivative's REVISION, since
 ``make eco-unit`` expects that of release 1.3.1.
+
+On release 1.5's layout (``signoff run --record``, commit 3ea3565's layout) the same checks gave 3 of 3,
+14 of 14 and 16 of 16, ``update_cycles`` 31,786, ``tx_samples_per_cycle`` 1.0000, 98.2% of lines and
+95.5% of branches, 26 of 30 mutants (the same four survivors) and 20 of 20 in control logic. None of the
+50 drawn mutants fell in the detector's new logic, which ``make taps2-detector-mutants`` covers with 11
+of its own. ``make taps2-unit`` runs the update engine's unit bench on the derivative's RTL at
+``MEM_TAPS`` 1, 2 and 3 (24 cases) and the alignment loop at delays 0 and 1, and ``make
+taps2-converge`` the loop at three pairs of delays.

@@ -28,11 +28,12 @@ Liberty of each mode, SDC as signed off, and the list of spare cells with
 the used ones marked), described in the [integration
 notes](doc/integration.rst).
 
-Release 1.4 adds a second macro beside it, the two-tap derivative
+Release 1.4 added a second macro beside it, the two-tap derivative
 `titmouse_dpd_taps2`: the same block with the two memory taps that the
 customer planned (`MEM_TAPS` = 2), on an outline of its own, with the same
-ports, clocks and modes (section [Two-tap derivative](#two-tap-derivative-release-14)
-below).
+ports, clocks and modes. Release 1.5 gives the derivative a delay detector
+that holds its accuracy at two taps and lays it out again (section
+[Two-tap derivative](#two-tap-derivative-release-15) below).
 
 ![Placed block](doc/layout.png)
 
@@ -48,8 +49,8 @@ Figures come from `make signoff` on a clean checkout of commit 4ad415f
 (run `release_1_3_1` in the [run table](runs/runs.csv), recorded in the run
 record [Metal-only ECO of release 1.3.1](runs/release_1_3_1.rst)), with
 `MEM_TAPS` = 1, and are those of the ECO layout unless marked. Release
-1.4's run of `make signoff` on a clean checkout of commit 5e57666 (run
-`release_1_4`) rebuilt both layouts with every figure below unchanged, and
+1.5's run of `make signoff` on a clean checkout of commit c71d7ba (run
+`release_1_5`) rebuilt both layouts with every figure below unchanged, and
 release 1.3's final DEF equal to its recorded digest. Figures that depend on the SRAMs
 rest on their typical-only model and are estimates. Rows marked (report)
 come from the project's layout report, which uses the flow's own
@@ -89,14 +90,17 @@ extraction.
 
 ## Status
 
-Release 1.4's run (`make signoff` on a clean checkout of commit 5e57666,
-8 threads, 102 minutes) exited 0. It gave SIGNOFF PASS for release 1.3's
-layout, SIGNOFF OPEN for the ECO layout of release 1.3.1 (open only on its
-`cells_added` tool row, tried again with the same result), and SIGNOFF
-PASS for the two-tap derivative, each with its record, and every own check
-of the three layouts passed, the release digest and its doctored copy
-included. CI (`.ci/run` on a clean checkout of commit 1278ca1 with an empty
-HOME) passed in 19 minutes. Later commits change documents and records.
+Release 1.5's run (`make signoff` on a clean checkout of commit c71d7ba,
+8 threads, 141 minutes) exited 0. It gave SIGNOFF PASS for release
+1.3's layout, SIGNOFF OPEN for the ECO layout of release 1.3.1 (open only
+on its `cells_added` tool row, which is now on the locked list), and
+SIGNOFF PASS for the two-tap derivative, each with its record, and every
+own check of the three layouts passed, the release digest and its doctored
+copy included, as did the derivative's detector checks (unit bench,
+mutants, alignment loop). CI (`.ci/run` on a clean checkout of commit
+c71d7ba with an empty HOME) passed in 66 minutes beside the release run,
+and in 23 minutes beside one sign-off on commit 5e3493d. Later commits
+change documents and records.
 
 Release 1.3.1 is not signed off at the ECO level. In the release run the
 sign-off command gave SIGNOFF PASS for release 1.3's layout
@@ -192,90 +196,111 @@ What stays open or is weak:
   37 and 33 minutes that CI took beside other runs, so its budget was raised
   to one hour (tools page).
 
-## Two-tap derivative (release 1.4)
+## Two-tap derivative (release 1.5)
 
 `titmouse_dpd_taps2` is release 1.3's frozen RTL with release 1.3.1's change
-and its own patch `taps2/rtl.patch` (`MEM_TAPS` = 2, the module's name,
-REVISION 0x0104_0200), laid out by the same flow with its own settings
+and its own patches: `taps2/rtl.patch` (`MEM_TAPS` = 2, the module's name,
+REVISION 0x0105_0200) and, from release 1.5, `taps2/detector.patch`, the
+delay detector. It is laid out by the same flow with its own settings
 (`flow/taps2`) on its own outline, frozen at its first synthesis. Its bench
 is the frozen testbench with `eco/tb.patch` and `taps2/tb.patch`, on
 vectors that the model writes at two taps (`tests/cases/taps2`). The
 specification's section Two-tap derivative plans it, the design review's
-section Review of the two-tap derivative gives its five findings, and the
-run record [Two-tap derivative](runs/taps2_derivative.rst) gives its runs.
-`make taps2-final` builds its layout into `build/taps2`, and `make
+sections Review of the two-tap derivative and Review of the two-tap detector
+give their findings, and the run records [Two-tap derivative](runs/taps2_derivative.rst)
+and [Delay detector and second layout](runs/taps2_detector.rst) give the
+runs. `make taps2-final` builds its layout into `build/taps2`, and `make
 taps2-views` writes its views into `build/taps2/handoff`.
+
+Release 1.4's detector missed its accuracy at two taps, because the fit
+absorbs part of an alignment error through the second tap. Release 1.5's
+detector correlates the error of the active coefficients collapsed onto the
+main tap, the tap with the smallest delay, whose weights keep the loop's
+gain, phase and compression but no delay, and it takes no step on an
+invalid result (update engine section, Collapsed weights). It was specified,
+modelled and reviewed before its RTL, and the review's nine findings are
+fixed or answered. It costs 257 cells and no cycle.
+
+| Convergence check (`make taps2-converge`, ten loops) | Release 1.4 | Release 1.5 |
+|---|---|---|
+| delays 0 and 1: walks over the last 16 updates / sweep | -6 to +20 steps / 199 of 200 (fail) | -2 to +2 linear, -5 to +5 compressing / 200 of 200 |
+| delays 0 and 4 | -9 to +38 / 191 of 200 (fail) | -2 to +2, -5 to +5 / 200 of 200 |
+| delays 0 and 15 | -18 to +31 / 182 of 200 (fail) | -2 to +2, -5 to +6 / 200 of 200 |
+| the same with the step inverted (`--flip`) | | every walk and sweep fails, as it must |
+| loops too weak for a valid fit (`--weak`) | every update steps | no step |
 
 ![Placed two-tap derivative](doc/layout_taps2.png)
 
 The picture (`make doc/layout_taps2.png`) shows the derivative's placed
 block as the one above: units, spare cells, SRAMs, pins and straps, with the
-larger predistorter in its region.
+larger predistorter in its region, which reaches further south than in
+release 1.4.
 
-Figures come from `make signoff` on a clean checkout of commit 5e57666 (run
-`release_1_4` in the [run table](runs/runs.csv)), and match the sign-off
+Figures come from `make signoff` on a clean checkout of commit c71d7ba (run
+`release_1_5` in the [run table](runs/runs.csv)), and match the sign-off
 record of the same layout (`runs/signoff.csv`).
 
 | Target | Limit | Measured |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +8.1 ps (func, on `rf_rx_data[23]`), +5.53 ns (shift) |
-| hold at SS / TT / FF, 8 ps uncertainty | slack >= 0 | +20.1 / +14.8 / +8.8 ps |
-| hold inside the block / on input ports at FF (report) | >= 0 / >= 20 ps | +9.1 / +26.2 ps |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +27.1 ps (func, in `u_cfr`), +5.49 ns (shift) |
+| hold at SS / TT / FF, 8 ps uncertainty | slack >= 0 | +10.3 / +10.1 / +6.0 ps |
+| RF receive inputs: hold padding at SS / setup at SS / hold at FF (report) | padding <= 150 ps | 113.9 to 147.9 ps / +71.7 ps / +42.3 ps |
 | port budgets by mode | met | met in `func` and `shift` (sign-off `slack`, `sdc`) |
 | samples to the RF-DAC | 1 per clock | `FIGURE tx_samples_per_cycle 1.0000` |
 | one update | <= 45,000 cycles | `FIGURE update_cycles 31786` (71%) |
+| delay detector, walks at delays 0 and 1, 0 and 4, 0 and 15 | within 4 steps linear, 16 compressing | within 2 and 6 steps, 200 of 200 sweep points each |
 | predistorter latency | <= 15 cycles | 13 cycles |
-| starting utilization | 46% | 46.0% with the spare cells (final 50.7%) |
-| outline | rectangle, fixed at its first synthesis; goal <= 39,789.1 um2 | 211.734 x 187.920 um (39,789 um2) |
-| placed cells | about 52,000 (estimate, for two taps) | 90,003 design cells and 426 spare cells, 80,735 synthesized |
+| starting utilization | 46% | 46.05% with the spare cells (final 51.0%) |
+| outline | rectangle, fixed at its first synthesis; die area <= 39,789.1 um2 | 211.734 x 187.920 um (39,789 um2) |
+| placed cells | about 52,000 (estimate, for two taps) | 91,318 design cells and 426 spare cells, 81,080 synthesized |
 | signal layers / power layers | M1-M7 / M8-M9 | held by sign-off routing check |
 | global-route overflow | 0 | 0 |
-| SLVT share | <= 32% of cells | 7.4% |
-| static IR drop, bump-fed, 2 mW per SRAM | <= 3% per rail | 0.37% VDD, 1.13% VSS |
-| `core_clk` skew at SS (report) | <= 40 ps | 18.7 ps |
-| port registers from the mean arrival at SS | <= 30 ps | 9.4 ps |
-| clock-pin slew at TT | <= 60 ps | 25.5 ps |
-| `axi_clk` insertion against `core_clk` at SS (report) | <= 25 ps | 13.3 ps |
-| predistorter worst slack / routed wire (report) | reported apart | +23.9 ps / 89,676 um (rest +7.4 ps, 437,262 um) |
+| SLVT share | <= 32% of cells | 8.0% |
+| static IR drop, bump-fed, 2 mW per SRAM | <= 3% per rail | 0.44% VDD, 1.12% VSS |
+| `core_clk` skew at SS (report) | <= 40 ps | 20.4 ps |
+| predistorter worst slack / routed wire (report) | reported apart | +20.2 ps / 98,148 um (rest +20.4 ps, 447,624 um) |
 | DRC, LVS, router violations | none | none |
-| power at TT on the workload | | 31.14 mW |
-| coverage, lines / branches | >= 90% | 98.2% / 95.4% |
-| mutants, all / control | >= 26 of 30 / >= 14 of 20 | 26 (one proved equivalent) / 20 |
-| update results against the model at two taps | bit-identical | 1,077 results of 14 scripts (`make check-results-taps2`) |
-| spare cells and reach | in place, free | 418 cells and 8 metal revision ties; nearest fitting spare at most 28.5 um, mean 10.2 um |
+| power at TT on the workload | | 30.96 mW |
+| coverage, lines / branches | >= 90% | 98.2% / 95.5% |
+| mutants, all / control | >= 26 of 30 / >= 14 of 20 | 26 / 20, and 11 of 11 of the detector's own |
+| update results against the model at two taps | bit-identical | 14 scripts (`make check-results-taps2`) |
 | release 1.3's layout rebuilt at this commit | unchanged | digest of components and connections equal (`make release-digest`) |
 
 The derivative is signed off: SIGNOFF PASS at `titmouse_dpd_taps2` with
 nothing pending, and every own check passed (layout report at SS and FF,
-overflow, SLVT share, utilization, floorplan and scan targets, four-state
-reset simulation on RTL and both netlists, scan shift through all 16
-chains, the spare check and reach, and the views' checks). What stays open
-or is weak for it:
+the RF receive inputs' window, overflow, SLVT share, utilization, floorplan
+and scan targets, four-state reset simulation on RTL and both netlists,
+scan shift through all 16 chains, the spare check and reach, the views'
+checks, and the detector's unit bench, mutants and alignment loop).
 
-- The RF receive inputs have the thinnest setup margin, +8.1 ps at SS,
-  since hold padding for the input-port target takes 151 to 200 ps of their
-  window at SS (design review, T2-3).
-- The delay detector misses its accuracy at two taps: `make taps2-converge`
-  fails 4 of its 30 walks and sweeps at delays 0 and 1, a listed miss
-  (design review, T2-1; update engine section, Verification).
+What stays open or is weak for the derivative:
+
+- Hold inside the block at FF is +6.0 ps, on scan-in paths of the update
+  engine, against +8.8 ps in release 1.4. The hold repair that gave the RF
+  receive inputs their window stops at its margin, and a second pass after
+  global route restores part of it. Chip-level flat timing can read hold
+  inside a block a few ps worse than the block alone.
+- The RF receive inputs' padding, 147.9 ps at most, is just inside 150 ps.
 - The port registers do not meet the specification's 20 um distance from
-  their pins, and the port slacks stand for that rule (T2-4). The
-  predistorter's region is filled to 63% on the routed layout (T2-5).
-- The block is 73% above the customer's estimate of 52,000 placed cells,
+  their pins, and the port slacks stand for that rule (T2-4).
+- The block is 76% above the customer's estimate of 52,000 placed cells,
   which they gave for two taps. The update engine's two lanes and the
   predistorter's two trees carry the growth.
-- The same four mutants survive as at one tap, caught only by `make formal`
-  and the unit benches. Two interlock meetings of saturating updates moved
-  by a cycle at two taps, so the cancel in the done cycle of a saturating
-  update is not met there (verification plan, Two-tap derivative bench).
-- The specification's section was written from the first synthesis and
-  placement while the first layout routed, and reviewed after that layout,
-  not before any layout (run record, What was not done).
-- Internal hold at FF has 8.8 ps, and the SRAM, bump map and
+- The detector at 0.5 rad of AM/PM still misses one sweep point in 100, as
+  at one tap. The top-level vectors meet the main tap only at tap 0, so the
+  unit bench alone tests the others. Sign-off's mutant draw took none of the
+  detector's new logic, which the project's own draw of 11 mutants covers.
+  The same four mutants survive as in release 1.4, caught only by `make
+  formal` and the unit benches.
+- The VSS drop is three times VDD's, because the assumed bump map leaves
+  the south-east corner 60 to 75 um from the nearest VSS bump (run record,
+  Static drop). Two interlock meetings of saturating updates moved by a
+  cycle at two taps, as in release 1.4. The SRAM, bump map and
   SLVT-leakage limits of release 1.3.1 hold for the derivative too.
-- CI runs the derivative's `lock,design,bench`, its update results and
-  `signoff run --early` on its synthesized netlist, which took 2.5 minutes
-  beside other runs. CI does not place the derivative.
+- CI runs the derivative's `lock,design,bench`, its update results, its
+  update engine's unit bench with the alignment loop at delays 0 and 1, and
+  `signoff run --early` on its synthesized netlist. CI does not place the
+  derivative.
 
 ## Building and testing
 
@@ -300,7 +325,9 @@ floorplan and scan check (`scripts/check_floorplan.py`). For the two-tap
 derivative it runs `signoff run signoff/titmouse_dpd_taps2.toml --only
 lock,design,bench` on its patched copies (`make taps2-src`), the check of
 its update results against the model (`make check-results-taps2`), its
-synthesis and `signoff run --early` on that netlist.
+update engine's unit bench on the patched RTL with the alignment loop at
+delays 0 and 1 (`make taps2-unit`), its synthesis and `signoff run --early`
+on that netlist.
 
 `make signoff` builds release 1.3's layout from a clean checkout to GDS,
 compares it with the digest recorded from release 1.3's build (`make
@@ -309,7 +336,8 @@ ECO on it (`make eco`) and the two-tap derivative (`make taps2-final`),
 then runs the whole sign-off command on the three levels
 (`signoff/titmouse_dpd.toml`, `signoff/titmouse_dpd_eco.toml` and
 `signoff/titmouse_dpd_taps2.toml`) and the project's own checks on the
-layouts (`make taps2-checks` for the derivative) (four-state reset simulation, scan shift through every chain, SLVT
+layouts (`make taps2-checks` for the derivative, with its detector's unit
+bench, mutants and alignment loop at three pairs of tap delays) (four-state reset simulation, scan shift through every chain, SLVT
 share, utilization, global-route overflow, port-register skew, the
 predistorter's slack and wirelength apart from the rest, the spare cells,
 and on the ECO layout the power shapes, components and layers below M1
