@@ -153,3 +153,23 @@ check-results-taps2-doctored:
 	  --scratch $(TAPS2)/model_vectors_doctored workload > $(TAPS2_DOCTORED)/check.txt; \
 	  status=$$?; cat $(TAPS2_DOCTORED)/check.txt; \
 	  test $$status -ne 0 && grep -q '^workload: FAIL, result .*STAGED_COEF\[0\]' $(TAPS2_DOCTORED)/check.txt
+
+# The derivative's release 1.5 layout, rebuilt at this commit, against the digest recorded from its release build. The
+# doctored copy flips one spare gate (placed N here) and moves one load to another net, and the check must name both parts.
+TAPS2_DIGEST := runs/release_1_5_taps2_layout.digest
+TAPS2_FINAL_DEF := $(TAPS2)/flow/results/6_final.def
+.PHONY: taps2-release-digest taps2-release-digest-doctored
+taps2-release-digest: scripts/layout_digest.py $(TAPS2_DIGEST)
+	test -s $(TAPS2_FINAL_DEF)
+	python3 scripts/layout_digest.py $(TAPS2_FINAL_DEF) --check $(TAPS2_DIGEST)
+taps2-release-digest-doctored: scripts/layout_digest.py $(TAPS2_DIGEST)
+	test -s $(TAPS2_FINAL_DEF)
+	mkdir -p $(TAPS2)/digest_doctored
+	sed -e '/^    - spare_csr0_nand2_1 /s/ ) N ;/ ) FS ;/' -e '0,/ ( spare_grid_r0c0_nand2_0 A )/s///' \
+	  -e '0,/^\( *- scan_en ( PIN scan_en )\)/s//\1 ( spare_grid_r0c0_nand2_0 A )/' $(TAPS2_FINAL_DEF) \
+	  > $(TAPS2)/digest_doctored/digest.def
+	python3 scripts/layout_digest.py $(TAPS2)/digest_doctored/digest.def --check $(TAPS2_DIGEST) \
+	  > $(TAPS2)/digest_doctored/digest.txt; status=$$?; cat $(TAPS2)/digest_doctored/digest.txt; test $$status -ne 0 \
+	  && grep -q 'FAIL components' $(TAPS2)/digest_doctored/digest.txt \
+	  && grep -q 'FAIL connections' $(TAPS2)/digest_doctored/digest.txt \
+	  && ! grep -q 'FAIL supply_connections' $(TAPS2)/digest_doctored/digest.txt
