@@ -14,8 +14,9 @@ LEF_DIR := $(PLATFORM_DIR)/lef
 # Sources, as design.json lists them
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SOURCES ?= $(RTL)
-FUNC_SDC := constraints/func.sdc
-FLOW_SDC := constraints/flow.sdc
+CONSTRAINTS := constraints
+FUNC_SDC := $(CONSTRAINTS)/func.sdc
+FLOW_SDC := $(CONSTRAINTS)/flow.sdc
 FLOW_CONFIG := flow/config.mk
 FROZEN_OUTLINE := flow/outline.mk
 
@@ -192,6 +193,20 @@ rx-window-slow rx-window-fast: rx-window-%: $(FINAL_GDS) scripts/rx_window.tcl
 	CORNER=$* LIBS="$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))" $(LAYOUT_ENV) \
 	  $(PNR) scripts/rx_window.tcl > $(FINAL_REPORTS)/rx_window_$*.txt 2>&1; \
 	  status=$$?; grep '^rx_window' $(FINAL_REPORTS)/rx_window_$*.txt; exit $$status
+# RF port registers against the distance rule of the speed grade's plan (its section Port registers at the east
+# edge), and once on a layout read with limits that its own registers break, on which the check must fail
+PORT_DISTANCE_IN ?= 125
+PORT_DISTANCE_OUT ?= 100
+.PHONY: port-registers port-registers-doctored
+port-registers port-registers-doctored: $(FINAL_GDS) scripts/port_registers.tcl
+	mkdir -p $(FINAL_REPORTS)
+	LIBS="$(SLOW_LIBS)" $(LAYOUT_ENV) \
+	  PORT_DISTANCE_IN=$(if $(filter %doctored,$@),20,$(PORT_DISTANCE_IN)) \
+	  PORT_DISTANCE_OUT=$(if $(filter %doctored,$@),20,$(PORT_DISTANCE_OUT)) \
+	  $(PNR) scripts/port_registers.tcl > $(FINAL_REPORTS)/$@.txt 2>&1; \
+	  status=$$?; grep '^port_registers' $(FINAL_REPORTS)/$@.txt | tail -3; \
+	  if [ "$@" = port-registers-doctored ]; then test $$status -ne 0 && grep -q 'FAIL$$' $(FINAL_REPORTS)/$@.txt; \
+	  else exit $$status; fi
 route-overflow: $(GRT_DB) scripts/route_overflow.tcl
 	mkdir -p $(FINAL_REPORTS)
 	ROUTE_DB=$(GRT_DB) PLATFORM_DIR=$(PLATFORM_DIR) FASTROUTE_TCL=$(PLATFORM_DIR)/fastroute.tcl \
@@ -276,12 +291,12 @@ $(HANDOFF)/$(VIEW_NAME).spef: $(SHIP_GDS) flow/write_handoff.tcl
 	$(call handoff_step,STEP=parasitics LIBS="$(SLOW_LIBS)" $(OPENROAD) flow/write_handoff.tcl,parasitics)
 
 define handoff_rules
-$(call model_lib,$(1),$(2)): $(HANDOFF)/$(VIEW_NAME).spef constraints/$(1).sdc flow/write_handoff.tcl $(ICG_FREE_LIBS)
-	$$(call handoff_step,STEP=model MODE=$(1) CORNER=$(2) MODE_SDC=constraints/$(1).sdc LIBS="$$(call corner_libs,$(2))" \
+$(call model_lib,$(1),$(2)): $(HANDOFF)/$(VIEW_NAME).spef $(CONSTRAINTS)/$(1).sdc flow/write_handoff.tcl $(ICG_FREE_LIBS)
+	$$(call handoff_step,STEP=model MODE=$(1) CORNER=$(2) MODE_SDC=$(CONSTRAINTS)/$(1).sdc LIBS="$$(call corner_libs,$(2))" \
 	  FINAL_DB=$$(SHIP_RESULTS)/6_final.odb $$(PNR) flow/write_handoff.tcl,model_$(1)_$(2))
 $(HANDOFF)/$(VIEW_NAME)_$(1)_$(2).sdc $(HANDOFF)/$(VIEW_NAME)_$(1)_$(2)_reference.tsv &: $(HANDOFF)/$(VIEW_NAME).spef \
-  constraints/$(1).sdc flow/write_handoff.tcl $(ICG_FREE_LIBS)
-	$$(call handoff_step,STEP=constraints MODE=$(1) CORNER=$(2) MODE_SDC=constraints/$(1).sdc LIBS="$$(call corner_libs,$(2))" \
+  $(CONSTRAINTS)/$(1).sdc flow/write_handoff.tcl $(ICG_FREE_LIBS)
+	$$(call handoff_step,STEP=constraints MODE=$(1) CORNER=$(2) MODE_SDC=$(CONSTRAINTS)/$(1).sdc LIBS="$$(call corner_libs,$(2))" \
 	  $$(OPENROAD) flow/write_handoff.tcl,constraints_$(1)_$(2))
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_rules,$(mode),$(corner)))))
@@ -304,11 +319,11 @@ $(HANDOFF_CHECK)/chip_$(1)_$(2).tsv: $(call model_lib,$(1),$(2)) $(HANDOFF)/$(VI
 	  MODEL=$$(call model_lib,$(1),$(2)) PORT_SLACKS=$$@ $$(OPENROAD) scripts/chip_timing.tcl > $(HANDOFF_CHECK)/chip_$(1)_$(2).log 2>&1 \
 	  || (rm -f $$@; tail -20 $(HANDOFF_CHECK)/chip_$(1)_$(2).log; false)
 	grep '^chip_timing' $(HANDOFF_CHECK)/chip_$(1)_$(2).log
-$(HANDOFF_CHECK)/block_$(1)_$(2).tsv: $(HANDOFF)/$(VIEW_NAME).spef constraints/$(1).sdc scripts/block_port_timing.tcl \
+$(HANDOFF_CHECK)/block_$(1)_$(2).tsv: $(HANDOFF)/$(VIEW_NAME).spef $(CONSTRAINTS)/$(1).sdc scripts/block_port_timing.tcl \
   scripts/port_slacks.tcl $(ICG_FREE_LIBS)
 	mkdir -p $(HANDOFF_CHECK)
 	MODE=$(1) CORNER=$(2) LEFS="$(LAYOUT_LEFS)" LIBS="$$(call corner_libs,$(2))" LAYOUT_DEF=$(SHIP_DEF) \
-	  LAYOUT_SPEF=$(HANDOFF)/$(VIEW_NAME).spef MODE_SDC=constraints/$(1).sdc PORT_SLACKS=$$@ \
+	  LAYOUT_SPEF=$(HANDOFF)/$(VIEW_NAME).spef MODE_SDC=$(CONSTRAINTS)/$(1).sdc PORT_SLACKS=$$@ \
 	  $$(OPENROAD) scripts/block_port_timing.tcl > $(HANDOFF_CHECK)/block_$(1)_$(2).log 2>&1 \
 	  || (rm -f $$@; tail -20 $(HANDOFF_CHECK)/block_$(1)_$(2).log; false)
 	grep '^block_port_timing' $(HANDOFF_CHECK)/block_$(1)_$(2).log
@@ -480,3 +495,6 @@ include eco/eco.mk
 
 # Two-tap derivative
 include taps2/taps2.mk
+
+# Speed grade at 1.152 GHz
+include fast/fast.mk
