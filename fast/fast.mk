@@ -27,7 +27,8 @@ $(FAST_SRC)/patched: $(RTL) tb/titmouse_dpd_tb.sv $(FAST_PATCHES)
 FAST_FLOW_TARGETS := synth outline freeze-outline place cts grt route final check-flow check-floorplan \
   check-spares check-spares-doctored equiv equiv-synth equiv-place reports image layout-checks layout-report-slow \
   layout-report-fast route-overflow slvt-share utilization check-spares-final check-registers rx-window-slow \
-  rx-window-fast port-registers port-registers-doctored
+  rx-window-fast port-registers port-registers-doctored \
+  $(CLOCK_SLEW_CHECKS) clock-slew-doctored
 FAST_MAKE := $(MAKE) --no-print-directory TOP=$(FAST_TOP) BUILD=$(FAST)/flow SOURCES="$(FAST_SOURCES)" \
   FLOW_CONFIG=flow/fast/config.mk FROZEN_OUTLINE=flow/fast/outline.mk CONSTRAINTS=constraints/fast
 .PHONY: $(addprefix fast-,$(FAST_FLOW_TARGETS))
@@ -57,7 +58,7 @@ fast-scan-shift: fast-final
 
 # Hand-off views of the grade, in a folder of their own, and their checks
 FAST_VIEWS := $(MAKE) --no-print-directory TOP=$(FAST_TOP) HANDOFF=$(FAST)/handoff HANDOFF_WORK=$(FAST)/handoff_work \
-  HANDOFF_CHECK=$(FAST)/handoff_check SHIP_RESULTS=$(abspath $(FAST)/flow/results)
+  HANDOFF_CHECK=$(FAST)/handoff_check SHIP_RESULTS=$(abspath $(FAST)/flow/results) CONSTRAINTS=constraints/fast
 .PHONY: fast-views fast-views-check
 fast-views: fast-final
 	$(FAST_VIEWS) views

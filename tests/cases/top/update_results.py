@@ -1,5 +1,5 @@
-"""Lists what the updates decide in the top-level scripts, and compares it with release 1.0, or for the two-tap
-derivative with the model."""
+"""Lists what the updates decide in the top-level scripts, and compares it with release 1.0 (release 1.3.1 and the
+speed grade included), or for the two-tap derivative with the model."""
 
 import argparse
 import json
@@ -18,6 +18,10 @@ import titmouse_dpd as top  # noqa: E402
 
 BASELINE = HERE / "results_1_0.txt"
 ECO_VECTORS = ROOT / "eco" / "cases" / "top"
+
+# The speed grade titmouse_dpd_fast changes no update result of release 1.3.1, so its vectors keep release 1.0's
+FAST_VECTORS = ROOT / "tests" / "cases" / "fast"
+FAST_DESIGN = ROOT / "fast" / "design.json"
 
 # The two-tap derivative titmouse_dpd_taps2 has no earlier release to compare with. Its vectors are written again
 # from the model into a scratch folder, and their results must be those of the committed vectors.
@@ -352,7 +356,7 @@ def write_listing(folder, cases, baseline):
             print(entry)
 
 
-def check(folder, cases, every_run, baseline_path, captures_path):
+def check(folder, cases, every_run, baseline_path, captures_path, runs_path=ROOT / "tb" / "runs.json"):
     try:
         baseline = read_baseline(baseline_path)
     except VectorError as error:
@@ -418,12 +422,13 @@ def check(folder, cases, every_run, baseline_path, captures_path):
     total = len(cases)
     if every_run:
         for case in sorted(set(baseline) - set(cases)):
-            print(f"{case}: FAIL, listed for release 1.0 but not a run of tb/runs.json")
+            print(f"{case}: FAIL, listed for release 1.0 but not a run of {runs_path.relative_to(ROOT)}")
             failed.append(case)
             total += 1
         for entry in MOVED:
             if entry["case"] not in cases:
-                print(f"{entry['case']}: FAIL, {entry['update']} is listed as moved but not a run of tb/runs.json")
+                print(f"{entry['case']}: FAIL, {entry['update']} is listed as moved but not a run of "
+                      f"{runs_path.relative_to(ROOT)}")
                 failed.append(entry["case"])
     if failed:
         print(f"update_results: FAIL in {len(failed)} of {total} cases: {' '.join(failed)}")
@@ -490,8 +495,11 @@ def main():
     parser.add_argument("--taps2", action="store_true",
                         help="the vectors of titmouse_dpd_taps2 (tests/cases/taps2), whose results --check compares "
                              "with vectors that the model writes afresh")
-    parser.add_argument("--scratch", type=pathlib.Path, default=TAPS2_SCRATCH,
-                        help="folder for the model's vectors of --taps2 --check")
+    parser.add_argument("--fast", action="store_true",
+                        help="the vectors of titmouse_dpd_fast (tests/cases/fast), which must keep release 1.0's "
+                             "results too")
+    parser.add_argument("--scratch", type=pathlib.Path,
+                        help=f"folder for the model's vectors of --taps2 --check (default {TAPS2_SCRATCH})")
     parser.add_argument("--results", type=pathlib.Path, default=BASELINE, help="release 1.0 results")
     parser.add_argument("--captures", type=pathlib.Path, default=CAPTURES,
                         help="release 1.0 captures of the moved updates")
@@ -505,14 +513,19 @@ def main():
             print(f"update_results: {error}", file=sys.stderr)
             return 1
         return 0
-    if args.eco and args.taps2:
-        parser.error("--eco and --taps2 exclude each other")
-    cases = args.cases or (run_names(TAPS2_DESIGN, scripts=True) if args.taps2 else run_names())
-    folder = (args.vectors or (ECO_VECTORS if args.eco else TAPS2_VECTORS if args.taps2 else HERE)).resolve()
+    if args.eco + args.taps2 + args.fast > 1:
+        parser.error("--eco, --taps2 and --fast exclude each other")
+    if args.scratch and not (args.check and args.taps2):
+        parser.error("--scratch is used by --taps2 --check only")
+    runs_path = FAST_DESIGN if args.fast else ROOT / "tb" / "runs.json"
+    cases = args.cases or (run_names(TAPS2_DESIGN, scripts=True) if args.taps2 else run_names(runs_path))
+    folder = args.vectors or (ECO_VECTORS if args.eco else TAPS2_VECTORS if args.taps2 else
+                              FAST_VECTORS if args.fast else HERE)
+    folder = folder.resolve()
     if args.check and args.taps2:
-        return check_model(folder, cases, args.scratch.resolve())
+        return check_model(folder, cases, (args.scratch or TAPS2_SCRATCH).resolve())
     if args.check:
-        return check(folder, cases, not args.cases, args.results.resolve(), args.captures.resolve())
+        return check(folder, cases, not args.cases, args.results.resolve(), args.captures.resolve(), runs_path)
     try:
         write_listing(folder, cases, args.baseline)
     except VectorError as error:
