@@ -11,7 +11,7 @@ from netlist import read_text
 ORIENTS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 SPARE_PREFIXES = ("spare_", "u_regs.revision_metal_")
 # Cells that a clock, the scan enable or a scan path may pass on its way: buffers and inverters only
-REPEATERS = ("BUF", "HB", "INV")
+REPEATERS = ("BUF", "HB", "INV", "CKINV")
 TIES = ("TIELO", "TIEHI")
 
 
