@@ -36,6 +36,13 @@ FAST_LIBS := $(foreach vt,$(VT_FLAVOURS),\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz) \
   $(LIB_DIR)/fakeram_256x128.lib
+TYPICAL_LIBS := $(foreach vt,$(VT_FLAVOURS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz) \
+  $(LIB_DIR)/fakeram_256x128.lib
 CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/fakeram_256x128.lef
 
@@ -180,8 +187,9 @@ FINAL_REPORTS := $(BUILD)/final_reports
 LAYOUT_ENV := LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(RESULTS)/6_final.spef MODE_SDC=$(FUNC_SDC)
 .PHONY: layout-checks layout-report-slow layout-report-fast route-overflow slvt-share utilization check-spares-final \
   spare-reach bumps
+CLOCK_SLEW_CHECKS := $(foreach corner,slow typical fast,$(foreach mode,func shift,clock-slew-$(corner)-$(mode)))
 layout-checks: layout-report-slow layout-report-fast route-overflow slvt-share utilization check-spares-final \
-  rx-window-slow rx-window-fast
+  rx-window-slow rx-window-fast $(CLOCK_SLEW_CHECKS) clock-slew-doctored
 layout-report-slow layout-report-fast: layout-report-%: $(FINAL_GDS) scripts/layout_report.tcl
 	mkdir -p $(FINAL_REPORTS)
 	CORNER=$* LIBS="$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))" $(LAYOUT_ENV) \
@@ -193,6 +201,29 @@ rx-window-slow rx-window-fast: rx-window-%: $(FINAL_GDS) scripts/rx_window.tcl
 	CORNER=$* LIBS="$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))" $(LAYOUT_ENV) \
 	  $(PNR) scripts/rx_window.tcl > $(FINAL_REPORTS)/rx_window_$*.txt 2>&1; \
 	  status=$$?; grep '^rx_window' $(FINAL_REPORTS)/rx_window_$*.txt; exit $$status
+# Clock-pin slew at each corner and mode: at most 60 ps on registers and clock gates, the specification's figure for
+# the typical corner held at every corner, and within the SRAM model's 227 ps limit at the SRAMs' clock pins
+CLOCK_SLEW_LIMIT := 60
+MACRO_CLOCK_SLEW_LIMIT := 227
+.PHONY: $(CLOCK_SLEW_CHECKS)
+$(CLOCK_SLEW_CHECKS): clock-slew-%: $(FINAL_GDS) scripts/clock_slew.tcl
+	mkdir -p $(FINAL_REPORTS)
+	corner=$(word 1,$(subst -, ,$*)); mode=$(word 2,$(subst -, ,$*)); \
+	CORNER=$$corner MODE=$$mode LIBS="$(if $(findstring slow-,$*),$(SLOW_LIBS),$(if $(findstring typical-,$*),$(TYPICAL_LIBS),$(FAST_LIBS)))" \
+	  LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(RESULTS)/6_final.spef MODE_SDC=$(CONSTRAINTS)/$$mode.sdc \
+	  CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) MACRO_CLOCK_SLEW_LIMIT=$(MACRO_CLOCK_SLEW_LIMIT) \
+	  $(PNR) scripts/clock_slew.tcl > $(FINAL_REPORTS)/clock_slew_$*.txt 2>&1; \
+	  status=$$?; grep '^clock_slew' $(FINAL_REPORTS)/clock_slew_$*.txt; exit $$status
+# With a limit that the layout's own tree breaks (20 ps), the check must fail.
+.PHONY: clock-slew-doctored
+clock-slew-doctored: $(FINAL_GDS) scripts/clock_slew.tcl
+	mkdir -p $(FINAL_REPORTS)
+	CORNER=typical MODE=func LIBS="$(TYPICAL_LIBS)" LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(FINAL_DEF) \
+	  LAYOUT_SPEF=$(RESULTS)/6_final.spef MODE_SDC=$(CONSTRAINTS)/func.sdc CLOCK_SLEW_LIMIT=20 \
+	  MACRO_CLOCK_SLEW_LIMIT=$(MACRO_CLOCK_SLEW_LIMIT) $(PNR) scripts/clock_slew.tcl \
+	  > $(FINAL_REPORTS)/clock_slew_doctored.txt 2>&1; status=$$?; grep '^clock_slew' $(FINAL_REPORTS)/clock_slew_doctored.txt; \
+	  test $$status -ne 0 && grep -q 'FAIL registers' $(FINAL_REPORTS)/clock_slew_doctored.txt
+
 # RF port registers against the distance rule of the speed grade's plan (its section Port registers at the east
 # edge), and once on a layout read with limits that its own registers break, on which the check must fail
 PORT_DISTANCE_IN ?= 125
@@ -379,35 +410,49 @@ doc/layout.png: $(BUILD)/results/3_place.def scripts/layout_picture.py eco/plan.
 	python3 scripts/layout_picture.py $(BUILD)/results/3_place.def --lef $(CELL_LEFS) --plan eco/plan.tsv -o $@
 
 # Sign-off from a clean build: release 1.3's flow to GDS, checked against the digest of its release build, the
-# metal-only ECO of release 1.3.1 on it, and the two-tap derivative on its own outline; the sign-off command on the
-# three layouts, then the project's own checks, with the derivative's detector on its unit bench, its mutants
-# and its alignment loop at three pairs of tap delays. Every step runs, and the target fails if any of them did. The
-# derivative's sign-off runs on 4 threads, since at its size 8 did not fit beside the machine's other work.
-.PHONY: signoff
+# metal-only ECO of release 1.3.1 on it, the two-tap derivative and the speed grade on their own outlines, the
+# derivative's layout checked against the digest of its release 1.5 build; the sign-off command on the four layouts,
+# then the project's own checks, with the derivative's detector on its unit bench, its mutants and its alignment loop.
+# The three builds run side by side on 5 threads each. Three sign-off runs then go side by side on 4 threads each
+# with the release's own checks, and the derivative's, the largest, follows on 4 beside the other levels' checks.
+# Every step runs, and the target fails if any of them did.
+SIGNOFF_THREADS := 4
+.PHONY: signoff signoff-layouts-release signoff-layouts-taps2 signoff-layouts-fast
 signoff:
-	$(MAKE) clean-flow taps2-clean
-	$(MAKE) final
-	$(MAKE) bumps eco-src eco-synth eco
-	$(MAKE) views
-	$(MAKE) taps2-final
-	$(MAKE) taps2-bumps taps2-views
+	$(MAKE) clean-flow taps2-clean fast-clean
+	$(MAKE) -j 3 THREADS=5 signoff-layouts-release signoff-layouts-taps2 signoff-layouts-fast
 	status=0; \
-	$(MAKE) release-digest release-digest-doctored || status=1; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/so_full > build/so_full.log 2>&1 || status=1; \
-	tail -3 build/so_full.log; \
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --out build/so_eco > build/so_eco.log 2>&1 || status=1; \
-	tail -3 build/so_eco.log; \
-	signoff run signoff/$(TAPS2_TOP).toml -j 4 --out build/so_taps2 > build/so_taps2.log 2>&1 || status=1; \
-	tail -3 build/so_taps2.log; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --out build/so_full > build/so_full.log 2>&1 & full=$$!; \
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) --out build/so_eco > build/so_eco.log 2>&1 & eco=$$!; \
+	signoff run signoff/$(FAST_TOP).toml -j $(SIGNOFF_THREADS) --out build/so_fast > build/so_fast.log 2>&1 & fast=$$!; \
+	$(MAKE) release-digest release-digest-doctored taps2-release-digest taps2-release-digest-doctored || status=1; \
 	$(MAKE) -k layout-checks || status=1; \
 	$(MAKE) fourstate fourstate-stitched || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) -k eco-checks || status=1; \
 	$(MAKE) -k views-check || status=1; \
 	$(MAKE) spare-reach || status=1; \
+	wait $$full || status=1; wait $$eco || status=1; wait $$fast || status=1; \
+	tail -3 build/so_full.log build/so_eco.log build/so_fast.log; \
+	signoff run signoff/$(TAPS2_TOP).toml -j $(SIGNOFF_THREADS) --out build/so_taps2 > build/so_taps2.log 2>&1 & taps2=$$!; \
+	$(MAKE) -k fast-checks || status=1; \
 	$(MAKE) -k taps2-checks || status=1; \
 	$(MAKE) taps2-unit taps2-detector-mutants taps2-converge || status=1; \
+	wait $$taps2 || status=1; \
+	tail -3 build/so_taps2.log; \
 	exit $$status
+
+# The layouts that make signoff judges, each with its hand-off views
+signoff-layouts-release:
+	$(MAKE) final
+	$(MAKE) bumps eco-src eco-synth eco
+	$(MAKE) views
+signoff-layouts-taps2:
+	$(MAKE) taps2-final
+	$(MAKE) taps2-bumps taps2-views
+signoff-layouts-fast:
+	$(MAKE) fast-final
+	$(MAKE) fast-bumps fast-views
 
 # Unit benches, each building into its own folder under build/unit. Every bench runs, and the target fails
 # if any of them failed. A bench's builds run side by side on one thread each.
@@ -470,21 +515,25 @@ check-registers: $(NETLIST) scripts/duplicate_registers.py tests/equiv/repeated_
 check-results:
 	python3 tests/cases/top/update_results.py --check
 
-# CI: the benches of the three levels and the update results, the unit benches (the derivative's update engine
-# with its alignment loop at delays 0 and 1 among them) and proofs, synthesis, the flow
-# through global placement and its checks, and the derivative's constraints on its synthesized netlist
+# CI: the benches of the four levels and the update results, the unit benches (the derivative's update engine
+# with its alignment loop at delays 0 and 1 among them) and proofs, synthesis, the flow through global placement and
+# its checks, and the derivative's and the speed grade's constraints on their synthesized netlists
 ci:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 	$(MAKE) eco-src
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_eco_bench
 	$(MAKE) taps2-src
 	signoff run signoff/$(TAPS2_TOP).toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_taps2_bench
-	$(MAKE) check-results check-results-eco check-results-taps2
+	$(MAKE) fast-src
+	signoff run signoff/$(FAST_TOP).toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_fast_bench
+	$(MAKE) check-results check-results-eco check-results-taps2 check-results-fast
 	$(MAKE) unit eco-unit taps2-unit formal
 	$(MAKE) synth check-registers place
 	$(MAKE) checks equiv-place early
 	$(MAKE) taps2-synth
 	signoff run signoff/$(TAPS2_TOP).toml -j $(THREADS) --early $(TAPS2)/flow/synth/$(TAPS2_TOP).v --out $(TAPS2)/early
+	$(MAKE) fast-synth
+	signoff run signoff/$(FAST_TOP).toml -j $(THREADS) --early $(FAST)/flow/synth/$(FAST_TOP).v --out $(FAST)/early
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/orfs \

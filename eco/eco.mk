@@ -65,11 +65,26 @@ $(ECO_GDS): $(ECO_DEF)
 # scan shift through every chain
 ECO_REPORTS := $(ECO)/final_reports
 .PHONY: eco-checks eco-layout-report-slow eco-layout-report-fast eco-overflow eco-slvt-share eco-utilization \
-  eco-power-shapes eco-power-shapes-doctored eco-spares eco-fourstate eco-scan-shift
+  eco-power-shapes eco-power-shapes-doctored eco-spares eco-fourstate eco-scan-shift eco-clock-slew
 eco-checks: eco-layout-report-slow eco-layout-report-fast eco-overflow eco-slvt-share eco-utilization \
   eco-power-shapes eco-power-shapes-doctored eco-cells eco-cells-doctored eco-base-layers eco-base-layers-doctored \
   eco-spares eco-paths eco-fourstate \
-  eco-scan-shift
+  eco-scan-shift eco-clock-slew
+# Clock-pin slew of the ECO layout at each corner and mode, as make layout-checks reads it on the others
+eco-clock-slew: $(ECO_GDS) scripts/clock_slew.tcl
+	mkdir -p $(ECO_REPORTS)
+	status=0; \
+	for corner in slow typical fast; do \
+	  case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; *) libs="$(FAST_LIBS)";; esac; \
+	  for mode in func shift; do \
+	    CORNER=$$corner MODE=$$mode LIBS="$$libs" LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(ECO_DEF) \
+	      LAYOUT_SPEF=$(ECO_RESULTS)/6_final.spef MODE_SDC=$(CONSTRAINTS)/$$mode.sdc \
+	      CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) MACRO_CLOCK_SLEW_LIMIT=$(MACRO_CLOCK_SLEW_LIMIT) \
+	      $(PNR) scripts/clock_slew.tcl > $(ECO_REPORTS)/clock_slew_$${corner}_$$mode.txt 2>&1 || status=1; \
+	    grep '^clock_slew' $(ECO_REPORTS)/clock_slew_$${corner}_$$mode.txt; \
+	  done; \
+	done; \
+	exit $$status
 eco-layout-report-slow eco-layout-report-fast: eco-layout-report-%: $(ECO_GDS) scripts/layout_report.tcl
 	mkdir -p $(ECO_REPORTS)
 	CORNER=$* LIBS="$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))" LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(ECO_DEF) \

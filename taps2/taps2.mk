@@ -27,7 +27,7 @@ $(TAPS2_SRC)/patched: $(RTL) tb/titmouse_dpd_tb.sv $(TAPS2_PATCHES)
 TAPS2_FLOW_TARGETS := synth outline freeze-outline place cts grt route final check-flow check-floorplan \
   check-spares check-spares-doctored equiv equiv-synth equiv-place reports image layout-checks layout-report-slow \
   layout-report-fast route-overflow slvt-share utilization check-spares-final check-registers rx-window-slow \
-  rx-window-fast
+  rx-window-fast $(CLOCK_SLEW_CHECKS) clock-slew-doctored
 TAPS2_MAKE := $(MAKE) --no-print-directory TOP=$(TAPS2_TOP) BUILD=$(TAPS2)/flow SOURCES="$(TAPS2_SOURCES)" \
   FLOW_CONFIG=flow/taps2/config.mk FROZEN_OUTLINE=flow/taps2/outline.mk
 .PHONY: $(addprefix taps2-,$(TAPS2_FLOW_TARGETS))
