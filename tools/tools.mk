@@ -17,10 +17,11 @@ PNR_TOOL := /usr/local/bin/laypnr
 PNR := $(PNR_TOOL) -exit -no_init -threads $(THREADS)
 ORFS_TOOL_VARIABLES := OPENROAD_EXE=$(PNR_TOOL)
 
-# Hold repair of the two-tap derivative: laypnr's repair pads only the ends that miss the hold margin and stops at
-# the margin, where its default goes on past the margin and pads ends that meet it (flow/cts_post.tcl and
-# flow/grt_pre.tcl add REPAIR_TIMING_ARGS to the flow's repair)
-ifeq ($(TOP),titmouse_dpd_taps2)
+# Hold repair of the two-tap derivative and the speed grade: laypnr's repair pads only the ends that miss the hold
+# margin and stops at the margin, where its default goes on past the margin and pads ends that meet it
+# (flow/cts_post.tcl adds REPAIR_TIMING_ARGS to the flow's repair after the tree, flow/grt_pre.tcl to the
+# derivative's after global route, and flow/grt_repair.tcl uses them in the grade's repair after global route)
+ifneq ($(filter titmouse_dpd_taps2 titmouse_dpd_fast,$(TOP)),)
 export REPAIR_TIMING_ARGS := -hold_beyond 0 -hold_missed_only
 endif
 
