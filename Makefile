@@ -226,7 +226,7 @@ clock-slew-doctored: $(FINAL_GDS) scripts/clock_slew.tcl
 
 # RF port registers against the distance rule of the speed grade's plan (its section Port registers at the east
 # edge), and once on a layout read with limits that its own registers break, on which the check must fail
-PORT_DISTANCE_IN ?= 125
+PORT_DISTANCE_IN ?= 100
 PORT_DISTANCE_OUT ?= 100
 .PHONY: port-registers port-registers-doctored
 port-registers port-registers-doctored: $(FINAL_GDS) scripts/port_registers.tcl

@@ -81,8 +81,8 @@ foreach port [concat [get_ports {rf_rx_valid rf_rx_data[*]}] [get_ports {rf_tx_v
   if {$verdict eq "FAIL" || $delay < 0} {
     incr failures
   }
-  puts [format "port_registers %-16s %-6s %-44s %6.1f um  %6.1f ps  slack %6.1f ps  %s" $name \
-    $direction [get_full_name $register] $distance $delay [get_property $path slack] $verdict]
+  puts [format "port_registers %-16s %-6s %-44s %6.1f um  %6.1f ps  %s" $name \
+    $direction [get_full_name $register] $distance $delay $verdict]
   incr rows
 }
 puts "port_registers: $rows ports, $failures beyond [dict get $limits in] um (in) or [dict get $limits out] um (out) or unread"
