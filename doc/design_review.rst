@@ -894,3 +894,115 @@ faults.
      - low
      - No longer applies, since nothing saturates (D2-5).
      - none needed
+
+Review of the 1.152 GHz grade
+-----------------------------
+
+The plan for ``titmouse_dpd_fast`` (specification, section Speed grade) was
+reviewed before the grade's layout was frozen, by a reader who had no part in
+it. The review read the requirements, the section and the sections it leans
+on, the grade's locked limits, constraints and flow settings, and the data of
+the grade's first two layouts and of the measurement of release 1.3.1's
+netlist, and ran its own timing and leakage scripts on them.
+
+It found these claims sound. No path needs a register stage: the worst
+internal setup at SS was +22.1 ps in ``u_upd`` and +34.9 ps in ``u_pd``, so the
+predistorter keeps 13 cycles, ``TX_LATENCY`` 1,434 cycles and the update
+24,609 cycles, and the sign-off bench passed at the grade's period. The
+budget and outline arithmetic holds. Clock-gate enables meet setup by
++255.9 ps at SS. Between the clocks, ``core_clk`` to ``axi_clk`` paths meet by
++193.6 ps and ``axi_clk`` to ``core_clk`` paths by +30.4 ps (``cfr_level_q``
+into the CFR multiplier), hold across the clocks by +28.8 ps at FF, and the
+two trees' insertion delays differ by 7.9 ps. A scan load of 703 flops takes
+7.03 us at 100 MHz. The ``rf_tx_`` outputs meet setup by at least +99 ps,
+input hold stays positive through the hand-off models, and SLVT stays under
+10% of cells (sign-off gives 0.6 mW of leakage in 29.7 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The grade took release 1.3's repair, which the derivative's review
+       had found to pad inputs past the margin (T2-3). On the first layout
+       the two worst setups at SS were inputs made slow by RVT hold buffers,
+       ``sym_valid`` to ``u_map.hold[0]`` at +9.5 ps (165 ps of padding)
+       and ``rf_rx_data[13]`` at +9.7 ps (152 ps), each with 49 to 58 ps of
+       hold at FF against a 30 ps target. The hand-off models read input
+       setup up to 6.5 ps worse than the block. The plan's table had no
+       ``sym_`` row and said the padding was held to its margin.
+     - medium
+     - Fixed. The grade's repair takes no RVT buffers and stops at the
+       margin (the tools' settings), and after global route a hook of plain
+       commands (``flow/grt_repair.tcl``) replaces the stage's repair,
+       repairs with the same options and pads ends inside the block in a
+       second pass that keeps the ``rf_rx_`` and ``sym_`` paths. The flow's
+       own repair procedure is not redefined. On the grade's layout
+       sign-off setup at SS is +21.0 ps (``rf_rx_data[22]``), and
+       ``rf_rx_`` padding at SS 61 to 147 ps. The table has its ``sym_``
+       row. Two inputs still overshoot to 49 ps of hold at FF (listed in
+       section Port registers at the east edge).
+     - ``make fast-rx-window-slow``, ``fast-rx-window-fast``, sign-off
+       setup/func/SS, the grade's views check
+   * - G-2
+     - The port-register rule was derived from wrong parts. It left out
+       about 50 ps of clock share, took the port buffer's fixed delay for a
+       cost per um, left the clock-to-output out of the outputs, and did not
+       keep the half in hand that it claimed. Budgets said the 20 um rule
+       still held. The check's output slack read 35 to 42 ps below
+       sign-off's.
+     - low
+     - Fixed in the text. The rule is derived again from parts measured on
+       the layout at SS and FF, which show that the distance decides
+       neither path, and it now comes from the floorplan (100 um for every
+       ``rf_`` register). The 20 um rule is stated not to apply, and the
+       check no longer prints a slack.
+     - ``make fast-port-registers`` and its doctored run, sign-off port
+       budgets at SS and FF
+   * - G-3
+     - Hold inside the block at FF was +9.1 ps, under the flow's 10 ps
+       margin, on a scan-in path, and the derivative's second hold pass was
+       absent.
+     - low
+     - The second pass to 14 ps is in the grade's hook (G-1). Detailed
+       routing takes the margin back, and sign-off reads +9.0 ps at FF on
+       the grade's layout, so the figure is listed, not fixed. Nothing
+       misses.
+     - sign-off hold/func/FF and hold/shift/FF
+   * - G-4
+     - The flow times ``scan_en`` at the functional period (348 ps outside,
+       the 40% share of the scan ports), so repair builds its tree to reach
+       about 10,700 scan-enable pins in one 868 ps cycle, while sign-off
+       holds ``scan_en`` constant in both modes. It was the worst group
+       after the tree in the measurement (+7.0 ps).
+     - low
+     - Not changed. The flow leaves ``scan_en`` free so that repair pads
+       the shift paths, as in release 1.3, and the budget costs buffers but
+       no miss. Listed.
+     - the flow's stage reports, ``make fast-scan-shift``
+   * - G-5
+     - The table of section Speed grade came from one run, and a second run
+       of the measurement differed (worst placed slack -87.0 against
+       -142.0 ps, clock-gate enables +177.7 against +244.9 ps).
+     - low
+     - Fixed. The table gives the committed ``make fast-measure`` run, and
+       the run record gives both with the cause of the difference.
+     - ``make fast-measure``
+   * - G-6
+     - Section Threshold voltages calls LVT the main flavor, while the
+       grade's first layout had about 73% RVT cells, with most scan flops
+       and clock buffers RVT (release 1.3: 67% RVT).
+     - low
+     - Fixed in the grade's section Threshold flavors, which gives the mix
+       and the one flavor rule that is checked.
+     - ``make fast-slvt-share``
+   * - G-7
+     - The plan did not state that every rate scales with the clock:
+       4.5 Msym/s, a 13.6 ps step of FB_DELAY and a capture of 1.78 us.
+     - low
+     - Fixed in the section and the integration notes.
+     - specification, section Speed grade

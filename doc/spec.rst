@@ -1258,6 +1258,229 @@ this section now states.
   (section Delay detector of release 1.5) meets it. As at one tap, firmware
   sets FB_DELAY near the loop's delay first.
 
+Speed grade
+-----------
+
+``titmouse_dpd_fast`` is release 1.3.1's block clocked at 1.152 GHz, 36
+times the 32 MHz reference, with ``axi_clk`` at 576 MHz. Every rate of the
+chain scales with the clock. At 256 samples a symbol the block takes
+4.5 Msym/s instead of 4, the 1/64-sample step of FB_DELAY is 13.6 ps instead
+of 15.3 ps, and a capture of 2,048 samples spans 1.78 us. Its function is
+release 1.3.1's at ``MEM_TAPS`` = 1, COMMIT_DROPPED included. A patch of its
+own (``fast/rtl.patch``, after ``eco/rtl.patch``) names the top module
+``titmouse_dpd_fast`` and makes REVISION read 0x0106_0100 (RELEASE_MINOR 6,
+METAL 0). Nothing else in the RTL changes, so every latency, the update and
+the vectors' results are release 1.3.1's. The grade has its own
+constraints (``constraints/fast``), flow settings (``flow/fast``) and
+outline, and is laid out in ``build/fast`` through the ``fast-`` targets.
+Releases 1.3, 1.3.1 and 1.5 stay as they are.
+
+Budgets
+~~~~~~~
+
+The port budgets keep the specification's shares of the period, and the
+SDC rounds each outside delay up to a whole picosecond. Section Timing
+budgets holds but for its 20 um distance, which section Port registers at
+the east edge below replaces for the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Period
+     - Outside (SDC)
+     - Inside
+     - Inside, less uncertainty
+   * - ``rf_tx_*`` out, ``rf_rx_*`` in
+     - 868.1 ps
+     - 564.2 ps, 65% (565)
+     - 303.8 ps
+     - 273.8 ps
+   * - ``sym_*``
+     - 868.1 ps
+     - 390.6 ps, 45% (391)
+     - 477.4 ps
+     - 447.4 ps
+   * - ``s_axi_*``, ``irq``
+     - 1736.1 ps
+     - 868.1 ps, 50% (869)
+     - 868.1 ps
+     - 838.1 ps
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - 868.1 ps (1736.1 ps for chain 15)
+     - 40% (348, 695)
+     - 520.8 ps (1041.7 ps)
+     - 490.8 ps (1011.7 ps)
+
+Paths between the two clocks stay timed in one ``core_clk`` period with
+the 20 ps of pin-to-pin skew on top of the uncertainty. The reset pins keep
+a maximum delay of half a period (434 ps) into their synchronizers. Scan
+shift stays at 100 MHz with release 1.3's shift constraints.
+
+Where the period binds
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3.1's synthesized netlist was placed as it is, on release 1.3's
+outline, at the grade's clocks and budgets (SS, scan flops swapped, clock
+gates in, derates and uncertainty of the constraints). The worst 400
+endpoints of each path group were sorted by unit and by cause (``make
+fast-measure``, run record Speed grade titmouse_dpd_fast, Measurement). The
+table gives the worst slack of each cause at placement, with ideal clocks,
+and after the clock tree and its repair, with the tree's latencies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Where
+     - Placed (failing endpoints, worst)
+     - After the tree
+     - Closes by
+   * - logic depth
+     - ``u_fb`` Farrow filter, ``u_hb5``, ``u_cfr``, ``u_upd``, ``u_rrc``
+       and the predistorter's basis, delay line and sum trees (21 to 29
+       stages)
+     - 134, -87.0 ps (``u_fb``), -71.8 (``u_hb5``), -66.3 (``u_cfr``),
+       -61.8 (``u_upd``), -51.1 (predistorter basis)
+     - +10.9 ps (``u_fb``), every unit +10 or more
+     - cell choice and sizing
+   * - wire and fan-out
+     - ``u_fb``, ``u_cfr``, ``u_upd``, ``u_rrc`` (loads of 12 fF or more,
+       or over 30% of the path in wire)
+     - 88, -66.1 ps (``u_fb``), -59.7 (``u_cfr``)
+     - +11.7 ps (``u_fb``)
+     - cell choice and sizing
+   * - port budgets
+     - ``rf_rx_``, ``rf_tx_``, ``sym_``, AXI, scan
+     - none, ``rf_tx`` +33.2 ps, scan in +52.4, ``sym`` +96.2, ``rf_rx``
+       +151.8
+     - scan in +7.0, ``rf_tx`` +33.0, ``sym`` +50.6, ``rf_rx`` +50.2
+       (before hold padding)
+     - hold padding from repair that uses no RVT buffers and stops at its
+       margin (design review, G-1)
+   * - SRAM access
+     - the four SRAMs' read and write pins
+     - none, write +110.3 ps, read +126.9
+     - write +29.9, read +123.8
+     - nothing further
+   * - clock gating and skew
+     - ICG enables, register tree
+     - none, enables +292.0 ps
+     - enables +177.7, register skew 21.9 ps on the grade's layout
+     - nothing further
+
+No path needs a register stage. The predistorter's broadcast and sum trees
+are deep rather than long, with under 7 ps of wire on their worst paths,
+and its region keeps them together. Synthesized at the grade's period, the
+RTL gives 55,399 cells (release 1.3.1's netlist has 54,281), and its first
+placement leaves 11 endpoints short by at most 47.7 ps, 5.5% of the
+period, 6 of them in ``u_fb``. There the input registers stand by the
+``rf_rx_`` pins and the Farrow filter 58 um away, so 37 ps of the worst
+path is wire behind one small inverter. The repair after the tree sizes
+that driver and the rest of the path and closes every endpoint, as it did
+for release 1.3.1's netlist. A register stage in ``u_fb`` would have moved
+the loop delay that the delay detector steers, and every update result
+with it, for a path that sizing closes.
+
+Without a stage, the predistorter keeps its 13 cycles against the bound of
+15, ``TX_LATENCY`` stays 1,434 cycles (1.245 us at 1.152 GHz, against
+1.400 us in release 1.3), and an update keeps its 24,609 cycles (21.4 us)
+against 45,000.
+
+Port registers at the east edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``rf_`` ports leave 273.8 ps inside the block once the uncertainty is
+taken off. About 50 ps of it goes to the clock, since the port budget counts
+from the mean arrival and OCV takes 5% of both clock paths. The rest was
+split on the grade's layout (``make fast-port-registers`` at SS and FF, each
+path's delay less its hold padding, fitted over the 25 ports of each side).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Fixed part at SS
+     - Distance, SS / FF
+     - Left for padding and wire
+   * - ``rf_rx_`` pin to register
+     - 24 ps input buffer, 13 ps setup
+     - 0.22 / 0.15 ps per um
+     - 186 ps
+   * - register to ``rf_tx_`` pin
+     - 89 ps clock-to-output, inverter and port buffer
+     - 0.01 / 0.18 ps per um
+     - 135 ps
+
+An input path carries hold padding so that it keeps the flow's 30 ps of
+hold at FF, which takes 28 to 67 ps of padding at FF on the grade's layout.
+Wire delays the path at FF too, so each um of it lets the repair pad about
+0.15 ps less at FF, about 0.38 ps less at SS, for the 0.22 ps that the wire
+itself costs at SS. Over the whole core a longer input path therefore leaves
+the window wider, not narrower (``rf_rx_data[21]`` at 3.8 um carries 120.5 ps
+of padding at SS, ``rf_rx_data[10]`` at 88.7 um 61.1 ps). An output needs no
+padding (36.6 ps of hold at FF before any wire), and its distance costs
+almost nothing at SS. The distance therefore decides neither path, and the
+rule comes from the floorplan. The port registers belong to the
+predistorter's last stage and the feedback aligner's first, which stand in
+the eastern half of the core (92.5 um wide on the grade's outline).
+
+The rule is that every ``rf_`` port register stands within 100 um of its pin
+(Manhattan, pin to cell centre). ``make fast-port-registers`` checks it on
+the routed layout, and the port slacks at SS and FF, which sign-off checks,
+stay the binding figures. The 20 um distance of section Timing budgets does
+not apply to the grade, and a register next to its pin needs more hold
+padding, not less (design review, T2-4). On the grade's layout the inputs
+stand 4 to 90 um from their pins and the outputs 40 to 95 um. The thinnest
+inputs are ``rf_rx_data[22]`` and ``rf_rx_data[23]``, whose repair overshot
+to 49 ps of hold at FF with 146 ps of padding at SS.
+
+Floorplan and outline
+~~~~~~~~~~~~~~~~~~~~~
+
+The plan of section Floorplan holds unchanged, scaled to the grade's
+outline by the scripts, with the predistorter region at release 1.3's
+fractions (0.5 of the core from the west, 0.15 from the south), 418 spare
+cells in release 1.3's clusters, the metal revision ties and 16 scan
+chains. ``scripts/outline.py`` derived the outline from the grade's
+synthesis at 46% starting utilization with the spare kit, and it is
+frozen in ``flow/fast/outline.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - standard cells, spares included
+     - 8,174.9 um2 (45.2 um2 of spares)
+   * - macros
+     - 5,623.6 um2
+   * - taps
+     - about 175.5 um2
+   * - core
+     - 185.058 by 164.160 um
+   * - die, with 2.16 um margins
+     - 189.378 by 168.480 um (31,906 um2), 1.0% above release 1.3's
+   * - starting utilization
+     - 46.0%
+
+Threshold flavors
+~~~~~~~~~~~~~~~~~
+
+The grade uses the release's flavors and repair. Synthesis starts from LVT
+flops and mixes LVT, SLVT and RVT logic, and repair and leakage recovery
+then leave most cells RVT, so the routed layout has 66% RVT, 25% LVT and
+8.5% SLVT cells, with most scan flops and clock buffers RVT, as in release
+1.3 (67%, 26% and 7.0%). SLVT is spent only where repair finds a path short, never by a
+global swap, and its share of at most 32% of cells is the only flavor rule
+that is checked. The grade's leakage is 0.6 mW of its 29.7 mW at the
+typical corner.
+
+Layout and limits
+~~~~~~~~~~~~~~~~~
+
+Filled in from the grade's sign-off (run record Speed grade).
+
 Threshold voltages
 ------------------
 
