@@ -29,6 +29,21 @@ titmouse_dpd_eco,setup_slack_ns,0.019157
 titmouse_dpd_eco,synth_cells,54277
 titmouse_dpd_eco,timed_endpoints,43958
 titmouse_dpd_eco,wire_length_um,327924
+titmouse_dpd_fast,bench_tx_samples_per_cycle,1
+titmouse_dpd_fast,bench_update_cycles,24609
+titmouse_dpd_fast,cell_area_um2,9631.18
+titmouse_dpd_fast,core_area_um2,30379.1
+titmouse_dpd_fast,die_area_um2,31906.4
+titmouse_dpd_fast,excepted_endpoints,4
+titmouse_dpd_fast,exceptions,6
+titmouse_dpd_fast,hold_slack_ns,0.009038
+titmouse_dpd_fast,max_delays_ns,0.434
+titmouse_dpd_fast,period_ns,0.868055
+titmouse_dpd_fast,power_mw,29.5743
+titmouse_dpd_fast,setup_slack_ns,0.020975
+titmouse_dpd_fast,synth_cells,55395
+titmouse_dpd_fast,timed_endpoints,43960
+titmouse_dpd_fast,wire_length_um,326845
 titmouse_dpd_taps2,bench_tx_samples_per_cycle,1
 titmouse_dpd_taps2,bench_update_cycles,31786
 titmouse_dpd_taps2,cell_area_um2,13661.9
