@@ -57,3 +57,8 @@ taps2_layout_f,ac46a8f,final layout with LVT repair buffers but release 1.4's re
 taps2_layout_4,3ea3565,final layout with the second hold pass to 14 ps after global route,91318,19234,211.7 x 187.9,51.0,8.0,20.2,0.0,6.0,0,0,taps2_detector.rst
 taps2_record_3,3ea3565,derivative sign-off with --record on taps2_layout_4 (SIGNOFF PASS),91318,19234,211.7 x 187.9,51.0,8.0,27.1,0.0,6.0,0,0,taps2_detector.rst
 release_1_5,c71d7ba,sign-off of three levels (release 1.3 SIGNOFF PASS; ECO SIGNOFF OPEN: cells_added tool row; derivative SIGNOFF PASS),91318,19234,211.7 x 187.9,51.0,8.0,27.1,0.0,6.0,0,0,taps2_detector.rst
+fast_measure_1,5d43b75,placement of release 1.3.1's synthesized netlist at 1.152 GHz on release 1.3's outline (make fast-measure; 54281 cells synthesized),,,189.9 x 166.3,46.0,,-87.0,-6508.6,,,,fast_grade.rst
+fast_layout_1,5d43b75 with the first period (868.0555 ps),final layout of the speed grade; sign-off timing only (sdc failed on the period's rounding),62197,15131,189.4 x 168.5,50.4,9.9,9.5,0.0,9.1,0,,fast_grade.rst
+fast_layout_2,5d43b75,final layout of the speed grade; sign-off failed only on record (none yet),63020,15250,189.4 x 168.5,50.8,9.6,17.3,0.0,9.2,0,0,fast_grade.rst
+fast_layout_3,3cebdf1,final layout with the derivative's repair as a hook after global route (kept),62738,15204,189.4 x 168.5,50.6,8.5,21.0,0.0,9.0,0,0,fast_grade.rst
+fast_record_1,3cebdf1,speed grade sign-off with --record on fast_layout_3 (SIGNOFF PASS),62738,15204,189.4 x 168.5,50.6,8.5,21.0,0.0,9.0,0,0,fast_grade.rst
