@@ -559,6 +559,65 @@ Views with ``titmouse_dpd_taps2`` for ``titmouse_dpd`` (for example
      - 418 free, and the four METAL tie-high cells
      - 407 free, and the tie-high cells of METAL bits 1 to 3
 
+The 1.152 GHz speed grade
+-------------------------
+
+``titmouse_dpd_fast`` is a third macro: release 1.3.1's function at
+``MEM_TAPS`` = 1, clocked at 1.152 GHz with ``axi_clk`` at 576 MHz (half the
+core clock, edges aligned, as before), on base layers of its own. It has the
+same ports with the same names, modes, pin sides and pin order, and the same
+supply straps on M9. ``make fast-views`` writes its views into
+``build/fast/handoff`` under the names of the table in section Views with
+``titmouse_dpd_fast`` for ``titmouse_dpd`` (for example
+``titmouse_dpd_fast_fast.lib``, the FF model of the functional mode), and
+``make fast-views-check`` checks them as for the release. What the chip sees
+change:
+
+- The port budgets keep their shares of the period: 565 ps outside the block
+  on the ``rf_`` ports (65%), 391 ps on ``sym_`` (45%), 869 ps on AXI and
+  ``irq`` (50% of ``axi_clk``), and 40% of each clock's period on the scan
+  ports in functional mode. Scan shift stays at 100 MHz.
+- Every rate scales with the clock. The block takes 4.5 Msym/s, one
+  FB_DELAY step of 1/64 sample is 13.6 ps, a capture of 2,048 samples spans
+  1.78 us, ``TX_LATENCY`` of 1,434 cycles is 1.245 us and an update of
+  24,609 cycles 21.4 us.
+- REVISION reads 0x0106_0100 (release 1.6, METAL 0). Every register and
+  COMMIT_DROPPED behave as in release 1.3.1.
+- The SRAM budget is 2.25 mW each while capturing, the 2 mW of release 1.3
+  scaled with the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``titmouse_dpd_fast``
+     - ``titmouse_dpd`` release 1.3.1
+   * - outline
+     - 189.378 by 168.480 um (31,906 um2)
+     - 189.864 by 166.320 um (31,578 um2)
+   * - ``core_clk`` period
+     - 868.06 ps
+     - 976.56 ps
+   * - ``core_clk`` insertion delay at SS / FF
+     - 253.0 / 139.8 ps
+     - 246.9 / 137.0 ps
+   * - worst slack, setup at SS / hold at FF
+     - +21.0 / +9.0 ps
+     - +19.2 / +9.0 ps
+   * - worst port slack, setup at SS / hold at FF
+     - +21.0 ps (``rf_rx_data[22]``) / +29.6 ps (``rf_rx_data[10]``); the
+       models read +19.2 and +24.8 ps
+     - 
+   * - scan chains
+     - 15 of 702 or 703 flops on ``core_clk``, 1 of 178 on ``axi_clk``
+     - the same
+   * - power on the workload at TT
+     - 29.57 mW
+     - 26.35 mW
+   * - spare cells
+     - 418 free, and the four METAL tie-high cells
+     - 407 free, and the tie-high cells of METAL bits 1 to 3
+
 Known limits and estimates
 --------------------------
 
@@ -583,7 +642,8 @@ Known limits and estimates
    * - internal hold margin at FF, which chip-level timing cannot see through
        the models
      - 9.0 ps at FF (input ports 29.0 ps); ``titmouse_dpd_taps2`` 6.0 ps
-       (input ports 28.2 ps), on scan-in paths of its update engine
+       (input ports 28.2 ps), on scan-in paths of its update engine;
+       ``titmouse_dpd_fast`` 9.0 ps (input ports 29.6 ps)
      - release run
    * - feedback alignment steered by one step of 1/64 sample an update, within
        16 steps on a compressing loop at one memory tap. Firmware sets

@@ -479,4 +479,118 @@ Open items
 Speed grade titmouse_dpd_fast (release 1.6)
 -------------------------------------------
 
-``titmouse_dpd_fast`` is being closed. Its figures will follow its sign-off.
+``titmouse_dpd_fast`` is release 1.3.1's block at ``MEM_TAPS`` = 1, closed at
+1.152 GHz (36 times the 32 MHz reference) with ``axi_clk`` at 576 MHz, on an
+outline of its own. Its RTL is release 1.3's frozen RTL with release 1.3.1's
+change and ``fast/rtl.patch``, which names the module and sets REVISION to
+0x0106_0100. Nothing else changes, since a measurement of release 1.3.1's
+netlist at the grade's clocks found no path that needs a register stage. It
+has its own constraints (``constraints/fast``), settings (``flow/fast``) and
+frozen outline, and its bench is the frozen testbench with ``eco/tb.patch``
+and ``fast/tb.patch`` on release 1.3.1's vectors with the new REVISION
+(``tests/cases/fast``). ``make fast-final`` builds its layout into
+``build/fast`` and ``make fast-views`` writes its views into
+``build/fast/handoff``.
+
+The specification's section Speed grade plans it, the design review's section
+Review of the 1.152 GHz grade reviews the plan, and the run record "Speed
+grade titmouse_dpd_fast at 1.152 GHz" gives the measurement and the three
+layouts.
+
+.. image:: layout_fast.png
+
+The picture shows the grade's placed block (``make doc/layout_fast.png``),
+drawn as the README's.
+
+Figures
+~~~~~~~
+
+Figures from the grade's sign-off with ``--record`` on its kept layout
+(commit 3cebdf1, run ``fast_record_1``), and from the layout checks on the
+same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result
+   * - ``core_clk`` / ``axi_clk``
+     - 1.152 GHz / 576 MHz
+     - met
+   * - setup at SS / hold at FF
+     - slack >= 0
+     - +21.0 ps (``rf_rx_data[22]``) / +9.0 ps
+   * - samples to the RF-DAC
+     - 1 per clock
+     - 1.0000
+   * - one update
+     - <= 45,000 cycles
+     - 24,609
+   * - predistorter latency
+     - <= 15 cycles
+     - 13
+   * - outline
+     - 46% at freeze
+     - 189.378 x 168.480 um, 46.0% (50.6% final)
+   * - placed cells, beside 426 spare cells
+     - about 52,000 (estimate)
+     - 62,738
+   * - SLVT share
+     - <= 32%
+     - 8.5%
+   * - global-route overflow
+     - 0
+     - 0
+   * - static IR drop, VDD / VSS, 2.25 mW per SRAM
+     - <= 3% per rail
+     - 0.89% / 0.80%
+   * - power at TT on the workload
+     - none
+     - 29.57 mW
+   * - clock-pin slew at TT (sign-off) / at SS (own check)
+     - <= 60 ps
+     - 25.6 ps / 39.7 ps
+   * - ``core_clk`` skew at SS (report)
+     - <= 40 ps
+     - 21.5 ps
+   * - predistorter worst slack / routed wire (report)
+     - none
+     - +19.4 ps / 53,441 um
+   * - RF receive padding at SS, setup at SS (report)
+     - none
+     - 61 to 147 ps, at least +19.4 ps
+   * - port registers from their pins
+     - <= 100 um
+     - inputs 4 to 90 um, outputs 40 to 95 um
+   * - coverage, lines / branches
+     - >= 90%
+     - 97.9% / 94.7%
+   * - mutants caught, all / control
+     - >= 85% / >= 70%
+     - 26 of 30 / 20 of 20
+   * - DRC, LVS, router violations
+     - none
+     - none
+
+Sign-off
+~~~~~~~~
+
+SIGNOFF PASS, 28 checks passed, nothing pending, with the record written to
+``runs/signoff.csv``. The run of the kept layout took 17 minutes on 8
+threads. Every own check of the layout passed (run record, Sign-off).
+
+Open items
+~~~~~~~~~~
+
+- Hold inside the block at FF is +9.0 ps, under the flow's 10 ps margin:
+  the second hold pass after global route pads to 14 ps and detailed routing
+  takes it back.
+- ``rf_rx_data[22]`` and ``rf_rx_data[23]`` carry one hold buffer more than
+  their target (49 ps of hold at FF), and they set the block's worst setup.
+- The flow times ``scan_en`` at the functional period, which costs buffers
+  but no path.
+- The grade has 62,738 placed cells, 21% above the customer's estimate of
+  52,000.
+- No release build of the grade exists yet to guard with a digest, and its
+  outline is not yet a locked die-area goal.

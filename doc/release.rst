@@ -1,3 +1,73 @@
+Release 1.6
+===========
+
+Release 1.6 adds the speed grade ``titmouse_dpd_fast``: release 1.3.1's
+function at ``MEM_TAPS`` = 1, closed at 1.152 GHz (36 times the 32 MHz
+reference) on an outline of its own, with ``axi_clk`` at 576 MHz. The RTL
+changes only in the top name and REVISION, since the measurement of release
+1.3.1's design at the grade's clocks showed no path that needs a register
+stage (specification, section Speed grade). Releases 1.3, 1.3.1 and 1.5 stay
+as they are, and ``make signoff`` rebuilds all four layouts and checks the
+two released ones against their digests. The README names the commit of the
+release run, and the run record "Speed grade titmouse_dpd_fast at 1.152 GHz"
+gives the grade's runs.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - the grade's plan from a measurement of release 1.3.1's netlist at
+       1.152 GHz, sorted by unit and cause, reviewed before the layout was
+       frozen (design review, Review of the 1.152 GHz grade)
+     - specification, section Speed grade, ``make fast-measure``
+   * - the grade's sources: top name ``titmouse_dpd_fast`` and REVISION
+       0x0106_0100, as a patch after release 1.3.1's; its bench and vectors
+     - ``fast/rtl.patch``, ``fast/tb.patch``, ``tests/cases/fast``,
+       ``tests/cases/top/generate.py --fast``
+   * - the grade's constraints at 1.152 GHz, by clock and interface
+     - ``constraints/fast``
+   * - the grade's flow settings and frozen outline (189.378 by 168.480 um),
+       with the derivative's hold repair as a hook of plain commands after
+       global route
+     - ``flow/fast``, ``flow/grt_repair.tcl``, ``tools/tools.mk``
+   * - the grade's sign-off level and views
+     - ``signoff/titmouse_dpd_fast.toml``, ``fast/fast.mk``,
+       ``build/fast/handoff``
+   * - clock-pin slew at SS, TT and FF in both modes on every layout, and the
+       port-register distance rule on the grade's
+     - ``scripts/clock_slew.tcl``, ``scripts/port_registers.tcl``
+   * - a digest guard on the derivative's release 1.5 layout
+     - ``runs/release_1_5_taps2_layout.digest``, ``make
+       taps2-release-digest``
+   * - ``make signoff`` builds the four layouts side by side and runs three
+       sign-offs at once; CI runs the grade's bench, update results and an
+       early sign-off
+     - ``Makefile``
+   * - a short README, with the levels' detail in their own page
+     - ``README.md``, ``doc/levels.rst``, ``doc/build.rst``
+
+For firmware the grade differs from release 1.3.1 in REVISION and in every
+rate, which scales with the clock (integration notes, The 1.152 GHz speed
+grade).
+
+Open items
+----------
+
+- Hold inside the grade at FF is +9.0 ps, under the flow's 10 ps margin.
+- Two RF receive inputs of the grade carry one hold buffer more than their
+  target, and they set its worst setup (+21.0 ps at SS).
+- The flow times ``scan_en`` at the functional period (design review, G-4).
+- The derivative keeps the override of the flow's repair procedure that its
+  release 1.5 layout was built with (``flow/grt_pre.tcl``). The grade uses
+  a hook of plain commands instead, and moving the derivative to it would
+  rebuild a released layout.
+- The grade's outline is not yet a locked die-area goal.
+- Release 1.3.1's ECO level keeps its ``cells_added`` tool row.
+
 Release 1.5
 ===========
 

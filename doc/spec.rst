@@ -1479,7 +1479,22 @@ typical corner.
 Layout and limits
 ~~~~~~~~~~~~~~~~~
 
-Filled in from the grade's sign-off (run record Speed grade).
+The grade's layout has 62,738 cells and 426 spare cells, 50.6% utilization
+from a start of 46.0%, 8.5% SLVT cells and no global-route overflow (run
+record Speed grade titmouse_dpd_fast at 1.152 GHz). Sign-off gives +21.0 ps
+of setup at SS (``rf_rx_data[22]``), +9.0 ps of hold at FF, 29.57 mW on the
+workload and 0.89% and 0.80% of static drop on VDD and VSS. The
+predistorter has +19.4 ps of setup at SS and 53,441 um of routed wire. The
+``core_clk`` tree has 253.0 ps of insertion delay at SS and 139.8 ps at FF,
+with 21.5 ps of skew at SS, and the clock-pin slew is at most 25.6 ps at TT.
+The ``rf_rx_data`` inputs carry 61 to 147 ps of hold padding at SS.
+
+Three limits of the grade stay thin. Hold inside the block at FF is
++9.0 ps, under the flow's 10 ps margin, since detailed routing takes back
+what the second hold pass added. Two RF receive inputs carry one hold buffer
+more than their target (49 ps of hold at FF), which sets the block's worst
+setup. The flow times ``scan_en`` at the functional period, which costs
+buffers but no path (design review, G-4).
 
 Threshold voltages
 ------------------
