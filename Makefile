@@ -413,14 +413,24 @@ doc/layout.png: $(BUILD)/results/3_place.def scripts/layout_picture.py eco/plan.
 # metal-only ECO of release 1.3.1 on it, the two-tap derivative and the speed grade on their own outlines, the
 # derivative's layout checked against the digest of its release 1.5 build; the sign-off command on the four layouts,
 # then the project's own checks, with the derivative's detector on its unit bench, its mutants and its alignment loop.
-# The three builds run side by side on 5 threads each. Three sign-off runs then go side by side on 4 threads each
+# The three builds run side by side on 5 threads each, as separate make runs, since the flow's own makefile does
+# not take parallel jobs. Three sign-off runs then go side by side on 4 threads each
 # with the release's own checks, and the derivative's, the largest, follows on 4 beside the other levels' checks.
 # Every step runs, and the target fails if any of them did.
 SIGNOFF_THREADS := 4
 .PHONY: signoff signoff-layouts-release signoff-layouts-taps2 signoff-layouts-fast
 signoff:
 	$(MAKE) clean-flow taps2-clean fast-clean
-	$(MAKE) -j 3 THREADS=5 signoff-layouts-release signoff-layouts-taps2 signoff-layouts-fast
+	mkdir -p build
+	status=0; \
+	for level in release taps2 fast; do \
+	  $(MAKE) THREADS=5 signoff-layouts-$$level > build/signoff_layouts_$$level.log 2>&1 & \
+	  eval "pid_$$level=$$!"; \
+	done; \
+	for level in release taps2 fast; do \
+	  eval "wait \$$pid_$$level" || { echo "signoff: the $$level layouts failed"; tail -20 build/signoff_layouts_$$level.log; status=1; }; \
+	done; \
+	exit $$status
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --out build/so_full > build/so_full.log 2>&1 & full=$$!; \
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) --out build/so_eco > build/so_eco.log 2>&1 & eco=$$!; \
