@@ -36,28 +36,37 @@ signoff/titmouse_dpd_taps2.toml --only lock,design,bench`` on its patched
 copies (``make taps2-src``), the check of its update results against the
 model (``make check-results-taps2``), its update engine's unit bench on the
 patched RTL with the alignment loop at delays 0 and 1 (``make taps2-unit``),
-its synthesis and ``signoff run --early`` on that netlist.
+its synthesis and ``signoff run --early`` on that netlist. For the 1.152 GHz
+speed grade it runs ``signoff run signoff/titmouse_dpd_fast.toml --only
+lock,design,bench`` on its patched copies (``make fast-src``), the check of
+its update results against release 1.0 (``make check-results-fast``), its
+synthesis and ``signoff run --early`` on that netlist.
 
 The release run
 ---------------
 
-``make signoff`` builds release 1.3's layout from a clean checkout to GDS,
-compares it with the digest recorded from release 1.3's build (``make
-release-digest``, which also fails on a doctored copy), builds the
-metal-only ECO on it (``make eco``) and the two-tap derivative (``make
-taps2-final``). It then runs the whole sign-off command on the three levels
-(``signoff/titmouse_dpd.toml``, ``signoff/titmouse_dpd_eco.toml`` and
-``signoff/titmouse_dpd_taps2.toml``), the project's own checks on the
-layouts and the spare reach.
+``make signoff`` builds, from a clean checkout and side by side on 5
+threads each, release 1.3's layout to GDS with the metal-only ECO on it
+(``make eco``), the two-tap derivative (``make taps2-final``) and the speed
+grade (``make fast-final``), each with its views. It compares release 1.3's
+and the derivative's layouts with the digests recorded from their release
+builds (``make release-digest`` and ``make taps2-release-digest``, each of
+which also fails on a doctored copy). It then runs the whole sign-off command
+on the four levels (``signoff/titmouse_dpd.toml``,
+``signoff/titmouse_dpd_eco.toml`` and ``signoff/titmouse_dpd_fast.toml`` side
+by side on 4 threads each, then ``signoff/titmouse_dpd_taps2.toml``), and
+the project's own checks on the layouts and the spare reach beside them.
 
 The own checks are four-state reset simulation, scan shift through every
 chain, SLVT share, utilization, global-route overflow, port-register skew,
+clock-pin slew at SS, TT and FF in both modes, the RF receive window,
 the predistorter's slack and wirelength apart from the rest, and the spare
 cells. On the ECO layout they add the power shapes, components and layers
 below M1 against release 1.3, the spares against the plan and the paths
 through the moved pins (``make eco-checks``). For the derivative they are
 run by ``make taps2-checks``, with its detector's unit bench, mutants and
-alignment loop at three pairs of tap delays.
+alignment loop at three pairs of tap delays, and for the grade by ``make
+fast-checks``, with the port-register distance rule of its plan.
 
 ``make views`` writes the hand-off views into ``build/handoff``, and ``make
 views-check`` (also part of ``make signoff``) times them in a small

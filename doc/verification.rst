@@ -1221,3 +1221,29 @@ On release 1.5's layout (``signoff run --record``, commit 3ea3565's layout) the 
 of its own. ``make taps2-unit`` runs the update engine's unit bench on the derivative's RTL at
 ``MEM_TAPS`` 1, 2 and 3 (24 cases) and the alignment loop at delays 0 and 1, and ``make
 taps2-converge`` the loop at three pairs of delays.
+
+Speed grade bench
+-----------------
+
+The grade ``titmouse_dpd_fast`` is release 1.3's RTL with release 1.3.1's change and ``fast/rtl.patch``,
+which names the module and sets REVISION to 0x0106_0100. ``make fast-vectors`` (``tests/cases/top/generate.py
+--fast``) writes its vectors into ``tests/cases/fast`` with release 1.3.1's behaviour and scripts, MEM_TAPS 1
+and release 1.3.1's delay detector. They differ from ``eco/cases/top`` in the header line and in the four
+words that are REVISION's read data (``01030101`` to ``01060100``, three in ``regs`` and one in
+``interlock``). ``fast/tb.patch`` names the grade's module and vector folder in the frozen bench with
+``eco/tb.patch``. The bench's clocks are not changed: the bench checks function and cycle counts, and the
+grade's clocks are checked by sign-off's timing.
+
+``make check-results-fast`` (``update_results.py --check --fast``) compares the grade's vectors with release
+1.0's update results as ``check-results-eco`` does for release 1.3.1, and passes with all 12 cases. ``make
+check-results-fast-doctored`` flips bit 0 of the first STAGED_COEF[0] read in a copy of the workload's
+vectors, and the check fails and names that result. The vectors of release 1.3, release 1.3.1 and the
+derivative, written again into scratch folders, were bit-identical to the committed ones.
+
+``signoff run signoff/titmouse_dpd_fast.toml --only lock,design,bench,coverage,mutants`` passed: 3 of 3,
+14 of 14, 16 of 16, ``tx_samples_per_cycle`` 1.0000 in every run, ``update_cycles`` 24,609, 97.9% of lines
+(1,740 of 1,777) and 94.7% of branches (714 of 754), 26 of 30 mutants with 1 more proved equivalent, and
+20 of 20 in control logic. The four survivors are release 1.1's, in the table above, and the grade adds no
+logic for the draw to take. The sign-off of the grade's layout gave the same figures, and its gate-level
+runs passed on the synthesized and the final netlist. CI runs the grade's lock, design and bench checks,
+``make check-results-fast`` and an early sign-off on its synthesized netlist.
