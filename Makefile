@@ -435,7 +435,8 @@ signoff:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --out build/so_full > build/so_full.log 2>&1 & full=$$!; \
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) --out build/so_eco > build/so_eco.log 2>&1 & eco=$$!; \
 	signoff run signoff/$(FAST_TOP).toml -j $(SIGNOFF_THREADS) --out build/so_fast > build/so_fast.log 2>&1 & fast=$$!; \
-	$(MAKE) release-digest release-digest-doctored taps2-release-digest taps2-release-digest-doctored || status=1; \
+	$(MAKE) release-digest release-digest-doctored taps2-release-digest taps2-release-digest-doctored \
+	  fast-release-digest fast-release-digest-doctored || status=1; \
 	$(MAKE) -k layout-checks || status=1; \
 	$(MAKE) fourstate fourstate-stitched || status=1; \
 	$(MAKE) scan-shift || status=1; \

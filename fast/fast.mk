@@ -152,3 +152,23 @@ fast-causes: $(FAST_SRC)/patched
 	grep '^endpoint_paths\|^wns\|^tns' $(FAST)/causes/3_place.log
 	python3 scripts/endpoint_causes.py $(FAST)/causes/3_place.json --list > $(FAST)/causes/3_place.txt
 	grep -A40 '^endpoint_causes' $(FAST)/causes/3_place.txt
+
+# The grade's release 1.6 layout, rebuilt at this commit, against the digest recorded from its release build. The
+# doctored copy flips one spare gate and moves one load to another net, and the check must name both parts.
+FAST_DIGEST := runs/release_1_6_fast_layout.digest
+FAST_FINAL_DEF := $(FAST)/flow/results/6_final.def
+.PHONY: fast-release-digest fast-release-digest-doctored
+fast-release-digest: scripts/layout_digest.py $(FAST_DIGEST)
+	test -s $(FAST_FINAL_DEF)
+	python3 scripts/layout_digest.py $(FAST_FINAL_DEF) --check $(FAST_DIGEST)
+fast-release-digest-doctored: scripts/layout_digest.py $(FAST_DIGEST)
+	test -s $(FAST_FINAL_DEF)
+	mkdir -p $(FAST)/digest_doctored
+	sed -e '/^    - spare_csr0_nand2_1 /s/ ) FS ;/ ) S ;/' -e '0,/ ( spare_grid_r0c0_nand2_0 A )/s///' \
+	  -e '0,/^\( *- scan_en ( PIN scan_en )\)/s//\1 ( spare_grid_r0c0_nand2_0 A )/' $(FAST_FINAL_DEF) \
+	  > $(FAST)/digest_doctored/digest.def
+	python3 scripts/layout_digest.py $(FAST)/digest_doctored/digest.def --check $(FAST_DIGEST) \
+	  > $(FAST)/digest_doctored/digest.txt; status=$$?; cat $(FAST)/digest_doctored/digest.txt; test $$status -ne 0 \
+	  && grep -q 'FAIL components' $(FAST)/digest_doctored/digest.txt \
+	  && grep -q 'FAIL connections' $(FAST)/digest_doctored/digest.txt \
+	  && ! grep -q 'FAIL supply_connections' $(FAST)/digest_doctored/digest.txt
