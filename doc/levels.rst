@@ -10,6 +10,31 @@ and 1.5, and ``titmouse_dpd_fast`` is the 1.152 GHz speed grade of release
 gives with the run that measured it. The README holds the targets of all four
 side by side, and the release notes say what each release changed.
 
+Release run of release 1.6
+--------------------------
+
+Release 1.6's run (``make signoff`` on a clean checkout of commit 71106f4)
+exited 0 in 91 minutes. It built the three layout sets side by side on 5
+threads each (release 1.3 with its ECO and views, the derivative, the speed
+grade), then ran three sign-offs side by side on 4 threads each with the
+release's own checks, and the derivative's sign-off beside the other levels'
+checks. It gave SIGNOFF PASS for release 1.3's layout (29 passed), SIGNOFF
+OPEN for the ECO layout of release 1.3.1, open only on its ``cells_added``
+tool row, tried again under signoff 1.6d, SIGNOFF PASS for the derivative
+(29) and SIGNOFF PASS for the speed grade (29), each with its record.
+Release 1.3's and the derivative's layouts equal their recorded digests, and
+each doctored copy fails. Every own check of the four layouts passed: layout
+reports at SS and FF, clock-pin slew at SS, TT and FF in both modes (each with
+its doctored run), the RF receive window, overflow, SLVT share, utilization,
+floorplan and scan, four-state reset on the RTL and both netlists, scan shift
+through 16 chains, spares, the ECO checks, the views' checks, spare reach
+(the shipped ECO layout at most 28.7 um, the derivative 20.4 um, the grade 23.8 um), the grade's
+port registers, and the derivative's detector on its unit bench, its
+mutants and its alignment loop. The speed grade's layout from this run
+equals its kept layout, and its digest was recorded from it
+(``runs/release_1_6_fast_layout.digest``). CI passed on commit f33707a in
+24 minutes beside the run.
+
 Release run of release 1.5
 --------------------------
 
@@ -592,5 +617,6 @@ Open items
   but no path.
 - The grade has 62,738 placed cells, 21% above the customer's estimate of
   52,000.
-- No release build of the grade exists yet to guard with a digest, and its
-  outline is not yet a locked die-area goal.
+- The grade's outline is not yet a locked die-area goal. Its release
+  layout is guarded by a digest from release 1.6's run (``make
+  fast-release-digest``).

@@ -8,9 +8,11 @@ changes only in the top name and REVISION, since the measurement of release
 1.3.1's design at the grade's clocks showed no path that needs a register
 stage (specification, section Speed grade). Releases 1.3, 1.3.1 and 1.5 stay
 as they are, and ``make signoff`` rebuilds all four layouts and checks the
-two released ones against their digests. The README names the commit of the
-release run, and the run record "Speed grade titmouse_dpd_fast at 1.152 GHz"
-gives the grade's runs.
+two released ones against their digests. Release 1.6's run on commit 71106f4
+took 91 minutes and gave SIGNOFF PASS at ``titmouse_dpd``,
+``titmouse_dpd_taps2`` and ``titmouse_dpd_fast``, and the ECO level open on
+its tool row as before (levels page, Release run of release 1.6). The run
+record "Speed grade titmouse_dpd_fast at 1.152 GHz" gives the grade's runs.
 
 What changed
 ------------
@@ -40,9 +42,11 @@ What changed
    * - clock-pin slew at SS, TT and FF in both modes on every layout, and the
        port-register distance rule on the grade's
      - ``scripts/clock_slew.tcl``, ``scripts/port_registers.tcl``
-   * - a digest guard on the derivative's release 1.5 layout
-     - ``runs/release_1_5_taps2_layout.digest``, ``make
-       taps2-release-digest``
+   * - digest guards on the derivative's release 1.5 layout and on the
+       grade's release 1.6 layout
+     - ``runs/release_1_5_taps2_layout.digest``,
+       ``runs/release_1_6_fast_layout.digest``, ``make
+       taps2-release-digest``, ``make fast-release-digest``
    * - ``make signoff`` builds the four layouts side by side and runs three
        sign-offs at once; CI runs the grade's bench, update results and an
        early sign-off

@@ -178,9 +178,19 @@ the netlist, each with its doctored run failing), and spare reach (nearest
 fitting spare at most 23.8 um, mean 10.5 um). Each doctored run failed as it
 must.
 
+Release run
+-----------
+
+``make signoff`` on a clean checkout of commit 71106f4 rebuilt the grade on 5
+threads beside the other levels and gave the same layout (equal digests),
+and SIGNOFF PASS with 29 checks passed, its record among them (17 of 17
+figures within 2%). The whole run took 91 minutes and exited 0 (levels page,
+Release run of release 1.6).
+
 Not checked
 -----------
 
-The grade has no digest guard yet, since no release build of it exists. Its
-outline joins the locked limits as a die-area goal only at the next update of
-the lock.
+The grade's outline joins the locked limits as a die-area goal only at the
+next update of the lock. Its layout from release 1.6's run has a digest
+(``runs/release_1_6_fast_layout.digest``), recorded after that run, so the
+run itself did not yet check it.

@@ -62,3 +62,4 @@ fast_layout_1,5d43b75 with the first period (868.0555 ps),final layout of the sp
 fast_layout_2,5d43b75,final layout of the speed grade; sign-off failed only on record (none yet),63020,15250,189.4 x 168.5,50.8,9.6,17.3,0.0,9.2,0,0,fast_grade.rst
 fast_layout_3,3cebdf1,final layout with the derivative's repair as a hook after global route (kept),62738,15204,189.4 x 168.5,50.6,8.5,21.0,0.0,9.0,0,0,fast_grade.rst
 fast_record_1,3cebdf1,speed grade sign-off with --record on fast_layout_3 (SIGNOFF PASS),62738,15204,189.4 x 168.5,50.6,8.5,21.0,0.0,9.0,0,0,fast_grade.rst
+release_1_6,71106f4,sign-off of four levels (release 1.3 SIGNOFF PASS; ECO SIGNOFF OPEN: cells_added tool row; derivative SIGNOFF PASS; speed grade SIGNOFF PASS),62738,15204,189.4 x 168.5,50.6,8.5,21.0,0.0,9.0,0,0,fast_grade.rst
