@@ -33,7 +33,9 @@ port registers, and the derivative's detector on its unit bench, its
 mutants and its alignment loop. The speed grade's layout from this run
 equals its kept layout, and its digest was recorded from it
 (``runs/release_1_6_fast_layout.digest``). CI passed on commit f33707a in
-24 minutes beside the run.
+24 minutes beside the run, and on ddec645 in 60 minutes alone, 36 of them in
+the equivalence proof of the placed netlist, whose search time varies between
+runs of the same netlist.
 
 Release run of release 1.5
 --------------------------

@@ -63,7 +63,9 @@ Release 1.6's run (`make signoff` on a clean checkout of commit 71106f4)
 exited 0 in 91 minutes with the verdicts in the table. Release 1.3's and
 the derivative's layouts equal their recorded digests, and every own check
 of the four layouts passed. CI passed on commit f33707a in 24 minutes beside
-that run. [Levels of the block](doc/levels.rst) gives each run in full and
+that run, and on ddec645 in 60 minutes alone, 36 of them in the equivalence
+proof of the placed netlist, whose search time varies between runs of the
+same netlist (about 5 to 38 minutes). [Levels of the block](doc/levels.rst) gives each run in full and
 every open item with its cause.
 
 - `titmouse_dpd`, release 1.3, is signed off from its own commit ea9b4c5
