@@ -315,15 +315,15 @@ def update(tx, fb, active_coefs, active_delays, k, p0, mem_taps=2, state=None, d
             acc = ((w[i][0] << GAIN_FRACTION) + prod[0], (w[i][1] << GAIN_FRACTION) + prod[1])
             w[i] = requantize(acc, GAIN_FRACTION, WIDE_BITS, sat)
 
-        # P = (P - k pi^H) / lambda, upper triangle
+        # P = (P - k pi^H) / lambda, upper triangle: X = P 2^15 - k_i conj(pi_j), divided by lambda as
+        # X + (X >> K) + (X >> 2K) with floor shifts, then rounded by 15 bits
         for (i, jj) in pairs:
             old = p[(i, jj)]
-            pre = []
-            for part in old:
-                wide = part << GAIN_FRACTION
-                pre.append(wide + (wide >> k) + (wide >> (2 * k)))
             prod = cmul(gain[i], conj(pi[jj]))
-            acc = (pre[0] - prod[0], pre[1] - prod[1])
+            acc = []
+            for part, term in zip(old, prod):
+                x = (part << GAIN_FRACTION) - term
+                acc.append(x + (x >> k) + (x >> (2 * k)))
             if i == jj:
                 new = (sat.clip(round_shift(acc[0], GAIN_FRACTION), WIDE_BITS), 0)
             else:

@@ -67,9 +67,10 @@ the conjugated regressor, and each fit computes, in this order:
 P(i,j) for i > j reads conj(P_ji), so only the N(N+1)/2 upper entries are
 stored. Each operation accumulates its products exactly and rounds once. The
 weight and P updates add their products to the old value shifted up by 15
-bits, before the rounding. Division by lambda = 1 - 2^-K is done on that
-shifted value as X + (X >> K) + (X >> 2K), with floor shifts, which is
-1/lambda within 2^-3K. The imaginary part of a diagonal entry is never
+bits, before the rounding. The P update then divides the whole difference
+X = P_ij 2^15 - k_i conj(pi_j) by lambda = 1 - 2^-K as
+X + (X >> K) + (X >> 2K), with floor shifts, which is 1/lambda within
+2^-3K, and rounds the result. The imaginary part of a diagonal entry is never
 stored and counts as zero. gamma and a diagonal entry saturate on their real
 part alone, every other result on both parts.
 
@@ -261,7 +262,9 @@ register, a stage of half products (the 18-bit operand is split in two
 9-bit halves), a stage that sums them with the conjugation signs into the
 accumulator, a combine stage that adds the preload (and on lane 0 the other
 lanes' accumulators, for the error and gamma dot products), and a rounding
-stage that writes the destination register directly. A result can be used by
+stage that writes the destination register directly. A P update is one
+product, which the accumulator stage subtracts from the entry shifted up by
+15 bits, and the combine stage divides that difference by lambda. A result can be used by
 an operation issued 5 cycles after the one that produced it.
 
 Lane l takes elements l, l + L, l + 2L and so on (L lanes), rows of P u
@@ -428,7 +431,8 @@ inside the format. It does: each part of a product of a 27-bit and an
 18-bit operand is at most 2^44 in magnitude, at most nine of them are
 summed, and the preloads are at most 2^41 (a weight or a P entry shifted up
 by 15 bits) or 2^39 (the desired sample shifted up by 24), so every total
-stays below 2^48, well inside the 2^51 of the format. Rounding and
+stays below 2^48, well inside the 2^51 of the format. The P update's
+division by lambda grows its total by less than 1%. Rounding and
 saturation act only on the complete sum, so every result, every saturation
 flag and with them every coefficient, ``invalid`` and ``mu_step`` are the
 same as with two lanes. ``commit_set`` and ``done`` come 4,096 cycles later

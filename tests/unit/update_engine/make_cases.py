@@ -132,6 +132,10 @@ def main():
         write_case("late", mem_taps, tx_words, feedback(shift=0.4), near, spread, 11, 7)
         if mem_taps > 1:
             write_case("equal", mem_taps, tx_words, feedback(), identity, [3] * mem_taps, 9, 9)
+        # A linear loop at gain 0.75 from the identity, K = 8: coefficient words that a P update dividing only the
+        # old entry by lambda, and not X = P 2^15 - k_i conj(pi_j), would round differently
+        write_case("p_update", mem_taps, tx_words, feedback(gain=0.75, phase=0.0, cubic=0.0, memory=0.0), identity,
+                   [0] * mem_taps, model.K_MIN, 8)
 
     # Active coefficients of -2 against feedback in phase: their error leaves its format, so no step
     write_case("loud", 1, tx_words, feedback(gain=1.0, phase=0.0, cubic=0.0), [(-8192, 0)] * 3, [0], 10, 8)
