@@ -11,9 +11,12 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 
-# Sources, as design.json lists them
+# Sources, as design.json lists them: the frozen RTL of release 1.3 with release 1.3.1's change and release 1.7's
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SOURCES ?= $(RTL)
+SRC := build/src
+FROZEN_RTL := $(patsubst $(SRC)/%,%,$(RTL))
+RELEASE_PATCHES := eco/rtl.patch release/rtl.patch
 CONSTRAINTS := constraints
 FUNC_SDC := $(CONSTRAINTS)/func.sdc
 FLOW_SDC := $(CONSTRAINTS)/flow.sdc
@@ -52,9 +55,22 @@ NO_SCAN_TWIN := DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* $(NO_SCAN_TWIN) SDF* ICG* DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* $(NO_SCAN_TWIN) ICG*
 
-.PHONY: all synth outline freeze-outline place cts grt route final checks check-flow check-floorplan check-spares \
+.PHONY: all src synth outline freeze-outline place cts grt route final checks check-flow check-floorplan check-spares \
   check-spares-doctored equiv equiv-synth equiv-place early reports image ci clean-flow
 all: place
+
+# Patched copy of the frozen RTL. The copy is made aside and only files whose content changed replace those in the
+# folder, so that a change to one patch redoes only what reads the files that it changes.
+src: $(SRC)/patched
+$(SRC)/patched: $(FROZEN_RTL) $(RELEASE_PATCHES)
+	rm -rf build/src_new
+	mkdir -p build/src_new $(SRC)
+	cp -r rtl build/src_new/
+	for patch in $(RELEASE_PATCHES); do patch -s -p1 -d build/src_new --no-backup-if-mismatch < $$patch || exit 1; done
+	rsync -rc --delete --exclude patched build/src_new/ $(SRC)/
+	rm -rf build/src_new
+	touch $@
+$(RTL): $(SRC)/patched ;
 
 # Synthesis
 NETLIST := $(BUILD)/synth/$(TOP).v
@@ -82,7 +98,7 @@ FLOW_VARIABLES := DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(abspath $(B
   $(ORFS_TOOL_VARIABLES)
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_VARIABLES) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
-LATER_STAGE_SCRIPTS := flow/cts_%.tcl flow/grt_%.tcl flow/route_%.tcl flow/final_%.tcl flow/write_handoff.tcl flow/eco.tcl
+LATER_STAGE_SCRIPTS := flow/cts_%.tcl flow/grt_%.tcl flow/route_%.tcl flow/final_%.tcl flow/write_handoff.tcl
 FLOW_SCRIPTS := $(filter-out $(LATER_STAGE_SCRIPTS),$(wildcard flow/*.tcl)) $(FLOW_CONFIG) $(wildcard flow/config.mk $(FROZEN_OUTLINE)) \
   flow/spare_kit.txt $(FLOW_SDC) $(FUNC_SDC)
 PLACED := $(RESULTS)/3_place.odb
@@ -269,9 +285,7 @@ spare-reach: $(SPARE_LIST) $(ECO_CELLS) $(FINAL_DEF) scripts/spare_reach.py
 # The open timer extracts and writes the SDC, as sign-off does (tools page, section Hand-off views).
 VIEW_NAME := $(TOP)
 HANDOFF := build/handoff
-# What ships is the layout after the metal-only ECO of release 1.3.1 (eco/eco.mk). SHIP_RESULTS=$(RESULTS) writes the
-# views of release 1.3's layout.
-SHIP_RESULTS ?= $(abspath build/eco/results)
+SHIP_RESULTS ?= $(RESULTS)
 SHIP_DEF := $(SHIP_RESULTS)/6_final.def
 SHIP_GDS := $(SHIP_RESULTS)/6_final.gds
 HANDOFF_WORK := build/handoff_work
@@ -310,12 +324,10 @@ $(HANDOFF)/$(VIEW_NAME).gds: $(SHIP_GDS)
 	mkdir -p $(HANDOFF)
 	cp $(SHIP_GDS) $@
 	test -s $@
-# The spare cells of the shipped layout, with master and location, for metal-only changes, and those that the
-# ECO's plan has taken marked as used
-$(HANDOFF)/$(VIEW_NAME)_spares.tsv: $(SHIP_GDS) scripts/check_spares.py eco/plan.tsv
+# The spare cells of the shipped layout, with master and location, for metal-only changes
+$(HANDOFF)/$(VIEW_NAME)_spares.tsv: $(SHIP_GDS) scripts/check_spares.py
 	mkdir -p $(HANDOFF)
-	python3 scripts/check_spares.py $(SHIP_DEF) --lef $(CELL_LEFS) --write-list $@ \
-	  $(if $(filter $(ECO_RESULTS),$(SHIP_RESULTS)),--plan $(ECO_PLAN))
+	python3 scripts/check_spares.py $(SHIP_DEF) --lef $(CELL_LEFS) --write-list $@
 $(HANDOFF)/$(VIEW_NAME).lef $(HANDOFF)/$(VIEW_NAME).v &: $(SHIP_GDS) flow/write_handoff.tcl
 	$(call handoff_step,STEP=abstract LIBS="$(SLOW_LIBS)" FINAL_DB=$(SHIP_RESULTS)/6_final.odb $(PNR) flow/write_handoff.tcl,abstract)
 $(HANDOFF)/$(VIEW_NAME).spef: $(SHIP_GDS) flow/write_handoff.tcl
@@ -385,10 +397,10 @@ views-doctored: $(ABSTRACT_INPUTS) $(HANDOFF_CHECK)/block_func_fast.tsv scripts/
 	  --label doctored > $(HANDOFF_CHECK)/doctored/compare.txt; status=$$?; \
 	  grep '^compare_port_slacks' $(HANDOFF_CHECK)/doctored/compare.txt; test $$status -ne 0
 
-# Release 1.3's layout, rebuilt at this commit, against the digest recorded from its release build (components with
-# master, place and orientation, and every connection). The doctored copy flips one spare gate and moves one load to
-# another net, and the check must name both parts.
-RELEASE_DIGEST := runs/release_1_3_layout.digest
+# The layout, rebuilt at this commit, against the digest recorded from its release build (components with master,
+# place and orientation, and every connection). The doctored copy flips one spare gate and moves one load to another
+# net, and the check must name both parts.
+RELEASE_DIGEST := runs/release_1_7_layout.digest
 .PHONY: release-digest release-digest-doctored
 release-digest: $(FINAL_GDS) scripts/layout_digest.py $(RELEASE_DIGEST)
 	python3 scripts/layout_digest.py $(FINAL_DEF) --check $(RELEASE_DIGEST)
@@ -405,18 +417,16 @@ release-digest-doctored: $(FINAL_GDS) scripts/layout_digest.py $(RELEASE_DIGEST)
 bumps: $(FINAL_GDS) scripts/bumps.py
 	python3 scripts/bumps.py $(FINAL_DEF) -o signoff/bumps.toml
 
-# The README's picture of the placed block, with the spare cells that the metal-only ECO took drawn apart
-doc/layout.png: $(BUILD)/results/3_place.def scripts/layout_picture.py eco/plan.tsv
-	python3 scripts/layout_picture.py $(BUILD)/results/3_place.def --lef $(CELL_LEFS) --plan eco/plan.tsv -o $@
+# The README's picture of the placed block
+doc/layout.png: $(BUILD)/results/3_place.def scripts/layout_picture.py
+	python3 scripts/layout_picture.py $(BUILD)/results/3_place.def --lef $(CELL_LEFS) -o $@
 
-# Sign-off from a clean build: release 1.3's flow to GDS, checked against the digest of its release build, the
-# metal-only ECO of release 1.3.1 on it, the two-tap derivative and the speed grade on their own outlines, the
-# derivative's layout checked against the digest of its release 1.5 build; the sign-off command on the four layouts,
-# then the project's own checks, with the derivative's detector on its unit bench, its mutants and its alignment loop.
-# The three builds run side by side on 5 threads each, as separate make runs, since the flow's own makefile does
-# not take parallel jobs. Three sign-off runs then go side by side on 4 threads each
-# with the release's own checks, and the derivative's, the largest, follows on 4 beside the other levels' checks.
-# Every step runs, and the target fails if any of them did.
+# Sign-off from a clean build: the three levels' flows to GDS, each layout checked against the digest recorded from
+# its release build, the sign-off command on the three layouts, then the project's own checks, with the derivative's
+# detector on its unit bench, its mutants and its alignment loop. The three builds run side by side on 5 threads
+# each, as separate make runs, since the flow's own makefile does not take parallel jobs. Two sign-off runs then go
+# side by side on 4 threads each with the release's own checks, and the derivative's, the largest, follows on 4
+# beside the other levels' checks. Every step runs, and the target fails if any of them did.
 SIGNOFF_THREADS := 4
 .PHONY: signoff signoff-layouts-release signoff-layouts-taps2 signoff-layouts-fast
 signoff:
@@ -433,18 +443,16 @@ signoff:
 	exit $$status
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --out build/so_full > build/so_full.log 2>&1 & full=$$!; \
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) --out build/so_eco > build/so_eco.log 2>&1 & eco=$$!; \
 	signoff run signoff/$(FAST_TOP).toml -j $(SIGNOFF_THREADS) --out build/so_fast > build/so_fast.log 2>&1 & fast=$$!; \
 	$(MAKE) release-digest release-digest-doctored taps2-release-digest taps2-release-digest-doctored \
 	  fast-release-digest fast-release-digest-doctored || status=1; \
 	$(MAKE) -k layout-checks || status=1; \
-	$(MAKE) fourstate fourstate-stitched || status=1; \
+	$(MAKE) release-fourstate || status=1; \
 	$(MAKE) scan-shift || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
 	$(MAKE) -k views-check || status=1; \
 	$(MAKE) spare-reach || status=1; \
-	wait $$full || status=1; wait $$eco || status=1; wait $$fast || status=1; \
-	tail -3 build/so_full.log build/so_eco.log build/so_fast.log; \
+	wait $$full || status=1; wait $$fast || status=1; \
+	tail -3 build/so_full.log build/so_fast.log; \
 	signoff run signoff/$(TAPS2_TOP).toml -j $(SIGNOFF_THREADS) --out build/so_taps2 > build/so_taps2.log 2>&1 & taps2=$$!; \
 	$(MAKE) -k fast-checks || status=1; \
 	$(MAKE) -k taps2-checks || status=1; \
@@ -456,8 +464,7 @@ signoff:
 # The layouts that make signoff judges, each with its hand-off views
 signoff-layouts-release:
 	$(MAKE) final
-	$(MAKE) bumps eco-src eco-synth eco
-	$(MAKE) views
+	$(MAKE) bumps views
 signoff-layouts-taps2:
 	$(MAKE) taps2-final
 	$(MAKE) taps2-bumps taps2-views
@@ -465,17 +472,24 @@ signoff-layouts-fast:
 	$(MAKE) fast-final
 	$(MAKE) fast-bumps fast-views
 
-# Unit benches, each building into its own folder under build/unit. Every bench runs, and the target fails
-# if any of them failed. A bench's builds run side by side on one thread each.
+# Four-state reset simulation on the patched RTL and on the synthesized and final netlists
+.PHONY: release-fourstate
+release-fourstate: $(SRC)/patched
+	mkdir -p build/fourstate
+	sed 's#^rtl/#$(SRC)/rtl/#' tests/fourstate/rtl.f > build/fourstate/rtl.f
+	$(MAKE) --no-print-directory fourstate fourstate-stitched FOURSTATE_RTL_FILES=build/fourstate/rtl.f
+
+# Unit benches on the patched RTL, each building into its own folder under build/unit. Every bench runs, and the
+# target fails if any of them failed. A bench's builds run side by side on one thread each.
 UNIT_BENCHES := $(patsubst tests/unit/%/Makefile,%,$(wildcard tests/unit/*/Makefile))
 UNIT_JOBS := 3
 .PHONY: unit
-unit:
+unit: $(SRC)/patched
 	@status=0; \
 	for bench in $(UNIT_BENCHES); do \
 	  started=$$(date +%s); \
 	  if $(MAKE) --no-print-directory -j $(UNIT_JOBS) -C tests/unit/$$bench test JOBS=1 \
-	      BUILD=$(CURDIR)/build/unit/$$bench; then \
+	      BUILD=$(CURDIR)/build/unit/$$bench RTL_DIR=$(CURDIR)/$(SRC)/rtl; then \
 	    echo "unit: $$bench passed in $$(( $$(date +%s) - started )) s"; \
 	  else \
 	    echo "unit: $$bench FAILED"; status=1; \
@@ -483,7 +497,7 @@ unit:
 	done; \
 	exit $$status
 
-# Proof that the surviving upd_ctrl mutant changes no port, at each MEM_TAPS, and that u_regs of release 1.3.1 holds
+# Proof that the surviving upd_ctrl mutant changes no port, at each MEM_TAPS, and that u_regs holds
 # write data bit 15 still while a core-side write is in flight. Each control copy must fail, with a counterexample
 # and not an error, to show that the proof can fail at all.
 FORMAL := build/formal
@@ -501,10 +515,10 @@ formal:
 	  > $(CURDIR)/$(FORMAL)/control.log 2>&1; \
 	  status=$$?; grep -h DONE $(CURDIR)/$(FORMAL)/control.log; \
 	  if [ $$status -ne 2 ]; then echo "formal: the control mutant did not fail with a counterexample"; exit 1; fi
-	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory src
 	mkdir -p $(FORMAL)/wdata_stable $(FORMAL)/wdata_stable_control
-	cp $(ECO_SRC)/rtl/axi_regs.sv $(FORMAL)/wdata_stable/axi_regs.sv
-	sed 's/assign s_axi_wready  = wready_q & ~rst;/assign s_axi_wready  = ~rst;/' $(ECO_SRC)/rtl/axi_regs.sv \
+	cp $(SRC)/rtl/axi_regs.sv $(FORMAL)/wdata_stable/axi_regs.sv
+	sed 's/assign s_axi_wready  = wready_q & ~rst;/assign s_axi_wready  = ~rst;/' $(SRC)/rtl/axi_regs.sv \
 	  > $(FORMAL)/wdata_stable_control/axi_regs.sv
 	! cmp -s $(FORMAL)/wdata_stable/axi_regs.sv $(FORMAL)/wdata_stable_control/axi_regs.sv
 	@cd tests/formal && sby -f -d $(CURDIR)/$(FORMAL)/wdata_stable_prove wdata_stable.sby stable \
@@ -530,15 +544,14 @@ check-results:
 # with its alignment loop at delays 0 and 1 among them) and proofs, synthesis, the flow through global placement and
 # its checks, and the derivative's and the speed grade's constraints on their synthesized netlists
 ci:
+	$(MAKE) src
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
-	$(MAKE) eco-src
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_eco_bench
 	$(MAKE) taps2-src
 	signoff run signoff/$(TAPS2_TOP).toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_taps2_bench
 	$(MAKE) fast-src
 	signoff run signoff/$(FAST_TOP).toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_fast_bench
-	$(MAKE) check-results check-results-eco check-results-taps2 check-results-fast
-	$(MAKE) unit eco-unit taps2-unit formal
+	$(MAKE) check-results check-results-taps2 check-results-fast
+	$(MAKE) unit taps2-unit formal
 	$(MAKE) synth check-registers place
 	$(MAKE) checks equiv-place early
 	$(MAKE) taps2-synth
@@ -550,8 +563,8 @@ clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/orfs \
 	  $(BUILD)/equiv $(BUILD)/early $(SPARES_CHECK) $(FINAL_REPORTS) $(HANDOFF) $(HANDOFF_WORK) $(HANDOFF_CHECK) $(OUTLINE) build/eco
 
-# ECO on the release layout
-include eco/eco.mk
+# The metal-only ECO of release 1.3.1 on release 1.3's layout (eco/) runs at commit 8d20f55 (README, Status);
+# release 1.7's layouts carry its change in the RTL, so it is not included here.
 
 # Two-tap derivative
 include taps2/taps2.mk

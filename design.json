@@ -1,34 +1,34 @@
 {
   "top": "titmouse_dpd",
   "files": [
-    "rtl/axi_regs.sv",
-    "rtl/capture.sv",
-    "rtl/cfr.sv",
-    "rtl/cfr_mult.sv",
-    "rtl/cfr_rsqrt_table.sv",
-    "rtl/core_csr.sv",
-    "rtl/fb_align.sv",
-    "rtl/halfband_parallel.sv",
-    "rtl/halfband_serial.sv",
-    "rtl/icg.sv",
-    "rtl/pd_bank.sv",
-    "rtl/pd_basis.sv",
-    "rtl/pd_delay_line.sv",
-    "rtl/pd_partial.sv",
-    "rtl/pd_product_tree.sv",
-    "rtl/pd_sum.sv",
-    "rtl/predistorter.sv",
-    "rtl/reset_sync.sv",
-    "rtl/rrc_interp.sv",
-    "rtl/sram_256x128.sv",
-    "rtl/symbol_mapper.sv",
-    "rtl/upd_basis.sv",
-    "rtl/upd_cmac.sv",
-    "rtl/upd_correlator.sv",
-    "rtl/upd_ctrl.sv",
-    "rtl/upd_recip.sv",
-    "rtl/update_engine.sv",
-    "rtl/titmouse_dpd.sv"
+    "build/src/rtl/axi_regs.sv",
+    "build/src/rtl/capture.sv",
+    "build/src/rtl/cfr.sv",
+    "build/src/rtl/cfr_mult.sv",
+    "build/src/rtl/cfr_rsqrt_table.sv",
+    "build/src/rtl/core_csr.sv",
+    "build/src/rtl/fb_align.sv",
+    "build/src/rtl/halfband_parallel.sv",
+    "build/src/rtl/halfband_serial.sv",
+    "build/src/rtl/icg.sv",
+    "build/src/rtl/pd_bank.sv",
+    "build/src/rtl/pd_basis.sv",
+    "build/src/rtl/pd_delay_line.sv",
+    "build/src/rtl/pd_partial.sv",
+    "build/src/rtl/pd_product_tree.sv",
+    "build/src/rtl/pd_sum.sv",
+    "build/src/rtl/predistorter.sv",
+    "build/src/rtl/reset_sync.sv",
+    "build/src/rtl/rrc_interp.sv",
+    "build/src/rtl/sram_256x128.sv",
+    "build/src/rtl/symbol_mapper.sv",
+    "build/src/rtl/upd_basis.sv",
+    "build/src/rtl/upd_cmac.sv",
+    "build/src/rtl/upd_correlator.sv",
+    "build/src/rtl/upd_ctrl.sv",
+    "build/src/rtl/upd_recip.sv",
+    "build/src/rtl/update_engine.sv",
+    "build/src/rtl/titmouse_dpd.sv"
   ],
   "inc": [],
   "clocks": [

@@ -1,18 +1,18 @@
-# Speed grade titmouse_dpd_fast: release 1.3's frozen RTL with release 1.3.1's change and the grade's own patch, at
-# 1.152 GHz with its own constraints, laid out on its own outline by the release's flow, in build/fast.
+# Speed grade titmouse_dpd_fast: the patched RTL of titmouse_dpd with the grade's own patch, at 1.152 GHz with its own
+# constraints, laid out on its own outline by the release's flow, in build/fast.
 
 FAST := build/fast
 FAST_TOP := titmouse_dpd_fast
 FAST_SRC := $(FAST)/src
-FAST_PATCHES := eco/rtl.patch eco/tb.patch fast/rtl.patch fast/tb.patch
-FAST_SOURCES := $(patsubst rtl/%,$(FAST_SRC)/rtl/%,$(patsubst rtl/$(TOP).sv,rtl/$(FAST_TOP).sv,$(RTL)))
+FAST_PATCHES := eco/rtl.patch release/rtl.patch fast/rtl.patch fast/tb.patch
+FAST_SOURCES := $(patsubst rtl/%,$(FAST_SRC)/rtl/%,$(patsubst rtl/$(TOP).sv,rtl/$(FAST_TOP).sv,$(FROZEN_RTL)))
 
 # Patched copies of the frozen RTL and the testbench
 .PHONY: fast-src
 fast-src: $(FAST_SRC)/patched
 # The copy is made aside and only files whose content changed replace those in the folder, so that a change to the
 # bench alone does not redo synthesis and layout.
-$(FAST_SRC)/patched: $(RTL) tb/titmouse_dpd_tb.sv $(FAST_PATCHES)
+$(FAST_SRC)/patched: $(FROZEN_RTL) tb/titmouse_dpd_tb.sv $(FAST_PATCHES)
 	rm -rf $(FAST)/src_new
 	mkdir -p $(FAST)/src_new $(FAST_SRC)
 	cp -r rtl tb $(FAST)/src_new/
@@ -118,17 +118,16 @@ check-results-fast-doctored:
 	  status=$$?; cat $(FAST_DOCTORED)/check.txt; \
 	  test $$status -ne 0 && grep -q '^workload: FAIL, result .*STAGED_COEF\[0\]' $(FAST_DOCTORED)/check.txt
 
-# The measurement that the grade's plan starts from: release 1.3.1's synthesized netlist as it is, on release 1.3's
-# outline, placed and given its clock tree at the grade's clocks and budgets, with the worst endpoints of the placed
+# The measurement that the grade's plan starts from: titmouse_dpd's synthesized netlist as it is, on its outline, placed and given its clock tree at the grade's clocks and budgets, with the worst endpoints of the placed
 # and the clocked design sorted by unit and by cause
 FAST_MEASURE := build/fast_measure
 FAST_MEASURE_STAGES := 3_place 4_cts
 .PHONY: fast-measure
-fast-measure: $(ECO_NETLIST) scripts/endpoint_paths.tcl scripts/endpoint_causes.py
+fast-measure: $(NETLIST) scripts/endpoint_paths.tcl scripts/endpoint_causes.py
 	mkdir -p $(FAST_MEASURE)/flow/synth $(FAST_MEASURE)/causes
-	cmp -s $(ECO_NETLIST) $(FAST_MEASURE)/flow/synth/$(TOP).v || cp $(ECO_NETLIST) $(FAST_MEASURE)/flow/synth/$(TOP).v
+	cmp -s $(NETLIST) $(FAST_MEASURE)/flow/synth/$(TOP).v || cp $(NETLIST) $(FAST_MEASURE)/flow/synth/$(TOP).v
 	touch $(FAST_MEASURE)/flow/synth/$(TOP).v
-	$(MAKE) --no-print-directory cts BUILD=$(FAST_MEASURE)/flow SOURCES="$(ECO_SOURCES)" CONSTRAINTS=constraints/fast \
+	$(MAKE) --no-print-directory cts BUILD=$(FAST_MEASURE)/flow SOURCES="$(RTL)" CONSTRAINTS=constraints/fast \
 	  FLOW_CONFIG=flow/fast/measure.mk FROZEN_OUTLINE=flow/outline.mk
 	for stage in $(FAST_MEASURE_STAGES); do \
 	  STAGE_DB=$(FAST_MEASURE)/flow/results/$$stage.odb STAGE_SDC=constraints/fast/flow.sdc SLOW_LIBS="$(SLOW_LIBS)" \
@@ -153,9 +152,9 @@ fast-causes: $(FAST_SRC)/patched
 	python3 scripts/endpoint_causes.py $(FAST)/causes/3_place.json --list > $(FAST)/causes/3_place.txt
 	grep -A40 '^endpoint_causes' $(FAST)/causes/3_place.txt
 
-# The grade's release 1.6 layout, rebuilt at this commit, against the digest recorded from its release build. The
+# The grade's layout, rebuilt at this commit, against the digest recorded from its release build. The
 # doctored copy flips one spare gate and moves one load to another net, and the check must name both parts.
-FAST_DIGEST := runs/release_1_6_fast_layout.digest
+FAST_DIGEST := runs/release_1_7_fast_layout.digest
 FAST_FINAL_DEF := $(FAST)/flow/results/6_final.def
 .PHONY: fast-release-digest fast-release-digest-doctored
 fast-release-digest: scripts/layout_digest.py $(FAST_DIGEST)

@@ -7,10 +7,8 @@ ID_VALUE = 0x5444_5044
 
 # Release and metal revision in REVISION
 RELEASE_MAJOR = 1
-RELEASE_MINOR = 3
+RELEASE_MINOR = 7
 METAL_REVISION = 0
-# Metal revision after the metal-only change of release 1.3.1
-METAL_REVISION_ECO = 1
 
 # Legal RLS settings, which the update engine's formats cover
 RLS_K_MIN = 8
@@ -167,9 +165,8 @@ class RegisterFile:
 
     capturing, updating and commit_pending are the live STATUS bits. Banks are held as lists of packed
     words, as u_pd stores them. capture_memory(stream, word) returns a 128-bit capture word. cancel_ends_update selects the CANCEL of
-    release 1.2; release 1.1's is the default. commit_dropped selects the metal-only change of release 1.3.1
-    (COMMIT_DROPPED and METAL 1). release and metal give REVISION of a derivative, such as titmouse_dpd_taps2
-    (release 1.4, METAL 0, with COMMIT_DROPPED).
+    release 1.2; release 1.1's is the default. commit_dropped adds STATUS bit 15, COMMIT_DROPPED (release 1.3.1
+    on). release and metal give REVISION.
     """
 
     def __init__(self, mem_taps=2, capture_memory=None, cancel_ends_update=False, commit_dropped=False,
@@ -181,9 +178,7 @@ class RegisterFile:
         self.commit_dropped = commit_dropped
         self.sticky_mask = STICKY_MASK_ECO if commit_dropped else STICKY_MASK
         self.release = release
-        if metal is None:
-            metal = METAL_REVISION_ECO if commit_dropped else METAL_REVISION
-        self.metal = metal
+        self.metal = METAL_REVISION if metal is None else metal
         self.reset_axi()
         self.reset_core()
 

@@ -1,18 +1,18 @@
-# Two-tap derivative titmouse_dpd_taps2: release 1.3's frozen RTL with release 1.3.1's change and the derivative's own
-# patch, laid out on its own outline by the release's flow, in build/taps2.
+# Two-tap derivative titmouse_dpd_taps2: the patched RTL of titmouse_dpd with the derivative's own patches, laid out on
+# its own outline by the release's flow, in build/taps2.
 
 TAPS2 := build/taps2
 TAPS2_TOP := titmouse_dpd_taps2
 TAPS2_SRC := $(TAPS2)/src
-TAPS2_PATCHES := eco/rtl.patch eco/tb.patch taps2/rtl.patch taps2/detector.patch taps2/tb.patch
-TAPS2_SOURCES := $(patsubst rtl/%,$(TAPS2_SRC)/rtl/%,$(patsubst rtl/$(TOP).sv,rtl/$(TAPS2_TOP).sv,$(RTL)))
+TAPS2_PATCHES := eco/rtl.patch eco/tb.patch release/rtl.patch taps2/rtl.patch taps2/detector.patch taps2/tb.patch
+TAPS2_SOURCES := $(patsubst rtl/%,$(TAPS2_SRC)/rtl/%,$(patsubst rtl/$(TOP).sv,rtl/$(TAPS2_TOP).sv,$(FROZEN_RTL)))
 
 # Patched copies of the frozen RTL and the testbench
 .PHONY: taps2-src
 taps2-src: $(TAPS2_SRC)/patched
 # The copy is made aside and only files whose content changed replace those in the folder, so that a change to the
 # bench alone does not redo synthesis and layout.
-$(TAPS2_SRC)/patched: $(RTL) tb/titmouse_dpd_tb.sv $(TAPS2_PATCHES)
+$(TAPS2_SRC)/patched: $(FROZEN_RTL) tb/titmouse_dpd_tb.sv $(TAPS2_PATCHES)
 	rm -rf $(TAPS2)/src_new
 	mkdir -p $(TAPS2)/src_new $(TAPS2_SRC)
 	cp -r rtl tb $(TAPS2)/src_new/
@@ -154,9 +154,9 @@ check-results-taps2-doctored:
 	  status=$$?; cat $(TAPS2_DOCTORED)/check.txt; \
 	  test $$status -ne 0 && grep -q '^workload: FAIL, result .*STAGED_COEF\[0\]' $(TAPS2_DOCTORED)/check.txt
 
-# The derivative's release 1.5 layout, rebuilt at this commit, against the digest recorded from its release build. The
-# doctored copy flips one spare gate (placed N here) and moves one load to another net, and the check must name both parts.
-TAPS2_DIGEST := runs/release_1_5_taps2_layout.digest
+# The derivative's layout, rebuilt at this commit, against the digest recorded from its release build. The
+# doctored copy flips one spare gate and moves one load to another net, and the check must name both parts.
+TAPS2_DIGEST := runs/release_1_7_taps2_layout.digest
 TAPS2_FINAL_DEF := $(TAPS2)/flow/results/6_final.def
 .PHONY: taps2-release-digest taps2-release-digest-doctored
 taps2-release-digest: scripts/layout_digest.py $(TAPS2_DIGEST)
@@ -165,7 +165,7 @@ taps2-release-digest: scripts/layout_digest.py $(TAPS2_DIGEST)
 taps2-release-digest-doctored: scripts/layout_digest.py $(TAPS2_DIGEST)
 	test -s $(TAPS2_FINAL_DEF)
 	mkdir -p $(TAPS2)/digest_doctored
-	sed -e '/^    - spare_csr0_nand2_1 /s/ ) N ;/ ) FS ;/' -e '0,/ ( spare_grid_r0c0_nand2_0 A )/s///' \
+	sed -e '/^    - spare_csr0_nand2_1 /s/ ) FS ;/ ) S ;/' -e '0,/ ( spare_grid_r0c0_nand2_0 A )/s///' \
 	  -e '0,/^\( *- scan_en ( PIN scan_en )\)/s//\1 ( spare_grid_r0c0_nand2_0 A )/' $(TAPS2_FINAL_DEF) \
 	  > $(TAPS2)/digest_doctored/digest.def
 	python3 scripts/layout_digest.py $(TAPS2)/digest_doctored/digest.def --check $(TAPS2_DIGEST) \

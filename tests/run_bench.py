@@ -54,7 +54,7 @@ def main():
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("-v", "--verbose", action="store_true")
     parser.add_argument("--src", type=pathlib.Path, default=ROOT,
-                        help="folder holding rtl/ and tb/, e.g. build/eco/src (default: the repository)")
+                        help="folder holding rtl/ and tb/, e.g. build/fast/src (default: the repository)")
     parser.add_argument("--rtl", type=pathlib.Path, help="RTL folder in place of SRC/rtl")
     parser.add_argument("--cases", type=pathlib.Path,
                         help="vector folder passed to the testbench as +cases (a testbench that knows it)")

@@ -1,5 +1,5 @@
-"""Lists what the updates decide in the top-level scripts, and compares it with release 1.0 (release 1.3.1 and the
-speed grade included), or for the two-tap derivative with the model."""
+"""Lists what the updates decide in the top-level scripts, and compares it with release 1.0 (the speed grade
+included), or for the two-tap derivative with the model."""
 
 import argparse
 import json
@@ -17,9 +17,8 @@ import registers as rg  # noqa: E402
 import titmouse_dpd as top  # noqa: E402
 
 BASELINE = HERE / "results_1_0.txt"
-ECO_VECTORS = ROOT / "eco" / "cases" / "top"
 
-# The speed grade titmouse_dpd_fast changes no update result of release 1.3.1, so its vectors keep release 1.0's
+# The speed grade titmouse_dpd_fast changes no update result of titmouse_dpd, so its vectors keep release 1.0's
 FAST_VECTORS = ROOT / "tests" / "cases" / "fast"
 FAST_DESIGN = ROOT / "fast" / "design.json"
 
@@ -490,8 +489,6 @@ def main():
     parser.add_argument("--check", action="store_true", help="compare with the results of release 1.0")
     parser.add_argument("--baseline", action="store_true", help="begin the listing with the release 1.0 header")
     parser.add_argument("--vectors", type=pathlib.Path, help="folder of the NAME_*.hex files (default: the release's)")
-    parser.add_argument("--eco", action="store_true",
-                        help="the vectors of release 1.3.1 (eco/cases/top), which must keep release 1.0's results too")
     parser.add_argument("--taps2", action="store_true",
                         help="the vectors of titmouse_dpd_taps2 (tests/cases/taps2), whose results --check compares "
                              "with vectors that the model writes afresh")
@@ -513,14 +510,13 @@ def main():
             print(f"update_results: {error}", file=sys.stderr)
             return 1
         return 0
-    if args.eco + args.taps2 + args.fast > 1:
-        parser.error("--eco, --taps2 and --fast exclude each other")
+    if args.taps2 and args.fast:
+        parser.error("--taps2 and --fast exclude each other")
     if args.scratch and not (args.check and args.taps2):
         parser.error("--scratch is used by --taps2 --check only")
     runs_path = FAST_DESIGN if args.fast else ROOT / "tb" / "runs.json"
     cases = args.cases or (run_names(TAPS2_DESIGN, scripts=True) if args.taps2 else run_names(runs_path))
-    folder = args.vectors or (ECO_VECTORS if args.eco else TAPS2_VECTORS if args.taps2 else
-                              FAST_VECTORS if args.fast else HERE)
+    folder = args.vectors or (TAPS2_VECTORS if args.taps2 else FAST_VECTORS if args.fast else HERE)
     folder = folder.resolve()
     if args.check and args.taps2:
         return check_model(folder, cases, (args.scratch or TAPS2_SCRATCH).resolve())

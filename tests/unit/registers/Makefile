@@ -5,7 +5,9 @@ JOBS      ?= 2
 ROOT      := ../../..
 BUILD     := obj_dir
 TAPS      := 1 2 3
-SOURCES   := $(ROOT)/rtl/axi_regs.sv $(ROOT)/rtl/core_csr.sv tb_registers.sv
+RTL_DIR   ?= $(ROOT)/rtl
+SOURCES   := $(RTL_DIR)/axi_regs.sv $(RTL_DIR)/core_csr.sv tb_registers.sv
+CASES     := $(ROOT)/tests/cases/registers
 BINARIES  := $(foreach taps,$(TAPS),$(BUILD)/taps$(taps)/Vtb_registers)
 
 # Splitting the bench's long initial block into several C++ functions loses a fork's state, so it stays whole
@@ -26,11 +28,11 @@ vectors:
 	$(PYTHON) gen_vectors.py
 
 test: build
-	$(PYTHON) run.py --build $(BUILD)
+	$(PYTHON) run.py --build $(BUILD) --cases $(CASES)
 
 # One changed expected value must fail every run
 flip: build
-	$(PYTHON) run.py --build $(BUILD) --flip
+	$(PYTHON) run.py --build $(BUILD) --cases $(CASES) --flip
 
 clean:
 	rm -rf $(BUILD)

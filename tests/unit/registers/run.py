@@ -16,15 +16,17 @@ def main():
     parser.add_argument("--build", default="obj_dir")
     parser.add_argument("--flip", action="store_true", help="change one expected value; every run must fail")
     parser.add_argument("--seeds", type=int, default=3)
+    parser.add_argument("--cases", default=str(CASES), help="folder of the vector files")
     args = parser.parse_args()
 
     starts = [["+verilator+rand+reset+0"]]
     starts += [["+verilator+rand+reset+2", f"+verilator+seed+{seed}"] for seed in range(1, args.seeds + 1)]
+    cases = pathlib.Path(args.cases).resolve()
     failures = 0
     runs = [(taps, start) for taps in TAPS for start in starts]
     for taps, start in runs:
         binary = HERE / args.build / f"taps{taps}" / "Vtb_registers"
-        command = [str(binary), f"+vectors={CASES / f'accesses_taps{taps}.hex'}"] + start
+        command = [str(binary), f"+vectors={cases / f'accesses_taps{taps}.hex'}"] + start
         if args.flip:
             command.append("+corrupt=1")
         try:
