@@ -81,3 +81,8 @@ min = 1.0
 [[goal]]
 figure = "bench_update_cycles"
 max = 45000
+
+# outline frozen at the speed grade's RTL freeze: 189.378 by 168.480 um, which gives 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 31906.5
