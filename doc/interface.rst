@@ -331,6 +331,14 @@ D + MU/64, from 0 to 1023 + 63/64.
      - sticky
      - the staged-bank interlock dropped the COMMIT of a CONTROL write with CANCEL, so that write armed no swap. A later SWAPPED comes only from a later commit, such as that of an update which the same write started (since release 1.3.1, see Dropped commits)
 
+A sticky bit reads 1 from the cycle after its event's pulse (``cap_done``,
+``cap_abort``, the engine's ``done``, ``underrun``, ``swap_done``). A STATUS
+read in the cycle of ``swap_done`` therefore shows neither COMMIT_PENDING
+nor SWAPPED, and one in the cycle of ``cap_abort``, or of the ``cap_done`` of
+a capture without UPDATE, shows neither CAPTURING nor the event's sticky bit
+(CAPTURE_ABORTED or CAPTURE_DONE). Firmware waits for the sticky bit, not
+for a live bit to fall.
+
 Writing 1 to a sticky bit clears it, and writing 0 leaves it. The live bits
 [4:0] accept any value on a write and ignore it, so a value read from STATUS
 can be written back to clear the bits that it shows. When an event
@@ -464,10 +472,11 @@ cycle of the engine's last write, after the same update has written every
 other word of the bank in the cycles before, so the last write clears the
 last flag at the same edge at which the commit arms the swap. A valid
 result therefore always arms its swap, and its bank holds one fit. No swap
-can be pending while STAGED_PARTIAL is set: the flags are set only by a
-cancel, which disarms every pending swap, a firmware COMMIT is refused or
-dropped while they are set, and the engine's commit clears them at its own
-edge.
+can be pending while STAGED_PARTIAL is set, because the flags are set only
+by a cancel, which disarms every pending swap, a firmware COMMIT is refused
+or dropped while they are set, and the engine's commit clears them at its
+own edge. In the cycle of the engine's last write, though, STATUS shows both
+(see Where requests meet).
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +490,7 @@ edge.
    * - CANCEL one cycle after ``done`` of a valid update, with COMMIT_PENDING set
      - the swap is disarmed and STAGED_PARTIAL is not set, so a later COMMIT is accepted
    * - the last of the engine's writes of a valid update while STAGED_PARTIAL is set from an earlier cancel
-     - the writes before it have cleared every other flag, and this one clears the last at the edge at which ``commit_set`` arms the swap. STAGED_PARTIAL reads 0 and COMMIT_PENDING 1 from the next cycle
+     - the writes before it have cleared every other flag, and this one clears the last at the edge at which ``commit_set`` arms the swap. COMMIT_PENDING reads 1 from the cycle of this write and STAGED_PARTIAL 0 from the next
    * - CANCEL with COMMIT in the engine's write phase
      - the cancel sets STAGED_PARTIAL, and the COMMIT of the same write is dropped with OKAY and sets COMMIT_DROPPED
    * - CANCEL with COMMIT in the cycle of the engine's last write, with ``done``, while STAGED_PARTIAL is set from an earlier cancel
@@ -602,9 +611,9 @@ last handshake of the request to the edge after which ``s_axi_bvalid`` or
      - Latency
    * - axi-side register, an error that ``u_regs`` decides (address, strobe, read-only register, data bits, RLS range), a core-side access during core reset
      - 1
-   * - core-side register, accepted or refused by the core state
+   * - core-side register, accepted or refused by the core state, and a refused CAPTURE_DATA read
      - 3
-   * - CAPTURE_DATA read
+   * - CAPTURE_DATA read that is accepted
      - 4
 
 A read that waits behind a write is picked at the ``axi_clk`` edge after the
@@ -721,7 +730,7 @@ Where requests meet
    * - a write and a read pending in the same cycle
      - the write executes first
    * - a staged-bank write from firmware against the engine's writes, its final write and the commit
-     - the firmware write is refused. UPDATING covers every cycle of the engine's writes, and COMMIT_PENDING covers the cycle after its ``commit_set`` up to the swap, so no firmware write lands between the engine's final write and the swap
+     - the firmware write is refused. UPDATING covers every cycle of the engine's writes, and COMMIT_PENDING covers the cycles from its ``commit_set`` up to the swap, so no firmware write lands between the engine's final write and the swap
    * - a firmware COMMIT while an update runs, while a commit is pending, or while STAGED_PARTIAL is set
      - refused
    * - a capture or update started while a commit is pending
@@ -755,12 +764,13 @@ A cancel is decided in its execute cycle x, from the state that a STATUS
 read executing in the same cycle would return, and acts at the edge that
 ends x. The table gives the outcome with each event that it can meet in
 cycle x. A capture's last sample, or the gap that aborts it, comes one cycle
-before its ``cap_done`` or ``cap_abort``. The engine's result reaches the
-staged bank as N + 1 single-word writes on consecutive edges (N = 3
+before its ``cap_done`` or ``cap_abort``. ``upd_start`` is high in the
+cycle after the ``cap_done`` of a capture with UPDATE. The engine's result
+reaches the staged bank as N + 1 single-word writes on consecutive edges (N = 3
 ``MEM_TAPS`` coefficients, then the delays word), each in a cycle in which
 ``u_csr`` drives ``bank_we``. The engine's ``done`` and its ``commit_set``
-are high in the cycle of the last of these writes, and COMMIT_PENDING rises
-in the next cycle.
+are high in the cycle of the last of these writes, and COMMIT_PENDING reads
+1 from that cycle (``commit_set``, then the bank's flag).
 
 .. list-table::
    :header-rows: 1
@@ -778,7 +788,7 @@ in the next cycle.
    * - the engine's write of word k (k = 0 to N - 1)
      - words 0 to k hold the new fit and the others keep their old values, and STAGED_PARTIAL is set. No ``done``, no step, no commit
    * - the engine's last write, with its ``done`` and ``commit_set``
-     - the update has finished: every word is written, UPDATE_DONE is set, UPDATE_CYCLES is new and FB_DELAY is stepped (DELAY_SATURATED if the step saturates). Only its commit is dropped, so COMMIT_PENDING never rises
+     - the update has finished: every word is written, UPDATE_DONE is set, UPDATE_CYCLES is new and FB_DELAY is stepped (DELAY_SATURATED if the step saturates). Only its commit is dropped, so COMMIT_PENDING reads 0 from the next cycle
    * - ``done`` of an invalid result
      - an invalid result writes nothing and arms nothing. UPDATE_DONE, UPDATE_INVALID, UPDATE_CYCLES and the delay step stand. A cancel one cycle earlier leaves all of them as they were
    * - a result that waits for a pending swap (HOLD)
@@ -790,7 +800,7 @@ in the next cycle.
    * - COMMIT in the same write
      - everything above, then a swap of the staged bank as it stands is armed, unless STAGED_PARTIAL is set in x or the cancel sets it, in which case the COMMIT is dropped and COMMIT_DROPPED is set. An armed swap reads COMMIT_PENDING 1 from the next cycle (``commit_set``, then the bank's flag), and the swap takes the first cycle in which the predistorter is idle, which may lie in the gap that is running
    * - a core reset
-     - a cancel that executed before ``u_regs`` sees the core reset is answered with OKAY, and the reset then drops everything that the write started (its ``cap_start``, ``commit_set`` and ``upd_cancel`` included). One that had not is answered with SLVERR and does nothing. Either way the reset ends capture, update and swap and returns both banks to the identity (see Resets)
+     - a cancel whose answer ``u_regs`` has seen before it sees the core reset is answered with OKAY, and the reset then drops everything that the write started (its ``cap_start``, ``commit_set`` and ``upd_cancel`` included). Any other is answered with SLVERR, also one that executed. Either way the reset ends capture, update and swap and returns both banks to the identity (see Resets)
    * - an AXI reset
      - as any core-side write (see Resets). A cancel whose request reached ``u_csr`` takes effect and its response is lost, so firmware reads STATUS after the reset to learn what still runs
 
@@ -866,7 +876,7 @@ An access in flight when a reset starts ends as follows.
      - In flight
      - Outcome
    * - core
-     - a core-side access that ``u_regs`` has not yet seen answered when it sees the core reset
+     - a core-side access that ``u_regs`` has not yet seen answered when it sees the core reset (an answer seen at the same edge as the core reset counts as not seen)
      - SLVERR (a STATUS read returns OKAY and 0x0000_0008). ``creq`` is dropped at once
    * - core
      - a core-side access answered before ``u_regs`` sees the core reset

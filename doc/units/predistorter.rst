@@ -232,7 +232,10 @@ those between the line and the output. At that edge ``commit_pending``
 clears and ``swap_done`` rises for one cycle. A write in the cycle before
 the edge goes to the staged bank after the copy is taken, and a
 ``commit_set`` in that cycle arms the next swap. A ``commit_set`` while a
-commit is pending changes nothing.
+commit is pending changes nothing. A core reset restarts the count of
+untagged samples, so the first swap after a reset waits for 21 strobes. It
+takes the edge that ends cycle 129 after the reset at the earliest (cycle 0
+is the first cycle after it).
 
 A sample that stands in ``in_data`` in cycle n takes the bank that is active
 in cycle n + 6. The tap multiplexers read the active delays in that cycle,
