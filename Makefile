@@ -540,7 +540,7 @@ check-registers: $(NETLIST) scripts/duplicate_registers.py tests/equiv/repeated_
 check-results:
 	python3 tests/cases/top/update_results.py --check
 
-# CI: the benches of the four levels and the update results, the unit benches (the derivative's update engine
+# CI: the benches of the three levels and the update results, the unit benches (the derivative's update engine
 # with its alignment loop at delays 0 and 1 among them) and proofs, synthesis, the flow through global placement and
 # its checks, and the derivative's and the speed grade's constraints on their synthesized netlists
 ci:

@@ -91,7 +91,7 @@ fast-clean:
 	rm -rf $(FAST)
 
 # The grade's bench vectors (generated, committed in tests/cases/fast), and their update results against those
-# of release 1.0, as for release 1.3.1
+# of release 1.0, as for titmouse_dpd
 .PHONY: fast-vectors check-results-fast check-results-fast-doctored
 fast-vectors:
 	python3 tests/cases/top/generate.py --fast

@@ -55,12 +55,15 @@ def main():
     parser.add_argument("-v", "--verbose", action="store_true")
     parser.add_argument("--src", type=pathlib.Path, default=ROOT,
                         help="folder holding rtl/ and tb/, e.g. build/fast/src (default: the repository)")
-    parser.add_argument("--rtl", type=pathlib.Path, help="RTL folder in place of SRC/rtl")
+    parser.add_argument("--rtl", type=pathlib.Path,
+                        help="RTL folder in place of SRC/rtl (default for the repository: build/src/rtl, which make src "
+                             "writes)")
     parser.add_argument("--cases", type=pathlib.Path,
                         help="vector folder passed to the testbench as +cases (a testbench that knows it)")
     parser.add_argument("--runs", type=pathlib.Path, default=ROOT / "tb" / "runs.json",
                         help="list of plusargs entries, or a design description with bench.plusargs")
-    parser.add_argument("--build", type=pathlib.Path, help="build folder (default build/bench, build/bench_eco with --src, build/bench_mixed with --rtl)")
+    parser.add_argument("--build", type=pathlib.Path,
+                        help="build folder (default build/bench, build/bench_src with --src, build/bench_mixed with --rtl)")
     args = parser.parse_args()
     src = args.src.resolve()
     rtl = args.rtl.resolve() if args.rtl else None
@@ -68,7 +71,12 @@ def main():
     if not args.build and rtl:
         build_dir = BUILD.parent / "bench_mixed"
     elif not args.build and src != ROOT:
-        build_dir = BUILD.parent / "bench_eco"
+        build_dir = BUILD.parent / "bench_src"
+    # The repository's own RTL is the frozen base of the patches, so the bench takes the patched copy
+    if rtl is None and src == ROOT:
+        rtl = ROOT / "build" / "src" / "rtl"
+        if not rtl.is_dir():
+            raise SystemExit("run_bench: no patched RTL in build/src/rtl (make src writes it)")
     listed = json.loads((ROOT / args.runs).read_text())
     if isinstance(listed, dict):
         listed = listed["bench"]["plusargs"]
