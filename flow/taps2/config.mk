@@ -20,6 +20,11 @@ endif
 export PREDISTORTER_WEST = 0.5
 export PREDISTORTER_SOUTH = 0.10
 
+# Placement
+# At 0.54 global routing of release 1.7 left one gcell edge one track over at (70, 108) um, where the AXI read-data
+# bus runs west to its pins across the update engine's basis unit. 0.53 spreads the cells there.
+export PLACE_DENSITY = 0.53
+
 # RF receive inputs
 # Hold at FF sets their padding, and the RVT buffers that repair picks are about 2.5 times slower at SS than at
 # FF, so each ps of FF hold cost 2.5 ps of the SS window (151 to 200 ps in release 1.4). LVT buffers cost about
