@@ -406,7 +406,7 @@ release-digest: $(FINAL_GDS) scripts/layout_digest.py $(RELEASE_DIGEST)
 	python3 scripts/layout_digest.py $(FINAL_DEF) --check $(RELEASE_DIGEST)
 release-digest-doctored: $(FINAL_GDS) scripts/layout_digest.py $(RELEASE_DIGEST)
 	mkdir -p $(FINAL_REPORTS)/doctored
-	sed -e '/^    - spare_csr0_nand2_1 /s/ ) FS ;/ ) S ;/' -e '0,/ ( spare_grid_r0c0_nand2_0 A )/s///' \
+	sed -e '/^    - spare_csr0_nand2_1 /{s/ ) FS ;/ ) S ;/;t;s/ ) S ;/ ) FS ;/;t;s/ ) N ;/ ) FN ;/;t;s/ ) FN ;/ ) N ;/;}' -e '0,/ ( spare_grid_r0c0_nand2_0 A )/s///' \
 	  -e '0,/^\( *- scan_en ( PIN scan_en )\)/s//\1 ( spare_grid_r0c0_nand2_0 A )/' $(FINAL_DEF) > $(FINAL_REPORTS)/doctored/digest.def
 	python3 scripts/layout_digest.py $(FINAL_REPORTS)/doctored/digest.def --check $(RELEASE_DIGEST) \
 	  > $(FINAL_REPORTS)/doctored/digest.txt; status=$$?; cat $(FINAL_REPORTS)/doctored/digest.txt; test $$status -ne 0 \

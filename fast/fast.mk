@@ -163,7 +163,7 @@ fast-release-digest: scripts/layout_digest.py $(FAST_DIGEST)
 fast-release-digest-doctored: scripts/layout_digest.py $(FAST_DIGEST)
 	test -s $(FAST_FINAL_DEF)
 	mkdir -p $(FAST)/digest_doctored
-	sed -e '/^    - spare_csr0_nand2_1 /s/ ) FS ;/ ) S ;/' -e '0,/ ( spare_grid_r0c0_nand2_0 A )/s///' \
+	sed -e '/^    - spare_csr0_nand2_1 /{s/ ) FS ;/ ) S ;/;t;s/ ) S ;/ ) FS ;/;t;s/ ) N ;/ ) FN ;/;t;s/ ) FN ;/ ) N ;/;}' -e '0,/ ( spare_grid_r0c0_nand2_0 A )/s///' \
 	  -e '0,/^\( *- scan_en ( PIN scan_en )\)/s//\1 ( spare_grid_r0c0_nand2_0 A )/' $(FAST_FINAL_DEF) \
 	  > $(FAST)/digest_doctored/digest.def
 	python3 scripts/layout_digest.py $(FAST)/digest_doctored/digest.def --check $(FAST_DIGEST) \

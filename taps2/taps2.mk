@@ -165,7 +165,7 @@ taps2-release-digest: scripts/layout_digest.py $(TAPS2_DIGEST)
 taps2-release-digest-doctored: scripts/layout_digest.py $(TAPS2_DIGEST)
 	test -s $(TAPS2_FINAL_DEF)
 	mkdir -p $(TAPS2)/digest_doctored
-	sed -e '/^    - spare_csr0_nand2_1 /s/ ) FS ;/ ) S ;/' -e '0,/ ( spare_grid_r0c0_nand2_0 A )/s///' \
+	sed -e '/^    - spare_csr0_nand2_1 /{s/ ) FS ;/ ) S ;/;t;s/ ) S ;/ ) FS ;/;t;s/ ) N ;/ ) FN ;/;t;s/ ) FN ;/ ) N ;/;}' -e '0,/ ( spare_grid_r0c0_nand2_0 A )/s///' \
 	  -e '0,/^\( *- scan_en ( PIN scan_en )\)/s//\1 ( spare_grid_r0c0_nand2_0 A )/' $(TAPS2_FINAL_DEF) \
 	  > $(TAPS2)/digest_doctored/digest.def
 	python3 scripts/layout_digest.py $(TAPS2)/digest_doctored/digest.def --check $(TAPS2_DIGEST) \
