@@ -11,7 +11,8 @@ Views
 -----
 
 Every view is written by ``make views`` (``flow/write_handoff.tcl``, one
-session for each corner) after ``make final``, and ``make signoff`` runs both.
+session for each corner) from the final layout that ``make final`` builds in
+``build/flow`` from release 1.7's RTL, and ``make signoff`` runs both.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +70,8 @@ session for each corner) after ``make final``, and ``make signoff`` runs both.
      - all
      - name, master, cluster and location of every spare cell and metal
        revision tie on the final layout, and whether a metal-only change
-       has taken it, with the function that it now serves
+       has taken it, with the function that it then serves (none is taken
+       on release 1.7's layout)
 
 Outline and pins
 ----------------
@@ -129,18 +131,18 @@ on no arc of the models.
      - Insertion delay at SS (mean, spread)
      - Insertion delay at FF (mean, spread)
    * - ``core_clk``
-     - 10,509
-     - 244.9 ps, 18.3 ps
-     - 135.2 ps, 17.5 ps
+     - 10,341
+     - 246.1 ps, 235.0 to 254.9 ps
+     - 135.9 ps, 126.5 to 147.1 ps
    * - ``axi_clk``
-     - 174
-     - 249.0 ps, 3.6 ps
-     - 141.0 ps, 2.8 ps
+     - 180
+     - 261.5 ps, 260.0 to 262.5 ps
+     - 149.5 ps, 147.6 to 151.2 ps
 
 The ``axi_clk`` tree is balanced to the ``core_clk`` tree's insertion delay
-(4.1 ps apart at SS, 5.8 ps at FF, against the 25 ps allowed). The chip's tree should balance the two
-pins to each other, and treat the insertion delays above as the block's
-clock latency.
+(15.4 ps apart at SS and 13.6 ps at FF, against the
+25 ps allowed). The chip's tree should balance the two pins to each other,
+and treat the insertion delays above as the block's clock latency.
 
 Resets
 ------
@@ -238,10 +240,9 @@ so it moves each port delay by that register's arrival, which the
 the late arrival and a minimum delay the early one, for inputs and outputs
 alike. An input delay is increased by the arrival and an output delay
 decreased by it. For example, at SS in functional mode ``core_clk`` reaches
-its reference register at 225.6 ps early and 265.9 ps late, so the
-``rf_rx_data`` inputs arrive at most 635 + 265.9 ps and at least 225.6 ps
-after the edge at the ``core_clk`` pin. ``scripts/chip_timing.tcl`` applies
-the SDC this way.
+its reference register at 226.5 ps early and 264.6 ps late, so the
+``rf_rx_data`` inputs arrive at most 635 + 264.6 ps and at least 226.5 ps
+after the edge at the ``core_clk`` pin. ``scripts/chip_timing.tcl`` applies the SDC this way.
 
 The reset pins' arcs hold the delay from the pin to the first synchronizer
 flop plus its setup, with no clock latency. They must be timed against the
@@ -267,7 +268,7 @@ mixes clocks, so none needs a lockup latch.
      - Length
    * - 0 to 14
      - ``core_clk``
-     - 702 or 703 flops each, 20 spare flops among them
+     - 689 or 690 flops each, 20 spare flops among them
    * - 15
      - ``axi_clk``
      - 178 flops, with the 2 spare flops of ``u_regs`` and the 4 metal revision flops
@@ -294,13 +295,13 @@ plan must confirm that assumption.
    * - Figure
      - Value
    * - static drop inside the block from the bumps, VDD
-     - 0.79%
-   * - static drop inside the block from the bumps, VSS
      - 0.75%
+   * - static drop inside the block from the bumps, VSS
+     - 0.73%
    * - share of the 3% per-rail limit left for the chip's grid and package
-     - 2.21% on VDD, 2.25% on VSS
+     - 2.25% on VDD, 2.27% on VSS
    * - power on the workload at TT
-     - 26.3 mW, of which 0.60 mW leakage
+     - 25.90 mW, 0.60 mW of it leakage
 
 The drops of the chip's own grid and package add to the block's, so the chip
 must keep its share of each rail within what the table leaves.
@@ -448,10 +449,10 @@ firmware can tell the metal revisions apart.
 Changes for firmware and the chip in release 1.3.1
 --------------------------------------------------
 
-Release 1.3.1 is release 1.3 with a change on the metal layers alone. Its
-base layers, outline, pins, clock tree and power grid are release 1.3's, so
-a chip that placed release 1.3 takes release 1.3.1 as new metal masks from
-M1 to M7. For firmware:
+Release 1.3.1 added COMMIT_DROPPED to release 1.3 as a change on the metal
+layers alone. That level and its checks run at commit 8d20f55, and its
+scripts stay in ``eco/``. Release 1.7's layouts carry the change in their
+RTL. For firmware it brings the following:
 
 - STATUS bit 15, COMMIT_DROPPED, is set when a CONTROL write with CANCEL and
   COMMIT gets OKAY but its COMMIT is dropped by the staged-bank interlock.
@@ -469,34 +470,55 @@ M1 to M7. For firmware:
   SLVERR and sets no bit, since a refused write has no effect and its
   response already tells firmware. Where the bus does not report write
   errors (posted writes), firmware reads COMMIT_PENDING after a COMMIT.
-- REVISION reads 0x0103_0101 (metal revision 1).
+- REVISION read 0x0103_0101 (metal revision 1) on that level.
 
-For the chip nothing changes in the views' ports, pins, outline or
-insertion delays. The timing models and the SPEF are written again from the
-changed layout, and ``titmouse_dpd_spares.tsv`` marks the 11 spare cells and
-the revision tie-high cell that the change took as used.
+Changes for firmware and the chip in release 1.7
+------------------------------------------------
+
+Release 1.7 corrects the update engine's P update, which now divides the
+whole of P_ij 2^15 - k_i conj(pi_j) by lambda, as the update engine section
+gives. A datapath change cannot be made on the metal layers from spare
+cells, so every level is laid out anew from its RTL, which carries release
+1.3.1's change. For firmware:
+
+- REVISION reads 0x0107_0100 (release 1.7, one memory tap, METAL 0).
+- For the same capture and settings the fit can round differently, so a
+  staged coefficient can differ from release 1.3.1's by a few LSBs (by one
+  or two in the bench's scripts). An update still takes 24,609 cycles, and
+  every register, COMMIT_DROPPED and its interrupt behave as in release
+  1.3.1.
+
+For the chip every view is new and must be taken again, the LEF with its
+pin positions included, and no spare cell is taken. The outline, the pin
+sides, order and layers and the M9 supply straps are those of release 1.3.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
+     - Release 1.7
      - Release 1.3.1
-     - Release 1.3
-   * - cells and places
-     - the same 157,262 components in the same places
-     - 
-   * - signal nets routed again
-     - 29, of which 11 new
-     - 
+   * - outline
+     - 189.864 by 166.320 um (31,578 um2)
+     - the same
    * - ``core_clk`` insertion delay at SS / FF
-     - 246.9 / 137.0 ps
+     - 246.1 / 135.9 ps
      - 246.9 / 137.0 ps
    * - worst slack, setup at SS / hold at FF
+     - +27.6 / +8.8 ps
      - +19.2 / +9.0 ps
-     - +19.2 / +9.0 ps
-   * - free spare cells
-     - 407 of 418, and the tie-high cells of METAL bits 1 to 3
-     - 418, and the four METAL tie-high cells
+   * - scan chains
+     - 15 of 689 or 690 flops on ``core_clk``, 1 of 178 on ``axi_clk``
+     - 15 of 702 or 703 flops on ``core_clk``, 1 of 178 on ``axi_clk``
+   * - power on the workload at TT
+     - 25.90 mW
+     - 26.35 mW
+   * - static drop, VDD / VSS
+     - 0.75% / 0.73%
+     - 0.79% / 0.75%
+   * - spare cells
+     - 418 free, and the four METAL tie-high cells
+     - 407 free, and the tie-high cells of METAL bits 1 to 3
 
 The two-tap derivative
 ----------------------
@@ -511,9 +533,10 @@ Views with ``titmouse_dpd_taps2`` for ``titmouse_dpd`` (for example
 ``titmouse_dpd_taps2_slow.lib``, whose cell is ``titmouse_dpd_taps2``), and
 ``make taps2-views-check`` checks them as for the release. For firmware:
 
-- REVISION reads 0x0105_0200 (release 1.5, TAPS field 2, METAL 0), so
-  firmware tells the derivative from release 1.3.1, and release 1.5's
-  derivative from release 1.4's (0x0104_0200), by REVISION alone.
+- REVISION reads 0x0107_0200 (release 1.7, TAPS field 2, METAL 0), so
+  firmware tells the derivative from ``titmouse_dpd``, and release 1.7's
+  derivative from those of releases 1.5 (0x0105_0200) and 1.4
+  (0x0104_0200), by REVISION alone.
 - The delay detector of release 1.5 aligns the main tap, the tap with the
   smallest delay, so FB_DELAY settles that tap's delay above the loop's
   delay. Release 1.4's derivative aligned tap 0 (specification, Delay
@@ -525,14 +548,14 @@ Views with ``titmouse_dpd_taps2`` for ``titmouse_dpd`` (for example
   for two taps. Index 6 and up and the third delay field get SLVERR.
 - An update takes 31,786 cycles (31 us) in place of 24,609.
 - COMMIT_DROPPED, its interrupt through IRQ_ENABLE[14] and every other
-  register behave as in release 1.3.1.
+  register behave as in ``titmouse_dpd``.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - ``titmouse_dpd_taps2``
-     - ``titmouse_dpd`` release 1.3.1
+     - ``titmouse_dpd``
    * - outline
      - 211.734 by 187.920 um (39,789 um2)
      - 189.864 by 166.320 um (31,578 um2)
@@ -540,29 +563,28 @@ Views with ``titmouse_dpd_taps2`` for ``titmouse_dpd`` (for example
      - the same sides and order, spread over the longer edges
      - 
    * - ``core_clk`` insertion delay at SS / FF
-     - 283.3 / 156.3 ps
-     - 246.9 / 137.0 ps
+     - 277.8 / 153.6 ps
+     - 246.1 / 135.9 ps
    * - worst slack, setup at SS / hold at FF
-     - +27.1 / +6.0 ps
-     - +19.2 / +9.0 ps
+     - +26.0 / +3.7 ps
+     - +27.6 / +8.8 ps
    * - worst port slack, setup at SS / hold at FF
-     - +29.2 ps (``sym_valid``) / +28.2 ps (``s_axi_wdata[22]``);
-       ``rf_rx_data`` +74.6 ps at SS
+     - outputs +101.8 ps (``rf_tx_data[15]``) / +48.8 ps (``scan_out[6]``)
      - 
    * - scan chains
-     - 15 of 920 or 921 flops on ``core_clk``, 1 of 178 on ``axi_clk``
-     - 15 of 702 or 703, 1 of 178
+     - 15 of 894 or 895 flops on ``core_clk``, 1 of 178 on ``axi_clk``
+     - 15 of 689 or 690 flops on ``core_clk``, 1 of 178 on ``axi_clk``
    * - power on the workload at TT
-     - 30.96 mW
-     - 26.35 mW
+     - 31.35 mW
+     - 25.90 mW
    * - spare cells
      - 418 free, and the four METAL tie-high cells
-     - 407 free, and the tie-high cells of METAL bits 1 to 3
+     - the same
 
 The 1.152 GHz speed grade
 -------------------------
 
-``titmouse_dpd_fast`` is a third macro: release 1.3.1's function at
+``titmouse_dpd_fast`` is a third macro: ``titmouse_dpd``'s function at
 ``MEM_TAPS`` = 1, clocked at 1.152 GHz with ``axi_clk`` at 576 MHz (half the
 core clock, edges aligned, as before), on base layers of its own. It has the
 same ports with the same names, modes, pin sides and pin order, and the same
@@ -581,8 +603,10 @@ change:
   FB_DELAY step of 1/64 sample is 13.6 ps, a capture of 2,048 samples spans
   1.78 us, ``TX_LATENCY`` of 1,434 cycles is 1.245 us and an update of
   24,609 cycles 21.4 us.
-- REVISION reads 0x0106_0100 (release 1.6, METAL 0). Every register and
-  COMMIT_DROPPED behave as in release 1.3.1.
+- REVISION reads 0x0107_0100, the value of ``titmouse_dpd``, so firmware
+  cannot tell the two apart by REVISION and the chip's own version register
+  has to tell. Every register and COMMIT_DROPPED behave as in
+  ``titmouse_dpd``.
 - The SRAM budget is 2.25 mW each while capturing, the 2 mW of release 1.3
   scaled with the clock.
 
@@ -591,7 +615,7 @@ change:
 
    * - Item
      - ``titmouse_dpd_fast``
-     - ``titmouse_dpd`` release 1.3.1
+     - ``titmouse_dpd``
    * - outline
      - 189.378 by 168.480 um (31,906 um2)
      - 189.864 by 166.320 um (31,578 um2)
@@ -599,24 +623,23 @@ change:
      - 868.06 ps
      - 976.56 ps
    * - ``core_clk`` insertion delay at SS / FF
-     - 253.0 / 139.8 ps
-     - 246.9 / 137.0 ps
+     - 251.3 / 138.3 ps
+     - 246.1 / 135.9 ps
    * - worst slack, setup at SS / hold at FF
-     - +21.0 / +9.0 ps
-     - +19.2 / +9.0 ps
+     - +23.2 / +7.0 ps
+     - +27.6 / +8.8 ps
    * - worst port slack, setup at SS / hold at FF
-     - +21.0 ps (``rf_rx_data[22]``) / +29.6 ps (``rf_rx_data[10]``); the
-       models read +19.2 and +24.8 ps
+     - outputs +72.6 ps (``rf_tx_data[9]``) / +42.1 ps (``scan_out[8]``)
      - 
    * - scan chains
-     - 15 of 702 or 703 flops on ``core_clk``, 1 of 178 on ``axi_clk``
-     - the same
+     - 15 of 689 or 690 flops on ``core_clk``, 1 of 178 on ``axi_clk``
+     - 15 of 689 or 690 flops on ``core_clk``, 1 of 178 on ``axi_clk``
    * - power on the workload at TT
-     - 29.57 mW
-     - 26.35 mW
+     - 29.61 mW
+     - 25.90 mW
    * - spare cells
      - 418 free, and the four METAL tie-high cells
-     - 407 free, and the tie-high cells of METAL bits 1 to 3
+     - the same
 
 Known limits and estimates
 --------------------------
@@ -633,17 +656,18 @@ Known limits and estimates
    * - bump map assumed for the static drop
      - 50 um pitch, 16 um pads. On the derivative's outline it leaves the
        south-east corner 60 to 75 um from a VSS bump, so its VSS drop is
-       1.12% against 0.44% on VDD, and a VSS bump near that corner would
-       even them
+       1.16% against 0.74% on VDD, and a VSS bump near that corner would even them
      - release run
    * - size against the customer's estimate of 52,000 cells
-     - 62,250 design cells and 426 spare cells in the final netlist, 54,456 synthesized
+     - 61,812 design cells and 426 spare cells in the final netlist, 55,099
+       synthesized (derivative 92,935 and 83,644, grade 65,258 and 57,538)
      - release run
    * - internal hold margin at FF, which chip-level timing cannot see through
        the models
-     - 9.0 ps at FF (input ports 29.0 ps); ``titmouse_dpd_taps2`` 6.0 ps
-       (input ports 28.2 ps), on scan-in paths of its update engine;
-       ``titmouse_dpd_fast`` 9.0 ps (input ports 29.6 ps)
+     - ``titmouse_dpd`` +8.8 ps inside, +23.1 ps at the input ports;
+       ``titmouse_dpd_taps2`` +3.7 ps inside (a spare flop's scan path into
+       the update engine's lane 1), +27.8 ps at the inputs;
+       ``titmouse_dpd_fast`` +7.0 ps inside, +27.3 ps at the inputs
      - release run
    * - feedback alignment steered by one step of 1/64 sample an update, within
        16 steps on a compressing loop at one memory tap. Firmware sets

@@ -232,7 +232,7 @@ registers in ``u_csr``, or in ``u_pd`` for the banks.
      - axi
      - RO
      - [3:0] METAL, [9:8] ``MEM_TAPS``, [23:16] MINOR, [31:24] MAJOR
-     - 0x0103_0101 in release 1.3.1 at ``MEM_TAPS`` = 1 (0x0103_0100 in release 1.3, 0x0105_0200 in ``titmouse_dpd_taps2`` of release 1.5 and 0x0104_0200 in that of release 1.4, specification section Two-tap derivative, and 0x0106_0100 in the 1.152 GHz grade ``titmouse_dpd_fast`` of release 1.6, section Speed grade)
+     - 0x0107_0100 in release 1.7 at ``MEM_TAPS`` = 1, ``titmouse_dpd_fast`` included, and 0x0107_0200 in ``titmouse_dpd_taps2`` (earlier: 0x0103_0100 in release 1.3, 0x0103_0101 in release 1.3.1, 0x0104_0200 and 0x0105_0200 in the derivative of releases 1.4 and 1.5, 0x0106_0100 in the grade of release 1.6; see Revision)
    * - 0x030 + 4k
      - CAPTURE_DATA0 to 3
      - core
@@ -562,21 +562,22 @@ Revision
 --------
 
 REVISION tells firmware which release of the block it runs on. MAJOR and
-MINOR give the release (1 and 3 here), and the ``MEM_TAPS`` field the
+MINOR give the release (1 and 7 here), and the ``MEM_TAPS`` field the
 parameter's value. METAL counts changes made on the metal layers alone
 after the base layers are committed, and is 0 in each new tape-out. Release
-1.3.1, the first such change, reads METAL 1 (0x0103_0101 at ``MEM_TAPS`` =
-1), and firmware tells it from release 1.3 by that field alone. The
-1.152 GHz grade ``titmouse_dpd_fast`` has release 1.3.1's function on base
-layers of its own, so it reads MINOR 6 and METAL 0 (0x0106_0100), and
-firmware tells it from release 1.3.1 by MINOR. Each
-METAL bit is a flop on ``axi_clk`` without reset whose D input is driven by
+1.3.1, the first such change, read METAL 1 (0x0103_0101). Release 1.7 lays
+every level out again, so ``titmouse_dpd`` reads 0x0107_0100, the two-tap
+derivative 0x0107_0200 and the 1.152 GHz grade ``titmouse_dpd_fast``
+0x0107_0100 as well, and firmware tells release 1.7's corrected update
+engine from earlier releases by MINOR.
+
+Each METAL bit is a flop on ``axi_clk`` without reset whose D input is driven by
 its own tie-low cell, placed beside a spare tie-high cell, so that a
 metal-only change can move that bit's D wire from one to the other (see the
 specification, section Spare cells). The flops load their value at every
 ``axi_clk`` edge, in reset too, so REVISION reads its value from the second
-edge after power-up on. Firmware that must tell
-release 1.2 from later releases reads REVISION: release 1.2 and earlier
+edge after power-up on. Firmware that must tell release 1.2 from later
+releases reads REVISION: release 1.2 and earlier
 answer SLVERR and 0 at this address. ID keeps its value.
 
 After each update the engine steps FB_DELAY by -1, 0 or +1 in units of 1/64,

@@ -1,3 +1,83 @@
+Release 1.7
+===========
+
+Release 1.7 corrects the update engine's P update. The lane divided only the
+old entry of P by lambda and then subtracted k_i conj(pi_j), so P ended about
+2^-K k pi^H too large after every fit and the staged coefficients differed
+from the specified recursion by one LSB in about a quarter of updates. The
+lane now divides the whole difference X = P_ij 2^15 - k_i conj(pi_j) as
+X + (X >> K) + (X >> 2K) and rounds it (update engine section, Fit), with no
+stage added, so every cycle count stays. The model had the same order and is
+corrected with it. A change to the datapath cannot be made from spare cells,
+so every level is laid out again: ``titmouse_dpd``, which now carries
+release 1.3.1's COMMIT_DROPPED in its RTL, the two-tap derivative and the
+speed grade. Each reads REVISION with MINOR 7 and METAL 0. Release 1.3's
+layout and the metal-only ECO of release 1.3.1 are no longer built, and
+their scripts stay in ``eco/`` (levels page, Earlier releases).
+
+Release 1.7's run on commit 437eca4 took 90 minutes and gave SIGNOFF PASS
+at ``titmouse_dpd``, ``titmouse_dpd_taps2`` and ``titmouse_dpd_fast``, each
+layout equal to the digest recorded from its build (levels page, Release run
+of release 1.7). The run record "Release 1.7: the P update and three new
+layouts" gives its runs.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - the P update divides X = P_ij 2^15 - k_i conj(pi_j) by lambda, in
+       the lane and the model; REVISION MINOR 7, METAL 0
+     - ``release/rtl.patch`` (after ``eco/rtl.patch``),
+       ``model/update_engine.py``, update engine section (Fit, Schedule)
+   * - ``titmouse_dpd`` is the frozen RTL with both patches, written into
+       ``build/src`` by ``make src`` and laid out anew on release 1.3's
+       outline; the views come from that layout
+     - ``design.json``, ``Makefile``
+   * - the derivative and the grade take ``release/rtl.patch``, and their own
+       patches no longer set REVISION (0x0107_0200 and 0x0107_0100)
+     - ``taps2/rtl.patch``, ``fast/rtl.patch``, ``tests/cases/top/generate.py``
+   * - the update engine's unit cases ``p_update`` at one, two and three
+       taps, and every vector written again with the corrected model
+     - ``tests/unit/update_engine/make_cases.py``, ``tests/cases``
+   * - the register unit bench tests COMMIT_DROPPED on the patched RTL
+     - ``tests/unit/registers``
+   * - digests of the three release 1.7 layouts, checked by ``make signoff``
+     - ``runs/release_1_7_*.digest``
+   * - the grade's frozen outline is a locked die-area goal
+     - ``signoff/titmouse_dpd_fast.limits.toml``
+   * - six statements of the interface and predistorter documents corrected
+       or added (start of an update, latencies, reset, first swap,
+       COMMIT_PENDING, sticky bits)
+     - interface, predistorter section (Swap)
+
+For firmware, release 1.7 differs from release 1.3.1 in REVISION and in
+coefficient words that now follow the specified recursion. The speed grade
+reads the same REVISION as ``titmouse_dpd``, so the chip tells the two apart
+by its own means (integration notes).
+
+Open items
+----------
+
+- Hold inside each block at FF is under the flow's 10 ps margin:
+  +8.8 ps at ``titmouse_dpd``, +3.7 ps at the derivative (a spare flop's
+  scan path into the update engine's second lane) and +7.0 ps at the grade.
+  Chip-level flat timing can read hold inside a block a few ps worse.
+- The derivative's overflow was cleared by a placement density of 0.53 for
+  the whole block, for one gcell edge.
+- No top-level script that release 1.0 also ran meets an update on which
+  the two recursions round differently. The interlock script and the update
+  engine's unit cases do, and fail on the old lane.
+- The derivative keeps the override of the flow's repair procedure
+  (``flow/grt_pre.tcl``), and the flow times ``scan_en`` at the functional
+  period (design review, G-4).
+- The same four mutants survive the sign-off's draw at every level.
+- Release 1.3.1's ECO level is no longer signed off, and its ``cells_added``
+  tool row stays in ``tb/pending``, which the lock holds.
+
 Release 1.6
 ===========
 

@@ -381,9 +381,10 @@ concern two or more taps (equal tap delays) are inactive.
 RTL freeze
 ----------
 
-The RTL of release 1.3 is frozen at commit 417777e, and release 1.3.1 changes it
-only through ``eco/rtl.patch`` (section Metal-only change of release 1.3.1). Later RTL changes need a
-reason from a report, a review or a failing test. At freeze, 46% starting
+The RTL of release 1.3 is frozen at commit 417777e, and later releases change it
+only through patches: release 1.3.1's ``eco/rtl.patch`` (section Metal-only change of release 1.3.1) and
+release 1.7's ``release/rtl.patch``, which corrects the P update (update engine section, Fit) and sets
+REVISION to release 1.7 with METAL 0. Each needs a reason from a report, a review or a failing test. At freeze, 46% starting
 utilization over the synthesized netlist with its spare cells (54,456 cells
 and 418 spare cells, 8,024.8 um2 of cells of which 45.2 um2 are spares,
 5,624.0 um2 of SRAMs and about 175 um2 of taps), at release 1.1's aspect
@@ -454,6 +455,12 @@ for the changes after that freeze, and the area recovery gave the last.
        change on release 1.3's layout, ``eco/rtl.patch``)
      - ``u_csr``, ``u_regs``
      - firmware that waits for SWAPPED after a dropped COMMIT waits for ever
+   * - the P update divides X = P_ij 2^15 - k_i conj(pi_j) by lambda, and
+       REVISION 1.7 with METAL 0 (release 1.7, new layouts,
+       ``release/rtl.patch``)
+     - ``u_upd`` (``upd_cmac``), ``u_regs``
+     - the staged coefficients differed from the specified recursion by an
+       LSB in about a quarter of updates
 
 Floorplan
 ---------
@@ -675,6 +682,10 @@ other ``axi_clk`` flop.
 Metal-only change of release 1.3.1
 ----------------------------------
 
+Release 1.7 lays every level out again with this change in its RTL, so the
+ECO stage and its checks below run at commit 8d20f55 and no longer in the
+build.
+
 Release 1.3.1 adds COMMIT_DROPPED (interface, section Dropped commits) and
 sets REVISION's METAL field to 1 on release 1.3's layout, with the spare
 cells and the metal revision ties that it placed. No cell is added,
@@ -782,13 +793,14 @@ Two-tap derivative
 
 ``titmouse_dpd_taps2`` is the block with the two memory taps that the
 customer planned. Its RTL is release 1.3's frozen RTL with release 1.3.1's
-metal-only change (``eco/rtl.patch``) and a patch of its own
-(``taps2/rtl.patch``), which sets ``MEM_TAPS`` = 2, names the top module
-``titmouse_dpd_taps2`` and makes REVISION read 0x0105_0200 (RELEASE_MINOR 5,
-the ``MEM_TAPS`` field 2 from the parameter, METAL 0), and from release 1.5 a
-second patch with the delay detector (section Delay detector of release
-1.5). Release 1.4's derivative read 0x0104_0200. METAL is 0 because a
-new set of base layers starts its count again, and the metal revision flops
+change (``eco/rtl.patch``), release 1.7's (``release/rtl.patch``) and a patch
+of its own (``taps2/rtl.patch``), which sets ``MEM_TAPS`` = 2 and names the
+top module ``titmouse_dpd_taps2``, and from release 1.5 a second patch with
+the delay detector (section Delay detector of release 1.5). REVISION reads
+0x0107_0200 (RELEASE_MINOR 7, the ``MEM_TAPS`` field 2 from the parameter,
+METAL 0). Release 1.4's derivative read 0x0104_0200 and release 1.5's
+0x0105_0200. METAL is 0 because a new set of base layers starts its count
+again, and the metal revision flops
 keep their own tie cells as in release 1.3 (section Spare cells). Clocks,
 modes and every port name are those of ``titmouse_dpd``, and releases 1.3 and
 1.3.1 stay as they are. The derivative has its own outline and is laid out
@@ -1025,8 +1037,7 @@ the main tap, the tap with the smallest delay, whose weights keep the
 loop's gain, phase and compression but no delay (update engine section,
 Collapsed weights). It also takes no step on an invalid result. A second
 patch, ``taps2/detector.patch``, makes the change in ``update_engine.sv``
-after ``taps2/rtl.patch``, and ``taps2/rtl.patch`` now makes REVISION read
-0x0105_0200 (RELEASE_MINOR 5). Release 1.3's RTL is not touched, and at one
+after ``taps2/rtl.patch``. Release 1.3's RTL is not touched, and at one
 tap the two detectors differ only in the step after an invalid result.
 
 .. list-table::
@@ -1213,15 +1224,15 @@ longest chain takes 921 shift cycles, 9.21 us, against 7.03 us for release
 Layout and limits
 ~~~~~~~~~~~~~~~~~
 
-Release 1.5's layout has 91,318 cells and 426 spare cells, 51.0%
-utilization from a start of 46.05%, 8.0% SLVT cells and no global-route
-overflow, with the taller predistorter region and the derivative's hold
-repair (run record Delay detector and second layout of the two-tap
-derivative). Sign-off gives +27.1 ps of setup at SS (``u_cfr``), +6.0 ps of
-hold at FF, 30.96 mW on the workload and 0.44% and 1.12% of static drop on
-VDD and VSS. The RF receive inputs carry 114 to 148 ps of hold padding at
-SS and meet setup by at least +71.7 ps. The rest of this section gives
-release 1.4's layout and its review.
+Release 1.7's layout has 92,935 cells and 426 spare cells, 51.1%
+utilization from a start of 46%, 8.9% SLVT cells and no global-route
+overflow, with the taller predistorter region, the derivative's hold repair
+and a placement density of 0.53 (run record Release 1.7: the P update and
+three new layouts). Sign-off gives +26.0 ps of setup at SS (``u_fb``),
++3.7 ps of hold at FF, 31.35 mW on the workload and 0.74% and 1.16% of
+static drop on VDD and VSS. The RF receive inputs carry 52 to 154 ps of
+hold padding at SS and meet setup there by at least +65.5 ps. The rest of this section gives release 1.4's layout and its
+review.
 
 Release 1.4's first floorplan routed and signed off as it was (run record Two-tap
 derivative). At the first placement (SS, ideal clocks) the predistorter had
@@ -1261,19 +1272,19 @@ this section now states.
 Speed grade
 -----------
 
-``titmouse_dpd_fast`` is release 1.3.1's block clocked at 1.152 GHz, 36
+``titmouse_dpd_fast`` is ``titmouse_dpd`` clocked at 1.152 GHz, 36
 times the 32 MHz reference, with ``axi_clk`` at 576 MHz. Every rate of the
 chain scales with the clock. At 256 samples a symbol the block takes
 4.5 Msym/s instead of 4, the 1/64-sample step of FB_DELAY is 13.6 ps instead
 of 15.3 ps, and a capture of 2,048 samples spans 1.78 us. Its function is
-release 1.3.1's at ``MEM_TAPS`` = 1, COMMIT_DROPPED included. A patch of its
-own (``fast/rtl.patch``, after ``eco/rtl.patch``) names the top module
-``titmouse_dpd_fast`` and makes REVISION read 0x0106_0100 (RELEASE_MINOR 6,
-METAL 0). Nothing else in the RTL changes, so every latency, the update and
-the vectors' results are release 1.3.1's. The grade has its own
+``titmouse_dpd``'s at ``MEM_TAPS`` = 1, COMMIT_DROPPED included. A patch of
+its own (``fast/rtl.patch``, after ``eco/rtl.patch`` and
+``release/rtl.patch``) names the top module ``titmouse_dpd_fast``, so
+REVISION reads 0x0107_0100 as at ``titmouse_dpd``. Release 1.6's grade read
+0x0106_0100. Nothing else in the RTL changes, so every latency, the update
+and the vectors' results are ``titmouse_dpd``'s. The grade has its own
 constraints (``constraints/fast``), flow settings (``flow/fast``) and
 outline, and is laid out in ``build/fast`` through the ``fast-`` targets.
-Releases 1.3, 1.3.1 and 1.5 stay as they are.
 
 Budgets
 ~~~~~~~
@@ -1444,7 +1455,8 @@ fractions (0.5 of the core from the west, 0.15 from the south), 418 spare
 cells in release 1.3's clusters, the metal revision ties and 16 scan
 chains. ``scripts/outline.py`` derived the outline from the grade's
 synthesis at 46% starting utilization with the spare kit, and it is
-frozen in ``flow/fast/outline.mk``.
+frozen in ``flow/fast/outline.mk``. The grade's locked limits hold it as a
+die-area goal of at most 31,906.5 um2.
 
 .. list-table::
    :header-rows: 1
@@ -1469,32 +1481,32 @@ Threshold flavors
 
 The grade uses the release's flavors and repair. Synthesis starts from LVT
 flops and mixes LVT, SLVT and RVT logic, and repair and leakage recovery
-then leave most cells RVT, so the routed layout has 66% RVT, 25% LVT and
-8.5% SLVT cells, with most scan flops and clock buffers RVT, as in release
-1.3 (67%, 26% and 7.0%). SLVT is spent only where repair finds a path short, never by a
+then leave most cells RVT, so release 1.7's routed layout has 64% RVT, 26%
+LVT and 10.5% SLVT cells, with most scan flops and clock buffers RVT, as at
+1.024 GHz (77%, 15% and 8.0%). SLVT is spent only where repair finds a path short, never by a
 global swap, and its share of at most 32% of cells is the only flavor rule
-that is checked. The grade's leakage is 0.6 mW of its 29.7 mW at the
+that is checked. The grade's leakage is 0.63 mW of its 29.61 mW at the
 typical corner.
 
 Layout and limits
 ~~~~~~~~~~~~~~~~~
 
-The grade's layout has 62,738 cells and 426 spare cells, 50.6% utilization
-from a start of 46.0%, 8.5% SLVT cells and no global-route overflow (run
-record Speed grade titmouse_dpd_fast at 1.152 GHz). Sign-off gives +21.0 ps
-of setup at SS (``rf_rx_data[22]``), +9.0 ps of hold at FF, 29.57 mW on the
-workload and 0.89% and 0.80% of static drop on VDD and VSS. The
-predistorter has +19.4 ps of setup at SS and 53,441 um of routed wire. The
-``core_clk`` tree has 253.0 ps of insertion delay at SS and 139.8 ps at FF,
-with 21.5 ps of skew at SS, and the clock-pin slew is at most 25.6 ps at TT.
-The ``rf_rx_data`` inputs carry 61 to 147 ps of hold padding at SS.
+Release 1.7's layout of the grade has 65,258 cells and 426 spare cells,
+51.3% utilization from a start of 46.0%, 10.5% SLVT cells and no
+global-route overflow (run record Release 1.7: the P update and three new
+layouts). Sign-off gives +23.2 ps of setup at SS (``u_pd.u_basis``),
++7.0 ps of hold at FF, 29.61 mW on the workload and 0.88% and 0.79% of
+static drop on VDD and VSS. The predistorter has +17.8 ps of setup at SS and
+51,464 um of routed wire. The ``core_clk`` tree has 251.3 ps of insertion
+delay at SS and 138.3 ps at FF, with 29.0 ps of skew at SS, and the
+clock-pin slew is at most 25.8 ps at TT. The
+``rf_rx_data`` inputs carry 59 to 138 ps of hold padding at SS and meet
+setup there by at least +37.6 ps.
 
-Three limits of the grade stay thin. Hold inside the block at FF is
-+9.0 ps, under the flow's 10 ps margin, since detailed routing takes back
-what the second hold pass added. Two RF receive inputs carry one hold buffer
-more than their target (49 ps of hold at FF), which sets the block's worst
-setup. The flow times ``scan_en`` at the functional period, which costs
-buffers but no path (design review, G-4).
+Two limits of the grade stay thin. Hold inside the block at FF is +7.0 ps,
+under the flow's 10 ps margin, since detailed routing takes back what the
+second hold pass added. The flow times ``scan_en`` at the functional
+period, which costs buffers but no path (design review, G-4).
 
 Threshold voltages
 ------------------

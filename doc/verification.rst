@@ -6,8 +6,12 @@ with default parameters (``MEM_TAPS`` = 1) and checks every output against the r
 model chains the unit models (front end, CFR, parallel halfbands, predistorter, feedback alignment, capture,
 update engine and register file) cycle by cycle from the first cycle after the core reset. The generator
 ``tests/cases/top/generate.py`` runs the model for each run and writes the run's vectors and script into
-``tests/cases/top``. ``python3 tests/run_bench.py`` builds the bench with Verilator and runs every entry of
-``tb/runs.json``.
+``tests/cases/top``.
+
+The testbench and ``rtl/`` are frozen. ``make src`` applies release 1.3.1's change (``eco/rtl.patch``) and
+release 1.7's (``release/rtl.patch``) to a copy of ``rtl/`` in ``build/src/rtl``, which ``design.json`` lists,
+and the testbench runs on that copy as it is. After ``make src``, ``python3 tests/run_bench.py`` builds the
+bench with Verilator on that copy and runs every entry of ``tb/runs.json``.
 
 Testbench
 ---------
@@ -119,7 +123,7 @@ Runs
        the last feedback word keeps its old value).
      - case 3, DR-9, capture cancel
    * - ``+test=regs +then=cancel``
-     - Reset values, REVISION (0x0103_0100, SLVERR on writes), field masks, SLVERR on unmapped and
+     - Reset values, REVISION (0x0107_0100, SLVERR on writes), field masks, SLVERR on unmapped and
        misaligned addresses, partial ``wstrb`` and read-only registers, STATUS writes of the live bits
        taken and ignored, both ends of K and P0 and one step outside each, every d0 from 0 to 15 that it
        writes taken and the fields of the missing taps refused, W1C, ``irq`` against its enable, a commit
@@ -220,8 +224,8 @@ proof, and ``tests/gain_margin.py`` exits with 1 when its limit is set to 0.5.
 Coverage and mutants
 --------------------
 
-The sign-off coverage and mutant checks (``signoff run signoff/titmouse_dpd.toml -j 6 --only
-lock,design,bench,coverage,mutants`` on commit 13dbc86) gave these results.
+The sign-off's coverage and mutant checks (``signoff run signoff/titmouse_dpd.toml --only
+lock,design,bench,coverage,mutants``, which CI runs) gave these results on release 1.7's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -230,25 +234,29 @@ lock,design,bench,coverage,mutants`` on commit 13dbc86) gave these results.
      - Result
      - Bar
    * - line coverage
-     - 97.9% (1,738 of 1,775)
+     - 97.9% (1,741 of 1,778)
      - 90%
    * - branch coverage
-     - 94.7% (714 of 754)
+     - 94.7% (712 of 752)
      - 90%
    * - mutants over all modules
-     - 26 of 30 caught, 1 more proved equivalent by the sign-off
+     - 26 of 30, and 1 more proved equivalent
      - 26
    * - mutants in control logic
-     - 20 of 20 caught
+     - 20 of 20
      - 14
 
-Four mutants survive in the sign-off's count, the same four as in release 1.1 and release 1.2's ECO level.
-We proved one of them equivalent ourselves, unit benches that the sign-off does not run catch two, and one
-stays open. The draw of release 1.3 holds no mutant in its new logic, so two review draws of the same run
-(``--only mutants --seed 2`` and ``--seed 3``) were run for it (Release 1.3 bench, below). The draw changed
-with the RTL of release 1.1:
-the mutant of ``upd_cmac`` lane 1 of release 1.0 no longer exists, since one tap has one lane, and the
-mutant of ``is_diagonal`` is new. The table also keeps the hb4 mutant, a survivor of the first landing
+Release 1.3's draw left four mutants alive in the sign-off's count, the same four as in release 1.1 and
+release 1.2's ECO level, and the draws of release 1.3.1, of the speed grade and of release 1.7 left the
+same four. Release 1.7's draw took one mutant in ``upd_cmac``, in the preload's operation decode, which the
+workload caught, and none in the P update's new logic. Five mutants of that logic, made by hand (the 2K
+term dropped, 2K taken as K, the product added instead of subtracted, K for 2K in the imaginary part, and
+the P result taken from the G path), each fail the update engine's unit bench (run record "Release 1.7:
+the P update and three new layouts"). We proved one of the four equivalent ourselves, unit benches that the
+sign-off does not run catch two, and one stays open. The draw of release 1.3 holds no mutant in its new
+logic, so two review draws of the same run (``--only mutants --seed 2`` and ``--seed 3``) were run for it
+(Release 1.3 bench, below). The draw changed with the RTL of release 1.1: the mutant of ``upd_cmac`` lane 1
+of release 1.0 no longer exists, since one tap has one lane, and the mutant of ``is_diagonal`` is new. The table also keeps the hb4 mutant, a survivor of the first landing
 that the hold checker now catches.
 
 .. list-table::
@@ -262,8 +270,8 @@ that the hold checker now catches.
    * - ``update_engine``, ``is_diagonal`` true for every P entry in the saturation check (new in 1.1)
      - open. The check then ignores the imaginary part of the off-diagonal P entries. At one tap the three
        regressors are one sample scaled by real factors, up to their roundings, so P stays real but for
-       rounding. ``python3 tests/p_margin.py`` records that imaginary part before saturation: at most 72
-       codes over the bench's updates and 137 in a search at K = 8, P0 = 9, against the limit of 2^26, so no
+       rounding. ``python3 tests/p_margin.py`` records that imaginary part before saturation: at most 99
+       codes over the bench's updates and 134 in a search at K = 8, P0 = 9, against the limit of 2^26, so no
        legal input shows this mutant at the ports
    * - ``u_hb4``, ``load_interp`` inverted in the load of ``paired``
      - caught by the hold checker (``regs`` from the all-ones start)
@@ -284,7 +292,7 @@ They do move ``rf_tx_data`` before hb4's first real sample could, which the hold
 zero start the histories hold zeros at power-up, but a reset in mid-packet leaves data in them, so
 ``reset_core``, ``reset_both`` and ``reset_sweep`` catch it from either start. With the hold checker, all
 twelve runs pass on the synthesized netlist from three random starts and from all ones (the sign-off's
-gate-level check). The routed netlist has not been run with it yet.
+gate-level check), and the sign-off runs them on the final netlist as well.
 
 Release 1.0's gain mutant needed a gain of 4 or more on lane 1. ``python3 tests/gain_margin.py`` runs the model with
 every gain recorded before saturation. Over the 21 updates of the twelve runs, the largest gain is 0.43 in the
@@ -337,14 +345,13 @@ Unit benches
 ------------
 
 ``make unit`` runs ``make test`` in every folder under ``tests/unit`` with its build folder under
-``build/unit``, and fails if any bench failed. CI runs it after the sign-off checks, and ``make formal``
-after it. The target runs a bench's builds three at a time, on one thread each where the bench takes a
-``JOBS`` setting, and most of the time goes into those builds. From a clean build folder the whole
-target took 4 min 41 s on commit 13dbc86. The register and predistorter benches had not followed release
-1.2 (the register bench still expected a cancel to be refused while updating, and the predistorter bench
-left the new ``cancel`` input open, which stopped its build), so ``make unit`` failed until release 1.3's
-bench brought both up to date. The register bench now also reads REVISION and moves a cancel across the
-engine's staged writes (below).
+``build/unit``, and fails if any bench failed. It passes ``build/src/rtl`` as ``RTL_DIR``, from which the
+register and update engine benches take the patched modules. The other benches read their modules from
+``rtl/``, which no patch changes. CI runs the target after the update results checks, followed by ``make
+taps2-unit`` and ``make formal``. A bench's builds run three at a time, on one thread each where the bench
+takes a ``JOBS`` setting, and most of the time goes into those builds. From a clean build folder the whole
+target took 7 min 47 s in CI's run on commit 437eca4, beside the release run, and each bench the time
+below.
 
 .. list-table::
    :header-rows: 1
@@ -352,21 +359,28 @@ engine's staged writes (below).
    * - Bench
      - Time from a clean build
    * - ``cfr``
-     - 4 s
-   * - ``fb_capture``
-     - 8 s
-   * - ``frontend``
-     - 18 s
-   * - ``halfband_parallel``
      - 6 s
+   * - ``fb_capture``
+     - 11 s
+   * - ``frontend``
+     - 25 s
+   * - ``halfband_parallel``
+     - 9 s
    * - ``predistorter``
-     - 49 s
-   * - ``registers``
-     - 116 s
-   * - ``recip``
-     - 15 s
-   * - ``update_engine``
      - 65 s
+   * - ``registers``
+     - 240 s
+   * - ``recip``
+     - 17 s
+   * - ``update_engine``
+     - 94 s, the convergence check included
+
+The register bench reads REVISION (MINOR 7, METAL 0), moves a cancel across the engine's staged writes
+(Release 1.3 bench) and checks COMMIT_DROPPED (Register unit bench of release 1.3.1). The update engine's
+21 cases (``tests/cases/update_engine``) include ``p_update`` at one, two and three taps, a linear loop at
+gain 0.75 from the identity with K = 8. The P update of earlier releases, which divided only the old entry
+by lambda, gives other coefficient words on these cases (update engine section), and the bench built from
+release 1.3's ``upd_cmac`` fails 8 of the 21.
 
 Results against release 1.0
 ---------------------------
@@ -401,8 +415,17 @@ multiplier. Its results must be bit-identical to release 1.0 for the same captur
 
 The generator keeps every capture of release 1.0 in the other eleven runs. Where an update's ``done``
 now comes too close to the next swap for the script to read the staged bank first, it lengthens the
-packet before the swap instead of moving the capture (``capture``, ``carry``). The update engine's unit
-vectors changed only in their cycle count.
+packet before the swap instead of moving the capture (``capture``, ``carry``). Release 1.1 changed the
+update engine's unit vectors only in their cycle count.
+
+Release 1.7 corrects the P update (update engine section), and the top-level update results still equal
+release 1.0's: ``make check-results`` passes on ``titmouse_dpd``'s vectors with all 367 results, and ``make
+check-results-fast`` on the grade's. Against release 1.3.1's vectors, which regenerate at commit 8d20f55,
+``titmouse_dpd``'s differ in the header line, in the four REVISION reads (0x0103_0101 to 0x0107_0100, three
+in ``regs`` and one in ``interlock``) and in two STAGED_COEF reads of ``interlock``, where one part of each
+word moves by one LSB (0x00403c9c to 0x00413c9c and 0x3a4003c5 to 0x3a4003c4). ``interlock`` is the second
+script of its entry, which the check does not list. Six of the update engine's 18 earlier unit cases
+changed with the correction, and the three ``p_update`` cases are new.
 
 Limits
 ------
@@ -705,16 +728,16 @@ The new checks were run once on copies of commit 13dbc86's RTL outside the repos
 Release 1.3.1 bench
 -------------------
 
-Release 1.3.1 is a metal-only change of release 1.3 (``eco/rtl.patch``). STATUS bit 15, COMMIT_DROPPED, is
-set when the interlock drops the COMMIT of a write that carries CANCEL, shares the interrupt enable of
-SWAPPED (IRQ_ENABLE bit 14) and is cleared by its W1C or a core reset. REVISION reads 0x0103_0101. The
-frozen ``rtl/`` and ``tb/`` stay as they are, and ``make eco-src`` writes patched copies of both into
-``build/eco/src``, which the ECO level (``signoff/titmouse_dpd_eco.toml`` with ``eco/design.json``) runs.
+Release 1.3.1 adds STATUS bit 15, COMMIT_DROPPED (``eco/rtl.patch``), which every level of release 1.7
+applies to the frozen RTL. The bit is set when the interlock drops the COMMIT of a write that carries
+CANCEL, shares the interrupt enable of SWAPPED (IRQ_ENABLE bit 14) and is cleared by its W1C or a core
+reset. The metal-only ECO level that first carried it, ``titmouse_dpd_eco``, runs with its bench, vectors
+and checks at commit 8d20f55, and its scripts stay in ``eco/``. Release 1.7's layouts carry the change in
+their RTL, and its cases run in ``titmouse_dpd``'s bench.
 
-The register model takes the change as an option (``RegisterFile(commit_dropped=True)``), so release 1.3's
-vectors regenerate unchanged. ``make eco-vectors`` (``tests/cases/top/generate.py --eco``) writes the
-vectors of release 1.3.1 into ``eco/cases/top``, and the testbench patch (``eco/tb.patch``) changes only the
-folder that the testbench reads by default. The twelve plusargs are those of release 1.3. Every STATUS read
+The register model takes the change as an option (``RegisterFile(commit_dropped=True)``), which the
+generator sets for every level, so the vectors in ``tests/cases/top`` hold these cases and the frozen
+testbench reads them as it is. The twelve plusargs are those of release 1.3. Every STATUS read
 of every script checks bit 15 against the model, so the testbench itself needs no new check. Most new cases
 sit in the second scripts (``cancel`` and ``interlock``), which the update results check does not list, and
 the lines added to ``regs`` read no bit that it lists.
@@ -761,7 +784,7 @@ the lines added to ``regs`` read no bit that it lists.
        ``irq`` high again once IRQ_ENABLE is written, and low after the W1C
    * - REVISION
      - regs, interlock
-     - 0x0103_0101 at reset, after refused writes and after an axi reset
+     - 0x0107_0100 at reset, after refused writes and after an axi reset
    * - IRQ_ENABLE write with bit 15
      - regs
      - 0x8000 and 0xC000 get SLVERR, and IRQ_ENABLE keeps 0x4000
@@ -772,9 +795,9 @@ at a time. The case above therefore checks that the wider clear leaves the other
 Figures
 ~~~~~~~
 
-``signoff run signoff/titmouse_dpd_eco.toml -j 4 --only lock,design,bench,coverage,mutants`` on commit
-cab9dbd passed lock (3 of 3), design (14 of 14), bench (16 of 16 items, the twelve runs and 15.7 s of
-simulation), coverage and mutants.
+At release 1.3.1 the ECO level's checks (``--only lock,design,bench,coverage,mutants`` on commit cab9dbd)
+passed lock (3 of 3), design (14 of 14), bench (16 of 16 items, the twelve runs and 15.7 s of simulation),
+coverage and mutants. ``titmouse_dpd``'s checks of release 1.7 are in Coverage and mutants, above.
 
 .. list-table::
    :header-rows: 1
@@ -859,18 +882,16 @@ which the fault copies below stand in.
 Draws 2, 5, 6 and 9 fall short of the bar over all modules, and every draw passes the bar in control logic.
 The survivors lie in the datapath units, the clock gates and the SRAM wrapper, and five in the register
 file's older logic (``is_staged`` and the capture-read refusal in ``u_csr``, and the AXI write channel's
-address, ready and data registers in ``u_regs``), none in RTL that the patch changed. ``make
-check-results`` and ``make check-results-eco`` both give 12 of 12 cases with the update results of release
-1.0 (367 results, 5 of them replayed). ``make eco-bench`` passed all twelve runs in 12.0 s, 2.1 s for
-``regs +then=cancel`` and 2.5 s for ``bank +then=interlock``. Release 1.3's own bench,
-``signoff run signoff/titmouse_dpd.toml --only lock,design,bench``, still passes 16 of 16.
+address, ready and data registers in ``u_regs``), none in RTL that the patch changed. On the same commit
+the vectors of release 1.3 and of release 1.3.1 both gave 12 of 12 cases with the update results of release
+1.0 (367 results, 5 of them replayed), release 1.3.1's twelve runs took 12.0 s (2.1 s for ``regs
++then=cancel`` and 2.5 s for ``bank +then=interlock``), and release 1.3's own bench still passed 16 of 16.
 
 Fault copies
 ~~~~~~~~~~~~
 
-The new checks were run once on copies of the patched RTL outside the repository with one fault each
-(``python3 tests/run_bench.py --src build/eco/src --rtl COPY --runs eco/design.json``). Each failed. Runs not
-named passed.
+At release 1.3.1 the new checks were run once on copies of the patched RTL outside the repository with one
+fault each, against that release's vectors. Each failed. Runs not named passed.
 
 .. list-table::
    :header-rows: 1
@@ -900,9 +921,10 @@ named passed.
    * - a clear wins over a set in the same cycle
      - ``bank +then=interlock`` (2 errors), UPDATE_DONE and UPDATE_INVALID lost at the invalid done
 
-The update results check (``update_results.py --check``, which ``--eco`` points at ``eco/cases/top``) failed
-on a copy of ``eco/cases/top`` given with ``--vectors`` and one bit flipped in ``workload``'s first STAGED_COEF[0] read (000111fd against release
-1.0's 000111fc), and ``generate.py --eco`` stops when the register model's REVISION is not 0x0103_0101.
+The update results check (``update_results.py --check``) failed on a copy of the vectors given with
+``--vectors`` and one bit flipped in ``workload``'s first STAGED_COEF[0] read (000111fd against release 1.0's
+000111fc). ``generate.py`` stops when the register model's REVISION is not the level's (0x0107_0100 for
+``titmouse_dpd``).
 
 Left out
 ~~~~~~~~
@@ -910,16 +932,12 @@ Left out
 * A CANCEL with COMMIT in the done cycle of a valid update that began with STAGED_PARTIAL set. The last
   write clears the last flag at the cancel's edge, but the flag is still set in the write's own cycle, so
   the RTL drops the COMMIT and sets COMMIT_DROPPED, and STATUS then reads STAGED_PARTIAL 0 with a whole fit
-  in the staged bank. The model arms the swap there instead. A probe (a copy of the generator outside the
-  repository, with the interlock case's lost-cancel update moved to D = 16 so that its done can be met)
-  read 0x8500 where the model expected 0x0504. No script of the bench meets this cycle. The interface now
-  gives the RTL's outcome (review finding R131-2), and the register unit bench of release 1.3.1 meets it
-  (next section). The model now decides that COMMIT on the flags of the execute cycle, as the RTL does, but
-  the vectors of release 1.3.1 are unchanged and still do not meet the cycle. The derivative's bench does
-  (Two-tap derivative bench).
-* ``MEM_TAPS`` of 2 or 3 at the top level. The sign-off's gate-level runs of the twelve scripts (synthesized
-  and layout netlists) passed in the ECO level's whole run, and the register unit bench of release 1.3.1
-  sweeps ``MEM_TAPS`` 1 to 3 on the RTL. The two-tap derivative's bench runs ``MEM_TAPS`` 2 on the RTL.
+  in the staged bank. The interface gives this outcome (review finding R131-2), and the model decides that
+  COMMIT on the flags of the execute cycle, as the RTL does. No script of ``titmouse_dpd``'s vectors meets
+  this cycle. The register unit bench meets it (next section), and so does the derivative's ``cancel``
+  script (Two-tap derivative bench).
+* ``MEM_TAPS`` of 2 or 3 at the top level. The register unit bench sweeps ``MEM_TAPS`` 1 to 3 on the patched
+  RTL, and the derivative's bench runs ``MEM_TAPS`` 2.
 * The W1C of bit 15 is read from ``u_regs``'s write data register in the execute cycle, not from the
   request. No run changes ``s_axi_wdata`` after the data handshake of a write in flight, which is why the
   seed 12 survivor (that register loaded in every cycle) stays, and no run puts an axi reset between the
@@ -929,14 +947,14 @@ Left out
 Register unit bench of release 1.3.1
 ------------------------------------
 
-The register unit bench of release 1.3 stays as it is in ``tests/unit``, and release 1.3.1 runs a patched
-copy of it against the patched ``axi_regs`` and ``core_csr`` (``make eco-unit``). The patch widens
-``sticky_status`` to 8 bits, expects STATUS fields 0x0000_FF1F and REVISION with METAL 1, and reads
-COMMIT_DROPPED after the dropped COMMIT of the interlock test. Its random accesses are still those of
-release 1.3's register model, so the bench expects METAL 1 in their REVISION reads. None of them can set
-COMMIT_DROPPED, because they run no engine writes.
+The register unit bench in ``tests/unit/registers`` holds the checks of release 1.3.1 beside those of
+release 1.3, and ``make unit`` runs it on ``axi_regs`` and ``core_csr`` of ``build/src/rtl``. It expects
+STATUS fields 0x0000_FF1F and REVISION with MINOR 7 and METAL 0, and reads COMMIT_DROPPED after the
+dropped COMMIT of the interlock test. Its random accesses (``tests/cases/registers``, written by
+``gen_vectors.py``) come from the register model with COMMIT_DROPPED. None of them can set the bit, because
+they run no engine writes.
 
-The new checks cover the following cases:
+The checks of release 1.3.1 cover the following cases:
 
 * COMMIT, CAPTURE with COMMIT and CAPTURE, UPDATE and COMMIT without CANCEL while STAGED_PARTIAL is set
   get SLVERR, start nothing and leave the bit and ``irq`` at 0.
@@ -959,39 +977,20 @@ The new checks cover the following cases:
   taken effect exactly when its request reached the core, and a STATUS write with bit 15 clear, presented
   in the first cycle after the reset, does not change that outcome. ``irq`` is low after either reset.
 
-On commit 72e8afa every one of the 12 runs passed (3 ``MEM_TAPS`` values, each from a zero start and from
-three random starts), and every flip run failed as it must. Each run makes more checks than the release 1.3
-bench did.
+The bench makes 12 runs, the three ``MEM_TAPS`` values each from a zero start and from three random
+starts, and each run takes well under a second after its build. ``make flip`` in the bench's folder changes
+one expected value and passes only when every run fails. ``make unit`` does not run it.
 
-.. list-table::
-   :header-rows: 1
-
-   * - ``MEM_TAPS``
-     - Checks in release 1.3's bench
-     - Checks in the patched bench
-   * - 1
-     - 11,960
-     - 15,788
-   * - 2
-     - 12,354
-     - 16,977
-   * - 3
-     - 12,779
-     - 18,197
-
-``make eco-unit`` took 4 min 31 s from a clean folder on a machine that was running other builds. Nearly
-all of it goes into the three builds, and each run takes well under a second.
-
-``make eco-unit-fault`` runs the same bench on a copy of ``core_csr`` whose COMMIT_DROPPED is never set, and
-requires every run to fail. All 12 runs failed, with 125, 140 and 155 errors at ``MEM_TAPS`` 1, 2 and 3.
-Three more faulty copies were run once by hand at ``MEM_TAPS`` 1 from a zero start:
+At release 1.3.1 (commit 72e8afa) these checks were run on a copy of ``core_csr`` whose COMMIT_DROPPED is
+never set, and all 12 runs failed, with 125, 140 and 155 errors at ``MEM_TAPS`` 1, 2 and 3. Three more
+faulty copies were run once by hand at ``MEM_TAPS`` 1 from a zero start:
 
 .. list-table::
    :header-rows: 1
 
    * - Fault
      - Errors
-   * - COMMIT_DROPPED never set (``make eco-unit-fault``)
+   * - COMMIT_DROPPED never set
      - 125, at every STATUS read after a drop and at the ``irq`` checks
    * - bit 15 left out of ``irq``
      - 5, every ``irq`` check that needs the shared enable
@@ -1003,7 +1002,6 @@ Three more faulty copies were run once by hand at ``MEM_TAPS`` 1 from a zero sta
 
 The bench leaves out the following:
 
-* random accesses from the register model of release 1.3.1, since the bench still uses release 1.3's vectors
 * a W1C of bit 15 in the cycle of a drop, which cannot happen because ``u_csr`` executes one request at a
   time
 * the update and swap that a CANCEL, CAPTURE, UPDATE and COMMIT on preset flags starts after its drop
@@ -1016,14 +1014,14 @@ The bench leaves out the following:
 Two-tap derivative bench
 ------------------------
 
-The derivative ``titmouse_dpd_taps2`` is release 1.3's RTL with release 1.3.1's change and
-``taps2/rtl.patch`` (``MEM_TAPS`` 2, REVISION 0x0105_0200) and ``taps2/detector.patch`` (the delay
-detector of release 1.5). ``make taps2-vectors``
-(``tests/cases/top/generate.py --taps2``) writes its vectors into ``tests/cases/taps2`` with release
-1.3.1's COMMIT_DROPPED and the derivative's REVISION. ``taps2/tb.patch``, which ``make taps2-src`` applies
-after ``eco/tb.patch``, changes the module name of the DUT and the folder that the testbench reads, and
-nothing else, since the testbench takes ``MEM_TAPS`` from the vectors. The twelve plusargs are those of
-release 1.3.
+The derivative ``titmouse_dpd_taps2`` is ``titmouse_dpd``'s patched RTL with ``taps2/rtl.patch`` (the
+module name and ``MEM_TAPS`` 2) and ``taps2/detector.patch`` (the delay detector of release 1.5), which
+``make taps2-src`` writes into ``build/taps2/src``. REVISION reads 0x0107_0200, since its TAPS field
+follows ``MEM_TAPS``. ``make taps2-vectors`` (``tests/cases/top/generate.py --taps2``) writes its vectors
+into ``tests/cases/taps2`` with COMMIT_DROPPED and that REVISION. ``taps2/tb.patch``, which ``make
+taps2-src`` applies after ``eco/tb.patch``, names the DUT's module and the folder that the testbench reads,
+and changes nothing else, since the testbench takes ``MEM_TAPS`` from the vectors. The twelve plusargs are
+those of release 1.3.
 
 Register model
 ~~~~~~~~~~~~~~
@@ -1033,8 +1031,8 @@ update's done cycle those flags still hold the word of the engine's last write, 
 that ends the cycle, so the generator tells ``update_end`` when the next access executes in that cycle
 (``access_in_done``). A CANCEL with COMMIT in the done cycle of an update that began with every flag set
 is then dropped and sets COMMIT_DROPPED, as the interface and the RTL have it, where the model used to arm
-the swap. The vectors of release 1.3 (``generate.py``) and release 1.3.1 (``generate.py --eco``)
-regenerate bit-identical, since none of their scripts meets that cycle.
+the swap. Only the derivative's ``cancel`` script meets that cycle (below). The one-tap levels keep the
+scripts of release 1.3.1, which do not.
 
 Vectors at two taps
 ~~~~~~~~~~~~~~~~~~~
@@ -1083,7 +1081,7 @@ Update results
 The derivative has no earlier release to compare with. ``make check-results-taps2``
 (``update_results.py --check --taps2``) writes the vectors afresh from the model at two taps into
 ``build/taps2/model_vectors`` and requires the results of every script of the committed vectors, the
-second scripts included, to be bit-identical to those. On commit d3f6c59 it passed with 1,077 results:
+second scripts included, to be bit-identical to those. The fourteen scripts hold 1,077 results:
 
 .. list-table::
    :header-rows: 1
@@ -1129,18 +1127,22 @@ second scripts included, to be bit-identical to those. On commit d3f6c59 it pass
 ``workload``'s script and requires the check to fail on it. It failed with
 ``result 3 (script line 11): the model 'STAGED_COEF[0] 00031105', the vectors 'STAGED_COEF[0] 00031104'``.
 
+Release 1.7's vectors differ from release 1.5's in REVISION (``regs`` and ``interlock``) and in
+coefficient words of ``carry``, ``interlock`` and ``updates`` that the corrected P update moves by one LSB.
+In ``updates`` such a bank swaps in, so the transmit and capture words after it change as well.
+
 Delay detector of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``taps2/detector.patch`` changes the derivative's update engine (update engine section, Collapsed
-weights), and ``generate.py --taps2`` writes the vectors with the model's collapsed detector and REVISION
-0x0105_0200. Three files changed against release 1.4's: ``regs`` and ``interlock`` read the new
-REVISION, and in ``carry`` one update of the walk steps differently, so a later FB_DELAY read gives
+weights), and ``generate.py --taps2`` writes the vectors with the model's collapsed detector. In release
+1.5 three files changed against release 1.4's: ``regs`` and ``interlock`` read the new REVISION
+(0x0105_0200), and in ``carry`` one update of the walk steps differently, so a later FB_DELAY read gives
 D 15 and MU 63 where release 1.4 gave D 16 and MU 0. The other scripts give the same results, since
 their updates start from banks whose tap 1 holds no weight or end invalid at the same step. The bench
 passed on the new vectors with ``signoff run --only lock,design,bench`` (16 of 16, 31,786 cycles, one
-sample per clock), and ``make check-results-taps2`` passed with the results of all 14 scripts. The
-vectors of release 1.3 and 1.3.1 regenerate bit-identical.
+sample per clock), ``make check-results-taps2`` passed with the results of all 14 scripts, and the
+one-tap vectors regenerated bit-identical.
 
 The detector's own logic is covered by the update engine's unit bench on the patched RTL (``make
 taps2-unit``), by 11 mutants of that logic (``make taps2-detector-mutants``, all caught) and by the
@@ -1151,9 +1153,8 @@ the smallest, so the unit bench is the test of the other main taps.
 Sign-off
 ~~~~~~~~
 
-``signoff run signoff/titmouse_dpd_taps2.toml -j 4`` on commit d3f6c59 ran with a copy of
-``signoff/bumps.toml`` as ``signoff/bumps_taps2.toml``, which the derivative does not have yet. The bump
-file does not enter these checks.
+On release 1.7's layout (``signoff run signoff/titmouse_dpd_taps2.toml``, in ``make signoff``) the
+bench's checks gave these results.
 
 .. list-table::
    :header-rows: 1
@@ -1162,7 +1163,7 @@ file does not enter these checks.
      - Result
      - Bar
    * - lock, design, bench
-     - 3 of 3, 14 of 14, 16 of 16 (all 12 runs pass)
+     - 3, 14 and 16 of 16 items passed, every run
      -
    * - ``update_cycles``
      - 31,786
@@ -1171,20 +1172,21 @@ file does not enter these checks.
      - 1.0000
      - 1
    * - line coverage
-     - 98.2% (1,755 of 1,787)
+     - 98.2% (1,772 of 1,804)
      - 90%
    * - branch coverage
-     - 95.4% (724 of 759)
+     - 95.4% (734 of 769)
      - 90%
    * - mutants over all modules
-     - 26 of 30 caught, 1 more proved equivalent by the sign-off
+     - 26 of 30 (86.7%), and 1 more proved equivalent
      - 85%
    * - mutants in control logic
-     - 20 of 20 caught
+     - 20 of 20
      - 70%
 
-No top-level vector can catch the four survivors, for the reasons in the table. Each was run against the
-test named there.
+The draws of releases 1.4 and 1.5 left the four survivors below, which no top-level vector can catch, for
+the reasons in the table, and release 1.7's draw left the same four. Each was run against the test named
+there.
 
 .. list-table::
    :header-rows: 1
@@ -1200,50 +1202,74 @@ test named there.
        reaches 1.92
    * - ``upd_correlator``, bit 12 of E inverted while it holds
      - E moves by 61,440 in about 7.1 x 10^10, so only a capture whose abs(C) 2^11 or F 2^19 lies that close
-       to E would step differently. The update engine's unit bench fails all 18 cases on a copy with this
-       mutant, the ten at ``MEM_TAPS`` 2 included
+       to E would step differently. The update engine's unit bench failed every case on a copy with this
+       mutant (18 at the time, ten of them at ``MEM_TAPS`` 2)
    * - the test enable of the transmit memory's clock gate inverted
      - only the macro's clock pin shows it. The wrapper's unit bench fails (3 macro clock edges for one
        access, 1 expected)
 
-``make unit`` passed every bench. The three that sweep ``MEM_TAPS`` passed at 2: ``predistorter`` (2,299
+The three unit benches of ``make unit`` that sweep ``MEM_TAPS`` also run at 2: ``predistorter`` (2,299
 samples compared, from a zero and a random start, and the corrupted vectors rejected), ``registers`` (four
-runs) and ``update_engine`` (ten cases). The update engine's convergence check runs at one tap only.
+runs, which read the derivative's REVISION of 0x0107_0200) and ``update_engine`` (11 cases). The update
+engine's convergence check in ``make unit`` runs at one tap only.
 
-The derivative's bench leaves out the gate-level runs, the cancel in the done cycle of an update that
-saturates, which moved as above, and the register unit bench with the derivative's REVISION, since
-``make eco-unit`` expects that of release 1.3.1.
+The derivative's bench in CI leaves out the gate-level runs, which its sign-off makes, and the cancel in the
+done cycle of an update that saturates, which moved as above.
 
-On release 1.5's layout (``signoff run --record``, commit 3ea3565's layout) the same checks gave 3 of 3,
-14 of 14 and 16 of 16, ``update_cycles`` 31,786, ``tx_samples_per_cycle`` 1.0000, 98.2% of lines and
-95.5% of branches, 26 of 30 mutants (the same four survivors) and 20 of 20 in control logic. None of the
-50 drawn mutants fell in the detector's new logic, which ``make taps2-detector-mutants`` covers with 11
-of its own. ``make taps2-unit`` runs the update engine's unit bench on the derivative's RTL at
-``MEM_TAPS`` 1, 2 and 3 (24 cases) and the alignment loop at delays 0 and 1, and ``make
-taps2-converge`` the loop at three pairs of delays.
+None of the 50 mutants drawn in release 1.5's runs fell in the detector's new logic, which ``make
+taps2-detector-mutants`` covers with 11 of its own. ``make taps2-unit`` runs the update engine's unit bench
+on the derivative's RTL at ``MEM_TAPS`` 1, 2 and 3 (27 cases, ``p_update`` at each among them) and the
+alignment loop at delays 0 and 1, and ``make taps2-converge`` the loop at three pairs of delays.
 
 Speed grade bench
 -----------------
 
-The grade ``titmouse_dpd_fast`` is release 1.3's RTL with release 1.3.1's change and ``fast/rtl.patch``,
-which names the module and sets REVISION to 0x0106_0100. ``make fast-vectors`` (``tests/cases/top/generate.py
---fast``) writes its vectors into ``tests/cases/fast`` with release 1.3.1's behaviour and scripts, MEM_TAPS 1
-and release 1.3.1's delay detector. They differ from ``eco/cases/top`` in the header line and in the four
-words that are REVISION's read data (``01030101`` to ``01060100``, three in ``regs`` and one in
-``interlock``). ``fast/tb.patch`` names the grade's module and vector folder in the frozen bench with
-``eco/tb.patch``. The bench's clocks are not changed: the bench checks function and cycle counts, and the
-grade's clocks are checked by sign-off's timing.
+The grade ``titmouse_dpd_fast`` is ``titmouse_dpd``'s patched RTL with ``fast/rtl.patch``, which only
+names the module, and ``make fast-src`` writes it into ``build/fast/src``. REVISION reads 0x0107_0100, as in
+``titmouse_dpd``. ``make fast-vectors`` (``tests/cases/top/generate.py --fast``) writes its vectors into
+``tests/cases/fast`` with ``titmouse_dpd``'s behaviour and scripts, ``MEM_TAPS`` 1 and release 1.3's delay
+detector, so they differ from ``tests/cases/top`` in the header line alone. ``fast/tb.patch`` names the
+grade's module and vector folder in the frozen bench. The bench's clocks are not changed: the bench checks
+function and cycle counts, and the grade's clocks are checked by sign-off's timing.
 
 ``make check-results-fast`` (``update_results.py --check --fast``) compares the grade's vectors with release
-1.0's update results as ``check-results-eco`` does for release 1.3.1, and passes with all 12 cases. ``make
-check-results-fast-doctored`` flips bit 0 of the first STAGED_COEF[0] read in a copy of the workload's
-vectors, and the check fails and names that result. The vectors of release 1.3, release 1.3.1 and the
-derivative, written again into scratch folders, were bit-identical to the committed ones.
+1.0's update results as ``make check-results`` does for ``titmouse_dpd``, and passes with all 12 cases.
+``make check-results-fast-doctored`` flips bit 0 of the first STAGED_COEF[0] read in a copy of the
+workload's vectors, and the check fails and names that result.
 
-``signoff run signoff/titmouse_dpd_fast.toml --only lock,design,bench,coverage,mutants`` passed: 3 of 3,
-14 of 14, 16 of 16, ``tx_samples_per_cycle`` 1.0000 in every run, ``update_cycles`` 24,609, 97.9% of lines
-(1,740 of 1,777) and 94.7% of branches (714 of 754), 26 of 30 mutants with 1 more proved equivalent, and
-20 of 20 in control logic. The four survivors are release 1.1's, in the table above, and the grade adds no
-logic for the draw to take. The sign-off of the grade's layout gave the same figures, and its gate-level
-runs passed on the synthesized and the final netlist. CI runs the grade's lock, design and bench checks,
-``make check-results-fast`` and an early sign-off on its synthesized netlist.
+On release 1.7's layout the grade's sign-off gave these results. The grade adds no logic of its own for the
+draw to take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bar
+   * - lock, design, bench
+     - 3, 14 and 16 of 16 items passed, every run
+     -
+   * - ``update_cycles``
+     - 24,609
+     - 45,000
+   * - ``tx_samples_per_cycle``
+     - 1.0000 in every run
+     - 1
+   * - line coverage
+     - 97.9% (1,741 of 1,778)
+     - 90%
+   * - branch coverage
+     - 94.7% (712 of 752)
+     - 90%
+   * - mutants over all modules
+     - 26 of 30, and 1 more proved equivalent, the same four survivors as ``titmouse_dpd``
+     - 26
+   * - mutants in control logic
+     - 20 of 20
+     - 14
+   * - gate-level runs, synthesized and final netlist
+     - 24 of 24 items passed
+     -
+
+CI runs the grade's lock, design and bench checks, ``make check-results-fast`` and an early sign-off on its
+synthesized netlist.

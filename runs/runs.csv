@@ -63,3 +63,9 @@ fast_layout_2,5d43b75,final layout of the speed grade; sign-off failed only on r
 fast_layout_3,3cebdf1,final layout with the derivative's repair as a hook after global route (kept),62738,15204,189.4 x 168.5,50.6,8.5,21.0,0.0,9.0,0,0,fast_grade.rst
 fast_record_1,3cebdf1,speed grade sign-off with --record on fast_layout_3 (SIGNOFF PASS),62738,15204,189.4 x 168.5,50.6,8.5,21.0,0.0,9.0,0,0,fast_grade.rst
 release_1_6,71106f4,sign-off of four levels (release 1.3 SIGNOFF PASS; ECO SIGNOFF OPEN: cells_added tool row; derivative SIGNOFF PASS; speed grade SIGNOFF PASS),62738,15204,189.4 x 168.5,50.6,8.5,21.0,0.0,9.0,0,0,fast_grade.rst
+release_1_7_layout,bad0398,final layout of titmouse_dpd with the P update and COMMIT_DROPPED in the RTL (report at SS; hold at FF),61812,15050,189.9 x 166.3,50.6,8.0,18.1,0.0,9.0,0,,release_1_7.rst
+release_1_7_taps2_1,bad0398,final layout of the derivative at placement density 0.54 (one gcell edge over; not kept),92045,,211.7 x 187.9,51.0,10.2,19.3,0.0,7.4,1,,release_1_7.rst
+release_1_7_taps2_2,d579429,final layout of the derivative at placement density 0.53 (kept),92935,19259,211.7 x 187.9,51.1,8.9,14.1,0.0,3.8,0,,release_1_7.rst
+release_1_7_fast,bad0398,final layout of the speed grade (report at SS; hold at FF),65258,15404,189.4 x 168.5,51.3,10.5,17.8,0.0,5.7,0,,release_1_7.rst
+release_1_7_record,d579429,sign-off with --record of the three layouts (SIGNOFF PASS each; setup SS / hold FF: titmouse_dpd +27.6 / +8.8; taps2 +26.0 / +3.7; fast +23.2 / +7.0),61812,15050,189.9 x 166.3,50.6,8.0,27.6,0.0,8.8,0,0,release_1_7.rst
+release_1_7,437eca4,sign-off of three levels from a clean checkout (titmouse_dpd SIGNOFF PASS; derivative SIGNOFF PASS; speed grade SIGNOFF PASS; 29 checks each; digests equal),61812,15050,189.9 x 166.3,50.6,8.0,27.6,0.0,8.8,0,0,release_1_7.rst

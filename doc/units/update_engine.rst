@@ -985,6 +985,10 @@ random.
    * - ``zero``
      - 1, 2, 3
      - all-zero feedback, P grows in every direction, weights unchanged, no step from the feedback gate
+   * - ``p_update``
+     - 1, 2, 3
+     - a linear loop at gain 0.75 from the identity, K = 8, whose coefficient words change if the P update divides
+       only the old entry by lambda (8 of the 21 cases fail on such a lane)
    * - ``late``, ``early``
      - 1, 2, 3 and 2
      - feedback delayed by +0.4 and -0.4 samples, from the coefficients of three updates without delay, tap
@@ -1112,7 +1116,7 @@ collapsed`` (``tests/cases/update_engine_taps2``), then the check at delays
 part of the delay), ``m2_main_tap``, ``m3_main_tap`` and ``m3_main_last``
 (main tap 1 and 2), ``m3_large_sum`` (1.5 on each of three taps against
 feedback at 1/4.5) and ``m2_extreme`` (every coefficient at an end of its
-range). Release 1.3's RTL fails 11 of the 24. ``make taps2-converge`` runs
+range). Release 1.3's detector failed 11 of the 24 cases that release 1.5 had. ``make taps2-converge`` runs
 the check at delays 0 and 1, 0 and 4 and 0 and 15, each also with
 ``--flip --all-fail``, which passes only when every walk and sweep fails,
 and ``--weak``, which release 1.3's detector fails. ``make
