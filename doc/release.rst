@@ -149,7 +149,8 @@ Open items
   release 1.5 layout was built with (``flow/grt_pre.tcl``). The grade uses
   a hook of plain commands instead, and moving the derivative to it would
   rebuild a released layout.
-- The grade's outline is not yet a locked die-area goal.
+- The grade's outline was left out of its locked limits. Release 1.7's
+  lock holds it as a die-area goal, and the grade is signed off against it.
 - Release 1.3.1's ECO level keeps its ``cells_added`` tool row.
 
 Release 1.5

@@ -190,7 +190,8 @@ Release run of release 1.6).
 Not checked
 -----------
 
-The grade's outline joins the locked limits as a die-area goal only at the
-next update of the lock. Its layout from release 1.6's run has a digest
+The grade's outline was not among its locked limits at release 1.6. The
+lock of release 1.7 holds it as a die-area goal (at most 31,906.5 um2), and
+release 1.7's sign-off of the grade checks it. Its release 1.6 layout from release 1.6's run has a digest
 (``runs/release_1_6_fast_layout.digest``), recorded after that run, so the
 run itself did not yet check it.
