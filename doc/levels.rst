@@ -29,7 +29,11 @@ scan, four-state reset on the patched RTL and both netlists, scan shift
 through 16 chains, spares, the views' checks, spare reach, the grade's port
 registers, and the derivative's detector on its unit bench, its mutants and
 its alignment loop. CI (``.ci/run`` on a clean checkout of the same commit
-with an empty HOME) passed in 21 minutes beside the run.
+with an empty HOME) passed in 21 minutes beside the run. A second run on a
+clean checkout of commit 3e1b26e, on another machine of the same kind,
+exited 0 in 98 minutes with the same digests and sign-off figures, and CI
+passed on that commit in 62 minutes beside it (run record, Second release
+run).
 
 ``titmouse_dpd`` (release 1.7)
 ------------------------------
@@ -526,9 +530,10 @@ Each earlier release is rebuilt from its own commit: check it out, make
   (``titmouse_dpd_eco``): its ECO stage (``eco/eco.mk``, ``flow/eco.tcl``,
   ``eco/plan.tsv``), its vectors and its checks run at commit 8d20f55. It
   changed 11 of release 1.3's 418 spare cells and one metal revision tie on
-  29 rerouted nets, and its sign-off stayed open on the ``cells_added`` tool
+  29 rerouted nets, and its sign-off stays open on the ``cells_added`` tool
   row that ``tb/pending`` keeps (run record "Metal-only ECO of release
-  1.3.1"). The scripts stay in ``eco/``, outside the build and CI.
+  1.3.1"); tried again at that commit under the sign-off command 1.6d, the
+  row still counts one added cell (run record of release 1.7). The scripts stay in ``eco/``, outside the build and CI.
 - Release 1.3 (``titmouse_dpd`` without the patches) is signed off from
   commit ea9b4c5, with figures from 4c15a2c, and was rebuilt unchanged up
   to commit 8d20f55.

@@ -18,8 +18,9 @@ their scripts stay in ``eco/`` (levels page, Earlier releases).
 Release 1.7's run on commit 437eca4 took 90 minutes and gave SIGNOFF PASS
 at ``titmouse_dpd``, ``titmouse_dpd_taps2`` and ``titmouse_dpd_fast``, each
 layout equal to the digest recorded from its build (levels page, Release run
-of release 1.7). The run record "Release 1.7: the P update and three new
-layouts" gives its runs.
+of release 1.7). A second run on commit 3e1b26e, on another machine of the
+same kind, gave the same digests and sign-off figures. The run record
+"Release 1.7: the P update and three new layouts" gives its runs.
 
 What changed
 ------------

@@ -228,6 +228,38 @@ checks (no port optimistic). CI (``.ci/run`` on a clean checkout of the same
 commit with an empty HOME) passed in 21 min 18 s beside the run; its
 equivalence proof of the placed netlist found no difference.
 
+Second release run
+~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran again on a clean checkout of commit 3e1b26e (the same
+sources as 437eca4; only documents changed) on another machine of the same
+kind, with the same tool versions, and exited 0 in 1 h 38 min, at most
+9.0 GB in one process. CI and the retry below ran beside it. The three
+layouts equalled their digests again and each doctored copy failed, and the
+sign-offs passed with the same figures as the records::
+
+    layout_digest: PASS against runs/release_1_7_layout.digest
+    layout_digest: PASS against runs/release_1_7_taps2_layout.digest
+    layout_digest: PASS against runs/release_1_7_fast_layout.digest
+    SIGNOFF PASS titmouse_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS titmouse_dpd_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS titmouse_dpd_taps2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI on the same commit with an empty HOME passed in 62 min beside that run,
+40 of them in the equivalence proof of the placed netlist.
+
+The ECO level's ``cells_added`` tool row was tried again on a clean
+checkout of commit 8d20f55, where that level still builds: ``make eco``
+rebuilt release 1.3's layout and the ECO stage, and
+``signoff run signoff/titmouse_dpd_eco.toml --only frozen,goals`` (sign-off
+command 1.6d) still counts one added cell where none was added::
+
+    PASS  frozen       9 of 9 items passed, 90 s
+            fail cells_added: 1 (at most 0) [open: tool: the frozen check counts 1 added cell ...]
+
+The other goals of that partial run had no figure, since ``--only`` left
+out the checks that measure them.
+
 Not run or left open
 --------------------
 
@@ -238,6 +270,7 @@ Not run or left open
   edge. Global route's own adjustments were not tried.
 - The mutants of the P update's new logic were made by hand once, as a probe
   (above), and no make target runs them.
-- Release 1.3.1's ECO level and release 1.3's own layout were not rebuilt.
-  Their sign-off's ``cells_added`` tool row was not tried again, since the
-  sign-off command is still 1.6d and the level no longer builds here.
+- Release 1.3.1's ECO level is not built by ``make signoff``. Its
+  ``cells_added`` tool row, tried again at commit 8d20f55 (above), stays
+  open; that retry ran only the frozen and goals checks, not a whole
+  sign-off of the level.

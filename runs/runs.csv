@@ -69,3 +69,4 @@ release_1_7_taps2_2,d579429,final layout of the derivative at placement density 
 release_1_7_fast,bad0398,final layout of the speed grade (report at SS; hold at FF),65258,15404,189.4 x 168.5,51.3,10.5,17.8,0.0,5.7,0,,release_1_7.rst
 release_1_7_record,d579429,sign-off with --record of the three layouts (SIGNOFF PASS each; setup SS / hold FF: titmouse_dpd +27.6 / +8.8; taps2 +26.0 / +3.7; fast +23.2 / +7.0),61812,15050,189.9 x 166.3,50.6,8.0,27.6,0.0,8.8,0,0,release_1_7.rst
 release_1_7,437eca4,sign-off of three levels from a clean checkout (titmouse_dpd SIGNOFF PASS; derivative SIGNOFF PASS; speed grade SIGNOFF PASS; 29 checks each; digests equal),61812,15050,189.9 x 166.3,50.6,8.0,27.6,0.0,8.8,0,0,release_1_7.rst
+release_1_7_repeat,3e1b26e,sign-off of three levels from a clean checkout on a second machine (titmouse_dpd SIGNOFF PASS; derivative SIGNOFF PASS; speed grade SIGNOFF PASS; 29 checks each; digests equal; figures equal to the records),61812,15050,189.9 x 166.3,50.6,8.0,27.6,0.0,8.8,0,0,release_1_7.rst

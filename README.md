@@ -62,7 +62,10 @@ from their typical-only model.
 Release 1.7's run (`make signoff` on a clean checkout of commit 437eca4)
 exited 0 in 90 minutes with SIGNOFF PASS at all three levels, each layout
 equal to its recorded digest and every own check passed. CI passed on the
-same commit in 21 minutes beside that run.
+same commit in 21 minutes beside that run. A second run on commit 3e1b26e,
+on another machine of the same kind, exited 0 in 98 minutes with the same
+digests and sign-off figures, and CI passed there in 62 minutes beside it
+(40 in the placed netlist's equivalence proof).
 [Levels of the block](doc/levels.rst) gives each level's figures and open
 items in full, and the run record "Release 1.7: the P update and three new
 layouts" the runs.
@@ -85,8 +88,9 @@ layouts" the runs.
   metal-only ECO on it (`titmouse_dpd_eco`), with its scripts in `eco/` and
   `flow/eco.tcl`, runs at commit 8d20f55 and is no longer built or checked
   here, since release 1.7's layouts carry its change in their RTL. Its
-  sign-off stayed open on the `cells_added` tool row that `tb/pending`
-  keeps.
+  sign-off stays open on the `cells_added` tool row that `tb/pending`
+  keeps: tried again at commit 8d20f55 under the sign-off command 1.6d, it
+  still counts one added cell where none was added.
 
 ## Building and testing
 
