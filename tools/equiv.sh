@@ -40,7 +40,7 @@ python3 "$tools/pair_registers.py" "$folder/ref/golden.v" "$netlist" --true-pola
   --reference-out "$folder/ref/ref.v" --netlist-out "$folder/net/net.v" --map "$folder/pairs.tsv" \
   --stages "$folder"/net/stages/*.v --allow "$freed"
 
-# The budget is eqcheck's default of two hours: the placed netlist's proof has taken from a few minutes to 59,
+# The budget is eqcheck's default of two hours: the placed netlist's proof has taken from a few minutes to 72,
 # and a proof that has no answer when the budget runs out fails the job.
 lib_list=$(for lib in $libs; do printf "'%s', " "$lib"; done)
 cat > "$folder/job.yaml" <<JOB

@@ -29,7 +29,7 @@ endif
 SIM_TOOL := poppy
 
 # Equivalence: eqcheck against a reference that gatesyn writes from the RTL. The proof of the placed netlist took
-# 36 min on 8 threads alone on the machine (16,500 CPU seconds) and 59 min on 14 (46,200), so it keeps 8.
+# 36 and 72 min on 8 threads in two CI runs alone on the machine, and 59 min on 14, so it keeps 8.
 EQUIV_TOOL := eqcheck
 define prove_equal
 	tools/equiv.sh $(1) $(2) $(3) $(4) "$(TOP)" "$(SLOW_LIBS)" "$(SOURCES)" $(THREADS) $(EQUIV_FREED)
