@@ -62,8 +62,9 @@ The test command
 - the equivalence proof of that netlist against the RTL, ``signoff run
   --early`` on the placed DEF, and the floorplan and scan check
   (``scripts/check_floorplan.py``). The proof takes most of CI's time: 36
-  of the 61 minutes of CI on commit 64e3873, alone on the machine, on 8
-  threads within a two-hour budget (tools page).
+  of the 61 minutes of CI on commit 64e3873 and 72 of the 95 on c041721,
+  each alone on the machine, on 8 threads within a two-hour budget (tools
+  page).
 
 For the two-tap derivative it runs ``signoff run
 signoff/titmouse_dpd_taps2.toml --only lock,design,bench`` on its patched

@@ -105,9 +105,9 @@ proofs, `titmouse_dpd`'s layout flow through global placement with its
 checks and equivalence proof, and an early sign-off on the derivative's and
 the speed grade's synthesized netlists. The
 [verification plan](doc/verification.rst) describes the benches. CI on
-commit 64e3873 took 61 minutes alone on the machine, 36 of them in the
-placed netlist's equivalence proof, which has a two-hour budget (tools
-page), so CI misses its 20-minute aim.
+commits 64e3873 and c041721 took 61 and 95 minutes alone on the machine,
+36 and 72 of them in the placed netlist's equivalence proof, which has a
+two-hour budget (tools page), so CI misses its 20-minute aim.
 
 The release run is `make signoff`. From a clean checkout it builds the three
 levels' layouts side by side, compares each with the digest recorded from
